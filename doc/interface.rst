@@ -1,0 +1,318 @@
+Rondavel-CSM interface
+======================
+
+This document gives every port and register of the block, and the outcome
+wherever two requests can meet on one address or resource. Function and
+number formats are in the Rondavel-CSM specification.
+
+Top ports
+---------
+
+Every stream is valid/ready: a beat moves on a rising ``clk`` edge with
+valid and ready both high, and valid with its data stays until it moves.
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - clock
+     - meaning
+   * - ``clk``, ``rst_n``
+     - in
+     - 1
+     -
+     - core clock and its active-low reset
+   * - ``fe<c>_valid``, ``fe<c>_ready``
+     - in, out
+     - 1
+     - clk
+     - input stream of receive chain ``c`` (0 to 3)
+   * - ``fe<c>_data``
+     - in
+     - 128
+     - clk
+     - beat ``b`` (0 to 255) carries bins ``4b`` to ``4b + 3``, bin
+       ``4b + q`` in bits ``32q + 31`` to ``32q`` (I high, Q low)
+   * - ``fe<c>_last``
+     - in
+     - 1
+     - clk
+     - high on beat 255
+   * - ``fe<c>_tag``
+     - in
+     - 6
+     - clk
+     - spatial stream and profile number, constant over an estimate
+   * - ``det_valid``, ``det_ready``
+     - out, in
+     - 1
+     - clk
+     - output stream to the detector
+   * - ``det_data``
+     - out
+     - 256
+     - clk
+     - beat ``b`` (0 to 127) carries bins ``8b`` to ``8b + 7``
+   * - ``det_last``
+     - out
+     - 1
+     - clk
+     - high on beat 127
+   * - ``det_chain``, ``det_tag``, ``det_noise``
+     - out
+     - 2, 6, 16
+     - clk
+     - receive chain, tag and final noise floor ``N_I`` of the estimate,
+       constant over it
+   * - ``hclk``, ``hresetn``
+     - in
+     - 1
+     -
+     - fabric clock and its active-low reset
+   * - ``ahb_hsel``, ``ahb_haddr``, ``ahb_htrans``, ``ahb_hwrite``,
+       ``ahb_hsize``, ``ahb_hwdata``, ``ahb_hready``
+     - in
+     - 1, 12, 2, 1, 3, 32, 1
+     - hclk
+     - AHB-Lite slave inputs
+   * - ``ahb_hreadyout``, ``ahb_hrdata``, ``ahb_hresp``
+     - out
+     - 1, 32, 1
+     - hclk
+     - AHB-Lite slave outputs
+   * - ``tck``, ``trst_n``, ``tap_tms``, ``tap_tdi``, ``tap_tdo``
+     - in, in, in, in, out
+     - 1
+     - tck
+     - IEEE 1149.1 TAP; ``tap_tdo`` changes on the falling edge
+   * - ``test_mode``, ``scan_en``
+     - in
+     - 1
+     -
+     - test mode and scan enable, static in each mode
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 30
+     - clk
+     - scan chains; ``scan_out`` is low in functional RTL
+
+Partition pins
+--------------
+
+All pins of ``csm_chain`` lie on the long edge that faces the spine.
+
+.. list-table::
+   :header-rows: 1
+
+   * - pin
+     - dir
+     - width
+     - meaning
+   * - ``clk``, ``rst_n``
+     - in
+     - 1
+     - core clock; synchronous active-low reset from the top's reset
+       pipeline
+   * - ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``
+     - in, in, in, out
+     - 1, 1, 6, 6
+     - test controls and the six chains
+   * - ``in_valid``, ``in_ready``, ``in_data``, ``in_last``, ``in_tag``
+     - in, out, in, in, in
+     - 1, 1, 128, 1, 6
+     - input stream, as ``fe<c>_*``
+   * - ``cfg_estimate``, ``cfg_iterations``, ``cfg_threshold``
+     - in
+     - 8, 2, 8
+     - number and configuration of the estimate, valid with every beat of
+       ``in_*`` and shadowed on its first beat
+   * - ``out_valid``, ``out_ready``, ``out_data``, ``out_last``,
+       ``out_tag``, ``out_noise``
+     - out, in, out, out, out, out
+     - 1, 1, 256, 1, 6, 16
+     - output stream, as ``det_*``
+   * - ``xp_valid``, ``xp_ready``
+     - out, in
+     - 1
+     - exchange command handshake
+   * - ``xp_command``, ``xp_estimate``, ``xp_tag``, ``xp_beat``
+     - out
+     - 2, 8, 6, 4
+     - ACCUMULATE (1) or READ (2), estimate number, tag, beat
+   * - ``xp_data``, ``xp_noise``
+     - out
+     - 256, 16
+     - sixteen tap powers and ``N_own`` (ACCUMULATE)
+   * - ``xc_valid``, ``xc_beat``, ``xc_data``, ``xc_noise``
+     - in
+     - 1, 4, 256, 16
+     - the answer to this partition's oldest command; always accepted
+   * - ``sts_busy``
+     - out
+     - 1
+     - an estimate is in hand, from its first input beat to its last
+       output beat
+   * - ``sts_noise``, ``sts_window_first``, ``sts_window_last``
+     - out
+     - 16, 8, 8
+     - ``N_I`` and window of the last estimate
+   * - ``sts_framing``
+     - out
+     - 1
+     - sticky: ``in_last`` disagreed with the beat count
+   * - ``bist_start``
+     - in
+     - 1
+     - one-cycle pulse; starts March C- on the eight SRAMs
+   * - ``bist_busy``, ``bist_done``, ``bist_fail``
+     - out
+     - 1, 1, 8
+     - BIST status; ``done`` and ``fail`` hold until the next start
+
+A partition has at most four exchange commands outstanding and receives
+exactly one answer for each, in order.
+
+Registers
+---------
+
+AHB-Lite, 32-bit words, little-endian. Only word accesses (``ahb_hsize``
+2) at aligned addresses are supported; any other size, an unaligned
+address or an unmapped address gets an ERROR response. Writes to
+read-only registers are ignored. Configuration registers (0x000 to 0x0ff)
+live in ``hclk`` and answer in every state of the core. Core registers
+(0x100 and up) are answered with ERROR while the core is in reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - address
+     - name
+     - access
+     - bits
+     - reset
+   * - 0x000
+     - ``ID``
+     - RO
+     - block identifier 0x0c5a0100
+     - 0x0c5a0100
+   * - 0x004
+     - ``CONTROL``
+     - RW
+     - [3:0] chain mask, [9:8] window iterations (0 reads as written and
+       acts as 1), [14:12] averaging shift
+     - 0x0000_330f
+   * - 0x008
+     - ``THRESHOLD``
+     - RW
+     - [7:0] window threshold over the floor, unsigned Q4.4
+     - 0x30
+   * - 0x00c
+     - ``TIMEOUT``
+     - RW
+     - [15:0] barrier timeout in ``clk`` cycles, 0 for none
+     - 1024
+   * - 0x010
+     - ``CONFIG_STATUS``
+     - RO
+     - [0] change pending in the core, [1] core in reset
+     -
+   * - 0x100
+     - ``CORE_STATUS``
+     - RO
+     - [3:0] ``sts_busy`` of each chain, [4] engine idle, [5] BIST busy,
+       [6] inputs closed
+     -
+   * - 0x104
+     - ``TIMEOUTS``
+     - RO, write clears
+     - [15:0] chains excluded by barrier timeout, saturating
+     - 0
+   * - 0x108
+     - ``ERRORS``
+     - W1C
+     - [3:0] tag error of each chain, [7:4] framing error of each chain
+     - 0
+   * - 0x110 + 4c
+     - ``CHAIN_STATUS<c>``
+     - RO
+     - [15:0] ``N_I``, [23:16] window first, [31:24] window last, of the
+       chain's last estimate
+     - 0
+
+Core status reaches ``hclk`` as a snapshot by toggle handshake, at least
+once every 64 ``hclk`` cycles. A read returns the newest snapshot, so a
+read can miss changes younger than one snapshot. A write to ``TIMEOUTS``
+or ``ERRORS`` is sent to the core like a configuration change, and a
+timeout or error that happens in the same cycle as its clear is kept.
+
+TAP
+---
+
+IEEE 1149.1 with a 4-bit instruction register that captures 0001. The
+instruction after ``trst_n`` or Test-Logic-Reset is IDCODE.
+
+.. list-table::
+   :header-rows: 1
+
+   * - code
+     - instruction
+     - data register
+   * - 0001
+     - ``IDCODE``
+     - 32 bits, 0x1c5a0001
+   * - 0100
+     - ``MBIST_CTRL``
+     - 1 bit: the start level, captured and updated
+   * - 0101
+     - ``MBIST_STATUS``
+     - 39 bits captured: [0] busy, [1] done, [2] not_run, [38:3] fail map
+   * - 1111 and every other code
+     - ``BYPASS``
+     - 1 bit
+
+Bit 0 of a data register leaves ``tap_tdo`` first.
+
+Where requests meet
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - outcome
+   * - Two or more chains present the same ACCUMULATE beat in one cycle
+     - One barrier serves all of them; the answer reaches each in the
+       same cycle.
+   * - READs from several chains pending at once
+     - Served one a cycle, round robin from the chain after the one
+       served last.
+   * - A READ meets an ACCUMULATE write on its SRAM, or reads an address
+       with a write in flight
+     - The READ waits and then returns the written value.
+   * - A chain arrives at a barrier after the timeout closed it
+     - It is excluded from that estimate and answered alone with READs
+       of the stored profile; its next estimate takes part again.
+   * - A chain presents another tag than most chains at beat 0
+     - It is excluded, its tag error is set and it is answered alone.
+   * - Several chains finish an estimate while the merge is busy
+     - The merge finishes the estimate it is sending, then takes the
+       next chain in round-robin order that has one ready.
+   * - A configuration write while a change is pending
+     - Replaces the pending change if no chain has started its estimate,
+       else is held until every enabled chain has started it.
+   * - An AHB read of a core register while the core updates it
+     - Returns the newest snapshot; the order is free within one snapshot
+       period.
+   * - An AHB write to ``ERRORS`` or ``TIMEOUTS`` in the cycle of a new
+       event
+     - The new event is kept.
+   * - MBIST_CTRL set while traffic runs
+     - Traffic drains as the specification says, BIST runs, traffic
+       resumes with the next estimate of each input.
+   * - MBIST_CTRL set while ``rst_n`` is low, or the core reset between
+       request and acknowledge
+     - No run; ``not_run`` is reported and the handshake returns to zero.
+   * - Any reset of one domain alone
+     - No BIST run starts.

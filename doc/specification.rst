@@ -1,0 +1,489 @@
+Rondavel-CSM specification
+==========================
+
+Rondavel-CSM smooths the LTF channel estimates of a 4x4 Wi-Fi 7 access-point
+receiver. Each of four identical partitions (``csm_chain``) serves one receive
+chain. It takes a 1,024-tone estimate, fills the guard and DC tones by linear
+extrapolation, transforms it to the delay domain, sends the tap powers of a
+256-tap candidate window to the top, picks a tap window from the combined
+power-delay profile, applies per-tap Wiener weights and transforms back. The
+top (``csm_top``) combines the four chains' tap powers into per-stream
+profiles kept in four 256x256 SRAMs, merges the four output streams for the
+MIMO detector and holds the AHB-Lite registers, the TAP and the memory BIST
+controller. The block is built in ASAP7 and closes at 1.1 GHz (909 ps) at SS,
+0.63 V, 100 C with 5% OCV.
+
+Ports and registers are given in the interface document (Rondavel-CSM
+interface). This document gives the function, the number formats, the
+schedule, the test structures and the floorplan.
+
+Levels and units
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - module
+     - units
+   * - partition
+     - ``csm_chain`` (``u_chain0`` to ``u_chain3``)
+     - ``csm_ingest``, ``csm_extend``, ``csm_agu``, ``csm_bank_xbar``,
+       ``csm_fft``, ``csm_noise``, ``csm_window``, ``csm_exchange``,
+       ``csm_egress``, ``csm_chain_ctrl``, ``csm_chain_mbist``, eight
+       ``csm_sram_256x32``
+   * - top
+     - ``csm_top``
+     - ``csm_ingress``, ``csm_profile`` (four ``csm_sram_256x256``),
+       ``csm_merge``, ``csm_ahb``, ``csm_cdc``, ``csm_tap``,
+       ``csm_mbist_ctrl``, ``csm_reset``
+
+SRAMs, clock gates, synchronizers and lockup latches are used only through
+the wrappers ``csm_sram_256x32``, ``csm_sram_256x256``, ``csm_clock_gate``
+(ICG cell), ``csm_sync`` (two flops) and ``csm_lockup`` (DLL latch cell).
+Sizes and codes are in the package ``csm_pkg``. ``LANES`` is 4: one radix-4
+butterfly, four samples, is read and written per cycle.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - domain
+     - func, capture, bist
+     - shift
+   * - ``clk``
+     - partitions, datapath, profile engine, merge, BIST
+     - 909 ps
+     - 10 ns
+   * - ``hclk``
+     - AHB-Lite slave and configuration registers
+     - 2.5 ns
+     - 10 ns
+   * - ``tck``
+     - TAP
+     - 20 ns
+     - 10 ns
+
+The three clocks are asynchronous in func, capture and bist. In shift they
+come from one tester clock and are timed together. Each domain has an
+active-low reset (``rst_n``, ``hresetn``, ``trst_n``), asserted
+asynchronously and released through a ``csm_sync`` in its own domain. Every
+flop has a synchronous reset or none, since no ASAP7 scan flop has an
+asynchronous one. With ``test_mode`` high each synchronizer is bypassed and
+the port drives the reset directly. The partitions take ``rst_n`` from the
+last stage of a three-stage reset pipeline in ``csm_reset``, and so do the
+top's input ports.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - ``test_mode``
+     - ``scan_en``
+     - timed
+   * - func
+     - 0
+     - 0
+     - normal operation
+   * - shift
+     - 1
+     - 1
+     - scan shift through all chains at 100 MHz
+   * - capture
+     - 1
+     - 0
+     - launch-on-capture at 1.1 GHz, SRAMs bypassed
+   * - bist
+     - 0
+     - 0
+     - March C- at 1.1 GHz through the SRAM collars
+
+``test_mode`` and ``scan_en`` are dedicated ports, so scanning the TAP
+cannot change the mode. ``test_mode`` holds only the SRAM collars in bypass,
+the reset synchronizers in bypass and the SRAM chip enables low. Every other
+control, the BIST controllers, the sequencers, the TAP and the AHB registers
+included, stays live and scanned in test mode.
+
+Number formats
+--------------
+
+A sample is complex, 16-bit two's complement I and Q, packed as one 32-bit
+word with I in bits 31 to 16 and Q in bits 15 to 0. ``sat16`` clamps to
+-32,768 and 32,767 and ``usat16`` to 0 and 65,535. ``>>`` on a signed value
+is an arithmetic shift (floor). All rounding is by adding half an LSB before
+the shift.
+
+Tone plan
+---------
+
+The estimate holds FFT bins 0 to 1,023 of the 80 MHz segment, bin ``k``
+being tone ``k`` for ``k`` below 512 and tone ``k - 1024`` above. Tones -500
+to -3 and 3 to 500 carry data. The rest are nulls that ``csm_extend``
+replaces on the first IFFT read, from edge tones that ``csm_ingest``
+captures as the estimate streams in (bins 3, 4, 499, 500, 524, 525, 1020 and
+1021). Each value is computed per component in at least 22 bits and then
+saturated with ``sat16``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bins
+     - tones
+     - value, with ``d`` the distance
+   * - 501 to 511
+     - +501 to +511
+     - ``H[500] + d*(H[500] - H[499])``, ``d = k - 500``
+   * - 512 to 523
+     - -512 to -501
+     - ``H[524] + d*(H[524] - H[525])``, ``d = 524 - k``
+   * - 1, 2
+     - +1, +2
+     - ``H[3] + d*(H[3] - H[4])``, ``d = 3 - k``
+   * - 1022, 1023
+     - -2, -1
+     - ``H[1021] + d*(H[1021] - H[1020])``, ``d = k - 1021``
+   * - 0
+     - DC
+     - ``(P + M) >> 1``, with ``P = H[3] + 3*(H[3] - H[4])`` and
+       ``M = H[1021] + 3*(H[1021] - H[1020])`` unsaturated
+
+Transforms
+----------
+
+Both transforms are 1,024-point radix-4 decimation in frequency, five
+stages, on element indices. Stage ``s`` (0 to 4) has groups of
+``L = 4^(5-s)`` elements and a stride of ``m = L/4``. Butterfly ``b`` (0 to
+255) of stage ``s`` has ``j = b mod m``, ``g = b div m`` and operands
+``e_q = g*L + j + q*m`` for ``q`` = 0 to 3. It computes
+
+::
+
+   t0 = x0 + x2        t1 = x0 - x2        t2 = x1 + x3        t3 = x1 - x3
+   y0 = t0 + t2        y2 = t0 - t2
+   IFFT: y1 = t1 + j*t3    y3 = t1 - j*t3
+   FFT:  y1 = t1 - j*t3    y3 = t1 + j*t3
+
+then scales, ``y = sat16((y + 2) >> 2)`` in every IFFT stage and
+``y = sat16(y)`` in every FFT stage, and multiplies output ``q`` by the
+twiddle ``W(j*q*4^s)``:
+
+::
+
+   zr = sat16((yr*wr - yi*wi + 8192) >> 14)
+   zi = sat16((yr*wi + yi*wr + 8192) >> 14)
+
+``W(n)`` has ``wr = floor(16384*cos(2*pi*n/1024) + 0.5)`` and ``wi``
+the same of ``+sin`` for the IFFT and ``-sin`` for the FFT. In the last
+stage every twiddle is ``W(0) = 16384``, which returns ``y`` unchanged.
+The IFFT therefore computes the true inverse transform (scaled by 1/1,024)
+and the FFT the unscaled forward transform, so the round trip has unit
+gain.
+
+After five stages element slot ``e`` holds output ``digitrev(e)``, where
+``digitrev`` reverses the five base-4 digits.
+
+Storage
+-------
+
+A partition has two sets of four banks, set A (banks 0 to 3) and set B
+(banks 4 to 7), each bank a 256x32 SRAM. A vector position ``p`` lives in
+bank ``(sum of the base-4 digits of p) mod 4`` of a set, at address
+``p >> 2``. The four operands of any butterfly, and any four consecutive
+positions ``4a`` to ``4a+3``, fall in four different banks.
+
+The IFFT works on positions equal to element slots, so the estimate is
+stored in natural order and the taps come out digit-reversed: tap ``n``
+lies at position ``digitrev(n)``. The FFT works on position
+``digitrev(e)`` for element ``e``, so it reads the taps where the IFFT left
+them and writes tone ``k`` at position ``k``. Every pass reads one set and
+writes the other at the same bank and address, since the SRAMs are single
+port. The ten passes of an estimate start and end in the same set, its
+parity set ``P``, which alternates from one estimate to the next, so that
+the output of one estimate (from ``P``) overlaps the ingest of the next
+(into the other set).
+
+Noise floor and tap powers
+--------------------------
+
+The power of a tap is ``p(h) = usat16((hr*hr + hi*hi) >> 10)``. On the
+write side of the last IFFT stage ``csm_noise`` sums the powers of taps 384
+to 639, which lie furthest from the channel in the cyclic delay domain.
+Exactly one output of each last-stage butterfly is such a tap. The chain's
+own floor is ``N_own = usat16(sum >> 8)``.
+
+The candidate window is taps ``n = (t - 64) mod 1024`` for ``t`` = 0 to 255,
+64 taps of pre-cursor and 192 after the main path. ``csm_exchange`` sends
+their powers to the top in 16 ACCUMULATE beats, beat ``k`` holding taps
+``t = 16k`` to ``16k + 15``, tap ``16k + i`` in bits ``16i + 15`` to
+``16i``, and ``N_own`` with every beat.
+
+Profile exchange
+----------------
+
+The top keeps 64 profiles, one for each tag, of 256 taps of 16 bits. Word
+``k`` of profile ``tag`` lives in profile SRAM ``k mod 4`` at address
+``{tag, k >> 2}``. Each profile has a valid bit, cleared by reset and after
+BIST.
+
+**ACCUMULATE.** The engine waits until every participant of the estimate
+(see below) has presented ACCUMULATE for the same estimate number and the
+expected beat, then reads the word, adds and writes it back, and answers
+every chain that took part. For each tap ``i`` and the chains ``c`` present:
+
+::
+
+   mean  = usat16((sum over c of P_c[i]) >> 2)
+   new   = valid ? old + ((mean - old) >> avg_shift) : mean
+   floor = usat16((sum over c of N_own_c) >> 2)          on beat 0 only
+
+``mean - old`` is a 17-bit signed difference. Shifting right by 2 whatever
+the mask keeps taps and floor on one scale. ``floor`` is held in one
+register until the next beat 0 and is returned with every answer. The valid
+bit of the tag is set when beat 15 is written.
+
+**READ.** A READ of ``(tag, beat)`` is answered to the chain that sent it
+alone, in arrival order, round robin between chains. It needs no barrier:
+a chain reads a profile only after it has received all 16 ACCUMULATE
+answers of that estimate, and no later ACCUMULATE of the same tag can be
+written before that chain has joined it.
+
+**Participants.** The participants of estimate ``e`` are the chains
+enabled in the mask of ``e`` that have not been excluded from ``e``. A
+command is answered alone as a READ of its own tag and beat, without
+accumulating, when its chain is not in the mask of ``e``, is excluded from
+``e``, or ``e`` is older than the estimate the engine is working on. An
+ACCUMULATE of a newer estimate than the current one opens that estimate and
+clears the exclusions.
+
+**Tags.** When beat 0 closes, the tag held by most of the present
+participants (the lowest chain index breaking a tie) becomes the tag of the
+estimate. A participant with another tag is excluded from the estimate,
+sets its sticky tag-error bit and is answered alone. Powers of different
+tags are never added.
+
+**Timeout.** While a barrier has at least one participant present, a
+counter runs in every cycle in which each missing participant has no
+estimate in hand (its ``sts_busy`` is low). A chain that is computing or
+waiting for the merge therefore never stops the barrier, and a stalled
+detector delays the result but does not change it. When the counter reaches
+the configured timeout (default 1,024 cycles; 0 disables it), the missing
+participants are excluded from the estimate, each is counted in the timeout
+counter, and the barrier closes with the chains present. A chain excluded
+from an estimate is answered alone for the rest of that estimate, so one
+late arrival affects one estimate only.
+
+**Latency.** Without contention the exchange takes 6 cycles from the
+partition's ``xp`` register to its ``xc`` input register:
+
+.. list-table::
+   :header-rows: 1
+
+   * - cycle
+     - stage
+   * - 0
+     - partition register drives ``xp_*``
+   * - 1
+     - top input registers; the barrier closes
+   * - 2
+     - SRAM read edge; first level of the four-chain sum
+   * - 3
+     - read data registered after the bypass mux; sum complete
+   * - 4
+     - averaged word registered
+   * - 5
+     - SRAM write edge; the ``xc`` registers drive the spine
+   * - 6
+     - partition input register
+
+The read-to-write distance is 3 cycles, below the 4 SRAMs of the
+interleave, so one beat per cycle causes no bank conflict. A solo READ that
+would meet a write on its SRAM, or that reads an address with a write in
+flight, waits. An assertion in ``csm_profile`` holds every uncontended
+barrier to 6 cycles, inside the architecture's 8.
+
+Window and weights
+------------------
+
+Iteration 1 runs on the ACCUMULATE answers and iterations 2 and 3 on
+profiles read again with READ, one per configured iteration (1 to 3). Each
+takes the combined profile ``P[t]``, 4 taps a cycle, and the floor
+``N_(i-1)``, with ``N_0`` the common floor of the answers:
+
+::
+
+   level  = (threshold * N_(i-1)) >> 4           threshold is unsigned Q4.4
+   first  = smallest t with P[t] > level,  last = largest such t
+   N_i    = usat16((sum of P[t] outside [first, last]
+                    + (last - first + 1) * N_(i-1)) >> 8)
+
+With no tap above the level the window is empty and every weight is 0, and
+``N_i = N_(i-1)``. The last iteration fixes the window. With ``N = N_I``
+the weight of tap ``t`` is
+
+::
+
+   q[t] = (first <= t <= last and P[t] > N) ? floor(((P[t] - N) << 15) / P[t]) : 0
+
+a 15-bit fraction below 1. The first forward pass reads the profile again
+with READ, one tap a cycle, and visits its butterflies in the order
+``b = (c + 192) mod 256`` for cycle ``c``, so that cycle ``c`` holds exactly
+candidate tap ``t = c``: operand 3 for ``c`` below 64, operand 0 after. That
+operand becomes ``(h*q[t] + 16384) >> 15`` per component and the other
+three become 0, which is the windowing. ``N_I`` goes out with the estimate
+as its noise floor.
+
+Output
+------
+
+The FFT leaves tone ``k`` at position ``k`` of set ``P``. ``csm_egress``
+reads four tones a cycle in natural order and sends 128 beats of eight
+tones, ``det``/``out`` beat ``b`` holding tones ``8b`` to ``8b + 7``, tone
+``8b + q`` in bits ``32q + 31`` to ``32q``. ``csm_merge`` sends whole
+estimates one after another, round robin from the chain after the one it
+sent last, with the chain number, tag and noise floor.
+
+Schedule
+--------
+
+One estimate at 4 lanes, with all four chains in step (cycles, from the
+first synthesis's pipeline depths; the workload run measures the total):
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - reads
+     - writes
+     - cycles
+   * - ingest, overlapped with the previous output
+     - port
+     - ``P``
+     - 256
+   * - IFFT, 5 passes of 256 butterflies and the pipeline drain
+     - ``P``/other
+     - other/``P``
+     - 1,340
+   * - tap powers and ACCUMULATE, 16 beats
+     - other
+     - top
+     - 80
+   * - iterations 2 and 3, 16 READ beats each
+     - top
+     - none
+     - 150
+   * - FFT, 5 passes, weights on pass 1
+     - other/``P``
+     - ``P``/other
+     - 1,340
+   * - output, overlapped with the next ingest
+     - ``P``
+     - port
+     - 256
+   * - wait for the merge (last chain of a round)
+     -
+     -
+     - 768
+
+That is about 3,170 cycles of work and 3,940 with the wait at the merge,
+against the requirement's 4,400 at four lanes. Because the merge sends
+whole estimates one after another, the chain sent last in a round frees its
+output set 768 cycles after the first, and the exchange barrier then holds
+all four chains to that pace.
+
+Configuration
+-------------
+
+Configuration lives in ``hclk`` and reaches the core as a numbered change.
+``csm_cdc`` sends the whole set (mask, iterations, averaging shift,
+threshold, timeout) by a four-phase handshake that rests at zero, after
+every write to a configuration register, after a fabric reset, and when the
+core asks for it after its own reset. The core side gives the change the
+number ``E`` of the newest estimate number any enabled chain will start
+next, which no chain has started. ``csm_ingress`` counts estimates for each
+chain and hands every estimate its number and its configuration on the
+``cfg_*`` pins with its first beat, where the partition shadows them. An
+estimate numbered ``E`` or later uses the new set, and so does the engine
+for its barriers. A chain that the change enables gets the number ``E`` for
+its next estimate, so all enabled chains stay on one count. A change that
+arrives while an earlier one is pending replaces it if no chain has started
+``E`` yet, and waits otherwise.
+
+After a core reset every ``fe<c>_ready`` stays low until the configuration
+has been received from ``hclk`` and applied.
+
+Memory BIST
+-----------
+
+March C- (``{up/down w0; up r0 w1; up r1 w0; down r0 w1; down r1 w0;
+up/down r0}``, 10N) runs on all 36 SRAMs at once, one sequencer in each
+partition and one in ``csm_mbist_ctrl`` for the profile SRAMs, with solid
+all-zero and all-one words, one operation a cycle, about 2,600 cycles.
+
+MBIST_CTRL sets a start level in ``tck``, cleared by ``trst_n``. It reaches
+``clk`` as the request of a four-phase handshake through a ``csm_sync``.
+The ``clk`` side acts only on a rising request after it has seen the
+request low since its own reset. If the request is already high when the
+core leaves reset, the core acknowledges it at once without a run and
+reports ``not_run``, so that the handshake returns to zero.
+
+To start, the controller lets every enabled chain's input finish the newest
+estimate number that any enabled chain has begun, closes each input after
+that estimate's last beat (a disabled chain's after its current estimate),
+and waits until no chain has an estimate in hand and the engine is idle.
+It then pulses ``bist_start`` to the partitions and runs its own March.
+``busy`` rises at the request and ``done`` when every sequencer has
+finished, with a 36-bit fail map (bit ``8p + i`` for SRAM ``i`` of
+partition ``p``, bits 32 to 35 for the profile SRAMs). Afterwards the
+profile valid bits are cleared and the inputs open again.
+
+Resets of one domain
+--------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset alone
+     - effect
+   * - ``rst_n``
+     - Partitions, engine, merge and ingress return to idle and drop every
+       estimate in hand. ``fe<c>_ready`` stays low until the partitions are
+       out of reset and the configuration is back from ``hclk``. While the
+       core is in reset, a flag synchronized into ``hclk`` makes the AHB
+       slave answer every access to a core register with ERROR.
+       Configuration registers keep their values.
+   * - ``hresetn``
+     - Configuration registers return to their defaults, which are sent
+       to the core as a numbered change. The address-phase capture of the
+       AHB slave takes ``hresetn`` directly, so an access in the first
+       cycle after the reset is captured and held with ``ahb_hreadyout``
+       low until the slave is out of reset, and then performed.
+   * - ``trst_n``
+     - The TAP and its start level are cleared, nothing else. No reset of
+       one domain starts a BIST run.
+
+Scan
+----
+
+Every flop of every domain, the TAP's included, is on a scan chain. Flops
+are mapped to ``DFFHQNx*`` by synthesis, swapped for ``SDFHx*`` by an odb
+script after floorplan, and stitched by placement after global placement.
+Each partition has 6 chains and the top 6 of its own, so the top has
+``scan_in[29:0]`` and ``scan_out[29:0]``: chains 0 to 5 are the top's and
+chain ``6 + 6p + k`` is chain ``k`` of ``u_chain<p>``. A chain holds at
+most 1,000 flops and the chains of one level are within 5% of each other.
+A ``csm_lockup`` sits wherever a chain changes clock domain and at the end
+of every partition chain, ahead of its ``scan_out`` pin. At the top each
+partition chain's latch feeds one rising-edge flop that drives the
+``scan_out`` port, because a latch that opens at the falling edge leaves no
+room for the 4 ns output budget in shift. That flop counts in the chain's
+length. Clock gates take ``scan_en`` on the ICG's SE pin.
+
+Every SRAM sits in its wrapper behind a BIST mux on all inputs. In test
+mode the wrapper holds ``ce_in`` low and drives the read data from an XOR
+compression of the SRAM's inputs (address, write data, write enable and
+chip enable, folded to the output width), so the logic on both sides stays
+controllable and observable. The BIST mux select comes from a scanned
+sequencer flop, so both legs are tested.
