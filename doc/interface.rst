@@ -157,7 +157,8 @@ All pins of ``csm_chain`` lie on the long edge that faces the spine.
    * - ``sts_noise``, ``sts_window_first``, ``sts_window_last``
      - out
      - 16, 8, 8
-     - ``N_I`` and window of the last estimate
+     - ``N_I`` and window of the last estimate (first 255 and last 0 for
+       an empty window)
    * - ``sts_framing``
      - out
      - 1
@@ -207,7 +208,7 @@ live in ``hclk`` and answer in every state of the core. Core registers
      - ``THRESHOLD``
      - RW
      - [7:0] window threshold over the floor, unsigned Q4.4
-     - 0x30
+     - 0x60
    * - 0x00c
      - ``TIMEOUT``
      - RW
@@ -241,7 +242,7 @@ live in ``hclk`` and answer in every state of the core. Core registers
        chain's last estimate
      - 0
 
-Core status reaches ``hclk`` as a snapshot by toggle handshake, at least
+Core registers are cleared by ``rst_n``. Core status reaches ``hclk`` as a snapshot by toggle handshake, at least
 once every 64 ``hclk`` cycles. A read returns the newest snapshot, so a
 read can miss changes younger than one snapshot. A write to ``TIMEOUTS``
 or ``ERRORS`` is sent to the core like a configuration change, and a

@@ -208,7 +208,10 @@ the output of one estimate (from ``P``) overlaps the ingest of the next
 Noise floor and tap powers
 --------------------------
 
-The power of a tap is ``p(h) = usat16((hr*hr + hi*hi) >> 10)``. On the
+The power of a tap is ``p(h) = usat16((hr*hr + hi*hi) >> 2)``, with the sum
+formed in 32 unsigned bits. A tap above about 512 in magnitude saturates,
+which leaves 37 dB between a typical floor and full scale, enough for the
+window and the weights, since a saturated tap gets a weight close to 1. On the
 write side of the last IFFT stage ``csm_noise`` sums the powers of taps 384
 to 639, which lie furthest from the channel in the cyclic delay domain.
 Exactly one output of each last-stage butterfly is such a tap. The chain's
@@ -244,8 +247,8 @@ the mask keeps taps and floor on one scale. ``floor`` is held in one
 register until the next beat 0 and is returned with every answer. The valid
 bit of the tag is set when beat 15 is written.
 
-**READ.** A READ of ``(tag, beat)`` is answered to the chain that sent it
-alone, in arrival order, round robin between chains. It needs no barrier:
+**READ.** A READ of ``(tag, beat)`` returns the stored word and the floor
+register as they stand. It is answered to the chain that sent it alone, in arrival order, round robin between chains. It needs no barrier:
 a chain reads a profile only after it has received all 16 ACCUMULATE
 answers of that estimate, and no later ACCUMULATE of the same tag can be
 written before that chain has joined it.
@@ -259,8 +262,8 @@ ACCUMULATE of a newer estimate than the current one opens that estimate and
 clears the exclusions.
 
 **Tags.** When beat 0 closes, the tag held by most of the present
-participants (the lowest chain index breaking a tie) becomes the tag of the
-estimate. A participant with another tag is excluded from the estimate,
+participants becomes the tag of the estimate. In a tie the tag of the
+lowest-numbered chain among the tied tags wins. A participant with another tag is excluded from the estimate,
 sets its sticky tag-error bit and is answered alone. Powers of different
 tags are never added.
 
@@ -273,7 +276,10 @@ the configured timeout (default 1,024 cycles; 0 disables it), the missing
 participants are excluded from the estimate, each is counted in the timeout
 counter, and the barrier closes with the chains present. A chain excluded
 from an estimate is answered alone for the rest of that estimate, so one
-late arrival affects one estimate only.
+late arrival affects one estimate only. A chain answered alone on the tag
+that the others are accumulating at that moment may see a word from before
+or after their write. The order is free, and such a chain's result for
+that estimate is not defined beyond being one of the two.
 
 **Latency.** Without contention the exchange takes 6 cycles from the
 partition's ``xp`` register to its ``xc`` input register:
@@ -319,15 +325,16 @@ takes the combined profile ``P[t]``, 4 taps a cycle, and the floor
    N_i    = usat16((sum of P[t] outside [first, last]
                     + (last - first + 1) * N_(i-1)) >> 8)
 
-With no tap above the level the window is empty and every weight is 0, and
-``N_i = N_(i-1)``. The last iteration fixes the window. With ``N = N_I``
+With no tap above the level the window is empty, every weight is 0,
+``N_i = N_(i-1)``, and the window is reported as first 255 and last 0. The last iteration fixes the window. With ``N = N_I``
 the weight of tap ``t`` is
 
 ::
 
    q[t] = (first <= t <= last and P[t] > N) ? floor(((P[t] - N) << 15) / P[t]) : 0
 
-a 15-bit fraction below 1. The first forward pass reads the profile again
+a 15-bit fraction below 1, limited to 32,767 (a floor of 0 would
+otherwise give exactly 1). The first forward pass reads the profile again
 with READ, one tap a cycle, and visits its butterflies in the order
 ``b = (c + 192) mod 256`` for cycle ``c``, so that cycle ``c`` holds exactly
 candidate tap ``t = c``: operand 3 for ``c`` below 64, operand 0 after. That

@@ -14,11 +14,9 @@ import csm_model as model
 CASES = Path(__file__).resolve().parent.parent / "tests" / "cases"
 AMPLITUDE = 4096.0
 
-# Noise below the signal, by chain. At 25 dB on every chain each tap power
-# of the noise reads 0 after the shift by 10, so the common floor is 0 and
-# the threshold, the averaged values and the change number never reach the
-# output. Chains 1 to 3 are noisier to keep them visible.
-SNR_DB = (25.0, 10.0, 5.0, 0.0)
+# Noise below the signal, by chain. Chains differ so that the floor, the
+# threshold and the averaging all reach the output.
+SNR_DB = (25.0, 20.0, 15.0, 10.0)
 FULL_SCALE = 30000.0
 USED_TONES = [tone for tone in range(-500, 501) if abs(tone) >= 3]
 

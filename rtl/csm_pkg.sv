@@ -16,7 +16,7 @@ package csm_pkg;
   // Number formats
   localparam int SAMPLE_BITS = 16;
   localparam int POWER_BITS = 16;
-  localparam int POWER_SHIFT = 10;
+  localparam int POWER_SHIFT = 2;
   localparam int TWIDDLE_FRACTION = 14;
   localparam int WEIGHT_FRACTION = 15;
 
@@ -36,7 +36,7 @@ package csm_pkg;
   localparam logic [3:0] DEFAULT_CHAIN_MASK = 4'hf;
   localparam logic [1:0] DEFAULT_ITERATIONS = 2'd3;
   localparam logic [2:0] DEFAULT_AVG_SHIFT = 3'd3;
-  localparam logic [7:0] DEFAULT_THRESHOLD = 8'h30;
+  localparam logic [7:0] DEFAULT_THRESHOLD = 8'h60;
   localparam logic [15:0] DEFAULT_TIMEOUT = 16'd1024;
 
   // TAP
