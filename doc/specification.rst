@@ -210,8 +210,8 @@ Noise floor and tap powers
 
 The power of a tap is ``p(h) = usat16((hr*hr + hi*hi) >> 2)``, with the sum
 formed in 32 unsigned bits. A tap above about 512 in magnitude saturates,
-which leaves 37 dB between a typical floor and full scale, enough for the
-window and the weights, since a saturated tap gets a weight close to 1. On the
+which is harmless because such a tap is far above any floor and gets a
+weight close to 1. On the
 write side of the last IFFT stage ``csm_noise`` sums the powers of taps 384
 to 639, which lie furthest from the channel in the cyclic delay domain.
 Exactly one output of each last-stage butterfly is such a tap. The chain's
