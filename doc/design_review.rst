@@ -1,0 +1,293 @@
+Rondavel-CSM design review
+==========================
+
+The plan was reviewed before design work by reviewers who had no part in it
+and had only the requirements and the plan. The plan's review found R1 to R12
+and the wait at the merge (M). A second review of the fixed plan found S1 to
+S6, each fixed in the Rondavel-CSM specification as it now stands. N1 to N5
+were found later by working cases through the specification and the
+Rondavel-CSM interface. N2 is fixed in the specification, and the others
+are open.
+
+Sections named in the fix column are those of the specification unless
+another document is named. The cover column names the bench run (a run of
+the top-level testbench, with its inputs and expected outputs in
+tests/cases/), the sign-off check or the script that holds the case. Results
+are kept in runs/, and a case whose cover has not passed there is open.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 8 32 18
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - R1
+     - Every chain reports 20,000 on the main tap and 500 on noise taps,
+       with floors of 500. The profile held the 18-bit sum, so the main tap
+       settled at 80,000 and wrapped, and each noise tap read 2,000 against
+       a floor of 500 and stayed in the window.
+     - critical
+     - Taps and floors are both summed, shifted right by 2 and saturated to
+       16 bits (Profile exchange).
+     - Bench run fullscale, against the model.
+   * - R2
+     - With the stored value taken as zero, the first update at
+       ``avg_shift`` 3 wrote an eighth of the mean, 9 dB low, and about 18
+       estimates passed before it came within 10%. A valid bit set at beat
+       0 would let beats 1 to 15 average random SRAM contents.
+     - major
+     - While the tag's valid bit is clear, the mean is written as it is.
+       The bit is set when beat 15 is written (Profile exchange).
+     - Bench runs resets and bist, first estimates after reset and after
+       BIST against the model. ``signoff`` gatesim starts the SRAMs random.
+   * - R3
+     - The BIST start crossed from ``tck`` to ``clk`` as a toggle whose
+       sides reset apart. After a BIST at power-up, ``rst_n`` or
+       ``trst_n`` alone made the ``clk`` side see a new toggle and start a
+       second March, refusing traffic for about 2,600 cycles.
+     - critical
+     - A start level in ``tck``, cleared by ``trst_n``, crossed by a
+       four-phase handshake that rests at zero. The ``clk`` side acts only
+       on a rising request seen low since its own reset (Memory BIST,
+       Resets of one domain).
+     - Bench run resets, which resets each domain alone after a BIST and
+       checks that no run starts.
+   * - R4
+     - BIST requested while a chain has taken 40 of 256 beats. Holding
+       every input not ready and waiting for an estimate boundary never
+       finished, and stopping each input at its own boundary left the other
+       chains waiting at the exchange.
+     - major
+     - Every enabled input finishes the newest estimate number that any
+       enabled chain has begun and then closes. BIST starts once no chain
+       holds an estimate and the engine is idle (Memory BIST).
+     - Bench run bist, which starts BIST through the TAP in mid-traffic
+       and then resumes traffic.
+   * - R5
+     - A change written at cycle 300 reached each chain at its own
+       estimate boundary, up to 1,024 cycles apart. Chain 0 ran two window
+       iterations and chains 1 to 3 ran three, so their command sequences
+       differed and the engine waited for a command that never came.
+     - major
+     - Configuration is a numbered change that every chain and the engine
+       apply at one estimate number that no chain has started
+       (Configuration).
+     - Bench run config, with writes in mid-traffic at several offsets.
+   * - R6
+     - The mask goes from 0111 to 1111 while chains 0 to 2 are at beat 4,
+       and the engine waits for chain 3 forever. Or chain 2 presents tag 10
+       while the others present tag 9, and the barrier never closes.
+     - critical
+     - The mask changes only as a numbered change. Powers of different
+       tags are never added. A barrier closes after a timeout, leaves the
+       absent chain out and counts it. A chain with another tag is excluded
+       and sets a sticky error (Profile exchange).
+     - Bench runs mask, mismatch and silent.
+   * - R7
+     - A core reset alone left an AHB write half done, so HREADYOUT
+       stalled, or the core kept its defaults while the register read back
+       the new value. The input skid buffers left reset before the
+       partitions and raised ``fe<c>_ready`` too early.
+     - major
+     - Core-register accesses get ERROR while a core-in-reset flag is set
+       in ``hclk``. The core asks for its whole configuration after its
+       reset. The input ports take their reset from the last stage of the
+       reset pipeline (Resets of one domain, Configuration).
+     - Bench runs resets (each reset alone in mid-traffic, with an access
+       in the first cycle after it ends) and ahb.
+   * - R8
+     - The lockup latch at a partition chain's end opens at the falling
+       edge, so in shift at 10 ns a bit left the partition at about 5.6 ns
+       and could not cross 140 to 280 um of top wire by the 5.7 ns that the
+       4 ns output budget leaves.
+     - major
+     - Each partition chain's latch feeds a rising-edge flop at the top
+       that drives ``scan_out`` and counts in the chain's length (Scan).
+     - ``signoff`` timing in shift at both levels. The scan shift
+       simulation of the final netlist is not written yet.
+   * - R9
+     - Two 93 um partitions in a 285 um die left a 99 um spine. M7 is
+       vertical, so every east-west top wire runs in the spine, and a cut
+       through one 84 um profile SRAM offered about 1,690 tracks after
+       derating against about 1,860 wires (800 through, 1,060 engine
+       buses).
+     - critical
+     - Spine about 112 um tall, with corridors above and below the SRAM
+       row, and a die of about 304 x 311 um (Rondavel-CSM floorplan, Top
+       floorplan).
+     - Not covered yet, because no top floorplan has run. Its global-route
+       congestion map and overflow go into that run's record.
+   * - R10
+     - 250 ps from the port to a partition pin and 300 ps inside, counted
+       at SS without derate, came to about 603 ps with the 5% late derate
+       and the 25 ps of the port's driving cell, over the 595 ps cap.
+     - major
+     - Budgets are counted derated from the port with its driver: 225 ps
+       to the partition pin, 280 ps inside, 505 ps in all, and 90 ps left
+       for the gap between a partition's abstract and its routed tree
+       (Rondavel-CSM floorplan, Clock).
+     - Not covered yet, because the flat-timing script for insertion and
+       skew over the routed levels is not written. ``signoff`` clocks
+       judges each level alone.
+   * - R11
+     - Sized on its placed area, the partition's 54% lands at 57 to 62% on
+       the final database after 8 to 24% growth from scan, repair and the
+       clock tree.
+     - minor
+     - The core is sized for 15% growth, 145.6 x 97.2 um, and derived
+       again from the first placed run (Rondavel-CSM floorplan, Partition
+       outline).
+     - Not covered yet, because the CI script that holds the placed design
+       to the floorplan targets is not written. The outline script prints
+       its derivation on every run.
+   * - R12
+     - 0.7% to a partition and 1.7% to the top gave 2.4% at the workload's
+       power, which is exactly 3.0% at 1.25 times, where the requirement is
+       under 3%.
+     - minor
+     - 0.5% to a partition and 1.8% to the top, 2.3% at the workload and
+       2.9% at 1.25 times. Each bump goes to sign-off as its pad's
+       footprint on M9 (Rondavel-CSM floorplan, Power).
+     - ``signoff`` ir at both levels, with 0.5% and 1.8% in the limits.
+   * - M
+     - The first schedule left out the wait at the merge, which sends
+       whole estimates one after another. The last chain of a round waits
+       768 cycles for the port, so an estimate takes about 3,940 cycles at
+       four lanes, not 3,200.
+     - minor
+     - The schedule now includes the wait. 3,940 cycles still meets the
+       4,400 of the requirement (Schedule).
+     - Bench run workload, figure ``estimate_cycles`` against the 4,400
+       goal.
+   * - S1
+     - A detector that holds ``det_ready`` low for a while is legal. Chain
+       3, last of the merge's round, then reached the next barrier more
+       than 1,024 cycles late, the timeout closed the barrier without it,
+       and its powers were lost from that estimate.
+     - major
+     - The timeout runs only in cycles in which every missing participant
+       has no estimate in hand (``sts_busy`` low), so a chain that is
+       computing or waiting for the merge never stops a barrier (Profile
+       exchange, timeout).
+     - Bench run stalls.
+   * - S2
+     - A chain that missed one barrier had no way back. It stayed out of
+       step with the barriers, and when it came back it could add its
+       powers of one estimate to the others' powers of the next.
+     - critical
+     - Barriers match commands by estimate number. A chain excluded from
+       an estimate is answered alone with READs for the rest of it, and its
+       next estimate takes part again (Profile exchange, participants and
+       timeout).
+     - Bench runs silent and mismatch. N1 is the case of a whole missed
+       estimate.
+   * - S3
+     - After a core reset the first estimate ran on the reset
+       configuration, because the inputs opened before the configuration
+       came back from ``hclk``.
+     - major
+     - Every ``fe<c>_ready`` stays low until the configuration has come
+       back from ``hclk`` and been applied (Configuration, Resets of one
+       domain).
+     - Bench run resets.
+   * - S4
+     - A chain disabled in the mask stopped counting estimates. A BIST
+       request then waited for it to finish an estimate number that it
+       would never start.
+     - major
+     - The estimate count of every chain is kept at the top, and a chain
+       that a change enables takes the change's number for its next
+       estimate. The BIST drain waits for the enabled chains only, and a
+       disabled chain's input closes after its current estimate
+       (Configuration, Memory BIST).
+     - Bench runs mask and bist.
+   * - S5
+     - An AHB access in the first ``hclk`` cycle after ``hresetn`` rose
+       met a slave still held in reset by its synchronizer, and was lost
+       with an OKAY response.
+     - major
+     - The address-phase capture takes ``hresetn`` directly. An access in
+       that cycle is captured and held with ``ahb_hreadyout`` low until the
+       slave is out of reset, and then performed (Resets of one domain).
+     - Bench run resets.
+   * - S6
+     - MBIST_CTRL set while ``rst_n`` is low. The request is already high
+       when the core leaves reset, the core never sees it low and never
+       acknowledges, and the handshake is stuck.
+     - major
+     - A request already high when the core leaves reset is acknowledged
+       at once without a run and reported as ``not_run`` (Memory BIST, and
+       the interface's TAP and Where requests meet).
+     - Bench run resets, which leaves the start level high across a core
+       reset and checks ``not_run``.
+   * - N1
+     - Chain 3's front end never sends estimate 10, while chains 0 to 2 do.
+       The timeout excludes chain 3 from 10, but its own count stays at 10,
+       so it numbers the next estimate (the others' 11) as 10 and is
+       answered alone. It is still a participant of 11, so chains 0 to 2
+       wait at beat 0 until chain 3 has finished its estimate and the
+       timeout has run again, about 6,000 cycles an estimate against 4,400.
+       If chain 3 takes its following estimate first, it joins 11 with it
+       and adds powers of two estimates when the tags agree. Nothing brings
+       the count back.
+     - major
+     - Not handled. The specification needs a rule that realigns the count,
+       for example that a chain excluded by the timeout while idle counts
+       that estimate as missed. Until then only a mask change that disables
+       and enables the chain realigns it.
+     - Not covered yet, because the silent run keeps chain 3 silent
+       throughout.
+   * - N2
+     - Mask 0111, with chain 3 on the same tags as the others. Its commands
+       are answered alone with READs of its tag while chains 0 to 2
+       accumulate that tag, so each beat returns the word from before or
+       after that beat's write, depending on a few cycles. The same holds
+       for an excluded chain.
+     - minor
+     - The order is free, and such a chain's result for that estimate is
+       one of the two (Profile exchange, timeout). The interface's table of
+       requests that meet should carry the same row.
+     - Not covered yet, because the model stops on such a case as
+       timing-dependent, so the mask and mismatch runs avoid a shared tag.
+   * - N3
+     - Estimate numbers are 8 bits (``xp_estimate``, ``cfg_estimate``),
+       and the specification calls them older and newer without saying how
+       they wrap. Compared as plain unsigned numbers, estimate 0 after 255
+       is older than the current one, so every command is answered alone
+       and no profile is updated after about 256 estimates (0.9 ms), and a
+       change numbered just after the wrap applies to estimates already
+       started, as in R5.
+     - major
+     - Not handled. The specification should compare modulo 256, a number
+       being newer when the difference is 1 to 127.
+     - Not covered yet, because a wrap takes about a million cycles,
+       beyond the bench's time budget. A test of the comparison on its own
+       is the likely cover.
+   * - N4
+     - ``fe2_last`` arrives on beat 39. ``sts_framing`` is set, but the
+       specification does not say whether the estimate ends there or at
+       beat 255. If the partition counts beats and ``csm_ingress`` counts
+       ``in_last``, or the reverse, every later estimate of chain 2 starts
+       40 beats off and its numbers drift from the others'.
+     - minor
+     - Not handled. The specification should fix one rule for both, for
+       example that an estimate is always 256 beats and ``in_last`` only
+       sets the flag.
+     - Not covered yet, because no run sends a wrong ``in_last``.
+   * - N5
+     - ``rst_n`` falls while a configuration request from ``hclk`` is high.
+       The request is still high when the core leaves reset. A core side
+       that, as for BIST, acts only on a request seen low since its reset
+       never acknowledges, the fabric side never lowers the request, the
+       core's request for its configuration is never served, and every
+       ``fe<c>_ready`` stays low.
+     - major
+     - Not stated in the specification, which gives this rule for the BIST
+       handshake only. ``csm_cdc`` is written so that each side waits after
+       its own reset until the other has finished the handshake that the
+       reset cut short, and the specification should say so.
+     - Not covered yet, because no run resets the core inside a
+       configuration handshake.

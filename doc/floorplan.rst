@@ -1,0 +1,445 @@
+Rondavel-CSM floorplan
+======================
+
+The block is four identical hardened partitions (``csm_chain``) around a
+horizontal spine that holds the top's own logic. Each partition keeps its
+eight 256x32 SRAMs along its outer long edge and every pin on its inner long
+edge, facing the spine. The spine holds the input stage at its west end, the
+profile engine with its four 256x256 SRAMs in the middle, and the output
+merge at its east end. The function, clocks and modes are in the
+Rondavel-CSM specification. This document derives the sizes and margins
+behind the flow's floorplan, pin, clock and power grid scripts.
+
+Figures marked (estimate) rest on the first cell count, on the SRAMs'
+abstract and typical-only Liberty, or on a hand calculation. They are
+replaced by measured figures as runs come in, and the run records in runs/
+say which.
+
+Partition outline
+-----------------
+
+The first estimate of a partition is about 26,000 cells at about 0.16 um2
+each, and eight SRAMs of 8.36 x 42 um. On this kit the cell area grows by 8
+to 24% from the scan netlist to the routed database (repair, hold buffers,
+the clock tree), and the 54% utilization is judged on the final database, so
+we size the core for 15% growth.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - arithmetic
+     - result
+   * - cells as placed (estimate)
+     - 26,000 x 0.16 um2
+     - 4,160 um2
+   * - cells on the final database (estimate)
+     - 4,160 x 1.15
+     - 4,784 um2
+   * - SRAMs
+     - 8 x 8.36 x 42 um
+     - 2,809 um2
+   * - core at 54%
+     - (4,784 + 2,809) / 0.54
+     - 14,061 um2
+   * - core at 1:1.5
+     - height sqrt(14,061 / 1.5), width 1.5 times that
+     - 145.2 x 96.8 um
+   * - core on the grid
+     - height up to 180 row pairs of 0.54 um, width up to 337 steps of
+       0.432 um (the common grid of the site and the M5 tracks)
+     - 145.6 x 97.2 um, 14,151 um2
+   * - outline
+     - core plus 1.08 um on each side for the pins and the row ends
+     - 147.7 x 99.4 um
+
+At the ends of the kit's growth range the final utilization is
+(4,160 x 1.08 + 2,809) / 14,151 = 51.6% and (4,160 x 1.24 + 2,809) / 14,151
+= 56.3%, so either end stays within 2.6 points of 54%. Sized on its placed
+area alone (6,969 / 0.54 = 12,905 um2), the same partition would end at 57
+to 62%.
+
+The outline script repeats this derivation from the synthesized netlist on
+every run (cell area, the scan flops' extra area and the lockup latches,
+then the same growth and utilization) and prints each step. The outline is
+derived again from the first placed run, with its cell area in place of the
+estimate. That run's record in runs/ keeps the result, and the size is then
+frozen in the partition's flow configuration (``CHAIN_CORE_SIZE``), because
+the top floorplan depends on it.
+
+SRAM row
+--------
+
+In its own frame a partition has its pins on the south edge and its SRAMs
+along the north edge, the long edge away from the spine. The eight SRAMs
+stand upright (42 um tall) in one row. Set A (banks 0 to 3) starts at the
+west end and set B (banks 4 to 7) at the east end. The macro has all its
+pins on one 42 um side, so set A is mirrored about the y axis (MY) and set B
+is placed as drawn (R0), and every pin edge faces the middle of the row,
+where the crossbar and the butterfly sit. Neither set is flipped about the x
+axis. That keeps the read data pins at the south end of each pin edge,
+nearest the crossbar registers, and the clock, address and controls at the
+north end.
+
+Each SRAM has a 6 um channel on its pin side. Its 75 signal pins need about
+2.1 um of vertical tracks there (M3 and M5 give 48.6 tracks per um, less the
+router's 25%), and the rest holds the collar's muxes and the hold buffers of
+the SRAM inputs. A 1 um halo keeps rows off the other three sides.
+
+.. list-table::
+   :header-rows: 1
+
+   * - part of the row
+     - arithmetic
+     - width
+   * - SRAMs
+     - 8 x 8.36 um
+     - 66.9 um
+   * - pin channels
+     - 8 x 6 um
+     - 48.0 um
+   * - middle of the row, between the sets
+     - 145.6 - 114.9 um
+     - 30.7 um
+
+The row takes 42 um of the 97.2 um core height and leaves 55 um below it for
+the datapath and the registers along the pin edge. The partition's M5 and M6
+straps (4.32 um pitch) cross every SRAM, at least two of each net over each
+macro, so they reach its M4 supply bars without a ring.
+
+Partition pins
+--------------
+
+All 1,068 signal pins lie on the south edge, spread evenly over it less
+2 um at each corner: (147.7 - 4) / 1,067 = 0.135 um apart, on M5 tracks
+(0.048 um, so about 2.8 tracks a pin). One abstract serves all four
+positions, and the top mirrors the south pair about the x axis only, so the
+order from west to east is the same at all four.
+
+.. list-table::
+   :header-rows: 1
+
+   * - group, west to east
+     - pins
+     - reason for the place
+   * - ``in_*``, ``cfg_*``
+     - 155
+     - the ingress sits at the west end of the spine
+   * - ``rst_n``, ``test_mode``, ``scan_en``, ``bist_*``
+     - 14
+     - from the reset pipeline and the BIST controller in the spine
+   * - ``xp_*`` controls
+     - 22
+     - next to the exchange data
+   * - ``xp_data[i]`` beside ``xc_data[i]``, then the two noise buses
+     - 544
+     - the engine in the middle of the spine adds and returns each bit in
+       one slice
+   * - ``xc_valid``, ``xc_beat``, ``sts_*``
+     - 39
+     - status goes to the spine's middle
+   * - ``out_*``
+     - 281
+     - the merge sits at the east end of the spine
+   * - ``clk``
+     - 1
+     - the middle of the edge, where the top's tree arrives
+   * - ``scan_in[k]``, ``scan_out[k]``
+     - 12
+     - at the sixths of the edge, where the stitching starts and ends the
+       chains of each column of flops
+
+Top floorplan
+-------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - instance
+     - place
+     - orientation
+     - pin edge faces
+   * - ``u_chain0``
+     - north-west
+     - R0
+     - south
+   * - ``u_chain1``
+     - north-east
+     - R0
+     - south
+   * - ``u_chain2``
+     - south-west
+     - MX
+     - north
+   * - ``u_chain3``
+     - south-east
+     - MX
+     - north
+
+The south pair is mirrored about the x axis so that all four pin edges face
+the spine, and every partition keeps set A to the west. A partition routes
+M1 to M6, so over it the top has only M7, which is vertical. Every east-west
+top wire therefore runs in the spine, and north-south wires may cross a
+partition on M7.
+
+**Spine height.** The spine's height is set by the wires that cross a
+vertical cut through one of the profile SRAMs (33.25 x 84 um, upright, in a
+row on the spine's centre line). The SRAM blocks M1 to M4, so over its 84 um
+only M6 runs east-west, while the corridors above and below it have M2, M4
+and M6. With the kit's track pitches and the router's 25% derating, a spine
+of height h offers:
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - tracks per um of height
+     - where
+   * - M2
+     - 7 per 0.27 um row = 25.9
+     - corridors, h - 84
+   * - M4
+     - 1 / 0.048 = 20.8
+     - corridors, h - 84
+   * - M6
+     - 1 / 0.064 = 15.6
+     - the whole height, h
+
+capacity(h) = 0.75 x (15.6 h + 46.7 (h - 84)) tracks. The demand at the cut
+is about 800 wires of through traffic and about 1,060 of engine buses, 1,860
+in all (estimate). Counted from the interface, the through traffic is up to
+872 wires (the east pair's input streams and configuration, 2 x 155, and the
+west pair's output streams, 2 x 281), or 1,932 in all.
+
+.. list-table::
+   :header-rows: 1
+
+   * - spine height
+     - derated tracks
+     - use at 1,860 wires
+     - use at 1,932 wires
+   * - 99 um (the plan before its review)
+     - 1,686
+     - 110%
+     - 115%
+   * - 102.7 um (no spare)
+     - 1,860
+     - 100%
+     - 104%
+   * - 112 um
+     - 2,294
+     - 81%
+     - 84%
+
+We take 112 um, which leaves about a fifth of the derated tracks for the
+detours at the SRAMs' pin channels and the partitions' pin fields. That
+makes the corridors 14 um above and below the SRAM row. The cells need
+little of the spine: its 304 x 112 um less the four SRAMs (11,172 um2) is
+about 22,900 um2, against about 2,800 um2 of the top's 15,000 cells after
+15% growth (estimate). The congestion map and overflow of the first top
+floorplan confirm or correct this.
+
+**Die.** Width 2 x 147.7 + 8.5 = 304 um, with an 8.5 um channel between the
+partitions of each pair. The channel between ``u_chain2`` and ``u_chain3``
+carries the clock trunk with its buffers (about 3 um) and those of the 157
+south signals that do not cross a partition on M7 (3.3 um for all of them,
+at 48 derated vertical tracks per um on M3, M5 and M7). Height 2 x 99.4 +
+112 = 310.8 um. The partitions sit against the die edges, since no top wire
+runs along an edge, so no channel is wider than 8.5 um, inside the
+requirement's 12 um. The die is about 304 x 311 um, and its exact outline
+follows the frozen partition size.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - interface
+     - pins
+     - placement
+   * - west
+     - front end, ``fe0`` to ``fe3``
+     - 4 x 137 = 548
+     - within the spine's 112 um, on M4 and M6, 0.2 um apart, with ``fe0`` and
+       ``fe1`` in the north half, ``fe2`` and ``fe3`` in the south half
+   * - east
+     - detector, ``det_*``
+     - 283
+     - within the spine's 112 um, on M4 and M6
+   * - south
+     - ``clk``, ``rst_n``, AHB-Lite (88), TAP (5), test (62)
+     - 157
+     - about 20 um centred on the channel between ``u_chain2`` and
+       ``u_chain3``, ``clk`` at the middle, on M5 in the channel and M7 on
+       either side
+   * - north
+     - none
+     -
+     -
+
+The AHB slave, the configuration synchronizers, the TAP, the BIST
+controller and the reset synchronizers sit in the south corridor near the
+middle, where the south pins arrive.
+
+Clock
+-----
+
+The ``clk`` port is at the middle of the south edge. The trunk runs up the
+channel between ``u_chain2`` and ``u_chain3`` to the centre of the spine,
+155 um, and splits there as an H-tree: 78 um east and west, then 56 um north
+and south to the four partition clock pins at the middle of each pin edge,
+289 um from the port in all. Branches of the same first level run on to the
+two halves of the spine, whose ends are about 150 um from the centre.
+
+Insertion is counted from the ``clk`` port with its driving cell
+(``BUFx4_ASAP7_75t_R``), at SS (0.63 V, 100 C) with the 5% late derate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - part
+     - budget
+   * - port to a partition clock pin, top tree
+     - 225 ps
+   * - partition clock pin to any sink, partition tree
+     - 280 ps
+   * - both
+     - 505 ps
+   * - left of the 595 ps cap for the gap between a partition's abstract
+       and its routed tree
+     - 90 ps
+
+Counted without the derate, a split of 250 and 300 ps looks like 550 ps but
+is 550 x 1.05 + 25 = 603 ps once derated and driven, over the cap. That is
+why every figure here is counted derated.
+
+For the top's share, a plain repeater chain of four ``BUFx12f`` 72 um apart
+(288 um) on wire of 12 ohm and 0.17 fF per um, driven by the port's
+``BUFx4``, times at 173 ps in OpenSTA at SS with the late derate
+(estimate). The H-tree's branch loads and the balancing take part of the
+52 ps left. Inside a partition the farthest sink is about 73 + 97 = 170 um
+from the clock pin. A similar trunk covers that in about 100 to 130 ps,
+which leaves about 150 ps of the 280 ps for the clustering levels and leaf
+wires (estimate). The first tree of each level replaces both estimates.
+
+Skew stays within 100 ps over every flop and macro of the flat block. The
+top's own sinks are nearer the port than the partitions' sinks, so the top
+tree delays them to match, and for that it needs each partition's own
+insertion from the partition's timing model. An SRAM clock pin may lead its
+neighbouring flops by up to 40 ps. The SRAM inputs have 50 ps of hold (55 ps
+with the 10% derate on a typical-only model), and the lead removes most of
+the hold buffers on the 336 SRAM inputs of each partition. It costs the same
+40 ps of setup on those inputs and gives 40 ps to the read path.
+
+``hclk`` and ``tck`` have small trees of their own in the south corridor.
+
+Power
+-----
+
+Static IR drop is judged at the typical corner, 0.7 V, and the drops of the
+two levels add. The requirement is under 3% at 1.25 times the sustained
+workload's power.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - share at the workload
+     - at 0.7 V
+     - at 1.25 times
+   * - partition, from its M6 pins to its cells
+     - 0.5%
+     - 3.5 mV
+     - 0.625%
+   * - top, from the bumps to the partition pins and the spine's cells
+     - 1.8%
+     - 12.6 mV
+     - 2.25%
+   * - both
+     - 2.3%
+     - 16.1 mV
+     - 2.875%, under 3% by 0.9 mV
+
+**Power estimate.** The SRAMs count at no less than 1.5 mW for a 256x32 and
+5 mW for a 256x256, 32 x 1.5 + 4 x 5 = 68 mW. These figures are estimates.
+The kit's Liberty gives about 0.13 mW for either macro (128.9 uW of leakage
+and 1.345 fJ a clock edge), so nearly all of the SRAMs' power in sign-off is
+this floor. For the logic we take about 95 mW (estimate): at most 30,000
+flops at about 1 fJ a cycle at the clock pin and as much again in the tree,
+and 0.3 fJ a cycle for each of the other 89,000 cells, at 0.7 V and
+1.1 GHz. The block then draws about 163 mW, 233 mA, and a partition about
+33 mW, 47 mA (estimate). The workload's measured power replaces all of this.
+
+**Partition grid.** M1 and M2 follow the rows, and M5 and M6 straps at
+4.32 um pitch cross the whole core. The M6 straps are the partition's supply
+pins, and the top feeds the partition over them. The worst drop is at an
+SRAM: 1.5 mW at 0.7 V is 2.1 mA, which enters through about 20 crossings of
+the M5 and M6 straps over the macro at 11.8 ohm a cut, 1.3 mV, plus about
+0.2 mV in the M4 vias to its supply bars, about 1.5 mV of the 3.5 mV in
+all (estimate).
+
+**Top grid.** M8 runs east-west and M9 north-south, each with a VDD and a
+VSS strap 1 um wide every 10 um, and M7 stubs take both down to the
+partitions' M6 pins and to the spine's own grid. Bumps sit at 50 um pitch
+for each rail, 6 x 6 = 36 of each over the die, so each VDD bump serves a
+50 x 50 um cell and carries about 233 / 36 = 6.5 mA at the workload. The kit
+gives no resistance for M8 and M9, so sign-off takes M7's 0.40 ohm a square.
+A resistor-grid model of one bump cell, fed over a 20 um pad footprint
+(estimate), drops 2.0 mV, or 0.28%. Fed at a single point, the same cell
+drops about 9.4 mV, almost all of it where the current crowds into the
+feed, which is why each bump is given to sign-off as its pad's footprint on
+the M9 straps. That leaves about 10 mV of the top's 12.6 mV for the via
+stacks and the spine's lower grid.
+
+Port budgets
+------------
+
+Port budgets count from the mean clock arrival at the registers, with
+``BUFx4_ASAP7_75t_R`` driving every input and 10 fF on every output. What
+is left inside is the period less the budget and the 3% setup uncertainty.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - edge
+     - clock
+     - in
+     - out
+     - left inside
+   * - ``fe<c>_*``
+     - west
+     - ``clk``, 909 ps
+     - 410 ps
+     - 410 ps
+     - 909 - 410 - 27 = 472 ps
+   * - ``det_*``
+     - east
+     - ``clk``, 909 ps
+     - 455 ps
+     - 455 ps
+     - 909 - 455 - 27 = 427 ps
+   * - ``ahb_*``
+     - south
+     - ``hclk``, 2.5 ns
+     - 1.25 ns
+     - 1.1 ns
+     - 1.175 ns in, 1.325 ns out
+   * - ``tap_*``
+     - south
+     - ``tck``, 20 ns
+     - 8 ns
+     - 8 ns
+     - 11.4 ns in, and 10 - 8 - 0.6 = 1.4 ns out, because ``tap_tdo``
+       leaves on the falling edge
+   * - every port in shift, ``scan_in`` and ``scan_out`` included
+     - south for the scan ports
+     - 10 ns
+     - 4 ns
+     - 4 ns
+     - 5.7 ns, and 0.7 ns for ``tap_tdo``
+
+``ahb_hreadyout``, ``ahb_hrdata`` and ``ahb_hresp`` are driven from
+registers with no path from an AHB input, since such a path would have only
+2.5 - 1.25 - 1.1 - 0.075 = 0.075 ns. In func, capture and bist the scan ports carry no
+data, and each gets a budget in the project's constraints or a written
+exception.
