@@ -295,6 +295,10 @@ Where requests meet
    * - A chain arrives at a barrier after the timeout closed it
      - It is excluded from that estimate and answered alone with READs
        of the stored profile; its next estimate takes part again.
+   * - A chain answered alone reads the tag that the others are
+       accumulating in the same cycles
+     - It gets each word from before or after their write; the order is
+       free.
    * - A chain presents another tag than most chains at beat 0
      - It is excluded, its tag error is set and it is answered alone.
    * - Several chains finish an estimate while the merge is busy

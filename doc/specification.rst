@@ -13,9 +13,10 @@ MIMO detector and holds the AHB-Lite registers, the TAP and the memory BIST
 controller. The block is built in ASAP7 and closes at 1.1 GHz (909 ps) at SS,
 0.63 V, 100 C with 5% OCV.
 
-Ports and registers are given in the interface document (Rondavel-CSM
-interface). This document gives the function, the number formats, the
-schedule, the test structures and the floorplan.
+Ports and registers are given in the Rondavel-CSM interface document, and
+the floorplan, clock and power plans with their derived sizes in the
+Rondavel-CSM floorplan document. This document gives the function, the
+number formats, the schedule and the test structures.
 
 Levels and units
 ----------------
@@ -417,6 +418,25 @@ for its barriers. A chain that the change enables gets the number ``E`` for
 its next estimate, so all enabled chains stay on one count. A change that
 arrives while an earlier one is pending replaces it if no chain has started
 ``E`` yet, and waits otherwise.
+
+Estimate numbers are 8 bits and wrap. Two numbers are compared modulo 256:
+``a`` is at or after ``b`` when ``(a - b) mod 256`` is below 128. Enabled
+chains stay within two numbers of each other, so the comparison never
+meets the ambiguous half. An estimate is 256 beats by count.
+``fe<c>_last`` is checked against the count in the partition, and a
+mismatch sets the chain's framing error and changes nothing else.
+
+A chain whose front end skips an estimate would stay one number behind.
+To avoid that, ``csm_ingress`` numbers each new estimate of a chain with
+the later of the chain's own next number and the newest number that any
+enabled chain has begun. A chain in step is not affected, because no
+enabled chain can begin a newer estimate than its own next one until it
+has joined or been excluded from the exchange of the current one.
+
+If the core is reset while a configuration transfer is in flight, the
+``hclk`` side completes the four-phase cycle once the core side is back at
+zero, and then answers the core's reload request with the whole set, so
+the inputs always open again.
 
 After a core reset every ``fe<c>_ready`` stays low until the configuration
 has been received from ``hclk`` and applied.
