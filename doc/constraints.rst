@@ -1,0 +1,239 @@
+Constraints
+===========
+
+Each level has one SDC that the flow reads, ``constraints/csm_top.sdc`` and
+``constraints/csm_chain.sdc``, and one small file per sign-off mode that sets
+``test_mode`` and ``scan_en`` by case analysis and then sources it. Times are
+in ps and loads in fF, as the ASAP7 Liberty gives them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - ``test_mode``
+     - ``scan_en``
+     - clocks
+     - files
+   * - func
+     - 0
+     - 0
+     - ``clk`` 909 ps, ``hclk`` 2.5 ns, ``tck`` 20 ns, asynchronous
+     - ``csm_top_func.sdc``, ``csm_chain_func.sdc``
+   * - shift
+     - 1
+     - 1
+     - all three 10 ns, in phase, timed together
+     - ``csm_top_shift.sdc``, ``csm_chain_shift.sdc``
+   * - capture
+     - 1
+     - 0
+     - as func
+     - ``csm_top_capture.sdc``, ``csm_chain_capture.sdc``
+   * - bist
+     - 0
+     - 0
+     - as func
+     - ``csm_top_bist.sdc``, ``csm_chain_bist.sdc``
+
+In the flow both test controls are left free, so the scan paths (flop to
+``SI``) are timed and get hold repair along with the functional ones. The
+variable ``csm_mode`` selects the mode. ``csm_mode views`` is the flow's
+setting without port drivers, for writing a partition's timing views, since
+``write_timing_model`` would otherwise count the clock port's driving cell
+into every arc.
+
+Clocks
+------
+
+Every clock is created on its port. Setup uncertainty is 3% of the period,
+rounded up to 0.1 ps (27.3 ps on ``clk``, 75 ps on ``hclk``, 600 ps on
+``tck``, 300 ps in shift), and hold uncertainty is 8 ps. Cells and nets are
+derated by 5% early and late. The SRAM Liberty files have a typical view only,
+so ``fakeram7_256x32`` and ``fakeram7_256x256`` take 10% each way on their
+cell delays.
+
+In shift the three clocks come from one tester clock and are timed together,
+with no exception between them. The scan chains cross domains through lockup
+latches, which give half a period of hold margin. The functional crossings
+(a ``tck`` flop into a ``csm_sync`` in ``clk``, say) are also hold-checked in
+shift, on the ``D`` pin that the scan mux does not select, so the ``hclk``
+and ``tck`` trees must be balanced to the ``clk`` tree's insertion, or the
+flow must repair hold under the shift SDC as well.
+
+Top ports
+---------
+
+Port budgets count from the mean clock arrival at the registers
+(``at_mean_arrival`` of the sign-off package), so the flow sources the SDC
+again once the tree is built. Every input is driven by ``BUFx4_ASAP7_75t_R``
+and every output has a 10 fF load. Minimum delays are 0 on both sides.
+
+.. list-table::
+   :header-rows: 1
+
+   * - interface
+     - ports
+     - clock
+     - input, output (ps)
+     - shift (ps)
+   * - front end, west
+     - ``fe<c>_*``
+     - ``clk``
+     - 410, 410
+     - 4,000, 4,000
+   * - detector, east
+     - ``det_*``
+     - ``clk``
+     - 455, 455
+     - 4,000, 4,000
+   * - AHB-Lite, south
+     - ``ahb_*``
+     - ``hclk``
+     - 1,250, 1,100
+     - 4,000, 4,000
+   * - TAP, south
+     - ``tap_tms``, ``tap_tdi``, ``tap_tdo``
+     - ``tck``
+     - 8,000, 8,000
+     - 4,000, 4,000
+   * - scan, south
+     - ``scan_in``, ``scan_out``
+     - ``clk``
+     - 250, 250
+     - 4,000, 4,000
+   * - resets
+     - ``rst_n``, ``hresetn``, ``trst_n``
+     - own domain
+     - bound, see below
+     - 4,000 in
+
+``tap_tdo`` leaves on the falling edge of ``tck`` (a falling-edge flop in the
+TAP) and is strobed on the rising edge, so its output delay is against the
+rising edge and the path has half a period.
+
+The scan ports carry no data outside shift. Rather than cut them, we give
+them a budget of our own in ``signoff/csm_top.toml``: 250 ps each way against
+``clk``. That leaves the top 632 ps for the route from a chain's last flop in
+the spine to the south edge, which is up to about 300 um. Every path to and
+from the scan ports therefore stays timed in every mode.
+
+Exceptions
+----------
+
+There is no multicycle path and no false path inside one clock. Each line
+below has its reason written right above it in the SDC.
+
+.. list-table::
+   :header-rows: 1
+
+   * - exception
+     - modes
+     - reason
+   * - ``set_case_analysis`` on ``test_mode`` and ``scan_en``
+     - all four
+     - they are static in each mode and set it
+   * - ``set_max_delay -ignore_clock_latency`` of one period and
+       ``set_false_path -hold`` from ``rst_n`` (909 ps), ``hresetn``
+       (2.5 ns), ``trst_n`` (20 ns)
+     - func, capture, bist
+     - each reset is asserted asynchronously and released through a
+       ``csm_sync`` of its domain; in capture the synchronizers are bypassed
+       and the bound still holds the port's fanout to one period
+   * - the same between ``hclk`` and ``clk``, both ways, 909 ps
+     - func, capture, bist
+     - configuration and status cross through ``csm_cdc``'s four-phase
+       handshakes, which hold the data for two synchronizer delays; the bound
+       keeps each bus's skew under one core cycle
+   * - the same between ``tck`` and ``clk``, both ways, 909 ps
+     - func, capture, bist
+     - the BIST request, its acknowledge and the status cross through
+       ``csm_sync`` and a four-phase handshake
+   * - ``set_max_delay`` of 10 ns and ``set_false_path -hold`` from
+       ``test_mode`` and ``scan_en``
+     - flow only
+     - the tester changes them only between shift and capture, a shift
+       period from any clock edge; sign-off holds them by case analysis
+
+The crossings keep a bound rather than a clock group or a full false path,
+since either of those would leave a crossing with no limit at all.
+
+Partition budgets
+-----------------
+
+Every path across a partition's pin edge runs from a flop, over a spine wire,
+to a flop. The budgets of ``csm_chain`` follow from the top's floorplan:
+
+* the die is about 304 x 310 um, with the four 145 x 97 um partitions in the
+  corners and a spine about 112 um tall through the middle;
+* each partition's pins lie on the long edge that faces the spine, with its
+  clock pin in the middle of that edge;
+* the top's boundary registers stand in the spine next to the interface they
+  serve (ingress at the west end, merge at the east end, profile engine in
+  the middle), and the ingress adds a register stage towards the east
+  partitions;
+* so a pin reaches its top register within about 56 um vertically and 90 um
+  along the spine, about 150 um in all, on M5 or M7 up and M4 or M6 along.
+
+We timed the pieces with OpenSTA on the SS Liberty (LVT flops and buffers,
+5% derates), with each wire as an RC ladder at the platform's M5 figures
+(19.3 ohm and 0.172 fF a micron, the slowest of the routing layers used) and
+a ``BUFx4`` every 50 um.
+
+.. list-table::
+   :header-rows: 1
+
+   * - piece
+     - arrival or need (ps)
+   * - top flop, 150 um with repeaters, at the partition pin
+     - 213
+   * - the same for ``xc_*``, broadcast to all four partitions
+     - 223
+   * - partition input buffer, setup and uncertainty after its pin
+     - 100, plus about 100 where one pin enables a 256-bit register
+   * - partition flop and output buffer, at its pin
+     - 113
+   * - 150 um with repeaters, setup and uncertainty at the top flop
+     - 171
+   * - chain-end latch (opens at the falling edge) and buffer, at the pin
+     - 573
+
+A path across the edge needs about 280 to 420 ps of the 909 ps, and we split the rest
+about evenly between the levels.
+
+.. list-table::
+   :header-rows: 1
+
+   * - pins
+     - modes
+     - input (ps)
+     - output (ps)
+     - top's margin
+     - partition's margin
+   * - every functional pin, ``rst_n``, ``scan_in``
+     - func, capture, bist
+     - 450
+     - 450
+     - 227 in, 278 out
+     - 257 in (after a fanout), 319 out
+   * - ``scan_out``
+     - func, capture, bist
+     -
+     - 200
+     - 173 for the wire and setup of a flop beside the pin
+     - 109
+   * - every pin
+     - shift
+     - 5,000
+     - 2,000
+     - 600 in, about 1.5 ns out
+     - over 4 ns in, 2.58 ns out
+
+The input budget covers the top's scan route too: the ``scan_in`` port's
+4 ns plus up to about 300 um from the south edge is under 5 ns. The chain-end
+latch opens at the falling edge, so outside shift ``scan_out`` leaves only
+200 ps for the top, enough for the ``scan_out`` flop that the top places
+beside each partition's pin. Minimum delays are 0, so each partition closes
+hold against an input that changes at its own mean clock arrival, and the top
+needs no hold repair on the wires into a partition. The margins include the
+skew between the levels' trees, which the flat timing holds within 100 ps.
+The entries stand in ``signoff/csm_chain.toml`` as ``[[timing.port]]``.

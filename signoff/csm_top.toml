@@ -1,0 +1,89 @@
+# Rondavel-CSM top level (csm_top)
+include = "signoff/csm_top.limits.toml"
+design = "designs/csm_top.json"
+
+# The top's tools run several times as long as a partition's
+patience = 4
+
+[vars]
+results = "build/flow/csm_top/results/asap7/csm_top/base"
+chain = "build/flow/csm_chain/results/asap7/csm_chain/base"
+
+[files]
+synth = "$results/1_2_yosys.v"
+odb = "$results/6_final.odb"
+gds = "$results/6_final.gds"
+
+# Modes
+[[mode]]
+name = "func"
+sdc = ["constraints/csm_top_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/csm_top_shift.sdc"]
+
+[[mode]]
+name = "capture"
+sdc = ["constraints/csm_top_capture.sdc"]
+
+[[mode]]
+name = "bist"
+sdc = ["constraints/csm_top_bist.sdc"]
+
+# The scan ports carry no data outside shift. They keep a core-clock budget
+# there so that every path to and from them stays timed.
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func", "capture", "bist"]
+input_ns = [0.0, 0.25]
+output_ns = [0.0, 0.25]
+
+# Macros
+[[macro]]
+name = "fakeram7_256x32"
+model = ["sim/fakeram7_256x32.sv"]
+
+[[macro]]
+name = "fakeram7_256x256"
+model = ["sim/fakeram7_256x256.sv"]
+
+[[macro]]
+name = "csm_chain"
+lef = "$chain/csm_chain.lef"
+gds = "$chain/6_final.gds"
+lib = { slow = "$chain/csm_chain_slow.lib", typical = "$chain/csm_chain_typical.lib", fast = "$chain/csm_chain_fast.lib" }
+
+# Scan is stitched by placement, after synthesis
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the chains are stitched after global placement, so only the layout has them"
+
+[[allow]]
+what = "latch"
+names = ["*lockup*"]
+reason = "lockup latches where a chain changes clock domain"
+
+# Resets
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "hresetn", "trst_n"]
+modes = ["func", "bist"]
+reason = "each reset is asserted with its port and released through a csm_sync of its domain; the flops have synchronous resets, so the port also reaches their reset logic through csm_reset's AND"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "hresetn", "trst_n"]
+modes = ["capture"]
+reason = "test mode bypasses the release synchronizers, and the tester drives each reset as a plain input"
+
+# Configuration, hclk to clk
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cdc.*"]
+reason = "request and acknowledge of csm_cdc's four-phase handshakes, through csm_sync"
+
+[power]
+macro_mw = { fakeram7_256x32 = 1.5, fakeram7_256x256 = 5.0 }
