@@ -1,0 +1,482 @@
+// Radix-4 butterfly and twiddle pipeline, one butterfly a cycle. A token
+// issued with the read request follows the data: operand selection (read
+// word, extended tone or windowed tap), the butterfly adders with the stage
+// scaling, two 16x8 partial products per real multiply, and the rounded,
+// saturated sum that becomes the write request. Lane 0 never needs a
+// twiddle. The same multipliers square samples for the tap-power pass and,
+// in the last inverse stage, lane 3 squares the noise tap of the butterfly
+// while its own output bypasses the multiplier.
+module csm_fft (
+  input  logic                clk,
+  input  logic                rst_n,
+  input  logic                scan_en,
+
+  // Issue, in the cycle of the read request
+  input  logic                issue_valid,
+  input  logic                issue_power,
+  input  logic                issue_dc,
+  input  logic [2:0]          issue_stage,
+  input  logic [7:0]          issue_butterfly,
+  input  logic                issue_inverse,
+  input  logic                issue_window,
+  input  logic                issue_noise,
+  input  logic                issue_write_set,
+
+  // Read stage, three cycles after issue
+  input  logic [3:0][31:0]    read_data,
+  input  logic [3:0]          extend_replace,
+  input  logic [3:0][31:0]    extend_value,
+  output logic                window_lane3,
+
+  // Windowed tap, two cycles after the read stage
+  input  logic [31:0]         window_data,
+
+  // Write request
+  output logic                write_valid,
+  output logic                write_set,
+  output logic [2:0]          write_stage,
+  output logic [7:0]          write_butterfly,
+  output logic                write_reverse,
+  output logic                write_flat,
+  output logic [7:0]          write_flat_address,
+  output logic [1:0]          write_flat_base,
+  output logic [3:0]          write_lane_mask,
+  output logic [3:0][31:0]    write_data,
+
+  // Power of the noise tap, last inverse stage
+  output logic                noise_valid,
+  output logic [15:0]         noise_power,
+
+  output logic                busy
+);
+
+  typedef struct packed {
+    logic       valid;
+    logic       power;
+    logic       dc;
+    logic [2:0] stage;
+    logic [7:0] butterfly;
+    logic       inverse;
+    logic       window;
+    logic       noise;
+    logic       write_set;
+  } token_t;
+
+  token_t issue_token;
+  token_t access_token;
+  token_t data_token;
+  token_t read_token;
+  token_t weight_token;
+  token_t windowed_token;
+  token_t operand_token;
+  token_t butterfly_token;
+  token_t scaled_token;
+  token_t product_token;
+  token_t sum_token;
+
+  logic            data_clk;
+  logic            data_enable;
+
+  // Operand stage
+  logic [3:0][31:0] operand;
+
+  // Butterfly stage 1: t values, 17 bits a component
+  logic [3:0][16:0] t_real;
+  logic [3:0][16:0] t_imaginary;
+  logic [3:0][16:0] t_real_next;
+  logic [3:0][16:0] t_imaginary_next;
+  logic [3:1][2:0]  octant;
+  logic [3:1][7:0]  angle;
+  logic [3:1][2:0]  octant_next;
+  logic [3:1][7:0]  angle_next;
+
+  // Butterfly stage 2: scaled outputs and twiddles
+  logic [3:0][15:0] y_real;
+  logic [3:0][15:0] y_imaginary;
+  logic [3:0][15:0] y_real_next;
+  logic [3:0][15:0] y_imaginary_next;
+  logic [3:1][15:0] w_real;
+  logic [3:1][15:0] w_imaginary;
+  logic [3:1][15:0] w_real_next;
+  logic [3:1][15:0] w_imaginary_next;
+
+  // Partial products: lane, real multiply, byte
+  logic [3:1][3:0][1:0][23:0] partial;
+  logic [3:1][3:0][1:0][23:0] partial_next;
+  logic [3:1][3:0][15:0]      multiplicand;
+  logic [3:1][3:0][15:0]      multiplier;
+  logic [31:0]                lane0_delay;
+  logic [31:0]                lane3_delay;
+
+  // Sum stage
+  logic [3:0][31:0] sum_data;
+  logic [3:0][31:0] sum_data_next;
+  logic [15:0]      noise_power_next;
+  logic [7:0]       power_group;
+
+  // Token pipeline
+  always_comb begin
+    issue_token.valid = issue_valid;
+    issue_token.power = issue_power;
+    issue_token.dc = issue_dc;
+    issue_token.stage = issue_stage;
+    issue_token.butterfly = issue_butterfly;
+    issue_token.inverse = issue_inverse;
+    issue_token.window = issue_window;
+    issue_token.noise = issue_noise;
+    issue_token.write_set = issue_write_set;
+  end
+
+  // Window tokens take two more cycles for the weight multiply, and never
+  // meet other tokens, since passes are separated by a drain.
+  always_comb begin
+    operand_token = windowed_token;
+    if (!windowed_token.valid) begin
+      operand_token = read_token;
+      operand_token.valid = read_token.valid && !read_token.window && !read_token.dc;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    access_token <= issue_token;
+    data_token <= access_token;
+    read_token <= data_token;
+    weight_token <= read_token;
+    weight_token.valid <= read_token.valid && read_token.window;
+    windowed_token <= weight_token;
+    butterfly_token <= operand_token;
+    scaled_token <= butterfly_token;
+    product_token <= scaled_token;
+    sum_token <= product_token;
+    if (!rst_n) begin
+      access_token.valid <= 1'b0;
+      data_token.valid <= 1'b0;
+      read_token.valid <= 1'b0;
+      weight_token.valid <= 1'b0;
+      windowed_token.valid <= 1'b0;
+      butterfly_token.valid <= 1'b0;
+      scaled_token.valid <= 1'b0;
+      product_token.valid <= 1'b0;
+      sum_token.valid <= 1'b0;
+    end
+  end
+
+  assign busy = access_token.valid || data_token.valid || read_token.valid || weight_token.valid
+                || windowed_token.valid || butterfly_token.valid || scaled_token.valid
+                || product_token.valid || sum_token.valid;
+
+  assign window_lane3 = read_token.butterfly[7:6] == 2'd3;
+
+  // Datapath clock
+  assign data_enable = operand_token.valid || butterfly_token.valid || scaled_token.valid
+                       || product_token.valid;
+
+  csm_clock_gate u_data_gate (
+    .clk(clk),
+    .enable(data_enable),
+    .scan_en(scan_en),
+    .gclk(data_clk)
+  );
+
+  // Operands: windowed tap alone on its lane, or read word, or extended tone
+  always_comb begin
+    logic windowed_lane3;
+    windowed_lane3 = windowed_token.butterfly[7:6] == 2'd3;
+    for (int q = 0; q < 4; q++) begin
+      if (windowed_token.valid) begin
+        operand[q] = '0;
+        if ((q == 0 && !windowed_lane3) || (q == 3 && windowed_lane3)) begin
+          operand[q] = window_data;
+        end
+      end else if (extend_replace[q]) begin
+        operand[q] = extend_value[q];
+      end else begin
+        operand[q] = read_data[q];
+      end
+    end
+  end
+
+  // Butterfly stage 1
+  always_comb begin
+    for (int q = 0; q < 4; q++) begin
+      t_real_next[q] = 17'(signed'(operand[q][31:16]));
+      t_imaginary_next[q] = 17'(signed'(operand[q][15:0]));
+    end
+    if (!operand_token.power) begin
+      t_real_next[0] = 17'(signed'(operand[0][31:16])) + 17'(signed'(operand[2][31:16]));
+      t_imaginary_next[0] = 17'(signed'(operand[0][15:0])) + 17'(signed'(operand[2][15:0]));
+      t_real_next[1] = 17'(signed'(operand[0][31:16])) - 17'(signed'(operand[2][31:16]));
+      t_imaginary_next[1] = 17'(signed'(operand[0][15:0])) - 17'(signed'(operand[2][15:0]));
+      t_real_next[2] = 17'(signed'(operand[1][31:16])) + 17'(signed'(operand[3][31:16]));
+      t_imaginary_next[2] = 17'(signed'(operand[1][15:0])) + 17'(signed'(operand[3][15:0]));
+      t_real_next[3] = 17'(signed'(operand[1][31:16])) - 17'(signed'(operand[3][31:16]));
+      t_imaginary_next[3] = 17'(signed'(operand[1][15:0])) - 17'(signed'(operand[3][15:0]));
+    end
+  end
+
+  // Twiddle index of output q is q * j * 4^s, folded into the first octant
+  always_comb begin
+    logic [7:0] scaled_index;
+    scaled_index = operand_token.butterfly << (2 * operand_token.stage);
+    for (int q = 1; q < 4; q++) begin
+      logic [9:0] index;
+      index = 10'(scaled_index) * 10'(q);
+      octant_next[q] = index[9:7];
+      angle_next[q] = index[7] ? 8'd128 - 8'(index[6:0]) : 8'(index[6:0]);
+    end
+  end
+
+  always_ff @(posedge data_clk) begin
+    t_real <= t_real_next;
+    t_imaginary <= t_imaginary_next;
+    octant <= octant_next;
+    angle <= angle_next;
+  end
+
+  // Butterfly stage 2: a +/- b, rounded and scaled, saturated
+  function automatic logic [15:0] scaled_sum(input logic [16:0] a, input logic [16:0] b,
+                                             input logic subtract, input logic inverse);
+    logic [18:0] extended_a;
+    logic [18:0] extended_b;
+    logic [18:0] constant;
+    logic [18:0] partial_sum;
+    logic [18:0] partial_carry;
+    logic [18:0] total;
+    logic [18:0] shifted;
+
+    extended_a = 19'(signed'(a));
+    extended_b = subtract ? ~19'(signed'(b)) : 19'(signed'(b));
+    constant = {17'd0, inverse, subtract};
+    partial_sum = extended_a ^ extended_b ^ constant;
+    partial_carry = ((extended_a & extended_b) | (extended_a & constant) | (extended_b & constant)) << 1;
+    total = partial_sum + partial_carry;
+    shifted = inverse ? 19'(signed'(total[18:2])) : total;
+    if (signed'(shifted) > 19'sd32767) begin
+      return 16'h7fff;
+    end
+    if (signed'(shifted) < -19'sd32768) begin
+      return 16'h8000;
+    end
+    return shifted[15:0];
+  endfunction
+
+  always_comb begin
+    logic inverse;
+    inverse = butterfly_token.inverse;
+    for (int q = 0; q < 4; q++) begin
+      y_real_next[q] = t_real[q][15:0];
+      y_imaginary_next[q] = t_imaginary[q][15:0];
+    end
+    if (!butterfly_token.power) begin
+      y_real_next[0] = scaled_sum(t_real[0], t_real[2], 1'b0, inverse);
+      y_imaginary_next[0] = scaled_sum(t_imaginary[0], t_imaginary[2], 1'b0, inverse);
+      y_real_next[2] = scaled_sum(t_real[0], t_real[2], 1'b1, inverse);
+      y_imaginary_next[2] = scaled_sum(t_imaginary[0], t_imaginary[2], 1'b1, inverse);
+      // y1 = t1 + j*t3 and y3 = t1 - j*t3 for the inverse, the other way for the forward
+      y_real_next[1] = scaled_sum(t_real[1], t_imaginary[3], inverse, inverse);
+      y_imaginary_next[1] = scaled_sum(t_imaginary[1], t_real[3], !inverse, inverse);
+      y_real_next[3] = scaled_sum(t_real[1], t_imaginary[3], !inverse, inverse);
+      y_imaginary_next[3] = scaled_sum(t_imaginary[1], t_real[3], inverse, inverse);
+    end
+  end
+
+  // Twiddles from the octant table
+  for (genvar q = 1; q < 4; q++) begin : g_twiddle
+    logic [14:0] cosine;
+    logic [13:0] sine;
+    logic        swap;
+    logic        negate_real;
+    logic        negate_imaginary;
+    logic [15:0] magnitude_real;
+    logic [15:0] magnitude_imaginary;
+
+    csm_twiddle_rom u_rom (
+      .angle(angle[q]),
+      .cosine(cosine),
+      .sine(sine)
+    );
+
+    assign swap = octant[q][0] ^ octant[q][1];
+    assign negate_real = octant[q][1] ^ octant[q][2];
+    assign negate_imaginary = octant[q][2] ^ !butterfly_token.inverse;
+    assign magnitude_real = swap ? 16'(sine) : 16'(cosine);
+    assign magnitude_imaginary = swap ? 16'(cosine) : 16'(sine);
+    assign w_real_next[q] = negate_real ? -magnitude_real : magnitude_real;
+    assign w_imaginary_next[q] = negate_imaginary ? -magnitude_imaginary : magnitude_imaginary;
+  end
+
+  always_ff @(posedge data_clk) begin
+    y_real <= y_real_next;
+    y_imaginary <= y_imaginary_next;
+    w_real <= w_real_next;
+    w_imaginary <= w_imaginary_next;
+  end
+
+  // Multiplier operands. Lanes 1 and 2 square two taps in the power pass
+  // (1 and 0 on lane 1, 3 and 2 on lane 2, high word first), and lane 3
+  // squares the noise tap of the last inverse stage, lane 1 or 2.
+  always_comb begin
+    logic       noise_lane1;
+    logic [3:1] square_high;
+    logic [3:1] square_low;
+    noise_lane1 = scaled_token.butterfly[1:0] >= 2'd2;
+    square_high[1] = scaled_token.power;
+    square_high[2] = scaled_token.power;
+    square_high[3] = scaled_token.noise;
+    square_low[1] = scaled_token.power;
+    square_low[2] = scaled_token.power;
+    square_low[3] = 1'b0;
+    for (int q = 1; q < 4; q++) begin
+      multiplicand[q][0] = y_real[q];
+      multiplicand[q][1] = y_imaginary[q];
+      multiplicand[q][2] = y_real[q];
+      multiplicand[q][3] = y_imaginary[q];
+    end
+    if (scaled_token.power) begin
+      multiplicand[1][2] = y_real[0];
+      multiplicand[1][3] = y_imaginary[0];
+      multiplicand[2][0] = y_real[3];
+      multiplicand[2][1] = y_imaginary[3];
+    end
+    if (scaled_token.noise) begin
+      multiplicand[3][0] = noise_lane1 ? y_real[1] : y_real[2];
+      multiplicand[3][1] = noise_lane1 ? y_imaginary[1] : y_imaginary[2];
+    end
+    for (int q = 1; q < 4; q++) begin
+      multiplier[q][0] = square_high[q] ? multiplicand[q][0] : w_real[q];
+      multiplier[q][1] = square_high[q] ? multiplicand[q][1] : w_imaginary[q];
+      multiplier[q][2] = square_low[q] ? multiplicand[q][2] : w_imaginary[q];
+      multiplier[q][3] = square_low[q] ? multiplicand[q][3] : w_real[q];
+    end
+  end
+
+  for (genvar q = 1; q < 4; q++) begin : g_lane
+    for (genvar k = 0; k < 4; k++) begin : g_product
+      csm_multiplier #(.SIGNED_BYTE(1'b0)) u_low (
+        .operand(multiplicand[q][k]),
+        .byte_operand(multiplier[q][k][7:0]),
+        .product(partial_next[q][k][0])
+      );
+
+      csm_multiplier #(.SIGNED_BYTE(1'b1)) u_high (
+        .operand(multiplicand[q][k]),
+        .byte_operand(multiplier[q][k][15:8]),
+        .product(partial_next[q][k][1])
+      );
+    end
+  end
+
+  always_ff @(posedge data_clk) begin
+    partial <= partial_next;
+    lane0_delay <= {y_real[0], y_imaginary[0]};
+    lane3_delay <= {y_real[3], y_imaginary[3]};
+  end
+
+  // Sum of two real products from their four partial products. The twiddle
+  // form rounds at bit 14 and saturates to signed; the square form drops the
+  // power shift and saturates to unsigned.
+  function automatic logic [15:0] product_sum(input logic [23:0] a_low, input logic [23:0] a_high,
+                                              input logic [23:0] b_low, input logic [23:0] b_high,
+                                              input logic subtract, input logic square);
+    logic [33:0] term [4];
+    logic [33:0] constant;
+    logic [33:0] sum1;
+    logic [33:0] carry1;
+    logic [33:0] sum2;
+    logic [33:0] carry2;
+    logic [33:0] sum3;
+    logic [33:0] carry3;
+    logic [33:0] total;
+    logic [19:0] rounded;
+
+    term[0] = 34'(signed'(a_low));
+    term[1] = 34'(signed'(a_high)) << 8;
+    term[2] = 34'(signed'(b_low));
+    term[3] = 34'(signed'(b_high)) << 8;
+    if (subtract) begin
+      term[2] = ~term[2];
+      term[3] = ~term[3];
+    end
+    constant = square ? 34'd0 : 34'd8192;
+    if (subtract) begin
+      constant = constant + 34'd2;
+    end
+
+    // Carry-save reduction, then one carry-propagate adder
+    sum1 = term[0] ^ term[1] ^ term[2];
+    carry1 = ((term[0] & term[1]) | (term[0] & term[2]) | (term[1] & term[2])) << 1;
+    sum2 = sum1 ^ carry1 ^ term[3];
+    carry2 = ((sum1 & carry1) | (sum1 & term[3]) | (carry1 & term[3])) << 1;
+    sum3 = sum2 ^ carry2 ^ constant;
+    carry3 = ((sum2 & carry2) | (sum2 & constant) | (carry2 & constant)) << 1;
+    total = sum3 + carry3;
+
+    if (square) begin
+      if ((total >> (csm_pkg::POWER_SHIFT + 16)) != '0) begin
+        return 16'hffff;
+      end
+      return total[csm_pkg::POWER_SHIFT +: 16];
+    end
+    rounded = total[33:14];
+    if (signed'(rounded) > 20'sd32767) begin
+      return 16'h7fff;
+    end
+    if (signed'(rounded) < -20'sd32768) begin
+      return 16'h8000;
+    end
+    return rounded[15:0];
+  endfunction
+
+  always_comb begin
+    logic [3:1] square_high;
+    logic [3:1] square_low;
+    square_high[1] = product_token.power;
+    square_high[2] = product_token.power;
+    square_high[3] = product_token.noise;
+    square_low[1] = product_token.power;
+    square_low[2] = product_token.power;
+    square_low[3] = 1'b0;
+    sum_data_next[0] = lane0_delay;
+    for (int q = 1; q < 4; q++) begin
+      sum_data_next[q][31:16] = product_sum(partial[q][0][0], partial[q][0][1],
+                                            partial[q][1][0], partial[q][1][1],
+                                            !square_high[q], square_high[q]);
+      sum_data_next[q][15:0] = product_sum(partial[q][2][0], partial[q][2][1],
+                                           partial[q][3][0], partial[q][3][1],
+                                           1'b0, square_low[q]);
+    end
+    noise_power_next = sum_data_next[3][31:16];
+    if (product_token.noise) begin
+      sum_data_next[3] = lane3_delay;
+    end
+  end
+
+  always_ff @(posedge data_clk) begin
+    sum_data <= sum_data_next;
+    noise_power <= noise_power_next;
+  end
+
+  always_ff @(posedge clk) begin
+    noise_valid <= product_token.valid && product_token.noise;
+    if (!rst_n) begin
+      noise_valid <= 1'b0;
+    end
+  end
+
+  // Write request. A power group g (taps 4g to 4g + 3) was read as butterfly
+  // g - 16 of the last forward stage; its two words go to banks 2*g[0] and
+  // 2*g[0] + 1 at address {g[5:2], g[1]}, tap 2w in the low half of word w.
+  assign power_group = sum_token.butterfly + 8'd16;
+
+  assign write_valid = sum_token.valid;
+  assign write_set = sum_token.write_set;
+  assign write_stage = sum_token.stage;
+  assign write_butterfly = sum_token.butterfly;
+  assign write_reverse = !sum_token.inverse;
+  assign write_flat = sum_token.power;
+  assign write_flat_address = {3'd0, power_group[5:2], power_group[1]};
+  assign write_flat_base = power_group[0] ? 2'd1 : 2'd3;
+  assign write_lane_mask = sum_token.power ? 4'b0110 : 4'b1111;
+  assign write_data = sum_data;
+
+endmodule

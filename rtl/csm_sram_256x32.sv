@@ -1,0 +1,49 @@
+// Collar of one 256x32 SRAM macro: a BIST mux on every input and, in test
+// mode, a bypass that keeps the macro disabled and returns an XOR of the
+// selected inputs as read data, so the logic on both sides stays testable.
+module csm_sram_256x32 (
+  input  logic        clk,
+  input  logic        test_mode,
+  input  logic        bist_select,
+  input  logic        bist_ce,
+  input  logic        bist_we,
+  input  logic [7:0]  bist_addr,
+  input  logic [31:0] bist_wdata,
+  input  logic        ce,
+  input  logic        we,
+  input  logic [7:0]  addr,
+  input  logic [31:0] wdata,
+  output logic [31:0] rdata
+);
+
+  logic        select_ce;
+  logic        select_we;
+  logic [7:0]  select_addr;
+  logic [31:0] select_wdata;
+  logic        macro_ce;
+  logic [31:0] macro_rdata;
+  logic [31:0] bypass_word;
+
+  // BIST mux
+  assign select_ce = bist_select ? bist_ce : ce;
+  assign select_we = bist_select ? bist_we : we;
+  assign select_addr = bist_select ? bist_addr : addr;
+  assign select_wdata = bist_select ? bist_wdata : wdata;
+
+  // Test mode holds the macro disabled
+  assign macro_ce = select_ce & ~test_mode;
+
+  fakeram7_256x32 u_macro (
+    .rd_out(macro_rdata),
+    .addr_in(select_addr),
+    .we_in(select_we),
+    .wd_in(select_wdata),
+    .clk(clk),
+    .ce_in(macro_ce)
+  );
+
+  // Bypass word: address, write enable and chip enable in the ten top bits
+  assign bypass_word = select_wdata ^ {select_addr, select_we, select_ce, 22'd0};
+  assign rdata = test_mode ? bypass_word : macro_rdata;
+
+endmodule
