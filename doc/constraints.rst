@@ -114,7 +114,7 @@ rising edge and the path has half a period.
 The scan ports carry no data outside shift. Rather than cut them, we give
 them a budget of our own in ``signoff/csm_top.toml``: 250 ps each way against
 ``clk``. That leaves the top 632 ps for the route from a chain's last flop in
-the spine to the south edge, which is up to about 300 um. Every path to and
+the spine to the south edge, which is up to about 350 um. Every path to and
 from the scan ports therefore stays timed in every mode.
 
 Exceptions
@@ -163,8 +163,9 @@ Partition budgets
 Every path across a partition's pin edge runs from a flop, over a spine wire,
 to a flop. The budgets of ``csm_chain`` follow from the top's floorplan:
 
-* the die is about 304 x 310 um, with the four 145 x 97 um partitions in the
-  corners and a spine about 112 um tall through the middle;
+* the die is about 304 x 311 um, with the four 147.7 x 99.4 um partitions in
+  the corners and a spine 112 um tall through the middle (Rondavel-CSM
+  floorplan);
 * each partition's pins lie on the long edge that faces the spine, with its
   clock pin in the middle of that edge;
 * the top's boundary registers stand in the spine next to the interface they
@@ -229,7 +230,7 @@ about evenly between the levels.
      - over 4 ns in, 2.58 ns out
 
 The input budget covers the top's scan route too: the ``scan_in`` port's
-4 ns plus up to about 300 um from the south edge is under 5 ns. The chain-end
+4 ns plus up to about 350 um from the south edge is under 5 ns. The chain-end
 latch opens at the falling edge, so outside shift ``scan_out`` leaves only
 200 ps for the top, enough for the ``scan_out`` flop that the top places
 beside each partition's pin. Minimum delays are 0, so each partition closes
