@@ -1,0 +1,1235 @@
+`timescale 1ns/1ps
+
+// Top-level testbench of csm_top. One run per scenario (+test=NAME), with the
+// vectors of the reference model in tests/cases/NAME/. The sources, the sink,
+// the AHB master and the TAP driver check what they see; this module steers
+// the scenario, checks the ports in and around each reset, and judges round
+// robin, throughput and the registers at the end.
+module csm_tb;
+
+  import csm_tb_pkg::*;
+  import csm_pkg::LANES;
+  import csm_pkg::IDCODE;
+  import csm_pkg::BLOCK_ID;
+  import csm_pkg::IR_IDCODE;
+  import csm_pkg::IR_MBIST_CTRL;
+  import csm_pkg::IR_MBIST_STATUS;
+  import csm_pkg::IR_BYPASS;
+  import csm_pkg::DEFAULT_CHAIN_MASK;
+  import csm_pkg::DEFAULT_ITERATIONS;
+  import csm_pkg::DEFAULT_AVG_SHIFT;
+  import csm_pkg::DEFAULT_THRESHOLD;
+  import csm_pkg::DEFAULT_TIMEOUT;
+
+  // Register map
+  localparam logic [11:0] ID = 12'h000;
+  localparam logic [11:0] CONTROL = 12'h004;
+  localparam logic [11:0] THRESHOLD = 12'h008;
+  localparam logic [11:0] TIMEOUT = 12'h00c;
+  localparam logic [11:0] CONFIG_STATUS = 12'h010;
+  localparam logic [11:0] CORE_STATUS = 12'h100;
+  localparam logic [11:0] TIMEOUTS = 12'h104;
+  localparam logic [11:0] ERRORS = 12'h108;
+  localparam logic [11:0] CHAIN_STATUS = 12'h110;
+
+  localparam logic [31:0] CONTROL_DEFAULT = {17'd0, DEFAULT_AVG_SHIFT, 2'd0, DEFAULT_ITERATIONS, 4'd0,
+                                             DEFAULT_CHAIN_MASK};
+  localparam logic [31:0] THRESHOLD_DEFAULT = {24'd0, DEFAULT_THRESHOLD};
+  localparam logic [31:0] TIMEOUT_DEFAULT = {16'd0, DEFAULT_TIMEOUT};
+  localparam logic [31:0] CORE_IDLE = 32'h10;
+  localparam logic [31:0] CORE_STATUS_MASK = 32'h7f;
+  localparam logic [31:0] BIST_BUSY = 32'h20;
+
+  // A core reset has acted after this many clk edges low; the ports stay
+  // closed for at least the synchronizer's two edges and the pipeline's
+  // three after its release, of which we require four.
+  localparam int RESET_GRACE = 10;
+  localparam int RELEASE_CLOSED = 4;
+
+  // An estimate is surely ready this many cycles after its inputs are in and
+  // every chain of its number has sent the one before: the specification's
+  // 2,910 cycles of work with margin, and one barrier timeout more where a
+  // chain stays silent.
+  localparam int READY_BOUND = 4000;
+  localparam int THROUGHPUT_LIMIT = 4400 * 4 / LANES;
+  localparam int IDLE_LIMIT = 12000;
+
+  // Clocks
+  real clk_period = 0.909;
+  realtime clk_high;
+  realtime clk_low;
+  logic clk = 1'b0;
+  logic hclk = 1'b0;
+  logic tck = 1'b0;
+
+  initial begin
+    void'($value$plusargs("period_ns=%f", clk_period));
+    clk_high = $floor(clk_period * 500.0) / 1000.0;
+    clk_low = clk_period - clk_high;
+    forever begin
+      #(clk_low) clk = 1'b1;
+      #(clk_high) clk = 1'b0;
+    end
+  end
+
+  initial begin
+    #0.3;
+    forever begin
+      #1.25 hclk = ~hclk;
+    end
+  end
+
+  initial begin
+    #1.7;
+    forever begin
+      #10.0 tck = ~tck;
+    end
+  end
+
+  // Ports
+  logic rst_n = 1'b0;
+  logic hresetn = 1'b0;
+  logic trst_n = 1'b0;
+
+  logic [3:0] fe_valid;
+  logic [3:0] fe_ready;
+  logic [3:0] fe_last;
+  logic [127:0] fe_data [4];
+  logic [5:0] fe_tag [4];
+
+  logic det_valid;
+  logic det_ready;
+  logic [255:0] det_data;
+  logic det_last;
+  logic [1:0] det_chain;
+  logic [5:0] det_tag;
+  logic [15:0] det_noise;
+
+  logic ahb_hsel;
+  logic [11:0] ahb_haddr;
+  logic [1:0] ahb_htrans;
+  logic ahb_hwrite;
+  logic [2:0] ahb_hsize;
+  logic [31:0] ahb_hwdata;
+  logic ahb_hready;
+  logic ahb_hreadyout;
+  logic [31:0] ahb_hrdata;
+  logic ahb_hresp;
+
+  logic tap_tms;
+  logic tap_tdi;
+  logic tap_tdo;
+
+  logic [29:0] scan_out;
+
+  csm_top dut (
+    .clk(clk),
+    .rst_n(rst_n),
+    .fe0_valid(fe_valid[0]),
+    .fe0_ready(fe_ready[0]),
+    .fe0_data(fe_data[0]),
+    .fe0_last(fe_last[0]),
+    .fe0_tag(fe_tag[0]),
+    .fe1_valid(fe_valid[1]),
+    .fe1_ready(fe_ready[1]),
+    .fe1_data(fe_data[1]),
+    .fe1_last(fe_last[1]),
+    .fe1_tag(fe_tag[1]),
+    .fe2_valid(fe_valid[2]),
+    .fe2_ready(fe_ready[2]),
+    .fe2_data(fe_data[2]),
+    .fe2_last(fe_last[2]),
+    .fe2_tag(fe_tag[2]),
+    .fe3_valid(fe_valid[3]),
+    .fe3_ready(fe_ready[3]),
+    .fe3_data(fe_data[3]),
+    .fe3_last(fe_last[3]),
+    .fe3_tag(fe_tag[3]),
+    .det_valid(det_valid),
+    .det_ready(det_ready),
+    .det_data(det_data),
+    .det_last(det_last),
+    .det_chain(det_chain),
+    .det_tag(det_tag),
+    .det_noise(det_noise),
+    .hclk(hclk),
+    .hresetn(hresetn),
+    .ahb_hsel(ahb_hsel),
+    .ahb_haddr(ahb_haddr),
+    .ahb_htrans(ahb_htrans),
+    .ahb_hwrite(ahb_hwrite),
+    .ahb_hsize(ahb_hsize),
+    .ahb_hwdata(ahb_hwdata),
+    .ahb_hready(ahb_hready),
+    .ahb_hreadyout(ahb_hreadyout),
+    .ahb_hrdata(ahb_hrdata),
+    .ahb_hresp(ahb_hresp),
+    .tck(tck),
+    .trst_n(trst_n),
+    .tap_tms(tap_tms),
+    .tap_tdi(tap_tdi),
+    .tap_tdo(tap_tdo),
+    .test_mode(1'b0),
+    .scan_en(1'b0),
+    .scan_in(30'd0),
+    .scan_out(scan_out)
+  );
+
+  csm_tb_source #(.CHAIN(0)) u_source0 (
+    .clk(clk),
+    .fe_ready(fe_ready[0]),
+    .fe_valid(fe_valid[0]),
+    .fe_data(fe_data[0]),
+    .fe_last(fe_last[0]),
+    .fe_tag(fe_tag[0])
+  );
+
+  csm_tb_source #(.CHAIN(1)) u_source1 (
+    .clk(clk),
+    .fe_ready(fe_ready[1]),
+    .fe_valid(fe_valid[1]),
+    .fe_data(fe_data[1]),
+    .fe_last(fe_last[1]),
+    .fe_tag(fe_tag[1])
+  );
+
+  csm_tb_source #(.CHAIN(2)) u_source2 (
+    .clk(clk),
+    .fe_ready(fe_ready[2]),
+    .fe_valid(fe_valid[2]),
+    .fe_data(fe_data[2]),
+    .fe_last(fe_last[2]),
+    .fe_tag(fe_tag[2])
+  );
+
+  csm_tb_source #(.CHAIN(3)) u_source3 (
+    .clk(clk),
+    .fe_ready(fe_ready[3]),
+    .fe_valid(fe_valid[3]),
+    .fe_data(fe_data[3]),
+    .fe_last(fe_last[3]),
+    .fe_tag(fe_tag[3])
+  );
+
+  csm_tb_sink u_sink (
+    .clk(clk),
+    .det_valid(det_valid),
+    .det_ready(det_ready),
+    .det_data(det_data),
+    .det_last(det_last),
+    .det_chain(det_chain),
+    .det_tag(det_tag),
+    .det_noise(det_noise)
+  );
+
+  csm_tb_ahb u_ahb (
+    .hclk(hclk),
+    .hresetn(hresetn),
+    .ahb_hsel(ahb_hsel),
+    .ahb_haddr(ahb_haddr),
+    .ahb_htrans(ahb_htrans),
+    .ahb_hwrite(ahb_hwrite),
+    .ahb_hsize(ahb_hsize),
+    .ahb_hwdata(ahb_hwdata),
+    .ahb_hready(ahb_hready),
+    .ahb_hreadyout(ahb_hreadyout),
+    .ahb_hrdata(ahb_hrdata),
+    .ahb_hresp(ahb_hresp)
+  );
+
+  csm_tb_tap u_tap (
+    .tck(tck),
+    .trst_n(trst_n),
+    .tap_tms(tap_tms),
+    .tap_tdi(tap_tdi),
+    .tap_tdo(tap_tdo)
+  );
+
+  // Scenario data
+  string folder;
+  int offset = 48;
+  logic [31:0] counts [4];
+  logic [31:0] config_words [6];
+  logic [31:0] status_words [4];
+  logic [31:0] register_words [2];
+  logic [31:0] reset_words [4];
+  int ready_bound = READY_BOUND;
+
+  // Estimate number and reset epoch of each chain's estimates, by index in
+  // its vector files
+  int number_of [4][MAX_ESTIMATES];
+  int epoch_of [4][MAX_ESTIMATES];
+  bit dropped [4][MAX_ESTIMATES];
+
+  // Source access by chain number
+  function automatic int accepted_beats(int chain);
+    case (chain)
+      0: return u_source0.next_beat;
+      1: return u_source1.next_beat;
+      2: return u_source2.next_beat;
+      default: return u_source3.next_beat;
+    endcase
+  endfunction
+
+  function automatic int beats_taken();
+    return u_source0.accepted + u_source1.accepted + u_source2.accepted + u_source3.accepted;
+  endfunction
+
+  function automatic void set_stop(int chain, int beat);
+    case (chain)
+      0: u_source0.stop_beat = beat;
+      1: u_source1.stop_beat = beat;
+      2: u_source2.stop_beat = beat;
+      default: u_source3.stop_beat = beat;
+    endcase
+  endfunction
+
+  function automatic void set_gaps(int percent);
+    u_source0.gap_percent = percent;
+    u_source1.gap_percent = percent;
+    u_source2.gap_percent = percent;
+    u_source3.gap_percent = percent;
+  endfunction
+
+  function automatic void restart(int chain, int beat);
+    case (chain)
+      0: u_source0.restart_beat = beat;
+      1: u_source1.restart_beat = beat;
+      2: u_source2.restart_beat = beat;
+      default: u_source3.restart_beat = beat;
+    endcase
+  endfunction
+
+  function automatic void pause(bit value);
+    u_source0.paused = value;
+    u_source1.paused = value;
+    u_source2.paused = value;
+    u_source3.paused = value;
+  endfunction
+
+  function automatic longint input_done(int chain, int estimate);
+    case (chain)
+      0: return u_source0.last_cycle[estimate];
+      1: return u_source1.last_cycle[estimate];
+      2: return u_source2.last_cycle[estimate];
+      default: return u_source3.last_cycle[estimate];
+    endcase
+  endfunction
+
+  function automatic void send_all();
+    for (int c = 0; c < 4; c++) begin
+      set_stop(c, counts[c] * IN_BEATS);
+    end
+  endfunction
+
+  // Core reset windows: fe_ready and det_valid low once the reset has acted
+  // and for the first edges after its release
+  int core_low_edges = 0;
+  int core_high_edges = 0;
+  bit core_reset_acted = 1'b0;
+  bit core_ports_checked = 1'b0;
+  bit core_closed;
+
+  always @(posedge clk) begin
+    cycle++;
+    if (rst_n === 1'b0) begin
+      core_high_edges = 0;
+      core_low_edges++;
+      if (core_low_edges >= RESET_GRACE) begin
+        core_reset_acted = 1'b1;
+        core_ports_checked = 1'b1;
+        u_sink.checking = 1'b1;
+      end
+    end else begin
+      core_low_edges = 0;
+      core_high_edges++;
+      if (core_high_edges > RELEASE_CLOSED) begin
+        core_reset_acted = 1'b0;
+      end
+    end
+
+    core_closed = rst_n === 1'b0 ? core_low_edges >= RESET_GRACE : core_reset_acted;
+    if (core_closed) begin
+      for (int c = 0; c < 4; c++) begin
+        if (fe_ready[c] !== 1'b0) begin
+          error($sformatf("fe%0d_ready is %b while the core is in reset (rst_n %b)", c, fe_ready[c], rst_n));
+        end
+      end
+      if (det_valid !== 1'b0) begin
+        error($sformatf("det_valid is %b while the core is in reset (rst_n %b)", det_valid, rst_n));
+      end
+    end else if (core_ports_checked && $isunknown(fe_ready)) begin
+      error($sformatf("fe_ready unknown: %b", fe_ready));
+    end
+  end
+
+  // Waiting
+
+  task automatic wait_clk(int count);
+    repeat (count) @(posedge clk);
+  endtask
+
+  task automatic wait_hclk(int count);
+    repeat (count) @(posedge hclk);
+    #(DRIVE_DELAY);
+  endtask
+
+  function automatic string missing_outputs();
+    string text;
+
+    text = "";
+    for (int c = 0; c < 4; c++) begin
+      text = {text, $sformatf(" chain %0d %0d of %0d beats;", c, u_sink.pointer[c], u_sink.lines[c])};
+    end
+    return text;
+  endfunction
+
+  // Every expected beat must arrive; a long stretch without any beat moving
+  // on any port fails the run
+  task automatic wait_outputs();
+    int idle;
+    int progress;
+    int last_progress;
+
+    idle = 0;
+    last_progress = -1;
+    while (!u_sink.complete()) begin
+      @(posedge clk);
+      progress = u_sink.beats_received() + beats_taken();
+      idle = progress == last_progress ? idle + 1 : 0;
+      last_progress = progress;
+      if (idle > IDLE_LIMIT) begin
+        error($sformatf("no beat moved for %0d cycles, estimates missing:%s", IDLE_LIMIT, missing_outputs()));
+        return;
+      end
+    end
+  endtask
+
+  task automatic wait_input(int chain, int beat);
+    int idle;
+
+    idle = 0;
+    while (accepted_beats(chain) < beat) begin
+      @(posedge clk);
+      idle++;
+      if (idle > 4 * IDLE_LIMIT) begin
+        error($sformatf("chain %0d never took beat %0d (took %0d)", chain, beat, accepted_beats(chain)));
+        return;
+      end
+    end
+  endtask
+
+  task automatic wait_estimates(int chain, int estimates);
+    int idle;
+
+    idle = 0;
+    while (u_sink.received[chain] < estimates) begin
+      @(posedge clk);
+      idle++;
+      if (idle > 4 * IDLE_LIMIT) begin
+        error($sformatf("chain %0d sent %0d estimates, %0d expected", chain, u_sink.received[chain], estimates));
+        return;
+      end
+    end
+  endtask
+
+  // Registers
+
+  // Status snapshots reach hclk at least every 64 hclk cycles
+  task automatic wait_snapshot();
+    wait_hclk(150);
+  endtask
+
+  task automatic check_end_registers();
+    wait_snapshot();
+    u_ahb.push_read(TIMEOUTS, register_words[0], 32'hffff);
+    u_ahb.push_read(ERRORS, register_words[1], 32'hff);
+    u_ahb.push_read(CORE_STATUS, CORE_IDLE, CORE_STATUS_MASK);
+    u_ahb.push_read(CONFIG_STATUS, 32'h0, 32'h3);
+    for (int c = 0; c < 4; c++) begin
+      u_ahb.push_read(CHAIN_STATUS + 12'(4 * c), status_words[c]);
+    end
+    u_ahb.push_read(ID, BLOCK_ID);
+    u_ahb.execute();
+  endtask
+
+  // No BIST may start: CORE_STATUS stays clear of BIST busy
+  task automatic check_no_bist(int reads);
+    repeat (reads) begin
+      u_ahb.read_check(CORE_STATUS, 32'h0, BIST_BUSY);
+      wait_hclk(40);
+    end
+  endtask
+
+  // Polls MBIST_STATUS until done and checks the result; IR must select
+  // MBIST_STATUS already
+  task automatic wait_bist_done(string what);
+    logic [63:0] status;
+    bit busy_seen;
+    int polls;
+
+    busy_seen = 1'b0;
+    polls = 0;
+    forever begin
+      u_tap.scan_dr(64'd0, 39, status);
+      polls++;
+      if (status[0] === 1'b1) begin
+        busy_seen = 1'b1;
+      end
+      if (status[1] === 1'b1 && status[0] === 1'b0) begin
+        break;
+      end
+      if (polls > 40) begin
+        error($sformatf("%s: BIST not done after %0d MBIST_STATUS reads (last 0x%010h)", what, polls, status[38:0]));
+        return;
+      end
+    end
+    if (!busy_seen) begin
+      error($sformatf("%s: MBIST_STATUS never showed busy", what));
+    end
+    if (status[2] !== 1'b0 || status[38:3] !== 36'd0) begin
+      error($sformatf("%s: MBIST_STATUS not_run %b fail map 0x%09h, expected 0 and 0", what, status[2], status[38:3]));
+    end
+  endtask
+
+  // CORE_STATUS must show BIST busy while a run is on
+  task automatic watch_bist_busy(string what);
+    logic [31:0] value;
+    bit seen;
+
+    seen = 1'b0;
+    repeat (60) begin
+      u_ahb.read(CORE_STATUS, value);
+      if ((value & BIST_BUSY) != 0) begin
+        seen = 1'b1;
+        break;
+      end
+      wait_hclk(20);
+    end
+    if (!seen) begin
+      error($sformatf("%s: CORE_STATUS never showed BIST busy", what));
+    end
+  endtask
+
+  task automatic start_bist(string what);
+    u_tap.scan_ir(IR_MBIST_CTRL);
+    u_tap.check_dr("MBIST_CTRL before the start", 64'd1, 1, 64'd0);
+    u_tap.scan_ir(IR_MBIST_STATUS);
+    fork
+      wait_bist_done(what);
+      watch_bist_busy(what);
+    join
+  endtask
+
+  task automatic clear_bist_level();
+    u_tap.scan_ir(IR_MBIST_CTRL);
+    u_tap.check_dr("MBIST_CTRL after the run", 64'd0, 1, 64'd1);
+  endtask
+
+  // Power-on: every reset low from time 0, released in its own clock
+  task automatic power_on();
+    wait_clk(40);
+    fork
+      begin
+        @(posedge hclk);
+        #(DRIVE_DELAY);
+        hresetn = 1'b1;
+      end
+      begin
+        @(posedge clk);
+        #(DRIVE_DELAY);
+        rst_n = 1'b1;
+      end
+      begin
+        u_tap.steps(1'b1, 6);
+        @(negedge tck);
+        #(DRIVE_DELAY);
+        trst_n = 1'b1;
+        u_tap.checking = 1'b1;
+        u_tap.reset_by_tms();
+      end
+    join
+  endtask
+
+  // Scenario files
+
+  function automatic bit readable(string file);
+    int handle;
+
+    handle = $fopen(file, "r");
+    if (handle == 0) begin
+      return 1'b0;
+    end
+    $fclose(handle);
+    return 1'b1;
+  endfunction
+
+  function automatic void read_case();
+    string test_folder;
+
+    test_folder = {"tests/cases/", test_name};
+    folder = test_folder;
+    foreach (counts[c]) counts[c] = '0;
+    foreach (config_words[i]) config_words[i] = '0;
+    foreach (status_words[c]) status_words[c] = '0;
+    foreach (register_words[i]) register_words[i] = '0;
+    foreach (reset_words[c]) reset_words[c] = '0;
+
+    if (!readable({folder, "/counts.mem"})) begin
+      error($sformatf("no vectors: %s/counts.mem cannot be read", folder));
+      return;
+    end
+    $readmemh({folder, "/counts.mem"}, counts);
+    $readmemh({folder, "/status.mem"}, status_words);
+    $readmemh({folder, "/registers.mem"}, register_words);
+    if (readable({folder, "/config.mem"})) begin
+      $readmemh({folder, "/config.mem"}, config_words);
+    end
+    if (readable({folder, "/reset.mem"})) begin
+      $readmemh({folder, "/reset.mem"}, reset_words);
+    end
+
+    u_source0.load(folder, counts[0]);
+    u_source1.load(folder, counts[1]);
+    u_source2.load(folder, counts[2]);
+    u_source3.load(folder, counts[3]);
+    for (int c = 0; c < 4; c++) begin
+      u_sink.load(folder, c, counts[c]);
+      for (int e = 0; e < MAX_ESTIMATES; e++) begin
+        number_of[c][e] = e;
+        epoch_of[c][e] = 0;
+        dropped[c][e] = 1'b0;
+      end
+    end
+  endfunction
+
+  // Round robin: while a chain has an estimate surely ready, the merge may
+  // not pass it over at two decisions in a row, nor serve another chain
+  // twice. The merge decides when det_valid rises for the next estimate.
+
+  function automatic int index_of_number(int chain, int epoch, int number);
+    for (int e = 0; e < int'(counts[chain]) && e < MAX_ESTIMATES; e++) begin
+      if (epoch_of[chain][e] == epoch && number_of[chain][e] == number) begin
+        return e;
+      end
+    end
+    return -1;
+  endfunction
+
+  // Cycle from which estimate `index` of `chain` is surely ready, -1 if the
+  // events it waits for have not all happened
+  function automatic longint ready_cycle(int chain, int index);
+    longint free;
+    longint event_cycle;
+    int epoch;
+    int number;
+    int other;
+
+    epoch = epoch_of[chain][index];
+    number = number_of[chain][index];
+    free = 0;
+    for (int c = 0; c < 4; c++) begin
+      other = index_of_number(c, epoch, number);
+      if (other < 0) begin
+        continue;
+      end
+      event_cycle = input_done(c, other);
+      if (event_cycle < 0) begin
+        return -1;
+      end
+      free = event_cycle > free ? event_cycle : free;
+      if (other > 0 && epoch_of[c][other - 1] == epoch) begin
+        event_cycle = u_sink.end_cycle[c][other - 1];
+        if (event_cycle < 0) begin
+          return -1;
+        end
+        free = event_cycle > free ? event_cycle : free;
+      end
+    end
+    return free + ready_bound;
+  endfunction
+
+  function automatic void check_round_robin();
+    int skipped [4];
+    int served [4][4];
+    int sent [4];
+    int previous;
+    int chosen;
+    int candidate;
+    int index;
+    longint decided;
+    longint ready;
+    bit passed;
+
+    foreach (skipped[c]) skipped[c] = 0;
+    foreach (served[d, c]) served[d][c] = 0;
+    foreach (sent[c]) sent[c] = 0;
+    previous = -1;
+    for (int k = 0; k < u_sink.log_count; k++) begin
+      chosen = u_sink.log_chain[k];
+      decided = u_sink.log_announce[k];
+
+      // A core reset starts the order afresh
+      if (previous >= 0 && epoch_of[chosen][u_sink.log_index[k]] != epoch_of[previous][u_sink.log_index[k - 1]]) begin
+        previous = -1;
+        foreach (skipped[c]) skipped[c] = 0;
+        foreach (served[d, c]) served[d][c] = 0;
+      end
+
+      for (int d = 0; d < 4; d++) begin
+        if (d == chosen) begin
+          skipped[d] = 0;
+          foreach (served[d][c]) served[d][c] = 0;
+          continue;
+        end
+
+        passed = 1'b0;
+        if (previous >= 0) begin
+          for (int step = 1; step < 4; step++) begin
+            candidate = (previous + step) % 4;
+            if (candidate == chosen) begin
+              break;
+            end
+            if (candidate == d) begin
+              passed = 1'b1;
+            end
+          end
+        end
+
+        // The chain's oldest estimate not yet sent
+        index = sent[d];
+        while (index < int'(counts[d]) && index < MAX_ESTIMATES && dropped[d][index]) begin
+          index++;
+        end
+        ready = -1;
+        if (index < int'(counts[d]) && index < MAX_ESTIMATES) begin
+          ready = ready_cycle(d, index);
+        end
+
+        if (ready >= 0 && ready <= decided) begin
+          served[d][chosen]++;
+          if (served[d][chosen] >= 2) begin
+            error($sformatf("round robin: chain %0d served twice at cycle %0d while chain %0d was ready since cycle %0d",
+                            chosen, decided, d, ready));
+          end
+          skipped[d] = passed ? skipped[d] + 1 : 0;
+          if (skipped[d] >= 2) begin
+            error($sformatf("round robin: chain %0d, ready since cycle %0d, passed over twice in a row (by chain %0d at cycle %0d, after chain %0d)",
+                            d, ready, chosen, decided, previous));
+          end
+        end else begin
+          skipped[d] = 0;
+          foreach (served[d][c]) served[d][c] = 0;
+        end
+      end
+      sent[chosen] = u_sink.log_index[k] + 1;
+      previous = chosen;
+    end
+  endfunction
+
+  // Scenarios
+
+  task automatic run_workload();
+    longint ends [MAX_ESTIMATES];
+    longint cycles;
+    int count;
+
+    u_sink.ready_percent = 100;
+    set_gaps(0);
+    send_all();
+    wait_outputs();
+
+    // Steady state: the last four estimates of chain 0
+    count = counts[0];
+    for (int e = 0; e < count; e++) begin
+      ends[e] = u_sink.end_cycle[0][e];
+    end
+    if (count < 5) begin
+      error("workload: fewer than five estimates to measure");
+    end else begin
+      cycles = (ends[count - 1] - ends[count - 5]) / 4;
+      $display("FIGURE estimate_cycles %0d", cycles);
+      $display("FIGURE fft_lanes %0d", LANES);
+      if (cycles > THROUGHPUT_LIMIT) begin
+        error($sformatf("%0d cycles an estimate, the specification allows %0d at %0d lanes", cycles,
+                        THROUGHPUT_LIMIT, LANES));
+      end
+    end
+    check_end_registers();
+  endtask
+
+  task automatic run_plain(int gaps, int ready_percent);
+    u_sink.ready_percent = ready_percent;
+    set_gaps(gaps);
+    send_all();
+    wait_outputs();
+    check_end_registers();
+  endtask
+
+  // Long detector stalls, some inside an estimate and some at its start
+  task automatic run_stalls();
+    int lengths [7] = '{300, 1000, 2500, 300, 1000, 2500, 300};
+    int starts [7] = '{1, 3, 6, 11, 16, 22, 27};
+    int beats [7] = '{40, 0, 90, 127, 0, 64, 1};
+
+    u_sink.ready_percent = 90;
+    set_gaps(10);
+    send_all();
+    fork
+      wait_outputs();
+      begin
+        for (int k = 0; k < 7; k++) begin
+          while (u_sink.beats_received() < starts[k] * OUT_BEATS + beats[k] && !u_sink.complete()) begin
+            @(posedge clk);
+          end
+          #(DRIVE_DELAY);
+          u_sink.ready_hold = 1'b1;
+          wait_clk(lengths[k]);
+          #(DRIVE_DELAY);
+          u_sink.ready_hold = 1'b0;
+        end
+      end
+    join
+    check_end_registers();
+  endtask
+
+  // New CONTROL and THRESHOLD while every chain is inside estimate 1
+  task automatic run_config();
+    int low;
+    int high;
+
+    if (offset < 40 || offset > 190) begin
+      error($sformatf("+offset=%0d lies outside beats 40 to 190 of estimate 1", offset));
+    end
+    u_sink.ready_percent = 90;
+    set_gaps(0);
+    send_all();
+    for (int c = 0; c < 4; c++) begin
+      wait_input(c, IN_BEATS + offset);
+    end
+    @(posedge hclk);
+    #(DRIVE_DELAY);
+
+    low = accepted_beats(0);
+    high = low;
+    for (int c = 1; c < 4; c++) begin
+      low = accepted_beats(c) < low ? accepted_beats(c) : low;
+      high = accepted_beats(c) > high ? accepted_beats(c) : high;
+    end
+    if (low < IN_BEATS + 40 || high > IN_BEATS + 200) begin
+      error($sformatf("chains at beats %0d to %0d of estimate 1 at the write, outside 40 to 200",
+                      low - IN_BEATS, high - IN_BEATS));
+    end
+
+    u_ahb.push_write(CONTROL, config_words[3]);
+    u_ahb.push_write(THRESHOLD, config_words[4]);
+    u_ahb.execute(1'b1);
+    u_ahb.push_read(CONTROL, config_words[3]);
+    u_ahb.push_read(THRESHOLD, config_words[4]);
+    u_ahb.push_read(TIMEOUT, config_words[2]);
+    u_ahb.execute();
+
+    wait_outputs();
+    check_end_registers();
+  endtask
+
+  // Chain 3 is masked for estimates 0 and 1 and joins at estimate 2
+  task automatic run_mask();
+    u_ahb.write(CONTROL, config_words[0]);
+    u_ahb.write(THRESHOLD, config_words[1]);
+    u_ahb.write(TIMEOUT, config_words[2]);
+    u_ahb.read_check(CONTROL, config_words[0]);
+    wait_hclk(40);
+
+    for (int e = 0; e < int'(counts[3]); e++) begin
+      number_of[3][e] = e + int'(config_words[5]);
+    end
+    u_sink.ready_percent = 90;
+    set_gaps(3);
+    for (int c = 0; c < 3; c++) begin
+      set_stop(c, counts[c] * IN_BEATS);
+    end
+    for (int c = 0; c < 3; c++) begin
+      wait_input(c, IN_BEATS + 100);
+    end
+    u_ahb.write(CONTROL, config_words[3]);
+    u_ahb.write(THRESHOLD, config_words[4]);
+    u_ahb.read_check(CONTROL, config_words[3]);
+    wait_hclk(40);
+    set_stop(3, counts[3] * IN_BEATS);
+
+    wait_outputs();
+    check_end_registers();
+  endtask
+
+  // ERRORS is write-one-to-clear
+  task automatic run_mismatch();
+    run_plain(3, 85);
+    u_ahb.write(ERRORS, 32'h0);
+    wait_snapshot();
+    u_ahb.read_check(ERRORS, register_words[1], 32'hff);
+    u_ahb.write(ERRORS, register_words[1]);
+    wait_snapshot();
+    u_ahb.read_check(ERRORS, 32'h0, 32'hff);
+  endtask
+
+  // TIMEOUTS clears on a write
+  task automatic run_silent();
+    ready_bound = READY_BOUND + 1100;
+    run_plain(0, 90);
+    u_ahb.write(TIMEOUTS, 32'h0);
+    wait_snapshot();
+    u_ahb.read_check(TIMEOUTS, 32'h0, 32'hffff);
+  endtask
+
+  // TAP instructions, BIST at idle, then BIST while estimate 2 streams in
+  task automatic run_bist();
+    logic [63:0] pattern;
+
+    u_tap.check_dr("IDCODE after reset", 64'd0, 32, 64'(IDCODE));
+    u_tap.scan_ir(IR_BYPASS);
+    pattern = 64'h00000000000000a5;
+    u_tap.check_dr("BYPASS", pattern, 9, pattern << 1);
+    u_tap.scan_ir(4'b0010);
+    u_tap.check_dr("unused code as BYPASS", 64'h5a, 9, 64'h5a << 1);
+    u_tap.scan_ir(IR_IDCODE);
+    u_tap.check_dr("IDCODE", 64'hffffffff, 32, 64'(IDCODE));
+    u_tap.scan_ir(IR_BYPASS);
+    u_tap.reset_by_tms();
+    u_tap.check_dr("IDCODE after Test-Logic-Reset", 64'd0, 32, 64'(IDCODE));
+    u_tap.scan_ir(IR_MBIST_STATUS);
+    u_tap.check_dr("MBIST_STATUS before any run", 64'd0, 39, 64'd0);
+
+    start_bist("BIST at idle");
+    clear_bist_level();
+    u_tap.scan_ir(IR_MBIST_STATUS);
+    u_tap.check_dr("MBIST_STATUS after the level fell", 64'd0, 39, 64'd2);
+
+    u_sink.ready_percent = 90;
+    set_gaps(0);
+    send_all();
+    wait_input(0, 2 * IN_BEATS + 64);
+    start_bist("BIST in traffic");
+    clear_bist_level();
+
+    wait_outputs();
+    check_end_registers();
+  endtask
+
+  // Each reset alone in mid-traffic, with an access in the first cycle after
+  // it. Estimates 0 and 1 of the first part are checked, since they leave
+  // before the core reset; estimate 2 is in hand at the reset and estimate 3
+  // is streaming in, so both are dropped, and 4 and 5 are never sent.
+  task automatic run_resets();
+    int first_part;
+    int checked;
+
+    first_part = reset_words[0];
+    checked = 2;
+    for (int c = 0; c < 4; c++) begin
+      if (int'(reset_words[c]) != first_part || int'(counts[c]) != first_part + 2) begin
+        error("resets: every chain must have the same estimates before and after the reset");
+      end
+      for (int e = first_part; e < int'(counts[c]); e++) begin
+        epoch_of[c][e] = 1;
+        number_of[c][e] = e - first_part;
+      end
+      for (int e = checked; e < first_part; e++) begin
+        dropped[c][e] = 1'b1;
+      end
+    end
+
+    // A BIST at idle leaves the start level high across the core reset
+    u_tap.scan_ir(IR_MBIST_CTRL);
+    u_tap.check_dr("MBIST_CTRL", 64'd1, 1, 64'd0);
+    u_tap.scan_ir(IR_MBIST_STATUS);
+    wait_bist_done("BIST at idle");
+
+    u_sink.ready_percent = 100;
+    set_gaps(0);
+    for (int c = 0; c < 4; c++) begin
+      set_stop(c, (checked + 2) * IN_BEATS);
+    end
+
+    // Fabric reset while estimate 0 streams in
+    wait_input(0, 200);
+    @(posedge hclk);
+    #(DRIVE_DELAY);
+    hresetn = 1'b0;
+    wait_hclk(6);
+    hresetn = 1'b1;
+    u_ahb.push_write(TIMEOUT, 32'h800);
+    u_ahb.execute(1'b1);
+    u_ahb.push_read(TIMEOUT, 32'h800);
+    u_ahb.push_read(CONTROL, CONTROL_DEFAULT);
+    u_ahb.push_read(THRESHOLD, THRESHOLD_DEFAULT);
+    u_ahb.execute();
+    check_no_bist(8);
+
+    // Core reset once estimates 0 and 1 are out
+    for (int c = 0; c < 4; c++) begin
+      wait_estimates(c, checked);
+    end
+    wait_clk(200);
+    for (int c = 0; c < 4; c++) begin
+      if (u_sink.pointer[c] != checked * OUT_BEATS) begin
+        error($sformatf("chain %0d began estimate %0d before the core reset", c, checked));
+      end
+    end
+    @(posedge clk);
+    #(DRIVE_DELAY);
+    rst_n = 1'b0;
+    u_sink.drop_partial();
+    for (int c = 0; c < 4; c++) begin
+      u_sink.pointer[c] = first_part * OUT_BEATS;
+    end
+
+    // A beat taken before the reset acts is lost with its estimate, so the
+    // sources hold off until then and then offer the first beat after it
+    pause(1'b1);
+    wait_clk(RESET_GRACE);
+    for (int c = 0; c < 4; c++) begin
+      restart(c, first_part * IN_BEATS);
+      set_stop(c, counts[c] * IN_BEATS);
+    end
+    pause(1'b0);
+
+    wait_hclk(20);
+    u_ahb.push_read(CONFIG_STATUS, 32'h2, 32'h2);
+    u_ahb.push_read(CORE_STATUS, 32'h0, 32'h0, 1'b1);
+    u_ahb.push_write(ERRORS, 32'hff, 1'b1);
+    u_ahb.push_read(CHAIN_STATUS, 32'h0, 32'h0, 1'b1);
+    u_ahb.push_read(CONTROL, CONTROL_DEFAULT);
+    u_ahb.execute();
+    wait_clk(100);
+    @(posedge clk);
+    #(DRIVE_DELAY);
+    rst_n = 1'b1;
+
+    // The start level was high when the core left reset: no run, not_run
+    wait_clk(100);
+    u_tap.check_dr("MBIST_STATUS after the core reset", 64'd0, 39, 64'd4, 64'd5);
+    wait_config_back();
+    check_no_bist(8);
+
+    // TAP reset while the first estimate after the core reset streams in
+    wait_input(0, first_part * IN_BEATS + 128);
+    @(negedge tck);
+    #(DRIVE_DELAY);
+    trst_n = 1'b0;
+    u_tap.steps(1'b0, 3);
+    @(negedge tck);
+    #(DRIVE_DELAY);
+    trst_n = 1'b1;
+    u_tap.steps(1'b0, 4);
+    u_tap.check_dr("IDCODE after trst_n", 64'd0, 32, 64'(IDCODE));
+    u_tap.scan_ir(IR_MBIST_CTRL);
+    u_tap.check_dr("MBIST_CTRL after trst_n", 64'd0, 1, 64'd0);
+    u_tap.scan_ir(IR_MBIST_STATUS);
+    u_tap.check_dr("MBIST_STATUS after trst_n", 64'd0, 39, 64'd0, 64'd1);
+    check_no_bist(8);
+
+    wait_outputs();
+    check_end_registers();
+  endtask
+
+  // CONFIG_STATUS shows the core out of reset
+  task automatic wait_config_back();
+    logic [31:0] value;
+
+    for (int k = 0; k < 100; k++) begin
+      u_ahb.read(CONFIG_STATUS, value);
+      if (value[1] === 1'b0) begin
+        return;
+      end
+      wait_hclk(10);
+    end
+    error("CONFIG_STATUS still shows the core in reset");
+  endtask
+
+  // Registers, responses and transfer types; core registers in a core reset
+  task automatic run_ahb();
+    // Defaults
+    wait_snapshot();
+    u_ahb.push_read(ID, BLOCK_ID);
+    u_ahb.push_read(CONTROL, CONTROL_DEFAULT);
+    u_ahb.push_read(THRESHOLD, THRESHOLD_DEFAULT);
+    u_ahb.push_read(TIMEOUT, TIMEOUT_DEFAULT);
+    u_ahb.push_read(CONFIG_STATUS, 32'h0, 32'h2);
+    u_ahb.push_read(CORE_STATUS, CORE_IDLE, CORE_STATUS_MASK);
+    u_ahb.push_read(TIMEOUTS, 32'h0);
+    u_ahb.push_read(ERRORS, 32'h0);
+    for (int c = 0; c < 4; c++) begin
+      u_ahb.push_read(CHAIN_STATUS + 12'(4 * c), 32'h0);
+    end
+    u_ahb.execute();
+
+    // Writes and reads back to back; unused bits read 0
+    u_ahb.push_write(CONTROL, 32'hffffffff);
+    u_ahb.push_read(CONTROL, 32'h0000730f);
+    u_ahb.push_write(THRESHOLD, 32'hffffffa5);
+    u_ahb.push_read(THRESHOLD, 32'ha5);
+    u_ahb.push_write(TIMEOUT, 32'hdeadbeef);
+    u_ahb.push_read(TIMEOUT, 32'hbeef);
+    u_ahb.push_write(CONTROL, 32'h0);
+    u_ahb.push_write(THRESHOLD, 32'h5a);
+    u_ahb.push_read(CONTROL, 32'h0);
+    u_ahb.push_read(THRESHOLD, 32'h5a);
+    u_ahb.push_write(CONTROL, 32'h00002105);
+    u_ahb.push_read(CONTROL, 32'h00002105);
+    u_ahb.execute();
+
+    // Read-only registers ignore writes
+    u_ahb.push_write(ID, 32'h0);
+    u_ahb.push_write(CONFIG_STATUS, 32'hffffffff);
+    u_ahb.push_write(CORE_STATUS, 32'hffffffff);
+    u_ahb.push_write(CHAIN_STATUS + 12'h4, 32'hffffffff);
+    u_ahb.push_read(ID, BLOCK_ID);
+    u_ahb.push_read(CHAIN_STATUS + 12'h4, 32'h0);
+    u_ahb.execute();
+    wait_snapshot();
+    u_ahb.read_check(CORE_STATUS, CORE_IDLE, CORE_STATUS_MASK);
+
+    // ERROR for other sizes, unaligned and unmapped addresses; nothing written
+    u_ahb.push(CONTROL, 1'b1, 32'h0000330f, 1'b1, '0, '0, 3'd0);
+    u_ahb.push(CONTROL, 1'b1, 32'h0000330f, 1'b1, '0, '0, 3'd1);
+    u_ahb.push(THRESHOLD, 1'b1, 32'h11, 1'b1, '0, '0, 3'd3);
+    u_ahb.push(ID, 1'b0, '0, 1'b1, '0, '0, 3'd0);
+    u_ahb.push(ID, 1'b0, '0, 1'b1, '0, '0, 3'd1);
+    u_ahb.push_write(CONTROL + 12'd1, 32'h0000330f, 1'b1);
+    u_ahb.push_write(THRESHOLD + 12'd2, 32'h22, 1'b1);
+    u_ahb.push_read(TIMEOUT + 12'd3, '0, '0, 1'b1);
+    u_ahb.push_read(12'h014, '0, '0, 1'b1);
+    u_ahb.push_write(12'h014, 32'h1, 1'b1);
+    u_ahb.push_read(12'h0fc, '0, '0, 1'b1);
+    u_ahb.push_read(12'h10c, '0, '0, 1'b1);
+    u_ahb.push_write(12'h10c, 32'h1, 1'b1);
+    u_ahb.push_read(12'h120, '0, '0, 1'b1);
+    u_ahb.push_read(12'h404, '0, '0, 1'b1);
+    u_ahb.push_write(12'h804, 32'h1, 1'b1);
+    u_ahb.push_read(12'hffc, '0, '0, 1'b1);
+    u_ahb.push_read(CONTROL, 32'h00002105);
+    u_ahb.push_read(THRESHOLD, 32'h5a);
+    u_ahb.push_read(TIMEOUT, 32'hbeef);
+    u_ahb.execute();
+
+    // SEQ counts as a transfer, BUSY and IDLE do not
+    u_ahb.push(CONTROL, 1'b1, 32'h00001107, 1'b0, '0, '0, 3'd2, 2'b10);
+    u_ahb.push(THRESHOLD, 1'b1, 32'h11, 1'b0, '0, '0, 3'd2, 2'b11);
+    u_ahb.push(TIMEOUT, 1'b1, 32'h77, 1'b0, '0, '0, 3'd2, 2'b01);
+    u_ahb.push(TIMEOUT, 1'b1, 32'h66, 1'b0, '0, '0, 3'd2, 2'b00);
+    u_ahb.push(CONTROL, 1'b0, '0, 1'b0, 32'h00001107, 32'hffffffff, 3'd2, 2'b10);
+    u_ahb.push(THRESHOLD, 1'b0, '0, 1'b0, 32'h11, 32'hffffffff, 3'd2, 2'b11);
+    u_ahb.push(TIMEOUT, 1'b0, '0, 1'b0, 32'hbeef, 32'hffffffff, 3'd2, 2'b11);
+    u_ahb.execute();
+
+    // Without hsel the bench's own slave answers, with wait states, and the
+    // design's next address phase waits on ahb_hready
+    u_ahb.push(CONTROL, 1'b1, 32'h0, 1'b0, '0, '0, 3'd2, 2'b10, 1'b0);
+    u_ahb.push(THRESHOLD, 1'b1, 32'h0, 1'b0, '0, '0, 3'd2, 2'b10, 1'b0);
+    u_ahb.push(TIMEOUT, 1'b1, 32'h0, 1'b0, '0, '0, 3'd2, 2'b10, 1'b0);
+    u_ahb.push_read(CONTROL, 32'h00001107);
+    u_ahb.push(ID, 1'b0, '0, 1'b0, '0, '0, 3'd2, 2'b10, 1'b0);
+    u_ahb.push_write(THRESHOLD, 32'h33);
+    u_ahb.push(THRESHOLD, 1'b0, '0, 1'b0, '0, '0, 3'd2, 2'b10, 1'b0);
+    u_ahb.push_read(THRESHOLD, 32'h33);
+    u_ahb.push_read(TIMEOUT, 32'hbeef);
+    u_ahb.execute();
+
+    // Defaults again for the traffic
+    u_ahb.push_write(CONTROL, CONTROL_DEFAULT);
+    u_ahb.push_write(THRESHOLD, THRESHOLD_DEFAULT);
+    u_ahb.push_write(TIMEOUT, TIMEOUT_DEFAULT);
+    u_ahb.push_read(CONTROL, config_words[0]);
+    u_ahb.push_read(THRESHOLD, config_words[1]);
+    u_ahb.push_read(TIMEOUT, config_words[2]);
+    u_ahb.execute();
+
+    // Core in reset: core registers answer ERROR, configuration answers
+    @(posedge clk);
+    #(DRIVE_DELAY);
+    rst_n = 1'b0;
+    wait_hclk(30);
+    u_ahb.push_read(CONFIG_STATUS, 32'h2, 32'h2);
+    u_ahb.push_read(CORE_STATUS, '0, '0, 1'b1);
+    u_ahb.push_read(TIMEOUTS, '0, '0, 1'b1);
+    u_ahb.push_read(CONTROL, CONTROL_DEFAULT);
+    u_ahb.push_write(ERRORS, 32'hff, 1'b1);
+    u_ahb.push_write(TIMEOUTS, 32'h0, 1'b1);
+    u_ahb.push_read(CHAIN_STATUS + 12'hc, '0, '0, 1'b1);
+    u_ahb.push_write(THRESHOLD, THRESHOLD_DEFAULT);
+    u_ahb.push_read(12'h10c, '0, '0, 1'b1);
+    u_ahb.push_read(ID, BLOCK_ID);
+    u_ahb.execute();
+    @(posedge clk);
+    #(DRIVE_DELAY);
+    rst_n = 1'b1;
+    wait_config_back();
+    wait_snapshot();
+    u_ahb.read_check(CORE_STATUS, CORE_IDLE, CORE_STATUS_MASK);
+
+    // One estimate per chain for the status registers
+    run_plain(5, 90);
+    u_ahb.write(TIMEOUTS, 32'hffffffff);
+    u_ahb.write(ERRORS, 32'hffffffff);
+    wait_snapshot();
+    u_ahb.read_check(TIMEOUTS, 32'h0);
+    u_ahb.read_check(ERRORS, 32'h0);
+    u_ahb.read_check(CONFIG_STATUS, 32'h0, 32'h2);
+  endtask
+
+  // Watchdog
+  realtime watchdog_ns = 100000.0;
+
+  initial begin
+    #1;
+    #(watchdog_ns);
+    $display("error: %s: watchdog at %0t, estimates missing:%s", test_name, $realtime, missing_outputs());
+    $display("BENCH FAIL %s: watchdog", test_name);
+    $finish;
+  end
+
+  // Run
+  initial begin
+    if (!$value$plusargs("test=%s", test_name)) begin
+      test_name = "none";
+    end
+    void'($value$plusargs("max_errors=%d", error_limit));
+    void'($value$plusargs("offset=%d", offset));
+    u_ahb.checking = 1'b1;
+
+    read_case();
+    power_on();
+
+    case (test_name)
+      "workload": run_workload();
+      "fullscale": run_plain(5, 85);
+      "stalls": run_stalls();
+      "config": run_config();
+      "mask": run_mask();
+      "mismatch": run_mismatch();
+      "silent": run_silent();
+      "bist": run_bist();
+      "resets": run_resets();
+      "ahb": run_ahb();
+      default: error($sformatf("unknown +test=%s", test_name));
+    endcase
+
+    // Nothing more may come out
+    wait_clk(300);
+    check_round_robin();
+    if (!u_sink.complete()) begin
+      error($sformatf("estimates missing:%s", missing_outputs()));
+    end
+
+    if (errors == 0) begin
+      $display("run %s: %0d det beats, %0d fe beats, %0d AHB transfers, %0d clk cycles", test_name,
+               u_sink.beats_received(), beats_taken(), u_ahb.transfers_done, cycle);
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL %s: %0d errors", test_name, errors);
+    end
+    $finish;
+  end
+
+endmodule
