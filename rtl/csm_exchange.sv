@@ -1,0 +1,266 @@
+// Profile exchange of one estimate: 16 ACCUMULATE beats, then 16 READ beats
+// for each further window iteration and 16 more for the weights. An
+// ACCUMULATE beat is read from the powers that the power pass left in set P,
+// two words of four banks, straight into the xp register. Answers land in
+// the xc input register and move to one buffer entry, from which the window
+// unit takes four taps a cycle, or one a cycle for the weights. A command is
+// sent only when its answer will find room in those two registers; one more
+// is allowed while the buffer entry will be empty within four cycles, since
+// no answer comes back sooner than six cycles after its command.
+module csm_exchange (
+  input  logic                clk,
+  input  logic                rst_n,
+
+  input  logic                start,
+  input  logic [1:0]          iterations,
+  input  logic [15:0]         own_floor,
+
+  // ACCUMULATE data reads from set P
+  output logic                read_valid,
+  output logic [7:0]          read_address,
+  input  logic [3:0][31:0]    read_data,
+
+  // Exchange pins
+  output logic                xp_valid,
+  input  logic                xp_ready,
+  output logic [1:0]          xp_command,
+  output logic [3:0]          xp_beat,
+  output logic [255:0]        xp_data,
+  output logic [15:0]         xp_noise,
+  input  logic                xc_valid,
+  input  logic [3:0]          xc_beat,
+  input  logic [255:0]        xc_data,
+  input  logic [15:0]         xc_noise,
+
+  // Window unit
+  output logic                floor_valid,
+  output logic [15:0]         floor,
+  input  logic                scan_ready,
+  output logic                group_valid,
+  output logic [5:0]          group_index,
+  output logic [3:0][15:0]    group_power,
+  input  logic                weight_ready,
+  output logic                tap_valid,
+  output logic [7:0]          tap_index,
+  output logic [15:0]         tap_power
+);
+
+  // Commands
+  logic        sending;
+  logic [1:0]  command_pass;
+  logic [3:0]  command_beat;
+  logic [1:0]  last_pass;
+  logic        loading;
+  logic [2:0]  load_step;
+  logic [2:0]  in_hand;
+  logic        commit;
+  logic        credit;
+  logic        read_allowed;
+
+  // Read of one ACCUMULATE beat in flight
+  logic [2:0]  read_pending;
+  logic [2:0]  read_half;
+
+  // Answers
+  logic         answer_valid;
+  logic [255:0] answer_data;
+  logic [15:0]  answer_noise;
+  logic [3:0]   answer_number;
+  logic         entry_valid;
+  logic [255:0] entry_data;
+  logic [1:0]   entry_pass;
+  logic [3:0]   entry_beat;
+  logic [3:0]   entry_position;
+  logic [1:0]   answer_pass;
+  logic [3:0]   answer_beat;
+  logic         entry_weights;
+  logic         consume;
+  logic         entry_free;
+  logic         move;
+  logic [4:0]   remaining;
+
+  // Credit: answers owed or held, against the two registers
+  assign remaining = entry_weights ? 5'd16 - 5'(entry_position) : 5'd4 - 5'(entry_position[1:0]);
+  assign credit = in_hand < 3'd2
+                  || (in_hand == 3'd2 && entry_valid && consume && remaining <= 5'd4);
+
+  // READ commands wait until every ACCUMULATE answer of the estimate is in
+  assign read_allowed = command_pass == 2'd0 || answer_pass != 2'd0;
+  assign commit = sending && !xp_valid && !loading && credit && read_allowed;
+
+  // Command sequencer
+  always_ff @(posedge clk) begin
+    if (start) begin
+      sending <= 1'b1;
+      command_pass <= '0;
+      command_beat <= '0;
+      last_pass <= iterations == 2'd0 ? 2'd1 : iterations;
+    end
+    if (commit) begin
+      command_beat <= command_beat + 4'd1;
+      if (command_beat == 4'd15) begin
+        command_pass <= command_pass + 2'd1;
+        if (command_pass == last_pass) begin
+          sending <= 1'b0;
+        end
+      end
+    end
+    if (!rst_n) begin
+      sending <= 1'b0;
+      command_pass <= '0;
+      command_beat <= '0;
+      last_pass <= 2'd1;
+    end
+  end
+
+  // ACCUMULATE loads: two reads, words in the xp register four cycles later
+  always_ff @(posedge clk) begin
+    read_valid <= 1'b0;
+    if (commit && command_pass == 2'd0) begin
+      loading <= 1'b1;
+      read_valid <= 1'b1;
+      read_address <= {3'd0, command_beat, 1'b0};
+      load_step <= '0;
+    end
+    if (loading) begin
+      load_step <= load_step + 3'd1;
+      if (load_step == 3'd0) begin
+        read_valid <= 1'b1;
+        read_address <= {read_address[7:1], 1'b1};
+      end
+      if (load_step == 3'd4) begin
+        loading <= 1'b0;
+      end
+    end
+    read_pending <= {read_pending[1:0], read_valid};
+    read_half <= {read_half[1:0], read_address[0]};
+    if (!rst_n) begin
+      loading <= 1'b0;
+      read_valid <= 1'b0;
+      load_step <= '0;
+      read_pending <= '0;
+    end
+  end
+
+  // xp register; bank r holds taps 8h + 2r and 8h + 2r + 1 of half h
+  always_ff @(posedge clk) begin
+    if (read_pending[2]) begin
+      for (int r = 0; r < 4; r++) begin
+        xp_data[128 * read_half[2] + 32 * r +: 32] <= read_data[r];
+      end
+    end
+    if (commit) begin
+      xp_command <= command_pass == 2'd0 ? csm_pkg::XP_ACCUMULATE : csm_pkg::XP_READ;
+      xp_beat <= command_beat;
+      xp_noise <= own_floor;
+    end
+    if (!rst_n) begin
+      xp_command <= '0;
+      xp_beat <= '0;
+      xp_noise <= '0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (xp_ready) begin
+      xp_valid <= 1'b0;
+    end
+    if ((commit && command_pass != 2'd0) || (loading && load_step == 3'd4)) begin
+      xp_valid <= 1'b1;
+    end
+    if (!rst_n) begin
+      xp_valid <= 1'b0;
+    end
+  end
+
+  // Answers owed or held, from commit until the buffer entry is consumed
+  always_ff @(posedge clk) begin
+    in_hand <= in_hand + 3'(commit) - 3'(entry_free);
+    if (!rst_n) begin
+      in_hand <= '0;
+    end
+  end
+
+  // xc input register
+  always_ff @(posedge clk) begin
+    if (xc_valid) begin
+      answer_data <= xc_data;
+      answer_noise <= xc_noise;
+      answer_number <= xc_beat;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    answer_valid <= xc_valid || (answer_valid && !move);
+    if (!rst_n) begin
+      answer_valid <= 1'b0;
+    end
+  end
+
+  // Buffer entry
+  assign entry_weights = entry_pass == last_pass;
+  assign consume = entry_valid && (entry_weights ? weight_ready : scan_ready);
+  assign entry_free = consume && (entry_weights ? entry_position == 4'd15 : entry_position[1:0] == 2'd3);
+  assign move = answer_valid && (!entry_valid || entry_free);
+
+  always_ff @(posedge clk) begin
+    if (move) begin
+      entry_data <= answer_data;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (start) begin
+      answer_pass <= '0;
+      answer_beat <= '0;
+    end
+    if (consume) begin
+      entry_position <= entry_position + 4'd1;
+    end
+    if (entry_free) begin
+      entry_valid <= 1'b0;
+    end
+    if (move) begin
+      entry_valid <= 1'b1;
+      entry_pass <= answer_pass;
+      entry_beat <= answer_beat;
+      entry_position <= '0;
+      answer_beat <= answer_beat + 4'd1;
+      if (answer_beat == 4'd15) begin
+        answer_pass <= answer_pass + 2'd1;
+      end
+    end
+    if (!rst_n) begin
+      entry_valid <= 1'b0;
+      entry_pass <= '0;
+      entry_beat <= '0;
+      entry_position <= '0;
+      answer_pass <= '0;
+      answer_beat <= '0;
+    end
+  end
+
+  // Answers come in command order
+  answer_order: assert property (@(posedge clk) disable iff (!rst_n) move |-> answer_number == answer_beat);
+
+  // The credit rule leaves room for every answer
+  answer_room: assert property (@(posedge clk) disable iff (!rst_n) xc_valid |-> !answer_valid || move);
+
+  // Common floor of the first ACCUMULATE answer
+  assign floor_valid = move && answer_pass == 2'd0 && answer_beat == 4'd0;
+  assign floor = answer_noise;
+
+  // Taps to the window unit
+  assign group_valid = consume && !entry_weights;
+  assign group_index = {entry_beat, entry_position[1:0]};
+  always_comb begin
+    for (int i = 0; i < 4; i++) begin
+      group_power[i] = entry_data[64 * entry_position[1:0] + 16 * i +: 16];
+    end
+  end
+
+  assign tap_valid = consume && entry_weights;
+  assign tap_index = {entry_beat, entry_position};
+  assign tap_power = entry_data[16 * entry_position +: 16];
+
+endmodule

@@ -1,0 +1,189 @@
+// Extrapolated values of the guard and DC tones for the first inverse
+// stage. Butterfly b of that stage reads bins b, 256 + b, 512 + b and
+// 768 + b, so at most one of lanes 0 and 1 and one of lanes 2 and 3 hold a
+// null bin; unit A serves the first pair and unit B the second, each forming
+// edge + d * delta from the captured edge tones. The DC value needs both edge
+// pairs, so a token issued just before the stage computes it into a register.
+module csm_extend (
+  input  logic                clk,
+  input  logic                rst_n,
+
+  // Issue, in the cycle of the read request
+  input  logic                issue_valid,
+  input  logic                issue_extend,
+  input  logic                issue_dc,
+  input  logic [7:0]          issue_butterfly,
+
+  input  logic [3:0][31:0]    edge_tone,
+  input  logic [3:0][33:0]    edge_delta,
+
+  // Read stage, three cycles after issue
+  output logic [3:0]          replace,
+  output logic [3:0][31:0]    value
+);
+
+  // Selection stage
+  logic        select_a_valid;
+  logic        select_a_lane1;
+  logic        select_a_dc;
+  logic        select_a_pair;
+  logic [3:0]  select_a_distance;
+  logic        select_b_valid;
+  logic        select_b_lane3;
+  logic        select_b_pair;
+  logic [3:0]  select_b_distance;
+  logic        select_dc_token;
+
+  // Product stage
+  logic        product_a_valid;
+  logic        product_a_lane1;
+  logic        product_a_dc;
+  logic        product_b_valid;
+  logic        product_b_lane3;
+  logic        product_dc_token;
+  logic [21:0] product_a_real;
+  logic [21:0] product_a_imaginary;
+  logic [21:0] product_b_real;
+  logic [21:0] product_b_imaginary;
+
+  logic [31:0] dc_value;
+  logic [31:0] value_a;
+  logic [31:0] value_b;
+
+  // Null bins of each unit and their distance from the edge
+  always_ff @(posedge clk) begin
+    logic [7:0] b;
+    b = issue_butterfly;
+    select_a_valid <= 1'b0;
+    select_a_lane1 <= 1'b0;
+    select_a_dc <= 1'b0;
+    select_a_pair <= 1'b0;
+    select_a_distance <= 4'd3;
+    select_b_valid <= 1'b0;
+    select_b_lane3 <= 1'b0;
+    select_b_pair <= 1'b0;
+    select_b_distance <= 4'd3;
+    select_dc_token <= issue_valid && issue_dc;
+    if (issue_valid && issue_dc) begin
+      // P from bins 3 and 4 on unit A, M from bins 1021 and 1020 on unit B
+      select_b_pair <= 1'b1;
+    end
+    if (issue_valid && issue_extend) begin
+      if (b <= 8'd2) begin
+        select_a_valid <= 1'b1;
+        select_a_dc <= b == 8'd0;
+        select_a_distance <= 4'(8'd3 - b);
+      end
+      if (b >= 8'd245) begin
+        select_a_valid <= 1'b1;
+        select_a_lane1 <= 1'b1;
+        select_a_pair <= 1'b1;
+        select_a_distance <= 4'(b - 8'd244);
+      end
+      if (b <= 8'd11) begin
+        select_b_valid <= 1'b1;
+        select_b_distance <= 4'(8'd12 - b);
+      end
+      if (b >= 8'd254) begin
+        select_b_valid <= 1'b1;
+        select_b_lane3 <= 1'b1;
+        select_b_pair <= 1'b1;
+        select_b_distance <= 4'(b - 8'd253);
+      end
+    end
+    if (!rst_n) begin
+      select_a_valid <= 1'b0;
+      select_b_valid <= 1'b0;
+      select_dc_token <= 1'b0;
+    end
+  end
+
+  // edge + d * delta, as a carry-save sum of the shifted delta
+  function automatic logic [21:0] extrapolate(input logic [15:0] edge_value, input logic [16:0] delta,
+                                              input logic [3:0] distance);
+    logic [21:0] term [5];
+    logic [21:0] sum1;
+    logic [21:0] carry1;
+    logic [21:0] sum2;
+    logic [21:0] carry2;
+    logic [21:0] sum3;
+    logic [21:0] carry3;
+
+    term[0] = 22'(signed'(edge_value));
+    for (int i = 0; i < 4; i++) begin
+      term[i + 1] = distance[i] ? 22'(signed'(delta)) << i : '0;
+    end
+    sum1 = term[0] ^ term[1] ^ term[2];
+    carry1 = ((term[0] & term[1]) | (term[0] & term[2]) | (term[1] & term[2])) << 1;
+    sum2 = sum1 ^ carry1 ^ term[3];
+    carry2 = ((sum1 & carry1) | (sum1 & term[3]) | (carry1 & term[3])) << 1;
+    sum3 = sum2 ^ carry2 ^ term[4];
+    carry3 = ((sum2 & carry2) | (sum2 & term[4]) | (carry2 & term[4])) << 1;
+    return sum3 + carry3;
+  endfunction
+
+  always_ff @(posedge clk) begin
+    logic [1:0] pair_a;
+    logic [1:0] pair_b;
+    pair_a = {1'b0, select_a_pair};
+    pair_b = {1'b1, select_b_pair};
+    product_a_real <= extrapolate(edge_tone[pair_a][31:16], edge_delta[pair_a][33:17], select_a_distance);
+    product_a_imaginary <= extrapolate(edge_tone[pair_a][15:0], edge_delta[pair_a][16:0], select_a_distance);
+    product_b_real <= extrapolate(edge_tone[pair_b][31:16], edge_delta[pair_b][33:17], select_b_distance);
+    product_b_imaginary <= extrapolate(edge_tone[pair_b][15:0], edge_delta[pair_b][16:0], select_b_distance);
+    product_a_valid <= select_a_valid;
+    product_a_lane1 <= select_a_lane1;
+    product_a_dc <= select_a_dc;
+    product_b_valid <= select_b_valid;
+    product_b_lane3 <= select_b_lane3;
+    product_dc_token <= select_dc_token;
+    if (!rst_n) begin
+      product_a_valid <= 1'b0;
+      product_b_valid <= 1'b0;
+      product_dc_token <= 1'b0;
+    end
+  end
+
+  function automatic logic [15:0] saturate(input logic [22:0] wide);
+    if (signed'(wide) > 23'sd32767) begin
+      return 16'h7fff;
+    end
+    if (signed'(wide) < -23'sd32768) begin
+      return 16'h8000;
+    end
+    return wide[15:0];
+  endfunction
+
+  // DC is (P + M) >> 1, saturated
+  always_ff @(posedge clk) begin
+    logic [22:0] sum_real;
+    logic [22:0] sum_imaginary;
+    sum_real = 23'(signed'(product_a_real)) + 23'(signed'(product_b_real));
+    sum_imaginary = 23'(signed'(product_a_imaginary)) + 23'(signed'(product_b_imaginary));
+    if (product_dc_token) begin
+      dc_value <= {saturate(23'(signed'(sum_real[22:1]))), saturate(23'(signed'(sum_imaginary[22:1])))};
+    end
+  end
+
+  // Saturated values in the read stage
+  always_ff @(posedge clk) begin
+    value_a <= {saturate(23'(signed'(product_a_real))), saturate(23'(signed'(product_a_imaginary)))};
+    if (product_a_dc) begin
+      value_a <= dc_value;
+    end
+    value_b <= {saturate(23'(signed'(product_b_real))), saturate(23'(signed'(product_b_imaginary)))};
+    replace[0] <= product_a_valid && !product_a_lane1;
+    replace[1] <= product_a_valid && product_a_lane1;
+    replace[2] <= product_b_valid && !product_b_lane3;
+    replace[3] <= product_b_valid && product_b_lane3;
+    if (!rst_n) begin
+      replace <= '0;
+    end
+  end
+
+  assign value[0] = value_a;
+  assign value[1] = value_a;
+  assign value[2] = value_b;
+  assign value[3] = value_b;
+
+endmodule

@@ -1,0 +1,372 @@
+// Tap window and Wiener weights. Each iteration scans the combined profile
+// four taps a cycle against level = (threshold * N) >> 4, keeping the first
+// and last tap above it and the running sums that give the power outside the
+// window; a serial multiplier then forms the level and the new floor. In the
+// first forward pass the profile comes again one tap a cycle: each tap's
+// weight leaves the divider eight cycles later and multiplies the tap read
+// for that butterfly, whose issue this unit requests.
+module csm_window (
+  input  logic                clk,
+  input  logic                rst_n,
+  input  logic                scan_en,
+
+  input  logic                start,
+  input  logic [1:0]          iterations,
+  input  logic [7:0]          threshold,
+
+  // Common floor from the first ACCUMULATE answer
+  input  logic                floor_valid,
+  input  logic [15:0]         floor_in,
+
+  // Profile, four taps a cycle for an iteration
+  output logic                scan_ready,
+  input  logic                group_valid,
+  input  logic [5:0]          group_index,
+  input  logic [3:0][15:0]    group_power,
+
+  // Profile, one tap a cycle for the weights
+  output logic                weight_ready,
+  input  logic                tap_valid,
+  input  logic [7:0]          tap_index,
+  input  logic [15:0]         tap_power,
+
+  // Issue of the first forward pass, one butterfly a tap
+  output logic                issue_request,
+
+  // Weighted tap for the butterfly unit
+  input  logic [3:0][31:0]    read_data,
+  input  logic                read_lane3,
+  output logic [31:0]         window_data,
+
+  // Result of the last iteration; an empty window reads first 255, last 0
+  output logic [15:0]         noise,
+  output logic [7:0]          window_first,
+  output logic [7:0]          window_last
+);
+
+  typedef enum logic [3:0] {
+    IDLE,
+    WAIT_FLOOR,
+    LEVEL,
+    SCAN,
+    SCAN_DRAIN,
+    OUTSIDE,
+    WIDTH,
+    UPDATE,
+    WEIGHTS,
+    WEIGHTS_DRAIN
+  } state_t;
+
+  state_t      state;
+  logic [1:0]  iteration;
+  logic [1:0]  iteration_total;
+  logic [7:0]  count;
+
+  // Iteration state
+  logic [15:0] floor;
+  logic [19:0] level;
+  logic        found;
+  logic [7:0]  first;
+  logic [7:0]  last;
+  logic [23:0] running;
+  logic [23:0] before_first;
+  logic [23:0] through_last;
+  logic [23:0] outside;
+
+  // Serial multiplier
+  logic [24:0] product;
+  logic [24:0] multiplicand;
+  logic [8:0]  multiplier_bits;
+  logic [24:0] product_next;
+
+  // Scan pipeline
+  logic        group_stage_valid;
+  logic        group_any;
+  logic [1:0]  group_first;
+  logic [1:0]  group_last;
+  logic [5:0]  group_stage_index;
+  logic [15:0] group_p0;
+  logic [15:0] group_p2;
+  logic [16:0] group_s01;
+  logic [16:0] group_s23;
+
+  // Weight pipeline
+  logic        data_clk;
+  logic        weight_tap_valid;
+  logic [7:0]  weight_tap_index;
+  logic [15:0] weight_tap_power;
+  logic [3:0]  issue_delay;
+  logic [14:0] quotient;
+  logic [1:0][1:0][23:0] weight_partial;
+  logic [1:0][1:0][23:0] weight_partial_next;
+  logic [31:0] weight_operand;
+  logic [31:0] weighted_tap;
+
+  function automatic logic [23:0] add3(input logic [23:0] a, input logic [23:0] b, input logic [23:0] c);
+    logic [23:0] sum;
+    logic [23:0] carry;
+    sum = a ^ b ^ c;
+    carry = ((a & b) | (a & c) | (b & c)) << 1;
+    return sum + carry;
+  endfunction
+
+  // before_first + running - through_last, the subtrahend's +1 in the free carry bit
+  function automatic logic [23:0] difference3(input logic [23:0] a, input logic [23:0] b,
+                                              input logic [23:0] c);
+    logic [23:0] inverted;
+    logic [23:0] sum;
+    logic [23:0] carry;
+    inverted = ~c;
+    sum = a ^ b ^ inverted;
+    carry = {((a[22:0] & b[22:0]) | (a[22:0] & inverted[22:0]) | (b[22:0] & inverted[22:0])), 1'b1};
+    return sum + carry;
+  endfunction
+
+  assign product_next = multiplier_bits[0] ? product + multiplicand : product;
+
+  // Sequencer
+  always_ff @(posedge clk) begin
+    case (state)
+      IDLE: begin
+        if (start) begin
+          state <= WAIT_FLOOR;
+          iteration <= 2'd1;
+          iteration_total <= iterations == 2'd0 ? 2'd1 : iterations;
+        end
+      end
+      WAIT_FLOOR: begin
+        if (floor_valid) begin
+          state <= LEVEL;
+          floor <= floor_in;
+          product <= '0;
+          multiplicand <= 25'(floor_in);
+          multiplier_bits <= 9'(threshold);
+          count <= '0;
+        end
+      end
+      LEVEL: begin
+        product <= product_next;
+        multiplicand <= multiplicand << 1;
+        multiplier_bits <= multiplier_bits >> 1;
+        count <= count + 8'd1;
+        if (count == 8'd7) begin
+          state <= SCAN;
+          level <= product_next[23:4];
+          count <= '0;
+          found <= 1'b0;
+          running <= '0;
+        end
+      end
+      SCAN: begin
+        if (group_valid) begin
+          count <= count + 8'd1;
+          if (count == 8'd63) begin
+            state <= SCAN_DRAIN;
+            count <= '0;
+          end
+        end
+      end
+      SCAN_DRAIN: begin
+        count <= count + 8'd1;
+        if (count == 8'd2) begin
+          state <= OUTSIDE;
+        end
+      end
+      OUTSIDE: begin
+        outside <= difference3(before_first, running, through_last);
+        state <= WIDTH;
+        product <= '0;
+        multiplicand <= 25'(floor);
+        multiplier_bits <= 9'(last - first) + 9'd1;
+        count <= '0;
+      end
+      WIDTH: begin
+        product <= product_next;
+        multiplicand <= multiplicand << 1;
+        multiplier_bits <= multiplier_bits >> 1;
+        count <= count + 8'd1;
+        if (count == 8'd8) begin
+          state <= UPDATE;
+        end
+      end
+      UPDATE: begin
+        logic [24:0] total;
+        total = 25'(outside) + product;
+        if (found) begin
+          floor <= total[24] ? 16'hffff : total[23:8];
+        end
+        product <= '0;
+        multiplicand <= 25'(found ? (total[24] ? 16'hffff : total[23:8]) : floor);
+        multiplier_bits <= 9'(threshold);
+        count <= '0;
+        iteration <= iteration + 2'd1;
+        state <= iteration == iteration_total ? WEIGHTS : LEVEL;
+      end
+      WEIGHTS: begin
+        if (tap_valid) begin
+          count <= count + 8'd1;
+          if (count == 8'd255) begin
+            state <= WEIGHTS_DRAIN;
+            count <= '0;
+          end
+        end
+      end
+      WEIGHTS_DRAIN: begin
+        count <= count + 8'd1;
+        if (count == 8'd15) begin
+          state <= IDLE;
+        end
+      end
+      default: begin
+        state <= IDLE;
+      end
+    endcase
+
+    // Window tracking, one group a cycle behind the scan
+    if (group_stage_valid) begin
+      running <= add3(running, 24'(group_s01), 24'(group_s23));
+      if (group_any) begin
+        if (!found) begin
+          found <= 1'b1;
+          first <= {group_stage_index, group_first};
+          before_first <= add3(running,
+                         group_first == 2'd0 ? '0 : group_first == 2'd1 ? 24'(group_p0) : 24'(group_s01),
+                         group_first == 2'd3 ? 24'(group_p2) : '0);
+        end
+        last <= {group_stage_index, group_last};
+        through_last <= add3(running,
+                     group_last == 2'd0 ? 24'(group_p0) : 24'(group_s01),
+                     group_last == 2'd2 ? 24'(group_p2) : group_last == 2'd3 ? 24'(group_s23) : '0);
+      end
+    end
+
+    if (!rst_n) begin
+      state <= IDLE;
+      iteration <= 2'd1;
+      iteration_total <= 2'd1;
+      count <= '0;
+      found <= 1'b0;
+      floor <= '0;
+      first <= 8'd255;
+      last <= 8'd0;
+    end
+  end
+
+  assign noise = floor;
+  assign window_first = found ? first : 8'd255;
+  assign window_last = found ? last : 8'd0;
+
+  // Handshakes fall with the last group or tap that they take
+  always_ff @(posedge clk) begin
+    scan_ready <= (state == SCAN && !(group_valid && count == 8'd63)) || (state == LEVEL && count == 8'd7);
+    weight_ready <= (state == WEIGHTS && !(tap_valid && count == 8'd255))
+                    || (state == UPDATE && iteration == iteration_total);
+    if (!rst_n) begin
+      scan_ready <= 1'b0;
+      weight_ready <= 1'b0;
+    end
+  end
+
+  // Gated clock of the scan and weight datapath
+  csm_clock_gate u_data_gate (
+    .clk(clk),
+    .enable(state != IDLE),
+    .scan_en(scan_en),
+    .gclk(data_clk)
+  );
+
+  // Scan stage: compare and partial sums of one group
+  always_ff @(posedge data_clk) begin
+    logic [3:0] above;
+    for (int i = 0; i < 4; i++) begin
+      above[i] = 20'(group_power[i]) > level;
+    end
+    group_any <= above != '0;
+    group_first <= above[0] ? 2'd0 : above[1] ? 2'd1 : above[2] ? 2'd2 : 2'd3;
+    group_last <= above[3] ? 2'd3 : above[2] ? 2'd2 : above[1] ? 2'd1 : 2'd0;
+    group_stage_index <= group_index;
+    group_p0 <= group_power[0];
+    group_p2 <= group_power[2];
+    group_s01 <= 17'(group_power[0]) + 17'(group_power[1]);
+    group_s23 <= 17'(group_power[2]) + 17'(group_power[3]);
+  end
+
+  always_ff @(posedge clk) begin
+    group_stage_valid <= group_valid && scan_ready;
+    if (!rst_n) begin
+      group_stage_valid <= 1'b0;
+    end
+  end
+
+  // Weight stage: tap register, then the divider
+  always_ff @(posedge data_clk) begin
+    weight_tap_index <= tap_index;
+    weight_tap_power <= tap_power;
+  end
+
+  always_ff @(posedge clk) begin
+    weight_tap_valid <= tap_valid && weight_ready;
+    issue_delay <= {issue_delay[2:0], weight_tap_valid};
+    if (!rst_n) begin
+      weight_tap_valid <= 1'b0;
+      issue_delay <= '0;
+    end
+  end
+
+  // The quotient is registered eight cycles after the tap register, in the
+  // cycle that the tap's butterfly operand reaches the read register, so the
+  // issue follows the tap register by five cycles.
+  assign issue_request = issue_delay[3];
+
+  csm_divider u_divider (
+    .clk(data_clk),
+    .power(weight_tap_power),
+    .floor(floor),
+    .in_window(found && weight_tap_index >= first && weight_tap_index <= last),
+    .quotient(quotient)
+  );
+
+  // Weight multiply: (h * q + 16384) >> 15 per component, I then Q
+  assign weight_operand = read_lane3 ? read_data[3] : read_data[0];
+
+  for (genvar c = 0; c < 2; c++) begin : g_weight
+    csm_multiplier #(.SIGNED_BYTE(1'b0)) u_low (
+      .operand(weight_operand[16 * (1 - c) +: 16]),
+      .byte_operand(quotient[7:0]),
+      .product(weight_partial_next[c][0])
+    );
+
+    csm_multiplier #(.SIGNED_BYTE(1'b0)) u_high (
+      .operand(weight_operand[16 * (1 - c) +: 16]),
+      .byte_operand({1'b0, quotient[14:8]}),
+      .product(weight_partial_next[c][1])
+    );
+  end
+
+  always_ff @(posedge data_clk) begin
+    weight_partial <= weight_partial_next;
+  end
+
+  always_comb begin
+    for (int c = 0; c < 2; c++) begin
+      logic [32:0] low;
+      logic [32:0] high;
+      logic [32:0] constant;
+      logic [32:0] sum;
+      logic [32:0] carry;
+      logic [32:0] total;
+      low = 33'(signed'(weight_partial[c][0]));
+      high = 33'(signed'(weight_partial[c][1])) << 8;
+      constant = 33'd16384;
+      sum = low ^ high ^ constant;
+      carry = ((low & high) | (low & constant) | (high & constant)) << 1;
+      total = sum + carry;
+      weighted_tap[16 * (1 - c) +: 16] = total[30:15];
+    end
+  end
+
+  always_ff @(posedge data_clk) begin
+    window_data <= weighted_tap;
+  end
+
+endmodule

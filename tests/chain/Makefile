@@ -1,0 +1,47 @@
+# Partition unit test, lint and generic synthesis of csm_chain.
+# Run from the repository root: make -f tests/chain/Makefile <target>
+
+BUILD := build/chain
+THREADS := 4
+export TMPDIR ?= /tmp
+
+RTL := rtl/csm_pkg.sv rtl/csm_clock_gate.sv rtl/csm_sram_256x32.sv rtl/csm_agu.sv \
+	rtl/csm_bank_xbar.sv rtl/csm_twiddle_rom.sv rtl/csm_multiplier.sv rtl/csm_fft.sv \
+	rtl/csm_extend.sv rtl/csm_ingest.sv rtl/csm_noise.sv rtl/csm_divider.sv \
+	rtl/csm_window.sv rtl/csm_exchange.sv rtl/csm_egress.sv rtl/csm_chain_ctrl.sv \
+	rtl/csm_chain_mbist.sv rtl/csm_chain.sv
+SIM := sim/fakeram7_256x32.sv sim/csm_kit_cells.sv
+
+.PHONY: all vectors check-vectors twiddle-check lint run stress synth
+all: check-vectors twiddle-check lint run stress synth
+
+vectors:
+	python3 tests/chain/make_vectors.py
+
+check-vectors:
+	python3 tests/chain/make_vectors.py --check
+
+twiddle-check:
+	python3 scripts/csm_twiddle_rom.py --check
+
+lint:
+	verilator --lint-only -Wall --top-module csm_chain $(RTL) $(SIM)
+
+$(BUILD)/unit/Vtb_chain: $(RTL) $(SIM) tests/chain/tb_chain.sv
+	verilator --binary --timing --assert -j $(THREADS) --threads 1 -Wno-fatal \
+		--top-module tb_chain -Mdir $(BUILD)/unit tests/chain/tb_chain.sv $(RTL) $(SIM) \
+		> $(BUILD)/unit.build.log 2>&1 || (tail -40 $(BUILD)/unit.build.log; exit 1)
+
+run: $(BUILD)/unit/Vtb_chain
+	$(BUILD)/unit/Vtb_chain | tee $(BUILD)/unit.log
+	grep -q "CHAIN UNIT PASS" $(BUILD)/unit.log
+
+stress: $(BUILD)/unit/Vtb_chain
+	$(BUILD)/unit/Vtb_chain +stress +verilator+seed+7 | tee $(BUILD)/stress.log
+	grep -q "CHAIN UNIT PASS" $(BUILD)/stress.log
+
+synth:
+	mkdir -p $(BUILD)/synth
+	yosys -q -l $(BUILD)/synth/yosys.log -p "read_slang $(RTL) --top csm_chain; \
+		hierarchy -top csm_chain; synth -top csm_chain -flatten; stat" > /dev/null
+	grep -A60 "=== csm_chain ===" $(BUILD)/synth/yosys.log | grep -E "cells|DFF|fakeram|ICG" | head -20

@@ -1,0 +1,378 @@
+// Unit test of one csm_chain partition against the reference model's vectors.
+// A behavioural profile engine serves this chain alone: ACCUMULATE averages
+// the chain's powers shifted right by 2 into the tag's stored profile, READ
+// returns it, and every answer comes back in order no sooner than the
+// exchange's six cycles. With +stress, xp_ready and out_ready drop at random,
+// answers take up to four cycles longer and input beats come with gaps.
+`timescale 1ns/1ps
+
+module tb_chain;
+
+  localparam int ESTIMATES = 3;
+  localparam int IN_BEATS = 256;
+  localparam int OUT_BEATS = 128;
+  localparam int PROFILE_BEATS = 16;
+  localparam int TIMEOUT_CYCLES = 40000;
+
+  logic clk = 1'b0;
+  always #0.5 clk = ~clk;
+
+  // Pins
+  logic         rst_n;
+  logic         in_valid;
+  logic         in_ready;
+  logic [127:0] in_data;
+  logic         in_last;
+  logic [5:0]   in_tag;
+  logic [7:0]   cfg_estimate;
+  logic [1:0]   cfg_iterations;
+  logic [7:0]   cfg_threshold;
+  logic         out_valid;
+  logic         out_ready;
+  logic [255:0] out_data;
+  logic         out_last;
+  logic [5:0]   out_tag;
+  logic [15:0]  out_noise;
+  logic         xp_valid;
+  logic         xp_ready;
+  logic [1:0]   xp_command;
+  logic [7:0]   xp_estimate;
+  logic [5:0]   xp_tag;
+  logic [3:0]   xp_beat;
+  logic [255:0] xp_data;
+  logic [15:0]  xp_noise;
+  logic         xc_valid;
+  logic [3:0]   xc_beat;
+  logic [255:0] xc_data;
+  logic [15:0]  xc_noise;
+  logic         sts_busy;
+  logic [15:0]  sts_noise;
+  logic [7:0]   sts_window_first;
+  logic [7:0]   sts_window_last;
+  logic         sts_framing;
+  logic         bist_busy;
+  logic         bist_done;
+  logic [7:0]   bist_fail;
+  logic [5:0]   scan_out;
+
+  csm_chain dut (
+    .clk(clk),
+    .rst_n(rst_n),
+    .test_mode(1'b0),
+    .scan_en(1'b0),
+    .scan_in(6'd0),
+    .scan_out(scan_out),
+    .in_valid(in_valid),
+    .in_ready(in_ready),
+    .in_data(in_data),
+    .in_last(in_last),
+    .in_tag(in_tag),
+    .cfg_estimate(cfg_estimate),
+    .cfg_iterations(cfg_iterations),
+    .cfg_threshold(cfg_threshold),
+    .out_valid(out_valid),
+    .out_ready(out_ready),
+    .out_data(out_data),
+    .out_last(out_last),
+    .out_tag(out_tag),
+    .out_noise(out_noise),
+    .xp_valid(xp_valid),
+    .xp_ready(xp_ready),
+    .xp_command(xp_command),
+    .xp_estimate(xp_estimate),
+    .xp_tag(xp_tag),
+    .xp_beat(xp_beat),
+    .xp_data(xp_data),
+    .xp_noise(xp_noise),
+    .xc_valid(xc_valid),
+    .xc_beat(xc_beat),
+    .xc_data(xc_data),
+    .xc_noise(xc_noise),
+    .sts_busy(sts_busy),
+    .sts_noise(sts_noise),
+    .sts_window_first(sts_window_first),
+    .sts_window_last(sts_window_last),
+    .sts_framing(sts_framing),
+    .bist_start(1'b0),
+    .bist_busy(bist_busy),
+    .bist_done(bist_done),
+    .bist_fail(bist_fail)
+  );
+
+  // Vectors
+  logic [135:0] fe [ESTIMATES * IN_BEATS];
+  logic [23:0]  config_line [ESTIMATES];
+  logic [271:0] accumulate [ESTIMATES * PROFILE_BEATS];
+  logic [279:0] det [ESTIMATES * OUT_BEATS];
+  logic [31:0]  status [ESTIMATES];
+  logic [7:0]   engine_line [2];
+
+  // Profile engine state
+  logic [15:0]  store [64][256];
+  logic         profile_valid [64];
+  logic [15:0]  floor_register;
+  int           averaging_shift;
+
+  typedef struct {
+    longint       due;
+    logic [3:0]   beat;
+    logic [255:0] data;
+    logic [15:0]  noise;
+  } answer_t;
+
+  answer_t answers [$];
+  longint  last_due;
+
+  // Run state
+  bit      stress;
+  string   mode;
+  longint  cycle;
+  int      errors;
+  int      in_index;
+  int      out_index;
+  int      accumulate_index;
+  longint  first_in [ESTIMATES];
+  longint  last_out [ESTIMATES];
+  bit      in_fire;
+  bit      out_fire;
+  bit      xp_fire;
+
+  function automatic void error(string message);
+    errors++;
+    $display("error: cycle %0d: %s", cycle, message);
+    if (errors >= 10) begin
+      $display("CHAIN UNIT FAIL: %0d errors", errors);
+      $finish;
+    end
+  endfunction
+
+  function automatic logic [15:0] usat16(input longint value);
+    if (value < 0) begin
+      return 16'd0;
+    end
+    if (value > 65535) begin
+      return 16'hffff;
+    end
+    return 16'(value);
+  endfunction
+
+  // One command, answered in the order it came
+  function automatic void serve(input logic [1:0] command, input logic [5:0] tag, input logic [3:0] beat,
+                                input logic [255:0] data, input logic [15:0] noise);
+    answer_t answer;
+    answer.beat = beat;
+    answer.noise = floor_register;
+    if (command == csm_pkg::XP_ACCUMULATE) begin
+      for (int i = 0; i < 16; i++) begin
+        longint mean;
+        longint old;
+        longint updated;
+        mean = longint'(usat16(longint'(data[16 * i +: 16]) >>> 2));
+        old = longint'(store[tag][16 * beat + i]);
+        updated = profile_valid[tag] ? old + ((mean - old) >>> averaging_shift) : mean;
+        store[tag][16 * beat + i] = 16'(updated);
+      end
+      if (beat == 4'd0) begin
+        floor_register = usat16(longint'(noise) >>> 2);
+      end
+      answer.noise = floor_register;
+      if (beat == 4'd15) begin
+        profile_valid[tag] = 1'b1;
+      end
+    end else if (command == csm_pkg::XP_READ) begin
+      if (!profile_valid[tag]) begin
+        error($sformatf("READ of tag %0d before its profile is valid", tag));
+      end
+    end else begin
+      error($sformatf("unknown command %0d", command));
+    end
+    for (int i = 0; i < 16; i++) begin
+      answer.data[16 * i +: 16] = store[tag][16 * beat + i];
+    end
+    answer.due = cycle + 5 + (stress ? longint'($urandom_range(0, 4)) : 0);
+    if (answer.due <= last_due) begin
+      answer.due = last_due + 1;
+    end
+    last_due = answer.due;
+    answers.push_back(answer);
+  endfunction
+
+  // Sample the handshakes in mid-cycle, where every pin is settled
+  always @(negedge clk) begin
+    in_fire = rst_n && in_valid && in_ready;
+    out_fire = rst_n && out_valid && out_ready;
+    xp_fire = rst_n && xp_valid && xp_ready;
+
+    if (in_fire && in_index % IN_BEATS == 0) begin
+      first_in[in_index / IN_BEATS] = cycle;
+    end
+
+    if (xp_fire) begin
+      if (xp_command == csm_pkg::XP_ACCUMULATE) begin
+        if (accumulate_index >= ESTIMATES * PROFILE_BEATS) begin
+          error("more ACCUMULATE beats than expected");
+        end else begin
+          if ({xp_noise, xp_data} !== accumulate[accumulate_index]) begin
+            error($sformatf("ACCUMULATE %0d: got %h %h expected %h", accumulate_index,
+                            xp_noise, xp_data, accumulate[accumulate_index]));
+          end
+          if (xp_beat != 4'(accumulate_index % PROFILE_BEATS)) begin
+            error($sformatf("ACCUMULATE %0d: beat %0d", accumulate_index, xp_beat));
+          end
+          accumulate_index++;
+        end
+      end
+      if (xp_estimate != 8'(accumulate_index == 0 ? 0 : (accumulate_index - 1) / PROFILE_BEATS)) begin
+        error($sformatf("xp_estimate %0d with ACCUMULATE %0d", xp_estimate, accumulate_index));
+      end
+      serve(xp_command, xp_tag, xp_beat, xp_data, xp_noise);
+    end
+
+    if (out_fire) begin
+      automatic int estimate = out_index / OUT_BEATS;
+      automatic logic [279:0] expected = det[out_index];
+      if (out_index >= ESTIMATES * OUT_BEATS) begin
+        error("more output beats than expected");
+      end else begin
+        if ({2'd0, out_tag, out_noise, out_data} !== expected) begin
+          error($sformatf("output beat %0d: got %h %h %h expected %h", out_index, out_tag, out_noise,
+                          out_data, expected));
+        end
+        if (out_last !== (out_index % OUT_BEATS == OUT_BEATS - 1)) begin
+          error($sformatf("output beat %0d: out_last %b", out_index, out_last));
+        end
+        if (out_index % OUT_BEATS == 0 && {sts_window_last, sts_window_first, sts_noise} !== status[estimate]) begin
+          error($sformatf("estimate %0d: status %h %h %h expected %h", estimate, sts_window_last,
+                          sts_window_first, sts_noise, status[estimate]));
+        end
+        if (out_index % OUT_BEATS == OUT_BEATS - 1) begin
+          last_out[estimate] = cycle;
+        end
+      end
+      out_index++;
+    end
+  end
+
+  // Drive the inputs a little after each edge
+  always @(posedge clk) begin
+    #0.1;
+    cycle++;
+    if (in_fire) begin
+      in_index++;
+    end
+
+    // Input stream
+    in_valid <= 1'b0;
+    if (rst_n && in_index < ESTIMATES * IN_BEATS && (!stress || $urandom_range(0, 9) != 0)) begin
+      automatic int estimate = in_index / IN_BEATS;
+      in_valid <= 1'b1;
+      in_tag <= fe[in_index][133:128];
+      in_data <= fe[in_index][127:0];
+      in_last <= in_index % IN_BEATS == IN_BEATS - 1;
+      cfg_estimate <= config_line[estimate][23:16];
+      cfg_iterations <= config_line[estimate][9:8];
+      cfg_threshold <= config_line[estimate][7:0];
+    end
+
+    // Handshakes of the engine and the detector
+    out_ready <= !stress || $urandom_range(0, 3) != 0;
+    xp_ready <= !stress || $urandom_range(0, 2) != 0;
+
+    // Answers
+    xc_valid <= 1'b0;
+    if (answers.size() != 0 && answers[0].due <= cycle) begin
+      xc_valid <= 1'b1;
+      xc_beat <= answers[0].beat;
+      xc_data <= answers[0].data;
+      xc_noise <= answers[0].noise;
+      void'(answers.pop_front());
+    end
+  end
+
+  initial begin
+    stress = $test$plusargs("stress");
+    mode = stress ? "stress" : "clean";
+    $readmemh("tests/cases/chain/fe.mem", fe);
+    $readmemh("tests/cases/chain/config.mem", config_line);
+    $readmemh("tests/cases/chain/accumulate.mem", accumulate);
+    $readmemh("tests/cases/chain/det.mem", det);
+    $readmemh("tests/cases/chain/status.mem", status);
+    $readmemh("tests/cases/chain/engine.mem", engine_line);
+    averaging_shift = int'(engine_line[0]);
+    if (int'(engine_line[1]) != ESTIMATES) begin
+      $display("CHAIN UNIT FAIL: vectors hold %0d estimates, the bench %0d", engine_line[1], ESTIMATES);
+      $finish;
+    end
+    foreach (profile_valid[t]) begin
+      profile_valid[t] = 1'b0;
+    end
+    floor_register = '0;
+    last_due = 0;
+    cycle = 0;
+    errors = 0;
+    in_index = 0;
+    out_index = 0;
+    accumulate_index = 0;
+    rst_n = 1'b0;
+    in_valid = 1'b0;
+    out_ready = 1'b0;
+    xp_ready = 1'b0;
+    xc_valid = 1'b0;
+    xc_beat = '0;
+    xc_data = '0;
+    xc_noise = '0;
+    in_data = '0;
+    in_last = 1'b0;
+    in_tag = '0;
+    cfg_estimate = '0;
+    cfg_iterations = '0;
+    cfg_threshold = '0;
+    repeat (4) @(posedge clk);
+    #0.1;
+
+    // Control outputs are known while in reset
+    if (in_ready !== 1'b0 || out_valid !== 1'b0 || xp_valid !== 1'b0 || sts_busy !== 1'b0
+        || bist_busy !== 1'b0 || bist_done !== 1'b0 || bist_fail !== 8'd0 || scan_out !== 6'd0) begin
+      error("control outputs not at their reset values");
+    end
+    rst_n = 1'b1;
+
+    while (out_index < ESTIMATES * OUT_BEATS && cycle < TIMEOUT_CYCLES) begin
+      @(posedge clk);
+    end
+    repeat (20) @(posedge clk);
+
+    if (out_index != ESTIMATES * OUT_BEATS) begin
+      error($sformatf("timed out after %0d cycles with %0d of %0d output beats, %0d of %0d input beats",
+                      cycle, out_index, ESTIMATES * OUT_BEATS, in_index, ESTIMATES * IN_BEATS));
+    end
+    if (accumulate_index != ESTIMATES * PROFILE_BEATS) begin
+      error($sformatf("%0d ACCUMULATE beats, expected %0d", accumulate_index, ESTIMATES * PROFILE_BEATS));
+    end
+    if (answers.size() != 0) begin
+      error("answers left over");
+    end
+    if (sts_framing !== 1'b0) begin
+      error("framing error reported");
+    end
+    if (sts_busy !== 1'b0) begin
+      error("busy after the last estimate");
+    end
+
+    for (int e = 0; e < ESTIMATES; e++) begin
+      $display("estimate %0d: first input beat at cycle %0d, last output beat at cycle %0d, %0d cycles",
+               e, first_in[e], last_out[e], last_out[e] - first_in[e]);
+    end
+    for (int e = 1; e < ESTIMATES; e++) begin
+      $display("estimate %0d after %0d: %0d cycles between last output beats", e, e - 1,
+               last_out[e] - last_out[e - 1]);
+    end
+    if (errors == 0) begin
+      $display("CHAIN UNIT PASS, %s: %0d estimates, %0d output beats bit-exact", mode, ESTIMATES, out_index);
+    end else begin
+      $display("CHAIN UNIT FAIL: %0d errors", errors);
+    end
+    $finish;
+  end
+
+endmodule
