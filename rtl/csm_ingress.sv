@@ -1,0 +1,381 @@
+// Input side of the block. Each chain's stream enters a skid buffer at the
+// west edge, and the east partitions get one more register stage for the
+// distance. The ingress numbers every estimate when its first beat is
+// loaded toward the partition, shows the number and the estimate's
+// configuration on cfg_* with every beat, and keeps for the profile engine a
+// record of the estimate each partition last started. Configuration changes
+// are numbered as the specification's Configuration section says, and a
+// BIST drain closes each input at an estimate boundary.
+module csm_ingress
+  import csm_pkg::*;
+(
+  input  logic clk,
+  input  logic rst_n,
+  input  logic scan_en,
+
+  input  logic [3:0] fe_valid,
+  output logic [3:0] fe_ready,
+  input  logic [3:0][127:0] fe_data,
+  input  logic [3:0] fe_last,
+  input  logic [3:0][5:0] fe_tag,
+
+  output logic [3:0] in_valid,
+  input  logic [3:0] in_ready,
+  output logic [3:0][127:0] in_data,
+  output logic [3:0] in_last,
+  output logic [3:0][5:0] in_tag,
+  output logic [3:0][7:0] cfg_estimate,
+  output logic [3:0][1:0] cfg_iterations,
+  output logic [3:0][7:0] cfg_threshold,
+
+  input  logic config_valid,
+  output logic config_ready,
+  input  logic [3:0] config_mask,
+  input  logic [1:0] config_iterations,
+  input  logic [2:0] config_avg_shift,
+  input  logic [7:0] config_threshold,
+  input  logic [15:0] config_timeout,
+
+  input  logic drain_request,
+  output logic drain_closed,
+  output logic inputs_closed,
+
+  output logic [3:0] record_valid,
+  output logic [3:0][7:0] record_number,
+  output logic [3:0][3:0] record_mask,
+  output logic [3:0][2:0] record_avg_shift,
+  output logic [3:0][15:0] record_timeout
+);
+
+  localparam int BEAT_BITS = 128 + 1 + 6;
+
+  // Configuration sets: active, and pending from estimate number E on
+  logic configured;
+  logic pending;
+  logic [7:0] change_number;
+  logic [3:0] active_mask;
+  logic [1:0] active_iterations;
+  logic [2:0] active_avg_shift;
+  logic [7:0] active_threshold;
+  logic [15:0] active_timeout;
+  logic [3:0] pending_mask;
+  logic [1:0] pending_iterations;
+  logic [2:0] pending_avg_shift;
+  logic [7:0] pending_threshold;
+  logic [15:0] pending_timeout;
+
+  // Per chain numbering
+  logic [3:0][7:0] next_number;
+  logic [3:0] committed;
+  logic [3:0][3:0] estimate_mask;
+  logic [3:0][2:0] estimate_avg_shift;
+  logic [3:0][15:0] estimate_timeout;
+  logic [3:0] delivering;
+  logic [3:0] fe_between;
+
+  // Per chain combinational
+  logic [3:0] uses_pending;
+  logic [3:0][3:0] number_mask;
+  logic [3:0][1:0] number_iterations;
+  logic [3:0][2:0] number_avg_shift;
+  logic [3:0][7:0] number_threshold;
+  logic [3:0][15:0] number_timeout;
+  logic [3:0] enabled;
+  logic [3:0] allow;
+  logic [3:0] start_allowed;
+  logic [3:0] facing_valid;
+  logic [3:0] facing_last;
+  logic [3:0] facing_load;
+  logic [3:0] entering_first;
+  logic [3:0] hold;
+  logic [3:0] commit;
+  logic [3:0] accept;
+  logic [3:0] fe_take;
+  logic [3:0] fe_between_next;
+  logic [3:0] open;
+  logic [3:0] closed;
+
+  // Change bookkeeping
+  logic [3:0] past_change;
+  logic newest_found;
+  logic [7:0] newest_number;
+  logic [3:0] newest_candidates;
+  logic drain_found;
+  logic [7:0] drain_number;
+  logic accept_change;
+  logic replace_change;
+  logic promote;
+
+  function automatic logic newer(input logic [7:0] a, input logic [7:0] b);
+    logic [7:0] difference;
+    difference = a - b;
+    return (difference != 8'd0) && (difference < 8'd128);
+  endfunction
+
+  function automatic logic at_or_after(input logic [7:0] a, input logic [7:0] b);
+    logic [7:0] difference;
+    difference = a - b;
+    return difference < 8'd128;
+  endfunction
+
+  // Configuration of each chain's next estimate
+  always_comb begin
+    for (int c = 0; c < 4; c++) begin
+      uses_pending[c] = pending & at_or_after(next_number[c], change_number);
+      number_mask[c] = uses_pending[c] ? pending_mask : active_mask;
+      number_iterations[c] = uses_pending[c] ? pending_iterations : active_iterations;
+      number_avg_shift[c] = uses_pending[c] ? pending_avg_shift : active_avg_shift;
+      number_threshold[c] = uses_pending[c] ? pending_threshold : active_threshold;
+      number_timeout[c] = uses_pending[c] ? pending_timeout : active_timeout;
+      enabled[c] = number_mask[c][c];
+    end
+  end
+
+  // Newest next number among the enabled chains, the number of a new change
+  assign newest_candidates = (active_mask == 4'd0) ? 4'hf : active_mask;
+
+  always_comb begin
+    newest_found = 1'b0;
+    newest_number = '0;
+    for (int c = 0; c < 4; c++) begin
+      if (newest_candidates[c] && (!newest_found || newer(next_number[c], newest_number))) begin
+        newest_found = 1'b1;
+        newest_number = next_number[c];
+      end
+    end
+  end
+
+  // Newest estimate an enabled chain has begun, the end point of a drain
+  always_comb begin
+    drain_found = 1'b0;
+    drain_number = '0;
+    for (int c = 0; c < 4; c++) begin
+      if (committed[c] && estimate_mask[c][c] && (!drain_found || newer(cfg_estimate[c], drain_number))) begin
+        drain_found = 1'b1;
+        drain_number = cfg_estimate[c];
+      end
+    end
+  end
+
+  always_comb begin
+    for (int c = 0; c < 4; c++) begin
+      past_change[c] = newer(next_number[c], change_number);
+      allow[c] = enabled[c] & drain_found & !newer(next_number[c], drain_number);
+      start_allowed[c] = configured & !config_valid & (!drain_request | allow[c]);
+    end
+  end
+
+  // A change is taken when none is pending, or replaces the pending one
+  // while no chain has begun its number.
+  assign config_ready = configured ? (!pending | (past_change == 4'd0)) : 1'b1;
+  assign accept_change = config_valid & config_ready;
+  assign replace_change = accept_change & configured & pending;
+  assign promote = pending & !config_valid & ((pending_mask & ~past_change) == 4'd0);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      configured <= 1'b0;
+      pending <= 1'b0;
+      change_number <= '0;
+      active_mask <= '0;
+      active_iterations <= '0;
+      active_avg_shift <= '0;
+      active_threshold <= '0;
+      active_timeout <= '0;
+      pending_mask <= '0;
+      pending_iterations <= '0;
+      pending_avg_shift <= '0;
+      pending_threshold <= '0;
+      pending_timeout <= '0;
+    end else begin
+      if (accept_change && !configured) begin
+        configured <= 1'b1;
+        active_mask <= config_mask;
+        active_iterations <= config_iterations;
+        active_avg_shift <= config_avg_shift;
+        active_threshold <= config_threshold;
+        active_timeout <= config_timeout;
+      end else if (accept_change) begin
+        pending <= 1'b1;
+        if (!replace_change) begin
+          change_number <= newest_number;
+        end
+        pending_mask <= config_mask;
+        pending_iterations <= config_iterations;
+        pending_avg_shift <= config_avg_shift;
+        pending_threshold <= config_threshold;
+        pending_timeout <= config_timeout;
+      end else if (promote) begin
+        pending <= 1'b0;
+        active_mask <= pending_mask;
+        active_iterations <= pending_iterations;
+        active_avg_shift <= pending_avg_shift;
+        active_threshold <= pending_threshold;
+        active_timeout <= pending_timeout;
+      end
+    end
+  end
+
+  // Chains
+  for (genvar c = 0; c < 4; c++) begin : g_chain
+    logic [BEAT_BITS-1:0] facing_data;
+    logic [7:0] change_target;
+    logic enabled_by_change;
+
+    assign fe_take[c] = fe_valid[c] & fe_ready[c];
+    assign fe_between_next[c] = fe_take[c] ? fe_last[c] : fe_between[c];
+
+    // A drain closes the front-end side after the last beat of the final
+    // estimate, so that no beat of a later one is taken.
+    assign open[c] = configured & !(drain_request & fe_between_next[c] & !allow[c]);
+
+    if (c == 1 || c == 3) begin : g_east
+      logic skid_valid;
+      logic skid_ready;
+      /* verilator lint_off UNUSEDSIGNAL */
+      logic skid_load;
+      /* verilator lint_on UNUSEDSIGNAL */
+      logic [BEAT_BITS-1:0] skid_data;
+      logic stage_valid;
+      logic stage_load;
+      logic stage_clock;
+
+      csm_skid #(
+        .WIDTH(BEAT_BITS)
+      ) u_skid (
+        .clk(clk),
+        .rst_n(rst_n),
+        .scan_en(scan_en),
+        .open(open[c]),
+        .hold(1'b0),
+        .in_valid(fe_valid[c]),
+        .in_ready(fe_ready[c]),
+        .in_data({fe_tag[c], fe_last[c], fe_data[c]}),
+        .out_valid(skid_valid),
+        .out_ready(skid_ready),
+        .out_data(skid_data),
+        .out_load(skid_load)
+      );
+
+      assign skid_ready = (!stage_valid | in_ready[c]) & !hold[c];
+      assign stage_load = skid_valid & skid_ready;
+
+      always_ff @(posedge clk) begin
+        if (!rst_n) begin
+          stage_valid <= 1'b0;
+        end else begin
+          stage_valid <= stage_load | (stage_valid & !in_ready[c]);
+        end
+      end
+
+      csm_clock_gate u_stage_gate (
+        .clk(clk),
+        .enable(stage_load),
+        .scan_en(scan_en),
+        .gclk(stage_clock)
+      );
+
+      always_ff @(posedge stage_clock) begin
+        facing_data <= skid_data;
+      end
+
+      assign facing_valid[c] = stage_valid;
+      assign facing_load[c] = stage_load;
+    end else begin : g_west
+      csm_skid #(
+        .WIDTH(BEAT_BITS)
+      ) u_skid (
+        .clk(clk),
+        .rst_n(rst_n),
+        .scan_en(scan_en),
+        .open(open[c]),
+        .hold(hold[c]),
+        .in_valid(fe_valid[c]),
+        .in_ready(fe_ready[c]),
+        .in_data({fe_tag[c], fe_last[c], fe_data[c]}),
+        .out_valid(facing_valid[c]),
+        .out_ready(in_ready[c]),
+        .out_data(facing_data),
+        .out_load(facing_load[c])
+      );
+    end
+
+    assign in_valid[c] = facing_valid[c];
+    assign in_data[c] = facing_data[127:0];
+    assign in_last[c] = facing_data[128];
+    assign in_tag[c] = facing_data[134:129];
+    assign facing_last[c] = facing_data[128];
+
+    // The beat entering the register toward the partition starts an
+    // estimate when the one before it was a last beat.
+    assign entering_first[c] = facing_valid[c] ? facing_last[c] : !delivering[c];
+    assign hold[c] = entering_first[c] & !start_allowed[c];
+    assign commit[c] = facing_load[c] & entering_first[c];
+    assign accept[c] = facing_valid[c] & in_ready[c];
+    assign closed[c] = !delivering[c] & !facing_valid[c] & !allow[c];
+
+    // A chain that a new change enables takes its number for its next
+    // estimate, so that every enabled chain stays on one count.
+    assign change_target = replace_change ? change_number : newest_number;
+    assign enabled_by_change = accept_change & configured & config_mask[c] & !active_mask[c];
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        next_number[c] <= '0;
+        committed[c] <= 1'b0;
+        delivering[c] <= 1'b0;
+        fe_between[c] <= 1'b1;
+        record_valid[c] <= 1'b0;
+      end else begin
+        fe_between[c] <= fe_between_next[c];
+        if (enabled_by_change) begin
+          next_number[c] <= change_target;
+        end else if (commit[c]) begin
+          next_number[c] <= next_number[c] + 8'd1;
+        end
+        if (commit[c]) begin
+          committed[c] <= 1'b1;
+        end
+        if (accept[c]) begin
+          delivering[c] <= !facing_last[c];
+        end
+        if (accept[c] && !delivering[c]) begin
+          record_valid[c] <= 1'b1;
+        end
+      end
+    end
+
+    // Number and configuration of the estimate being delivered
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        cfg_estimate[c] <= '0;
+        cfg_iterations[c] <= '0;
+        cfg_threshold[c] <= '0;
+        estimate_mask[c] <= '0;
+        estimate_avg_shift[c] <= '0;
+        estimate_timeout[c] <= '0;
+      end else if (commit[c]) begin
+        cfg_estimate[c] <= next_number[c];
+        cfg_iterations[c] <= (number_iterations[c] == 2'd0) ? 2'd1 : number_iterations[c];
+        cfg_threshold[c] <= number_threshold[c];
+        estimate_mask[c] <= number_mask[c];
+        estimate_avg_shift[c] <= number_avg_shift[c];
+        estimate_timeout[c] <= number_timeout[c];
+      end
+    end
+
+    // Record of the estimate the partition has started
+    always_ff @(posedge clk) begin
+      if (accept[c] && !delivering[c]) begin
+        record_number[c] <= cfg_estimate[c];
+        record_mask[c] <= estimate_mask[c];
+        record_avg_shift[c] <= estimate_avg_shift[c];
+        record_timeout[c] <= estimate_timeout[c];
+      end
+    end
+  end
+
+  assign drain_closed = drain_request & (closed == 4'hf);
+  assign inputs_closed = !configured | drain_closed;
+
+endmodule

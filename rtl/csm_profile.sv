@@ -1,0 +1,726 @@
+// Profile exchange engine. Each chain's command waits in one input register
+// until it is answered: ACCUMULATE commands of one estimate and beat meet
+// at a barrier, are averaged into the stored profile and answered to every
+// chain that took part, and every other command is answered alone with the
+// stored word, round robin between chains. A barrier's SRAM read is prepared
+// a cycle ahead, so it closes only when that prepared read matches it.
+module csm_profile
+  import csm_pkg::*;
+(
+  input  logic clk,
+  input  logic rst_n,
+  input  logic test_mode,
+  input  logic scan_en,
+
+  input  logic [3:0] xp_valid,
+  output logic [3:0] xp_ready,
+  input  logic [3:0][1:0] xp_command,
+  input  logic [3:0][7:0] xp_estimate,
+  input  logic [3:0][5:0] xp_tag,
+  input  logic [3:0][3:0] xp_beat,
+  input  logic [3:0][255:0] xp_data,
+  input  logic [3:0][15:0] xp_noise,
+
+  output logic [3:0] xc_valid,
+  output logic [3:0] xc_beat,
+  output logic [255:0] xc_data,
+  output logic [15:0] xc_noise,
+
+  input  logic [3:0] sts_busy,
+  output logic [3:0] chain_busy,
+
+  input  logic [3:0] record_valid,
+  input  logic [3:0][7:0] record_number,
+  input  logic [3:0][3:0] record_mask,
+  input  logic [3:0][2:0] record_avg_shift,
+  input  logic [3:0][15:0] record_timeout,
+
+  input  logic clear_valid,
+  output logic engine_idle,
+  output logic [2:0] timeout_events,
+  output logic [3:0] tag_errors,
+
+  input  logic bist_select,
+  input  logic bist_ce,
+  input  logic bist_we,
+  input  logic [7:0] bist_addr,
+  input  logic bist_data,
+  input  logic bist_compare,
+  input  logic bist_expect,
+  output logic [3:0] bist_mismatch
+);
+
+  // Command registers
+  logic [3:0] command_valid;
+  logic [3:0] command_done;
+  logic [3:0] command_new;
+  logic [3:0][1:0] command_kind;
+  logic [3:0][7:0] command_estimate;
+  logic [3:0][5:0] command_tag;
+  logic [3:0][3:0] command_beat;
+  logic [3:0][255:0] command_data;
+  logic [3:0][15:0] command_noise;
+
+  // Estimate being accumulated
+  logic current_valid;
+  logic [7:0] current_estimate;
+  logic [4:0] current_beat;
+  logic [5:0] current_tag;
+  logic [3:0] current_participants;
+  logic [2:0] current_avg_shift;
+  logic [15:0] current_timeout;
+
+  // Next estimate, from the partitions' records
+  logic candidate_valid;
+  logic [7:0] candidate_estimate;
+  logic [3:0] candidate_mask;
+  logic [2:0] candidate_avg_shift;
+  logic [15:0] candidate_timeout;
+
+  logic [15:0] wait_count;
+  logic [63:0] profile_valid;
+  logic [1:0] solo_last;
+  logic quiet;
+
+  // Operation prepared for the next cycle
+  logic prepared_accumulate;
+  logic prepared_solo;
+  logic [1:0] prepared_chain;
+  logic [3:0] prepared_beat;
+  logic [5:0] prepared_tag;
+
+  // SRAM inputs
+  logic [3:0] sram_ce;
+  logic [3:0] sram_we;
+  logic [3:0][7:0] sram_addr;
+  logic [255:0] sram_wdata;
+  logic [3:0][255:0] sram_rdata;
+
+  // Pipeline
+  logic stage1_valid;
+  logic stage1_accumulate;
+  logic [3:0] stage1_chains;
+  logic [3:0] stage1_beat;
+  logic [5:0] stage1_tag;
+  logic [2:0] stage1_avg_shift;
+  logic stage2_valid;
+  logic stage2_accumulate;
+  logic [3:0] stage2_chains;
+  logic [3:0] stage2_beat;
+  logic [5:0] stage2_tag;
+  logic [2:0] stage2_avg_shift;
+  logic stage2_old_valid;
+  logic [255:0] stage2_old;
+  logic [255:0] stage2_mean;
+  logic [15:0] stage2_floor;
+  logic stage3_valid;
+  logic stage3_accumulate;
+  logic [3:0] stage3_chains;
+  logic [3:0] stage3_beat;
+  logic [15:0] stage3_floor;
+
+  logic bist_compare_delayed;
+  logic bist_expect_delayed;
+
+  // Combinational
+  logic [3:0] land;
+  logic [3:0] pending;
+  logic [3:0] free;
+  logic [3:0] accumulate;
+  logic use_candidate;
+  logic target_valid;
+  logic [7:0] target_estimate;
+  logic [3:0] target_beat;
+  logic [3:0] target_participants;
+  logic [2:0] target_avg_shift;
+  logic [15:0] target_timeout;
+  logic [3:0] at_target;
+  logic [3:0] tag_fault;
+  logic [3:0] present;
+  logic [3:0] opener;
+  logic [3:0] solo_wanted;
+  logic [3:0][2:0] tag_count;
+  logic [1:0] winner;
+  logic [2:0] winner_count;
+  logic [5:0] closing_tag;
+  logic [3:0] took_part;
+  logic [3:0] tag_losers;
+  logic any_present;
+  logic [3:0] missing;
+  logic timed_out;
+  logic counting;
+  logic close;
+  logic [3:0] excluded;
+  logic open_candidate;
+  logic opener_found;
+  logic [1:0] opener_chain;
+  logic open_preempt;
+  logic [3:0] consumed;
+  logic [3:0] command_valid_next;
+  logic candidate_found;
+  logic [1:0] candidate_chain;
+  logic write_next;
+  logic [1:0] write_sram;
+  logic [7:0] write_address;
+  logic [3:0] solo_blocked;
+  logic [3:0] solo_ready;
+  logic solo_found;
+  logic [1:0] solo_chain;
+  logic next_valid;
+  logic [3:0] next_beat;
+  logic [3:0] next_participants;
+  logic next_from_pin;
+  logic [5:0] next_register_tag;
+  logic [1:0] reference_chain;
+  logic [5:0] next_tag;
+  logic accumulate_blocked;
+  logic accumulate_read;
+  logic [3:0] read_beat;
+  logic [5:0] read_tag;
+  logic read_now;
+  logic [255:0] stage2_mean_next;
+  logic [15:0] stage2_floor_next;
+  logic [255:0] averaged;
+  logic uncontended;
+  logic stage2_clock;
+  logic stage3_clock;
+  logic answer_clock;
+
+  function automatic logic newer(input logic [7:0] a, input logic [7:0] b);
+    logic [7:0] difference;
+    difference = a - b;
+    return (difference != 8'd0) && (difference < 8'd128);
+  endfunction
+
+  function automatic logic [15:0] average(input logic [15:0] old, input logic [15:0] mean, input logic [2:0] shift);
+    logic signed [16:0] difference;
+    logic signed [16:0] step;
+    difference = {1'b0, mean} - {1'b0, old};
+    step = difference >>> shift;
+    return 16'({1'b0, old} + step);
+  endfunction
+
+  // Command registers
+  assign land = xp_valid & xp_ready;
+  assign pending = command_valid & ~command_done;
+  assign command_valid_next = land | pending;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      command_valid <= '0;
+      command_done <= '0;
+      command_new <= '0;
+      xp_ready <= '0;
+      chain_busy <= '0;
+    end else begin
+      command_valid <= command_valid_next;
+      command_done <= consumed;
+      command_new <= land;
+      xp_ready <= ~command_valid_next | consumed;
+      chain_busy <= sts_busy;
+    end
+  end
+
+  for (genvar c = 0; c < 4; c++) begin : g_command
+    logic command_clock;
+    logic [1:0] kind;
+    logic [7:0] estimate;
+    logic [5:0] tag;
+    logic [3:0] beat;
+    logic [255:0] data;
+    logic [15:0] noise;
+
+    csm_clock_gate u_gate (
+      .clk(clk),
+      .enable(land[c]),
+      .scan_en(scan_en),
+      .gclk(command_clock)
+    );
+
+    always_ff @(posedge command_clock) begin
+      kind <= xp_command[c];
+      estimate <= xp_estimate[c];
+      tag <= xp_tag[c];
+      beat <= xp_beat[c];
+      data <= xp_data[c];
+      noise <= xp_noise[c];
+    end
+
+    assign command_kind[c] = kind;
+    assign command_estimate[c] = estimate;
+    assign command_tag[c] = tag;
+    assign command_beat[c] = beat;
+    assign command_data[c] = data;
+    assign command_noise[c] = noise;
+  end
+
+  // Barrier target: the current estimate, or the candidate once it is done
+  assign use_candidate = !current_valid | current_beat[4];
+  assign target_valid = use_candidate ? candidate_valid : 1'b1;
+  assign target_estimate = use_candidate ? candidate_estimate : current_estimate;
+  assign target_beat = use_candidate ? 4'd0 : current_beat[3:0];
+  assign target_participants = use_candidate ? candidate_mask : current_participants;
+  assign target_avg_shift = use_candidate ? candidate_avg_shift : current_avg_shift;
+  assign target_timeout = use_candidate ? candidate_timeout : current_timeout;
+
+  // Commands against the target
+  always_comb begin
+    for (int c = 0; c < 4; c++) begin
+      free[c] = pending[c] & !(prepared_solo && prepared_chain == 2'(c));
+      accumulate[c] = command_kind[c] == XP_ACCUMULATE;
+      at_target[c] = free[c] & accumulate[c] & target_valid & target_participants[c]
+        & (command_estimate[c] == target_estimate) & (command_beat[c] == target_beat);
+      tag_fault[c] = at_target[c] & (target_beat != 4'd0) & (command_tag[c] != current_tag);
+      present[c] = at_target[c] & !tag_fault[c];
+      opener[c] = free[c] & accumulate[c] & !at_target[c] & (command_beat[c] == 4'd0)
+        & record_valid[c] & record_mask[c][c] & (command_estimate[c] == record_number[c])
+        & (!current_valid | newer(command_estimate[c], current_estimate));
+      solo_wanted[c] = free[c] & !at_target[c] & !opener[c];
+    end
+  end
+
+  // Majority tag, the lowest chain winning a tie
+  always_comb begin
+    for (int c = 0; c < 4; c++) begin
+      tag_count[c] = '0;
+      for (int d = 0; d < 4; d++) begin
+        if (present[d] && command_tag[d] == command_tag[c]) begin
+          tag_count[c] = tag_count[c] + 3'd1;
+        end
+      end
+    end
+    winner = '0;
+    winner_count = '0;
+    for (int c = 0; c < 4; c++) begin
+      if (present[c] && tag_count[c] > winner_count) begin
+        winner = 2'(c);
+        winner_count = tag_count[c];
+      end
+    end
+  end
+
+  assign closing_tag = (target_beat == 4'd0) ? command_tag[winner] : current_tag;
+
+  always_comb begin
+    for (int c = 0; c < 4; c++) begin
+      took_part[c] = present[c] & (command_tag[c] == closing_tag);
+    end
+  end
+
+  assign tag_losers = present & ~took_part;
+
+  // Closing
+  assign any_present = present != 4'd0;
+  assign missing = target_participants & ~present & ~tag_fault;
+  assign timed_out = any_present & (missing != 4'd0) & (target_timeout != 16'd0) & (wait_count >= target_timeout);
+  assign counting = any_present & (missing != 4'd0) & (target_timeout != 16'd0) & ((missing & chain_busy) == 4'd0) & !timed_out;
+  assign close = any_present & ((missing == 4'd0) | timed_out) & prepared_accumulate
+    & (prepared_beat == target_beat) & (prepared_tag == closing_tag);
+  assign excluded = tag_fault | (close ? (tag_losers | (timed_out ? missing : 4'd0)) : 4'd0);
+
+  // Opening without a close
+  always_comb begin
+    opener_found = 1'b0;
+    opener_chain = '0;
+    for (int c = 0; c < 4; c++) begin
+      if (!opener_found && opener[c]) begin
+        opener_found = 1'b1;
+        opener_chain = 2'(c);
+      end
+    end
+  end
+
+  assign open_candidate = use_candidate & any_present & !close;
+  assign open_preempt = opener_found & !close & !open_candidate;
+
+  always_comb begin
+    for (int c = 0; c < 4; c++) begin
+      consumed[c] = (close & took_part[c]) | (prepared_solo && prepared_chain == 2'(c));
+    end
+  end
+
+  assign tag_errors = excluded & ~(timed_out ? missing : 4'd0);
+  assign timeout_events = (close & timed_out) ? 3'(missing[0]) + 3'(missing[1]) + 3'(missing[2]) + 3'(missing[3]) : 3'd0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      current_valid <= 1'b0;
+      current_estimate <= '0;
+      current_beat <= '0;
+      current_tag <= '0;
+      current_participants <= '0;
+      current_avg_shift <= '0;
+      current_timeout <= '0;
+      wait_count <= '0;
+    end else begin
+      if (close) begin
+        current_valid <= 1'b1;
+        current_estimate <= target_estimate;
+        current_beat <= {1'b0, target_beat} + 5'd1;
+        current_tag <= closing_tag;
+        current_participants <= target_participants & ~excluded;
+        current_avg_shift <= target_avg_shift;
+        current_timeout <= target_timeout;
+      end else if (open_candidate) begin
+        current_valid <= 1'b1;
+        current_estimate <= candidate_estimate;
+        current_beat <= '0;
+        current_participants <= candidate_mask;
+        current_avg_shift <= candidate_avg_shift;
+        current_timeout <= candidate_timeout;
+      end else if (open_preempt) begin
+        current_valid <= 1'b1;
+        current_estimate <= command_estimate[opener_chain];
+        current_beat <= '0;
+        current_participants <= record_mask[opener_chain];
+        current_avg_shift <= record_avg_shift[opener_chain];
+        current_timeout <= record_timeout[opener_chain];
+      end else begin
+        current_participants <= current_participants & ~tag_fault;
+      end
+      if (close || open_candidate || open_preempt || !any_present) begin
+        wait_count <= '0;
+      end else if (counting) begin
+        wait_count <= wait_count + 16'd1;
+      end
+    end
+  end
+
+  // Valid bits. Beat 15 sets its tag's bit as it leaves stage 1, after it
+  // has read the bit itself, so every barrier sees the bit in close order.
+  always_ff @(posedge clk) begin
+    if (!rst_n || clear_valid) begin
+      profile_valid <= '0;
+    end else if (stage1_valid && stage1_accumulate && stage1_beat == 4'd15) begin
+      profile_valid[stage1_tag] <= 1'b1;
+    end
+  end
+
+  // Candidate: the lowest chain whose started estimate is newer and takes part
+  always_comb begin
+    candidate_found = 1'b0;
+    candidate_chain = '0;
+    for (int c = 0; c < 4; c++) begin
+      if (!candidate_found && record_valid[c] && record_mask[c][c]
+          && (!current_valid || newer(record_number[c], current_estimate))) begin
+        candidate_found = 1'b1;
+        candidate_chain = 2'(c);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      candidate_valid <= 1'b0;
+      candidate_estimate <= '0;
+      candidate_mask <= '0;
+      candidate_avg_shift <= '0;
+      candidate_timeout <= '0;
+    end else begin
+      candidate_valid <= candidate_found;
+      candidate_estimate <= record_number[candidate_chain];
+      candidate_mask <= record_mask[candidate_chain];
+      candidate_avg_shift <= record_avg_shift[candidate_chain];
+      candidate_timeout <= record_timeout[candidate_chain];
+    end
+  end
+
+  // Write of the word averaged in this cycle
+  assign write_next = stage2_valid & stage2_accumulate;
+  assign write_sram = stage2_beat[1:0];
+  assign write_address = {stage2_tag, stage2_beat[3:2]};
+
+  // A solo read waits for a write on its SRAM at its read edge, and for a
+  // write still in flight to its word.
+  always_comb begin
+    for (int c = 0; c < 4; c++) begin
+      solo_blocked[c] = (write_next && command_beat[c][1:0] == write_sram)
+        || (stage1_valid && stage1_accumulate && command_tag[c] == stage1_tag && command_beat[c] == stage1_beat)
+        || (close && command_tag[c] == prepared_tag && command_beat[c] == prepared_beat);
+    end
+  end
+
+  assign solo_ready = solo_wanted & ~solo_blocked;
+
+  always_comb begin
+    solo_found = 1'b0;
+    solo_chain = solo_last;
+    for (int step = 1; step <= 4; step++) begin
+      if (!solo_found && solo_ready[2'(solo_last + 2'(step))]) begin
+        solo_found = 1'b1;
+        solo_chain = 2'(solo_last + 2'(step));
+      end
+    end
+  end
+
+  // Barrier read for the next cycle. For beat 0 the tag comes from the
+  // chains already waiting or, if none is, from the command pins of the
+  // first participant, so that chains arriving together close at once.
+  always_comb begin
+    next_from_pin = 1'b0;
+    next_register_tag = current_tag;
+    if (close) begin
+      if (target_beat == 4'd15) begin
+        next_valid = candidate_valid;
+        next_beat = '0;
+        next_participants = candidate_mask;
+        next_from_pin = 1'b1;
+      end else begin
+        next_valid = 1'b1;
+        next_beat = target_beat + 4'd1;
+        next_participants = target_participants & ~excluded;
+        next_register_tag = closing_tag;
+      end
+    end else if (open_preempt) begin
+      next_valid = 1'b1;
+      next_beat = '0;
+      next_participants = record_mask[opener_chain];
+      next_register_tag = command_tag[opener_chain];
+    end else begin
+      next_valid = target_valid;
+      next_beat = target_beat;
+      next_participants = target_participants & ~tag_fault;
+      if (target_beat == 4'd0) begin
+        next_from_pin = !any_present;
+        next_register_tag = command_tag[winner];
+      end
+    end
+  end
+
+  always_comb begin
+    reference_chain = '0;
+    for (int c = 3; c >= 0; c--) begin
+      if (next_participants[c]) begin
+        reference_chain = 2'(c);
+      end
+    end
+  end
+
+  assign next_tag = next_from_pin ? xp_tag[reference_chain] : next_register_tag;
+  assign accumulate_blocked = (write_next && next_beat[1:0] == write_sram)
+    || (stage1_valid && stage1_accumulate && next_tag == stage1_tag && next_beat == stage1_beat);
+  assign accumulate_read = next_valid & ((pending != 4'd0) | (land != 4'd0)) & !accumulate_blocked;
+
+  assign read_now = solo_found | accumulate_read;
+  assign read_beat = solo_found ? command_beat[solo_chain] : next_beat;
+  assign read_tag = solo_found ? command_tag[solo_chain] : next_tag;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      prepared_accumulate <= 1'b0;
+      prepared_solo <= 1'b0;
+      prepared_chain <= '0;
+      prepared_beat <= '0;
+      prepared_tag <= '0;
+      solo_last <= 2'd3;
+      quiet <= 1'b0;
+      sram_ce <= '0;
+      sram_we <= '0;
+    end else begin
+      prepared_accumulate <= !solo_found & accumulate_read;
+      prepared_solo <= solo_found;
+      prepared_chain <= solo_chain;
+      prepared_beat <= read_beat;
+      prepared_tag <= read_tag;
+      if (solo_found) begin
+        solo_last <= solo_chain;
+      end
+      quiet <= (solo_wanted == 4'd0) & !accumulate_blocked;
+      for (int k = 0; k < 4; k++) begin
+        sram_we[k] <= write_next && write_sram == 2'(k);
+        sram_ce[k] <= (write_next && write_sram == 2'(k)) || (read_now && read_beat[1:0] == 2'(k));
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int k = 0; k < 4; k++) begin
+      sram_addr[k] <= (write_next && write_sram == 2'(k)) ? write_address : {read_tag, read_beat[3:2]};
+    end
+  end
+
+  // Profile SRAMs
+  for (genvar k = 0; k < 4; k++) begin : g_sram
+    csm_sram_256x256 u_sram (
+      .clk(clk),
+      .test_mode(test_mode),
+      .bist_select(bist_select),
+      .bist_ce(bist_ce),
+      .bist_we(bist_we),
+      .bist_addr(bist_addr),
+      .bist_wdata({256{bist_data}}),
+      .ce(sram_ce[k]),
+      .we(sram_we[k]),
+      .addr(sram_addr[k]),
+      .wdata(sram_wdata),
+      .rdata(sram_rdata[k])
+    );
+  end
+
+  // Stage 1: read edge, operation registered
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      stage1_valid <= 1'b0;
+      stage1_accumulate <= 1'b0;
+    end else begin
+      stage1_valid <= close | prepared_solo;
+      stage1_accumulate <= close;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int c = 0; c < 4; c++) begin
+      stage1_chains[c] <= close ? took_part[c] : (prepared_chain == 2'(c));
+    end
+    stage1_beat <= prepared_beat;
+    stage1_tag <= prepared_tag;
+    stage1_avg_shift <= target_avg_shift;
+  end
+
+  // Stage 2: read data and the mean of the chains that took part, summed
+  // from the command registers, which hold until this edge
+  always_comb begin
+    for (int i = 0; i < 16; i++) begin
+      logic [17:0] sum;
+      sum = '0;
+      for (int c = 0; c < 4; c++) begin
+        if (stage1_chains[c]) begin
+          sum = sum + {2'd0, command_data[c][16 * i +: 16]};
+        end
+      end
+      stage2_mean_next[16 * i +: 16] = sum[17:2];
+    end
+  end
+
+  always_comb begin
+    logic [17:0] sum;
+    sum = '0;
+    for (int c = 0; c < 4; c++) begin
+      if (stage1_chains[c]) begin
+        sum = sum + {2'd0, command_noise[c]};
+      end
+    end
+    stage2_floor_next = sum[17:2];
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      stage2_valid <= 1'b0;
+      stage2_accumulate <= 1'b0;
+    end else begin
+      stage2_valid <= stage1_valid;
+      stage2_accumulate <= stage1_valid & stage1_accumulate;
+    end
+  end
+
+  csm_clock_gate u_stage2_gate (
+    .clk(clk),
+    .enable(stage1_valid),
+    .scan_en(scan_en),
+    .gclk(stage2_clock)
+  );
+
+  always_ff @(posedge stage2_clock) begin
+    stage2_chains <= stage1_chains;
+    stage2_beat <= stage1_beat;
+    stage2_tag <= stage1_tag;
+    stage2_avg_shift <= stage1_avg_shift;
+    stage2_old_valid <= profile_valid[stage1_tag];
+    stage2_old <= sram_rdata[stage1_beat[1:0]];
+    stage2_mean <= stage2_mean_next;
+    stage2_floor <= stage2_floor_next;
+  end
+
+  // Stage 3: averaged word, the SRAM write data
+  always_comb begin
+    for (int i = 0; i < 16; i++) begin
+      averaged[16 * i +: 16] = average(stage2_old[16 * i +: 16], stage2_mean[16 * i +: 16], stage2_avg_shift);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      stage3_valid <= 1'b0;
+      stage3_accumulate <= 1'b0;
+    end else begin
+      stage3_valid <= stage2_valid;
+      stage3_accumulate <= stage2_accumulate;
+    end
+  end
+
+  csm_clock_gate u_stage3_gate (
+    .clk(clk),
+    .enable(stage2_valid),
+    .scan_en(scan_en),
+    .gclk(stage3_clock)
+  );
+
+  always_ff @(posedge stage3_clock) begin
+    stage3_chains <= stage2_chains;
+    stage3_beat <= stage2_beat;
+    stage3_floor <= stage2_floor;
+    if (!stage2_accumulate) begin
+      sram_wdata <= stage2_old;
+    end else if (stage2_old_valid) begin
+      sram_wdata <= averaged;
+    end else begin
+      sram_wdata <= stage2_mean;
+    end
+  end
+
+  // Answer registers
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      xc_valid <= '0;
+      xc_noise <= '0;
+    end else begin
+      xc_valid <= stage3_valid ? stage3_chains : 4'd0;
+      if (stage3_valid && stage3_accumulate && stage3_beat == 4'd0) begin
+        xc_noise <= stage3_floor;
+      end
+    end
+  end
+
+  csm_clock_gate u_answer_gate (
+    .clk(clk),
+    .enable(stage3_valid),
+    .scan_en(scan_en),
+    .gclk(answer_clock)
+  );
+
+  always_ff @(posedge answer_clock) begin
+    xc_beat <= stage3_beat;
+    xc_data <= sram_wdata;
+  end
+
+  assign engine_idle = (command_valid == 4'd0) & !stage1_valid & !stage2_valid & !stage3_valid;
+
+  // BIST compare in the cycle after each read
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      bist_compare_delayed <= 1'b0;
+      bist_expect_delayed <= 1'b0;
+      bist_mismatch <= '0;
+    end else begin
+      bist_compare_delayed <= bist_compare;
+      bist_expect_delayed <= bist_expect;
+      for (int k = 0; k < 4; k++) begin
+        bist_mismatch[k] <= bist_compare_delayed && (sram_rdata[k] != {256{bist_expect_delayed}});
+      end
+    end
+  end
+
+  // Exchange latency. A barrier that every participant reaches with one tag,
+  // with no other command waiting in the cycle before, closes in the cycle
+  // its last command arrives, and every barrier answers four cycles after
+  // it closes: six cycles from the partition's command register.
+  assign uncontended = any_present & (missing == 4'd0) & (tag_losers == 4'd0) & (tag_fault == 4'd0)
+    & ((present & command_new) != 4'd0) & quiet;
+
+  assert property (@(posedge clk) disable iff (!rst_n) uncontended |-> close);
+
+  assert property (@(posedge clk) disable iff (!rst_n)
+    $past(close, 4) && $past(rst_n, 1) && $past(rst_n, 2) && $past(rst_n, 3) && $past(rst_n, 4)
+    |-> xc_valid == $past(took_part, 4));
+
+endmodule

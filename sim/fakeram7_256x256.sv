@@ -1,0 +1,24 @@
+// Simulation model of the kit's 256x256 SRAM macro. Unlike the kit's own
+// model, a write stores the data as given and a disabled macro holds its
+// read data, as the Liberty view describes the macro.
+module fakeram7_256x256 (
+  output logic [255:0] rd_out,
+  input  logic [7:0] addr_in,
+  input  logic we_in,
+  input  logic [255:0] wd_in,
+  input  logic clk,
+  input  logic ce_in
+);
+
+  logic [255:0] memory [256];
+
+  always_ff @(posedge clk) begin
+    if (ce_in) begin
+      rd_out <= memory[addr_in];
+      if (we_in) begin
+        memory[addr_in] <= wd_in;
+      end
+    end
+  end
+
+endmodule
