@@ -9,7 +9,10 @@ module csm_chain (
   input  logic         rst_n,
   input  logic         test_mode,
   input  logic         scan_en,
+  // Stitched after placement
+  /* verilator lint_off UNUSEDSIGNAL */
   input  logic [5:0]   scan_in,
+  /* verilator lint_on UNUSEDSIGNAL */
   output logic [5:0]   scan_out,
 
   // Input stream
@@ -307,7 +310,8 @@ module csm_chain (
     .tap_index(tap_index),
     .tap_power(tap_power),
     .issue_request(window_issue),
-    .read_data(read_data),
+    .read_lane0_data(read_data[0]),
+    .read_lane3_data(read_data[3]),
     .read_lane3(window_lane3),
     .window_data(window_data),
     .noise(window_noise),

@@ -14,8 +14,8 @@ module csm_divider (
 
   localparam int STAGES = 8;
 
-  logic [STAGES-1:0][15:0] remainder;
-  logic [STAGES-1:0][15:0] divisor;
+  logic [STAGES-2:0][15:0] remainder;
+  logic [STAGES-2:0][15:0] divisor;
   logic [STAGES-1:0][14:0] bits;
 
   // One restoring step: double the remainder and subtract the divisor if it fits
@@ -47,18 +47,31 @@ module csm_divider (
     bits[0] <= {result[16], 14'd0};
   end
 
-  // Two bits a stage
+  // Two bits a stage; the last stage keeps only the quotient
   for (genvar s = 1; s < STAGES; s++) begin : g_stage
-    always_ff @(posedge clk) begin
-      logic [16:0] first;
+    logic [16:0] first;
+    logic        second_bit;
+
+    assign first = step(remainder[s - 1], divisor[s - 1]);
+
+    if (s < STAGES - 1) begin : g_remainder
       logic [16:0] second;
-      first = step(remainder[s - 1], divisor[s - 1]);
-      second = step(first[15:0], divisor[s - 1]);
-      remainder[s] <= second[15:0];
-      divisor[s] <= divisor[s - 1];
+
+      assign second = step(first[15:0], divisor[s - 1]);
+      assign second_bit = second[16];
+
+      always_ff @(posedge clk) begin
+        remainder[s] <= second[15:0];
+        divisor[s] <= divisor[s - 1];
+      end
+    end else begin : g_last
+      assign second_bit = {first[15:0], 1'b0} >= {1'b0, divisor[s - 1]};
+    end
+
+    always_ff @(posedge clk) begin
       bits[s] <= bits[s - 1];
       bits[s][15 - 2 * s] <= first[16];
-      bits[s][14 - 2 * s] <= second[16];
+      bits[s][14 - 2 * s] <= second_bit;
     end
   end
 

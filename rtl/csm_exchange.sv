@@ -240,11 +240,15 @@ module csm_exchange (
     end
   end
 
-  // Answers come in command order
-  answer_order: assert property (@(posedge clk) disable iff (!rst_n) move |-> answer_number == answer_beat);
-
-  // The credit rule leaves room for every answer
-  answer_room: assert property (@(posedge clk) disable iff (!rst_n) xc_valid |-> !answer_valid || move);
+  // Answers come in command order, and the credit rule leaves room for each
+  always_ff @(posedge clk) begin
+    if (rst_n && move) begin
+      answer_order: assert (answer_number == answer_beat);
+    end
+    if (rst_n && xc_valid) begin
+      answer_room: assert (!answer_valid || move);
+    end
+  end
 
   // Common floor of the first ACCUMULATE answer
   assign floor_valid = move && answer_pass == 2'd0 && answer_beat == 4'd0;

@@ -161,7 +161,7 @@ module csm_extend (
     sum_real = 23'(signed'(product_a_real)) + 23'(signed'(product_b_real));
     sum_imaginary = 23'(signed'(product_a_imaginary)) + 23'(signed'(product_b_imaginary));
     if (product_dc_token) begin
-      dc_value <= {saturate(23'(signed'(sum_real[22:1]))), saturate(23'(signed'(sum_imaginary[22:1])))};
+      dc_value <= {saturate(signed'(sum_real) >>> 1), saturate(signed'(sum_imaginary) >>> 1)};
     end
   end
 

@@ -72,7 +72,10 @@ module csm_fft (
   token_t butterfly_token;
   token_t scaled_token;
   token_t product_token;
+  // The write request needs only part of the last token
+  /* verilator lint_off UNUSEDSIGNAL */
   token_t sum_token;
+  /* verilator lint_on UNUSEDSIGNAL */
 
   logic            data_clk;
   logic            data_enable;
@@ -112,7 +115,7 @@ module csm_fft (
   logic [3:0][31:0] sum_data;
   logic [3:0][31:0] sum_data_next;
   logic [15:0]      noise_power_next;
-  logic [7:0]       power_group;
+  logic [5:0]       power_group;
 
   // Token pipeline
   always_comb begin
@@ -466,7 +469,7 @@ module csm_fft (
   // Write request. A power group g (taps 4g to 4g + 3) was read as butterfly
   // g - 16 of the last forward stage; its two words go to banks 2*g[0] and
   // 2*g[0] + 1 at address {g[5:2], g[1]}, tap 2w in the low half of word w.
-  assign power_group = sum_token.butterfly + 8'd16;
+  assign power_group = 6'(sum_token.butterfly + 8'd16);
 
   assign write_valid = sum_token.valid;
   assign write_set = sum_token.write_set;

@@ -34,7 +34,8 @@ module csm_window (
   output logic                issue_request,
 
   // Weighted tap for the butterfly unit
-  input  logic [3:0][31:0]    read_data,
+  input  logic [31:0]         read_lane0_data,
+  input  logic [31:0]         read_lane3_data,
   input  logic                read_lane3,
   output logic [31:0]         window_data,
 
@@ -78,6 +79,7 @@ module csm_window (
   logic [24:0] multiplicand;
   logic [8:0]  multiplier_bits;
   logic [24:0] product_next;
+  logic [15:0] updated_floor;
 
   // Scan pipeline
   logic        group_stage_valid;
@@ -123,6 +125,15 @@ module csm_window (
   endfunction
 
   assign product_next = multiplier_bits[0] ? product + multiplicand : product;
+
+  // N_i = usat16((outside + width * N) >> 8)
+  always_comb begin
+    logic [24:0] total;
+    logic [16:0] shifted;
+    total = 25'(outside) + product;
+    shifted = 17'(total >> 8);
+    updated_floor = shifted[16] ? 16'hffff : shifted[15:0];
+  end
 
   // Sequencer
   always_ff @(posedge clk) begin
@@ -190,13 +201,11 @@ module csm_window (
         end
       end
       UPDATE: begin
-        logic [24:0] total;
-        total = 25'(outside) + product;
         if (found) begin
-          floor <= total[24] ? 16'hffff : total[23:8];
+          floor <= updated_floor;
         end
         product <= '0;
-        multiplicand <= 25'(found ? (total[24] ? 16'hffff : total[23:8]) : floor);
+        multiplicand <= 25'(found ? updated_floor : floor);
         multiplier_bits <= 9'(threshold);
         count <= '0;
         iteration <= iteration + 2'd1;
@@ -327,7 +336,7 @@ module csm_window (
   );
 
   // Weight multiply: (h * q + 16384) >> 15 per component, I then Q
-  assign weight_operand = read_lane3 ? read_data[3] : read_data[0];
+  assign weight_operand = read_lane3 ? read_lane3_data : read_lane0_data;
 
   for (genvar c = 0; c < 2; c++) begin : g_weight
     csm_multiplier #(.SIGNED_BYTE(1'b0)) u_low (
@@ -361,7 +370,7 @@ module csm_window (
       sum = low ^ high ^ constant;
       carry = ((low & high) | (low & constant) | (high & constant)) << 1;
       total = sum + carry;
-      weighted_tap[16 * (1 - c) +: 16] = total[30:15];
+      weighted_tap[16 * (1 - c) +: 16] = 16'(total >> 15);
     end
   end
 

@@ -1,5 +1,8 @@
 // Simulation models of the ASAP7 cells that the wrappers instantiate.
 
+// Two cells in one file, so the file is not named after either
+/* verilator lint_off DECLFILENAME */
+
 // Integrated clock gate: enable latched while the clock is low
 module ICGx1_ASAP7_75t_R (
   output logic GCLK,

@@ -12,6 +12,12 @@ RTL := rtl/csm_pkg.sv rtl/csm_clock_gate.sv rtl/csm_sram_256x32.sv rtl/csm_agu.s
 	rtl/csm_chain_mbist.sv rtl/csm_chain.sv
 SIM := sim/fakeram7_256x32.sv sim/csm_kit_cells.sv
 
+# Kit cells stay black boxes in synthesis
+FLOW_HOME ?= /opt/orfs/flow
+FAKERAM_LIB := $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram7_256x32.lib
+SEQ_LIB := $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_SEQ_RVT_TT_nldm_220123.lib
+BLACKBOXES := --blackboxed-module fakeram7_256x32 --blackboxed-module ICGx1_ASAP7_75t_R
+
 .PHONY: all vectors check-vectors twiddle-check lint run stress synth
 all: check-vectors twiddle-check lint run stress synth
 
@@ -25,7 +31,7 @@ twiddle-check:
 	python3 scripts/csm_twiddle_rom.py --check
 
 lint:
-	verilator --lint-only -Wall --top-module csm_chain $(RTL) $(SIM)
+	verilator --lint-only -Wall --top-module csm_chain tests/chain/lint.vlt $(RTL) $(SIM)
 
 $(BUILD)/unit/Vtb_chain: $(RTL) $(SIM) tests/chain/tb_chain.sv
 	verilator --binary --timing --assert -j $(THREADS) --threads 1 -Wno-fatal \
@@ -42,6 +48,7 @@ stress: $(BUILD)/unit/Vtb_chain
 
 synth:
 	mkdir -p $(BUILD)/synth
-	yosys -q -l $(BUILD)/synth/yosys.log -p "read_slang $(RTL) --top csm_chain; \
+	yosys -q -l $(BUILD)/synth/yosys.log -p "read_liberty -lib $(FAKERAM_LIB); read_liberty -lib $(SEQ_LIB); \
+		read_slang $(RTL) --top csm_chain --ignore-assertions $(BLACKBOXES); \
 		hierarchy -top csm_chain; synth -top csm_chain -flatten; stat" > /dev/null
 	grep -A60 "=== csm_chain ===" $(BUILD)/synth/yosys.log | grep -E "cells|DFF|fakeram|ICG" | head -20

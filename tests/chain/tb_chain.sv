@@ -50,6 +50,8 @@ module tb_chain;
   logic [7:0]   sts_window_first;
   logic [7:0]   sts_window_last;
   logic         sts_framing;
+  logic         bist_start;
+  logic         test_mode;
   logic         bist_busy;
   logic         bist_done;
   logic [7:0]   bist_fail;
@@ -58,7 +60,7 @@ module tb_chain;
   csm_chain dut (
     .clk(clk),
     .rst_n(rst_n),
-    .test_mode(1'b0),
+    .test_mode(test_mode),
     .scan_en(1'b0),
     .scan_in(6'd0),
     .scan_out(scan_out),
@@ -93,7 +95,7 @@ module tb_chain;
     .sts_window_first(sts_window_first),
     .sts_window_last(sts_window_last),
     .sts_framing(sts_framing),
-    .bist_start(1'b0),
+    .bist_start(bist_start),
     .bist_busy(bist_busy),
     .bist_done(bist_done),
     .bist_fail(bist_fail)
@@ -196,6 +198,36 @@ module tb_chain;
     last_due = answer.due;
     answers.push_back(answer);
   endfunction
+
+  task automatic run_bist(input logic [7:0] expected_fail);
+    longint started;
+    @(posedge clk);
+    #0.1;
+    bist_start = 1'b1;
+    started = cycle;
+    @(posedge clk);
+    #0.1;
+    bist_start = 1'b0;
+    if (bist_busy !== 1'b1 || in_ready !== 1'b0) begin
+      error("BIST: busy not raised or input port open");
+    end
+    while (bist_done !== 1'b1 && cycle < started + 4000) begin
+      @(posedge clk);
+      #0.1;
+    end
+    if (bist_done !== 1'b1 || bist_busy !== 1'b0) begin
+      error("BIST: no end within 4,000 cycles");
+    end
+    if (bist_fail !== expected_fail) begin
+      error($sformatf("BIST: fail map %b, expected %b", bist_fail, expected_fail));
+    end
+    $display("BIST: %0d cycles from start to done, fail map %b", cycle - started, bist_fail);
+    repeat (2) @(posedge clk);
+    #0.1;
+    if (in_ready !== 1'b1) begin
+      error("BIST: input port not open again");
+    end
+  endtask
 
   // Sample the handshakes in mid-cycle, where every pin is settled
   always @(negedge clk) begin
@@ -314,6 +346,8 @@ module tb_chain;
     out_index = 0;
     accumulate_index = 0;
     rst_n = 1'b0;
+    bist_start = 1'b0;
+    test_mode = 1'b0;
     in_valid = 1'b0;
     out_ready = 1'b0;
     xp_ready = 1'b0;
@@ -358,6 +392,24 @@ module tb_chain;
     if (sts_busy !== 1'b0) begin
       error("busy after the last estimate");
     end
+
+    // Memory BIST on the idle partition, then with bit 7 of SRAM 5 stuck at 0
+    run_bist(8'h00);
+    force dut.g_sram[5].u_sram.u_macro.rd_out[7] = 1'b0;
+    run_bist(8'h20);
+    release dut.g_sram[5].u_sram.u_macro.rd_out[7];
+
+    // Test mode: every collar returns its bypass word
+    test_mode = 1'b1;
+    repeat (3) @(posedge clk);
+    #0.2;
+    for (int i = 0; i < 8; i++) begin
+      automatic logic [31:0] bypass = dut.sram_wdata[i % 4] ^ {dut.sram_addr[i], dut.sram_we[i], dut.sram_ce[i], 22'd0};
+      if (dut.sram_rdata[i] !== bypass) begin
+        error($sformatf("test mode: SRAM %0d read data %h, bypass word %h", i, dut.sram_rdata[i], bypass));
+      end
+    end
+    test_mode = 1'b0;
 
     for (int e = 0; e < ESTIMATES; e++) begin
       $display("estimate %0d: first input beat at cycle %0d, last output beat at cycle %0d, %0d cycles",
