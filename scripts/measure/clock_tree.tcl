@@ -1,0 +1,206 @@
+# Flat timing of csm_top with its partition copies, one mode a run (sta -exit)
+
+proc fail {message} {
+  puts "FAIL clock_tree: $message"
+  exit 1
+}
+
+proc setting {name} {
+  if {![info exists ::env($name)] || [string trim $::env($name)] eq ""} {
+    fail "$name is not set"
+  }
+  return [string trim $::env($name)]
+}
+
+proc readable {path} {
+  if {![file readable $path]} {
+    fail "cannot read $path"
+  }
+  return $path
+}
+
+proc figure {name value} {
+  puts [format "FIGURE %s %.1f" $name $value]
+}
+
+set mode [setting FLAT_MODE]
+set sdc [readable [setting FLAT_SDC]]
+set top_netlist [readable [setting FLAT_TOP_NETLIST]]
+set partition_netlist [readable [setting FLAT_PARTITION_NETLIST]]
+set top_spef [readable [setting FLAT_TOP_SPEF]]
+set partition_spef [readable [setting FLAT_PARTITION_SPEF]]
+set copies [setting FLAT_PARTITION_COPIES]
+set corners {slow fast}
+foreach corner $corners {
+  foreach lib [setting FLAT_[string toupper $corner]_LIBS] {
+    readable $lib
+  }
+}
+
+# A note on the kit's Liberty that every ASAP7 session prints
+suppress_msg 1212
+
+# Libraries
+define_corners {*}$corners
+foreach corner $corners {
+  foreach lib [setting FLAT_[string toupper $corner]_LIBS] {
+    read_liberty -corner $corner $lib
+  }
+}
+
+# Flat netlist
+read_verilog $partition_netlist
+read_verilog $top_netlist
+link_design csm_top
+foreach copy $copies {
+  if {[get_cells -quiet $copy] eq ""} {
+    fail "the top has no instance $copy"
+  }
+}
+
+# Constraints, before the parasitics: OpenSTA times a set_load given after
+# the SPEF wrongly until the SPEF is read again. The port budgets refer to
+# the built tree, whose register nearest the mean is then picked without
+# parasitics; the timing itself uses them.
+set ::clock_tree_built 1
+read_sdc $sdc
+set_propagated_clock [all_clocks]
+
+# Parasitics, the partition's read once for each copy. ASAP7 has one set
+# of extraction rules, so every corner takes the same SPEF. Each
+# read_spef -corner replaces that corner's parasitics in this OpenSTA, so
+# the files are read for all corners together.
+read_spef $top_spef
+foreach copy $copies {
+  read_spef -path $copy $partition_spef
+}
+
+# Annotation. A SPEF that missed its copies leaves thousands of drivers
+# without parasitics; unconnected outputs are listed too and don't count.
+sta::redirect_string_begin
+report_parasitic_annotation -report_unannotated
+set annotation [sta::redirect_string_end]
+if {![regexp {Found \d+ unannotated drivers} $annotation]} {
+  fail "cannot read the parasitic annotation report"
+}
+set unannotated 0
+foreach line [split $annotation "\n"] {
+  if {[regexp {^ (\S+)$} $line -> name]} {
+    set pin [sta::find_pin $name]
+    if {$pin ne "NULL" && [$pin net] ne "NULL"} {
+      incr unannotated
+    }
+  }
+}
+set instances [llength [get_cells -hierarchical *]]
+puts "Parasitics: $unannotated connected drivers unannotated, $instances instances"
+if {$unannotated > 0.02 * $instances} {
+  fail "$unannotated drivers have no parasitics; check the SPEF files and FLAT_PARTITION_COPIES"
+}
+
+# Slack at each corner
+set missed {}
+foreach corner $corners {
+  foreach {check side} {setup -max hold -min} {
+    set slack [sta::worst_slack $side -corner $corner]
+    figure flat_${check}_slack_${mode}_${corner}_ps $slack
+    if {$slack < 0} {
+      lappend missed "$check slack [format %.1f $slack] ps in $mode at $corner"
+    }
+  }
+}
+
+# Clock latency of a sink's active edge, latest over the paths at one corner
+proc active_edge {pin} {
+  set edge rise
+  set vertex [lindex [$pin vertices] 0]
+  set arcs [$vertex out_edge_iterator]
+  while {[$arcs has_next]} {
+    set arc [$arcs next]
+    if {[$arc role] eq "Reg Clk to Q"} {
+      set edge [[lindex [$arc timing_arcs] 0] from_edge_name]
+    }
+  }
+  $arcs finish
+  return $edge
+}
+
+proc latency {pin clock corner} {
+  set vertex [lindex [$pin vertices] 0]
+  set latest ""
+  set paths [$vertex path_iterator [active_edge $pin] max]
+  while {[$paths has_next]} {
+    set path [$paths next]
+    if {![regexp {^\S+ (\S+) \S+ (\S+) ([v^]) \(clock prop} [$path tag] -> path_corner path_clock mark]} {
+      continue
+    }
+    if {$path_corner ne $corner || $path_clock ne $clock} {
+      continue
+    }
+    set edge_time [[sta::find_clock $clock] time [expr {$mark eq "^" ? "rise" : "fall"}]]
+    set time [expr {[$path arrival] - $edge_time}]
+    if {$latest eq "" || $time > $latest} {
+      set latest $time
+    }
+  }
+  $paths finish
+  return $latest
+}
+
+# Insertion and skew of clk over every flop and macro, at SS with the late derate
+set sinks {}
+foreach pin [all_registers -clock clk -edge_triggered -clock_pins] {
+  set time [latency $pin clk slow]
+  if {$time ne ""} {
+    lappend sinks [list [sta::time_sta_ui $time] [get_full_name $pin]]
+  }
+}
+if {![llength $sinks]} {
+  fail "clk reaches no flop or macro"
+}
+set sinks [lsort -real -index 0 $sinks]
+lassign [lindex $sinks 0] earliest earliest_pin
+lassign [lindex $sinks end] latest latest_pin
+puts "clk sinks: [llength $sinks], earliest $earliest_pin, latest $latest_pin"
+
+# The driving cell counted whole. OpenSTA adds to a port only the delay that
+# the port's load causes in the driving cell, as set_driving_cell defines,
+# but the specification counts the cell's whole delay. It is timed alone,
+# on the clk net's load, once the flat design is done with.
+set driver_cell BUFx4_ASAP7_75t_R
+sta::redirect_string_begin
+report_net -corner slow -digits 4 clk
+set net_report [sta::redirect_string_end]
+if {![regexp {Total capacitance: ([0-9.]+)-([0-9.]+)} $net_report -> low_cap load]} {
+  fail "cannot read the load of the clk net"
+}
+set stream [file tempfile driver_file clock_driver.v]
+puts $stream "module clock_driver (a, y);\n input a;\n output y;\n $driver_cell u_driver (.A(a), .Y(y));\nendmodule"
+close $stream
+read_verilog $driver_file
+link_design clock_driver
+create_clock -name reference -period 10000
+set_input_delay 0 -clock reference [get_ports a]
+set_input_transition 0 [get_ports a]
+set_output_delay 0 -clock reference [get_ports y]
+set_load $load [get_ports y]
+set_timing_derate -late 1.05
+set driver_delay [expr {10000 - [sta::worst_slack -max -corner slow]}]
+file delete $driver_file
+
+set insertion [expr {$latest + $driver_delay}]
+set skew [expr {$latest - $earliest}]
+figure flat_clock_driver_ps $driver_delay
+figure flat_insertion_${mode}_ps $insertion
+figure flat_skew_${mode}_ps $skew
+if {$insertion > 595} {
+  lappend missed "insertion [format %.1f $insertion] ps at $latest_pin is over 595 ps"
+}
+if {$skew > 100} {
+  lappend missed "skew [format %.1f $skew] ps from $earliest_pin to $latest_pin is over 100 ps"
+}
+
+if {[llength $missed]} {
+  fail [join $missed "; "]
+}
+puts "PASS clock_tree $mode"
