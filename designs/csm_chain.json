@@ -2,17 +2,18 @@
   "top": "csm_chain",
   "files": [
     "rtl/csm_pkg.sv",
-    "rtl/csm_sync.sv",
     "rtl/csm_clock_gate.sv",
-    "rtl/csm_lockup.sv",
     "rtl/csm_sram_256x32.sv",
-    "rtl/csm_ingest.sv",
-    "rtl/csm_extend.sv",
     "rtl/csm_agu.sv",
     "rtl/csm_bank_xbar.sv",
+    "rtl/csm_multiplier.sv",
+    "rtl/csm_twiddle_rom.sv",
     "rtl/csm_fft.sv",
-    "rtl/csm_noise.sv",
+    "rtl/csm_divider.sv",
     "rtl/csm_window.sv",
+    "rtl/csm_ingest.sv",
+    "rtl/csm_extend.sv",
+    "rtl/csm_noise.sv",
     "rtl/csm_exchange.sv",
     "rtl/csm_egress.sv",
     "rtl/csm_chain_ctrl.sv",
@@ -35,10 +36,14 @@
   "bench": {
     "top": "csm_tb",
     "files": [
+      "rtl/csm_sync.sv",
+      "rtl/csm_lockup.sv",
       "rtl/csm_sram_256x256.sv",
+      "rtl/csm_skid.sv",
       "rtl/csm_ingress.sv",
       "rtl/csm_profile.sv",
       "rtl/csm_merge.sv",
+      "rtl/csm_status.sv",
       "rtl/csm_ahb.sv",
       "rtl/csm_cdc.sv",
       "rtl/csm_tap.sv",
@@ -61,7 +66,8 @@
       "+test=workload",
       "+test=fullscale",
       "+test=stalls",
-      "+test=config",
+      "+test=config +offset=48",
+      "+test=config +offset=176",
       "+test=mask",
       "+test=mismatch",
       "+test=silent",
