@@ -133,6 +133,7 @@ expect_fail = mkdir -p $(SELFTEST) && \
 
 .PHONY: measure-selftest
 measure-selftest: $(MEASURE_WORK)/cells.v
+	@python3 $(CASES)/make_netlists.py $(SELFTEST)/cases
 	@$(call expect_fail,cells,5m,python3 scripts/measure/cells.py \
 		--partition $(CASES)/cells/bad.def --utilization $(CASES)/cells/bad.def,partition has 10 cells)
 	@$(call expect_fail,utilization,5m,python3 scripts/measure/cells.py \
@@ -150,8 +151,10 @@ measure-selftest: $(MEASURE_WORK)/cells.v
 	@$(call expect_fail,chains_loose,5m,python3 scripts/measure/chains.py \
 		--partition $(CASES)/chains/bad.def,1 scan flops are on no chain)
 	@$(call expect_fail,clock_tree,5m,env $(flat_settings) \
-		FLAT_TOP_NETLIST=$(CASES)/clock_tree/top.v FLAT_PARTITION_NETLIST=$(CASES)/clock_tree/partition.v \
-		FLAT_TOP_SPEF=$(CASES)/clock_tree/top.spef FLAT_PARTITION_SPEF=$(CASES)/clock_tree/partition.spef \
+		FLAT_TOP_NETLIST=$(SELFTEST)/cases/clock_tree/top.v \
+		FLAT_PARTITION_NETLIST=$(SELFTEST)/cases/clock_tree/partition.v \
+		FLAT_TOP_SPEF=$(SELFTEST)/cases/clock_tree/top.spef \
+		FLAT_PARTITION_SPEF=$(SELFTEST)/cases/clock_tree/partition.spef \
 		FLAT_MODE=func FLAT_SDC=$(CASES)/clock_tree/constraints.sdc \
 		sta -no_splash -exit scripts/measure/clock_tree.tcl,is over 595 ps)
 	@$(call expect_fail,clock_tree_missing,5m,env $(flat_settings) \
@@ -159,7 +162,7 @@ measure-selftest: $(MEASURE_WORK)/cells.v
 		sta -no_splash -exit scripts/measure/clock_tree.tcl,cannot read $(CASES)/clock_tree/missing.v)
 	@$(call expect_fail,scan,10m,sh -c 'verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style \
 		--top-module scan_shift_tb -GCHAINS=6 -Mdir $(SELFTEST)/scan $(MEASURE_WORK)/cells.v \
-		$(CASES)/scan/csm_chain.v sim/scan/scan_dut_chain.sv sim/scan/scan_shift_tb.sv > /dev/null && \
+		$(SELFTEST)/cases/scan/csm_chain.v sim/scan/scan_dut_chain.sv sim/scan/scan_shift_tb.sv > /dev/null && \
 		$(SELFTEST)/scan/Vscan_shift_tb +table=$(CASES)/scan/chains.memh',FAIL chain 2: the pattern comes out after 2 cycles with the wrong polarity)
 	@$(call expect_fail,reset,5m,sh -c 'iverilog -g2012 -o $(SELFTEST)/reset.vvp -s csm_gates_tb \
 		$(CASES)/gates/csm_top_unreset.sv sim/gates/csm_gates_tb.sv && \
