@@ -137,7 +137,7 @@ module csm_profile
   logic [3:0] at_target;
   logic [3:0] tag_fault;
   logic [3:0] present;
-  logic [3:0] opener;
+  logic [3:0] waiting_newer;
   logic [3:0] solo_wanted;
   logic [3:0][2:0] tag_count;
   logic [1:0] winner;
@@ -152,13 +152,11 @@ module csm_profile
   logic close;
   logic [3:0] excluded;
   logic open_candidate;
-  logic opener_found;
-  logic [1:0] opener_chain;
-  logic open_preempt;
   logic [3:0] consumed;
   logic [3:0] command_valid_next;
   logic candidate_found;
   logic [1:0] candidate_chain;
+  logic [7:0] candidate_distance;
   logic write_next;
   logic [1:0] write_sram;
   logic [7:0] write_address;
@@ -255,8 +253,9 @@ module csm_profile
   end
 
   // Barrier target: the current estimate, or the candidate once it is done
-  assign use_candidate = !current_valid | current_beat[4];
-  assign target_valid = use_candidate ? candidate_valid : 1'b1;
+  // or has no participant left
+  assign use_candidate = !current_valid | current_beat[4] | (current_participants == 4'd0);
+  assign target_valid = use_candidate ? (candidate_valid & (!current_valid | newer(candidate_estimate, current_estimate))) : 1'b1;
   assign target_estimate = use_candidate ? candidate_estimate : current_estimate;
   assign target_beat = use_candidate ? 4'd0 : current_beat[3:0];
   assign target_participants = use_candidate ? candidate_mask : current_participants;
@@ -272,10 +271,10 @@ module csm_profile
         & (command_estimate[c] == target_estimate) & (command_beat[c] == target_beat);
       tag_fault[c] = at_target[c] & (target_beat != 4'd0) & (command_tag[c] != current_tag);
       present[c] = at_target[c] & !tag_fault[c];
-      opener[c] = free[c] & accumulate[c] & !at_target[c] & (command_beat[c] == 4'd0)
+      waiting_newer[c] = free[c] & accumulate[c] & !at_target[c]
         & record_valid[c] & record_mask[c][c] & (command_estimate[c] == record_number[c])
         & (!current_valid | newer(command_estimate[c], current_estimate));
-      solo_wanted[c] = free[c] & !at_target[c] & !opener[c];
+      solo_wanted[c] = free[c] & !at_target[c] & !waiting_newer[c];
     end
   end
 
@@ -318,20 +317,10 @@ module csm_profile
     & (prepared_beat == target_beat) & (prepared_tag == closing_tag);
   assign excluded = tag_fault | (close ? (tag_losers | (timed_out ? missing : 4'd0)) : 4'd0);
 
-  // Opening without a close
-  always_comb begin
-    opener_found = 1'b0;
-    opener_chain = '0;
-    for (int c = 0; c < 4; c++) begin
-      if (!opener_found && opener[c]) begin
-        opener_found = 1'b1;
-        opener_chain = 2'(c);
-      end
-    end
-  end
-
+  // The candidate opens when a participant arrives. A participant's
+  // ACCUMULATE of a newer estimate waits until then, so that estimates
+  // accumulate in number order.
   assign open_candidate = use_candidate & any_present & !close;
-  assign open_preempt = opener_found & !close & !open_candidate;
 
   always_comb begin
     for (int c = 0; c < 4; c++) begin
@@ -368,17 +357,10 @@ module csm_profile
         current_participants <= candidate_mask;
         current_avg_shift <= candidate_avg_shift;
         current_timeout <= candidate_timeout;
-      end else if (open_preempt) begin
-        current_valid <= 1'b1;
-        current_estimate <= command_estimate[opener_chain];
-        current_beat <= '0;
-        current_participants <= record_mask[opener_chain];
-        current_avg_shift <= record_avg_shift[opener_chain];
-        current_timeout <= record_timeout[opener_chain];
       end else begin
         current_participants <= current_participants & ~tag_fault;
       end
-      if (close || open_candidate || open_preempt || !any_present) begin
+      if (close || open_candidate || !any_present) begin
         wait_count <= '0;
       end else if (counting) begin
         wait_count <= wait_count + 16'd1;
@@ -396,15 +378,20 @@ module csm_profile
     end
   end
 
-  // Candidate: the lowest chain whose started estimate is newer and takes part
+  // Candidate: the oldest estimate, newer than the current one, that a
+  // partition has started and takes part in
   always_comb begin
     candidate_found = 1'b0;
     candidate_chain = '0;
+    candidate_distance = '0;
     for (int c = 0; c < 4; c++) begin
-      if (!candidate_found && record_valid[c] && record_mask[c][c]
-          && (!current_valid || newer(record_number[c], current_estimate))) begin
+      logic [7:0] distance;
+      distance = record_number[c] - current_estimate;
+      if (record_valid[c] && record_mask[c][c] && (!current_valid || newer(record_number[c], current_estimate))
+          && (!candidate_found || distance < candidate_distance)) begin
         candidate_found = 1'b1;
         candidate_chain = 2'(c);
+        candidate_distance = distance;
       end
     end
   end
@@ -471,11 +458,6 @@ module csm_profile
         next_participants = target_participants & ~excluded;
         next_register_tag = closing_tag;
       end
-    end else if (open_preempt) begin
-      next_valid = 1'b1;
-      next_beat = '0;
-      next_participants = record_mask[opener_chain];
-      next_register_tag = command_tag[opener_chain];
     end else begin
       next_valid = target_valid;
       next_beat = target_beat;

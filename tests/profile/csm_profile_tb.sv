@@ -419,18 +419,39 @@ module csm_profile_tb;
       errors++;
     end
 
-    // Four chains once more, arriving together, after the solo reads
-    start_estimate(4'hf, 6, 4'hf, 0, 1024);
+    // Chain 3 starts estimate 8 while the others accumulate estimate 7
+    // without it: its ACCUMULATE waits until estimate 7 is complete and
+    // then joins estimate 8.
+    start_estimate(4'h7, 7, 4'h7, 1, 1024);
+    start_estimate(4'h8, 8, 4'hf, 1, 1024);
+    tags = '{20, 20, 20, 21};
+    now = '{cycle + 30, cycle + 30, cycle + 30, cycle + 2};
+    estimate(7, 4'h7, 4'h7, tags, 1, now, 0, 0);
+    tags = '{21, 21, 21, 21};
+    now = '{cycle + 200, cycle + 200, cycle + 200, cycle + 2};
+    estimate(8, 4'hf, 4'hf, tags, 1, now, 0, 0);
+    while (cycle < now[0] - 10) begin
+      @(posedge clk);
+    end
+    if (expected[3].size() != 16 || u_dut.current_beat != 5'd0) begin
+      $display("ERROR: estimate 8 closed a beat before chains 0 to 2 joined it");
+      errors++;
+    end
+    start_estimate(4'h7, 8, 4'hf, 1, 1024);
+    drain("newer estimate waits");
+
+    // Four chains once more, arriving together
+    start_estimate(4'hf, 9, 4'hf, 0, 1024);
     tags = '{40, 40, 40, 40};
     now = '{cycle + 2, cycle + 2, cycle + 2, cycle + 2};
-    estimate(6, 4'hf, 4'hf, tags, 0, now, 2, 6);
+    estimate(9, 4'hf, 4'hf, tags, 0, now, 2, 6);
     drain("second barrier");
 
     if (six_cycle_answers != 2 * 16 * 4) begin
       $display("ERROR: only %0d answers were checked at six cycles", six_cycle_answers);
       errors++;
     end
-    if (answers != 16 * 4 * 3 + 16 * 3 + 16 * 4 + 16 * 3 + 2 + 16 * 4) begin
+    if (answers != 16 * 4 * 3 + 16 * 3 + 16 * 4 + 16 * 3 + 2 + 16 * 3 + 16 * 4 + 16 * 4) begin
       $display("ERROR: %0d answers", answers);
       errors++;
     end
