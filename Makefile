@@ -1,0 +1,63 @@
+# Rondavel-CSM implementation
+
+FLOW_HOME ?= /opt/orfs/flow
+WORK_ROOT ?= $(CURDIR)/build/flow
+NUM_CORES ?= 8
+export TMPDIR ?= /tmp
+
+# The platform sets DONT_USE_CELLS with '=', so only the command line can
+# extend it. DFFHQx4 and DFFLQx4 have no scan twin.
+DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_* DFFLQx4_ASAP7_75t_*
+
+orfs = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+	DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk \
+	WORK_HOME=$(WORK_ROOT)/$(1) \
+	NUM_CORES=$(NUM_CORES) \
+	DONT_USE_CELLS='$(DONT_USE)'
+
+results = $(WORK_ROOT)/$(1)/results/asap7/$(1)/base
+
+# Partition
+.PHONY: chain-synth chain-floorplan chain-place chain-cts chain-route chain-final chain-timing
+chain-synth:
+	$(call orfs,csm_chain) synth
+
+chain-floorplan:
+	$(call orfs,csm_chain) floorplan
+
+chain-place:
+	$(call orfs,csm_chain) place
+
+chain-cts:
+	$(call orfs,csm_chain) cts
+
+chain-route:
+	$(call orfs,csm_chain) route
+
+chain-final:
+	$(call orfs,csm_chain) finish
+
+chain-timing: chain-place
+	$(call orfs,csm_chain) REPORT_ODB=3_place.odb RUN_LOG_NAME_STEM=3_timing \
+		run RUN_SCRIPT=$(CURDIR)/flow/scripts/report_place.tcl
+
+# Continuous integration: the partition through global placement, held to
+# the floorplan and scan targets
+.PHONY: ci-place
+ci-place:
+	$(call orfs,csm_chain) 3_3_place_gp
+	python3 scripts/check_floorplan.py \
+		--config flow/csm_chain/config.mk \
+		--odb $(call results,csm_chain)/3_3_place_gp.odb \
+		--chains $(WORK_ROOT)/csm_chain/scan_chains.txt
+
+# The floorplan check must see a bad floorplan fail
+.PHONY: test-check-floorplan
+test-check-floorplan:
+	python3 scripts/check_floorplan.py --config flow/csm_chain/config.mk \
+		--def tests/cases/floorplan/bad.def \
+		--chains tests/cases/floorplan/bad_chains.txt \
+		--expect-fail tests/cases/floorplan/expected.txt
+
+# Measurements and simulations
+include mk/measure.mk

@@ -1,0 +1,2 @@
+# Supply pins of the cells that placement added
+global_connect
