@@ -106,20 +106,27 @@ measure-reset-netlist: $(MEASURE_WORK)/cells.v
 		$(CHAIN_RESULTS)/6_final.v $(TOP_RESULTS)/6_final.v sim/gates/csm_gates_tb.sv)
 	@$(call measure_run,reset_netlist,120m,vvp -n $(GATES_BUILD)/reset_netlist.vvp +run=reset)
 
-# BIST started and read through the TAP, on the final netlists of all levels
+# BIST started and read through the TAP, on the final netlists of all
+# levels, from three random power-up states as in silicon
+BIST_SEEDS = 1 2 3
+bist_runs = for seed in $(BIST_SEEDS); do $(1) +run=bist +verilator+rand+reset+2 +verilator+seed+$$seed || \
+	{ echo "FAIL bist from random start $$seed"; exit 1; }; done
+
 measure-bist: $(MEASURE_WORK)/cells.v
 	@$(call measure_run,bist_build,30m,verilator --binary --timing -j $(MEASURE_THREADS) \
-		-Wno-fatal -Wno-lint -Wno-style --top-module csm_gates_tb -Mdir $(GATES_BUILD)/bist_netlist \
+		-Wno-fatal -Wno-lint -Wno-style --x-assign unique --x-initial unique \
+		--top-module csm_gates_tb -Mdir $(GATES_BUILD)/bist_netlist \
 		$(MEASURE_WORK)/cells.v $(SRAM_MODELS) $(CHAIN_RESULTS)/6_final.v $(TOP_RESULTS)/6_final.v \
 		sim/gates/csm_gates_tb.sv)
-	@$(call measure_run,bist,30m,$(GATES_BUILD)/bist_netlist/Vcsm_gates_tb +run=bist)
+	@$(call measure_run,bist,60m,sh -c '$(call bist_runs,$(GATES_BUILD)/bist_netlist/Vcsm_gates_tb)')
 
 # The same run on the RTL, while the netlists are not there
 measure-bist-rtl:
 	@$(call measure_run,bist_rtl_build,20m,verilator --binary --timing -j $(MEASURE_THREADS) \
-		-Wno-fatal -Wno-lint -Wno-style --top-module csm_gates_tb -Mdir $(GATES_BUILD)/bist_rtl \
+		-Wno-fatal -Wno-lint -Wno-style --x-assign unique --x-initial unique \
+		--top-module csm_gates_tb -Mdir $(GATES_BUILD)/bist_rtl \
 		$(RTL_FILES) sim/csm_kit_cells.sv $(SRAM_MODELS) sim/gates/csm_gates_tb.sv)
-	@$(call measure_run,bist_rtl,10m,$(GATES_BUILD)/bist_rtl/Vcsm_gates_tb +run=bist)
+	@$(call measure_run,bist_rtl,10m,sh -c '$(call bist_runs,$(GATES_BUILD)/bist_rtl/Vcsm_gates_tb)')
 
 # Each script and simulation fails on its bad input, for the stated reason
 SELFTEST = $(MEASURE_WORK)/selftest
@@ -170,5 +177,5 @@ measure-selftest: $(MEASURE_WORK)/cells.v
 	@$(call expect_fail,bist,20m,sh -c 'verilator --binary --timing -j $(MEASURE_THREADS) -Wno-fatal -Wno-lint \
 		-Wno-style --top-module csm_gates_tb -Mdir $(SELFTEST)/bist $(RTL_FILES) sim/csm_kit_cells.sv \
 		$(CASES)/gates/fakeram7_256x32_stuck.sv sim/fakeram7_256x256.sv sim/gates/csm_gates_tb.sv > /dev/null && \
-		$(SELFTEST)/bist/Vcsm_gates_tb +run=bist',BIST FAIL)
+		$(SELFTEST)/bist/Vcsm_gates_tb +run=bist',fail map 0ffffffff)
 	@echo "PASS measure-selftest"

@@ -198,7 +198,8 @@ module csm_gates_tb;
              captured[0], captured[1], captured[2], captured[38:3], polls);
     $display("FIGURE bist_polls %0d", polls);
     if (captured[1] !== 1'b1 || captured[0] !== 1'b0 || captured[2] !== 1'b0 || captured[38:3] !== '0) begin
-      $display("BIST FAIL: the run did not end done with an empty fail map");
+      $display("BIST FAIL: busy %b, done %b, not_run %b, fail map %h; expected done with an empty fail map",
+               captured[0], captured[1], captured[2], captured[38:3]);
       $fatal(1);
     end
     $display("BIST PASS");
