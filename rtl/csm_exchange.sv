@@ -77,6 +77,7 @@ module csm_exchange (
   logic         consume;
   logic         entry_free;
   logic         move;
+  logic         owed;
   logic [4:0]   remaining;
 
   // Credit: answers owed or held, against the two registers
@@ -190,8 +191,11 @@ module csm_exchange (
     end
   end
 
+  // An answer that no command is owed, left over from before a reset, is dropped
+  assign owed = in_hand != 3'(answer_valid) + 3'(entry_valid);
+
   always_ff @(posedge clk) begin
-    answer_valid <= xc_valid || (answer_valid && !move);
+    answer_valid <= (xc_valid && owed) || (answer_valid && !move);
     if (!rst_n) begin
       answer_valid <= 1'b0;
     end
@@ -245,7 +249,7 @@ module csm_exchange (
     if (rst_n && move) begin
       answer_order: assert (answer_number == answer_beat);
     end
-    if (rst_n && xc_valid) begin
+    if (rst_n && xc_valid && owed) begin
       answer_room: assert (!answer_valid || move);
     end
   end

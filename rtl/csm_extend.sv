@@ -46,6 +46,10 @@ module csm_extend (
   logic [21:0] product_b_real;
   logic [21:0] product_b_imaginary;
 
+  logic [31:0] tone_a;
+  logic [33:0] delta_a;
+  logic [31:0] tone_b;
+  logic [33:0] delta_b;
   logic [31:0] dc_value;
   logic [31:0] value_a;
   logic [31:0] value_b;
@@ -122,15 +126,17 @@ module csm_extend (
     return sum3 + carry3;
   endfunction
 
+  // Unit A uses pair 0 or 1, unit B pair 2 or 3
+  assign tone_a = select_a_pair ? edge_tone[1] : edge_tone[0];
+  assign delta_a = select_a_pair ? edge_delta[1] : edge_delta[0];
+  assign tone_b = select_b_pair ? edge_tone[3] : edge_tone[2];
+  assign delta_b = select_b_pair ? edge_delta[3] : edge_delta[2];
+
   always_ff @(posedge clk) begin
-    logic [1:0] pair_a;
-    logic [1:0] pair_b;
-    pair_a = {1'b0, select_a_pair};
-    pair_b = {1'b1, select_b_pair};
-    product_a_real <= extrapolate(edge_tone[pair_a][31:16], edge_delta[pair_a][33:17], select_a_distance);
-    product_a_imaginary <= extrapolate(edge_tone[pair_a][15:0], edge_delta[pair_a][16:0], select_a_distance);
-    product_b_real <= extrapolate(edge_tone[pair_b][31:16], edge_delta[pair_b][33:17], select_b_distance);
-    product_b_imaginary <= extrapolate(edge_tone[pair_b][15:0], edge_delta[pair_b][16:0], select_b_distance);
+    product_a_real <= extrapolate(tone_a[31:16], delta_a[33:17], select_a_distance);
+    product_a_imaginary <= extrapolate(tone_a[15:0], delta_a[16:0], select_a_distance);
+    product_b_real <= extrapolate(tone_b[31:16], delta_b[33:17], select_b_distance);
+    product_b_imaginary <= extrapolate(tone_b[15:0], delta_b[16:0], select_b_distance);
     product_a_valid <= select_a_valid;
     product_a_lane1 <= select_a_lane1;
     product_a_dc <= select_a_dc;

@@ -81,7 +81,9 @@ module csm_fft (
   logic            data_enable;
 
   // Operand stage
-  logic [3:0][31:0] operand;
+  logic             windowed_lane3;
+  logic [3:0][16:0] operand_real;
+  logic [3:0][16:0] operand_imaginary;
 
   // Butterfly stage 1: t values, 17 bits a component
   logic [3:0][16:0] t_real;
@@ -106,8 +108,7 @@ module csm_fft (
   // Partial products: lane, real multiply, byte
   logic [3:1][3:0][1:0][23:0] partial;
   logic [3:1][3:0][1:0][23:0] partial_next;
-  logic [3:1][3:0][15:0]      multiplicand;
-  logic [3:1][3:0][15:0]      multiplier;
+  logic                       noise_lane1;
   logic [31:0]                lane0_delay;
   logic [31:0]                lane3_delay;
 
@@ -182,38 +183,41 @@ module csm_fft (
   );
 
   // Operands: windowed tap alone on its lane, or read word, or extended tone
-  always_comb begin
-    logic windowed_lane3;
-    windowed_lane3 = windowed_token.butterfly[7:6] == 2'd3;
-    for (int q = 0; q < 4; q++) begin
+  assign windowed_lane3 = windowed_token.butterfly[7:6] == 2'd3;
+
+  for (genvar q = 0; q < 4; q++) begin : g_operand
+    logic [31:0] word;
+
+    always_comb begin
       if (windowed_token.valid) begin
-        operand[q] = '0;
+        word = '0;
         if ((q == 0 && !windowed_lane3) || (q == 3 && windowed_lane3)) begin
-          operand[q] = window_data;
+          word = window_data;
         end
       end else if (extend_replace[q]) begin
-        operand[q] = extend_value[q];
+        word = extend_value[q];
       end else begin
-        operand[q] = read_data[q];
+        word = read_data[q];
       end
     end
+
+    assign operand_real[q] = 17'(signed'(word[31:16]));
+    assign operand_imaginary[q] = 17'(signed'(word[15:0]));
   end
 
   // Butterfly stage 1
   always_comb begin
-    for (int q = 0; q < 4; q++) begin
-      t_real_next[q] = 17'(signed'(operand[q][31:16]));
-      t_imaginary_next[q] = 17'(signed'(operand[q][15:0]));
-    end
+    t_real_next = operand_real;
+    t_imaginary_next = operand_imaginary;
     if (!operand_token.power) begin
-      t_real_next[0] = 17'(signed'(operand[0][31:16])) + 17'(signed'(operand[2][31:16]));
-      t_imaginary_next[0] = 17'(signed'(operand[0][15:0])) + 17'(signed'(operand[2][15:0]));
-      t_real_next[1] = 17'(signed'(operand[0][31:16])) - 17'(signed'(operand[2][31:16]));
-      t_imaginary_next[1] = 17'(signed'(operand[0][15:0])) - 17'(signed'(operand[2][15:0]));
-      t_real_next[2] = 17'(signed'(operand[1][31:16])) + 17'(signed'(operand[3][31:16]));
-      t_imaginary_next[2] = 17'(signed'(operand[1][15:0])) + 17'(signed'(operand[3][15:0]));
-      t_real_next[3] = 17'(signed'(operand[1][31:16])) - 17'(signed'(operand[3][31:16]));
-      t_imaginary_next[3] = 17'(signed'(operand[1][15:0])) - 17'(signed'(operand[3][15:0]));
+      t_real_next[0] = operand_real[0] + operand_real[2];
+      t_imaginary_next[0] = operand_imaginary[0] + operand_imaginary[2];
+      t_real_next[1] = operand_real[0] - operand_real[2];
+      t_imaginary_next[1] = operand_imaginary[0] - operand_imaginary[2];
+      t_real_next[2] = operand_real[1] + operand_real[3];
+      t_imaginary_next[2] = operand_imaginary[1] + operand_imaginary[3];
+      t_real_next[3] = operand_real[1] - operand_real[3];
+      t_imaginary_next[3] = operand_imaginary[1] - operand_imaginary[3];
     end
   end
 
@@ -267,8 +271,8 @@ module csm_fft (
     logic inverse;
     inverse = butterfly_token.inverse;
     for (int q = 0; q < 4; q++) begin
-      y_real_next[q] = t_real[q][15:0];
-      y_imaginary_next[q] = t_imaginary[q][15:0];
+      y_real_next[q] = 16'(t_real[q]);
+      y_imaginary_next[q] = 16'(t_imaginary[q]);
     end
     if (!butterfly_token.power) begin
       y_real_next[0] = scaled_sum(t_real[0], t_real[2], 1'b0, inverse);
@@ -318,52 +322,50 @@ module csm_fft (
   // Multiplier operands. Lanes 1 and 2 square two taps in the power pass
   // (1 and 0 on lane 1, 3 and 2 on lane 2, high word first), and lane 3
   // squares the noise tap of the last inverse stage, lane 1 or 2.
-  always_comb begin
-    logic       noise_lane1;
-    logic [3:1] square_high;
-    logic [3:1] square_low;
-    noise_lane1 = scaled_token.butterfly[1:0] >= 2'd2;
-    square_high[1] = scaled_token.power;
-    square_high[2] = scaled_token.power;
-    square_high[3] = scaled_token.noise;
-    square_low[1] = scaled_token.power;
-    square_low[2] = scaled_token.power;
-    square_low[3] = 1'b0;
-    for (int q = 1; q < 4; q++) begin
-      multiplicand[q][0] = y_real[q];
-      multiplicand[q][1] = y_imaginary[q];
-      multiplicand[q][2] = y_real[q];
-      multiplicand[q][3] = y_imaginary[q];
-    end
-    if (scaled_token.power) begin
-      multiplicand[1][2] = y_real[0];
-      multiplicand[1][3] = y_imaginary[0];
-      multiplicand[2][0] = y_real[3];
-      multiplicand[2][1] = y_imaginary[3];
-    end
-    if (scaled_token.noise) begin
-      multiplicand[3][0] = noise_lane1 ? y_real[1] : y_real[2];
-      multiplicand[3][1] = noise_lane1 ? y_imaginary[1] : y_imaginary[2];
-    end
-    for (int q = 1; q < 4; q++) begin
-      multiplier[q][0] = square_high[q] ? multiplicand[q][0] : w_real[q];
-      multiplier[q][1] = square_high[q] ? multiplicand[q][1] : w_imaginary[q];
-      multiplier[q][2] = square_low[q] ? multiplicand[q][2] : w_imaginary[q];
-      multiplier[q][3] = square_low[q] ? multiplicand[q][3] : w_real[q];
-    end
-  end
+  assign noise_lane1 = scaled_token.butterfly[1:0] >= 2'd2;
 
   for (genvar q = 1; q < 4; q++) begin : g_lane
+    logic [3:0][15:0] multiplicand;
+    logic [3:0][15:0] multiplier;
+    logic             square_high;
+    logic             square_low;
+
+    assign square_high = q == 3 ? scaled_token.noise : scaled_token.power;
+    assign square_low = q == 3 ? 1'b0 : scaled_token.power;
+
+    always_comb begin
+      multiplicand[0] = y_real[q];
+      multiplicand[1] = y_imaginary[q];
+      multiplicand[2] = y_real[q];
+      multiplicand[3] = y_imaginary[q];
+      if (q == 1 && scaled_token.power) begin
+        multiplicand[2] = y_real[0];
+        multiplicand[3] = y_imaginary[0];
+      end
+      if (q == 2 && scaled_token.power) begin
+        multiplicand[0] = y_real[3];
+        multiplicand[1] = y_imaginary[3];
+      end
+      if (q == 3 && scaled_token.noise) begin
+        multiplicand[0] = noise_lane1 ? y_real[1] : y_real[2];
+        multiplicand[1] = noise_lane1 ? y_imaginary[1] : y_imaginary[2];
+      end
+      multiplier[0] = square_high ? multiplicand[0] : w_real[q];
+      multiplier[1] = square_high ? multiplicand[1] : w_imaginary[q];
+      multiplier[2] = square_low ? multiplicand[2] : w_imaginary[q];
+      multiplier[3] = square_low ? multiplicand[3] : w_real[q];
+    end
+
     for (genvar k = 0; k < 4; k++) begin : g_product
       csm_multiplier #(.SIGNED_BYTE(1'b0)) u_low (
-        .operand(multiplicand[q][k]),
-        .byte_operand(multiplier[q][k][7:0]),
+        .operand(multiplicand[k]),
+        .byte_operand(multiplier[k][7:0]),
         .product(partial_next[q][k][0])
       );
 
       csm_multiplier #(.SIGNED_BYTE(1'b1)) u_high (
-        .operand(multiplicand[q][k]),
-        .byte_operand(multiplier[q][k][15:8]),
+        .operand(multiplicand[k]),
+        .byte_operand(multiplier[k][15:8]),
         .product(partial_next[q][k][1])
       );
     end
@@ -430,27 +432,26 @@ module csm_fft (
     return rounded[15:0];
   endfunction
 
-  always_comb begin
-    logic [3:1] square_high;
-    logic [3:1] square_low;
-    square_high[1] = product_token.power;
-    square_high[2] = product_token.power;
-    square_high[3] = product_token.noise;
-    square_low[1] = product_token.power;
-    square_low[2] = product_token.power;
-    square_low[3] = 1'b0;
-    sum_data_next[0] = lane0_delay;
-    for (int q = 1; q < 4; q++) begin
-      sum_data_next[q][31:16] = product_sum(partial[q][0][0], partial[q][0][1],
-                                            partial[q][1][0], partial[q][1][1],
-                                            !square_high[q], square_high[q]);
-      sum_data_next[q][15:0] = product_sum(partial[q][2][0], partial[q][2][1],
-                                           partial[q][3][0], partial[q][3][1],
-                                           1'b0, square_low[q]);
-    end
-    noise_power_next = sum_data_next[3][31:16];
-    if (product_token.noise) begin
-      sum_data_next[3] = lane3_delay;
+  assign sum_data_next[0] = lane0_delay;
+
+  for (genvar q = 1; q < 4; q++) begin : g_sum
+    logic square_high;
+    logic square_low;
+    logic [15:0] high_word;
+    logic [15:0] low_word;
+
+    assign square_high = q == 3 ? product_token.noise : product_token.power;
+    assign square_low = q == 3 ? 1'b0 : product_token.power;
+    assign high_word = product_sum(partial[q][0][0], partial[q][0][1], partial[q][1][0], partial[q][1][1],
+                                   !square_high, square_high);
+    assign low_word = product_sum(partial[q][2][0], partial[q][2][1], partial[q][3][0], partial[q][3][1],
+                                  1'b0, square_low);
+
+    if (q == 3) begin : g_noise
+      assign sum_data_next[q] = product_token.noise ? lane3_delay : {high_word, low_word};
+      assign noise_power_next = high_word;
+    end else begin : g_twiddle_lane
+      assign sum_data_next[q] = {high_word, low_word};
     end
   end
 

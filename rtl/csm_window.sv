@@ -209,7 +209,11 @@ module csm_window (
         multiplier_bits <= 9'(threshold);
         count <= '0;
         iteration <= iteration + 2'd1;
-        state <= iteration == iteration_total ? WEIGHTS : LEVEL;
+        if (iteration == iteration_total) begin
+          state <= WEIGHTS;
+        end else begin
+          state <= LEVEL;
+        end
       end
       WEIGHTS: begin
         if (tap_valid) begin
@@ -356,22 +360,21 @@ module csm_window (
     weight_partial <= weight_partial_next;
   end
 
-  always_comb begin
-    for (int c = 0; c < 2; c++) begin
-      logic [32:0] low;
-      logic [32:0] high;
-      logic [32:0] constant;
-      logic [32:0] sum;
-      logic [32:0] carry;
-      logic [32:0] total;
-      low = 33'(signed'(weight_partial[c][0]));
-      high = 33'(signed'(weight_partial[c][1])) << 8;
-      constant = 33'd16384;
-      sum = low ^ high ^ constant;
-      carry = ((low & high) | (low & constant) | (high & constant)) << 1;
-      total = sum + carry;
-      weighted_tap[16 * (1 - c) +: 16] = 16'(total >> 15);
-    end
+  for (genvar c = 0; c < 2; c++) begin : g_weighted
+    logic [32:0] low;
+    logic [32:0] high;
+    logic [32:0] constant;
+    logic [32:0] sum;
+    logic [32:0] carry;
+    logic [32:0] total;
+
+    assign low = 33'(signed'(weight_partial[c][0]));
+    assign high = 33'(signed'(weight_partial[c][1])) << 8;
+    assign constant = 33'd16384;
+    assign sum = low ^ high ^ constant;
+    assign carry = ((low & high) | (low & constant) | (high & constant)) << 1;
+    assign total = sum + carry;
+    assign weighted_tap[16 * (1 - c) +: 16] = 16'(total >> 15);
   end
 
   always_ff @(posedge data_clk) begin
