@@ -54,37 +54,37 @@ module csm_egress (
   logic         skid_last;
   logic         landing_high;
 
-  // After a high half comes the low half of a new beat
-  assign issue = issuing && (!read_half[0] || pending != 2'd3);
+  // A low half starts a new beat; the request goes from these flops
+  // straight to the SRAM input flops, which keeps the credit loop at six
+  // cycles, three beats for the two cycles that each beat takes.
+  assign issue = issuing && (read_half[0] || pending != 2'd3);
   assign accept = out_valid && out_ready;
+  assign read_valid = issue;
 
   always_ff @(posedge clk) begin
-    read_valid <= 1'b0;
     if (start) begin
       issuing <= 1'b1;
       read_set <= start_set;
-      read_half <= 8'd255;
+      read_half <= '0;
     end
     if (issue) begin
-      read_valid <= 1'b1;
       read_half <= read_half + 8'd1;
-      if (read_half == 8'd254) begin
+      if (read_half == 8'd255) begin
         issuing <= 1'b0;
       end
     end
-    pending <= pending + 2'(issue && read_half[0]) - 2'(accept);
+    pending <= pending + 2'(issue && !read_half[0]) - 2'(accept);
     if (!rst_n) begin
       issuing <= 1'b0;
-      read_valid <= 1'b0;
       read_set <= 1'b0;
-      read_half <= 8'd255;
+      read_half <= '0;
       pending <= '0;
     end
   end
 
   // Reads in flight, aligned with the read register
   always_ff @(posedge clk) begin
-    flight_valid <= {flight_valid[1:0], read_valid};
+    flight_valid <= {flight_valid[1:0], issue};
     flight_high <= {flight_high[1:0], read_half[0]};
     flight_last <= {flight_last[1:0], read_half == 8'd255};
     if (!rst_n) begin
@@ -92,7 +92,7 @@ module csm_egress (
     end
   end
 
-  assign reading = issuing || read_valid || flight_valid != '0;
+  assign reading = issuing || flight_valid != '0;
 
   // Assembly register
   assign landing_high = flight_valid[2] && flight_high[2];

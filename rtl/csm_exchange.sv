@@ -114,22 +114,19 @@ module csm_exchange (
     end
   end
 
-  // ACCUMULATE loads: two reads, words in the xp register four cycles later
+  // ACCUMULATE loads: two reads, requested from these flops straight to the
+  // SRAM input flops, words in the xp register four and five cycles later
+  assign read_valid = (commit && command_pass == 2'd0) || (loading && load_step == 3'd0);
+  assign read_address = loading ? {3'd0, xp_beat, 1'b1} : {3'd0, command_beat, 1'b0};
+
   always_ff @(posedge clk) begin
-    read_valid <= 1'b0;
     if (commit && command_pass == 2'd0) begin
       loading <= 1'b1;
-      read_valid <= 1'b1;
-      read_address <= {3'd0, command_beat, 1'b0};
       load_step <= '0;
     end
     if (loading) begin
       load_step <= load_step + 3'd1;
-      if (load_step == 3'd0) begin
-        read_valid <= 1'b1;
-        read_address <= {read_address[7:1], 1'b1};
-      end
-      if (load_step == 3'd4) begin
+      if (load_step == 3'd3) begin
         loading <= 1'b0;
       end
     end
@@ -137,7 +134,6 @@ module csm_exchange (
     read_half <= {read_half[1:0], read_address[0]};
     if (!rst_n) begin
       loading <= 1'b0;
-      read_valid <= 1'b0;
       load_step <= '0;
       read_pending <= '0;
     end
@@ -166,7 +162,7 @@ module csm_exchange (
     if (xp_ready) begin
       xp_valid <= 1'b0;
     end
-    if ((commit && command_pass != 2'd0) || (loading && load_step == 3'd4)) begin
+    if ((commit && command_pass != 2'd0) || (loading && load_step == 3'd3)) begin
       xp_valid <= 1'b1;
     end
     if (!rst_n) begin

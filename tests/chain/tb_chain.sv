@@ -229,6 +229,16 @@ module tb_chain;
     end
   endtask
 
+  // With +phases, the controller's steps are printed as they happen
+  logic [2:0] last_state;
+  always @(posedge clk) begin
+    if ($test$plusargs("phases") && rst_n && dut.u_ctrl.state != last_state) begin
+      $display("phase: cycle %0d controller %s stage %0d %s", cycle, dut.u_ctrl.state.name(),
+               dut.u_ctrl.stage, dut.u_ctrl.inverse ? "inverse" : "forward");
+    end
+    last_state <= dut.u_ctrl.state;
+  end
+
   // Sample the handshakes in mid-cycle, where every pin is settled
   always @(negedge clk) begin
     in_fire = rst_n && in_valid && in_ready;
