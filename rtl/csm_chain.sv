@@ -180,6 +180,7 @@ module csm_chain (
   csm_ingest u_ingest (
     .clk(clk),
     .rst_n(rst_n),
+    .scan_en(scan_en),
     .in_valid(in_valid),
     .in_ready(in_ready),
     .in_data(in_data),
@@ -322,6 +323,7 @@ module csm_chain (
   csm_exchange u_exchange (
     .clk(clk),
     .rst_n(rst_n),
+    .scan_en(scan_en),
     .start(exchange_start),
     .iterations(estimate_iterations),
     .own_floor(own_floor),

@@ -40,7 +40,8 @@ module csm_egress (
   logic [6:0]   accepted;
   logic         accept;
 
-  logic         assembly_clk;
+  logic         low_clk;
+  logic         high_clk;
   logic [127:0] assembly_low;
   logic [127:0] assembly_high;
   logic         assembly_full;
@@ -97,19 +98,26 @@ module csm_egress (
   // Assembly register
   assign landing_high = flight_valid[2] && flight_high[2];
 
-  csm_clock_gate u_assembly_gate (
+  csm_clock_gate u_low_gate (
     .clk(clk),
-    .enable(flight_valid[2]),
+    .enable(flight_valid[2] && !flight_high[2]),
     .scan_en(scan_en),
-    .gclk(assembly_clk)
+    .gclk(low_clk)
   );
 
-  always_ff @(posedge assembly_clk) begin
-    if (!flight_high[2]) begin
-      assembly_low <= read_data;
-    end else begin
-      assembly_high <= read_data;
-    end
+  csm_clock_gate u_high_gate (
+    .clk(clk),
+    .enable(landing_high),
+    .scan_en(scan_en),
+    .gclk(high_clk)
+  );
+
+  always_ff @(posedge low_clk) begin
+    assembly_low <= read_data;
+  end
+
+  always_ff @(posedge high_clk) begin
+    assembly_high <= read_data;
   end
 
   always_ff @(posedge clk) begin

@@ -10,6 +10,7 @@
 module csm_exchange (
   input  logic                clk,
   input  logic                rst_n,
+  input  logic                scan_en,
 
   input  logic                start,
   input  logic [1:0]          iterations,
@@ -77,6 +78,7 @@ module csm_exchange (
   logic         consume;
   logic         entry_free;
   logic         move;
+  logic         entry_clk;
   logic         owed;
   logic [4:0]   remaining;
 
@@ -139,13 +141,26 @@ module csm_exchange (
     end
   end
 
-  // xp register; bank r holds taps 8h + 2r and 8h + 2r + 1 of half h
-  always_ff @(posedge clk) begin
-    if (read_pending[2]) begin
-      for (int r = 0; r < 4; r++) begin
-        xp_data[128 * read_half[2] + 32 * r +: 32] <= read_data[r];
-      end
+  // xp data; bank r holds taps 8h + 2r and 8h + 2r + 1 of half h
+  for (genvar h = 0; h < 2; h++) begin : g_xp_half
+    logic         half_clk;
+    logic [127:0] half_data;
+
+    csm_clock_gate u_gate (
+      .clk(clk),
+      .enable(read_pending[2] && read_half[2] == 1'(h)),
+      .scan_en(scan_en),
+      .gclk(half_clk)
+    );
+
+    always_ff @(posedge half_clk) begin
+      half_data <= read_data;
     end
+
+    assign xp_data[128 * h +: 128] = half_data;
+  end
+
+  always_ff @(posedge clk) begin
     if (commit) begin
       xp_command <= command_pass == 2'd0 ? csm_pkg::XP_ACCUMULATE : csm_pkg::XP_READ;
       xp_beat <= command_beat;
@@ -203,10 +218,15 @@ module csm_exchange (
   assign entry_free = consume && (entry_weights ? entry_position == 4'd15 : entry_position[1:0] == 2'd3);
   assign move = answer_valid && (!entry_valid || entry_free);
 
-  always_ff @(posedge clk) begin
-    if (move) begin
-      entry_data <= answer_data;
-    end
+  csm_clock_gate u_entry_gate (
+    .clk(clk),
+    .enable(move),
+    .scan_en(scan_en),
+    .gclk(entry_clk)
+  );
+
+  always_ff @(posedge entry_clk) begin
+    entry_data <= answer_data;
   end
 
   always_ff @(posedge clk) begin

@@ -7,6 +7,7 @@
 module csm_ingest (
   input  logic                clk,
   input  logic                rst_n,
+  input  logic                scan_en,
 
   // Input port
   input  logic                in_valid,
@@ -58,6 +59,9 @@ module csm_ingest (
   logic [16:0]  subtrahend_real;
   logic [16:0]  subtrahend_imaginary;
   logic [33:0]  difference;
+  logic [3:0]   tone_load;
+  logic [3:0]   delta_load;
+  logic [3:0][31:0] tone_next;
 
   assign accept = in_valid && in_ready;
 
@@ -163,35 +167,62 @@ module csm_ingest (
     difference = {minuend_real - subtrahend_real, minuend_imaginary - subtrahend_imaginary};
   end
 
-  // Bin 499 waits in the delta register of its pair until bin 500 arrives
-  always_ff @(posedge clk) begin
+  // Edge registers, each on its own gated clock. Bin 499 waits in the delta
+  // register of its pair until bin 500 arrives.
+  always_comb begin
+    tone_load = '0;
+    delta_load = '0;
     if (beat_valid) begin
-      case (beat)
-        8'd0: begin
-          edge_tone[0] <= lane[3];
-        end
-        8'd1: begin
-          edge_delta[0] <= difference;
-        end
-        8'd124: begin
-          edge_delta[1] <= {17'(signed'(lane[3][31:16])), 17'(signed'(lane[3][15:0]))};
-        end
-        8'd125: begin
-          edge_tone[1] <= lane[0];
-          edge_delta[1] <= difference;
-        end
-        8'd131: begin
-          edge_tone[2] <= lane[0];
-          edge_delta[2] <= difference;
-        end
-        8'd255: begin
-          edge_tone[3] <= lane[1];
-          edge_delta[3] <= difference;
-        end
-        default: begin
-        end
-      endcase
+      tone_load[0] = beat == 8'd0;
+      delta_load[0] = beat == 8'd1;
+      delta_load[1] = beat == 8'd124 || beat == 8'd125;
+      tone_load[1] = beat == 8'd125;
+      tone_load[2] = beat == 8'd131;
+      delta_load[2] = beat == 8'd131;
+      tone_load[3] = beat == 8'd255;
+      delta_load[3] = beat == 8'd255;
     end
+  end
+
+  assign tone_next[0] = lane[3];
+  assign tone_next[1] = lane[0];
+  assign tone_next[2] = lane[0];
+  assign tone_next[3] = lane[1];
+
+  for (genvar p = 0; p < 4; p++) begin : g_edge
+    logic        tone_clk;
+    logic        delta_clk;
+    logic [31:0] tone;
+    logic [33:0] delta;
+
+    csm_clock_gate u_tone_gate (
+      .clk(clk),
+      .enable(tone_load[p]),
+      .scan_en(scan_en),
+      .gclk(tone_clk)
+    );
+
+    csm_clock_gate u_delta_gate (
+      .clk(clk),
+      .enable(delta_load[p]),
+      .scan_en(scan_en),
+      .gclk(delta_clk)
+    );
+
+    always_ff @(posedge tone_clk) begin
+      tone <= tone_next[p];
+    end
+
+    always_ff @(posedge delta_clk) begin
+      if (p == 1 && beat == 8'd124) begin
+        delta <= {17'(signed'(lane[3][31:16])), 17'(signed'(lane[3][15:0]))};
+      end else begin
+        delta <= difference;
+      end
+    end
+
+    assign edge_tone[p] = tone;
+    assign edge_delta[p] = delta;
   end
 
 endmodule
