@@ -71,7 +71,7 @@ reason = "lockup latches where a chain changes clock domain"
 scheme = "other"
 from = ["rst_n", "hresetn", "trst_n"]
 modes = ["func", "bist"]
-reason = "each reset is asserted with its port and released through a csm_sync of its domain; the flops have synchronous resets, so the port also reaches their reset logic through csm_reset's AND"
+reason = "each reset is asserted with its port and released through a csm_sync of its domain; the flops have synchronous resets, so csm_reset ANDs the raw port into every released reset, and the AHB slave's address-phase capture takes hresetn directly"
 
 [[crossing]]
 scheme = "other"
@@ -79,11 +79,32 @@ from = ["rst_n", "hresetn", "trst_n"]
 modes = ["capture"]
 reason = "test mode bypasses the release synchronizers, and the tester drives each reset as a plain input"
 
-# Configuration, hclk to clk
+# Handshakes between clk, hclk and tck, each through a csm_sync
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_cdc.*"]
-reason = "request and acknowledge of csm_cdc's four-phase handshakes, through csm_sync"
+from = ["u_cdc.h_request", "u_cdc.h_status_acknowledge", "u_cdc.c_acknowledge", "u_cdc.c_reload", "u_cdc.c_deliver", "u_cdc.c_status_toggle", "u_cdc.c_in_reset"]
+reason = "request and acknowledge of the configuration handshake, the status toggle and its acknowledge, and the core-in-reset flag"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_tap.mbist_request", "u_mbist_ctrl.drain_request", "u_mbist_ctrl.mbist_done", "u_mbist_ctrl.mbist_not_run"]
+reason = "the BIST start level from the TAP, and busy, done and not_run back to it"
+
+# Data held while a synchronized handshake samples it
+[[crossing]]
+scheme = "qualified"
+from = ["u_cdc.hold_*"]
+reason = "the configuration set, held in hclk while the request is high and sampled by clk on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cdc.snapshot_*"]
+reason = "the status snapshot, held in clk between toggles and copied by hclk on the synchronized toggle"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_mbist_ctrl.mbist_fail"]
+reason = "the fail map holds from done to the next start, and the TAP captures it only while the synchronized done is high"
 
 [power]
 macro_mw = { fakeram7_256x32 = 1.5, fakeram7_256x256 = 5.0 }
