@@ -1,5 +1,5 @@
 # Rondavel-CSM top level (csm_top)
-include = "signoff/csm_top.limits.toml"
+include = ["signoff/csm_top.limits.toml", "signoff/csm_top.bumps.toml"]
 design = "designs/csm_top.json"
 
 # The top's tools run several times as long as a partition's
