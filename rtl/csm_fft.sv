@@ -1,11 +1,13 @@
 // Radix-4 butterfly and twiddle pipeline, one butterfly a cycle. A token
 // issued with the read request follows the data: operand selection (read
 // word, extended tone or windowed tap), the butterfly adders with the stage
-// scaling, two 16x8 partial products per real multiply, and the rounded,
-// saturated sum that becomes the write request. Lane 0 never needs a
+// scaling, two 16x8 partial products per real multiply, their sum, and the
+// rounding and saturation that give the write request. Lane 0 never needs a
 // twiddle. The same multipliers square samples for the tap-power pass and,
 // in the last inverse stage, lane 3 squares the noise tap of the butterfly
-// while its own output bypasses the multiplier.
+// while its own output bypasses the multiplier. Every select that steers a
+// whole word is a flop of its own, registered a stage ahead, so that no
+// select fans out across the lanes within a cycle.
 module csm_fft (
   input  logic                clk,
   input  logic                rst_n,
@@ -50,6 +52,9 @@ module csm_fft (
   output logic                busy
 );
 
+  // Bits of a product sum below the power shift are never needed
+  localparam int KEPT = 34 - csm_pkg::POWER_SHIFT;
+
   typedef struct packed {
     logic       valid;
     logic       power;
@@ -72,6 +77,7 @@ module csm_fft (
   token_t butterfly_token;
   token_t scaled_token;
   token_t product_token;
+  token_t total_token;
   // The write request needs only part of the last token
   /* verilator lint_off UNUSEDSIGNAL */
   token_t sum_token;
@@ -81,7 +87,10 @@ module csm_fft (
   logic            data_enable;
 
   // Operand stage
-  logic             windowed_lane3;
+  logic [3:0]       read_pass;
+  logic [3:0]       window_lane;
+  logic [3:0]       window_blank;
+  logic [3:0]       operand_pass;
   logic [3:0][16:0] operand_real;
   logic [3:0][16:0] operand_imaginary;
 
@@ -90,12 +99,14 @@ module csm_fft (
   logic [3:0][16:0] t_imaginary;
   logic [3:0][16:0] t_real_next;
   logic [3:0][16:0] t_imaginary_next;
-  logic [3:1][2:0]  octant;
   logic [3:1][7:0]  angle;
-  logic [3:1][2:0]  octant_next;
-  logic [3:1][7:0]  angle_next;
+  logic [3:1]       twiddle_swap;
+  logic [3:1]       twiddle_negate_real;
+  logic [3:1]       twiddle_negate_imaginary;
+  logic [7:0]       stage_inverse;
+  logic [7:0]       stage_pass;
 
-  // Butterfly stage 2: scaled outputs and twiddles
+  // Butterfly stage 2: scaled outputs, twiddles and multiplier selects
   logic [3:0][15:0] y_real;
   logic [3:0][15:0] y_imaginary;
   logic [3:0][15:0] y_real_next;
@@ -104,15 +115,26 @@ module csm_fft (
   logic [3:1][15:0] w_imaginary;
   logic [3:1][15:0] w_real_next;
   logic [3:1][15:0] w_imaginary_next;
+  logic [3:1][3:0]  select_other;
+  logic [3:1][3:0]  select_square;
+  logic [1:0]       select_noise_lane1;
 
   // Partial products: lane, real multiply, byte
   logic [3:1][3:0][1:0][23:0] partial;
   logic [3:1][3:0][1:0][23:0] partial_next;
-  logic                       noise_lane1;
   logic [31:0]                lane0_delay;
   logic [31:0]                lane3_delay;
+  logic [3:1][1:0]            product_square;
 
   // Sum stage
+  logic [3:1][1:0][KEPT-1:0]  total;
+  logic [3:1][1:0][KEPT-1:0]  total_next;
+  logic [31:0]                lane0_total_delay;
+  logic [31:0]                lane3_total_delay;
+  logic [3:1][1:0]            total_square;
+  logic                       total_bypass;
+
+  // Rounding stage
   logic [3:0][31:0] sum_data;
   logic [3:0][31:0] sum_data_next;
   logic [15:0]      noise_power_next;
@@ -151,7 +173,8 @@ module csm_fft (
     butterfly_token <= operand_token;
     scaled_token <= butterfly_token;
     product_token <= scaled_token;
-    sum_token <= product_token;
+    total_token <= product_token;
+    sum_token <= total_token;
     if (!rst_n) begin
       access_token.valid <= 1'b0;
       data_token.valid <= 1'b0;
@@ -161,19 +184,35 @@ module csm_fft (
       butterfly_token.valid <= 1'b0;
       scaled_token.valid <= 1'b0;
       product_token.valid <= 1'b0;
+      total_token.valid <= 1'b0;
       sum_token.valid <= 1'b0;
     end
   end
 
   assign busy = access_token.valid || data_token.valid || read_token.valid || weight_token.valid
                 || windowed_token.valid || butterfly_token.valid || scaled_token.valid
-                || product_token.valid || sum_token.valid;
+                || product_token.valid || total_token.valid || sum_token.valid;
 
   assign window_lane3 = read_token.butterfly[7:6] == 2'd3;
 
+  // Operand selects, one flop a lane
+  always_ff @(posedge clk) begin
+    for (int q = 0; q < 4; q++) begin
+      read_pass[q] <= data_token.power;
+      window_lane[q] <= weight_token.valid && ((q == 3) == (weight_token.butterfly[7:6] == 2'd3))
+                        && (q == 0 || q == 3);
+      window_blank[q] <= weight_token.valid && !((q == 3) == (weight_token.butterfly[7:6] == 2'd3)
+                                                 && (q == 0 || q == 3));
+    end
+    if (!rst_n) begin
+      window_lane <= '0;
+      window_blank <= '0;
+    end
+  end
+
   // Datapath clock
   assign data_enable = operand_token.valid || butterfly_token.valid || scaled_token.valid
-                       || product_token.valid;
+                       || product_token.valid || total_token.valid;
 
   csm_clock_gate u_data_gate (
     .clk(clk),
@@ -183,17 +222,14 @@ module csm_fft (
   );
 
   // Operands: windowed tap alone on its lane, or read word, or extended tone
-  assign windowed_lane3 = windowed_token.butterfly[7:6] == 2'd3;
-
   for (genvar q = 0; q < 4; q++) begin : g_operand
     logic [31:0] word;
 
     always_comb begin
-      if (windowed_token.valid) begin
+      if (window_lane[q]) begin
+        word = window_data;
+      end else if (window_blank[q]) begin
         word = '0;
-        if ((q == 0 && !windowed_lane3) || (q == 3 && windowed_lane3)) begin
-          word = window_data;
-        end
       end else if (extend_replace[q]) begin
         word = extend_value[q];
       end else begin
@@ -203,41 +239,38 @@ module csm_fft (
 
     assign operand_real[q] = 17'(signed'(word[31:16]));
     assign operand_imaginary[q] = 17'(signed'(word[15:0]));
+    assign operand_pass[q] = read_pass[q] && !windowed_token.valid;
   end
 
-  // Butterfly stage 1
+  // Butterfly stage 1; the power pass hands its taps through
   always_comb begin
-    t_real_next = operand_real;
-    t_imaginary_next = operand_imaginary;
-    if (!operand_token.power) begin
-      t_real_next[0] = operand_real[0] + operand_real[2];
-      t_imaginary_next[0] = operand_imaginary[0] + operand_imaginary[2];
-      t_real_next[1] = operand_real[0] - operand_real[2];
-      t_imaginary_next[1] = operand_imaginary[0] - operand_imaginary[2];
-      t_real_next[2] = operand_real[1] + operand_real[3];
-      t_imaginary_next[2] = operand_imaginary[1] + operand_imaginary[3];
-      t_real_next[3] = operand_real[1] - operand_real[3];
-      t_imaginary_next[3] = operand_imaginary[1] - operand_imaginary[3];
-    end
+    t_real_next[0] = operand_pass[0] ? operand_real[0] : operand_real[0] + operand_real[2];
+    t_imaginary_next[0] = operand_pass[0] ? operand_imaginary[0] : operand_imaginary[0] + operand_imaginary[2];
+    t_real_next[1] = operand_pass[1] ? operand_real[1] : operand_real[0] - operand_real[2];
+    t_imaginary_next[1] = operand_pass[1] ? operand_imaginary[1] : operand_imaginary[0] - operand_imaginary[2];
+    t_real_next[2] = operand_pass[2] ? operand_real[2] : operand_real[1] + operand_real[3];
+    t_imaginary_next[2] = operand_pass[2] ? operand_imaginary[2] : operand_imaginary[1] + operand_imaginary[3];
+    t_real_next[3] = operand_pass[3] ? operand_real[3] : operand_real[1] - operand_real[3];
+    t_imaginary_next[3] = operand_pass[3] ? operand_imaginary[3] : operand_imaginary[1] - operand_imaginary[3];
   end
 
   // Twiddle index of output q is q * j * 4^s, folded into the first octant
-  always_comb begin
+  // and decoded into its swap and signs
+  always_ff @(posedge data_clk) begin
     logic [7:0] scaled_index;
     scaled_index = operand_token.butterfly << (2 * operand_token.stage);
     for (int q = 1; q < 4; q++) begin
       logic [9:0] index;
       index = 10'(scaled_index) * 10'(q);
-      octant_next[q] = index[9:7];
-      angle_next[q] = index[7] ? 8'd128 - 8'(index[6:0]) : 8'(index[6:0]);
+      angle[q] <= index[7] ? 8'd128 - 8'(index[6:0]) : 8'(index[6:0]);
+      twiddle_swap[q] <= index[7] ^ index[8];
+      twiddle_negate_real[q] <= index[8] ^ index[9];
+      twiddle_negate_imaginary[q] <= index[9] ^ !operand_token.inverse;
     end
-  end
-
-  always_ff @(posedge data_clk) begin
     t_real <= t_real_next;
     t_imaginary <= t_imaginary_next;
-    octant <= octant_next;
-    angle <= angle_next;
+    stage_inverse <= {8{operand_token.inverse}};
+    stage_pass <= {8{operand_token.power}};
   end
 
   // Butterfly stage 2: a +/- b, rounded and scaled, saturated
@@ -248,7 +281,7 @@ module csm_fft (
     logic [18:0] constant;
     logic [18:0] partial_sum;
     logic [18:0] partial_carry;
-    logic [18:0] total;
+    logic [18:0] sum;
     logic [18:0] shifted;
 
     extended_a = 19'(signed'(a));
@@ -256,8 +289,8 @@ module csm_fft (
     constant = {17'd0, inverse, subtract};
     partial_sum = extended_a ^ extended_b ^ constant;
     partial_carry = ((extended_a & extended_b) | (extended_a & constant) | (extended_b & constant)) << 1;
-    total = partial_sum + partial_carry;
-    shifted = inverse ? 19'(signed'(total[18:2])) : total;
+    sum = partial_sum + partial_carry;
+    shifted = inverse ? 19'(signed'(sum[18:2])) : sum;
     if (signed'(shifted) > 19'sd32767) begin
       return 16'h7fff;
     end
@@ -267,23 +300,23 @@ module csm_fft (
     return shifted[15:0];
   endfunction
 
+  // y1 = t1 + j*t3 and y3 = t1 - j*t3 for the inverse, the other way for the forward
   always_comb begin
-    logic inverse;
-    inverse = butterfly_token.inverse;
+    y_real_next[0] = scaled_sum(t_real[0], t_real[2], 1'b0, stage_inverse[0]);
+    y_imaginary_next[0] = scaled_sum(t_imaginary[0], t_imaginary[2], 1'b0, stage_inverse[1]);
+    y_real_next[2] = scaled_sum(t_real[0], t_real[2], 1'b1, stage_inverse[2]);
+    y_imaginary_next[2] = scaled_sum(t_imaginary[0], t_imaginary[2], 1'b1, stage_inverse[3]);
+    y_real_next[1] = scaled_sum(t_real[1], t_imaginary[3], stage_inverse[4], stage_inverse[4]);
+    y_imaginary_next[1] = scaled_sum(t_imaginary[1], t_real[3], !stage_inverse[5], stage_inverse[5]);
+    y_real_next[3] = scaled_sum(t_real[1], t_imaginary[3], !stage_inverse[6], stage_inverse[6]);
+    y_imaginary_next[3] = scaled_sum(t_imaginary[1], t_real[3], stage_inverse[7], stage_inverse[7]);
     for (int q = 0; q < 4; q++) begin
-      y_real_next[q] = 16'(t_real[q]);
-      y_imaginary_next[q] = 16'(t_imaginary[q]);
-    end
-    if (!butterfly_token.power) begin
-      y_real_next[0] = scaled_sum(t_real[0], t_real[2], 1'b0, inverse);
-      y_imaginary_next[0] = scaled_sum(t_imaginary[0], t_imaginary[2], 1'b0, inverse);
-      y_real_next[2] = scaled_sum(t_real[0], t_real[2], 1'b1, inverse);
-      y_imaginary_next[2] = scaled_sum(t_imaginary[0], t_imaginary[2], 1'b1, inverse);
-      // y1 = t1 + j*t3 and y3 = t1 - j*t3 for the inverse, the other way for the forward
-      y_real_next[1] = scaled_sum(t_real[1], t_imaginary[3], inverse, inverse);
-      y_imaginary_next[1] = scaled_sum(t_imaginary[1], t_real[3], !inverse, inverse);
-      y_real_next[3] = scaled_sum(t_real[1], t_imaginary[3], !inverse, inverse);
-      y_imaginary_next[3] = scaled_sum(t_imaginary[1], t_real[3], inverse, inverse);
+      if (stage_pass[2 * q]) begin
+        y_real_next[q] = 16'(t_real[q]);
+      end
+      if (stage_pass[2 * q + 1]) begin
+        y_imaginary_next[q] = 16'(t_imaginary[q]);
+      end
     end
   end
 
@@ -291,9 +324,6 @@ module csm_fft (
   for (genvar q = 1; q < 4; q++) begin : g_twiddle
     logic [14:0] cosine;
     logic [13:0] sine;
-    logic        swap;
-    logic        negate_real;
-    logic        negate_imaginary;
     logic [15:0] magnitude_real;
     logic [15:0] magnitude_imaginary;
 
@@ -303,57 +333,57 @@ module csm_fft (
       .sine(sine)
     );
 
-    assign swap = octant[q][0] ^ octant[q][1];
-    assign negate_real = octant[q][1] ^ octant[q][2];
-    assign negate_imaginary = octant[q][2] ^ !butterfly_token.inverse;
-    assign magnitude_real = swap ? 16'(sine) : 16'(cosine);
-    assign magnitude_imaginary = swap ? 16'(cosine) : 16'(sine);
-    assign w_real_next[q] = negate_real ? -magnitude_real : magnitude_real;
-    assign w_imaginary_next[q] = negate_imaginary ? -magnitude_imaginary : magnitude_imaginary;
+    assign magnitude_real = twiddle_swap[q] ? 16'(sine) : 16'(cosine);
+    assign magnitude_imaginary = twiddle_swap[q] ? 16'(cosine) : 16'(sine);
+    assign w_real_next[q] = twiddle_negate_real[q] ? -magnitude_real : magnitude_real;
+    assign w_imaginary_next[q] = twiddle_negate_imaginary[q] ? -magnitude_imaginary : magnitude_imaginary;
   end
 
+  // Multiplier selects. Lanes 1 and 2 square two taps in the power pass
+  // (1 and 0 on lane 1, 3 and 2 on lane 2, high word first), and lane 3
+  // squares the noise tap of the last inverse stage, lane 1 or 2.
   always_ff @(posedge data_clk) begin
     y_real <= y_real_next;
     y_imaginary <= y_imaginary_next;
     w_real <= w_real_next;
     w_imaginary <= w_imaginary_next;
+    for (int k = 0; k < 4; k++) begin
+      select_other[1][k] <= butterfly_token.power && k >= 2;
+      select_other[2][k] <= butterfly_token.power && k < 2;
+      select_other[3][k] <= butterfly_token.noise && k < 2;
+      select_square[1][k] <= butterfly_token.power;
+      select_square[2][k] <= butterfly_token.power;
+      select_square[3][k] <= butterfly_token.noise && k < 2;
+    end
+    select_noise_lane1 <= {2{butterfly_token.butterfly[1:0] >= 2'd2}};
   end
-
-  // Multiplier operands. Lanes 1 and 2 square two taps in the power pass
-  // (1 and 0 on lane 1, 3 and 2 on lane 2, high word first), and lane 3
-  // squares the noise tap of the last inverse stage, lane 1 or 2.
-  assign noise_lane1 = scaled_token.butterfly[1:0] >= 2'd2;
 
   for (genvar q = 1; q < 4; q++) begin : g_lane
     logic [3:0][15:0] multiplicand;
     logic [3:0][15:0] multiplier;
-    logic             square_high;
-    logic             square_low;
+    logic [15:0]      other_real;
+    logic [15:0]      other_imaginary;
 
-    assign square_high = q == 3 ? scaled_token.noise : scaled_token.power;
-    assign square_low = q == 3 ? 1'b0 : scaled_token.power;
+    if (q == 1) begin : g_other_lane0
+      assign other_real = y_real[0];
+      assign other_imaginary = y_imaginary[0];
+    end else if (q == 2) begin : g_other_lane3
+      assign other_real = y_real[3];
+      assign other_imaginary = y_imaginary[3];
+    end else begin : g_other_noise
+      assign other_real = select_noise_lane1[0] ? y_real[1] : y_real[2];
+      assign other_imaginary = select_noise_lane1[1] ? y_imaginary[1] : y_imaginary[2];
+    end
 
     always_comb begin
-      multiplicand[0] = y_real[q];
-      multiplicand[1] = y_imaginary[q];
-      multiplicand[2] = y_real[q];
-      multiplicand[3] = y_imaginary[q];
-      if (q == 1 && scaled_token.power) begin
-        multiplicand[2] = y_real[0];
-        multiplicand[3] = y_imaginary[0];
-      end
-      if (q == 2 && scaled_token.power) begin
-        multiplicand[0] = y_real[3];
-        multiplicand[1] = y_imaginary[3];
-      end
-      if (q == 3 && scaled_token.noise) begin
-        multiplicand[0] = noise_lane1 ? y_real[1] : y_real[2];
-        multiplicand[1] = noise_lane1 ? y_imaginary[1] : y_imaginary[2];
-      end
-      multiplier[0] = square_high ? multiplicand[0] : w_real[q];
-      multiplier[1] = square_high ? multiplicand[1] : w_imaginary[q];
-      multiplier[2] = square_low ? multiplicand[2] : w_imaginary[q];
-      multiplier[3] = square_low ? multiplicand[3] : w_real[q];
+      multiplicand[0] = select_other[q][0] ? other_real : y_real[q];
+      multiplicand[1] = select_other[q][1] ? other_imaginary : y_imaginary[q];
+      multiplicand[2] = select_other[q][2] ? other_real : y_real[q];
+      multiplicand[3] = select_other[q][3] ? other_imaginary : y_imaginary[q];
+      multiplier[0] = select_square[q][0] ? multiplicand[0] : w_real[q];
+      multiplier[1] = select_square[q][1] ? multiplicand[1] : w_imaginary[q];
+      multiplier[2] = select_square[q][2] ? multiplicand[2] : w_imaginary[q];
+      multiplier[3] = select_square[q][3] ? multiplicand[3] : w_real[q];
     end
 
     for (genvar k = 0; k < 4; k++) begin : g_product
@@ -375,14 +405,17 @@ module csm_fft (
     partial <= partial_next;
     lane0_delay <= {y_real[0], y_imaginary[0]};
     lane3_delay <= {y_real[3], y_imaginary[3]};
+    product_square[1] <= {2{scaled_token.power}};
+    product_square[2] <= {2{scaled_token.power}};
+    product_square[3] <= {scaled_token.noise, 1'b0};
   end
 
-  // Sum of two real products from their four partial products. The twiddle
-  // form rounds at bit 14 and saturates to signed; the square form drops the
-  // power shift and saturates to unsigned.
-  function automatic logic [15:0] product_sum(input logic [23:0] a_low, input logic [23:0] a_high,
-                                              input logic [23:0] b_low, input logic [23:0] b_high,
-                                              input logic subtract, input logic square);
+  // Sum of two real products from their four partial products: the twiddle
+  // form subtracts for the real part and adds half an LSB at bit 14, the
+  // square form adds without rounding.
+  function automatic logic [KEPT-1:0] product_total(input logic [23:0] a_low, input logic [23:0] a_high,
+                                                    input logic [23:0] b_low, input logic [23:0] b_high,
+                                                    input logic subtract, input logic square);
     logic [33:0] term [4];
     logic [33:0] constant;
     logic [33:0] sum1;
@@ -391,8 +424,7 @@ module csm_fft (
     logic [33:0] carry2;
     logic [33:0] sum3;
     logic [33:0] carry3;
-    logic [33:0] total;
-    logic [19:0] rounded;
+    logic [33:0] sum;
 
     term[0] = 34'(signed'(a_low));
     term[1] = 34'(signed'(a_high)) << 8;
@@ -414,41 +446,56 @@ module csm_fft (
     carry2 = ((sum1 & carry1) | (sum1 & term[3]) | (carry1 & term[3])) << 1;
     sum3 = sum2 ^ carry2 ^ constant;
     carry3 = ((sum2 & carry2) | (sum2 & constant) | (carry2 & constant)) << 1;
-    total = sum3 + carry3;
-
-    if (square) begin
-      if ((total >> (csm_pkg::POWER_SHIFT + 16)) != '0) begin
-        return 16'hffff;
-      end
-      return total[csm_pkg::POWER_SHIFT +: 16];
-    end
-    rounded = total[33:14];
-    if (signed'(rounded) > 20'sd32767) begin
-      return 16'h7fff;
-    end
-    if (signed'(rounded) < -20'sd32768) begin
-      return 16'h8000;
-    end
-    return rounded[15:0];
+    sum = sum3 + carry3;
+    return KEPT'(sum >> csm_pkg::POWER_SHIFT);
   endfunction
 
-  assign sum_data_next[0] = lane0_delay;
+  for (genvar q = 1; q < 4; q++) begin : g_total
+    assign total_next[q][1] = product_total(partial[q][0][0], partial[q][0][1], partial[q][1][0],
+                                            partial[q][1][1], !product_square[q][1], product_square[q][1]);
+    assign total_next[q][0] = product_total(partial[q][2][0], partial[q][2][1], partial[q][3][0],
+                                            partial[q][3][1], 1'b0, product_square[q][0]);
+  end
+
+  always_ff @(posedge data_clk) begin
+    total <= total_next;
+    lane0_total_delay <= lane0_delay;
+    lane3_total_delay <= lane3_delay;
+    total_square <= product_square;
+    total_bypass <= product_token.noise;
+  end
+
+  // Rounding stage: bits 14 and up, saturated to signed, for a twiddle
+  // product; the shifted square saturated to unsigned for a power
+  function automatic logic [15:0] rounded(input logic [KEPT-1:0] value, input logic square);
+    logic [19:0] twiddle_part;
+    twiddle_part = 20'(value >> (14 - csm_pkg::POWER_SHIFT));
+    if (square) begin
+      if ((value >> 16) != '0) begin
+        return 16'hffff;
+      end
+      return value[15:0];
+    end
+    if (signed'(twiddle_part) > 20'sd32767) begin
+      return 16'h7fff;
+    end
+    if (signed'(twiddle_part) < -20'sd32768) begin
+      return 16'h8000;
+    end
+    return twiddle_part[15:0];
+  endfunction
+
+  assign sum_data_next[0] = lane0_total_delay;
 
   for (genvar q = 1; q < 4; q++) begin : g_sum
-    logic square_high;
-    logic square_low;
     logic [15:0] high_word;
     logic [15:0] low_word;
 
-    assign square_high = q == 3 ? product_token.noise : product_token.power;
-    assign square_low = q == 3 ? 1'b0 : product_token.power;
-    assign high_word = product_sum(partial[q][0][0], partial[q][0][1], partial[q][1][0], partial[q][1][1],
-                                   !square_high, square_high);
-    assign low_word = product_sum(partial[q][2][0], partial[q][2][1], partial[q][3][0], partial[q][3][1],
-                                  1'b0, square_low);
+    assign high_word = rounded(total[q][1], total_square[q][1]);
+    assign low_word = rounded(total[q][0], total_square[q][0]);
 
     if (q == 3) begin : g_noise
-      assign sum_data_next[q] = product_token.noise ? lane3_delay : {high_word, low_word};
+      assign sum_data_next[q] = total_bypass ? lane3_total_delay : {high_word, low_word};
       assign noise_power_next = high_word;
     end else begin : g_twiddle_lane
       assign sum_data_next[q] = {high_word, low_word};
@@ -461,7 +508,7 @@ module csm_fft (
   end
 
   always_ff @(posedge clk) begin
-    noise_valid <= product_token.valid && product_token.noise;
+    noise_valid <= total_token.valid && total_token.noise;
     if (!rst_n) begin
       noise_valid <= 1'b0;
     end
