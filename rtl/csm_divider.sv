@@ -1,13 +1,15 @@
 // Wiener weight q = floor(((P - N) << 15) / P) for a tap inside the window
-// with P > N, and 0 for any other tap. Restoring division, one quotient bit
-// in the first stage and two in each of the seven after it, so the quotient
-// leaves the last register eight cycles after the inputs. With N = 0 the
-// remainder stays equal to the divisor and every bit is 1, which gives the
-// limit of 32,767 that a 15-bit fraction can hold.
+// with P > N, and 0 for any other tap. Restoring division in radix 4: each
+// stage compares four times the remainder with D, 2D and 3D at once and
+// keeps the largest fitting multiple, which gives the same two bits as two
+// radix-2 steps. The first stage gives one bit, the seven after it two each,
+// and the quotient leaves the last register eight cycles after the inputs.
+// With N = 0 the remainder stays equal to the divisor and every bit is 1,
+// the limit of 32,767 that a 15-bit fraction can hold.
 module csm_divider (
   input  logic        clk,
   input  logic [15:0] power,
-  input  logic [15:0] floor,
+  input  logic [16:0] difference,
   input  logic        in_window,
   output logic [14:0] quotient
 );
@@ -16,62 +18,77 @@ module csm_divider (
 
   logic [STAGES-2:0][15:0] remainder;
   logic [STAGES-2:0][15:0] divisor;
+  logic [STAGES-2:0][17:0] divisor3;
   logic [STAGES-1:0][14:0] bits;
 
-  // One restoring step: double the remainder and subtract the divisor if it fits
-  function automatic logic [16:0] step(input logic [15:0] partial, input logic [15:0] denominator);
-    logic [16:0] doubled;
-    logic [16:0] reduced;
-    doubled = {partial, 1'b0};
-    reduced = doubled - {1'b0, denominator};
-    if (!reduced[16]) begin
-      return {1'b1, reduced[15:0]};
-    end
-    return {1'b0, doubled[15:0]};
-  endfunction
-
-  // First stage: difference, validity and bit 14
+  // First stage: validity, 3D and bit 14
   always_ff @(posedge clk) begin
-    logic [16:0] difference;
     logic        valid;
     logic [15:0] start;
     logic [15:0] denominator;
-    logic [16:0] result;
-    difference = {1'b0, power} - {1'b0, floor};
+    logic [16:0] doubled;
+    logic [16:0] reduced;
     valid = in_window && !difference[16] && difference != '0;
     start = valid ? difference[15:0] : '0;
     denominator = valid ? power : 16'hffff;
-    result = step(start, denominator);
-    remainder[0] <= result[15:0];
+    doubled = {start, 1'b0};
+    reduced = doubled - {1'b0, denominator};
+    remainder[0] <= reduced[16] ? doubled[15:0] : reduced[15:0];
     divisor[0] <= denominator;
-    bits[0] <= {result[16], 14'd0};
+    divisor3[0] <= valid ? 18'(power) + 18'({power, 1'b0}) : 18'h2fffd;
+    bits[0] <= {!reduced[16], 14'd0};
   end
 
   // Two bits a stage; the last stage keeps only the quotient
-  for (genvar s = 1; s < STAGES; s++) begin : g_stage
-    logic [16:0] first;
-    logic        second_bit;
+  logic [STAGES-1:1][1:0]  digit;
+  logic [STAGES-2:1][15:0] next;
 
-    assign first = step(remainder[s - 1], divisor[s - 1]);
+  for (genvar s = 1; s < STAGES; s++) begin : g_stage
+    logic [18:0] four;
+
+    assign four = {1'b0, remainder[s - 1], 2'b00};
 
     if (s < STAGES - 1) begin : g_remainder
-      logic [16:0] second;
+      logic [18:0] less1;
+      logic [18:0] less2;
+      logic [18:0] less3;
 
-      assign second = step(first[15:0], divisor[s - 1]);
-      assign second_bit = second[16];
+      assign less1 = four - 19'(divisor[s - 1]);
+      assign less2 = four - {2'b00, divisor[s - 1], 1'b0};
+      assign less3 = four - 19'(divisor3[s - 1]);
+      assign digit[s] = !less3[18] ? 2'd3 : !less2[18] ? 2'd2 : !less1[18] ? 2'd1 : 2'd0;
 
+      always_comb begin
+        case (digit[s])
+          2'd3: next[s] = less3[15:0];
+          2'd2: next[s] = less2[15:0];
+          2'd1: next[s] = less1[15:0];
+          default: next[s] = four[15:0];
+        endcase
+      end
+
+      // A fitting multiple leaves a remainder of at most D, 16 bits
       always_ff @(posedge clk) begin
-        remainder[s] <= second[15:0];
-        divisor[s] <= divisor[s - 1];
+        remainder_width3: assert (digit[s] != 2'd3 || less3[17:16] == '0);
+        remainder_width2: assert (digit[s] != 2'd2 || less2[17:16] == '0);
+        remainder_width1: assert (digit[s] != 2'd1 || less1[17:16] == '0);
       end
     end else begin : g_last
-      assign second_bit = {first[15:0], 1'b0} >= {1'b0, divisor[s - 1]};
+      assign digit[s] = four >= 19'(divisor3[s - 1]) ? 2'd3
+                      : four >= {2'b00, divisor[s - 1], 1'b0} ? 2'd2
+                      : four >= 19'(divisor[s - 1]) ? 2'd1 : 2'd0;
     end
+  end
 
-    always_ff @(posedge clk) begin
-      bits[s] <= bits[s - 1];
-      bits[s][15 - 2 * s] <= first[16];
-      bits[s][14 - 2 * s] <= second_bit;
+  // All stage registers in one process
+  always_ff @(posedge clk) begin
+    for (int s = 1; s < STAGES; s++) begin
+      bits[s] <= bits[s - 1] | (15'(digit[s]) << (14 - 2 * s));
+    end
+    for (int s = 1; s < STAGES - 1; s++) begin
+      remainder[s] <= next[s];
+      divisor[s] <= divisor[s - 1];
+      divisor3[s] <= divisor3[s - 1];
     end
   end
 

@@ -193,10 +193,10 @@ module csm_fft (
                 || windowed_token.valid || butterfly_token.valid || scaled_token.valid
                 || product_token.valid || total_token.valid || sum_token.valid;
 
-  assign window_lane3 = read_token.butterfly[7:6] == 2'd3;
 
   // Operand selects, one flop a lane
   always_ff @(posedge clk) begin
+    window_lane3 <= data_token.butterfly[7:6] == 2'd3;
     for (int q = 0; q < 4; q++) begin
       read_pass[q] <= data_token.power;
       window_lane[q] <= weight_token.valid && ((q == 3) == (weight_token.butterfly[7:6] == 2'd3))

@@ -82,35 +82,38 @@ module csm_window (
   logic [15:0] updated_floor;
 
   // Scan pipeline
-  logic        group_stage_valid;
-  logic        group_any;
-  logic [1:0]  group_first;
-  logic [1:0]  group_last;
-  logic [5:0]  group_stage_index;
-  logic [15:0] group_p0;
-  logic [15:0] group_p2;
-  logic [16:0] group_s01;
-  logic [16:0] group_s23;
+  logic             group_stage_valid;
+  logic [5:0]       group_stage_index;
+  logic [3:0][15:0] group_stage_power;
+  logic             compare_valid;
+  logic             compare_any;
+  logic [1:0]       compare_first;
+  logic [1:0]       compare_last;
+  logic [5:0]       compare_index;
+  logic [15:0]      compare_p0;
+  logic [15:0]      compare_p2;
+  logic [16:0]      compare_s01;
+  logic [16:0]      compare_s23;
+  logic             prefix_valid;
+  logic             prefix_any;
+  logic [7:0]       prefix_first;
+  logic [7:0]       prefix_last;
+  logic [17:0]      prefix_total;
+  logic [17:0]      prefix_before;
+  logic [17:0]      prefix_through;
 
   // Weight pipeline
   logic        data_clk;
   logic        weight_tap_valid;
-  logic [7:0]  weight_tap_index;
   logic [15:0] weight_tap_power;
+  logic [16:0] weight_tap_difference;
+  logic        weight_tap_in_window;
   logic [3:0]  issue_delay;
   logic [14:0] quotient;
   logic [1:0][1:0][23:0] weight_partial;
   logic [1:0][1:0][23:0] weight_partial_next;
   logic [31:0] weight_operand;
   logic [31:0] weighted_tap;
-
-  function automatic logic [23:0] add3(input logic [23:0] a, input logic [23:0] b, input logic [23:0] c);
-    logic [23:0] sum;
-    logic [23:0] carry;
-    sum = a ^ b ^ c;
-    carry = ((a & b) | (a & c) | (b & c)) << 1;
-    return sum + carry;
-  endfunction
 
   // before_first + running - through_last, the subtrahend's +1 in the free carry bit
   function automatic logic [23:0] difference3(input logic [23:0] a, input logic [23:0] b,
@@ -179,7 +182,7 @@ module csm_window (
       end
       SCAN_DRAIN: begin
         count <= count + 8'd1;
-        if (count == 8'd2) begin
+        if (count == 8'd3) begin
           state <= OUTSIDE;
         end
       end
@@ -235,21 +238,17 @@ module csm_window (
       end
     endcase
 
-    // Window tracking, one group a cycle behind the scan
-    if (group_stage_valid) begin
-      running <= add3(running, 24'(group_s01), 24'(group_s23));
-      if (group_any) begin
+    // Window tracking, three cycles behind the scan
+    if (prefix_valid) begin
+      running <= running + 24'(prefix_total);
+      if (prefix_any) begin
         if (!found) begin
           found <= 1'b1;
-          first <= {group_stage_index, group_first};
-          before_first <= add3(running,
-                         group_first == 2'd0 ? '0 : group_first == 2'd1 ? 24'(group_p0) : 24'(group_s01),
-                         group_first == 2'd3 ? 24'(group_p2) : '0);
+          first <= prefix_first;
+          before_first <= running + 24'(prefix_before);
         end
-        last <= {group_stage_index, group_last};
-        through_last <= add3(running,
-                     group_last == 2'd0 ? 24'(group_p0) : 24'(group_s01),
-                     group_last == 2'd2 ? 24'(group_p2) : group_last == 2'd3 ? 24'(group_s23) : '0);
+        last <= prefix_last;
+        through_last <= running + 24'(prefix_through);
       end
     end
 
@@ -288,33 +287,64 @@ module csm_window (
     .gclk(data_clk)
   );
 
-  // Scan stage: compare and partial sums of one group
+  // Scan pipeline: the group as it came, the compare and pair sums, then the
+  // group's own sums before its first and through its last tap above the level
+  always_ff @(posedge data_clk) begin
+    group_stage_index <= group_index;
+    group_stage_power <= group_power;
+  end
+
   always_ff @(posedge data_clk) begin
     logic [3:0] above;
     for (int i = 0; i < 4; i++) begin
-      above[i] = 20'(group_power[i]) > level;
+      above[i] = 20'(group_stage_power[i]) > level;
     end
-    group_any <= above != '0;
-    group_first <= above[0] ? 2'd0 : above[1] ? 2'd1 : above[2] ? 2'd2 : 2'd3;
-    group_last <= above[3] ? 2'd3 : above[2] ? 2'd2 : above[1] ? 2'd1 : 2'd0;
-    group_stage_index <= group_index;
-    group_p0 <= group_power[0];
-    group_p2 <= group_power[2];
-    group_s01 <= 17'(group_power[0]) + 17'(group_power[1]);
-    group_s23 <= 17'(group_power[2]) + 17'(group_power[3]);
+    compare_any <= above != '0;
+    compare_first <= above[0] ? 2'd0 : above[1] ? 2'd1 : above[2] ? 2'd2 : 2'd3;
+    compare_last <= above[3] ? 2'd3 : above[2] ? 2'd2 : above[1] ? 2'd1 : 2'd0;
+    compare_index <= group_stage_index;
+    compare_p0 <= group_stage_power[0];
+    compare_p2 <= group_stage_power[2];
+    compare_s01 <= 17'(group_stage_power[0]) + 17'(group_stage_power[1]);
+    compare_s23 <= 17'(group_stage_power[2]) + 17'(group_stage_power[3]);
+  end
+
+  always_ff @(posedge data_clk) begin
+    prefix_any <= compare_any;
+    prefix_first <= {compare_index, compare_first};
+    prefix_last <= {compare_index, compare_last};
+    prefix_total <= 18'(compare_s01) + 18'(compare_s23);
+    case (compare_first)
+      2'd0: prefix_before <= '0;
+      2'd1: prefix_before <= 18'(compare_p0);
+      2'd2: prefix_before <= 18'(compare_s01);
+      default: prefix_before <= 18'(compare_s01) + 18'(compare_p2);
+    endcase
+    case (compare_last)
+      2'd0: prefix_through <= 18'(compare_p0);
+      2'd1: prefix_through <= 18'(compare_s01);
+      2'd2: prefix_through <= 18'(compare_s01) + 18'(compare_p2);
+      default: prefix_through <= 18'(compare_s01) + 18'(compare_s23);
+    endcase
   end
 
   always_ff @(posedge clk) begin
     group_stage_valid <= group_valid && scan_ready;
+    compare_valid <= group_stage_valid;
+    prefix_valid <= compare_valid;
     if (!rst_n) begin
       group_stage_valid <= 1'b0;
+      compare_valid <= 1'b0;
+      prefix_valid <= 1'b0;
     end
   end
 
-  // Weight stage: tap register, then the divider
+  // Weight stage: tap register with its difference from the floor and its
+  // window test, then the divider
   always_ff @(posedge data_clk) begin
-    weight_tap_index <= tap_index;
     weight_tap_power <= tap_power;
+    weight_tap_difference <= {1'b0, tap_power} - {1'b0, floor};
+    weight_tap_in_window <= found && tap_index >= first && tap_index <= last;
   end
 
   always_ff @(posedge clk) begin
@@ -334,8 +364,8 @@ module csm_window (
   csm_divider u_divider (
     .clk(data_clk),
     .power(weight_tap_power),
-    .floor(floor),
-    .in_window(found && weight_tap_index >= first && weight_tap_index <= last),
+    .difference(weight_tap_difference),
+    .in_window(weight_tap_in_window),
     .quotient(quotient)
   );
 
