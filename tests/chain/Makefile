@@ -18,8 +18,8 @@ FAKERAM_LIB := $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram7_256x32.lib
 SEQ_LIB := $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_SEQ_RVT_TT_nldm_220123.lib
 BLACKBOXES := --blackboxed-module fakeram7_256x32 --blackboxed-module ICGx1_ASAP7_75t_R
 
-.PHONY: all vectors check-vectors twiddle-check lint run stress synth
-all: check-vectors twiddle-check lint run stress synth
+.PHONY: all vectors check-vectors twiddle-check lint run stress divider synth
+all: check-vectors twiddle-check lint run stress divider synth
 
 vectors:
 	python3 tests/chain/make_vectors.py
@@ -45,6 +45,15 @@ run: $(BUILD)/unit/Vtb_chain
 stress: $(BUILD)/unit/Vtb_chain
 	$(BUILD)/unit/Vtb_chain +stress +verilator+seed+7 | tee $(BUILD)/stress.log
 	grep -q "CHAIN UNIT PASS" $(BUILD)/stress.log
+
+$(BUILD)/divider/Vtb_divider: rtl/csm_divider.sv tests/chain/tb_divider.sv
+	verilator --binary --timing --assert -j $(THREADS) --threads 1 -Wno-fatal \
+		--top-module tb_divider -Mdir $(BUILD)/divider tests/chain/tb_divider.sv rtl/csm_divider.sv \
+		> $(BUILD)/divider.build.log 2>&1 || (tail -40 $(BUILD)/divider.build.log; exit 1)
+
+divider: $(BUILD)/divider/Vtb_divider
+	$(BUILD)/divider/Vtb_divider | tee $(BUILD)/divider.log
+	grep -q "DIVIDER PASS" $(BUILD)/divider.log
 
 synth:
 	mkdir -p $(BUILD)/synth
