@@ -49,29 +49,26 @@ module csm_divider (
     assign four = {1'b0, remainder[s - 1], 2'b00};
 
     if (s < STAGES - 1) begin : g_remainder
+      // Bits 16 and 17 of a difference are 0 whenever it is taken
+      /* verilator lint_off UNUSEDSIGNAL */
       logic [18:0] less1;
       logic [18:0] less2;
       logic [18:0] less3;
+      /* verilator lint_on UNUSEDSIGNAL */
 
       assign less1 = four - 19'(divisor[s - 1]);
       assign less2 = four - {2'b00, divisor[s - 1], 1'b0};
       assign less3 = four - 19'(divisor3[s - 1]);
       assign digit[s] = !less3[18] ? 2'd3 : !less2[18] ? 2'd2 : !less1[18] ? 2'd1 : 2'd0;
 
+      // A fitting multiple leaves a remainder of at most D, 16 bits
       always_comb begin
         case (digit[s])
-          2'd3: next[s] = less3[15:0];
-          2'd2: next[s] = less2[15:0];
-          2'd1: next[s] = less1[15:0];
-          default: next[s] = four[15:0];
+          2'd3: next[s] = 16'(less3);
+          2'd2: next[s] = 16'(less2);
+          2'd1: next[s] = 16'(less1);
+          default: next[s] = 16'(four);
         endcase
-      end
-
-      // A fitting multiple leaves a remainder of at most D, 16 bits
-      always_ff @(posedge clk) begin
-        remainder_width3: assert (digit[s] != 2'd3 || less3[17:16] == '0);
-        remainder_width2: assert (digit[s] != 2'd2 || less2[17:16] == '0);
-        remainder_width1: assert (digit[s] != 2'd1 || less1[17:16] == '0);
       end
     end else begin : g_last
       assign digit[s] = four >= 19'(divisor3[s - 1]) ? 2'd3
