@@ -39,6 +39,7 @@ module csm_tb;
   localparam logic [31:0] CORE_IDLE = 32'h10;
   localparam logic [31:0] CORE_STATUS_MASK = 32'h7f;
   localparam logic [31:0] BIST_BUSY = 32'h20;
+  localparam logic [31:0] INPUTS_CLOSED = 32'h40;
 
   // A core reset has acted after this many clk edges low; the ports stay
   // closed for at least the synchronizer's two edges and the pipeline's
@@ -254,6 +255,7 @@ module csm_tb;
   logic [31:0] register_words [2];
   logic [31:0] reset_words [4];
   int ready_bound = READY_BOUND;
+  logic [31:0] errors_expected;
 
   // Estimate number and reset epoch of each chain's estimates, by index in
   // its vector files
@@ -443,7 +445,7 @@ module csm_tb;
   task automatic check_end_registers();
     wait_snapshot();
     u_ahb.push_read(TIMEOUTS, register_words[0], 32'hffff);
-    u_ahb.push_read(ERRORS, register_words[1], 32'hff);
+    u_ahb.push_read(ERRORS, errors_expected, 32'hff);
     u_ahb.push_read(CORE_STATUS, CORE_IDLE, CORE_STATUS_MASK);
     u_ahb.push_read(CONFIG_STATUS, 32'h0, 32'h3);
     for (int c = 0; c < 4; c++) begin
@@ -492,23 +494,68 @@ module csm_tb;
     end
   endtask
 
-  // CORE_STATUS must show BIST busy while a run is on
+  // CORE_STATUS must show BIST busy and the inputs closed while a run is on
   task automatic watch_bist_busy(string what);
     logic [31:0] value;
     bit seen;
 
     seen = 1'b0;
-    repeat (60) begin
+    repeat (80) begin
       u_ahb.read(CORE_STATUS, value);
-      if ((value & BIST_BUSY) != 0) begin
+      if ((value & (BIST_BUSY | INPUTS_CLOSED)) == (BIST_BUSY | INPUTS_CLOSED)) begin
         seen = 1'b1;
         break;
       end
       wait_hclk(20);
     end
     if (!seen) begin
-      error($sformatf("%s: CORE_STATUS never showed BIST busy", what));
+      error($sformatf("%s: CORE_STATUS never showed BIST busy with the inputs closed", what));
     end
+  endtask
+
+  // Chains with an estimate in hand, as the ports show it: from its first
+  // input beat to its last output beat
+  logic [3:0] busy_expected = '0;
+  longint busy_changed = 0;
+
+  always @(posedge clk) begin
+    logic [3:0] busy;
+
+    for (int c = 0; c < 4; c++) begin
+      busy[c] = (accepted_beats(c) + IN_BEATS - 1) / IN_BEATS > u_sink.pointer[c] / OUT_BEATS;
+    end
+    if (busy != busy_expected) begin
+      busy_changed = cycle;
+    end
+    busy_expected = busy;
+  end
+
+  // CORE_STATUS in traffic: no BIST, and the busy bits of each chain once
+  // they have been steady for longer than a snapshot takes
+  task automatic watch_core_status();
+    logic [31:0] value;
+    logic [3:0] busy;
+    longint steady;
+    int checked;
+
+    checked = 0;
+    while (!u_sink.complete() && errors == 0) begin
+      wait_hclk(200);
+      busy = busy_expected;
+      steady = busy_changed;
+      u_ahb.read(CORE_STATUS, value);
+      if ((value & (BIST_BUSY | INPUTS_CLOSED)) != 0) begin
+        error($sformatf("CORE_STATUS 0x%02h in traffic shows BIST busy or the inputs closed", value));
+      end
+      if (busy_changed == steady && cycle - steady > 500) begin
+        checked++;
+        if (value[3:0] !== busy) begin
+          error($sformatf("CORE_STATUS busy bits 0x%01h, expected 0x%01h, steady since cycle %0d", value[3:0],
+                          busy, steady));
+        end
+      end
+    end
+    $display("note: %0d CORE_STATUS reads with steady busy bits", checked);
   endtask
 
   task automatic start_bist(string what);
@@ -588,6 +635,7 @@ module csm_tb;
     if (readable({folder, "/reset.mem"})) begin
       $readmemh({folder, "/reset.mem"}, reset_words);
     end
+    errors_expected = register_words[1];
 
     u_source0.load(folder, counts[0]);
     u_source1.load(folder, counts[1]);
@@ -727,6 +775,50 @@ module csm_tb;
     end
   endfunction
 
+  // fe_last early in one estimate of one chain, which sets that chain's
+  // framing error and changes nothing else
+  function automatic void inject_framing(int chain, int estimate, int beat);
+    case (chain)
+      0: begin
+        u_source0.framing_estimate = estimate;
+        u_source0.framing_beat = beat;
+      end
+      1: begin
+        u_source1.framing_estimate = estimate;
+        u_source1.framing_beat = beat;
+      end
+      2: begin
+        u_source2.framing_estimate = estimate;
+        u_source2.framing_beat = beat;
+      end
+      default: begin
+        u_source3.framing_estimate = estimate;
+        u_source3.framing_beat = beat;
+      end
+    endcase
+    errors_expected |= 32'(1) << (4 + chain);
+  endfunction
+
+  // A core reset alone after the traffic clears every core register
+  task automatic core_reset_clears();
+    @(posedge clk);
+    #(DRIVE_DELAY);
+    rst_n = 1'b0;
+    wait_clk(50);
+    @(posedge clk);
+    #(DRIVE_DELAY);
+    rst_n = 1'b1;
+    wait_config_back();
+    wait_snapshot();
+    u_ahb.push_read(TIMEOUTS, 32'h0);
+    u_ahb.push_read(ERRORS, 32'h0);
+    for (int c = 0; c < 4; c++) begin
+      u_ahb.push_read(CHAIN_STATUS + 12'(4 * c), 32'h0);
+    end
+    u_ahb.push_read(CORE_STATUS, CORE_IDLE, CORE_STATUS_MASK);
+    u_ahb.execute();
+  endtask
+
   // Scenarios
 
   task automatic run_workload();
@@ -737,7 +829,10 @@ module csm_tb;
     u_sink.ready_percent = 100;
     set_gaps(0);
     send_all();
-    wait_outputs();
+    fork
+      wait_outputs();
+      watch_core_status();
+    join
 
     // Steady state: the last four estimates of chain 0
     count = counts[0];
@@ -762,7 +857,10 @@ module csm_tb;
     u_sink.ready_percent = ready_percent;
     set_gaps(gaps);
     send_all();
-    wait_outputs();
+    fork
+      wait_outputs();
+      watch_core_status();
+    join
     check_end_registers();
   endtask
 
@@ -777,6 +875,7 @@ module csm_tb;
     send_all();
     fork
       wait_outputs();
+      watch_core_status();
       begin
         for (int k = 0; k < 7; k++) begin
           while (u_sink.beats_received() < starts[k] * OUT_BEATS + beats[k] && !u_sink.complete()) begin
@@ -855,7 +954,13 @@ module csm_tb;
     u_ahb.write(CONTROL, config_words[3]);
     u_ahb.write(THRESHOLD, config_words[4]);
     u_ahb.read_check(CONTROL, config_words[3]);
-    wait_hclk(40);
+
+    // Chain 3 starts with the others' estimate 2, as a front end sends
+    // every chain's estimate of one symbol together. Started earlier, its
+    // ACCUMULATE of estimate 2 would open that estimate at the engine and
+    // leave the rest of estimate 1 to solo READs, an outcome that depends
+    // on timing.
+    wait_input(0, int'(config_words[5]) * IN_BEATS + 1);
     set_stop(3, counts[3] * IN_BEATS);
 
     wait_outputs();
@@ -864,13 +969,17 @@ module csm_tb;
 
   // ERRORS is write-one-to-clear
   task automatic run_mismatch();
+    inject_framing(0, 2, 254);
     run_plain(3, 85);
+
+    // ERRORS is write-one-to-clear, bit by bit
     u_ahb.write(ERRORS, 32'h0);
     wait_snapshot();
-    u_ahb.read_check(ERRORS, register_words[1], 32'hff);
+    u_ahb.read_check(ERRORS, errors_expected, 32'hff);
     u_ahb.write(ERRORS, register_words[1]);
     wait_snapshot();
-    u_ahb.read_check(ERRORS, 32'h0, 32'hff);
+    u_ahb.read_check(ERRORS, errors_expected & ~register_words[1], 32'hff);
+    core_reset_clears();
   endtask
 
   // TIMEOUTS clears on a write
@@ -880,6 +989,7 @@ module csm_tb;
     u_ahb.write(TIMEOUTS, 32'h0);
     wait_snapshot();
     u_ahb.read_check(TIMEOUTS, 32'h0, 32'hffff);
+    core_reset_clears();
   endtask
 
   // TAP instructions, BIST at idle, then BIST while estimate 2 streams in
@@ -894,13 +1004,23 @@ module csm_tb;
     u_tap.check_dr("unused code as BYPASS", 64'h5a, 9, 64'h5a << 1);
     u_tap.scan_ir(IR_IDCODE);
     u_tap.check_dr("IDCODE", 64'hffffffff, 32, 64'(IDCODE));
-    u_tap.scan_ir(IR_BYPASS);
+    u_tap.check_dr_paused("IDCODE", 64'd0, 32, 13, 64'(IDCODE));
+    u_tap.scan_ir_paused(IR_BYPASS, 2);
+    u_tap.check_dr_paused("BYPASS", 64'h3c, 9, 4, 64'h3c << 1);
     u_tap.reset_by_tms();
     u_tap.check_dr("IDCODE after Test-Logic-Reset", 64'd0, 32, 64'(IDCODE));
     u_tap.scan_ir(IR_MBIST_STATUS);
     u_tap.check_dr("MBIST_STATUS before any run", 64'd0, 39, 64'd0);
 
     start_bist("BIST at idle");
+
+    // Writing the high level again is no rising request
+    u_tap.scan_ir(IR_MBIST_CTRL);
+    u_tap.check_dr("MBIST_CTRL held high", 64'd1, 1, 64'd1);
+    u_tap.scan_ir(IR_MBIST_STATUS);
+    repeat (3) begin
+      u_tap.check_dr("MBIST_STATUS with the level held", 64'd0, 39, 64'd2);
+    end
     clear_bist_level();
     u_tap.scan_ir(IR_MBIST_STATUS);
     u_tap.check_dr("MBIST_STATUS after the level fell", 64'd0, 39, 64'd2);
@@ -1136,18 +1256,25 @@ module csm_tb;
     u_ahb.push_read(TIMEOUT, 32'hbeef);
     u_ahb.execute();
 
-    // Defaults again for the traffic
-    u_ahb.push_write(CONTROL, CONTROL_DEFAULT);
-    u_ahb.push_write(THRESHOLD, THRESHOLD_DEFAULT);
-    u_ahb.push_write(TIMEOUT, TIMEOUT_DEFAULT);
+    // A fabric reset brings the defaults back, to the core as well, since
+    // the traffic below is checked against them. A read in the first cycle
+    // after it waits for the slave.
+    @(posedge hclk);
+    #(DRIVE_DELAY);
+    hresetn = 1'b0;
+    wait_hclk(5);
+    hresetn = 1'b1;
+    u_ahb.push_read(THRESHOLD, THRESHOLD_DEFAULT);
+    u_ahb.execute(1'b1);
     u_ahb.push_read(CONTROL, config_words[0]);
     u_ahb.push_read(THRESHOLD, config_words[1]);
     u_ahb.push_read(TIMEOUT, config_words[2]);
     u_ahb.execute();
 
-    // Core in reset: core registers answer ERROR, configuration answers
-    @(posedge clk);
-    #(DRIVE_DELAY);
+    // Core in reset: core registers answer ERROR, configuration answers.
+    // The reset falls just after a configuration write, while its change
+    // crosses to the core.
+    u_ahb.write(THRESHOLD, THRESHOLD_DEFAULT);
     rst_n = 1'b0;
     wait_hclk(30);
     u_ahb.push_read(CONFIG_STATUS, 32'h2, 32'h2);
@@ -1168,7 +1295,9 @@ module csm_tb;
     wait_snapshot();
     u_ahb.read_check(CORE_STATUS, CORE_IDLE, CORE_STATUS_MASK);
 
-    // One estimate per chain for the status registers
+    // One estimate per chain for the status registers, chain 1's with a
+    // framing error
+    inject_framing(1, 0, 100);
     run_plain(5, 90);
     u_ahb.write(TIMEOUTS, 32'hffffffff);
     u_ahb.write(ERRORS, 32'hffffffff);
@@ -1176,6 +1305,7 @@ module csm_tb;
     u_ahb.read_check(TIMEOUTS, 32'h0);
     u_ahb.read_check(ERRORS, 32'h0);
     u_ahb.read_check(CONFIG_STATUS, 32'h0, 32'h2);
+    core_reset_clears();
   endtask
 
   // Watchdog

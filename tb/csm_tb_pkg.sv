@@ -20,6 +20,9 @@ package csm_tb_pkg;
   localparam realtime DRIVE_DELAY = 0.1ns;
 
   function automatic void error(string message);
+    if (errors >= error_limit) begin
+      return;
+    end
     errors++;
     $display("error: %s, clk cycle %0d, %.1f ns: %s", test_name, cycle, $realtime, message);
     if (errors >= error_limit) begin

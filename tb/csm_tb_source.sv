@@ -24,6 +24,11 @@ module csm_tb_source #(
   int gap_percent = 0;
   int restart_beat = -1;
   bit paused = 1'b0;
+
+  // A framing fault: fe_last on this beat of this estimate instead of on
+  // its last beat
+  int framing_estimate = -1;
+  int framing_beat = 0;
   int accepted = 0;
   bit moved;
   bit holding;
@@ -92,7 +97,11 @@ module csm_tb_source #(
           fe_valid = 1'b1;
           fe_tag = beats[next_beat][133:128];
           fe_data = beats[next_beat][127:0];
-          fe_last = next_beat % IN_BEATS == IN_BEATS - 1;
+          if (next_beat / IN_BEATS == framing_estimate) begin
+            fe_last = next_beat % IN_BEATS == framing_beat;
+          end else begin
+            fe_last = next_beat % IN_BEATS == IN_BEATS - 1;
+          end
         end else begin
           // Junk while idle, which the design must not take
           fe_valid = 1'b0;

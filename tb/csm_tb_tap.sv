@@ -59,6 +59,49 @@ module csm_tb_tap (
     steps(1'b0, 1);
   endtask
 
+  // As shift, with a stay in Pause after bit pause_at - 1
+  task automatic shift_paused(logic [63:0] data_in, int length, int pause_at, output logic [63:0] data_out);
+    logic tdo;
+
+    data_out = '0;
+    for (int i = 0; i < length; i++) begin
+      step(i == pause_at - 1 || i == length - 1, data_in[i], tdo);
+      data_out[i] = tdo;
+      if (i == pause_at - 1) begin
+        steps(1'b0, 3);
+        steps(1'b1, 1);
+        steps(1'b0, 1);
+      end
+    end
+    steps(1'b1, 1);
+    steps(1'b0, 1);
+  endtask
+
+  task automatic scan_ir_paused(logic [3:0] code, int pause_at);
+    logic [63:0] captured;
+
+    steps(1'b1, 2);
+    steps(1'b0, 2);
+    shift_paused(64'(code), 4, pause_at, captured);
+    if (captured[3:0] !== IR_CAPTURE) begin
+      error($sformatf("TAP IR scan through Pause-IR captured %b, expected %b", captured[3:0], IR_CAPTURE));
+    end
+  endtask
+
+  task automatic check_dr_paused(string what, logic [63:0] data_in, int length, int pause_at, logic [63:0] expected);
+    logic [63:0] data_out;
+    logic [63:0] used;
+
+    used = length >= 64 ? '1 : (64'd1 << length) - 1;
+    steps(1'b1, 1);
+    steps(1'b0, 2);
+    shift_paused(data_in, length, pause_at, data_out);
+    if (((data_out ^ expected) & used) !== 64'd0) begin
+      error($sformatf("TAP %s through Pause-DR: captured 0x%0h, expected 0x%0h", what, data_out & used,
+                      expected & used));
+    end
+  endtask
+
   task automatic scan_ir(logic [3:0] code);
     logic [63:0] captured;
 

@@ -1,0 +1,130 @@
+Rondavel-CSM verification
+=========================
+
+The top-level testbench drives ``csm_top`` at its ports only, with the core
+clock at the period given by ``+period_ns``, ``hclk`` at 2.5 ns and ``tck``
+at 20 ns, all three asynchronous. It was written from the Rondavel-CSM
+specification and the Rondavel-CSM interface, not from the RTL. Each run
+plays one scenario: the reference model writes the input beats, the
+expected output beats and the expected registers into ``tests/cases/``, and
+the bench compares every output beat with them bit for bit. A run ends with
+``BENCH PASS`` or ``BENCH FAIL``, and a watchdog ends a run that hangs.
+
+Checks in every run
+-------------------
+
+Every ``det`` beat is compared with the next expected beat of its chain
+(data, tag, noise floor and ``det_last``), and every expected estimate must
+arrive. The merge must send whole estimates, and a beat of a chain with
+nothing due fails the run, as does any beat after the last one. While
+``det_valid`` waits for ``det_ready``, every ``det_*`` port must hold. After
+the run, the order of the estimates is held to round robin: while a chain
+surely has an estimate ready, the merge may not pass it over at two
+decisions in a row, nor serve another chain twice. An estimate counts as
+surely ready 4,000 cycles after its inputs are in and every chain of its
+estimate number has sent the one before, which covers the specification's
+2,910 cycles of work (and one barrier timeout more in the silent run).
+
+While ``rst_n`` is low, and for the first four cycles after it rises,
+``fe<c>_ready`` and ``det_valid`` must be low. The sources keep offering a
+beat through a core reset, so a port that takes a transfer in reset fails.
+Idle inputs carry random data that the design must ignore.
+
+The AHB-Lite checker watches the slave's outputs in every ``hclk`` cycle:
+``ahb_hreadyout`` high and ``ahb_hresp`` low with no transfer in the data
+phase and during ``hresetn``, the two-cycle ERROR response, at most 64 wait
+states, and the response and read data that each transfer expects. The
+bench has a second slave of its own, which answers transfers without
+``ahb_hsel`` after up to three wait states, and ``ahb_hready`` follows the
+slave of the data phase. ``tap_tdo`` may change only while ``tck`` is low,
+and every IR scan must capture 0001.
+
+At the end of each run the bench reads ``TIMEOUTS``, ``ERRORS``,
+``CORE_STATUS`` (idle), ``CONFIG_STATUS``, ``ID`` and every
+``CHAIN_STATUS`` and compares them with the model's values.
+
+Runs
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 56 24
+
+   * - run
+     - what it covers
+     - design review
+   * - ``+test=workload``
+     - Eight estimates on every chain at full rate, tags repeating from
+       estimate 4 so that averaging acts. Prints ``estimate_cycles``
+       (cycles between the last beats of chain 0's last four estimates)
+       and ``fft_lanes``, and fails above 4,400 cycles at four lanes.
+     - M
+   * - ``+test=fullscale``
+     - Two estimates with one path at full scale and noise-only taps,
+       against the model's saturation.
+     - R1
+   * - ``+test=stalls``
+     - The workload's vectors with ``det_ready`` held low seven times for
+       300 to 2,500 cycles, inside and at the start of estimates, random
+       bubbles on every input. ``TIMEOUTS`` must stay 0.
+     - S1
+   * - ``+test=config +offset=48``, ``+test=config +offset=176``
+     - New ``CONTROL`` and ``THRESHOLD`` written while every chain is at
+       the given beat of estimate 1. Estimates 2 to 4 use the new set.
+     - R5
+   * - ``+test=mask``
+     - Chain 3 masked for estimates 0 and 1, enabled while the others are
+       inside estimate 1, and numbered 2 for its first estimate.
+     - R6, S4
+   * - ``+test=mismatch``
+     - Chain 2 sends the wrong tag in estimate 1 and is answered alone.
+       ``ERRORS`` reads 0x4 and clears by writing one.
+     - R6, S2
+   * - ``+test=silent``
+     - Chain 3 sends nothing. Every estimate waits out the timeout once;
+       ``TIMEOUTS`` reads 3 and clears by a write.
+     - R6, S2
+   * - ``+test=bist``
+     - TAP instructions (IDCODE after reset and after Test-Logic-Reset,
+       BYPASS, an unused code), BIST at idle with a clean fail map, then
+       BIST started through the TAP while estimate 2 streams in. Traffic
+       must drain, ``CORE_STATUS`` must show BIST busy, and estimates 2 and
+       3 must match the model.
+     - R2, R4, S4
+   * - ``+test=resets``
+     - A BIST at idle leaves the start level high. Then ``hresetn`` alone
+       while estimate 0 streams in, with a write in the first ``hclk``
+       cycle after it, and ``rst_n`` alone while estimate 2 is in hand and
+       estimate 3 streams in, with the next input beat offered in the first
+       cycle after it. MBIST_STATUS must report ``not_run``. Then
+       ``trst_n`` alone while the traffic after the core reset streams in,
+       with TAP activity from the first ``tck`` cycle after it; IDCODE must
+       be selected and the start level clear. No BIST may start after any
+       of them. Estimates 0 and 1 and the two estimates after the core
+       reset are checked; the rest are dropped by the reset.
+     - R2, R3, R7, S3, S5, S6
+   * - ``+test=ahb``
+     - Register defaults, writes and reads back to back, unused bits,
+       writes to read-only registers, ERROR for byte, halfword and
+       doubleword size, unaligned and unmapped addresses, SEQ, BUSY and
+       IDLE transfers, transfers to the bench's own slave with wait states,
+       ERROR on core registers during a core reset that cuts a
+       configuration write short, then one estimate for the status
+       registers.
+     - R7, N5
+
+Findings R8 to R12 are covered by sign-off checks and scripts, not by the
+bench. N1, N2, N3 and N4 are not covered, as the design review states.
+
+Reading the results
+-------------------
+
+An error line gives the run, the ``clk`` cycle and time, the port and the
+expected and actual values, for example the first bin that differs in a
+``det`` beat. A run stops at its fifth error; ``+max_errors=N`` changes
+that while debugging. The bench passes no parameter to the design, reaches
+into no instance of it and writes no file.
+
+The bench does not check ``scan_out``, which carries the last flop of each
+chain in a scan-inserted netlist and so differs between RTL and netlist in
+the functional mode. It reads the reserved bits of every register as 0.
