@@ -1,8 +1,8 @@
 // Wiener weight q = floor(((P - N) << 15) / P) for a tap inside the window
 // with P > N, and 0 for any other tap. Restoring division in radix 4: each
-// stage compares four times the remainder with D, 2D and 3D at once and
-// keeps the largest fitting multiple, which gives the same two bits as two
-// radix-2 steps. The first stage gives one bit, the seven after it two each,
+// stage compares four times the remainder with D, 2D and 3D at once (the
+// last as a carry-save difference of D and 2D) and keeps the largest fitting
+// multiple, which gives the same two bits as two radix-2 steps. The first stage gives one bit, the seven after it two each,
 // and the quotient leaves the last register eight cycles after the inputs.
 // With N = 0 the remainder stays equal to the divisor and every bit is 1,
 // the limit of 32,767 that a 15-bit fraction can hold.
@@ -18,10 +18,9 @@ module csm_divider (
 
   logic [STAGES-2:0][15:0] remainder;
   logic [STAGES-2:0][15:0] divisor;
-  logic [STAGES-2:0][17:0] divisor3;
   logic [STAGES-1:0][14:0] bits;
 
-  // First stage: validity, 3D and bit 14
+  // First stage: validity and bit 14
   always_ff @(posedge clk) begin
     logic        valid;
     logic [15:0] start;
@@ -35,9 +34,22 @@ module csm_divider (
     reduced = doubled - {1'b0, denominator};
     remainder[0] <= reduced[16] ? doubled[15:0] : reduced[15:0];
     divisor[0] <= denominator;
-    divisor3[0] <= valid ? 18'(power) + 18'({power, 1'b0}) : 18'h2fffd;
     bits[0] <= {!reduced[16], 14'd0};
   end
+
+  // 4R - 3D = 4R + ~D + ~2D + 2, reduced carry-save before one adder; the
+  // free low bit of the carries and the adder's carry-in give the 2
+  function automatic logic [18:0] difference3(input logic [18:0] four, input logic [15:0] denominator);
+    logic [18:0] once;
+    logic [18:0] twice;
+    logic [18:0] sum;
+    logic [18:0] carry;
+    once = ~19'(denominator);
+    twice = ~{2'b00, denominator, 1'b0};
+    sum = four ^ once ^ twice;
+    carry = {((four[17:0] & once[17:0]) | (four[17:0] & twice[17:0]) | (once[17:0] & twice[17:0])), 1'b1};
+    return sum + carry + 19'd1;
+  endfunction
 
   // Two bits a stage; the last stage keeps only the quotient
   logic [STAGES-1:1][1:0]  digit;
@@ -58,7 +70,7 @@ module csm_divider (
 
       assign less1 = four - 19'(divisor[s - 1]);
       assign less2 = four - {2'b00, divisor[s - 1], 1'b0};
-      assign less3 = four - 19'(divisor3[s - 1]);
+      assign less3 = difference3(four, divisor[s - 1]);
       assign digit[s] = !less3[18] ? 2'd3 : !less2[18] ? 2'd2 : !less1[18] ? 2'd1 : 2'd0;
 
       // A fitting multiple leaves a remainder of at most D, 16 bits
@@ -71,7 +83,13 @@ module csm_divider (
         endcase
       end
     end else begin : g_last
-      assign digit[s] = four >= 19'(divisor3[s - 1]) ? 2'd3
+      // Only the sign of 4R - 3D is needed here
+      /* verilator lint_off UNUSEDSIGNAL */
+      logic [18:0] less3;
+      /* verilator lint_on UNUSEDSIGNAL */
+
+      assign less3 = difference3(four, divisor[s - 1]);
+      assign digit[s] = !less3[18] ? 2'd3
                       : four >= {2'b00, divisor[s - 1], 1'b0} ? 2'd2
                       : four >= 19'(divisor[s - 1]) ? 2'd1 : 2'd0;
     end
@@ -85,7 +103,6 @@ module csm_divider (
     for (int s = 1; s < STAGES - 1; s++) begin
       remainder[s] <= next[s];
       divisor[s] <= divisor[s - 1];
-      divisor3[s] <= divisor3[s - 1];
     end
   end
 

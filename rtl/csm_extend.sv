@@ -41,10 +41,14 @@ module csm_extend (
   logic        product_b_valid;
   logic        product_b_lane3;
   logic        product_dc_token;
-  logic [21:0] product_a_real;
-  logic [21:0] product_a_imaginary;
-  logic [21:0] product_b_real;
-  logic [21:0] product_b_imaginary;
+  logic [21:0] low_a_real;
+  logic [21:0] low_a_imaginary;
+  logic [21:0] high_a_real;
+  logic [21:0] high_a_imaginary;
+  logic [21:0] low_b_real;
+  logic [21:0] low_b_imaginary;
+  logic [21:0] high_b_real;
+  logic [21:0] high_b_imaginary;
 
   logic [31:0] tone_a;
   logic [33:0] delta_a;
@@ -102,41 +106,44 @@ module csm_extend (
     end
   end
 
-  // edge + d * delta, as a carry-save sum of the shifted delta
-  function automatic logic [21:0] extrapolate(input logic [15:0] edge_value, input logic [16:0] delta,
-                                              input logic [3:0] distance);
-    logic [21:0] term [5];
-    logic [21:0] sum1;
-    logic [21:0] carry1;
-    logic [21:0] sum2;
-    logic [21:0] carry2;
-    logic [21:0] sum3;
-    logic [21:0] carry3;
-
-    term[0] = 22'(signed'(edge_value));
-    for (int i = 0; i < 4; i++) begin
-      term[i + 1] = distance[i] ? 22'(signed'(delta)) << i : '0;
-    end
-    sum1 = term[0] ^ term[1] ^ term[2];
-    carry1 = ((term[0] & term[1]) | (term[0] & term[2]) | (term[1] & term[2])) << 1;
-    sum2 = sum1 ^ carry1 ^ term[3];
-    carry2 = ((sum1 & carry1) | (sum1 & term[3]) | (carry1 & term[3])) << 1;
-    sum3 = sum2 ^ carry2 ^ term[4];
-    carry3 = ((sum2 & carry2) | (sum2 & term[4]) | (carry2 & term[4])) << 1;
-    return sum3 + carry3;
-  endfunction
-
   // Unit A uses pair 0 or 1, unit B pair 2 or 3
   assign tone_a = select_a_pair ? edge_tone[1] : edge_tone[0];
   assign delta_a = select_a_pair ? edge_delta[1] : edge_delta[0];
   assign tone_b = select_b_pair ? edge_tone[3] : edge_tone[2];
   assign delta_b = select_b_pair ? edge_delta[3] : edge_delta[2];
 
+  // edge + d * delta in two parts: edge plus the shifted delta of distance
+  // bits 0 and 1, and the shifted delta of bits 2 and 3
+  function automatic logic [21:0] low_part(input logic [15:0] edge_value, input logic [16:0] delta,
+                                           input logic [1:0] distance);
+    logic [21:0] term [3];
+    logic [21:0] sum;
+    logic [21:0] carry;
+    term[0] = 22'(signed'(edge_value));
+    term[1] = distance[0] ? 22'(signed'(delta)) : '0;
+    term[2] = distance[1] ? 22'(signed'(delta)) << 1 : '0;
+    sum = term[0] ^ term[1] ^ term[2];
+    carry = ((term[0] & term[1]) | (term[0] & term[2]) | (term[1] & term[2])) << 1;
+    return sum + carry;
+  endfunction
+
+  function automatic logic [21:0] high_part(input logic [16:0] delta, input logic [1:0] distance);
+    logic [21:0] four;
+    logic [21:0] eight;
+    four = distance[0] ? 22'(signed'(delta)) << 2 : '0;
+    eight = distance[1] ? 22'(signed'(delta)) << 3 : '0;
+    return four + eight;
+  endfunction
+
   always_ff @(posedge clk) begin
-    product_a_real <= extrapolate(tone_a[31:16], delta_a[33:17], select_a_distance);
-    product_a_imaginary <= extrapolate(tone_a[15:0], delta_a[16:0], select_a_distance);
-    product_b_real <= extrapolate(tone_b[31:16], delta_b[33:17], select_b_distance);
-    product_b_imaginary <= extrapolate(tone_b[15:0], delta_b[16:0], select_b_distance);
+    low_a_real <= low_part(tone_a[31:16], delta_a[33:17], select_a_distance[1:0]);
+    low_a_imaginary <= low_part(tone_a[15:0], delta_a[16:0], select_a_distance[1:0]);
+    high_a_real <= high_part(delta_a[33:17], select_a_distance[3:2]);
+    high_a_imaginary <= high_part(delta_a[16:0], select_a_distance[3:2]);
+    low_b_real <= low_part(tone_b[31:16], delta_b[33:17], select_b_distance[1:0]);
+    low_b_imaginary <= low_part(tone_b[15:0], delta_b[16:0], select_b_distance[1:0]);
+    high_b_real <= high_part(delta_b[33:17], select_b_distance[3:2]);
+    high_b_imaginary <= high_part(delta_b[16:0], select_b_distance[3:2]);
     product_a_valid <= select_a_valid;
     product_a_lane1 <= select_a_lane1;
     product_a_dc <= select_a_dc;
@@ -150,6 +157,24 @@ module csm_extend (
     end
   end
 
+  function automatic logic [23:0] sum4(input logic [21:0] a, input logic [21:0] b, input logic [21:0] c,
+                                       input logic [21:0] d);
+    logic [23:0] term [4];
+    logic [23:0] sum1;
+    logic [23:0] carry1;
+    logic [23:0] sum2;
+    logic [23:0] carry2;
+    term[0] = 24'(signed'(a));
+    term[1] = 24'(signed'(b));
+    term[2] = 24'(signed'(c));
+    term[3] = 24'(signed'(d));
+    sum1 = term[0] ^ term[1] ^ term[2];
+    carry1 = ((term[0] & term[1]) | (term[0] & term[2]) | (term[1] & term[2])) << 1;
+    sum2 = sum1 ^ carry1 ^ term[3];
+    carry2 = ((sum1 & carry1) | (sum1 & term[3]) | (carry1 & term[3])) << 1;
+    return sum2 + carry2;
+  endfunction
+
   function automatic logic [15:0] saturate(input logic [22:0] wide);
     if (signed'(wide) > 23'sd32767) begin
       return 16'h7fff;
@@ -160,24 +185,26 @@ module csm_extend (
     return wide[15:0];
   endfunction
 
-  // DC is (P + M) >> 1, saturated
+  // The values in the read stage; DC is (P + M) >> 1, from the four parts
+  // of the token just before the stage
   always_ff @(posedge clk) begin
-    logic [22:0] sum_real;
-    logic [22:0] sum_imaginary;
-    sum_real = 23'(signed'(product_a_real)) + 23'(signed'(product_b_real));
-    sum_imaginary = 23'(signed'(product_a_imaginary)) + 23'(signed'(product_b_imaginary));
+    logic [23:0] dc_real;
+    logic [23:0] dc_imaginary;
+    dc_real = sum4(low_a_real, high_a_real, low_b_real, high_b_real);
+    dc_imaginary = sum4(low_a_imaginary, high_a_imaginary, low_b_imaginary, high_b_imaginary);
     if (product_dc_token) begin
-      dc_value <= {saturate(signed'(sum_real) >>> 1), saturate(signed'(sum_imaginary) >>> 1)};
+      dc_value <= {saturate(23'(signed'(dc_real) >>> 1)), saturate(23'(signed'(dc_imaginary) >>> 1))};
     end
   end
 
-  // Saturated values in the read stage
   always_ff @(posedge clk) begin
-    value_a <= {saturate(23'(signed'(product_a_real))), saturate(23'(signed'(product_a_imaginary)))};
+    value_a <= {saturate(23'(signed'(low_a_real)) + 23'(signed'(high_a_real))),
+                saturate(23'(signed'(low_a_imaginary)) + 23'(signed'(high_a_imaginary)))};
     if (product_a_dc) begin
       value_a <= dc_value;
     end
-    value_b <= {saturate(23'(signed'(product_b_real))), saturate(23'(signed'(product_b_imaginary)))};
+    value_b <= {saturate(23'(signed'(low_b_real)) + 23'(signed'(high_b_real))),
+                saturate(23'(signed'(low_b_imaginary)) + 23'(signed'(high_b_imaginary)))};
     replace[0] <= product_a_valid && !product_a_lane1;
     replace[1] <= product_a_valid && product_a_lane1;
     replace[2] <= product_b_valid && !product_b_lane3;

@@ -30,7 +30,7 @@ module csm_fft (
   input  logic [3:0][31:0]    extend_value,
   output logic                window_lane3,
 
-  // Windowed tap, two cycles after the read stage
+  // Windowed tap, three cycles after the read stage
   input  logic [31:0]         window_data,
 
   // Write request
@@ -72,6 +72,7 @@ module csm_fft (
   token_t data_token;
   token_t read_token;
   token_t weight_token;
+  token_t product_weight_token;
   token_t windowed_token;
   token_t operand_token;
   token_t butterfly_token;
@@ -113,8 +114,10 @@ module csm_fft (
   logic [3:0][15:0] y_imaginary_next;
   logic [3:1][15:0] w_real;
   logic [3:1][15:0] w_imaginary;
+  logic [3:1][15:0] w_negated;
   logic [3:1][15:0] w_real_next;
   logic [3:1][15:0] w_imaginary_next;
+  logic [3:1][15:0] w_negated_next;
   logic [3:1][3:0]  select_other;
   logic [3:1][3:0]  select_square;
   logic [1:0]       select_noise_lane1;
@@ -153,7 +156,7 @@ module csm_fft (
     issue_token.write_set = issue_write_set;
   end
 
-  // Window tokens take two more cycles for the weight multiply, and never
+  // Window tokens take three more cycles for the weight multiply, and never
   // meet other tokens, since passes are separated by a drain.
   always_comb begin
     operand_token = windowed_token;
@@ -169,7 +172,8 @@ module csm_fft (
     read_token <= data_token;
     weight_token <= read_token;
     weight_token.valid <= read_token.valid && read_token.window;
-    windowed_token <= weight_token;
+    product_weight_token <= weight_token;
+    windowed_token <= product_weight_token;
     butterfly_token <= operand_token;
     scaled_token <= butterfly_token;
     product_token <= scaled_token;
@@ -180,6 +184,7 @@ module csm_fft (
       data_token.valid <= 1'b0;
       read_token.valid <= 1'b0;
       weight_token.valid <= 1'b0;
+      product_weight_token.valid <= 1'b0;
       windowed_token.valid <= 1'b0;
       butterfly_token.valid <= 1'b0;
       scaled_token.valid <= 1'b0;
@@ -190,7 +195,7 @@ module csm_fft (
   end
 
   assign busy = access_token.valid || data_token.valid || read_token.valid || weight_token.valid
-                || windowed_token.valid || butterfly_token.valid || scaled_token.valid
+                || product_weight_token.valid || windowed_token.valid || butterfly_token.valid || scaled_token.valid
                 || product_token.valid || total_token.valid || sum_token.valid;
 
 
@@ -199,10 +204,10 @@ module csm_fft (
     window_lane3 <= data_token.butterfly[7:6] == 2'd3;
     for (int q = 0; q < 4; q++) begin
       read_pass[q] <= data_token.power;
-      window_lane[q] <= weight_token.valid && ((q == 3) == (weight_token.butterfly[7:6] == 2'd3))
-                        && (q == 0 || q == 3);
-      window_blank[q] <= weight_token.valid && !((q == 3) == (weight_token.butterfly[7:6] == 2'd3)
-                                                 && (q == 0 || q == 3));
+      window_lane[q] <= product_weight_token.valid
+                        && ((q == 3) == (product_weight_token.butterfly[7:6] == 2'd3)) && (q == 0 || q == 3);
+      window_blank[q] <= product_weight_token.valid
+                         && !((q == 3) == (product_weight_token.butterfly[7:6] == 2'd3) && (q == 0 || q == 3));
     end
     if (!rst_n) begin
       window_lane <= '0;
@@ -337,16 +342,19 @@ module csm_fft (
     assign magnitude_imaginary = twiddle_swap[q] ? 16'(cosine) : 16'(sine);
     assign w_real_next[q] = twiddle_negate_real[q] ? -magnitude_real : magnitude_real;
     assign w_imaginary_next[q] = twiddle_negate_imaginary[q] ? -magnitude_imaginary : magnitude_imaginary;
+    assign w_negated_next[q] = twiddle_negate_imaginary[q] ? magnitude_imaginary : -magnitude_imaginary;
   end
 
   // Multiplier selects. Lanes 1 and 2 square two taps in the power pass
   // (1 and 0 on lane 1, 3 and 2 on lane 2, high word first), and lane 3
-  // squares the noise tap of the last inverse stage, lane 1 or 2.
+  // squares the noise tap of the last inverse stage, lane 1 or 2. The real
+  // part takes yi times -wi, so that both sums of a lane only add.
   always_ff @(posedge data_clk) begin
     y_real <= y_real_next;
     y_imaginary <= y_imaginary_next;
     w_real <= w_real_next;
     w_imaginary <= w_imaginary_next;
+    w_negated <= w_negated_next;
     for (int k = 0; k < 4; k++) begin
       select_other[1][k] <= butterfly_token.power && k >= 2;
       select_other[2][k] <= butterfly_token.power && k < 2;
@@ -381,7 +389,7 @@ module csm_fft (
       multiplicand[2] = select_other[q][2] ? other_real : y_real[q];
       multiplicand[3] = select_other[q][3] ? other_imaginary : y_imaginary[q];
       multiplier[0] = select_square[q][0] ? multiplicand[0] : w_real[q];
-      multiplier[1] = select_square[q][1] ? multiplicand[1] : w_imaginary[q];
+      multiplier[1] = select_square[q][1] ? multiplicand[1] : w_negated[q];
       multiplier[2] = select_square[q][2] ? multiplicand[2] : w_imaginary[q];
       multiplier[3] = select_square[q][3] ? multiplicand[3] : w_real[q];
     end
@@ -411,11 +419,10 @@ module csm_fft (
   end
 
   // Sum of two real products from their four partial products: the twiddle
-  // form subtracts for the real part and adds half an LSB at bit 14, the
-  // square form adds without rounding.
+  // form adds half an LSB at bit 14, the square form adds without rounding.
   function automatic logic [KEPT-1:0] product_total(input logic [23:0] a_low, input logic [23:0] a_high,
                                                     input logic [23:0] b_low, input logic [23:0] b_high,
-                                                    input logic subtract, input logic square);
+                                                    input logic square);
     logic [33:0] term [4];
     logic [33:0] constant;
     logic [33:0] sum1;
@@ -430,14 +437,7 @@ module csm_fft (
     term[1] = 34'(signed'(a_high)) << 8;
     term[2] = 34'(signed'(b_low));
     term[3] = 34'(signed'(b_high)) << 8;
-    if (subtract) begin
-      term[2] = ~term[2];
-      term[3] = ~term[3];
-    end
     constant = square ? 34'd0 : 34'd8192;
-    if (subtract) begin
-      constant = constant + 34'd2;
-    end
 
     // Carry-save reduction, then one carry-propagate adder
     sum1 = term[0] ^ term[1] ^ term[2];
@@ -452,9 +452,9 @@ module csm_fft (
 
   for (genvar q = 1; q < 4; q++) begin : g_total
     assign total_next[q][1] = product_total(partial[q][0][0], partial[q][0][1], partial[q][1][0],
-                                            partial[q][1][1], !product_square[q][1], product_square[q][1]);
+                                            partial[q][1][1], product_square[q][1]);
     assign total_next[q][0] = product_total(partial[q][2][0], partial[q][2][1], partial[q][3][0],
-                                            partial[q][3][1], 1'b0, product_square[q][0]);
+                                            partial[q][3][1], product_square[q][0]);
   end
 
   always_ff @(posedge data_clk) begin

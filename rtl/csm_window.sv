@@ -113,6 +113,7 @@ module csm_window (
   logic [1:0][1:0][23:0] weight_partial;
   logic [1:0][1:0][23:0] weight_partial_next;
   logic [31:0] weight_operand;
+  logic [14:0] weight;
   logic [31:0] weighted_tap;
 
   // before_first + running - through_last, the subtrahend's +1 in the free carry bit
@@ -369,19 +370,23 @@ module csm_window (
     .quotient(quotient)
   );
 
-  // Weight multiply: (h * q + 16384) >> 15 per component, I then Q
-  assign weight_operand = read_lane3 ? read_lane3_data : read_lane0_data;
+  // Weight multiply: (h * q + 16384) >> 15 per component, I then Q, from
+  // the tap and its weight registered first
+  always_ff @(posedge data_clk) begin
+    weight_operand <= read_lane3 ? read_lane3_data : read_lane0_data;
+    weight <= quotient;
+  end
 
   for (genvar c = 0; c < 2; c++) begin : g_weight
     csm_multiplier #(.SIGNED_BYTE(1'b0)) u_low (
       .operand(weight_operand[16 * (1 - c) +: 16]),
-      .byte_operand(quotient[7:0]),
+      .byte_operand(weight[7:0]),
       .product(weight_partial_next[c][0])
     );
 
     csm_multiplier #(.SIGNED_BYTE(1'b0)) u_high (
       .operand(weight_operand[16 * (1 - c) +: 16]),
-      .byte_operand({1'b0, quotient[14:8]}),
+      .byte_operand({1'b0, weight[14:8]}),
       .product(weight_partial_next[c][1])
     );
   end
