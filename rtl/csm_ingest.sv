@@ -50,6 +50,7 @@ module csm_ingest (
   logic [7:0]   count;
   logic         beat_valid;
   logic [7:0]   beat;
+  logic [5:0]   edge_beat;
   logic         beat_last;
   logic [127:0] beat_data;
   logic         set;
@@ -102,12 +103,18 @@ module csm_ingest (
     end
   end
 
-  // Input register
+  // Input register, with the beats that carry edge tones decoded
   always_ff @(posedge clk) begin
     if (accept) begin
       beat_data <= in_data;
       beat_last <= in_last;
       beat <= count;
+      edge_beat[0] <= count == 8'd0;
+      edge_beat[1] <= count == 8'd1;
+      edge_beat[2] <= count == 8'd124;
+      edge_beat[3] <= count == 8'd125;
+      edge_beat[4] <= count == 8'd131;
+      edge_beat[5] <= count == 8'd255;
     end
   end
 
@@ -144,26 +151,22 @@ module csm_ingest (
     minuend_imaginary = 17'(signed'(lane[1][15:0]));
     subtrahend_real = 17'(signed'(lane[0][31:16]));
     subtrahend_imaginary = 17'(signed'(lane[0][15:0]));
-    case (beat)
-      8'd1: begin
-        minuend_real = 17'(signed'(edge_tone[0][31:16]));
-        minuend_imaginary = 17'(signed'(edge_tone[0][15:0]));
-      end
-      8'd125: begin
-        minuend_real = 17'(signed'(lane[0][31:16]));
-        minuend_imaginary = 17'(signed'(lane[0][15:0]));
-        subtrahend_real = edge_delta[1][33:17];
-        subtrahend_imaginary = edge_delta[1][16:0];
-      end
-      8'd131: begin
-        minuend_real = 17'(signed'(lane[0][31:16]));
-        minuend_imaginary = 17'(signed'(lane[0][15:0]));
-        subtrahend_real = 17'(signed'(lane[1][31:16]));
-        subtrahend_imaginary = 17'(signed'(lane[1][15:0]));
-      end
-      default: begin
-      end
-    endcase
+    if (edge_beat[1]) begin
+      minuend_real = 17'(signed'(edge_tone[0][31:16]));
+      minuend_imaginary = 17'(signed'(edge_tone[0][15:0]));
+    end
+    if (edge_beat[3]) begin
+      minuend_real = 17'(signed'(lane[0][31:16]));
+      minuend_imaginary = 17'(signed'(lane[0][15:0]));
+      subtrahend_real = edge_delta[1][33:17];
+      subtrahend_imaginary = edge_delta[1][16:0];
+    end
+    if (edge_beat[4]) begin
+      minuend_real = 17'(signed'(lane[0][31:16]));
+      minuend_imaginary = 17'(signed'(lane[0][15:0]));
+      subtrahend_real = 17'(signed'(lane[1][31:16]));
+      subtrahend_imaginary = 17'(signed'(lane[1][15:0]));
+    end
     difference = {minuend_real - subtrahend_real, minuend_imaginary - subtrahend_imaginary};
   end
 
@@ -173,14 +176,14 @@ module csm_ingest (
     tone_load = '0;
     delta_load = '0;
     if (beat_valid) begin
-      tone_load[0] = beat == 8'd0;
-      delta_load[0] = beat == 8'd1;
-      delta_load[1] = beat == 8'd124 || beat == 8'd125;
-      tone_load[1] = beat == 8'd125;
-      tone_load[2] = beat == 8'd131;
-      delta_load[2] = beat == 8'd131;
-      tone_load[3] = beat == 8'd255;
-      delta_load[3] = beat == 8'd255;
+      tone_load[0] = edge_beat[0];
+      delta_load[0] = edge_beat[1];
+      delta_load[1] = edge_beat[2] || edge_beat[3];
+      tone_load[1] = edge_beat[3];
+      tone_load[2] = edge_beat[4];
+      delta_load[2] = edge_beat[4];
+      tone_load[3] = edge_beat[5];
+      delta_load[3] = edge_beat[5];
     end
   end
 
@@ -214,7 +217,7 @@ module csm_ingest (
     end
 
     always_ff @(posedge delta_clk) begin
-      if (p == 1 && beat == 8'd124) begin
+      if (p == 1 && edge_beat[2]) begin
         delta <= {17'(signed'(lane[3][31:16])), 17'(signed'(lane[3][15:0]))};
       end else begin
         delta <= difference;
