@@ -61,7 +61,7 @@
     "data": [
       "tests/cases"
     ],
-    "instance": "dut.u_chain0",
+    "instance": "dut.g_chain[0].u_chain",
     "plusargs": [
       "+test=workload",
       "+test=fullscale",

@@ -57,6 +57,11 @@ load_ff = 10.0
 name = "fakeram7_256x32"
 model = ["sim/fakeram7_256x32.sv"]
 
+# Only in the top's bench, which tests the partition where it stands
+[[macro]]
+name = "fakeram7_256x256"
+model = ["sim/fakeram7_256x256.sv"]
+
 # Scan is stitched by placement, after synthesis
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
