@@ -84,10 +84,11 @@ measure-scan: $(MEASURE_WORK)/cells.v measure-chains
 		sim/scan/scan_dut_top.sv sim/scan/scan_shift_tb.sv)
 	@$(call measure_run,scan,10m,$(SCAN_BUILD)/Vscan_shift_tb +table=$(MEASURE_WORK)/chains.memh)
 
-# Four-state reset run on the RTL. Icarus can parse neither concurrent
-# assertions nor a part-select after a variable index into a packed
-# array, so Yosys elaborates the RTL, without its assertions, into plain
-# Verilog first.
+# Four-state reset run on the RTL. Icarus parses no concurrent assertion
+# and not every variable index into a packed array that the RTL uses, so
+# Yosys elaborates the RTL, without its assertions, into plain Verilog
+# first. Its muxes pass an unknown select on as unknown where an if in the
+# RTL would take one branch, so this run can only be stricter.
 GATES_BUILD = $(MEASURE_WORK)/gates
 measure-reset:
 	@$(call measure_run,reset_elaborate,10m,sh -c '\
