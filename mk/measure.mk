@@ -87,8 +87,8 @@ measure-scan: $(MEASURE_WORK)/cells.v measure-chains
 # Four-state reset run on the RTL. Icarus parses no concurrent assertion
 # and not every variable index into a packed array that the RTL uses, so
 # Yosys elaborates the RTL, without its assertions, into plain Verilog
-# first. Its muxes pass an unknown select on as unknown where an if in the
-# RTL would take one branch, so this run can only be stricter.
+# first. Its two-way muxes pass an unknown select on as unknown, where an
+# if in the RTL takes the else branch.
 GATES_BUILD = $(MEASURE_WORK)/gates
 measure-reset:
 	@$(call measure_run,reset_elaborate,10m,sh -c '\
