@@ -97,11 +97,15 @@ module csm_ingress
 
   // Change bookkeeping
   logic [3:0] past_change;
-  logic newest_found;
-  logic [7:0] newest_number;
   logic [3:0] newest_candidates;
-  logic drain_found;
+  logic [3:0] newest_pick;
+  logic [7:0] newest_next;
+  logic [7:0] newest_number;
+  logic [3:0] drain_candidates;
+  logic [3:0] drain_pick;
   logic [7:0] drain_number;
+  logic [3:0] allow_next;
+  logic settled;
   logic accept_change;
   logic replace_change;
   logic promote;
@@ -131,43 +135,64 @@ module csm_ingress
     end
   end
 
-  // Newest next number among the enabled chains, the number of a new change
+  // Newest next number among the enabled chains, the number of a new
+  // change, and the newest estimate an enabled chain has begun, the end
+  // point of a drain. Both change slowly and are registered; a change is
+  // taken only in a settled cycle, one with no state change in the cycle
+  // before.
   assign newest_candidates = (active_mask == 4'd0) ? 4'hf : active_mask;
 
   always_comb begin
-    newest_found = 1'b0;
-    newest_number = '0;
     for (int c = 0; c < 4; c++) begin
-      if (newest_candidates[c] && (!newest_found || newer(next_number[c], newest_number))) begin
-        newest_found = 1'b1;
-        newest_number = next_number[c];
-      end
+      drain_candidates[c] = committed[c] & estimate_mask[c][c];
     end
-  end
-
-  // Newest estimate an enabled chain has begun, the end point of a drain
-  always_comb begin
-    drain_found = 1'b0;
+    newest_next = '0;
     drain_number = '0;
     for (int c = 0; c < 4; c++) begin
-      if (committed[c] && estimate_mask[c][c] && (!drain_found || newer(cfg_estimate[c], drain_number))) begin
-        drain_found = 1'b1;
-        drain_number = cfg_estimate[c];
+      newest_pick[c] = newest_candidates[c];
+      drain_pick[c] = drain_candidates[c];
+      for (int d = 0; d < 4; d++) begin
+        if (d < c && newest_candidates[d] && !newer(next_number[c], next_number[d])) begin
+          newest_pick[c] = 1'b0;
+        end
+        if (d > c && newest_candidates[d] && newer(next_number[d], next_number[c])) begin
+          newest_pick[c] = 1'b0;
+        end
+        if (d < c && drain_candidates[d] && !newer(cfg_estimate[c], cfg_estimate[d])) begin
+          drain_pick[c] = 1'b0;
+        end
+        if (d > c && drain_candidates[d] && newer(cfg_estimate[d], cfg_estimate[c])) begin
+          drain_pick[c] = 1'b0;
+        end
       end
+      newest_next = newest_next | (newest_pick[c] ? next_number[c] : 8'd0);
+      drain_number = drain_number | (drain_pick[c] ? cfg_estimate[c] : 8'd0);
     end
   end
 
   always_comb begin
     for (int c = 0; c < 4; c++) begin
       past_change[c] = newer(next_number[c], change_number);
-      allow[c] = enabled[c] & drain_found & !newer(next_number[c], drain_number);
+      allow_next[c] = enabled[c] & (drain_candidates != 4'd0) & !newer(next_number[c], drain_number);
       start_allowed[c] = configured & !config_valid & (!drain_request | allow[c]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      newest_number <= '0;
+      allow <= '0;
+      settled <= 1'b0;
+    end else begin
+      newest_number <= newest_next;
+      allow <= allow_next;
+      settled <= (commit == 4'd0) & !accept_change & !promote;
     end
   end
 
   // A change is taken when none is pending, or replaces the pending one
   // while no chain has begun its number.
-  assign config_ready = configured ? (!pending | (past_change == 4'd0)) : 1'b1;
+  assign config_ready = settled & (!configured | !pending | (past_change == 4'd0));
   assign accept_change = config_valid & config_ready;
   assign replace_change = accept_change & configured & pending;
   assign promote = pending & !config_valid & ((pending_mask & ~past_change) == 4'd0);

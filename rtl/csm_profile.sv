@@ -88,6 +88,8 @@ module csm_profile
   logic [1:0] prepared_chain;
   logic [3:0] prepared_beat;
   logic [5:0] prepared_tag;
+  logic prepared_majority;
+  logic [3:0] prepared_present;
 
   // SRAM inputs
   logic [3:0] sram_ce;
@@ -140,9 +142,12 @@ module csm_profile
   logic [3:0] waiting_newer;
   logic [3:0] solo_wanted;
   logic [3:0][2:0] tag_count;
-  logic [1:0] winner;
-  logic [2:0] winner_count;
-  logic [5:0] closing_tag;
+  logic [3:0] winner;
+  logic [5:0] winner_tag;
+  logic [3:0] current_match;
+  logic [3:0] candidate_match;
+  logic [3:0] prepared_match;
+  logic tags_agree;
   logic [3:0] took_part;
   logic [3:0] tag_losers;
   logic any_present;
@@ -154,9 +159,13 @@ module csm_profile
   logic open_candidate;
   logic [3:0] consumed;
   logic [3:0] command_valid_next;
-  logic candidate_found;
-  logic [1:0] candidate_chain;
-  logic [7:0] candidate_distance;
+  logic [3:0] candidate_eligible;
+  logic [3:0][7:0] candidate_distance;
+  logic [3:0] candidate_chosen;
+  logic [7:0] candidate_estimate_next;
+  logic [3:0] candidate_mask_next;
+  logic [2:0] candidate_avg_shift_next;
+  logic [15:0] candidate_timeout_next;
   logic write_next;
   logic [1:0] write_sram;
   logic [7:0] write_address;
@@ -164,13 +173,8 @@ module csm_profile
   logic [3:0] solo_ready;
   logic solo_found;
   logic [1:0] solo_chain;
-  logic next_valid;
-  logic [3:0] next_beat;
-  logic [3:0] next_participants;
-  logic next_from_pin;
-  logic [5:0] next_register_tag;
   logic [1:0] reference_chain;
-  logic [5:0] next_tag;
+  logic [5:0] accumulate_tag;
   logic accumulate_blocked;
   logic accumulate_read;
   logic [3:0] read_beat;
@@ -179,6 +183,7 @@ module csm_profile
   logic [255:0] stage2_mean_next;
   logic [15:0] stage2_floor_next;
   logic [255:0] averaged;
+  logic same_tags;
   logic uncontended;
   logic stage2_clock;
   logic stage3_clock;
@@ -255,7 +260,7 @@ module csm_profile
   // Barrier target: the current estimate, or the candidate once it is done
   // or has no participant left
   assign use_candidate = !current_valid | current_beat[4] | (current_participants == 4'd0);
-  assign target_valid = use_candidate ? (candidate_valid & (!current_valid | newer(candidate_estimate, current_estimate))) : 1'b1;
+  assign target_valid = use_candidate ? candidate_valid : 1'b1;
   assign target_estimate = use_candidate ? candidate_estimate : current_estimate;
   assign target_beat = use_candidate ? 4'd0 : current_beat[3:0];
   assign target_participants = use_candidate ? candidate_mask : current_participants;
@@ -267,8 +272,11 @@ module csm_profile
     for (int c = 0; c < 4; c++) begin
       free[c] = pending[c] & !(prepared_solo && prepared_chain == 2'(c));
       accumulate[c] = command_kind[c] == XP_ACCUMULATE;
+      current_match[c] = (command_estimate[c] == current_estimate) & (command_beat[c] == current_beat[3:0]);
+      candidate_match[c] = (command_estimate[c] == candidate_estimate) & (command_beat[c] == 4'd0);
       at_target[c] = free[c] & accumulate[c] & target_valid & target_participants[c]
-        & (command_estimate[c] == target_estimate) & (command_beat[c] == target_beat);
+        & (use_candidate ? candidate_match[c] : current_match[c]);
+      prepared_match[c] = command_tag[c] == prepared_tag;
       tag_fault[c] = at_target[c] & (target_beat != 4'd0) & (command_tag[c] != current_tag);
       present[c] = at_target[c] & !tag_fault[c];
       waiting_newer[c] = free[c] & accumulate[c] & !at_target[c]
@@ -278,7 +286,9 @@ module csm_profile
     end
   end
 
-  // Majority tag, the lowest chain winning a tie
+  // Majority tag of the present chains. The winner is the lowest chain
+  // whose tag count no other chain beats, so a tie goes to the tag of the
+  // lowest chain among the tied tags.
   always_comb begin
     for (int c = 0; c < 4; c++) begin
       tag_count[c] = '0;
@@ -288,25 +298,29 @@ module csm_profile
         end
       end
     end
-    winner = '0;
-    winner_count = '0;
+    winner_tag = '0;
     for (int c = 0; c < 4; c++) begin
-      if (present[c] && tag_count[c] > winner_count) begin
-        winner = 2'(c);
-        winner_count = tag_count[c];
+      winner[c] = present[c];
+      for (int d = 0; d < 4; d++) begin
+        if (d < c && present[d] && tag_count[d] >= tag_count[c]) begin
+          winner[c] = 1'b0;
+        end
+        if (d > c && present[d] && tag_count[d] > tag_count[c]) begin
+          winner[c] = 1'b0;
+        end
       end
+      winner_tag = winner_tag | (winner[c] ? command_tag[c] : 6'd0);
     end
   end
 
-  assign closing_tag = (target_beat == 4'd0) ? command_tag[winner] : current_tag;
-
-  always_comb begin
-    for (int c = 0; c < 4; c++) begin
-      took_part[c] = present[c] & (command_tag[c] == closing_tag);
-    end
-  end
-
-  assign tag_losers = present & ~took_part;
+  // A barrier closes on the tag of its prepared read. That tag is the
+  // majority when every present chain holds it, or when it was taken as the
+  // majority of the same present chains in the cycle before, so the
+  // majority itself stays off the closing path.
+  assign tags_agree = ((present & ~prepared_match) == 4'd0)
+    | (prepared_majority & (present == prepared_present));
+  assign took_part = present & prepared_match;
+  assign tag_losers = present & ~prepared_match;
 
   // Closing
   assign any_present = present != 4'd0;
@@ -314,7 +328,7 @@ module csm_profile
   assign timed_out = any_present & (missing != 4'd0) & (target_timeout != 16'd0) & (wait_count >= target_timeout);
   assign counting = any_present & (missing != 4'd0) & (target_timeout != 16'd0) & ((missing & chain_busy) == 4'd0) & !timed_out;
   assign close = any_present & ((missing == 4'd0) | timed_out) & prepared_accumulate
-    & (prepared_beat == target_beat) & (prepared_tag == closing_tag);
+    & (prepared_beat == target_beat) & tags_agree & ((target_beat == 4'd0) | (prepared_tag == current_tag));
   assign excluded = tag_fault | (close ? (tag_losers | (timed_out ? missing : 4'd0)) : 4'd0);
 
   // The candidate opens when a participant arrives. A participant's
@@ -346,7 +360,7 @@ module csm_profile
         current_valid <= 1'b1;
         current_estimate <= target_estimate;
         current_beat <= {1'b0, target_beat} + 5'd1;
-        current_tag <= closing_tag;
+        current_tag <= prepared_tag;
         current_participants <= target_participants & ~excluded;
         current_avg_shift <= target_avg_shift;
         current_timeout <= target_timeout;
@@ -379,20 +393,33 @@ module csm_profile
   end
 
   // Candidate: the oldest estimate, newer than the current one, that a
-  // partition has started and takes part in
+  // partition has started and takes part in. It is registered from the
+  // current estimate of the cycle before, which is safe because the
+  // candidate is used only once the current estimate is complete.
   always_comb begin
-    candidate_found = 1'b0;
-    candidate_chain = '0;
-    candidate_distance = '0;
     for (int c = 0; c < 4; c++) begin
-      logic [7:0] distance;
-      distance = record_number[c] - current_estimate;
-      if (record_valid[c] && record_mask[c][c] && (!current_valid || newer(record_number[c], current_estimate))
-          && (!candidate_found || distance < candidate_distance)) begin
-        candidate_found = 1'b1;
-        candidate_chain = 2'(c);
-        candidate_distance = distance;
+      candidate_distance[c] = record_number[c] - current_estimate;
+      candidate_eligible[c] = record_valid[c] & record_mask[c][c]
+        & (!current_valid | newer(record_number[c], current_estimate));
+    end
+    candidate_estimate_next = '0;
+    candidate_mask_next = '0;
+    candidate_avg_shift_next = '0;
+    candidate_timeout_next = '0;
+    for (int c = 0; c < 4; c++) begin
+      candidate_chosen[c] = candidate_eligible[c];
+      for (int d = 0; d < 4; d++) begin
+        if (d < c && candidate_eligible[d] && candidate_distance[d] <= candidate_distance[c]) begin
+          candidate_chosen[c] = 1'b0;
+        end
+        if (d > c && candidate_eligible[d] && candidate_distance[d] < candidate_distance[c]) begin
+          candidate_chosen[c] = 1'b0;
+        end
       end
+      candidate_estimate_next = candidate_estimate_next | (candidate_chosen[c] ? record_number[c] : 8'd0);
+      candidate_mask_next = candidate_mask_next | (candidate_chosen[c] ? record_mask[c] : 4'd0);
+      candidate_avg_shift_next = candidate_avg_shift_next | (candidate_chosen[c] ? record_avg_shift[c] : 3'd0);
+      candidate_timeout_next = candidate_timeout_next | (candidate_chosen[c] ? record_timeout[c] : 16'd0);
     end
   end
 
@@ -404,11 +431,11 @@ module csm_profile
       candidate_avg_shift <= '0;
       candidate_timeout <= '0;
     end else begin
-      candidate_valid <= candidate_found;
-      candidate_estimate <= record_number[candidate_chain];
-      candidate_mask <= record_mask[candidate_chain];
-      candidate_avg_shift <= record_avg_shift[candidate_chain];
-      candidate_timeout <= record_timeout[candidate_chain];
+      candidate_valid <= candidate_eligible != 4'd0;
+      candidate_estimate <= candidate_estimate_next;
+      candidate_mask <= candidate_mask_next;
+      candidate_avg_shift <= candidate_avg_shift_next;
+      candidate_timeout <= candidate_timeout_next;
     end
   end
 
@@ -418,12 +445,12 @@ module csm_profile
   assign write_address = {stage2_tag, stage2_beat[3:2]};
 
   // A solo read waits for a write on its SRAM at its read edge, and for a
-  // write still in flight to its word.
+  // write still in flight to its word. A barrier closing in the same cycle
+  // is taken as coming after the read, which then returns the old word.
   always_comb begin
     for (int c = 0; c < 4; c++) begin
       solo_blocked[c] = (write_next && command_beat[c][1:0] == write_sram)
-        || (stage1_valid && stage1_accumulate && command_tag[c] == stage1_tag && command_beat[c] == stage1_beat)
-        || (close && command_tag[c] == prepared_tag && command_beat[c] == prepared_beat);
+        || (stage1_valid && stage1_accumulate && command_tag[c] == stage1_tag && command_beat[c] == stage1_beat);
     end
   end
 
@@ -440,52 +467,37 @@ module csm_profile
     end
   end
 
-  // Barrier read for the next cycle. For beat 0 the tag comes from the
-  // chains already waiting or, if none is, from the command pins of the
-  // first participant, so that chains arriving together close at once.
-  always_comb begin
-    next_from_pin = 1'b0;
-    next_register_tag = current_tag;
-    if (close) begin
-      if (target_beat == 4'd15) begin
-        next_valid = candidate_valid;
-        next_beat = '0;
-        next_participants = candidate_mask;
-        next_from_pin = 1'b1;
-      end else begin
-        next_valid = 1'b1;
-        next_beat = target_beat + 4'd1;
-        next_participants = target_participants & ~excluded;
-        next_register_tag = closing_tag;
-      end
-    end else begin
-      next_valid = target_valid;
-      next_beat = target_beat;
-      next_participants = target_participants & ~tag_fault;
-      if (target_beat == 4'd0) begin
-        next_from_pin = !any_present;
-        next_register_tag = command_tag[winner];
-      end
-    end
-  end
-
+  // Barrier read for the next cycle, for the target as it stands. For beat
+  // 0 the tag comes from the chains already waiting or, if none is, from
+  // the command pins of the first participant, so that chains arriving
+  // together close at once. After a close the next beat cannot close in the
+  // following cycle, because its commands land one cycle later.
   always_comb begin
     reference_chain = '0;
     for (int c = 3; c >= 0; c--) begin
-      if (next_participants[c]) begin
+      if (target_participants[c]) begin
         reference_chain = 2'(c);
       end
     end
   end
 
-  assign next_tag = next_from_pin ? xp_tag[reference_chain] : next_register_tag;
-  assign accumulate_blocked = (write_next && next_beat[1:0] == write_sram)
-    || (stage1_valid && stage1_accumulate && next_tag == stage1_tag && next_beat == stage1_beat);
-  assign accumulate_read = next_valid & ((pending != 4'd0) | (land != 4'd0)) & !accumulate_blocked;
+  always_comb begin
+    if (target_beat != 4'd0) begin
+      accumulate_tag = current_tag;
+    end else if (any_present) begin
+      accumulate_tag = winner_tag;
+    end else begin
+      accumulate_tag = xp_tag[reference_chain];
+    end
+  end
+
+  assign accumulate_blocked = (write_next && target_beat[1:0] == write_sram)
+    || (stage1_valid && stage1_accumulate && accumulate_tag == stage1_tag && target_beat == stage1_beat);
+  assign accumulate_read = target_valid & ((pending != 4'd0) | (land != 4'd0)) & !accumulate_blocked;
 
   assign read_now = solo_found | accumulate_read;
-  assign read_beat = solo_found ? command_beat[solo_chain] : next_beat;
-  assign read_tag = solo_found ? command_tag[solo_chain] : next_tag;
+  assign read_beat = solo_found ? command_beat[solo_chain] : target_beat;
+  assign read_tag = solo_found ? command_tag[solo_chain] : accumulate_tag;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -494,6 +506,8 @@ module csm_profile
       prepared_chain <= '0;
       prepared_beat <= '0;
       prepared_tag <= '0;
+      prepared_majority <= 1'b0;
+      prepared_present <= '0;
       solo_last <= 2'd3;
       quiet <= 1'b0;
       sram_ce <= '0;
@@ -504,10 +518,12 @@ module csm_profile
       prepared_chain <= solo_chain;
       prepared_beat <= read_beat;
       prepared_tag <= read_tag;
+      prepared_majority <= !solo_found & (target_beat == 4'd0) & any_present;
+      prepared_present <= present;
       if (solo_found) begin
         solo_last <= solo_chain;
       end
-      quiet <= (solo_wanted == 4'd0) & !accumulate_blocked;
+      quiet <= (solo_wanted == 4'd0) & !accumulate_blocked & !close;
       for (int k = 0; k < 4; k++) begin
         sram_we[k] <= write_next && write_sram == 2'(k);
         sram_ce[k] <= (write_next && write_sram == 2'(k)) || (read_now && read_beat[1:0] == 2'(k));
@@ -560,30 +576,35 @@ module csm_profile
   end
 
   // Stage 2: read data and the mean of the chains that took part, summed
-  // from the command registers, which hold until this edge
+  // from the command registers, which hold until this edge. The four
+  // powers pass two carry-save levels, so one carry-propagate adder remains.
+  function automatic logic [15:0] mean_of_four(input logic [3:0][15:0] value, input logic [3:0] chains);
+    logic [3:0][17:0] term;
+    logic [17:0] save_first;
+    logic [17:0] carry_first;
+    logic [17:0] save_second;
+    logic [17:0] carry_second;
+    for (int c = 0; c < 4; c++) begin
+      term[c] = chains[c] ? {2'd0, value[c]} : 18'd0;
+    end
+    save_first = term[0] ^ term[1] ^ term[2];
+    carry_first = ((term[0] & term[1]) | (term[0] & term[2]) | (term[1] & term[2])) << 1;
+    save_second = save_first ^ carry_first ^ term[3];
+    carry_second = ((save_first & carry_first) | (save_first & term[3]) | (carry_first & term[3])) << 1;
+    return 16'((save_second + carry_second) >> 2);
+  endfunction
+
   always_comb begin
     for (int i = 0; i < 16; i++) begin
-      logic [17:0] sum;
-      sum = '0;
+      logic [3:0][15:0] tap;
       for (int c = 0; c < 4; c++) begin
-        if (stage1_chains[c]) begin
-          sum = sum + {2'd0, command_data[c][16 * i +: 16]};
-        end
+        tap[c] = command_data[c][16 * i +: 16];
       end
-      stage2_mean_next[16 * i +: 16] = sum[17:2];
+      stage2_mean_next[16 * i +: 16] = mean_of_four(tap, stage1_chains);
     end
   end
 
-  always_comb begin
-    logic [17:0] sum;
-    sum = '0;
-    for (int c = 0; c < 4; c++) begin
-      if (stage1_chains[c]) begin
-        sum = sum + {2'd0, command_noise[c]};
-      end
-    end
-    stage2_floor_next = sum[17:2];
-  end
+  assign stage2_floor_next = mean_of_four(command_noise, stage1_chains);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -677,7 +698,8 @@ module csm_profile
 
   assign engine_idle = (command_valid == 4'd0) & !stage1_valid & !stage2_valid & !stage3_valid;
 
-  // BIST compare in the cycle after each read
+  // BIST compare in the cycle after each read. The March backgrounds are
+  // solid words, so a compare is an AND or an OR of the read data.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       bist_compare_delayed <= 1'b0;
@@ -687,7 +709,7 @@ module csm_profile
       bist_compare_delayed <= bist_compare;
       bist_expect_delayed <= bist_expect;
       for (int k = 0; k < 4; k++) begin
-        bist_mismatch[k] <= bist_compare_delayed && (sram_rdata[k] != {256{bist_expect_delayed}});
+        bist_mismatch[k] <= bist_compare_delayed && (bist_expect_delayed ? !(&sram_rdata[k]) : (|sram_rdata[k]));
       end
     end
   end
@@ -696,7 +718,16 @@ module csm_profile
   // with no other command waiting in the cycle before, closes in the cycle
   // its last command arrives, and every barrier answers four cycles after
   // it closes: six cycles from the partition's command register.
-  assign uncontended = any_present & (missing == 4'd0) & (tag_losers == 4'd0) & (tag_fault == 4'd0)
+  always_comb begin
+    same_tags = 1'b1;
+    for (int c = 0; c < 4; c++) begin
+      if (present[c] && command_tag[c] != winner_tag) begin
+        same_tags = 1'b0;
+      end
+    end
+  end
+
+  assign uncontended = any_present & (missing == 4'd0) & same_tags & (tag_fault == 4'd0)
     & ((present & command_new) != 4'd0) & quiet;
 
   assert property (@(posedge clk) disable iff (!rst_n) uncontended |-> close);

@@ -404,54 +404,67 @@ module csm_profile_tb;
       errors++;
     end
 
+    // Two tags two chains each: the tag of chain 0, the lowest of the tie,
+    // wins, and chains 1 and 2 are answered alone
+    start_estimate(4'hf, 10, 4'hf, 1, 1024);
+    tags = '{30, 5, 5, 30};
+    now = '{cycle + 2, cycle + 2, cycle + 2, cycle + 2};
+    estimate(10, 4'hf, 4'h9, tags, 1, now, 0, 0);
+    drain("tag tie");
+    if (tag_errors_seen != 4'b0110) begin
+      $display("ERROR: tag errors %b, want 0110", tag_errors_seen);
+      errors++;
+    end
+
     // Solo READs from chain 3 (masked) while chains 0 to 2 accumulate tag
-    // 12. The first arrives with their beat 3, waits for its write and
-    // returns the written word, the second reads tag 5 on the same SRAM.
-    start_estimate(4'hf, 5, 4'h7, 2, 1024);
+    // 12. The first arrives in the cycle after their beat 3 closes, waits
+    // for its write and returns the written word, the second reads tag 5
+    // on the same SRAM.
+    start_estimate(4'hf, 11, 4'h7, 2, 1024);
     tags = '{12, 12, 12, 12};
     now = '{cycle + 2, cycle + 2, cycle + 2, cycle + 2};
-    estimate(5, 4'h7, 4'h7, tags, 2, now, 2, 0);
-    read(3, 12, 3, now[0] + 6, 1'b1);
-    read(3, 5, 7, now[0] + 6, 1'b1);
+    estimate(11, 4'h7, 4'h7, tags, 2, now, 2, 0);
+    read(3, 12, 3, now[0] + 7, 1'b1);
+    read(3, 5, 7, now[0] + 7, 1'b1);
     drain("solo reads");
     if (raw_waits == 0 || write_waits == 0) begin
       $display("ERROR: %0d waits for a write in flight and %0d for a write on the SRAM, want both", raw_waits, write_waits);
       errors++;
     end
 
-    // Chain 3 starts estimate 8 while the others accumulate estimate 7
-    // without it: its ACCUMULATE waits until estimate 7 is complete and
-    // then joins estimate 8.
-    start_estimate(4'h7, 7, 4'h7, 1, 1024);
-    start_estimate(4'h8, 8, 4'hf, 1, 1024);
+    // Chain 3 starts estimate 13 while the others accumulate estimate 12
+    // without it: its ACCUMULATE waits until estimate 12 is complete and
+    // then joins estimate 13.
+    start_estimate(4'h7, 12, 4'h7, 1, 1024);
+    start_estimate(4'h8, 13, 4'hf, 1, 1024);
     tags = '{20, 20, 20, 21};
     now = '{cycle + 30, cycle + 30, cycle + 30, cycle + 2};
-    estimate(7, 4'h7, 4'h7, tags, 1, now, 0, 0);
+    estimate(12, 4'h7, 4'h7, tags, 1, now, 0, 0);
     tags = '{21, 21, 21, 21};
     now = '{cycle + 200, cycle + 200, cycle + 200, cycle + 2};
-    estimate(8, 4'hf, 4'hf, tags, 1, now, 0, 0);
+    estimate(13, 4'hf, 4'hf, tags, 1, now, 0, 0);
     while (cycle < now[0] - 10) begin
       @(posedge clk);
     end
     if (expected[3].size() != 16 || u_dut.current_beat != 5'd0) begin
-      $display("ERROR: estimate 8 closed a beat before chains 0 to 2 joined it");
+      $display("ERROR: estimate 13 closed a beat before chains 0 to 2 joined it");
       errors++;
     end
-    start_estimate(4'h7, 8, 4'hf, 1, 1024);
+    start_estimate(4'h7, 13, 4'hf, 1, 1024);
     drain("newer estimate waits");
 
     // Four chains once more, arriving together
-    start_estimate(4'hf, 9, 4'hf, 0, 1024);
+    start_estimate(4'hf, 14, 4'hf, 0, 1024);
     tags = '{40, 40, 40, 40};
     now = '{cycle + 2, cycle + 2, cycle + 2, cycle + 2};
-    estimate(9, 4'hf, 4'hf, tags, 0, now, 2, 6);
+    estimate(14, 4'hf, 4'hf, tags, 0, now, 2, 6);
     drain("second barrier");
 
     if (six_cycle_answers != 2 * 16 * 4) begin
       $display("ERROR: only %0d answers were checked at six cycles", six_cycle_answers);
       errors++;
     end
-    if (answers != 16 * 4 * 3 + 16 * 3 + 16 * 4 + 16 * 3 + 2 + 16 * 3 + 16 * 4 + 16 * 4) begin
+    if (answers != 16 * 4 * 3 + 16 * 3 + 16 * 4 + 16 * 4 + 16 * 3 + 2 + 16 * 3 + 16 * 4 + 16 * 4) begin
       $display("ERROR: %0d answers", answers);
       errors++;
     end
