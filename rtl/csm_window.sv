@@ -49,10 +49,13 @@ module csm_window (
     IDLE,
     WAIT_FLOOR,
     LEVEL,
+    LEVEL_SET,
     SCAN,
     SCAN_DRAIN,
     OUTSIDE,
+    OUTSIDE_ADD,
     WIDTH,
+    TOTAL,
     UPDATE,
     WEIGHTS,
     WEIGHTS_DRAIN
@@ -116,26 +119,12 @@ module csm_window (
   logic [14:0] weight;
   logic [31:0] weighted_tap;
 
-  // before_first + running - through_last, the subtrahend's +1 in the free carry bit
-  function automatic logic [23:0] difference3(input logic [23:0] a, input logic [23:0] b,
-                                              input logic [23:0] c);
-    logic [23:0] inverted;
-    logic [23:0] sum;
-    logic [23:0] carry;
-    inverted = ~c;
-    sum = a ^ b ^ inverted;
-    carry = {((a[22:0] & b[22:0]) | (a[22:0] & inverted[22:0]) | (b[22:0] & inverted[22:0])), 1'b1};
-    return sum + carry;
-  endfunction
-
   assign product_next = multiplier_bits[0] ? product + multiplicand : product;
 
-  // N_i = usat16((outside + width * N) >> 8)
+  // N_i = usat16((outside + width * N) >> 8), the sum left in the product
   always_comb begin
-    logic [24:0] total;
     logic [16:0] shifted;
-    total = 25'(outside) + product;
-    shifted = 17'(total >> 8);
+    shifted = 17'(product >> 8);
     updated_floor = shifted[16] ? 16'hffff : shifted[15:0];
   end
 
@@ -165,12 +154,15 @@ module csm_window (
         multiplier_bits <= multiplier_bits >> 1;
         count <= count + 8'd1;
         if (count == 8'd7) begin
-          state <= SCAN;
-          level <= product_next[23:4];
-          count <= '0;
-          found <= 1'b0;
-          running <= '0;
+          state <= LEVEL_SET;
         end
+      end
+      LEVEL_SET: begin
+        level <= product[23:4];
+        count <= '0;
+        found <= 1'b0;
+        running <= '0;
+        state <= SCAN;
       end
       SCAN: begin
         if (group_valid) begin
@@ -188,7 +180,11 @@ module csm_window (
         end
       end
       OUTSIDE: begin
-        outside <= difference3(before_first, running, through_last);
+        outside <= running - through_last;
+        state <= OUTSIDE_ADD;
+      end
+      OUTSIDE_ADD: begin
+        outside <= outside + before_first;
         state <= WIDTH;
         product <= '0;
         multiplicand <= 25'(floor);
@@ -201,8 +197,12 @@ module csm_window (
         multiplier_bits <= multiplier_bits >> 1;
         count <= count + 8'd1;
         if (count == 8'd8) begin
-          state <= UPDATE;
+          state <= TOTAL;
         end
+      end
+      TOTAL: begin
+        product <= product + 25'(outside);
+        state <= UPDATE;
       end
       UPDATE: begin
         if (found) begin
@@ -271,7 +271,7 @@ module csm_window (
 
   // Handshakes fall with the last group or tap that they take
   always_ff @(posedge clk) begin
-    scan_ready <= (state == SCAN && !(group_valid && count == 8'd63)) || (state == LEVEL && count == 8'd7);
+    scan_ready <= (state == SCAN && !(group_valid && count == 8'd63)) || state == LEVEL_SET;
     weight_ready <= (state == WEIGHTS && !(tap_valid && count == 8'd255))
                     || (state == UPDATE && iteration == iteration_total);
     if (!rst_n) begin
