@@ -85,7 +85,7 @@ module csm_ingress
   logic [3:0] start_allowed;
   logic [3:0] facing_valid;
   logic [3:0] facing_last;
-  logic [3:0] facing_load;
+  logic [3:0] facing_source;
   logic [3:0] entering_first;
   logic [3:0] hold;
   logic [3:0] commit;
@@ -258,7 +258,7 @@ module csm_ingress
       logic skid_valid;
       logic skid_ready;
       /* verilator lint_off UNUSEDSIGNAL */
-      logic skid_load;
+      logic skid_second;
       /* verilator lint_on UNUSEDSIGNAL */
       logic [BEAT_BITS-1:0] skid_data;
       logic stage_valid;
@@ -273,13 +273,14 @@ module csm_ingress
         .scan_en(scan_en),
         .open(open[c]),
         .hold(1'b0),
+        .indirect(1'b0),
         .in_valid(fe_valid[c]),
         .in_ready(fe_ready[c]),
         .in_data({fe_tag[c], fe_last[c], fe_data[c]}),
         .out_valid(skid_valid),
         .out_ready(skid_ready),
         .out_data(skid_data),
-        .out_load(skid_load)
+        .skid_valid(skid_second)
       );
 
       assign skid_ready = (!stage_valid | in_ready[c]) & !hold[c];
@@ -305,7 +306,7 @@ module csm_ingress
       end
 
       assign facing_valid[c] = stage_valid;
-      assign facing_load[c] = stage_load;
+      assign facing_source[c] = skid_valid;
     end else begin : g_west
       csm_skid #(
         .WIDTH(BEAT_BITS)
@@ -315,13 +316,14 @@ module csm_ingress
         .scan_en(scan_en),
         .open(open[c]),
         .hold(hold[c]),
+        .indirect(entering_first[c]),
         .in_valid(fe_valid[c]),
         .in_ready(fe_ready[c]),
         .in_data({fe_tag[c], fe_last[c], fe_data[c]}),
         .out_valid(facing_valid[c]),
         .out_ready(in_ready[c]),
         .out_data(facing_data),
-        .out_load(facing_load[c])
+        .skid_valid(facing_source[c])
       );
     end
 
@@ -332,10 +334,12 @@ module csm_ingress
     assign facing_last[c] = facing_data[128];
 
     // The beat entering the register toward the partition starts an
-    // estimate when the one before it was a last beat.
+    // estimate when the one before it was a last beat. Such a beat enters
+    // only an empty register and only from a register, so that numbering
+    // it depends on no port of this cycle.
     assign entering_first[c] = facing_valid[c] ? facing_last[c] : !delivering[c];
-    assign hold[c] = entering_first[c] & !start_allowed[c];
-    assign commit[c] = facing_load[c] & entering_first[c];
+    assign hold[c] = entering_first[c] & (facing_valid[c] | !start_allowed[c]);
+    assign commit[c] = entering_first[c] & !hold[c] & facing_source[c];
     assign accept[c] = facing_valid[c] & in_ready[c];
     assign closed[c] = !delivering[c] & !facing_valid[c] & !allow[c];
 

@@ -491,8 +491,11 @@ module csm_profile
     end
   end
 
+  // The check against stage 1 leaves the tag out, so that a tag from the
+  // pins reaches only the address registers. It costs nothing in order,
+  // because a barrier of the same beat never closes in consecutive cycles.
   assign accumulate_blocked = (write_next && target_beat[1:0] == write_sram)
-    || (stage1_valid && stage1_accumulate && accumulate_tag == stage1_tag && target_beat == stage1_beat);
+    || (stage1_valid && stage1_accumulate && target_beat == stage1_beat);
   assign accumulate_read = target_valid & ((pending != 4'd0) | (land != 4'd0)) & !accumulate_blocked;
 
   assign read_now = solo_found | accumulate_read;

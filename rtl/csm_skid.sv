@@ -1,7 +1,8 @@
 // Two-entry skid buffer with a registered upstream ready. The main register
 // drives the downstream side, and the skid register catches the beat that
 // arrives in the cycle after the downstream side stalls. Hold keeps new
-// beats out of the main register, and open lets ready rise in the next cycle.
+// beats out of the main register, indirect sends an arriving beat through
+// the skid register first, and open lets ready rise in the next cycle.
 module csm_skid #(
   parameter int WIDTH = 1
 ) (
@@ -10,25 +11,26 @@ module csm_skid #(
   input  logic scan_en,
   input  logic open,
   input  logic hold,
+  input  logic indirect,
   input  logic in_valid,
   output logic in_ready,
   input  logic [WIDTH-1:0] in_data,
   output logic out_valid,
   input  logic out_ready,
   output logic [WIDTH-1:0] out_data,
-  output logic out_load
+  output logic skid_valid
 );
 
-  logic skid_valid;
   logic [WIDTH-1:0] skid_data;
   logic take;
+  logic out_load;
   logic take_to_skid;
   logic skid_valid_next;
   logic main_clock;
   logic skid_clock;
 
   assign take = in_valid & in_ready;
-  assign out_load = (!out_valid | out_ready) & !hold & (skid_valid | take);
+  assign out_load = (!out_valid | out_ready) & !hold & (skid_valid | (take & !indirect));
   assign take_to_skid = take & !(out_load & !skid_valid);
   assign skid_valid_next = (skid_valid & !out_load) | take_to_skid;
 
