@@ -8,6 +8,7 @@ patience = 4
 [vars]
 results = "build/flow/csm_top/results/asap7/csm_top/base"
 chain = "build/flow/csm_chain/results/asap7/csm_chain/base"
+views = "build/flow/csm_chain/views"
 
 [files]
 synth = "$results/1_2_yosys.v"
@@ -50,9 +51,9 @@ model = ["sim/fakeram7_256x256.sv"]
 
 [[macro]]
 name = "csm_chain"
-lef = "$chain/csm_chain.lef"
+lef = "$views/csm_chain.lef"
 gds = "$chain/6_final.gds"
-lib = { slow = "$chain/csm_chain_slow.lib", typical = "$chain/csm_chain_typical.lib", fast = "$chain/csm_chain_fast.lib" }
+lib = { slow = "$views/csm_chain_slow.lib", typical = "$views/csm_chain_typical.lib", fast = "$views/csm_chain_fast.lib" }
 
 # Scan is stitched by placement, after synthesis
 [[inserted]]
