@@ -6,8 +6,8 @@
 // twiddle. The same multipliers square samples for the tap-power pass and,
 // in the last inverse stage, lane 3 squares the noise tap of the butterfly
 // while its own output bypasses the multiplier. Every select that steers a
-// whole word is a flop of its own, registered a stage ahead, so that no
-// select fans out across the lanes within a cycle.
+// whole word comes straight from a flop registered a stage ahead, with no
+// logic between the flop and its multiplexers.
 module csm_fft (
   input  logic                clk,
   input  logic                rst_n,
@@ -199,7 +199,7 @@ module csm_fft (
                 || product_token.valid || total_token.valid || sum_token.valid;
 
 
-  // Operand selects, one flop a lane
+  // Operand selects, registered with the read
   always_ff @(posedge clk) begin
     window_lane3 <= data_token.butterfly[7:6] == 2'd3;
     for (int q = 0; q < 4; q++) begin
