@@ -1,11 +1,11 @@
 // Input side of the block. Each chain's stream enters a skid buffer at the
 // west edge, and the east partitions get one more register stage for the
-// distance. The ingress numbers every estimate when its first beat is
-// loaded toward the partition, shows the number and the estimate's
-// configuration on cfg_* with every beat, and keeps for the profile engine a
-// record of the estimate each partition last started. Configuration changes
-// are numbered as the specification's Configuration section says, and a
-// BIST drain closes each input at an estimate boundary.
+// distance. The ingress numbers every estimate as its first beat enters the
+// register toward the partition, drives that number and the estimate's
+// configuration on cfg_*, and keeps a record of each partition's started
+// estimate for the profile engine. Configuration changes are numbered as the
+// Rondavel-CSM specification describes under Configuration, and a BIST drain
+// closes each input at an estimate boundary.
 module csm_ingress
   import csm_pkg::*;
 (
@@ -137,9 +137,9 @@ module csm_ingress
 
   // Newest next number among the enabled chains, the number of a new
   // change, and the newest estimate an enabled chain has begun, the end
-  // point of a drain. Both change slowly and are registered; a change is
-  // taken only in a settled cycle, one with no state change in the cycle
-  // before.
+  // point of a drain. Both change slowly and are registered, so a change
+  // is taken only in a settled cycle, one with no state change in the
+  // cycle before.
   assign newest_candidates = (active_mask == 4'd0) ? 4'hf : active_mask;
 
   always_comb begin
