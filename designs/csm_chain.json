@@ -61,7 +61,7 @@
     "data": [
       "tests/cases"
     ],
-    "instance": "dut.g_chain[0].u_chain",
+    "instance": "dut.u_chain0",
     "plusargs": [
       "+test=workload",
       "+test=fullscale",
