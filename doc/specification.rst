@@ -259,8 +259,12 @@ enabled in the mask of ``e`` that have not been excluded from ``e``. A
 command is answered alone as a READ of its own tag and beat, without
 accumulating, when its chain is not in the mask of ``e``, is excluded from
 ``e``, or ``e`` is older than the estimate the engine is working on. An
-ACCUMULATE of a newer estimate than the current one opens that estimate and
-clears the exclusions.
+ACCUMULATE of a newer estimate than the current one waits until the
+current estimate has closed beat 15 or has no participant left. The
+engine then opens the oldest newer estimate that a participant has begun,
+and its exclusions start clear. A chain that a change has just enabled can
+therefore arrive at its first estimate while the others finish the one
+before, without taking over the barrier.
 
 **Tags.** When beat 0 closes, the tag held by most of the present
 participants becomes the tag of the estimate. In a tie the tag of the
@@ -304,6 +308,12 @@ partition's ``xp`` register to its ``xc`` input register:
      - SRAM write edge; the ``xc`` registers drive the spine
    * - 6
      - partition input register
+
+Each chain has one command register with a registered ``xp_ready``, so a
+chain can place a command every second cycle. The 6 cycles hold for a
+command taken as soon as it is offered, and a second command from the same
+chain right behind it sees 7. The partitions send at most one command every
+two cycles.
 
 The read-to-write distance is 3 cycles, below the 4 SRAMs of the
 interleave, so one beat per cycle causes no bank conflict. A solo READ that
