@@ -157,6 +157,34 @@ below has its reason written right above it in the SDC.
 The crossings keep a bound rather than a clock group or a full false path,
 since either of those would leave a crossing with no limit at all.
 
+The crossing check of sign-off holds the netlist to the scheme that
+``signoff/csm_top.toml`` lists for each crossing. On the synthesized top it
+finds these and no others:
+
+.. list-table::
+   :header-rows: 1
+
+   * - from
+     - scheme
+     - modes
+   * - ``rst_n``, ``hresetn``, ``trst_n``
+     - asserted with the port, released through ``csm_sync`` (listed with its
+       reason, since the port also reaches every released reset through an
+       AND)
+     - func, bist; capture has its own entry, with the synchronizers bypassed
+   * - request, acknowledge and toggle flops of ``csm_cdc``, the BIST request
+       in ``csm_tap``, busy, done and ``not_run`` in ``csm_mbist_ctrl``
+     - two-flop synchronizer
+     - all
+   * - ``csm_cdc``'s held configuration set and status snapshot
+     - qualified by a synchronized handshake
+     - all
+   * - the BIST fail map
+     - qualified by the synchronized done
+     - all
+
+The partition has one clock and no crossing.
+
 Partition budgets
 -----------------
 
