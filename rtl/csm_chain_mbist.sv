@@ -103,7 +103,8 @@ module csm_chain_mbist (
         select <= 1'b0;
       end
     end
-    if (compare) begin
+    // The compare flop is not reset, since its clock is gated while idle
+    if (busy && compare) begin
       for (int i = 0; i < 8; i++) begin
         if (sram_rdata[i] != {32{compare_one}}) begin
           fail[i] <= 1'b1;

@@ -1,2 +1,0 @@
-# Supply pins of the cells that placement added
-global_connect
