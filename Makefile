@@ -37,9 +37,48 @@ chain-route:
 chain-final:
 	$(call orfs,csm_chain) finish
 
-chain-timing: chain-place
+chain-timing:
 	$(call orfs,csm_chain) REPORT_ODB=3_place.odb RUN_LOG_NAME_STEM=3_timing \
 		run RUN_SCRIPT=$(CURDIR)/flow/scripts/report_place.tcl
+
+# Partition views for the top, one corner a session: with both corners
+# loaded the fast view takes the slow clock-to-output.
+CHAIN_VIEWS = $(WORK_ROOT)/csm_chain/views
+CHAIN_VIEW_SOURCE ?= 3_place
+
+.PHONY: chain-views
+chain-views: $(CHAIN_VIEWS)/csm_chain.lef
+
+$(call results,csm_chain)/$(CHAIN_VIEW_SOURCE).odb:
+	$(call orfs,csm_chain) place
+
+$(CHAIN_VIEWS)/csm_chain.lef: $(call results,csm_chain)/$(CHAIN_VIEW_SOURCE).odb
+	$(call orfs,csm_chain) CORNER=WC ABSTRACT_SOURCE=$(CHAIN_VIEW_SOURCE) \
+		ABSTRACT_DIR=$(CHAIN_VIEWS) RUN_LOG_NAME_STEM=views_slow \
+		run RUN_SCRIPT=$(CURDIR)/flow/scripts/chain_abstract.tcl
+	$(call orfs,csm_chain) CORNER=BC ABSTRACT_SOURCE=$(CHAIN_VIEW_SOURCE) \
+		ABSTRACT_DIR=$(CHAIN_VIEWS) RUN_LOG_NAME_STEM=views_fast \
+		run RUN_SCRIPT=$(CURDIR)/flow/scripts/chain_abstract.tcl
+
+# Top
+.PHONY: top-synth top-floorplan top-place top-cts top-route top-final
+top-synth: chain-views
+	$(call orfs,csm_top) synth
+
+top-floorplan: chain-views
+	$(call orfs,csm_top) floorplan
+
+top-place: chain-views
+	$(call orfs,csm_top) place
+
+top-cts: chain-views
+	$(call orfs,csm_top) cts
+
+top-route: chain-views
+	$(call orfs,csm_top) route
+
+top-final: chain-views
+	$(call orfs,csm_top) finish
 
 # Continuous integration: the partition through global placement, held to
 # the floorplan and scan targets

@@ -298,6 +298,8 @@ def check(facts, settings, args, report):
                 listed[current] = []
             elif fields and fields[0] in ("flop", "lockup") and current is not None:
                 listed[current].append(f"{fields[0]}:{fields[1]}")
+            elif fields and fields[0] == "partition" and current is not None:
+                listed[current].append(f"partition:{fields[1]}:{fields[2]}")
             elif fields:
                 raise CannotRun(f"chain order: unparsed line '{line}'")
         differ = [k for k in chains if listed.get(k) != chains[k]["elements"]]

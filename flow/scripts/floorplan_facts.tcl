@@ -104,6 +104,8 @@ proc next_element { net } {
         lappend found [list lockup $inst]
       } elseif { [regexp {^(BUF|HB)} $master] && $pin == "A" } {
         lappend nets [[$inst findITerm Y] getNet]
+      } elseif { [[$inst getMaster] isBlock] && [regexp {^scan_in\[(\d+)\]$} $pin -> k] } {
+        lappend found [list partition $inst $k]
       }
     }
   }
@@ -123,10 +125,15 @@ foreach bterm [$block getBTerms] {
       set end "fork:[llength $found]"
       break
     }
-    lassign [lindex $found 0] kind object
+    lassign [lindex $found 0] kind object k
     if { $kind == "port" } {
       set end $object
       break
+    }
+    if { $kind == "partition" } {
+      lappend elements "partition:[$object getName]:$k"
+      set net [[$object findITerm "scan_out\[$k\]"] getNet]
+      continue
     }
     lappend elements "$kind:[$object getName]"
     if { $kind == "flop" } {

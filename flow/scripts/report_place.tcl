@@ -57,5 +57,5 @@ foreach row [lsort -real -index 2 $rows] {
   puts [format "  %-50s %6d %8.1f" $key $count $worst]
 }
 
-report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 \
+report_checks -path_delay max -path_group clk -group_path_count 3 -endpoint_path_count 1 \
   -fields {slew cap fanout} -digits 1

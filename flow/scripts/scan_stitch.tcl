@@ -308,9 +308,58 @@ for { set chain 0 } { $chain < $chains } { incr chain } {
   [$latch findITerm Q] connect $output
   puts $order_file "lockup [$latch getName] $root"
 }
+
+# Partition chains end on their own lockups and pass one rising-edge flop
+# here before the scan_out port, because a latch that opens at the falling
+# edge leaves no room for the port's budget in shift.
+if { [env_var_exists_and_non_empty SCAN_PARTITION_MASTER] } {
+  set partition_lengths [dict create]
+  set order [open $::env(SCAN_PARTITION_ORDER)]
+  foreach line [split [read $order] "\n"] {
+    if { [lindex $line 0] == "chain" } {
+      dict set partition_lengths [lindex $line 1] [lindex $line 4]
+    }
+  }
+  close $order
+
+  set db [ord::get_db]
+  set scan_enable_net [[$block findBTerm scan_en] getNet]
+  set per_partition $::env(SCAN_PARTITION_CHAINS)
+  foreach inst [$block getInsts] {
+    if { [[$inst getMaster] getName] != $::env(SCAN_PARTITION_MASTER) } {
+      continue
+    }
+    regexp {(\d+)\D*$} [$inst getName] -> partition
+    for { set k 0 } { $k < $per_partition } { incr k } {
+      set chain [expr {$chains + $partition * $per_partition + $k}]
+      set pin [$inst findITerm "scan_out\[$k\]"]
+      set net [$pin getNet]
+      if { $net == "NULL" } {
+        set net [odb::dbNet_create $block "partition_${partition}_scan_out_$k"]
+        $pin connect $net
+      }
+      set flop [odb::dbInst_create $block [$db findMaster SDFHx1_ASAP7_75t_L] "scan_out_flop_$chain"]
+      [$flop findITerm CLK] connect [[$inst findITerm clk] getNet]
+      [$flop findITerm D] connect $net
+      [$flop findITerm SI] connect $net
+      [$flop findITerm SE] connect $scan_enable_net
+      [$flop findITerm QN] connect [free_output_net $block "scan_out\[$chain\]"]
+      set box [$pin getBBox]
+      $flop setLocation [$box xMin] [$box yMin]
+      $flop setPlacementStatus PLACED
+
+      set length [expr {[dict get $partition_lengths $k] + 1}]
+      puts $order_file "chain $chain scan_in\[$chain\] scan_out\[$chain\] $length"
+      puts $order_file "partition [$inst getName] $k"
+      puts $order_file "flop [$flop getName] clk rise"
+      set longest [expr {max($longest, $length)}]
+      set shortest [expr {min($shortest, $length)}]
+    }
+  }
+}
 close $order_file
 
-puts "Scan stitch: $chains chains of $shortest to $longest flops, $lockups lockup latches"
+puts "Scan stitch: chains of $shortest to $longest flops, $lockups lockup latches"
 puts "Scan stitch: order written to $::env(SCAN_ORDER_FILE)"
 if { $longest > 1000 } {
   utl::warn FLW 933 "Scan stitch: a chain of $longest flops exceeds 1,000."
