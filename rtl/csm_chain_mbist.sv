@@ -65,7 +65,9 @@ module csm_chain_mbist (
       second <= 1'b0;
       sram_ce <= 1'b0;
       check <= 1'b0;
+      compare <= 1'b0;
     end else begin
+      compare <= check;
       sram_ce <= running;
       sram_addr <= address;
       sram_we <= first_write || second;
@@ -83,7 +85,6 @@ module csm_chain_mbist (
         end
       end
     end
-    compare <= check;
     compare_one <= check_one;
   end
 

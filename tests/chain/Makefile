@@ -18,8 +18,8 @@ FAKERAM_LIB := $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram7_256x32.lib
 SEQ_LIB := $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_SEQ_RVT_TT_nldm_220123.lib
 BLACKBOXES := --blackboxed-module fakeram7_256x32 --blackboxed-module ICGx1_ASAP7_75t_R
 
-.PHONY: all vectors check-vectors twiddle-check lint run stress divider synth
-all: check-vectors twiddle-check lint run stress divider synth
+.PHONY: all vectors check-vectors twiddle-check lint run stress random divider synth
+all: check-vectors twiddle-check lint run stress random divider synth
 
 vectors:
 	python3 tests/chain/make_vectors.py
@@ -45,6 +45,19 @@ run: $(BUILD)/unit/Vtb_chain
 stress: $(BUILD)/unit/Vtb_chain
 	$(BUILD)/unit/Vtb_chain +stress +verilator+seed+7 | tee $(BUILD)/stress.log
 	grep -q "CHAIN UNIT PASS" $(BUILD)/stress.log
+
+# Every flop and SRAM word starts from a random value, as in silicon
+$(BUILD)/random/Vtb_chain: $(RTL) $(SIM) tests/chain/tb_chain.sv
+	verilator --binary --timing --assert -j $(THREADS) --threads 1 -Wno-fatal --x-assign unique \
+		--x-initial unique --top-module tb_chain -Mdir $(BUILD)/random tests/chain/tb_chain.sv $(RTL) $(SIM) \
+		> $(BUILD)/random.build.log 2>&1 || (tail -40 $(BUILD)/random.build.log; exit 1)
+
+random: $(BUILD)/random/Vtb_chain
+	for seed in 1 2 3 4 5; do \
+		$(BUILD)/random/Vtb_chain +verilator+rand+reset+2 +verilator+seed+$$seed +stress > $(BUILD)/random.log; \
+		grep -q "CHAIN UNIT PASS" $(BUILD)/random.log || { tail -5 $(BUILD)/random.log; exit 1; }; \
+	done
+	@echo "random initial values: 5 seeds pass"
 
 $(BUILD)/divider/Vtb_divider: rtl/csm_divider.sv tests/chain/tb_divider.sv
 	verilator --binary --timing --assert -j $(THREADS) --threads 1 -Wno-fatal \
