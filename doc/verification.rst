@@ -39,7 +39,13 @@ bench has a second slave of its own, which answers transfers without
 slave of the data phase. ``tap_tdo`` may change only while ``tck`` is low,
 and every IR scan must capture 0001.
 
-At the end of each run the bench reads ``TIMEOUTS``, ``ERRORS``,
+While traffic runs, the bench reads ``CORE_STATUS`` every 200 ``hclk``
+cycles. BIST busy and inputs closed must be clear, and the busy bit of each
+chain must match what the ports show (an estimate in hand from its first
+input beat to its last output beat) wherever that has been steady for 500
+cycles, longer than a snapshot can be old. A chain whose estimate is on
+``det`` is not judged, because its partition finishes before the merge
+does. At the end of each run the bench reads ``TIMEOUTS``, ``ERRORS``,
 ``CORE_STATUS`` (idle), ``CONFIG_STATUS``, ``ID`` and every
 ``CHAIN_STATUS`` and compares them with the model's values.
 
@@ -70,26 +76,34 @@ Runs
      - S1
    * - ``+test=config +offset=48``, ``+test=config +offset=176``
      - New ``CONTROL`` and ``THRESHOLD`` written while every chain is at
-       the given beat of estimate 1. Estimates 2 to 4 use the new set.
+       the given beat of estimate 1, right behind a first set that they
+       replace. Estimates 2 to 4 use the new set.
      - R5
    * - ``+test=mask``
      - Chain 3 masked for estimates 0 and 1, enabled while the others are
-       inside estimate 1, and numbered 2 for its first estimate.
+       inside estimate 1, and numbered 2 for its first estimate. It starts
+       at once, so its first ACCUMULATE waits while the others finish
+       estimate 1. Each mask is written behind one that it replaces.
      - R6, S4
    * - ``+test=mismatch``
-     - Chain 2 sends the wrong tag in estimate 1 and is answered alone.
-       ``ERRORS`` reads 0x4 and clears by writing one.
+     - Chain 2 sends the wrong tag in estimate 1 and is answered alone,
+       and chain 0 raises ``fe0_last`` a beat early in estimate 2.
+       ``ERRORS`` reads 0x14, clears bit by bit by writing one, and a core
+       reset clears every core register.
      - R6, S2
    * - ``+test=silent``
-     - Chain 3 sends nothing. Every estimate waits out the timeout once;
-       ``TIMEOUTS`` reads 3 and clears by a write.
+     - Chain 3 sends nothing. Every estimate waits out the timeout once.
+       ``TIMEOUTS`` reads 3 and clears by a write, and a core reset clears
+       every core register.
      - R6, S2
    * - ``+test=bist``
      - TAP instructions (IDCODE after reset and after Test-Logic-Reset,
-       BYPASS, an unused code), BIST at idle with a clean fail map, then
-       BIST started through the TAP while estimate 2 streams in. Traffic
-       must drain, ``CORE_STATUS`` must show BIST busy, and estimates 2 and
-       3 must match the model.
+       BYPASS, an unused code, scans through Pause-IR and Pause-DR), BIST
+       at idle with a clean fail map, lasting at least the 2,560 cycles of
+       March C-, and no second run when the high level is written again.
+       Then BIST started through the TAP while estimate 2 streams in.
+       Traffic must drain, ``CORE_STATUS`` must show BIST busy with the
+       inputs closed, and estimates 2 and 3 must match the model.
      - R2, R4, S4
    * - ``+test=resets``
      - A BIST at idle leaves the start level high. Then ``hresetn`` alone
@@ -104,13 +118,14 @@ Runs
        reset are checked; the rest are dropped by the reset.
      - R2, R3, R7, S3, S5, S6
    * - ``+test=ahb``
-     - Register defaults, writes and reads back to back, unused bits,
-       writes to read-only registers, ERROR for byte, halfword and
-       doubleword size, unaligned and unmapped addresses, SEQ, BUSY and
-       IDLE transfers, transfers to the bench's own slave with wait states,
-       ERROR on core registers during a core reset that cuts a
-       configuration write short, then one estimate for the status
-       registers.
+     - Register defaults, then ERROR on core registers during a core
+       reset that cuts a configuration write short. Writes and reads back
+       to back, unused bits, writes to read-only registers, ERROR for byte,
+       halfword and doubleword size, unaligned and unmapped addresses, SEQ,
+       BUSY and IDLE transfers, transfers to the bench's own slave with
+       wait states. A fabric reset, with a read in the first cycle after
+       it, must bring the defaults back to the core, since one estimate
+       per chain then runs on them (chain 1's with ``fe1_last`` early).
      - R7, N5
 
 Findings R8 to R12 are covered by sign-off checks and scripts, not by the

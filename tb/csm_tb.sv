@@ -54,6 +54,8 @@ module csm_tb;
   localparam int READY_BOUND = 4000;
   localparam int THROUGHPUT_LIMIT = 4400 * 4 / LANES;
   localparam int IDLE_LIMIT = 12000;
+  localparam int MARCH_CYCLES = 10 * 256;
+  localparam int SNAPSHOT_AGE = 250;
 
   // Clocks
   real clk_period = 0.909;
@@ -494,48 +496,74 @@ module csm_tb;
     end
   endtask
 
-  // CORE_STATUS must show BIST busy and the inputs closed while a run is on
-  task automatic watch_bist_busy(string what);
+  // CORE_STATUS must show BIST busy and the inputs closed while a run is on.
+  // At idle the run must also last the 2,560 cycles that March C- takes on
+  // 256 words at one operation a cycle: the reads that bracket it, and one
+  // snapshot's age, may not come closer than that.
+  task automatic watch_bist_busy(string what, bit measure);
     logic [31:0] value;
     bit seen;
+    longint quiet;
+    longint after;
 
     seen = 1'b0;
-    repeat (80) begin
+    quiet = cycle;
+    after = -1;
+    repeat (measure ? 2000 : 80) begin
       u_ahb.read(CORE_STATUS, value);
+      if (!seen && (value & BIST_BUSY) == 0) begin
+        quiet = cycle;
+      end
       if ((value & (BIST_BUSY | INPUTS_CLOSED)) == (BIST_BUSY | INPUTS_CLOSED)) begin
         seen = 1'b1;
+        if (!measure) begin
+          break;
+        end
+      end
+      if (seen && (value & BIST_BUSY) == 0) begin
+        after = cycle;
         break;
       end
-      wait_hclk(20);
+      wait_hclk(measure ? 6 : 20);
     end
     if (!seen) begin
       error($sformatf("%s: CORE_STATUS never showed BIST busy with the inputs closed", what));
+    end else if (measure && after < 0) begin
+      error($sformatf("%s: CORE_STATUS still shows BIST busy", what));
+    end else if (measure) begin
+      $display("note: %s: BIST busy between CORE_STATUS reads at cycles %0d and %0d", what, quiet, after);
+    end
+    if (measure && after >= 0 && after - quiet + SNAPSHOT_AGE < MARCH_CYCLES) begin
+      error($sformatf("%s: BIST busy at most %0d cycles (CORE_STATUS reads at cycles %0d and %0d), March C- takes %0d",
+                      what, after - quiet + SNAPSHOT_AGE, quiet, after, MARCH_CYCLES));
     end
   endtask
 
   // Chains with an estimate in hand, as the ports show it: from its first
-  // input beat to its last output beat
+  // input beat to its last output beat. The partition's last beat leaves
+  // before the merge sends it on, so a chain counts as unknown while its
+  // estimate is on det.
   logic [3:0] busy_expected = '0;
-  longint busy_changed = 0;
+  longint busy_changed [4] = '{0, 0, 0, 0};
 
   always @(posedge clk) begin
-    logic [3:0] busy;
+    logic busy;
 
     for (int c = 0; c < 4; c++) begin
-      busy[c] = (accepted_beats(c) + IN_BEATS - 1) / IN_BEATS > u_sink.pointer[c] / OUT_BEATS;
+      busy = (accepted_beats(c) + IN_BEATS - 1) / IN_BEATS > u_sink.pointer[c] / OUT_BEATS;
+      if (busy != busy_expected[c] || u_sink.current == c || (u_sink.announced && det_chain == c)) begin
+        busy_changed[c] = cycle;
+      end
+      busy_expected[c] = busy;
     end
-    if (busy != busy_expected) begin
-      busy_changed = cycle;
-    end
-    busy_expected = busy;
   end
 
-  // CORE_STATUS in traffic: no BIST, and the busy bits of each chain once
-  // they have been steady for longer than a snapshot takes
+  // CORE_STATUS in traffic: no BIST, and the busy bit of each chain that
+  // has been steady for longer than a snapshot takes
   task automatic watch_core_status();
     logic [31:0] value;
     logic [3:0] busy;
-    longint steady;
+    longint steady [4];
     int checked;
 
     checked = 0;
@@ -547,24 +575,26 @@ module csm_tb;
       if ((value & (BIST_BUSY | INPUTS_CLOSED)) != 0) begin
         error($sformatf("CORE_STATUS 0x%02h in traffic shows BIST busy or the inputs closed", value));
       end
-      if (busy_changed == steady && cycle - steady > 500) begin
-        checked++;
-        if (value[3:0] !== busy) begin
-          error($sformatf("CORE_STATUS busy bits 0x%01h, expected 0x%01h, steady since cycle %0d", value[3:0],
-                          busy, steady));
+      for (int c = 0; c < 4; c++) begin
+        if (busy_changed[c] == steady[c] && cycle - steady[c] > 500) begin
+          checked++;
+          if (value[c] !== busy[c]) begin
+            error($sformatf("CORE_STATUS busy bit of chain %0d is %b, expected %b, steady since cycle %0d", c,
+                            value[c], busy[c], steady[c]));
+          end
         end
       end
     end
-    $display("note: %0d CORE_STATUS reads with steady busy bits", checked);
+    $display("note: %0d busy bits checked in CORE_STATUS reads", checked);
   endtask
 
-  task automatic start_bist(string what);
+  task automatic start_bist(string what, bit measure);
     u_tap.scan_ir(IR_MBIST_CTRL);
     u_tap.check_dr("MBIST_CTRL before the start", 64'd1, 1, 64'd0);
     u_tap.scan_ir(IR_MBIST_STATUS);
     fork
       wait_bist_done(what);
-      watch_bist_busy(what);
+      watch_bist_busy(what, measure);
     join
   endtask
 
@@ -920,6 +950,9 @@ module csm_tb;
                       low - IN_BEATS, high - IN_BEATS));
     end
 
+    // A first set that the second replaces, since no chain has begun E
+    u_ahb.push_write(CONTROL, (config_words[3] & ~32'h7300) | 32'h2200);
+    u_ahb.push_write(THRESHOLD, 32'h28);
     u_ahb.push_write(CONTROL, config_words[3]);
     u_ahb.push_write(THRESHOLD, config_words[4]);
     u_ahb.execute(1'b1);
@@ -934,6 +967,7 @@ module csm_tb;
 
   // Chain 3 is masked for estimates 0 and 1 and joins at estimate 2
   task automatic run_mask();
+    u_ahb.write(CONTROL, config_words[0] & ~32'h4);
     u_ahb.write(CONTROL, config_words[0]);
     u_ahb.write(THRESHOLD, config_words[1]);
     u_ahb.write(TIMEOUT, config_words[2]);
@@ -951,16 +985,15 @@ module csm_tb;
     for (int c = 0; c < 3; c++) begin
       wait_input(c, IN_BEATS + 100);
     end
+    u_ahb.write(CONTROL, config_words[3] & ~32'h4);
     u_ahb.write(CONTROL, config_words[3]);
     u_ahb.write(THRESHOLD, config_words[4]);
     u_ahb.read_check(CONTROL, config_words[3]);
 
-    // Chain 3 starts with the others' estimate 2, as a front end sends
-    // every chain's estimate of one symbol together. Started earlier, its
-    // ACCUMULATE of estimate 2 would open that estimate at the engine and
-    // leave the rest of estimate 1 to solo READs, an outcome that depends
-    // on timing.
-    wait_input(0, int'(config_words[5]) * IN_BEATS + 1);
+    // Chain 3 starts as soon as the change is in, long before the others
+    // begin estimate 2, so its ACCUMULATE of estimate 2 must wait at the
+    // engine while they finish estimate 1
+    wait_hclk(40);
     set_stop(3, counts[3] * IN_BEATS);
 
     wait_outputs();
@@ -1012,7 +1045,7 @@ module csm_tb;
     u_tap.scan_ir(IR_MBIST_STATUS);
     u_tap.check_dr("MBIST_STATUS before any run", 64'd0, 39, 64'd0);
 
-    start_bist("BIST at idle");
+    start_bist("BIST at idle", 1'b1);
 
     // Writing the high level again is no rising request
     u_tap.scan_ir(IR_MBIST_CTRL);
@@ -1029,7 +1062,7 @@ module csm_tb;
     set_gaps(0);
     send_all();
     wait_input(0, 2 * IN_BEATS + 64);
-    start_bist("BIST in traffic");
+    start_bist("BIST in traffic", 1'b0);
     clear_bist_level();
 
     wait_outputs();
@@ -1184,6 +1217,31 @@ module csm_tb;
     end
     u_ahb.execute();
 
+    // Core in reset: core registers answer ERROR, configuration answers.
+    // The reset falls just after a configuration write, while its change
+    // crosses to the core. It comes before the register tests, so that only
+    // the fabric reset after them can bring the defaults back to the core.
+    u_ahb.write(THRESHOLD, THRESHOLD_DEFAULT);
+    rst_n = 1'b0;
+    wait_hclk(30);
+    u_ahb.push_read(CONFIG_STATUS, 32'h2, 32'h2);
+    u_ahb.push_read(CORE_STATUS, '0, '0, 1'b1);
+    u_ahb.push_read(TIMEOUTS, '0, '0, 1'b1);
+    u_ahb.push_read(CONTROL, CONTROL_DEFAULT);
+    u_ahb.push_write(ERRORS, 32'hff, 1'b1);
+    u_ahb.push_write(TIMEOUTS, 32'h0, 1'b1);
+    u_ahb.push_read(CHAIN_STATUS + 12'hc, '0, '0, 1'b1);
+    u_ahb.push_write(THRESHOLD, THRESHOLD_DEFAULT);
+    u_ahb.push_read(12'h10c, '0, '0, 1'b1);
+    u_ahb.push_read(ID, BLOCK_ID);
+    u_ahb.execute();
+    @(posedge clk);
+    #(DRIVE_DELAY);
+    rst_n = 1'b1;
+    wait_config_back();
+    wait_snapshot();
+    u_ahb.read_check(CORE_STATUS, CORE_IDLE, CORE_STATUS_MASK);
+
     // Writes and reads back to back; unused bits read 0
     u_ahb.push_write(CONTROL, 32'hffffffff);
     u_ahb.push_read(CONTROL, 32'h0000730f);
@@ -1270,30 +1328,6 @@ module csm_tb;
     u_ahb.push_read(THRESHOLD, config_words[1]);
     u_ahb.push_read(TIMEOUT, config_words[2]);
     u_ahb.execute();
-
-    // Core in reset: core registers answer ERROR, configuration answers.
-    // The reset falls just after a configuration write, while its change
-    // crosses to the core.
-    u_ahb.write(THRESHOLD, THRESHOLD_DEFAULT);
-    rst_n = 1'b0;
-    wait_hclk(30);
-    u_ahb.push_read(CONFIG_STATUS, 32'h2, 32'h2);
-    u_ahb.push_read(CORE_STATUS, '0, '0, 1'b1);
-    u_ahb.push_read(TIMEOUTS, '0, '0, 1'b1);
-    u_ahb.push_read(CONTROL, CONTROL_DEFAULT);
-    u_ahb.push_write(ERRORS, 32'hff, 1'b1);
-    u_ahb.push_write(TIMEOUTS, 32'h0, 1'b1);
-    u_ahb.push_read(CHAIN_STATUS + 12'hc, '0, '0, 1'b1);
-    u_ahb.push_write(THRESHOLD, THRESHOLD_DEFAULT);
-    u_ahb.push_read(12'h10c, '0, '0, 1'b1);
-    u_ahb.push_read(ID, BLOCK_ID);
-    u_ahb.execute();
-    @(posedge clk);
-    #(DRIVE_DELAY);
-    rst_n = 1'b1;
-    wait_config_back();
-    wait_snapshot();
-    u_ahb.read_check(CORE_STATUS, CORE_IDLE, CORE_STATUS_MASK);
 
     // One estimate per chain for the status registers, chain 1's with a
     // framing error
