@@ -118,6 +118,8 @@ module csm_fft (
   logic [3:1][15:0] w_real_next;
   logic [3:1][15:0] w_imaginary_next;
   logic [3:1][15:0] w_negated_next;
+  logic [5:0]       other_flop;
+  logic [9:0]       square_flop;
   logic [3:1][3:0]  select_other;
   logic [3:1][3:0]  select_square;
   logic [1:0]       select_noise_lane1;
@@ -355,16 +357,25 @@ module csm_fft (
     w_real <= w_real_next;
     w_imaginary <= w_imaginary_next;
     w_negated <= w_negated_next;
-    for (int k = 0; k < 4; k++) begin
-      select_other[1][k] <= butterfly_token.power && k >= 2;
-      select_other[2][k] <= butterfly_token.power && k < 2;
-      select_other[3][k] <= butterfly_token.noise && k < 2;
-      select_square[1][k] <= butterfly_token.power;
-      select_square[2][k] <= butterfly_token.power;
-      select_square[3][k] <= butterfly_token.noise && k < 2;
-    end
+  end
+
+  // One select flop a multiplier operand, kept apart in synthesis so that
+  // each drives only the sixteen multiplexers of its operand
+  (* keep *)
+  always_ff @(posedge data_clk) begin
+    other_flop <= {{4{butterfly_token.power}}, {2{butterfly_token.noise}}};
+    square_flop <= {{8{butterfly_token.power}}, {2{butterfly_token.noise}}};
     select_noise_lane1 <= {2{butterfly_token.butterfly[1:0] >= 2'd2}};
   end
+
+  // Lane 1 takes lane 0 into its low pair, lane 2 takes lane 3 into its high
+  // pair, and lane 3 takes the noise tap into its high pair
+  assign select_other[1] = {other_flop[5:4], 2'b00};
+  assign select_other[2] = {2'b00, other_flop[3:2]};
+  assign select_other[3] = {2'b00, other_flop[1:0]};
+  assign select_square[1] = square_flop[9:6];
+  assign select_square[2] = square_flop[5:2];
+  assign select_square[3] = {2'b00, square_flop[1:0]};
 
   for (genvar q = 1; q < 4; q++) begin : g_lane
     logic [3:0][15:0] multiplicand;
