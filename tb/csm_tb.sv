@@ -57,6 +57,10 @@ module csm_tb;
   localparam int MARCH_CYCLES = 10 * 256;
   localparam int SNAPSHOT_AGE = 250;
 
+  // The second timeout differs from the default in bits 0 to 11
+  localparam int LONG_TIMEOUT = 32'h0bff;
+  localparam int TIMEOUT_SLACK = 12;
+
   // Clocks
   real clk_period = 0.909;
   realtime clk_high;
@@ -446,8 +450,8 @@ module csm_tb;
 
   task automatic check_end_registers();
     wait_snapshot();
-    u_ahb.push_read(TIMEOUTS, register_words[0], 32'hffff);
-    u_ahb.push_read(ERRORS, errors_expected, 32'hff);
+    u_ahb.push_read(TIMEOUTS, register_words[0]);
+    u_ahb.push_read(ERRORS, errors_expected);
     u_ahb.push_read(CORE_STATUS, CORE_IDLE, CORE_STATUS_MASK);
     u_ahb.push_read(CONFIG_STATUS, 32'h0, 32'h3);
     for (int c = 0; c < 4; c++) begin
@@ -1015,13 +1019,37 @@ module csm_tb;
     core_reset_clears();
   endtask
 
-  // TIMEOUTS clears on a write
+  // A longer TIMEOUT from estimate 2 on, written while estimate 1 streams
+  // in. With the detector always ready, estimate 2 then takes exactly the
+  // difference longer than estimate 1, since it waits out the timeout once
+  // and does the same work otherwise. TIMEOUTS clears on a write.
   task automatic run_silent();
-    ready_bound = READY_BOUND + 1100;
-    run_plain(0, 90);
+    longint growth;
+
+    ready_bound = READY_BOUND + LONG_TIMEOUT + 100;
+    u_sink.ready_percent = 100;
+    set_gaps(0);
+    send_all();
+    fork
+      wait_outputs();
+      watch_core_status();
+      begin
+        wait_input(0, IN_BEATS + 100);
+        u_ahb.write(TIMEOUT, LONG_TIMEOUT);
+      end
+    join
+    for (int c = 0; c < 3; c++) begin
+      growth = u_sink.end_cycle[c][2] - 2 * u_sink.end_cycle[c][1] + u_sink.end_cycle[c][0];
+      if (growth - (LONG_TIMEOUT - config_words[2]) > TIMEOUT_SLACK
+          || (LONG_TIMEOUT - config_words[2]) - growth > TIMEOUT_SLACK) begin
+        error($sformatf("chain %0d: estimate 2 took %0d cycles more than estimate 1, TIMEOUT grew by %0d", c, growth,
+                        LONG_TIMEOUT - config_words[2]));
+      end
+    end
+    check_end_registers();
     u_ahb.write(TIMEOUTS, 32'h0);
     wait_snapshot();
-    u_ahb.read_check(TIMEOUTS, 32'h0, 32'hffff);
+    u_ahb.read_check(TIMEOUTS, 32'h0);
     core_reset_clears();
   endtask
 
@@ -1329,9 +1357,11 @@ module csm_tb;
     u_ahb.push_read(TIMEOUT, config_words[2]);
     u_ahb.execute();
 
-    // One estimate per chain for the status registers, chain 1's with a
-    // framing error
+    // One estimate per chain for the status registers, those of chains 1
+    // to 3 with a framing error
     inject_framing(1, 0, 100);
+    inject_framing(2, 0, 7);
+    inject_framing(3, 0, 254);
     run_plain(5, 90);
     u_ahb.write(TIMEOUTS, 32'hffffffff);
     u_ahb.write(ERRORS, 32'hffffffff);

@@ -248,22 +248,39 @@ module csm_tb_ahb (
     read_data = t.rdata;
   endfunction
 
+  // Single transfers may come from two threads of the scenario at once, so
+  // each takes the bus in turn
+  bit taken = 1'b0;
+
+  task automatic take();
+    while (taken) begin
+      @(posedge hclk);
+    end
+    taken = 1'b1;
+  endtask
+
   task automatic write(logic [11:0] address, logic [31:0] data, bit expect_error = 1'b0);
+    take();
     push_write(address, data, expect_error);
     execute();
+    taken = 1'b0;
   endtask
 
   task automatic read_check(logic [11:0] address, logic [31:0] expect_data, logic [31:0] expect_mask = '1,
                             bit expect_error = 1'b0);
+    take();
     push_read(address, expect_data, expect_mask, expect_error);
     execute();
+    taken = 1'b0;
   endtask
 
   // A read whose value the caller judges; the response must be OKAY
   task automatic read(logic [11:0] address, output logic [31:0] data);
+    take();
     push_read(address, '0, '0);
     execute();
     data = read_data;
+    taken = 1'b0;
   endtask
 
   initial begin
