@@ -1,7 +1,7 @@
 // Profile exchange of one estimate: 16 ACCUMULATE beats, then 16 READ beats
 // for each further window iteration and 16 more for the weights. An
 // ACCUMULATE beat is read from the powers that the power pass left in set P,
-// two words of four banks, straight into the xp register. Answers land in
+// two words of four banks, into the xp register. Answers land in
 // the xc input register and move to one buffer entry, from which the window
 // unit takes four taps a cycle, or one a cycle for the weights. A command is
 // sent only when its answer will find room in those two registers; one more
@@ -116,19 +116,23 @@ module csm_exchange (
     end
   end
 
-  // ACCUMULATE loads: two reads, requested from these flops straight to the
-  // SRAM input flops, words in the xp register four and five cycles later
-  assign read_valid = (commit && command_pass == 2'd0) || (loading && load_step == 3'd0);
-  assign read_address = loading ? {3'd0, xp_beat, 1'b1} : {3'd0, command_beat, 1'b0};
-
+  // ACCUMULATE loads: two reads from a request register, words in the xp
+  // register four and five cycles after the commit
   always_ff @(posedge clk) begin
+    read_valid <= 1'b0;
     if (commit && command_pass == 2'd0) begin
       loading <= 1'b1;
+      read_valid <= 1'b1;
+      read_address <= {3'd0, command_beat, 1'b0};
       load_step <= '0;
     end
     if (loading) begin
       load_step <= load_step + 3'd1;
-      if (load_step == 3'd3) begin
+      if (load_step == 3'd0) begin
+        read_valid <= 1'b1;
+        read_address <= {read_address[7:1], 1'b1};
+      end
+      if (load_step == 3'd4) begin
         loading <= 1'b0;
       end
     end
@@ -136,6 +140,7 @@ module csm_exchange (
     read_half <= {read_half[1:0], read_address[0]};
     if (!rst_n) begin
       loading <= 1'b0;
+      read_valid <= 1'b0;
       load_step <= '0;
       read_pending <= '0;
     end
@@ -177,7 +182,7 @@ module csm_exchange (
     if (xp_ready) begin
       xp_valid <= 1'b0;
     end
-    if ((commit && command_pass != 2'd0) || (loading && load_step == 3'd3)) begin
+    if ((commit && command_pass != 2'd0) || (loading && load_step == 3'd4)) begin
       xp_valid <= 1'b1;
     end
     if (!rst_n) begin

@@ -157,24 +157,6 @@ module csm_extend (
     end
   end
 
-  function automatic logic [23:0] sum4(input logic [21:0] a, input logic [21:0] b, input logic [21:0] c,
-                                       input logic [21:0] d);
-    logic [23:0] term [4];
-    logic [23:0] sum1;
-    logic [23:0] carry1;
-    logic [23:0] sum2;
-    logic [23:0] carry2;
-    term[0] = 24'(signed'(a));
-    term[1] = 24'(signed'(b));
-    term[2] = 24'(signed'(c));
-    term[3] = 24'(signed'(d));
-    sum1 = term[0] ^ term[1] ^ term[2];
-    carry1 = ((term[0] & term[1]) | (term[0] & term[2]) | (term[1] & term[2])) << 1;
-    sum2 = sum1 ^ carry1 ^ term[3];
-    carry2 = ((sum1 & carry1) | (sum1 & term[3]) | (carry1 & term[3])) << 1;
-    return sum2 + carry2;
-  endfunction
-
   function automatic logic [15:0] saturate(input logic [22:0] wide);
     if (signed'(wide) > 23'sd32767) begin
       return 16'h7fff;
@@ -185,15 +167,15 @@ module csm_extend (
     return wide[15:0];
   endfunction
 
-  // The values in the read stage; DC is (P + M) >> 1, from the four parts
-  // of the token just before the stage
+  // The values in the read stage. DC is (P + M) >> 1 from the token just
+  // before the stage; its distance 3 leaves both parts in the low sums.
   always_ff @(posedge clk) begin
-    logic [23:0] dc_real;
-    logic [23:0] dc_imaginary;
-    dc_real = sum4(low_a_real, high_a_real, low_b_real, high_b_real);
-    dc_imaginary = sum4(low_a_imaginary, high_a_imaginary, low_b_imaginary, high_b_imaginary);
+    logic [22:0] dc_real;
+    logic [22:0] dc_imaginary;
+    dc_real = 23'(signed'(low_a_real)) + 23'(signed'(low_b_real));
+    dc_imaginary = 23'(signed'(low_a_imaginary)) + 23'(signed'(low_b_imaginary));
     if (product_dc_token) begin
-      dc_value <= {saturate(23'(signed'(dc_real) >>> 1)), saturate(23'(signed'(dc_imaginary) >>> 1))};
+      dc_value <= {saturate(signed'(dc_real) >>> 1), saturate(signed'(dc_imaginary) >>> 1)};
     end
   end
 

@@ -111,12 +111,11 @@ module csm_window (
   logic [15:0] weight_tap_power;
   logic [16:0] weight_tap_difference;
   logic        weight_tap_in_window;
-  logic [3:0]  issue_delay;
+  logic [2:0]  issue_delay;
   logic [14:0] quotient;
   logic [1:0][1:0][23:0] weight_partial;
   logic [1:0][1:0][23:0] weight_partial_next;
   logic [31:0] weight_operand;
-  logic [14:0] weight;
   logic [31:0] weighted_tap;
 
   assign product_next = multiplier_bits[0] ? product + multiplicand : product;
@@ -350,7 +349,7 @@ module csm_window (
 
   always_ff @(posedge clk) begin
     weight_tap_valid <= tap_valid && weight_ready;
-    issue_delay <= {issue_delay[2:0], weight_tap_valid};
+    issue_delay <= {issue_delay[1:0], weight_tap_valid};
     if (!rst_n) begin
       weight_tap_valid <= 1'b0;
       issue_delay <= '0;
@@ -358,9 +357,9 @@ module csm_window (
   end
 
   // The quotient is registered eight cycles after the tap register, in the
-  // cycle that the tap's butterfly operand reaches the read register, so the
-  // issue follows the tap register by five cycles.
-  assign issue_request = issue_delay[3];
+  // cycle that the tap's butterfly operand is registered after the read
+  // register, so the issue follows the tap register by four cycles.
+  assign issue_request = issue_delay[2];
 
   csm_divider u_divider (
     .clk(data_clk),
@@ -371,22 +370,21 @@ module csm_window (
   );
 
   // Weight multiply: (h * q + 16384) >> 15 per component, I then Q, from
-  // the tap and its weight registered first
+  // the registered tap and the divider's output
   always_ff @(posedge data_clk) begin
     weight_operand <= read_lane3 ? read_lane3_data : read_lane0_data;
-    weight <= quotient;
   end
 
   for (genvar c = 0; c < 2; c++) begin : g_weight
     csm_multiplier #(.SIGNED_BYTE(1'b0)) u_low (
       .operand(weight_operand[16 * (1 - c) +: 16]),
-      .byte_operand(weight[7:0]),
+      .byte_operand(quotient[7:0]),
       .product(weight_partial_next[c][0])
     );
 
     csm_multiplier #(.SIGNED_BYTE(1'b0)) u_high (
       .operand(weight_operand[16 * (1 - c) +: 16]),
-      .byte_operand({1'b0, weight[14:8]}),
+      .byte_operand({1'b0, quotient[14:8]}),
       .product(weight_partial_next[c][1])
     );
   end
