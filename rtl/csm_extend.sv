@@ -26,11 +26,11 @@ module csm_extend (
   logic        select_a_valid;
   logic        select_a_lane1;
   logic        select_a_dc;
-  logic        select_a_pair;
+  logic [1:0]  pair_a;
   logic [3:0]  select_a_distance;
   logic        select_b_valid;
   logic        select_b_lane3;
-  logic        select_b_pair;
+  logic [1:0]  pair_b;
   logic [3:0]  select_b_distance;
   logic        select_dc_token;
 
@@ -65,17 +65,13 @@ module csm_extend (
     select_a_valid <= 1'b0;
     select_a_lane1 <= 1'b0;
     select_a_dc <= 1'b0;
-    select_a_pair <= 1'b0;
     select_a_distance <= 4'd3;
     select_b_valid <= 1'b0;
     select_b_lane3 <= 1'b0;
-    select_b_pair <= 1'b0;
     select_b_distance <= 4'd3;
     select_dc_token <= issue_valid && issue_dc;
-    if (issue_valid && issue_dc) begin
-      // P from bins 3 and 4 on unit A, M from bins 1021 and 1020 on unit B
-      select_b_pair <= 1'b1;
-    end
+    // A DC token takes P from bins 3 and 4 on unit A, M from bins 1021 and
+    // 1020 on unit B, both at distance 3
     if (issue_valid && issue_extend) begin
       if (b <= 8'd2) begin
         select_a_valid <= 1'b1;
@@ -85,7 +81,6 @@ module csm_extend (
       if (b >= 8'd245) begin
         select_a_valid <= 1'b1;
         select_a_lane1 <= 1'b1;
-        select_a_pair <= 1'b1;
         select_a_distance <= 4'(b - 8'd244);
       end
       if (b <= 8'd11) begin
@@ -95,7 +90,6 @@ module csm_extend (
       if (b >= 8'd254) begin
         select_b_valid <= 1'b1;
         select_b_lane3 <= 1'b1;
-        select_b_pair <= 1'b1;
         select_b_distance <= 4'(b - 8'd253);
       end
     end
@@ -106,11 +100,22 @@ module csm_extend (
     end
   end
 
-  // Unit A uses pair 0 or 1, unit B pair 2 or 3
-  assign tone_a = select_a_pair ? edge_tone[1] : edge_tone[0];
-  assign delta_a = select_a_pair ? edge_delta[1] : edge_delta[0];
-  assign tone_b = select_b_pair ? edge_tone[3] : edge_tone[2];
-  assign delta_b = select_b_pair ? edge_delta[3] : edge_delta[2];
+  // Unit A uses pair 0 or 1, unit B pair 2 or 3. The pair select has one
+  // flop for each component, kept apart in synthesis to halve its fanout.
+  (* keep *)
+  always_ff @(posedge clk) begin
+    pair_a <= {2{issue_valid && issue_extend && issue_butterfly >= 8'd245}};
+    pair_b <= {2{issue_valid && (issue_dc || (issue_extend && issue_butterfly >= 8'd254))}};
+  end
+
+  assign tone_a = {pair_a[1] ? edge_tone[1][31:16] : edge_tone[0][31:16],
+                   pair_a[0] ? edge_tone[1][15:0] : edge_tone[0][15:0]};
+  assign delta_a = {pair_a[1] ? edge_delta[1][33:17] : edge_delta[0][33:17],
+                    pair_a[0] ? edge_delta[1][16:0] : edge_delta[0][16:0]};
+  assign tone_b = {pair_b[1] ? edge_tone[3][31:16] : edge_tone[2][31:16],
+                   pair_b[0] ? edge_tone[3][15:0] : edge_tone[2][15:0]};
+  assign delta_b = {pair_b[1] ? edge_delta[3][33:17] : edge_delta[2][33:17],
+                    pair_b[0] ? edge_delta[3][16:0] : edge_delta[2][16:0]};
 
   // edge + d * delta in two parts: edge plus the shifted delta of distance
   // bits 0 and 1, and the shifted delta of bits 2 and 3
