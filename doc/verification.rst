@@ -45,7 +45,12 @@ chain must match what the ports show (an estimate in hand from its first
 input beat to its last output beat) wherever that has been steady for 500
 cycles, longer than a snapshot can be old. A chain whose estimate is on
 ``det`` is not judged, because its partition finishes before the merge
-does. At the end of each run the bench reads ``TIMEOUTS``, ``ERRORS``,
+does. Between two outputs of a chain, where no later estimate of it can
+have begun its output (2,200 cycles after the last beat, against the 2,560
+cycles of ten passes), ``CHAIN_STATUS`` must hold and carry the noise
+floor that went out on ``det_noise``. This reads the register as the
+status of the chain's last estimate out. At the end of each run the bench
+reads ``TIMEOUTS``, ``ERRORS``,
 ``CORE_STATUS`` (idle), ``CONFIG_STATUS``, ``ID`` and every
 ``CHAIN_STATUS`` and compares them with the model's values.
 
@@ -93,8 +98,11 @@ Runs
      - R6, S2
    * - ``+test=silent``
      - Chain 3 sends nothing. Every estimate waits out the timeout once.
-       ``TIMEOUTS`` reads 3 and clears by a write, and a core reset clears
-       every core register.
+       ``TIMEOUT`` goes from 1,024 to 3,071 while estimate 1 streams in,
+       and with the detector always ready estimate 2 must take exactly
+       2,047 cycles longer than estimate 1 (within 12). ``TIMEOUTS`` reads
+       3 and clears by a write, and a core reset clears every core
+       register.
      - R6, S2
    * - ``+test=bist``
      - TAP instructions (IDCODE after reset and after Test-Logic-Reset,
@@ -125,7 +133,9 @@ Runs
        BUSY and IDLE transfers, transfers to the bench's own slave with
        wait states. A fabric reset, with a read in the first cycle after
        it, must bring the defaults back to the core, since one estimate
-       per chain then runs on them (chain 1's with ``fe1_last`` early).
+       per chain then runs on them. Chains 1 to 3 send ``fe<c>_last`` on
+       the wrong beat, which must set their framing errors and change
+       nothing else.
      - R7, N5
 
 Findings R8 to R12 are covered by sign-off checks and scripts, not by the

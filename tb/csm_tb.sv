@@ -57,6 +57,9 @@ module csm_tb;
   localparam int MARCH_CYCLES = 10 * 256;
   localparam int SNAPSHOT_AGE = 250;
 
+  // No estimate's output can begin sooner after the chain's previous one
+  localparam int STATUS_QUIET = 2200;
+
   // The second timeout differs from the default in bits 0 to 11
   localparam int LONG_TIMEOUT = 32'h0bff;
   localparam int TIMEOUT_SLACK = 12;
@@ -563,14 +566,28 @@ module csm_tb;
   end
 
   // CORE_STATUS in traffic: no BIST, and the busy bit of each chain that
-  // has been steady for longer than a snapshot takes
+  // has been steady for longer than a snapshot takes.
+  //
+  // CHAIN_STATUS in traffic: it belongs to the chain's last estimate out, so
+  // it holds from one output of the chain to the next and its noise floor
+  // is that estimate's det_noise. It is read only where no later estimate
+  // can have begun its output: that takes the ten passes of 256
+  // butterflies, 2,560 cycles, after the partition has sent the estimate
+  // before, less the merge's few beats of buffering.
   task automatic watch_core_status();
     logic [31:0] value;
     logic [3:0] busy;
     longint steady [4];
     int checked;
+    int held [4];
+    logic [31:0] held_value [4];
+    longint finished;
+    int estimate;
+    int status_reads;
 
     checked = 0;
+    status_reads = 0;
+    foreach (held[c]) held[c] = -1;
     while (!u_sink.complete() && errors == 0) begin
       wait_hclk(200);
       busy = busy_expected;
@@ -588,8 +605,35 @@ module csm_tb;
           end
         end
       end
+
+      for (int c = 0; c < 4; c++) begin
+        estimate = u_sink.received[c];
+        if (estimate == 0 || u_sink.current == c || u_sink.pointer[c] % OUT_BEATS != 0) begin
+          continue;
+        end
+        finished = u_sink.end_cycle[c][estimate - 1];
+        if (cycle - finished < SNAPSHOT_AGE + 50 || cycle - finished > STATUS_QUIET - 100) begin
+          continue;
+        end
+        u_ahb.read(CHAIN_STATUS + 12'(4 * c), value);
+        if (u_sink.received[c] != estimate || cycle - finished > STATUS_QUIET) begin
+          continue;
+        end
+        status_reads++;
+        if (value[15:0] !== u_sink.last_noise[c]) begin
+          error($sformatf("CHAIN_STATUS%0d 0x%08h after estimate %0d, whose det_noise was 0x%04h", c, value,
+                          estimate - 1, u_sink.last_noise[c]));
+        end
+        if (held[c] == estimate && value !== held_value[c]) begin
+          error($sformatf("CHAIN_STATUS%0d went from 0x%08h to 0x%08h between outputs of the chain (after its estimate %0d)",
+                          c, held_value[c], value, estimate - 1));
+        end
+        held[c] = estimate;
+        held_value[c] = value;
+      end
     end
-    $display("note: %0d busy bits checked in CORE_STATUS reads", checked);
+    $display("note: %0d busy bits checked in CORE_STATUS reads, %0d CHAIN_STATUS reads between outputs", checked,
+             status_reads);
   endtask
 
   task automatic start_bist(string what, bit measure);
