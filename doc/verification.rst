@@ -49,8 +49,9 @@ does. Between two outputs of a chain, where no later estimate of it can
 have begun its output (2,200 cycles after the last beat, against the 2,560
 cycles of ten passes), ``CHAIN_STATUS`` must hold and carry the noise
 floor that went out on ``det_noise``. This reads the register as the
-status of the chain's last estimate out. At the end of each run the bench
-reads ``TIMEOUTS``, ``ERRORS``,
+status of the chain's last estimate out.
+
+At the end of each run the bench reads ``TIMEOUTS``, ``ERRORS``,
 ``CORE_STATUS`` (idle), ``CONFIG_STATUS``, ``ID`` and every
 ``CHAIN_STATUS`` and compares them with the model's values.
 
@@ -67,7 +68,8 @@ Runs
    * - ``+test=workload``
      - Eight estimates on every chain at full rate, tags repeating from
        estimate 4 so that averaging acts. Prints ``estimate_cycles``
-       (cycles between the last beats of chain 0's last four estimates)
+       (the mean spacing of the last beats of chain 0's last five
+       estimates)
        and ``fft_lanes``, and fails above 4,400 cycles at four lanes.
      - M
    * - ``+test=fullscale``
@@ -139,7 +141,8 @@ Runs
      - R7, N5
 
 Findings R8 to R12 are covered by sign-off checks and scripts, not by the
-bench. N1, N2, N3 and N4 are not covered, as the design review states.
+bench. N4 (framing by count) is covered by the ahb and mismatch runs. N1,
+N2 and N3 are not covered.
 
 Reading the results
 -------------------
