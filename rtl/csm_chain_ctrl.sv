@@ -192,7 +192,7 @@ module csm_chain_ctrl (
       end
     endcase
 
-    busy <= ingest_accept || ingest_started || ingested || state != IDLE || egress_active;
+    busy <= ingest_accept || ingest_started || ingest_done || ingested || state != IDLE || egress_start || egress_active;
 
     if (!rst_n) begin
       state <= IDLE;
