@@ -1,0 +1,53 @@
+Runs
+====
+
+Each run that decided something has a record here, failed ones too.
+Timing is at SS (0.63 V, 100 C) with 5% OCV derates and 3% setup
+uncertainty, on placement parasitics until a run reaches routing. Hold is
+judged only after the clock tree, and overflow and DRC only after global
+and detailed routing, so a dash means the run did not get there. Area is
+the standard-cell area as placed, without fill and taps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - level
+     - commit
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - hold (ps)
+     - overflow
+     - DRC
+     - area (um2)
+   * - chain-01
+     - csm_chain
+     - 4d8b12d, RTL being edited
+     - detailed placement
+     - -9.8 to -18.7
+     - -32.5 to -52.5
+     - \-
+     - \-
+     - \-
+     - \-
+   * - chain-02
+     - csm_chain
+     - 4d8b12d, RTL being edited
+     - detailed placement, Vt swap trials
+     - -18.3
+     - -46.8
+     - \-
+     - \-
+     - \-
+     - \-
+   * - chain-03
+     - csm_chain
+     - be966a7
+     - detailed placement
+     - -39.1
+     - -2,105
+     - \-
+     - \-
+     - \-
+     - 8,542
