@@ -133,6 +133,7 @@ module tb_chain;
   int      in_index;
   int      out_index;
   int      accumulate_index;
+  int      estimates_in_hand;
   longint  first_in [ESTIMATES];
   longint  last_out [ESTIMATES];
   bit      in_fire;
@@ -245,8 +246,16 @@ module tb_chain;
     out_fire = rst_n && out_valid && out_ready;
     xp_fire = rst_n && xp_valid && xp_ready;
 
+    // sts_busy holds from the first accepted input beat to the last output beat
+    if (estimates_in_hand > 0 && sts_busy !== 1'b1) begin
+      error($sformatf("sts_busy low with %0d estimates in hand", estimates_in_hand));
+    end
     if (in_fire && in_index % IN_BEATS == 0) begin
       first_in[in_index / IN_BEATS] = cycle;
+      estimates_in_hand++;
+    end
+    if (out_fire && out_index % OUT_BEATS == OUT_BEATS - 1) begin
+      estimates_in_hand--;
     end
 
     if (xp_fire) begin
@@ -355,6 +364,7 @@ module tb_chain;
     in_index = 0;
     out_index = 0;
     accumulate_index = 0;
+    estimates_in_hand = 0;
     rst_n = 1'b0;
     bist_start = 1'b0;
     test_mode = 1'b0;
