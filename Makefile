@@ -60,25 +60,27 @@ $(CHAIN_VIEWS)/csm_chain.lef: $(call results,csm_chain)/$(CHAIN_VIEW_SOURCE).odb
 		ABSTRACT_DIR=$(CHAIN_VIEWS) RUN_LOG_NAME_STEM=views_fast \
 		run RUN_SCRIPT=$(CURDIR)/flow/scripts/chain_abstract.tcl
 
-# Top
+# Top, on the partition's views
+orfs_top = $(call orfs,csm_top) CHAIN_VIEWS=$(CHAIN_VIEWS) CHAIN_RUN=$(WORK_ROOT)/csm_chain
+
 .PHONY: top-synth top-floorplan top-place top-cts top-route top-final
 top-synth: chain-views
-	$(call orfs,csm_top) synth
+	$(orfs_top) synth
 
 top-floorplan: chain-views
-	$(call orfs,csm_top) floorplan
+	$(orfs_top) floorplan
 
 top-place: chain-views
-	$(call orfs,csm_top) place
+	$(orfs_top) place
 
 top-cts: chain-views
-	$(call orfs,csm_top) cts
+	$(orfs_top) cts
 
 top-route: chain-views
-	$(call orfs,csm_top) route
+	$(orfs_top) route
 
 top-final: chain-views
-	$(call orfs,csm_top) finish
+	$(orfs_top) finish
 
 # Continuous integration: the partition through global placement, held to
 # the floorplan and scan targets

@@ -46,7 +46,7 @@ def read_config(path):
             settings[match.group(1)] = match.group(2)
     needed = ["MAX_ROUTING_LAYER", "MIN_ROUTING_LAYER", "CHAIN_UTILIZATION", "CHAIN_ASPECT",
               "SCAN_CHAINS", "CHAIN_SRAM_CHANNEL", "MACRO_ROWS_HALO_X", "MACRO_ROWS_HALO_Y",
-              "SCAN_SYNC_PATTERN"]
+              "SCAN_SYNC_PATTERN", "SCAN_END_LOCKUP"]
     missing = [name for name in needed if name not in settings]
     if missing:
         raise CannotRun(f"config: {path} does not set {' '.join(missing)}")
@@ -263,7 +263,8 @@ def check(facts, settings, args, report):
         seen.update(flops)
         if chain["end"] != f"scan_out[{k}]":
             problems.append(f"chain {k} ends at {chain['end']}")
-        if not chain["elements"] or not chain["elements"][-1].startswith("lockup:"):
+        ends_on_lockup = bool(chain["elements"]) and chain["elements"][-1].startswith("lockup:")
+        if settings["SCAN_END_LOCKUP"] == "1" and not ends_on_lockup:
             problems.append(f"chain {k} has no lockup ahead of its scan output")
         if flops and flops[-1] in facts["first_stages"]:
             problems.append(f"chain {k} ends on the synchronizer stage {flops[-1]}")

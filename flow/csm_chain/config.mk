@@ -34,6 +34,7 @@ export SYNTH_MEMORY_MAX_BITS = 8192
 # Scan
 export SCAN_CHAINS = 6
 export SCAN_SYNC_PATTERN = *sync*
+export SCAN_END_LOCKUP = 1
 export SCAN_ORDER_FILE = $(WORK_HOME)/scan_chains.txt
 export POST_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/scan_swap.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl

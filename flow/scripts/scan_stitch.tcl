@@ -298,15 +298,28 @@ for { set chain 0 } { $chain < $chains } { incr chain } {
     set previous $inst
   }
 
-  lassign [dict get $domain_of [$previous getName]] root rising
-  set latch [lockup $block "scan_lockup_${chain}_end" $rising [dict get $roots $root] $previous]
-  incr lockups
+  # A partition's chains end on a lockup latch for the top's flop behind
+  # the pin. The top's own chains end on a buffer, because a latch that
+  # opens at the falling edge would leave no room for the port's budget.
   set output [free_output_net $block "scan_out\[$chain\]"]
-  set latch_net [[$latch findITerm Q] getNet]
-  [$latch findITerm Q] disconnect
-  odb::dbNet_destroy $latch_net
-  [$latch findITerm Q] connect $output
-  puts $order_file "lockup [$latch getName] $root"
+  if { $::env(SCAN_END_LOCKUP) } {
+    lassign [dict get $domain_of [$previous getName]] root rising
+    set latch [lockup $block "scan_lockup_${chain}_end" $rising [dict get $roots $root] $previous]
+    incr lockups
+    set latch_net [[$latch findITerm Q] getNet]
+    [$latch findITerm Q] disconnect
+    odb::dbNet_destroy $latch_net
+    [$latch findITerm Q] connect $output
+    puts $order_file "lockup [$latch getName] $root"
+  } else {
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_L] \
+                  "scan_out_buffer_$chain"]
+    [$buffer findITerm A] connect [[$previous findITerm QN] getNet]
+    [$buffer findITerm Y] connect $output
+    lassign [$previous getLocation] x y
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+  }
 }
 
 # Partition chains end on their own lockups and pass one rising-edge flop

@@ -1,0 +1,73 @@
+# csm_top, four csm_chain partitions around the spine, ASAP7, 909 ps at SS
+
+export DESIGN_NAME = csm_top
+export DESIGN_NICKNAME = csm_top
+export PLATFORM = asap7
+
+PROJECT_DIR := $(abspath $(dir $(DESIGN_CONFIG))/../..)
+export FLOW_SCRIPTS = $(PROJECT_DIR)/flow/scripts
+
+# Partition views and scan order from the partition's own run
+export CHAIN_RUN ?= $(abspath $(WORK_HOME)/../csm_chain)
+export CHAIN_VIEWS ?= $(CHAIN_RUN)/views
+
+# Sources, as signoff reads them, less the partition's own: the partition
+# is a hard block known from its Liberty view. Read as source and
+# blackboxed, it came out with a stray parameter that stops elaboration.
+json_files = $(addprefix $(PROJECT_DIR)/,$(shell python3 -c \
+  'import json, sys; print(" ".join(f for a in sys.argv[1:] for f in json.load(open(a))["files"]))' $(1)))
+export SYNTH_HDL_FRONTEND = slang
+ifeq ($(origin VERILOG_FILES), undefined)
+CHAIN_ONLY := $(filter-out %/csm_pkg.sv %/csm_clock_gate.sv, \
+  $(call json_files,$(PROJECT_DIR)/designs/csm_chain.json))
+export VERILOG_FILES := $(filter-out $(CHAIN_ONLY), \
+  $(call json_files,$(PROJECT_DIR)/designs/csm_top.json))
+endif
+export SDC_FILE ?= $(PROJECT_DIR)/constraints/csm_top.sdc
+export SYNTH_BLACKBOXES = csm_chain
+
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram7_256x256.lef $(CHAIN_VIEWS)/csm_chain.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x256.lib \
+  $(CHAIN_VIEWS)/csm_chain_slow.lib
+
+# Synthesis
+export CORNER = WC
+export ASAP7_USE_VT = LVT RVT SLVT
+export SYNTH_HIERARCHICAL = 1
+export SYNTH_MINIMUM_KEEP_SIZE = 0
+export SYNTH_ARGS = -noabc
+export ADDER_MAP_FILE =
+
+# Scan: the top's own six chains, then six through each partition
+export SCAN_CHAINS = 6
+export SCAN_SYNC_PATTERN = *sync*
+export SCAN_END_LOCKUP = 0
+export SCAN_ORDER_FILE = $(WORK_HOME)/scan_chains.txt
+export SCAN_PARTITION_MASTER = csm_chain
+export SCAN_PARTITION_CHAINS = 6
+export SCAN_PARTITION_ORDER = $(CHAIN_RUN)/scan_chains.txt
+export POST_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/scan_swap.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
+
+# Floorplan
+export TOP_EDGE_CHANNEL = 2.16
+export TOP_MIDDLE_CHANNEL = 10.8
+export TOP_SPINE = 112
+export TOP_SRAM_CHANNEL = 10
+export TOP_ENGINE_GAP = 24
+export PRE_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/top_outline.tcl
+export IO_CONSTRAINTS = $(FLOW_SCRIPTS)/top_pins.tcl
+export MACRO_ROWS_HALO_X = 1
+export MACRO_ROWS_HALO_Y = 1
+export MACRO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/top_macros.tcl
+export PDN_TCL = $(FLOW_SCRIPTS)/top_pdn.tcl
+
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# Placement
+export PLACE_DENSITY = 0.55
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export VT_RECOVER_MARGIN = 30
+export POST_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/post_detail_place.tcl
