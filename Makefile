@@ -87,7 +87,7 @@ top-final: chain-views
 .PHONY: ci-place
 ci-place:
 	$(call orfs,csm_chain) 3_3_place_gp
-	python3 scripts/check_floorplan.py \
+	python3 scripts/check_floorplan.py --stage gp \
 		--config flow/csm_chain/config.mk \
 		--odb $(call results,csm_chain)/3_3_place_gp.odb \
 		--chains $(WORK_ROOT)/csm_chain/scan_chains.txt

@@ -200,7 +200,10 @@ def check(facts, settings, args, report):
         box = m["box"]
         halo = (box[0] - halo_x + 0.001, box[1] - halo_y + 0.001,
                 box[2] + halo_x - 0.001, box[3] + halo_y - 0.001)
-        intruders += [cell["name"] for cell in cells if overlaps(cell["box"], halo)]
+        # Global placement is not legalized, so halos hold only from
+        # detailed placement on
+        if args.stage != "gp":
+            intruders += [cell["name"] for cell in cells if overlaps(cell["box"], halo)]
         if m["orient"] in PIN_EDGE_EAST:
             lane = (box[2], box[1], box[2] + channel - 0.001, box[3])
         else:
@@ -315,7 +318,7 @@ def main():
     source.add_argument("--odb")
     source.add_argument("--def", dest="def_file")
     parser.add_argument("--chains", help="chain order written by the stitch")
-    parser.add_argument("--stage", default="place", choices=["place", "final"])
+    parser.add_argument("--stage", default="place", choices=["gp", "place", "final"])
     parser.add_argument("--expect-fail", help="checks that must fail, one a line")
     args = parser.parse_args()
 
