@@ -51,3 +51,13 @@ the standard-cell area as placed, without fill and taps.
      - \-
      - \-
      - 8,542
+   * - top-01
+     - csm_top
+     - 1f1dc2f, top scripts and RTL being edited
+     - detailed placement, then global route outside the flow
+     - -633
+     - -103,052
+     - \-
+     - 122,722
+     - \-
+     - 5,991
