@@ -3,9 +3,12 @@
 // distance. The ingress numbers every estimate as its first beat enters the
 // register toward the partition, drives that number and the estimate's
 // configuration on cfg_*, and keeps a record of each partition's started
-// estimate for the profile engine. Configuration changes are numbered as the
-// Rondavel-CSM specification describes under Configuration, and a BIST drain
-// closes each input at an estimate boundary.
+// estimate for the profile engine. Estimates are delimited by count, 256
+// beats each. Beat 255 of the front-end count is marked in a bit that travels
+// with the beat, and fe_last only passes through to the partition, which
+// checks it. Configuration changes are numbered as the Rondavel-CSM
+// specification describes under Configuration, and a BIST drain closes each
+// input at an estimate boundary.
 module csm_ingress
   import csm_pkg::*;
 (
@@ -47,7 +50,7 @@ module csm_ingress
   output logic [3:0][15:0] record_timeout
 );
 
-  localparam int BEAT_BITS = 128 + 1 + 6;
+  localparam int BEAT_BITS = 128 + 1 + 6 + 1;
 
   // Configuration sets: active, and pending from estimate number E on
   logic configured;
@@ -71,7 +74,9 @@ module csm_ingress
   logic [3:0][2:0] estimate_avg_shift;
   logic [3:0][15:0] estimate_timeout;
   logic [3:0] delivering;
+  logic [3:0][7:0] taken_count;
   logic [3:0] fe_between;
+  logic [3:0] fe_final;
 
   // Per chain combinational
   logic [3:0] uses_pending;
@@ -84,12 +89,13 @@ module csm_ingress
   logic [3:0] allow;
   logic [3:0] start_allowed;
   logic [3:0] facing_valid;
-  logic [3:0] facing_last;
+  logic [3:0] facing_final;
   logic [3:0] facing_source;
   logic [3:0] entering_first;
   logic [3:0] hold;
   logic [3:0] commit;
   logic [3:0] accept;
+  logic [3:0] begin_estimate;
   logic [3:0] fe_take;
   logic [3:0] fe_between_next;
   logic [3:0] open;
@@ -97,18 +103,25 @@ module csm_ingress
 
   // Change bookkeeping
   logic [3:0] past_change;
+  logic [3:0] past_change_next;
   logic [3:0] newest_candidates;
-  logic [3:0] newest_pick;
   logic [7:0] newest_next;
   logic [7:0] newest_number;
   logic [3:0] drain_candidates;
-  logic [3:0] drain_pick;
   logic [7:0] drain_number;
   logic [3:0] allow_next;
   logic settled;
   logic accept_change;
   logic replace_change;
   logic promote;
+
+  // Catching up after a skipped estimate
+  logic [3:0] begun_candidates;
+  logic begun_valid;
+  logic [7:0] begun_number;
+  logic [3:0] catch_up;
+  logic begun_recently;
+  logic numbering_current;
 
   function automatic logic newer(input logic [7:0] a, input logic [7:0] b);
     logic [7:0] difference;
@@ -120,6 +133,26 @@ module csm_ingress
     logic [7:0] difference;
     difference = a - b;
     return difference < 8'd128;
+  endfunction
+
+  // Newest of up to four numbers modulo 256, a tie going to the lowest chain
+  function automatic logic [7:0] newest_of(input logic [3:0] candidates, input logic [3:0][7:0] numbers);
+    logic [3:0] pick;
+    logic [7:0] newest;
+    newest = '0;
+    for (int c = 0; c < 4; c++) begin
+      pick[c] = candidates[c];
+      for (int d = 0; d < 4; d++) begin
+        if (d < c && candidates[d] && !newer(numbers[c], numbers[d])) begin
+          pick[c] = 1'b0;
+        end
+        if (d > c && candidates[d] && newer(numbers[d], numbers[c])) begin
+          pick[c] = 1'b0;
+        end
+      end
+      newest = newest | (pick[c] ? numbers[c] : 8'd0);
+    end
+    return newest;
   endfunction
 
   // Configuration of each chain's next estimate
@@ -137,56 +170,76 @@ module csm_ingress
 
   // Newest next number among the enabled chains, the number of a new
   // change, and the newest estimate an enabled chain has begun, the end
-  // point of a drain. Both change slowly and are registered, so a change
-  // is taken only in a settled cycle, one with no state change in the
+  // point of a drain. They change slowly and are registered, as is the
+  // check of each chain against the pending number, so a change is taken
+  // and promoted only in a settled cycle, one with no state change in the
   // cycle before.
   assign newest_candidates = (active_mask == 4'd0) ? 4'hf : active_mask;
 
   always_comb begin
     for (int c = 0; c < 4; c++) begin
       drain_candidates[c] = committed[c] & estimate_mask[c][c];
+      begun_candidates[c] = record_valid[c] & record_mask[c][c];
     end
-    newest_next = '0;
-    drain_number = '0;
-    for (int c = 0; c < 4; c++) begin
-      newest_pick[c] = newest_candidates[c];
-      drain_pick[c] = drain_candidates[c];
-      for (int d = 0; d < 4; d++) begin
-        if (d < c && newest_candidates[d] && !newer(next_number[c], next_number[d])) begin
-          newest_pick[c] = 1'b0;
-        end
-        if (d > c && newest_candidates[d] && newer(next_number[d], next_number[c])) begin
-          newest_pick[c] = 1'b0;
-        end
-        if (d < c && drain_candidates[d] && !newer(cfg_estimate[c], cfg_estimate[d])) begin
-          drain_pick[c] = 1'b0;
-        end
-        if (d > c && drain_candidates[d] && newer(cfg_estimate[d], cfg_estimate[c])) begin
-          drain_pick[c] = 1'b0;
-        end
-      end
-      newest_next = newest_next | (newest_pick[c] ? next_number[c] : 8'd0);
-      drain_number = drain_number | (drain_pick[c] ? cfg_estimate[c] : 8'd0);
-    end
+    newest_next = newest_of(newest_candidates, next_number);
+    drain_number = newest_of(drain_candidates, cfg_estimate);
   end
 
   always_comb begin
     for (int c = 0; c < 4; c++) begin
-      past_change[c] = newer(next_number[c], change_number);
+      past_change_next[c] = newer(next_number[c], change_number);
       allow_next[c] = enabled[c] & (drain_candidates != 4'd0) & !newer(next_number[c], drain_number);
-      start_allowed[c] = configured & !config_valid & (!drain_request | allow[c]);
+      start_allowed[c] = configured & !config_valid & numbering_current & (!drain_request | allow[c]);
     end
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       newest_number <= '0;
+      past_change <= '0;
       allow <= '0;
       settled <= 1'b0;
     end else begin
       newest_number <= newest_next;
+      past_change <= past_change_next;
       allow <= allow_next;
-      settled <= (commit == 4'd0) & !accept_change & !promote;
+      settled <= (commit == 4'd0) & (catch_up == 4'd0) & !accept_change & !promote;
+    end
+  end
+
+  // A chain's next number is moved up to the newest number that an enabled
+  // partition has begun, so a chain that skipped an estimate catches up.
+  // Begun counts from the partition's first accepted beat, not from the
+  // register toward it, because a partition takes the first beat of an
+  // estimate only after the exchange of the one before. A chain in step is
+  // therefore never moved on.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      begun_valid <= 1'b0;
+      begun_number <= '0;
+    end else begin
+      begun_valid <= begun_candidates != 4'd0;
+      begun_number <= newest_of(begun_candidates, record_number);
+    end
+  end
+
+  always_comb begin
+    for (int c = 0; c < 4; c++) begin
+      catch_up[c] = begun_valid & newer(begun_number, next_number[c]);
+    end
+  end
+
+  // A partition's first beat reaches next_number three cycles later, through
+  // the record, begun_number and the catch-up. A first beat is committed only
+  // when no partition has begun an estimate in the two cycles before, so the
+  // number it takes has seen every earlier begin.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      begun_recently <= 1'b0;
+      numbering_current <= 1'b0;
+    end else begin
+      begun_recently <= begin_estimate != 4'd0;
+      numbering_current <= (begin_estimate == 4'd0) & !begun_recently;
     end
   end
 
@@ -195,7 +248,7 @@ module csm_ingress
   assign config_ready = settled & (!configured | !pending | (past_change == 4'd0));
   assign accept_change = config_valid & config_ready;
   assign replace_change = accept_change & configured & pending;
-  assign promote = pending & !config_valid & ((pending_mask & ~past_change) == 4'd0);
+  assign promote = settled & pending & !config_valid & ((pending_mask & ~past_change) == 4'd0);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -248,9 +301,9 @@ module csm_ingress
     logic enabled_by_change;
 
     assign fe_take[c] = fe_valid[c] & fe_ready[c];
-    assign fe_between_next[c] = fe_take[c] ? fe_last[c] : fe_between[c];
+    assign fe_between_next[c] = fe_take[c] ? fe_final[c] : fe_between[c];
 
-    // A drain closes the front-end side after the last beat of the final
+    // A drain closes the front-end side after beat 255 of the final
     // estimate, so that no beat of a later one is taken.
     assign open[c] = configured & !(drain_request & fe_between_next[c] & !allow[c]);
 
@@ -276,7 +329,7 @@ module csm_ingress
         .indirect(1'b0),
         .in_valid(fe_valid[c]),
         .in_ready(fe_ready[c]),
-        .in_data({fe_tag[c], fe_last[c], fe_data[c]}),
+        .in_data({fe_final[c], fe_tag[c], fe_last[c], fe_data[c]}),
         .out_valid(skid_valid),
         .out_ready(skid_ready),
         .out_data(skid_data),
@@ -319,7 +372,7 @@ module csm_ingress
         .indirect(entering_first[c]),
         .in_valid(fe_valid[c]),
         .in_ready(fe_ready[c]),
-        .in_data({fe_tag[c], fe_last[c], fe_data[c]}),
+        .in_data({fe_final[c], fe_tag[c], fe_last[c], fe_data[c]}),
         .out_valid(facing_valid[c]),
         .out_ready(in_ready[c]),
         .out_data(facing_data),
@@ -331,16 +384,17 @@ module csm_ingress
     assign in_data[c] = facing_data[127:0];
     assign in_last[c] = facing_data[128];
     assign in_tag[c] = facing_data[134:129];
-    assign facing_last[c] = facing_data[128];
+    assign facing_final[c] = facing_data[135];
 
     // The beat entering the register toward the partition starts an
-    // estimate when the one before it was a last beat. Such a beat enters
+    // estimate when the one before it was beat 255. Such a beat enters
     // only an empty register and only from a register, so that numbering
     // it depends on no port of this cycle.
-    assign entering_first[c] = facing_valid[c] ? facing_last[c] : !delivering[c];
+    assign entering_first[c] = facing_valid[c] ? facing_final[c] : !delivering[c];
     assign hold[c] = entering_first[c] & (facing_valid[c] | !start_allowed[c]);
     assign commit[c] = entering_first[c] & !hold[c] & facing_source[c];
     assign accept[c] = facing_valid[c] & in_ready[c];
+    assign begin_estimate[c] = accept[c] & !delivering[c];
     assign closed[c] = !delivering[c] & !facing_valid[c] & !allow[c];
 
     // A chain that a new change enables takes its number for its next
@@ -352,24 +406,39 @@ module csm_ingress
       if (!rst_n) begin
         next_number[c] <= '0;
         committed[c] <= 1'b0;
-        delivering[c] <= 1'b0;
-        fe_between[c] <= 1'b1;
         record_valid[c] <= 1'b0;
       end else begin
-        fe_between[c] <= fe_between_next[c];
         if (enabled_by_change) begin
           next_number[c] <= change_target;
         end else if (commit[c]) begin
           next_number[c] <= next_number[c] + 8'd1;
+        end else if (catch_up[c]) begin
+          next_number[c] <= begun_number;
         end
         if (commit[c]) begin
           committed[c] <= 1'b1;
         end
-        if (accept[c]) begin
-          delivering[c] <= !facing_last[c];
-        end
-        if (accept[c] && !delivering[c]) begin
+        if (begin_estimate[c]) begin
           record_valid[c] <= 1'b1;
+        end
+      end
+    end
+
+    // Front-end beat count, fe_final while beat 255 is next
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        taken_count[c] <= '0;
+        fe_between[c] <= 1'b1;
+        fe_final[c] <= 1'b0;
+        delivering[c] <= 1'b0;
+      end else begin
+        fe_between[c] <= fe_between_next[c];
+        if (fe_take[c]) begin
+          taken_count[c] <= taken_count[c] + 8'd1;
+          fe_final[c] <= taken_count[c] == 8'd254;
+        end
+        if (accept[c]) begin
+          delivering[c] <= !facing_final[c];
         end
       end
     end
@@ -395,7 +464,7 @@ module csm_ingress
 
     // Record of the estimate the partition has started
     always_ff @(posedge clk) begin
-      if (accept[c] && !delivering[c]) begin
+      if (begin_estimate[c]) begin
         record_number[c] <= cfg_estimate[c];
         record_mask[c] <= estimate_mask[c];
         record_avg_shift[c] <= estimate_avg_shift[c];
