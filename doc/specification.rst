@@ -439,7 +439,12 @@ mismatch sets the chain's framing error and changes nothing else.
 A chain whose front end skips an estimate would stay one number behind.
 To avoid that, ``csm_ingress`` numbers each new estimate of a chain with
 the later of the chain's own next number and the newest number that any
-enabled chain has begun. A chain in step is not affected, because no
+chain has begun, where a chain has begun an estimate when its partition
+accepts the estimate's first beat (``in_valid`` and ``in_ready``). The
+partition takes that beat only once it has finished the exchange of the
+estimate before, which is what keeps a chain in step from being
+renumbered. The drain for BIST counts an estimate from its first beat
+into the ingress, since that beat can no longer be withdrawn. A chain in step is not affected, because no
 enabled chain can begin a newer estimate than its own next one until it
 has joined or been excluded from the exchange of the current one.
 
