@@ -150,8 +150,11 @@ def silent():
 
 def bist():
     # The mid-traffic run starts after estimate 2 has drained, so it clears
-    # the valid bits before estimate 3.
-    return [model.Phase(traffic("bist", all_chains(4), by_estimate), bist_before=[0, 3])]
+    # the valid bits before estimate 3. Estimate 3 takes tag 0 again, which
+    # estimate 0 wrote, so that its output shows the clearing.
+    def tag_of(chain, number):
+        return number % 3
+    return [model.Phase(traffic("bist", all_chains(4), tag_of), bist_before=[0, 3])]
 
 
 RESET_BEFORE = 6
@@ -219,6 +222,8 @@ def scenario_files(name):
     files["counts.mem"] = hex_lines(counts)
     files["config.mem"] = hex_lines(config_lines(phases[0]))
     files["status.mem"] = hex_lines(outcome.chain_status(chain) for chain in range(model.CHAINS))
+    for chain in range(model.CHAINS):
+        files[f"status{chain}.mem"] = hex_lines(estimate.chain_status for estimate in outcome.outputs[chain])
     files["registers.mem"] = hex_lines([outcome.timeouts, outcome.errors])
     if len(phases) > 1:
         files["reset.mem"] = hex_lines(len(phases[0].estimates.get(chain, [])) for chain in range(model.CHAINS))
