@@ -94,7 +94,8 @@
       "+test=silent",
       "+test=bist",
       "+test=resets",
-      "+test=ahb"
+      "+test=ahb",
+      "+test=testmode"
     ]
   },
   "spec": "doc/specification.rst",

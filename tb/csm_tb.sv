@@ -58,7 +58,12 @@ module csm_tb;
   localparam int SNAPSHOT_AGE = 250;
 
   // No estimate's output can begin sooner after the chain's previous one
+  // has left and the estimate is in; CHAIN_STATUS is read this often
   localparam int STATUS_QUIET = 2200;
+  localparam int STATUS_PERIOD = 12;
+
+  // TIMEOUT written in the test mode run, harmless since every chain comes
+  localparam logic [31:0] TEST_TIMEOUT = 32'h900;
 
   // The second timeout differs from the default in bits 0 to 11
   localparam int LONG_TIMEOUT = 32'h0bff;
@@ -130,6 +135,8 @@ module csm_tb;
   logic tap_tdi;
   logic tap_tdo;
 
+  logic test_mode = 1'b0;
+
   logic [29:0] scan_out;
 
   csm_top dut (
@@ -179,7 +186,7 @@ module csm_tb;
     .tap_tms(tap_tms),
     .tap_tdi(tap_tdi),
     .tap_tdo(tap_tdo),
-    .test_mode(1'b0),
+    .test_mode(test_mode),
     .scan_en(1'b0),
     .scan_in(30'd0),
     .scan_out(scan_out)
@@ -261,6 +268,7 @@ module csm_tb;
   logic [31:0] counts [4];
   logic [31:0] config_words [6];
   logic [31:0] status_words [4];
+  logic [31:0] status_lines [4 * MAX_ESTIMATES];
   logic [31:0] register_words [2];
   logic [31:0] reset_words [4];
   int ready_bound = READY_BOUND;
@@ -318,6 +326,15 @@ module csm_tb;
     u_source3.paused = value;
   endfunction
 
+  function automatic longint first_beat(int chain, int estimate);
+    case (chain)
+      0: return u_source0.first_cycle[estimate];
+      1: return u_source1.first_cycle[estimate];
+      2: return u_source2.first_cycle[estimate];
+      default: return u_source3.first_cycle[estimate];
+    endcase
+  endfunction
+
   function automatic longint input_done(int chain, int estimate);
     case (chain)
       0: return u_source0.last_cycle[estimate];
@@ -335,6 +352,7 @@ module csm_tb;
 
   // Core reset windows: fe_ready and det_valid low once the reset has acted
   // and for the first edges after its release
+  longint release_cycle = -1;
   int core_low_edges = 0;
   int core_high_edges = 0;
   bit core_reset_acted = 1'b0;
@@ -354,6 +372,9 @@ module csm_tb;
     end else begin
       core_low_edges = 0;
       core_high_edges++;
+      if (core_high_edges == 1) begin
+        release_cycle = cycle;
+      end
       if (core_high_edges > RELEASE_CLOSED) begin
         core_reset_acted = 1'b0;
       end
@@ -474,7 +495,7 @@ module csm_tb;
 
   // Polls MBIST_STATUS until done and checks the result; IR must select
   // MBIST_STATUS already
-  task automatic wait_bist_done(string what);
+  task automatic wait_bist_done(string what, logic [35:0] fail_expected = '0);
     logic [63:0] status;
     bit busy_seen;
     int polls;
@@ -498,10 +519,17 @@ module csm_tb;
     if (!busy_seen) begin
       error($sformatf("%s: MBIST_STATUS never showed busy", what));
     end
-    if (status[2] !== 1'b0 || status[38:3] !== 36'd0) begin
-      error($sformatf("%s: MBIST_STATUS not_run %b fail map 0x%09h, expected 0 and 0", what, status[2], status[38:3]));
+    if (status[2] !== 1'b0 || status[38:3] !== fail_expected) begin
+      error($sformatf("%s: MBIST_STATUS not_run %b fail map 0x%09h, expected 0 and 0x%09h", what, status[2],
+                      status[38:3], fail_expected));
     end
   endtask
+
+  // Input beats taken by each chain when CORE_STATUS first showed a run
+  // with the inputs closed, and the last read that showed it
+  int beats_at_bist [4];
+  bit bist_closed_seen = 1'b0;
+  longint last_closed_read = 0;
 
   // CORE_STATUS must show BIST busy and the inputs closed while a run is on.
   // At idle the run must also last the 2,560 cycles that March C- takes on
@@ -522,7 +550,14 @@ module csm_tb;
         quiet = cycle;
       end
       if ((value & (BIST_BUSY | INPUTS_CLOSED)) == (BIST_BUSY | INPUTS_CLOSED)) begin
+        if (!seen) begin
+          for (int c = 0; c < 4; c++) begin
+            beats_at_bist[c] = accepted_beats(c);
+          end
+        end
         seen = 1'b1;
+        bist_closed_seen = 1'b1;
+        last_closed_read = cycle;
         if (!measure) begin
           break;
         end
@@ -566,28 +601,14 @@ module csm_tb;
   end
 
   // CORE_STATUS in traffic: no BIST, and the busy bit of each chain that
-  // has been steady for longer than a snapshot takes.
-  //
-  // CHAIN_STATUS in traffic: it belongs to the chain's last estimate out, so
-  // it holds from one output of the chain to the next and its noise floor
-  // is that estimate's det_noise. It is read only where no later estimate
-  // can have begun its output: that takes the ten passes of 256
-  // butterflies, 2,560 cycles, after the partition has sent the estimate
-  // before, less the merge's few beats of buffering.
+  // has been steady for longer than a snapshot takes
   task automatic watch_core_status();
     logic [31:0] value;
     logic [3:0] busy;
     longint steady [4];
     int checked;
-    int held [4];
-    logic [31:0] held_value [4];
-    longint finished;
-    int estimate;
-    int status_reads;
 
     checked = 0;
-    status_reads = 0;
-    foreach (held[c]) held[c] = -1;
     while (!u_sink.complete() && errors == 0) begin
       wait_hclk(200);
       busy = busy_expected;
@@ -605,43 +626,86 @@ module csm_tb;
           end
         end
       end
-
-      for (int c = 0; c < 4; c++) begin
-        estimate = u_sink.received[c];
-        if (estimate == 0 || u_sink.current == c || u_sink.pointer[c] % OUT_BEATS != 0) begin
-          continue;
-        end
-        finished = u_sink.end_cycle[c][estimate - 1];
-        if (cycle - finished < SNAPSHOT_AGE + 50 || cycle - finished > STATUS_QUIET - 100) begin
-          continue;
-        end
-        u_ahb.read(CHAIN_STATUS + 12'(4 * c), value);
-        if (u_sink.received[c] != estimate || cycle - finished > STATUS_QUIET) begin
-          continue;
-        end
-        status_reads++;
-        if (value[15:0] !== u_sink.last_noise[c]) begin
-          error($sformatf("CHAIN_STATUS%0d 0x%08h after estimate %0d, whose det_noise was 0x%04h", c, value,
-                          estimate - 1, u_sink.last_noise[c]));
-        end
-        if (held[c] == estimate && value !== held_value[c]) begin
-          error($sformatf("CHAIN_STATUS%0d went from 0x%08h to 0x%08h between outputs of the chain (after its estimate %0d)",
-                          c, held_value[c], value, estimate - 1));
-        end
-        held[c] = estimate;
-        held_value[c] = value;
-      end
     end
-    $display("note: %0d busy bits checked in CORE_STATUS reads, %0d CHAIN_STATUS reads between outputs", checked,
-             status_reads);
+    $display("note: %0d busy bits checked in CORE_STATUS reads", checked);
   endtask
 
-  task automatic start_bist(string what, bit measure);
+  // CHAIN_STATUS in traffic holds the status of the chain's last estimate
+  // out, and 0 before its first. A read is judged where its snapshot surely
+  // comes after that output (or the reset) and before the next output can
+  // begin. The next estimate needs the ten passes of 256 butterflies, 2,560
+  // cycles, after it is in and after the one before has left the partition,
+  // which is a few merge beats before its last det beat.
+  function automatic bit status_settled(int chain, output int out, output longint deadline);
+    longint since;
+    longint next_in;
+
+    out = u_sink.pointer[chain] / OUT_BEATS;
+    deadline = 0;
+    if (u_sink.current == chain || (u_sink.announced && det_chain == chain)) begin
+      return 1'b0;
+    end
+    since = out == 0 ? release_cycle : u_sink.end_cycle[chain][out - 1];
+    if (since < 0 || cycle < since + SNAPSHOT_AGE + 50) begin
+      return 1'b0;
+    end
+    if (out >= int'(counts[chain])) begin
+      deadline = cycle + IDLE_LIMIT;
+      return 1'b1;
+    end
+    next_in = input_done(chain, out);
+    next_in = next_in < 0 ? cycle : next_in;
+    deadline = (since > next_in ? since : next_in) + STATUS_QUIET;
+    return cycle + 100 < deadline;
+  endfunction
+
+  task automatic watch_chain_status();
+    logic [31:0] value;
+    logic [31:0] expected;
+    int chain;
+    int out;
+    int reads;
+    longint deadline;
+
+    chain = 0;
+    reads = 0;
+    while (!u_sink.complete() && errors == 0) begin
+      wait_hclk(STATUS_PERIOD);
+      chain = (chain + 1) % 4;
+      if (!status_settled(chain, out, deadline)) begin
+        continue;
+      end
+      u_ahb.read(CHAIN_STATUS + 12'(4 * chain), value);
+      if (u_sink.pointer[chain] / OUT_BEATS != out || cycle > deadline) begin
+        continue;
+      end
+      reads++;
+      expected = out == 0 ? 32'h0 : status_lines[chain * MAX_ESTIMATES + out - 1];
+      if (value !== expected) begin
+        error($sformatf("CHAIN_STATUS%0d 0x%08h with %0d estimates of the chain out, expected 0x%08h", chain, value,
+                        out, expected));
+      end
+    end
+    $display("note: %0d CHAIN_STATUS reads judged in traffic", reads);
+  endtask
+
+  // Traffic until every expected estimate is out, with the status watchers
+  task automatic watch_traffic(bit core_status);
+    fork
+      wait_outputs();
+      watch_chain_status();
+      if (core_status) begin
+        watch_core_status();
+      end
+    join
+  endtask
+
+  task automatic start_bist(string what, bit measure, logic [35:0] fail_expected = '0);
     u_tap.scan_ir(IR_MBIST_CTRL);
     u_tap.check_dr("MBIST_CTRL before the start", 64'd1, 1, 64'd0);
     u_tap.scan_ir(IR_MBIST_STATUS);
     fork
-      wait_bist_done(what);
+      wait_bist_done(what, fail_expected);
       watch_bist_busy(what, measure);
     join
   endtask
@@ -692,7 +756,8 @@ module csm_tb;
   function automatic void read_case();
     string test_folder;
 
-    test_folder = {"tests/cases/", test_name};
+    // The test mode run plays the vectors of the ahb run
+    test_folder = {"tests/cases/", test_name == "testmode" ? "ahb" : test_name};
     folder = test_folder;
     foreach (counts[c]) counts[c] = '0;
     foreach (config_words[i]) config_words[i] = '0;
@@ -720,6 +785,10 @@ module csm_tb;
     u_source2.load(folder, counts[2]);
     u_source3.load(folder, counts[3]);
     for (int c = 0; c < 4; c++) begin
+      if (counts[c] > 0) begin
+        $readmemh($sformatf("%s/status%0d.mem", folder, c), status_lines, c * MAX_ESTIMATES,
+                  c * MAX_ESTIMATES + int'(counts[c]) - 1);
+      end
       u_sink.load(folder, c, counts[c]);
       for (int e = 0; e < MAX_ESTIMATES; e++) begin
         number_of[c][e] = e;
@@ -907,10 +976,7 @@ module csm_tb;
     u_sink.ready_percent = 100;
     set_gaps(0);
     send_all();
-    fork
-      wait_outputs();
-      watch_core_status();
-    join
+    watch_traffic(1'b1);
 
     // Steady state: the last four estimates of chain 0
     count = counts[0];
@@ -935,10 +1001,7 @@ module csm_tb;
     u_sink.ready_percent = ready_percent;
     set_gaps(gaps);
     send_all();
-    fork
-      wait_outputs();
-      watch_core_status();
-    join
+    watch_traffic(1'b1);
     check_end_registers();
   endtask
 
@@ -954,6 +1017,7 @@ module csm_tb;
     fork
       wait_outputs();
       watch_core_status();
+      watch_chain_status();
       begin
         for (int k = 0; k < 7; k++) begin
           while (u_sink.beats_received() < starts[k] * OUT_BEATS + beats[k] && !u_sink.complete()) begin
@@ -1025,26 +1089,31 @@ module csm_tb;
     for (int e = 0; e < int'(counts[3]); e++) begin
       number_of[3][e] = e + int'(config_words[5]);
     end
-    u_sink.ready_percent = 90;
-    set_gaps(3);
-    for (int c = 0; c < 3; c++) begin
-      set_stop(c, counts[c] * IN_BEATS);
-    end
-    for (int c = 0; c < 3; c++) begin
-      wait_input(c, IN_BEATS + 100);
-    end
-    u_ahb.write(CONTROL, config_words[3] & ~32'h4);
-    u_ahb.write(CONTROL, config_words[3]);
-    u_ahb.write(THRESHOLD, config_words[4]);
-    u_ahb.read_check(CONTROL, config_words[3]);
+    fork
+      watch_chain_status();
+      begin
+        u_sink.ready_percent = 90;
+        set_gaps(3);
+        for (int c = 0; c < 3; c++) begin
+          set_stop(c, counts[c] * IN_BEATS);
+        end
+        for (int c = 0; c < 3; c++) begin
+          wait_input(c, IN_BEATS + 100);
+        end
+        u_ahb.write(CONTROL, config_words[3] & ~32'h4);
+        u_ahb.write(CONTROL, config_words[3]);
+        u_ahb.write(THRESHOLD, config_words[4]);
+        u_ahb.read_check(CONTROL, config_words[3]);
 
-    // Chain 3 starts as soon as the change is in, long before the others
-    // begin estimate 2, so its ACCUMULATE of estimate 2 must wait at the
-    // engine while they finish estimate 1
-    wait_hclk(40);
-    set_stop(3, counts[3] * IN_BEATS);
+        // Chain 3 starts as soon as the change is in, long before the others
+        // begin estimate 2, so its ACCUMULATE of estimate 2 must wait at the
+        // engine while they finish estimate 1
+        wait_hclk(40);
+        set_stop(3, counts[3] * IN_BEATS);
 
-    wait_outputs();
+        wait_outputs();
+      end
+    join
     check_end_registers();
   endtask
 
@@ -1077,6 +1146,7 @@ module csm_tb;
     fork
       wait_outputs();
       watch_core_status();
+      watch_chain_status();
       begin
         wait_input(0, IN_BEATS + 100);
         u_ahb.write(TIMEOUT, LONG_TIMEOUT);
@@ -1130,14 +1200,49 @@ module csm_tb;
     u_tap.scan_ir(IR_MBIST_STATUS);
     u_tap.check_dr("MBIST_STATUS after the level fell", 64'd0, 39, 64'd2);
 
-    u_sink.ready_percent = 90;
-    set_gaps(0);
-    send_all();
-    wait_input(0, 2 * IN_BEATS + 64);
-    start_bist("BIST in traffic", 1'b0);
-    clear_bist_level();
+    // BIST requested while estimate 2 streams in. The sources stop after
+    // estimate 2, so that it is the newest estimate begun, and offer
+    // estimate 3 once the inputs are closed. Estimate 3 must wait for the
+    // run, which clears the valid bit of its tag, last written by estimate 0.
+    fork
+      watch_chain_status();
+      begin
+        u_sink.ready_percent = 90;
+        set_gaps(0);
+        for (int c = 0; c < 4; c++) begin
+          set_stop(c, 3 * IN_BEATS);
+        end
+        u_tap.scan_ir(IR_MBIST_CTRL);
+        wait_input(0, 2 * IN_BEATS + 16);
+        u_tap.check_dr("MBIST_CTRL before the start in traffic", 64'd1, 1, 64'd0);
+        u_tap.scan_ir(IR_MBIST_STATUS);
+        bist_closed_seen = 1'b0;
+        fork
+          wait_bist_done("BIST in traffic");
+          watch_bist_busy("BIST in traffic", 1'b1);
+          begin
+            while (!bist_closed_seen && errors == 0) begin
+              @(posedge clk);
+            end
+            send_all();
+          end
+        join
+        clear_bist_level();
 
-    wait_outputs();
+        for (int c = 0; c < 4; c++) begin
+          if (beats_at_bist[c] != 3 * IN_BEATS) begin
+            error($sformatf("chain %0d had taken %0d input beats when the inputs closed, expected estimates 0 to 2 (%0d)",
+                            c, beats_at_bist[c], 3 * IN_BEATS));
+          end
+          if (first_beat(c, 3) >= 0 && first_beat(c, 3) <= last_closed_read - SNAPSHOT_AGE) begin
+            error($sformatf("chain %0d took estimate 3 at cycle %0d, but CORE_STATUS read at cycle %0d showed the run with the inputs closed",
+                            c, first_beat(c, 3), last_closed_read));
+          end
+        end
+
+        wait_outputs();
+      end
+    join
     check_end_registers();
   endtask
 
@@ -1416,6 +1521,76 @@ module csm_tb;
     core_reset_clears();
   endtask
 
+  // Test mode as in capture, scan_en low. Every SRAM collar is in bypass
+  // with its chip enable low, so March C- must fail on all 36 SRAMs, and the
+  // datapath works on the collars' compressions, of which only the framing
+  // of each estimate is defined. Each reset synchronizer is bypassed, so a
+  // reset acts and ends at the first edge of its clock.
+  task automatic run_testmode();
+    // The TAP takes TMS at the first tck edge after trst_n
+    @(negedge tck);
+    #(DRIVE_DELAY);
+    trst_n = 1'b0;
+    u_tap.steps(1'b1, 2);
+    @(negedge tck);
+    #(DRIVE_DELAY);
+    trst_n = 1'b1;
+    u_tap.tap_tms = 1'b0;
+    @(posedge tck);
+    u_tap.check_dr("IDCODE, Run-Test/Idle taken at the first tck edge after trst_n", 64'd0, 32, 64'(IDCODE));
+
+    // A fabric reset of one hclk edge, with a write in the next cycle
+    u_ahb.write(THRESHOLD, 32'h33);
+    @(posedge hclk);
+    #(DRIVE_DELAY);
+    hresetn = 1'b0;
+    wait_hclk(1);
+    hresetn = 1'b1;
+    u_ahb.push_write(TIMEOUT, TEST_TIMEOUT);
+    u_ahb.execute(1'b1);
+    u_ahb.push_read(TIMEOUT, TEST_TIMEOUT);
+    u_ahb.push_read(THRESHOLD, THRESHOLD_DEFAULT);
+    u_ahb.push_read(CONTROL, CONTROL_DEFAULT);
+    u_ahb.execute();
+
+    start_bist("BIST in test mode", 1'b1, '1);
+    clear_bist_level();
+
+    // One estimate per chain, chain 1 with a framing error
+    u_sink.check_data = 1'b0;
+    inject_framing(1, 0, 200);
+    u_sink.ready_percent = 90;
+    set_gaps(5);
+    send_all();
+    fork
+      wait_outputs();
+      watch_core_status();
+    join
+    wait_snapshot();
+    u_ahb.push_read(TIMEOUTS, 32'h0);
+    u_ahb.push_read(ERRORS, errors_expected);
+    u_ahb.push_read(CORE_STATUS, CORE_IDLE, CORE_STATUS_MASK);
+    u_ahb.push_read(CONFIG_STATUS, 32'h0, 32'h3);
+    u_ahb.execute();
+
+    // A core reset of one clk edge clears every core register
+    @(posedge clk);
+    #(DRIVE_DELAY);
+    rst_n = 1'b0;
+    @(posedge clk);
+    #(DRIVE_DELAY);
+    rst_n = 1'b1;
+    wait_config_back();
+    wait_snapshot();
+    u_ahb.push_read(TIMEOUTS, 32'h0);
+    u_ahb.push_read(ERRORS, 32'h0);
+    for (int c = 0; c < 4; c++) begin
+      u_ahb.push_read(CHAIN_STATUS + 12'(4 * c), 32'h0);
+    end
+    u_ahb.push_read(CORE_STATUS, CORE_IDLE, CORE_STATUS_MASK);
+    u_ahb.execute();
+  endtask
+
   // Watchdog
   realtime watchdog_ns = 100000.0;
 
@@ -1436,6 +1611,7 @@ module csm_tb;
     void'($value$plusargs("offset=%d", offset));
     u_ahb.checking = 1'b1;
 
+    test_mode = test_name == "testmode";
     read_case();
     power_on();
 
@@ -1450,6 +1626,7 @@ module csm_tb;
       "bist": run_bist();
       "resets": run_resets();
       "ahb": run_ahb();
+      "testmode": run_testmode();
       default: error($sformatf("unknown +test=%s", test_name));
     endcase
 

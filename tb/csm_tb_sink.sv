@@ -26,8 +26,10 @@ module csm_tb_sink (
   int lines [4] = '{0, 0, 0, 0};
   int pointer [4] = '{0, 0, 0, 0};
 
-  // Scenario controls
+  // Scenario controls; without check_data only the framing of each
+  // estimate is compared
   bit checking = 1'b0;
+  bit check_data = 1'b1;
   int ready_percent = 100;
   bit ready_hold = 1'b0;
 
@@ -51,10 +53,9 @@ module csm_tb_sink (
   longint log_announce [MAX_LOG];
   longint log_end [MAX_LOG];
 
-  // Per chain: end of each received estimate, newest noise floor
+  // Per chain: end of each received estimate
   longint end_cycle [4][MAX_ESTIMATES];
   int received [4];
-  logic [15:0] last_noise [4];
 
   function automatic void load(string folder, int chain, int estimates);
     string file;
@@ -121,7 +122,7 @@ module csm_tb_sink (
       error($sformatf("chain %0d estimate %0d beat %0d: det_tag expected 0x%02h, got 0x%02h",
                       chain, pointer[chain] / OUT_BEATS, beat, line[277:272], det_tag));
     end
-    if (det_noise !== line[271:256]) begin
+    if (check_data && det_noise !== line[271:256]) begin
       error($sformatf("chain %0d estimate %0d beat %0d: det_noise expected 0x%04h, got 0x%04h",
                       chain, pointer[chain] / OUT_BEATS, beat, line[271:256], det_noise));
     end
@@ -129,7 +130,7 @@ module csm_tb_sink (
       error($sformatf("chain %0d estimate %0d beat %0d: det_last expected %0d, got %0d",
                       chain, pointer[chain] / OUT_BEATS, beat, expected_last, det_last));
     end
-    if (det_data !== line[255:0]) begin
+    if (check_data && det_data !== line[255:0]) begin
       for (int q = 0; q < 8; q++) begin
         if (det_data[32 * q +: 32] !== line[32 * q +: 32]) begin
           error($sformatf("chain %0d estimate %0d beat %0d: det_data bin %0d expected 0x%08h, got 0x%08h",
@@ -166,7 +167,6 @@ module csm_tb_sink (
     end
 
     compare(chain);
-    last_noise[chain] = det_noise;
     pointer[chain]++;
     if (pointer[chain] % OUT_BEATS == 0) begin
       end_cycle[chain][pointer[chain] / OUT_BEATS - 1] = cycle;
@@ -227,7 +227,6 @@ module csm_tb_sink (
     det_ready = 1'b0;
     for (int c = 0; c < 4; c++) begin
       received[c] = 0;
-      last_noise[c] = '0;
       for (int e = 0; e < MAX_ESTIMATES; e++) begin
         end_cycle[c][e] = -1;
       end
