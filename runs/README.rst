@@ -61,3 +61,13 @@ the standard-cell area as placed, without fill and taps.
      - 122,722
      - \-
      - 5,991
+   * - top-02
+     - csm_top
+     - 6608bd0, top RTL being edited
+     - detailed placement
+     - -756
+     - -136,989
+     - \-
+     - \-
+     - \-
+     - 6,111
