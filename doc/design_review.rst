@@ -6,8 +6,8 @@ and had only the requirements and the plan. The plan's review found R1 to R12
 and the wait at the merge (M). A second review of the fixed plan found S1 to
 S6, each fixed in the Rondavel-CSM specification as it now stands. N1 to N5
 were found later by working cases through the specification and the
-Rondavel-CSM interface. N2 is fixed in the specification, and the others
-are open.
+Rondavel-CSM interface. Each is now fixed in the specification and the
+RTL.
 
 Sections named in the fix column are those of the specification unless
 another document is named. The cover column names the bench run (a run of
@@ -234,12 +234,12 @@ are kept in runs/, and a case whose cover has not passed there is open.
        and adds powers of two estimates when the tags agree. Nothing brings
        the count back.
      - major
-     - Not handled. The specification needs a rule that realigns the count,
-       for example that a chain excluded by the timeout while idle counts
-       that estimate as missed. Until then only a mask change that disables
-       and enables the chain realigns it.
-     - Not covered yet, because the silent run keeps chain 3 silent
-       throughout.
+     - ``csm_ingress`` numbers a chain's new estimate with the later of its
+       own next number and the newest number that any partition has begun
+       (Configuration).
+     - Unit test tests/ingress (skips, a double skip, a skip across the
+       wrap, a chain in step never renumbered); not in the top-level bench,
+       whose runs keep every chain in step.
    * - N2
      - Mask 0111, with chain 3 on the same tags as the others. Its commands
        are answered alone with READs of its tag while chains 0 to 2
@@ -248,8 +248,8 @@ are kept in runs/, and a case whose cover has not passed there is open.
        for an excluded chain.
      - minor
      - The order is free, and such a chain's result for that estimate is
-       one of the two (Profile exchange, timeout). The interface's table of
-       requests that meet should carry the same row.
+       one of the two (Profile exchange, timeout; interface, where requests
+       meet).
      - Not covered yet, because the model stops on such a case as
        timing-dependent, so the mask and mismatch runs avoid a shared tag.
    * - N3
@@ -261,11 +261,11 @@ are kept in runs/, and a case whose cover has not passed there is open.
        change numbered just after the wrap applies to estimates already
        started, as in R5.
      - major
-     - Not handled. The specification should compare modulo 256, a number
-       being newer when the difference is 1 to 127.
-     - Not covered yet, because a wrap takes about a million cycles,
-       beyond the bench's time budget. A test of the comparison on its own
-       is the likely cover.
+     - Numbers are compared modulo 256, ``a`` being at or after ``b`` when
+       ``(a - b) mod 256`` is below 128 (Configuration).
+     - Unit test tests/ingress runs 300 estimates a chain through the
+       wrap, with a change numbered 255. The engine's comparison is not
+       tested across the wrap, which is beyond the top-level bench's time.
    * - N4
      - ``fe2_last`` arrives on beat 39. ``sts_framing`` is set, but the
        specification does not say whether the estimate ends there or at
@@ -273,10 +273,10 @@ are kept in runs/, and a case whose cover has not passed there is open.
        ``in_last``, or the reverse, every later estimate of chain 2 starts
        40 beats off and its numbers drift from the others'.
      - minor
-     - Not handled. The specification should fix one rule for both, for
-       example that an estimate is always 256 beats and ``in_last`` only
-       sets the flag.
-     - Not covered yet, because no run sends a wrong ``in_last``.
+     - An estimate is 256 beats by count in the ingress and the partition,
+       and ``fe<c>_last`` only sets the framing error (Configuration).
+     - Bench runs ahb and mismatch (early ``fe<c>_last``), unit test
+       tests/ingress (early, missing and extra last flags).
    * - N5
      - ``rst_n`` falls while a configuration request from ``hclk`` is high.
        The request is still high when the core leaves reset. A core side
@@ -285,9 +285,8 @@ are kept in runs/, and a case whose cover has not passed there is open.
        core's request for its configuration is never served, and every
        ``fe<c>_ready`` stays low.
      - major
-     - Not stated in the specification, which gives this rule for the BIST
-       handshake only. ``csm_cdc`` is written so that each side waits after
-       its own reset until the other has finished the handshake that the
-       reset cut short, and the specification should say so.
-     - Not covered yet, because no run resets the core inside a
-       configuration handshake.
+     - The ``hclk`` side completes the cut cycle once the core side is back
+       at zero and answers the core's reload request with the whole set
+       (Configuration).
+     - Unit test tests/control (core reset in the middle of a transfer);
+       bench run ahb.
