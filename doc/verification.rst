@@ -45,11 +45,21 @@ chain must match what the ports show (an estimate in hand from its first
 input beat to its last output beat) wherever that has been steady for 500
 cycles, longer than a snapshot can be old. A chain whose estimate is on
 ``det`` is not judged, because its partition finishes before the merge
-does. Between two outputs of a chain, where no later estimate of it can
-have begun its output (2,200 cycles after the last beat, against the 2,560
-cycles of ten passes), ``CHAIN_STATUS`` must hold and carry the noise
-floor that went out on ``det_noise``. This reads the register as the
-status of the chain's last estimate out.
+does.
+
+The bench reads ``CHAIN_STATUS`` as the status of the chain's last
+estimate out, and 0 before the first. In every run with traffic except
+config, resets and testmode it reads one chain's register every 12
+``hclk`` cycles, in turn, and compares all 32 bits with the model's status
+of that estimate (``status<c>.mem``). A read is judged only where its
+snapshot surely comes after the chain's last output and before its next
+one can begin. That is from 300 cycles after the last ``det`` beat (or the
+core reset) until 2,200 cycles after both that beat and the last input
+beat of the next estimate, because the next estimate needs its ten passes
+of 256 butterflies, 2,560 cycles, once it is in and the estimate before
+has left. The window includes the time in which the next estimate is in
+its window iterations, so a status that follows the window logic instead
+of the output is seen. The workload run judges about 360 reads.
 
 At the end of each run the bench reads ``TIMEOUTS``, ``ERRORS``,
 ``CORE_STATUS`` (idle), ``CONFIG_STATUS``, ``ID`` and every
@@ -111,9 +121,13 @@ Runs
        BYPASS, an unused code, scans through Pause-IR and Pause-DR), BIST
        at idle with a clean fail map, lasting at least the 2,560 cycles of
        March C-, and no second run when the high level is written again.
-       Then BIST started through the TAP while estimate 2 streams in.
-       Traffic must drain, ``CORE_STATUS`` must show BIST busy with the
-       inputs closed, and estimates 2 and 3 must match the model.
+       Then BIST started through the TAP at about beat 120 of estimate 2.
+       The sources stop after estimate 2 and offer estimate 3 once
+       ``CORE_STATUS`` shows BIST busy with the inputs closed. At that
+       read every chain must have taken estimates 0 to 2 whole, and none
+       may take estimate 3 before the last read that shows the run.
+       Estimate 3 reuses tag 0, so its output matches the model only if
+       the run cleared the valid bit that estimate 0 set.
      - R2, R4, S4
    * - ``+test=resets``
      - A BIST at idle leaves the start level high. Then ``hresetn`` alone
@@ -139,10 +153,113 @@ Runs
        the wrong beat, which must set their framing errors and change
        nothing else.
      - R7, N5
+   * - ``+test=testmode``
+     - ``test_mode`` high and ``scan_en`` low, as in capture. The TAP must
+       take TMS in the first ``tck`` edge after ``trst_n`` rises (IDCODE
+       shifted out with Run-Test/Idle entered on that edge), a fabric reset
+       of one ``hclk`` edge must restore the defaults and take a write in
+       the next cycle, and a core reset of one ``clk`` edge must clear
+       every core register. BIST through the TAP must report all 36 SRAMs
+       failing, because every collar is in bypass with its chip enable
+       low, and last at least 2,560 cycles. One estimate per chain (the
+       ahb vectors, chain 1 with a framing error) must come out whole with
+       its tag, while data and noise are not compared.
+     - none
 
 Findings R8 to R12 are covered by sign-off checks and scripts, not by the
 bench. N4 (framing by count) is covered by the ahb and mismatch runs. N1,
 N2 and N3 are not covered.
+
+Mutants
+-------
+
+``signoff`` draws 30 mutants over every module and 20 more in control
+logic, and the runs above must catch 26 and 14 of them. Every survivor
+gets a better test or, where no test at the ports can see it, the reason
+below. The last run (``--only lock,design,bench,coverage,mutants``) gave
+the figures below, with the mutants numbered as it printed them. The
+twelve runs took about 5 s of simulation together.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+     - bar
+   * - mutants over all modules
+     - 27 of 30 caught, 1 more proved equivalent
+     - 26
+   * - mutants in control logic
+     - 18 of 20 caught, 2 more proved equivalent
+     - 14
+   * - line coverage
+     - 99.6%
+     - 90%
+   * - branch coverage
+     - 98.8%
+     - 90%
+
+Four mutants of the draw over all modules survived the bench before
+these runs were added. They are answered as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - survivor
+     - answer
+   * - 9: ``sts_window_last`` of ``u_chain0`` taken in every cycle
+       instead of at the start of an output
+     - Caught by the ``CHAIN_STATUS`` reads in seven of the eight runs
+       that have them. The register shows the window of the chain's first
+       estimate while that estimate is still in its iterations and nothing
+       is out yet. In the silent run the barrier timeout delays the
+       iterations past the window that the bench judges.
+   * - 11: the start condition inverted in the write-enable logic of the
+       partitions' March sequencers
+     - Not visible at the ports. Where it turns a read cycle of the
+       March into a write, the project's SRAM models still return the old
+       word, and in elements 2 to 5 the element's own write of the same
+       word follows, so a fault-free SRAM passes. What the mutant changes
+       is which faults March C- finds and what the SRAMs hold after it.
+       The bench runs the project's own macro models and cannot make an
+       SRAM faulty, and no output depends on a partition SRAM's contents
+       from before an estimate, since ingest writes all 1,024 positions of
+       a set before the first pass reads it. The bist run's two BISTs, the
+       resets run's and the testmode run's all pass on it, with traffic
+       after each.
+   * - 20: address bit 4 of profile SRAM 2 inverted on the functional leg
+       of its BIST multiplexer
+     - Not visible at the ports. It permutes the words of one SRAM the
+       same way for every functional write and read, so ACCUMULATE and
+       READ agree with each other. The BIST leg is untouched and leaves
+       every word 0 (March C- ends on r0). A word that the functional leg
+       has not written therefore holds 0 at every address alike after a
+       BIST, and is undefined after power-up, so a READ of it cannot show
+       the permutation either. In test mode the collar's compression of
+       the address does reach the datapath, but the specification does
+       not define the compression bit for bit.
+   * - 23: the ``test_mode`` term of the reset of the partitions and input
+       ports stuck at 0, so that in test mode they leave reset three
+       ``clk`` edges after ``rst_n`` rises
+     - Not visible at the ports. After a core reset every
+       ``fe<c>_ready`` stays low until the configuration has come back
+       from ``hclk``, which takes a synchronizer in each direction and
+       longer than three edges. A BIST request that rises just after the
+       reset ends reaches ``bist_start`` through its own synchronizer and
+       the drain, which also takes longer. In a one-off run that the
+       bench does not keep, we swept the release of ``rst_n`` in test
+       mode across the boundary between ``not_run`` and a run, in 250 ps
+       steps from 16 to 20.5 ns after the ``tck`` edge that enters
+       Update-DR, and the design and the mutant gave the same outcome at
+       every step. The testmode run keeps what the
+       specification fixes exactly: the TAP reset and one-edge fabric and
+       core resets.
+
+Two survivors of the control draw are not answered yet: 103, where
+``answer_pass != 0`` is stuck at 1 in the READ permission of
+``csm_exchange``, and 105, where ``!out_valid`` is stuck at 0 in the load
+condition of an input skid buffer.
 
 Reading the results
 -------------------
