@@ -239,7 +239,8 @@ live in ``hclk`` and answer in every state of the core. Core registers
      - ``CHAIN_STATUS<c>``
      - RO
      - [15:0] ``N_I``, [23:16] window first, [31:24] window last, of the
-       chain's last estimate
+       chain's last estimate out; it changes when that estimate's output
+       begins and holds across BIST
      - 0
 
 Core registers are cleared by ``rst_n``. Core status reaches ``hclk`` as a snapshot by toggle handshake, at least

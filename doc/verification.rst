@@ -167,8 +167,10 @@ Runs
      - none
 
 Findings R8 to R12 are covered by sign-off checks and scripts, not by the
-bench. N4 (framing by count) is covered by the ahb and mismatch runs. N1,
-N2 and N3 are not covered.
+bench. N4 (framing by count) is covered by the ahb and mismatch runs. N1 and N3 are covered by the
+unit test tests/ingress rather than by this bench, whose runs keep every
+chain in step and stay far from the wrap of the estimate number. N2 is not
+covered, because the model treats that case as timing-dependent.
 
 Mutants
 -------
