@@ -59,6 +59,9 @@ $(CHAIN_VIEWS)/csm_chain.lef: $(call results,csm_chain)/$(CHAIN_VIEW_SOURCE).odb
 	$(call orfs,csm_chain) CORNER=BC ABSTRACT_SOURCE=$(CHAIN_VIEW_SOURCE) \
 		ABSTRACT_DIR=$(CHAIN_VIEWS) RUN_LOG_NAME_STEM=views_fast \
 		run RUN_SCRIPT=$(CURDIR)/flow/scripts/chain_abstract.tcl
+	$(call orfs,csm_chain) CORNER=TC ABSTRACT_SOURCE=$(CHAIN_VIEW_SOURCE) \
+		ABSTRACT_DIR=$(CHAIN_VIEWS) RUN_LOG_NAME_STEM=views_typical \
+		run RUN_SCRIPT=$(CURDIR)/flow/scripts/chain_abstract.tcl
 
 # Top, on the partition's views
 orfs_top = $(call orfs,csm_top) CHAIN_VIEWS=$(CHAIN_VIEWS) CHAIN_RUN=$(WORK_ROOT)/csm_chain

@@ -15,6 +15,8 @@ file mkdir $::env(ABSTRACT_DIR)
 if { $::env(CORNER) == "WC" } {
   write_abstract_lef -bloat_occupied_layers $::env(ABSTRACT_DIR)/csm_chain.lef
   write_timing_model -library_name csm_chain_slow $::env(ABSTRACT_DIR)/csm_chain_slow.lib
+} elseif { $::env(CORNER) == "TC" } {
+  write_timing_model -library_name csm_chain_typical $::env(ABSTRACT_DIR)/csm_chain_typical.lib
 } else {
   write_timing_model -library_name csm_chain_fast $::env(ABSTRACT_DIR)/csm_chain_fast.lib
 }
