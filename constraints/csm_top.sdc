@@ -39,9 +39,8 @@ set_clock_uncertainty -hold 8 [get_clocks tck]
 set_timing_derate -early 0.95
 set_timing_derate -late 1.05
 
-# The SRAMs have a typical view only, so they take 10% each way
-set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram7_256x32]
-set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram7_256x32]
+# The profile SRAMs have a typical view only, so they take 10% each way.
+# The partitions' SRAMs are inside their timing models.
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram7_256x256]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram7_256x256]
 

@@ -52,9 +52,9 @@ export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
 # Floorplan
 export TOP_EDGE_CHANNEL = 2.16
 export TOP_MIDDLE_CHANNEL = 10.8
-export TOP_SPINE = 112
-export TOP_SRAM_CHANNEL = 10
-export TOP_ENGINE_GAP = 24
+export TOP_SPINE = 140
+export TOP_SRAM_CHANNEL = 6
+export TOP_ENGINE_GAP = 36
 export PRE_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/top_outline.tcl
 export IO_CONSTRAINTS = $(FLOW_SCRIPTS)/top_pins.tcl
 export MACRO_ROWS_HALO_X = 1
@@ -70,4 +70,8 @@ export PLACE_DENSITY = 0.55
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export VT_RECOVER_MARGIN = 30
+# improve_placement takes an SRAM turned on its side for an upright one and
+# leaves cells off the site grid at the edges of the upright outline
+# (4,744 in the first run). detailed_placement alone is legal.
+export ENABLE_DPO = 0
 export POST_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/post_detail_place.tcl

@@ -40,26 +40,60 @@ foreach {number x y orientation} [list 0 $west $north R0 1 $east $north R0 \
     -location [list $x $y] -orientation $orientation
 }
 
-# Profile SRAMs upright in one row across the middle of the spine, pin
-# edges toward the engine between the second and the third
+# Profile SRAMs lie along the spine in two pairs, the north pair with its
+# pin edges down and the south pair with its pin edges up, so that the
+# engine sits in one band between the four pin edges. Lying, an SRAM takes
+# 33.25 um of the spine's horizontal tracks on M2 and M4 instead of 84, and
+# M5 to M7 cross it freely. Read data ends face the middle, where the read
+# select gathers them.
 set srams [by_number $block fakeram7_256x256]
 if { [lsort -integer [dict keys $srams]] != {0 1 2 3} } {
   utl::error FLW 944 "Top macros: profile SRAMs [dict keys $srams], expected 0 to 3."
 }
 set master [[dict get $srams 0] getMaster]
-set sram_width [expr {[$master getWidth] / double($dbu)}]
-set sram_height [expr {[$master getHeight] / double($dbu)}]
-set channel $::env(TOP_SRAM_CHANNEL)
-set row [expr {4 * $sram_width + 2 * $channel + $::env(TOP_ENGINE_GAP)}]
-set left [expr {($die_width - $row) / 2}]
+set sram_length [expr {[$master getHeight] / double($dbu)}]
+set sram_depth [expr {[$master getWidth] / double($dbu)}]
+
+# The engine band is centred between the exchange pin fields of the west
+# and east partitions, which it serves alike
+set field_middles {}
+foreach number {0 1} {
+  set low {}
+  set high {}
+  foreach iterm [[dict get $partitions $number] getITerms] {
+    if { [string match {xp_data*} [[$iterm getMTerm] getName]] } {
+      set box [$iterm getBBox]
+      lappend low [$box xMin]
+      lappend high [$box xMax]
+    }
+  }
+  if { $low == {} } {
+    utl::error FLW 946 "Top macros: no xp_data pins on partition $number."
+  }
+  lappend field_middles [expr {([tcl::mathfunc::min {*}$low] + [tcl::mathfunc::max {*}$high]) / 2.0 / $dbu}]
+}
+set middle [expr {([lindex $field_middles 0] + [lindex $field_middles 1]) / 2}]
+
+set gap $::env(TOP_SRAM_CHANNEL)
+set band $::env(TOP_ENGINE_GAP)
+set west [expr {round(($middle - $gap / 2 - $sram_length) / 0.432) * 0.432}]
+set east [expr {$west + $sram_length + $gap}]
 set spine_middle [expr {$die_height / 2}]
-set y [expr {round(($spine_middle - $sram_height / 2) / 0.048) * 0.048}]
-set x_positions [list $left \
-                   [expr {$left + $sram_width + $channel}] \
-                   [expr {$left + $row - 2 * $sram_width - $channel}] \
-                   [expr {$left + $row - $sram_width}]]
-foreach number {0 1 2 3} orientation {MY MY R0 R0} x $x_positions {
-  place_macro -macro_name [[dict get $srams $number] getName] \
-    -location [list $x $y] -orientation $orientation
+set north [expr {round(($spine_middle + $band / 2) / 0.54) * 0.54}]
+set south [expr {round(($spine_middle - $band / 2 - $sram_depth) / 0.54) * 0.54}]
+
+# Orientation by pin edge and read end: R90 pins down, read data east;
+# MXR90 pins down, read data west; MYR90 pins up, read data east; R270
+# pins up, read data west
+foreach number {0 1 2 3} x [list $west $east $west $east] y [list $north $north $south $south] \
+        orientation {R90 MXR90 MYR90 R270} {
+  set inst [dict get $srams $number]
+  $inst setPlacementStatus PLACED
+  $inst setOrient $orientation
+  $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+  $inst setPlacementStatus LOCKED
   puts "Top macros: profile SRAM $number at [format %.3f $x] [format %.3f $y] $orientation"
 }
+puts "Top macros: engine band [format %.3f [expr {$south + $sram_depth}]] to\
+  [format %.3f $north] um, centred at x [format %.3f $middle] between the exchange pin fields\
+  at [format %.3f [lindex $field_middles 0]] and [format %.3f [lindex $field_middles 1]] um"
