@@ -85,6 +85,17 @@ top-route: chain-views
 top-final: chain-views
 	$(orfs_top) finish
 
+# Top placed timing and global route outside the flow, to judge the
+# floorplan before the clock tree
+.PHONY: top-timing top-global-route
+top-timing:
+	$(orfs_top) REPORT_ODB=3_place.odb RUN_LOG_NAME_STEM=top_timing \
+		run RUN_SCRIPT=$(CURDIR)/flow/scripts/report_place.tcl
+
+top-global-route:
+	$(orfs_top) RUN_LOG_NAME_STEM=top_global_route \
+		run RUN_SCRIPT=$(CURDIR)/flow/scripts/top_global_route.tcl
+
 # Continuous integration: the partition through global placement, held to
 # the floorplan and scan targets
 .PHONY: ci-place
