@@ -182,12 +182,62 @@ M1 to M6, so over it the top has only M7, which is vertical. Every east-west
 top wire therefore runs in the spine, and north-south wires may cross a
 partition on M7.
 
-**Spine height.** The spine's height is set by the wires that cross a
-vertical cut through one of the profile SRAMs (33.25 x 84 um, upright, in a
-row on the spine's centre line). The SRAM blocks M1 to M4, so over its 84 um
-only M6 runs east-west, while the corridors above and below it have M2, M4
-and M6. With the kit's track pitches and the router's 25% derating, a spine
-of height h offers:
+**Spine.** The spine's height is set by the east-west wires that cross a
+vertical cut through it. The worst cut is near the die's middle, between
+the two pairs of partitions, where the through traffic and the engine's
+buses overlap. Counted from the partition's pins and the top's units:
+
+.. list-table::
+   :header-rows: 1
+
+   * - wires across the middle cut
+     - arithmetic
+     - wires
+   * - input streams and configuration of the east pair, from the ingress
+       at the west end
+     - 2 x (137 + 18)
+     - 310
+   * - output streams of the west pair, to the merge at the east end
+     - 2 x 281
+     - 562
+   * - status and BIST of the partitions on the far side of their unit
+     - 2 x 45
+     - 90
+   * - commands of the east pair, to the engine
+     - 2 x 294
+     - 588
+   * - result broadcast, one net a bit to all four partitions
+     - 256 + 16 + 5
+     - 277
+   * - read data of one SRAM pair to the read select, and the write data,
+       address and controls to the other pair
+     - 256 + 256 + 20
+     - 532
+   * - all
+     -
+     - 2,359
+
+The first plan counted about 1,860 here for a top of 15,000 cells. The top
+places at about 47,000 cells (the engine alone about 29,000), and the spine
+of 112 um with the SRAMs upright in a row overflowed at its first global
+route (122,722, half of it around the SRAMs and the engine). The placer
+there also spread the engine over the 190 um of that row, and the worst
+path took about 300 ps of repeaters to cross it.
+
+A profile SRAM (33.25 x 84 um) blocks M1 to M4 and has all its pins on one
+84 um edge. Upright, it takes 84 um of the M2 and M4 tracks at every cut
+through it. We therefore lay the four SRAMs on their side in two pairs,
+the north pair with its pin edges down and the south pair with its pin
+edges up, so that each cut loses 2 x 33.25 = 66.5 um, and the engine sits
+in one band between the four pin edges. The band is centred between the
+exchange pin fields of the west and east partitions (x = 82 and 281 um),
+which it serves alike, and the read data end of every pin edge faces the
+band's middle, where the read select gathers them. M5 to M7 cross the
+SRAMs freely, so the partitions' exchange pins above and below a pair
+reach the band straight down.
+
+With the kit's track pitches and the router's 25% derating, a spine of
+height h offers:
 
 .. list-table::
    :header-rows: 1
@@ -197,57 +247,75 @@ of height h offers:
      - where
    * - M2
      - 7 per 0.27 um row = 25.9
-     - corridors, h - 84
+     - outside the SRAMs
    * - M4
      - 1 / 0.048 = 20.8
-     - corridors, h - 84
+     - outside the SRAMs
    * - M6
      - 1 / 0.064 = 15.6
-     - the whole height, h
+     - the whole height
 
-capacity(h) = 0.75 x (15.6 h + 46.7 (h - 84)) tracks. The demand at the cut
-is about 800 wires of through traffic and about 1,060 of engine buses, 1,860
-in all (estimate). Counted from the interface, the through traffic is up to
-872 wires (the east pair's input streams and configuration, 2 x 155, and the
-west pair's output streams, 2 x 281), or 1,932 in all.
+capacity(h) = 0.75 x (15.6 h + 46.7 (h - b)) tracks, where b is the height
+the SRAMs block at the cut (84 um upright, 66.5 um lying in pairs).
 
 .. list-table::
    :header-rows: 1
 
-   * - spine height
+   * - spine
      - derated tracks
-     - use at 1,860 wires
-     - use at 1,932 wires
-   * - 99 um (the plan before its review)
-     - 1,686
-     - 110%
-     - 115%
-   * - 102.7 um (no spare)
-     - 1,860
-     - 100%
-     - 104%
-   * - 112 um
-     - 2,294
+     - use at 2,359 wires
+   * - 112 um, SRAMs upright (first floorplan)
+     - 2,291
+     - 103%
+   * - 112 um, SRAMs lying in pairs
+     - 2,904
      - 81%
-     - 84%
+   * - 140 um, SRAMs lying in pairs
+     - 4,212
+     - 56%
 
-We take 112 um, which leaves about a fifth of the derated tracks for the
-detours at the SRAMs' pin channels and the partitions' pin fields. That
-makes the corridors 14 um above and below the SRAM row. The cells need
-little of the spine: its 304 x 112 um less the four SRAMs (11,172 um2) is
-about 22,900 um2, against about 2,800 um2 of the top's 15,000 cells after
-15% growth (estimate). The congestion map and overflow of the first top
-floorplan confirm or correct this.
+The cut count leaves out the engine's own local wiring, which uses the
+same M2 and M4 tracks inside the band, and the detours at the partitions'
+pin fields (1,068 pins on 186 um of each edge), where the first route's
+other half of the overflow lay. We take 140 um, which keeps the average
+use near half:
 
-**Die.** Width 2 x 147.7 + 8.5 = 304 um, with an 8.5 um channel between the
-partitions of each pair. The channel between ``u_chain2`` and ``u_chain3``
-carries the clock trunk with its buffers (about 3 um) and those of the 157
-south signals that do not cross a partition on M7 (3.3 um for all of them,
-at 48 derated vertical tracks per um on M3, M5 and M7). Height 2 x 99.4 +
-112 = 310.8 um. The partitions sit against the die edges, since no top wire
-runs along an edge, so no channel is wider than 8.5 um, inside the
-requirement's 12 um. The die is about 304 x 311 um, and its exact outline
-follows the frozen partition size.
+.. list-table::
+   :header-rows: 1
+
+   * - part of the spine, south to north
+     - height
+     - holds
+   * - south corridor
+     - 18.9 um
+     - through traffic, the south pair's pin fields, the AHB slave, TAP
+       and BIST controller near the middle
+   * - south SRAM pair (2, 3)
+     - 33.25 um
+     - pin edges up
+   * - engine band
+     - 35.9 um
+     - the profile engine, its SRAM collars and input hold buffers
+   * - north SRAM pair (0, 1)
+     - 33.25 um
+     - pin edges down
+   * - north corridor
+     - 19.1 um
+     - through traffic, the north pair's pin fields
+
+The band is 2 x 84 + 6 = 174 um long, from x = 94.6 to 268.6 um, and holds
+6,250 um2. The engine placed in it at 3,660 um2 of cells (29,470 of the
+top's 47,137). At the placer's density of 0.55 that needs about 6,650 um2,
+so part of the engine spills into the corridors over and under the SRAMs, as
+the placement picture of top-03 shows. The ingress fills the spine west of
+the SRAMs and the merge the spine east of them, at full height.
+
+**Die.** The partition outline is 188.352 x 126.360 um. Width
+2 x 188.352 + 2 x 2.16 + 10.8 = 391.8 um, with a 10.8 um channel between the
+partitions of each pair for the clock trunk and the south pins. Height
+2 x 126.360 + 2 x 2.16 + 140 = 397.4 um on the row grid, so the die is
+391.8 x 397.4 um. Every channel outside the spine is 10.8 um or less,
+inside the requirement's 12 um.
 
 .. list-table::
    :header-rows: 1
@@ -259,12 +327,12 @@ follows the frozen partition size.
    * - west
      - front end, ``fe0`` to ``fe3``
      - 4 x 137 = 548
-     - within the spine's 112 um, on M4 and M6, 0.2 um apart, with ``fe0`` and
+     - within the spine's 140 um, on M4 and M6, 0.25 um apart, with ``fe0`` and
        ``fe1`` in the north half, ``fe2`` and ``fe3`` in the south half
    * - east
      - detector, ``det_*``
      - 283
-     - within the spine's 112 um, on M4 and M6
+     - within the spine's 140 um, on M4 and M6, 0.48 um apart
    * - south
      - ``clk``, ``rst_n``, AHB-Lite (88), TAP (5), test (62)
      - 157
@@ -285,10 +353,12 @@ Clock
 
 The ``clk`` port is at the middle of the south edge. The trunk runs up the
 channel between ``u_chain2`` and ``u_chain3`` to the centre of the spine,
-155 um, and splits there as an H-tree: 78 um east and west, then 56 um north
+199 um, and splits there as an H-tree: 100 um east and west, then 70 um north
 and south to the four partition clock pins at the middle of each pin edge,
-289 um from the port in all. Branches of the same first level run on to the
-two halves of the spine, whose ends are about 150 um from the centre.
+369 um from the port in all. Branches of the same first level run on to the
+two halves of the spine, whose ends are about 195 um from the centre. The
+first plan had 289 um here, and the difference comes from the partition's
+outline and the taller spine.
 
 Insertion is counted from the ``clk`` port with its driving cell
 (``BUFx4_ASAP7_75t_R``), at SS (0.63 V, 100 C) with the 5% late derate.
@@ -315,8 +385,10 @@ why every figure here is counted derated.
 For the top's share, a plain repeater chain of four ``BUFx12f`` 72 um apart
 (288 um) on wire of 12 ohm and 0.17 fF per um, driven by the port's
 ``BUFx4``, times at 173 ps in OpenSTA at SS with the late derate
-(estimate). The H-tree's branch loads and the balancing take part of the
-52 ps left. Inside a partition the farthest sink is about 73 + 97 = 170 um
+(estimate). Scaled to the 369 um of this die, that is about 222 ps of the
+225 ps, which leaves almost nothing for the H-tree's branch loads and the
+balancing. The first top tree must show whether the split holds or the
+trunk needs a faster wire. Inside a partition the farthest sink is about 73 + 97 = 170 um
 from the clock pin. A similar trunk covers that in about 100 to 130 ps,
 which leaves about 150 ps of the 280 ps for the clustering levels and leaf
 wires (estimate). The first tree of each level replaces both estimates.
