@@ -103,6 +103,7 @@ module csm_profile
   logic stage1_accumulate;
   logic [3:0] stage1_chains;
   logic [3:0] stage1_beat;
+  logic [3:0] stage1_sram;
   logic [5:0] stage1_tag;
   logic [2:0] stage1_avg_shift;
   logic stage2_valid;
@@ -110,8 +111,9 @@ module csm_profile
   logic [3:0] stage2_chains;
   logic [3:0] stage2_beat;
   logic [5:0] stage2_tag;
-  logic [2:0] stage2_avg_shift;
-  logic stage2_old_valid;
+  logic [1:0] stage2_shift;
+  logic stage2_shift_four;
+  logic stage2_shift_none;
   logic [255:0] stage2_old;
   logic [255:0] stage2_mean;
   logic [15:0] stage2_floor;
@@ -119,7 +121,6 @@ module csm_profile
   logic stage3_accumulate;
   logic [3:0] stage3_chains;
   logic [3:0] stage3_beat;
-  logic [15:0] stage3_floor;
 
   logic bist_compare_delayed;
   logic bist_expect_delayed;
@@ -181,26 +182,22 @@ module csm_profile
   logic [5:0] read_tag;
   logic read_now;
   logic [255:0] stage2_mean_next;
+  logic [255:0] stage2_old_next;
   logic [15:0] stage2_floor_next;
-  logic [255:0] averaged;
+  logic [2:0] step_shift;
+  logic stage2_floor_load;
+  logic [255:0] blended;
   logic same_tags;
   logic uncontended;
   logic stage2_clock;
   logic stage3_clock;
+  logic floor_clock;
   logic answer_clock;
 
   function automatic logic newer(input logic [7:0] a, input logic [7:0] b);
     logic [7:0] difference;
     difference = a - b;
     return (difference != 8'd0) && (difference < 8'd128);
-  endfunction
-
-  function automatic logic [15:0] average(input logic [15:0] old, input logic [15:0] mean, input logic [2:0] shift);
-    logic signed [16:0] difference;
-    logic signed [16:0] step;
-    difference = {1'b0, mean} - {1'b0, old};
-    step = difference >>> shift;
-    return 16'({1'b0, old} + step);
   endfunction
 
   // Command registers
@@ -574,13 +571,25 @@ module csm_profile
       stage1_chains[c] <= close ? took_part[c] : (prepared_chain == 2'(c));
     end
     stage1_beat <= prepared_beat;
+    for (int k = 0; k < 4; k++) begin
+      stage1_sram[k] <= prepared_beat[1:0] == 2'(k);
+    end
     stage1_tag <= prepared_tag;
     stage1_avg_shift <= target_avg_shift;
   end
 
-  // Stage 2: read data and the mean of the chains that took part, summed
-  // from the command registers, which hold until this edge. The four
-  // powers pass two carry-save levels, so one carry-propagate adder remains.
+  // Read data, selected by a one-hot register
+  always_comb begin
+    stage2_old_next = '0;
+    for (int k = 0; k < 4; k++) begin
+      stage2_old_next = stage2_old_next | (sram_rdata[k] & {256{stage1_sram[k]}});
+    end
+  end
+
+  // Stage 2: the mean of the chains that took part, summed from the command
+  // registers, which hold until this edge. The four powers pass two
+  // carry-save levels, so one carry-propagate adder remains. The sum of four
+  // 16-bit powers is below 2^18, so the mean needs no saturation.
   function automatic logic [15:0] mean_of_four(input logic [3:0][15:0] value, input logic [3:0] chains);
     logic [3:0][17:0] term;
     logic [17:0] save_first;
@@ -607,7 +616,10 @@ module csm_profile
     end
   end
 
-  assign stage2_floor_next = mean_of_four(command_noise, stage1_chains);
+  // Shift for stage 3. A first write takes a shift of 0, which writes the
+  // mean, and a solo READ clears the shifted difference, which answers the
+  // read word unchanged.
+  assign step_shift = profile_valid[stage1_tag] ? stage1_avg_shift : 3'd0;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -630,17 +642,51 @@ module csm_profile
     stage2_chains <= stage1_chains;
     stage2_beat <= stage1_beat;
     stage2_tag <= stage1_tag;
-    stage2_avg_shift <= stage1_avg_shift;
-    stage2_old_valid <= profile_valid[stage1_tag];
-    stage2_old <= sram_rdata[stage1_beat[1:0]];
+    stage2_shift <= step_shift[1:0];
+    stage2_shift_four <= stage1_accumulate & step_shift[2];
+    stage2_shift_none <= stage1_accumulate & !step_shift[2];
+    stage2_old <= stage2_old_next;
     stage2_mean <= stage2_mean_next;
+  end
+
+  // Floor register, loaded by beat 0 of an ACCUMULATE. Another beat 0 can
+  // close only after 16 beats or after every participant has been excluded
+  // by a later command, at least three cycles on, so the value holds until
+  // its own answer has taken it.
+  assign stage2_floor_next = mean_of_four(command_noise, stage1_chains);
+  assign stage2_floor_load = stage1_valid & stage1_accumulate & (stage1_beat == 4'd0);
+
+  csm_clock_gate u_floor_gate (
+    .clk(clk),
+    .enable(stage2_floor_load),
+    .scan_en(scan_en),
+    .gclk(floor_clock)
+  );
+
+  always_ff @(posedge floor_clock) begin
     stage2_floor <= stage2_floor_next;
   end
 
-  // Stage 3: averaged word, the SRAM write data
+  // Stage 3: averaged word, the SRAM write data. shift_four and shift_none
+  // choose the last shifter step, and both low clear it. The result lies
+  // between old and mean, so the 16-bit sum cannot wrap.
+  function automatic logic [15:0] blend(input logic [15:0] old, input logic [15:0] mean, input logic [1:0] shift,
+                                        input logic shift_four, input logic shift_none);
+    logic [16:0] difference;
+    logic [16:0] shift_one;
+    logic [16:0] shift_two;
+    logic [16:0] step;
+    difference = {1'b0, mean} - {1'b0, old};
+    shift_one = shift[0] ? {difference[16], difference[16:1]} : difference;
+    shift_two = shift[1] ? {{2{shift_one[16]}}, shift_one[16:2]} : shift_one;
+    step = ({{4{shift_two[16]}}, shift_two[16:4]} & {17{shift_four}}) | (shift_two & {17{shift_none}});
+    return old + step[15:0];
+  endfunction
+
   always_comb begin
     for (int i = 0; i < 16; i++) begin
-      averaged[16 * i +: 16] = average(stage2_old[16 * i +: 16], stage2_mean[16 * i +: 16], stage2_avg_shift);
+      blended[16 * i +: 16] = blend(stage2_old[16 * i +: 16], stage2_mean[16 * i +: 16], stage2_shift,
+                                    stage2_shift_four, stage2_shift_none);
     end
   end
 
@@ -664,14 +710,7 @@ module csm_profile
   always_ff @(posedge stage3_clock) begin
     stage3_chains <= stage2_chains;
     stage3_beat <= stage2_beat;
-    stage3_floor <= stage2_floor;
-    if (!stage2_accumulate) begin
-      sram_wdata <= stage2_old;
-    end else if (stage2_old_valid) begin
-      sram_wdata <= averaged;
-    end else begin
-      sram_wdata <= stage2_mean;
-    end
+    sram_wdata <= blended;
   end
 
   // Answer registers
@@ -682,7 +721,7 @@ module csm_profile
     end else begin
       xc_valid <= stage3_valid ? stage3_chains : 4'd0;
       if (stage3_valid && stage3_accumulate && stage3_beat == 4'd0) begin
-        xc_noise <= stage3_floor;
+        xc_noise <= stage2_floor;
       end
     end
   end
@@ -734,6 +773,9 @@ module csm_profile
     & ((present & command_new) != 4'd0) & quiet;
 
   assert property (@(posedge clk) disable iff (!rst_n) uncontended |-> close);
+
+  assert property (@(posedge clk) disable iff (!rst_n)
+    stage2_floor_load |-> !(stage2_valid && stage2_accumulate && stage2_beat == 4'd0));
 
   assert property (@(posedge clk) disable iff (!rst_n)
     $past(close, 4) && $past(rst_n, 1) && $past(rst_n, 2) && $past(rst_n, 3) && $past(rst_n, 4)

@@ -460,16 +460,25 @@ module csm_profile_tb;
     estimate(14, 4'hf, 4'hf, tags, 0, now, 2, 6);
     drain("second barrier");
 
-    if (six_cycle_answers != 2 * 16 * 4) begin
+    // Shifts 4 to 7 on the same tag, so the by-4 step of the averaging
+    // shifter carries both signs of mean - old
+    for (int shift = 4; shift < 8; shift++) begin
+      start_estimate(4'hf, 11 + shift, 4'hf, shift, 1024);
+      now = '{cycle + 2, cycle + 2, cycle + 2, cycle + 2};
+      estimate(11 + shift, 4'hf, 4'hf, tags, shift, now, 2, 6);
+      drain($sformatf("shift %0d", shift));
+    end
+
+    if (six_cycle_answers != 6 * 16 * 4) begin
       $display("ERROR: only %0d answers were checked at six cycles", six_cycle_answers);
       errors++;
     end
-    if (answers != 16 * 4 * 3 + 16 * 3 + 16 * 4 + 16 * 4 + 16 * 3 + 2 + 16 * 3 + 16 * 4 + 16 * 4) begin
+    if (answers != 16 * 4 * 3 + 16 * 3 + 16 * 4 + 16 * 4 + 16 * 3 + 2 + 16 * 3 + 16 * 4 + 16 * 4 + 4 * 16 * 4) begin
       $display("ERROR: %0d answers", answers);
       errors++;
     end
-    if (uncontended_closes < 2 * 16) begin
-      $display("ERROR: %0d uncontended barriers, want at least %0d", uncontended_closes, 2 * 16);
+    if (uncontended_closes < 6 * 16) begin
+      $display("ERROR: %0d uncontended barriers, want at least %0d", uncontended_closes, 6 * 16);
       errors++;
     end
     $display("%0d answers, %0d at six cycles, %0d uncontended barriers, %0d timeouts, tag errors %b",
