@@ -675,12 +675,12 @@ module csm_profile
     logic [16:0] difference;
     logic [16:0] shift_one;
     logic [16:0] shift_two;
-    logic [16:0] step;
+    logic [15:0] step;
     difference = {1'b0, mean} - {1'b0, old};
     shift_one = shift[0] ? {difference[16], difference[16:1]} : difference;
     shift_two = shift[1] ? {{2{shift_one[16]}}, shift_one[16:2]} : shift_one;
-    step = ({{4{shift_two[16]}}, shift_two[16:4]} & {17{shift_four}}) | (shift_two & {17{shift_none}});
-    return old + step[15:0];
+    step = ({{4{shift_two[16]}}, shift_two[15:4]} & {16{shift_four}}) | (shift_two[15:0] & {16{shift_none}});
+    return old + step;
   endfunction
 
   always_comb begin
