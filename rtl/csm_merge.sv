@@ -64,6 +64,7 @@ module csm_merge (
       waiting <= '0;
       out_ready <= '0;
       det_valid <= 1'b0;
+      det_last <= 1'b0;
     end else begin
       sending <= sending_next;
       chain <= chain_next;
@@ -75,6 +76,9 @@ module csm_merge (
         out_ready[c] <= sending_next & (chain_next == 2'(c)) & !det_valid_next;
       end
       det_valid <= det_valid_next;
+      if (take) begin
+        det_last <= out_last[chain];
+      end
     end
   end
 
@@ -88,7 +92,6 @@ module csm_merge (
 
   always_ff @(posedge det_clock) begin
     det_data <= out_data[chain];
-    det_last <= out_last[chain];
     det_chain <= chain;
     det_tag <= out_tag[chain];
     det_noise <= out_noise[chain];
