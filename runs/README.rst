@@ -71,3 +71,13 @@ the standard-cell area as placed, without fill and taps.
      - \-
      - \-
      - 6,111
+   * - top-03
+     - csm_top
+     - 676ce18, RTL of 3cfa41d
+     - detailed placement, global route of 20 rounds
+     - -210.5
+     - -38,909
+     - \-
+     - 4,366
+     - \-
+     - 6,071
