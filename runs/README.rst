@@ -81,3 +81,13 @@ the standard-cell area as placed, without fill and taps.
      - 4,366
      - \-
      - 6,071
+   * - top-04
+     - csm_top
+     - 1e94312, RTL of 3ef5d2c
+     - detailed placement
+     - -139.9
+     - -13,283
+     - \-
+     - \-
+     - \-
+     - 5,797
