@@ -37,10 +37,12 @@ The derivation is in the floorplan document's top section. In short:
   the pairs, which puts the middle cut at about 56% of its derated tracks.
   The die grows from 391.8 x 369.4 to 391.8 x 397.4 um.
 * The SRAMs' M4 supply bars run north-south once the SRAM is turned, under
-  the M5 straps, so the grid joins them from the M6 straps (872 via
-  stacks a rail on each SRAM).
-* ``improve_placement`` takes a turned SRAM for an upright one and left
-  4,744 cells off the site grid at the edges of the upright outline::
+  the M5 straps, so the grid joins them from the M6 straps (872 VDD and
+  880 VSS via stacks on SRAM 0, the one counted).
+* ``improve_placement`` left 4,744 cells off the site grid, many of them
+  against the edge that a turned SRAM would have if it stood upright
+  (x = 217.86 um for SRAM 1), so it appears to take the SRAM for an
+  upright one::
 
      [INFO DPL-0314] Found 4744 site alignment problems.
      [ERROR DPL-0033] detailed placement checks failed.
