@@ -70,8 +70,8 @@ export PLACE_DENSITY = 0.55
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export VT_RECOVER_MARGIN = 30
-# improve_placement takes an SRAM turned on its side for an upright one and
-# leaves cells off the site grid at the edges of the upright outline
-# (4,744 in the first run). detailed_placement alone is legal.
+# improve_placement left 4,744 cells off the site grid, many against the
+# edge that a turned SRAM would have upright, so it appears to take the SRAM
+# for an upright one. detailed_placement alone is legal.
 export ENABLE_DPO = 0
 export POST_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/post_detail_place.tcl
