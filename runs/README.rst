@@ -84,10 +84,10 @@ the standard-cell area as placed, without fill and taps.
    * - top-04
      - csm_top
      - 1e94312, RTL of 3ef5d2c
-     - detailed placement
+     - detailed placement, global route of 3 rounds
      - -139.9
      - -13,283
      - \-
-     - \-
+     - 6,168
      - \-
      - 5,797

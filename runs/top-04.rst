@@ -4,9 +4,9 @@ top-04: the rewritten profile engine on the new spine
 The top ran again from synthesis through detailed placement with the
 scripts of top-03 (commit 1e94312) and the top RTL of commit 3ef5d2c, in
 which the profile engine has one averaging datapath for every answer and
-a one-hot read select. The partition views are those of chain-03. Global
-routing was not run, because at this size 20 rounds took 56 minutes in
-top-03.
+a one-hot read select. The partition views are those of chain-03. The
+global route that followed had 3 rip-up rounds only, because at this size
+20 rounds took 56 minutes in top-03.
 
 ::
 
@@ -71,7 +71,19 @@ placed timing.
 
 The picture (top-04-place.png) looks like top-03's, with a smaller engine.
 
+The global route (``make top-global-route TOP_GRT_ROUNDS=3``)::
+
+   Total 7875145  1978401  25.12%  19 / 18 / 6168
+   Global route: 143 s, 3 rounds at most
+   worst slack max -248.1
+   tns max -35860.4
+
+Its overflow, 6,168 after 3 rounds against 4,366 for top-03 after 20,
+lies where top-03's did: 5,264 of it between x = 140 and 220 um and
+y = 220 and 300 um, at the north pin edge over SRAMs 0 and 1. The slack
+after this route was not analysed further.
+
 Open: the placed WNS is 95 ps short of the -45 ps goal, in the engine's
-and the BIST controller's fanout and logic depth, and the global route of
-this netlist, the remaining overflow of top-03 at the north pin edge, the
-clock tree and routing are not run.
+and the BIST controller's fanout and logic depth. The overflow at the north
+pin edge is not fixed, and a full global route, the clock tree and routing
+of this netlist are not run.
