@@ -79,7 +79,7 @@ The global route (``make top-global-route TOP_GRT_ROUNDS=3``)::
    tns max -35860.4
 
 Its overflow, 6,168 after 3 rounds against 4,366 for top-03 after 20,
-lies where top-03's did: 5,264 of it between x = 140 and 220 um and
+lies where top-03's did: 5,493 of it between x = 120 and 240 um and
 y = 220 and 300 um, at the north pin edge over SRAMs 0 and 1. The slack
 after this route was not analysed further.
 
