@@ -91,3 +91,13 @@ the standard-cell area as placed, without fill and taps.
      - 6,168
      - \-
      - 5,797
+   * - chain-size
+     - csm_chain
+     - b25b4b3
+     - synthesis trials (mapping options), one to global placement
+     - -182 (full-adder map, global placement)
+     - -36,416
+     - \-
+     - \-
+     - \-
+     - 7,850 (reference)
