@@ -116,3 +116,18 @@ test-check-floorplan:
 
 # Measurements and simulations
 include mk/measure.mk
+
+# Partition back end: global route alone, to judge congestion and timing
+# before detailed routing, and the views for the top from the routed
+# database, one corner a session
+.PHONY: chain-grt chain-views-final
+chain-grt:
+	$(call orfs,csm_chain) grt
+
+chain-views-final: chain-final
+	$(call orfs,csm_chain) CORNER=WC ABSTRACT_DIR=$(CHAIN_VIEWS) RUN_LOG_NAME_STEM=views_final_slow \
+		run RUN_SCRIPT=$(CURDIR)/flow/scripts/chain_views.tcl
+	$(call orfs,csm_chain) CORNER=BC ABSTRACT_DIR=$(CHAIN_VIEWS) RUN_LOG_NAME_STEM=views_final_fast \
+		run RUN_SCRIPT=$(CURDIR)/flow/scripts/chain_views.tcl
+	$(call orfs,csm_chain) CORNER=TC ABSTRACT_DIR=$(CHAIN_VIEWS) RUN_LOG_NAME_STEM=views_final_typical \
+		run RUN_SCRIPT=$(CURDIR)/flow/scripts/chain_views.tcl

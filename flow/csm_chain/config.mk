@@ -62,3 +62,46 @@ export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export VT_RECOVER_MARGIN = 30
 export POST_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/post_detail_place.tcl
+
+# Clock tree, routing and finishing
+
+# From the tree on, repair sees the slow and the fast corner. Placement
+# above keeps the slow corner alone, and so do the views, one corner a
+# session, so only the stages from the tree on take the pair.
+ifneq ($(filter cts grt route finish do-cts do-grt do-route do-finish do-4% do-5% do-6%,$(MAKECMDGOALS)),)
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+endif
+
+# Repair margins. In the first routed run, detailed routing took 22 ps of
+# setup and 6.5 ps of hold from global route's figures, and flat timing
+# of the block reads hold 4 to 6 ps worse than the partition alone.
+export SETUP_SLACK_MARGIN = 25
+export HOLD_SLACK_MARGIN = 12
+
+# Own tree, then the SDC again for budgets against the built tree
+export CHAIN_SDC = $(PROJECT_DIR)/constraints/csm_chain.sdc
+export PRE_CTS_TCL = $(FLOW_SCRIPTS)/chain_cts_pre.tcl
+export POST_CTS_TCL = $(FLOW_SCRIPTS)/chain_cts_post.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export CHAIN_CLOCK_LEAF = 24
+export CHAIN_CLOCK_FANOUT = 10
+export CHAIN_CLOCK_REGION = 600
+export CHAIN_CLOCK_MIDDLE = BUFx16f_ASAP7_75t_L
+export CHAIN_CLOCK_TRUNK = 3
+export CHAIN_CLOCK_ROOTS = 3
+export CHAIN_CLOCK_PAD_PS = 22
+export CHAIN_CLOCK_PAD_ROUNDS = 8
+export CHAIN_SRAM_NEIGHBOURHOOD = 50
+
+# SRAM clocks lead their registers, inside the floorplan's 40 ps, to take
+# most of the 50 ps hold of the SRAM inputs
+export CHAIN_SRAM_LEAD_PS = 25
+
+# Chain-end lockup latches take the falling edge, about 25 ps after the
+# rising one, and are port registers
+export CHAIN_LATCH_LEAD_PS = 25
+
+# Final report with each corner on its own parasitics
+export POST_FINAL_REPORT_TCL = $(FLOW_SCRIPTS)/chain_final_report.tcl

@@ -1,0 +1,24 @@
+# Partition views for the top from the routed database, at the one corner
+# loaded: LEF, and Liberty on extracted parasitics
+
+source $::env(SCRIPTS_DIR)/util.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(RESULTS_DIR)/6_final.odb
+
+# No port drivers here: write_timing_model would count the clock port's
+# driving cell into every arc.
+set ::csm_mode views
+set ::clock_tree_built 1
+read_sdc $::env(CHAIN_SDC)
+read_spef $::env(RESULTS_DIR)/6_final.spef
+set_propagated_clock [all_clocks]
+
+file mkdir $::env(ABSTRACT_DIR)
+if { $::env(CORNER) == "WC" } {
+  write_abstract_lef -bloat_occupied_layers $::env(ABSTRACT_DIR)/csm_chain.lef
+  write_timing_model -library_name csm_chain_slow $::env(ABSTRACT_DIR)/csm_chain_slow.lib
+} elseif { $::env(CORNER) == "TC" } {
+  write_timing_model -library_name csm_chain_typical $::env(ABSTRACT_DIR)/csm_chain_typical.lib
+} else {
+  write_timing_model -library_name csm_chain_fast $::env(ABSTRACT_DIR)/csm_chain_fast.lib
+}
