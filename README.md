@@ -1,86 +1,97 @@
 # Rondavel-CSM
 
-Rondavel-CSM is the channel smoother of a 4x4 Wi-Fi 7 access-point receiver, built in ASAP7 for 1.1 GHz at SS. Four identical partitions, one per receive chain, each extend an LTF channel estimate across its guard and DC tones, transform it to the delay domain, window it with Wiener weights from a power-delay profile that the top combines across the chains, and transform it back. The top also merges the four outputs for the MIMO detector and holds the AHB-Lite registers, the TAP, and the full scan and memory BIST that the test group needs.
+Rondavel-CSM is the channel smoother of a 4x4 Wi-Fi 7 access-point receiver, built in ASAP7 for 1.1 GHz (909 ps) at SS, 0.63 V, 100 C. Four identical hardened partitions (`csm_chain`), one per receive chain, extend each LTF channel estimate across its guard and DC tones, transform it to the delay domain, window it with Wiener weights from a power-delay profile that the top combines across the chains, and transform it back. The top (`csm_top`) keeps the profiles in four 256x256 SRAMs, merges the four outputs for the MIMO detector and holds the AHB-Lite registers, the TAP and the memory BIST controller, with full scan on every flop.
 
-*Layout picture: runs/csm_chain_placed.png, the placed partition (to come).*
+![Placed partition csm_chain: the eight SRAMs along the north edge, the butterfly in the middle, the stream and exchange logic along the pin edge](runs/chain-03-place.png)
 
-## Targets
+**The design is not signed off.** The partition has had one complete `signoff` run: 20 checks passed, 8 failed, most by small margins, and 6 had nothing to judge (runs/chain-04.rst). The top is placed but has no clock tree, routing or sign-off run yet. The bench and mutant figures come from the CI run of commit 3be1b73, the coverage figures from commit 2949815. The figures of the flow come from the runs named in each row, whose records give the commit they ran on.
+
+## Targets and results
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock `clk` at SS, 0.63 V, 100 C, 5% OCV, in func, capture and bist | 909 ps (1.1 GHz) | not yet measured | none yet |
-| fabric clock `hclk`, TAP clock `tck` | 2.5 ns, 20 ns | not yet measured | none yet |
-| scan shift clock | 10 ns (100 MHz) | not yet measured | none yet |
-| setup and hold slack, every mode, SS and FF | at least 0 | not yet measured | none yet |
-| clock uncertainty | setup 3% of the period, hold 8 ps | not yet measured | none yet |
-| front-end ports, west edge | 410 ps in and out | not yet measured | none yet |
-| detector ports, east edge | 455 ps in and out | not yet measured | none yet |
-| AHB-Lite ports, south edge | 1.25 ns in, 1.1 ns out | not yet measured | none yet |
-| TAP ports, south edge | 8 ns in and out | not yet measured | none yet |
-| every port in shift | 4 ns in and out | not yet measured | none yet |
-| clock insertion to any flop or macro, flat | at most 595 ps | not yet measured | none yet |
-| clock skew, flat | at most 100 ps | not yet measured | none yet |
-| hold buffers, each level | under 10% of cell area | not yet measured | none yet |
-| SLVT cells, each level | at most 28% of cells | not yet measured | none yet |
-| scan chains | at most 1,000 flops, lengths within 5% at each level | not yet measured | none yet |
-| partition outline | 1:1.5 at 54% utilization, M1 to M6, pins on the long edge facing the spine | not yet measured | none yet |
-| top channels and layers | at most 12 um, signals on M1 to M7, M8 and M9 for power | not yet measured | none yet |
-| static IR drop at 1.25 times the workload's power | under 3% per rail (0.5% partition and 1.8% top at the workload) | not yet measured | none yet |
-| cells as placed | about 26,000 a partition, 15,000 at the top, 119,000 in all | not yet measured | none yet |
-| throughput | at most 4,400 cycles an estimate at four FFT lanes | not yet measured | none yet |
-| profile exchange without contention | at most 8 cycles | not yet measured | none yet |
-| scan shift simulation through every chain, final netlist | passes | not yet measured | none yet |
-| BIST pass of all 36 SRAMs read through the TAP, final netlist | passes | not yet measured | none yet |
-| sign-off, every level, all four modes | SIGNOFF PASS | not yet measured | none yet |
+| throughput at four FFT lanes | at most 4,400 cycles an estimate | 4,116 cycles (`bench_estimate_cycles`, `fft_lanes` 4) | bench run workload |
+| profile exchange without contention | at most 8 cycles | 6 cycles, held by an assertion in `csm_profile` | bench, unit test tests/profile |
+| testbench on the RTL | every run passes | 12 of 12 runs, 5 s | `signoff --only bench` |
+| mutants | 85% of 30, 70% of 20 in control | 27 of 30, 18 of 20; the survivors and why no port-level test sees them are in doc/verification.rst | `signoff --only mutants` |
+| coverage | 90% of lines and branches | 99.6% lines, 98.8% branches | `signoff --only coverage` |
+| `clk` setup at SS with 5% OCV, partition | slack at least 0 (placement target -45 ps) | -39.1 ps after placement (estimate: placement parasitics) | runs/chain-03.rst |
+| `clk` setup at SS with 5% OCV, top | slack at least 0 (placement target -45 ps) | -139.9 ps after placement (estimate: placed partition views) | runs/top-04.rst |
+| setup and hold, every mode, SS and FF, extracted, partition | slack at least 0 | setup -22.0 ps (8 endpoints), hold -0.5 ps (5 endpoints) | runs/chain-04.rst |
+| setup and hold, every mode, SS and FF, extracted, top | slack at least 0 | not measured: the top is not routed | |
+| port budgets (front end 410 ps, detector 455 ps, AHB 1.25/1.1 ns, TAP 8 ns, 4 ns in shift) | as the specification | in the SDC of every mode; `signoff --early` passes both levels | CI |
+| clock insertion to any flop or macro, flat | at most 595 ps | partition alone 270.5 ps from its pin (budget 280 ps); flat not measured, no top tree yet | runs/chain-04.rst |
+| clock skew, flat | at most 100 ps | partition alone 62.9 ps (sign-off's figure); flat not measured | runs/chain-04.rst |
+| hold buffers, each level | under 10% of cell area | partition 1.5% (129 um2); top not measured | runs/chain-04.rst |
+| SLVT cells, each level | at most 28% | 11.4% partition, 9.8% top, after placement | runs/chain-03.rst, runs/top-04.rst |
+| scan chains | at most 1,000 flops, within 5% at each level | partition 6 of 910 to 911; top 30 of 911 to 921 | runs/chain-03.rst, runs/top-04.rst |
+| partition outline | 1:1.5 at 54% on the final database, M1 to M6, pins on the long edge | 186.6 x 124.4 um core, 49.1% after placement, pins on the south edge | runs/chain-03.rst |
+| top channels and layers | at most 12 um, M1 to M7 for signals | 2.2 um at the die edges, 10.8 um between partitions; global-route overflow 6,168 (3 rounds), not routed | runs/top-04.rst |
+| cells as placed | about 26,000 a partition, 15,000 top, 119,000 in all | 68,118 a partition, 44,076 top, 316,548 in all | runs/chain-size.rst, runs/top-04.rst |
+| static IR drop at 1.25 times the workload's power | under 3% (0.5% partition, 1.8% top at the workload) | not measured: the partition's check could not count 355 clock cells left off the supply nets | runs/chain-04.rst |
+| scan shift simulation through every chain, final netlist | passes | passes on the placed partition (6 chains); final netlist not yet | `make measure-scan` |
+| BIST of all 36 SRAMs through the TAP, final netlist | passes | passes on the RTL through the TAP (bench runs bist and testmode); final netlist not yet | bench |
+| sign-off, every level, all four modes | SIGNOFF PASS | partition SIGNOFF FAIL, 20 checks pass (DRC, LVS, equivalence with synthesis, gate-level bench, crossings, power among them) and 8 fail; top not run | runs/chain-04.rst |
 
 ## Status
 
-The design is not signed off. Nothing is closed yet. Open:
+Closed:
 
-- RTL, reference model and testbench
-- synthesis, floorplan, power grid, placement, clock tree, routing and ECO scripts for both levels
-- sign-off of the partition and the top, and the project's own scripts (scan shift simulation, four-state reset simulation, flat timing, floorplan and scan targets)
-- hand-off views
-- N1, N3, N4 and N5 of the design review, which need changes to the specification
+- Specification, interface, floorplan plan and design review (doc/), with every finding of the plan's review (R1 to R12), the six cases of the second review (S1 to S6) and five found later (N1 to N5) fixed and covered.
+- Bit-exact Python reference model and the twelve-run self-checking testbench, which pass on the full RTL with mutants and coverage above their bars.
+- Full-size RTL of both levels, at four FFT lanes (runs/chain-size.rst gives the count behind that choice).
+- Synthesis, scan swap and placement-ordered stitching with lockup latches, floorplans written by query, power grids to M6 (partition) and M9 (top), and placement of both levels.
+- A first pass of the partition through its own clock tree, routing and GDS, with DRC and LVS clean in sign-off (runs/chain-04.rst).
+- CI (`bash .ci/run`): model tests, `signoff run --only lock,design,bench,mutants`, the partition through placement with its placed-database and floorplan checks, the top's synthesis, and `signoff run --early` on both levels.
+
+Open (signoff/pending lists each miss with its figure):
+
+- Partition sign-off: setup -22.0 ps and hold -0.5 ps after extraction, 710 supply pins of clock cells that the tree added after the last `global_connect` (which also stops the IR check), 4 unread `xc_beat` inputs, the six `scan_out` ports without a buffer in that run, one chain-end latch 0.4 ps over the port-skew bar, RTL equivalence on 68 registers (the layout ran on an older RTL than the one signed off), and the missing runs/signoff.csv row.
+- The top: placed WNS -139.9 ps (the profile engine's fan-out and depth, and the BIST select of the four profile SRAMs), global-route overflow 6,168 at the north pin edge over two profile SRAMs, then clock tree, routing and sign-off.
+- Cell counts are 2.6 times the plan for a partition and 2.9 times for the top (runs/chain-size.rst, runs/top-04.rst). The sign-off size check (1.5 times the specification's 52,000 and 30,000 synthesized cells) is met at both levels.
+- Flat timing, the final-netlist scan shift and BIST simulations, `make signoff` and the hand-off views. The scan shift simulation passes on the placed partition and the four-state reset simulation on the RTL.
 
 ## Tools
 
 | tool | used for |
 |---|---|
-| `signoff` | sign-off of each level (only SIGNOFF PASS is signed off) |
-| OpenROAD-flow-scripts, with OpenROAD and OpenSTA, and its ASAP7 kit | floorplan to GDS, timing |
-| Yosys 0.69, with read_slang | synthesis |
-| Verilator 5 | testbench on RTL and netlists |
+| `signoff` | sign-off of each level; only SIGNOFF PASS is signed off |
+| OpenROAD-flow-scripts with OpenROAD and OpenSTA, and its ASAP7 platform | floorplan to GDS, timing |
+| Yosys with read_slang | synthesis |
+| Verilator 5 | testbench, unit tests, scan shift simulation |
 | Icarus Verilog 13 | four-state reset simulation |
-| KLayout 0.30 | GDS and the layout picture |
-| Python 3 with numpy and pytest | reference model, test cases, own scripts |
+| KLayout | GDS and layout pictures |
+| Python 3 with numpy and pytest | reference model, test cases, the project's own scripts |
 
 ## Build and test
 
 | command | what it does |
 |---|---|
-| `make chain-synth`, `chain-floorplan`, `chain-place`, `chain-cts`, `chain-route`, `chain-final` | the partition through one stage of the flow each, under build/flow/ |
-| `make chain-timing` | timing of the placed partition |
+| `bash .ci/run` | the CI test (about 30 minutes); ends on a `N passed, N failed` line |
+| `make chain-synth`, `chain-floorplan`, `chain-place`, `chain-cts`, `chain-route`, `chain-final` | the partition through one stage each, under build/flow/ |
+| `make chain-views` | the partition's LEF and Liberty (slow, typical and fast, one corner a session) for the top |
+| `make top-synth`, `top-floorplan`, `top-place` | the top on the partition's views |
 | `make ci-place` | the partition through global placement, held to the floorplan and scan targets |
+| `make measure`, `make measure-selftest` | the project's own measurements, and each seen to fail on its bad input |
 | `make test-check-floorplan` | the floorplan check, seen to fail on a bad floorplan |
-| `make signoff` | (to come) every level rebuilt from a clean checkout to GDS, ECOs included, then `signoff` and the project's own scripts (hours) |
-| `make views` | (to come) the hand-off views: GDS, LEF, Liberty, netlist, SPEF and SDC |
-| `bash .ci/run` | the CI test: `signoff run --only lock,design,bench`, the flow through global placement, `signoff run --early` on each level, and the check of the floorplan and scan targets |
+| `python3 model/make_cases.py --check` | the committed test cases against the model |
+| `make -f tests/chain/Makefile all`, `python3 tests/control/run.py`, `bash tests/profile/run.sh`, `python3 tests/ingress/run.py` | unit tests of the partition, the control units, the profile engine and the ingress |
+
+`make signoff` (every level from a clean checkout to GDS, then `signoff` and the project's scripts) and `make views` (the hand-off views) are not written yet.
 
 ## Layout of the repository
 
 | path | contents |
 |---|---|
-| `rtl/` | SystemVerilog RTL, one module per file, and the wrappers of SRAMs, clock gates, synchronizers and lockup latches |
+| `rtl/` | SystemVerilog RTL, one module per file, with the wrappers of SRAMs, clock gates, synchronizers and lockup latches |
 | `tb/` | the self-checking top-level testbench |
 | `model/` | the reference model and the generator of the test cases |
-| `tests/cases/` | test inputs and expected outputs that the project writes |
-| `tests/fixtures/` | files taken from elsewhere |
-| `sim/` | simulation models of the SRAM macros |
-| `constraints/` | SDC by mode |
+| `tests/` | unit tests; `tests/cases/` holds the inputs and expected outputs that the project writes |
+| `sim/` | simulation models of the SRAM macros and kit cells, scan and gate-level harnesses |
+| `constraints/` | SDC of each level, for the flow and for each mode |
 | `flow/` | ORFS configuration and the Tcl and Python hooks of each level |
 | `designs/` | the design description of each level for `signoff` |
-| `signoff/` | sign-off configuration and limits of each level, and pending items |
-| `scripts/` | the project's own checks |
-| `doc/` | specification, interface, floorplan and design review |
+| `signoff/` | sign-off configuration and limits of each level, and the pending list |
+| `scripts/` | the project's own checks and generators |
+| `doc/` | specification, interface, floorplan, constraints, verification plan and design review |
 | `runs/` | the table of runs and a record of each run that decided something |
