@@ -101,3 +101,13 @@ the standard-cell area as placed, without fill and taps.
      - \-
      - \-
      - 7,850 (reference)
+   * - chain-04
+     - csm_chain
+     - 6608bd0, back end of f2c2079 less its fixes
+     - GDS and sign-off (FAIL, 8 checks)
+     - -22.0
+     - -88.9
+     - -0.5
+     - 0
+     - 0
+     - 8,443

@@ -46,7 +46,7 @@ Closed:
 
 Open (signoff/pending lists each miss with its figure):
 
-- Partition sign-off: setup -22.0 ps and hold -0.5 ps after extraction, 710 supply pins of clock cells that the tree added after the last `global_connect` (which also stops the IR check), 4 unread `xc_beat` inputs, the six `scan_out` ports without a buffer in that run, one chain-end latch 0.4 ps over the port-skew bar, RTL equivalence on 68 registers (the layout ran on an older RTL than the one signed off), and the missing runs/signoff.csv row.
+- Partition sign-off: setup -22.0 ps and hold -0.5 ps after extraction, 710 supply pins of clock cells that the tree added after the last `global_connect` (which also stops the IR check), 4 unread `xc_beat` inputs, the six `scan_out` ports without a buffer in that run, one chain-end latch 0.4 ps over the port-skew bar, the comparison with the RTL on 68 registers of the butterfly, not yet diagnosed, and the missing runs/signoff.csv row.
 - The top: placed WNS -139.9 ps (the profile engine's fan-out and depth, and the BIST select of the four profile SRAMs), global-route overflow 6,168 at the north pin edge over two profile SRAMs, then clock tree, routing and sign-off.
 - Cell counts are 2.6 times the plan for a partition and 2.9 times for the top (runs/chain-size.rst, runs/top-04.rst). The sign-off size check (1.5 times the specification's 52,000 and 30,000 synthesized cells) is met at both levels.
 - Flat timing, the final-netlist scan shift and BIST simulations, `make signoff` and the hand-off views. The scan shift simulation passes on the placed partition and the four-state reset simulation on the RTL.
