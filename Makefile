@@ -119,12 +119,13 @@ include mk/measure.mk
 
 # Partition back end: global route alone, to judge congestion and timing
 # before detailed routing, and the views for the top from the routed
-# database, one corner a session
+# database, one corner a session. The views take 6_final as it stands:
+# the flow's finish target streams the GDS again on every call.
 .PHONY: chain-grt chain-views-final
 chain-grt:
 	$(call orfs,csm_chain) grt
 
-chain-views-final: chain-final
+chain-views-final:
 	$(call orfs,csm_chain) CORNER=WC ABSTRACT_DIR=$(CHAIN_VIEWS) RUN_LOG_NAME_STEM=views_final_slow \
 		run RUN_SCRIPT=$(CURDIR)/flow/scripts/chain_views.tcl
 	$(call orfs,csm_chain) CORNER=BC ABSTRACT_DIR=$(CHAIN_VIEWS) RUN_LOG_NAME_STEM=views_final_fast \

@@ -111,3 +111,13 @@ the standard-cell area as placed, without fill and taps.
      - 0
      - 0
      - 8,443
+   * - chain-05
+     - csm_chain
+     - placement of chain-04, back end of f2c2079
+     - GDS and sign-off (FAIL on 3 stale pending rows, 5 checks open)
+     - 13.7
+     - 0
+     - 3.2
+     - 0
+     - 0
+     - 8,443
