@@ -114,7 +114,7 @@ the standard-cell area as placed, without fill and taps.
    * - chain-05
      - csm_chain
      - placement of chain-04, back end of f2c2079
-     - GDS and sign-off (FAIL on 3 stale pending rows, 5 checks open)
+     - GDS and sign-off (OPEN, 5 checks)
      - 13.7
      - 0
      - 3.2

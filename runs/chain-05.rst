@@ -103,6 +103,10 @@ detailed routing and dropped the setting. The net needs splitting before
 routing, or its driver upsized in an ECO on this database. The drop needs
 the partition's grid near the SRAM channels, not the back end.
 
+With those rows gone, sign-off on the same database reads::
+
+   SIGNOFF OPEN csm_chain (not signed off): 23 passed; open: rtl, structure, ir, electrical, record; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+
 Not run here: the flat timing of the block, the scan shift simulation and
 the project's chain check, which need the top. The routed views for the
 top (``make chain-views-final``) were written from this database.
