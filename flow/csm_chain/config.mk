@@ -67,18 +67,19 @@ export POST_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/post_detail_place.tcl
 
 # From the tree on, repair sees the slow and the fast corner. Placement
 # above keeps the slow corner alone, and so do the views, one corner a
-# session, so only the stages from the tree on take the pair.
+# session, so only the stages from the tree on take these settings.
 ifneq ($(filter cts grt route finish do-cts do-grt do-route do-finish do-4% do-5% do-6%,$(MAKECMDGOALS)),)
 export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
-endif
 
-# Repair margins. In the first routed run, detailed routing took 22 ps of
-# setup and 6.5 ps of hold from global route's figures, and flat timing
-# of the block reads hold 4 to 6 ps worse than the partition alone.
+# Repair margins, also from the tree on, since the floorplan's repair reads
+# them too. In the first routed run, detailed routing took 22 ps of setup
+# and 6.5 ps of hold from global route's figures, and flat timing of the
+# block reads hold 4 to 6 ps worse than the partition alone.
 export SETUP_SLACK_MARGIN = 25
 export HOLD_SLACK_MARGIN = 12
+endif
 
 # Own tree, then the SDC again for budgets against the built tree
 export CHAIN_SDC = $(PROJECT_DIR)/constraints/csm_chain.sdc
