@@ -4,7 +4,7 @@ Rondavel-CSM is the channel smoother of a 4x4 Wi-Fi 7 access-point receiver, bui
 
 ![Placed partition csm_chain: the eight SRAMs along the north edge, the butterfly in the middle, the stream and exchange logic along the pin edge](runs/chain-03-place.png)
 
-**The design is not signed off.** The partition has had one complete `signoff` run: 20 checks passed, 8 failed, most by small margins, and 6 had nothing to judge (runs/chain-04.rst). The top is placed but has no clock tree, routing or sign-off run yet. The bench and mutant figures come from the CI run of commit 3be1b73, the coverage figures from commit 2949815. The figures of the flow come from the runs named in each row, whose records give the commit they ran on.
+**The design is not signed off.** The partition's latest complete `signoff` run reads SIGNOFF OPEN: 23 checks pass, and rtl, structure, ir, electrical and record stay open in signoff/pending (runs/chain-05.rst). The top is placed but has no clock tree, routing or sign-off run yet. The bench and mutant figures come from the CI run of commit 3be1b73, the coverage figures from commit 2949815. The figures of the flow come from the runs named in each row, whose records give the commit they ran on.
 
 ## Targets and results
 
@@ -17,21 +17,21 @@ Rondavel-CSM is the channel smoother of a 4x4 Wi-Fi 7 access-point receiver, bui
 | coverage | 90% of lines and branches | 99.6% lines, 98.8% branches | `signoff --only coverage` |
 | `clk` setup at SS with 5% OCV, partition | slack at least 0 (placement target -45 ps) | -39.1 ps after placement (estimate: placement parasitics) | runs/chain-03.rst |
 | `clk` setup at SS with 5% OCV, top | slack at least 0 (placement target -45 ps) | -139.9 ps after placement (estimate: placed partition views) | runs/top-04.rst |
-| setup and hold, every mode, SS and FF, extracted, partition | slack at least 0 | setup -22.0 ps (8 endpoints), hold -0.5 ps (5 endpoints) | runs/chain-04.rst |
+| setup and hold, every mode, SS and FF, extracted, partition | slack at least 0 | setup +13.7 ps, hold +3.2 ps (sign-off) | runs/chain-05.rst |
 | setup and hold, every mode, SS and FF, extracted, top | slack at least 0 | not measured: the top is not routed | |
 | port budgets (front end 410 ps, detector 455 ps, AHB 1.25/1.1 ns, TAP 8 ns, 4 ns in shift) | as the specification | in the SDC of every mode; `signoff --early` passes both levels | CI |
-| clock insertion to any flop or macro, flat | at most 595 ps | partition alone 270.5 ps from its pin (budget 280 ps); flat not measured, no top tree yet | runs/chain-04.rst |
-| clock skew, flat | at most 100 ps | partition alone 62.9 ps (sign-off's figure); flat not measured | runs/chain-04.rst |
-| hold buffers, each level | under 10% of cell area | partition 1.5% (129 um2); top not measured | runs/chain-04.rst |
+| clock insertion to any flop or macro, flat | at most 595 ps | partition alone 277.9 ps from its pin (budget 280 ps), 294.9 ps with the port's driving cell; flat not measured, no top tree yet | runs/chain-05.rst |
+| clock skew, flat | at most 100 ps | partition alone 47.4 ps (sign-off's figure); flat not measured | runs/chain-05.rst |
+| hold buffers, each level | under 10% of cell area | partition 2.64% (229 um2); top not measured | runs/chain-05.rst |
 | SLVT cells, each level | at most 28% | 11.4% partition, 9.8% top, after placement | runs/chain-03.rst, runs/top-04.rst |
 | scan chains | at most 1,000 flops, within 5% at each level | partition 6 of 910 to 911; top 30 of 911 to 921 | runs/chain-03.rst, runs/top-04.rst |
 | partition outline | 1:1.5 at 54% on the final database, M1 to M6, pins on the long edge | 186.6 x 124.4 um core, 49.1% after placement, pins on the south edge | runs/chain-03.rst |
 | top channels and layers | at most 12 um, M1 to M7 for signals | 2.2 um at the die edges, 10.8 um between partitions; global-route overflow 6,168 (3 rounds), not routed | runs/top-04.rst |
 | cells as placed | about 26,000 a partition, 15,000 top, 119,000 in all | 68,118 a partition, 44,076 top, 316,548 in all | runs/chain-size.rst, runs/top-04.rst |
-| static IR drop at 1.25 times the workload's power | under 3% (0.5% partition, 1.8% top at the workload) | not measured: the partition's check could not count 355 clock cells left off the supply nets | runs/chain-04.rst |
+| static IR drop at 1.25 times the workload's power | under 3% (0.5% partition, 1.8% top at the workload) | partition 0.63% VDD, 0.68% VSS at the workload, against its 0.5% share; top not measured | runs/chain-05.rst |
 | scan shift simulation through every chain, final netlist | passes | passes on the placed partition (6 chains); final netlist not yet | `make measure-scan` |
 | BIST of all 36 SRAMs through the TAP, final netlist | passes | passes on the RTL through the TAP (bench runs bist and testmode); final netlist not yet | bench |
-| sign-off, every level, all four modes | SIGNOFF PASS | partition SIGNOFF FAIL, 20 checks pass (DRC, LVS, equivalence with synthesis, gate-level bench, crossings, power among them) and 8 fail; top not run | runs/chain-04.rst |
+| sign-off, every level, all four modes | SIGNOFF PASS | partition SIGNOFF OPEN, 23 checks pass (slack, clocks, DRC, LVS, equivalence with synthesis, gate-level bench, crossings, power among them), 5 open; top not run | runs/chain-05.rst |
 
 ## Status
 
@@ -41,12 +41,12 @@ Closed:
 - Bit-exact Python reference model and the twelve-run self-checking testbench, which pass on the full RTL with mutants and coverage above their bars.
 - Full-size RTL of both levels, at four FFT lanes (runs/chain-size.rst gives the count behind that choice).
 - Synthesis, scan swap and placement-ordered stitching with lockup latches, floorplans written by query, power grids to M6 (partition) and M9 (top), and placement of both levels.
-- A first pass of the partition through its own clock tree, routing and GDS, with DRC and LVS clean in sign-off (runs/chain-04.rst).
+- The partition through its own clock tree, routing and GDS, with setup, hold, clocks, DRC and LVS passing in sign-off (runs/chain-04.rst, runs/chain-05.rst).
 - CI (`bash .ci/run`): model tests, `signoff run --only lock,design,bench,mutants`, the partition through placement with its placed-database and floorplan checks, the top's synthesis, and `signoff run --early` on both levels.
 
 Open (signoff/pending lists each miss with its figure):
 
-- Partition sign-off: setup -22.0 ps and hold -0.5 ps after extraction, 710 supply pins of clock cells that the tree added after the last `global_connect` (which also stops the IR check), 4 unread `xc_beat` inputs, the six `scan_out` ports without a buffer in that run, one chain-end latch 0.4 ps over the port-skew bar, the comparison with the RTL on 68 registers of the butterfly, not yet diagnosed, and the missing runs/signoff.csv row.
+- Partition sign-off (runs/chain-05.rst): static drop 0.63% and 0.68% against the partition's 0.5% share, at the north pin channel of SRAM bank 2; slew 322.4 ps against 320 ps at FF on one 67-load net in the crossbar; 4 unread `xc_beat` inputs; the comparison with the RTL on 68 registers of the butterfly, not yet diagnosed; and no runs/signoff.csv row yet.
 - The top: placed WNS -139.9 ps (the profile engine's fan-out and depth, and the BIST select of the four profile SRAMs), global-route overflow 6,168 at the north pin edge over two profile SRAMs, then clock tree, routing and sign-off.
 - Cell counts are 2.6 times the plan for a partition and 2.9 times for the top (runs/chain-size.rst, runs/top-04.rst). The sign-off size check (1.5 times the specification's 52,000 and 30,000 synthesized cells) is met at both levels.
 - Flat timing, the final-netlist scan shift and BIST simulations, `make signoff` and the hand-off views. The scan shift simulation passes on the placed partition and the four-state reset simulation on the RTL.
