@@ -102,3 +102,10 @@ if {$csm_mode in {flow views}} {
   set_max_delay -ignore_clock_latency 10000 -from [get_ports {test_mode scan_en}]
   set_false_path -hold -from [get_ports {test_mode scan_en}]
 }
+
+# Repair aims under the kit's 320 ps slew limit. In chain-05 a net that
+# global route put at 288 ps came out at 322 ps at the fast corner after
+# extraction, so the flow repairs to 270 ps and sign-off keeps the limit.
+if {$csm_mode eq "flow"} {
+  set_max_transition 270 [current_design]
+}

@@ -173,7 +173,10 @@ All pins of ``csm_chain`` lie on the long edge that faces the spine.
      - BIST status; ``done`` and ``fail`` hold until the next start
 
 A partition has at most four exchange commands outstanding and receives
-exactly one answer for each, in order.
+exactly one answer for each, in order. It takes answers by that order, so
+the hardware never reads ``xc_beat``. The beat number is compared with the
+expected one only by an assertion in the exchange unit, in simulation, and
+sign-off lists the input as unread on purpose.
 
 Registers
 ---------

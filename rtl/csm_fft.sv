@@ -89,6 +89,7 @@ module csm_fft (
 
   // Operand stage
   logic [3:0]       read_pass;
+  logic             window_last;
   logic [3:0]       window_lane;
   logic [3:0]       window_blank;
   logic [3:0]       operand_pass;
@@ -206,16 +207,19 @@ module csm_fft (
     window_lane3 <= data_token.butterfly[7:6] == 2'd3;
     for (int q = 0; q < 4; q++) begin
       read_pass[q] <= data_token.power;
-      window_lane[q] <= product_weight_token.valid
-                        && ((q == 3) == (product_weight_token.butterfly[7:6] == 2'd3)) && (q == 0 || q == 3);
-      window_blank[q] <= product_weight_token.valid
-                         && !((q == 3) == (product_weight_token.butterfly[7:6] == 2'd3) && (q == 0 || q == 3));
     end
+    window_last <= product_weight_token.valid && product_weight_token.butterfly[7:6] == 2'd3;
     if (!rst_n) begin
-      window_lane <= '0;
-      window_blank <= '0;
+      window_last <= 1'b0;
     end
   end
+
+  // A windowed tap goes alone on lane 0, or on lane 3 for the last quarter,
+  // and the other lanes read zero. The selects are decoded from the window
+  // token rather than registered, since synthesis would merge such copies
+  // of windowed_token.valid and window_last.
+  assign window_lane = {window_last, 2'b00, windowed_token.valid && !window_last};
+  assign window_blank = {windowed_token.valid && !window_last, {2{windowed_token.valid}}, window_last};
 
   // Datapath clock
   assign data_enable = operand_token.valid || butterfly_token.valid || scaled_token.valid

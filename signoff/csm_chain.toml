@@ -74,5 +74,10 @@ what = "latch"
 names = ["*lockup*"]
 reason = "lockup latch at the end of every chain, ahead of its scan_out pin"
 
+[[allow]]
+what = "unread_input"
+names = ["xc_beat*"]
+reason = "the exchange answers each partition's commands in order, so the partition takes answers by order; the beat number is compared only by the answer_order assertion in csm_exchange, in simulation"
+
 [power]
 macro_mw = { fakeram7_256x32 = 1.5 }
