@@ -41,7 +41,9 @@ export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
 
 # Floorplan
 export CHAIN_UTILIZATION = 0.54
-export CHAIN_GROWTH = 1.15
+# Cells grew by 4.5% from the scan netlist to the final database in
+# chain-05, which at 1.15 came out at 50.1% utilization
+export CHAIN_GROWTH = 1.05
 export CHAIN_ASPECT = 1.5
 export PRE_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/chain_outline.tcl
 export IO_CONSTRAINTS = $(FLOW_SCRIPTS)/chain_pins.tcl
