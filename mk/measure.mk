@@ -102,6 +102,7 @@ measure-reset:
 
 # The same run on the final netlists of all levels
 measure-reset-netlist: $(MEASURE_WORK)/cells.v
+	@mkdir -p $(GATES_BUILD)
 	@$(call measure_run,reset_netlist_build,20m,iverilog -g2012 -o $(GATES_BUILD)/reset_netlist.vvp \
 		-s csm_gates_tb $(MEASURE_WORK)/cells.v $(SRAM_MODELS) \
 		$(CHAIN_RESULTS)/6_final.v $(TOP_RESULTS)/6_final.v sim/gates/csm_gates_tb.sv)
@@ -114,6 +115,7 @@ bist_runs = for seed in $(BIST_SEEDS); do $(1) +run=bist +verilator+rand+reset+2
 	{ echo "FAIL bist from random start $$seed"; exit 1; }; done
 
 measure-bist: $(MEASURE_WORK)/cells.v
+	@mkdir -p $(GATES_BUILD)
 	@$(call measure_run,bist_build,30m,verilator --binary --timing -j $(MEASURE_THREADS) \
 		-Wno-fatal -Wno-lint -Wno-style --x-assign unique --x-initial unique \
 		--top-module csm_gates_tb -Mdir $(GATES_BUILD)/bist_netlist \
@@ -123,6 +125,7 @@ measure-bist: $(MEASURE_WORK)/cells.v
 
 # The same run on the RTL, while the netlists are not there
 measure-bist-rtl:
+	@mkdir -p $(GATES_BUILD)
 	@$(call measure_run,bist_rtl_build,20m,verilator --binary --timing -j $(MEASURE_THREADS) \
 		-Wno-fatal -Wno-lint -Wno-style --x-assign unique --x-initial unique \
 		--top-module csm_gates_tb -Mdir $(GATES_BUILD)/bist_rtl \
@@ -168,6 +171,13 @@ measure-selftest: $(MEASURE_WORK)/cells.v
 	@$(call expect_fail,clock_tree_missing,5m,env $(flat_settings) \
 		FLAT_TOP_NETLIST=$(CASES)/clock_tree/missing.v FLAT_MODE=func FLAT_SDC=$(CASES)/clock_tree/constraints.sdc \
 		sta -no_splash -exit scripts/measure/clock_tree.tcl,cannot read $(CASES)/clock_tree/missing.v)
+	@$(call expect_fail,clock_tree_no_spef,5m,env $(flat_settings) \
+		FLAT_TOP_NETLIST=$(SELFTEST)/cases/clock_tree/top.v \
+		FLAT_PARTITION_NETLIST=$(SELFTEST)/cases/clock_tree/partition.v \
+		FLAT_TOP_SPEF=$(CASES)/clock_tree/missing.spef \
+		FLAT_PARTITION_SPEF=$(SELFTEST)/cases/clock_tree/partition.spef \
+		FLAT_MODE=func FLAT_SDC=$(CASES)/clock_tree/constraints.sdc \
+		sta -no_splash -exit scripts/measure/clock_tree.tcl,cannot read $(CASES)/clock_tree/missing.spef)
 	@$(call expect_fail,scan,10m,sh -c 'verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style \
 		--top-module scan_shift_tb -GCHAINS=6 -Mdir $(SELFTEST)/scan $(MEASURE_WORK)/cells.v \
 		$(SELFTEST)/cases/scan/csm_chain.v sim/scan/scan_dut_chain.sv sim/scan/scan_shift_tb.sv > /dev/null && \
@@ -179,4 +189,8 @@ measure-selftest: $(MEASURE_WORK)/cells.v
 		-Wno-style --top-module csm_gates_tb -Mdir $(SELFTEST)/bist $(RTL_FILES) sim/csm_kit_cells.sv \
 		$(CASES)/gates/fakeram7_256x32_stuck.sv sim/fakeram7_256x256.sv sim/gates/csm_gates_tb.sv > /dev/null && \
 		$(SELFTEST)/bist/Vcsm_gates_tb +run=bist',fail map 0ffffffff)
+	@$(call expect_fail,bist_instant,10m,sh -c 'verilator --binary --timing -j $(MEASURE_THREADS) -Wno-fatal -Wno-lint \
+		-Wno-style --top-module csm_gates_tb -Mdir $(SELFTEST)/bist_instant rtl/csm_pkg.sv rtl/csm_sync.sv rtl/csm_tap.sv \
+		$(CASES)/gates/csm_top_instant_bist.sv sim/gates/csm_gates_tb.sv > /dev/null && \
+		$(SELFTEST)/bist_instant/Vcsm_gates_tb +run=bist',done without a poll that saw it busy)
 	@echo "PASS measure-selftest"

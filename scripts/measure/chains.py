@@ -161,7 +161,7 @@ def check_lockups(label, elements, partition_end, problems):
 
 
 def measure(block, partition, partition_end, problems):
-    """Chains of one block by index: flops, inversion, whether the level owns it"""
+    """Chains of one block by index: flops and inversion"""
     chains = {}
     on_chain = set()
     lockups = 0
@@ -178,7 +178,7 @@ def measure(block, partition, partition_end, problems):
         inner = [partition.chains[element[2]]["flops"] for element in elements if element[0] == "partition"]
         on_chain.update(cell.getName() for cell in flops)
         lockups += check_lockups(label, elements, partition_end, problems)
-        chains[index] = {"flops": len(flops) + sum(inner), "inverted": inverted, "own": not inner}
+        chains[index] = {"flops": len(flops) + sum(inner), "inverted": inverted}
     if not chains:
         fail(f"{block.getName()} has no scan_out ports")
 
@@ -196,7 +196,6 @@ def measure(block, partition, partition_end, problems):
 
 def report(level, chains, lockups, problems):
     lengths = [chain["flops"] for chain in chains.values()]
-    own = [chain["flops"] for chain in chains.values() if chain["own"]]
     figure(f"scan_chains_{level}", len(chains))
     figure(f"scan_longest_{level}", max(lengths))
     figure(f"scan_lockups_{level}", lockups)
@@ -205,15 +204,17 @@ def report(level, chains, lockups, problems):
         print(f"{level} chain {index}: {chain['flops']} flops{', inverting' if chain['inverted'] else ''}")
     if max(lengths) > MAX_FLOPS:
         problems.append(f"{level}: a chain of {max(lengths)} flops is over {MAX_FLOPS}")
-    if own:
-        figure(f"scan_shortest_{level}", min(own))
-        if min(own) == 0:
-            problems.append(f"{level}: a chain holds no flop")
-        else:
-            spread = 100.0 * (max(own) / min(own) - 1.0)
-            figure(f"scan_spread_pct_{level}", round(spread, 2))
-            if max(own) > BALANCE * min(own):
-                problems.append(f"{level}: chains of {min(own)} to {max(own)} flops are not within 5%")
+
+    # Balance over every chain at the level's ports, those through a
+    # partition too, since the longest sets the shift time
+    figure(f"scan_shortest_{level}", min(lengths))
+    if min(lengths) == 0:
+        problems.append(f"{level}: a chain holds no flop")
+    else:
+        spread = 100.0 * (max(lengths) / min(lengths) - 1.0)
+        figure(f"scan_spread_pct_{level}", round(spread, 2))
+        if max(lengths) > BALANCE * min(lengths):
+            problems.append(f"{level}: chains of {min(lengths)} to {max(lengths)} flops are not within 5%")
 
 
 parser = argparse.ArgumentParser()

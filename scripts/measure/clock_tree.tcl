@@ -128,6 +128,7 @@ proc active_edge {pin} {
 proc latency {pin clock corner} {
   set vertex [lindex [$pin vertices] 0]
   set latest ""
+  set source_edge rise
   set paths [$vertex path_iterator [active_edge $pin] max]
   while {[$paths has_next]} {
     set path [$paths next]
@@ -137,22 +138,23 @@ proc latency {pin clock corner} {
     if {$path_corner ne $corner || $path_clock ne $clock} {
       continue
     }
-    set edge_time [[sta::find_clock $clock] time [expr {$mark eq "^" ? "rise" : "fall"}]]
-    set time [expr {[$path arrival] - $edge_time}]
+    set edge [expr {$mark eq "^" ? "rise" : "fall"}]
+    set time [expr {[$path arrival] - [[sta::find_clock $clock] time $edge]}]
     if {$latest eq "" || $time > $latest} {
       set latest $time
+      set source_edge $edge
     }
   }
   $paths finish
-  return $latest
+  return [list $latest $source_edge]
 }
 
 # Insertion and skew of clk over every flop and macro, at SS with the late derate
 set sinks {}
 foreach pin [all_registers -clock clk -edge_triggered -clock_pins] {
-  set time [latency $pin clk slow]
+  lassign [latency $pin clk slow] time edge
   if {$time ne ""} {
-    lappend sinks [list [sta::time_sta_ui $time] [get_full_name $pin]]
+    lappend sinks [list [sta::time_sta_ui $time] [get_full_name $pin] $edge]
   }
 }
 if {![llength $sinks]} {
@@ -160,13 +162,15 @@ if {![llength $sinks]} {
 }
 set sinks [lsort -real -index 0 $sinks]
 lassign [lindex $sinks 0] earliest earliest_pin
-lassign [lindex $sinks end] latest latest_pin
+lassign [lindex $sinks end] latest latest_pin latest_edge
 puts "clk sinks: [llength $sinks], earliest $earliest_pin, latest $latest_pin"
 
-# The driving cell counted whole. OpenSTA adds to a port only the delay that
-# the port's load causes in the driving cell, as set_driving_cell defines,
-# but the specification counts the cell's whole delay. It is timed alone,
-# on the clk net's load, once the flat design is done with.
+# The driving cell counted whole. OpenSTA puts on the port only the delay
+# that the port's load adds to the driving cell, its delay less its delay
+# unloaded, but the specification counts the cell's whole delay. The cell
+# is timed alone, on the edge that reaches the latest sink, once the flat
+# design is done with: unloaded for the part to add, and on the clk net's
+# load for the whole delay.
 set driver_cell BUFx4_ASAP7_75t_R
 sta::redirect_string_begin
 report_net -corner slow -digits 4 clk
@@ -183,14 +187,23 @@ create_clock -name reference -period 10000
 set_input_delay 0 -clock reference [get_ports a]
 set_input_transition 0 [get_ports a]
 set_output_delay 0 -clock reference [get_ports y]
-set_load $load [get_ports y]
 set_timing_derate -late 1.05
-set driver_delay [expr {10000 - [sta::worst_slack -max -corner slow]}]
+proc driver_delay {load edge} {
+  set_load $load [get_ports y]
+  set ends [find_timing_paths -path_delay max -${edge}_to [get_ports y] -corner slow]
+  if {![llength $ends]} {
+    fail "cannot time $::driver_cell alone"
+  }
+  return [sta::time_sta_ui [[lindex $ends 0] data_arrival_time]]
+}
+set driver_unloaded [driver_delay 0 $latest_edge]
+set driver_whole [driver_delay $load $latest_edge]
 file delete $driver_file
 
-set insertion [expr {$latest + $driver_delay}]
+set insertion [expr {$latest + $driver_unloaded}]
 set skew [expr {$latest - $earliest}]
-figure flat_clock_driver_ps $driver_delay
+figure flat_clock_driver_ps $driver_whole
+figure flat_clock_driver_unloaded_ps $driver_unloaded
 figure flat_insertion_${mode}_ps $insertion
 figure flat_skew_${mode}_ps $skew
 if {$insertion > 595} {

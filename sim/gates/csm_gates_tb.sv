@@ -108,10 +108,12 @@ module csm_gates_tb;
   always #1.25 hclk = ~hclk;
   always #10 tck = ~tck;
 
-  // Control outputs, checked at every falling core edge
-  localparam int OUTPUTS = 7;
+  // Control outputs, checked at every falling core edge. scan_out is none:
+  // in a netlist it carries the last flop of each chain, which may be a
+  // datapath flop that no reset reaches.
+  localparam int OUTPUTS = 6;
   string output_name [OUTPUTS] = '{"fe_ready", "det_valid", "det_last", "ahb_hreadyout",
-                                   "ahb_hresp", "tap_tdo", "scan_out"};
+                                   "ahb_hresp", "tap_tdo"};
   logic checking = 1'b0;
   int unknowns = 0;
   int unknown_samples [OUTPUTS];
@@ -134,7 +136,6 @@ module csm_gates_tb;
       check(3, 30'(ahb_hreadyout));
       check(4, 30'(ahb_hresp));
       check(5, 30'(tap_tdo));
-      check(6, scan_out);
     end
   end
 
@@ -170,6 +171,7 @@ module csm_gates_tb;
     logic [63:0] captured;
     logic tdo;
     int polls;
+    int busy_polls;
 
     // IEEE 1149.1: Test-Logic-Reset, then Run-Test/Idle
     repeat (5) tap_step(1'b1, 1'b0, tdo);
@@ -186,13 +188,18 @@ module csm_gates_tb;
     tap_scan(1'b1, 4, 64'b0100, captured);
     tap_scan(1'b0, 1, 64'b1, captured);
 
-    // MBIST_STATUS until done: [0] busy, [1] done, [2] not_run, [38:3] fail map
+    // MBIST_STATUS until done: [0] busy, [1] done, [2] not_run, [38:3] fail map.
+    // The first poll comes about 1,400 core cycles after the start, inside
+    // the 2,560 of March C-, so a run that ends before it has not tested
+    // every word.
     tap_scan(1'b1, 4, 64'b0101, captured);
     polls = 0;
+    busy_polls = 0;
     do begin
       repeat (50) @(posedge tck);
       tap_scan(1'b0, 39, '0, captured);
       polls++;
+      busy_polls += (captured[0] === 1'b1);
     end while (captured[1] !== 1'b1 && polls < 40);
     $display("MBIST_STATUS busy %b, done %b, not_run %b, fail map %h after %0d polls",
              captured[0], captured[1], captured[2], captured[38:3], polls);
@@ -200,6 +207,10 @@ module csm_gates_tb;
     if (captured[1] !== 1'b1 || captured[0] !== 1'b0 || captured[2] !== 1'b0 || captured[38:3] !== '0) begin
       $display("BIST FAIL: busy %b, done %b, not_run %b, fail map %h; expected done with an empty fail map",
                captured[0], captured[1], captured[2], captured[38:3]);
+      $fatal(1);
+    end
+    if (busy_polls == 0) begin
+      $display("BIST FAIL: done without a poll that saw it busy, sooner than March C- can run");
       $fatal(1);
     end
     $display("BIST PASS");
