@@ -132,3 +132,92 @@ chain-views-final:
 		run RUN_SCRIPT=$(CURDIR)/flow/scripts/chain_views.tcl
 	$(call orfs,csm_chain) CORNER=TC ABSTRACT_DIR=$(CHAIN_VIEWS) RUN_LOG_NAME_STEM=views_final_typical \
 		run RUN_SCRIPT=$(CURDIR)/flow/scripts/chain_views.tcl
+
+# Hand-off views of each level from its final database, under
+# build/handoff/LEVEL: GDS, LEF, Liberty one corner a session, netlist,
+# SPEF under each corner's name and the SDC of each mode. ASAP7 has one set
+# of extraction rules, so the three SPEF files hold the same parasitics.
+HANDOFF ?= $(CURDIR)/build/handoff
+VIEW_CORNERS = WC:slow TC:typical BC:fast
+VIEW_MODES = func shift capture bist
+VIEW_SCRIPT = $(CURDIR)/flow/scripts/handoff_views.tcl
+SRAM_256_LIB = $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram7_256x256.lib
+
+# Liberty and LEF, one session a corner; the top takes the partition's
+# Liberty of the same corner
+view_corners = for corner in $(VIEW_CORNERS); do \
+	name=$${corner\#*:}; \
+	$(2) CORNER=$${corner%:*} CORNERS= $(3) HANDOFF_CORNER=$$name HANDOFF_DIR=$(HANDOFF)/$(1) \
+		RUN_LOG_NAME_STEM=handoff_$$name run RUN_SCRIPT=$(VIEW_SCRIPT) || exit 1; \
+	done
+
+# SDC of each mode, resolved at the slow corner
+view_modes = for mode in $(VIEW_MODES); do \
+	$(2) CORNER=WC CORNERS= $(3) HANDOFF_MODE=$$mode HANDOFF_SDC=$(CURDIR)/constraints/$(1)_$$mode.sdc \
+		HANDOFF_DIR=$(HANDOFF)/$(1) RUN_LOG_NAME_STEM=handoff_$$mode run RUN_SCRIPT=$(VIEW_SCRIPT) || exit 1; \
+	done
+
+# Layout, netlist and parasitics as the flow wrote them, then every view
+# must be there
+view_files = cp $(call results,$(1))/6_final.gds $(HANDOFF)/$(1)/$(1).gds && \
+	cp $(call results,$(1))/6_final.v $(HANDOFF)/$(1)/$(1).v && \
+	for corner in $(VIEW_CORNERS); do \
+		cp $(call results,$(1))/6_final.spef $(HANDOFF)/$(1)/$(1)_$${corner\#*:}.spef || exit 1; \
+	done && \
+	for view in .gds .lef .v $(foreach corner,$(VIEW_CORNERS),_$(lastword $(subst :, ,$(corner))).lib \
+		_$(lastword $(subst :, ,$(corner))).spef) $(foreach mode,$(VIEW_MODES),_$(mode).sdc); do \
+		test -s $(HANDOFF)/$(1)/$(1)$$view || { echo "views: $(HANDOFF)/$(1)/$(1)$$view is missing"; exit 1; }; \
+	done && \
+	ls -l $(HANDOFF)/$(1)
+
+.PHONY: views views-chain views-top
+views: views-chain views-top
+
+views-chain: $(addprefix $(call results,csm_chain)/6_final,.odb .spef .gds .v)
+	mkdir -p $(HANDOFF)/csm_chain
+	$(call view_corners,csm_chain,$(call orfs,csm_chain))
+	$(call view_modes,csm_chain,$(call orfs,csm_chain))
+	$(call view_files,csm_chain)
+
+views-top: $(addprefix $(call results,csm_top)/6_final,.odb .spef .gds .v)
+	mkdir -p $(HANDOFF)/csm_top
+	$(call view_corners,csm_top,$(orfs_top),ADDITIONAL_LIBS="$(SRAM_256_LIB) $(CHAIN_VIEWS)/csm_chain_$$name.lib")
+	$(call view_modes,csm_top,$(orfs_top),ADDITIONAL_LIBS="$(SRAM_256_LIB) $(CHAIN_VIEWS)/csm_chain_slow.lib")
+	$(call view_files,csm_top)
+
+# Sign-off: every level from synthesis to GDS, then the sign-off command on
+# each level and the project's own measurements. Each stage is a make of
+# its own, in order, because the partition's corners and margins follow
+# the stage named on the command line. The top is built on the views of
+# the partition's final database.
+SIGNOFF_OUT ?= $(CURDIR)/build/signoff
+relative = $(patsubst $(CURDIR)/%,%,$(1))
+
+.PHONY: signoff signoff-build signoff-chain signoff-top
+signoff:
+	$(MAKE) signoff-build
+	$(MAKE) -j1 -k signoff-chain signoff-top measure
+
+signoff-build:
+	$(MAKE) chain-synth
+	$(MAKE) chain-floorplan
+	$(MAKE) chain-place
+	$(MAKE) chain-cts
+	$(MAKE) chain-route
+	$(MAKE) chain-final
+	$(MAKE) chain-views-final
+	$(MAKE) top-synth
+	$(MAKE) top-floorplan
+	$(MAKE) top-place
+	$(MAKE) top-cts
+	$(MAKE) top-route
+	$(MAKE) top-final
+
+signoff-chain:
+	signoff run -j $(NUM_CORES) -D results=$(call relative,$(call results,csm_chain)) \
+		--out $(SIGNOFF_OUT)/csm_chain signoff/csm_chain.toml
+
+signoff-top:
+	signoff run -j $(NUM_CORES) -D results=$(call relative,$(call results,csm_top)) \
+		-D chain=$(call relative,$(call results,csm_chain)) -D views=$(call relative,$(CHAIN_VIEWS)) \
+		--out $(SIGNOFF_OUT)/csm_top signoff/csm_top.toml

@@ -275,3 +275,82 @@ into no instance of it and writes no file.
 The bench does not check ``scan_out``, which carries the last flop of each
 chain in a scan-inserted netlist and so differs between RTL and netlist in
 the functional mode. It reads the reserved bits of every register as 0.
+
+Measurements on the layout
+--------------------------
+
+``signoff`` traces no scan chain, does not time the levels flat and does
+not judge the cell limits, so the project's own scripts do, on the final
+databases and netlists of both levels. ``make measure`` runs them all;
+``CHAIN_RESULTS`` and ``TOP_RESULTS`` name other result folders. Each
+prints ``FIGURE`` lines and ends with PASS or FAIL. A script that cannot
+read its input, or runs past its time limit, fails. ``make
+measure-selftest`` runs each on a bad input and requires it to fail for
+the stated reason.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - target
+     - what it checks
+   * - ``measure-cells``
+     - Placed cells of each level against the plan, within 25%, and the
+       partition's utilization on its final database, 54% within one
+       point.
+   * - ``measure-vt``, ``measure-hold``
+     - SLVT cells at most 28% of each level's cells, and the hold buffers
+       that ``repair_timing`` inserts (``hold*``) under 10% of its cell
+       area.
+   * - ``measure-chains``
+     - Each chain traced in the databases from ``scan_out`` back to
+       ``scan_in``. Every flop is scanned and on a chain, no chain holds
+       more than 1,000 flops, the chains at each level's ports are within
+       5% of each other, and a lockup latch stands wherever the clock
+       changes and at the end of every partition chain. It writes the
+       chain table of the shift simulation.
+   * - ``measure-scan``
+     - Shift at 100 MHz through all 30 chains of the final netlists of
+       both levels, in Verilator, with the kit's cells modelled from its
+       Liberty. A random pattern must leave each chain after exactly its
+       flop count, at the polarity in the table.
+   * - ``measure-bist``
+     - BIST through the TAP on the final netlists, from three random
+       power-up states. IDCODE must read 0x1c5a0001, and MBIST_STATUS must
+       show the run busy at a poll and then done with an empty fail map.
+       The first poll comes about 1,400 core cycles after the start,
+       inside the 2,560 of March C-.
+   * - ``measure-reset``, ``measure-reset-netlist``
+     - Four-state run in Icarus, on the RTL and on the final netlists. No
+       control output (``fe<c>_ready``, ``det_valid``, ``det_last``,
+       ``ahb_hreadyout``, ``ahb_hresp``, ``tap_tdo``) may be unknown once
+       the three resets have acted. ``scan_out`` is not judged, because in
+       a netlist it carries the last flop of each chain.
+   * - ``measure-flat-<mode>``
+     - Flat timing in ``sta`` of the top's netlist with the four partition
+       copies, each copy on the partition's SPEF, in one mode at SS and
+       FF: setup and hold slack, and the insertion delay and skew of
+       ``clk`` over every flop and SRAM at SS with the late derate. The
+       insertion counts the whole delay of the BUFx4 that drives ``clk``
+       in the SDC, since OpenSTA puts on the port only what the port's
+       load adds to it. A missing SPEF fails the run.
+
+``make signoff`` builds every level from synthesis to GDS, one stage a
+make, writes the partition's views for the top from its final database,
+one corner a session, and builds the top on them. It then runs
+``signoff`` on each level, with its output under build/signoff/LEVEL, and
+``make measure``. A stage that fails stops the build. The sign-off runs
+and the measurements go on past one another's failures, so that one run
+lists every miss.
+
+``make views`` writes the hand-off views of each level from its final
+database under build/handoff/LEVEL. The Liberty of each corner is written
+in a session of its own, from the SDC without port drivers (``csm_mode``
+views), because ``write_timing_model`` would count the clock port's
+driving cell into every arc. The top's Liberty takes the partition's of
+the same corner. The SDC of each mode is written back by OpenSTA with the
+port budgets resolved against the built tree, so that it needs neither
+this repository nor the sign-off installation. ASAP7 has one set of
+extraction rules, so the SPEF of every corner holds the same parasitics.
+The SRAMs have a typical view only, so figures from these views are
+estimates.

@@ -121,3 +121,13 @@ the standard-cell area as placed, without fill and taps.
      - 0
      - 0
      - 8,443
+   * - measure-01
+     - both
+     - ca64751, on chain-05 and the placement of top-04
+     - the project's own checks on the final-netlist sizes
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-

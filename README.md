@@ -25,12 +25,12 @@ Rondavel-CSM is the channel smoother of a 4x4 Wi-Fi 7 access-point receiver, bui
 | hold buffers, each level | under 10% of cell area | partition 2.64% (229 um2); top not measured | runs/chain-05.rst |
 | SLVT cells, each level | at most 28% | 11.4% partition, 9.8% top, after placement | runs/chain-03.rst, runs/top-04.rst |
 | scan chains | at most 1,000 flops, within 5% at each level | partition 6 of 910 to 911; top 30 of 911 to 921 | runs/chain-03.rst, runs/top-04.rst |
-| partition outline | 1:1.5 at 54% on the final database, M1 to M6, pins on the long edge | 186.6 x 124.4 um core, 49.1% after placement, pins on the south edge | runs/chain-03.rst |
+| partition outline | 1:1.5 at 54% on the final database, M1 to M6, pins on the long edge | 186.6 x 124.4 um core, 49.1% after placement and 50.07% on the final database, pins on the south edge | runs/chain-03.rst, runs/measure-01.rst |
 | top channels and layers | at most 12 um, M1 to M7 for signals | 2.2 um at the die edges, 10.8 um between partitions; global-route overflow 6,168 (3 rounds), not routed | runs/top-04.rst |
 | cells as placed | about 26,000 a partition, 15,000 top, 119,000 in all | 68,118 a partition, 44,076 top, 316,548 in all | runs/chain-size.rst, runs/top-04.rst |
 | static IR drop at 1.25 times the workload's power | under 3% (0.5% partition, 1.8% top at the workload) | partition 0.63% VDD, 0.68% VSS at the workload, against its 0.5% share; top not measured | runs/chain-05.rst |
-| scan shift simulation through every chain, final netlist | passes | passes on the placed partition (6 chains); final netlist not yet | `make measure-scan` |
-| BIST of all 36 SRAMs through the TAP, final netlist | passes | passes on the RTL through the TAP (bench runs bist and testmode); final netlist not yet | bench |
+| scan shift simulation through every chain, final netlist | passes | 30 of 30 chains on the routed partition with the placed top; routed top not yet | runs/measure-01.rst |
+| BIST of all 36 SRAMs through the TAP, final netlist | passes | passes on the routed partition with the placed top, from three random starts; routed top not yet | runs/measure-01.rst |
 | sign-off, every level, all four modes | SIGNOFF PASS | partition SIGNOFF OPEN, 23 checks pass (slack, clocks, DRC, LVS, equivalence with synthesis, gate-level bench, crossings, power among them), 5 open; top not run | runs/chain-05.rst |
 
 ## Status
@@ -49,7 +49,7 @@ Open (signoff/pending lists each miss with its figure):
 - Partition sign-off (runs/chain-05.rst): static drop 0.63% and 0.68% against the partition's 0.5% share, at the north pin channel of SRAM bank 2; slew 322.4 ps against 320 ps at FF on one 67-load net in the crossbar; 4 unread `xc_beat` inputs; the comparison with the RTL on 68 registers of the butterfly, not yet diagnosed; and no runs/signoff.csv row yet.
 - The top: placed WNS -139.9 ps (the profile engine's fan-out and depth, and the BIST select of the four profile SRAMs), global-route overflow 6,168 at the north pin edge over two profile SRAMs, then clock tree, routing and sign-off.
 - Cell counts are 2.6 times the plan for a partition and 2.9 times for the top (runs/chain-size.rst, runs/top-04.rst). The sign-off size check (1.5 times the specification's 52,000 and 30,000 synthesized cells) is met at both levels.
-- Flat timing, the final-netlist scan shift and BIST simulations, `make signoff` and the hand-off views. The scan shift simulation passes on the placed partition and the four-state reset simulation on the RTL.
+- Flat timing, and the scan shift, BIST and four-state runs on the routed top. The shift and BIST runs pass on the routed partition with the placed top (runs/measure-01.rst). `make signoff` has not run yet, and `make views` has written the partition's views only.
 
 ## Tools
 
@@ -73,11 +73,11 @@ Open (signoff/pending lists each miss with its figure):
 | `make top-synth`, `top-floorplan`, `top-place` | the top on the partition's views |
 | `make ci-place` | the partition through global placement, held to the floorplan and scan targets |
 | `make measure`, `make measure-selftest` | the project's own measurements, and each seen to fail on its bad input |
+| `make signoff` | every level from synthesis to GDS, the partition's views from its final database, then `signoff` on each level (build/signoff/LEVEL) and `make measure`; hours, outside CI |
+| `make views` | hand-off views of each level from its final database, under build/handoff/LEVEL: GDS, LEF, Liberty (slow, typical, fast), netlist, SPEF of each corner, SDC of each mode |
 | `make test-check-floorplan` | the floorplan check, seen to fail on a bad floorplan |
 | `python3 model/make_cases.py --check` | the committed test cases against the model |
 | `make -f tests/chain/Makefile all`, `python3 tests/control/run.py`, `bash tests/profile/run.sh`, `python3 tests/ingress/run.py` | unit tests of the partition, the control units, the profile engine and the ingress |
-
-`make signoff` (every level from a clean checkout to GDS, then `signoff` and the project's scripts) and `make views` (the hand-off views) are not written yet.
 
 ## Layout of the repository
 
