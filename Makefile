@@ -17,6 +17,10 @@ orfs = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 
 results = $(WORK_ROOT)/$(1)/results/asap7/$(1)/base
 
+# The partition's final database is that of its ECO variant
+CHAIN_ECO_VARIANT ?= eco
+CHAIN_FINAL = $(WORK_ROOT)/csm_chain/results/asap7/csm_chain/$(CHAIN_ECO_VARIANT)
+
 # Partition
 .PHONY: chain-synth chain-floorplan chain-place chain-cts chain-route chain-final chain-timing
 chain-synth:
@@ -126,11 +130,11 @@ chain-grt:
 	$(call orfs,csm_chain) grt
 
 chain-views-final:
-	$(call orfs,csm_chain) CORNER=WC ABSTRACT_DIR=$(CHAIN_VIEWS) RUN_LOG_NAME_STEM=views_final_slow \
+	$(call orfs,csm_chain) FLOW_VARIANT=$(CHAIN_ECO_VARIANT) CORNER=WC ABSTRACT_DIR=$(CHAIN_VIEWS) RUN_LOG_NAME_STEM=views_final_slow \
 		run RUN_SCRIPT=$(CURDIR)/flow/scripts/chain_views.tcl
-	$(call orfs,csm_chain) CORNER=BC ABSTRACT_DIR=$(CHAIN_VIEWS) RUN_LOG_NAME_STEM=views_final_fast \
+	$(call orfs,csm_chain) FLOW_VARIANT=$(CHAIN_ECO_VARIANT) CORNER=BC ABSTRACT_DIR=$(CHAIN_VIEWS) RUN_LOG_NAME_STEM=views_final_fast \
 		run RUN_SCRIPT=$(CURDIR)/flow/scripts/chain_views.tcl
-	$(call orfs,csm_chain) CORNER=TC ABSTRACT_DIR=$(CHAIN_VIEWS) RUN_LOG_NAME_STEM=views_final_typical \
+	$(call orfs,csm_chain) FLOW_VARIANT=$(CHAIN_ECO_VARIANT) CORNER=TC ABSTRACT_DIR=$(CHAIN_VIEWS) RUN_LOG_NAME_STEM=views_final_typical \
 		run RUN_SCRIPT=$(CURDIR)/flow/scripts/chain_views.tcl
 
 # Hand-off views of each level from its final database, under
@@ -159,10 +163,11 @@ view_modes = for mode in $(VIEW_MODES); do \
 
 # Layout, netlist and parasitics as the flow wrote them, then every view
 # must be there
-view_files = cp $(call results,$(1))/6_final.gds $(HANDOFF)/$(1)/$(1).gds && \
-	cp $(call results,$(1))/6_final.v $(HANDOFF)/$(1)/$(1).v && \
+final = $(if $(filter csm_chain,$(1)),$(CHAIN_FINAL),$(call results,$(1)))
+view_files = cp $(call final,$(1))/6_final.gds $(HANDOFF)/$(1)/$(1).gds && \
+	cp $(call final,$(1))/6_final.v $(HANDOFF)/$(1)/$(1).v && \
 	for corner in $(VIEW_CORNERS); do \
-		cp $(call results,$(1))/6_final.spef $(HANDOFF)/$(1)/$(1)_$${corner\#*:}.spef || exit 1; \
+		cp $(call final,$(1))/6_final.spef $(HANDOFF)/$(1)/$(1)_$${corner\#*:}.spef || exit 1; \
 	done && \
 	for view in .gds .lef .v $(foreach corner,$(VIEW_CORNERS),_$(lastword $(subst :, ,$(corner))).lib \
 		_$(lastword $(subst :, ,$(corner))).spef) $(foreach mode,$(VIEW_MODES),_$(mode).sdc); do \
@@ -173,10 +178,10 @@ view_files = cp $(call results,$(1))/6_final.gds $(HANDOFF)/$(1)/$(1).gds && \
 .PHONY: views views-chain views-top
 views: views-chain views-top
 
-views-chain: $(addprefix $(call results,csm_chain)/6_final,.odb .spef .gds .v)
+views-chain: $(addprefix $(CHAIN_FINAL)/6_final,.odb .spef .gds .v)
 	mkdir -p $(HANDOFF)/csm_chain
-	$(call view_corners,csm_chain,$(call orfs,csm_chain))
-	$(call view_modes,csm_chain,$(call orfs,csm_chain))
+	$(call view_corners,csm_chain,$(call orfs,csm_chain) FLOW_VARIANT=$(CHAIN_ECO_VARIANT))
+	$(call view_modes,csm_chain,$(call orfs,csm_chain) FLOW_VARIANT=$(CHAIN_ECO_VARIANT))
 	$(call view_files,csm_chain)
 
 views-top: $(addprefix $(call results,csm_top)/6_final,.odb .spef .gds .v)
@@ -205,6 +210,7 @@ signoff-build:
 	$(MAKE) chain-cts
 	$(MAKE) chain-route
 	$(MAKE) chain-final
+	$(MAKE) chain-eco
 	$(MAKE) chain-views-final
 	$(MAKE) top-synth
 	$(MAKE) top-floorplan
@@ -214,10 +220,31 @@ signoff-build:
 	$(MAKE) top-final
 
 signoff-chain:
-	signoff run -j $(NUM_CORES) -D results=$(call relative,$(call results,csm_chain)) \
+	signoff run -j $(NUM_CORES) -D results=$(call relative,$(CHAIN_FINAL)) \
 		--out $(SIGNOFF_OUT)/csm_chain signoff/csm_chain.toml
 
 signoff-top:
 	signoff run -j $(NUM_CORES) -D results=$(call relative,$(call results,csm_top)) \
-		-D chain=$(call relative,$(call results,csm_chain)) -D views=$(call relative,$(CHAIN_VIEWS)) \
+		-D chain=$(call relative,$(CHAIN_FINAL)) -D views=$(call relative,$(CHAIN_VIEWS)) \
 		--out $(SIGNOFF_OUT)/csm_top signoff/csm_top.toml
+
+# Partition ECO on the routed database, as a flow variant of its own: the
+# script edits a copy of the filled database, and the flow's final report
+# and GDS stream follow from it. The synthesized netlist comes along for
+# sign-off.
+CHAIN_BASE = $(call results,csm_chain)
+CHAIN_ECO = $(CHAIN_FINAL)
+
+.PHONY: chain-eco
+chain-eco:
+	mkdir -p $(CHAIN_ECO) $(CHAIN_ECO)_clock
+	cp $(CHAIN_BASE)/1_2_yosys.v $(CHAIN_BASE)/6_1_fill.sdc $(CHAIN_ECO)_clock/
+	cp $(CHAIN_BASE)/1_2_yosys.v $(CHAIN_ECO)/
+	$(call orfs,csm_chain) FLOW_VARIANT=$(CHAIN_ECO_VARIANT)_clock CHAIN_ECO_SOURCE=$(CHAIN_BASE)/6_1_fill.odb \
+		CHAIN_ECO_LEAF_SPAN=60 RUN_LOG_NAME_STEM=6_0_eco run RUN_SCRIPT=$(CURDIR)/flow/scripts/chain_eco.tcl
+	$(call orfs,csm_chain) FLOW_VARIANT=$(CHAIN_ECO_VARIANT)_clock do-6_report
+	cp $(CHAIN_ECO)_clock/6_1_fill.odb $(CHAIN_ECO)_clock/6_1_fill.sdc $(CHAIN_ECO)_clock/6_final.spef $(CHAIN_ECO)/
+	$(call orfs,csm_chain) FLOW_VARIANT=$(CHAIN_ECO_VARIANT) CORNERS="slow fast" \
+		SLOW_LIB_FILES='$$(WC_NLDM_LIB_FILES) $$(ADDITIONAL_LIBS)' FAST_LIB_FILES='$$(BC_NLDM_LIB_FILES) $$(ADDITIONAL_LIBS)' \
+		CHAIN_ECO_HOLD_MARGIN=4 RUN_LOG_NAME_STEM=6_0_eco_hold run RUN_SCRIPT=$(CURDIR)/flow/scripts/chain_eco_hold.tcl
+	$(call orfs,csm_chain) FLOW_VARIANT=$(CHAIN_ECO_VARIANT) do-6_report do-gds

@@ -3,7 +3,8 @@
 FLOW_HOME ?= /opt/orfs/flow
 WORK_ROOT ?= $(CURDIR)/build/flow
 MEASURE_WORK ?= $(CURDIR)/build/measure
-CHAIN_RESULTS ?= $(WORK_ROOT)/csm_chain/results/asap7/csm_chain/base
+CHAIN_PLACED ?= $(WORK_ROOT)/csm_chain/results/asap7/csm_chain/base
+CHAIN_RESULTS ?= $(WORK_ROOT)/csm_chain/results/asap7/csm_chain/$(or $(CHAIN_ECO_VARIANT),eco)
 TOP_RESULTS ?= $(WORK_ROOT)/csm_top/results/asap7/csm_top/base
 MEASURE_THREADS ?= 4
 
@@ -36,7 +37,7 @@ measure: measure-cells measure-vt measure-hold measure-chains measure-flat \
 # Cell counts as placed, utilization on the final partition
 measure-cells:
 	@$(call measure_run,cells,10m,python3 scripts/measure/cells.py \
-		--partition $(CHAIN_RESULTS)/3_place.odb --top $(TOP_RESULTS)/3_place.odb \
+		--partition $(CHAIN_PLACED)/3_place.odb --top $(TOP_RESULTS)/3_place.odb \
 		--utilization $(CHAIN_RESULTS)/6_final.odb)
 
 measure-vt:

@@ -3,7 +3,7 @@ include = "signoff/csm_chain.limits.toml"
 design = "designs/csm_chain.json"
 
 [vars]
-results = "build/flow/csm_chain/results/asap7/csm_chain/base"
+results = "build/flow/csm_chain/results/asap7/csm_chain/eco"
 
 [files]
 synth = "$results/1_2_yosys.v"

@@ -7,7 +7,7 @@ patience = 4
 
 [vars]
 results = "build/flow/csm_top/results/asap7/csm_top/base"
-chain = "build/flow/csm_chain/results/asap7/csm_chain/base"
+chain = "build/flow/csm_chain/results/asap7/csm_chain/eco"
 views = "build/flow/csm_chain/views"
 
 [files]

@@ -1,0 +1,68 @@
+# Partition ECO, second round: hold on the extracted database of the first
+
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 6_1_fill.odb 6_1_fill.sdc
+foreach corner [sta::scenes] {
+  read_spef -corner $corner $::env(RESULTS_DIR)/6_final.spef
+}
+set block [ord::get_db_block]
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+
+set before {}
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] 1
+}
+
+source $::env(PLATFORM_DIR)/fastroute.tcl
+remove_fillers
+global_route -start_incremental
+repair_timing -hold -hold_margin $::env(CHAIN_ECO_HOLD_MARGIN) -setup_margin 0 -verbose
+
+# Legalize only the new buffers, and reroute the nets they cut
+set added {}
+set held {}
+foreach inst [$block getInsts] {
+  if { [dict exists $before [$inst getName]] } {
+    if { [$inst getPlacementStatus] == "PLACED" } {
+      $inst setPlacementStatus LOCKED
+      lappend held $inst
+    }
+  } else {
+    lappend added $inst
+  }
+}
+puts "ECO: [llength $added] hold buffers added"
+detailed_placement
+foreach inst $held {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+set rerouted {}
+foreach inst $added {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if { $net != "NULL" && [$net getSigType] ni {POWER GROUND} } {
+      lappend rerouted $net
+    }
+  }
+}
+foreach net [lsort -unique $rerouted] {
+  if { [$net getWire] != "NULL" } {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+global_connect
+global_route -end_incremental
+detailed_route -output_drc $::env(REPORTS_DIR)/6_0_eco_hold_drc.rpt -verbose 1
+set report [open $::env(REPORTS_DIR)/6_0_eco_hold_drc.rpt]
+set markers [regexp -all -line {^\s*violation type} [read $report]]
+close $report
+if { $markers > 0 } {
+  utl::error FLW 974 "ECO: detailed routing left $markers violations after the hold buffers."
+}
+
+filler_placement $::env(FILL_CELLS)
+global_connect
+write_db $::env(RESULTS_DIR)/6_1_fill.odb
