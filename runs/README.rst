@@ -121,6 +121,16 @@ the standard-cell area as placed, without fill and taps.
      - 0
      - 0
      - 8,443
+   * - chain-06
+     - csm_chain
+     - f8b09d8, ECO of 5fb3447
+     - GDS, ECO and sign-off (PASS)
+     - 7.8
+     - 0
+     - 4.2
+     - 0
+     - 0
+     - 8,716
    * - measure-01
      - both
      - ca64751, on chain-05 and the placement of top-04
