@@ -283,7 +283,7 @@ module csm_cdc
   end
 
   // Configuration delivery
-  assign c_config_valid = c_deliver & c_config_ready;
+  assign c_config_valid = c_deliver;
 
   always_ff @(posedge clk) begin
     if (!core_rst_n) begin

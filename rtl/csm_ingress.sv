@@ -108,7 +108,7 @@ module csm_ingress
   logic [7:0] newest_next;
   logic [7:0] newest_number;
   logic [3:0] drain_candidates;
-  logic [7:0] drain_number;
+  logic [3:0] within_drain;
   logic [3:0] allow_next;
   logic settled;
   logic accept_change;
@@ -169,11 +169,11 @@ module csm_ingress
   end
 
   // Newest next number among the enabled chains, the number of a new
-  // change, and the newest estimate an enabled chain has begun, the end
-  // point of a drain. They change slowly and are registered, as is the
-  // check of each chain against the pending number, so a change is taken
-  // and promoted only in a settled cycle, one with no state change in the
-  // cycle before.
+  // change, and each chain's check against the end point of a drain, the
+  // newest estimate an enabled chain has begun. They change slowly and are
+  // registered, as is the check of each chain against the pending number,
+  // so a change is taken and promoted only in a settled cycle, one with no
+  // state change in the cycle before.
   assign newest_candidates = (active_mask == 4'd0) ? 4'hf : active_mask;
 
   always_comb begin
@@ -182,14 +182,27 @@ module csm_ingress
       begun_candidates[c] = record_valid[c] & record_mask[c][c];
     end
     newest_next = newest_of(newest_candidates, next_number);
-    drain_number = newest_of(drain_candidates, cfg_estimate);
+  end
+
+  // A number is not newer than the newest of a set exactly when it is not
+  // newer than one of them, since the numbers of enabled chains lie within
+  // a few of each other. That keeps the drain's comparisons side by side.
+  always_comb begin
+    for (int c = 0; c < 4; c++) begin
+      within_drain[c] = 1'b0;
+      for (int d = 0; d < 4; d++) begin
+        if (drain_candidates[d] && !newer(next_number[c], cfg_estimate[d])) begin
+          within_drain[c] = 1'b1;
+        end
+      end
+    end
   end
 
   always_comb begin
     for (int c = 0; c < 4; c++) begin
       past_change_next[c] = newer(next_number[c], change_number);
-      allow_next[c] = enabled[c] & (drain_candidates != 4'd0) & !newer(next_number[c], drain_number);
-      start_allowed[c] = configured & !config_valid & numbering_current & (!drain_request | allow[c]);
+      allow_next[c] = enabled[c] & within_drain[c];
+      start_allowed[c] = configured & !accept_change & numbering_current & (!drain_request | allow[c]);
     end
   end
 
@@ -248,7 +261,7 @@ module csm_ingress
   assign config_ready = settled & (!configured | !pending | (past_change == 4'd0));
   assign accept_change = config_valid & config_ready;
   assign replace_change = accept_change & configured & pending;
-  assign promote = settled & pending & !config_valid & ((pending_mask & ~past_change) == 4'd0);
+  assign promote = settled & pending & !accept_change & ((pending_mask & ~past_change) == 4'd0);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

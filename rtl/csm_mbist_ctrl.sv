@@ -19,11 +19,11 @@ module csm_mbist_ctrl (
   input  logic [3:0] chain_bist_done,
   input  logic [31:0] chain_bist_fail,
 
-  output logic profile_bist_select,
+  output logic [3:0] profile_bist_select,
   output logic profile_bist_ce,
   output logic profile_bist_we,
   output logic [7:0] profile_bist_addr,
-  output logic profile_bist_data,
+  output logic [3:0] profile_bist_data,
   output logic profile_bist_compare,
   output logic profile_bist_expect,
   input  logic [3:0] profile_bist_mismatch,
@@ -191,27 +191,46 @@ module csm_mbist_ctrl (
   // cycle after it.
   always_ff @(posedge clk) begin
     if (!core_rst_n) begin
-      profile_bist_select <= 1'b0;
       profile_bist_ce <= 1'b0;
       profile_bist_we <= 1'b0;
       profile_bist_addr <= '0;
-      profile_bist_data <= 1'b0;
       profile_bist_compare <= 1'b0;
       profile_bist_expect <= 1'b0;
     end else if (run_state == MARCH) begin
-      profile_bist_select <= 1'b1;
       profile_bist_ce <= 1'b1;
       profile_bist_we <= (element == 3'd0) || second_operation;
       profile_bist_addr <= descending ? ~address : address;
-      profile_bist_data <= (element != 3'd0) && !background;
       profile_bist_compare <= two_operations ? !second_operation : (element != 3'd0);
       profile_bist_expect <= background;
     end else begin
-      profile_bist_select <= (run_state == FLUSH);
       profile_bist_ce <= 1'b0;
       profile_bist_we <= 1'b0;
       profile_bist_compare <= 1'b0;
     end
+  end
+
+  // Select and data of each SRAM, from a register of its own, because each
+  // drives a mux on every input of its collar. The copies are kept, since
+  // synthesis merges registers of equal input.
+  for (genvar k = 0; k < 4; k++) begin : g_sram
+    logic select;
+    logic data;
+
+    (* keep *)
+    always_ff @(posedge clk) begin
+      if (!core_rst_n) begin
+        select <= 1'b0;
+        data <= 1'b0;
+      end else if (run_state == MARCH) begin
+        select <= 1'b1;
+        data <= (element != 3'd0) && !background;
+      end else begin
+        select <= (run_state == FLUSH);
+      end
+    end
+
+    assign profile_bist_select[k] = select;
+    assign profile_bist_data[k] = data;
   end
 
   // Four cycles after the last read leave room for the read and compare
@@ -254,7 +273,7 @@ module csm_mbist_ctrl (
           mbist_fail[31:0] <= chain_bist_fail;
           drain_request <= 1'b0;
         end
-        if (profile_bist_select) begin
+        if (profile_bist_select[0]) begin
           mbist_fail[35:32] <= mbist_fail[35:32] | profile_bist_mismatch;
         end
       end

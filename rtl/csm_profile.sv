@@ -40,11 +40,11 @@ module csm_profile
   output logic [2:0] timeout_events,
   output logic [3:0] tag_errors,
 
-  input  logic bist_select,
+  input  logic [3:0] bist_select,
   input  logic bist_ce,
   input  logic bist_we,
   input  logic [7:0] bist_addr,
-  input  logic bist_data,
+  input  logic [3:0] bist_data,
   input  logic bist_compare,
   input  logic bist_expect,
   output logic [3:0] bist_mismatch
@@ -111,9 +111,6 @@ module csm_profile
   logic [3:0] stage2_chains;
   logic [3:0] stage2_beat;
   logic [5:0] stage2_tag;
-  logic [1:0] stage2_shift;
-  logic stage2_shift_four;
-  logic stage2_shift_none;
   logic [255:0] stage2_old;
   logic [255:0] stage2_mean;
   logic [15:0] stage2_floor;
@@ -124,6 +121,7 @@ module csm_profile
 
   logic bist_compare_delayed;
   logic bist_expect_delayed;
+  logic [3:0][7:0] bist_group_mismatch;
 
   // Combinational
   logic [3:0] land;
@@ -161,7 +159,6 @@ module csm_profile
   logic [3:0] consumed;
   logic [3:0] command_valid_next;
   logic [3:0] candidate_eligible;
-  logic [3:0][7:0] candidate_distance;
   logic [3:0] candidate_chosen;
   logic [7:0] candidate_estimate_next;
   logic [3:0] candidate_mask_next;
@@ -181,6 +178,7 @@ module csm_profile
   logic [3:0] read_beat;
   logic [5:0] read_tag;
   logic read_now;
+  logic [3:0] stage1_chains_next;
   logic [255:0] stage2_mean_next;
   logic [255:0] stage2_old_next;
   logic [15:0] stage2_floor_next;
@@ -392,10 +390,12 @@ module csm_profile
   // Candidate: the oldest estimate, newer than the current one, that a
   // partition has started and takes part in. It is registered from the
   // current estimate of the cycle before, which is safe because the
-  // candidate is used only once the current estimate is complete.
+  // candidate is used only once the current estimate is complete. The
+  // eligible records all lie less than 128 ahead of the current estimate,
+  // so they are ordered by comparing them with each other, beside their
+  // comparison with the current estimate.
   always_comb begin
     for (int c = 0; c < 4; c++) begin
-      candidate_distance[c] = record_number[c] - current_estimate;
       candidate_eligible[c] = record_valid[c] & record_mask[c][c]
         & (!current_valid | newer(record_number[c], current_estimate));
     end
@@ -406,10 +406,10 @@ module csm_profile
     for (int c = 0; c < 4; c++) begin
       candidate_chosen[c] = candidate_eligible[c];
       for (int d = 0; d < 4; d++) begin
-        if (d < c && candidate_eligible[d] && candidate_distance[d] <= candidate_distance[c]) begin
+        if (d < c && candidate_eligible[d] && !newer(record_number[d], record_number[c])) begin
           candidate_chosen[c] = 1'b0;
         end
-        if (d > c && candidate_eligible[d] && candidate_distance[d] < candidate_distance[c]) begin
+        if (d > c && candidate_eligible[d] && newer(record_number[c], record_number[d])) begin
           candidate_chosen[c] = 1'b0;
         end
       end
@@ -542,11 +542,11 @@ module csm_profile
     csm_sram_256x256 u_sram (
       .clk(clk),
       .test_mode(test_mode),
-      .bist_select(bist_select),
+      .bist_select(bist_select[k]),
       .bist_ce(bist_ce),
       .bist_we(bist_we),
       .bist_addr(bist_addr),
-      .bist_wdata({256{bist_data}}),
+      .bist_wdata({256{bist_data[k]}}),
       .ce(sram_ce[k]),
       .we(sram_we[k]),
       .addr(sram_addr[k]),
@@ -566,10 +566,21 @@ module csm_profile
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_comb begin
     for (int c = 0; c < 4; c++) begin
-      stage1_chains[c] <= close ? took_part[c] : (prepared_chain == 2'(c));
+      stage1_chains_next[c] = close ? took_part[c] : (prepared_chain == 2'(c));
     end
+  end
+
+  // Each lane of 16 taps below takes its own copy of stage1_chains. The
+  // copies are kept, since synthesis would merge registers of equal input
+  // and leave one register driving the whole 256-bit mean.
+  (* keep *)
+  always_ff @(posedge clk) begin
+    stage1_chains <= stage1_chains_next;
+  end
+
+  always_ff @(posedge clk) begin
     stage1_beat <= prepared_beat;
     for (int k = 0; k < 4; k++) begin
       stage1_sram[k] <= prepared_beat[1:0] == 2'(k);
@@ -606,16 +617,6 @@ module csm_profile
     return 16'((save_second + carry_second) >> 2);
   endfunction
 
-  always_comb begin
-    for (int i = 0; i < 16; i++) begin
-      logic [3:0][15:0] tap;
-      for (int c = 0; c < 4; c++) begin
-        tap[c] = command_data[c][16 * i +: 16];
-      end
-      stage2_mean_next[16 * i +: 16] = mean_of_four(tap, stage1_chains);
-    end
-  end
-
   // Shift for stage 3. A first write takes a shift of 0, which writes the
   // mean, and a solo READ clears the shifted difference, which answers the
   // read word unchanged.
@@ -642,9 +643,6 @@ module csm_profile
     stage2_chains <= stage1_chains;
     stage2_beat <= stage1_beat;
     stage2_tag <= stage1_tag;
-    stage2_shift <= step_shift[1:0];
-    stage2_shift_four <= stage1_accumulate & step_shift[2];
-    stage2_shift_none <= stage1_accumulate & !step_shift[2];
     stage2_old <= stage2_old_next;
     stage2_mean <= stage2_mean_next;
   end
@@ -683,11 +681,35 @@ module csm_profile
     return old + step;
   endfunction
 
-  always_comb begin
-    for (int i = 0; i < 16; i++) begin
-      blended[16 * i +: 16] = blend(stage2_old[16 * i +: 16], stage2_mean[16 * i +: 16], stage2_shift,
-                                    stage2_shift_four, stage2_shift_none);
+  // Lanes of 16 taps, each with its own copies of the chains and the shift,
+  // kept apart in synthesis like stage1_chains
+  for (genvar i = 0; i < 16; i++) begin : g_lane
+    logic [3:0] chains;
+    logic [3:0][15:0] tap;
+    logic [1:0] shift;
+    logic shift_four;
+    logic shift_none;
+
+    (* keep *)
+    always_ff @(posedge clk) begin
+      chains <= stage1_chains_next;
     end
+
+    for (genvar c = 0; c < 4; c++) begin : g_tap
+      assign tap[c] = command_data[c][16 * i +: 16];
+    end
+
+    assign stage2_mean_next[16 * i +: 16] = mean_of_four(tap, chains);
+
+    (* keep *)
+    always_ff @(posedge stage2_clock) begin
+      shift <= step_shift[1:0];
+      shift_four <= stage1_accumulate & step_shift[2];
+      shift_none <= stage1_accumulate & !step_shift[2];
+    end
+
+    assign blended[16 * i +: 16] = blend(stage2_old[16 * i +: 16], stage2_mean[16 * i +: 16], shift,
+                                         shift_four, shift_none);
   end
 
   always_ff @(posedge clk) begin
@@ -741,18 +763,29 @@ module csm_profile
   assign engine_idle = (command_valid == 4'd0) & !stage1_valid & !stage2_valid & !stage3_valid;
 
   // BIST compare in the cycle after each read. The March backgrounds are
-  // solid words, so a compare is an AND or an OR of the read data.
+  // solid words, so a compare is an AND or an OR of the read data. It is
+  // registered in groups of 32 bits, and the OR of the groups goes to the
+  // controller's fail map in the next cycle.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       bist_compare_delayed <= 1'b0;
       bist_expect_delayed <= 1'b0;
-      bist_mismatch <= '0;
+      bist_group_mismatch <= '0;
     end else begin
       bist_compare_delayed <= bist_compare;
       bist_expect_delayed <= bist_expect;
       for (int k = 0; k < 4; k++) begin
-        bist_mismatch[k] <= bist_compare_delayed && (bist_expect_delayed ? !(&sram_rdata[k]) : (|sram_rdata[k]));
+        for (int g = 0; g < 8; g++) begin
+          bist_group_mismatch[k][g] <= bist_compare_delayed
+            && (bist_expect_delayed ? !(&sram_rdata[k][32 * g +: 32]) : (|sram_rdata[k][32 * g +: 32]));
+        end
       end
+    end
+  end
+
+  always_comb begin
+    for (int k = 0; k < 4; k++) begin
+      bist_mismatch[k] = bist_group_mismatch[k] != 8'd0;
     end
   end
 

@@ -173,11 +173,11 @@ module csm_top
   logic [35:0] mbist_fail;
   logic drain_request;
   logic drain_closed;
-  logic profile_bist_select;
+  logic [3:0] profile_bist_select;
   logic profile_bist_ce;
   logic profile_bist_we;
   logic [7:0] profile_bist_addr;
-  logic profile_bist_data;
+  logic [3:0] profile_bist_data;
   logic profile_bist_compare;
   logic profile_bist_expect;
   logic [3:0] profile_bist_mismatch;

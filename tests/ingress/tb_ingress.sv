@@ -188,14 +188,14 @@ module tb_ingress;
   end
 
   // Configuration delivery as the clock crossing does it
-  assign config_valid = deliver & config_ready;
+  assign config_valid = deliver;
 
   always @(posedge clk) begin
     if (!rst_n) begin
       deliver <= 1'b0;
     end else if (config_request) begin
       deliver <= 1'b1;
-    end else if (config_valid) begin
+    end else if (config_valid && config_ready) begin
       deliver <= 1'b0;
     end
   end

@@ -97,11 +97,11 @@ module csm_profile_tb;
     .engine_idle(engine_idle),
     .timeout_events(timeout_events),
     .tag_errors(tag_errors),
-    .bist_select(1'b0),
+    .bist_select(4'd0),
     .bist_ce(1'b0),
     .bist_we(1'b0),
     .bist_addr(8'd0),
-    .bist_data(1'b0),
+    .bist_data(4'd0),
     .bist_compare(1'b0),
     .bist_expect(1'b0),
     .bist_mismatch(bist_mismatch)
