@@ -24,6 +24,8 @@
     "rtl/csm_chain.sv",
     "rtl/csm_skid.sv",
     "rtl/csm_ingress.sv",
+    "rtl/csm_profile_sum.sv",
+    "rtl/csm_profile_average.sv",
     "rtl/csm_profile.sv",
     "rtl/csm_merge.sv",
     "rtl/csm_status.sv",

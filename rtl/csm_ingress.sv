@@ -111,6 +111,9 @@ module csm_ingress
   logic [3:0] within_drain;
   logic [3:0] allow_next;
   logic settled;
+  logic settled_next;
+  logic configured_next;
+  logic pending_next;
   logic accept_change;
   logic replace_change;
   logic promote;
@@ -206,6 +209,8 @@ module csm_ingress
     end
   end
 
+  assign settled_next = (commit == 4'd0) & (catch_up == 4'd0) & !accept_change & !promote;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       newest_number <= '0;
@@ -216,7 +221,7 @@ module csm_ingress
       newest_number <= newest_next;
       past_change <= past_change_next;
       allow <= allow_next;
-      settled <= (commit == 4'd0) & (catch_up == 4'd0) & !accept_change & !promote;
+      settled <= settled_next;
     end
   end
 
@@ -257,8 +262,20 @@ module csm_ingress
   end
 
   // A change is taken when none is pending, or replaces the pending one
-  // while no chain has begun its number.
-  assign config_ready = settled & (!configured | !pending | (past_change == 4'd0));
+  // while no chain has begun its number. The ready is registered from the
+  // next values of the registers it depends on, so that the accept, which
+  // every chain's commit waits for, is one gate from registers.
+  assign configured_next = configured | accept_change;
+  assign pending_next = accept_change ? configured : (pending & !promote);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      config_ready <= 1'b0;
+    end else begin
+      config_ready <= settled_next & (!configured_next | !pending_next | (past_change_next == 4'd0));
+    end
+  end
+
   assign accept_change = config_valid & config_ready;
   assign replace_change = accept_change & configured & pending;
   assign promote = settled & pending & !accept_change & ((pending_mask & ~past_change) == 4'd0);

@@ -90,6 +90,7 @@ module csm_profile
   logic [5:0] prepared_tag;
   logic prepared_majority;
   logic [3:0] prepared_present;
+  logic prepared_read;
 
   // SRAM inputs
   logic [3:0] sram_ce;
@@ -118,10 +119,11 @@ module csm_profile
   logic stage3_accumulate;
   logic [3:0] stage3_chains;
   logic [3:0] stage3_beat;
+  logic [5:0] stage3_tag;
 
   logic bist_compare_delayed;
   logic bist_expect_delayed;
-  logic [3:0][7:0] bist_group_mismatch;
+  logic [3:0][15:0] bist_group_mismatch;
 
   // Combinational
   logic [3:0] land;
@@ -166,7 +168,6 @@ module csm_profile
   logic [15:0] candidate_timeout_next;
   logic write_next;
   logic [1:0] write_sram;
-  logic [7:0] write_address;
   logic [3:0] solo_blocked;
   logic [3:0] solo_ready;
   logic solo_found;
@@ -178,7 +179,6 @@ module csm_profile
   logic [3:0] read_beat;
   logic [5:0] read_tag;
   logic read_now;
-  logic [3:0] stage1_chains_next;
   logic [255:0] stage2_mean_next;
   logic [255:0] stage2_old_next;
   logic [15:0] stage2_floor_next;
@@ -439,7 +439,6 @@ module csm_profile
   // Write of the word averaged in this cycle
   assign write_next = stage2_valid & stage2_accumulate;
   assign write_sram = stage2_beat[1:0];
-  assign write_address = {stage2_tag, stage2_beat[3:2]};
 
   // A solo read waits for a write on its SRAM at its read edge, and for a
   // write still in flight to its word. A barrier closing in the same cycle
@@ -508,9 +507,9 @@ module csm_profile
       prepared_tag <= '0;
       prepared_majority <= 1'b0;
       prepared_present <= '0;
+      prepared_read <= 1'b0;
       solo_last <= 2'd3;
       quiet <= 1'b0;
-      sram_ce <= '0;
       sram_we <= '0;
     end else begin
       prepared_accumulate <= !solo_found & accumulate_read;
@@ -524,16 +523,20 @@ module csm_profile
         solo_last <= solo_chain;
       end
       quiet <= (solo_wanted == 4'd0) & !accumulate_blocked & !close;
+      prepared_read <= read_now;
       for (int k = 0; k < 4; k++) begin
         sram_we[k] <= write_next && write_sram == 2'(k);
-        sram_ce[k] <= (write_next && write_sram == 2'(k)) || (read_now && read_beat[1:0] == 2'(k));
       end
     end
   end
 
-  always_ff @(posedge clk) begin
+  // SRAM enables and addresses, from the prepared read and from the write
+  // in stage 3. They are formed after the registers, which sit with the
+  // engine's control, so that the long wires to the SRAMs lie after them.
+  always_comb begin
     for (int k = 0; k < 4; k++) begin
-      sram_addr[k] <= (write_next && write_sram == 2'(k)) ? write_address : {read_tag, read_beat[3:2]};
+      sram_ce[k] = sram_we[k] | (prepared_read & (prepared_beat[1:0] == 2'(k)));
+      sram_addr[k] = sram_we[k] ? {stage3_tag, stage3_beat[3:2]} : {prepared_tag, prepared_beat[3:2]};
     end
   end
 
@@ -566,21 +569,10 @@ module csm_profile
     end
   end
 
-  always_comb begin
+  always_ff @(posedge clk) begin
     for (int c = 0; c < 4; c++) begin
-      stage1_chains_next[c] = close ? took_part[c] : (prepared_chain == 2'(c));
+      stage1_chains[c] <= close ? took_part[c] : (prepared_chain == 2'(c));
     end
-  end
-
-  // Each lane of 16 taps below takes its own copy of stage1_chains. The
-  // copies are kept, since synthesis would merge registers of equal input
-  // and leave one register driving the whole 256-bit mean.
-  (* keep *)
-  always_ff @(posedge clk) begin
-    stage1_chains <= stage1_chains_next;
-  end
-
-  always_ff @(posedge clk) begin
     stage1_beat <= prepared_beat;
     for (int k = 0; k < 4; k++) begin
       stage1_sram[k] <= prepared_beat[1:0] == 2'(k);
@@ -589,7 +581,7 @@ module csm_profile
     stage1_avg_shift <= target_avg_shift;
   end
 
-  // Read data, selected by a one-hot register
+  // Read data for stage 2, selected by a one-hot register
   always_comb begin
     stage2_old_next = '0;
     for (int k = 0; k < 4; k++) begin
@@ -597,29 +589,9 @@ module csm_profile
     end
   end
 
-  // Stage 2: the mean of the chains that took part, summed from the command
-  // registers, which hold until this edge. The four powers pass two
-  // carry-save levels, so one carry-propagate adder remains. The sum of four
-  // 16-bit powers is below 2^18, so the mean needs no saturation.
-  function automatic logic [15:0] mean_of_four(input logic [3:0][15:0] value, input logic [3:0] chains);
-    logic [3:0][17:0] term;
-    logic [17:0] save_first;
-    logic [17:0] carry_first;
-    logic [17:0] save_second;
-    logic [17:0] carry_second;
-    for (int c = 0; c < 4; c++) begin
-      term[c] = chains[c] ? {2'd0, value[c]} : 18'd0;
-    end
-    save_first = term[0] ^ term[1] ^ term[2];
-    carry_first = ((term[0] & term[1]) | (term[0] & term[2]) | (term[1] & term[2])) << 1;
-    save_second = save_first ^ carry_first ^ term[3];
-    carry_second = ((save_first & carry_first) | (save_first & term[3]) | (carry_first & term[3])) << 1;
-    return 16'((save_second + carry_second) >> 2);
-  endfunction
-
-  // Shift for stage 3. A first write takes a shift of 0, which writes the
-  // mean, and a solo READ clears the shifted difference, which answers the
-  // read word unchanged.
+  // Stage 2: read data and mean, and the shift for stage 3. A first write
+  // takes a shift of 0, which writes the mean, and a solo READ clears the
+  // shifted difference, which answers the read word unchanged.
   assign step_shift = profile_valid[stage1_tag] ? stage1_avg_shift : 3'd0;
 
   always_ff @(posedge clk) begin
@@ -651,7 +623,12 @@ module csm_profile
   // close only after 16 beats or after every participant has been excluded
   // by a later command, at least three cycles on, so the value holds until
   // its own answer has taken it.
-  assign stage2_floor_next = mean_of_four(command_noise, stage1_chains);
+  csm_profile_sum u_floor_sum (
+    .value(command_noise),
+    .chains(stage1_chains),
+    .mean(stage2_floor_next)
+  );
+
   assign stage2_floor_load = stage1_valid & stage1_accumulate & (stage1_beat == 4'd0);
 
   csm_clock_gate u_floor_gate (
@@ -665,41 +642,27 @@ module csm_profile
     stage2_floor <= stage2_floor_next;
   end
 
-  // Stage 3: averaged word, the SRAM write data. shift_four and shift_none
-  // choose the last shifter step, and both low clear it. The result lies
-  // between old and mean, so the 16-bit sum cannot wrap.
-  function automatic logic [15:0] blend(input logic [15:0] old, input logic [15:0] mean, input logic [1:0] shift,
-                                        input logic shift_four, input logic shift_none);
-    logic [16:0] difference;
-    logic [16:0] shift_one;
-    logic [16:0] shift_two;
-    logic [15:0] step;
-    difference = {1'b0, mean} - {1'b0, old};
-    shift_one = shift[0] ? {difference[16], difference[16:1]} : difference;
-    shift_two = shift[1] ? {{2{shift_one[16]}}, shift_one[16:2]} : shift_one;
-    step = ({{4{shift_two[16]}}, shift_two[15:4]} & {16{shift_four}}) | (shift_two[15:0] & {16{shift_none}});
-    return old + step;
-  endfunction
-
-  // Lanes of 16 taps, each with its own copies of the chains and the shift,
-  // kept apart in synthesis like stage1_chains
+  // A lane for each of the 16 taps of a word: the stage 2 mean of the
+  // chains that took part, summed from the command registers, which hold
+  // until the stage 2 edge, and the stage 3 averaged tap, the SRAM write
+  // data. Each lane has its own copy of the shift, since one register would
+  // drive the whole word. The copies are kept, because synthesis merges
+  // registers of equal input.
   for (genvar i = 0; i < 16; i++) begin : g_lane
-    logic [3:0] chains;
     logic [3:0][15:0] tap;
     logic [1:0] shift;
     logic shift_four;
     logic shift_none;
 
-    (* keep *)
-    always_ff @(posedge clk) begin
-      chains <= stage1_chains_next;
-    end
-
     for (genvar c = 0; c < 4; c++) begin : g_tap
       assign tap[c] = command_data[c][16 * i +: 16];
     end
 
-    assign stage2_mean_next[16 * i +: 16] = mean_of_four(tap, chains);
+    csm_profile_sum u_sum (
+      .value(tap),
+      .chains(stage1_chains),
+      .mean(stage2_mean_next[16 * i +: 16])
+    );
 
     (* keep *)
     always_ff @(posedge stage2_clock) begin
@@ -708,10 +671,17 @@ module csm_profile
       shift_none <= stage1_accumulate & !step_shift[2];
     end
 
-    assign blended[16 * i +: 16] = blend(stage2_old[16 * i +: 16], stage2_mean[16 * i +: 16], shift,
-                                         shift_four, shift_none);
+    csm_profile_average u_average (
+      .old(stage2_old[16 * i +: 16]),
+      .mean(stage2_mean[16 * i +: 16]),
+      .shift(shift),
+      .shift_four(shift_four),
+      .shift_none(shift_none),
+      .blended(blended[16 * i +: 16])
+    );
   end
 
+  // Stage 3: averaged word, the SRAM write data
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       stage3_valid <= 1'b0;
@@ -732,6 +702,7 @@ module csm_profile
   always_ff @(posedge stage3_clock) begin
     stage3_chains <= stage2_chains;
     stage3_beat <= stage2_beat;
+    stage3_tag <= stage2_tag;
     sram_wdata <= blended;
   end
 
@@ -764,7 +735,7 @@ module csm_profile
 
   // BIST compare in the cycle after each read. The March backgrounds are
   // solid words, so a compare is an AND or an OR of the read data. It is
-  // registered in groups of 32 bits, and the OR of the groups goes to the
+  // registered in groups of 16 bits, and the OR of the groups goes to the
   // controller's fail map in the next cycle.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -775,9 +746,9 @@ module csm_profile
       bist_compare_delayed <= bist_compare;
       bist_expect_delayed <= bist_expect;
       for (int k = 0; k < 4; k++) begin
-        for (int g = 0; g < 8; g++) begin
+        for (int g = 0; g < 16; g++) begin
           bist_group_mismatch[k][g] <= bist_compare_delayed
-            && (bist_expect_delayed ? !(&sram_rdata[k][32 * g +: 32]) : (|sram_rdata[k][32 * g +: 32]));
+            && (bist_expect_delayed ? !(&sram_rdata[k][16 * g +: 16]) : (|sram_rdata[k][16 * g +: 16]));
         end
       end
     end
@@ -785,7 +756,7 @@ module csm_profile
 
   always_comb begin
     for (int k = 0; k < 4; k++) begin
-      bist_mismatch[k] = bist_group_mismatch[k] != 8'd0;
+      bist_mismatch[k] = bist_group_mismatch[k] != 16'd0;
     end
   end
 

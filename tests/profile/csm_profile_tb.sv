@@ -2,6 +2,10 @@
 module csm_profile_tb;
   import csm_pkg::*;
 
+  // Uncontended exchange, from the partition's command register to its
+  // answer register
+  localparam int EXCHANGE_CYCLES = 6;
+
   typedef struct {
     logic [1:0] kind;
     logic [7:0] estimate;
@@ -60,7 +64,7 @@ module csm_profile_tb;
   int raw_waits = 0;
   int write_waits = 0;
   int uncontended_closes = 0;
-  int six_cycle_answers = 0;
+  int timed_answers = 0;
 
   // Reference copy of the stored profiles and the floor register
   logic [15:0] store [64][256];
@@ -172,7 +176,7 @@ module csm_profile_tb;
       errors++;
     end
     if (want.latency != 0 && latency == want.latency) begin
-      six_cycle_answers++;
+      timed_answers++;
     end
     answers++;
   endtask
@@ -354,11 +358,11 @@ module csm_profile_tb;
     rst_n = 1'b1;
     repeat (2) @(posedge clk);
 
-    // Barrier with four chains arriving together: six cycles each
+    // Barrier with four chains arriving together: EXCHANGE_CYCLES each
     start_estimate(4'hf, 0, 4'hf, 3, 1024);
     tags = '{5, 5, 5, 5};
     now = '{cycle + 2, cycle + 2, cycle + 2, cycle + 2};
-    estimate(0, 4'hf, 4'hf, tags, 3, now, 2, 6);
+    estimate(0, 4'hf, 4'hf, tags, 3, now, 2, EXCHANGE_CYCLES);
     drain("barrier");
 
     // Same tag again: the stored profile is averaged
@@ -457,7 +461,7 @@ module csm_profile_tb;
     start_estimate(4'hf, 14, 4'hf, 0, 1024);
     tags = '{40, 40, 40, 40};
     now = '{cycle + 2, cycle + 2, cycle + 2, cycle + 2};
-    estimate(14, 4'hf, 4'hf, tags, 0, now, 2, 6);
+    estimate(14, 4'hf, 4'hf, tags, 0, now, 2, EXCHANGE_CYCLES);
     drain("second barrier");
 
     // Shifts 4 to 7 on the same tag, so the by-4 step of the averaging
@@ -465,12 +469,12 @@ module csm_profile_tb;
     for (int shift = 4; shift < 8; shift++) begin
       start_estimate(4'hf, 11 + shift, 4'hf, shift, 1024);
       now = '{cycle + 2, cycle + 2, cycle + 2, cycle + 2};
-      estimate(11 + shift, 4'hf, 4'hf, tags, shift, now, 2, 6);
+      estimate(11 + shift, 4'hf, 4'hf, tags, shift, now, 2, EXCHANGE_CYCLES);
       drain($sformatf("shift %0d", shift));
     end
 
-    if (six_cycle_answers != 6 * 16 * 4) begin
-      $display("ERROR: only %0d answers were checked at six cycles", six_cycle_answers);
+    if (timed_answers != 6 * 16 * 4) begin
+      $display("ERROR: only %0d answers were checked at %0d cycles", timed_answers, EXCHANGE_CYCLES);
       errors++;
     end
     if (answers != 16 * 4 * 3 + 16 * 3 + 16 * 4 + 16 * 4 + 16 * 3 + 2 + 16 * 3 + 16 * 4 + 16 * 4 + 4 * 16 * 4) begin
@@ -481,8 +485,8 @@ module csm_profile_tb;
       $display("ERROR: %0d uncontended barriers, want at least %0d", uncontended_closes, 6 * 16);
       errors++;
     end
-    $display("%0d answers, %0d at six cycles, %0d uncontended barriers, %0d timeouts, tag errors %b",
-             answers, six_cycle_answers, uncontended_closes, timeouts_seen, tag_errors_seen);
+    $display("%0d answers, %0d at %0d cycles, %0d uncontended barriers, %0d timeouts, tag errors %b",
+             answers, timed_answers, EXCHANGE_CYCLES, uncontended_closes, timeouts_seen, tag_errors_seen);
     $display("solo READ waits: %0d for a write in flight, %0d for a write on its SRAM", raw_waits, write_waits);
     if (errors == 0) begin
       $display("PASS");
