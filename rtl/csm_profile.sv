@@ -337,8 +337,17 @@ module csm_profile
     end
   end
 
-  assign tag_errors = excluded & ~(timed_out ? missing : 4'd0);
-  assign timeout_events = (close & timed_out) ? 3'(missing[0]) + 3'(missing[1]) + 3'(missing[2]) + 3'(missing[3]) : 3'd0;
+  // Events for the status counters, registered beside the barrier logic
+  // that forms them
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      tag_errors <= '0;
+      timeout_events <= '0;
+    end else begin
+      tag_errors <= excluded & ~(timed_out ? missing : 4'd0);
+      timeout_events <= (close & timed_out) ? 3'(missing[0]) + 3'(missing[1]) + 3'(missing[2]) + 3'(missing[3]) : 3'd0;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

@@ -25,28 +25,14 @@ module csm_status (
   output logic [3:0][31:0] status_chain
 );
 
-  logic [2:0] timeout_events_registered;
-  logic [3:0] tag_errors_registered;
   logic [15:0] timeouts;
   logic [7:0] errors;
   logic [3:0] framing_seen;
   logic [16:0] timeouts_sum;
   logic [7:0] error_events;
 
-  // The engine's events come from its barrier logic late in the cycle, so
-  // they are registered before the counter.
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      timeout_events_registered <= '0;
-      tag_errors_registered <= '0;
-    end else begin
-      timeout_events_registered <= timeout_events;
-      tag_errors_registered <= tag_errors;
-    end
-  end
-
-  assign timeouts_sum = {1'b0, timeouts} + {14'd0, timeout_events_registered};
-  assign error_events = {sts_framing & ~framing_seen, tag_errors_registered};
+  assign timeouts_sum = {1'b0, timeouts} + {14'd0, timeout_events};
+  assign error_events = {sts_framing & ~framing_seen, tag_errors};
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -56,7 +42,7 @@ module csm_status (
     end else begin
       framing_seen <= sts_framing;
       if (clear_timeouts) begin
-        timeouts <= {13'd0, timeout_events_registered};
+        timeouts <= {13'd0, timeout_events};
       end else if (timeouts_sum[16]) begin
         timeouts <= 16'hffff;
       end else begin
