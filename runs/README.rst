@@ -91,6 +91,56 @@ the standard-cell area as placed, without fill and taps.
      - 6,168
      - \-
      - 5,797
+   * - top-05
+     - csm_top
+     - e92a0bb
+     - detailed placement
+     - -124.2
+     - -7,872
+     - \-
+     - \-
+     - \-
+     - 5,725
+   * - top-06
+     - csm_top
+     - e92a0bb and a module a tap, uncommitted
+     - detailed placement
+     - -53.1
+     - -1,198
+     - \-
+     - \-
+     - \-
+     - 5,777
+   * - top-07
+     - csm_top
+     - top-06 and a seven-cycle exchange, uncommitted
+     - detailed placement (top scan chains of 1,083 flops)
+     - -14.8
+     - -75
+     - \-
+     - \-
+     - \-
+     - 5,885
+   * - top-08
+     - csm_top
+     - part of 5f74628
+     - detailed placement
+     - -53.4
+     - -1,173
+     - \-
+     - \-
+     - \-
+     - 5,764
+   * - top-09
+     - csm_top
+     - 5f74628, then 1777a57
+     - detailed placement
+     - -40.2, then -29.7
+     - -801, then -471
+     - \-
+     - \-
+     - \-
+     - 5,696, then 5,758
    * - chain-size
      - csm_chain
      - b25b4b3

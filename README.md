@@ -16,18 +16,18 @@ Rondavel-CSM is the channel smoother of a 4x4 Wi-Fi 7 access-point receiver, bui
 | mutants | 85% of 30, 70% of 20 in control | 27 of 30, 18 of 20; the survivors and why no port-level test sees them are in doc/verification.rst | `signoff --only mutants` |
 | coverage | 90% of lines and branches | 99.6% lines, 98.8% branches | `signoff --only coverage` |
 | `clk` setup at SS with 5% OCV, partition | slack at least 0 (placement target -45 ps) | -39.1 ps after placement (estimate: placement parasitics) | runs/chain-03.rst |
-| `clk` setup at SS with 5% OCV, top | slack at least 0 (placement target -45 ps) | -139.9 ps after placement (estimate: placed partition views) | runs/top-04.rst |
+| `clk` setup at SS with 5% OCV, top | slack at least 0 (placement target -45 ps) | -29.7 ps after placement (estimate: routed partition views, no timing repair yet) | runs/top-09.rst |
 | setup and hold, every mode, SS and FF, extracted, partition | slack at least 0 | setup +13.7 ps, hold +3.2 ps (sign-off) | runs/chain-05.rst |
 | setup and hold, every mode, SS and FF, extracted, top | slack at least 0 | not measured: the top is not routed | |
 | port budgets (front end 410 ps, detector 455 ps, AHB 1.25/1.1 ns, TAP 8 ns, 4 ns in shift) | as the specification | in the SDC of every mode; `signoff --early` passes both levels | CI |
 | clock insertion to any flop or macro, flat | at most 595 ps | partition alone 277.9 ps from its pin (budget 280 ps), 294.9 ps with the port's driving cell; flat not measured, no top tree yet | runs/chain-05.rst |
 | clock skew, flat | at most 100 ps | partition alone 47.4 ps (sign-off's figure); flat not measured | runs/chain-05.rst |
 | hold buffers, each level | under 10% of cell area | partition 2.64% (229 um2); top not measured | runs/chain-05.rst |
-| SLVT cells, each level | at most 28% | 11.4% partition, 9.8% top, after placement | runs/chain-03.rst, runs/top-04.rst |
-| scan chains | at most 1,000 flops, within 5% at each level | partition 6 of 910 to 911; top 30 of 911 to 921 | runs/chain-03.rst, runs/top-04.rst |
+| SLVT cells, each level | at most 28% | 11.4% partition, 0.0% top, after placement | runs/chain-03.rst, runs/top-09.rst |
+| scan chains | at most 1,000 flops, within 5% at each level | partition 6 of 910 to 911; top 30 of 911 to 939 | runs/chain-03.rst, runs/top-09.rst |
 | partition outline | 1:1.5 at 54% on the final database, M1 to M6, pins on the long edge | 186.6 x 124.4 um core, 49.1% after placement, pins on the south edge | runs/chain-03.rst |
 | top channels and layers | at most 12 um, M1 to M7 for signals | 2.2 um at the die edges, 10.8 um between partitions; global-route overflow 6,168 (3 rounds), not routed | runs/top-04.rst |
-| cells as placed | about 26,000 a partition, 15,000 top, 119,000 in all | 68,118 a partition, 44,076 top, 316,548 in all | runs/chain-size.rst, runs/top-04.rst |
+| cells as placed | about 26,000 a partition, 15,000 top, 119,000 in all | 68,118 a partition, 43,940 top, 316,412 in all | runs/chain-size.rst, runs/top-09.rst |
 | static IR drop at 1.25 times the workload's power | under 3% (0.5% partition, 1.8% top at the workload) | partition 0.63% VDD, 0.68% VSS at the workload, against its 0.5% share; top not measured | runs/chain-05.rst |
 | scan shift simulation through every chain, final netlist | passes | passes on the placed partition (6 chains); final netlist not yet | `make measure-scan` |
 | BIST of all 36 SRAMs through the TAP, final netlist | passes | passes on the RTL through the TAP (bench runs bist and testmode); final netlist not yet | bench |
@@ -47,8 +47,8 @@ Closed:
 Open (signoff/pending lists each miss with its figure):
 
 - Partition sign-off (runs/chain-05.rst): static drop 0.63% and 0.68% against the partition's 0.5% share, at the north pin channel of SRAM bank 2; slew 322.4 ps against 320 ps at FF on one 67-load net in the crossbar; 4 unread `xc_beat` inputs; the comparison with the RTL on 68 registers of the butterfly, not yet diagnosed; and no runs/signoff.csv row yet.
-- The top: placed WNS -139.9 ps (the profile engine's fan-out and depth, and the BIST select of the four profile SRAMs), global-route overflow 6,168 at the north pin edge over two profile SRAMs, then clock tree, routing and sign-off.
-- Cell counts are 2.6 times the plan for a partition and 2.9 times for the top (runs/chain-size.rst, runs/top-04.rst). The sign-off size check (1.5 times the specification's 52,000 and 30,000 synthesized cells) is met at both levels.
+- The top: placed WNS -29.7 ps in the profile engine's two datapath stages (runs/top-09.rst), global-route overflow 6,168 at the north pin edge over two profile SRAMs (top-04, not routed since), then clock tree, routing and sign-off.
+- Cell counts are 2.6 times the plan for a partition and 2.9 times for the top (runs/chain-size.rst, runs/top-09.rst). The sign-off size check (1.5 times the specification's 52,000 and 30,000 synthesized cells) is met at both levels.
 - Flat timing, the final-netlist scan shift and BIST simulations, `make signoff` and the hand-off views. The scan shift simulation passes on the placed partition and the four-state reset simulation on the RTL.
 
 ## Tools
