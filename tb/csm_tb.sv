@@ -1212,9 +1212,20 @@ module csm_tb;
         for (int c = 0; c < 4; c++) begin
           set_stop(c, 3 * IN_BEATS);
         end
+
+        // Chain 3 is held before estimate 2 until the run has been
+        // requested, so the drain must let a chain that has not begun the
+        // newest estimate take that estimate before its input closes.
+        set_stop(3, 2 * IN_BEATS);
         u_tap.scan_ir(IR_MBIST_CTRL);
         wait_input(0, 2 * IN_BEATS + 16);
         u_tap.check_dr("MBIST_CTRL before the start in traffic", 64'd1, 1, 64'd0);
+        repeat (64) @(posedge clk);
+        if (accepted_beats(3) != 2 * IN_BEATS) begin
+          error($sformatf("chain 3 had taken %0d input beats at the request, expected %0d", accepted_beats(3),
+                          2 * IN_BEATS));
+        end
+        set_stop(3, 3 * IN_BEATS);
         u_tap.scan_ir(IR_MBIST_STATUS);
         bist_closed_seen = 1'b0;
         fork
