@@ -108,9 +108,12 @@ module csm_ingress
   logic [7:0] newest_next;
   logic [7:0] newest_number;
   logic [3:0] drain_candidates;
-  logic [7:0] drain_number;
+  logic [3:0] within_drain;
   logic [3:0] allow_next;
   logic settled;
+  logic settled_next;
+  logic configured_next;
+  logic pending_next;
   logic accept_change;
   logic replace_change;
   logic promote;
@@ -169,11 +172,11 @@ module csm_ingress
   end
 
   // Newest next number among the enabled chains, the number of a new
-  // change, and the newest estimate an enabled chain has begun, the end
-  // point of a drain. They change slowly and are registered, as is the
-  // check of each chain against the pending number, so a change is taken
-  // and promoted only in a settled cycle, one with no state change in the
-  // cycle before.
+  // change, and each chain's check against the end point of a drain, the
+  // newest estimate an enabled chain has begun. They change slowly and are
+  // registered, as is the check of each chain against the pending number,
+  // so a change is taken and promoted only in a settled cycle, one with no
+  // state change in the cycle before.
   assign newest_candidates = (active_mask == 4'd0) ? 4'hf : active_mask;
 
   always_comb begin
@@ -182,16 +185,31 @@ module csm_ingress
       begun_candidates[c] = record_valid[c] & record_mask[c][c];
     end
     newest_next = newest_of(newest_candidates, next_number);
-    drain_number = newest_of(drain_candidates, cfg_estimate);
+  end
+
+  // A number is not newer than the newest of a set exactly when it is not
+  // newer than one of them, since the numbers of enabled chains lie within
+  // a few of each other. That keeps the drain's comparisons side by side.
+  always_comb begin
+    for (int c = 0; c < 4; c++) begin
+      within_drain[c] = 1'b0;
+      for (int d = 0; d < 4; d++) begin
+        if (drain_candidates[d] && !newer(next_number[c], cfg_estimate[d])) begin
+          within_drain[c] = 1'b1;
+        end
+      end
+    end
   end
 
   always_comb begin
     for (int c = 0; c < 4; c++) begin
       past_change_next[c] = newer(next_number[c], change_number);
-      allow_next[c] = enabled[c] & (drain_candidates != 4'd0) & !newer(next_number[c], drain_number);
-      start_allowed[c] = configured & !config_valid & numbering_current & (!drain_request | allow[c]);
+      allow_next[c] = enabled[c] & within_drain[c];
+      start_allowed[c] = configured & !accept_change & numbering_current & (!drain_request | allow[c]);
     end
   end
+
+  assign settled_next = (commit == 4'd0) & (catch_up == 4'd0) & !accept_change & !promote;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -203,7 +221,7 @@ module csm_ingress
       newest_number <= newest_next;
       past_change <= past_change_next;
       allow <= allow_next;
-      settled <= (commit == 4'd0) & (catch_up == 4'd0) & !accept_change & !promote;
+      settled <= settled_next;
     end
   end
 
@@ -244,11 +262,23 @@ module csm_ingress
   end
 
   // A change is taken when none is pending, or replaces the pending one
-  // while no chain has begun its number.
-  assign config_ready = settled & (!configured | !pending | (past_change == 4'd0));
+  // while no chain has begun its number. The ready is registered from the
+  // next values of the registers it depends on, so that the accept, which
+  // every chain's commit waits for, is one gate from registers.
+  assign configured_next = configured | accept_change;
+  assign pending_next = accept_change ? configured : (pending & !promote);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      config_ready <= 1'b0;
+    end else begin
+      config_ready <= settled_next & (!configured_next | !pending_next | (past_change_next == 4'd0));
+    end
+  end
+
   assign accept_change = config_valid & config_ready;
   assign replace_change = accept_change & configured & pending;
-  assign promote = settled & pending & !config_valid & ((pending_mask & ~past_change) == 4'd0);
+  assign promote = settled & pending & !accept_change & ((pending_mask & ~past_change) == 4'd0);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

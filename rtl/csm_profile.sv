@@ -40,11 +40,11 @@ module csm_profile
   output logic [2:0] timeout_events,
   output logic [3:0] tag_errors,
 
-  input  logic bist_select,
+  input  logic [3:0] bist_select,
   input  logic bist_ce,
   input  logic bist_we,
   input  logic [7:0] bist_addr,
-  input  logic bist_data,
+  input  logic [3:0] bist_data,
   input  logic bist_compare,
   input  logic bist_expect,
   output logic [3:0] bist_mismatch
@@ -90,6 +90,7 @@ module csm_profile
   logic [5:0] prepared_tag;
   logic prepared_majority;
   logic [3:0] prepared_present;
+  logic prepared_read;
 
   // SRAM inputs
   logic [3:0] sram_ce;
@@ -111,9 +112,6 @@ module csm_profile
   logic [3:0] stage2_chains;
   logic [3:0] stage2_beat;
   logic [5:0] stage2_tag;
-  logic [1:0] stage2_shift;
-  logic stage2_shift_four;
-  logic stage2_shift_none;
   logic [255:0] stage2_old;
   logic [255:0] stage2_mean;
   logic [15:0] stage2_floor;
@@ -121,9 +119,11 @@ module csm_profile
   logic stage3_accumulate;
   logic [3:0] stage3_chains;
   logic [3:0] stage3_beat;
+  logic [5:0] stage3_tag;
 
   logic bist_compare_delayed;
   logic bist_expect_delayed;
+  logic [3:0][15:0] bist_group_mismatch;
 
   // Combinational
   logic [3:0] land;
@@ -161,7 +161,6 @@ module csm_profile
   logic [3:0] consumed;
   logic [3:0] command_valid_next;
   logic [3:0] candidate_eligible;
-  logic [3:0][7:0] candidate_distance;
   logic [3:0] candidate_chosen;
   logic [7:0] candidate_estimate_next;
   logic [3:0] candidate_mask_next;
@@ -169,7 +168,6 @@ module csm_profile
   logic [15:0] candidate_timeout_next;
   logic write_next;
   logic [1:0] write_sram;
-  logic [7:0] write_address;
   logic [3:0] solo_blocked;
   logic [3:0] solo_ready;
   logic solo_found;
@@ -339,8 +337,17 @@ module csm_profile
     end
   end
 
-  assign tag_errors = excluded & ~(timed_out ? missing : 4'd0);
-  assign timeout_events = (close & timed_out) ? 3'(missing[0]) + 3'(missing[1]) + 3'(missing[2]) + 3'(missing[3]) : 3'd0;
+  // Events for the status counters, registered beside the barrier logic
+  // that forms them
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      tag_errors <= '0;
+      timeout_events <= '0;
+    end else begin
+      tag_errors <= excluded & ~(timed_out ? missing : 4'd0);
+      timeout_events <= (close & timed_out) ? 3'(missing[0]) + 3'(missing[1]) + 3'(missing[2]) + 3'(missing[3]) : 3'd0;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -392,10 +399,12 @@ module csm_profile
   // Candidate: the oldest estimate, newer than the current one, that a
   // partition has started and takes part in. It is registered from the
   // current estimate of the cycle before, which is safe because the
-  // candidate is used only once the current estimate is complete.
+  // candidate is used only once the current estimate is complete. The
+  // eligible records all lie less than 128 ahead of the current estimate,
+  // so they are ordered by comparing them with each other, beside their
+  // comparison with the current estimate.
   always_comb begin
     for (int c = 0; c < 4; c++) begin
-      candidate_distance[c] = record_number[c] - current_estimate;
       candidate_eligible[c] = record_valid[c] & record_mask[c][c]
         & (!current_valid | newer(record_number[c], current_estimate));
     end
@@ -406,10 +415,10 @@ module csm_profile
     for (int c = 0; c < 4; c++) begin
       candidate_chosen[c] = candidate_eligible[c];
       for (int d = 0; d < 4; d++) begin
-        if (d < c && candidate_eligible[d] && candidate_distance[d] <= candidate_distance[c]) begin
+        if (d < c && candidate_eligible[d] && !newer(record_number[d], record_number[c])) begin
           candidate_chosen[c] = 1'b0;
         end
-        if (d > c && candidate_eligible[d] && candidate_distance[d] < candidate_distance[c]) begin
+        if (d > c && candidate_eligible[d] && newer(record_number[c], record_number[d])) begin
           candidate_chosen[c] = 1'b0;
         end
       end
@@ -439,7 +448,6 @@ module csm_profile
   // Write of the word averaged in this cycle
   assign write_next = stage2_valid & stage2_accumulate;
   assign write_sram = stage2_beat[1:0];
-  assign write_address = {stage2_tag, stage2_beat[3:2]};
 
   // A solo read waits for a write on its SRAM at its read edge, and for a
   // write still in flight to its word. A barrier closing in the same cycle
@@ -508,9 +516,9 @@ module csm_profile
       prepared_tag <= '0;
       prepared_majority <= 1'b0;
       prepared_present <= '0;
+      prepared_read <= 1'b0;
       solo_last <= 2'd3;
       quiet <= 1'b0;
-      sram_ce <= '0;
       sram_we <= '0;
     end else begin
       prepared_accumulate <= !solo_found & accumulate_read;
@@ -524,16 +532,20 @@ module csm_profile
         solo_last <= solo_chain;
       end
       quiet <= (solo_wanted == 4'd0) & !accumulate_blocked & !close;
+      prepared_read <= read_now;
       for (int k = 0; k < 4; k++) begin
         sram_we[k] <= write_next && write_sram == 2'(k);
-        sram_ce[k] <= (write_next && write_sram == 2'(k)) || (read_now && read_beat[1:0] == 2'(k));
       end
     end
   end
 
-  always_ff @(posedge clk) begin
+  // SRAM enables and addresses, from the prepared read and from the write
+  // in stage 3. They are formed after the registers, which sit with the
+  // engine's control, so that the long wires to the SRAMs lie after them.
+  always_comb begin
     for (int k = 0; k < 4; k++) begin
-      sram_addr[k] <= (write_next && write_sram == 2'(k)) ? write_address : {read_tag, read_beat[3:2]};
+      sram_ce[k] = sram_we[k] | (prepared_read & (prepared_beat[1:0] == 2'(k)));
+      sram_addr[k] = sram_we[k] ? {stage3_tag, stage3_beat[3:2]} : {prepared_tag, prepared_beat[3:2]};
     end
   end
 
@@ -542,11 +554,11 @@ module csm_profile
     csm_sram_256x256 u_sram (
       .clk(clk),
       .test_mode(test_mode),
-      .bist_select(bist_select),
+      .bist_select(bist_select[k]),
       .bist_ce(bist_ce),
       .bist_we(bist_we),
       .bist_addr(bist_addr),
-      .bist_wdata({256{bist_data}}),
+      .bist_wdata({256{bist_data[k]}}),
       .ce(sram_ce[k]),
       .we(sram_we[k]),
       .addr(sram_addr[k]),
@@ -578,7 +590,7 @@ module csm_profile
     stage1_avg_shift <= target_avg_shift;
   end
 
-  // Read data, selected by a one-hot register
+  // Read data for stage 2, selected by a one-hot register
   always_comb begin
     stage2_old_next = '0;
     for (int k = 0; k < 4; k++) begin
@@ -586,39 +598,9 @@ module csm_profile
     end
   end
 
-  // Stage 2: the mean of the chains that took part, summed from the command
-  // registers, which hold until this edge. The four powers pass two
-  // carry-save levels, so one carry-propagate adder remains. The sum of four
-  // 16-bit powers is below 2^18, so the mean needs no saturation.
-  function automatic logic [15:0] mean_of_four(input logic [3:0][15:0] value, input logic [3:0] chains);
-    logic [3:0][17:0] term;
-    logic [17:0] save_first;
-    logic [17:0] carry_first;
-    logic [17:0] save_second;
-    logic [17:0] carry_second;
-    for (int c = 0; c < 4; c++) begin
-      term[c] = chains[c] ? {2'd0, value[c]} : 18'd0;
-    end
-    save_first = term[0] ^ term[1] ^ term[2];
-    carry_first = ((term[0] & term[1]) | (term[0] & term[2]) | (term[1] & term[2])) << 1;
-    save_second = save_first ^ carry_first ^ term[3];
-    carry_second = ((save_first & carry_first) | (save_first & term[3]) | (carry_first & term[3])) << 1;
-    return 16'((save_second + carry_second) >> 2);
-  endfunction
-
-  always_comb begin
-    for (int i = 0; i < 16; i++) begin
-      logic [3:0][15:0] tap;
-      for (int c = 0; c < 4; c++) begin
-        tap[c] = command_data[c][16 * i +: 16];
-      end
-      stage2_mean_next[16 * i +: 16] = mean_of_four(tap, stage1_chains);
-    end
-  end
-
-  // Shift for stage 3. A first write takes a shift of 0, which writes the
-  // mean, and a solo READ clears the shifted difference, which answers the
-  // read word unchanged.
+  // Stage 2: read data and mean, and the shift for stage 3. A first write
+  // takes a shift of 0, which writes the mean, and a solo READ clears the
+  // shifted difference, which answers the read word unchanged.
   assign step_shift = profile_valid[stage1_tag] ? stage1_avg_shift : 3'd0;
 
   always_ff @(posedge clk) begin
@@ -642,9 +624,6 @@ module csm_profile
     stage2_chains <= stage1_chains;
     stage2_beat <= stage1_beat;
     stage2_tag <= stage1_tag;
-    stage2_shift <= step_shift[1:0];
-    stage2_shift_four <= stage1_accumulate & step_shift[2];
-    stage2_shift_none <= stage1_accumulate & !step_shift[2];
     stage2_old <= stage2_old_next;
     stage2_mean <= stage2_mean_next;
   end
@@ -653,7 +632,12 @@ module csm_profile
   // close only after 16 beats or after every participant has been excluded
   // by a later command, at least three cycles on, so the value holds until
   // its own answer has taken it.
-  assign stage2_floor_next = mean_of_four(command_noise, stage1_chains);
+  csm_profile_sum u_floor_sum (
+    .value(command_noise),
+    .chains(stage1_chains),
+    .mean(stage2_floor_next)
+  );
+
   assign stage2_floor_load = stage1_valid & stage1_accumulate & (stage1_beat == 4'd0);
 
   csm_clock_gate u_floor_gate (
@@ -667,29 +651,46 @@ module csm_profile
     stage2_floor <= stage2_floor_next;
   end
 
-  // Stage 3: averaged word, the SRAM write data. shift_four and shift_none
-  // choose the last shifter step, and both low clear it. The result lies
-  // between old and mean, so the 16-bit sum cannot wrap.
-  function automatic logic [15:0] blend(input logic [15:0] old, input logic [15:0] mean, input logic [1:0] shift,
-                                        input logic shift_four, input logic shift_none);
-    logic [16:0] difference;
-    logic [16:0] shift_one;
-    logic [16:0] shift_two;
-    logic [15:0] step;
-    difference = {1'b0, mean} - {1'b0, old};
-    shift_one = shift[0] ? {difference[16], difference[16:1]} : difference;
-    shift_two = shift[1] ? {{2{shift_one[16]}}, shift_one[16:2]} : shift_one;
-    step = ({{4{shift_two[16]}}, shift_two[15:4]} & {16{shift_four}}) | (shift_two[15:0] & {16{shift_none}});
-    return old + step;
-  endfunction
+  // A lane for each of the 16 taps of a word: the stage 2 mean of the
+  // chains that took part, summed from the command registers, which hold
+  // until the stage 2 edge, and the stage 3 averaged tap, the SRAM write
+  // data. Each lane has its own copy of the shift, since one register would
+  // drive the whole word. The copies are kept, because synthesis merges
+  // registers of equal input.
+  for (genvar i = 0; i < 16; i++) begin : g_lane
+    logic [3:0][15:0] tap;
+    logic [1:0] shift;
+    logic shift_four;
+    logic shift_none;
 
-  always_comb begin
-    for (int i = 0; i < 16; i++) begin
-      blended[16 * i +: 16] = blend(stage2_old[16 * i +: 16], stage2_mean[16 * i +: 16], stage2_shift,
-                                    stage2_shift_four, stage2_shift_none);
+    for (genvar c = 0; c < 4; c++) begin : g_tap
+      assign tap[c] = command_data[c][16 * i +: 16];
     end
+
+    csm_profile_sum u_sum (
+      .value(tap),
+      .chains(stage1_chains),
+      .mean(stage2_mean_next[16 * i +: 16])
+    );
+
+    (* keep *)
+    always_ff @(posedge stage2_clock) begin
+      shift <= step_shift[1:0];
+      shift_four <= stage1_accumulate & step_shift[2];
+      shift_none <= stage1_accumulate & !step_shift[2];
+    end
+
+    csm_profile_average u_average (
+      .old(stage2_old[16 * i +: 16]),
+      .mean(stage2_mean[16 * i +: 16]),
+      .shift(shift),
+      .shift_four(shift_four),
+      .shift_none(shift_none),
+      .blended(blended[16 * i +: 16])
+    );
   end
 
+  // Stage 3: averaged word, the SRAM write data
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       stage3_valid <= 1'b0;
@@ -710,6 +711,7 @@ module csm_profile
   always_ff @(posedge stage3_clock) begin
     stage3_chains <= stage2_chains;
     stage3_beat <= stage2_beat;
+    stage3_tag <= stage2_tag;
     sram_wdata <= blended;
   end
 
@@ -741,18 +743,29 @@ module csm_profile
   assign engine_idle = (command_valid == 4'd0) & !stage1_valid & !stage2_valid & !stage3_valid;
 
   // BIST compare in the cycle after each read. The March backgrounds are
-  // solid words, so a compare is an AND or an OR of the read data.
+  // solid words, so a compare is an AND or an OR of the read data. It is
+  // registered in groups of 16 bits, and the OR of the groups goes to the
+  // controller's fail map in the next cycle.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       bist_compare_delayed <= 1'b0;
       bist_expect_delayed <= 1'b0;
-      bist_mismatch <= '0;
+      bist_group_mismatch <= '0;
     end else begin
       bist_compare_delayed <= bist_compare;
       bist_expect_delayed <= bist_expect;
       for (int k = 0; k < 4; k++) begin
-        bist_mismatch[k] <= bist_compare_delayed && (bist_expect_delayed ? !(&sram_rdata[k]) : (|sram_rdata[k]));
+        for (int g = 0; g < 16; g++) begin
+          bist_group_mismatch[k][g] <= bist_compare_delayed
+            && (bist_expect_delayed ? !(&sram_rdata[k][16 * g +: 16]) : (|sram_rdata[k][16 * g +: 16]));
+        end
       end
+    end
+  end
+
+  always_comb begin
+    for (int k = 0; k < 4; k++) begin
+      bist_mismatch[k] = bist_group_mismatch[k] != 16'd0;
     end
   end
 
