@@ -276,9 +276,19 @@ the SRAMs block at the cut (84 um upright, 66.5 um lying in pairs).
 
 The cut count leaves out the engine's own local wiring, which uses the
 same M2 and M4 tracks inside the band, and the detours at the partitions'
-pin fields (1,068 pins on 186 um of each edge), where the first route's
-other half of the overflow lay. We take 140 um, which keeps the average
-use near half:
+pin fields (1,068 pins on 186 um of each edge). Those decide the height in
+the end. The average use of a cut says little, because the traffic is not
+spread evenly: the output field of a west partition (x = 139 to 188 um) and
+the input field of the east partition beside it (x = 202 to 229 um) open
+onto the same corridor, and the 281 outputs running east to the merge and
+the 155 inputs arriving from the ingress in the west cross each other
+there, beside the SRAM pair. At 140 um with a 36 um engine band, global
+route overflowed by 5,295 after three rounds, nearly all of it in that
+zone of the north corridor, where the engine had also spilled in
+(runs/top-06.rst). We therefore keep placement out of that zone of both
+corridors with soft blockages, from the first output pin of the west
+partition to the last input pin of the east one, and give the band room
+for the whole engine:
 
 .. list-table::
    :header-rows: 1
@@ -287,35 +297,35 @@ use near half:
      - height
      - holds
    * - south corridor
-     - 18.9 um
+     - 27.0 um
      - through traffic, the south pair's pin fields, the AHB slave, TAP
-       and BIST controller near the middle
+       and BIST controller east of the blocked zone
    * - south SRAM pair (2, 3)
      - 33.25 um
      - pin edges up
    * - engine band
-     - 35.9 um
+     - 44.0 um
      - the profile engine, its SRAM collars and input hold buffers
    * - north SRAM pair (0, 1)
      - 33.25 um
      - pin edges down
    * - north corridor
-     - 19.1 um
+     - 26.7 um
      - through traffic, the north pair's pin fields
 
-The band is 2 x 84 + 6 = 174 um long, from x = 94.6 to 268.6 um, and holds
-6,250 um2. The engine placed in it at 3,660 um2 of cells (29,470 of the
-top's 47,137). At the placer's density of 0.55 that needs about 6,650 um2,
-so part of the engine spills into the corridors over and under the SRAMs, as
-the placement picture of top-03 shows. The ingress fills the spine west of
-the SRAMs and the merge the spine east of them, at full height.
+The spine is then 164 um. The band is 2 x 84 + 6 = 174 um long and holds
+7,660 um2, against 6,120 um2 that the engine needs at the placer's density
+of 0.55 (3,364 um2 of cells as placed in top-06), so the engine no longer
+spills into the corridors. Global route of this floorplan left an overflow
+of 2 after three rounds. The ingress fills the spine west of the SRAMs and
+the merge the spine east of them, at full height.
 
-**Die.** The partition outline is 188.352 x 126.360 um. Width
-2 x 188.352 + 2 x 2.16 + 10.8 = 391.8 um, with a 10.8 um channel between the
-partitions of each pair for the clock trunk and the south pins. Height
-2 x 126.360 + 2 x 2.16 + 140 = 397.4 um on the row grid, so the die is
-391.8 x 397.4 um. Every channel outside the spine is 10.8 um or less,
-inside the requirement's 12 um.
+**Die.** The partition outline is 187.488 x 125.820 um (the views of
+chain-05). Width 2 x 187.488 + 2 x 2.16 + 10.8 = 390.1 um, with a 10.8 um
+channel between the partitions of each pair for the clock trunk and the
+south pins. Height 2 x 125.820 + 2 x 2.16 + 164 = 420.1 um on the row grid,
+so the die is 390.1 x 420.1 um. Every channel outside the spine is 10.8 um
+or less, inside the requirement's 12 um.
 
 .. list-table::
    :header-rows: 1
@@ -327,12 +337,12 @@ inside the requirement's 12 um.
    * - west
      - front end, ``fe0`` to ``fe3``
      - 4 x 137 = 548
-     - within the spine's 140 um, on M4 and M6, 0.25 um apart, with ``fe0`` and
+     - within the spine's 164 um, on M4 and M6, 0.29 um apart, with ``fe0`` and
        ``fe1`` in the north half, ``fe2`` and ``fe3`` in the south half
    * - east
      - detector, ``det_*``
      - 283
-     - within the spine's 140 um, on M4 and M6, 0.48 um apart
+     - within the spine's 164 um, on M4 and M6, 0.57 um apart
    * - south
      - ``clk``, ``rst_n``, AHB-Lite (88), TAP (5), test (62)
      - 157
@@ -345,8 +355,8 @@ inside the requirement's 12 um.
      -
 
 The AHB slave, the configuration synchronizers, the TAP, the BIST
-controller and the reset synchronizers sit in the south corridor near the
-middle, where the south pins arrive.
+controller and the reset synchronizers sit in the south corridor just east
+of the blocked zone, about 40 to 80 um from where the south pins arrive.
 
 Clock
 -----

@@ -91,6 +91,16 @@ the standard-cell area as placed, without fill and taps.
      - 6,168
      - \-
      - 5,797
+   * - top-06
+     - csm_top
+     - e5726f9 and its floorplan trials, RTL of 3ef5d2c
+     - detailed placement, global route of 3 rounds
+     - -161.1
+     - -16,470
+     - \-
+     - 2
+     - \-
+     - 5,820
    * - chain-size
      - csm_chain
      - b25b4b3

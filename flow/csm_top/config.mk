@@ -52,9 +52,13 @@ export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
 # Floorplan
 export TOP_EDGE_CHANNEL = 2.16
 export TOP_MIDDLE_CHANNEL = 10.8
-export TOP_SPINE = 140
+# A 140 um spine with a 36 um engine band overflowed at global route in
+# the corridors where the partitions' output and input pin fields meet
+# (runs/top-06.rst). The band now holds the engine without a spill into
+# the corridors, and each corridor is 26.8 um.
+export TOP_SPINE = 164
 export TOP_SRAM_CHANNEL = 6
-export TOP_ENGINE_GAP = 36
+export TOP_ENGINE_GAP = 44
 export PRE_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/top_outline.tcl
 export IO_CONSTRAINTS = $(FLOW_SCRIPTS)/top_pins.tcl
 export MACRO_ROWS_HALO_X = 1

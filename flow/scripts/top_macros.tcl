@@ -97,3 +97,47 @@ foreach number {0 1 2 3} x [list $west $east $west $east] y [list $north $north 
 puts "Top macros: engine band [format %.3f [expr {$south + $sram_depth}]] to\
   [format %.3f $north] um, centred at x [format %.3f $middle] between the exchange pin fields\
   at [format %.3f [lindex $field_middles 0]] and [format %.3f [lindex $field_middles 1]] um"
+
+# Soft blockages over the two corridors where the west partitions' output
+# pins and the east partitions' input pins open onto the spine. Both
+# bundles run through there past the SRAM pairs, and the first global
+# routes overflowed there wherever placement had put logic in them.
+proc pin_span { inst patterns } {
+  set low {}
+  set high {}
+  foreach iterm [$inst getITerms] {
+    set name [[$iterm getMTerm] getName]
+    foreach pattern $patterns {
+      if { [string match $pattern $name] } {
+        set box [$iterm getBBox]
+        lappend low [$box xMin]
+        lappend high [$box xMax]
+      }
+    }
+  }
+  if { $low == {} } {
+    utl::error FLW 947 "Top macros: no $patterns pins on [$inst getName]."
+  }
+  return [list [tcl::mathfunc::min {*}$low] [tcl::mathfunc::max {*}$high]]
+}
+set halo [expr {round($::env(MACRO_ROWS_HALO_Y) * $dbu)}]
+foreach {west_number east_number} {0 1 2 3} {
+  set west_inst [dict get $partitions $west_number]
+  set east_inst [dict get $partitions $east_number]
+  set first [lindex [pin_span $west_inst {out_*}] 0]
+  set last [lindex [pin_span $east_inst {in_* cfg_*}] 1]
+  set box [$west_inst getBBox]
+  if { $west_number == 0 } {
+    set bottom [expr {round(($north + $sram_depth) * $dbu) + $halo}]
+    set top [$box yMin]
+  } else {
+    set bottom [$box yMax]
+    set top [expr {round($south * $dbu) - $halo}]
+  }
+  set blockage [odb::dbBlockage_create $block $first $bottom $last $top]
+  $blockage setSoft
+  puts "Top macros: soft blockage [format %.3f [expr {$first / double($dbu)}]]\
+    [format %.3f [expr {$bottom / double($dbu)}]] [format %.3f [expr {$last / double($dbu)}]]\
+    [format %.3f [expr {$top / double($dbu)}]] where [$west_inst getName]'s outputs meet\
+    [$east_inst getName]'s inputs"
+}
