@@ -67,6 +67,38 @@ estimate. That run's record in runs/ keeps the result, and the size is then
 frozen in the partition's flow configuration (``CHAIN_CORE_SIZE``), because
 the top floorplan depends on it.
 
+Outline at RTL freeze
+---------------------
+
+The first routed runs replaced the estimate. From the scan netlist of
+chain-05 (8,291 um2) to its final database (8,666 um2) the cells grew by
+4.5%, not 15%, and that partition ended at 50.1%. The outline script now
+uses a growth of 1.05, and chain-06 came out at 53.99% on its final
+database (8,716 um2 of cells and 2,809 um2 of SRAM over 21,344 um2 of
+core). These are the outlines for RTL freeze:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - core (um)
+     - outline (um)
+     - source
+   * - ``csm_chain``
+     - 178.848 x 119.340
+     - 181.008 x 121.500
+     - chain-06, 53.99% on the final database
+   * - ``csm_top``
+     - 375.408 x 409.320
+     - 377.568 x 411.480
+     - four partitions, the channels and the 164 um spine
+
+The partition's core is held at that size in its flow configuration
+(``CHAIN_CORE_SIZE``), so that a later synthesis does not move the top's
+floorplan. A netlist that grows or shrinks by more than about 2% of the
+cell area moves the final utilization out of the 1 point tolerance and
+needs the outline derived again.
+
 SRAM row
 --------
 
@@ -320,12 +352,13 @@ spills into the corridors. Global route of this floorplan left an overflow
 of 2 after three rounds. The ingress fills the spine west of the SRAMs and
 the merge the spine east of them, at full height.
 
-**Die.** The partition outline is 187.488 x 125.820 um (the views of
-chain-05). Width 2 x 187.488 + 2 x 2.16 + 10.8 = 390.1 um, with a 10.8 um
-channel between the partitions of each pair for the clock trunk and the
-south pins. Height 2 x 125.820 + 2 x 2.16 + 164 = 420.1 um on the row grid,
-so the die is 390.1 x 420.1 um. Every channel outside the spine is 10.8 um
-or less, inside the requirement's 12 um.
+**Die.** The partition outline is 181.008 x 121.500 um (chain-06, at 54%
+on its final database). Width 2 x 181.008 + 2 x 2.16 + 10.8 = 377.1 um,
+with a 10.8 um channel between the partitions of each pair for the clock
+trunk and the south pins. Height 2 x 121.500 + 2 x 2.16 + 164 = 411.3 um,
+which the row grid takes to 411.5 um, so the die is 377.568 x 411.480 um.
+Every channel outside the spine is 10.8 um or less, inside the
+requirement's 12 um.
 
 .. list-table::
    :header-rows: 1

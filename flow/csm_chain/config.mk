@@ -44,6 +44,10 @@ export CHAIN_UTILIZATION = 0.54
 # Cells grew by 4.5% from the scan netlist to the final database in
 # chain-05, which at 1.15 came out at 50.1% utilization
 export CHAIN_GROWTH = 1.05
+
+# Held at chain-06's derived core for RTL freeze, since the top's
+# floorplan depends on it
+export CHAIN_CORE_SIZE = 178.848 119.340
 export CHAIN_ASPECT = 1.5
 export PRE_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/chain_outline.tcl
 export IO_CONSTRAINTS = $(FLOW_SCRIPTS)/chain_pins.tcl
