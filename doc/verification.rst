@@ -121,7 +121,12 @@ Runs
        BYPASS, an unused code, scans through Pause-IR and Pause-DR), BIST
        at idle with a clean fail map, lasting at least the 2,560 cycles of
        March C-, and no second run when the high level is written again.
-       Then BIST started through the TAP at about beat 120 of estimate 2.
+       Then BIST started through the TAP at about beat 120 of chain 1's
+       estimate 2, with chains 0 and 3 held at the end of estimate 1 until
+       after the request, so that the drain must let them take estimate 2,
+       the newest begun, before their inputs close. Chain 0 is offered
+       estimate 2 first and must take a beat of it within 200 cycles,
+       while chain 3 is still held.
        The sources stop after estimate 2 and offer estimate 3 once
        ``CORE_STATUS`` shows BIST busy with the inputs closed. At that
        read every chain must have taken estimates 0 to 2 whole, and none

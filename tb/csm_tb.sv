@@ -1213,17 +1213,26 @@ module csm_tb;
           set_stop(c, 3 * IN_BEATS);
         end
 
-        // Chain 3 is held before estimate 2 until the run has been
-        // requested, so the drain must let a chain that has not begun the
-        // newest estimate take that estimate before its input closes.
+        // Chains 0 and 3 are held before estimate 2 until the run has been
+        // requested, so the drain must let chains that have not begun the
+        // newest estimate take it before their inputs close. Chain 0 goes
+        // first and must be let in on what chains 1 and 2 have begun.
+        set_stop(0, 2 * IN_BEATS);
         set_stop(3, 2 * IN_BEATS);
         u_tap.scan_ir(IR_MBIST_CTRL);
-        wait_input(0, 2 * IN_BEATS + 16);
+        wait_input(1, 2 * IN_BEATS + 16);
         u_tap.check_dr("MBIST_CTRL before the start in traffic", 64'd1, 1, 64'd0);
         repeat (64) @(posedge clk);
-        if (accepted_beats(3) != 2 * IN_BEATS) begin
-          error($sformatf("chain 3 had taken %0d input beats at the request, expected %0d", accepted_beats(3),
-                          2 * IN_BEATS));
+        for (int c = 0; c < 4; c += 3) begin
+          if (accepted_beats(c) != 2 * IN_BEATS) begin
+            error($sformatf("chain %0d had taken %0d input beats at the request, expected %0d", c,
+                            accepted_beats(c), 2 * IN_BEATS));
+          end
+        end
+        set_stop(0, 3 * IN_BEATS);
+        repeat (200) @(posedge clk);
+        if (accepted_beats(0) == 2 * IN_BEATS) begin
+          error("chain 0 took no beat of estimate 2 in the 200 cycles after it was offered in the drain");
         end
         set_stop(3, 3 * IN_BEATS);
         u_tap.scan_ir(IR_MBIST_STATUS);
