@@ -183,8 +183,9 @@ Mutants
 ``signoff`` draws 30 mutants over every module and 20 more in control
 logic, and the runs above must catch 26 and 14 of them. Every survivor
 gets a better test or, where no test at the ports can see it, the reason
-below. The last run (``--only lock,design,bench,coverage,mutants``) gave
-the figures below, with the mutants numbered as it printed them. The
+below. The last runs (``--only mutants`` and ``--only coverage``, at
+commit db0377a) gave the figures below, with the mutants numbered as they were
+printed. The
 twelve runs took about 5 s of simulation together.
 
 .. list-table::
@@ -206,7 +207,7 @@ twelve runs took about 5 s of simulation together.
      - 98.8%
      - 90%
 
-Four mutants of the draw over all modules survived the bench before
+Five mutants of the draw over all modules survived the bench before
 these runs were added. They are answered as follows.
 
 .. list-table::
@@ -215,14 +216,20 @@ these runs were added. They are answered as follows.
 
    * - survivor
      - answer
-   * - 9: ``sts_window_last`` of ``u_chain0`` taken in every cycle
+   * - 2: the drain's check for chain 0 stuck at 0 after the term of
+       chain 2, so that chain 0 may finish the newest estimate only once
+       chain 3 has begun it
+     - Caught by the bist run, in which chains 0 and 3 lag behind
+       estimate 2 at the request and chain 0 must take a beat of it
+       within 200 cycles while chain 3 is still held.
+   * - 11: ``sts_window_last`` of ``u_chain0`` taken in every cycle
        instead of at the start of an output
      - Caught by the ``CHAIN_STATUS`` reads in seven of the eight runs
        that have them. The register shows the window of the chain's first
        estimate while that estimate is still in its iterations and nothing
        is out yet. In the silent run the barrier timeout delays the
        iterations past the window that the bench judges.
-   * - 11: the start condition inverted in the write-enable logic of the
+   * - 13: the start condition inverted in the write-enable logic of the
        partitions' March sequencers
      - Not visible at the ports. Where it turns a read cycle of the
        March into a write, the project's SRAM models still return the old
@@ -235,7 +242,7 @@ these runs were added. They are answered as follows.
        a set before the first pass reads it. The bist run's two BISTs, the
        resets run's and the testmode run's all pass on it, with traffic
        after each.
-   * - 20: address bit 4 of profile SRAM 2 inverted on the functional leg
+   * - 22: address bit 4 of profile SRAM 2 inverted on the functional leg
        of its BIST multiplexer
      - Not visible at the ports. It permutes the words of one SRAM the
        same way for every functional write and read, so ACCUMULATE and
@@ -246,7 +253,7 @@ these runs were added. They are answered as follows.
        the permutation either. In test mode the collar's compression of
        the address does reach the datapath, but the specification does
        not define the compression bit for bit.
-   * - 23: the ``test_mode`` term of the reset of the partitions and input
+   * - 25: the ``test_mode`` term of the reset of the partitions and input
        ports stuck at 0, so that in test mode they leave reset three
        ``clk`` edges after ``rst_n`` rises
      - Not visible at the ports. After a core reset every
