@@ -138,6 +138,12 @@ The control endpoints moved by up to 50 ps between runs with little or no
 change to their logic, so a figure of one run carries that much
 uncertainty.
 
+The mutant draw at commit db0377a left a survivor in the new drain check
+(its match for chain 0 stuck at 0 after chain 2's term). The bist run now
+holds chains 0 and 3 behind estimate 2 at the request and catches it, and
+the draw gives 27 of 30 and 18 of 20, as before these changes. Coverage
+stays at 99.6% of lines and 98.8% of branches.
+
 Not run: the clock tree, routing, the global route of this netlist and
 sign-off. The top's timing still rests on the partition's views, so it is
 an estimate.
