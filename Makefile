@@ -68,9 +68,10 @@ $(CHAIN_VIEWS)/csm_chain.lef: $(call results,csm_chain)/$(CHAIN_VIEW_SOURCE).odb
 		run RUN_SCRIPT=$(CURDIR)/flow/scripts/chain_abstract.tcl
 
 # Top, on the partition's views
-orfs_top = $(call orfs,csm_top) CHAIN_VIEWS=$(CHAIN_VIEWS) CHAIN_RUN=$(WORK_ROOT)/csm_chain
+orfs_top = $(call orfs,csm_top) CHAIN_VIEWS=$(CHAIN_VIEWS) CHAIN_RUN=$(WORK_ROOT)/csm_chain \
+	CHAIN_ECO_VARIANT=$(CHAIN_ECO_VARIANT)
 
-.PHONY: top-synth top-floorplan top-place top-cts top-route top-final
+.PHONY: top-synth top-floorplan top-place top-cts top-grt top-route top-final
 top-synth: chain-views
 	$(orfs_top) synth
 
@@ -82,6 +83,11 @@ top-place: chain-views
 
 top-cts: chain-views
 	$(orfs_top) cts
+
+# Global route alone, to judge congestion and timing before detailed
+# routing
+top-grt: chain-views
+	$(orfs_top) grt
 
 top-route: chain-views
 	$(orfs_top) route
