@@ -224,17 +224,22 @@ route (122,722, half of it around the SRAMs and the engine). The placer
 there also spread the engine over the 190 um of that row, and the worst
 path took about 300 ps of repeaters to cross it.
 
-A profile SRAM (33.25 x 84 um) blocks M1 to M4 and has all its pins on one
-84 um edge. Upright, it takes 84 um of the M2 and M4 tracks at every cut
-through it. We therefore lay the four SRAMs on their side in two pairs,
-the north pair with its pin edges down and the south pair with its pin
-edges up, so that each cut loses 2 x 33.25 = 66.5 um, and the engine sits
-in one band between the four pin edges. The band is centred between the
-exchange pin fields of the west and east partitions (x = 82 and 281 um),
-which it serves alike, and the read data end of every pin edge faces the
-band's middle, where the read select gathers them. M5 to M7 cross the
-SRAMs freely, so the partitions' exchange pins above and below a pair
-reach the band straight down.
+A profile SRAM (33.25 x 84 um) blocks M1 to M4 and has all its 523 signal
+pins on one 84 um edge, on M4, each 0.024 um square and 0.144 um apart. It
+must stand upright (R0 or MY). Turned on its side, a pin can only be
+reached through a V4 via, whose M4 enclosure (0.046 x 0.024 um) is wider
+than the pin and lands on the macro's M4 obstruction, so the router finds
+no access point at all (runs/top-07.rst). Upright, the wire leaves the pin
+sideways on M4.
+
+The four SRAMs therefore stand in one row across the middle of the spine.
+The west pair is mirrored so that every pin edge faces the middle, where
+the engine sits between the inner pair. The engine's region is centred
+between the exchange pin fields of the west and east partitions (x = 82 and
+280 um), which it serves alike. The outer SRAMs' pins face the back of the
+inner ones across a 14 um channel. Their 523 wires leave it upward and
+downward on M3, M5 and M7, about 48 derated tracks per um, so they take
+11 um of it, and the rest holds the collar's cells.
 
 With the kit's track pitches and the router's 25% derating, a spine of
 height h offers:
@@ -256,7 +261,8 @@ height h offers:
      - the whole height
 
 capacity(h) = 0.75 x (15.6 h + 46.7 (h - b)) tracks, where b is the height
-the SRAMs block at the cut (84 um upright, 66.5 um lying in pairs).
+the SRAMs block at the cut (84 um upright, 66.5 um for two lying on their
+side, which cannot be routed).
 
 .. list-table::
    :header-rows: 1
@@ -273,22 +279,25 @@ the SRAMs block at the cut (84 um upright, 66.5 um lying in pairs).
    * - 140 um, SRAMs lying in pairs
      - 4,212
      - 56%
+   * - 164 um, SRAMs upright in one row
+     - 4,721
+     - 50%
 
 The cut count leaves out the engine's own local wiring, which uses the
-same M2 and M4 tracks inside the band, and the detours at the partitions'
+same M2 and M4 tracks inside its region, and the detours at the partitions'
 pin fields (1,068 pins on 186 um of each edge). Those decide the height in
 the end. The average use of a cut says little, because the traffic is not
 spread evenly: the output field of a west partition (x = 139 to 188 um) and
 the input field of the east partition beside it (x = 202 to 229 um) open
 onto the same corridor, and the 281 outputs running east to the merge and
 the 155 inputs arriving from the ingress in the west cross each other
-there, beside the SRAM pair. At 140 um with a 36 um engine band, global
-route overflowed by 5,295 after three rounds, nearly all of it in that
-zone of the north corridor, where the engine had also spilled in
+there. At 140 um, with the SRAMs lying in pairs around a 36 um engine
+band, global route overflowed by 5,295 after three rounds, nearly all of it
+in that zone of the north corridor, where the engine had also spilled in
 (runs/top-06.rst). We therefore keep placement out of that zone of both
 corridors with soft blockages, from the first output pin of the west
-partition to the last input pin of the east one, and give the band room
-for the whole engine:
+partition to the last input pin of the east one, and make the corridors
+40 um tall:
 
 .. list-table::
    :header-rows: 1
@@ -297,28 +306,26 @@ for the whole engine:
      - height
      - holds
    * - south corridor
-     - 27.0 um
-     - through traffic, the south pair's pin fields, the AHB slave, TAP
-       and BIST controller east of the blocked zone
-   * - south SRAM pair (2, 3)
-     - 33.25 um
-     - pin edges up
-   * - engine band
-     - 44.0 um
-     - the profile engine, its SRAM collars and input hold buffers
-   * - north SRAM pair (0, 1)
-     - 33.25 um
-     - pin edges down
+     - 40.1 um
+     - through traffic, the south pair's pin fields, the ingress's relay
+       registers west of the blocked zone
+   * - SRAM row
+     - 84.0 um
+     - from west to east SRAM 0, a 14 um channel, SRAM 1, the engine's
+       region (110 um), SRAM 2, a 14 um channel, SRAM 3
    * - north corridor
-     - 26.7 um
+     - 40.1 um
      - through traffic, the north pair's pin fields
 
-The spine is then 164 um. The band is 2 x 84 + 6 = 174 um long and holds
-7,660 um2, against 6,120 um2 that the engine needs at the placer's density
-of 0.55 (3,364 um2 of cells as placed in top-06), so the engine no longer
-spills into the corridors. Global route of this floorplan left an overflow
-of 2 after three rounds. The ingress fills the spine west of the SRAMs and
-the merge the spine east of them, at full height.
+The spine is then 164 um. The engine's region holds 9,240 um2, against
+about 6,100 um2 that the engine needs at the placer's density of 0.55
+(3,364 um2 of cells as placed in top-06). The rest of it takes the AHB
+slave, the configuration synchronizers, the TAP and the BIST controller at
+its south end, next to the channel where the south pins arrive, and the
+ingress's relay stage for the east partitions. Global route of this
+floorplan left an overflow of 43 after three rounds (runs/top-07.rst). The
+ingress fills the spine west of SRAM 0 and the merge the spine east of
+SRAM 3, at full height.
 
 **Die.** The partition outline is 187.488 x 125.820 um (the views of
 chain-05). Width 2 x 187.488 + 2 x 2.16 + 10.8 = 390.1 um, with a 10.8 um
@@ -355,8 +362,8 @@ or less, inside the requirement's 12 um.
      -
 
 The AHB slave, the configuration synchronizers, the TAP, the BIST
-controller and the reset synchronizers sit in the south corridor just east
-of the blocked zone, about 40 to 80 um from where the south pins arrive.
+controller and the reset synchronizers sit at the south end of the engine's
+region, about 50 um from where the south pins arrive.
 
 Clock
 -----

@@ -101,6 +101,16 @@ the standard-cell area as placed, without fill and taps.
      - 2
      - \-
      - 5,820
+   * - top-07
+     - csm_top
+     - 0a8dc94 and its floorplan trials, RTL of 3ef5d2c
+     - detailed placement, global route of 3 rounds
+     - -148.6
+     - -7,604
+     - \-
+     - 43
+     - \-
+     - 5,684
    * - chain-size
      - csm_chain
      - b25b4b3

@@ -130,6 +130,6 @@ crosses the spine to or from a partition.
 Open
 ----
 
-The trials ran three rip-up rounds only. The clock tree, the full global
-route with repair, detailed routing and sign-off of this floorplan are in
-the records that follow.
+The trials ran three rip-up rounds only. The SRAMs lying on their side
+turned out to have no pin access for the router, so top-07 stands them
+upright again and keeps the blockages and the 164 um spine.

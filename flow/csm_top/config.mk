@@ -52,13 +52,13 @@ export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
 # Floorplan
 export TOP_EDGE_CHANNEL = 2.16
 export TOP_MIDDLE_CHANNEL = 10.8
-# A 140 um spine with a 36 um engine band overflowed at global route in
-# the corridors where the partitions' output and input pin fields meet
-# (runs/top-06.rst). The band now holds the engine without a spill into
-# the corridors, and each corridor is 26.8 um.
+# The profile SRAMs stand upright in a row across the middle of the
+# spine, with the engine between the inner pair and a channel on the pin
+# side of each outer one (runs/top-07.rst). The corridors above and below
+# the row carry the through traffic.
 export TOP_SPINE = 164
-export TOP_SRAM_CHANNEL = 6
-export TOP_ENGINE_GAP = 44
+export TOP_SRAM_CHANNEL = 14
+export TOP_ENGINE_WIDTH = 110
 export PRE_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/top_outline.tcl
 export IO_CONSTRAINTS = $(FLOW_SCRIPTS)/top_pins.tcl
 export MACRO_ROWS_HALO_X = 1

@@ -40,22 +40,23 @@ foreach {number x y orientation} [list 0 $west $north R0 1 $east $north R0 \
     -location [list $x $y] -orientation $orientation
 }
 
-# Profile SRAMs lie along the spine in two pairs, the north pair with its
-# pin edges down and the south pair with its pin edges up, so that the
-# engine sits in one band between the four pin edges. Lying, an SRAM takes
-# 33.25 um of the spine's horizontal tracks on M2 and M4 instead of 84, and
-# M5 to M7 cross it freely. Read data ends face the middle, where the read
-# select gathers them.
+# Profile SRAMs stand upright in one row across the middle of the spine,
+# the west pair mirrored so that every pin edge faces the middle, where
+# the engine sits between the inner pair. The outer SRAMs' pins face the
+# back of the inner ones across a channel, which their wires leave on M3,
+# M5 and M7. Turned on their side, as from top-03 to top-06, the SRAMs'
+# M4 pins have no access point at all: the via's M4 enclosure is wider
+# than the 0.024 um pin and lands on the macro's obstruction (DRT-0073).
 set srams [by_number $block fakeram7_256x256]
 if { [lsort -integer [dict keys $srams]] != {0 1 2 3} } {
   utl::error FLW 944 "Top macros: profile SRAMs [dict keys $srams], expected 0 to 3."
 }
 set master [[dict get $srams 0] getMaster]
-set sram_length [expr {[$master getHeight] / double($dbu)}]
-set sram_depth [expr {[$master getWidth] / double($dbu)}]
+set sram_width [expr {[$master getWidth] / double($dbu)}]
+set sram_height [expr {[$master getHeight] / double($dbu)}]
 
-# The engine band is centred between the exchange pin fields of the west
-# and east partitions, which it serves alike
+# The engine is centred between the exchange pin fields of the west and
+# east partitions, which it serves alike
 set field_middles {}
 foreach number {0 1} {
   set low {}
@@ -74,34 +75,30 @@ foreach number {0 1} {
 }
 set middle [expr {([lindex $field_middles 0] + [lindex $field_middles 1]) / 2}]
 
-set gap $::env(TOP_SRAM_CHANNEL)
-set band $::env(TOP_ENGINE_GAP)
-set west [expr {round(($middle - $gap / 2 - $sram_length) / 0.432) * 0.432}]
-set east [expr {$west + $sram_length + $gap}]
-set spine_middle [expr {$die_height / 2}]
-set north [expr {round(($spine_middle + $band / 2) / 0.54) * 0.54}]
-set south [expr {round(($spine_middle - $band / 2 - $sram_depth) / 0.54) * 0.54}]
+set channel $::env(TOP_SRAM_CHANNEL)
+set engine $::env(TOP_ENGINE_WIDTH)
+set inner_west [expr {$middle - $engine / 2 - $sram_width}]
+set inner_east [expr {$middle + $engine / 2}]
+set row [expr {($die_height - $sram_height) / 2}]
 
-# Orientation by pin edge and read end: R90 pins down, read data east;
-# MXR90 pins down, read data west; MYR90 pins up, read data east; R270
-# pins up, read data west
-foreach number {0 1 2 3} x [list $west $east $west $east] y [list $north $north $south $south] \
-        orientation {R90 MXR90 MYR90 R270} {
+# place_macro puts the pins on the M4 tracks
+foreach number {0 1 2 3} x [list [expr {$inner_west - $channel - $sram_width}] $inner_west \
+                                 $inner_east [expr {$inner_east + $sram_width + $channel}]] \
+        orientation {MY MY R0 R0} {
   set inst [dict get $srams $number]
-  $inst setPlacementStatus PLACED
-  $inst setOrient $orientation
-  $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
-  $inst setPlacementStatus LOCKED
-  puts "Top macros: profile SRAM $number at [format %.3f $x] [format %.3f $y] $orientation"
+  place_macro -macro_name [$inst getName] -location [list $x $row] -orientation $orientation
+  puts "Top macros: profile SRAM $number at [format %.3f $x] [format %.3f $row] $orientation"
 }
-puts "Top macros: engine band [format %.3f [expr {$south + $sram_depth}]] to\
-  [format %.3f $north] um, centred at x [format %.3f $middle] between the exchange pin fields\
+set sram_bottom [expr {[[[dict get $srams 0] getBBox] yMin] / double($dbu)}]
+set sram_top [expr {[[[dict get $srams 0] getBBox] yMax] / double($dbu)}]
+puts "Top macros: engine [format %.3f [expr {$inner_west + $sram_width}]] to\
+  [format %.3f $inner_east] um, centred at x [format %.3f $middle] between the exchange pin fields\
   at [format %.3f [lindex $field_middles 0]] and [format %.3f [lindex $field_middles 1]] um"
 
 # Soft blockages over the two corridors where the west partitions' output
 # pins and the east partitions' input pins open onto the spine. Both
-# bundles run through there past the SRAM pairs, and the first global
-# routes overflowed there wherever placement had put logic in them.
+# bundles run through there past the SRAMs, and the first global routes
+# overflowed there wherever placement had put logic in them.
 proc pin_span { inst patterns } {
   set low {}
   set high {}
@@ -128,11 +125,11 @@ foreach {west_number east_number} {0 1 2 3} {
   set last [lindex [pin_span $east_inst {in_* cfg_*}] 1]
   set box [$west_inst getBBox]
   if { $west_number == 0 } {
-    set bottom [expr {round(($north + $sram_depth) * $dbu) + $halo}]
+    set bottom [expr {round($sram_top * $dbu) + $halo}]
     set top [$box yMin]
   } else {
     set bottom [$box yMax]
-    set top [expr {round($south * $dbu) - $halo}]
+    set top [expr {round($sram_bottom * $dbu) - $halo}]
   }
   set blockage [odb::dbBlockage_create $block $first $bottom $last $top]
   $blockage setSoft

@@ -30,9 +30,7 @@ define_pdn_grid -name partition -macro -cells csm_chain -voltage_domains CORE \
   -grid_over_boundary
 add_pdn_connect -grid partition -layers {M6 M7} -cut_pitch 0.078
 
-# Profile SRAM supply bars on M4. The SRAMs lie on their side, so the bars
-# run north-south under the M5 straps, and the M6 straps above join them
-# instead.
+# Profile SRAM supply bars on M4, to the M5 straps above them
 define_pdn_grid -name sram -macro -cells fakeram7_256x256 -voltage_domains CORE \
   -halo {1.0 1.0 1.0 1.0}
-add_pdn_connect -grid sram -layers {M4 M6}
+add_pdn_connect -grid sram -layers {M4 M5}
