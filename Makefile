@@ -66,7 +66,7 @@ $(CHAIN_VIEWS)/csm_chain.lef: $(call results,csm_chain)/$(CHAIN_VIEW_SOURCE).odb
 # Top, on the partition's views
 orfs_top = $(call orfs,csm_top) CHAIN_VIEWS=$(CHAIN_VIEWS) CHAIN_RUN=$(WORK_ROOT)/csm_chain
 
-.PHONY: top-synth top-floorplan top-place top-cts top-route top-final
+.PHONY: top-synth top-floorplan top-place top-cts top-grt top-route top-final
 top-synth: chain-views
 	$(orfs_top) synth
 
@@ -78,6 +78,11 @@ top-place: chain-views
 
 top-cts: chain-views
 	$(orfs_top) cts
+
+# Global route alone, to judge congestion and timing before detailed
+# routing
+top-grt: chain-views
+	$(orfs_top) grt
 
 top-route: chain-views
 	$(orfs_top) route

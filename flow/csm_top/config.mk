@@ -79,3 +79,59 @@ export VT_RECOVER_MARGIN = 30
 # for an upright one. detailed_placement alone is legal.
 export ENABLE_DPO = 0
 export POST_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/post_detail_place.tcl
+
+# Clock tree, routing and finishing
+
+# From the tree on, repair sees the slow and the fast corner, with the
+# profile SRAMs and the partitions' views at both. Placement keeps the
+# slow corner alone.
+ifneq ($(filter cts grt route finish do-cts do-grt do-route do-finish do-4% do-5% do-6%,$(MAKECMDGOALS)),)
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x256.lib \
+  $(CHAIN_VIEWS)/csm_chain_slow.lib
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x256.lib \
+  $(CHAIN_VIEWS)/csm_chain_fast.lib
+
+# Repair margins as the partition's: detailed routing took 10 to 22 ps of
+# setup and 6 to 8 ps of hold there, and flat timing reads hold a few ps
+# worse than either level alone.
+export SETUP_SLACK_MARGIN = 20
+export HOLD_SLACK_MARGIN = 12
+endif
+
+# Own trees, then the SDC again for budgets against the built tree
+export TOP_SDC = $(PROJECT_DIR)/constraints/csm_top.sdc
+export PRE_CTS_TCL = $(FLOW_SCRIPTS)/top_cts_pre.tcl
+export POST_CTS_TCL = $(FLOW_SCRIPTS)/top_cts_post.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+
+# The trunk and the H take SLVT repeaters 100 um apart: 390 um of LVT
+# BUFx24 every 60 um reached the partition pins at 311 ps.
+export TOP_CLOCK_REPEATER = BUFx12f_ASAP7_75t_SL
+export TOP_CLOCK_STEP = 100
+
+# Leaves of at most 24 sinks within 20 um, and units of at most 10
+# leaves within 60 um, which the balancing pads one by one
+export TOP_CLOCK_LEAF = 24
+export TOP_CLOCK_LEAF_SPAN = 20
+export TOP_CLOCK_FANOUT = 10
+export TOP_CLOCK_UNIT_SPAN = 60
+export TOP_CLOCK_TRUNK = 6
+export TOP_CLOCK_PAD_PS = 22
+export TOP_CLOCK_PAD_ROUNDS = 8
+
+# The SDC's derate, early and late, for the partitions' insertion
+export TOP_CLOCK_DERATE = 0.05
+
+# SRAM clocks lead their registers, inside the floorplan's 40 ps, to take
+# most of the 50 ps hold of the SRAM inputs. The lead is set on the
+# latest arrivals; on the mean arrivals of the registers nearby, 25 ps
+# here gave 8 to 11 ps.
+export TOP_SRAM_LEAD_PS = 40
+export TOP_SRAM_NEIGHBOURHOOD = 50
+
+# Final report: M8 and M9 get a resistance, then each corner reads its
+# own parasitics. The GDS takes the partition's own.
+export PRE_FINAL_REPORT_TCL = $(FLOW_SCRIPTS)/top_final_pre.tcl
+export POST_FINAL_REPORT_TCL = $(FLOW_SCRIPTS)/top_final_report.tcl
+export ADDITIONAL_GDS = $(CHAIN_RUN)/results/asap7/csm_chain/base/6_final.gds
