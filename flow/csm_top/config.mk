@@ -52,13 +52,13 @@ export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
 # Floorplan
 export TOP_EDGE_CHANNEL = 2.16
 export TOP_MIDDLE_CHANNEL = 10.8
-# A 140 um spine with a 36 um engine band overflowed at global route in
-# the corridors where the partitions' output and input pin fields meet
-# (runs/top-10.rst). The band now holds the engine without a spill into
-# the corridors, and each corridor is 26.8 um.
+# The profile SRAMs stand upright in a row across the middle of the
+# spine, with the engine between the inner pair and a channel on the pin
+# side of each outer one (runs/top-11.rst). The corridors above and below
+# the row carry the through traffic.
 export TOP_SPINE = 164
-export TOP_SRAM_CHANNEL = 6
-export TOP_ENGINE_GAP = 44
+export TOP_SRAM_CHANNEL = 14
+export TOP_ENGINE_WIDTH = 110
 export PRE_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/top_outline.tcl
 export IO_CONSTRAINTS = $(FLOW_SCRIPTS)/top_pins.tcl
 export MACRO_ROWS_HALO_X = 1
@@ -110,8 +110,8 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export TOP_CLOCK_REPEATER = BUFx12f_ASAP7_75t_SL
 export TOP_CLOCK_STEP = 100
 
-# Leaves of at most 24 sinks within 20 um, units of at most 10 leaves
-# within 60 um; units are what the balancing pads
+# Leaves of at most 24 sinks within 20 um, and units of at most 10
+# leaves within 60 um, which the balancing pads one by one
 export TOP_CLOCK_LEAF = 24
 export TOP_CLOCK_LEAF_SPAN = 20
 export TOP_CLOCK_FANOUT = 10
@@ -129,12 +129,6 @@ export TOP_CLOCK_DERATE = 0.05
 # here gave 8 to 11 ps.
 export TOP_SRAM_LEAD_PS = 40
 export TOP_SRAM_NEIGHBOURHOOD = 50
-
-# Pin access of the turned SRAMs needs the layer range, which the flow
-# passes to neither global nor detailed routing
-export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/top_grt_pre.tcl
-export DETAILED_ROUTE_ARGS = -bottom_routing_layer $(MIN_ROUTING_LAYER) \
-  -top_routing_layer $(MAX_ROUTING_LAYER) -verbose 1 -drc_report_iter_step 5
 
 # Final report: M8 and M9 get a resistance, then each corner reads its
 # own parasitics. The GDS takes the partition's own.
