@@ -99,6 +99,13 @@ export SETUP_SLACK_MARGIN = 20
 export HOLD_SLACK_MARGIN = 12
 endif
 
+# At global route the hold repair of top-12 stalled for 25 minutes on one
+# scan input 2.8 ps above zero, adding buffers without moving it, so that
+# stage repairs hold to 4 ps
+ifneq ($(filter grt do-grt do-5_1%,$(MAKECMDGOALS)),)
+export HOLD_SLACK_MARGIN = 4
+endif
+
 # Own trees, then the SDC again for budgets against the built tree
 export TOP_SDC = $(PROJECT_DIR)/constraints/csm_top.sdc
 export PRE_CTS_TCL = $(FLOW_SCRIPTS)/top_cts_pre.tcl
