@@ -99,11 +99,12 @@ export SETUP_SLACK_MARGIN = 20
 export HOLD_SLACK_MARGIN = 12
 endif
 
-# At global route the hold repair of top-12 stalled for 25 minutes on one
-# scan input 2.8 ps above zero, adding buffers without moving it, so that
-# stage repairs hold to 4 ps
+# Global route repairs nothing. In top-12 its hold repair, with a margin
+# of 12 ps and again of 2 ps, stalled for over 20 minutes on one scan input
+# at -9.2 ps, adding about 25 buffers a minute elsewhere, while the tree's
+# repair had left hold at +11.9 ps on placement parasitics.
 ifneq ($(filter grt do-grt do-5_1%,$(MAKECMDGOALS)),)
-export HOLD_SLACK_MARGIN = 4
+export SKIP_INCREMENTAL_REPAIR = 1
 endif
 
 # Own trees, then the SDC again for budgets against the built tree
