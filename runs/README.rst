@@ -161,6 +161,16 @@ the standard-cell area as placed, without fill and taps.
      - 43
      - \-
      - 5,684
+   * - top-12
+     - csm_top
+     - 54c4809, RTL of 8be444f
+     - GDS (15 routing passes)
+     - -117.1
+     - -2,910
+     - -40.1
+     - 0
+     - 1,699
+     - 5,694
    * - chain-size
      - csm_chain
      - b25b4b3
