@@ -20,8 +20,8 @@ Rondavel-CSM is the channel smoother of a 4x4 Wi-Fi 7 access-point receiver, bui
 | setup and hold, every mode, SS and FF, extracted, top | slack at least 0 | setup -117.1 ps, hold -40.1 ps (the flow's final report, extracted) | runs/top-12.rst |
 | port budgets (front end 410 ps, detector 455 ps, AHB 1.25/1.1 ns, TAP 8 ns, 4 ns in shift) | as the specification | in the SDC of every mode; partition port skew 28.1 ps against 45.45 ps | runs/chain-06.rst |
 | clock insertion, port to partition pin and inside a partition | 225 ps and 280 ps, derated, with the port's driving cell | top tree 222.6 to 228.0 ps to the four pins (after the tree); partition 271.6 ps from its pin to the latest register | runs/top-12.rst, runs/chain-06.rst |
-| clock insertion to any flop or macro, flat | at most 595 ps | not yet measured flat on the routed top; the top's final report puts its latest clk register at 500.3 ps (estimate from the partition's view) | `make measure-flat` |
-| clock skew, flat | at most 100 ps | top's clk registers 120.6 ps at SS (final report); partition alone 91.7 ps over its registers at SS | `make measure-flat`, runs/chain-06.rst |
+| clock insertion to any flop or macro, flat | at most 595 ps | 527.4 ps in func, 508.4 ps in shift, with the port's driving cell | runs/top-12-signoff.rst |
+| clock skew, flat | at most 100 ps | 120.6 ps in func (between two top registers), 84.4 ps in shift; partition alone 91.7 ps over its registers at SS | runs/top-12-signoff.rst, runs/chain-06.rst |
 | hold buffers, each level | under 10% of cell area | partition 2.69% (3,217 cells); top 5.7% (4,947 cells) | own script |
 | SLVT cells, each level | at most 28% | partition 14.2%; top 1.3% | own script |
 | scan chains | at most 1,000 flops, within 5% at each level | partition 6 of 910 to 911; top 30 of 911 to 939 | own script, runs/top-12.rst |
@@ -29,9 +29,9 @@ Rondavel-CSM is the channel smoother of a 4x4 Wi-Fi 7 access-point receiver, bui
 | top channels and layers | at most 12 um, M1 to M7 for signals | 2.2 um at the die edges, 10.8 um between partitions; global-route overflow 0 | runs/top-12.rst |
 | cells as placed | about 26,000 a partition, 15,000 top, 119,000 in all | 66,144 a partition, 43,952 top, 308,528 in all | runs/chain-06.rst, runs/top-12.rst |
 | static IR drop | partition 0.5%, top 1.8% at the workload | partition 0.455% (sign-off); top not yet judged | runs/chain-06.rst |
-| scan shift simulation through every chain, final netlist | passes | not yet run on the routed top; 30 of 30 chains on the routed partition with the placed top (runs/measure-01.rst) | `make measure-scan` |
-| BIST of all 36 SRAMs through the TAP, final netlist | passes | not yet run on the routed top; passes on the routed partition with the placed top (runs/measure-01.rst) | `make measure-bist` |
-| four-state reset simulation | no control output unknown after reset | passes on the RTL; netlist run not yet on the routed top | `make measure-reset`, `measure-reset-netlist` |
+| scan shift simulation through every chain, final netlist | passes | 30 of 30 chains through both levels' final netlists | runs/top-12-signoff.rst |
+| BIST of all 36 SRAMs through the TAP, final netlist | passes | passes on both levels' final netlists from three random power-up states, fail map clean | runs/top-12-signoff.rst |
+| four-state reset simulation | no control output unknown after reset | passes on the RTL and on both levels' final netlists | runs/top-12-signoff.rst |
 | sign-off, every level, all four modes | SIGNOFF PASS | partition SIGNOFF PASS; top run not finished | runs/chain-06.rst, runs/top-12.rst |
 
 ## Status
@@ -49,7 +49,7 @@ Open (signoff/pending lists each miss with its figure):
 
 - The top (runs/top-12.rst): setup -117.1 ps and hold -40.1 ps after routing; the ingress's clock-gate enables come straight from the front-end ports and miss the gating check by up to 138 ps before repair, which needs a register ahead of the gate; the engine's BIST compare and SRAM write data lost most between the tree and the extracted database, with no repair after the tree.
 - The top's west pins are drawn across a horizontal layer, which leaves 1,665 'Rect Only' routing violations; they need to lie along it. Placed WNS on the routable (upright) SRAM row is -50.1 ps against -45 ps.
-- Flat timing, the scan shift, BIST and four-state runs on the routed top, and a run of `make signoff` from a clean checkout.
+- Flat timing of the routed design misses (setup -57.1 ps in func, hold -40.1 ps, skew 120.6 ps); the scan shift, BIST and four-state runs on the final netlists pass (runs/top-12-signoff.rst). `make signoff` has not run from a clean checkout.
 - Cell counts are 2.5 times the plan for a partition and 2.9 times for the top (runs/chain-size.rst). The sign-off size check (1.5 times the specification's 52,000 and 30,000 synthesized cells) is met at both levels.
 
 ## Tools
