@@ -82,11 +82,13 @@ drc and ir were still running. The causes, and what the next run needs:
 - structure: the AHB slave reads only the bits of ``ahb_hwdata`` that its
   registers hold, and not ``ahb_htrans[0]`` (SEQ and NONSEQ are treated
   alike). They need an ``[[allow]]`` entry with that reason.
-- crossings: the top's RTL changes renamed the configuration and BIST
-  handshake registers, so two entries match nothing and their new names
-  are unlisted. The TAP's data register to ``scan_out[5]`` is the shift
-  path of the last top chain, which the TAP shares in test mode; it needs
-  its own entry for the modes where it is not held.
+- crossings: ``csm_cdc`` and ``csm_mbist_ctrl`` changed in top-05 to
+  top-09, and the handshakes now leave from ``u_cdc.c_config_valid`` and
+  ``u_mbist_ctrl.mbist_busy``, which no entry names, while the entries
+  for ``u_cdc.c_deliver`` and ``u_mbist_ctrl.drain_request`` match
+  nothing. Both need their entries brought up to date, after a look at
+  the RTL. The path from ``u_tap.data_shift[13]`` to ``scan_out[5]`` was
+  not diagnosed.
 - electrical: global route ran no repair in top-12, so nothing fixed the
   slew of the routed nets. The next run keeps the stage's design repair
   and leaves out only its hold repair.
