@@ -52,10 +52,11 @@ registers, so the top's own tree after routing is what breaks the 100 ps.
 Sign-off of the top
 -------------------
 
-``signoff run signoff/csm_top.toml`` on these databases (8 threads) had,
-when this record was written, passed lock, placement, size, design, grid,
+``signoff run signoff/csm_top.toml`` on these databases (8 threads, 52
+minutes, most of it in drc) passed lock, placement, size, design, grid,
 equiv, parasitics, bench, corners, coverage, macros, lvs, gatesim,
-constrained, exceptions, sdc, rtl and mutants, and failed these:
+constrained, exceptions, sdc, rtl, mutants, levels and goals, and failed
+these:
 
 ::
 
@@ -77,7 +78,30 @@ constrained, exceptions, sdc, rtl and mutants, and failed these:
          fail rules/Rect_Only/M6: 822 ... fe0_data[0] at 0.048 285.952 um ...
          fail rules/Metal_Spacing/M5: 28, rules/Lef58EolKeepOut/M5: 6, at the south pins
 
-drc and ir were still running. The causes, and what the next run needs:
+The run ended::
+
+   FAIL  drc          3 of 10 items passed, 3113 s
+         fail rule/M4.AUX.3: 206 of 'M4 may not bend' at (0.05, 166.85) in csm_top ...
+         fail rule/M6.AUX.3: 202 of 'M6 may not bend' at (0.06, 167.10) in csm_top ...
+         fail rule/M5.W.3: 156 of 'M5 horizontal width may not be an even integer multiple of its minimum width' at (179.10, 0.00) ...
+         fail rule/M7.AUX.3: 12 of 'M7 may not bend' at (182.08, 0.30) ...
+         fail rule/M5.S.1: 2, rule/M5.S.2: 4, at the south pins
+   PASS  levels       1 of 1 items passed
+   ERROR power        error run: power.macro_mw: fakeram7_256x32 must be a macro of the layout, with a power above zero
+   ERROR ir           (the same)
+   ERROR record       runs/signoff.csv has no row for csm_top
+   SIGNOFF FAIL csm_top (not signed off): 20 passed; failed: structure, crossings, routing, power, ir, drc, slack, clocks, electrical, record; not applicable: frozen, antenna, rebuilt, faults
+
+Every DRC rule that fails lies at the pins: the bends at the west pins
+are the same shapes as the 'Rect Only' of detailed routing, and the M5 and
+M7 ones at the AHB, TAP and scan pins of the south edge. ``levels`` passes,
+since the partition's run under build/signoff/csm_chain passed on the same
+GDS and RTL. The top's configuration listed the partition's
+``fakeram7_256x32`` under ``[power] macro_mw``, but those SRAMs lie inside
+the hardened partition, whose own run counts them, so power and IR did not
+run. The entry now names only ``fakeram7_256x256``.
+
+The causes, and what the next run needs:
 
 - structure: the AHB slave reads only the bits of ``ahb_hwdata`` that its
   registers hold, and not ``ahb_htrans[0]`` (SEQ and NONSEQ are treated

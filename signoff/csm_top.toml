@@ -107,5 +107,6 @@ scheme = "qualified"
 from = ["u_mbist_ctrl.mbist_fail"]
 reason = "the fail map holds from done to the next start, and the TAP captures it only while the synchronized done is high"
 
+# The partitions' SRAMs count in each partition's own run
 [power]
-macro_mw = { fakeram7_256x32 = 1.5, fakeram7_256x256 = 5.0 }
+macro_mw = { fakeram7_256x256 = 5.0 }
