@@ -101,6 +101,21 @@ GDS and RTL. The top's configuration listed the partition's
 the hardened partition, whose own run counts them, so power and IR did not
 run. The entry now names only ``fakeram7_256x256``.
 
+With that mended, ``signoff run --only power,ir`` on the same databases
+(build/signoff-top-ir) reads::
+
+   PASS  power        5 of 5 items passed, 148 s
+         note: each csm_chain counts with the 56.58 mW of its own run
+   FAIL  ir           0 of 2 items passed, 465 s
+         fail drop/VDD: 12.382 % (at most 1.8), 86.7 mV at u_chain0 (92.664, 348.117)
+         fail drop/VSS: 22.106 % (at most 1.8), 155 mV at u_chain1 (284.904, 347.733)
+   figures: power_mw=266.08
+
+The flow's own drop analysis in the final report read 1.79%, with its
+sources on every top strap instead of the 180 bump points. The drop peaks
+inside the north partitions, so the joint between the top's M7 grid and
+the partitions' M6 pins is the first suspect; it was not diagnosed here.
+
 The causes, and what the next run needs:
 
 - structure: the AHB slave reads only the bits of ``ahb_hwdata`` that its
@@ -121,3 +136,4 @@ The causes, and what the next run needs:
   33.6 ps to 120.6 ps once routed.
 - routing: the west and east pins are drawn across their horizontal layers
   (top-12).
+- ir: the grid between the top and the partitions, at the bumps.

@@ -4,7 +4,7 @@ Rondavel-CSM is the channel smoother of a 4x4 Wi-Fi 7 access-point receiver, bui
 
 ![Routed partition csm_chain: the eight SRAMs along the north edge, the M5 and M6 grid over the butterfly, the stream and exchange logic along the pin edge](runs/chain-06-route.png)
 
-**The design is not signed off.** The partition `csm_chain` is: its complete `signoff` run on the ECO database of chain-06 reads **SIGNOFF PASS** (27 checks, at commit 8be444f's RTL and bench). The top is routed to GDS from `make` (runs/top-12.rst), with setup -117.1 ps, hold -40.1 ps and 1,699 routing violations in the flow's final report; its first complete `signoff` run had not finished when this README was written. Figures of the partition come from runs/chain-06.rst and its sign-off, figures of the top from runs/top-12.rst, and the bench, mutant and coverage figures from the partition's sign-off run, which tests the partition through the top's bench. CI (`bash .ci/run`) passed at commit f9a1633 in a fresh clone with an empty HOME (7 passed, 0 failed); later commits change the top's back end, documents and records only.
+**The design is not signed off.** The partition `csm_chain` is: its complete `signoff` run on the ECO database of chain-06 reads **SIGNOFF PASS** (27 checks, at commit 8be444f's RTL and bench). The top is routed to GDS from `make` (runs/top-12.rst), with setup -117.1 ps, hold -40.1 ps and 1,699 routing violations in the flow's final report; its first complete `signoff` run reads SIGNOFF FAIL with 20 checks passed (runs/top-12-signoff.rst). Figures of the partition come from runs/chain-06.rst and its sign-off, figures of the top from runs/top-12.rst, and the bench, mutant and coverage figures from the partition's sign-off run, which tests the partition through the top's bench. CI (`bash .ci/run`) passed at commit f9a1633 in a fresh clone with an empty HOME (7 passed, 0 failed); later commits change the top's back end, documents and records only.
 
 ## Targets and results
 
@@ -28,11 +28,11 @@ Rondavel-CSM is the channel smoother of a 4x4 Wi-Fi 7 access-point receiver, bui
 | partition outline | 1:1.5 at 54% on the final database, M1 to M6, pins on the long edge | 181.008 x 121.500 um, 53.99% on the final database, pins on the south edge | runs/chain-06.rst |
 | top channels and layers | at most 12 um, M1 to M7 for signals | 2.2 um at the die edges, 10.8 um between partitions; global-route overflow 0 | runs/top-12.rst |
 | cells as placed | about 26,000 a partition, 15,000 top, 119,000 in all | 66,144 a partition, 43,952 top, 308,528 in all | runs/chain-06.rst, runs/top-12.rst |
-| static IR drop | partition 0.5%, top 1.8% at the workload | partition 0.455% (sign-off); top not yet judged | runs/chain-06.rst |
+| static IR drop | partition 0.5%, top 1.8% at the workload | partition 0.455% (sign-off); top 12.4% on VDD and 22.1% on VSS at the north partitions, power 266 mW (sign-off, not yet diagnosed) | runs/chain-06.rst |
 | scan shift simulation through every chain, final netlist | passes | 30 of 30 chains through both levels' final netlists | runs/top-12-signoff.rst |
 | BIST of all 36 SRAMs through the TAP, final netlist | passes | passes on both levels' final netlists from three random power-up states, fail map clean | runs/top-12-signoff.rst |
 | four-state reset simulation | no control output unknown after reset | passes on the RTL and on both levels' final netlists | runs/top-12-signoff.rst |
-| sign-off, every level, all four modes | SIGNOFF PASS | partition SIGNOFF PASS; top run not finished | runs/chain-06.rst, runs/top-12.rst |
+| sign-off, every level, all four modes | SIGNOFF PASS | partition SIGNOFF PASS (27 checks); top SIGNOFF FAIL, 20 pass, structure, crossings, routing, drc, slack, clocks, electrical and record fail, power passes and IR fails (12.4%) in a run of their own after a configuration error was mended | runs/chain-06.rst, runs/top-12-signoff.rst |
 
 ## Status
 
@@ -49,6 +49,7 @@ Open (signoff/pending lists each miss with its figure):
 
 - The top (runs/top-12.rst): setup -117.1 ps and hold -40.1 ps after routing; the ingress's clock-gate enables come straight from the front-end ports and miss the gating check by up to 138 ps before repair, which needs a register ahead of the gate; the engine's BIST compare and SRAM write data lost most between the tree and the extracted database, with no repair after the tree.
 - The top's west pins are drawn across a horizontal layer, which leaves 1,665 'Rect Only' routing violations; they need to lie along it. Placed WNS on the routable (upright) SRAM row is -50.1 ps against -45 ps.
+- The top's static drop is 12.4% on VDD and 22.1% on VSS at the north partitions against 1.8%, with the bumps as sources; not yet diagnosed.
 - Flat timing of the routed design misses (setup -57.1 ps in func, hold -40.1 ps, skew 120.6 ps); the scan shift, BIST and four-state runs on the final netlists pass (runs/top-12-signoff.rst). `make signoff` has not run from a clean checkout.
 - Cell counts are 2.5 times the plan for a partition and 2.9 times for the top (runs/chain-size.rst). The sign-off size check (1.5 times the specification's 52,000 and 30,000 synthesized cells) is met at both levels.
 
