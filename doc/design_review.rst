@@ -6,8 +6,9 @@ and had only the requirements and the plan. The plan's review found R1 to R12
 and the wait at the merge (M). A second review of the fixed plan found S1 to
 S6, each fixed in the Rondavel-CSM specification as it now stands. N1 to N5
 were found later by working cases through the specification and the
-Rondavel-CSM interface. Each is now fixed in the specification and the
-RTL.
+Rondavel-CSM interface. Each of those is now fixed in the specification
+and the RTL. N6 was found by the top's timing after its first clock tree
+and is not fixed yet.
 
 Sections named in the fix column are those of the specification unless
 another document is named. The cover column names the bench run (a run of
@@ -290,3 +291,17 @@ are kept in runs/, and a case whose cover has not passed there is open.
        (Configuration).
      - Unit test tests/control (core reset in the middle of a transfer);
        bench run ahb.
+   * - N6
+     - A front-end port drives the enable of a clock gate in the ingress
+       (``csm_skid``'s ``u_main_gate`` and ``u_skid_gate``) through two
+       gates. The gate sits at the head of its clock branch, about 300 ps
+       before the registers whose mean arrival the port budget counts
+       from, so the enable misses the gating check by up to 138 ps after
+       the tree (top-12).
+     - major
+     - Not fixed yet. A register between the port and the gate, or a hold
+       mux on the skid registers in place of the gate, removes the path;
+       either changes the ingress's timing by a cycle or its area, and the
+       specification's ingress section with it.
+     - None yet; found by the top's timing after the clock tree
+       (runs/top-12.rst).

@@ -1,5 +1,5 @@
 chain-06: the partition at 54%, its ECO, and the first SIGNOFF PASS
-==================================================================
+===================================================================
 
 This run took the partition from synthesis to GDS at commit f8b09d8, with
 four fixes for the misses of chain-05:

@@ -1,5 +1,5 @@
 top-11: the profile SRAMs upright again, since turned ones cannot be routed
-==========================================================================
+===========================================================================
 
 The floorplan of top-10 reached global route in the flow for the first
 time once the top had a clock tree, and stopped in the router's pin
