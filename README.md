@@ -4,7 +4,7 @@ Rondavel-CSM is the channel smoother of a 4x4 Wi-Fi 7 access-point receiver, bui
 
 ![Routed partition csm_chain: the eight SRAMs along the north edge, the M5 and M6 grid over the butterfly, the stream and exchange logic along the pin edge](runs/chain-06-route.png)
 
-**The design is not signed off.** The partition `csm_chain` is: its complete `signoff` run on the ECO database of chain-06 reads **SIGNOFF PASS** (27 checks, at commit 8be444f's RTL and bench). The top is routed to GDS from `make` (runs/top-12.rst), with setup -117.1 ps, hold -40.1 ps and 1,699 routing violations in the flow's final report; its first complete `signoff` run reads SIGNOFF FAIL with 20 checks passed (runs/top-12-signoff.rst). Figures of the partition come from runs/chain-06.rst and its sign-off, figures of the top from runs/top-12.rst, and the bench, mutant and coverage figures from the partition's sign-off run, which tests the partition through the top's bench. CI (`bash .ci/run`) passed at commit f9a1633 in a fresh clone with an empty HOME (7 passed, 0 failed); later commits change the top's back end, documents and records only.
+**The design is not signed off.** The partition `csm_chain` is: its complete `signoff` run on the ECO database of chain-06 reads **SIGNOFF PASS** (27 checks, at commit 8be444f's RTL and bench). The top is routed to GDS from `make` (runs/top-12.rst), with setup -117.1 ps, hold -40.1 ps and 1,699 routing violations in the flow's final report; its first complete `signoff` run reads SIGNOFF FAIL with 20 checks passed (runs/top-12-signoff.rst). Figures of the partition come from runs/chain-06.rst and its sign-off, figures of the top from runs/top-12.rst, and the bench, mutant and coverage figures from the partition's sign-off run, which tests the partition through the top's bench. CI (`bash .ci/run`) passed at commit f9a1633 in a fresh clone with an empty HOME (7 passed, 0 failed); later commits change the top's settings from global route on, the top's sign-off power entry, the pending list, documents and records, and on them `signoff run --only lock,design` and `--early` of the top were run again by hand and read PARTIAL with no failure.
 
 ## Targets and results
 
