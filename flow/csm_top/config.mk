@@ -99,6 +99,11 @@ export SETUP_SLACK_MARGIN = 20
 export HOLD_SLACK_MARGIN = 12
 endif
 
+# Detailed routing stops after 15 passes. In top-12 it stalled from the
+# 11th pass on at about 1,700 violations, nearly all 'Rect Only' on M4 and
+# M6 at the front-end pins of the west edge, which the passes do not move.
+export DETAILED_ROUTE_END_ITERATION = 15
+
 # Global route repairs nothing. In top-12 its hold repair, with a margin
 # of 12 ps and again of 2 ps, stalled for over 20 minutes on one scan input
 # at -9.2 ps, adding about 25 buffers a minute elsewhere, while the tree's
