@@ -163,7 +163,7 @@ the standard-cell area as placed, without fill and taps.
      - 5,684
    * - top-12
      - csm_top
-     - 54c4809, RTL of 8be444f
+     - f9a1633 to the tree, then 54c4809 and 9d612b8; RTL of 8be444f
      - GDS (15 routing passes)
      - -117.1
      - -2,910

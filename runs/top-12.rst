@@ -1,9 +1,9 @@
 top-12: the first routed top
 ============================
 
-The top ran from synthesis to GDS at commit 3dfdefe and its successors
-(which changed only the global and detailed route settings below), with the
-RTL of commit 8be444f, the upright SRAM row of top-11, the clock trees of
+The top ran from synthesis through the clock tree at commit f9a1633,
+global route at commit 54c4809 and detailed route with the setting of
+commit 9d612b8 (the settings below), with the RTL of commit 8be444f, the upright SRAM row of top-11, the clock trees of
 commit a341435 and the partition views of chain-06's ECO database
 (variant ``eco2h``, its LEF 181.008 x 121.500 um).
 
