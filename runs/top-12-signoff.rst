@@ -119,8 +119,11 @@ the partitions' M6 pins is the first suspect; it was not diagnosed here.
 The causes, and what the next run needs:
 
 - structure: the AHB slave reads only the bits of ``ahb_hwdata`` that its
-  registers hold, and not ``ahb_htrans[0]`` (SEQ and NONSEQ are treated
-  alike). They need an ``[[allow]]`` entry with that reason.
+  registers hold (none is wider than 16 bits), and not ``ahb_htrans[0]``
+  (SEQ and NONSEQ are served alike), as csm_ahb.sv shows. The 17 inputs
+  are now listed under ``[[allow]]`` by name with that reason, and
+  ``signoff run --only structure`` on the same database then passes
+  (build/signoff-top-structure).
 - crossings: ``csm_cdc`` and ``csm_mbist_ctrl`` changed in top-05 to
   top-09, and the handshakes now leave from ``u_cdc.c_config_valid`` and
   ``u_mbist_ctrl.mbist_busy``, which no entry names, while the entries

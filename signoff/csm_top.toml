@@ -67,6 +67,11 @@ what = "latch"
 names = ["*lockup*"]
 reason = "lockup latches where a chain changes clock domain"
 
+[[allow]]
+what = "unread_input"
+names = ["ahb_htrans[0]", "ahb_hwdata[16]", "ahb_hwdata[17]", "ahb_hwdata[18]", "ahb_hwdata[19]", "ahb_hwdata[20]", "ahb_hwdata[21]", "ahb_hwdata[22]", "ahb_hwdata[23]", "ahb_hwdata[24]", "ahb_hwdata[25]", "ahb_hwdata[26]", "ahb_hwdata[27]", "ahb_hwdata[28]", "ahb_hwdata[29]", "ahb_hwdata[30]", "ahb_hwdata[31]"]
+reason = "no register is wider than 16 bits, so the upper half of each written word is ignored; SEQ and NONSEQ transfers are served alike, so only ahb_htrans[1] is read"
+
 # Resets
 [[crossing]]
 scheme = "other"
