@@ -124,13 +124,16 @@ The causes, and what the next run needs:
   are now listed under ``[[allow]]`` by name with that reason, and
   ``signoff run --only structure`` on the same database then passes
   (build/signoff-top-structure).
-- crossings: ``csm_cdc`` and ``csm_mbist_ctrl`` changed in top-05 to
-  top-09, and the handshakes now leave from ``u_cdc.c_config_valid`` and
-  ``u_mbist_ctrl.mbist_busy``, which no entry names, while the entries
-  for ``u_cdc.c_deliver`` and ``u_mbist_ctrl.drain_request`` match
-  nothing. Both need their entries brought up to date, after a look at
-  the RTL. The path from ``u_tap.data_shift[13]`` to ``scan_out[5]`` was
-  not diagnosed.
+- crossings: the configuration handshake's register ``c_deliver`` now
+  also drives the output ``c_config_valid``, whose name the netlist gives
+  the register, and ``drain_request`` is set and cleared with
+  ``mbist_busy``, so synthesis keeps one register under the latter name.
+  The entries now name those registers. The path from
+  ``u_tap.data_shift[13]`` to ``scan_out[5]`` is a stitched chain that
+  ends on a TAP register; ``scan_out`` is read only in shift, and the
+  path has an entry of its own for the other modes. ``signoff run --only
+  crossings`` on the same database then passes
+  (build/signoff-top-crossings).
 - electrical: global route ran no repair in top-12, so nothing fixed the
   slew of the routed nets. The next run keeps the stage's design repair
   and leaves out only its hold repair.

@@ -88,13 +88,22 @@ reason = "test mode bypasses the release synchronizers, and the tester drives ea
 # Handshakes between clk, hclk and tck, each through a csm_sync
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_cdc.h_request", "u_cdc.h_status_acknowledge", "u_cdc.c_acknowledge", "u_cdc.c_reload", "u_cdc.c_deliver", "u_cdc.c_status_toggle", "u_cdc.c_in_reset"]
+from = ["u_cdc.h_request", "u_cdc.h_status_acknowledge", "u_cdc.c_acknowledge", "u_cdc.c_reload", "u_cdc.c_config_valid", "u_cdc.c_status_toggle", "u_cdc.c_in_reset"]
 reason = "request and acknowledge of the configuration handshake, the status toggle and its acknowledge, and the core-in-reset flag"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_tap.mbist_request", "u_mbist_ctrl.drain_request", "u_mbist_ctrl.mbist_done", "u_mbist_ctrl.mbist_not_run"]
+from = ["u_tap.mbist_request", "u_mbist_ctrl.mbist_busy", "u_mbist_ctrl.mbist_done", "u_mbist_ctrl.mbist_not_run"]
 reason = "the BIST start level from the TAP, and busy, done and not_run back to it"
+
+# The stitched chains end where placement leaves them, one of them on a TAP
+# register. The scan ports carry no data outside shift.
+[[crossing]]
+scheme = "other"
+from = ["u_tap.data_shift*"]
+to = ["scan_out"]
+modes = ["func", "capture", "bist"]
+reason = "a scan chain that ends on a tck register reaches scan_out, which is read only in shift mode"
 
 # Data held while a synchronized handshake samples it
 [[crossing]]

@@ -32,7 +32,7 @@ Rondavel-CSM is the channel smoother of a 4x4 Wi-Fi 7 access-point receiver, bui
 | scan shift simulation through every chain, final netlist | passes | 30 of 30 chains through both levels' final netlists | runs/top-12-signoff.rst |
 | BIST of all 36 SRAMs through the TAP, final netlist | passes | passes on both levels' final netlists from three random power-up states, fail map clean | runs/top-12-signoff.rst |
 | four-state reset simulation | no control output unknown after reset | passes on the RTL and on both levels' final netlists | runs/top-12-signoff.rst |
-| sign-off, every level, all four modes | SIGNOFF PASS | partition SIGNOFF PASS (27 checks); top SIGNOFF FAIL, 20 pass, structure (since passed with its unread AHB bits listed), crossings, routing, drc, slack, clocks, electrical and record fail, power passes and IR fails (12.4%) in a run of their own after a configuration error was mended | runs/chain-06.rst, runs/top-12-signoff.rst |
+| sign-off, every level, all four modes | SIGNOFF PASS | partition SIGNOFF PASS (27 checks); top SIGNOFF FAIL, 20 pass, structure and crossings (both since passed with their entries brought up to date), routing, drc, slack, clocks, electrical and record fail, power passes and IR fails (12.4%) in a run of their own after a configuration error was mended | runs/chain-06.rst, runs/top-12-signoff.rst |
 
 ## Status
 
