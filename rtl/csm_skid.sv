@@ -26,6 +26,8 @@ module csm_skid #(
   logic out_load;
   logic take_to_skid;
   logic skid_valid_next;
+  logic main_enable;
+  logic skid_enable;
   logic main_clock;
   logic skid_clock;
 
@@ -46,10 +48,17 @@ module csm_skid #(
     end
   end
 
-  // Data registers
+  // Data registers. The gates sit at the head of the clock branch, too early
+  // for in_valid from the front-end port, so they are enabled from registers
+  // as if a beat arrived whenever in_ready is high. A load without a beat
+  // leaves its valid flag low, and in_ready is low while skid_valid is high,
+  // so no valid beat is overwritten.
+  assign main_enable = (!out_valid | out_ready) & !hold & (skid_valid | (in_ready & !indirect));
+  assign skid_enable = in_ready & !main_enable;
+
   csm_clock_gate u_main_gate (
     .clk(clk),
-    .enable(out_load),
+    .enable(main_enable),
     .scan_en(scan_en),
     .gclk(main_clock)
   );
@@ -60,7 +69,7 @@ module csm_skid #(
 
   csm_clock_gate u_skid_gate (
     .clk(clk),
-    .enable(take_to_skid),
+    .enable(skid_enable),
     .scan_en(scan_en),
     .gclk(skid_clock)
   );
@@ -68,5 +77,10 @@ module csm_skid #(
   always_ff @(posedge skid_clock) begin
     skid_data <= in_data;
   end
+
+  // Every beat stored is loaded
+  assert property (@(posedge clk) disable iff (!rst_n) out_load |-> main_enable);
+  assert property (@(posedge clk) disable iff (!rst_n) take_to_skid |-> skid_enable);
+  assert property (@(posedge clk) disable iff (!rst_n) skid_valid |-> !skid_enable);
 
 endmodule
