@@ -10,7 +10,6 @@ ROOT = pathlib.Path(__file__).resolve().parents[2]
 SOURCES = [
     "rtl/csm_pkg.sv",
     "rtl/csm_clock_gate.sv",
-    "rtl/csm_skid.sv",
     "sim/csm_kit_cells.sv",
 ]
 
@@ -18,6 +17,7 @@ SOURCES = [
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--ingress", default=str(ROOT / "rtl" / "csm_ingress.sv"), help="csm_ingress source to test")
+    parser.add_argument("--skid", default=str(ROOT / "rtl" / "csm_skid.sv"), help="csm_skid source to test")
     parser.add_argument("--build", default=str(ROOT / "build" / "ingress" / "unit"), help="build directory")
     parser.add_argument("--seed", type=int, default=1, help="random seed")
     parser.add_argument("--plusarg", action="append", default=[], help="extra plusarg, such as plain_last")
@@ -33,7 +33,7 @@ def main():
         "--top-module", "tb_ingress",
         "--Mdir", str(build / "obj"),
         "-o", "tb_ingress",
-    ] + [str(ROOT / name) for name in SOURCES] + [args.ingress, str(bench)]
+    ] + [str(ROOT / name) for name in SOURCES] + [args.skid, args.ingress, str(bench)]
     built = subprocess.run(compile_command, capture_output=True, text=True)
     (build / "compile.log").write_text(built.stdout + built.stderr)
     if built.returncode != 0:

@@ -93,16 +93,28 @@ module tb_ingress;
     .record_timeout(record_timeout)
   );
 
-  // Beat payload: beat index, slot, chain and the last flag as sent
+  // Beat payload: beat index, slot, chain, the last flag as sent and a
+  // pattern of all three, so that a beat shows any word it was mixed with
   function automatic logic [127:0] payload(input int chain, input int slot, input int beat, input logic last);
     logic [127:0] word;
+    logic [31:0] seed;
     word = '0;
     word[7:0] = 8'(beat);
     word[17:8] = 10'(slot);
     word[19:18] = 2'(chain);
     word[20] = last;
+    seed = 32'(beat) * 32'h9e37_79b9 ^ 32'(slot) * 32'h85eb_ca6b ^ 32'(chain) * 32'hc2b2_ae35;
+    word[63:32] = seed;
+    word[95:64] = ~{seed[15:0], seed[31:16]};
     word[127:96] = 32'hc5a0_0000 | 32'(slot);
     return word;
+  endfunction
+
+  // Words on the front-end pins while valid is low
+  localparam logic [15:0] JUNK_MARK = 16'h0bad;
+
+  function automatic logic [127:0] junk();
+    return {JUNK_MARK, 16'($urandom), $urandom, $urandom, $urandom};
   endfunction
 
   // Traffic plan
@@ -243,6 +255,15 @@ module tb_ingress;
         if (accept) begin
           slot = int'(in_data[c][17:8]);
           beat = int'(in_data[c][7:0]);
+          if (in_data[c][127:112] == JUNK_MARK) begin
+            fail("junk", $sformatf("chain %0d took a word that its front end drove with valid low", c));
+          end else if (in_data[c] != payload(c, slot, beat, last_flag(c, slot, beat))) begin
+            fail("data", $sformatf("chain %0d slot %0d beat %0d: data %h, expected %h", c, slot, beat, in_data[c],
+              payload(c, slot, beat, last_flag(c, slot, beat))));
+          end
+          if (in_tag[c] != 6'(slot % 64)) begin
+            fail("tag", $sformatf("chain %0d slot %0d beat %0d: tag %0d", c, slot, beat, in_tag[c]));
+          end
           if (int'(in_data[c][19:18]) != c) begin
             fail("beats", $sformatf("chain %0d received a beat of chain %0d", c, in_data[c][19:18]));
           end
@@ -306,6 +327,13 @@ module tb_ingress;
       end
     end
   end
+
+  // Front-end pace. In every fourth slot valid drops after about half of
+  // the beats, so that it toggles while the partition stalls.
+  function automatic logic paced(input int slot, input logic valid);
+    if (slot % 4 == 3 && valid) return $urandom_range(1, 0) != 0;
+    return $urandom_range(7, 0) != 0;
+  endfunction
 
   // Front ends
   logic [3:0] fe_valid_reg;
@@ -387,7 +415,7 @@ module tb_ingress;
 
         // Beat presented, held until taken
         if (!fe_valid_reg[c] || fe_ready[c]) begin
-          if (active != 0 && next_beat < 256 && (next_beat == 0 || $urandom_range(7, 0) != 0)) begin
+          if (active != 0 && next_beat < 256 && (next_beat == 0 || paced(fe_slot[c], fe_valid_reg[c]))) begin
             fe_valid_reg[c] <= 1'b1;
             fe_data[c] <= payload(c, fe_slot[c], next_beat, last_flag(c, fe_slot[c], next_beat));
             fe_last[c] <= last_flag(c, fe_slot[c], next_beat);
@@ -396,8 +424,27 @@ module tb_ingress;
             next_beat = next_beat + 1;
           end else begin
             fe_valid_reg[c] <= 1'b0;
+            fe_data[c] <= junk();
+            fe_last[c] <= 1'($urandom);
+            fe_tag[c] <= 6'($urandom);
           end
         end
+      end
+    end
+  end
+
+  // Cycles of junk on the front-end pins, with the input ready (the
+  // registers may load it) and with a beat stalled toward the partition
+  int junk_ready_cycles = 0;
+  int junk_stalled_cycles = 0;
+
+  always @(posedge clk) begin
+    for (int c = 0; c < 4; c++) begin
+      if (rst_n && !fe_valid[c] && fe_ready[c]) begin
+        junk_ready_cycles++;
+      end
+      if (rst_n && !fe_valid[c] && in_valid[c] && !in_ready[c]) begin
+        junk_stalled_cycles++;
       end
     end
   end
@@ -502,6 +549,10 @@ module tb_ingress;
     end
     $display("estimates received %0d %0d %0d %0d, last number %0d, cycles %0d", part_received[0], part_received[1],
       part_received[2], part_received[3], part_estimate[0], cycle);
+    $display("junk cycles with the input ready %0d, with a beat stalled %0d", junk_ready_cycles, junk_stalled_cycles);
+    if (junk_ready_cycles < 1000 || junk_stalled_cycles < 1000) begin
+      fail("stimulus", "too few cycles of junk with the input ready or a beat stalled");
+    end
     foreach (kind_errors[kind]) begin
       $display("%s errors: %0d", kind, kind_errors[kind]);
     end
