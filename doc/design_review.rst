@@ -8,7 +8,7 @@ S6, each fixed in the Rondavel-CSM specification as it now stands. N1 to N5
 were found later by working cases through the specification and the
 Rondavel-CSM interface. Each of those is now fixed in the specification
 and the RTL. N6 was found by the top's timing after its first clock tree
-and is not fixed yet.
+and is fixed in the RTL, which no flow run has taken yet.
 
 Sections named in the fix column are those of the specification unless
 another document is named. The cover column names the bench run (a run of
@@ -299,9 +299,22 @@ are kept in runs/, and a case whose cover has not passed there is open.
        from, so the enable misses the gating check by up to 138 ps after
        the tree (top-12).
      - major
-     - Not fixed yet. A register between the port and the gate, or a hold
-       mux on the skid registers in place of the gate, removes the path;
-       either changes the ingress's timing by a cycle or its area, and the
-       specification's ingress section with it.
-     - None yet; found by the top's timing after the clock tree
-       (runs/top-12.rst).
+     - Both gates are enabled from registers only. The main register's
+       opens in every cycle in which it could take a beat, from the skid
+       register when that is full and otherwise from the port while
+       ``in_ready`` is high. The skid register's opens while ``in_ready``
+       is high and the main register's is closed. A register can then load
+       ``in_data`` with no beat behind it, and its valid flag stays low.
+       Valid, ready, latency and throughput are unchanged (Clocks, resets
+       and modes). A one-off trace of the enable cones in the flattened
+       RTL of the top and partitions, not kept as a script, finds no path
+       from a top input port to any of the 87 gates' enables.
+     - Unit test tests/ingress, whose front ends drive marked junk while
+       valid is low and whose stand-in partitions check every beat whole.
+       It passes (seeds 1 to 4) and fails on a skid whose skid register
+       ignores ``in_ready``. Three
+       assertions in ``csm_skid`` check that every beat stored is loaded.
+       At commit 82cf1d4 ``signoff`` passed bench (12 of 12 runs), mutants
+       (27 of 30 and 19 of 20) and coverage (99.6% of lines, 98.8% of
+       branches). The gating check waits for the next run of the top's
+       flow.

@@ -78,6 +78,13 @@ the port drives the reset directly. The partitions take ``rst_n`` from the
 last stage of a three-stage reset pipeline in ``csm_reset``, and so do the
 top's input ports.
 
+No clock gate's enable depends on a top input port in the same cycle.
+A gate sits at the head of its clock branch, about 300 ps before the
+registers whose clock arrival the port budgets count from, so an enable
+from a port cannot meet the gating check. The input skid buffers therefore
+open their data registers whenever a beat could arrive, and a register that
+loads when none does keeps its valid flag low.
+
 .. list-table::
    :header-rows: 1
 

@@ -174,7 +174,9 @@ Runs
 Findings R8 to R12 are covered by sign-off checks and scripts, not by the
 bench. N4 (framing by count) is covered by the ahb and mismatch runs. N1 and N3 are covered by the
 unit test tests/ingress rather than by this bench, whose runs keep every
-chain in step and stay far from the wrap of the estimate number. N2 is not
+chain in step and stay far from the wrap of the estimate number. N6 (data
+registers of the input skid buffers that load with no beat) is covered by
+the random data on idle inputs in every run and by that unit test. N2 is not
 covered, because the model treats that case as timing-dependent.
 
 Mutants
@@ -184,9 +186,8 @@ Mutants
 logic, and the runs above must catch 26 and 14 of them. Every survivor
 gets a better test or, where no test at the ports can see it, the reason
 below. The last runs (``--only mutants`` and ``--only coverage``, at
-commit db0377a) gave the figures below, with the mutants numbered as they were
-printed. The
-twelve runs took about 5 s of simulation together.
+commit 82cf1d4) gave the figures below, with the mutants numbered as they
+were printed. The twelve runs took about 3 s of simulation together.
 
 .. list-table::
    :header-rows: 1
@@ -198,7 +199,7 @@ twelve runs took about 5 s of simulation together.
      - 27 of 30 caught, 1 more proved equivalent
      - 26
    * - mutants in control logic
-     - 18 of 20 caught, 2 more proved equivalent
+     - 19 of 20 caught, 2 more proved equivalent
      - 14
    * - line coverage
      - 99.6%
@@ -270,10 +271,13 @@ these runs were added. They are answered as follows.
        specification fixes exactly: the TAP reset and one-edge fabric and
        core resets.
 
-Two survivors of the control draw are not answered yet: 103, where
+One survivor of the control draw is not answered yet: 103, where
 ``answer_pass != 0`` is stuck at 1 in the READ permission of
-``csm_exchange``, and 105, where ``!out_valid`` is stuck at 0 in the load
-condition of an input skid buffer.
+``csm_exchange``. Survivor 105, ``!out_valid`` stuck at 0 in the load
+condition of an input skid buffer, only cost throughput while the clock
+gate took the same condition. Since the gates are enabled from registers
+(design review N6), that mutant leaves a beat in the skid flag without its
+data, and the stalls run catches it.
 
 Reading the results
 -------------------
