@@ -124,6 +124,13 @@ test-check-floorplan:
 		--chains tests/cases/floorplan/bad_chains.txt \
 		--expect-fail tests/cases/floorplan/expected.txt
 
+# Bump feed points of the top for sign-off's IR check, from the grid of
+# the top's floorplan (signoff/csm_top.bumps.toml is generated and
+# committed; run this again whenever top_pdn.tcl changes)
+.PHONY: top-bumps
+top-bumps:
+	BUMP_ODB=$(call results,csm_top)/2_floorplan.odb openroad -exit -no_init scripts/bump_sources.tcl
+
 # Measurements and simulations
 include mk/measure.mk
 

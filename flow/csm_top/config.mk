@@ -99,18 +99,18 @@ export SETUP_SLACK_MARGIN = 20
 export HOLD_SLACK_MARGIN = 12
 endif
 
-# Detailed routing stops after 15 passes. In top-12 it stalled from the
+# Detailed routing stops after 25 passes. In top-12 it stalled from the
 # 11th pass on at about 1,700 violations, nearly all 'Rect Only' on M4 and
-# M6 at the front-end pins of the west edge, which the passes do not move.
-export DETAILED_ROUTE_END_ITERATION = 15
+# M6 at the front-end pins of the west edge, drawn across their layer;
+# the pins now lie along it (top_pins.tcl), and the bound keeps a route
+# that does not converge from running the stock 64 passes.
+export DETAILED_ROUTE_END_ITERATION = 25
 
-# Global route repairs nothing. In top-12 its hold repair, with a margin
-# of 12 ps and again of 2 ps, stalled for over 20 minutes on one scan input
-# at -9.2 ps, adding about 25 buffers a minute elsewhere, while the tree's
-# repair had left hold at +11.9 ps on placement parasitics.
-ifneq ($(filter grt do-grt do-5_1%,$(MAKECMDGOALS)),)
-export SKIP_INCREMENTAL_REPAIR = 1
-endif
+# Global route repairs slew, setup and hold as the stock flow does. In
+# top-12 it repaired nothing (SKIP_INCREMENTAL_REPAIR), which left 455
+# slew misses and hold at -40 ps after routing; the hold repair that had
+# been stopped there was still gaining (656 endpoints, TNS from -6,468 ps
+# to -95 ps in 640 rounds) while one scan input stayed at -9.2 ps.
 
 # Own trees, then the SDC again for budgets against the built tree
 export TOP_SDC = $(PROJECT_DIR)/constraints/csm_top.sdc

@@ -124,8 +124,9 @@ foreach latency $latencies {
 }
 
 # Supplies first: global_connect passes over cells marked dont_touch, and
-# timing repair leaves the trees as built, from each port through
-# buffers and clock gates
+# timing repair leaves the trees' buffers as built, from each port through
+# buffers and clock gates. The gates stay free: a dont_touch gate on the
+# scan enable's net stopped repair_design at global route (RSZ-3006).
 global_connect
 set kept 0
 set nets [lmap port {clk hclk tck} { [$block findBTerm $port] getNet }]
@@ -134,11 +135,14 @@ while { [llength $nets] } {
   foreach net $nets {
     foreach iterm [$net getITerms] {
       set inst [$iterm getInst]
-      if { [$iterm isOutputSignal] || ![regexp {^(BUF|ICG)} [[$inst getMaster] getName]] } {
+      set master [[$inst getMaster] getName]
+      if { [$iterm isOutputSignal] || ![regexp {^(BUF|ICG)} $master] } {
         continue
       }
-      $inst setDoNotTouch 1
-      incr kept
+      if { [regexp {^BUF} $master] } {
+        $inst setDoNotTouch 1
+        incr kept
+      }
       foreach output [$inst getITerms] {
         if { [$output isOutputSignal] && [$output getNet] != "NULL" } {
           lappend next [$output getNet]
@@ -148,4 +152,4 @@ while { [llength $nets] } {
   }
   set nets $next
 }
-puts "Clock tree: $kept clock cells kept as built"
+puts "Clock tree: $kept clock buffers kept as built"

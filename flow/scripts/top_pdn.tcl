@@ -7,15 +7,23 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Rails and straps for the spine's cells, M7 across the partitions, and
-# the bump mesh: each rail's M8 and M9 straps 50 um apart
-define_pdn_grid -name core -voltage_domains CORE -pins M9
+# the bump mesh on M8 and M9, with the bumps on every tenth strap of a
+# rail (50 um). Each partition draws about 81 mA, which sign-off feeds
+# into the middle of its M6 pins. With each rail's M7 straps 10.8 um apart
+# and its M8 and M9 straps 50 um apart, as in top-12, the static drop read
+# 5.6% on VDD and 7.0% on VSS at the partitions' centres. A probe of the
+# partitions' and SRAMs' power alone on this floorplan read 5.6% and 7.0%
+# there too, 3.1% and 2.2% with M8 and M9 10 um apart, 2.0% and 2.2% at
+# 5 um, and 1.7% on both with M7 5.4 um apart as well (runs/top-13.rst).
+# M8 and M9 carry no signals (MAX_ROUTING_LAYER is M7); straps of 1.5 um
+# keep the 1.0 um spacing that wires over 1 um wide need.
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 4.32 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 4.32 -offset 0.513
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch 10.8 -offset 2.0
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 23.4 -pitch 50 -offset 10
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 23.4 -pitch 50 -offset 10
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch 5.4 -offset 2.0
+add_pdn_stripe -grid core -layer M8 -width 1.5 -spacing 1.0 -pitch 5 -offset 10
+add_pdn_stripe -grid core -layer M9 -width 1.5 -spacing 1.0 -pitch 5 -offset 10
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}

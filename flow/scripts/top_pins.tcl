@@ -44,10 +44,21 @@ proc place_row { names edge first last layers } {
       east { set location [list [expr {[$die xMax] / double($dbu)}] $along] }
       south { set location [list $along 0] }
     }
+    # The pin lies along its layer, one wire wide, so that the wire that
+    # meets it continues it as one rectangle: across the west and east
+    # edges on the horizontal layers, across the south edge on the
+    # vertical ones. Pins drawn two widths wide and across their layer
+    # left 1,665 'Rect Only' routing violations, bends, and M5 widths of
+    # an even multiple of the minimum in top-12.
     set width [[[ord::get_db_tech] findLayer $layer] getWidth]
     set width [expr {$width / double($dbu)}]
+    if { $edge eq "south" } {
+      set size [list $width 0.3]
+    } else {
+      set size [list 0.3 $width]
+    }
     place_pin -pin_name $name -layer $layer -location $location \
-      -pin_size [list [expr {2 * $width}] 0.3] -force_to_die_boundary
+      -pin_size $size -force_to_die_boundary
     incr index
   }
   puts "Top pins: [llength $names] on the $edge edge, [format %.3f $step] um apart on $layers"
