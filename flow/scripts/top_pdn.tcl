@@ -17,6 +17,7 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # 5 um, and 1.7% on both with M7 5.4 um apart as well (runs/top-13.rst).
 # M8 and M9 carry no signals (MAX_ROUTING_LAYER is M7); straps of 1.5 um
 # keep the 1.0 um spacing that wires over 1 um wide need.
+define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 4.32 -offset 0.3
