@@ -131,6 +131,15 @@ test-check-floorplan:
 top-bumps:
 	BUMP_ODB=$(call results,csm_top)/2_floorplan.odb openroad -exit -no_init scripts/bump_sources.tcl
 
+# Static drop of the top's grid at the floorplan, the partitions and SRAMs
+# drawing alone: an estimate to compare grids, not the sign-off figure
+.PHONY: top-grid-probe
+top-grid-probe:
+	for net in VDD VSS; do \
+		GRID_ODB=$(call results,csm_top)/2_floorplan.odb GRID_NET=$$net CHAIN_VIEWS=$(CHAIN_VIEWS) \
+		openroad -exit -no_init scripts/grid_probe.tcl | grep -E 'grid_probe|drop' || exit 1; \
+	done
+
 # Measurements and simulations
 include mk/measure.mk
 

@@ -11,10 +11,11 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # rail (50 um). Each partition draws about 81 mA, which sign-off feeds
 # into the middle of its M6 pins. With each rail's M7 straps 10.8 um apart
 # and its M8 and M9 straps 50 um apart, as in top-12, the static drop read
-# 5.6% on VDD and 7.0% on VSS at the partitions' centres. A probe of the
-# partitions' and SRAMs' power alone on this floorplan read 5.6% and 7.0%
-# there too, 3.1% and 2.2% with M8 and M9 10 um apart, 2.0% and 2.2% at
-# 5 um, and 1.7% on both with M7 5.4 um apart as well (runs/top-13.rst).
+# 5.6% on VDD and 7.0% on VSS at the partitions' centres in sign-off.
+# scripts/grid_probe.tcl (the partitions and SRAMs alone, at the
+# floorplan) read 5.3% and 6.8% on that grid and 1.6% on both on this one;
+# scratch probes of the steps between read 3.1% and 2.2% with M8 and M9
+# 10 um apart, and 2.0% and 2.2% at 5 um with M7 still 10.8 um apart.
 # M8 and M9 carry no signals (MAX_ROUTING_LAYER is M7); straps of 1.5 um
 # keep the 1.0 um spacing that wires over 1 um wide need.
 define_pdn_grid -name core -voltage_domains CORE -pins M9
