@@ -182,6 +182,7 @@ module csm_profile
   logic [255:0] stage2_mean_next;
   logic [255:0] stage2_old_next;
   logic [15:0] stage2_floor_next;
+  logic [3:0] floor_chains;
   logic [2:0] step_shift;
   logic stage2_floor_load;
   logic [255:0] blended;
@@ -632,9 +633,20 @@ module csm_profile
   // close only after 16 beats or after every participant has been excluded
   // by a later command, at least three cycles on, so the value holds until
   // its own answer has taken it.
+  // The floor's own copy of the stage 1 participants: stage1_chains alone
+  // drove the 17 sums, 272 gates a bit, through a buffer tree of about
+  // 250 ps at SS on the top's placed netlist. Kept, since synthesis merges
+  // registers of equal input.
+  (* keep *)
+  always_ff @(posedge clk) begin
+    for (int c = 0; c < 4; c++) begin
+      floor_chains[c] <= close ? took_part[c] : (prepared_chain == 2'(c));
+    end
+  end
+
   csm_profile_sum u_floor_sum (
     .value(command_noise),
-    .chains(stage1_chains),
+    .chains(floor_chains),
     .mean(stage2_floor_next)
   );
 
@@ -659,6 +671,7 @@ module csm_profile
   // registers of equal input.
   for (genvar i = 0; i < 16; i++) begin : g_lane
     logic [3:0][15:0] tap;
+    logic [3:0] chains;
     logic [1:0] shift;
     logic shift_four;
     logic shift_none;
@@ -667,9 +680,17 @@ module csm_profile
       assign tap[c] = command_data[c][16 * i +: 16];
     end
 
+    // The lane's own copy of the stage 1 participants, as the floor's
+    (* keep *)
+    always_ff @(posedge clk) begin
+      for (int c = 0; c < 4; c++) begin
+        chains[c] <= close ? took_part[c] : (prepared_chain == 2'(c));
+      end
+    end
+
     csm_profile_sum u_sum (
       .value(tap),
-      .chains(stage1_chains),
+      .chains(chains),
       .mean(stage2_mean_next[16 * i +: 16])
     );
 
