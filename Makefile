@@ -9,7 +9,15 @@ export TMPDIR ?= /tmp
 # extend it. DFFHQx4 and DFFLQx4 have no scan twin.
 DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_* DFFLQx4_ASAP7_75t_*
 
-orfs = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+# The flow redoes a stage when an input is newer than its output; the
+# ledger gives an input whose content it has seen before that content's
+# date back, so that stages follow content, not dates
+# (scripts/content_dates.py).
+CONTENT_INPUTS = rtl designs constraints flow
+content_dates = python3 $(CURDIR)/scripts/content_dates.py --ledger $(WORK_ROOT)/content-dates.json \
+	$(addprefix $(CURDIR)/,$(CONTENT_INPUTS)) $(wildcard $(WORK_ROOT)/csm_chain/views)
+
+orfs = $(content_dates) && $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 	DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk \
 	WORK_HOME=$(WORK_ROOT)/$(1) \
 	NUM_CORES=$(NUM_CORES) \
