@@ -79,6 +79,7 @@ Open (signoff/pending lists each miss with its figure):
 | `make signoff` | every level from synthesis to GDS, the partition's ECO and views, then `signoff` on each level (build/signoff/LEVEL) and `make measure`; hours, outside CI |
 | `make views` | hand-off views of each level from its final database, under build/handoff/LEVEL: GDS, LEF, Liberty (slow, typical, fast), netlist, SPEF of each corner, SDC of each mode |
 | `make test-check-floorplan` | the floorplan check, seen to fail on a bad floorplan |
+| `make test-profile-average` | the profile engine's averaging step proved equal to its reference, and the proof seen to fail on a wrong variant |
 | `python3 model/make_cases.py --check` | the committed test cases against the model |
 | `make -f tests/chain/Makefile all`, `python3 tests/control/run.py`, `bash tests/profile/run.sh`, `python3 tests/ingress/run.py` | unit tests of the partition, the control units, the profile engine and the ingress |
 
