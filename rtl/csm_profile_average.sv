@@ -1,12 +1,11 @@
 // Averaging step of one tap of the profile engine: the stored tap plus the
-// difference to the mean, shifted right by 0 to 7, or the stored tap alone
-// when shift_four and shift_none are both low. We never form the
-// difference, since a subtractor, shifter and adder in series missed
-// timing. The shifted mean and the complement of the shifted tap are added
-// to the tap instead, with a carry-in of one unless the bits shifted out of
-// the mean are below those shifted out of the tap, which floors exactly as
-// the shifted difference does. The carry-in only picks one of the two sums
-// at the end of the prefix adder, so the compare runs beside the adder.
+// difference to the mean shifted right by 0 to 7, or the tap alone when
+// shift_four and shift_none are both low. We never form the difference,
+// since a subtractor, shifter and adder in series missed timing, but add
+// the shifted mean and the complement of the shifted tap to the tap. The
+// carry-in is one unless the bits shifted out of the mean are below those
+// of the tap, which floors as the shifted difference does, and it only
+// picks one of the prefix adder's two sums, so the compare runs beside it.
 module csm_profile_average (
   input  logic [15:0] old,
   input  logic [15:0] mean,
