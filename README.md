@@ -75,10 +75,13 @@ Open (signoff/pending lists each miss with its figure):
 | `make chain-views-final` | the partition's LEF and Liberty (slow, typical and fast, one corner a session) from its ECO database, for the top |
 | `make top-synth`, `top-floorplan`, `top-place`, `top-cts`, `top-grt`, `top-route`, `top-final` | the top on the partition's views |
 | `make ci-place` | the partition through global placement, held to the floorplan and scan targets |
+| `make top-bumps` | the bump feed points of sign-off's IR check (signoff/csm_top.bumps.toml, generated) from the grid of the top's floorplan |
+| `make top-grid-probe` | a static-drop estimate of the top's grid at the floorplan with only the partitions and SRAMs drawing, to compare grids; not the sign-off figure |
 | `make measure`, `make measure-selftest` | the project's own measurements, and each seen to fail on its bad input |
 | `make signoff` | every level from synthesis to GDS, the partition's ECO and views, then `signoff` on each level (build/signoff/LEVEL) and `make measure`; hours, outside CI |
 | `make views` | hand-off views of each level from its final database, under build/handoff/LEVEL: GDS, LEF, Liberty (slow, typical, fast), netlist, SPEF of each corner, SDC of each mode |
 | `make test-check-floorplan` | the floorplan check, seen to fail on a bad floorplan |
+| `python3 scripts/content_dates.py --self-test` | the ledger behind every flow call, which gives an input whose content was seen before that content's date back, so that stages are redone when content changes, not dates |
 | `make test-profile-average` | the profile engine's averaging step proved equal to its reference, and the proof seen to fail on a wrong variant |
 | `python3 model/make_cases.py --check` | the committed test cases against the model |
 | `make -f tests/chain/Makefile all`, `python3 tests/control/run.py`, `bash tests/profile/run.sh`, `python3 tests/ingress/run.py` | unit tests of the partition, the control units, the profile engine and the ingress |
