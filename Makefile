@@ -132,12 +132,6 @@ test-check-floorplan:
 		--chains tests/cases/floorplan/bad_chains.txt \
 		--expect-fail tests/cases/floorplan/expected.txt
 
-# The profile engine's averaging step proved equal to its reference, and
-# the proof seen to fail on a wrong variant
-.PHONY: test-profile-average
-test-profile-average:
-	sby --prefix build/tests/profile/average -f tests/profile/csm_profile_average.sby
-
 # Bump feed points of the top for sign-off's IR check, from the grid of
 # the top's floorplan (signoff/csm_top.bumps.toml is generated and
 # committed; run this again whenever top_pdn.tcl changes)

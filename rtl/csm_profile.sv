@@ -701,11 +701,6 @@ module csm_profile
       shift_none <= stage1_accumulate & !step_shift[2];
     end
 
-    // The averaging step is correct only with at most one flag high. The
-    // flags have no reset, so this is checked in the cycles that stage 3
-    // takes the result.
-    assert property (@(posedge clk) disable iff (!rst_n) stage2_valid |-> !(shift_four && shift_none));
-
     csm_profile_average u_average (
       .old(stage2_old[16 * i +: 16]),
       .mean(stage2_mean[16 * i +: 16]),

@@ -1,11 +1,9 @@
-// Averaging step of one tap of the profile engine: the stored tap plus the
-// difference to the mean shifted right by 0 to 7, or the tap alone when
-// shift_four and shift_none are both low. We never form the difference,
-// since a subtractor, shifter and adder in series missed timing, but add
-// the shifted mean and the complement of the shifted tap to the tap. The
-// carry-in is one unless the bits shifted out of the mean are below those
-// of the tap, which floors as the shifted difference does, and it only
-// picks one of the prefix adder's two sums, so the compare runs beside it.
+// Averaging step of one tap of the profile engine: the stored tap moved by
+// the difference to the mean, shifted right. shift_four and shift_none
+// choose the last shifter step, and both low clear it. The result lies
+// between old and mean, so the 16-bit sum cannot wrap. It is a module of
+// its own, like csm_profile_sum, so that synthesis maps each tap as a small
+// network.
 module csm_profile_average (
   input  logic [15:0] old,
   input  logic [15:0] mean,
@@ -15,61 +13,15 @@ module csm_profile_average (
   output logic [15:0] blended
 );
 
-  logic [7:0] select;
-  logic [15:0] mean_shifted;
-  logic [15:0] old_shifted;
-  logic [7:0] below;
-  logic borrow;
-  logic [15:0] sum;
-  logic [15:0] carry;
-  logic [15:0] group_generate;
-  logic [15:0] group_propagate;
+  logic [16:0] difference;
+  logic [16:0] shift_one;
+  logic [16:0] shift_two;
+  logic [15:0] step;
 
-  // One-hot shift, all low to keep the tap
-  always_comb begin
-    for (int k = 0; k < 8; k++) begin
-      select[k] = (k < 4 ? shift_none : shift_four) && shift == 2'(k);
-    end
-  end
-
-  always_comb begin
-    mean_shifted = '0;
-    old_shifted = '0;
-    for (int k = 0; k < 8; k++) begin
-      mean_shifted |= (mean >> k) & {16{select[k]}};
-      old_shifted |= (old >> k) & {16{select[k]}};
-    end
-  end
-
-  // Bits shifted out
-  always_comb begin
-    below[0] = 1'b0;
-    for (int k = 1; k < 8; k++) begin
-      below[k] = (mean & ((16'd1 << k) - 16'd1)) < (old & ((16'd1 << k) - 16'd1));
-    end
-  end
-
-  assign borrow = |(below & select);
-
-  // Carry-save of the three operands
-  assign sum = old ^ mean_shifted ^ ~old_shifted;
-  assign carry = {(old[14:0] & mean_shifted[14:0]) | (old[14:0] & ~old_shifted[14:0])
-    | (mean_shifted[14:0] & ~old_shifted[14:0]), 1'b0};
-
-  // Kogge-Stone prefix, which gives the sums for both carry-ins. It is
-  // written out because two adders, one with the carry-in, mapped deeper.
-  always_comb begin
-    group_generate = sum & carry;
-    group_propagate = sum ^ carry;
-    for (int span = 1; span < 16; span *= 2) begin
-      for (int i = 15; i >= span; i--) begin
-        group_generate[i] = group_generate[i] | (group_propagate[i] & group_generate[i - span]);
-        group_propagate[i] = group_propagate[i] & group_propagate[i - span];
-      end
-    end
-  end
-
-  assign blended = sum ^ carry ^ (borrow ? {group_generate[14:0], 1'b0}
-    : {group_generate[14:0] | group_propagate[14:0], 1'b1});
+  assign difference = {1'b0, mean} - {1'b0, old};
+  assign shift_one = shift[0] ? {difference[16], difference[16:1]} : difference;
+  assign shift_two = shift[1] ? {{2{shift_one[16]}}, shift_one[16:2]} : shift_one;
+  assign step = ({{4{shift_two[16]}}, shift_two[15:4]} & {16{shift_four}}) | (shift_two[15:0] & {16{shift_none}});
+  assign blended = old + step;
 
 endmodule

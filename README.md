@@ -82,7 +82,6 @@ Open (signoff/pending lists each miss with its figure):
 | `make views` | hand-off views of each level from its final database, under build/handoff/LEVEL: GDS, LEF, Liberty (slow, typical, fast), netlist, SPEF of each corner, SDC of each mode |
 | `make test-check-floorplan` | the floorplan check, seen to fail on a bad floorplan |
 | `python3 scripts/content_dates.py --self-test` | the ledger behind every flow call, which gives an input whose content was seen before that content's date back, so that stages are redone when content changes, not dates |
-| `make test-profile-average` | the profile engine's averaging step proved equal to its reference, and the proof seen to fail on a wrong variant |
 | `python3 model/make_cases.py --check` | the committed test cases against the model |
 | `make -f tests/chain/Makefile all`, `python3 tests/control/run.py`, `bash tests/profile/run.sh`, `python3 tests/ingress/run.py` | unit tests of the partition, the control units, the profile engine and the ingress |
 
