@@ -120,6 +120,7 @@ export TOP_SDC = $(PROJECT_DIR)/constraints/csm_top.sdc
 export PRE_CTS_TCL = $(FLOW_SCRIPTS)/top_cts_pre.tcl
 export POST_CTS_TCL = $(FLOW_SCRIPTS)/top_cts_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
+export TOP_MAX_TRANSITION = 270
 
 # The trunk and the H take SLVT repeaters 100 um apart: 390 um of LVT
 # BUFx24 every 60 um reached the partition pins at 311 ps.
