@@ -12,6 +12,7 @@ date and enters the ledger, so every stage that reads it is redone.
     content_dates.py --self-test                 (must see a bad ledger fail)
 """
 import argparse
+import fcntl
 import hashlib
 import json
 import os
@@ -41,6 +42,14 @@ def files(paths):
 
 
 def settle(ledger_path, paths):
+    # Flow calls that run side by side share the ledger: one at a time
+    os.makedirs(os.path.dirname(os.path.abspath(ledger_path)), exist_ok=True)
+    with open(ledger_path + '.lock', 'w') as lock:
+        fcntl.flock(lock, fcntl.LOCK_EX)
+        return settle_locked(ledger_path, paths)
+
+
+def settle_locked(ledger_path, paths):
     ledger = {}
     if os.path.exists(ledger_path):
         with open(ledger_path) as stream:
@@ -61,10 +70,10 @@ def settle(ledger_path, paths):
         else:
             ledger[key] = {'sha256': sha, 'mtime_ns': mtime}
             entered += 1
-    os.makedirs(os.path.dirname(os.path.abspath(ledger_path)), exist_ok=True)
-    with open(ledger_path + '.tmp', 'w') as stream:
+    temporary = f'{ledger_path}.{os.getpid()}.tmp'
+    with open(temporary, 'w') as stream:
         json.dump(ledger, stream, indent=0, sort_keys=True)
-    os.replace(ledger_path + '.tmp', ledger_path)
+    os.replace(temporary, ledger_path)
     print(f'content_dates: {entered} inputs with new content, {restored} dates restored')
     return entered, restored
 
