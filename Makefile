@@ -266,6 +266,8 @@ signoff-top:
 TOP_BASE = $(call results,csm_top)
 TOP_ECO = $(WORK_ROOT)/csm_top/results/asap7/csm_top/eco
 
+# The rounds: func always, shift unless TOP_ECO_MODES leaves it out
+TOP_ECO_MODES ?= func shift
 top_eco_run = $(orfs_top) FLOW_VARIANT=eco TOP_ECO_SETUP_MARGIN=10 TOP_ECO_HOLD_MARGIN=8 CORNERS="slow fast" \
 	SLOW_LIB_FILES='$$(WC_NLDM_LIB_FILES) $$(PLATFORM_DIR)/lib/NLDM/fakeram7_256x256.lib $(CHAIN_VIEWS)/csm_chain_slow.lib' \
 	FAST_LIB_FILES='$$(BC_NLDM_LIB_FILES) $$(PLATFORM_DIR)/lib/NLDM/fakeram7_256x256.lib $(CHAIN_VIEWS)/csm_chain_fast.lib'
@@ -275,9 +277,9 @@ top-eco:
 	mkdir -p $(TOP_ECO)
 	cp $(TOP_BASE)/1_2_yosys.v $(TOP_BASE)/6_1_fill.odb $(TOP_BASE)/6_1_fill.sdc $(TOP_BASE)/6_final.spef $(TOP_ECO)/
 	$(top_eco_run) TOP_ECO_MODE=func RUN_LOG_NAME_STEM=6_0_eco_func run RUN_SCRIPT=$(CURDIR)/flow/scripts/top_eco.tcl
-	$(orfs_top) FLOW_VARIANT=eco do-6_report
-	$(top_eco_run) TOP_ECO_MODE=shift TOP_SHIFT_SDC=$(CURDIR)/constraints/csm_top_shift.sdc \
-		RUN_LOG_NAME_STEM=6_0_eco_shift run RUN_SCRIPT=$(CURDIR)/flow/scripts/top_eco.tcl
+	$(if $(filter shift,$(TOP_ECO_MODES)),$(orfs_top) FLOW_VARIANT=eco do-6_report)
+	$(if $(filter shift,$(TOP_ECO_MODES)),$(top_eco_run) TOP_ECO_MODE=shift TOP_SHIFT_SDC=$(CURDIR)/constraints/csm_top_shift.sdc \
+		RUN_LOG_NAME_STEM=6_0_eco_shift run RUN_SCRIPT=$(CURDIR)/flow/scripts/top_eco.tcl)
 	$(orfs_top) FLOW_VARIANT=eco do-6_report do-gds
 
 # Partition ECO on the routed database, as a flow variant of its own: the

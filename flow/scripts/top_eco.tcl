@@ -63,21 +63,26 @@ foreach inst $held {
 }
 check_placement -verbose
 
-set rerouted {}
-foreach inst $changed {
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if { $net != "NULL" && [$net getSigType] ni {POWER GROUND} } {
-      lappend rerouted $net
+# The nets of the changed cells lose their wires, to be routed again
+proc eco_unroute { changed } {
+  set rerouted {}
+  foreach inst $changed {
+    foreach pin [$inst getITerms] {
+      set net [$pin getNet]
+      if { $net != "NULL" && [$net getSigType] ni {POWER GROUND} } {
+        lappend rerouted $net
+      }
     }
   }
-}
-set rerouted [lsort -unique $rerouted]
-foreach net $rerouted {
-  if { [$net getWire] != "NULL" } {
-    odb::dbWire_destroy [$net getWire]
+  set rerouted [lsort -unique $rerouted]
+  foreach net $rerouted {
+    if { [$net getWire] != "NULL" } {
+      odb::dbWire_destroy [$net getWire]
+    }
   }
+  return $rerouted
 }
+set rerouted [eco_unroute $changed]
 puts "ECO: [llength $rerouted] nets routed again"
 global_connect
 global_route -end_incremental
@@ -90,5 +95,11 @@ if { $markers > 0 } {
 }
 
 filler_placement $::env(FILL_CELLS)
-global_connect
+# In top-13's ECO, global_connect at this point stopped on 'invalid command
+# name "iterm"' with the loop variables of this script at global level;
+# they now live in a procedure, and a failure shows its trace
+if { [catch { global_connect } failure] } {
+  puts $::errorInfo
+  utl::error FLW 977 "ECO: global_connect failed: $failure"
+}
 write_db $::env(RESULTS_DIR)/6_1_fill.odb
