@@ -171,6 +171,36 @@ the standard-cell area as placed, without fill and taps.
      - 0
      - 1,699
      - 5,694
+   * - top-13
+     - csm_top
+     - da6d489; ECO at 3a397aa
+     - GDS, ECO (func round)
+     - -20.4
+     - -114
+     - -2.9
+     - 0
+     - 0
+     - 5,700
+   * - top-14
+     - csm_top
+     - 8db4022 (rewritten averaging step, reverted)
+     - detailed placement
+     - -64.0
+     - -1,863
+     - \-
+     - \-
+     - \-
+     - 5,832
+   * - top-15
+     - csm_top
+     - 2deff76, RTL of f1639bf
+     - global route, stopped in hold repair
+     - -39.3 (placed)
+     - -486
+     - -4.5 (global route)
+     - 0
+     - \-
+     - \-
    * - chain-size
      - csm_chain
      - b25b4b3
