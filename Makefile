@@ -193,7 +193,7 @@ view_modes = for mode in $(VIEW_MODES); do \
 
 # Layout, netlist and parasitics as the flow wrote them, then every view
 # must be there
-final = $(if $(filter csm_chain,$(1)),$(CHAIN_FINAL),$(call results,$(1)))
+final = $(if $(filter csm_chain,$(1)),$(CHAIN_FINAL),$(TOP_ECO))
 view_files = cp $(call final,$(1))/6_final.gds $(HANDOFF)/$(1)/$(1).gds && \
 	cp $(call final,$(1))/6_final.v $(HANDOFF)/$(1)/$(1).v && \
 	for corner in $(VIEW_CORNERS); do \
@@ -214,7 +214,7 @@ views-chain: $(addprefix $(CHAIN_FINAL)/6_final,.odb .spef .gds .v)
 	$(call view_modes,csm_chain,$(call orfs,csm_chain) FLOW_VARIANT=$(CHAIN_ECO_VARIANT))
 	$(call view_files,csm_chain)
 
-views-top: $(addprefix $(call results,csm_top)/6_final,.odb .spef .gds .v)
+views-top: $(addprefix $(TOP_ECO)/6_final,.odb .spef .gds .v)
 	mkdir -p $(HANDOFF)/csm_top
 	$(call view_corners,csm_top,$(orfs_top),ADDITIONAL_LIBS="$(SRAM_256_LIB) $(CHAIN_VIEWS)/csm_chain_$$name.lib")
 	$(call view_modes,csm_top,$(orfs_top),ADDITIONAL_LIBS="$(SRAM_256_LIB) $(CHAIN_VIEWS)/csm_chain_slow.lib")
@@ -248,13 +248,14 @@ signoff-build:
 	$(MAKE) top-cts
 	$(MAKE) top-route
 	$(MAKE) top-final
+	$(MAKE) top-eco
 
 signoff-chain:
 	signoff run -j $(NUM_CORES) -D results=$(call relative,$(CHAIN_FINAL)) \
 		--out $(SIGNOFF_OUT)/csm_chain signoff/csm_chain.toml
 
 signoff-top:
-	signoff run -j $(NUM_CORES) -D results=$(call relative,$(call results,csm_top)) \
+	signoff run -j $(NUM_CORES) -D results=$(call relative,$(TOP_ECO)) \
 		-D chain=$(call relative,$(CHAIN_FINAL)) -D views=$(call relative,$(CHAIN_VIEWS)) \
 		--out $(SIGNOFF_OUT)/csm_top signoff/csm_top.toml
 

@@ -5,7 +5,9 @@ WORK_ROOT ?= $(CURDIR)/build/flow
 MEASURE_WORK ?= $(CURDIR)/build/measure
 CHAIN_PLACED ?= $(WORK_ROOT)/csm_chain/results/asap7/csm_chain/base
 CHAIN_RESULTS ?= $(WORK_ROOT)/csm_chain/results/asap7/csm_chain/$(or $(CHAIN_ECO_VARIANT),eco)
-TOP_RESULTS ?= $(WORK_ROOT)/csm_top/results/asap7/csm_top/base
+# The top's final database is that of its ECO variant (make top-eco)
+TOP_PLACED ?= $(WORK_ROOT)/csm_top/results/asap7/csm_top/base
+TOP_RESULTS ?= $(WORK_ROOT)/csm_top/results/asap7/csm_top/eco
 MEASURE_THREADS ?= 4
 
 # Kit libraries: slow and fast for timing, slow for the cell models
@@ -37,7 +39,7 @@ measure: measure-cells measure-vt measure-hold measure-chains measure-flat \
 # Cell counts as placed, utilization on the final partition
 measure-cells:
 	@$(call measure_run,cells,10m,python3 scripts/measure/cells.py \
-		--partition $(CHAIN_PLACED)/3_place.odb --top $(TOP_RESULTS)/3_place.odb \
+		--partition $(CHAIN_PLACED)/3_place.odb --top $(TOP_PLACED)/3_place.odb \
 		--utilization $(CHAIN_RESULTS)/6_final.odb)
 
 measure-vt:
