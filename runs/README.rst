@@ -241,6 +241,16 @@ the standard-cell area as placed, without fill and taps.
      - 0
      - 0
      - 8,716
+   * - chain-07
+     - csm_chain
+     - 3a397aa, rebuilt on a new machine
+     - GDS and ECO
+     - 7.8
+     - 0
+     - 4.2
+     - 0
+     - 0
+     - \-
    * - measure-01
      - both
      - ca64751, on chain-05 and the placement of top-04
