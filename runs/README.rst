@@ -244,7 +244,7 @@ the standard-cell area as placed, without fill and taps.
    * - chain-07
      - csm_chain
      - 3a397aa, rebuilt on a new machine
-     - GDS and ECO
+     - GDS, ECO and sign-off (PASS)
      - 7.8
      - 0
      - 4.2

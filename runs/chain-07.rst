@@ -20,3 +20,9 @@ with an empty DRC report after the ECO's route and 53% utilization after
 placement: the figures of chain-06 to the tenth of a picosecond, so the
 committed files rebuild the signed-off partition. The top was not rebuilt
 in this session.
+
+Sign-off of the rebuilt ECO database (``make signoff-chain NUM_CORES=12``,
+22 minutes)::
+
+   SIGNOFF PASS csm_chain: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+

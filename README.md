@@ -51,7 +51,7 @@ Open (signoff/pending lists each miss with its figure):
 - Top slack: setup -20.4 ps on top-13 from the `stage1_chains` fan-out, which the RTL of this commit removes (top-15 placed at -39.3 ps); hold in shift mode up to -23.6 ps on the crossings that shift times, for which the ECO's shift round is written and not yet run.
 - Top slew: 226 pins over 320 ps at SS on top-13, repaired against the kit's limits; the 270 ps target from the tree on is in the flow but has not reached a routed run. On top-15, hold repair at global route then stalled on one endpoint at -4.5 ps for 50 minutes; the next run needs that repair bounded (or hold left to the routed ECO, which reached -3.3 ps on top-13 in minutes).
 - Top drc and the sign-off record: not ended on top-13's ECO database.
-- Flat timing, scan shift and BIST on the final netlists were last run on top-12 (flat setup -57.1 ps, hold -40.1 ps, skew 120.6 ps; shift and BIST passed) and not yet on top-13. `make signoff` has not run from a clean checkout end to end; on a new machine the partition was rebuilt by its make targets from the committed files through its ECO and views in 2.5 hours on eight threads, to chain-06's figures (runs/chain-07.rst); the top was not rebuilt.
+- Flat timing, scan shift and BIST on the final netlists were last run on top-12 (flat setup -57.1 ps, hold -40.1 ps, skew 120.6 ps; shift and BIST passed) and not yet on top-13. `make signoff` has not run from a clean checkout end to end; on a new machine the partition was rebuilt by its make targets from the committed files through its ECO and views in 2.5 hours on eight threads, to chain-06's figures, and its sign-off read SIGNOFF PASS with 28 checks (runs/chain-07.rst); the top was not rebuilt.
 - Cell counts are 2.5 times the plan for a partition and 2.8 times for the top (runs/chain-size.rst). The sign-off size check (1.5 times the specification's 52,000 and 30,000 synthesized cells) is met at both levels.
 - Not ready for RTL freeze: the top is not signed off.
 
