@@ -40,7 +40,10 @@ if { $mode eq "func" } {
   repair_timing -setup -setup_margin $::env(TOP_ECO_SETUP_MARGIN) -sequence unbuffer,sizeup,swap,vt_swap,buffer \
     -skip_last_gasp -verbose
 }
-repair_timing -hold -hold_margin $::env(TOP_ECO_HOLD_MARGIN) -setup_margin 0 -verbose
+# At most TOP_ECO_HOLD_PASSES passes over the failing endpoints: hold
+# repair can add and remove buffers on one endpoint without end (top-15)
+repair_timing -hold -hold_margin $::env(TOP_ECO_HOLD_MARGIN) -setup_margin 0 \
+  -max_passes $::env(TOP_ECO_HOLD_PASSES) -verbose
 
 # New and resized cells are legalised; the others stay where they are
 set changed {}
