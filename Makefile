@@ -226,6 +226,8 @@ views-top: $(addprefix $(TOP_ECO)/6_final,.odb .spef .gds .v)
 # the stage named on the command line. The top is built on the views of
 # the partition's final database.
 SIGNOFF_OUT ?= $(CURDIR)/build/signoff
+# SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv
+SIGNOFF_FLAGS ?=
 relative = $(patsubst $(CURDIR)/%,%,$(1))
 
 .PHONY: signoff signoff-build signoff-chain signoff-top
@@ -251,11 +253,11 @@ signoff-build:
 	$(MAKE) top-eco
 
 signoff-chain:
-	signoff run -j $(NUM_CORES) -D results=$(call relative,$(CHAIN_FINAL)) \
+	signoff run -j $(NUM_CORES) $(SIGNOFF_FLAGS) -D results=$(call relative,$(CHAIN_FINAL)) \
 		--out $(SIGNOFF_OUT)/csm_chain signoff/csm_chain.toml
 
 signoff-top:
-	signoff run -j $(NUM_CORES) -D results=$(call relative,$(TOP_ECO)) \
+	signoff run -j $(NUM_CORES) $(SIGNOFF_FLAGS) -D results=$(call relative,$(TOP_ECO)) \
 		-D chain=$(call relative,$(CHAIN_FINAL)) -D views=$(call relative,$(CHAIN_VIEWS)) \
 		--out $(SIGNOFF_OUT)/csm_top signoff/csm_top.toml
 
