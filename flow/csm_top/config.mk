@@ -116,9 +116,12 @@ export DETAILED_ROUTE_END_ITERATION = 25
 # to -95 ps in 640 rounds) while one scan input stayed at -9.2 ps.
 # In top-15 the stock hold repair there stalled for 50 minutes on one
 # endpoint at -4.5 ps (runs/top-15.rst): hold now takes at most 40 passes
-# after setup (top_grt_pre.tcl), and the routed ECO repairs the rest.
+# after setup, and at most 350 iterations, where top-16's first attempt
+# had repaired all else by the 250th (top_grt_pre.tcl); the routed ECO
+# repairs the rest.
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/top_grt_pre.tcl
 export TOP_GRT_HOLD_PASSES = 40
+export TOP_GRT_HOLD_ITERATIONS = 350
 
 # Own trees, then the SDC again for budgets against the built tree
 export TOP_SDC = $(PROJECT_DIR)/constraints/csm_top.sdc

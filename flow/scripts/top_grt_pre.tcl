@@ -7,10 +7,18 @@
 # and removed buffers there for 50 minutes without end; what a bounded
 # repair leaves goes to the routed ECO (make top-eco), which repairs hold
 # on extracted parasitics at both corners.
+#
+# The pass bound alone did not end it: in top-16's first attempt, on the
+# same database, the repair reached that endpoint at its 110th iteration
+# (one repair an iteration) and had nothing else left to repair
+# by the 250th; by the 390th it had added 530 buffers, and the iterations
+# then slowed to minutes each. TOP_GRT_HOLD_ITERATIONS bounds the
+# iterations as well.
 if { [info commands csm_stock_repair_timing_helper] == "" } {
   rename repair_timing_helper csm_stock_repair_timing_helper
 }
 proc ::repair_timing_helper { args } {
   csm_stock_repair_timing_helper -setup {*}$args
-  csm_stock_repair_timing_helper -hold -max_passes $::env(TOP_GRT_HOLD_PASSES) {*}$args
+  csm_stock_repair_timing_helper -hold -max_passes $::env(TOP_GRT_HOLD_PASSES) \
+    -max_iterations $::env(TOP_GRT_HOLD_ITERATIONS) {*}$args
 }
