@@ -251,6 +251,16 @@ the standard-cell area as placed, without fill and taps.
      - 0
      - 0
      - \-
+   * - chain-08
+     - csm_chain
+     - c44cf14, rebuilt on a new machine
+     - GDS, ECO and sign-off (PASS)
+     - 7.8
+     - 0
+     - 4.2
+     - 0
+     - 0
+     - \-
    * - measure-01
      - both
      - ca64751, on chain-05 and the placement of top-04
