@@ -114,14 +114,16 @@ export DETAILED_ROUTE_END_ITERATION = 25
 # slew misses and hold at -40 ps after routing; the hold repair that had
 # been stopped there was still gaining (656 endpoints, TNS from -6,468 ps
 # to -95 ps in 640 rounds) while one scan input stayed at -9.2 ps.
-# In top-15 the stock hold repair there stalled for 50 minutes on one
-# endpoint at -4.5 ps (runs/top-15.rst): hold now takes at most 40 passes
-# after setup, and at most 350 iterations, where top-16's first attempt
-# had repaired all else by the 250th (top_grt_pre.tcl); the routed ECO
-# repairs the rest.
+# In top-15 and in top-16's first two attempts the stock hold repair
+# there brought 921 of 922 endpoints to their margin and then added
+# buffers without end on the last, u_profile/xc_data[89] (D), at -4.5 ps
+# (runs/top-16.rst): hold repair at global route leaves that pin out, for
+# the repair alone, and the routed ECO repairs it (top_grt_pre.tcl). The
+# pass and iteration bounds stay as a backstop.
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/top_grt_pre.tcl
+export TOP_GRT_HOLD_SKIP = u_profile/xc_data[89]$$_DFF_P_/D
 export TOP_GRT_HOLD_PASSES = 40
-export TOP_GRT_HOLD_ITERATIONS = 350
+export TOP_GRT_HOLD_ITERATIONS = 1500
 
 # Own trees, then the SDC again for budgets against the built tree
 export TOP_SDC = $(PROJECT_DIR)/constraints/csm_top.sdc
