@@ -271,7 +271,7 @@ TOP_ECO = $(WORK_ROOT)/csm_top/results/asap7/csm_top/eco
 
 # The rounds: func always, shift unless TOP_ECO_MODES leaves it out
 TOP_ECO_MODES ?= func shift
-top_eco_run = $(orfs_top) FLOW_VARIANT=eco TOP_ECO_SETUP_MARGIN=10 TOP_ECO_HOLD_MARGIN=8 TOP_ECO_HOLD_PASSES=40 CORNERS="slow fast" \
+top_eco_run = $(orfs_top) FLOW_VARIANT=eco TOP_ECO_SETUP_MARGIN=10 TOP_ECO_HOLD_MARGIN=8 TOP_ECO_HOLD_PASSES=40 TOP_ECO_HOLD_BUFFER_PERCENT=1 CORNERS="slow fast" \
 	SLOW_LIB_FILES='$$(WC_NLDM_LIB_FILES) $$(PLATFORM_DIR)/lib/NLDM/fakeram7_256x256.lib $(CHAIN_VIEWS)/csm_chain_slow.lib' \
 	FAST_LIB_FILES='$$(BC_NLDM_LIB_FILES) $$(PLATFORM_DIR)/lib/NLDM/fakeram7_256x256.lib $(CHAIN_VIEWS)/csm_chain_fast.lib'
 

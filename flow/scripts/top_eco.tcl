@@ -40,10 +40,12 @@ if { $mode eq "func" } {
   repair_timing -setup -setup_margin $::env(TOP_ECO_SETUP_MARGIN) -sequence unbuffer,sizeup,swap,vt_swap,buffer \
     -skip_last_gasp -verbose
 }
-# At most TOP_ECO_HOLD_PASSES passes over the failing endpoints: hold
-# repair can add and remove buffers on one endpoint without end (top-15)
+# At most TOP_ECO_HOLD_PASSES passes over the failing endpoints, and
+# hold buffers up to TOP_ECO_HOLD_BUFFER_PERCENT of the instances: hold
+# repair can add buffers on one endpoint without end (top-15, top-16),
+# and only the buffer count is checked at each insertion
 repair_timing -hold -hold_margin $::env(TOP_ECO_HOLD_MARGIN) -setup_margin 0 \
-  -max_passes $::env(TOP_ECO_HOLD_PASSES) -verbose
+  -max_passes $::env(TOP_ECO_HOLD_PASSES) -max_buffer_percent $::env(TOP_ECO_HOLD_BUFFER_PERCENT) -verbose
 
 # New and resized cells are legalised; the others stay where they are
 set changed {}

@@ -13,6 +13,15 @@
 # removed right after it, before the flow writes the stage's SDC, so the
 # pins are timed in every later stage, and the routed ECO (make top-eco)
 # repairs what is left on extracted parasitics at both corners.
+#
+# With that pin left out, the third attempt brought every endpoint to
+# +0.2 ps or better by its 250th iteration (387 buffers) and then stalled
+# the same way on another, u_profile/g_command[1].data[143] (D), at +1.7 ps
+# against the 12 ps margin (547 buffers by the 390th iteration). The
+# buffer count is the bound that the repair checks at each insertion:
+# TOP_GRT_HOLD_BUFFER_PERCENT of the design's instances (1%, about 500
+# buffers) ends it once the endpoints are met, and leaves the margin to
+# the ECO.
 
 proc csm_find_pins { names } {
   set found {}
@@ -47,7 +56,7 @@ proc ::repair_timing_helper { args } {
     set_false_path -hold -to $skip
   }
   csm_stock_repair_timing_helper -hold -max_passes $::env(TOP_GRT_HOLD_PASSES) \
-    -max_iterations $::env(TOP_GRT_HOLD_ITERATIONS) {*}$args
+    -max_buffer_percent $::env(TOP_GRT_HOLD_BUFFER_PERCENT) {*}$args
   if { [llength $skip] > 0 } {
     unset_path_exceptions -hold -to $skip
     report_checks -path_delay min -to $skip -format end
