@@ -118,13 +118,14 @@ export DETAILED_ROUTE_END_ITERATION = 25
 # there brought 921 of 922 endpoints to their margin and then added
 # buffers without end on the last, u_profile/xc_data[89] (D), at -4.5 ps
 # (runs/top-16.rst): hold repair at global route leaves that pin out, for
-# the repair alone, and stops at 1% of the instances in hold buffers,
-# since it then stalled on another endpoint already met but under its
-# margin (top_grt_pre.tcl); the routed ECO repairs the rest.
+# the repair alone, and repairs to a margin of 0, since it then stalled
+# on another endpoint already met but under the 12 ps margin
+# (top_grt_pre.tcl); the routed ECO repairs the rest.
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/top_grt_pre.tcl
 export TOP_GRT_HOLD_SKIP = u_profile/xc_data[89]$$_DFF_P_/D
 export TOP_GRT_HOLD_PASSES = 40
 export TOP_GRT_HOLD_BUFFER_PERCENT = 1
+export TOP_GRT_HOLD_MARGIN = 0
 
 # Own trees, then the SDC again for budgets against the built tree
 export TOP_SDC = $(PROJECT_DIR)/constraints/csm_top.sdc

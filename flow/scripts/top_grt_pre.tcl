@@ -18,10 +18,13 @@
 # +0.2 ps or better by its 250th iteration (387 buffers) and then stalled
 # the same way on another, u_profile/g_command[1].data[143] (D), at +1.7 ps
 # against the 12 ps margin (547 buffers by the 390th iteration). The
-# buffer count is the bound that the repair checks at each insertion:
-# TOP_GRT_HOLD_BUFFER_PERCENT of the design's instances (1%, about 500
-# buffers) ends it once the endpoints are met, and leaves the margin to
-# the ECO.
+# A fourth attempt with hold buffers bounded at 1% of the instances
+# stalled at the same place (547 buffers by the 390th iteration, as in
+# every attempt), so that bound did not end it either. The hold repair
+# here now aims at TOP_GRT_HOLD_MARGIN (0) instead of the flow's 12 ps:
+# every endpoint reached that by the 250th iteration in the third and
+# fourth attempts, before any stall. The routed ECO repairs to its own
+# margin on extracted parasitics.
 
 proc csm_find_pins { names } {
   set found {}
@@ -56,7 +59,8 @@ proc ::repair_timing_helper { args } {
     set_false_path -hold -to $skip
   }
   csm_stock_repair_timing_helper -hold -max_passes $::env(TOP_GRT_HOLD_PASSES) \
-    -max_buffer_percent $::env(TOP_GRT_HOLD_BUFFER_PERCENT) {*}$args
+    -max_buffer_percent $::env(TOP_GRT_HOLD_BUFFER_PERCENT) {*}$args \
+    -hold_margin $::env(TOP_GRT_HOLD_MARGIN)
   if { [llength $skip] > 0 } {
     unset_path_exceptions -hold -to $skip
     report_checks -path_delay min -to $skip -format end
