@@ -261,6 +261,16 @@ the standard-cell area as placed, without fill and taps.
      - 0
      - 0
      - \-
+   * - top-16
+     - csm_top
+     - 4df45d6, rebuilt on a new machine
+     - GDS and ECO; sign-off running
+     - -113.9
+     - -632.4
+     - -10.6
+     - 0
+     - 0
+     - 5,714
    * - measure-01
      - both
      - ca64751, on chain-05 and the placement of top-04

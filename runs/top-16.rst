@@ -79,3 +79,80 @@ pin left out read -13.2 ps after it, timed again. Global route then::
 
 The congestion report at global route lists no overflow on any layer;
 M7 carries 2.6% of its tracks. Its picture was not drawn in this run.
+
+Detailed route and final report
+-------------------------------
+
+Detailed route was clean after eight passes (16,863, 1,811, 1,021, 38, 4,
+2, 2, 0 violations) in 19.5 minutes. The final report of the base
+variant::
+
+   Clock final slow: partition pins 204.9 to 226.7 ps (u_chain0 226.7, u_chain1 205.0, u_chain2 221.3, u_chain3 204.9)
+   Clock final slow: clk 403.9 to 520.8 ps late (skew 116.9), from 349.5 early, mean 422.2; partition registers at 454.6
+   Clock final slow: flat clk 397.7 to 520.8 ps late, skew 123.1 (estimate from the partition's view)
+   Clock final fast: clk 274.9 to 361.9 ps late (skew 87.1), from 239.7 early, mean 284.8; partition registers at 316.6
+   worst slack max -23.6
+   worst slack min -26.4
+
+The routed tree is worse than top-13's (partition pins 190.6 to 199.9 ps,
+register skew 69.6 ps): ``u_chain0``'s pin reads 226.7 ps against the
+225 ps budget and the top's registers spread over 116.9 ps. The worst
+hold path shows where: from the trunk to ``u_profile/u_answer_gate`` the
+wire alone takes 35.2 ps at a 107.6 ps slew, and from that gate's head
+buffer to its pad buffer 26.7 ps; in top-15's tree, on placement
+parasitics, the same registers came within 42.4 ps. Routing the clock
+nets with a non-default rule, or ahead of the signal nets, was not tried
+in this run. The worst setup path is
+``u_profile/sram_wdata[181]`` to ``u_profile/bist_group_mismatch[11]``.
+
+ECO
+---
+
+``make top-eco`` (commit 26f9969's ECO script: hold repair to 8 ps at both
+corners, at most 40 passes and 1% of the instances in hold buffers).
+
+The func round repaired setup at 5 endpoints to its 10 ps margin (19
+cells resized) and hold at 880 endpoints, ending at -6.2 ps against its
+margin on ``u_profile/xc_data[182]`` (RSZ-0064); 844 cells added or
+resized, 1,709 nets routed again, clean after the ECO's route. Its final
+report::
+
+   Clock final slow: partition pins 206.1 to 226.9 ps
+   Clock final slow: clk 403.9 to 521.2 ps late (skew 117.3), from 349.5 early, mean 422.5
+   worst slack max -9.9
+   worst slack min -10.6
+   tns max -9.9
+
+The shift round, run here for the first time, read setup +300.8 ps and
+hold -29.5 ps with the shift mode's constraints, repaired hold at 114
+endpoints with 103 buffers (103 cells, 206 nets routed again, clean), and
+the variant's final report, with the flow's constraints, then read::
+
+   Clock final slow: partition pins 206.2 to 226.9 ps (u_chain0 226.9, u_chain1 206.2, u_chain2 221.5, u_chain3 206.5)
+   Clock final slow: clk 403.9 to 521.2 ps late (skew 117.3), from 349.5 early, mean 422.5; partition registers at 454.9
+   Clock final slow: flat clk 399.0 to 521.2 ps late, skew 122.2 (estimate from the partition's view)
+   Clock final fast: clk 274.9 to 362.5 ps late (skew 87.6), from 239.7 early, mean 285.1; partition registers at 316.7
+   worst slack max -113.9
+   worst slack min -10.6
+   tns max -632.4
+
+The shift round broke func setup: it put a 143 ps hold buffer
+(``hold22962``, HB4xp67) on the front-end input ``fe2_valid``, whose
+shift-mode input delay left it a hold miss, and in func that input has its
+410 ps budget, so ``fe2_valid`` to ``u_ingress/taken_count[21]`` misses by
+113.9 ps. A shift round has to keep to the func mode's setup: either the
+shift mode's input delays on the functional ports equal the func mode's,
+or the round leaves the functional ports' nets alone. Neither was done in
+this run; the database was signed off as it stands.
+
+.. image:: top-16-route.png
+
+The picture (``flow/scripts/layout_png.py`` on the ECO variant's GDS, M2
+to M6) shows M6 (violet) packed across the spine between the partitions.
+
+Sign-off and the project's own checks
+-------------------------------------
+
+``make signoff-top NUM_CORES=10 SIGNOFF_FLAGS=--record`` and ``make -k
+measure`` were started on this ECO database at 23:58 and had not ended
+when this record was written.

@@ -4,9 +4,9 @@ Rondavel-CSM is the channel smoother of a 4x4 Wi-Fi 7 access-point receiver, bui
 
 ![Routed partition csm_chain: the eight SRAMs along the north edge, the M5 and M6 grid over the butterfly, the stream and exchange logic along the pin edge](runs/chain-06-route.png)
 
-![Routed top csm_top (top-13 after its ECO): the four partitions at the corners, the south pair mirrored, and the spine across the middle under the M8 and M9 mesh](runs/top-13-route.png)
+![Routed top csm_top (top-16 after its ECO): the four partitions at the corners, the south pair mirrored, and the spine across the middle](runs/top-16-route.png)
 
-**The design is not signed off.** The partition `csm_chain` is: its complete `signoff` run on the ECO database of chain-06 reads **SIGNOFF PASS** (27 checks with `--record` at commit 8be444f's RTL; run again at the N6 fix's RTL, commit 029d42b, it read SIGNOFF PASS with 28 checks). The top is routed to GDS from `make` with an ECO stage on its routed database (runs/top-13.rst): setup -20.4 ps and hold -2.9 ps in the flow's final report, routed clean. Its sign-off run on that ECO database passed 21 checks and met the IR, clock and routing limits; slew (226 pins at SS) and slack (setup -20.4 ps, shift-mode hold -23.6 ps) are open, and the machine stopped before drc and the record ended, so that run has no verdict. The RTL at this commit adds the profile engine's participant copies (commit 1386593), which placed the top at -39.3 ps (top-15); top-15 was not routed, since hold repair at global route stalled. Figures of the partition come from runs/chain-06.rst and its sign-off, figures of the top from runs/top-13.rst and runs/top-15.rst, flat timing, scan shift and BIST of the final netlists from runs/top-12-signoff.rst (not run again on top-13), and the bench, mutant and coverage figures from the partition's sign-off runs. CI (`bash .ci/run`) passed at commit 3a397aa in a fresh clone with an empty HOME (8 passed, 0 failed); the commits after it change run records, the pending list, this README and the make targets that read the top's ECO variant. The design is not ready for RTL freeze: the top is not signed off.
+**The design is not signed off.** The partition `csm_chain` is: rebuilt on a new machine by its make targets from the committed files (runs/chain-08.rst), its complete `signoff` run reads **SIGNOFF PASS** (28 checks), as on chain-06 and chain-07. The top was rebuilt from the committed files on those views as top-16 (runs/top-16.rst): routed clean to GDS with its ECO stage, global route without overflow. Global route's hold repair stalled on one endpoint in five attempts, and is now bounded (a pin left out for the repair, margin 0). After the ECO the flow reads func setup -113.9 ps, caused by a hold buffer that the ECO's new shift round put on the input `fe2_valid` (setup -9.9 ps before that round), and hold -10.6 ps; the routed clock tree misses the 225 ps partition-pin budget by 1.9 ps and spreads the top's registers over 117.3 ps. The top's complete sign-off run and `make -k measure` (flat timing, scan shift, BIST, reset, counts) were started on top-16's ECO database and had not ended when this commit was made; signoff/pending and this README give top-16's flow figures and the last sign-off figures of top-13 and top-12 until they end. Figures of the partition come from runs/chain-08.rst and its sign-off, of the top from runs/top-16.rst (flow) and runs/top-13.rst (sign-off read while it ran), flat timing, scan shift and BIST from runs/top-12-signoff.rst. CI (`bash .ci/run`) passed at commit 3a397aa in a fresh clone with an empty HOME (8 passed, 0 failed); the commits after it change run records, the pending list, this README, the make targets around the top's ECO and sign-off, and the top's global-route and ECO repair bounds. The design is not ready for RTL freeze: the top is not signed off.
 
 ## Targets and results
 
@@ -19,22 +19,22 @@ Rondavel-CSM is the channel smoother of a 4x4 Wi-Fi 7 access-point receiver, bui
 | coverage | 90% of lines and branches | 99.6% lines, 98.8% branches | partition sign-off, coverage |
 | placed setup at SS with 5% OCV | WNS no worse than -45 ps | partition -28.6 ps (chain-06), top -39.3 ps (top-15, RTL of this commit), placement parasitics | runs/chain-06.rst, runs/top-15.rst |
 | setup and hold, every mode, SS and FF, extracted, partition | slack at least 0 | setup +7.8 ps, hold +4.2 ps (sign-off) | runs/chain-06.rst |
-| setup and hold, every mode, SS and FF, extracted, top | slack at least 0 | flow, func: setup -20.4 ps, hold -2.9 ps after the ECO; sign-off: setup -20.4 ps (func, capture, bist), hold -16.8 ps at SS and -23.6 ps at FF in shift only | runs/top-13.rst |
+| setup and hold, every mode, SS and FF, extracted, top | slack at least 0 | top-16, flow, func: setup -113.9 ps (ECO shift round's buffer on `fe2_valid`; -9.9 ps before it), hold -10.6 ps; top-13 sign-off: setup -20.4 ps, shift hold -23.6 ps at FF | runs/top-16.rst, runs/top-13.rst |
 | port budgets (front end 410 ps, detector 455 ps, AHB 1.25/1.1 ns, TAP 8 ns, 4 ns in shift) | as the specification | in the SDC of every mode; partition port skew 28.1 ps against 45.45 ps | runs/chain-06.rst |
-| clock insertion, port to partition pin and inside a partition | 225 ps and 280 ps, derated, with the port's driving cell | top 190.6 to 199.9 ps to the four pins (extracted, after the ECO); partition 271.6 ps from its pin to the latest register | runs/top-13.rst, runs/chain-06.rst |
-| clock insertion to any flop or macro, flat | at most 595 ps | top-12: 527.4 ps in func, 508.4 ps in shift; top-13: 473.3 ps at the latest register of the top (flow report), flat not run | runs/top-12-signoff.rst, runs/top-13.rst |
-| clock skew, flat | at most 100 ps | top-12: 120.6 ps in func (flat); top-13: 70.1 ps over the top's registers and 89.8 ps estimated over all from the partition's view (flow report), flat not run; partition alone 91.7 ps at SS | runs/top-12-signoff.rst, runs/top-13.rst, runs/chain-06.rst |
+| clock insertion, port to partition pin and inside a partition | 225 ps and 280 ps, derated, with the port's driving cell | top-16: 206.2 to 226.9 ps to the four pins (extracted, after the ECO; `u_chain0` over by 1.9 ps); partition 271.6 ps from its pin to the latest register | runs/top-16.rst, runs/chain-06.rst |
+| clock insertion to any flop or macro, flat | at most 595 ps | top-12: 527.4 ps in func, 508.4 ps in shift (flat); top-16: 521.2 ps at the latest register of the top (flow report), flat not yet read | runs/top-12-signoff.rst, runs/top-16.rst |
+| clock skew, flat | at most 100 ps | top-12: 120.6 ps in func (flat); top-16: 117.3 ps over the top's registers and 122.2 ps estimated over all from the partition's view (flow report), flat not yet read; partition alone 91.7 ps at SS | runs/top-12-signoff.rst, runs/top-16.rst, runs/chain-06.rst |
 | hold buffers, each level | under 10% of cell area | partition 2.69% (3,217 cells); top 5.7% (4,947 cells) | own script |
 | SLVT cells, each level | at most 28% | partition 14.2%; top 1.3% | own script |
 | scan chains | at most 1,000 flops, within 5% at each level | partition 6 of 910 to 911; top 30 of 911 to 939 | own script, runs/top-12.rst |
 | partition outline | 1:1.5 at 54% on the final database, M1 to M6, pins on the long edge | 181.008 x 121.500 um, 53.99% on the final database, pins on the south edge | runs/chain-06.rst |
-| top channels and layers | at most 12 um, M1 to M7 for signals | 2.2 um at the die edges, 10.8 um between partitions; global-route overflow 0 (M7 2.9%) | runs/top-13.rst |
-| cells as placed | about 26,000 a partition, 15,000 top, 119,000 in all | 66,144 a partition, 42,740 top, 307,316 in all | runs/chain-06.rst, runs/top-13.rst |
+| top channels and layers | at most 12 um, M1 to M7 for signals | 2.2 um at the die edges, 10.8 um between partitions; global-route overflow 0 (21.3% of the tracks, M7 2.6%) | runs/top-16.rst |
+| cells as placed | about 26,000 a partition, 15,000 top, 119,000 in all | 66,144 a partition, 42,771 top, 307,347 in all | runs/chain-08.rst, runs/top-16.rst |
 | static IR drop | partition 0.5%, top 1.8% at the workload | partition 0.455% (sign-off); top 1.71% on both rails (sign-off of top-13's ECO, bumps as sources) | runs/chain-06.rst, runs/top-13.rst |
 | scan shift simulation through every chain, final netlist | passes | 30 of 30 chains through both levels' final netlists | runs/top-12-signoff.rst |
 | BIST of all 36 SRAMs through the TAP, final netlist | passes | passes on both levels' final netlists from three random power-up states, fail map clean | runs/top-12-signoff.rst |
 | four-state reset simulation | no control output unknown after reset | passes on the RTL and on both levels' final netlists | runs/top-12-signoff.rst |
-| sign-off, every level, all four modes | SIGNOFF PASS | partition SIGNOFF PASS; top (top-13 ECO): 21 pass, ir, clocks and routing met their limits, electrical and slack open, drc and record not ended (no verdict) | runs/chain-06.rst, runs/top-13.rst |
+| sign-off, every level, all four modes | SIGNOFF PASS | partition SIGNOFF PASS (chain-08); top: top-16's run not ended at this commit; top-13's, read while it ran: 21 pass, ir, clocks and routing met their limits, electrical and slack open, drc and record not ended | runs/chain-08.rst, runs/top-13.rst |
 
 ## Status
 
@@ -44,15 +44,16 @@ Closed:
 - Bit-exact Python reference model and the twelve-run self-checking testbench, which pass on the full RTL with mutants and coverage above their bars.
 - Full-size RTL of both levels, at four FFT lanes (runs/chain-size.rst gives the count behind that choice). Placed timing of both levels within the -45 ps target (partition -28.6 ps, top -39.3 ps).
 - The partition from synthesis to GDS with an ECO stage on the routed database (`make chain-eco`), signed off with SIGNOFF PASS, and its outline for RTL freeze (doc/floorplan.rst).
-- The top's floorplan, clock trees, routing, GDS and ECO stage from `make` (runs/top-13.rst), routed clean; its grid and bumps (`make top-bumps`, `make top-grid-probe`) bring the static drop to 1.71% in sign-off; its pins lie along their layers, and the clock and routing checks meet their limits.
+- The top's floorplan, clock trees, routing, GDS and ECO stage from `make`, rebuilt from the committed files on a new machine (runs/top-16.rst), routed clean without overflow; its grid and bumps (`make top-bumps`, `make top-grid-probe`) brought the static drop to 1.71% in top-13's sign-off.
 
 Open (signoff/pending lists each miss with its figure):
 
-- Top slack: setup -20.4 ps on top-13 from the `stage1_chains` fan-out, which the RTL of this commit removes (top-15 placed at -39.3 ps); hold in shift mode up to -23.6 ps on the crossings that shift times, for which the ECO's shift round is written and not yet run.
-- Top slew: 226 pins over 320 ps at SS on top-13, repaired against the kit's limits; the 270 ps target from the tree on is in the flow but has not reached a routed run. On top-15, hold repair at global route then stalled on one endpoint at -4.5 ps for 50 minutes; the next run needs that repair bounded (or hold left to the routed ECO, which reached -3.3 ps on top-13 in minutes).
-- Top drc and the sign-off record: not ended on top-13's ECO database.
-- Flat timing, scan shift and BIST on the final netlists were last run on top-12 (flat setup -57.1 ps, hold -40.1 ps, skew 120.6 ps; shift and BIST passed) and not yet on top-13. `make signoff` has not run from a clean checkout end to end; on a new machine the partition was rebuilt by its make targets from the committed files through its ECO and views in 2.5 hours on eight threads, to chain-06's figures, and its sign-off read SIGNOFF PASS with 28 checks (runs/chain-07.rst); the top was not rebuilt.
-- Cell counts are 2.5 times the plan for a partition and 2.8 times for the top (runs/chain-size.rst). The sign-off size check (1.5 times the specification's 52,000 and 30,000 synthesized cells) is met at both levels.
+- Top slack: on top-16 after the ECO, func setup -113.9 ps from a 143 ps hold buffer that the ECO's shift round put on the input `fe2_valid` (the shift mode's input delay made it a hold miss there, while func gives it its 410 ps budget); setup was -9.9 ps after the func round. Hold -10.6 ps. The shift round has to keep to the func mode's setup (runs/top-16.rst).
+- Top clock tree after routing: `u_chain0`'s pin at 226.9 ps against 225 ps, and the top's registers over 117.3 ps (top-13: 69.6 ps), with long clock wires to the profile engine's gates; 42.4 ps on placement parasitics.
+- Global route's hold repair stalled on one endpoint in every attempt; it now leaves the first such pin out and repairs to a margin of 0, and the ECO repairs the rest (runs/top-16.rst).
+- Top sign-off and `make -k measure` on top-16 were running when this commit was made; slew, drc and the record are open from earlier runs.
+- Flat timing, scan shift and BIST on the final netlists were last read on top-12 (flat setup -57.1 ps, hold -40.1 ps, skew 120.6 ps; shift and BIST passed). The stages of `make signoff` have run one by one on an empty build folder in this session (partition, its sign-off, the top through its ECO); the command as one has not run from a clean checkout.
+- Cell counts are 2.5 times the plan for a partition and 2.9 times for the top (runs/chain-size.rst). The sign-off size check (1.5 times the specification's 52,000 and 30,000 synthesized cells) is met at both levels.
 - Not ready for RTL freeze: the top is not signed off.
 
 ## Tools
