@@ -153,6 +153,74 @@ to M6) shows M6 (violet) packed across the spine between the partitions.
 Sign-off and the project's own checks
 -------------------------------------
 
-``make signoff-top NUM_CORES=10 SIGNOFF_FLAGS=--record`` and ``make -k
-measure`` were started on this ECO database at 23:58 and had not ended
-when this record was written.
+``make signoff-top NUM_CORES=10 SIGNOFF_FLAGS=--record`` on the ECO
+variant, with chain-08's ECO database and views, the RTL and bench of
+this commit, 37 minutes, read the pending list of commit 4df45d6 (before
+this record)::
+
+   PASS  lock, size, placement, design, structure, grid, equiv, bench, macros,
+         parasitics, power, corners, crossings, coverage, gatesim, constrained,
+         exceptions, sdc, lvs, ir, routing, rtl, mutants, levels, goals
+   PASS  ir           drop/VDD: 1.711 % (at most 1.8), 12 mV at u_chain0; drop/VSS: 1.709 %
+   FAIL  clocks       41 of 44 items passed
+         fail port_skew/func/SS/clk: 0.045771 ns (at most 0.04545), u_ingress/g_chain[0].g_west.u_skid/out_data[97]$_DFF_P_/CLK at 0.3767, mean 0.4225; 4 of 1452 port registers over
+         (the same in capture and bist)
+   OPEN  electrical   16 of 25 items passed
+         fail slew/func/SS: 19 pins over; worst u_merge/place14464/A 0.4223 ns (at most 0.32)
+         fail slew/func/TT: 1 pins over; worst u_merge/place14464/A 0.3343 ns (at most 0.32)
+         (the same in every mode)
+         fail port_buffers: 1 ports meet logic with no buffer or pad between: scan_in[4]
+   OPEN  slack        57 of 72 items passed
+         fail setup/func/SS: -0.079975 ns, fe2_valid to u_ingress/taken_count[21]$_SDFFE_PN0P_/D; 8 of 14270 endpoints miss
+         fail hold/func/SS: -0.003713 ns, fe1_data[118] to u_ingress/g_chain[1].g_east.u_skid/skid_data[118]$_DFF_P_/D
+         fail hold/func/FF: -0.01061 ns, u_profile/sram_wdata[109]$_DFF_P_/QN to u_profile/xc_data[109]$_DFF_P_/D; 7 of 14265 endpoints miss
+         (setup in capture as func; hold the same in shift)
+   FAIL  drc          3 of 4 items passed, 2209 s
+         fail pending/*: nothing fails under the pending row csm_top:drc: remove the row
+         note: the deck ran on 320 of the die's 1596 windows; --seed draws others
+   FAIL  record       0 of 1 items passed
+         fail pending/*: nothing fails under the pending row csm_top:record: remove the row
+         note: 16 figures were written to runs/signoff.csv, not compared
+   SIGNOFF FAIL csm_top (not signed off): 25 passed; failed: drc, clocks, record; open: slack, electrical; not applicable: frozen, antenna, rebuilt, faults
+
+The drc deck found no violation on its 320 sampled windows, with the pins
+redrawn since top-12, and the GDS holds every wire and cell of the
+database; drc and record failed only on their stale pending rows, which
+are now removed, and runs/signoff.csv now holds the top's figures. The
+clock check failed because its pending row was written after the run had
+read the list; its miss is real (0.3 ps over, four registers) and now
+stands in signoff/pending. Slew is down from 226 pins (top-13) to 19 with
+the 270 ps target. Sign-off reads setup at -80.0 ps where the flow's
+report reads -113.9 ps on the same path.
+
+``make -k measure`` (four threads, 30 minutes) on both levels' final
+databases:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - scan shift, 30 chains through both levels' final netlists
+     - PASS, 30 of 30 chains
+   * - BIST through the TAP, final netlists, three random power-up states
+     - PASS from each, done after 2 polls
+   * - four-state reset, RTL and final netlists
+     - PASS on both
+   * - chains
+     - PASS: partition 6 of 910 to 911 flops, top 30 of 911 to 950 (4.28%), 2 lockups in the top's own chains
+   * - hold buffers
+     - PASS: partition 3,217 (2.69% of the area), top 5,642 (6.45%)
+   * - SLVT share
+     - PASS: partition 14.23%, top 1.32%
+   * - cells as placed
+     - FAIL as pending lists: 66,144, 42,771 and 307,347; partition utilization 54% on the final database
+   * - flat timing, func, capture and bist
+     - FAIL: setup -66.2 ps at SS, hold -14.9 ps at SS and -22.1 ps at FF, insertion 548.4 ps, skew 117.3 ps from a ``u_ingress`` west skid register to ``u_profile/xc_data[25]``
+   * - flat timing, shift
+     - PASS: hold +14.2 ps at SS and +4.7 ps at FF, insertion 521.1 ps, skew 85.1 ps
+
+What the next run needs: an ECO shift round that keeps the func mode's
+setup (the fe2_valid buffer), a top clock tree that keeps its placed
+skew after routing (42.4 ps placed, 117.3 ps routed), a buffer on
+``scan_in[4]``, and slew repair after the ECO's route.

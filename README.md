@@ -6,7 +6,7 @@ Rondavel-CSM is the channel smoother of a 4x4 Wi-Fi 7 access-point receiver, bui
 
 ![Routed top csm_top (top-16 after its ECO): the four partitions at the corners, the south pair mirrored, and the spine across the middle](runs/top-16-route.png)
 
-**The design is not signed off.** The partition `csm_chain` is: rebuilt on a new machine by its make targets from the committed files (runs/chain-08.rst), its complete `signoff` run reads **SIGNOFF PASS** (28 checks), as on chain-06 and chain-07. The top was rebuilt from the committed files on those views as top-16 (runs/top-16.rst): routed clean to GDS with its ECO stage, global route without overflow. Global route's hold repair stalled on one endpoint in five attempts, and is now bounded (a pin left out for the repair, margin 0). After the ECO the flow reads func setup -113.9 ps, caused by a hold buffer that the ECO's new shift round put on the input `fe2_valid` (setup -9.9 ps before that round), and hold -10.6 ps; the routed clock tree misses the 225 ps partition-pin budget by 1.9 ps and spreads the top's registers over 117.3 ps. The top's complete sign-off run and `make -k measure` (flat timing, scan shift, BIST, reset, counts) were started on top-16's ECO database and had not ended when this commit was made; signoff/pending and this README give top-16's flow figures and the last sign-off figures of top-13 and top-12 until they end. Figures of the partition come from runs/chain-08.rst and its sign-off, of the top from runs/top-16.rst (flow) and runs/top-13.rst (sign-off read while it ran), flat timing, scan shift and BIST from runs/top-12-signoff.rst. CI (`bash .ci/run`) passed at commit 3a397aa in a fresh clone with an empty HOME (8 passed, 0 failed); the commits after it change run records, the pending list, this README, the make targets around the top's ECO and sign-off, and the top's global-route and ECO repair bounds. The design is not ready for RTL freeze: the top is not signed off.
+**The design is not signed off.** The partition `csm_chain` is: rebuilt on a new machine by its make targets from the committed files (runs/chain-08.rst), its complete `signoff` run reads **SIGNOFF PASS** (28 checks), as on chain-06 and chain-07. The top was rebuilt from the committed files on those views as top-16 (runs/top-16.rst), routed clean to GDS with its ECO stage, and its complete `signoff` run reads SIGNOFF FAIL: 25 checks pass, drc among them (no violation in its sampled windows) and IR (1.71%); clocks fail on port skew (45.8 ps against 45.45 ps, four registers); slack (setup -80.0 ps from a hold buffer that the ECO's shift round put on the input `fe2_valid`, hold -10.6 ps at FF) and slew (19 pins at SS) stand open in signoff/pending; drc and record failed only on stale pending rows, since removed. `make -k measure` on both levels' final netlists: scan shift through all 30 chains, BIST through the TAP from three random starts and the four-state reset pass; flat timing misses in func, capture and bist (setup -66.2 ps, hold -22.1 ps at FF, skew 117.3 ps against 100 ps) and meets in shift. Figures of the partition come from runs/chain-08.rst, of the top from runs/top-16.rst (flow, sign-off and measurements, commit 4df45d6's flow on the RTL of this commit), bench, mutant and coverage figures from the sign-off runs. CI (`bash .ci/run`) passed at commit 3a397aa in a fresh clone with an empty HOME (8 passed, 0 failed); the commits after it change run records, the pending list, this README, the make targets around the top's ECO and sign-off, and the top's global-route and ECO repair bounds. The design is not ready for RTL freeze: the top is not signed off.
 
 ## Targets and results
 
@@ -19,22 +19,22 @@ Rondavel-CSM is the channel smoother of a 4x4 Wi-Fi 7 access-point receiver, bui
 | coverage | 90% of lines and branches | 99.6% lines, 98.8% branches | partition sign-off, coverage |
 | placed setup at SS with 5% OCV | WNS no worse than -45 ps | partition -28.6 ps (chain-06), top -39.3 ps (top-15, RTL of this commit), placement parasitics | runs/chain-06.rst, runs/top-15.rst |
 | setup and hold, every mode, SS and FF, extracted, partition | slack at least 0 | setup +7.8 ps, hold +4.2 ps (sign-off) | runs/chain-06.rst |
-| setup and hold, every mode, SS and FF, extracted, top | slack at least 0 | top-16, flow, func: setup -113.9 ps (ECO shift round's buffer on `fe2_valid`; -9.9 ps before it), hold -10.6 ps; top-13 sign-off: setup -20.4 ps, shift hold -23.6 ps at FF | runs/top-16.rst, runs/top-13.rst |
+| setup and hold, every mode, SS and FF, extracted, top | slack at least 0 | top-16 sign-off: setup -80.0 ps at SS in func and capture (the ECO shift round's buffer on `fe2_valid`; the flow read -9.9 ps before that round), hold -3.7 ps at SS and -10.6 ps at FF | runs/top-16.rst |
 | port budgets (front end 410 ps, detector 455 ps, AHB 1.25/1.1 ns, TAP 8 ns, 4 ns in shift) | as the specification | in the SDC of every mode; partition port skew 28.1 ps against 45.45 ps | runs/chain-06.rst |
 | clock insertion, port to partition pin and inside a partition | 225 ps and 280 ps, derated, with the port's driving cell | top-16: 206.2 to 226.9 ps to the four pins (extracted, after the ECO; `u_chain0` over by 1.9 ps); partition 271.6 ps from its pin to the latest register | runs/top-16.rst, runs/chain-06.rst |
-| clock insertion to any flop or macro, flat | at most 595 ps | top-12: 527.4 ps in func, 508.4 ps in shift (flat); top-16: 521.2 ps at the latest register of the top (flow report), flat not yet read | runs/top-12-signoff.rst, runs/top-16.rst |
-| clock skew, flat | at most 100 ps | top-12: 120.6 ps in func (flat); top-16: 117.3 ps over the top's registers and 122.2 ps estimated over all from the partition's view (flow report), flat not yet read; partition alone 91.7 ps at SS | runs/top-12-signoff.rst, runs/top-16.rst, runs/chain-06.rst |
-| hold buffers, each level | under 10% of cell area | partition 2.69% (3,217 cells); top 5.7% (4,947 cells) | own script |
-| SLVT cells, each level | at most 28% | partition 14.2%; top 1.3% | own script |
-| scan chains | at most 1,000 flops, within 5% at each level | partition 6 of 910 to 911; top 30 of 911 to 939 | own script, runs/top-12.rst |
+| clock insertion to any flop or macro, flat | at most 595 ps | top-16: 548.4 ps in func, 521.1 ps in shift (flat) | runs/top-16.rst |
+| clock skew, flat | at most 100 ps | top-16: 117.3 ps in func, capture and bist, 85.1 ps in shift (flat); partition alone 91.7 ps at SS | runs/top-16.rst, runs/chain-06.rst |
+| hold buffers, each level | under 10% of cell area | partition 2.69% (3,217 cells); top 6.45% (5,642 cells) | own script, runs/top-16.rst |
+| SLVT cells, each level | at most 28% | partition 14.2%; top 1.3% | own script, runs/top-16.rst |
+| scan chains | at most 1,000 flops, within 5% at each level | partition 6 of 910 to 911; top 30 of 911 to 950 (4.28%) | own script, runs/top-16.rst |
 | partition outline | 1:1.5 at 54% on the final database, M1 to M6, pins on the long edge | 181.008 x 121.500 um, 53.99% on the final database, pins on the south edge | runs/chain-06.rst |
 | top channels and layers | at most 12 um, M1 to M7 for signals | 2.2 um at the die edges, 10.8 um between partitions; global-route overflow 0 (21.3% of the tracks, M7 2.6%) | runs/top-16.rst |
 | cells as placed | about 26,000 a partition, 15,000 top, 119,000 in all | 66,144 a partition, 42,771 top, 307,347 in all | runs/chain-08.rst, runs/top-16.rst |
-| static IR drop | partition 0.5%, top 1.8% at the workload | partition 0.455% (sign-off); top 1.71% on both rails (sign-off of top-13's ECO, bumps as sources) | runs/chain-06.rst, runs/top-13.rst |
-| scan shift simulation through every chain, final netlist | passes | 30 of 30 chains through both levels' final netlists | runs/top-12-signoff.rst |
-| BIST of all 36 SRAMs through the TAP, final netlist | passes | passes on both levels' final netlists from three random power-up states, fail map clean | runs/top-12-signoff.rst |
-| four-state reset simulation | no control output unknown after reset | passes on the RTL and on both levels' final netlists | runs/top-12-signoff.rst |
-| sign-off, every level, all four modes | SIGNOFF PASS | partition SIGNOFF PASS (chain-08); top: top-16's run not ended at this commit; top-13's, read while it ran: 21 pass, ir, clocks and routing met their limits, electrical and slack open, drc and record not ended | runs/chain-08.rst, runs/top-13.rst |
+| static IR drop | partition 0.5%, top 1.8% at the workload | partition 0.455% (sign-off); top 1.711% on VDD and 1.709% on VSS (sign-off of top-16, bumps as sources) | runs/chain-06.rst, runs/top-16.rst |
+| scan shift simulation through every chain, final netlist | passes | 30 of 30 chains through both levels' final netlists | runs/top-16.rst |
+| BIST of all 36 SRAMs through the TAP, final netlist | passes | passes on both levels' final netlists from three random power-up states | runs/top-16.rst |
+| four-state reset simulation | no control output unknown after reset | passes on the RTL and on both levels' final netlists | runs/top-16.rst |
+| sign-off, every level, all four modes | SIGNOFF PASS | partition SIGNOFF PASS (chain-08); top SIGNOFF FAIL (top-16): 25 pass, clocks fail (port skew), slack and electrical open, drc and record failed on stale pending rows only | runs/chain-08.rst, runs/top-16.rst |
 
 ## Status
 
@@ -48,11 +48,12 @@ Closed:
 
 Open (signoff/pending lists each miss with its figure):
 
-- Top slack: on top-16 after the ECO, func setup -113.9 ps from a 143 ps hold buffer that the ECO's shift round put on the input `fe2_valid` (the shift mode's input delay made it a hold miss there, while func gives it its 410 ps budget); setup was -9.9 ps after the func round. Hold -10.6 ps. The shift round has to keep to the func mode's setup (runs/top-16.rst).
-- Top clock tree after routing: `u_chain0`'s pin at 226.9 ps against 225 ps, and the top's registers over 117.3 ps (top-13: 69.6 ps), with long clock wires to the profile engine's gates; 42.4 ps on placement parasitics.
+- Top slack: setup -80.0 ps in sign-off (-113.9 ps in the flow's report) from a 143 ps hold buffer that the ECO's shift round put on the input `fe2_valid` (the shift mode's input delay made it a hold miss there, while func gives it its 410 ps budget); setup was -9.9 ps after the func round. Hold -3.7 ps at SS and -10.6 ps at FF. The shift round has to keep to the func mode's setup (runs/top-16.rst).
+- Top clock tree after routing: port skew 45.8 ps against 45.45 ps (four registers), flat skew 117.3 ps against 100 ps, and `u_chain0`'s pin at 226.9 ps against 225 ps in the flow's report; the top's registers came within 42.4 ps on placement parasitics and spread to 117.3 ps after routing, with long clock wires to the profile engine's gates.
+- Top slew: 19 pins over 320 ps at SS (226 on top-13), and `scan_in[4]` meets logic without a buffer.
+- Flat timing in func, capture and bist: setup -66.2 ps, hold -14.9 ps at SS and -22.1 ps at FF; shift meets.
 - Global route's hold repair stalled on one endpoint in every attempt; it now leaves the first such pin out and repairs to a margin of 0, and the ECO repairs the rest (runs/top-16.rst).
-- Top sign-off and `make -k measure` on top-16 were running when this commit was made; slew, drc and the record are open from earlier runs.
-- Flat timing, scan shift and BIST on the final netlists were last read on top-12 (flat setup -57.1 ps, hold -40.1 ps, skew 120.6 ps; shift and BIST passed). The stages of `make signoff` have run one by one on an empty build folder in this session (partition, its sign-off, the top through its ECO); the command as one has not run from a clean checkout.
+- The stages of `make signoff` ran one by one on an empty build folder in this session (partition, its sign-off, the top through its ECO, its sign-off and `make -k measure`); the command as one has not run from a clean checkout.
 - Cell counts are 2.5 times the plan for a partition and 2.9 times for the top (runs/chain-size.rst). The sign-off size check (1.5 times the specification's 52,000 and 30,000 synthesized cells) is met at both levels.
 - Not ready for RTL freeze: the top is not signed off.
 
