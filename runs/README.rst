@@ -264,7 +264,7 @@ the standard-cell area as placed, without fill and taps.
    * - top-16
      - csm_top
      - 4df45d6, rebuilt on a new machine
-     - GDS, ECO and sign-off (FAIL)
+     - GDS, ECO and sign-off (OPEN)
      - -113.9
      - -632.4
      - -10.6

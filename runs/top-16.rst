@@ -193,6 +193,15 @@ stands in signoff/pending. Slew is down from 226 pins (top-13) to 19 with
 the 270 ps target. Sign-off reads setup at -80.0 ps where the flow's
 report reads -113.9 ps on the same path.
 
+Run again with the pending list of commit 2d55808 (``make signoff-top
+NUM_CORES=12 SIGNOFF_OUT=build/signoff-rerun``, 30 minutes, same
+databases)::
+
+   SIGNOFF OPEN csm_top (not signed off): 27 passed; open: slack, clocks, electrical; not applicable: frozen, antenna, rebuilt, faults
+
+drc and record pass (record against the figures that the first run wrote
+to runs/signoff.csv), and every miss stands in signoff/pending.
+
 ``make -k measure`` (four threads, 30 minutes) on both levels' final
 databases:
 

@@ -6,7 +6,7 @@ Rondavel-CSM is the channel smoother of a 4x4 Wi-Fi 7 access-point receiver, bui
 
 ![Routed top csm_top (top-16 after its ECO): the four partitions at the corners, the south pair mirrored, and the spine across the middle](runs/top-16-route.png)
 
-**The design is not signed off.** The partition `csm_chain` is: rebuilt on a new machine by its make targets from the committed files (runs/chain-08.rst), its complete `signoff` run reads **SIGNOFF PASS** (28 checks), as on chain-06 and chain-07. The top was rebuilt from the committed files on those views as top-16 (runs/top-16.rst), routed clean to GDS with its ECO stage, and its complete `signoff` run reads SIGNOFF FAIL: 25 checks pass, drc among them (no violation in its sampled windows) and IR (1.71%); clocks fail on port skew (45.8 ps against 45.45 ps, four registers); slack (setup -80.0 ps from a hold buffer that the ECO's shift round put on the input `fe2_valid`, hold -10.6 ps at FF) and slew (19 pins at SS) stand open in signoff/pending; drc and record failed only on stale pending rows, since removed. `make -k measure` on both levels' final netlists: scan shift through all 30 chains, BIST through the TAP from three random starts and the four-state reset pass; flat timing misses in func, capture and bist (setup -66.2 ps, hold -22.1 ps at FF, skew 117.3 ps against 100 ps) and meets in shift. Figures of the partition come from runs/chain-08.rst, of the top from runs/top-16.rst (flow, sign-off and measurements, commit 4df45d6's flow on the RTL of this commit), bench, mutant and coverage figures from the sign-off runs. CI (`bash .ci/run`) passed at commit 3a397aa in a fresh clone with an empty HOME (8 passed, 0 failed); the commits after it change run records, the pending list, this README, the make targets around the top's ECO and sign-off, and the top's global-route and ECO repair bounds. The design is not ready for RTL freeze: the top is not signed off.
+**The design is not signed off.** The partition `csm_chain` is: rebuilt on a new machine by its make targets from the committed files (runs/chain-08.rst), its complete `signoff` run reads **SIGNOFF PASS** (28 checks), as on chain-06 and chain-07. The top was rebuilt from the committed files on those views as top-16 (runs/top-16.rst), routed clean to GDS with its ECO stage, and its complete `signoff` run reads **SIGNOFF OPEN**: 27 checks pass, drc among them (no violation in its sampled windows), IR (1.71%) and record; open in signoff/pending are clocks (port skew 45.8 ps against 45.45 ps, four registers), slack (setup -80.0 ps from a hold buffer that the ECO's shift round put on the input `fe2_valid`, hold -10.6 ps at FF) and slew (19 pins at SS). `make -k measure` on both levels' final netlists: scan shift through all 30 chains, BIST through the TAP from three random starts and the four-state reset pass; flat timing misses in func, capture and bist (setup -66.2 ps, hold -22.1 ps at FF, skew 117.3 ps against 100 ps) and meets in shift. Figures of the partition come from runs/chain-08.rst, of the top from runs/top-16.rst (flow, sign-off and measurements, commit 4df45d6's flow on the RTL of this commit), bench, mutant and coverage figures from the sign-off runs. CI (`bash .ci/run`) passed at commit 3a397aa in a fresh clone with an empty HOME (8 passed, 0 failed); the commits after it change run records, the pending list, this README, the make targets around the top's ECO and sign-off, and the top's global-route and ECO repair bounds. The design is not ready for RTL freeze: the top is not signed off.
 
 ## Targets and results
 
@@ -34,7 +34,7 @@ Rondavel-CSM is the channel smoother of a 4x4 Wi-Fi 7 access-point receiver, bui
 | scan shift simulation through every chain, final netlist | passes | 30 of 30 chains through both levels' final netlists | runs/top-16.rst |
 | BIST of all 36 SRAMs through the TAP, final netlist | passes | passes on both levels' final netlists from three random power-up states | runs/top-16.rst |
 | four-state reset simulation | no control output unknown after reset | passes on the RTL and on both levels' final netlists | runs/top-16.rst |
-| sign-off, every level, all four modes | SIGNOFF PASS | partition SIGNOFF PASS (chain-08); top SIGNOFF FAIL (top-16): 25 pass, clocks fail (port skew), slack and electrical open, drc and record failed on stale pending rows only | runs/chain-08.rst, runs/top-16.rst |
+| sign-off, every level, all four modes | SIGNOFF PASS | partition SIGNOFF PASS (chain-08); top SIGNOFF OPEN (top-16): 27 pass, clocks (port skew), slack and electrical open | runs/chain-08.rst, runs/top-16.rst |
 
 ## Status
 
