@@ -44,7 +44,7 @@ Closed:
 - Bit-exact Python reference model and the twelve-run self-checking testbench, which pass on the full RTL with mutants and coverage above their bars.
 - Full-size RTL of both levels, at four FFT lanes (runs/chain-size.rst gives the count behind that choice). Placed timing of both levels within the -45 ps target (partition -28.6 ps, top -39.3 ps).
 - The partition from synthesis to GDS with an ECO stage on the routed database (`make chain-eco`), signed off with SIGNOFF PASS, and its outline for RTL freeze (doc/floorplan.rst).
-- The top's floorplan, clock trees, routing, GDS and ECO stage from `make`, rebuilt from the committed files on a new machine (runs/top-16.rst), routed clean without overflow; its grid and bumps (`make top-bumps`, `make top-grid-probe`) brought the static drop to 1.71% in top-13's sign-off.
+- The top's floorplan, clock trees, routing, GDS and ECO stage from `make`, rebuilt from the committed files on a new machine (runs/top-16.rst), routed clean without overflow; its grid and bumps (`make top-bumps`, `make top-grid-probe`) keep the static drop at 1.71% in top-16's sign-off; its drc check passes.
 
 Open (signoff/pending lists each miss with its figure):
 
