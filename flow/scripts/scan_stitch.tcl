@@ -118,6 +118,90 @@ foreach inst $flops {
 }
 puts "Scan stitch: $total flops, $pairs synchronizers kept in order"
 
+# Partition chains at the top. Each comes out of its partition through one
+# rising-edge flop of the top (scan_out_flop_N, below). When the partition's
+# chains are shorter than the top's own, top flops of the same clock are
+# stitched behind that flop, the nearest to the pin first, so that every
+# chain of the level comes within one flop of the mean.
+set partitions {}
+set partition_lengths [dict create]
+set tails [dict create]
+if { [env_var_exists_and_non_empty SCAN_PARTITION_MASTER] } {
+  set order [open $::env(SCAN_PARTITION_ORDER)]
+  foreach line [split [read $order] "\n"] {
+    if { [lindex $line 0] == "chain" } {
+      dict set partition_lengths [lindex $line 1] [lindex $line 4]
+    }
+  }
+  close $order
+  set per_partition $::env(SCAN_PARTITION_CHAINS)
+  foreach inst [$block getInsts] {
+    if { [[$inst getMaster] getName] == $::env(SCAN_PARTITION_MASTER) } {
+      lappend partitions $inst
+    }
+  }
+
+  set grand $total
+  foreach inst $partitions {
+    for { set k 0 } { $k < $per_partition } { incr k } {
+      incr grand [expr {[dict get $partition_lengths $k] + 1}]
+    }
+  }
+  set mean [expr {double($grand) / ($chains + [llength $partitions] * $per_partition)}]
+  set behind 0
+
+  foreach inst $partitions {
+    lassign [clock_root [[$inst findITerm clk] getNet]] root_net root inverted
+    set domain [list $root [expr {!$inverted}]]
+    set candidates {}
+    dict for {name unit} $unit_of {
+      set same 1
+      foreach member $unit {
+        if { [dict get $domain_of [$member getName]] != $domain } {
+          set same 0
+        }
+      }
+      if { $same } {
+        lassign [location [lindex $unit 0]] x y
+        lappend candidates [list $name $x $y]
+      }
+    }
+    for { set k 0 } { $k < $per_partition } { incr k } {
+      set wanted [expr {int(round($mean)) - [dict get $partition_lengths $k] - 1}]
+      set box [[$inst findITerm "scan_out\[$k\]"] getBBox]
+      set dbu [$block getDbUnitsPerMicron]
+      set here_x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+      set here_y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+      set tail {}
+      set taken 0
+      while { $taken < $wanted && [llength $candidates] > 0 } {
+        set best -1
+        set best_distance 1e30
+        set index 0
+        foreach candidate $candidates {
+          lassign $candidate name x y
+          set distance [expr {abs($x - $here_x) + abs($y - $here_y)}]
+          if { $distance < $best_distance } {
+            set best $index
+            set best_distance $distance
+          }
+          incr index
+        }
+        lassign [lindex $candidates $best] name here_x here_y
+        set candidates [lreplace $candidates $best $best]
+        set unit [dict get $unit_of $name]
+        dict unset unit_of $name
+        lappend tail {*}$unit
+        incr taken [llength $unit]
+      }
+      dict set tails "[$inst getName] $k" $tail
+      incr total -$taken
+      incr behind $taken
+    }
+  }
+  puts "Scan stitch: $behind top flops behind partition chains, $total in the top's own chains"
+}
+
 # Domains: the largest clock first, each clock's falling-edge flops ahead
 # of its rising-edge ones, so that no lockup is needed inside a clock.
 set groups [dict create]
@@ -325,23 +409,10 @@ for { set chain 0 } { $chain < $chains } { incr chain } {
 # Partition chains end on their own lockups and pass one rising-edge flop
 # here before the scan_out port, because a latch that opens at the falling
 # edge leaves no room for the port's budget in shift.
-if { [env_var_exists_and_non_empty SCAN_PARTITION_MASTER] } {
-  set partition_lengths [dict create]
-  set order [open $::env(SCAN_PARTITION_ORDER)]
-  foreach line [split [read $order] "\n"] {
-    if { [lindex $line 0] == "chain" } {
-      dict set partition_lengths [lindex $line 1] [lindex $line 4]
-    }
-  }
-  close $order
-
+if { [llength $partitions] > 0 } {
   set db [ord::get_db]
   set scan_enable_net [[$block findBTerm scan_en] getNet]
-  set per_partition $::env(SCAN_PARTITION_CHAINS)
-  foreach inst [$block getInsts] {
-    if { [[$inst getMaster] getName] != $::env(SCAN_PARTITION_MASTER) } {
-      continue
-    }
+  foreach inst $partitions {
     regexp {(\d+)\D*$} [$inst getName] -> partition
     for { set k 0 } { $k < $per_partition } { incr k } {
       set chain [expr {$chains + $partition * $per_partition + $k}]
@@ -356,17 +427,40 @@ if { [env_var_exists_and_non_empty SCAN_PARTITION_MASTER] } {
       [$flop findITerm D] connect $net
       [$flop findITerm SI] connect $net
       [$flop findITerm SE] connect $scan_enable_net
-      [$flop findITerm QN] connect [free_output_net $block "scan_out\[$chain\]"]
       set box [$pin getBBox]
       $flop setLocation [$box xMin] [$box yMin]
       $flop setPlacementStatus PLACED
 
-      set length [expr {[dict get $partition_lengths $k] + 1}]
+      set tail [dict get $tails "[$inst getName] $k"]
+      set length [expr {[dict get $partition_lengths $k] + 1 + [llength $tail]}]
       puts $order_file "chain $chain scan_in\[$chain\] scan_out\[$chain\] $length"
       puts $order_file "partition [$inst getName] $k"
       puts $order_file "flop [$flop getName] clk rise"
       set longest [expr {max($longest, $length)}]
       set shortest [expr {min($shortest, $length)}]
+
+      set output [free_output_net $block "scan_out\[$chain\]"]
+      if { [llength $tail] == 0 } {
+        [$flop findITerm QN] connect $output
+        continue
+      }
+      set previous_net [odb::dbNet_create $block "scan_out_flop_${chain}_qn"]
+      [$flop findITerm QN] connect $previous_net
+      foreach member $tail {
+        set scan_input [$member findITerm SI]
+        $scan_input disconnect
+        $scan_input connect $previous_net
+        lassign [dict get $domain_of [$member getName]] root rising
+        puts $order_file "flop [$member getName] $root [expr {$rising ? "rise" : "fall"}]"
+        set previous_net [[$member findITerm QN] getNet]
+        set previous $member
+      }
+      set buffer [odb::dbInst_create $block [$db findMaster BUFx2_ASAP7_75t_L] "scan_out_buffer_$chain"]
+      [$buffer findITerm A] connect $previous_net
+      [$buffer findITerm Y] connect $output
+      lassign [$previous getLocation] x y
+      $buffer setLocation $x $y
+      $buffer setPlacementStatus PLACED
     }
   }
 }
