@@ -167,59 +167,6 @@ chain-views-final:
 	$(call orfs,csm_chain) FLOW_VARIANT=$(CHAIN_ECO_VARIANT) CORNER=TC ABSTRACT_DIR=$(CHAIN_VIEWS) RUN_LOG_NAME_STEM=views_final_typical \
 		run RUN_SCRIPT=$(CURDIR)/flow/scripts/chain_views.tcl
 
-# Hand-off views of each level from its final database, under
-# build/handoff/LEVEL: GDS, LEF, Liberty one corner a session, netlist,
-# SPEF under each corner's name and the SDC of each mode. ASAP7 has one set
-# of extraction rules, so the three SPEF files hold the same parasitics.
-HANDOFF ?= $(CURDIR)/build/handoff
-VIEW_CORNERS = WC:slow TC:typical BC:fast
-VIEW_MODES = func shift capture bist
-VIEW_SCRIPT = $(CURDIR)/flow/scripts/handoff_views.tcl
-SRAM_256_LIB = $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram7_256x256.lib
-
-# Liberty and LEF, one session a corner; the top takes the partition's
-# Liberty of the same corner
-view_corners = for corner in $(VIEW_CORNERS); do \
-	name=$${corner\#*:}; \
-	$(2) CORNER=$${corner%:*} CORNERS= $(3) HANDOFF_CORNER=$$name HANDOFF_DIR=$(HANDOFF)/$(1) \
-		RUN_LOG_NAME_STEM=handoff_$$name run RUN_SCRIPT=$(VIEW_SCRIPT) || exit 1; \
-	done
-
-# SDC of each mode, resolved at the slow corner
-view_modes = for mode in $(VIEW_MODES); do \
-	$(2) CORNER=WC CORNERS= $(3) HANDOFF_MODE=$$mode HANDOFF_SDC=$(CURDIR)/constraints/$(1)_$$mode.sdc \
-		HANDOFF_DIR=$(HANDOFF)/$(1) RUN_LOG_NAME_STEM=handoff_$$mode run RUN_SCRIPT=$(VIEW_SCRIPT) || exit 1; \
-	done
-
-# Layout, netlist and parasitics as the flow wrote them, then every view
-# must be there
-final = $(if $(filter csm_chain,$(1)),$(CHAIN_FINAL),$(TOP_ECO))
-view_files = cp $(call final,$(1))/6_final.gds $(HANDOFF)/$(1)/$(1).gds && \
-	cp $(call final,$(1))/6_final.v $(HANDOFF)/$(1)/$(1).v && \
-	for corner in $(VIEW_CORNERS); do \
-		cp $(call final,$(1))/6_final.spef $(HANDOFF)/$(1)/$(1)_$${corner\#*:}.spef || exit 1; \
-	done && \
-	for view in .gds .lef .v $(foreach corner,$(VIEW_CORNERS),_$(lastword $(subst :, ,$(corner))).lib \
-		_$(lastword $(subst :, ,$(corner))).spef) $(foreach mode,$(VIEW_MODES),_$(mode).sdc); do \
-		test -s $(HANDOFF)/$(1)/$(1)$$view || { echo "views: $(HANDOFF)/$(1)/$(1)$$view is missing"; exit 1; }; \
-	done && \
-	ls -l $(HANDOFF)/$(1)
-
-.PHONY: views views-chain views-top
-views: views-chain views-top
-
-views-chain: $(addprefix $(CHAIN_FINAL)/6_final,.odb .spef .gds .v)
-	mkdir -p $(HANDOFF)/csm_chain
-	$(call view_corners,csm_chain,$(call orfs,csm_chain) FLOW_VARIANT=$(CHAIN_ECO_VARIANT))
-	$(call view_modes,csm_chain,$(call orfs,csm_chain) FLOW_VARIANT=$(CHAIN_ECO_VARIANT))
-	$(call view_files,csm_chain)
-
-views-top: $(addprefix $(TOP_ECO)/6_final,.odb .spef .gds .v)
-	mkdir -p $(HANDOFF)/csm_top
-	$(call view_corners,csm_top,$(orfs_top),ADDITIONAL_LIBS="$(SRAM_256_LIB) $(CHAIN_VIEWS)/csm_chain_$$name.lib")
-	$(call view_modes,csm_top,$(orfs_top),ADDITIONAL_LIBS="$(SRAM_256_LIB) $(CHAIN_VIEWS)/csm_chain_slow.lib")
-	$(call view_files,csm_top)
-
 # Sign-off: every level from synthesis to GDS, then the sign-off command on
 # each level and the project's own measurements. Each stage is a make of
 # its own, in order, because the partition's corners and margins follow
@@ -305,3 +252,92 @@ chain-eco:
 		SLOW_LIB_FILES='$$(WC_NLDM_LIB_FILES) $$(ADDITIONAL_LIBS)' FAST_LIB_FILES='$$(BC_NLDM_LIB_FILES) $$(ADDITIONAL_LIBS)' \
 		CHAIN_ECO_HOLD_MARGIN=4 RUN_LOG_NAME_STEM=6_0_eco_hold run RUN_SCRIPT=$(CURDIR)/flow/scripts/chain_eco_hold.tcl
 	$(call orfs,csm_chain) FLOW_VARIANT=$(CHAIN_ECO_VARIANT) do-6_report do-gds
+
+# Hand-off views of each level from its final database, under
+# build/handoff/LEVEL: GDS, LEF, Liberty at the slow, typical and fast
+# corners, netlist, SPEF under each corner's name and the SDC of each mode.
+# The final report extracts once, with the one model of the kit's
+# extraction rules, and sign-off's own extraction gives the same
+# parasitics at every corner, so each corner's SPEF is a copy of it.
+HANDOFF ?= $(CURDIR)/build/handoff
+VIEW_CORNERS = WC:slow TC:typical BC:fast
+VIEW_MODES = func shift capture bist
+VIEW_SCRIPT = $(CURDIR)/flow/scripts/handoff_views.tcl
+SRAM_256_LIB = $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram7_256x256.lib
+
+# The views only read the final databases, so the flow is called without
+# the ledger and keeps its logs beside the views
+view_orfs = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+	DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk \
+	WORK_HOME=$(WORK_ROOT)/$(1) \
+	NUM_CORES=$(NUM_CORES) \
+	DONT_USE_CELLS='$(DONT_USE)' \
+	LOG_DIR=$(HANDOFF)/logs/$(1)
+view_chain = $(call view_orfs,csm_chain) FLOW_VARIANT=$(CHAIN_ECO_VARIANT)
+view_top = $(call view_orfs,csm_top) FLOW_VARIANT=eco CHAIN_VIEWS=$(CHAIN_VIEWS) \
+	CHAIN_RUN=$(WORK_ROOT)/csm_chain CHAIN_ECO_VARIANT=$(CHAIN_ECO_VARIANT)
+
+# Liberty and LEF, one session a corner; the top takes the partition's
+# Liberty of the same corner
+view_corners = for corner in $(VIEW_CORNERS); do \
+	name=$${corner\#*:}; \
+	$(2) CORNER=$${corner%:*} CORNERS= $(3) HANDOFF_CORNER=$$name HANDOFF_DIR=$(HANDOFF)/$(1) \
+		RUN_LOG_NAME_STEM=handoff_$$name run RUN_SCRIPT=$(VIEW_SCRIPT) || exit 1; \
+	done
+
+# SDC of each mode, resolved at the slow corner
+view_modes = for mode in $(VIEW_MODES); do \
+	$(2) CORNER=WC CORNERS= $(3) HANDOFF_MODE=$$mode HANDOFF_SDC=$(CURDIR)/constraints/$(1)_$$mode.sdc \
+		HANDOFF_DIR=$(HANDOFF)/$(1) RUN_LOG_NAME_STEM=handoff_$$mode run RUN_SCRIPT=$(VIEW_SCRIPT) || exit 1; \
+	done
+
+# Layout, netlist and parasitics as the flow wrote them
+final = $(if $(filter csm_chain,$(1)),$(CHAIN_FINAL),$(TOP_ECO))
+view_files = cp $(call final,$(1))/6_final.gds $(HANDOFF)/$(1)/$(1).gds && \
+	cp $(call final,$(1))/6_final.v $(HANDOFF)/$(1)/$(1).v && \
+	for corner in $(VIEW_CORNERS); do \
+		cp $(call final,$(1))/6_final.spef $(HANDOFF)/$(1)/$(1)_$${corner\#*:}.spef || exit 1; \
+	done
+
+# Every view there, not empty, and naming its level
+view_check = python3 $(CURDIR)/scripts/check_views.py --folder $(HANDOFF)/$(1) --level $(1) \
+	--corners $(foreach corner,$(VIEW_CORNERS),$(lastword $(subst :, ,$(corner)))) --modes $(VIEW_MODES)
+
+.PHONY: views views-chain views-top views-check views-selftest
+views: views-chain views-top
+
+views-chain: $(CHAIN_FINAL)/6_final.odb
+	mkdir -p $(HANDOFF)/csm_chain
+	$(call view_corners,csm_chain,$(view_chain))
+	$(call view_modes,csm_chain,$(view_chain))
+	$(call view_files,csm_chain)
+	$(call view_check,csm_chain)
+
+views-top: $(TOP_ECO)/6_final.odb
+	mkdir -p $(HANDOFF)/csm_top
+	$(call view_corners,csm_top,$(view_top),ADDITIONAL_LIBS="$(SRAM_256_LIB) $(CHAIN_VIEWS)/csm_chain_$$name.lib")
+	$(call view_modes,csm_top,$(view_top),ADDITIONAL_LIBS="$(SRAM_256_LIB) $(CHAIN_VIEWS)/csm_chain_slow.lib")
+	$(call view_files,csm_top)
+	$(call view_check,csm_top)
+
+views-check:
+	status=0; \
+	$(call view_check,csm_chain) || status=1; \
+	$(call view_check,csm_top) || status=1; \
+	exit $$status
+
+# The check must see a missing, an empty and a wrong view fail
+views-selftest:
+	python3 scripts/check_views.py --self-test
+
+# From a clean checkout the final databases are built first, one stage a
+# make as in signoff-build
+$(CHAIN_FINAL)/6_final.odb:
+	for stage in chain-synth chain-floorplan chain-place chain-cts chain-route chain-final chain-eco; do \
+		$(MAKE) $$stage || exit 1; \
+	done
+
+$(TOP_ECO)/6_final.odb: | $(CHAIN_FINAL)/6_final.odb
+	for stage in chain-views-final top-synth top-floorplan top-place top-cts top-route top-final top-eco; do \
+		$(MAKE) $$stage || exit 1; \
+	done

@@ -13,7 +13,9 @@ set ::clock_tree_built 1
 if { [env_var_exists_and_non_empty HANDOFF_MODE] } {
   # One mode, written back with the port budgets resolved against the built
   # tree, so that the file needs neither this repository nor the sign-off
-  # installation that the source SDC reads
+  # installation that the source SDC reads. The parasitics come first, so
+  # that the budgets take the register that sign-off takes.
+  read_spef $::env(RESULTS_DIR)/6_final.spef
   read_sdc $::env(HANDOFF_SDC)
   set_propagated_clock [all_clocks]
   write_sdc -no_timestamp $folder/${design}_$::env(HANDOFF_MODE).sdc
