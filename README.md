@@ -2,11 +2,14 @@
 
 Rondavel-CSM is the channel smoother of a 4x4 Wi-Fi 7 access-point receiver, built in ASAP7 for 1.1 GHz (909 ps) at SS, 0.63 V, 100 C. Four identical hardened partitions (`csm_chain`), one per receive chain, extend each LTF channel estimate across its guard and DC tones, transform it to the delay domain, window it with Wiener weights from a power-delay profile that the top combines across the chains, and transform it back. The top (`csm_top`) keeps the profiles in four 256x256 SRAMs, merges the four outputs for the MIMO detector and holds the AHB-Lite registers, the TAP and the memory BIST controller, with full scan on every flop.
 
-![Routed partition csm_chain: the eight SRAMs along the north edge, the M5 and M6 grid over the butterfly, the stream and exchange logic along the pin edge](runs/chain-06-route.png)
+<p>
+<img src="runs/top-16-floorplan.png" width="49%" alt="Floorplan of csm_top (top-16): the four partitions with their cells, SRAMs and pin edges, the spine's cells by unit between them, the profile SRAMs and the ports by edge">
+<img src="runs/top-16-route.png" width="49%" alt="Routed csm_top (top-16 after its ECO), M2 to M6">
+</p>
 
-![Routed top csm_top (top-16 after its ECO): the four partitions at the corners, the south pair mirrored, and the spine across the middle](runs/top-16-route.png)
+The top `csm_top` from top-16's final database. Left, its floorplan (`flow/scripts/layout_image.py`): the four partitions at the corners, the south pair mirrored so that every pin edge (red) faces the spine, the spine's cells by unit, the 36 SRAMs, and the front-end, detector and south ports. Right, its routing on M2 to M6 (`flow/scripts/layout_png.py`).
 
-**The design is not signed off.** The partition `csm_chain` is: rebuilt on a new machine by its make targets from the committed files (runs/chain-08.rst), its complete `signoff` run reads **SIGNOFF PASS** (28 checks), as on chain-06 and chain-07. The top was rebuilt from the committed files on those views as top-16 (runs/top-16.rst), routed clean to GDS with its ECO stage, and its complete `signoff` run reads **SIGNOFF OPEN**: 27 checks pass, drc among them (no violation in its sampled windows), IR (1.71%) and record; open in signoff/pending are clocks (port skew 45.8 ps against 45.45 ps, four registers), slack (setup -80.0 ps from a hold buffer that the ECO's shift round put on the input `fe2_valid`, hold -10.6 ps at FF) and slew (19 pins at SS). `make -k measure` on both levels' final netlists: scan shift through all 30 chains, BIST through the TAP from three random starts and the four-state reset pass; flat timing misses in func, capture and bist (setup -66.2 ps, hold -22.1 ps at FF, skew 117.3 ps against 100 ps) and meets in shift. Figures of the partition come from runs/chain-08.rst, of the top from runs/top-16.rst (flow, sign-off and measurements, commit 4df45d6's flow on the RTL of this commit), bench, mutant and coverage figures from the sign-off runs. CI (`bash .ci/run`) passed at commit 3a397aa in a fresh clone with an empty HOME (8 passed, 0 failed); the commits after it change run records, the pending list, this README, the make targets around the top's ECO and sign-off, and the top's global-route and ECO repair bounds. The design is not ready for RTL freeze: the top is not signed off.
+**The design is not signed off.** The partition `csm_chain` is: rebuilt on a new machine by its make targets from the committed files (runs/chain-08.rst), its complete `signoff` run reads **SIGNOFF PASS** (28 checks), as on chain-06 and chain-07. The top was rebuilt from the committed files on those views as top-16 (runs/top-16.rst), routed clean to GDS with its ECO stage, and its complete `signoff` run reads **SIGNOFF OPEN**: 27 checks pass, among them IR (1.71%), record and drc, which found no violation on the 320 of the die's 1,596 windows that its deck sampled (the other windows were not checked); open in signoff/pending are clocks (port skew 45.8 ps against 45.45 ps, four registers), slack (setup -80.0 ps from a hold buffer that the ECO's shift round put on the input `fe2_valid`, hold -10.6 ps at FF) and slew (19 pins at SS). `make -k measure` on both levels' final netlists: scan shift through all 30 chains, BIST through the TAP from three random starts and the four-state reset pass; flat timing misses in func, capture and bist (setup -66.2 ps, hold -22.1 ps at FF, skew 117.3 ps against 100 ps) and meets in shift. Figures of the partition come from runs/chain-08.rst, of the top from runs/top-16.rst (flow, sign-off and measurements, commit 4df45d6's flow on the RTL of this commit), bench, mutant and coverage figures from the sign-off runs. CI (`bash .ci/run`) passed at commit 3a397aa in a fresh clone with an empty HOME (8 passed, 0 failed); the commits after it change run records, the pending list, this README, the make targets around the top's ECO and sign-off, and the top's global-route and ECO repair bounds. The design is not ready for RTL freeze: the top is not signed off.
 
 ## Targets and results
 
@@ -44,7 +47,7 @@ Closed:
 - Bit-exact Python reference model and the twelve-run self-checking testbench, which pass on the full RTL with mutants and coverage above their bars.
 - Full-size RTL of both levels, at four FFT lanes (runs/chain-size.rst gives the count behind that choice). Placed timing of both levels within the -45 ps target (partition -28.6 ps, top -39.3 ps).
 - The partition from synthesis to GDS with an ECO stage on the routed database (`make chain-eco`), signed off with SIGNOFF PASS, and its outline for RTL freeze (doc/floorplan.rst).
-- The top's floorplan, clock trees, routing, GDS and ECO stage from `make`, rebuilt from the committed files on a new machine (runs/top-16.rst), routed clean without overflow; its grid and bumps (`make top-bumps`, `make top-grid-probe`) keep the static drop at 1.71% in top-16's sign-off; its drc check passes.
+- The top's floorplan, clock trees, routing, GDS and ECO stage from `make`, rebuilt from the committed files on a new machine (runs/top-16.rst), routed clean without overflow; its grid and bumps (`make top-bumps`, `make top-grid-probe`) keep the static drop at 1.71% in top-16's sign-off; its drc check passes on the 320 of 1,596 windows that the deck sampled.
 
 Open (signoff/pending lists each miss with its figure):
 
@@ -56,6 +59,12 @@ Open (signoff/pending lists each miss with its figure):
 - The stages of `make signoff` ran one by one on an empty build folder in this session (partition, its sign-off, the top through its ECO, its sign-off and `make -k measure`); the command as one has not run from a clean checkout.
 - Cell counts are 2.5 times the plan for a partition and 2.9 times for the top (runs/chain-size.rst). The sign-off size check (1.5 times the specification's 52,000 and 30,000 synthesized cells) is met at both levels.
 - Not ready for RTL freeze: the top is not signed off.
+
+## Hand-off
+
+Chip integration takes, for the top and for the partition, the GDS, the abstract LEF, Liberty timing models at the slow, typical and fast corners, the final netlist, SPEF under each corner's name and the SDC of each mode. `make views` writes them from each level's final database (its ECO variant) under build/handoff/csm_top and build/handoff/csm_chain, building the databases first from a clean checkout, and checks that every view is there, is not empty and names its level (`make views-selftest` sees that check fail on a missing view). It built every view from top-16 and chain-08 in 8 minutes on three threads. doc/integration.rst gives the outline, pins, clocks, port budgets, power, resets and modes that three blocks on a chip need, with the run behind each figure; doc/test.rst describes scan and BIST for the test group.
+
+The partition reads **SIGNOFF PASS** (chain-08). The top reads **SIGNOFF OPEN** (top-16): slack, clocks (port skew) and electrical (slew) are open, and signoff/pending also lists the routed slack in the flow's report, flat timing and the cell counts. The views are therefore those of a block that is not signed off. drc is sampled at both levels: the deck ran on 320 of the top's 1,596 windows and on 50 of the partition's 247, with no violation on them. Timing and power that reach an SRAM rest on the kit's typical-only SRAM views and are estimates. The bump lattice behind the top's IR figure puts the VSS pads 2.5 um from the VDD pads, which a package cannot build, so the chip's bump map needs its own IR run (doc/integration.rst).
 
 ## Tools
 
