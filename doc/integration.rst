@@ -116,6 +116,11 @@ runs in the functional mode. The timing models carry the clock insertion
 as the ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs of ``clk``
 (359.4 to 486.6 ps for a rising edge in the slow model).
 
+As a check that the views stand alone, a scratch OpenSTA session read only
+the kit's SS libraries, the SRAM and partition models, the top's netlist,
+its slow SPEF and its func SDC from build/handoff. Its worst setup path was
+sign-off's, ``fe2_valid`` to ``u_ingress/taken_count[21]`` at -80.0 ps.
+
 Outline and pins
 ----------------
 
