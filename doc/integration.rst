@@ -4,8 +4,8 @@ Rondavel-CSM integration notes
 Rondavel-CSM (``csm_top``) is one hard block of 377.568 x 411.480 um. It
 holds four hardened ``csm_chain`` partitions, one per receive chain, around
 a spine with the top's own logic and its four profile SRAMs. A tri-band
-access point carries three of these blocks, each with its own front end,
-detector, AHB-Lite port, TAP and scan ports. Function, ports and registers
+access point carries three of these blocks, and each has its own clock,
+reset, stream, AHB-Lite, TAP and scan ports. Function, ports and registers
 are in the Rondavel-CSM specification and interface documents, and test
 access is in doc/test.rst.
 
@@ -187,7 +187,7 @@ top-16's final database):
      -
      -
 
-The south pins sit under the 10.8 um channel between ``u_chain2`` and
+The south pins are centred on the 10.8 um channel between ``u_chain2`` and
 ``u_chain3``, where the clock trunk runs up to the spine.
 
 Clocks
