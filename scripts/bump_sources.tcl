@@ -84,18 +84,33 @@ foreach name {VDD VSS} {
     puts "bump_sources: $name has no M8 or M9 straps"
     exit 1
   }
-  # VDD's lattice runs through its first crossing; VSS's half a pitch
-  # away in both directions where its straps allow, else through its own
-  # first crossing
+  # VDD's lattice runs through its first crossing. VSS's runs through the
+  # strap crossing nearest half a pitch away in both directions, so that
+  # the bumps form a checkerboard; the pads must then keep clear of VDD's.
   set start_x [lindex $strap_x 0]
   set start_y [lindex $strap_y 0]
   if {$name eq "VSS"} {
     foreach {axis centres} [list x $strap_x y $strap_y] {
-      set wanted [expr {[set first_$axis] + $pitch / 2.0}]
-      if {[llength [lattice $centres $wanted $pitch]]} {
-        set start_$axis $wanted
+      set best {}
+      foreach centre $centres {
+        set offset [expr {fmod($centre - [set first_$axis], $pitch)}]
+        if {$offset < 0} {
+          set offset [expr {$offset + $pitch}]
+        }
+        set miss [expr {abs($offset - $pitch / 2.0)}]
+        if {$best eq {} || $miss < [lindex $best 1] - 1e-6} {
+          set best [list $centre $miss $offset]
+        }
       }
+      set start_$axis [lindex $best 0]
+      set offset_$axis [lindex $best 2]
     }
+    if {min($offset_x, $pitch - $offset_x) < $pad && min($offset_y, $pitch - $offset_y) < $pad} {
+      puts "bump_sources: VSS pads at an offset of [format %.3f $offset_x] x [format %.3f $offset_y] um\
+        from VDD's overlap them ($pad um pads)"
+      exit 1
+    }
+    puts "bump_sources: VSS lattice offset [format %.3f $offset_x] x [format %.3f $offset_y] um from VDD's"
   } else {
     set first_x $start_x
     set first_y $start_y
