@@ -50,11 +50,10 @@ measure-hold:
 	@$(call measure_run,hold_buffers,10m,python3 scripts/measure/hold_buffers.py \
 		$(CHAIN_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.odb)
 
-# Chains of both levels; the table feeds the scan simulation
+# Chains of both levels
 measure-chains:
 	@$(call measure_run,chains,10m,python3 scripts/measure/chains.py \
-		--partition $(CHAIN_RESULTS)/6_final.odb --top $(TOP_RESULTS)/6_final.odb \
-		--memh $(MEASURE_WORK)/chains.memh)
+		--partition $(CHAIN_RESULTS)/6_final.odb --top $(TOP_RESULTS)/6_final.odb)
 
 # Flat timing, one sta session a mode
 FLAT_MODES = func shift capture bist
@@ -78,14 +77,55 @@ $(MEASURE_WORK)/cells.v: sim/gates/cell_models.py
 	mkdir -p $(MEASURE_WORK)
 	python3 sim/gates/cell_models.py $@ $(call kit_libs,SS)
 
-# Scan shift through the 30 chains of the final netlists
-SCAN_BUILD = $(MEASURE_WORK)/scan
-measure-scan: $(MEASURE_WORK)/cells.v measure-chains
-	@$(call measure_run,scan_build,30m,verilator --binary --timing -j $(MEASURE_THREADS) \
-		-Wno-fatal -Wno-lint -Wno-style --top-module scan_shift_tb -GCHAINS=30 -Mdir $(SCAN_BUILD) \
-		$(MEASURE_WORK)/cells.v $(SRAM_MODELS) $(CHAIN_RESULTS)/6_final.v $(TOP_RESULTS)/6_final.v \
-		sim/scan/scan_dut_top.sv sim/scan/scan_shift_tb.sv)
-	@$(call measure_run,scan,10m,$(SCAN_BUILD)/Vscan_shift_tb +table=$(MEASURE_WORK)/chains.memh)
+# Test descriptions for the test group, from the final databases: each
+# level's chains in shift order, STIL of its scan procedures with a chain
+# test, and STIL of the BIST run through the TAP. The scan and BIST
+# simulations below replay these files.
+TEST_HANDOFF ?= $(CURDIR)/build/handoff/test
+TEST_SCRIPTS = scripts/test_description
+SHIFT_TIMING = --shift-period 10000 --shift-rise 6500 --shift-fall 9500 --shift-strobe 5000
+CAPTURE_PERIODS = --capture-period clk=909 --capture-period hclk=2500 --capture-period tck=20000
+TCK_TIMING = --tck-period 20000 --tck-rise 12500 --tck-fall 19500 --tck-strobe 10000
+FREE_CLOCKS = --free-running clk=909 --free-running hclk=2500
+TAP_RTL = rtl/csm_pkg.sv rtl/csm_tap.sv
+
+.PHONY: test-descriptions
+test-descriptions:
+	@mkdir -p $(TEST_HANDOFF)
+	@$(call measure_run,descriptions,10m,sh -c '\
+		python3 $(TEST_SCRIPTS)/scan_chains.py $(CHAIN_RESULTS)/6_final.odb \
+			--output $(TEST_HANDOFF)/csm_chain_chains.txt && \
+		python3 $(TEST_SCRIPTS)/scan_chains.py $(TOP_RESULTS)/6_final.odb \
+			--partition-chains $(TEST_HANDOFF)/csm_chain_chains.txt --output $(TEST_HANDOFF)/csm_top_chains.txt && \
+		python3 $(TEST_SCRIPTS)/scan_stil.py $(CHAIN_RESULTS)/6_final.odb --chains $(TEST_HANDOFF)/csm_chain_chains.txt \
+			$(SHIFT_TIMING) $(CAPTURE_PERIODS) --output $(TEST_HANDOFF)/csm_chain_scan.stil && \
+		python3 $(TEST_SCRIPTS)/scan_stil.py $(TOP_RESULTS)/6_final.odb --chains $(TEST_HANDOFF)/csm_top_chains.txt \
+			$(SHIFT_TIMING) $(CAPTURE_PERIODS) --output $(TEST_HANDOFF)/csm_top_scan.stil && \
+		python3 $(TEST_SCRIPTS)/bist_stil.py $(TOP_RESULTS)/6_final.odb --partition $(CHAIN_RESULTS)/6_final.odb \
+			--rtl $(TAP_RTL) $(TCK_TIMING) $(FREE_CLOCKS) --output $(TEST_HANDOFF)/csm_top_bist.stil')
+	@ls -l $(TEST_HANDOFF)
+
+# Scan through every chain of each level's final netlist: the chain test
+# of the level's STIL replayed at its ports, and every cell and lockup of
+# its chain description checked after each load
+REPLAY_TB = sim/scan/stil_replay_tb.sv
+replay_build = verilator --binary --timing -j $(MEASURE_THREADS) -Wno-fatal -Wno-lint -Wno-style \
+	--timescale 1ps/1ps --top-module stil_replay_tb -Mdir $(1)/obj +incdir+$(or $(2),$(1))
+scan_design_chain = csm_chain
+scan_design_top = csm_top
+scan_netlists_chain = $(CHAIN_RESULTS)/6_final.v
+scan_netlists_top = $(CHAIN_RESULTS)/6_final.v $(TOP_RESULTS)/6_final.v
+
+measure-scan: measure-scan-chain measure-scan-top
+
+measure-scan-%: $(MEASURE_WORK)/cells.v test-descriptions
+	@$(call measure_run,scan_$*_vectors,10m,python3 $(TEST_SCRIPTS)/stil_replay.py \
+		$(TEST_HANDOFF)/$(scan_design_$*)_scan.stil --design $(scan_design_$*) \
+		--chains $(TEST_HANDOFF)/$(scan_design_$*)_chains.txt --output $(MEASURE_WORK)/scan_$*)
+	@$(call measure_run,scan_$*_build,60m,$(call replay_build,$(MEASURE_WORK)/scan_$*) \
+		$(MEASURE_WORK)/cells.v $(SRAM_MODELS) $(scan_netlists_$*) $(REPLAY_TB))
+	@$(call measure_run,scan_$*,10m,$(MEASURE_WORK)/scan_$*/obj/Vstil_replay_tb \
+		+events=$(MEASURE_WORK)/scan_$*/events.memh +cells=$(MEASURE_WORK)/scan_$*/probe_expect.memh)
 
 # Four-state reset run on the RTL. Icarus parses no concurrent assertion
 # and not every variable index into a packed array that the RTL uses, so
@@ -111,29 +151,30 @@ measure-reset-netlist: $(MEASURE_WORK)/cells.v
 		$(CHAIN_RESULTS)/6_final.v $(TOP_RESULTS)/6_final.v sim/gates/csm_gates_tb.sv)
 	@$(call measure_run,reset_netlist,120m,vvp -n $(GATES_BUILD)/reset_netlist.vvp +run=reset)
 
-# BIST started and read through the TAP, on the final netlists of all
-# levels, from three random power-up states as in silicon
+# BIST started and read through the TAP by the vectors of the BIST STIL, on
+# the final netlists of all levels, from three random power-up states as
+# in silicon
 BIST_SEEDS = 1 2 3
-bist_runs = for seed in $(BIST_SEEDS); do $(1) +run=bist +verilator+rand+reset+2 +verilator+seed+$$seed || \
-	{ echo "FAIL bist from random start $$seed"; exit 1; }; done
+BIST_VECTORS = $(MEASURE_WORK)/bist_vectors
+bist_vectors = python3 $(TEST_SCRIPTS)/stil_replay.py $(TEST_HANDOFF)/csm_top_bist.stil --design csm_top \
+	--output $(BIST_VECTORS)
+bist_runs = for seed in $(BIST_SEEDS); do $(1) +events=$(BIST_VECTORS)/events.memh \
+	+verilator+rand+reset+2 +verilator+seed+$$seed || { echo "FAIL bist from random start $$seed"; exit 1; }; done
 
-measure-bist: $(MEASURE_WORK)/cells.v
-	@mkdir -p $(GATES_BUILD)
-	@$(call measure_run,bist_build,30m,verilator --binary --timing -j $(MEASURE_THREADS) \
-		-Wno-fatal -Wno-lint -Wno-style --x-assign unique --x-initial unique \
-		--top-module csm_gates_tb -Mdir $(GATES_BUILD)/bist_netlist \
-		$(MEASURE_WORK)/cells.v $(SRAM_MODELS) $(CHAIN_RESULTS)/6_final.v $(TOP_RESULTS)/6_final.v \
-		sim/gates/csm_gates_tb.sv)
-	@$(call measure_run,bist,60m,sh -c '$(call bist_runs,$(GATES_BUILD)/bist_netlist/Vcsm_gates_tb)')
+measure-bist: $(MEASURE_WORK)/cells.v test-descriptions
+	@$(call measure_run,bist_vectors,10m,$(bist_vectors))
+	@$(call measure_run,bist_build,30m,$(call replay_build,$(GATES_BUILD)/bist_netlist,$(BIST_VECTORS)) \
+		--x-assign unique --x-initial unique \
+		$(MEASURE_WORK)/cells.v $(SRAM_MODELS) $(CHAIN_RESULTS)/6_final.v $(TOP_RESULTS)/6_final.v $(REPLAY_TB))
+	@$(call measure_run,bist,60m,sh -c '$(call bist_runs,$(GATES_BUILD)/bist_netlist/obj/Vstil_replay_tb)')
 
-# The same run on the RTL, while the netlists are not there
-measure-bist-rtl:
-	@mkdir -p $(GATES_BUILD)
-	@$(call measure_run,bist_rtl_build,20m,verilator --binary --timing -j $(MEASURE_THREADS) \
-		-Wno-fatal -Wno-lint -Wno-style --x-assign unique --x-initial unique \
-		--top-module csm_gates_tb -Mdir $(GATES_BUILD)/bist_rtl \
-		$(RTL_FILES) sim/csm_kit_cells.sv $(SRAM_MODELS) sim/gates/csm_gates_tb.sv)
-	@$(call measure_run,bist_rtl,10m,sh -c '$(call bist_runs,$(GATES_BUILD)/bist_rtl/Vcsm_gates_tb)')
+# The same vectors on the RTL, which also counts the core cycles of the run
+measure-bist-rtl: test-descriptions
+	@$(call measure_run,bist_vectors,10m,$(bist_vectors))
+	@$(call measure_run,bist_rtl_build,20m,$(call replay_build,$(GATES_BUILD)/bist_rtl,$(BIST_VECTORS)) \
+		--x-assign unique --x-initial unique -DBUSY_SIGNAL=u_design.u_mbist_ctrl.mbist_busy -DBUSY_CLOCK=u_design.clk \
+		$(RTL_FILES) sim/csm_kit_cells.sv $(SRAM_MODELS) $(REPLAY_TB))
+	@$(call measure_run,bist_rtl,10m,sh -c '$(call bist_runs,$(GATES_BUILD)/bist_rtl/obj/Vstil_replay_tb)')
 
 # Each script and simulation fails on its bad input, for the stated reason
 SELFTEST = $(MEASURE_WORK)/selftest
@@ -181,19 +222,60 @@ measure-selftest: $(MEASURE_WORK)/cells.v
 		FLAT_PARTITION_SPEF=$(SELFTEST)/cases/clock_tree/partition.spef \
 		FLAT_MODE=func FLAT_SDC=$(CASES)/clock_tree/constraints.sdc \
 		sta -no_splash -exit scripts/measure/clock_tree.tcl,cannot read $(CASES)/clock_tree/missing.spef)
-	@$(call expect_fail,scan,10m,sh -c 'verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style \
-		--top-module scan_shift_tb -GCHAINS=6 -Mdir $(SELFTEST)/scan $(MEASURE_WORK)/cells.v \
-		$(SELFTEST)/cases/scan/csm_chain.v sim/scan/scan_dut_chain.sv sim/scan/scan_shift_tb.sv > /dev/null && \
-		$(SELFTEST)/scan/Vscan_shift_tb +table=$(CASES)/scan/chains.memh',FAIL chain 2: the pattern comes out after 2 cycles with the wrong polarity)
 	@$(call expect_fail,reset,5m,sh -c 'iverilog -g2012 -o $(SELFTEST)/reset.vvp -s csm_gates_tb \
 		$(CASES)/gates/csm_top_unreset.sv sim/gates/csm_gates_tb.sv && \
 		vvp -n $(SELFTEST)/reset.vvp +run=reset',det_valid unknown in)
-	@$(call expect_fail,bist,20m,sh -c 'verilator --binary --timing -j $(MEASURE_THREADS) -Wno-fatal -Wno-lint \
-		-Wno-style --top-module csm_gates_tb -Mdir $(SELFTEST)/bist $(RTL_FILES) sim/csm_kit_cells.sv \
-		$(CASES)/gates/fakeram7_256x32_stuck.sv sim/fakeram7_256x256.sv sim/gates/csm_gates_tb.sv > /dev/null && \
-		$(SELFTEST)/bist/Vcsm_gates_tb +run=bist',fail map 0ffffffff)
-	@$(call expect_fail,bist_instant,10m,sh -c 'verilator --binary --timing -j $(MEASURE_THREADS) -Wno-fatal -Wno-lint \
-		-Wno-style --top-module csm_gates_tb -Mdir $(SELFTEST)/bist_instant rtl/csm_pkg.sv rtl/csm_sync.sv rtl/csm_tap.sv \
-		$(CASES)/gates/csm_top_instant_bist.sv sim/gates/csm_gates_tb.sv > /dev/null && \
-		$(SELFTEST)/bist_instant/Vcsm_gates_tb +run=bist',done without a poll that saw it busy)
 	@echo "PASS measure-selftest"
+
+# The description generators and the replay fail on their bad inputs, after
+# a small two-chain case has passed the whole way. The BIST cases replay the
+# BIST STIL of the final databases on RTL with a stuck SRAM and on a top
+# whose BIST reports done at once.
+TEST_CASES = tests/cases/test_description
+comma := ,
+TEST_SELFTEST = $(MEASURE_WORK)/test_selftest
+case_database = FLOW_HOME=$(FLOW_HOME) CASE_NETLIST=$(TEST_CASES)/$(1).v CASE_TOP=scan_case \
+	CASE_DATABASE=$(TEST_SELFTEST)/$(1).odb openroad -no_init -no_splash -exit $(TEST_SCRIPTS)/netlist_database.tcl
+case_stil = python3 $(TEST_SCRIPTS)/scan_stil.py $(TEST_SELFTEST)/small.odb --chains $(1) \
+	$(SHIFT_TIMING) $(CAPTURE_PERIODS) --output $(2)
+case_replay = python3 $(TEST_SCRIPTS)/stil_replay.py $(TEST_SELFTEST)/$(1).stil --design scan_case \
+	--chains $(2) --output $(TEST_SELFTEST)/$(1) && \
+	$(call replay_build,$(TEST_SELFTEST)/$(1)) $(MEASURE_WORK)/cells.v $(TEST_CASES)/small.v $(REPLAY_TB) && \
+	$(TEST_SELFTEST)/$(1)/obj/Vstil_replay_tb +events=$(TEST_SELFTEST)/$(1)/events.memh \
+		+cells=$(TEST_SELFTEST)/$(1)/probe_expect.memh
+
+.PHONY: test-selftest
+test-selftest: $(MEASURE_WORK)/cells.v test-descriptions
+	@mkdir -p $(TEST_SELFTEST)
+	@$(call case_database,small) > $(TEST_SELFTEST)/small_database.log 2>&1 || \
+		{ echo "FAIL test-selftest: no database of $(TEST_CASES)/small.v, see $(TEST_SELFTEST)/small_database.log"; exit 1; }
+	@$(call case_database,broken) > $(TEST_SELFTEST)/broken_database.log 2>&1 || \
+		{ echo "FAIL test-selftest: no database of $(TEST_CASES)/broken.v, see $(TEST_SELFTEST)/broken_database.log"; exit 1; }
+	@sh -c 'python3 $(TEST_SCRIPTS)/scan_chains.py $(TEST_SELFTEST)/small.odb --output $(TEST_SELFTEST)/small_chains.txt && \
+		$(call case_stil,$(TEST_SELFTEST)/small_chains.txt,$(TEST_SELFTEST)/small.stil) && \
+		$(call case_replay,small,$(TEST_SELFTEST)/small_chains.txt)' > $(TEST_SELFTEST)/small.log 2>&1 && \
+		grep -q "STIL REPLAY PASS" $(TEST_SELFTEST)/small.log || \
+		{ echo "FAIL test-selftest: the small case does not pass, see $(TEST_SELFTEST)/small.log"; exit 1; }
+	@echo "test-selftest: the small case passes"
+	@$(call expect_fail,chains_broken,5m,python3 $(TEST_SCRIPTS)/scan_chains.py $(TEST_SELFTEST)/broken.odb \
+		--output $(TEST_SELFTEST)/broken_chains.txt,the chain meets u_gate/Y (NAND2xp33_ASAP7_75t_R))
+	@$(call expect_fail,stil_length,5m,$(call case_stil,$(TEST_CASES)/bad_length_chains.txt,$(TEST_SELFTEST)/bad.stil),\
+		chain 1 has length 5 but lists 4 flops)
+	@$(call expect_fail,bist_ports,5m,python3 $(TEST_SCRIPTS)/bist_stil.py $(TEST_SELFTEST)/small.odb \
+		--partition $(TEST_SELFTEST)/small.odb --rtl $(TAP_RTL) $(TCK_TIMING) $(FREE_CLOCKS) \
+		--output $(TEST_SELFTEST)/bad_bist.stil,scan_case has no port tck)
+	@$(call expect_fail,replay_cells,5m,python3 $(TEST_SCRIPTS)/stil_replay.py $(TEST_SELFTEST)/small.stil \
+		--design scan_case --chains $(TEST_CASES)/swapped_chains.txt --output $(TEST_SELFTEST)/mismatch,\
+		chain 0 position 1: the STIL has f1 at polarity 0$(comma) the description f2 at 0)
+	@$(call expect_fail,scan_order,10m,sh -c '$(call case_stil,$(TEST_CASES)/swapped_chains.txt,$(TEST_SELFTEST)/swapped.stil) && \
+		$(call case_replay,swapped,$(TEST_CASES)/swapped_chains.txt)',FAIL after load 2: chain 0 position 1 f2 holds)
+	@$(call measure_run,test_selftest_vectors,10m,$(bist_vectors))
+	@$(call expect_fail,bist_stuck,20m,sh -c '$(call replay_build,$(TEST_SELFTEST)/bist_stuck,$(BIST_VECTORS)) \
+		$(RTL_FILES) sim/csm_kit_cells.sv tests/cases/measure/gates/fakeram7_256x32_stuck.sv sim/fakeram7_256x256.sv \
+		$(REPLAY_TB) > /dev/null && $(TEST_SELFTEST)/bist_stuck/obj/Vstil_replay_tb +events=$(BIST_VECTORS)/events.memh',\
+		bit 3: fail of u_chain0/g_sram[0].u_sram/u_macro)
+	@$(call expect_fail,bist_instant,10m,sh -c '$(call replay_build,$(TEST_SELFTEST)/bist_instant,$(BIST_VECTORS)) \
+		rtl/csm_pkg.sv rtl/csm_sync.sv rtl/csm_tap.sv tests/cases/measure/gates/csm_top_instant_bist.sv \
+		$(REPLAY_TB) > /dev/null && $(TEST_SELFTEST)/bist_instant/obj/Vstil_replay_tb +events=$(BIST_VECTORS)/events.memh',\
+		MBIST_STATUS while the run is busy$(comma) bit 0: busy)
+	@echo "PASS test-selftest"

@@ -1,7 +1,6 @@
-// Runs of csm_top on its RTL or on the final netlists of all levels.
-// +run=reset (Icarus, four-state): no control output may be unknown once
-// the three resets have acted. +run=bist: March C- started through the TAP
-// must end done with an empty fail map, read back through the TAP.
+// Four-state run of csm_top on its RTL or on the final netlists of all
+// levels (Icarus, +run=reset): no control output may be unknown once the
+// three resets have acted.
 `timescale 1ns/1ps
 
 module csm_gates_tb;
@@ -139,95 +138,18 @@ module csm_gates_tb;
     end
   end
 
-  // TAP: TMS and TDI change on the falling edge, TDO is read on the rising one
-  task automatic tap_step(input logic tms, input logic tdi, output logic tdo);
-    @(negedge tck);
-    tap_tms = tms;
-    tap_tdi = tdi;
-    @(posedge tck);
-    tdo = tap_tdo;
-  endtask
-
-  // From Run-Test/Idle through a scan of IR (ir = 1) or DR and back
-  task automatic tap_scan(input logic ir, input int bits, input logic [63:0] data_in,
-                          output logic [63:0] data_out);
-    logic tdo;
-    tap_step(1'b1, 1'b0, tdo);
-    if (ir) begin
-      tap_step(1'b1, 1'b0, tdo);
-    end
-    tap_step(1'b0, 1'b0, tdo);
-    tap_step(1'b0, 1'b0, tdo);
-    data_out = '0;
-    for (int bit_index = 0; bit_index < bits; bit_index++) begin
-      tap_step(bit_index == bits - 1, data_in[bit_index], tdo);
-      data_out[bit_index] = tdo;
-    end
-    tap_step(1'b1, 1'b0, tdo);
-    tap_step(1'b0, 1'b0, tdo);
-  endtask
-
-  task automatic run_bist();
-    logic [63:0] captured;
-    logic tdo;
-    int polls;
-    int busy_polls;
-
-    // IEEE 1149.1: Test-Logic-Reset, then Run-Test/Idle
-    repeat (5) tap_step(1'b1, 1'b0, tdo);
-    tap_step(1'b0, 1'b0, tdo);
-
-    // The interface's IDCODE first, to show the TAP path works
-    tap_scan(1'b0, 32, '0, captured);
-    if (captured[31:0] !== 32'h1c5a_0001) begin
-      $display("BIST FAIL: IDCODE reads %h", captured[31:0]);
-      $fatal(1);
-    end
-
-    // MBIST_CTRL: set the start level
-    tap_scan(1'b1, 4, 64'b0100, captured);
-    tap_scan(1'b0, 1, 64'b1, captured);
-
-    // MBIST_STATUS until done: [0] busy, [1] done, [2] not_run, [38:3] fail map.
-    // The first poll comes about 1,400 core cycles after the start, inside
-    // the 2,560 of March C-, so a run that ends before it has not tested
-    // every word.
-    tap_scan(1'b1, 4, 64'b0101, captured);
-    polls = 0;
-    busy_polls = 0;
-    do begin
-      repeat (50) @(posedge tck);
-      tap_scan(1'b0, 39, '0, captured);
-      polls++;
-      busy_polls += (captured[0] === 1'b1);
-    end while (captured[1] !== 1'b1 && polls < 40);
-    $display("MBIST_STATUS busy %b, done %b, not_run %b, fail map %h after %0d polls",
-             captured[0], captured[1], captured[2], captured[38:3], polls);
-    $display("FIGURE bist_polls %0d", polls);
-    if (captured[1] !== 1'b1 || captured[0] !== 1'b0 || captured[2] !== 1'b0 || captured[38:3] !== '0) begin
-      $display("BIST FAIL: busy %b, done %b, not_run %b, fail map %h; expected done with an empty fail map",
-               captured[0], captured[1], captured[2], captured[38:3]);
-      $fatal(1);
-    end
-    if (busy_polls == 0) begin
-      $display("BIST FAIL: done without a poll that saw it busy, sooner than March C- can run");
-      $fatal(1);
-    end
-    $display("BIST PASS");
-  endtask
-
   // The resets act at clock edges, so the four-state check starts after
   // eight TAP clocks of reset, the slowest domain, and runs on after
   // release until the configuration has reached the core.
   initial begin
     string run;
 
-    if (!$value$plusargs("run=%s", run) || !(run == "reset" || run == "bist")) begin
-      $display("FAIL: give +run=reset or +run=bist");
+    if (!$value$plusargs("run=%s", run) || run != "reset") begin
+      $display("FAIL: give +run=reset");
       $fatal(1);
     end
     #160;
-    checking = (run == "reset");
+    checking = 1'b1;
     #160;
     @(negedge tck);
     trst_n = 1'b1;
@@ -237,22 +159,18 @@ module csm_gates_tb;
     rst_n = 1'b1;
     repeat (4000) @(negedge clk);
 
-    if (run == "reset") begin
-      if (unknowns != 0) begin
-        for (int index = 0; index < OUTPUTS; index++) begin
-          if (unknown_samples[index] != 0) begin
-            $display("FAIL %s unknown in %0d samples", output_name[index], unknown_samples[index]);
-          end
+    if (unknowns != 0) begin
+      for (int index = 0; index < OUTPUTS; index++) begin
+        if (unknown_samples[index] != 0) begin
+          $display("FAIL %s unknown in %0d samples", output_name[index], unknown_samples[index]);
         end
-        $display("RESET STATE FAIL: %0d unknown control output samples after reset", unknowns);
-        $fatal(1);
       end
-      $display("fe_ready %b, det_valid %b, ahb_hreadyout %b, ahb_hresp %b, tap_tdo %b",
-               fe_ready, det_valid, ahb_hreadyout, ahb_hresp, tap_tdo);
-      $display("RESET STATE PASS");
-    end else begin
-      run_bist();
+      $display("RESET STATE FAIL: %0d unknown control output samples after reset", unknowns);
+      $fatal(1);
     end
+    $display("fe_ready %b, det_valid %b, ahb_hreadyout %b, ahb_hresp %b, tap_tdo %b",
+             fe_ready, det_valid, ahb_hreadyout, ahb_hresp, tap_tdo);
+    $display("RESET STATE PASS");
     $finish;
   end
 

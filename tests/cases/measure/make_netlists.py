@@ -3,9 +3,6 @@
 
 clock_tree: a trunk of seven delay cells puts the four partition copies far
 behind the top's own flop, over both the insertion and the skew limit.
-
-scan: a partition with six chains of two flops and an end latch, with an
-inverter in chain 2 that the chain table does not know of.
 """
 
 import os
@@ -106,31 +103,10 @@ endmodule
     generated(os.path.join(folder, "top.spef"), text)
 
 
-def scan(folder):
-    lines = ["module csm_chain (clk, rst_n, test_mode, scan_en, scan_in, scan_out);",
-             "  input clk;", "  input rst_n;", "  input test_mode;", "  input scan_en;",
-             "  input [5:0] scan_in;", "  output [5:0] scan_out;"]
-    for chain in range(6):
-        lines += [f"  wire first_{chain};", f"  wire second_{chain};"]
-    lines.append("  wire inverted_2;")
-    for chain in range(6):
-        link = "inverted_2" if chain == 2 else f"first_{chain}"
-        lines.append("")
-        lines.append(f"  SDFHx1_ASAP7_75t_R u_first_{chain} (.CLK(clk), .D(1'b0), .SE(scan_en), "
-                     f".SI(scan_in[{chain}]), .QN(first_{chain}));")
-        if chain == 2:
-            lines.append("  INVx1_ASAP7_75t_R u_inverter_2 (.A(first_2), .Y(inverted_2));")
-        lines.append(f"  SDFHx1_ASAP7_75t_R u_second_{chain} (.CLK(clk), .D(1'b0), .SE(scan_en), "
-                     f".SI({link}), .QN(second_{chain}));")
-        lines.append(f"  DLLx1_ASAP7_75t_R u_lockup_{chain} (.CLK(clk), .D(second_{chain}), .Q(scan_out[{chain}]));")
-    lines.append("endmodule")
-    generated(os.path.join(folder, "csm_chain.v"), "\n".join(lines) + "\n")
-
-
 if len(sys.argv) != 2:
     print("FAIL make_netlists.py: give the output folder")
     sys.exit(1)
-for case, write in (("clock_tree", clock_tree), ("scan", scan)):
+for case, write in (("clock_tree", clock_tree),):
     folder = os.path.join(sys.argv[1], case)
     os.makedirs(folder, exist_ok=True)
     write(folder)
