@@ -233,3 +233,30 @@ What the next run needs: an ECO shift round that keeps the func mode's
 setup (the fe2_valid buffer), a top clock tree that keeps its placed
 skew after routing (42.4 ps placed, 117.3 ps routed), a buffer on
 ``scan_in[4]``, and slew repair after the ECO's route.
+
+Bump plan corrected
+-------------------
+
+The bump plan that sign-off's IR check read for top-16 put each VSS pad
+2.5 um from a VDD pad, so that the 20 um pads overlapped: half a pitch
+from VDD's lattice lay on VDD straps, and the generator fell back to
+VSS's first crossing. ``scripts/bump_sources.tcl`` now takes the VSS
+crossing nearest half a pitch away (22.5 um in both directions on this
+floorplan) and stops if a VSS pad would overlap a VDD pad. On top-16's
+final database, with the corrected plan, ``signoff run --only ir`` reads:
+
+.. list-table::
+   :header-rows: 1
+
+   * - rail
+     - overlapping plan (sign-off of top-16)
+     - corrected plan
+   * - VDD, 64 bumps
+     - 1.711%
+     - 1.711%, 12 mV at ``u_chain0``
+   * - VSS
+     - 1.709%, 64 bumps
+     - 1.207%, 56 bumps (seven columns fit the die), 8.45 mV at ``u_chain2``
+
+Only the IR check was run on the corrected plan; the other checks of the
+sign-off above are unchanged by it.
