@@ -532,6 +532,8 @@ class OutputEstimate:
     last: int
     bins: np.ndarray
     solo: bool
+    taps: np.ndarray = field(default=None, repr=False, compare=False)
+    weights: np.ndarray = field(default=None, repr=False, compare=False)
 
     @property
     def chain_status(self):
@@ -605,7 +607,8 @@ def simulate_phase(phase, phase_index, engine, outputs, barriers):
             cfg = ChainConfig(number, estimate.tag, config.iterations, config.threshold)
             result = partition_estimate(estimate.bins, answer, cfg)
             outputs[chain].append(OutputEstimate(phase_index, number, estimate.tag, result.noise,
-                                                 result.first, result.last, result.bins, solo))
+                                                 result.first, result.last, result.bins, solo,
+                                                 result.taps, result.weights))
 
 
 def simulate(scenario):

@@ -112,6 +112,17 @@ def test_weighted_pass_visits_candidate_taps_in_order():
         assert operands[butterfly, operand] == model.CANDIDATE_TAPS[cycle]
 
 
+def test_two_lane_pairs_need_one_extended_value_a_cycle():
+    nulls = set(model.NULL_BINS)
+    operands = model.OPERANDS[0]
+    for elements in operands:
+        for pair in ((0, 1), (2, 3)):
+            assert sum(int(elements[q]) in nulls for q in pair) <= 1
+    crossed = [butterfly for butterfly, elements in enumerate(operands)
+               if any(all(int(elements[q]) in nulls for q in pair) for pair in ((0, 2), (1, 3)))]
+    assert crossed == [0, 1, 2, 254, 255]
+
+
 # Extension
 
 def test_extension_by_hand():
@@ -305,3 +316,22 @@ def test_workload_case_sees_the_averaging():
     phase = make_cases.workload()[0]
     shifted = model.Phase(phase.estimates, configs=[(0, model.Config(control=0x230F))])
     assert differences(outputs_of([phase]), outputs_of([shifted])) > 0
+
+
+# Window weight delay
+
+def test_chain_vectors_see_a_weight_delay_off_by_one():
+    sys.path.insert(0, str(Path(__file__).resolve().parent.parent / "tests" / "chain"))
+    import make_vectors
+    differences = make_vectors.weight_delay_differences()
+    assert len(differences) == 12
+    assert all(changed > 0 for *_, changed in differences)
+
+
+def test_weight_shift_in_an_empty_half_is_not_seen():
+    sys.path.insert(0, str(Path(__file__).resolve().parent.parent / "tests" / "chain"))
+    import make_vectors
+    weights = np.zeros(model.WINDOW_TAPS, dtype=np.int64)
+    weights[100:140] = 20000
+    assert np.array_equal(make_vectors.shifted(weights, range(model.PRE_TAPS), 1), weights)
+    assert not np.array_equal(make_vectors.shifted(weights, range(model.PRE_TAPS, model.WINDOW_TAPS), 1), weights)

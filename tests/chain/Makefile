@@ -34,6 +34,7 @@ lint:
 	verilator --lint-only -Wall --top-module csm_chain tests/chain/lint.vlt $(RTL) $(SIM)
 
 $(BUILD)/unit/Vtb_chain: $(RTL) $(SIM) tests/chain/tb_chain.sv
+	mkdir -p $(BUILD)
 	verilator --binary --timing --assert -j $(THREADS) --threads 1 -Wno-fatal \
 		--top-module tb_chain -Mdir $(BUILD)/unit tests/chain/tb_chain.sv $(RTL) $(SIM) \
 		> $(BUILD)/unit.build.log 2>&1 || (tail -40 $(BUILD)/unit.build.log; exit 1)
@@ -48,6 +49,7 @@ stress: $(BUILD)/unit/Vtb_chain
 
 # Every flop and SRAM word starts from a random value, as in silicon
 $(BUILD)/random/Vtb_chain: $(RTL) $(SIM) tests/chain/tb_chain.sv
+	mkdir -p $(BUILD)
 	verilator --binary --timing --assert -j $(THREADS) --threads 1 -Wno-fatal --x-assign unique \
 		--x-initial unique --top-module tb_chain -Mdir $(BUILD)/random tests/chain/tb_chain.sv $(RTL) $(SIM) \
 		> $(BUILD)/random.build.log 2>&1 || (tail -40 $(BUILD)/random.build.log; exit 1)
@@ -60,6 +62,7 @@ random: $(BUILD)/random/Vtb_chain
 	@echo "random initial values: 5 seeds pass"
 
 $(BUILD)/divider/Vtb_divider: rtl/csm_divider.sv tests/chain/tb_divider.sv
+	mkdir -p $(BUILD)
 	verilator --binary --timing --assert -j $(THREADS) --threads 1 -Wno-fatal \
 		--top-module tb_divider -Mdir $(BUILD)/divider tests/chain/tb_divider.sv rtl/csm_divider.sv \
 		> $(BUILD)/divider.build.log 2>&1 || (tail -40 $(BUILD)/divider.build.log; exit 1)

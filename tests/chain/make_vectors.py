@@ -12,6 +12,8 @@ import argparse
 import sys
 from pathlib import Path
 
+import numpy as np
+
 ROOT = Path(__file__).resolve().parent.parent.parent
 sys.path.insert(0, str(ROOT / "model"))
 
@@ -41,6 +43,33 @@ def scenario():
         estimates.append(model.InputEstimate(number, tag, bins))
         configs.append((number, model.Config(control=control(iterations), threshold=threshold)))
     return model.Scenario("chain", [model.Phase({0: estimates}, configs=configs)])
+
+
+def shifted(weights, taps, step):
+    """Weights of the given candidate taps moved `step` taps later, 0 where none is left."""
+    moved = weights.copy()
+    for tap in taps:
+        source = tap - step
+        moved[tap] = weights[source] if 0 <= source < model.WINDOW_TAPS else 0
+    return moved
+
+
+def weight_delay_differences():
+    """Output bins that change when the weights of one half come a tap early or late.
+
+    At two lanes the weight of tap c >= 64 is applied in the first read
+    cycle of its butterfly and that of c < 64 in the second, so each half
+    has its own delay. A delay one cycle off applies a neighbouring tap's
+    weight, and the vectors must show that for either half and direction.
+    """
+    differences = []
+    for number, result in enumerate(model.simulate(scenario()).outputs[0]):
+        for half, taps in (("c < 64", range(model.PRE_TAPS)), ("c >= 64", range(model.PRE_TAPS, model.WINDOW_TAPS))):
+            for step in (-1, 1):
+                bins = model.fft_weighted(result.taps, shifted(result.weights, taps, step))
+                changed = int(np.count_nonzero(np.any(bins != result.bins, axis=1)))
+                differences.append((number, half, step, changed))
+    return differences
 
 
 def files():
@@ -79,6 +108,12 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("--check", action="store_true", help="compare with the committed files, write nothing")
     arguments = parser.parse_args()
+
+    blind = [case for case in weight_delay_differences() if case[3] == 0]
+    for number, half, step, _ in blind:
+        print(f"estimate {number}: weights of {half} moved by {step} tap leave the output unchanged")
+    if blind:
+        return 1
 
     written = files()
     if arguments.check:

@@ -240,6 +240,191 @@ module tb_chain;
     last_state <= dut.u_ctrl.state;
   end
 
+  // Operand pairing. A transform pass reads the four operands of a
+  // butterfly in one cycle at four lanes, and at two lanes operands 0 and 1
+  // in one read cycle and 2 and 3 in the next. The monitor works on the
+  // macro pins alone: a read's position follows from its bank and address,
+  // and operand q of a butterfly is the position whose digit d, the digit
+  // that the stage varies, equals q. Reads of one set with no gap longer
+  // than PAIR_GAP form a segment, and a segment that reads as many cycles
+  // as a pass is held to the pairing. Egress reads tones in natural order,
+  // which is a pass on digit 0, so every estimate has eleven such segments.
+  localparam int LANE_COUNT = csm_pkg::LANES;
+  localparam int PASS_READS = 1024 / LANE_COUNT;
+  localparam int PAIR_GAP = 64;
+
+  typedef struct {
+    longint     cycle;
+    int         count;
+    logic [9:0] position [4];
+  } read_cycle_t;
+
+  // Pins of every SRAM collar and its macro
+  logic [7:0]        macro_read;
+  logic [7:0][7:0]   macro_address;
+  logic [7:0][31:0]  collar_wdata;
+  logic [7:0][7:0]   collar_address;
+  logic [7:0]        collar_we;
+  logic [7:0]        collar_ce;
+  logic [7:0][31:0]  collar_rdata;
+
+  for (genvar i = 0; i < 8; i++) begin : g_pins
+    assign macro_read[i] = !dut.g_sram[i].u_sram.bist_select && dut.g_sram[i].u_sram.u_macro.ce_in
+                           && !dut.g_sram[i].u_sram.u_macro.we_in;
+    assign macro_address[i] = dut.g_sram[i].u_sram.u_macro.addr_in;
+    assign collar_wdata[i] = dut.g_sram[i].u_sram.wdata;
+    assign collar_address[i] = dut.g_sram[i].u_sram.addr;
+    assign collar_we[i] = dut.g_sram[i].u_sram.we;
+    assign collar_ce[i] = dut.g_sram[i].u_sram.ce;
+    assign collar_rdata[i] = dut.g_sram[i].u_sram.rdata;
+  end
+
+  read_cycle_t segment [$];
+  int          segment_set = -1;
+  longint      segment_last = 0;
+  int          passes_checked = 0;
+  string       pass_digits = "";
+
+  function automatic logic [9:0] position_of(int bank, logic [7:0] address);
+    logic [1:0] low;
+    low = 2'(bank) - (address[1:0] + address[3:2] + address[5:4] + address[7:6]);
+    return {address, low};
+  endfunction
+
+  function automatic int digit_of(logic [9:0] position, int d);
+    return int'(position[2 * d +: 2]);
+  endfunction
+
+  // Digit in which two positions differ, -1 unless exactly one differs
+  function automatic int differing_digit(logic [9:0] a, logic [9:0] b);
+    int found;
+    found = -1;
+    for (int d = 0; d < 5; d++) begin
+      if (digit_of(a, d) != digit_of(b, d)) begin
+        if (found >= 0) begin
+          return -1;
+        end
+        found = d;
+      end
+    end
+    return found;
+  endfunction
+
+  // Group of a position on digit d: the position with digit d cleared
+  function automatic logic [9:0] group_of(logic [9:0] position, int d);
+    logic [9:0] group;
+    group = position;
+    group[2 * d +: 2] = 2'd0;
+    return group;
+  endfunction
+
+  function automatic void check_segment();
+    int d;
+    int halves;
+    bit seen [1024];
+    logic [9:0] open_group;
+    logic [9:0] group;
+    int operands [4];
+    int groups;
+
+    if (segment.size() < PASS_READS) begin
+      segment.delete();
+      return;
+    end
+    d = segment[0].count >= 2 ? differing_digit(segment[0].position[0], segment[0].position[1]) : -1;
+    if (d < 0) begin
+      error($sformatf("pairing: pass of %0d read cycles from cycle %0d opens with positions %0d and %0d",
+                      segment.size(), segment[0].cycle, segment[0].position[0], segment[0].position[1]));
+      segment.delete();
+      return;
+    end
+    groups = 0;
+    halves = 0;
+    open_group = '0;
+    foreach (seen[i]) seen[i] = 1'b0;
+    foreach (segment[k]) begin
+      if (segment[k].count != LANE_COUNT) begin
+        error($sformatf("pairing: %0d reads of one set at cycle %0d, %0d lanes", segment[k].count,
+                        segment[k].cycle, LANE_COUNT));
+        break;
+      end
+      group = group_of(segment[k].position[0], d);
+      foreach (operands[q]) operands[q] = 0;
+      for (int i = 0; i < LANE_COUNT; i++) begin
+        if (group_of(segment[k].position[i], d) != group) begin
+          error($sformatf("pairing: cycle %0d reads positions %0d and %0d of different butterflies (digit %0d)",
+                          segment[k].cycle, segment[k].position[0], segment[k].position[i], d));
+          break;
+        end
+        operands[digit_of(segment[k].position[i], d)]++;
+      end
+      if (LANE_COUNT == 4) begin
+        if (operands[0] != 1 || operands[1] != 1 || operands[2] != 1 || operands[3] != 1) begin
+          error($sformatf("pairing: cycle %0d does not read all four operands of butterfly group %0d",
+                          segment[k].cycle, group));
+          break;
+        end
+        groups++;
+      end else if (halves == 0) begin
+        if (operands[0] != 1 || operands[1] != 1) begin
+          error($sformatf("pairing: cycle %0d reads operands %0d%0d%0d%0d of group %0d first, not 0 and 1",
+                          segment[k].cycle, operands[0], operands[1], operands[2], operands[3], group));
+          break;
+        end
+        open_group = group;
+        halves = 1;
+      end else begin
+        if (operands[2] != 1 || operands[3] != 1 || group != open_group) begin
+          error($sformatf("pairing: read cycle %0d after operands 0 and 1 of group %0d reads group %0d operands %0d%0d%0d%0d, not 2 and 3",
+                          segment[k].cycle, open_group, group, operands[0], operands[1], operands[2], operands[3]));
+          break;
+        end
+        halves = 0;
+        groups++;
+      end
+      if ((LANE_COUNT == 4 || halves == 0) && seen[group]) begin
+        error($sformatf("pairing: group %0d read twice in the pass ending at cycle %0d", group,
+                        segment[segment.size() - 1].cycle));
+        break;
+      end
+      seen[group] = 1'b1;
+    end
+    if (groups != 256) begin
+      error($sformatf("pairing: pass from cycle %0d read %0d whole butterflies, not 256", segment[0].cycle, groups));
+    end
+    passes_checked++;
+    pass_digits = {pass_digits, $sformatf("%0d", d)};
+    segment.delete();
+  endfunction
+
+  always @(negedge clk) begin
+    read_cycle_t reads [2];
+    reads[0].count = 0;
+    reads[1].count = 0;
+    if (rst_n) begin
+      for (int i = 0; i < 8; i++) begin
+        if (macro_read[i]) begin
+          if (reads[i / 4].count < 4) begin
+            reads[i / 4].position[reads[i / 4].count] = position_of(i % 4, macro_address[i]);
+          end
+          reads[i / 4].count++;
+        end
+      end
+    end
+    for (int s = 0; s < 2; s++) begin
+      if (reads[s].count == 0) begin
+        continue;
+      end
+      if (segment_set != s || cycle > segment_last + PAIR_GAP) begin
+        check_segment();
+        segment_set = s;
+      end
+      reads[s].cycle = cycle;
+      segment.push_back(reads[s]);
+      segment_last = cycle;
+    end
+  end
+
   // Sample the handshakes in mid-cycle, where every pin is settled
   always @(negedge clk) begin
     in_fire = rst_n && in_valid && in_ready;
@@ -413,6 +598,14 @@ module tb_chain;
       error("busy after the last estimate");
     end
 
+    // Ten transform passes and the egress of each estimate
+    check_segment();
+    if (passes_checked != 11 * ESTIMATES) begin
+      error($sformatf("pairing: %0d passes checked, expected %0d (digits %s)", passes_checked, 11 * ESTIMATES,
+                      pass_digits));
+    end
+    $display("pairing: %0d passes at %0d lanes, digits %s", passes_checked, LANE_COUNT, pass_digits);
+
     // Memory BIST on the idle partition, then with bit 7 of SRAM 5 stuck at 0
     run_bist(8'h00);
     force dut.g_sram[5].u_sram.u_macro.rd_out[7] = 1'b0;
@@ -424,9 +617,9 @@ module tb_chain;
     repeat (3) @(posedge clk);
     #0.2;
     for (int i = 0; i < 8; i++) begin
-      automatic logic [31:0] bypass = dut.sram_wdata[i % 4] ^ {dut.sram_addr[i], dut.sram_we[i], dut.sram_ce[i], 22'd0};
-      if (dut.sram_rdata[i] !== bypass) begin
-        error($sformatf("test mode: SRAM %0d read data %h, bypass word %h", i, dut.sram_rdata[i], bypass));
+      automatic logic [31:0] bypass = collar_wdata[i] ^ {collar_address[i], collar_we[i], collar_ce[i], 22'd0};
+      if (collar_rdata[i] !== bypass) begin
+        error($sformatf("test mode: SRAM %0d read data %h, bypass word %h", i, collar_rdata[i], bypass));
       end
     end
     test_mode = 1'b0;
