@@ -42,8 +42,16 @@ Levels and units
 SRAMs, clock gates, synchronizers and lockup latches are used only through
 the wrappers ``csm_sram_256x32``, ``csm_sram_256x256``, ``csm_clock_gate``
 (ICG cell), ``csm_sync`` (two flops) and ``csm_lockup`` (DLL latch cell).
-Sizes and codes are in the package ``csm_pkg``. ``LANES`` is 4: one radix-4
-butterfly, four samples, is read and written per cycle.
+Sizes and codes are in the package ``csm_pkg``. ``LANES`` is the number of
+samples that the partition's datapath moves per cycle, 4 or 2. At four
+lanes one radix-4 butterfly, four samples, is read and written per cycle,
+and at two lanes a butterfly takes two cycles (see Datapath at two lanes).
+``LANES`` takes the value of the define ``CSM_LANES``, 4 when it is not
+defined, so either width builds from the same files. The flow passes it
+from the make variable of the same name (``make chain-synth CSM_LANES=2``)
+and the simulators take ``+define+CSM_LANES=2`` or ``-DCSM_LANES=2``.
+Elaborating ``csm_chain`` with any other value stops with an error. The top
+has no width of its own.
 
 Clocks, resets and modes
 ------------------------
@@ -213,6 +221,174 @@ parity set ``P``, which alternates from one estimate to the next, so that
 the output of one estimate (from ``P``) overlaps the ingest of the next
 (into the other set).
 
+Datapath at two lanes
+---------------------
+
+At two lanes a butterfly takes two cycles. Its operands are read in pairs,
+operands 0 and 1 in the first cycle and 2 and 3 in the second, and its
+outputs are written in the same pairs, so a pass of 256 butterflies takes
+512 cycles. Butterfly ``b`` of a pass is issued in cycles ``2b`` and
+``2b + 1`` of that pass. Because the four operands of every butterfly lie
+in four different banks, each cycle reads two banks of one set and writes
+two banks of the other.
+
+The pairing follows from the extension. Butterfly ``b`` of the first
+inverse stage reads bins ``b``, ``256 + b``, ``512 + b`` and ``768 + b``.
+Operand 0 is a null for ``b`` up to 2, operand 1 for ``b`` from 245,
+operand 2 for ``b`` up to 11 and operand 3 for ``b`` from 254. With the
+pairs (0, 1) and (2, 3) no cycle carries two nulls, so one extension unit
+serves both cycles. Any other pairing needs two extended values in one
+cycle. With (0, 2) and (1, 3), for example, butterfly 1 needs bins 1 and
+513 together, and butterfly 255 bins 511 and 1023.
+
+The units change as follows. Everything else, the divider, the noise sum,
+the controller's pass order and the exchange's commands, is the same at
+both widths.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 38 44
+
+   * - unit
+     - four lanes
+     - two lanes
+   * - ``csm_agu``, ``csm_bank_xbar``
+     - four addresses a request, four banks of one set
+     - the two addresses of the request's pair, two banks of one set
+   * - ``csm_extend``
+     - unit A for operands 0 and 1, unit B for 2 and 3; one DC token
+       before the first stage forms P on A and M on B
+     - one unit, selecting one of the four edge pairs; two DC tokens
+       before the first stage form P, then M, and the DC value
+   * - ``csm_fft`` operands
+     - four words a cycle from the read register
+     - the first pair is held for one cycle; the butterfly adders take it
+       with the second pair from the read register
+   * - ``csm_fft`` multipliers
+     - three complex multipliers, one for each of outputs 1 to 3
+     - two, A and B, over two cycles: A takes output 1 in the first
+       multiplier cycle and output 3 in the second, B takes output 2 in
+       the first
+   * - ``csm_fft`` writes
+     - outputs 0 to 3 in one cycle
+     - outputs 0 (no twiddle) and 1 (from A) in the first write cycle,
+       then 2 (from B, held one cycle) and 3 (from A)
+   * - ``csm_ingest``
+     - one beat a cycle, written as four words
+     - one beat every two cycles, written as bins ``4n`` and ``4n + 1``,
+       then ``4n + 2`` and ``4n + 3``; ``in_ready`` is low in the cycle
+       after each beat
+   * - ``csm_egress``
+     - four tones a read, two reads an output beat
+     - two tones a read, four reads an output beat
+   * - ``csm_window``
+     - scans four taps a cycle; one weight a cycle
+     - scans two taps a cycle; one weight every two cycles
+   * - ``csm_exchange``
+     - an ACCUMULATE beat loaded by two reads of four banks
+     - an ACCUMULATE beat loaded by four reads of two banks
+
+One butterfly moves through the pipeline as follows, in cycles after the
+issue of its first read. At two lanes the register of the butterfly
+outputs ``y`` loads only for a whole butterfly and holds for both
+multiplier cycles. The twiddles of outputs 1 and 3 come from one table in consecutive
+cycles, that of output 2 from a second table, and the third table of four
+lanes is not built.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - four lanes
+     - two lanes
+   * - read request (``csm_bank_xbar`` input)
+     - 0
+     - 0 and 1
+   * - read register and extended tones
+     - 3
+     - 3 and 4
+   * - operands at the butterfly adders
+     - 3
+     - 4, the first pair from its hold register
+   * - ``t`` registered
+     - 4
+     - 5
+   * - ``y`` registered, twiddles registered
+     - 5
+     - 6, held for 7
+   * - partial products registered
+     - 6
+     - 7 and 8
+   * - product sums registered
+     - 7
+     - 8 and 9
+   * - rounded outputs, write request
+     - 8
+     - 9 and 10
+   * - SRAM write edge
+     - end of 9
+     - end of 10 and 11
+
+**Power pass.** Group ``g`` of the candidate taps is read as butterfly
+``g - 16`` of a last forward stage, at two lanes in its two halves. The
+taps pass the adders, and A squares taps 1 and 0 in the first multiplier
+cycle and taps 3 and 2 in the second. Each result word holds two powers,
+the even tap in its low half, and goes in its write cycle to bank
+``2*g[0] + h`` (``h`` the write cycle, 0 or 1) at address
+``{g[5:2], g[1]}`` of set ``P``. This is the layout that four lanes write
+in one cycle, so the exchange reads the same words at both widths. The
+pass takes 128 cycles at two lanes and 64 at four.
+
+**Noise taps.** Every twiddle of the last inverse stage is ``W(0)``. At
+four lanes the multiplier of output 3 squares the butterfly's noise tap
+(output 1 or 2) and output 3 bypasses it. At two lanes B is free in the
+second multiplier cycle and squares the noise tap there, and output 3
+goes through A.
+
+**Banks.** Every single-port bank sees at most one access a cycle at
+either width, because the read and the write of one cycle are never in
+the same set and the words of one request are in different banks of its
+set:
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - reads
+     - writes
+   * - ingest, beside the previous estimate's output
+     - ``P`` of the previous estimate (egress)
+     - the other set (ingest)
+   * - IFFT pass ``s``
+     - ``P`` for even ``s``, the other set for odd ``s``
+     - the set not read
+   * - power pass
+     - the other set
+     - ``P``
+   * - exchange (ACCUMULATE loads)
+     - ``P``
+     - none
+   * - FFT pass ``s``
+     - the other set for even ``s``, ``P`` for odd ``s``
+     - the set not read
+   * - output
+     - ``P``
+     - the other set (next ingest)
+   * - BIST
+     - all eight SRAMs, one March operation a cycle each, through the
+       collars
+     - (same access)
+
+Passes are separated by a drain of the pipeline, so the reads of one pass
+never meet the writes of the one before. The butterfly pipeline, the
+exchange's loads and the output share the read port by schedule, as do
+the pipeline and the ingest on the write port. While BIST runs, the
+partition is idle (see Memory BIST) and the collars take the sequencer's
+inputs. An assertion in ``csm_bank_xbar`` checks, at either width, that no
+bank is requested by the read and the write of one cycle and that no
+functional chip enable is raised while the BIST multiplexers select the
+sequencer.
+
 Noise floor and tap powers
 --------------------------
 
@@ -322,6 +498,38 @@ command taken as soon as it is offered, and a second command from the same
 chain right behind it sees 7. The partitions send at most one command every
 two cycles.
 
+**Partition side.** ``csm_exchange`` commits a command in cycle ``c``
+and drives it on ``xp_*`` from ``c + 1``. A READ is driven at once, so its
+answer is written into the partition's answer register at the end of
+cycle ``c + 6`` and seen from ``c + 7``, 7 cycles after the commit. An
+ACCUMULATE first loads its beat from set ``P``: two reads of four banks at
+four lanes, driven from ``c + 6``, and four reads of two banks at two
+lanes (address ``{beat, j[1]}``, banks ``2*j[0]`` and ``2*j[0] + 1`` for
+read ``j``, holding taps ``4j`` to ``4j + 3`` of the beat), driven from
+``c + 8``. The next command commits in the cycle after ``xp_*`` is taken,
+so without contention an ACCUMULATE beat goes every 7 cycles at four lanes
+and every 9 at two lanes, about 112 and 144 cycles for the 16 beats.
+
+Answers go from the answer register into one buffer entry, from which the
+window unit takes a group of ``LANES`` taps a cycle for an iteration, or a
+tap for the weights (one each cycle at four lanes, one every second cycle
+at two). A command commits only while fewer than two answers are owed or
+held, or, as a third, in a cycle in which the entry is being taken and
+will be empty within a set number of cycles, its last tap taken at
+``c + 3`` (four lanes) or ``c + 6`` (two lanes) at the latest. The held
+answer then moves into the entry at the end of that cycle, at the latest
+at the edge where the third answer, a READ, is written. At four lanes
+that leaves three cycles to spare. At two lanes an entry of an iteration
+lasts 8 cycles, so a third command may commit from its second group on
+(7 cycles left), and a weights entry from its thirteenth tap on (taps at
+``c``, ``c + 2``, ``c + 4`` and ``c + 6``). Doubling the four-lane rule to
+8 cycles would put the last tap at ``c + 7`` and overwrite the answer
+register at the end of ``c + 6``. The two-lane rule holds only because a
+READ answer takes 7 cycles, with no cycle to spare, and the assertion
+``answer_room`` in ``csm_exchange`` checks it. ACCUMULATE answers come at
+least 5 cycles (four lanes) or 7 cycles (two lanes) later than a READ's,
+because of the load.
+
 The read-to-write distance is 3 cycles, below the 4 SRAMs of the
 interleave, so one beat per cycle causes no bank conflict. A solo READ that
 would meet a write on its SRAM, or that reads an address with a write in
@@ -333,7 +541,8 @@ Window and weights
 
 Iteration 1 runs on the ACCUMULATE answers and iterations 2 and 3 on
 profiles read again with READ, one per configured iteration (1 to 3). Each
-takes the combined profile ``P[t]``, 4 taps a cycle, and the floor
+takes the combined profile ``P[t]``, ``LANES`` taps a cycle (a profile beat
+in 4 cycles at four lanes, in 8 at two), and the floor
 ``N_(i-1)``, with ``N_0`` the common floor of the answers:
 
 ::
@@ -353,28 +562,81 @@ the weight of tap ``t`` is
 
 a 15-bit fraction below 1, limited to 32,767 (a floor of 0 would
 otherwise give exactly 1). The first forward pass reads the profile again
-with READ, one tap a cycle, and visits its butterflies in the order
-``b = (c + 192) mod 256`` for cycle ``c``, so that cycle ``c`` holds exactly
-candidate tap ``t = c``: operand 3 for ``c`` below 64, operand 0 after. That
-operand becomes ``(h*q[t] + 16384) >> 15`` per component and the other
-three become 0, which is the windowing. ``N_I`` goes out with the estimate
-as its noise floor.
+with READ, one tap for each butterfly, and visits its butterflies in the
+order ``b = (c + 192) mod 256`` for slot ``c``, so that slot ``c`` holds
+exactly candidate tap ``t = c``: operand 3 for ``c`` below 64, operand 0
+after. That operand becomes ``(h*q[t] + 16384) >> 15`` per component and
+the other three become 0, which is the windowing. ``N_I`` goes out with
+the estimate as its noise floor.
+
+The weights are timed from the tap register of ``csm_window``, which takes
+tap ``c`` in cycle ``w``. The divider gives ``q[c]`` in cycle ``w + 8`` at
+both widths, and it must meet the tap's word in the weight operand
+register, also in cycle ``w + 8``. The weighted tap enters the butterfly
+adders at ``w + 10``, alone on its operand with the other three at 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cycle
+     - four lanes, slot ``c`` in one cycle
+     - two lanes, slot ``c`` in two cycles
+   * - ``w``
+     - tap register
+     - tap register
+   * - ``w + 3``
+     -
+     - issue of the first read (operands 0 and 1)
+   * - ``w + 4``
+     - issue of the read
+     - issue of the second read (operands 2 and 3)
+   * - ``w + 6``
+     -
+     - read register: operand 0, the tap for ``c`` from 64
+   * - ``w + 7``
+     - read register: operand 0 or 3
+     - read register: operand 3, the tap for ``c`` below 64
+   * - ``w + 8``
+     - weight operand register, ``q[c]``
+     - weight operand register, ``q[c]``
+   * - ``w + 10``
+     - weighted tap at the adders
+     - weighted tap at the adders
+
+At two lanes the tap for ``c`` from 64 arrives in the first read cycle
+and that for ``c`` below 64 in the second, so the delay from the read
+register to the weight operand register differs by one cycle between
+them. ``csm_window`` holds the first read cycle's operand 0 in a register
+for one cycle and loads the weight operand register from that register
+for ``c`` from 64, and straight from the read register's operand 3 for
+``c`` below 64. The issue therefore follows the tap register by 3 cycles
+at two lanes and by 4 at four lanes. The window takes a tap in every
+second cycle at two lanes (one each cycle at four), so the butterflies of
+the windowed pass follow one another without a gap once the READ answers
+keep up.
 
 Output
 ------
 
 The FFT leaves tone ``k`` at position ``k`` of set ``P``. ``csm_egress``
-reads four tones a cycle in natural order and sends 128 beats of eight
+reads ``LANES`` tones a cycle in natural order and sends 128 beats of eight
 tones, ``det``/``out`` beat ``b`` holding tones ``8b`` to ``8b + 7``, tone
-``8b + q`` in bits ``32q + 31`` to ``32q``. ``csm_merge`` sends whole
-estimates one after another, round robin from the chain after the one it
-sent last, with the chain number, tag and noise floor.
+``8b + q`` in bits ``32q + 31`` to ``32q``. A partition therefore offers a
+beat every two cycles at four lanes and every four at two lanes, and an
+estimate leaves in 256 or 512 cycles. ``csm_merge`` sends whole estimates
+one after another, round robin from the chain after the one it sent last,
+with the chain number, tag and noise floor. It can move a beat every two
+cycles, so the partition sets the pace.
 
 Schedule
 --------
 
-One estimate at 4 lanes, with all four chains in step (cycles, from the
-first synthesis's pipeline depths; the workload run measures the total):
+The requirement is 4,400 cycles an estimate at four lanes, scaling with
+the lanes, so 8,800 at two lanes. The table gives one estimate with all
+four chains in step and three window iterations, in cycles. The four-lane
+column is read from a run of the partition unit test (tests/chain, with
+``+phases``), the two-lane column is derived from the pipeline depths
+above. The workload run of the bench measures the total.
 
 .. list-table::
    :header-rows: 1
@@ -382,41 +644,94 @@ first synthesis's pipeline depths; the workload run measures the total):
    * - step
      - reads
      - writes
-     - cycles
-   * - ingest, overlapped with the previous output
+     - four lanes
+     - two lanes
+   * - ingest, beside the previous output
      - port
      - ``P``
      - 256
-   * - IFFT, 5 passes of 256 butterflies and the pipeline drain
+     - 512
+   * - IFFT, the DC tokens, 5 passes and their drains
      - ``P``/other
      - other/``P``
-     - 1,340
-   * - tap powers and ACCUMULATE, 16 beats
+     - 1,331
+     - 2,630
+   * - power pass and its drain
      - other
+     - ``P``
+     - 74
+     - 140
+   * - ACCUMULATE, 16 beats, with iteration 1
+     - ``P``
      - top
-     - 80
+     - 140
+     - 170
    * - iterations 2 and 3, 16 READ beats each
      - top
      - none
-     - 150
+     - 180
+     - 310
    * - FFT, 5 passes, weights on pass 1
      - other/``P``
      - ``P``/other
-     - 1,340
-   * - output, overlapped with the next ingest
+     - 1,345
+     - 2,640
+   * - output, beside the next ingest
      - ``P``
      - port
-     - 256
+     - 260
+     - 515
    * - wait for the merge (last chain of a round)
      -
      -
      - 768
+     - 1,536
 
-That is about 3,170 cycles of work and 3,940 with the wait at the merge,
-against the requirement's 4,400 at four lanes. Because the merge sends
-whole estimates one after another, the chain sent last in a round frees its
-output set 768 cycles after the first, and the exchange barrier then holds
-all four chains to that pace.
+A pass is 256 butterflies (512 cycles at two lanes) and a drain of 10
+cycles (11 at two lanes) until its last write has reached the SRAMs, and
+the IFFT starts with one DC token at four lanes and two at two lanes. The
+windowed pass is paced by the weights, one tap a butterfly. The ingest and
+the output overlap, because the controller arms the input for the next
+estimate, into the other set, when the output of the current one starts.
+
+Without the merge's wait a chain spends about 3,330 cycles on an estimate
+at four lanes and 6,400 at two lanes, as in the unit test, which has no
+merge. Because the merge sends whole estimates one after another, the
+chain sent last in a round frees its output set three outputs after the
+first, 768 cycles later at four lanes and 1,536 at two. That chain then
+starts its next IFFT last and reaches the next barrier last, and the
+barrier holds the other three to its pace. An estimate therefore takes
+about 4,100 cycles at four lanes against 4,400, and about 7,940 at two
+lanes against 8,800. The order within a round stays fixed, since the
+merge restarts from the chain after the one it sent last, so chain 3 is
+the last of every round while all four are in step.
+
+**Start-up after a reset.** The partitions leave reset three cycles after
+``rst_n`` rises at the top, the inputs open once the configuration is back
+from ``hclk``, and the first estimate goes to set A. With every input at
+full rate, a chain's first output beat leaves about 3,330 cycles (four
+lanes) or 6,400 cycles (two lanes) after its first input beat, and the
+last chain of the round sends its last beat about 4,360 or 8,450 cycles
+after that first input beat.
+
+**Barrier timeout.** The timeout counts only cycles in which every
+missing participant has no estimate in hand. Every wait that the schedule
+makes is spent busy: a chain in step reaches a barrier up to 1,536 cycles
+(768 at four lanes) after the first, while it computes its IFFT, and a
+chain waiting for the merge is busy too. The default of 1,024 cycles is
+below the two-lane wait, so at two lanes it is safe only because of that
+rule. What the counter does see is a front end that starts an estimate
+late. A chain presents ACCUMULATE beat 0 about 3,290 cycles (1,670 at four
+lanes) after its first input beat, so a front end may begin an estimate up
+to about 3,290 + 1,024 cycles after the others' first beats without being
+timed out, and a silent chain costs every estimate 1,024 cycles.
+
+**Memory BIST drain.** A BIST request waits until every enabled chain has
+sent the newest estimate begun. The longest case is a chain that has just
+taken the first beat of that estimate and is last in the merge. It needs
+the whole estimate and the merge's wait, about 8,450 cycles at two lanes
+(4,360 at four lanes), before the drain ends. The March then takes 2,560
+cycles and the partitions' sequencers finish 3 cycles later.
 
 Configuration
 -------------
@@ -529,6 +844,22 @@ partition chain's latch feeds one rising-edge flop that drives the
 ``scan_out`` port, because a latch that opens at the falling edge leaves no
 room for the 4 ns output budget in shift. That flop counts in the chain's
 length. Clock gates take ``scan_en`` on the ICG's SE pin.
+
+The chain counts follow from the flop counts of the synthesized netlists.
+At four lanes a partition holds about 5,460 flops, 910 in each chain, and
+the top's own six chains about 911 to 950. At two lanes a partition loses
+about 300 to 450 flops (the third multiplier's registers, the second
+extension unit, half of the read register and of the window's scan
+stages), leaving about 842 a chain, 11% below the top's own chains and
+outside the 5%. The top therefore puts some of its own flops into the
+partition chains. Each of the 24 partition chains is followed at the top
+by a segment of top flops ahead of its ``scan_out`` port, the first of
+them the rising-edge flop above, so that all 30 chains at the top's ports
+hold about ``(4*F_p + F_t) / 30`` flops, with ``F_p`` the flops of a
+partition and ``F_t`` the top's own. With the estimate above that is about
+862 flops a chain and segments of about 20 flops. At four lanes each
+segment is the one flop. The figures are set again from the two-lane
+netlists.
 
 Every SRAM sits in its wrapper behind a BIST mux on all inputs. In test
 mode the wrapper holds ``ce_in`` low and drives the read data from an XOR
