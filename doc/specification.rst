@@ -309,13 +309,17 @@ lanes is not built.
      - 3 and 4
    * - operands at the butterfly adders
      - 3
-     - 4, the first pair from its hold register
+     - 4, the first pair from its hold register, which loads at 3 after
+       the operand selection (extended tone or read word)
    * - ``t`` registered
      - 4
      - 5
-   * - ``y`` registered, twiddles registered
+   * - ``y`` registered
      - 5
      - 6, held for 7
+   * - twiddles registered
+     - 5
+     - 6 (outputs 1 and 2), 7 (output 3)
    * - partial products registered
      - 6
      - 7 and 8
@@ -499,36 +503,40 @@ chain right behind it sees 7. The partitions send at most one command every
 two cycles.
 
 **Partition side.** ``csm_exchange`` commits a command in cycle ``c``
-and drives it on ``xp_*`` from ``c + 1``. A READ is driven at once, so its
-answer is written into the partition's answer register at the end of
-cycle ``c + 6`` and seen from ``c + 7``, 7 cycles after the commit. An
+and drives it on ``xp_*`` from ``c + 1``. A barrier's SRAM read is
+prepared from the ``xp`` pins and a solo READ's from the command register,
+a cycle later, so a READ answer takes 7 cycles from the ``xp`` register,
+one more than the 6 of the table. It is written into the partition's
+answer register at the end of cycle ``c + 7`` and seen from ``c + 8``. An
 ACCUMULATE first loads its beat from set ``P``: two reads of four banks at
 four lanes, driven from ``c + 6``, and four reads of two banks at two
 lanes (address ``{beat, j[1]}``, banks ``2*j[0]`` and ``2*j[0] + 1`` for
 read ``j``, holding taps ``4j`` to ``4j + 3`` of the beat), driven from
-``c + 8``. The next command commits in the cycle after ``xp_*`` is taken,
-so without contention an ACCUMULATE beat goes every 7 cycles at four lanes
-and every 9 at two lanes, about 112 and 144 cycles for the 16 beats.
+``c + 8``. Its answer comes 6 cycles later, so at least 4 cycles (four
+lanes) or 6 cycles (two lanes) after a READ committed in the same cycle.
+The next command commits in the cycle after ``xp_*`` is taken, so without
+contention an ACCUMULATE beat goes every 7 cycles at four lanes and every
+9 at two lanes, about 112 and 144 cycles for the 16 beats.
 
 Answers go from the answer register into one buffer entry, from which the
 window unit takes a group of ``LANES`` taps a cycle for an iteration, or a
 tap for the weights (one each cycle at four lanes, one every second cycle
-at two). A command commits only while fewer than two answers are owed or
-held, or, as a third, in a cycle in which the entry is being taken and
-will be empty within a set number of cycles, its last tap taken at
-``c + 3`` (four lanes) or ``c + 6`` (two lanes) at the latest. The held
-answer then moves into the entry at the end of that cycle, at the latest
-at the edge where the third answer, a READ, is written. At four lanes
-that leaves three cycles to spare. At two lanes an entry of an iteration
-lasts 8 cycles, so a third command may commit from its second group on
-(7 cycles left), and a weights entry from its thirteenth tap on (taps at
-``c``, ``c + 2``, ``c + 4`` and ``c + 6``). Doubling the four-lane rule to
-8 cycles would put the last tap at ``c + 7`` and overwrite the answer
-register at the end of ``c + 6``. The two-lane rule holds only because a
-READ answer takes 7 cycles, with no cycle to spare, and the assertion
-``answer_room`` in ``csm_exchange`` checks it. ACCUMULATE answers come at
-least 5 cycles (four lanes) or 7 cycles (two lanes) later than a READ's,
-because of the load.
+at two). A command commits while fewer than two answers are owed or held.
+A third may commit in a cycle in which the entry is being taken and will
+be empty within four cycles at four lanes (its last tap taken at ``c + 3``
+at the latest) or within eight at two lanes (at ``c + 7``). The held
+answer then moves into the entry at the latest at the end of that cycle.
+At two lanes an iteration's entry lasts exactly 8 cycles, so a third
+command may commit in any cycle in which such an entry is taken, and a
+weights entry from its thirteenth tap on (taps at ``c``, ``c + 2``,
+``c + 4`` and ``c + 6``). At four lanes the held answer has moved four
+cycles before the third answer is written. At two lanes it moves at the
+same edge, the end of ``c + 7``, so the rule holds only because a READ
+answer takes 7 cycles and not a barrier's 6, a margin of one cycle. If
+solo READs were ever prepared from the pins, the rule would have to come
+down to seven cycles. The assertion ``answer_room`` in ``csm_exchange``
+checks that no answer arrives while the answer register is full and
+staying full.
 
 The read-to-write distance is 3 cycles, below the 4 SRAMs of the
 interleave, so one beat per cycle causes no bank conflict. A solo READ that
@@ -655,7 +663,7 @@ above. The workload run of the bench measures the total.
      - ``P``/other
      - other/``P``
      - 1,331
-     - 2,630
+     - 2,617
    * - power pass and its drain
      - other
      - ``P``
@@ -688,8 +696,10 @@ above. The workload run of the bench measures the total.
      - 1,536
 
 A pass is 256 butterflies (512 cycles at two lanes) and a drain of 10
-cycles (11 at two lanes) until its last write has reached the SRAMs, and
-the IFFT starts with one DC token at four lanes and two at two lanes. The
+cycles (11 at two lanes, whose last write is one cycle later) until its
+last write has reached the SRAMs, and the IFFT starts with one DC token at
+four lanes and two at two lanes, 5 x 266 + 1 = 1,331 and 5 x 523 + 2 =
+2,617 cycles. The
 windowed pass is paced by the weights, one tap a butterfly. The ingest and
 the output overlap, because the controller arms the input for the next
 estimate, into the other set, when the output of the current one starts.
@@ -701,13 +711,18 @@ chain sent last in a round frees its output set three outputs after the
 first, 768 cycles later at four lanes and 1,536 at two. That chain then
 starts its next IFFT last and reaches the next barrier last, and the
 barrier holds the other three to its pace. An estimate therefore takes
-about 4,100 cycles at four lanes against 4,400, and about 7,940 at two
-lanes against 8,800. The order within a round stays fixed, since the
-merge restarts from the chain after the one it sent last, so chain 3 is
-the last of every round while all four are in step.
+about 4,100 cycles at four lanes against 4,400, and about 7,930 at two
+lanes against 8,800. The chains of a round reach the end of their passes
+one cycle apart, in the order in which the engine answers their READs of
+the weights, round robin from the chain after the one it answered alone
+last, and the merge, when idle, takes the first chain with a beat. Which
+chain is last in a round therefore depends on the engine's history. It
+is chain 3 after reset, and moves after any answer given alone (a tag
+error, an exclusion, a masked chain or a READ that waits for a write).
 
-**Start-up after a reset.** The partitions leave reset three cycles after
-``rst_n`` rises at the top, the inputs open once the configuration is back
+**Start-up after a reset.** The partitions leave reset five ``clk`` edges
+after ``rst_n`` rises at the top (the synchronizer's two and the reset
+pipeline's three), the inputs open once the configuration is back
 from ``hclk``, and the first estimate goes to set A. With every input at
 full rate, a chain's first output beat leaves about 3,330 cycles (four
 lanes) or 6,400 cycles (two lanes) after its first input beat, and the
@@ -727,11 +742,16 @@ to about 3,290 + 1,024 cycles after the others' first beats without being
 timed out, and a silent chain costs every estimate 1,024 cycles.
 
 **Memory BIST drain.** A BIST request waits until every enabled chain has
-sent the newest estimate begun. The longest case is a chain that has just
-taken the first beat of that estimate and is last in the merge. It needs
-the whole estimate and the merge's wait, about 8,450 cycles at two lanes
-(4,360 at four lanes), before the drain ends. The March then takes 2,560
-cycles and the partitions' sequencers finish 3 cycles later.
+sent the newest estimate begun. In steady traffic a chain takes the first
+beat of estimate ``N`` when the output of ``N - 1`` starts, while the
+last chain of the round still waits for the merge to send the round of
+``N - 1``. The longest drain is a request in that cycle. It covers the
+rest of that round of outputs, all of ``N`` and the round of outputs of
+``N``, about one estimate period and a round of outputs: 7,930 + 4 x 515,
+about 10,000 cycles at two lanes, and 4,100 + 4 x 258, about 5,150 at four
+lanes. The March then takes 2,560 cycles and the partitions' sequencers
+finish 3 cycles later, about 12,570 cycles from the request to done at
+two lanes.
 
 Configuration
 -------------
