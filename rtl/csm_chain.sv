@@ -3,8 +3,11 @@
 // the one read port of the bank crossbar by schedule, and the butterfly
 // pipeline and the ingest share its write port the same way. Every output pin
 // is driven by a flop. Scan chains are stitched after placement, so scan_in
-// is not read here and scan_out is tied low.
-module csm_chain (
+// is not read here and scan_out is tied low. The datapath moves LANES
+// samples a cycle, four or two.
+module csm_chain
+  import csm_pkg::LANES;
+(
   input  logic         clk,
   input  logic         rst_n,
   input  logic         test_mode,
@@ -61,10 +64,12 @@ module csm_chain (
   output logic [7:0]   bist_fail
 );
 
-  // The butterfly datapath is built for four lanes only
-  if (csm_pkg::LANES != 4) begin : g_lanes_check
-    $error("csm_chain supports csm_pkg::LANES = 4 only");
+  // The datapath is built for four or two lanes
+  if (LANES != 4 && LANES != 2) begin : g_lanes_check
+    $error("csm_chain supports csm_pkg::LANES = 4 or 2, not %0d", LANES);
   end
+
+  localparam int GROUP_BITS = LANES == 4 ? 6 : 7;
 
   // Ingest
   logic                ingest_arm;
@@ -76,7 +81,8 @@ module csm_chain (
   logic                ingest_write_valid;
   logic                ingest_write_set;
   logic [7:0]          ingest_write_beat;
-  logic [3:0][31:0]    ingest_write_data;
+  logic                ingest_write_half;
+  logic [LANES-1:0][31:0] ingest_write_data;
   logic [3:0][31:0]    edge_tone;
   logic [3:0][33:0]    edge_delta;
 
@@ -86,6 +92,7 @@ module csm_chain (
   logic                issue_dc;
   logic [2:0]          issue_stage;
   logic [7:0]          issue_butterfly;
+  logic                issue_half;
   logic                issue_inverse;
   logic                issue_extend;
   logic                issue_window;
@@ -100,20 +107,21 @@ module csm_chain (
 
   // Butterfly pipeline
   logic                pipeline_busy;
-  logic [3:0]          extend_replace;
-  logic [3:0][31:0]    extend_value;
+  logic [LANES-1:0]    extend_replace;
+  logic [LANES-1:0][31:0] extend_value;
   logic                window_lane3;
   logic [31:0]         window_data;
   logic                fft_write_valid;
   logic                fft_write_set;
   logic [2:0]          fft_write_stage;
   logic [7:0]          fft_write_butterfly;
+  logic                fft_write_half;
   logic                fft_write_reverse;
   logic                fft_write_flat;
   logic [7:0]          fft_write_flat_address;
   logic [1:0]          fft_write_flat_base;
-  logic [3:0]          fft_write_lane_mask;
-  logic [3:0][31:0]    fft_write_data;
+  logic [LANES-1:0]    fft_write_lane_mask;
+  logic [LANES-1:0][31:0] fft_write_data;
   logic                noise_valid;
   logic [15:0]         noise_power;
   logic [15:0]         own_floor;
@@ -124,8 +132,8 @@ module csm_chain (
   logic [15:0]         floor;
   logic                scan_ready;
   logic                group_valid;
-  logic [5:0]          group_index;
-  logic [3:0][15:0]    group_power;
+  logic [GROUP_BITS-1:0] group_index;
+  logic [LANES-1:0][15:0] group_power;
   logic                weight_ready;
   logic                tap_valid;
   logic [7:0]          tap_index;
@@ -135,33 +143,38 @@ module csm_chain (
   logic [7:0]          window_last;
   logic                exchange_read_valid;
   logic [7:0]          exchange_read_address;
+  logic [1:0]          exchange_read_base;
 
   // Output
   logic                egress_active;
   logic                egress_reading;
   logic                egress_read_valid;
   logic                egress_read_set;
-  logic [7:0]          egress_read_half;
+  logic [7:0]          egress_read_butterfly;
+  logic                egress_read_half;
 
   // Bank port
   logic                read_valid;
   logic                read_set;
   logic [2:0]          read_stage;
   logic [7:0]          read_butterfly;
+  logic                read_half;
   logic                read_reverse;
   logic                read_flat;
   logic [7:0]          read_flat_address;
+  logic [1:0]          read_flat_base;
   logic                write_valid;
   logic                write_set;
   logic [2:0]          write_stage;
   logic [7:0]          write_butterfly;
+  logic                write_half;
   logic                write_reverse;
   logic                write_flat;
   logic [7:0]          write_flat_address;
   logic [1:0]          write_flat_base;
-  logic [3:0]          write_lane_mask;
-  logic [3:0][31:0]    write_data;
-  logic [3:0][31:0]    read_data;
+  logic [LANES-1:0]    write_lane_mask;
+  logic [LANES-1:0][31:0] write_data;
+  logic [LANES-1:0][31:0] read_data;
   logic [7:0]          sram_ce;
   logic [7:0]          sram_we;
   logic [7:0][7:0]     sram_addr;
@@ -202,6 +215,7 @@ module csm_chain (
     .write_valid(ingest_write_valid),
     .write_set(ingest_write_set),
     .write_beat(ingest_write_beat),
+    .write_half(ingest_write_half),
     .write_data(ingest_write_data),
     .edge_tone(edge_tone),
     .edge_delta(edge_delta)
@@ -220,6 +234,7 @@ module csm_chain (
     .issue_dc(issue_dc),
     .issue_stage(issue_stage),
     .issue_butterfly(issue_butterfly),
+    .issue_half(issue_half),
     .issue_inverse(issue_inverse),
     .issue_extend(issue_extend),
     .issue_window(issue_window),
@@ -245,6 +260,7 @@ module csm_chain (
     .issue_extend(issue_extend),
     .issue_dc(issue_dc),
     .issue_butterfly(issue_butterfly),
+    .issue_half(issue_half),
     .edge_tone(edge_tone),
     .edge_delta(edge_delta),
     .replace(extend_replace),
@@ -260,6 +276,7 @@ module csm_chain (
     .issue_dc(issue_dc),
     .issue_stage(issue_stage),
     .issue_butterfly(issue_butterfly),
+    .issue_half(issue_half),
     .issue_inverse(issue_inverse),
     .issue_window(issue_window),
     .issue_noise(issue_noise),
@@ -273,6 +290,7 @@ module csm_chain (
     .write_set(fft_write_set),
     .write_stage(fft_write_stage),
     .write_butterfly(fft_write_butterfly),
+    .write_half(fft_write_half),
     .write_reverse(fft_write_reverse),
     .write_flat(fft_write_flat),
     .write_flat_address(fft_write_flat_address),
@@ -312,7 +330,7 @@ module csm_chain (
     .tap_power(tap_power),
     .issue_request(window_issue),
     .read_lane0_data(read_data[0]),
-    .read_lane3_data(read_data[3]),
+    .read_lane3_data(read_data[LANES-1]),
     .read_lane3(window_lane3),
     .window_data(window_data),
     .noise(window_noise),
@@ -329,6 +347,7 @@ module csm_chain (
     .own_floor(own_floor),
     .read_valid(exchange_read_valid),
     .read_address(exchange_read_address),
+    .read_base(exchange_read_base),
     .read_data(read_data),
     .xp_valid(xp_valid),
     .xp_ready(xp_ready),
@@ -364,6 +383,7 @@ module csm_chain (
     .reading(egress_reading),
     .read_valid(egress_read_valid),
     .read_set(egress_read_set),
+    .read_butterfly(egress_read_butterfly),
     .read_half(egress_read_half),
     .read_data(read_data),
     .out_valid(out_valid),
@@ -394,9 +414,11 @@ module csm_chain (
     read_set = issue_read_set;
     read_stage = issue_stage;
     read_butterfly = issue_butterfly;
+    read_half = issue_half;
     read_reverse = !issue_inverse;
     read_flat = 1'b0;
     read_flat_address = exchange_read_address;
+    read_flat_base = exchange_read_base;
     if (issue_valid && !issue_dc) begin
       read_valid = 1'b1;
     end else if (exchange_read_valid) begin
@@ -407,7 +429,8 @@ module csm_chain (
       read_valid = 1'b1;
       read_set = egress_read_set;
       read_stage = 3'd4;
-      read_butterfly = egress_read_half;
+      read_butterfly = egress_read_butterfly;
+      read_half = egress_read_half;
       read_reverse = 1'b0;
     end
   end
@@ -418,6 +441,7 @@ module csm_chain (
     write_set = fft_write_set;
     write_stage = fft_write_stage;
     write_butterfly = fft_write_butterfly;
+    write_half = fft_write_half;
     write_reverse = fft_write_reverse;
     write_flat = fft_write_flat;
     write_flat_address = fft_write_flat_address;
@@ -429,9 +453,10 @@ module csm_chain (
       write_set = ingest_write_set;
       write_stage = 3'd4;
       write_butterfly = ingest_write_beat;
+      write_half = ingest_write_half;
       write_reverse = 1'b0;
       write_flat = 1'b0;
-      write_lane_mask = 4'b1111;
+      write_lane_mask = '1;
       write_data = ingest_write_data;
     end
   end
@@ -444,13 +469,16 @@ module csm_chain (
     .read_set(read_set),
     .read_stage(read_stage),
     .read_butterfly(read_butterfly),
+    .read_half(read_half),
     .read_reverse(read_reverse),
     .read_flat(read_flat),
     .read_flat_address(read_flat_address),
+    .read_flat_base(read_flat_base),
     .write_valid(write_valid),
     .write_set(write_set),
     .write_stage(write_stage),
     .write_butterfly(write_butterfly),
+    .write_half(write_half),
     .write_reverse(write_reverse),
     .write_flat(write_flat),
     .write_flat_address(write_flat_address),
@@ -462,6 +490,7 @@ module csm_chain (
     .sram_addr(sram_addr),
     .sram_wdata(sram_wdata),
     .sram_rdata(sram_rdata),
+    .bist_select(bist_select),
     .read_data(read_data)
   );
 

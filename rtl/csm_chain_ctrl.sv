@@ -6,8 +6,12 @@
 // leave the tones in P. Passes are separated by a drain of the pipeline,
 // since each reads what the previous one wrote. The output of an estimate
 // starts when the previous output has ended, and only then is the input armed
-// for the next estimate, into the other set.
-module csm_chain_ctrl (
+// for the next estimate, into the other set. At two lanes every butterfly
+// is issued as two halves in consecutive cycles, and the DC value takes two
+// tokens.
+module csm_chain_ctrl
+  import csm_pkg::LANES;
+(
   input  logic        clk,
   input  logic        rst_n,
 
@@ -24,6 +28,7 @@ module csm_chain_ctrl (
   output logic        issue_dc,
   output logic [2:0]  issue_stage,
   output logic [7:0]  issue_butterfly,
+  output logic        issue_half,
   output logic        issue_inverse,
   output logic        issue_extend,
   output logic        issue_window,
@@ -58,10 +63,16 @@ module csm_chain_ctrl (
     DONE
   } state_t;
 
+  // Cycles of a pass and of the power pass
+  localparam int COUNT_BITS = LANES == 4 ? 8 : 9;
+  localparam int PASS_LAST = 256 * 4 / LANES - 1;
+  localparam int POWER_LAST = 64 * 4 / LANES - 1;
+
   state_t     state;
   logic [2:0] stage;
   logic       inverse;
-  logic [7:0] count;
+  logic [COUNT_BITS-1:0] count;
+  logic       second;
   logic       parity;
   logic       ingested;
   logic       ingest_set;
@@ -87,7 +98,8 @@ module csm_chain_ctrl (
     issue_noise <= 1'b0;
     issue_stage <= stage;
     issue_inverse <= inverse;
-    issue_butterfly <= count;
+    issue_butterfly <= 8'(count >> (COUNT_BITS - 8));
+    issue_half <= LANES == 2 && count[0];
     issue_read_set <= read_set;
     issue_write_set <= !read_set;
 
@@ -115,17 +127,22 @@ module csm_chain_ctrl (
         count <= '0;
       end
       DC: begin
+        // Two lanes: P on the first token, M on the second
         issue_valid <= 1'b1;
         issue_dc <= 1'b1;
         noise_clear <= 1'b1;
-        state <= PASS;
+        count <= count + 1'b1;
+        if (LANES == 4 || count[0]) begin
+          count <= '0;
+          state <= PASS;
+        end
       end
       PASS: begin
         issue_valid <= 1'b1;
         issue_extend <= inverse && stage == 3'd0;
         issue_noise <= inverse && stage == 3'd4;
-        count <= count + 8'd1;
-        if (count == 8'd255) begin
+        count <= count + 1'b1;
+        if (count == COUNT_BITS'(PASS_LAST)) begin
           state <= DRAIN;
         end
       end
@@ -148,11 +165,11 @@ module csm_chain_ctrl (
         issue_power <= 1'b1;
         issue_stage <= 3'd4;
         issue_inverse <= 1'b0;
-        issue_butterfly <= count + 8'd240;
+        issue_butterfly <= 8'(count >> (COUNT_BITS - 8)) + 8'd240;
         issue_read_set <= !parity;
         issue_write_set <= parity;
-        count <= count + 8'd1;
-        if (count == 8'd63) begin
+        count <= count + 1'b1;
+        if (count == COUNT_BITS'(POWER_LAST)) begin
           state <= POWER_DRAIN;
         end
       end
@@ -166,14 +183,19 @@ module csm_chain_ctrl (
         end
       end
       EXCHANGE: begin
-        // Cycle c of the windowed pass holds candidate tap c
-        issue_butterfly <= count + 8'd192;
-        if (window_issue) begin
+        // Slot c of the windowed pass holds candidate tap c; at two lanes
+        // the second half follows the requested first
+        issue_butterfly <= 8'(count) + 8'd192;
+        issue_half <= second;
+        if (window_issue || second) begin
           issue_valid <= 1'b1;
           issue_window <= 1'b1;
-          count <= count + 8'd1;
-          if (count == 8'd255) begin
-            state <= DRAIN;
+          second <= LANES == 2 && !second;
+          if (LANES == 4 || second) begin
+            count <= count + 1'b1;
+            if (count == COUNT_BITS'(255)) begin
+              state <= DRAIN;
+            end
           end
         end
       end
@@ -199,6 +221,7 @@ module csm_chain_ctrl (
       stage <= '0;
       inverse <= 1'b1;
       count <= '0;
+      second <= 1'b0;
       parity <= 1'b0;
       ingested <= 1'b0;
       ingest_set <= 1'b0;

@@ -3,8 +3,11 @@
 // whole beat enters a skid buffer, whose output register drives the out pins.
 // A beat is issued only while at most two older beats are unaccepted, so it
 // always finds room: when the skid buffer cannot take it at once, it waits as
-// a whole in the assembly register, which no later beat can reach.
-module csm_egress (
+// a whole in the assembly register, which no later beat can reach. At two
+// lanes a read brings two tones and a beat takes four reads.
+module csm_egress
+  import csm_pkg::LANES;
+(
   input  logic                clk,
   input  logic                rst_n,
   input  logic                scan_en,
@@ -19,8 +22,9 @@ module csm_egress (
   // Reads of set P
   output logic                read_valid,
   output logic                read_set,
-  output logic [7:0]          read_half,
-  input  logic [3:0][31:0]    read_data,
+  output logic [7:0]          read_butterfly,
+  output logic                read_half,
+  input  logic [LANES-1:0][31:0] read_data,
 
   // Output port
   output logic                out_valid,
@@ -31,19 +35,24 @@ module csm_egress (
   output logic [15:0]         out_noise
 );
 
+  // Reads of an estimate and of a beat
+  localparam int PARTS = 8 / LANES;
+  localparam int READ_BITS = LANES == 4 ? 8 : 9;
+  localparam int PART_BITS = LANES == 4 ? 1 : 2;
+
   logic         issuing;
+  logic [READ_BITS-1:0] read_number;
+  logic [PART_BITS-1:0] read_part;
+  logic         read_last;
   logic [1:0]   pending;
   logic         issue;
   logic [2:0]   flight_valid;
-  logic [2:0]   flight_high;
+  logic [2:0][PART_BITS-1:0] flight_part;
   logic [2:0]   flight_last;
   logic [6:0]   accepted;
   logic         accept;
 
-  logic         low_clk;
-  logic         high_clk;
-  logic [127:0] assembly_low;
-  logic [127:0] assembly_high;
+  logic [PARTS-1:0][32*LANES-1:0] assembly;
   logic         assembly_full;
   logic         assembly_last;
 
@@ -55,10 +64,15 @@ module csm_egress (
   logic         skid_last;
   logic         landing_high;
 
-  // A low half starts a new beat; the request goes from these flops
+  // The first read of a beat starts it; the request goes from these flops
   // straight to the SRAM input flops, which keeps the credit loop at six
-  // cycles, three beats for the two cycles that each beat takes.
-  assign issue = issuing && (read_half[0] || pending != 2'd3);
+  // cycles, three beats for the two (four at two lanes) cycles that each
+  // beat takes.
+  assign read_part = read_number[PART_BITS-1:0];
+  assign read_last = read_number == READ_BITS'(256 * 4 / LANES - 1);
+  assign read_butterfly = 8'(read_number >> (READ_BITS - 8));
+  assign read_half = LANES == 2 && read_number[0];
+  assign issue = issuing && (read_part != '0 || pending != 2'd3);
   assign accept = out_valid && out_ready;
   assign read_valid = issue;
 
@@ -66,19 +80,19 @@ module csm_egress (
     if (start) begin
       issuing <= 1'b1;
       read_set <= start_set;
-      read_half <= '0;
+      read_number <= '0;
     end
     if (issue) begin
-      read_half <= read_half + 8'd1;
-      if (read_half == 8'd255) begin
+      read_number <= read_number + 1'b1;
+      if (read_last) begin
         issuing <= 1'b0;
       end
     end
-    pending <= pending + 2'(issue && !read_half[0]) - 2'(accept);
+    pending <= pending + 2'(issue && read_part == '0) - 2'(accept);
     if (!rst_n) begin
       issuing <= 1'b0;
       read_set <= 1'b0;
-      read_half <= '0;
+      read_number <= '0;
       pending <= '0;
     end
   end
@@ -86,8 +100,8 @@ module csm_egress (
   // Reads in flight, aligned with the read register
   always_ff @(posedge clk) begin
     flight_valid <= {flight_valid[1:0], issue};
-    flight_high <= {flight_high[1:0], read_half[0]};
-    flight_last <= {flight_last[1:0], read_half == 8'd255};
+    flight_part <= {flight_part[1:0], read_part};
+    flight_last <= {flight_last[1:0], read_last};
     if (!rst_n) begin
       flight_valid <= '0;
     end
@@ -95,29 +109,25 @@ module csm_egress (
 
   assign reading = issuing || flight_valid != '0;
 
-  // Assembly register
-  assign landing_high = flight_valid[2] && flight_high[2];
+  // Assembly register, one part a read
+  assign landing_high = flight_valid[2] && flight_part[2] == PART_BITS'(PARTS - 1);
 
-  csm_clock_gate u_low_gate (
-    .clk(clk),
-    .enable(flight_valid[2] && !flight_high[2]),
-    .scan_en(scan_en),
-    .gclk(low_clk)
-  );
+  for (genvar p = 0; p < PARTS; p++) begin : g_assembly
+    logic                part_clk;
+    logic [32*LANES-1:0] part_data;
 
-  csm_clock_gate u_high_gate (
-    .clk(clk),
-    .enable(landing_high),
-    .scan_en(scan_en),
-    .gclk(high_clk)
-  );
+    csm_clock_gate u_gate (
+      .clk(clk),
+      .enable(flight_valid[2] && flight_part[2] == PART_BITS'(p)),
+      .scan_en(scan_en),
+      .gclk(part_clk)
+    );
 
-  always_ff @(posedge low_clk) begin
-    assembly_low <= read_data;
-  end
+    always_ff @(posedge part_clk) begin
+      part_data <= read_data;
+    end
 
-  always_ff @(posedge high_clk) begin
-    assembly_high <= read_data;
+    assign assembly[p] = part_data;
   end
 
   always_ff @(posedge clk) begin
@@ -137,11 +147,11 @@ module csm_egress (
   // Into the skid buffer: the waiting beat first, else the landing one
   always_comb begin
     push = 1'b0;
-    push_data = {read_data, assembly_low};
+    push_data = {read_data, (256 - 32 * LANES)'(assembly)};
     push_last = flight_last[2];
     if (assembly_full) begin
       push = !skid_valid;
-      push_data = {assembly_high, assembly_low};
+      push_data = assembly;
       push_last = assembly_last;
     end else if (landing_high && !skid_valid) begin
       push = 1'b1;

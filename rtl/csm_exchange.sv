@@ -6,8 +6,17 @@
 // unit takes four taps a cycle, or one a cycle for the weights. A command is
 // sent only when its answer will find room in those two registers; one more
 // is allowed while the buffer entry will be empty within four cycles, since
-// no answer comes back sooner than six cycles after its command.
-module csm_exchange (
+// no answer comes back sooner than six cycles after its command. At two
+// lanes a beat is loaded by four reads of two banks, the window takes two
+// taps a cycle or a tap every second cycle, and the extra command is allowed
+// while the entry will be empty within eight cycles: the held answer then
+// moves at the edge where a READ's answer lands, seven cycles after the xp
+// register, one more than a barrier's.
+module csm_exchange
+  import csm_pkg::LANES;
+#(
+  localparam int GROUP_BITS = LANES == 4 ? 6 : 7
+) (
   input  logic                clk,
   input  logic                rst_n,
   input  logic                scan_en,
@@ -19,7 +28,8 @@ module csm_exchange (
   // ACCUMULATE data reads from set P
   output logic                read_valid,
   output logic [7:0]          read_address,
-  input  logic [3:0][31:0]    read_data,
+  output logic [1:0]          read_base,
+  input  logic [LANES-1:0][31:0] read_data,
 
   // Exchange pins
   output logic                xp_valid,
@@ -38,13 +48,19 @@ module csm_exchange (
   output logic [15:0]         floor,
   input  logic                scan_ready,
   output logic                group_valid,
-  output logic [5:0]          group_index,
-  output logic [3:0][15:0]    group_power,
+  output logic [GROUP_BITS-1:0] group_index,
+  output logic [LANES-1:0][15:0] group_power,
   input  logic                weight_ready,
   output logic                tap_valid,
   output logic [7:0]          tap_index,
   output logic [15:0]         tap_power
 );
+
+  // Reads of an ACCUMULATE beat, and groups of an answer for an iteration
+  localparam int READS = 8 / LANES;
+  localparam int LOAD_LAST = READS + 2;
+  localparam int POSITION_BITS = GROUP_BITS - 4;
+  localparam int GROUPS = 16 / LANES;
 
   // Commands
   logic        sending;
@@ -59,8 +75,10 @@ module csm_exchange (
   logic        read_allowed;
 
   // Read of one ACCUMULATE beat in flight
+  logic [1:0]  read_number;
+  logic [1:0]  next_number;
   logic [2:0]  read_pending;
-  logic [2:0]  read_half;
+  logic [2:0][1:0] read_part;
 
   // Answers
   logic         answer_valid;
@@ -82,10 +100,14 @@ module csm_exchange (
   logic         owed;
   logic [4:0]   remaining;
 
-  // Credit: answers owed or held, against the two registers
-  assign remaining = entry_weights ? 5'd16 - 5'(entry_position) : 5'd4 - 5'(entry_position[1:0]);
+  // Credit: answers owed or held, against the two registers. The entry's
+  // remaining taps or groups at four lanes; at two lanes an iteration's
+  // entry always qualifies, and a weights entry has its taps two cycles apart.
+  assign remaining = entry_weights ? 5'd16 - 5'(entry_position)
+                                   : 5'(GROUPS) - 5'(entry_position[POSITION_BITS-1:0]);
   assign credit = in_hand < 3'd2
-                  || (in_hand == 3'd2 && entry_valid && consume && remaining <= 5'd4);
+                  || (in_hand == 3'd2 && entry_valid && consume && remaining <= (LANES == 4 ? 5'd4 :
+                                                                               entry_weights ? 5'd4 : 5'd8));
 
   // READ commands wait until every ACCUMULATE answer of the estimate is in
   assign read_allowed = command_pass == 2'd0 || answer_pass != 2'd0;
@@ -116,28 +138,41 @@ module csm_exchange (
     end
   end
 
-  // ACCUMULATE loads: two reads from a request register, words in the xp
-  // register four and five cycles after the commit
+  // ACCUMULATE loads: reads from a request register, words in the xp
+  // register from four cycles after the commit. Read j takes taps 8j to
+  // 8j + 7 of the beat from four banks at address {beat, j}, or at two
+  // lanes taps 4j to 4j + 3 from banks 2*j[0] and 2*j[0] + 1 at address
+  // {beat, j[1]}.
+  assign next_number = read_number + 2'd1;
+
   always_ff @(posedge clk) begin
     read_valid <= 1'b0;
     if (commit && command_pass == 2'd0) begin
       loading <= 1'b1;
       read_valid <= 1'b1;
+      read_number <= '0;
       read_address <= {3'd0, command_beat, 1'b0};
+      read_base <= '0;
       load_step <= '0;
     end
     if (loading) begin
       load_step <= load_step + 3'd1;
-      if (load_step == 3'd0) begin
+      if (load_step < 3'(READS - 1)) begin
         read_valid <= 1'b1;
-        read_address <= {read_address[7:1], 1'b1};
+        read_number <= next_number;
+        if (LANES == 4) begin
+          read_address <= {read_address[7:1], 1'b1};
+        end else begin
+          read_address <= {read_address[7:1], next_number[1]};
+          read_base <= {next_number[0], 1'b0};
+        end
       end
-      if (load_step == 3'd4) begin
+      if (load_step == 3'(LOAD_LAST)) begin
         loading <= 1'b0;
       end
     end
     read_pending <= {read_pending[1:0], read_valid};
-    read_half <= {read_half[1:0], read_address[0]};
+    read_part <= {read_part[1:0], read_number};
     if (!rst_n) begin
       loading <= 1'b0;
       read_valid <= 1'b0;
@@ -146,23 +181,23 @@ module csm_exchange (
     end
   end
 
-  // xp data; bank r holds taps 8h + 2r and 8h + 2r + 1 of half h
-  for (genvar h = 0; h < 2; h++) begin : g_xp_half
-    logic         half_clk;
-    logic [127:0] half_data;
+  // xp data, taps 16k + 2i and 16k + 2i + 1 of beat k in word i
+  for (genvar j = 0; j < READS; j++) begin : g_xp_part
+    logic                  part_clk;
+    logic [32*LANES-1:0]   part_data;
 
     csm_clock_gate u_gate (
       .clk(clk),
-      .enable(read_pending[2] && read_half[2] == 1'(h)),
+      .enable(read_pending[2] && read_part[2] == 2'(j)),
       .scan_en(scan_en),
-      .gclk(half_clk)
+      .gclk(part_clk)
     );
 
-    always_ff @(posedge half_clk) begin
-      half_data <= read_data;
+    always_ff @(posedge part_clk) begin
+      part_data <= read_data;
     end
 
-    assign xp_data[128 * h +: 128] = half_data;
+    assign xp_data[32 * LANES * j +: 32 * LANES] = part_data;
   end
 
   always_ff @(posedge clk) begin
@@ -182,7 +217,7 @@ module csm_exchange (
     if (xp_ready) begin
       xp_valid <= 1'b0;
     end
-    if ((commit && command_pass != 2'd0) || (loading && load_step == 3'd4)) begin
+    if ((commit && command_pass != 2'd0) || (loading && load_step == 3'(LOAD_LAST))) begin
       xp_valid <= 1'b1;
     end
     if (!rst_n) begin
@@ -220,7 +255,8 @@ module csm_exchange (
   // Buffer entry
   assign entry_weights = entry_pass == last_pass;
   assign consume = entry_valid && (entry_weights ? weight_ready : scan_ready);
-  assign entry_free = consume && (entry_weights ? entry_position == 4'd15 : entry_position[1:0] == 2'd3);
+  assign entry_free = consume && (entry_weights ? entry_position == 4'd15
+                                                 : entry_position[POSITION_BITS-1:0] == POSITION_BITS'(GROUPS - 1));
   assign move = answer_valid && (!entry_valid || entry_free);
 
   csm_clock_gate u_entry_gate (
@@ -281,10 +317,10 @@ module csm_exchange (
 
   // Taps to the window unit
   assign group_valid = consume && !entry_weights;
-  assign group_index = {entry_beat, entry_position[1:0]};
+  assign group_index = {entry_beat, entry_position[POSITION_BITS-1:0]};
   always_comb begin
-    for (int i = 0; i < 4; i++) begin
-      group_power[i] = entry_data[64 * entry_position[1:0] + 16 * i +: 16];
+    for (int i = 0; i < LANES; i++) begin
+      group_power[i] = entry_data[16 * LANES * entry_position[POSITION_BITS-1:0] + 16 * i +: 16];
     end
   end
 

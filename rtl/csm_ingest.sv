@@ -3,8 +3,12 @@
 // so no beat needs a skid entry: every accepted beat is written to its set in
 // the next cycle, in natural order. The edge tones that the extension needs
 // are captured on the way, with their differences, and the configuration
-// pins are shadowed with the first beat.
-module csm_ingest (
+// pins are shadowed with the first beat. At two lanes a beat is written in
+// two cycles, bins 4n and 4n + 1 then 4n + 2 and 4n + 3, so in_ready falls
+// for the cycle after each beat.
+module csm_ingest
+  import csm_pkg::LANES;
+(
   input  logic                clk,
   input  logic                rst_n,
   input  logic                scan_en,
@@ -37,7 +41,8 @@ module csm_ingest (
   output logic                write_valid,
   output logic                write_set,
   output logic [7:0]          write_beat,
-  output logic [3:0][31:0]    write_data,
+  output logic                write_half,
+  output logic [LANES-1:0][31:0] write_data,
 
   // Edge tones: pair 0 bins 3 and 4, pair 1 bins 500 and 499, pair 2 bins
   // 524 and 525, pair 3 bins 1021 and 1020; delta is edge minus its neighbour
@@ -63,6 +68,7 @@ module csm_ingest (
   logic [3:0]   tone_load;
   logic [3:0]   delta_load;
   logic [3:0][31:0] tone_next;
+  logic         write_second;
 
   assign accept = in_valid && in_ready;
 
@@ -78,7 +84,7 @@ module csm_ingest (
         armed <= 1'b0;
       end
     end
-    in_ready <= (armed || arm) && !(accept && count == 8'd255) && !hold;
+    in_ready <= (armed || arm) && !(accept && count == 8'd255) && !hold && !(LANES == 2 && accept);
     if (!rst_n) begin
       armed <= 1'b0;
       set <= 1'b0;
@@ -133,15 +139,26 @@ module csm_ingest (
     end
   end
 
-  // Write request, bin 4b + q on lane q
+  // Write request, bin 4b + q on lane q, at two lanes the second pair a
+  // cycle after the first
   always_comb begin
     for (int q = 0; q < 4; q++) begin
       lane[q] = beat_data[32 * q +: 32];
-      write_data[q] = lane[q];
+    end
+    for (int i = 0; i < LANES; i++) begin
+      write_data[i] = write_second ? lane[2 + i % 2] : lane[i];
     end
   end
 
-  assign write_valid = beat_valid;
+  always_ff @(posedge clk) begin
+    write_second <= LANES == 2 && beat_valid;
+    if (!rst_n) begin
+      write_second <= 1'b0;
+    end
+  end
+
+  assign write_valid = beat_valid || write_second;
+  assign write_half = write_second;
   assign write_set = set;
   assign write_beat = beat;
 

@@ -1,7 +1,12 @@
+// FFT lanes of the partition, 4 or 2, chosen at build time
+`ifndef CSM_LANES
+`define CSM_LANES 4
+`endif
+
 package csm_pkg;
 
   // Sizing
-  localparam int LANES = 4;
+  localparam int LANES = `CSM_LANES;
   localparam int CHAINS = 4;
   localparam int POINTS = 1024;
   localparam int STAGES = 5;

@@ -4,8 +4,13 @@
 // window; a serial multiplier then forms the level and the new floor. In the
 // first forward pass the profile comes again one tap a cycle: each tap's
 // weight leaves the divider eight cycles later and multiplies the tap read
-// for that butterfly, whose issue this unit requests.
-module csm_window (
+// for that butterfly, whose issue this unit requests. At two lanes the scan
+// takes two taps a cycle and the weights one tap every second cycle.
+module csm_window
+  import csm_pkg::LANES;
+#(
+  localparam int GROUP_BITS = LANES == 4 ? 6 : 7
+) (
   input  logic                clk,
   input  logic                rst_n,
   input  logic                scan_en,
@@ -18,11 +23,11 @@ module csm_window (
   input  logic                floor_valid,
   input  logic [15:0]         floor_in,
 
-  // Profile, four taps a cycle for an iteration
+  // Profile, LANES taps a cycle for an iteration
   output logic                scan_ready,
   input  logic                group_valid,
-  input  logic [5:0]          group_index,
-  input  logic [3:0][15:0]    group_power,
+  input  logic [GROUP_BITS-1:0] group_index,
+  input  logic [LANES-1:0][15:0] group_power,
 
   // Profile, one tap a cycle for the weights
   output logic                weight_ready,
@@ -61,6 +66,9 @@ module csm_window (
     WEIGHTS_DRAIN
   } state_t;
 
+  // Groups of an iteration's scan
+  localparam int SCAN_LAST = 256 / LANES - 1;
+
   state_t      state;
   logic [1:0]  iteration;
   logic [1:0]  iteration_total;
@@ -86,17 +94,9 @@ module csm_window (
 
   // Scan pipeline
   logic             group_stage_valid;
-  logic [5:0]       group_stage_index;
-  logic [3:0][15:0] group_stage_power;
+  logic [GROUP_BITS-1:0]  group_stage_index;
+  logic [LANES-1:0][15:0] group_stage_power;
   logic             compare_valid;
-  logic             compare_any;
-  logic [1:0]       compare_first;
-  logic [1:0]       compare_last;
-  logic [5:0]       compare_index;
-  logic [15:0]      compare_p0;
-  logic [15:0]      compare_p2;
-  logic [16:0]      compare_s01;
-  logic [16:0]      compare_s23;
   logic             prefix_valid;
   logic             prefix_any;
   logic [7:0]       prefix_first;
@@ -116,6 +116,7 @@ module csm_window (
   logic [1:0][1:0][23:0] weight_partial;
   logic [1:0][1:0][23:0] weight_partial_next;
   logic [31:0] weight_operand;
+  logic [31:0] first_read;
   logic [31:0] weighted_tap;
 
   assign product_next = multiplier_bits[0] ? product + multiplicand : product;
@@ -166,7 +167,7 @@ module csm_window (
       SCAN: begin
         if (group_valid) begin
           count <= count + 8'd1;
-          if (count == 8'd63) begin
+          if (count == 8'(SCAN_LAST)) begin
             state <= SCAN_DRAIN;
             count <= '0;
           end
@@ -270,9 +271,10 @@ module csm_window (
 
   // Handshakes fall with the last group or tap that they take
   always_ff @(posedge clk) begin
-    scan_ready <= (state == SCAN && !(group_valid && count == 8'd63)) || state == LEVEL_SET;
-    weight_ready <= (state == WEIGHTS && !(tap_valid && count == 8'd255))
-                    || (state == UPDATE && iteration == iteration_total);
+    scan_ready <= (state == SCAN && !(group_valid && count == 8'(SCAN_LAST))) || state == LEVEL_SET;
+    weight_ready <= ((state == WEIGHTS && !(tap_valid && count == 8'd255))
+                     || (state == UPDATE && iteration == iteration_total))
+                    && !(LANES == 2 && weight_ready);
     if (!rst_n) begin
       scan_ready <= 1'b0;
       weight_ready <= 1'b0;
@@ -294,38 +296,78 @@ module csm_window (
     group_stage_power <= group_power;
   end
 
-  always_ff @(posedge data_clk) begin
-    logic [3:0] above;
-    for (int i = 0; i < 4; i++) begin
-      above[i] = 20'(group_stage_power[i]) > level;
-    end
-    compare_any <= above != '0;
-    compare_first <= above[0] ? 2'd0 : above[1] ? 2'd1 : above[2] ? 2'd2 : 2'd3;
-    compare_last <= above[3] ? 2'd3 : above[2] ? 2'd2 : above[1] ? 2'd1 : 2'd0;
-    compare_index <= group_stage_index;
-    compare_p0 <= group_stage_power[0];
-    compare_p2 <= group_stage_power[2];
-    compare_s01 <= 17'(group_stage_power[0]) + 17'(group_stage_power[1]);
-    compare_s23 <= 17'(group_stage_power[2]) + 17'(group_stage_power[3]);
-  end
+  if (LANES == 4) begin : g_four
+    logic             compare_any;
+    logic [1:0]       compare_first;
+    logic [1:0]       compare_last;
+    logic [5:0]       compare_index;
+    logic [15:0]      compare_p0;
+    logic [15:0]      compare_p2;
+    logic [16:0]      compare_s01;
+    logic [16:0]      compare_s23;
 
-  always_ff @(posedge data_clk) begin
-    prefix_any <= compare_any;
-    prefix_first <= {compare_index, compare_first};
-    prefix_last <= {compare_index, compare_last};
-    prefix_total <= 18'(compare_s01) + 18'(compare_s23);
-    case (compare_first)
-      2'd0: prefix_before <= '0;
-      2'd1: prefix_before <= 18'(compare_p0);
-      2'd2: prefix_before <= 18'(compare_s01);
-      default: prefix_before <= 18'(compare_s01) + 18'(compare_p2);
-    endcase
-    case (compare_last)
-      2'd0: prefix_through <= 18'(compare_p0);
-      2'd1: prefix_through <= 18'(compare_s01);
-      2'd2: prefix_through <= 18'(compare_s01) + 18'(compare_p2);
-      default: prefix_through <= 18'(compare_s01) + 18'(compare_s23);
-    endcase
+    always_ff @(posedge data_clk) begin
+      logic [3:0] above;
+      for (int i = 0; i < 4; i++) begin
+        above[i] = 20'(group_stage_power[i]) > level;
+      end
+      compare_any <= above != '0;
+      compare_first <= above[0] ? 2'd0 : above[1] ? 2'd1 : above[2] ? 2'd2 : 2'd3;
+      compare_last <= above[3] ? 2'd3 : above[2] ? 2'd2 : above[1] ? 2'd1 : 2'd0;
+      compare_index <= group_stage_index;
+      compare_p0 <= group_stage_power[0];
+      compare_p2 <= group_stage_power[2];
+      compare_s01 <= 17'(group_stage_power[0]) + 17'(group_stage_power[1]);
+      compare_s23 <= 17'(group_stage_power[2]) + 17'(group_stage_power[3]);
+    end
+
+    always_ff @(posedge data_clk) begin
+      prefix_any <= compare_any;
+      prefix_first <= {compare_index, compare_first};
+      prefix_last <= {compare_index, compare_last};
+      prefix_total <= 18'(compare_s01) + 18'(compare_s23);
+      case (compare_first)
+        2'd0: prefix_before <= '0;
+        2'd1: prefix_before <= 18'(compare_p0);
+        2'd2: prefix_before <= 18'(compare_s01);
+        default: prefix_before <= 18'(compare_s01) + 18'(compare_p2);
+      endcase
+      case (compare_last)
+        2'd0: prefix_through <= 18'(compare_p0);
+        2'd1: prefix_through <= 18'(compare_s01);
+        2'd2: prefix_through <= 18'(compare_s01) + 18'(compare_p2);
+        default: prefix_through <= 18'(compare_s01) + 18'(compare_s23);
+      endcase
+    end
+  end else begin : g_two
+    logic             compare_any;
+    logic             compare_first;
+    logic             compare_last;
+    logic [6:0]       compare_index;
+    logic [15:0]      compare_p0;
+    logic [16:0]      compare_s01;
+
+    always_ff @(posedge data_clk) begin
+      logic [1:0] above;
+      for (int i = 0; i < 2; i++) begin
+        above[i] = 20'(group_stage_power[i]) > level;
+      end
+      compare_any <= above != '0;
+      compare_first <= !above[0];
+      compare_last <= above[1];
+      compare_index <= group_stage_index;
+      compare_p0 <= group_stage_power[0];
+      compare_s01 <= 17'(group_stage_power[0]) + 17'(group_stage_power[1]);
+    end
+
+    always_ff @(posedge data_clk) begin
+      prefix_any <= compare_any;
+      prefix_first <= {compare_index, compare_first};
+      prefix_last <= {compare_index, compare_last};
+      prefix_total <= 18'(compare_s01);
+      prefix_before <= compare_first ? 18'(compare_p0) : '0;
+      prefix_through <= compare_last ? 18'(compare_s01) : 18'(compare_p0);
+    end
   end
 
   always_ff @(posedge clk) begin
@@ -358,8 +400,10 @@ module csm_window (
 
   // The quotient is registered eight cycles after the tap register, in the
   // cycle that the tap's butterfly operand is registered after the read
-  // register, so the issue follows the tap register by four cycles.
-  assign issue_request = issue_delay[2];
+  // register, so the issue follows the tap register by four cycles, or at
+  // two lanes by three, since the tap comes with the second read at the
+  // latest.
+  assign issue_request = issue_delay[LANES == 4 ? 2 : 1];
 
   csm_divider u_divider (
     .clk(data_clk),
@@ -370,9 +414,11 @@ module csm_window (
   );
 
   // Weight multiply: (h * q + 16384) >> 15 per component, I then Q, from
-  // the registered tap and the divider's output
+  // the registered tap and the divider's output. At two lanes operand 0
+  // comes with the first read and waits a cycle for operand 3's read.
   always_ff @(posedge data_clk) begin
-    weight_operand <= read_lane3 ? read_lane3_data : read_lane0_data;
+    first_read <= read_lane0_data;
+    weight_operand <= read_lane3 ? read_lane3_data : LANES == 4 ? read_lane0_data : first_read;
   end
 
   for (genvar c = 0; c < 2; c++) begin : g_weight
