@@ -641,10 +641,10 @@ Schedule
 
 The requirement is 4,400 cycles an estimate at four lanes, scaling with
 the lanes, so 8,800 at two lanes. The table gives one estimate with all
-four chains in step and three window iterations, in cycles. The four-lane
-column is read from a run of the partition unit test (tests/chain, with
-``+phases``), the two-lane column is derived from the pipeline depths
-above. The workload run of the bench measures the total.
+four chains in step and three window iterations, in cycles, as the
+partition unit test (tests/chain, first estimate, with ``+phases``)
+measures the controller's steps at each width. The wait for the merge is
+derived, and the workload run of the bench measures the total.
 
 .. list-table::
    :header-rows: 1
@@ -668,27 +668,22 @@ above. The workload run of the bench measures the total.
      - other
      - ``P``
      - 74
-     - 140
-   * - ACCUMULATE, 16 beats, with iteration 1
-     - ``P``
-     - top
-     - 140
-     - 170
-   * - iterations 2 and 3, 16 READ beats each
-     - top
-     - none
-     - 180
-     - 310
-   * - FFT, 5 passes, weights on pass 1
+     - 139
+   * - ACCUMULATE, three iterations, the windowed pass 1 and its drain
+     - ``P``, top
+     - top, ``P``
+     - 601
+     - 1,019
+   * - FFT passes 2 to 5 and their drains
      - other/``P``
      - ``P``/other
-     - 1,345
-     - 2,640
+     - 1,064
+     - 2,092
    * - output, beside the next ingest
      - ``P``
      - port
-     - 260
-     - 515
+     - 262
+     - 517
    * - wait for the merge (last chain of a round)
      -
      -
@@ -699,20 +694,23 @@ A pass is 256 butterflies (512 cycles at two lanes) and a drain of 10
 cycles (11 at two lanes, whose last write is one cycle later) until its
 last write has reached the SRAMs, and the IFFT starts with one DC token at
 four lanes and two at two lanes, 5 x 266 + 1 = 1,331 and 5 x 523 + 2 =
-2,617 cycles. The
-windowed pass is paced by the weights, one tap a butterfly. The ingest and
-the output overlap, because the controller arms the input for the next
-estimate, into the other set, when the output of the current one starts.
+2,617 cycles. The windowed pass is paced by the weights, one tap a
+butterfly, after 16 ACCUMULATE beats (7 and 9 cycles a beat) and the
+iterations (16 READ beats each, 4 and 8 cycles a beat in the window's
+scan). The ingest and the output overlap, because the controller arms the
+input for the next estimate, into the other set, when the output of the
+current one starts.
 
-Without the merge's wait a chain spends about 3,330 cycles on an estimate
-at four lanes and 6,400 at two lanes, as in the unit test, which has no
+Without the merge's wait a chain spends 3,332 cycles on an estimate at
+four lanes and 6,384 at two lanes, as in the unit test, which has no
 merge. Because the merge sends whole estimates one after another, the
 chain sent last in a round frees its output set three outputs after the
 first, 768 cycles later at four lanes and 1,536 at two. That chain then
 starts its next IFFT last and reaches the next barrier last, and the
 barrier holds the other three to its pace. An estimate therefore takes
-about 4,100 cycles at four lanes against 4,400, and about 7,930 at two
-lanes against 8,800. The chains of a round reach the end of their passes
+about 4,100 cycles at four lanes against 4,400, and about 7,920 at two
+lanes against 8,800. The workload run of the bench measured 4,116 and
+7,903 cycles (``estimate_cycles`` at commit adc5c4d). The chains of a round reach the end of their passes
 one cycle apart, in the order in which the engine answers their READs of
 the weights, round robin from the chain after the one it answered alone
 last, and the merge, when idle, takes the first chain with a beat. Which
@@ -725,9 +723,10 @@ after ``rst_n`` rises at the top (the synchronizer's two and the reset
 pipeline's three), the inputs open once the configuration is back
 from ``hclk``, and the first estimate goes to set A. With every input at
 full rate, a chain's first output beat leaves about 3,330 cycles (four
-lanes) or 6,400 cycles (two lanes) after its first input beat, and the
-last chain of the round sends its last beat about 4,360 or 8,450 cycles
-after that first input beat.
+lanes) or 6,380 cycles (two lanes) after its first input beat, and the
+last chain of the round sends its last beat about 4,360 or 8,430 cycles
+after that first input beat (unit test: 3,590 and 6,898 cycles to the
+last beat of a chain alone).
 
 **Barrier timeout.** The timeout counts only cycles in which every
 missing participant has no estimate in hand. Every wait that the schedule
@@ -747,11 +746,11 @@ beat of estimate ``N`` when the output of ``N - 1`` starts, while the
 last chain of the round still waits for the merge to send the round of
 ``N - 1``. The longest drain is a request in that cycle. It covers the
 rest of that round of outputs, all of ``N`` and the round of outputs of
-``N``, about one estimate period and a round of outputs: 7,930 + 4 x 515,
-about 10,000 cycles at two lanes, and 4,100 + 4 x 258, about 5,150 at four
+``N``, about one estimate period and a round of outputs: 7,920 + 4 x 517,
+about 10,000 cycles at two lanes, and 4,100 + 4 x 262, about 5,150 at four
 lanes. The March then takes 2,560 cycles and the partitions' sequencers
-finish 3 cycles later, about 12,570 cycles from the request to done at
-two lanes.
+finish 4 cycles later (2,564 from ``bist_start`` to done in the unit
+test), about 12,570 cycles from the request to done at two lanes.
 
 Configuration
 -------------

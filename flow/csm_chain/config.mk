@@ -16,6 +16,12 @@ export VERILOG_FILES := $(addprefix $(PROJECT_DIR)/,$(shell python3 -c \
 endif
 export SDC_FILE ?= $(PROJECT_DIR)/constraints/csm_chain.sdc
 
+# FFT lanes (csm_pkg's LANES) from the command line, as in
+# make chain-synth CSM_LANES=2; the package's default otherwise
+ifneq ($(CSM_LANES),)
+export VERILOG_DEFINES += -D CSM_LANES=$(CSM_LANES)
+endif
+
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram7_256x32.lef
 export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x32.lib
 
