@@ -149,12 +149,13 @@ def silent():
 
 
 def bist():
-    # The mid-traffic run starts after estimate 2 has drained, so it clears
-    # the valid bits before estimate 3. Estimate 3 takes tag 0 again, which
-    # estimate 0 wrote, so that its output shows the clearing.
+    # The mid-traffic runs start after estimates 2 and 5 have drained, so
+    # they clear the valid bits before estimates 3 and 6. Those take tag 0
+    # again, which estimates 0 and 3 wrote, so that their outputs show the
+    # clearing.
     def tag_of(chain, number):
         return number % 3
-    return [model.Phase(traffic("bist", all_chains(4), tag_of), bist_before=[0, 3])]
+    return [model.Phase(traffic("bist", all_chains(7), tag_of), bist_before=[0, 3, 6])]
 
 
 RESET_BEFORE = 6

@@ -41,25 +41,31 @@ module csm_tb;
   localparam logic [31:0] BIST_BUSY = 32'h20;
   localparam logic [31:0] INPUTS_CLOSED = 32'h40;
 
-  // A core reset has acted after this many clk edges low; the ports stay
-  // closed for at least the synchronizer's two edges and the pipeline's
-  // three after its release, of which we require four.
+  // A core reset has acted after this many clk edges low. The ports stay
+  // closed until the partitions leave reset, the synchronizer's two edges
+  // and the pipeline's three after its release.
   localparam int RESET_GRACE = 10;
-  localparam int RELEASE_CLOSED = 4;
+  localparam int RELEASE_CLOSED = 5;
 
-  // An estimate is surely ready this many cycles after its inputs are in and
-  // every chain of its number has sent the one before: the specification's
-  // 2,910 cycles of work with margin, and one barrier timeout more where a
-  // chain stays silent.
-  localparam int READY_BOUND = 4000;
+  // Bounds from the specification's schedule, derived in the verification
+  // document. An estimate is surely ready READY_BOUND cycles after its
+  // inputs are in and every chain of its number has sent the one before
+  // (its work is 3,070 cycles at four lanes and 5,877 at two), and one
+  // barrier timeout more where a chain stays silent.
+  localparam int READY_BOUND = LANES == 2 ? 7650 : 4000;
   localparam int THROUGHPUT_LIMIT = 4400 * 4 / LANES;
   localparam int IDLE_LIMIT = 12000;
   localparam int MARCH_CYCLES = 10 * 256;
   localparam int SNAPSHOT_AGE = 250;
 
+  // A BIST request in steady traffic waits at most two estimate periods and
+  // a round of outputs, less one ingest, before the March starts: the
+  // ingress has begun estimate N + 1 once the last beat of N is in
+  localparam int DRAIN_BOUND = LANES == 2 ? 18500 : 9600;
+
   // No estimate's output can begin sooner after the chain's previous one
   // has left and the estimate is in; CHAIN_STATUS is read this often
-  localparam int STATUS_QUIET = 2200;
+  localparam int STATUS_QUIET = LANES == 2 ? 4400 : 2200;
   localparam int STATUS_PERIOD = 12;
 
   // TIMEOUT written in the test mode run, harmless since every chain comes
@@ -530,6 +536,7 @@ module csm_tb;
   int beats_at_bist [4];
   bit bist_closed_seen = 1'b0;
   longint last_closed_read = 0;
+  longint bist_busy_end = -1;
 
   // CORE_STATUS must show BIST busy and the inputs closed while a run is on.
   // At idle the run must also last the 2,560 cycles that March C- takes on
@@ -568,6 +575,7 @@ module csm_tb;
       end
       wait_hclk(measure ? 6 : 20);
     end
+    bist_busy_end = after;
     if (!seen) begin
       error($sformatf("%s: CORE_STATUS never showed BIST busy with the inputs closed", what));
     end else if (measure && after < 0) begin
@@ -922,6 +930,61 @@ module csm_tb;
     end
   endfunction
 
+  // Merge order. The chains of a round finish one cycle apart, in the order
+  // in which the engine answers their READs, round robin, and the merge
+  // takes them in that order: every round in step sends its chains as a
+  // rotation of 0 to 3. Which chain comes last moves after an answer given
+  // alone, so a round with such an answer is printed and not judged. After
+  // power-on chain 3 comes last.
+  bit solo_round [MAX_ESTIMATES];
+  bit judge_order = 1'b0;
+
+  function automatic void check_merge_order(bit from_power_on);
+    string orders;
+    int chains [4];
+    int count;
+    int number;
+    int epoch;
+    bit rotation;
+
+    orders = "";
+    for (epoch = 0; epoch < 2; epoch++) begin
+      for (number = 0; number < MAX_ESTIMATES; number++) begin
+        count = 0;
+        for (int k = 0; k < u_sink.log_count; k++) begin
+          if (epoch_of[u_sink.log_chain[k]][u_sink.log_index[k]] == epoch
+              && number_of[u_sink.log_chain[k]][u_sink.log_index[k]] == number && count < 4) begin
+            chains[count] = u_sink.log_chain[k];
+            count++;
+          end
+        end
+        if (count == 0) begin
+          continue;
+        end
+        orders = {orders, " "};
+        for (int i = 0; i < count; i++) begin
+          orders = {orders, $sformatf("%0d", chains[i])};
+        end
+        if (!judge_order || count != 4 || solo_round[number]) begin
+          continue;
+        end
+        rotation = 1'b1;
+        for (int i = 1; i < 4; i++) begin
+          rotation &= chains[i] == (chains[0] + i) % 4;
+        end
+        if (!rotation) begin
+          error($sformatf("merge order of estimate %0d is %0d%0d%0d%0d, not a rotation of 0123", number, chains[0],
+                          chains[1], chains[2], chains[3]));
+        end
+        if (from_power_on && epoch == 0 && number == 0 && chains[3] != 3) begin
+          error($sformatf("merge order of the first estimate after power-on is %0d%0d%0d%0d, chain 3 not last",
+                          chains[0], chains[1], chains[2], chains[3]));
+        end
+      end
+    end
+    $display("note: merge order by estimate:%s", orders);
+  endfunction
+
   // fe_last early in one estimate of one chain, which sets that chain's
   // framing error and changes nothing else
   function automatic void inject_framing(int chain, int estimate, int beat);
@@ -1167,9 +1230,27 @@ module csm_tb;
     core_reset_clears();
   endtask
 
-  // TAP instructions, BIST at idle, then BIST while estimate 2 streams in
+  // At the CORE_STATUS read that first showed the run with the inputs
+  // closed, every chain had taken estimates up to `newest` whole, and none
+  // took the next before the last read that showed the run
+  function automatic void check_drained(int newest);
+    for (int c = 0; c < 4; c++) begin
+      if (beats_at_bist[c] != (newest + 1) * IN_BEATS) begin
+        error($sformatf("chain %0d had taken %0d input beats when the inputs closed, expected estimates 0 to %0d (%0d)",
+                        c, beats_at_bist[c], newest, (newest + 1) * IN_BEATS));
+      end
+      if (first_beat(c, newest + 1) >= 0 && first_beat(c, newest + 1) <= last_closed_read - SNAPSHOT_AGE) begin
+        error($sformatf("chain %0d took estimate %0d at cycle %0d, but CORE_STATUS read at cycle %0d showed the run with the inputs closed",
+                        c, newest + 1, first_beat(c, newest + 1), last_closed_read));
+      end
+    end
+  endfunction
+
+  // TAP instructions, BIST at idle, BIST while estimate 2 streams in, and
+  // BIST at the longest drain
   task automatic run_bist();
     logic [63:0] pattern;
+    longint request;
 
     u_tap.check_dr("IDCODE after reset", 64'd0, 32, 64'(IDCODE));
     u_tap.scan_ir(IR_BYPASS);
@@ -1248,17 +1329,35 @@ module csm_tb;
           end
         join
         clear_bist_level();
+        check_drained(2);
 
-        for (int c = 0; c < 4; c++) begin
-          if (beats_at_bist[c] != 3 * IN_BEATS) begin
-            error($sformatf("chain %0d had taken %0d input beats when the inputs closed, expected estimates 0 to 2 (%0d)",
-                            c, beats_at_bist[c], 3 * IN_BEATS));
-          end
-          if (first_beat(c, 3) >= 0 && first_beat(c, 3) <= last_closed_read - SNAPSHOT_AGE) begin
-            error($sformatf("chain %0d took estimate 3 at cycle %0d, but CORE_STATUS read at cycle %0d showed the run with the inputs closed",
-                            c, first_beat(c, 3), last_closed_read));
+        // The longest drain: BIST requested in steady traffic just after the
+        // first chain takes beat 0 of estimate 5, while the last chain of the
+        // round still waits for the merge to send estimate 4. The run must
+        // let every chain finish estimate 5 and send it, and estimate 6,
+        // offered all along, must wait.
+        u_sink.ready_percent = 100;
+        while (accepted_beats(0) <= 5 * IN_BEATS && accepted_beats(1) <= 5 * IN_BEATS
+               && accepted_beats(2) <= 5 * IN_BEATS && accepted_beats(3) <= 5 * IN_BEATS && errors == 0) begin
+          @(posedge clk);
+        end
+        request = cycle;
+        u_tap.check_dr("MBIST_CTRL at the longest drain", 64'd1, 1, 64'd0);
+        u_tap.scan_ir(IR_MBIST_STATUS);
+        bist_closed_seen = 1'b0;
+        fork
+          wait_bist_done("BIST at the longest drain");
+          watch_bist_busy("BIST at the longest drain", 1'b1);
+        join
+        clear_bist_level();
+        if (bist_busy_end >= 0) begin
+          $display("FIGURE bist_request_to_done %0d", bist_busy_end - request);
+          if (bist_busy_end - request > DRAIN_BOUND + MARCH_CYCLES + SNAPSHOT_AGE + 50) begin
+            error($sformatf("BIST at the longest drain: %0d cycles from the request to a CORE_STATUS read without the run, the drain may take %0d and the March %0d",
+                            bist_busy_end - request, DRAIN_BOUND, MARCH_CYCLES));
           end
         end
+        check_drained(5);
 
         wait_outputs();
       end
@@ -1611,8 +1710,8 @@ module csm_tb;
     u_ahb.execute();
   endtask
 
-  // Watchdog
-  realtime watchdog_ns = 100000.0;
+  // Watchdog, about twice the longest run
+  realtime watchdog_ns = 100000.0 * 4 / LANES;
 
   initial begin
     #1;
@@ -1635,6 +1734,12 @@ module csm_tb;
     read_case();
     power_on();
 
+    foreach (solo_round[e]) solo_round[e] = 1'b0;
+    judge_order = test_name inside {"workload", "fullscale", "stalls", "config", "mismatch"};
+    if (test_name == "mismatch") begin
+      solo_round[1] = 1'b1;
+    end
+
     case (test_name)
       "workload": run_workload();
       "fullscale": run_plain(5, 85);
@@ -1653,6 +1758,7 @@ module csm_tb;
     // Nothing more may come out
     wait_clk(300);
     check_round_robin();
+    check_merge_order(test_name == "workload");
     if (!u_sink.complete()) begin
       error($sformatf("estimates missing:%s", missing_outputs()));
     end

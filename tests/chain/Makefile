@@ -1,9 +1,13 @@
 # Partition unit test, lint and generic synthesis of csm_chain.
 # Run from the repository root: make -f tests/chain/Makefile <target>
 
-BUILD := build/chain
+# CSM_LANES=2 or 4 builds that width, empty the package's default
+CSM_LANES ?=
+BUILD := build/chain/lanes-$(or $(CSM_LANES),default)
 THREADS := 4
 export TMPDIR ?= /tmp
+DEFINES := $(if $(CSM_LANES),+define+CSM_LANES=$(CSM_LANES))
+SLANG_DEFINES := $(if $(CSM_LANES),-D CSM_LANES=$(CSM_LANES))
 
 RTL := rtl/csm_pkg.sv rtl/csm_clock_gate.sv rtl/csm_sram_256x32.sv rtl/csm_agu.sv \
 	rtl/csm_bank_xbar.sv rtl/csm_twiddle_rom.sv rtl/csm_multiplier.sv rtl/csm_fft.sv \
@@ -18,8 +22,8 @@ FAKERAM_LIB := $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram7_256x32.lib
 SEQ_LIB := $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_SEQ_RVT_TT_nldm_220123.lib
 BLACKBOXES := --blackboxed-module fakeram7_256x32 --blackboxed-module ICGx1_ASAP7_75t_R
 
-.PHONY: all vectors check-vectors twiddle-check lint run stress random divider synth
-all: check-vectors twiddle-check lint run stress random divider synth
+.PHONY: all vectors check-vectors twiddle-check lint run stress margin random divider synth
+all: check-vectors twiddle-check lint run stress margin random divider synth
 
 vectors:
 	python3 tests/chain/make_vectors.py
@@ -31,11 +35,11 @@ twiddle-check:
 	python3 scripts/csm_twiddle_rom.py --check
 
 lint:
-	verilator --lint-only -Wall --top-module csm_chain tests/chain/lint.vlt $(RTL) $(SIM)
+	verilator --lint-only -Wall $(DEFINES) --top-module csm_chain tests/chain/lint.vlt $(RTL) $(SIM)
 
 $(BUILD)/unit/Vtb_chain: $(RTL) $(SIM) tests/chain/tb_chain.sv
 	mkdir -p $(BUILD)
-	verilator --binary --timing --assert -j $(THREADS) --threads 1 -Wno-fatal \
+	verilator --binary --timing --assert -j $(THREADS) --threads 1 -Wno-fatal $(DEFINES) \
 		--top-module tb_chain -Mdir $(BUILD)/unit tests/chain/tb_chain.sv $(RTL) $(SIM) \
 		> $(BUILD)/unit.build.log 2>&1 || (tail -40 $(BUILD)/unit.build.log; exit 1)
 
@@ -47,10 +51,23 @@ stress: $(BUILD)/unit/Vtb_chain
 	$(BUILD)/unit/Vtb_chain +stress +verilator+seed+7 | tee $(BUILD)/stress.log
 	grep -q "CHAIN UNIT PASS" $(BUILD)/stress.log
 
+# READ answers one cycle sooner than the engine gives them must overflow the
+# answer register: the credit rule at two lanes has no cycle to spare
+margin: $(BUILD)/unit/Vtb_chain
+	$(BUILD)/unit/Vtb_chain +read_cycles=6 > $(BUILD)/margin.log 2>&1; \
+	if grep -q "^lanes: 4" $(BUILD)/margin.log; then \
+		echo "margin: four lanes leave four cycles of margin, not run"; exit 0; \
+	fi; \
+	if grep -q "CHAIN UNIT PASS" $(BUILD)/margin.log; then \
+		echo "margin: READ answers after 6 cycles passed"; exit 1; \
+	fi; \
+	grep -m1 -i "answer_room" $(BUILD)/margin.log || { echo "margin: no answer_room failure"; tail -5 $(BUILD)/margin.log; exit 1; }; \
+	echo "margin: READ answers after 6 cycles overflow the answer register, after 7 they pass (run)"
+
 # Every flop and SRAM word starts from a random value, as in silicon
 $(BUILD)/random/Vtb_chain: $(RTL) $(SIM) tests/chain/tb_chain.sv
 	mkdir -p $(BUILD)
-	verilator --binary --timing --assert -j $(THREADS) --threads 1 -Wno-fatal --x-assign unique \
+	verilator --binary --timing --assert -j $(THREADS) --threads 1 -Wno-fatal $(DEFINES) --x-assign unique \
 		--x-initial unique --top-module tb_chain -Mdir $(BUILD)/random tests/chain/tb_chain.sv $(RTL) $(SIM) \
 		> $(BUILD)/random.build.log 2>&1 || (tail -40 $(BUILD)/random.build.log; exit 1)
 
@@ -74,6 +91,6 @@ divider: $(BUILD)/divider/Vtb_divider
 synth:
 	mkdir -p $(BUILD)/synth
 	yosys -q -l $(BUILD)/synth/yosys.log -p "read_liberty -lib $(FAKERAM_LIB); read_liberty -lib $(SEQ_LIB); \
-		read_slang $(RTL) --top csm_chain --ignore-assertions $(BLACKBOXES); \
+		read_slang $(SLANG_DEFINES) $(RTL) --top csm_chain --ignore-assertions $(BLACKBOXES); \
 		hierarchy -top csm_chain; synth -top csm_chain -flatten; stat" > /dev/null
 	grep -A60 "=== csm_chain ===" $(BUILD)/synth/yosys.log | grep -E "cells|DFF|fakeram|ICG" | head -20

@@ -72,6 +72,12 @@ def weight_delay_differences():
     return differences
 
 
+def quiet_null_bins():
+    """Estimates with a null bin at 0, which would hide an extended value taken from the SRAM word."""
+    return [estimate.number for estimate in scenario().phases[0].estimates[0]
+            if not np.all(np.any(model.vector(estimate.bins)[list(model.NULL_BINS)] != 0, axis=1))]
+
+
 def files():
     chosen = scenario()
     phase = chosen.phases[0]
@@ -112,7 +118,9 @@ def main():
     blind = [case for case in weight_delay_differences() if case[3] == 0]
     for number, half, step, _ in blind:
         print(f"estimate {number}: weights of {half} moved by {step} tap leave the output unchanged")
-    if blind:
+    for number in quiet_null_bins():
+        print(f"estimate {number}: a null bin holds 0")
+    if blind or quiet_null_bins():
         return 1
 
     written = files()

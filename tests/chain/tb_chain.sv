@@ -1,9 +1,11 @@
 // Unit test of one csm_chain partition against the reference model's vectors.
 // A behavioural profile engine serves this chain alone: ACCUMULATE averages
 // the chain's powers shifted right by 2 into the tag's stored profile, READ
-// returns it, and every answer comes back in order no sooner than the
-// exchange's six cycles. With +stress, xp_ready and out_ready drop at random,
-// answers take up to four cycles longer and input beats come with gaps.
+// returns it, and answers come back in order, an ACCUMULATE 6 cycles after
+// the xp register and a READ 7, as the engine does without contention.
+// With +stress, xp_ready and out_ready drop at random, answers take up to
+// four cycles longer and input beats come with gaps. +read_cycles=N sets
+// the READ latency.
 `timescale 1ns/1ps
 
 module tb_chain;
@@ -12,7 +14,11 @@ module tb_chain;
   localparam int IN_BEATS = 256;
   localparam int OUT_BEATS = 128;
   localparam int PROFILE_BEATS = 16;
-  localparam int TIMEOUT_CYCLES = 40000;
+  localparam int TIMEOUT_CYCLES = 160000 / csm_pkg::LANES;
+
+  // Answer latency from the xp register to the partition's input register
+  localparam int ACCUMULATE_CYCLES = 6;
+  int read_cycles = 7;
 
   logic clk = 1'b0;
   always #0.5 clk = ~clk;
@@ -192,7 +198,8 @@ module tb_chain;
     for (int i = 0; i < 16; i++) begin
       answer.data[16 * i +: 16] = store[tag][16 * beat + i];
     end
-    answer.due = cycle + 5 + (stress ? longint'($urandom_range(0, 4)) : 0);
+    answer.due = cycle + (command == csm_pkg::XP_READ ? read_cycles : ACCUMULATE_CYCLES) - 1
+                 + (stress ? longint'($urandom_range(0, 4)) : 0);
     if (answer.due <= last_due) begin
       answer.due = last_due + 1;
     end
@@ -528,6 +535,8 @@ module tb_chain;
   initial begin
     stress = $test$plusargs("stress");
     mode = stress ? "stress" : "clean";
+    void'($value$plusargs("read_cycles=%d", read_cycles));
+    $display("lanes: %0d, READ answers after %0d cycles", csm_pkg::LANES, read_cycles);
     $readmemh("tests/cases/chain/fe.mem", fe);
     $readmemh("tests/cases/chain/config.mem", config_line);
     $readmemh("tests/cases/chain/accumulate.mem", accumulate);

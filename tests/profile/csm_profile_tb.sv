@@ -6,6 +6,11 @@ module csm_profile_tb;
   // answer register
   localparam int EXCHANGE_CYCLES = 6;
 
+  // A solo READ is prepared from the engine's command register, a cycle
+  // after a barrier's, and the partitions' credit rule at two lanes rests
+  // on that cycle
+  localparam int READ_CYCLES = 7;
+
   typedef struct {
     logic [1:0] kind;
     logic [7:0] estimate;
@@ -294,7 +299,8 @@ module csm_profile_tb;
     end
   endtask
 
-  task automatic read(input int c, input int tag, input int beat, input int hold_until, input bit check_data);
+  task automatic read(input int c, input int tag, input int beat, input int hold_until, input bit check_data,
+                      input int latency = 0);
     command_t command;
     answer_t want;
     command.kind = XP_READ;
@@ -309,7 +315,7 @@ module csm_profile_tb;
     want.data = stored_word(tag, beat);
     want.noise = floor_register;
     want.check_data = check_data;
-    want.latency = 0;
+    want.latency = latency;
     expected[c].push_back(want);
   endtask
 
@@ -473,11 +479,19 @@ module csm_profile_tb;
       drain($sformatf("shift %0d", shift));
     end
 
-    if (timed_answers != 6 * 16 * 4) begin
+    // Solo READs alone in the engine, one chain at a time
+    for (int c = 0; c < 4; c++) begin
+      for (int b = 0; b < 4; b++) begin
+        read(c, 40, 4 * c + b, cycle + 2 + 20 * (4 * c + b), 1'b1, READ_CYCLES);
+      end
+    end
+    drain("solo READ latency");
+
+    if (timed_answers != 6 * 16 * 4 + 16) begin
       $display("ERROR: only %0d answers were checked at %0d cycles", timed_answers, EXCHANGE_CYCLES);
       errors++;
     end
-    if (answers != 16 * 4 * 3 + 16 * 3 + 16 * 4 + 16 * 4 + 16 * 3 + 2 + 16 * 3 + 16 * 4 + 16 * 4 + 4 * 16 * 4) begin
+    if (answers != 16 * 4 * 3 + 16 * 3 + 16 * 4 + 16 * 4 + 16 * 3 + 2 + 16 * 3 + 16 * 4 + 16 * 4 + 4 * 16 * 4 + 16) begin
       $display("ERROR: %0d answers", answers);
       errors++;
     end
@@ -485,8 +499,8 @@ module csm_profile_tb;
       $display("ERROR: %0d uncontended barriers, want at least %0d", uncontended_closes, 6 * 16);
       errors++;
     end
-    $display("%0d answers, %0d at %0d cycles, %0d uncontended barriers, %0d timeouts, tag errors %b",
-             answers, timed_answers, EXCHANGE_CYCLES, uncontended_closes, timeouts_seen, tag_errors_seen);
+    $display("%0d answers, %0d timed (barriers at %0d cycles, solo READs at %0d), %0d uncontended barriers, %0d timeouts, tag errors %b",
+             answers, timed_answers, EXCHANGE_CYCLES, READ_CYCLES, uncontended_closes, timeouts_seen, tag_errors_seen);
     $display("solo READ waits: %0d for a write in flight, %0d for a write on its SRAM", raw_waits, write_waits);
     if (errors == 0) begin
       $display("PASS");
