@@ -389,12 +389,14 @@ module tb_chain;
         halves = 0;
         groups++;
       end
-      if ((LANE_COUNT == 4 || halves == 0) && seen[group]) begin
-        error($sformatf("pairing: group %0d read twice in the pass ending at cycle %0d", group,
-                        segment[segment.size() - 1].cycle));
-        break;
+      if (LANE_COUNT == 4 || halves == 0) begin
+        if (seen[group]) begin
+          error($sformatf("pairing: group %0d read twice in the pass ending at cycle %0d", group,
+                          segment[segment.size() - 1].cycle));
+          break;
+        end
+        seen[group] = 1'b1;
       end
-      seen[group] = 1'b1;
     end
     if (groups != 256) begin
       error($sformatf("pairing: pass from cycle %0d read %0d whole butterflies, not 256", segment[0].cycle, groups));
