@@ -46,10 +46,12 @@ Sizes and codes are in the package ``csm_pkg``. ``LANES`` is the number of
 samples that the partition's datapath moves per cycle, 4 or 2. At four
 lanes one radix-4 butterfly, four samples, is read and written per cycle,
 and at two lanes a butterfly takes two cycles (see Datapath at two lanes).
-``LANES`` takes the value of the define ``CSM_LANES``, 4 when it is not
-defined, so either width builds from the same files. The flow passes it
-from the make variable of the same name (``make chain-synth CSM_LANES=2``)
-and the simulators take ``+define+CSM_LANES=2`` or ``-DCSM_LANES=2``.
+``LANES`` takes the value of the define ``CSM_LANES``, 2 when it is not
+defined, so either width builds from the same files. Two lanes is the
+width built, because its cell count comes nearest the planned size (see
+Size). The flow passes another width from the make variable of the same
+name (``make chain-synth CSM_LANES=4``), and the simulators take
+``+define+CSM_LANES=4`` or ``-DCSM_LANES=4``.
 Elaborating ``csm_chain`` with any other value stops with an error. The top
 has no width of its own.
 
@@ -752,6 +754,66 @@ lanes. The March then takes 2,560 cycles and the partitions' sequencers
 finish 4 cycles later (2,564 from ``bist_start`` to done in the unit
 test), about 12,570 cycles from the request to done at two lanes.
 
+Size
+----
+
+The requirements estimate about 26,000 cells a partition and 15,000 at the
+top, with the lanes chosen after trial synthesis. Synthesis with the
+project's flow settings (runs/chain-size.rst) counts 51,899 cells a
+partition at two lanes and 65,526 at four, and the top of top-16 has
+40,425, so the planned sizes are corrected to the counts: about 52,000
+synthesized cells a partition at two lanes and about 40,000 at the top.
+Placement adds scan, repair and the clock tree on top of them. Neither
+figure is reached by cutting or padding function.
+
+.. list-table::
+   :header-rows: 1
+
+   * - partition unit
+     - cells, two lanes
+     - cells, four lanes
+   * - 16x8 partial-product multipliers (20 at two lanes, 28 at four)
+     - 17,588
+     - 24,540
+   * - butterfly adders, twiddle tables and pipeline registers
+     - 10,854
+     - 13,692
+   * - divider of the Wiener weights
+     - 4,568
+     - 4,379
+   * - window, without its divider and multipliers
+     - 3,411
+     - 3,970
+   * - exchange
+     - 3,033
+     - 2,992
+   * - egress
+     - 2,743
+     - 3,603
+   * - extension
+     - 2,525
+     - 3,861
+   * - ingest
+     - 2,128
+     - 2,006
+   * - bank crossbar and address generation
+     - 2,121
+     - 3,458
+   * - SRAM collars, BIST, controller, noise sum
+     - 2,928
+     - 3,025
+   * - partition
+     - 51,899
+     - 65,526
+
+Two things set the size. On this kit every 16x8 partial product takes
+about 880 small gates, since the full-adder cells that would halve it miss
+the clock by about 180 ps at SS, so the multipliers alone are a third of a
+partition. The divider, the window and the exchange do not scale with the lanes, and they hold about 11,000 cells at either width.
+At the top the profile engine takes 25,680 of the 40,425 cells, because it
+adds, averages and stores 16 taps of four chains in every beat, a 256-bit
+datapath that the exchange's 8-cycle latency does not let us narrow.
+
 Configuration
 -------------
 
@@ -865,20 +927,21 @@ room for the 4 ns output budget in shift. That flop counts in the chain's
 length. Clock gates take ``scan_en`` on the ICG's SE pin.
 
 The chain counts follow from the flop counts of the synthesized netlists.
-At four lanes a partition holds about 5,460 flops, 910 in each chain, and
-the top's own six chains about 911 to 950. At two lanes a partition loses
-about 300 to 450 flops (the third multiplier's registers, the second
-extension unit, half of the read register and of the window's scan
-stages), leaving about 842 a chain, 11% below the top's own chains and
-outside the 5%. The top therefore puts some of its own flops into the
-partition chains. Each of the 24 partition chains is followed at the top
-by a segment of top flops ahead of its ``scan_out`` port, the first of
-them the rising-edge flop above, so that all 30 chains at the top's ports
-hold about ``(4*F_p + F_t) / 30`` flops, with ``F_p`` the flops of a
-partition and ``F_t`` the top's own. With the estimate above that is about
-862 flops a chain and segments of about 20 flops. At four lanes each
-segment is the one flop. The figures are set again from the two-lane
-netlists.
+At four lanes a partition holds 5,467 flops, about 910 in each chain, and
+the top's own six chains 911 to 950 (5,719 flops in all at top-16). At two
+lanes a partition holds 4,894 flops (the third multiplier's registers, the
+second extension unit, half of the read register and of the window's scan
+stages go), 816 a chain, 14% below the top's own chains and outside the
+5%. The top therefore puts some of its own flops into the partition
+chains. Each of the 24 partition chains is followed at the top by a
+segment of top flops ahead of its ``scan_out`` port, the first of them the
+rising-edge flop above, so that all 30 chains at the top's ports hold
+about ``(4*F_p + F_t) / 30`` flops, with ``F_p`` the flops of a partition
+and ``F_t`` the top's own. At two lanes that is (4 x 4,894 + 5,719) / 30,
+about 843 flops a chain, with segments of about 27 flops, taken from
+``clk`` flops next to the partition's pin edge so that no segment changes
+clock domain. At four lanes each segment is the one flop. The figures are
+set again from the netlists of the run that builds the chains.
 
 Every SRAM sits in its wrapper behind a BIST mux on all inputs. In test
 mode the wrapper holds ``ce_in`` low and drives the read data from an XOR

@@ -1,6 +1,7 @@
-// FFT lanes of the partition, 4 or 2, chosen at build time
+// FFT lanes of the partition, 2 or 4, chosen at build time. Two lanes
+// come nearest the planned partition size (runs/chain-size.rst).
 `ifndef CSM_LANES
-`define CSM_LANES 4
+`define CSM_LANES 2
 `endif
 
 package csm_pkg;

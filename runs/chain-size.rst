@@ -56,20 +56,74 @@ Where the cells are (reference, cells)::
    ingest                                     1,934
    SRAM collars, BIST, controller, glue       2,940
 
-**Two lanes (estimate, not built).** At two lanes a butterfly takes two
-cycles, so two complex multipliers serve the three twiddle products
-(16 partial products instead of 24), one twiddle ROM goes, and the
-extension, crossbar and ingest halve. The divider, window, exchange,
-egress and the butterfly adders stay. That removes about 12,000 cells,
-leaving about 53,000, twice the plan, while doubling the transform time
-(about 7,900 cycles an estimate against 8,800 at two lanes). The RTL
-supports four lanes only, so this figure is an estimate from the unit
-counts above and was not synthesized.
+**Both widths counted.** With the two-lane datapath in the RTL we
+synthesized the partition at both widths from commit adc5c4d, with the
+project's settings as above (``make chain-synth NUM_CORES=3 CSM_LANES=2``
+and ``CSM_LANES=4``, each in its own folder under
+/var/cache/rondavel/lanes, synth2 and synth4), and counted the cells of
+each unit in ``synth_stat.txt``, submodules included.
 
-**Choice.** LANES stays at 4. Neither width comes near 26,000 cells on
-this kit. The partition's standard cells take about 7,900 um2, against the
-plan's 4,200 um2 (26,000 cells of 0.16 um2), and at 0.12 um2 they are
-smaller than planned, because ASAP7 without fast full-adder cells builds
-each partial product from about 870 small gates. The sign-off size check allows 78,000 synthesized cells (1.5 times
-the specification's 52,000), which both widths meet. The cell count against
-the plan stays open in signoff/pending.
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - two lanes
+     - four lanes
+   * - 16x8 partial-product multipliers (20 and 28)
+     - 17,588
+     - 24,540
+   * - butterfly adders, twiddle tables (2 and 3) and pipeline
+     - 10,854
+     - 13,692
+   * - divider of the Wiener weights
+     - 4,568
+     - 4,379
+   * - window, without its divider and multipliers
+     - 3,411
+     - 3,970
+   * - exchange
+     - 3,033
+     - 2,992
+   * - egress
+     - 2,743
+     - 3,603
+   * - extension
+     - 2,525
+     - 3,861
+   * - ingest
+     - 2,128
+     - 2,006
+   * - bank crossbar and address generation
+     - 2,121
+     - 3,458
+   * - SRAM collars, BIST, controller, noise sum, glue
+     - 2,928
+     - 3,025
+   * - partition
+     - 51,899
+     - 65,526
+   * - flops
+     - 4,894
+     - 5,467
+
+The four-lane figure is 448 cells above the reference trial, whose RTL
+(b25b4b3) predates later fixes. Two lanes save 13,627 cells, about 1,600
+more than estimated: the third complex multiplier (8 partial products,
+6,952 cells), a twiddle table, half of the crossbar, the second extension
+unit and half of the egress's read path go, while the operand hold
+register, the second-cycle multiplexers of the two multipliers and the
+ingest's pair multiplexer are added. The butterfly adders stay, since a
+butterfly still needs all four operands at once. The unit test measures
+6,384 cycles an estimate alone at two lanes, and the bench's workload run
+7,903 cycles with the merge, against 8,800.
+
+**Choice.** ``LANES`` is 2, the default of ``CSM_LANES`` in ``csm_pkg``
+from the commit that records these counts. Two lanes come nearest 26,000
+cells, 2.0 times the plan against 2.5 times at four lanes. Neither width
+comes near 26,000 on this kit, because each partial product takes about
+880 small gates without fast full-adder cells (the trial above), and the
+divider, window and exchange, about 11,000 cells, do not scale with the
+lanes. The specification's Size section corrects the planned size to the
+count, about 52,000 synthesized cells a partition, which the sign-off
+size check's 52,000 matches. The cell count against the requirement's
+26,000 stays open in signoff/pending.
