@@ -743,16 +743,20 @@ to about 3,290 + 1,024 cycles after the others' first beats without being
 timed out, and a silent chain costs every estimate 1,024 cycles.
 
 **Memory BIST drain.** A BIST request waits until every enabled chain has
-sent the newest estimate begun. In steady traffic a chain takes the first
-beat of estimate ``N`` when the output of ``N - 1`` starts, while the
-last chain of the round still waits for the merge to send the round of
-``N - 1``. The longest drain is a request in that cycle. It covers the
-rest of that round of outputs, all of ``N`` and the round of outputs of
-``N``, about one estimate period and a round of outputs: 7,920 + 4 x 517,
-about 10,000 cycles at two lanes, and 4,100 + 4 x 262, about 5,150 at four
-lanes. The March then takes 2,560 cycles and the partitions' sequencers
-finish 4 cycles later (2,564 from ``bist_start`` to done in the unit
-test), about 12,570 cycles from the request to done at two lanes.
+sent the newest estimate begun, and an estimate counts as begun with its
+first beat into the ingress (see Configuration). In steady traffic the
+input skid buffer takes beat 0 of estimate ``N + 1`` as soon as the last
+beat of ``N`` has gone into the partition, about one ingest after the
+output of ``N - 1`` starts, while the last chain of the round still waits
+for the merge to send ``N - 1``. The longest drain is a request just
+after that beat. It covers the rest of the period of ``N``, all of
+``N + 1`` and the round of outputs of ``N + 1``, about two estimate
+periods and a round of outputs less an ingest: 2 x 7,920 + 4 x 517 - 512,
+about 17,400 cycles at two lanes, and 2 x 4,100 + 4 x 262 - 256, about
+9,000 at four lanes, where the bench's bist run measured about 9,050. The
+March then takes 2,560 cycles and the partitions' sequencers finish 4
+cycles later (2,564 from ``bist_start`` to done in the unit test), about
+20,000 cycles from the request to done at two lanes.
 
 Size
 ----
