@@ -925,7 +925,6 @@ module csm_fft
     end
 
     // Multiplier A
-
     assign a_own_real = second_flop[0] ? y_real[3] : y_real[1];
     assign a_own_imaginary = second_flop[1] ? y_imaginary[3] : y_imaginary[1];
     assign a_other_real = second_flop[2] ? y_real[2] : y_real[0];
@@ -957,7 +956,6 @@ module csm_fft
     end
 
     // Multiplier B
-
     assign b_noise_real = select_noise_lane1[0] ? y_real[1] : y_real[2];
     assign b_noise_imaginary = select_noise_lane1[1] ? y_imaginary[1] : y_imaginary[2];
 

@@ -3,7 +3,8 @@
 // round-robin order from the chain after the one it sent last. The detector
 // register is the only storage, so out_ready is high only while it is empty
 // and the port moves at most one beat every two cycles, which is the rate
-// at which a partition produces them.
+// at which a four-lane partition produces them (one beat every four cycles
+// at two lanes).
 module csm_merge (
   input  logic clk,
   input  logic rst_n,
