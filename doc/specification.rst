@@ -753,10 +753,12 @@ after that beat. It covers the rest of the period of ``N``, all of
 ``N + 1`` and the round of outputs of ``N + 1``, about two estimate
 periods and a round of outputs less an ingest: 2 x 7,920 + 4 x 517 - 512,
 about 17,400 cycles at two lanes, and 2 x 4,100 + 4 x 262 - 256, about
-9,000 at four lanes, where the bench's bist run measured about 9,050. The
-March then takes 2,560 cycles and the partitions' sequencers finish 4
-cycles later (2,564 from ``bist_start`` to done in the unit test), about
-20,000 cycles from the request to done at two lanes.
+9,000 at four lanes. The March then takes 2,560 cycles and the partitions'
+sequencers finish 4 cycles later (2,564 from ``bist_start`` to done in the
+unit test), about 20,000 cycles from the request to done at two lanes.
+The bench's bist run, with the request at that beat, measured 19,942
+cycles from the request to done at two lanes and 11,617 at four
+(``bist_request_to_done`` at commit 1dbfdc3).
 
 Size
 ----
