@@ -1,7 +1,13 @@
+// FFT lanes of the partition, 2 or 4, chosen at build time. Two lanes
+// come nearest the planned partition size (runs/chain-size.rst).
+`ifndef CSM_LANES
+`define CSM_LANES 2
+`endif
+
 package csm_pkg;
 
   // Sizing
-  localparam int LANES = 4;
+  localparam int LANES = `CSM_LANES;
   localparam int CHAINS = 4;
   localparam int POINTS = 1024;
   localparam int STAGES = 5;
