@@ -51,9 +51,9 @@ export CHAIN_UTILIZATION = 0.54
 # chain-05, which at 1.15 came out at 50.1% utilization
 export CHAIN_GROWTH = 1.05
 
-# Held at chain-06's derived core for RTL freeze, since the top's
-# floorplan depends on it
-export CHAIN_CORE_SIZE = 178.848 119.340
+# Derived again from the two-lane netlist; held at the derived core once
+# the top's floorplan depends on it (RTL freeze)
+export CHAIN_CORE_SIZE ?=
 export CHAIN_ASPECT = 1.5
 export PRE_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/chain_outline.tcl
 export IO_CONSTRAINTS = $(FLOW_SCRIPTS)/chain_pins.tcl
