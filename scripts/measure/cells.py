@@ -5,7 +5,12 @@ import argparse
 
 from common import area_um2, fail, figure, open_block, standard_cells
 
-PLANNED = {"partition": 26000, "top": 15000, "all": 119000}
+# The requirements estimate 26,000 cells a partition, 15,000 at the top and
+# 119,000 in all. The specification corrects the plan from the counted
+# synthesis at two lanes (Size), and the counts are judged against that;
+# their ratio to the estimate is reported beside it.
+ESTIMATE = {"partition": 26000, "top": 15000, "all": 119000}
+PLANNED = {"partition": 52000, "top": 40000, "all": 248000}
 UTILIZATION_PCT = 54.0
 
 # The requirement gives the counts as estimates, so only a large miss fails
@@ -38,6 +43,7 @@ for level, count in counts.items():
     ratio = count / PLANNED[level]
     figure(f"cells_{level}", count)
     figure(f"cells_{level}_ratio", round(ratio, 3))
+    figure(f"cells_{level}_estimate_ratio", round(count / ESTIMATE[level], 3))
     if abs(ratio - 1.0) > COUNT_TOLERANCE:
         missed.append(f"{level} has {count} cells, {ratio:.2f} of the planned {PLANNED[level]}")
 
