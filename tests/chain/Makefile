@@ -22,8 +22,8 @@ FAKERAM_LIB := $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram7_256x32.lib
 SEQ_LIB := $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_SEQ_RVT_TT_nldm_220123.lib
 BLACKBOXES := --blackboxed-module fakeram7_256x32 --blackboxed-module ICGx1_ASAP7_75t_R
 
-.PHONY: all vectors check-vectors twiddle-check lint run stress margin random divider synth
-all: check-vectors twiddle-check lint run stress margin random divider synth
+.PHONY: all vectors check-vectors twiddle-check lint run stress margin xbar random divider synth
+all: check-vectors twiddle-check lint run stress margin xbar random divider synth
 
 vectors:
 	python3 tests/chain/make_vectors.py
@@ -63,6 +63,25 @@ margin: $(BUILD)/unit/Vtb_chain
 	fi; \
 	grep -m1 -i "answer_room" $(BUILD)/margin.log || { echo "margin: no answer_room failure"; tail -5 $(BUILD)/margin.log; exit 1; }; \
 	echo "margin: READ answers after 6 cycles overflow the answer register, after 7 they pass (run)"
+
+# The crossbar's assertions pass on legal requests and fire on a read and a
+# write of one set, and on a request while BIST holds the collars
+$(BUILD)/xbar/Vtb_xbar: rtl/csm_pkg.sv rtl/csm_clock_gate.sv rtl/csm_agu.sv rtl/csm_bank_xbar.sv \
+		sim/csm_kit_cells.sv tests/chain/tb_xbar.sv
+	mkdir -p $(BUILD)
+	verilator --binary --timing --assert -j $(THREADS) --threads 1 -Wno-fatal $(DEFINES) \
+		--top-module tb_xbar -Mdir $(BUILD)/xbar $^ > $(BUILD)/xbar.build.log 2>&1 \
+		|| (tail -40 $(BUILD)/xbar.build.log; exit 1)
+
+xbar: $(BUILD)/xbar/Vtb_xbar
+	$(BUILD)/xbar/Vtb_xbar > $(BUILD)/xbar.log 2>&1; grep -q "XBAR PASS" $(BUILD)/xbar.log \
+		|| { tail -5 $(BUILD)/xbar.log; exit 1; }
+	for case in same_set:one_set_each bist_access:bist_alone; do \
+		$(BUILD)/xbar/Vtb_xbar +$${case%%:*} > $(BUILD)/xbar_$${case%%:*}.log 2>&1; \
+		grep -q "Assertion failed.*$${case##*:}" $(BUILD)/xbar_$${case%%:*}.log \
+			|| { echo "xbar: +$${case%%:*} did not fail $${case##*:}"; exit 1; }; \
+	done
+	@echo "xbar: legal requests pass, a read and a write of one set and an access beside BIST fail"
 
 # Every flop and SRAM word starts from a random value, as in silicon
 $(BUILD)/random/Vtb_chain: $(RTL) $(SIM) tests/chain/tb_chain.sv

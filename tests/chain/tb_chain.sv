@@ -14,6 +14,7 @@ module tb_chain;
   localparam int IN_BEATS = 256;
   localparam int OUT_BEATS = 128;
   localparam int PROFILE_BEATS = 16;
+  localparam int MARCH_CYCLES = 10 * 256;
   localparam int TIMEOUT_CYCLES = 160000 / csm_pkg::LANES;
 
   // Answer latency from the xp register to the partition's input register
@@ -225,6 +226,9 @@ module tb_chain;
     end
     if (bist_done !== 1'b1 || bist_busy !== 1'b0) begin
       error("BIST: no end within 4,000 cycles");
+    end
+    if (cycle - started < MARCH_CYCLES) begin
+      error($sformatf("BIST: done %0d cycles after the start, March C- takes %0d", cycle - started, MARCH_CYCLES));
     end
     if (bist_fail !== expected_fail) begin
       error($sformatf("BIST: fail map %b, expected %b", bist_fail, expected_fail));
