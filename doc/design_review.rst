@@ -318,3 +318,147 @@ are kept in runs/, and a case whose cover has not passed there is open.
        (27 of 30 and 19 of 20) and coverage (99.6% of lines, 98.8% of
        branches). The gating check waits for the next run of the top's
        flow.
+
+Two lanes
+---------
+
+The rebuild at two FFT lanes changed the architecture, so its datapath and
+schedule were reviewed in the same way. L3 to L6 were known when the
+two-lane work began, W1 to W8 are the faults found by working cases
+through the two-lane specification, and W9 was found by the bench's run
+at the longest BIST drain. Each is fixed in the specification, and in the
+RTL where it applies. Results are from the unit tests and the bench at
+commit 685ca06 at both widths, and from ``signoff run
+signoff/csm_chain.toml --only design,bench,coverage,mutants`` at that
+commit (build/signoff-func).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 8 27 23
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by, result
+   * - L3
+     - Operands read in pairs (0, 2) and (1, 3): butterflies 0 to 2 and
+       254 to 255 of the first inverse stage need two extended values in
+       one cycle (bins 1 and 513, 511 and 1023).
+     - major
+     - Pairs (0, 1) then (2, 3), so one extension unit serves both cycles
+       (Datapath at two lanes).
+     - Unit test, pairing monitor on the SRAM pins: 33 passes of 3
+       estimates at each width, pass. Fails at the first IFFT pass on a
+       copy with pairs (0, 2) and (1, 3). Model test of the null bins per
+       pair.
+   * - L4
+     - One tap per two-cycle butterfly: the tap of ``c >= 64`` comes with
+       the first read and that of ``c < 64`` with the second, so one weight
+       delay for both applies a neighbouring tap's weight in one half.
+     - major
+     - ``csm_window`` holds operand 0 of the first read one cycle for
+       ``c >= 64`` and takes operand 3 straight for ``c < 64`` (Window and
+       weights).
+     - Unit test, bit-exact, pass. Its vectors are checked to change in
+       1,017 to 1,024 of 1,024 bins when either half's weights move one
+       tap. Fails on copies with the hold removed or doubled for
+       ``c >= 64`` and a cycle added for ``c < 64``.
+   * - L5
+     - "Empty within eight cycles" holds only because a READ answer takes
+       7 cycles. An answer one cycle sooner meets a full answer register.
+     - major
+     - The specification states the dependence (Profile exchange,
+       partition side), and ``answer_room`` in ``csm_exchange`` checks it.
+     - Unit test with READs at exactly 7 cycles, clean and stress, pass at
+       both widths. ``margin``: READs at 6 cycles fail ``answer_room`` at
+       cycle 3,474. tests/profile times solo READs at 7, pass.
+   * - L6
+     - The bench's bounds were derived for four lanes. With
+       ``READY_BOUND`` 4,000 against 5,867 cycles of work at two lanes, an
+       estimate counts as surely ready about 1,900 cycles before it can be,
+       and the round-robin check would blame the merge.
+     - minor
+     - Every bound derived again from the two-lane schedule
+       (Rondavel-CSM verification, Bounds).
+     - Bench, 12 of 12 runs at each width, ``estimate_cycles`` 7,903 at
+       two lanes (8,800 allowed) and 4,116 at four.
+   * - W1
+     - BIST requested as a chain takes beat 0 of estimate ``N``: the drain
+       also waits for the rest of the round of ``N - 1``. At four lanes
+       it took 5,149 cycles against 4,360 stated.
+     - major
+     - The drain is given as at least a period and a round of outputs;
+       see W9 for the rest (Schedule, Memory BIST drain).
+     - Bench run bist, BIST at the longest drain (W9).
+   * - W2
+     - A solo READ is prepared from the engine's command register and
+       takes 7 cycles, not 6, so the credit paragraph's margins were one
+       cycle off.
+     - major
+     - READ timing restated, and the 8-cycle rule kept with no cycle to
+       spare (Profile exchange, partition side).
+     - tests/profile and ``margin``, as L5.
+   * - W3
+     - Chain 3 was said to be last in every round. After chain 2 is
+       answered alone the rounds go 3, 0, 1, 2 at four lanes.
+     - minor
+     - The last chain is the one that the engine's READ round robin
+       serves last, chain 3 after reset (Schedule).
+     - Bench: every round in step must be a rotation of 0 to 3, chain 3
+       last after power-on, pass. Mismatch prints 0123 3012 3012 at four
+       lanes and 0123 0123 0123 at two.
+   * - W4
+     - The partitions were said to leave reset three cycles after
+       ``rst_n``. They leave it after five (two synchronizer edges and
+       three pipeline stages).
+     - minor
+     - Five edges (Schedule, start-up).
+     - tests/control (core released after 2 edges, partitions after 5),
+       pass. Bench: ports closed for 5 edges after ``rst_n`` rises, pass.
+   * - W5
+     - The twiddle register held through both multiplier cycles, while
+       output 3 needs its own twiddle: IFFT stage 0, butterfly 1 gets W(1)
+       instead of W(3).
+     - minor
+     - Twiddles of outputs 1 and 2 registered at 6, of output 3 at 7
+       (Datapath at two lanes).
+     - Unit test, bit-exact at two lanes, pass.
+   * - W6
+     - The first pair's hold register loading the raw read word: butterfly
+       0 of the first IFFT stage uses the SRAM word of bin 0 instead of
+       the DC value.
+     - minor
+     - The hold register loads after the operand selection (Datapath at
+       two lanes).
+     - Unit test, bit-exact, with junk in every null bin (checked by
+       ``make_vectors.py``), pass.
+   * - W7
+     - A bank-level assertion misses a read of banks 0 and 1 of set A
+       beside a write of banks 2 and 3, which the per-set write selection
+       drops.
+     - minor
+     - The assertion checks one set per cycle (``one_set_each``) and no
+       access beside BIST (``bist_alone``).
+     - ``xbar``: legal requests pass, a same-set request and an access
+       beside BIST each fail their assertion, at both widths.
+   * - W8
+     - The two-lane IFFT was given as 2,630 cycles, while the stated
+       depths give 5 x 523 + 2 = 2,617.
+     - minor
+     - The table is taken from the unit test's phases (Schedule).
+     - Unit test ``+phases``: 2,617 cycles.
+   * - W9
+     - An estimate counts as begun with its first beat into the ingress,
+       and the input skid takes beat 0 of ``N + 1`` as the last beat of
+       ``N`` goes in. A request just after it waits for ``N`` and ``N + 1``:
+       11,617 cycles from request to done at four lanes against about
+       7,700 after W1.
+     - major
+     - The longest drain is about two periods and a round of outputs less
+       an ingest, 17,400 cycles at two lanes and 9,000 at four (Schedule,
+       Memory BIST drain).
+     - Bench run bist at the longest drain: 19,942 cycles from request to
+       done at two lanes and 11,617 at four, within ``DRAIN_BOUND`` and the
+       March, pass.
+

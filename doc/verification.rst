@@ -21,11 +21,20 @@ nothing due fails the run, as does any beat after the last one. While
 the run, the order of the estimates is held to round robin: while a chain
 surely has an estimate ready, the merge may not pass it over at two
 decisions in a row, nor serve another chain twice. An estimate counts as
-surely ready 4,000 cycles after its inputs are in and every chain of its
-estimate number has sent the one before, which covers the specification's
-2,910 cycles of work (and one barrier timeout more in the silent run).
+surely ready ``READY_BOUND`` cycles after its inputs are in and every chain
+of its estimate number has sent the one before (see Bounds), and one
+barrier timeout more in the silent run. Within each estimate number that
+all four chains send in step, the merge must send them as a rotation of
+0, 1, 2, 3, since they finish one cycle apart in the order of the engine's
+READ round robin. Which chain comes last moves after an answer given
+alone, so the bench does not fix it, except that chain 3 is last in the
+first round after power-on (workload run). The workload, fullscale,
+stalls, config and mismatch runs judge the order, the mismatch run
+without its estimate 1, in which chain 2 is answered alone, and every run
+prints it.
 
-While ``rst_n`` is low, and for the first four cycles after it rises,
+While ``rst_n`` is low, and for the first five cycles after it rises
+(the synchronizer's two and the reset pipeline's three),
 ``fe<c>_ready`` and ``det_valid`` must be low. The sources keep offering a
 beat through a core reset, so a port that takes a transfer in reset fails.
 Idle inputs carry random data that the design must ignore.
@@ -54,16 +63,71 @@ config, resets and testmode it reads one chain's register every 12
 of that estimate (``status<c>.mem``). A read is judged only where its
 snapshot surely comes after the chain's last output and before its next
 one can begin. That is from 300 cycles after the last ``det`` beat (or the
-core reset) until 2,200 cycles after both that beat and the last input
-beat of the next estimate, because the next estimate needs its ten passes
-of 256 butterflies, 2,560 cycles, once it is in and the estimate before
-has left. The window includes the time in which the next estimate is in
-its window iterations, so a status that follows the window logic instead
-of the output is seen. The workload run judges about 360 reads.
+core reset) until ``STATUS_QUIET`` cycles after both that beat and the
+last input beat of the next estimate (see Bounds). The window includes
+the time in which the next estimate is in its window iterations, so a
+status that follows the window logic instead of the output is seen.
 
 At the end of each run the bench reads ``TIMEOUTS``, ``ERRORS``,
 ``CORE_STATUS`` (idle), ``CONFIG_STATUS``, ``ID`` and every
 ``CHAIN_STATUS`` and compares them with the model's values.
+
+Bounds
+------
+
+The bench takes the width from ``csm_pkg::LANES``, which the define
+``CSM_LANES`` sets (``+define+CSM_LANES=4`` for the width that is not the
+default). Every bound that rests on the schedule is derived from the
+specification's cycle table at both widths:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 11 11 60
+
+   * - bound
+     - four lanes
+     - two lanes
+     - derivation
+   * - ``THROUGHPUT_LIMIT``
+     - 4,400
+     - 8,800
+     - the requirement, scaling with the lanes
+   * - ``READY_BOUND``
+     - 4,000
+     - 7,650
+     - work of an estimate once it is in and the chain's previous output
+       has left: IFFT, power pass, exchange with its iterations and the
+       windowed pass, FFT passes 2 to 5, 3,070 and 5,867 cycles, with
+       30% margin
+   * - ``STATUS_QUIET``
+     - 2,200
+     - 4,400
+     - no output can begin sooner than the ten passes of an estimate,
+       2,560 and 5,120 cycles, after it is in and the one before has
+       left, less 14% for the snapshot's age and the read
+   * - ``DRAIN_BOUND``
+     - 9,600
+     - 18,500
+     - the longest BIST drain, two estimate periods and a round of
+       outputs less an ingest, about 9,000 and 17,400 cycles, with 6%
+       margin. Request to done may take that, the March's 2,560 cycles,
+       a snapshot's age and a read.
+   * - ``IDLE_LIMIT``
+     - 12,000
+     - 12,000
+     - the longest time with no beat on any port is an estimate's work
+       plus the silent run's timeout of 3,071 cycles, 6,141 and 8,938
+       cycles
+   * - watchdog
+     - 100 us
+     - 200 us
+     - about twice the longest run (bist: 52,190 and 79,275 cycles)
+
+Bounds that do not depend on the width: ``MARCH_CYCLES`` (2,560, March
+C- on 256 words), ``SNAPSHOT_AGE`` (250 cycles, a status snapshot reaches
+``hclk`` at least every 64 ``hclk`` cycles), ``RESET_GRACE`` and
+``RELEASE_CLOSED`` (10 and 5 edges), and the silent run's 12 cycles of
+slack on the timeout's growth.
 
 Runs
 ----
@@ -79,8 +143,8 @@ Runs
      - Eight estimates on every chain at full rate, tags repeating from
        estimate 4 so that averaging acts. Prints ``estimate_cycles``
        (the mean spacing of the last beats of chain 0's last five
-       estimates)
-       and ``fft_lanes``, and fails above 4,400 cycles at four lanes.
+       estimates) and ``fft_lanes``, and fails above 4,400 cycles at four
+       lanes and 8,800 at two.
      - M
    * - ``+test=fullscale``
      - Two estimates with one path at full scale and noise-only taps,
@@ -132,8 +196,15 @@ Runs
        read every chain must have taken estimates 0 to 2 whole, and none
        may take estimate 3 before the last read that shows the run.
        Estimate 3 reuses tag 0, so its output matches the model only if
-       the run cleared the valid bit that estimate 0 set.
-     - R2, R4, S4
+       the run cleared the valid bit that estimate 0 set. Then BIST at the
+       longest drain: with the detector always ready, the request goes
+       out as soon as the first chain's port takes beat 0 of estimate 5,
+       while the last chain of the round still sends estimate 3. Every
+       chain must take estimate 5 whole and none estimate 6, which the
+       sources offer all along, before the run. The run prints
+       ``bist_request_to_done`` and fails above ``DRAIN_BOUND`` plus the
+       March. Estimate 6 reuses tag 0 as well.
+     - R2, R4, S4, W1, W9
    * - ``+test=resets``
      - A BIST at idle leaves the start level high. Then ``hresetn`` alone
        while estimate 0 streams in, with a write in the first ``hclk``
@@ -179,15 +250,153 @@ registers of the input skid buffers that load with no beat) is covered by
 the random data on idle inputs in every run and by that unit test. N2 is not
 covered, because the model treats that case as timing-dependent.
 
+Partition unit test
+-------------------
+
+``make -f tests/chain/Makefile all`` tests one ``csm_chain`` against a
+behavioural profile engine that serves it alone, with three estimates
+from the reference model (tests/cases/chain), bit-exact at the output and
+at every ACCUMULATE beat. ``CSM_LANES=2`` or ``4`` builds either width
+under build/chain/lanes-N. The engine answers an ACCUMULATE 6 cycles and
+a READ 7 cycles after the ``xp`` register, as the specification's
+exchange does without contention; ``+stress`` adds up to four cycles and
+random back-pressure. The unit test checks, beside the data:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - check
+     - what it holds
+   * - operand pairing
+     - A monitor on the SRAM macro pins turns every read into its vector
+       position (bank and address) and holds each run of 256 butterfly
+       reads of one set to the pass's digit: all four operands in one
+       cycle at four lanes, operands 0 and 1 and then 2 and 3 of the same
+       butterfly at two. Each estimate must show ten passes and the
+       egress (digits 4 3 2 1 0, 0 1 2 3 4, 0).
+   * - window weight delay
+     - ``make_vectors.py --check`` requires that the expected output of
+       every estimate changes when the weights of taps ``c < 64`` or of
+       ``c >= 64`` are moved one tap either way, so a weight delay one
+       cycle off in either half fails the bit-exact compare.
+   * - READ margin
+     - ``margin``: with READs answered after 6 cycles instead of 7 the
+       two-lane partition must fail ``answer_room``. The credit rule has
+       no cycle to spare at two lanes; four lanes leave four, and the
+       target is not run there.
+   * - crossbar
+     - ``xbar``: ``csm_bank_xbar`` alone passes 2,000 cycles of random
+       legal requests and must fail ``one_set_each`` on a read and a
+       write of one set, and ``bist_alone`` on a request while the
+       collars select the sequencer.
+   * - BIST
+     - Done between 2,560 and 4,000 cycles after ``bist_start``, a clean
+       fail map, then bit 7 of SRAM 5 stuck at 0 found, and the collars'
+       bypass words in test mode.
+   * - null bins
+     - Every null bin of the vectors holds junk, so an extended value
+       taken from the SRAM word instead of the extension unit fails.
+
+``tests/profile`` times every uncontended barrier at 6 cycles and solo
+READs at 7, and fails when a solo READ is expected one cycle sooner (a
+one-off run with 6 gave 16 errors). CI runs the unit test at the default
+width with ``margin``, and ``run`` at four lanes, so that the other width
+stays built.
+
+Seen to fail. On copies of the two-lane RTL changed by hand (build/tb/patch,
+not kept), the unit test failed as follows: operands paired (0, 2) and
+(1, 3), on the pairing monitor at the first IFFT pass; the operand of
+``c >= 64`` taken without its one-cycle hold, or held two cycles, and the
+operand of ``c < 64`` delayed a cycle, each on the output compare; a
+March with the descending elements cut short, and a sequencer that
+reports done at once, each on the BIST duration. A weight operand for
+``c < 64`` one cycle early cannot be made in this structure without an
+earlier copy of the read, and was not tried.
+
 Mutants
 -------
 
 ``signoff`` draws 30 mutants over every module and 20 more in control
-logic, and the runs above must catch 26 and 14 of them. Every survivor
-gets a better test or, where no test at the ports can see it, the reason
-below. The last runs (``--only mutants`` and ``--only coverage``, at
-commit 82cf1d4) gave the figures below, with the mutants numbered as they
-were printed. The twelve runs took about 3 s of simulation together.
+logic, and the runs must catch 26 and 14 of them. Every survivor gets a
+better test or, where no test at the ports can see it, the reason below.
+The partition is tested where it stands in the top's bench, as
+``dut.u_chain0``, with the eleven runs of its design description (all but
+testmode).
+
+At two lanes, ``signoff run signoff/csm_chain.toml --only
+design,bench,coverage,mutants`` at commit 685ca06 (the RTL of 1dbfdc3,
+``LANES`` 2 by default) passed all four checks, with the figures below
+(output in build/signoff-func). Each run takes under a second of
+simulation, about 5 s for the eleven.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check, partition at two lanes
+     - result
+     - bar
+   * - bench
+     - 11 of 11 runs pass, ``estimate_cycles`` 7,903,
+       ``bist_request_to_done`` 19,942
+     - every run
+   * - mutants over all modules
+     - 28 of 30 caught
+     - 26
+   * - mutants in control logic
+     - 17 of 20 caught
+     - 14
+   * - line coverage
+     - 99.6% (1,232 of 1,237)
+     - 90%
+   * - branch coverage
+     - 98.4% (601 of 611)
+     - 90%
+
+The survivors of that draw, numbered as printed:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - survivor
+     - answer
+   * - 6: bit 4 of the reset value of the egress's ``out_tag``
+     - Not visible at the top's ports. The merge loads ``det_tag`` only
+       with a beat that it takes, and by then the egress has loaded the
+       estimate's tag, so the reset value never reaches ``det``. It shows
+       on the partition's ``out_tag`` pin before the first estimate,
+       where the specification defines no value.
+   * - 20: ``in_ready`` stuck at 0 in the controller's ``ingest_accept``
+     - Not visible at the ports. ``sts_busy`` rises one cycle later at an
+       estimate's first beat, from the ingest's own started flag. The top
+       counts the estimate as begun from its first beat into the ingress,
+       earlier still, so neither the timeout nor the BIST drain can see
+       that cycle.
+   * - 92: ``!issue_dc`` stuck at 1 in the crossbar's read request
+     - Not visible at the ports. The DC tokens then also read the SRAMs,
+       but the DC value comes from the captured edge tones and nothing
+       takes those words. No write is in flight at that time, so the
+       crossbar's one-set assertion cannot fire either.
+   * - 95: the descending March elements ending at every address but 0
+     - Not visible at the ports. Elements 3 and 4 then touch one address
+       only, so the partitions' March is 1,544 cycles long and finds fewer
+       faults, but a fault-free SRAM still passes and the top's run lasts
+       as long as the profile SRAMs' March. The partition unit test fails
+       on it (BIST done 1,544 cycles after the start, against 2,560), on a
+       copy of the RTL with the change made by hand.
+   * - 104: the sequencer's end count ``finish != 0`` stuck at 1
+     - Caught by the testmode run, which expects all 36 SRAMs failing and
+       reads a fail map of 0xf00000000, because the partitions report
+       done with an empty map five cycles after the start. The partition's
+       run list does not hold testmode, so the draw counts it as a
+       survivor. The partition unit test fails on it too (done after 5
+       cycles), on a hand-made copy.
+
+At four lanes the figures of record are those below, from ``--only
+mutants`` and ``--only coverage`` at commit 82cf1d4, with the mutants
+numbered as they were printed. The twelve runs took about 3 s of
+simulation together.
 
 .. list-table::
    :header-rows: 1
@@ -208,7 +417,7 @@ were printed. The twelve runs took about 3 s of simulation together.
      - 98.8%
      - 90%
 
-Five mutants of the draw over all modules survived the bench before
+Five mutants of that four-lane draw survived the bench before
 these runs were added. They are answered as follows.
 
 .. list-table::
