@@ -285,6 +285,11 @@ random back-pressure. The unit test checks, beside the data:
        two-lane partition must fail ``answer_room``. The credit rule has
        no cycle to spare at two lanes; four lanes leave four, and the
        target is not run there.
+   * - READ order
+     - No READ leaves the partition before every ACCUMULATE answer of the
+       estimate has come in. The top's engine cannot show a READ sent
+       early, because it takes a chain's next command only once the
+       barrier has taken the one before.
    * - crossbar
      - ``xbar``: ``csm_bank_xbar`` alone passes 2,000 cycles of random
        legal requests and must fail ``one_set_each`` on a read and a
@@ -310,7 +315,8 @@ not kept), the unit test failed as follows: operands paired (0, 2) and
 ``c >= 64`` taken without its one-cycle hold, or held two cycles, and the
 operand of ``c < 64`` delayed a cycle, each on the output compare; a
 March with the descending elements cut short, and a sequencer that
-reports done at once, each on the BIST duration. A weight operand for
+reports done at once, each on the BIST duration; READs allowed before the
+ACCUMULATE answers are in, on the READ order. A weight operand for
 ``c < 64`` one cycle early cannot be made in this structure without an
 earlier copy of the read, and was not tried.
 
@@ -392,6 +398,41 @@ The survivors of that draw, numbered as printed:
        run list does not hold testmode, so the draw counts it as a
        survivor. The partition unit test fails on it too (done after 5
        cycles), on a hand-made copy.
+
+The top's own draw at two lanes, ``signoff run signoff/csm_top.toml
+--only design,bench,coverage,mutants`` at commit 685ca06 (output in
+build/signoff-func-top), passed as well: 12 of 12 runs, mutants 26 of 30
+and 18 of 20 (one more proved equivalent), 99.6% of lines and 98.9% of
+branches. Its survivors:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - survivor
+     - answer
+   * - 9: ``read_valid`` stuck at 1 into the crossbar's ``access_valid``
+       in ``u_chain3``
+     - Not visible at the ports. The read register's clock gate then
+       opens in every cycle, and the register loads words that no token
+       takes. It costs power only.
+   * - 13, 22
+     - As 13 and 22 of the four-lane draw below (a March read turned
+       into a write, a permuted address bit of a profile SRAM).
+   * - 26: ``test_mode`` stuck at 0 in the reset of the input ports
+     - As 25 of the four-lane draw below.
+   * - 94: the reset of ``u_chain0``'s butterfly tokens lost
+     - Not visible at the ports. Tokens left in flight, or set at
+       power-up, finish within the pipeline's 12 cycles and write words
+       of a set that the next estimate's ingest writes whole before any
+       pass reads it, long after the configuration has come back.
+   * - 105: ``answer_pass != 0`` stuck at 1 in ``u_chain0``'s READ
+       permission
+     - Caught by the partition unit test's READ order check (READ sent
+       with 15 of 16 ACCUMULATE answers in, on a copy with the change).
+       At the top the engine's single command register keeps a chain's
+       READ behind its last ACCUMULATE, so no run can show it. This is
+       survivor 103 of the four-lane draw.
 
 At four lanes the figures of record are those below, from ``--only
 mutants`` and ``--only coverage`` at commit 82cf1d4, with the mutants
@@ -480,9 +521,9 @@ these runs were added. They are answered as follows.
        specification fixes exactly: the TAP reset and one-edge fabric and
        core resets.
 
-One survivor of the control draw is not answered yet: 103, where
-``answer_pass != 0`` is stuck at 1 in the READ permission of
-``csm_exchange``. Survivor 105, ``!out_valid`` stuck at 0 in the load
+Survivor 103 of the control draw, ``answer_pass != 0`` stuck at 1 in the
+READ permission of ``csm_exchange``, is answered by the partition unit
+test (105 of the two-lane draw above). Survivor 105, ``!out_valid`` stuck at 0 in the load
 condition of an input skid buffer, only cost throughput while the clock
 gate took the same condition. Since the gates are enabled from registers
 (design review N6), that mutant leaves a beat in the skid flag without its

@@ -127,10 +127,12 @@ module tb_chain;
     logic [3:0]   beat;
     logic [255:0] data;
     logic [15:0]  noise;
+    bit           accumulate;
   } answer_t;
 
   answer_t answers [$];
   longint  last_due;
+  int      accumulate_answers;
 
   // Run state
   bit      stress;
@@ -171,6 +173,7 @@ module tb_chain;
                                 input logic [255:0] data, input logic [15:0] noise);
     answer_t answer;
     answer.beat = beat;
+    answer.accumulate = command == csm_pkg::XP_ACCUMULATE;
     answer.noise = floor_register;
     if (command == csm_pkg::XP_ACCUMULATE) begin
       for (int i = 0; i < 16; i++) begin
@@ -474,6 +477,10 @@ module tb_chain;
       if (xp_estimate != 8'(accumulate_index == 0 ? 0 : (accumulate_index - 1) / PROFILE_BEATS)) begin
         error($sformatf("xp_estimate %0d with ACCUMULATE %0d", xp_estimate, accumulate_index));
       end
+      // A profile is read only once every ACCUMULATE answer of the estimate is in
+      if (xp_command == csm_pkg::XP_READ && accumulate_answers != accumulate_index) begin
+        error($sformatf("READ sent with %0d of %0d ACCUMULATE answers in", accumulate_answers, accumulate_index));
+      end
       serve(xp_command, xp_tag, xp_beat, xp_data, xp_noise);
     end
 
@@ -534,6 +541,7 @@ module tb_chain;
       xc_beat <= answers[0].beat;
       xc_data <= answers[0].data;
       xc_noise <= answers[0].noise;
+      accumulate_answers += int'(answers[0].accumulate);
       void'(answers.pop_front());
     end
   end
@@ -564,6 +572,7 @@ module tb_chain;
     in_index = 0;
     out_index = 0;
     accumulate_index = 0;
+    accumulate_answers = 0;
     estimates_in_hand = 0;
     rst_n = 1'b0;
     bist_start = 1'b0;
