@@ -75,7 +75,7 @@
       "+test=silent",
       "+test=bist",
       "+test=resets",
-      "+test=ahb"
+      "+test=ahb", "+test=testmode"
     ]
   },
   "spec": "doc/specification.rst",
