@@ -110,7 +110,7 @@ test-descriptions:
 # its chain description checked after each load
 REPLAY_TB = sim/scan/stil_replay_tb.sv
 replay_build = verilator --binary --timing -j $(MEASURE_THREADS) -Wno-fatal -Wno-lint -Wno-style \
-	--timescale 1ps/1ps --top-module stil_replay_tb -Mdir $(1)/obj +incdir+$(or $(2),$(1))
+	--timescale 1ps/1ps --top-module stil_replay_tb -Mdir $(1) +incdir+$(2)
 scan_design_chain = csm_chain
 scan_design_top = csm_top
 scan_netlists_chain = $(CHAIN_RESULTS)/6_final.v
@@ -122,7 +122,7 @@ measure-scan-%: $(MEASURE_WORK)/cells.v test-descriptions
 	@$(call measure_run,scan_$*_vectors,10m,python3 $(TEST_SCRIPTS)/stil_replay.py \
 		$(TEST_HANDOFF)/$(scan_design_$*)_scan.stil --design $(scan_design_$*) \
 		--chains $(TEST_HANDOFF)/$(scan_design_$*)_chains.txt --output $(MEASURE_WORK)/scan_$*)
-	@$(call measure_run,scan_$*_build,60m,$(call replay_build,$(MEASURE_WORK)/scan_$*) \
+	@$(call measure_run,scan_$*_build,60m,$(call replay_build,$(MEASURE_WORK)/scan_$*/obj,$(MEASURE_WORK)/scan_$*) \
 		$(MEASURE_WORK)/cells.v $(SRAM_MODELS) $(scan_netlists_$*) $(REPLAY_TB))
 	@$(call measure_run,scan_$*,10m,$(MEASURE_WORK)/scan_$*/obj/Vstil_replay_tb \
 		+events=$(MEASURE_WORK)/scan_$*/events.memh +cells=$(MEASURE_WORK)/scan_$*/probe_expect.memh)
@@ -162,19 +162,21 @@ bist_runs = for seed in $(BIST_SEEDS); do $(1) +events=$(BIST_VECTORS)/events.me
 	+verilator+rand+reset+2 +verilator+seed+$$seed || { echo "FAIL bist from random start $$seed"; exit 1; }; done
 
 measure-bist: $(MEASURE_WORK)/cells.v test-descriptions
+	@mkdir -p $(GATES_BUILD)
 	@$(call measure_run,bist_vectors,10m,$(bist_vectors))
 	@$(call measure_run,bist_build,30m,$(call replay_build,$(GATES_BUILD)/bist_netlist,$(BIST_VECTORS)) \
 		--x-assign unique --x-initial unique \
 		$(MEASURE_WORK)/cells.v $(SRAM_MODELS) $(CHAIN_RESULTS)/6_final.v $(TOP_RESULTS)/6_final.v $(REPLAY_TB))
-	@$(call measure_run,bist,60m,sh -c '$(call bist_runs,$(GATES_BUILD)/bist_netlist/obj/Vstil_replay_tb)')
+	@$(call measure_run,bist,60m,sh -c '$(call bist_runs,$(GATES_BUILD)/bist_netlist/Vstil_replay_tb)')
 
 # The same vectors on the RTL, which also counts the core cycles of the run
 measure-bist-rtl: test-descriptions
+	@mkdir -p $(GATES_BUILD)
 	@$(call measure_run,bist_vectors,10m,$(bist_vectors))
 	@$(call measure_run,bist_rtl_build,20m,$(call replay_build,$(GATES_BUILD)/bist_rtl,$(BIST_VECTORS)) \
 		--x-assign unique --x-initial unique -DBUSY_SIGNAL=u_design.u_mbist_ctrl.mbist_busy -DBUSY_CLOCK=u_design.clk \
 		$(RTL_FILES) sim/csm_kit_cells.sv $(SRAM_MODELS) $(REPLAY_TB))
-	@$(call measure_run,bist_rtl,10m,sh -c '$(call bist_runs,$(GATES_BUILD)/bist_rtl/obj/Vstil_replay_tb)')
+	@$(call measure_run,bist_rtl,10m,sh -c '$(call bist_runs,$(GATES_BUILD)/bist_rtl/Vstil_replay_tb)')
 
 # Each script and simulation fails on its bad input, for the stated reason
 SELFTEST = $(MEASURE_WORK)/selftest
@@ -240,7 +242,7 @@ case_stil = python3 $(TEST_SCRIPTS)/scan_stil.py $(TEST_SELFTEST)/small.odb --ch
 	$(SHIFT_TIMING) $(CAPTURE_PERIODS) --output $(2)
 case_replay = python3 $(TEST_SCRIPTS)/stil_replay.py $(TEST_SELFTEST)/$(1).stil --design scan_case \
 	--chains $(2) --output $(TEST_SELFTEST)/$(1) && \
-	$(call replay_build,$(TEST_SELFTEST)/$(1)) $(MEASURE_WORK)/cells.v $(TEST_CASES)/small.v $(REPLAY_TB) && \
+	$(call replay_build,$(TEST_SELFTEST)/$(1)/obj,$(TEST_SELFTEST)/$(1)) $(MEASURE_WORK)/cells.v $(TEST_CASES)/small.v $(REPLAY_TB) && \
 	$(TEST_SELFTEST)/$(1)/obj/Vstil_replay_tb +events=$(TEST_SELFTEST)/$(1)/events.memh \
 		+cells=$(TEST_SELFTEST)/$(1)/probe_expect.memh
 
@@ -259,23 +261,20 @@ test-selftest: $(MEASURE_WORK)/cells.v test-descriptions
 	@echo "test-selftest: the small case passes"
 	@$(call expect_fail,chains_broken,5m,python3 $(TEST_SCRIPTS)/scan_chains.py $(TEST_SELFTEST)/broken.odb \
 		--output $(TEST_SELFTEST)/broken_chains.txt,the chain meets u_gate/Y (NAND2xp33_ASAP7_75t_R))
-	@$(call expect_fail,stil_length,5m,$(call case_stil,$(TEST_CASES)/bad_length_chains.txt,$(TEST_SELFTEST)/bad.stil),\
-		chain 1 has length 5 but lists 4 flops)
+	@$(call expect_fail,stil_length,5m,$(call case_stil,$(TEST_CASES)/bad_length_chains.txt,$(TEST_SELFTEST)/bad.stil),chain 1 has length 5 but lists 4 flops)
 	@$(call expect_fail,bist_ports,5m,python3 $(TEST_SCRIPTS)/bist_stil.py $(TEST_SELFTEST)/small.odb \
 		--partition $(TEST_SELFTEST)/small.odb --rtl $(TAP_RTL) $(TCK_TIMING) $(FREE_CLOCKS) \
 		--output $(TEST_SELFTEST)/bad_bist.stil,scan_case has no port tck)
 	@$(call expect_fail,replay_cells,5m,python3 $(TEST_SCRIPTS)/stil_replay.py $(TEST_SELFTEST)/small.stil \
-		--design scan_case --chains $(TEST_CASES)/swapped_chains.txt --output $(TEST_SELFTEST)/mismatch,\
-		chain 0 position 1: the STIL has f1 at polarity 0$(comma) the description f2 at 0)
+		--design scan_case --chains $(TEST_CASES)/swapped_chains.txt \
+		--output $(TEST_SELFTEST)/mismatch,chain 0 position 1: the STIL has f1 at polarity 0$(comma) the description f2 at 0)
 	@$(call expect_fail,scan_order,10m,sh -c '$(call case_stil,$(TEST_CASES)/swapped_chains.txt,$(TEST_SELFTEST)/swapped.stil) && \
 		$(call case_replay,swapped,$(TEST_CASES)/swapped_chains.txt)',FAIL after load 2: chain 0 position 1 f2 holds)
 	@$(call measure_run,test_selftest_vectors,10m,$(bist_vectors))
 	@$(call expect_fail,bist_stuck,20m,sh -c '$(call replay_build,$(TEST_SELFTEST)/bist_stuck,$(BIST_VECTORS)) \
 		$(RTL_FILES) sim/csm_kit_cells.sv tests/cases/measure/gates/fakeram7_256x32_stuck.sv sim/fakeram7_256x256.sv \
-		$(REPLAY_TB) > /dev/null && $(TEST_SELFTEST)/bist_stuck/obj/Vstil_replay_tb +events=$(BIST_VECTORS)/events.memh',\
-		bit 3: fail of u_chain0/g_sram[0].u_sram/u_macro)
+		$(REPLAY_TB) > /dev/null && $(TEST_SELFTEST)/bist_stuck/Vstil_replay_tb +events=$(BIST_VECTORS)/events.memh',bit 3: fail of u_chain0/g_sram[0].u_sram/u_macro)
 	@$(call expect_fail,bist_instant,10m,sh -c '$(call replay_build,$(TEST_SELFTEST)/bist_instant,$(BIST_VECTORS)) \
 		rtl/csm_pkg.sv rtl/csm_sync.sv rtl/csm_tap.sv tests/cases/measure/gates/csm_top_instant_bist.sv \
-		$(REPLAY_TB) > /dev/null && $(TEST_SELFTEST)/bist_instant/obj/Vstil_replay_tb +events=$(BIST_VECTORS)/events.memh',\
-		MBIST_STATUS while the run is busy$(comma) bit 0: busy)
+		$(REPLAY_TB) > /dev/null && $(TEST_SELFTEST)/bist_instant/Vstil_replay_tb +events=$(BIST_VECTORS)/events.memh',MBIST_STATUS while the run is busy$(comma) bit 0: busy)
 	@echo "PASS test-selftest"

@@ -1,0 +1,537 @@
+Rondavel-CSM scan and memory BIST
+=================================
+
+Every flop of Rondavel-CSM, in the four partitions and in the top, is a
+mux-D scan flop on one of 30 chains that start and end at the top's ports.
+The 36 SRAMs are tested by a March C- BIST at 1.1 GHz, which the tester
+starts and reads back through the IEEE 1149.1 TAP. This document describes
+both as the test group uses them, and the files that the repository writes
+for it. The function, clocks and modes are given in the Rondavel-CSM
+specification (sections "Clocks, resets and modes", "Memory BIST" and
+"Scan"), and the ports and TAP codes in the Rondavel-CSM interface
+document. Chain figures below come from the final databases of runs
+chain-08 (partition) and top-16 (top).
+
+The practice of the paper "Design for Testability and Power Optimization
+in SOC" is followed where this document says so. Its section 2.1 bypasses
+each memory in scan through an XOR compression of its inputs, its section
+2.2 keeps the BIST and mode logic live in scan rather than shadowed, and
+its section 4 reorders the chains by placement.
+
+Hand-off files
+--------------
+
+``make test-descriptions`` writes the files below from the final databases
+(``6_final.odb`` of the ECO variant of each level) into
+``build/handoff/test`` (``TEST_HANDOFF``). Nothing in them is typed in by
+hand, so they follow the design when it is built again, for example at
+two FFT lanes with other chain lengths. They are generated files and are
+not committed, like the other hand-off views.
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - content
+   * - ``csm_chain_chains.txt``, ``csm_top_chains.txt``
+     - every chain of the level in shift order: its ports, length and
+       inversion, then each scan flop and lockup latch with its cell,
+       clock, edge and polarity
+   * - ``csm_chain_scan.stil``, ``csm_top_scan.stil``
+     - IEEE 1450 STIL of the level: signals, scan chains with their cells,
+       timing, the ``load_unload`` and capture procedures, ``test_setup``
+       and a chain test pattern
+   * - ``csm_top_bist.stil``
+     - IEEE 1450 STIL of the BIST run through the TAP: reset, IDCODE,
+       start, a read while busy, the wait, the read-back of the fail map,
+       and the start level cleared
+
+The top's chain description lists the partition cells under the partition
+instance that holds them (``u_chain0`` to ``u_chain3``), so that it is
+the flat order a tester shifts. In the STIL the same cell is named
+``u_chain0/`` followed by its name in the partition's netlist, which
+itself contains ``/``.
+
+Test modes
+----------
+
+Two dedicated ports set the mode, so that no scan of the TAP can change
+it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - ``test_mode``
+     - ``scan_en``
+     - use
+   * - shift
+     - 1
+     - 1
+     - load and unload the chains at 100 MHz
+   * - capture
+     - 1
+     - 0
+     - launch-on-capture, one clock at a time
+   * - bist
+     - 0
+     - 0
+     - March C- started through the TAP, as in functional mode
+
+``test_mode`` does three things only. It puts every SRAM collar in bypass,
+it holds each macro's chip enable low, and it bypasses the three reset
+synchronizers so that each reset port drives its domain directly. The BIST
+controllers, the sequencers, the TAP, the AHB registers and the clock
+domain crossings stay live and scanned in test mode, as section 2.2 of
+the paper asks. The BIST mux select of every collar, for example, comes
+from a scanned sequencer flop, so both legs of the mux are tested by
+scan.
+
+Clocks
+------
+
+The three clocks are asynchronous in function. In shift the tester drives
+all three from one clock, and the shift constraints time them together at
+10 ns. In capture each clock runs at its own period.
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - domain
+     - shift
+     - capture
+   * - ``clk``
+     - partitions, profile engine, merge, BIST
+     - 10 ns, with ``hclk`` and ``tck``
+     - two pulses 909 ps apart
+   * - ``hclk``
+     - AHB slave, configuration registers
+     - 10 ns
+     - two pulses 2.5 ns apart
+   * - ``tck``
+     - TAP
+     - 10 ns
+     - two pulses 20 ns apart
+
+The capture constraints keep a bound on every crossing between the clocks
+but no hold check, so each capture procedure pulses one clock and holds
+the other two low.
+
+Chains
+------
+
+Chains are stitched after global placement by flow/scripts/scan_stitch.tcl
+and ordered by placement, as in section 4 of the paper. Within a level the
+flops are grouped by clock (the largest first) and by edge (falling before
+rising), cut into columns of equal count and swept in bands of eight rows,
+so that a chain starts and ends near the pin edge. The two flops of each
+synchronizer stay together, first stage ahead. A lockup latch
+(``DLLx*``, open while its clock is low) follows the last flop of a clock
+wherever a chain changes clock, and ends every partition chain.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - chains
+     - ports
+     - flops a chain
+     - lockups
+   * - partition ``csm_chain``
+     - 6
+     - ``scan_in[5:0]``, ``scan_out[5:0]``
+     - 910 (chains 0, 2, 3, 5), 911 (chains 1, 4)
+     - 6, one at each chain's end
+   * - top, own chains
+     - 6, chains 0 to 5
+     - ``scan_in[5:0]``, ``scan_out[5:0]``
+     - 949, 950 (chain 2)
+     - 2, both in chain 5
+   * - top, through the partitions
+     - 24, chain ``6 + 6p + k`` through chain ``k`` of ``u_chain<p>``
+     - ``scan_in[29:6]``, ``scan_out[29:6]``
+     - 911, 912 (the partition chain and one top flop)
+     - the partition's end latch
+
+The top's own chains hold its 5,695 flops, and chain 5 crosses all three
+clocks: 489 ``clk`` flops, the lockup ``scan_lockup_5_0``, 387 ``hclk``
+flops, the lockup ``scan_lockup_5_1``, then 73 ``tck`` flops. The first of
+those is the TAP's ``tap_tdo`` flop (position 876), the only falling-edge
+flop of the design. The lockup before it opens on the same falling edge,
+so the flop takes the bit of the cycle before and holds one bit like any
+other.
+
+A partition chain ends on its lockup ``scan_lockup_<k>_end``, which drives
+the partition pin ``scan_out[k]``. At the top that pin feeds both D and SI
+of one rising-edge flop, ``scan_out_flop_<n>`` for chain ``n``, clocked
+from the partition's own clock net, and that flop drives the top's
+``scan_out[n]``. The flop counts in the chain's length. It is there
+because the latch opens on the falling edge and would leave no room for
+the 4 ns output budget of shift (finding R8 of the design review). The
+longest chain at the top (950 flops) is 4.3% longer than the shortest
+(911), within the 5% of the requirement.
+
+Polarity: every ASAP7 scan flop has only a QN output, so the value held
+inverts from one flop to the next. The chain description gives the
+polarity of each cell against the bit at ``scan_in``, and the STIL marks
+each inversion with ``!``. Chains 0, 1, 3, 4 and 5 of the top invert from
+``scan_in`` to ``scan_out``, and so do the top chains whose partition
+chain has 910 flops.
+
+SRAM bypass
+-----------
+
+Every SRAM sits in a collar (``csm_sram_256x32``, ``csm_sram_256x256``)
+with a BIST mux on all its inputs. In test mode the collar holds the
+macro's ``ce_in`` low and drives the read data from an XOR of the selected
+inputs, folded to the read width, as section 2.1 of the paper does.
+
+.. list-table::
+   :header-rows: 1
+
+   * - SRAM
+     - read data in test mode
+   * - 256x32
+     - ``wdata ^ {addr[7:0], we, ce, 22'd0}``
+   * - 256x256
+     - ``wdata ^ {addr[7:0], we, ce, 246'd0}``
+
+The XOR is taken after the BIST mux, so the capture of a flop behind the
+read port observes the address, write data, write enable and chip enable
+of whichever leg the mux selects, and the logic behind the read port (the
+bank crossbar in a partition, the read-add-write stages of the profile
+engine) gets data that the chains control. The macros themselves hold
+their contents in scan and are tested by the BIST only.
+
+Clock gates
+-----------
+
+Every clock gate is a ``csm_clock_gate``, an ``ICGx*`` cell with
+``scan_en`` on its SE pin: 17 in each partition and 19 in the top. In
+shift SE holds every gate open, so every flop shifts. In capture the
+gate's enable comes from functional logic, which is itself scanned, so
+ATPG controls it and the gated flops capture only when it loaded the
+enable high. The enable latch inside the cell is transparent while the
+clock is low and is not on a chain.
+
+Section 3 of the paper also gates the flop outputs toward the logic in
+shift to save test power. That is not done here. Every flop toggles its
+fanout in shift, and no figure of shift power has been computed.
+
+Resets in test mode
+-------------------
+
+Every flop has a synchronous reset or none, since no ASAP7 scan flop has
+an asynchronous one. In test mode ``csm_reset`` hands ``rst_n``,
+``hresetn`` and ``trst_n`` straight to their domains, past the release
+synchronizers and the partitions' three-stage reset pipeline, so a reset
+is data at the D input of the flops that it resets. In shift it has no
+effect, because SE selects SI. In capture each reset port is a primary
+input that ATPG sets like any other, and the synchronizer flops are on the
+chains. The STIL holds the resets high in ``test_setup`` and
+``load_unload``.
+
+Shift and capture procedures
+----------------------------
+
+The STIL of each level gives the procedures below. Inputs change at 0 ns
+of a vector and outputs are strobed before the rising edge, which comes
+late in the vector, so that the tester stays within the 4 ns budgets that
+the shift constraints count from the rising edge before. The clock is high
+for 3 ns only. That leaves every chain path at least the time that the
+shift constraints give it, since no chain path is launched on a rising
+edge and captured on a falling one.
+
+.. list-table::
+   :header-rows: 1
+
+   * - waveform table
+     - period
+     - inputs
+     - clock rises
+     - clock falls
+     - outputs strobed
+   * - ``shift``
+     - 10 ns
+     - 0 ns
+     - 6.5 ns
+     - 9.5 ns
+     - 5 ns
+   * - ``capture_clk``
+     - 909 ps
+     - 0 ns
+     - 227 ps
+     - 681 ps
+     - 454 ps
+   * - ``capture_hclk``
+     - 2.5 ns
+     - 0 ns
+     - 625 ps
+     - 1.875 ns
+     - 1.25 ns
+   * - ``capture_tck``
+     - 20 ns
+     - 0 ns
+     - 5 ns
+     - 15 ns
+     - 10 ns
+
+.. list-table::
+   :header-rows: 1
+
+   * - procedure
+     - vectors
+   * - ``test_setup``
+     - ``test_mode`` 1, ``scan_en`` 0, clocks low, resets high, other
+       inputs low but ``det_ready`` and ``ahb_hready`` high
+   * - ``load_unload``
+     - ``scan_en`` 1 with the clocks low, then one shift vector for each
+       flop of the longest chain (911 in the partition, 950 at the top),
+       all clocks pulsed, every ``scan_in`` driven and every ``scan_out``
+       strobed
+   * - ``capture_<clock>``
+     - ``scan_en`` 0 for one shift vector with the clocks low, the
+       primary inputs forced and the outputs measured in the shift table,
+       then a launch and a capture pulse of that clock in its capture
+       table
+   * - pattern ``chain_test``
+     - three loads of seeded random data, each unloading the one before
+
+A chain shorter than the longest is padded at the start of its scan-in
+data. Scan data is given in the order in which it is shifted: the first
+character of a ScanIn string ends in the cell nearest ``scan_out``, and
+the first character of a ScanOut string is the value of that cell before
+the shift. ATPG patterns are not part of the hand-off. No ATPG tool is
+installed here, so there is no fault coverage figure.
+
+Memory BIST
+-----------
+
+One sequencer in each partition (``csm_chain_mbist``) and one in
+``csm_mbist_ctrl`` for the four profile SRAMs run March C- on all 36 SRAMs
+at once, one operation a cycle, with solid words of all zeros and all
+ones as the only data backgrounds.
+
+.. list-table::
+   :header-rows: 1
+
+   * - element
+     - address order
+     - operations
+     - cycles at 256 words
+   * - 0
+     - up
+     - w0
+     - 256
+   * - 1
+     - up
+     - r0, w1
+     - 512
+   * - 2
+     - up
+     - r1, w0
+     - 512
+   * - 3
+     - down
+     - r0, w1
+     - 512
+   * - 4
+     - down
+     - r1, w0
+     - 512
+   * - 5
+     - up
+     - r0
+     - 256
+
+That is 10 operations on each of 256 words, 2,560 cycles or 2.33 us at
+909 ps. A partition compares each read word in the cycle after the SRAM
+edge, straight from the collar's read data, and sets the SRAM's fail bit
+on any difference. The top compares each 256-bit word in 16 groups of 16
+bits, registered, and ORs the groups into its fail bits a cycle later. The
+controller is busy for 2,567 to 2,568 core cycles (2.33 us) in the three
+RTL runs of ``make measure-bist-rtl`` without traffic, from the cycle that
+takes the request to ``done``: the March, a drain that finds the block
+idle, the start pulse, and the flush and finish of the sequencers.
+
+The fail map holds one bit for each SRAM. The STIL's header lists the same
+order with each macro's instance name.
+
+.. list-table::
+   :header-rows: 1
+
+   * - fail map bit
+     - SRAM
+   * - ``8p + k``, p 0 to 3, k 0 to 7
+     - ``u_chain<p>/g_sram[k].u_sram/u_macro``, bank ``k`` of the
+       partition (0 to 3 set A, 4 to 7 set B), 256x32
+   * - ``32 + k``, k 0 to 3
+     - ``u_profile/g_sram[k].u_sram/u_macro``, profile SRAM ``k``, 256x256
+
+TAP
+---
+
+The TAP follows IEEE 1149.1 with a 4-bit instruction register that
+captures 0001. ``trst_n`` or Test-Logic-Reset selects IDCODE and clears the
+start level. TDI enters at the top bit of the selected register, bit 0
+leaves ``tap_tdo`` first, and ``tap_tdo`` changes on the falling edge of
+``tck``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - code
+     - instruction
+     - data register
+     - captured
+     - updated
+   * - 0001
+     - ``IDCODE``
+     - 32 bits
+     - 0x1c5a0001
+     -
+   * - 0100
+     - ``MBIST_CTRL``
+     - 1 bit
+     - the start level
+     - bit 0 becomes the start level
+   * - 0101
+     - ``MBIST_STATUS``
+     - 39 bits
+     - [0] busy, [1] done, [2] not_run, [38:3] fail map
+     -
+   * - every other code
+     - ``BYPASS``
+     - 1 bit
+     - 0
+     -
+
+The status bits reach ``tck`` through two-flop synchronizers, and the
+fail map is captured as zeros until ``done`` has crossed, since it holds
+still from then on. The start level goes to the core as the request of a
+four-phase handshake. The core acts on a rising request only after it has
+seen the request low since its own reset, and a request that is already
+high when the core leaves reset is acknowledged at once with ``not_run``.
+To run the BIST again the level must be written to 0 and then to 1.
+
+The STIL's pattern ``mbist`` gives the sequence, 368 TCK cycles of 20 ns
+in all. As in shift, TMS and TDI change at 0 ns and ``tap_tdo`` is strobed
+at 10 ns, before ``tck`` rises at 12.5 ns, which keeps both within the
+TAP's 8 ns budgets. ``tck`` falls at 19.5 ns. That leaves the one path from
+a rising to a falling edge, from the shift registers into the ``tap_tdo``
+flop, 7 ns where the bist constraints give it 10 ns. ``clk`` (909 ps) and ``hclk`` (2.5 ns) run on their own throughout,
+asynchronous to ``tck``. STIL has no way to give such clocks beside the
+vectors, so the file names them in its header, one line each, and the
+replay below reads them from there.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - TCK cycles
+     - TAP
+   * - reset
+     - 17
+     - all three resets low, TMS high
+   * - release
+     - 9
+     - resets high, Test-Logic-Reset, then Run-Test/Idle
+   * - IDCODE
+     - 37
+     - DR scan of 32 bits, expecting 0x1c5a0001
+   * - start
+     - 10 and 6
+     - IR scan of 0100, DR scan of 1 (captures 0)
+   * - read while busy
+     - 10 and 44
+     - IR scan of 0101, DR scan of 39 bits expecting busy 1, done 0,
+       not_run 0 and an empty fail map
+   * - wait
+     - 175
+     - Run-Test/Idle, so that the next capture comes at least twice the
+       March's 2,560 cycles after the start
+   * - read-back
+     - 44
+     - DR scan of 39 bits expecting busy 0, done 1, not_run 0 and an empty
+       fail map
+   * - rest
+     - 10 and 6
+     - IR scan of 0100, DR scan of 0 (captures 1), so the handshake rests
+       at zero
+
+A tester that would rather poll can repeat the 39-bit DR scan of
+``MBIST_STATUS`` from Run-Test/Idle until ``done`` reads 1. A fail shows
+as a 1 in bits 3 to 38, bit ``3 + i`` for fail map bit ``i``.
+
+BIST and the rest of the block
+------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - while BIST runs
+     - behaviour
+   * - traffic
+     - At the request every enabled input finishes the newest estimate
+       that any chain has begun and then closes (``fe<c>_ready`` low). The
+       March starts once no chain has an estimate in hand and the profile
+       engine is idle. Afterwards the profile valid bits are cleared and
+       the inputs open again.
+   * - ``rst_n``
+     - The core and partitions return to idle and the run stops with
+       neither ``done`` nor a fail map. A start level still high when the
+       core leaves reset is answered with ``not_run``.
+   * - ``trst_n``
+     - Clears the TAP and its start level only. The run goes on, and the
+       handshake returns to rest once it acknowledges.
+   * - ``hresetn``
+     - Returns the configuration registers to their defaults as a
+       numbered change. It does not touch the run.
+   * - configuration
+     - AHB accesses go on. A configuration write becomes a pending
+       numbered change and applies from the first estimate after the run.
+       ``CORE_STATUS`` shows BIST busy in bit 5 and closed inputs in bit 6.
+
+No reset of one domain alone starts a run.
+
+How the files were checked
+--------------------------
+
+The project's scan and BIST simulations replay the hand-off files on the
+final netlists, so what was simulated is what is handed over.
+``scripts/test_description/stil_replay.py`` reads the STIL (the subset
+that the generators write, failing on anything else), checks the chain
+description against its ScanStructures cell by cell, and writes timed
+events for ``sim/scan/stil_replay_tb.sv``, which drives every port of the
+level as the vectors say, compares the outputs at the strobes, and after
+every load checks the value held by each scan flop and lockup of the
+description.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - what it replays
+     - result on chain-08 and top-16
+   * - ``make measure-scan``
+     - the chain test of each level's STIL on that level's final netlist
+       (the top with the four partition netlists)
+     - PASS: partition 6 of 6 chains, 16,404 cell checks; top 30 of 30
+       chains, 82,779 cell checks; no wrong compare at ``scan_out``
+   * - ``make measure-bist``
+     - the BIST STIL on the final netlists, from three random power-up
+       states
+     - PASS from all three
+   * - ``make measure-bist-rtl``
+     - the same vectors on the RTL, counting the core cycles of the run
+     - PASS from three random starts, 2,567 to 2,568 cycles busy
+   * - ``make test-selftest``
+     - a two-chain case that must pass, then each generator and the
+       replay on a bad input
+     - PASS
+
+What is not checked: the capture procedures are written but no pattern
+uses them, so no simulation has run them. The partition's BIST pins are
+described only through the top's TAP, since the test group reaches a
+partition only through the top.
