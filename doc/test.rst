@@ -126,9 +126,11 @@ and ordered by placement, as in section 4 of the paper. Within a level the
 flops are grouped by clock (the largest first) and by edge (falling before
 rising), cut into columns of equal count and swept in bands of eight rows,
 so that a chain starts and ends near the pin edge. The two flops of each
-synchronizer stay together, first stage ahead. A lockup latch
-(``DLLx*``, open while its clock is low) follows the last flop of a clock
-wherever a chain changes clock, and ends every partition chain.
+synchronizer stay together, first stage ahead. Wherever a chain changes
+clock, and at the end of every partition chain, a lockup latch on the
+clock of the flop before it holds that flop's bit for half a cycle
+(``DLLx*``, open while the clock is low, after a rising-edge flop, and
+``DHLx*`` after a falling one, which does not occur here).
 
 .. list-table::
    :header-rows: 1
@@ -172,8 +174,8 @@ the 4 ns output budget of shift (finding R8 of the design review). The
 longest chain at the top (950 flops) is 4.3% longer than the shortest
 (911), within the 5% of the requirement.
 
-Polarity: every ASAP7 scan flop has only a QN output, so the value held
-inverts from one flop to the next. The chain description gives the
+Every ASAP7 scan flop has only a QN output, so the value held inverts
+from one flop to the next. The chain description gives the
 polarity of each cell against the bit at ``scan_in``, and the STIL marks
 each inversion with ``!``. Chains 0, 1, 3, 4 and 5 of the top invert from
 ``scan_in`` to ``scan_out``, and so do the top chains whose partition
@@ -299,7 +301,7 @@ edge and captured on a falling one.
      - three loads of seeded random data, each unloading the one before
 
 A chain shorter than the longest is padded at the start of its scan-in
-data. Scan data is given in the order in which it is shifted: the first
+data. Scan data is given in the order in which it is shifted, so the first
 character of a ScanIn string ends in the cell nearest ``scan_out``, and
 the first character of a ScanOut string is the value of that cell before
 the shift. ATPG patterns are not part of the hand-off. No ATPG tool is
@@ -527,11 +529,18 @@ description.
      - the same vectors on the RTL, counting the core cycles of the run
      - PASS from three random starts, 2,567 to 2,568 cycles busy
    * - ``make test-selftest``
-     - a two-chain case that must pass, then each generator and the
-       replay on a bad input
+     - a two-chain case (tests/cases/test_description) that must pass,
+       then each generator and the replay on a bad input: a chain through
+       a gate, a chain description with a wrong length or with two cells
+       swapped, a top without a TAP, every partition SRAM stuck, one
+       partition SRAM and one profile SRAM stuck (each must show at its own
+       fail map bit and nowhere else), and a BIST that reports done at once
      - PASS
 
-What is not checked: the capture procedures are written but no pattern
-uses them, so no simulation has run them. The partition's BIST pins are
-described only through the top's TAP, since the test group reaches a
-partition only through the top.
+Some things are not checked. The capture procedures are written but no
+pattern uses them, so no simulation has run them. The clock and edge
+columns of the chain descriptions are traced from the databases but not
+simulated, since the replay checks the value of each cell and not the
+edge it took it on. The partition's BIST pins are described only through
+the top's TAP, since the test group reaches a partition only through the
+top.

@@ -231,8 +231,10 @@ measure-selftest: $(MEASURE_WORK)/cells.v
 
 # The description generators and the replay fail on their bad inputs, after
 # a small two-chain case has passed the whole way. The BIST cases replay the
-# BIST STIL of the final databases on RTL with a stuck SRAM and on a top
-# whose BIST reports done at once.
+# BIST STIL of the final databases on the RTL with every partition SRAM
+# stuck, with one partition SRAM and one profile SRAM stuck (each must fail
+# at its own bit of the fail map and nowhere else), and on a top whose BIST
+# reports done at once.
 TEST_CASES = tests/cases/test_description
 comma := ,
 TEST_SELFTEST = $(MEASURE_WORK)/test_selftest
@@ -274,6 +276,11 @@ test-selftest: $(MEASURE_WORK)/cells.v test-descriptions
 	@$(call expect_fail,bist_stuck,20m,sh -c '$(call replay_build,$(TEST_SELFTEST)/bist_stuck,$(BIST_VECTORS)) \
 		$(RTL_FILES) sim/csm_kit_cells.sv tests/cases/measure/gates/fakeram7_256x32_stuck.sv sim/fakeram7_256x256.sv \
 		$(REPLAY_TB) > /dev/null && $(TEST_SELFTEST)/bist_stuck/Vstil_replay_tb +events=$(BIST_VECTORS)/events.memh',bit 3: fail of u_chain0/g_sram[0].u_sram/u_macro)
+	@$(call expect_fail,bist_map,20m,sh -c '$(call replay_build,$(TEST_SELFTEST)/bist_map,$(BIST_VECTORS)) \
+		$(RTL_FILES) sim/csm_kit_cells.sv $(TEST_CASES)/fakeram7_256x32_one_stuck.sv $(TEST_CASES)/fakeram7_256x256_one_stuck.sv \
+		$(REPLAY_TB) > /dev/null && $(TEST_SELFTEST)/bist_map/Vstil_replay_tb +events=$(BIST_VECTORS)/events.memh',bit 24: fail of u_chain2/g_sram[5].u_sram/u_macro)
+	@$(call expect_fail,bist_map_profile,5m,$(TEST_SELFTEST)/bist_map/Vstil_replay_tb +events=$(BIST_VECTORS)/events.memh,bit 37: fail of u_profile/g_sram[2].u_sram/u_macro)
+	@$(call expect_fail,bist_map_only,5m,$(TEST_SELFTEST)/bist_map/Vstil_replay_tb +events=$(BIST_VECTORS)/events.memh,STIL REPLAY FAIL: 2 mismatches)
 	@$(call expect_fail,bist_instant,10m,sh -c '$(call replay_build,$(TEST_SELFTEST)/bist_instant,$(BIST_VECTORS)) \
 		rtl/csm_pkg.sv rtl/csm_sync.sv rtl/csm_tap.sv tests/cases/measure/gates/csm_top_instant_bist.sv \
 		$(REPLAY_TB) > /dev/null && $(TEST_SELFTEST)/bist_instant/Vstil_replay_tb +events=$(BIST_VECTORS)/events.memh',MBIST_STATUS while the run is busy$(comma) bit 0: busy)
