@@ -21,7 +21,7 @@ CONTROLS = ("test_mode", "scan_en")
 IDLE_HIGH = ("det_ready", "ahb_hready")
 
 
-def clock_table(text, name, period, clocks, pulse_rise, pulse_fall, strobe):
+def clock_table(text, name, period, pulse_rise, pulse_fall, strobe):
     text.open(f"WaveformTable {quoted(name)}")
     text.line(f"Period {picoseconds(period)};")
     text.open("Waveforms")
@@ -150,10 +150,10 @@ def main():
     # rising edge, which comes late in the vector so that both stay inside
     # the shift budgets counted from the edge before
     text.open("Timing")
-    clock_table(text, "shift", args.shift_period, clocks, args.shift_rise, args.shift_fall, args.shift_strobe)
+    clock_table(text, "shift", args.shift_period, args.shift_rise, args.shift_fall, args.shift_strobe)
     for clock in clocks:
         period = periods[clock]
-        clock_table(text, f"capture_{clock}", period, clocks, period // 4, 3 * period // 4, period // 2)
+        clock_table(text, f"capture_{clock}", period, period // 4, 3 * period // 4, period // 2)
     text.close()
     text.line()
 
