@@ -110,6 +110,34 @@ foreach corner $corners {
   }
 }
 
+# Worst paths, then the worst through the partitions' pins: where those
+# miss, the split of the port budgets between the levels is wrong
+report_checks -path_delay max -format end -group_path_count 3
+report_checks -path_delay min -format end -group_path_count 3
+set boundary {}
+foreach copy $copies {
+  lappend boundary {*}[get_pins -quiet $copy/*]
+}
+if {![llength $boundary]} {
+  fail "the partition copies have no pins"
+}
+foreach {check side} {setup max hold min} {
+  set ends [find_timing_paths -through $boundary -path_delay $side -group_path_count 1]
+  if {![llength $ends]} {
+    fail "no $check path through a partition pin"
+  }
+  # One path a group: the worst of them
+  set worst ""
+  foreach end $ends {
+    set slack [sta::time_sta_ui [$end slack]]
+    if {$worst eq "" || $slack < $worst} {
+      set worst $slack
+    }
+  }
+  figure flat_${check}_slack_${mode}_partition_pins_ps $worst
+  report_checks -through $boundary -path_delay $side -group_path_count 1
+}
+
 # Clock latency of a sink's active edge, latest over the paths at one corner
 proc active_edge {pin} {
   set edge rise
