@@ -166,7 +166,35 @@ foreach inst $moved {
     }
   }
 }
-foreach net [lsort -unique $rerouted] {
+# The router can then find no access point on a pin beside a moved cell,
+# on a net the ECO did not touch (DRT-1231 beside a split leaf's buffer,
+# chain-09). The nets of every cell within 2 um of a moved one are routed
+# again as well.
+set reach [expr {2 * $dbu}]
+foreach inst $moved {
+  set box [$inst getBBox]
+  set x0 [expr {[$box xMin] - $reach}]
+  set y0 [expr {[$box yMin] - $reach}]
+  set x1 [expr {[$box xMax] + $reach}]
+  set y1 [expr {[$box yMax] + $reach}]
+  foreach other [$block getInsts] {
+    set near [$other getBBox]
+    if { [$near xMax] < $x0 || [$near xMin] > $x1 || [$near yMax] < $y0 || [$near yMin] > $y1 } {
+      continue
+    }
+    if { [[$other getMaster] isBlock] } {
+      continue
+    }
+    foreach iterm [$other getITerms] {
+      if { [$iterm getNet] != "NULL" && [[$iterm getNet] getSigType] ni {POWER GROUND CLOCK} } {
+        lappend rerouted [$iterm getNet]
+      }
+    }
+  }
+}
+set rerouted [lsort -unique $rerouted]
+puts "ECO: [llength $rerouted] nets routed again"
+foreach net $rerouted {
   if { [$net getWire] != "NULL" } {
     odb::dbWire_destroy [$net getWire]
   }
