@@ -111,21 +111,12 @@ export DETAILED_ROUTE_END_ITERATION = 25
 
 # Global route repairs slew, setup and hold as the stock flow does. In
 # top-12 it repaired nothing (SKIP_INCREMENTAL_REPAIR), which left 455
-# slew misses and hold at -40 ps after routing; the hold repair that had
-# been stopped there was still gaining (656 endpoints, TNS from -6,468 ps
-# to -95 ps in 640 rounds) while one scan input stayed at -9.2 ps.
-# In top-15 and in top-16's first two attempts the stock hold repair
-# there brought 921 of 922 endpoints to their margin and then added
-# buffers without end on the last, u_profile/xc_data[89] (D), at -4.5 ps
-# (runs/top-16.rst): hold repair at global route leaves that pin out, for
-# the repair alone, and repairs to a margin of 0, since it then stalled
-# on another endpoint already met but under the 12 ps margin
-# (top_grt_pre.tcl); the routed ECO repairs the rest.
+# slew misses and hold at -40 ps after routing. Before setup and hold, the
+# trees are balanced again on global-route parasitics (top_grt_pre.tcl).
+# Hold repair there is bounded in passes and buffers, as in the ECO.
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/top_grt_pre.tcl
-export TOP_GRT_HOLD_SKIP = u_profile/xc_data[89]$$_DFF_P_/D
 export TOP_GRT_HOLD_PASSES = 40
 export TOP_GRT_HOLD_BUFFER_PERCENT = 1
-export TOP_GRT_HOLD_MARGIN = 0
 
 # Own trees, then the SDC again for budgets against the built tree
 export TOP_SDC = $(PROJECT_DIR)/constraints/csm_top.sdc
@@ -146,7 +137,17 @@ export TOP_CLOCK_LEAF_SPAN = 20
 export TOP_CLOCK_FANOUT = 10
 export TOP_CLOCK_UNIT_SPAN = 60
 export TOP_CLOCK_TRUNK = 6
-export TOP_CLOCK_PAD_PS = 22
+
+# Clock nets above the leaves route on M6 and M7, whose resistance is
+# nearly the same, and the tree's wire model takes the two as horizontal
+# and vertical
+export TOP_CLOCK_LAYERS = M6 M7
+
+# A BUFx4 pad moves a branch by about 30 ps at SS (top-16's tree). A
+# threshold-voltage step on one pad trims a branch that stands more than
+# TOP_CLOCK_TRIM_PS off its middle.
+export TOP_CLOCK_PAD_PS = 30
+export TOP_CLOCK_TRIM_PS = 4
 export TOP_CLOCK_PAD_ROUNDS = 8
 
 # The SDC's derate, early and late, for the partitions' insertion

@@ -1,24 +1,93 @@
 # Top clock branches delayed to the partitions' registers
 
-# Each branch of top_clock_tree.tcl (free registers, each clock gate, the
-# SRAMs, hclk, tck) gets pads ahead of its entry until its latest
-# register arrives with the partitions' registers, less its lead.
+# Each branch of top_clock_tree.tcl (a unit buffer, or the SRAM head) gets
+# pads ahead of its input until the middle of its window, from its
+# earliest arrival (early derate) to its latest (late derate), meets the
+# middle of the partitions' registers, less its lead. Balanced on its
+# latest register alone, a branch with a wide window came out early. The
+# same procedures balance again at global route on its parasitics, where
+# they also take pads out. hclk and tck meet the same point, because shift
+# times all three clocks together.
 
 source $::env(FLOW_SCRIPTS)/top_clock_latency.tcl
-set block [ord::get_db_block]
-set ::top_branch_of [dict create]
-foreach branch $::top_branches {
-  foreach point [lindex $branch 3] {
-    dict set ::top_branch_of [lindex $point 2] [lindex $branch 0]
+
+# Pads from slow to fast on one footprint: RVT, LVT, SLVT. New pads are
+# LVT, so that each can step either way.
+set ::top_pad_flavours {BUFx4_ASAP7_75t_R BUFx4_ASAP7_75t_L BUFx4_ASAP7_75t_SL}
+set ::top_pad_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+
+# Buffers added after the tree take numbers above every clock cell's
+if { ![info exists ::top_clock_buffers] } {
+  set ::top_clock_buffers 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if { [regexp {^clock_.*_(\d+)$} [$inst getName] -> index] } {
+      set ::top_clock_buffers [expr {max($::top_clock_buffers, $index)}]
+    }
+  }
+}
+if { [info commands top_new_buffer] == "" } {
+  proc top_new_buffer { master prefix x y } {
+    set block [ord::get_db_block]
+    set index [incr ::top_clock_buffers]
+    set buffer [odb::dbInst_create $block $master ${prefix}_$index]
+    $buffer setLocation [expr {int($x - [$master getWidth] / 2)}] [expr {int($y)}]
+    $buffer setPlacementStatus PLACED
+    set net [odb::dbNet_create $block ${prefix}_net_$index]
+    $net setSigType CLOCK
+    [$buffer findITerm Y] connect $net
+    return $buffer
   }
 }
 
-# Latest arrival of each branch and of the partition pins, at the slow
-# corner with the late derate, legalized first: the new cells stand on
-# their centroids until then
-proc top_latencies {} {
-  detailed_placement
-  estimate_parasitics -placement
+# The cells of the three trees, from each port through buffers and clock
+# gates, and the branches among them: every unit buffer and the SRAM
+# head, with the clock pins below each
+proc top_clock_walk {} {
+  set block [ord::get_db_block]
+  set ::top_tree_cells {}
+  set ::top_branch_list {}
+  set ::top_branch_of [dict create]
+  foreach port {clk hclk tck} {
+    set nets [list [list [[$block findBTerm $port] getNet] ""]]
+    while { [llength $nets] } {
+      set next {}
+      foreach item $nets {
+        lassign $item net branch
+        foreach iterm [$net getITerms] {
+          if { [$iterm isOutputSignal] } {
+            continue
+          }
+          set inst [$iterm getInst]
+          if { ![regexp {^(BUF|ICG)} [[$inst getMaster] getName]] } {
+            if { $branch != "" } {
+              dict set ::top_branch_of $iterm $branch
+            }
+            continue
+          }
+          lappend ::top_tree_cells $inst
+          set below $branch
+          if { [regexp {_unit_\d+$|^clock_sram_head_\d+$} [$inst getName]] } {
+            set below [$inst getName]
+            set lead [expr {[regexp {^clock_sram_} $below] ? $::env(TOP_SRAM_LEAD_PS) : 0}]
+            lappend ::top_branch_list [list $below $port $iterm $lead]
+          }
+          foreach output [$inst getITerms] {
+            if { [$output isOutputSignal] && [$output getNet] != "NULL" } {
+              lappend next [list [$output getNet] $below]
+            }
+          }
+        }
+      }
+      set nets $next
+    }
+  }
+}
+
+# Earliest and latest arrival of each branch at the slow corner, and its
+# room to the middle of the partitions' registers, whose window runs from
+# the earliest pin plus the view's least clock tree path to the latest pin
+# plus the greatest, derated alike
+proc top_branch_windows {} {
   sta::worst_slack_cmd max
   set corner [lindex [sta::scenes] 0]
   set earliest [dict create]
@@ -41,115 +110,270 @@ proc top_latencies {} {
       dict set earliest $name $early
     }
   }
-  set ::top_pin_arrival 0.0
-  foreach iterm $::top_partition_pins {
-    set pin [get_pins [[$iterm getInst] getName]/clk]
-    set ::top_pin_arrival [expr {max($::top_pin_arrival, [chain_clock_arrival $pin max $corner])}]
+  set pin_late {}
+  set pin_early {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if { [[$inst getMaster] getName] == "csm_chain" } {
+      set pin [get_pins [$inst getName]/clk]
+      lappend pin_late [chain_clock_arrival $pin max $corner]
+      lappend pin_early [chain_clock_arrival $pin min $corner]
+    }
   }
-  set latencies {}
-  foreach branch $::top_branches {
-    lassign $branch name domain entry members lead
+  lassign [top_partition_inside $corner] inside_min inside_max
+  set derate $::env(TOP_CLOCK_DERATE)
+  set ::top_partition_early [expr {[tcl::mathfunc::min {*}$pin_early] + $inside_min * (1 - $derate)}]
+  set ::top_partition_late [expr {[tcl::mathfunc::max {*}$pin_late] + $inside_max * (1 + $derate)}]
+  set ::top_target [expr {($::top_partition_early + $::top_partition_late) / 2}]
+  set windows {}
+  foreach branch $::top_branch_list {
+    lassign $branch name domain entry lead
     if { ![dict exists $latest $name] } {
       utl::error FLW 968 "Clock tree: no register of branch $name is timed."
     }
-    lappend latencies [list $name $domain $entry $lead [dict get $earliest $name] [dict get $latest $name]]
+    set early [dict get $earliest $name]
+    set late [dict get $latest $name]
+    lappend windows [list $name $domain $entry $lead $early $late \
+                       [expr {$::top_target - $lead - ($early + $late) / 2}]]
   }
-  return $latencies
+  return $windows
 }
 
-# The partitions' registers switch their own tree's insertion after the
-# pin, which their view gives as the least and greatest clock tree path
-set corner [lindex [sta::scenes] 0]
-lassign [top_partition_inside $corner] inside_min inside_max
-set inside [expr {($inside_min + $inside_max) / 2 * (1 + $::env(TOP_CLOCK_DERATE))}]
-set_propagated_clock [all_clocks]
-set latencies [top_latencies]
-set target [expr {$::top_pin_arrival + $inside}]
-puts [format "Clock tree: partition pins at %.1f ps, their registers %.1f ps later (%.1f to %.1f in the view)" \
-        $::top_pin_arrival $inside $inside_min $inside_max]
-foreach latency $latencies {
-  lassign $latency name domain entry lead earliest latest
-  puts [format "Clock tree: %-44s %6.1f to %6.1f ps as built" $name $earliest $latest]
+# Pads in a row ahead of a pin, at its place
+proc top_pad { entry count } {
+  lassign [$entry getAvgXY] found x y
+  if { !$found } {
+    lassign [[$entry getInst] getLocation] x y
+  }
+  for { set index 0 } { $index < $count } { incr index } {
+    set pad [top_new_buffer $::top_pad_master clock_pad $x $y]
+    [$pad findITerm A] connect [$entry getNet]
+    set net [[$pad findITerm Y] getNet]
+    $entry disconnect
+    $entry connect $net
+  }
 }
 
-# Most of the delay as rows of pads at once: first ahead of each clock's
-# trunk, as far as its latest branch allows, then ahead of each branch.
-# Then one pad a round: a pad's delay depends on the wire it drives, so
-# each round measures again.
-set padded 0
-dict for {domain entry} $::top_domain_entries {
-  set room {}
-  foreach latency $latencies {
-    lassign $latency name branch_domain entry_pin lead earliest latest
-    if { $branch_domain == $domain } {
-      lappend room [expr {$target - $lead - $latest}]
+# The pads that drive a pin, nearest first
+proc top_pads_of { entry } {
+  set pads {}
+  set pin $entry
+  while { 1 } {
+    set driver ""
+    foreach iterm [[$pin getNet] getITerms] {
+      if { [$iterm isOutputSignal] } {
+        set driver [$iterm getInst]
+      }
+    }
+    if { $driver == "" || ![regexp {^clock_pad_\d+$} [$driver getName]] } {
+      return $pads
+    }
+    lappend pads $driver
+    set pin [$driver findITerm A]
+  }
+}
+
+# The pad nearest a pin taken out of the tree
+proc top_unpad { entry } {
+  set pad [lindex [top_pads_of $entry] 0]
+  if { $pad == "" } {
+    return 0
+  }
+  set net [$entry getNet]
+  set upstream [[$pad findITerm A] getNet]
+  $entry disconnect
+  $entry connect $upstream
+  odb::dbInst_destroy $pad
+  odb::dbNet_destroy $net
+  return 1
+}
+
+# One pad a threshold-voltage step slower or faster, which keeps its
+# footprint and its wires: the fastest pad slows first, the slowest
+# quickens first. Returns 1 if a pad could step.
+proc top_retune { entry slower } {
+  set last [expr {[llength $::top_pad_flavours] - 1}]
+  set steps {}
+  foreach pad [top_pads_of $entry] {
+    set index [lsearch $::top_pad_flavours [[$pad getMaster] getName]]
+    if { $index >= 0 } {
+      lappend steps [list $index $pad]
     }
   }
-  set count [expr {max(0, int(0.8 * [tcl::mathfunc::min {*}$room] / $::env(TOP_CLOCK_PAD_PS)))}]
-  top_pad $entry $count
-  incr padded $count
-  puts "Clock tree: $count pads ahead of the $domain trunk"
-}
-set latencies [top_latencies]
-foreach latency $latencies {
-  lassign $latency name domain entry lead earliest latest
-  set count [expr {max(0, int(0.8 * ($target - $lead - $latest) / $::env(TOP_CLOCK_PAD_PS)))}]
-  top_pad $entry $count
-  incr padded $count
-}
-set latencies [top_latencies]
-set target [expr {max($target, [tcl::mathfunc::max {*}[lmap latency $latencies {
-  expr {[lindex $latency 5] + [lindex $latency 3]}
-}]])}]
-for { set round 0 } { $round < $::env(TOP_CLOCK_PAD_ROUNDS) } { incr round } {
-  set added 0
-  foreach latency $latencies {
-    lassign $latency name domain entry lead earliest latest
-    if { $target - $lead - $latest < 0.75 * $::env(TOP_CLOCK_PAD_PS) } {
-      continue
+  if { $slower } {
+    set steps [lsort -integer -decreasing -index 0 $steps]
+  } else {
+    set steps [lsort -integer -increasing -index 0 $steps]
+  }
+  foreach step $steps {
+    lassign $step index pad
+    set next [expr {$slower ? $index - 1 : $index + 1}]
+    if { $next >= 0 && $next <= $last } {
+      $pad swapMaster [[ord::get_db] findMaster [lindex $::top_pad_flavours $next]]
+      return 1
     }
-    top_pad $entry 1
-    incr added
   }
-  if { $added == 0 } {
-    break
-  }
-  incr padded $added
-  set latencies [top_latencies]
-}
-puts [format "Clock tree: padded to %.1f ps with %d buffers" $target $padded]
-foreach latency $latencies {
-  lassign $latency name domain entry lead earliest latest
-  puts [format "Clock tree: %-44s %6.1f to %6.1f ps" $name $earliest $latest]
+  return 0
 }
 
-# Supplies first: global_connect passes over cells marked dont_touch, and
-# timing repair leaves the trees' buffers as built, from each port through
-# buffers and clock gates. The gates stay free: a dont_touch gate on the
-# scan enable's net stopped repair_design at global route (RSZ-3006).
-global_connect
-set kept 0
-set nets [lmap port {clk hclk tck} { [$block findBTerm $port] getNet }]
-while { [llength $nets] } {
-  set next {}
-  foreach net $nets {
-    foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      set master [[$inst getMaster] getName]
-      if { [$iterm isOutputSignal] || ![regexp {^(BUF|ICG)} $master] } {
-        continue
+# Legalized and timed again on the stage's parasitics. At global route
+# the edits run inside an incremental route, which routes the pads' nets.
+proc top_clock_settle { stage } {
+  detailed_placement
+  if { $stage == "grt" } {
+    global_route -end_incremental
+    estimate_parasitics -global_routing
+    global_route -start_incremental
+  } else {
+    estimate_parasitics -placement
+  }
+}
+
+proc top_report_windows { windows label } {
+  puts [format "Clock tree: %s, partition registers %.1f to %.1f ps, middle %.1f" \
+          $label $::top_partition_early $::top_partition_late $::top_target]
+  set worst 0.0
+  foreach window $windows {
+    lassign $window name domain entry lead early late room
+    puts [format "Clock tree: %-44s %6.1f to %6.1f ps, %+6.1f to its middle, %d pads" \
+            $name $early $late $room [llength [top_pads_of $entry]]]
+    set worst [expr {max($worst, abs($room))}]
+  }
+  puts [format "Clock tree: %s, worst branch %.1f ps off its middle" $label $worst]
+}
+
+# Whole pads first, by the delay of a pad, then a threshold-voltage step
+# on one pad of each branch a round, while the branch stands more than
+# TOP_CLOCK_TRIM_PS off its middle
+proc top_clock_balance { stage } {
+  set pad_ps $::env(TOP_CLOCK_PAD_PS)
+  set trim_ps $::env(TOP_CLOCK_TRIM_PS)
+  set rounds $::env(TOP_CLOCK_PAD_ROUNDS)
+  top_clock_walk
+  if { $stage == "grt" } {
+    global_route -start_incremental
+  } else {
+    top_clock_settle $stage
+  }
+  set windows [top_branch_windows]
+  top_report_windows $windows "$stage as built"
+
+  # At the tree most of the delay goes in first, as rows of pads ahead of
+  # each clock's trunk, as far as its earliest branch allows
+  if { $stage == "cts" && [info exists ::top_domain_entries] } {
+    dict for {domain entry} $::top_domain_entries {
+      set room {}
+      foreach window $windows {
+        if { [lindex $window 1] == $domain } {
+          lappend room [lindex $window 6]
+        }
       }
-      if { [regexp {^BUF} $master] } {
-        $inst setDoNotTouch 1
-        incr kept
+      set count [expr {max(0, int(0.8 * [tcl::mathfunc::min {*}$room] / $pad_ps))}]
+      top_pad $entry $count
+      puts "Clock tree: $count pads ahead of the $domain trunk"
+    }
+    top_clock_settle $stage
+    set windows [top_branch_windows]
+  }
+
+  for { set round 0 } { $round < $rounds } { incr round } {
+    set added 0
+    set removed 0
+    foreach window $windows {
+      lassign $window name domain entry lead early late room
+      set count [expr {int(round($room / $pad_ps))}]
+      if { $count > 0 } {
+        top_pad $entry $count
+        incr added $count
       }
-      foreach output [$inst getITerms] {
-        if { [$output isOutputSignal] && [$output getNet] != "NULL" } {
-          lappend next [$output getNet]
+      for { set index 0 } { $index < -$count } { incr index } {
+        incr removed [top_unpad $entry]
+      }
+    }
+    # A clock whose every branch is late, none with a pad of its own,
+    # loses a pad ahead of its trunk
+    if { $stage == "cts" && [info exists ::top_domain_entries] } {
+      dict for {domain entry} $::top_domain_entries {
+        set room {}
+        set padded 0
+        foreach window $windows {
+          if { [lindex $window 1] == $domain } {
+            lappend room [lindex $window 6]
+            incr padded [llength [top_pads_of [lindex $window 2]]]
+          }
+        }
+        if { $padded == 0 && [tcl::mathfunc::max {*}$room] < -0.5 * $pad_ps } {
+          incr removed [top_unpad $entry]
         }
       }
     }
+    puts "Clock tree: round $round, $added pads added, $removed taken out"
+    if { $added + $removed == 0 } {
+      break
+    }
+    top_clock_settle $stage
+    set windows [top_branch_windows]
   }
-  set nets $next
+
+  for { set round 0 } { $round < $rounds } { incr round } {
+    set stepped 0
+    set added 0
+    foreach window $windows {
+      lassign $window name domain entry lead early late room
+      if { $room > $trim_ps } {
+        if { [top_retune $entry 1] } {
+          incr stepped
+        } elseif { $room > 0.35 * $pad_ps } {
+          # No pad left to slow: one more of the fastest flavour
+          top_pad $entry 1
+          set pad [lindex [top_pads_of $entry] 0]
+          $pad swapMaster [[ord::get_db] findMaster [lindex $::top_pad_flavours end]]
+          incr added
+        }
+      } elseif { $room < -$trim_ps } {
+        incr stepped [top_retune $entry 0]
+      }
+    }
+    puts "Clock tree: trim round $round, $stepped pads stepped, $added added"
+    if { $stepped + $added == 0 } {
+      break
+    }
+    if { $added } {
+      top_clock_settle $stage
+    } elseif { $stage == "grt" } {
+      estimate_parasitics -global_routing
+    } else {
+      estimate_parasitics -placement
+    }
+    set windows [top_branch_windows]
+  }
+
+  if { $stage == "grt" } {
+    detailed_placement
+    global_route -end_incremental
+    estimate_parasitics -global_routing
+  }
+  top_clock_walk
+  top_report_windows [top_branch_windows] "$stage balanced"
+  top_clock_fix
 }
-puts "Clock tree: $kept clock buffers kept as built"
+
+# From here on the trees' cells stay where they are (FIRM), so that the
+# legalizing after each repair leaves them: in top-16 global route's repair
+# added about 1,770 cells, and the legalizer moved clock cells among them.
+# Supplies first, since global_connect passes over cells marked
+# dont_touch. Timing repair leaves the buffers as built. The gates stay
+# free to size: a dont_touch gate on the scan enable's net stopped
+# repair_design at global route (RSZ-3006).
+proc top_clock_fix {} {
+  global_connect
+  top_clock_walk
+  set kept 0
+  foreach inst $::top_tree_cells {
+    $inst setPlacementStatus FIRM
+    if { [regexp {^BUF} [[$inst getMaster] getName]] } {
+      $inst setDoNotTouch 1
+      incr kept
+    }
+  }
+  puts "Clock tree: [llength $::top_tree_cells] clock cells fixed, $kept buffers kept as built"
+}

@@ -25,7 +25,6 @@ set ::top_unit_master [$db findMaster BUFx16f_ASAP7_75t_SL]
 set ::top_head_master [$db findMaster BUFx16f_ASAP7_75t_SL]
 set ::top_pad_master [$db findMaster BUFx4_ASAP7_75t_L]
 set gate_master [$db findMaster ICGx4_ASAP7_75t_L]
-set ::top_branches {}
 set ::top_clock_buffers 0
 
 # Equal-count groups by cuts across the longer side of each box. Points
@@ -130,18 +129,6 @@ proc top_line { net from to prefix } {
   return $net
 }
 
-# Pad buffers ahead of a pin, in a row at its place
-proc top_pad { entry count } {
-  lassign [top_point $entry] x y
-  for { set index 0 } { $index < $count } { incr index } {
-    set pad [top_new_buffer $::top_pad_master clock_pad $x $y]
-    [$pad findITerm A] connect [$entry getNet]
-    set net [[$pad findITerm Y] getNet]
-    $entry disconnect
-    $entry connect $net
-  }
-}
-
 # Sinks of a clock port's net: register and latch clocks, clock gates and
 # the partitions. Anything else takes the clock as data.
 proc top_sinks { port } {
@@ -188,22 +175,11 @@ proc top_root { port } {
 # Leaves over clusters of sinks and units over clusters of leaves, then
 # a few levels up to one root. Each unit is a branch that
 # top_clock_balance.tcl pads. Returns the root's input as a point.
-proc top_subtree { sinks domain prefix } {
+proc top_subtree { sinks prefix } {
   set leaf_groups [top_cluster $sinks $::env(TOP_CLOCK_LEAF) $::env(TOP_CLOCK_LEAF_SPAN)]
   set leaves [top_drive_groups $leaf_groups $::top_leaf_master ${prefix}_leaf]
-  set members_of [dict create]
-  foreach leaf $leaves group $leaf_groups {
-    dict set members_of [lindex $leaf 2] $group
-  }
   set unit_groups [top_cluster $leaves $::env(TOP_CLOCK_FANOUT) $::env(TOP_CLOCK_UNIT_SPAN)]
   set units [top_drive_groups $unit_groups $::top_unit_master ${prefix}_unit]
-  foreach unit $units group $unit_groups {
-    set members {}
-    foreach leaf $group {
-      lappend members {*}[dict get $members_of [lindex $leaf 2]]
-    }
-    lappend ::top_branches [list [[[lindex $unit 2] getInst] getName] $domain [lindex $unit 2] $members 0]
-  }
   puts "Clock tree: $prefix [llength $sinks] sinks on [llength $leaves] leaves and [llength $units] units"
   return [top_gather $units ${prefix}_head]
 }
@@ -259,13 +235,12 @@ foreach side {west east} {
     $iterm connect $leg_net
   }
 }
-set ::top_partition_pins $partition_pins
 puts "Clock tree: trunk and H to [llength $partition_pins] partition pins, $::top_clock_buffers buffers"
 
 # The top's registers on clk: the free ones, and each clock gate's. The
 # gate moves to the root of its subtree and takes a stronger LVT cell,
 # since it drives one buffer over a short wire.
-set trunk_nodes [list [top_subtree [dict get $clk_sinks register] clk clock_clk_free]]
+set trunk_nodes [list [top_subtree [dict get $clk_sinks register] clock_clk_free]]
 foreach gate [dict get $clk_sinks gate] {
   set gated_net [[$gate findITerm GCLK] getNet]
   set members {}
@@ -275,7 +250,7 @@ foreach gate [dict get $clk_sinks gate] {
     }
   }
   set name [regsub -all {[^A-Za-z0-9]+} [regsub {/u_icg$} [$gate getName] {}] _]
-  lassign [top_subtree $members clk clock_$name] x y input
+  lassign [top_subtree $members clock_$name] x y input
   $input connect $gated_net
   $gate swapMaster $gate_master
   $gate setLocation $x $y
@@ -293,7 +268,6 @@ if { [llength $srams] } {
                 $::top_leaf_master clock_sram_leaf]
   set head [lindex [top_drive_groups [list $leaves] $::top_head_master clock_sram_head] 0]
   lappend trunk_nodes $head
-  lappend ::top_branches [list sram clk [lindex $head 2] $srams $::env(TOP_SRAM_LEAD_PS)]
   puts "Clock tree: sram [llength $srams] sinks on [llength $leaves] leaves"
 }
 
@@ -317,13 +291,13 @@ foreach port {hclk tck} {
   if { [llength [dict get $sinks partition]] || [llength [dict get $sinks gate]] } {
     utl::error FLW 965 "Clock tree: $port reaches a partition or a clock gate."
   }
-  lassign [top_subtree [dict get $sinks register] $port clock_$port] x y entry
+  lassign [top_subtree [dict get $sinks register] clock_$port] x y entry
   set box [[$block findBTerm $port] getBBox]
   $entry connect [top_line [top_root $port] [list [expr {([$box xMin] + [$box xMax]) / 2}] [$box yMax]] \
                     [list $x $y] clock_${port}_line]
   dict set ::top_domain_entries $port $entry
 }
-puts "Clock tree: [llength $::top_branches] branches, $::top_clock_buffers buffers"
+puts "Clock tree: $::top_clock_buffers buffers"
 
 # Nothing left for the stock builder
 set_cts_config -skip_nets {clk hclk tck}

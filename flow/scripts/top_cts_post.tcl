@@ -1,6 +1,8 @@
 # After the top's clock trees
 
 source $::env(FLOW_SCRIPTS)/top_clock_balance.tcl
+set_propagated_clock [all_clocks]
+top_clock_balance cts
 
 # Port budgets count from the registers' mean arrival, so the SDC is read
 # again now that the tree is built

@@ -1,8 +1,9 @@
 # Before the top's clock trees
 
-# The platform estimates clock wires at 51 ohm/um, almost three times M5,
-# and clock nets route on M4 to M7. Tree and repair see M5 instead.
-set_wire_rc -clock -layer M5
+# The platform estimates clock wires at 51 ohm/um. Clock nets above the
+# leaves route on TOP_CLOCK_LAYERS alone (top_grt_pre.tcl), so tree and
+# repair see those layers, horizontal and vertical.
+set_wire_rc -clock -layers $::env(TOP_CLOCK_LAYERS)
 
 # Profile SRAM clock pins off the clock net. The stock builder would put
 # them on one macro tree with the partitions, balanced apart from the
