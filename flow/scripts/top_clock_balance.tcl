@@ -250,6 +250,11 @@ proc top_clock_balance { stage } {
   set rounds $::env(TOP_CLOCK_PAD_ROUNDS)
   top_clock_walk
   if { $stage == "grt" } {
+    # Pins of dont_touch cells cannot be reconnected; top_clock_fix sets
+    # the mark again
+    foreach inst $::top_tree_cells {
+      $inst setDoNotTouch 0
+    }
     global_route -start_incremental
   } else {
     top_clock_settle $stage
