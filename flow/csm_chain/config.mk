@@ -51,9 +51,9 @@ export CHAIN_UTILIZATION = 0.54
 # chain-05, which at 1.15 came out at 50.1% utilization
 export CHAIN_GROWTH = 1.05
 
-# Derived again from the two-lane netlist; held at the derived core once
+# Held at the core derived from the two-lane netlist in chain-09, since
 # the top's floorplan depends on it (RTL freeze)
-export CHAIN_CORE_SIZE ?=
+export CHAIN_CORE_SIZE = 165.888 110.700
 export CHAIN_ASPECT = 1.5
 export PRE_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/chain_outline.tcl
 export IO_CONSTRAINTS = $(FLOW_SCRIPTS)/chain_pins.tcl
