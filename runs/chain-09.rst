@@ -80,3 +80,23 @@ and the second attempt routed clean.
 
 Sign-off of the ECO database (``make signoff-chain NUM_CORES=3
 SIGNOFF_FLAGS=--record``, beside the top's flow) is given below.
+
+::
+
+   PASS  slack        72 of 72 items passed
+   PASS  clocks       20 of 20 items passed
+   PASS  ir           2 of 2 items passed   (VDD 0.454%, VSS 0.425%, at most 0.5%)
+   PASS  drc          3 of 3 items passed
+           note: the deck ran on 41 of the die's 204 windows; --seed draws others
+   figures: bench_estimate_cycles=7903 bench_fft_lanes=2 synth_cells=51891
+            die_area_um2=18966 core_area_um2=18364 cell_area_um2=7081.3
+            power_mw=52.504 setup_slack_ns=0.025972 hold_slack_ns=0.005001
+            timed_endpoints=43092 exceptions=8 excepted_endpoints=0
+   SIGNOFF PASS csm_chain: 27 passed; not applicable: frozen, antenna, rebuilt,
+            levels, goals, faults, record
+
+32 minutes on three threads. Worst setup +26.0 ps (``u_fft`` multiplicand to a
+partial product), worst hold +5.0 ps, port skew 24.5 ps at SS against
+45.45 ps. ``record`` wrote the run's figures to runs/signoff.csv. drc is
+sampled: its deck ran on 41 of the die's 204 windows. The SRAMs' timing
+views are typical only, so the paths through them are estimates.
