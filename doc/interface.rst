@@ -172,6 +172,13 @@ All pins of ``csm_chain`` lie on the long edge that faces the spine.
      - 1, 1, 8
      - BIST status; ``done`` and ``fail`` hold until the next start
 
+The partition's stream rates follow its FFT lanes. At two lanes, the
+width built, it takes one input beat every two cycles (``in_ready`` is low
+in the cycle after each beat) and sends one output beat every four cycles.
+At four lanes it takes a beat every cycle and sends one every two. The
+top's ingress and merge buffer the difference, so the ports of
+``csm_top`` keep their handshakes at either width.
+
 A partition has at most four exchange commands outstanding and receives
 exactly one answer for each, in order. It takes answers by that order, so
 the hardware never reads ``xc_beat``. The beat number is compared with the
