@@ -115,6 +115,11 @@ export DETAILED_ROUTE_END_ITERATION = 25
 # trees are balanced again on global-route parasitics (top_grt_pre.tcl).
 # Hold repair there is bounded in passes and buffers, as in the ECO.
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/top_grt_pre.tcl
+# Balancing again on global-route parasitics brought the two-lane top's
+# clk registers within 26.9 ps there, but the setup repair after it then
+# stopped on EST-0104 (inconsistent parasitics state) in both attempts, so
+# it is off; the tree as built at CTS is kept.
+export TOP_GRT_BALANCE = 0
 export TOP_GRT_HOLD_PASSES = 40
 export TOP_GRT_HOLD_BUFFER_PERCENT = 1
 

@@ -39,7 +39,9 @@ if { [info commands csm_stock_repair_timing_helper] == "" } {
   rename repair_timing_helper csm_stock_repair_timing_helper
 }
 proc ::repair_timing_helper { args } {
-  top_clock_balance grt
+  if { $::env(TOP_GRT_BALANCE) } {
+    top_clock_balance grt
+  }
   top_clock_report grt
   csm_stock_repair_timing_helper -setup {*}$args
   csm_stock_repair_timing_helper -hold -max_passes $::env(TOP_GRT_HOLD_PASSES) \
