@@ -120,6 +120,12 @@ export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/top_grt_pre.tcl
 # stopped on EST-0104 (inconsistent parasitics state) in both attempts, so
 # it is off; the tree as built at CTS is kept.
 export TOP_GRT_BALANCE = 0
+# Hold repair there aims at 0 ps, not the flow's 12 ps. On the two-lane
+# top with the new tree, hold went from -3.4 ps (754 endpoints) to +0.6 ps
+# in 30 iterations, then stalled on u_cdc/snapshot_chain3[4] (SI) at
+# +2.8 ps, adding a buffer an iteration without gain (225 by the 210th).
+# The routed ECO repairs to its own margin on extracted parasitics.
+export TOP_GRT_HOLD_MARGIN = 0
 export TOP_GRT_HOLD_PASSES = 40
 export TOP_GRT_HOLD_BUFFER_PERCENT = 1
 

@@ -45,6 +45,7 @@ proc ::repair_timing_helper { args } {
   top_clock_report grt
   csm_stock_repair_timing_helper -setup {*}$args
   csm_stock_repair_timing_helper -hold -max_passes $::env(TOP_GRT_HOLD_PASSES) \
-    -max_buffer_percent $::env(TOP_GRT_HOLD_BUFFER_PERCENT) {*}$args
+    -max_buffer_percent $::env(TOP_GRT_HOLD_BUFFER_PERCENT) {*}$args \
+    -hold_margin $::env(TOP_GRT_HOLD_MARGIN)
   top_hold_report
 }
