@@ -261,29 +261,78 @@ signoff-top:
 		-D chain=$(call relative,$(CHAIN_FINAL)) -D views=$(call relative,$(CHAIN_VIEWS)) \
 		--out $(SIGNOFF_OUT)/csm_top signoff/csm_top.toml
 
-# Top ECO on the routed database, as a flow variant of its own (eco):
-# setup and hold with the flow's constraints, the final report for new
-# parasitics, then hold with the shift mode's constraints, the final
-# report and GDS of the variant. Its margins stand for the few picoseconds
+# Top ECO on the routed database, as a flow variant of its own (eco), in
+# rounds: func repairs setup and hold with the flow's constraints, shift
+# repairs hold with the shift mode's, slew repairs slew and buffers the
+# inputs. After each round the final report extracts the new parasitics,
+# every sign-off mode is timed at both corners, and make stops on a round
+# that leaves a mode's worst setup or hold below its figure before the
+# round (top_eco.tcl compare). The margins stand for the few picoseconds
 # by which flat timing reads worse than the top alone.
 TOP_BASE = $(call results,csm_top)
 TOP_ECO = $(WORK_ROOT)/csm_top/results/asap7/csm_top/eco
+TOP_ECO_MODES ?= func shift slew
+TOP_ECO_CHECKS = func shift capture bist
+TOP_ECO_SCRIPT = $(CURDIR)/flow/scripts/top_eco.tcl
+TOP_ECO_MARGINS = TOP_ECO_SETUP_MARGIN=10 TOP_ECO_HOLD_MARGIN=8 TOP_ECO_TOLERANCE=1
 
-# The rounds: func always, shift unless TOP_ECO_MODES leaves it out
-TOP_ECO_MODES ?= func shift
-top_eco_run = $(orfs_top) FLOW_VARIANT=eco TOP_ECO_SETUP_MARGIN=10 TOP_ECO_HOLD_MARGIN=8 TOP_ECO_HOLD_PASSES=40 TOP_ECO_HOLD_BUFFER_PERCENT=1 CORNERS="slow fast" \
-	SLOW_LIB_FILES='$$(WC_NLDM_LIB_FILES) $$(PLATFORM_DIR)/lib/NLDM/fakeram7_256x256.lib $(CHAIN_VIEWS)/csm_chain_slow.lib' \
-	FAST_LIB_FILES='$$(BC_NLDM_LIB_FILES) $$(PLATFORM_DIR)/lib/NLDM/fakeram7_256x256.lib $(CHAIN_VIEWS)/csm_chain_fast.lib'
+# Run-time copies of the kit's sequential Liberty without the 'when' on
+# the clock gates' CLK to GCLK arcs, as sign-off reads them: with scan_en
+# held at 1 in shift, OpenSTA passes no clock edge through a gate that
+# keeps it, and the registers behind it go untimed.
+TOP_ECO_LIBS = $(WORK_ROOT)/csm_top/eco_libs
+TOP_ECO_SEQ = $(foreach corner,SS FF,$(foreach vt,LVT RVT SLVT,$(TOP_ECO_LIBS)/asap7sc7p5t_SEQ_$(vt)_$(corner)_nldm_220123.lib))
+$(TOP_ECO_LIBS)/%.lib: $(FLOW_HOME)/platforms/asap7/lib/NLDM/%.lib
+	mkdir -p $(@D)
+	sed 's/when : "(ENA) + (!ENA \* SE)";//' $< > $@.tmp
+	test $$(grep -c 'when : "(ENA) + (!ENA \* SE)";' $<) -gt 0
+	! grep -q 'when : "(ENA) + (!ENA \* SE)";' $@.tmp
+	mv $@.tmp $@
 
-.PHONY: top-eco
+top_eco_run = $(orfs_top) FLOW_VARIANT=eco $(TOP_ECO_MARGINS) TOP_ECO_HOLD_PASSES=40 TOP_ECO_HOLD_BUFFER_PERCENT=1 \
+	TOP_SHIFT_SDC=$(CURDIR)/constraints/csm_top_shift.sdc TOP_PORT_BUFFER=BUFx2_ASAP7_75t_L CORNERS="slow fast" \
+	SLOW_LIB_FILES='$$(filter-out %_SEQ_%,$$(WC_NLDM_LIB_FILES)) $(filter %_SS_nldm_220123.lib,$(TOP_ECO_SEQ)) $$(PLATFORM_DIR)/lib/NLDM/fakeram7_256x256.lib $(CHAIN_VIEWS)/csm_chain_slow.lib' \
+	FAST_LIB_FILES='$$(filter-out %_SEQ_%,$$(BC_NLDM_LIB_FILES)) $(filter %_FF_nldm_220123.lib,$(TOP_ECO_SEQ)) $$(PLATFORM_DIR)/lib/NLDM/fakeram7_256x256.lib $(CHAIN_VIEWS)/csm_chain_fast.lib'
+
+# Every sign-off mode on the variant's final database, a session each,
+# into check_NAME.txt
+top_eco_check = pids=; for mode in $(TOP_ECO_CHECKS); do \
+	  $(top_eco_run) NUM_CORES=1 TOP_ECO_MODE=check TOP_ECO_CHECK_MODE=$$mode TOP_ECO_FIGURES=$(TOP_ECO)/check_$(1)_$$mode.txt \
+	    RUN_LOG_NAME_STEM=6_0_eco_check_$(1)_$$mode run RUN_SCRIPT=$(TOP_ECO_SCRIPT) > /dev/null & pids="$$pids $$!"; \
+	done; \
+	for pid in $$pids; do wait $$pid || exit 1; done; \
+	cat $(foreach mode,$(TOP_ECO_CHECKS),$(TOP_ECO)/check_$(1)_$(mode).txt) > $(TOP_ECO)/check_$(1).txt
+
+.PHONY: top-eco top-eco-start top-eco-rounds top-eco-check
 top-eco:
+	$(MAKE) top-eco-start
+	$(MAKE) top-eco-rounds
+	$(orfs_top) FLOW_VARIANT=eco do-gds
+
+top-eco-start: $(TOP_ECO_SEQ)
 	mkdir -p $(TOP_ECO)
-	cp $(TOP_BASE)/1_2_yosys.v $(TOP_BASE)/6_1_fill.odb $(TOP_BASE)/6_1_fill.sdc $(TOP_BASE)/6_final.spef $(TOP_ECO)/
-	$(top_eco_run) TOP_ECO_MODE=func RUN_LOG_NAME_STEM=6_0_eco_func run RUN_SCRIPT=$(CURDIR)/flow/scripts/top_eco.tcl
-	$(if $(filter shift,$(TOP_ECO_MODES)),$(orfs_top) FLOW_VARIANT=eco do-6_report)
-	$(if $(filter shift,$(TOP_ECO_MODES)),$(top_eco_run) TOP_ECO_MODE=shift TOP_SHIFT_SDC=$(CURDIR)/constraints/csm_top_shift.sdc \
-		RUN_LOG_NAME_STEM=6_0_eco_shift run RUN_SCRIPT=$(CURDIR)/flow/scripts/top_eco.tcl)
-	$(orfs_top) FLOW_VARIANT=eco do-6_report do-gds
+	cp $(TOP_BASE)/1_2_yosys.v $(TOP_BASE)/6_1_fill.odb $(TOP_BASE)/6_1_fill.sdc $(TOP_BASE)/6_final.odb $(TOP_BASE)/6_final.spef $(TOP_ECO)/
+	$(call top_eco_check,base)
+
+# The rounds from the variant as it stands; TOP_ECO_PREVIOUS names the
+# figures that the first of them is held to
+TOP_ECO_PREVIOUS ?= base
+top-eco-rounds: $(TOP_ECO_SEQ)
+	previous=$(TOP_ECO_PREVIOUS); for round in $(TOP_ECO_MODES); do \
+	  cp $(TOP_ECO)/6_1_fill.odb $(TOP_ECO)/6_1_fill_before_$$round.odb && \
+	  $(top_eco_run) TOP_ECO_MODE=$$round RUN_LOG_NAME_STEM=6_0_eco_$$round run RUN_SCRIPT=$(TOP_ECO_SCRIPT) && \
+	  $(orfs_top) FLOW_VARIANT=eco do-6_report && \
+	  { $(call top_eco_check,$$round); } && \
+	  env $(TOP_ECO_MARGINS) TOP_ECO_MODE=compare TOP_ECO_BEFORE=$(TOP_ECO)/check_$$previous.txt \
+	    TOP_ECO_AFTER=$(TOP_ECO)/check_$$round.txt openroad -no_splash -no_init -exit $(TOP_ECO_SCRIPT) || exit 1; \
+	  previous=$$round; \
+	done
+
+# The round check alone, on the variant as it stands (TOP_ECO_ROUND names
+# the figures), and the compare step seen to fail on a loss
+TOP_ECO_ROUND ?= now
+top-eco-check: $(TOP_ECO_SEQ)
+	$(call top_eco_check,$(TOP_ECO_ROUND))
 
 # Partition ECO on the routed database, as a flow variant of its own: the
 # script edits a copy of the filled database, and the flow's final report

@@ -131,13 +131,18 @@ if {$csm_mode eq "shift"} {
   set_input_delay {*}$tap -max 4000 [get_ports trst_n]
   set_input_delay {*}$tap -min 0 [get_ports trst_n]
 } else {
-  # Each reset is asserted asynchronously and released through a csm_sync
-  # of its own domain, so it keeps a bound of one period of that domain
-  # and no hold check.
+  # The fabric releases hresetn after a rising edge of hclk, and the AHB
+  # slave's address phase captures it as data, so it has the AHB inputs'
+  # budget and hold check
+  set_input_delay {*}$fabric -max [lindex $ahb_budget 0] [get_ports hresetn]
+  set_input_delay {*}$fabric -min 0 [get_ports hresetn]
+}
+if {$csm_mode ni {shift capture}} {
+  # rst_n and trst_n are asserted asynchronously and released through a
+  # csm_sync of their own domain, so each keeps a bound of one period of
+  # that domain and no hold check. Capture holds both by case analysis.
   set_max_delay -ignore_clock_latency $clk_period -from [get_ports rst_n]
   set_false_path -hold -from [get_ports rst_n]
-  set_max_delay -ignore_clock_latency $hclk_period -from [get_ports hresetn]
-  set_false_path -hold -from [get_ports hresetn]
   set_max_delay -ignore_clock_latency $tck_period -from [get_ports trst_n]
   set_false_path -hold -from [get_ports trst_n]
 }

@@ -1,32 +1,126 @@
-# Top ECO on the routed database, on the extracted parasitics of each
-# corner. TOP_ECO_MODE func repairs setup, then hold, with the flow's
-# constraints; shift repairs hold alone with the shift mode's, where one
-# tester clock drives clk, hclk and tck, so that the paths between them,
-# excepted in the other modes, are timed. Only new and resized cells move;
-# the nets whose pins they touch are routed again, the rest of the routing
-# stands.
+# Top ECO on the routed database, one round a session. TOP_ECO_MODE func
+# repairs setup, then hold, with the flow's constraints; shift repairs
+# hold with the shift mode's, where one tester clock drives clk, hclk and
+# tck; slew repairs slew and capacitance and buffers the inputs that meet
+# logic directly. Only new and resized cells move, and only the nets whose
+# pins they touch are routed again. TOP_ECO_MODE check times one sign-off
+# mode at both corners for the round checks, and compare holds a round's
+# figures to those before it.
+
+# Round figures, one line a mode and corner: MODE CORNER setup PS hold PS
+proc eco_read_figures { path } {
+  if { ![file exists $path] } {
+    error "ECO: no figures in $path"
+  }
+  set stream [open $path]
+  set figures {}
+  foreach line [split [read $stream] \n] {
+    if { [string trim $line] eq "" } {
+      continue
+    }
+    if { ![regexp {^(\w+) (\w+) setup (-?[0-9.]+) hold (-?[0-9.]+)$} $line -> mode corner setup hold] } {
+      close $stream
+      error "ECO: unread line in $path: $line"
+    }
+    dict set figures "$mode $corner" [list $setup $hold]
+  }
+  close $stream
+  if { [dict size $figures] == 0 } {
+    error "ECO: no figures in $path"
+  }
+  return $figures
+}
+
+# A round loses where a mode's worst slack falls below what it was before
+# by more than the tolerance. Slack above the ECO's margin counts as the
+# margin, so that repair may spend slack that nothing needs.
+proc eco_compare { before_path after_path setup_margin hold_margin tolerance } {
+  set before [eco_read_figures $before_path]
+  set after [eco_read_figures $after_path]
+  set losses 0
+  foreach key [lsort [dict keys $before]] {
+    if { ![dict exists $after $key] } {
+      error "ECO: $after_path has no figures for $key"
+    }
+    lassign [dict get $before $key] setup_before hold_before
+    lassign [dict get $after $key] setup_after hold_after
+    set verdict kept
+    foreach {kind old new margin} [list setup $setup_before $setup_after $setup_margin \
+                                     hold $hold_before $hold_after $hold_margin] {
+      if { min($new, $margin) < min($old, $margin) - $tolerance } {
+        set verdict "lost $kind"
+        incr losses
+      }
+    }
+    puts [format "ECO check %-14s setup %8.1f -> %8.1f  hold %6.1f -> %6.1f  %s" $key \
+            $setup_before $setup_after $hold_before $hold_after $verdict]
+  }
+  return $losses
+}
+
+set mode $::env(TOP_ECO_MODE)
+if { $mode eq "compare" } {
+  set losses [eco_compare $::env(TOP_ECO_BEFORE) $::env(TOP_ECO_AFTER) $::env(TOP_ECO_SETUP_MARGIN) \
+                $::env(TOP_ECO_HOLD_MARGIN) $::env(TOP_ECO_TOLERANCE)]
+  if { $losses > 0 } {
+    puts "ECO: [file tail $::env(TOP_ECO_AFTER)] loses against [file tail $::env(TOP_ECO_BEFORE)] in $losses figures"
+    exit 1
+  }
+  exit 0
+}
 
 source $::env(SCRIPTS_DIR)/load.tcl
-set mode $::env(TOP_ECO_MODE)
-if { $mode eq "func" } {
-  load_design 6_1_fill.odb 6_1_fill.sdc
-} elseif { $mode eq "shift" } {
-  # load_design reads its SDC under the results folder: reach the shift
-  # mode's file from there
-  set up [lrepeat [llength [file split $::env(RESULTS_DIR)]] ..]
-  set ::clock_tree_built 1
-  load_design 6_1_fill.odb [file join {*}$up {*}[lrange [file split $::env(TOP_SHIFT_SDC)] 1 end]]
-  set_propagated_clock [all_clocks]
+set constraints [dict create func $::env(TOP_SDC) shift $::env(TOP_SHIFT_SDC) slew $::env(TOP_SDC)]
+if { $mode eq "check" } {
+  set database 6_final.odb
+  set sdc [file join [file dirname $::env(TOP_SDC)] csm_top_$::env(TOP_ECO_CHECK_MODE).sdc]
+} elseif { [dict exists $constraints $mode] } {
+  set database 6_1_fill.odb
+  set sdc [dict get $constraints $mode]
 } else {
-  utl::error FLW 976 "ECO: TOP_ECO_MODE is func or shift, not $mode."
+  utl::error FLW 976 "ECO: TOP_ECO_MODE is func, shift, slew, check or compare, not $mode."
 }
+
+# Liberty, database and parasitics
+source_env_var_if_exists PLATFORM_TCL
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(RESULTS_DIR)/$database
+source $::env(PLATFORM_DIR)/setRC.tcl
 foreach corner [sta::scenes] {
   read_spef -corner $corner $::env(RESULTS_DIR)/6_final.spef
 }
+
+# The SDC comes after the parasitics, as sign-off reads it: port budgets
+# count from the register nearest the mean arrival, and only the routed
+# tree's parasitics find that register. top-16's func round read the SDC
+# written after the tree, whose register came 33.9 ps late after routing,
+# and its shift round chose one before reading any parasitics.
+set ::clock_tree_built 1
+read_sdc $sdc
+if { $mode ne "check" && $sdc eq $::env(TOP_SDC) } {
+  set_max_transition $::env(TOP_MAX_TRANSITION) [current_design]
+}
+
+if { $mode eq "check" } {
+  set figures [open $::env(TOP_ECO_FIGURES) w]
+  foreach corner [sta::scenes] {
+    set scene [sta::find_scene $corner]
+    set setup [sta::format_time [sta::worst_slack_scene $scene max] 1]
+    set hold [sta::format_time [sta::worst_slack_scene $scene min] 1]
+    puts $figures "$::env(TOP_ECO_CHECK_MODE) $corner setup $setup hold $hold"
+    puts "ECO check $::env(TOP_ECO_CHECK_MODE) $corner: setup $setup ps, hold $hold ps"
+    report_checks -path_delay max -corner $corner -format end -group_path_count 3
+    report_checks -path_delay min -corner $corner -format end -group_path_count 3
+  }
+  close $figures
+  exit 0
+}
+
 set block [ord::get_db_block]
-puts "ECO before:"
+puts "ECO $mode before:"
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
+report_check_types -max_slew -max_capacitance -violators
 
 set before {}
 foreach inst [$block getInsts] {
@@ -40,12 +134,54 @@ if { $mode eq "func" } {
   repair_timing -setup -setup_margin $::env(TOP_ECO_SETUP_MARGIN) -sequence unbuffer,sizeup,swap,vt_swap,buffer \
     -skip_last_gasp -verbose
 }
-# At most TOP_ECO_HOLD_PASSES passes over the failing endpoints, and
-# hold buffers up to TOP_ECO_HOLD_BUFFER_PERCENT of the instances: hold
-# repair can add buffers on one endpoint without end (top-15, top-16),
-# and only the buffer count is checked at each insertion
-repair_timing -hold -hold_margin $::env(TOP_ECO_HOLD_MARGIN) -setup_margin 0 \
-  -max_passes $::env(TOP_ECO_HOLD_PASSES) -max_buffer_percent $::env(TOP_ECO_HOLD_BUFFER_PERCENT) -verbose
+if { $mode in {func shift} } {
+  # At most TOP_ECO_HOLD_PASSES passes over the failing endpoints, and
+  # hold buffers up to TOP_ECO_HOLD_BUFFER_PERCENT of the instances: hold
+  # repair can add buffers on one endpoint without end (top-15, top-16),
+  # and only the buffer count is checked at each insertion
+  repair_timing -hold -hold_margin $::env(TOP_ECO_HOLD_MARGIN) -setup_margin 0 \
+    -max_passes $::env(TOP_ECO_HOLD_PASSES) -max_buffer_percent $::env(TOP_ECO_HOLD_BUFFER_PERCENT) -verbose
+}
+if { $mode eq "slew" } {
+  # Slew and capacitance on the extracted parasitics (top-16 left 19 pins
+  # over 320 ps at SS after its rounds)
+  repair_design -verbose
+
+  # Every input but a clock reaches logic through a buffer. buffer_ports
+  # skips inputs under case analysis, and repair may take a port's buffer
+  # away (top-16's scan_in[4]), so the loads that are not buffers get one
+  # of their own here.
+  set added 0
+  foreach port [get_ports -quiet *] {
+    if { [get_property $port direction] ne "input" || [sta::is_clock_src [sta::get_port_pin $port]] } {
+      continue
+    }
+    set bterm [$block findBTerm [get_full_name $port]]
+    set net [$bterm getNet]
+    if { $net == "NULL" } {
+      continue
+    }
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if { ![$iterm isInputSignal] } {
+        continue
+      }
+      set inst [$iterm getInst]
+      set liberty [lindex [get_lib_cells -quiet */[[$inst getMaster] getName]] 0]
+      if { $liberty eq "" || ![$liberty is_buffer] } {
+        lappend loads [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"]
+      }
+    }
+    if { [llength $loads] == 0 } {
+      continue
+    }
+    insert_buffer -buffer_cell $::env(TOP_PORT_BUFFER) -load_pins $loads \
+      -buffer_name port_buffer_$added -net_name port_buffer_net_$added
+    puts "ECO: [get_full_name $port] meets [llength $loads] loads without a buffer; port_buffer_$added added"
+    incr added
+  }
+  puts "ECO: $added port buffers added"
+}
 
 # New and resized cells are legalised; the others stay where they are
 set changed {}
@@ -108,3 +244,10 @@ if { [catch { global_connect } failure] } {
   utl::error FLW 977 "ECO: global_connect failed: $failure"
 }
 write_db $::env(RESULTS_DIR)/6_1_fill.odb
+
+# The final report reads 6_1_fill.sdc. The flow's rounds write it, with the
+# register that this session found nearest the mean arrival, so that the
+# report's port paths count from the same register as sign-off's.
+if { $sdc eq $::env(TOP_SDC) } {
+  write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
+}
