@@ -291,14 +291,14 @@ $(TOP_ECO_LIBS)/%.lib: $(FLOW_HOME)/platforms/asap7/lib/NLDM/%.lib
 
 top_eco_run = $(orfs_top) FLOW_VARIANT=eco $(TOP_ECO_MARGINS) TOP_ECO_HOLD_PASSES=40 TOP_ECO_HOLD_BUFFER_PERCENT=1 \
 	TOP_SHIFT_SDC=$(CURDIR)/constraints/csm_top_shift.sdc TOP_PORT_BUFFER=BUFx2_ASAP7_75t_L CORNERS="slow fast" \
-	SLOW_LIB_FILES='$$(filter-out %_SEQ_%,$$(WC_NLDM_LIB_FILES)) $(filter %_SS_nldm_220123.lib,$(TOP_ECO_SEQ)) $$(PLATFORM_DIR)/lib/NLDM/fakeram7_256x256.lib $(CHAIN_VIEWS)/csm_chain_slow.lib' \
-	FAST_LIB_FILES='$$(filter-out %_SEQ_%,$$(BC_NLDM_LIB_FILES)) $(filter %_FF_nldm_220123.lib,$(TOP_ECO_SEQ)) $$(PLATFORM_DIR)/lib/NLDM/fakeram7_256x256.lib $(CHAIN_VIEWS)/csm_chain_fast.lib'
+	SLOW_LIB_FILES='$$(foreach lib,$$(WC_NLDM_LIB_FILES),$$(if $$(findstring _SEQ_,$$(lib)),,$$(lib))) $(filter %_SS_nldm_220123.lib,$(TOP_ECO_SEQ)) $$(PLATFORM_DIR)/lib/NLDM/fakeram7_256x256.lib $(CHAIN_VIEWS)/csm_chain_slow.lib' \
+	FAST_LIB_FILES='$$(foreach lib,$$(BC_NLDM_LIB_FILES),$$(if $$(findstring _SEQ_,$$(lib)),,$$(lib))) $(filter %_FF_nldm_220123.lib,$(TOP_ECO_SEQ)) $$(PLATFORM_DIR)/lib/NLDM/fakeram7_256x256.lib $(CHAIN_VIEWS)/csm_chain_fast.lib'
 
-# Every sign-off mode on the variant's final database, a session each,
-# into check_NAME.txt
+# Every sign-off mode on a variant's final database (eco unless the
+# second argument names another), a session each, into check_NAME.txt
 top_eco_check = pids=; for mode in $(TOP_ECO_CHECKS); do \
-	  $(top_eco_run) NUM_CORES=1 TOP_ECO_MODE=check TOP_ECO_CHECK_MODE=$$mode TOP_ECO_FIGURES=$(TOP_ECO)/check_$(1)_$$mode.txt \
-	    RUN_LOG_NAME_STEM=6_0_eco_check_$(1)_$$mode run RUN_SCRIPT=$(TOP_ECO_SCRIPT) > /dev/null & pids="$$pids $$!"; \
+	  $(top_eco_run) $(if $(2),FLOW_VARIANT=$(2)) NUM_CORES=1 TOP_ECO_MODE=check TOP_ECO_CHECK_MODE=$${mode} TOP_ECO_FIGURES=$(TOP_ECO)/check_$(1)_$${mode}.txt \
+	    RUN_LOG_NAME_STEM=6_0_eco_check_$(1)_$${mode} run RUN_SCRIPT=$(TOP_ECO_SCRIPT) > /dev/null & pids="$$pids $$!"; \
 	done; \
 	for pid in $$pids; do wait $$pid || exit 1; done; \
 	cat $(foreach mode,$(TOP_ECO_CHECKS),$(TOP_ECO)/check_$(1)_$(mode).txt) > $(TOP_ECO)/check_$(1).txt
@@ -319,20 +319,21 @@ top-eco-start: $(TOP_ECO_SEQ)
 TOP_ECO_PREVIOUS ?= base
 top-eco-rounds: $(TOP_ECO_SEQ)
 	previous=$(TOP_ECO_PREVIOUS); for round in $(TOP_ECO_MODES); do \
-	  cp $(TOP_ECO)/6_1_fill.odb $(TOP_ECO)/6_1_fill_before_$$round.odb && \
-	  $(top_eco_run) TOP_ECO_MODE=$$round RUN_LOG_NAME_STEM=6_0_eco_$$round run RUN_SCRIPT=$(TOP_ECO_SCRIPT) && \
+	  cp $(TOP_ECO)/6_1_fill.odb $(TOP_ECO)/6_1_fill_before_$${round}.odb && \
+	  $(top_eco_run) TOP_ECO_MODE=$${round} RUN_LOG_NAME_STEM=6_0_eco_$${round} run RUN_SCRIPT=$(TOP_ECO_SCRIPT) && \
 	  $(orfs_top) FLOW_VARIANT=eco do-6_report && \
-	  { $(call top_eco_check,$$round); } && \
-	  env $(TOP_ECO_MARGINS) TOP_ECO_MODE=compare TOP_ECO_BEFORE=$(TOP_ECO)/check_$$previous.txt \
-	    TOP_ECO_AFTER=$(TOP_ECO)/check_$$round.txt openroad -no_splash -no_init -exit $(TOP_ECO_SCRIPT) || exit 1; \
-	  previous=$$round; \
+	  { $(call top_eco_check,$${round}); } && \
+	  env $(TOP_ECO_MARGINS) TOP_ECO_MODE=compare TOP_ECO_BEFORE=$(TOP_ECO)/check_$${previous}.txt \
+	    TOP_ECO_AFTER=$(TOP_ECO)/check_$${round}.txt openroad -no_splash -no_init -exit $(TOP_ECO_SCRIPT) || exit 1; \
+	  previous=$${round}; \
 	done
 
-# The round check alone, on the variant as it stands (TOP_ECO_ROUND names
-# the figures), and the compare step seen to fail on a loss
+# The check alone on a variant as it stands (TOP_ECO_ROUND names the
+# figures)
 TOP_ECO_ROUND ?= now
+TOP_ECO_CHECK_VARIANT ?= eco
 top-eco-check: $(TOP_ECO_SEQ)
-	$(call top_eco_check,$(TOP_ECO_ROUND))
+	$(call top_eco_check,$(TOP_ECO_ROUND),$(TOP_ECO_CHECK_VARIANT))
 
 # Partition ECO on the routed database, as a flow variant of its own: the
 # script edits a copy of the filled database, and the flow's final report

@@ -35,12 +35,32 @@ in ps and loads in fF, as the ASAP7 Liberty gives them.
      - as func
      - ``csm_top_bist.sdc``, ``csm_chain_bist.sdc``
 
+The bist mode also holds each SRAM collar's select at 1 by case analysis
+on the register that drives it (``u_mbist_ctrl/g_sram*.select`` at the
+top, ``u_mbist/select`` in the partition). The controller sets it at the
+first March element and clears it after the flush, so while the March runs
+the collars pass only the BIST inputs, and bist times those paths as they
+run. Func leaves the select free and times both legs of every collar and
+the select's own edges, so bist is the part of func that BIST uses.
+
 In the flow both test controls are left free, so the scan paths (flop to
 ``SI``) are timed and get hold repair along with the functional ones. The
 variable ``csm_mode`` selects the mode. ``csm_mode views`` is the flow's
 setting without port drivers, for writing a partition's timing views, since
 ``write_timing_model`` would otherwise count the clock port's driving cell
 into every arc.
+
+Port budgets count from the mean clock arrival at the registers
+(``at_mean_arrival``), which names the register nearest that mean as the
+reference pin of every input and output delay. The register is chosen when
+the SDC is read, on whatever parasitics the session holds, and a written
+SDC keeps it. Sign-off reads the extracted parasitics first and then the
+SDC. The top's ECO does the same in every round and in its checks, and its
+flow rounds write ``6_1_fill.sdc`` for the final report from that session.
+In top-16 the final report read the SDC written after the tree, whose
+register came 33.9 ps after the routed mean, and so read -113.9 ps on the
+``fe2_valid`` path where sign-off read -80.0 ps with the same parasitics,
+derates and driver.
 
 Clocks
 ------
@@ -101,11 +121,21 @@ and every output has a 10 fF load. Minimum delays are 0 on both sides.
      - ``clk``
      - 250, 250
      - 4,000, 4,000
-   * - resets
-     - ``rst_n``, ``hresetn``, ``trst_n``
+   * - AHB reset
+     - ``hresetn``
+     - ``hclk``
+     - 1,250 in
+     - 4,000 in
+   * - core and TAP resets
+     - ``rst_n``, ``trst_n``
      - own domain
      - bound, see below
      - 4,000 in
+
+``hresetn`` is an AHB input like the others. The fabric releases it after
+a rising edge of ``hclk``, as AHB-Lite resets are, and the slave's address
+phase captures it as data, so it has the 1,250 ps budget and a hold check
+in func, capture and bist.
 
 ``tap_tdo`` leaves on the falling edge of ``tck`` (a falling-edge flop in the
 TAP) and is strobed on the rising edge, so its output delay is against the
@@ -133,12 +163,21 @@ below has its reason written right above it in the SDC.
      - all four
      - they are static in each mode and set it
    * - ``set_max_delay -ignore_clock_latency`` of one period and
-       ``set_false_path -hold`` from ``rst_n`` (909 ps), ``hresetn``
-       (2.5 ns), ``trst_n`` (20 ns)
-     - func, capture, bist
+       ``set_false_path -hold`` from ``rst_n`` (909 ps) and ``trst_n``
+       (20 ns)
+     - func, bist
      - each reset is asserted asynchronously and released through a
-       ``csm_sync`` of its domain; in capture the synchronizers are bypassed
-       and the bound still holds the port's fanout to one period
+       ``csm_sync`` of its domain, so a change of the port is taken by the
+       registers two cycles before the released reset follows it
+   * - ``set_case_analysis 1`` on ``rst_n`` and ``trst_n``
+     - capture
+     - the tester holds every input but the clocks from the last shift to
+       the capture pulses, and in test mode these two would reach the
+       flops' synchronous resets directly; capture times the logic out of
+       reset, and shift times the resets at 4 ns with a hold check
+   * - ``set_case_analysis 0`` on the collar select registers' ``QN``
+     - bist
+     - the select holds 1 for the whole March (see the mode table)
    * - the same between ``hclk`` and ``clk``, both ways, 909 ps
      - func, capture, bist
      - configuration and status cross through ``csm_cdc``'s four-phase
@@ -153,6 +192,63 @@ below has its reason written right above it in the SDC.
      - flow only
      - the tester changes them only between shift and capture, a shift
        period from any clock edge; sign-off holds them by case analysis
+
+Top-16's sign-off (build/signoff-rerun) timed 58,476 endpoints over the
+four modes at SS, and 9,552 of them were under an exception. Each path
+exception covered the same endpoints in func, capture and bist, and none
+applied in shift. ``python3 constraints/exception_counts.py FOLDER`` counts
+them from the audit of each mode in a sign-off folder and fails unless its
+rows add up to the run's figures; it fails on a missing folder, file or
+SDC line and on a line of the audit that it cannot read. The endpoints
+were listed by group in an OpenSTA session on that run's layout and
+parasitics with top-16's func SDC.
+
+.. list-table::
+   :header-rows: 1
+
+   * - exception (max delay, and the same hold false path)
+     - endpoints a mode
+     - what they are
+   * - from ``rst_n``
+     - 861
+     - 827 ``clk`` registers with a synchronous reset (566 with an enable),
+       8 ``csm_sync`` stages, 12 skid-buffer registers and 10 plain
+       registers whose next state decodes the reset, and the four
+       partitions' ``rst_n`` pins
+   * - from ``hresetn``
+     - 341
+     - 331 ``hclk`` registers of ``csm_ahb`` and ``csm_cdc`` with a
+       synchronous reset or reset decode and 10 ``csm_sync`` stages
+   * - from ``trst_n``
+     - 73
+     - 65 TAP registers and 8 ``csm_sync`` stages
+   * - ``hclk`` to ``clk``
+     - 46
+     - ``csm_cdc``'s core-side configuration registers (44) and the
+       first stages of two synchronizers
+   * - ``clk`` to ``hclk``
+     - 230
+     - ``csm_cdc``'s status copies in ``hclk`` (224), the first stages of
+       five synchronizers, and one scan input behind a lockup latch
+   * - ``tck`` to ``clk``
+     - 2
+     - the BIST request synchronizer and ``scan_out`` of the chain that
+       ends on a TAP register
+   * - ``clk`` to ``tck``
+     - 39
+     - the TAP's data shift register (36, capturing busy, done and the
+       fail map) and three synchronizers
+
+Every endpoint is a register of the domain that the reason names, a
+synchronizer's first stage, or a port or pin that the reason names. The
+sum over the seven exceptions, their hold false paths and the three modes
+is 2 x 1,592 x 3 = 9,552. The partition has no path exception: its eight
+exceptions are the case analysis of ``test_mode`` and ``scan_en`` in its
+four mode files, and its sign-off (build/signoff) excepted 0 of 47,612
+endpoints. The counts above are top-16's. From top-17 on ``hresetn`` has
+no exception, ``rst_n`` and ``trst_n`` none in capture, and bist holds the
+collar selects, so the next sign-off's counts differ; the script reads them
+from that run.
 
 The crossings keep a bound rather than a clock group or a full false path,
 since either of those would leave a crossing with no limit at all.

@@ -138,8 +138,11 @@ if { $mode in {func shift} } {
   # At most TOP_ECO_HOLD_PASSES passes over the failing endpoints, and
   # hold buffers up to TOP_ECO_HOLD_BUFFER_PERCENT of the instances: hold
   # repair can add buffers on one endpoint without end (top-15, top-16),
-  # and only the buffer count is checked at each insertion
-  repair_timing -hold -hold_margin $::env(TOP_ECO_HOLD_MARGIN) -setup_margin 0 \
+  # and only the buffer count is checked at each insertion. Hold repair
+  # keeps the setup margin: with a margin of 0, top-17's first func round
+  # put 118 ps delay cells on paths that setup repair had just left at
+  # 10 ps, and func setup fell from 8.6 to 3.7 ps once routed.
+  repair_timing -hold -hold_margin $::env(TOP_ECO_HOLD_MARGIN) -setup_margin $::env(TOP_ECO_SETUP_MARGIN) \
     -max_passes $::env(TOP_ECO_HOLD_PASSES) -max_buffer_percent $::env(TOP_ECO_HOLD_BUFFER_PERCENT) -verbose
 }
 if { $mode eq "slew" } {
