@@ -311,20 +311,27 @@ top-eco:
 
 top-eco-start: $(TOP_ECO_SEQ)
 	mkdir -p $(TOP_ECO)
-	cp $(TOP_BASE)/1_2_yosys.v $(TOP_BASE)/6_1_fill.odb $(TOP_BASE)/6_1_fill.sdc $(TOP_BASE)/6_final.odb $(TOP_BASE)/6_final.spef $(TOP_ECO)/
+	cp $(TOP_BASE)/1_2_yosys.v $(addprefix $(TOP_BASE)/,$(TOP_ECO_KEPT)) $(TOP_ECO)/
 	$(call top_eco_check,base)
 
 # The rounds from the variant as it stands; TOP_ECO_PREVIOUS names the
-# figures that the first of them is held to
+# figures that the first of them is held to. A round that loses is not
+# kept: the variant goes back to its files from before the round.
 TOP_ECO_PREVIOUS ?= base
+TOP_ECO_KEPT = 6_1_fill.odb 6_1_fill.sdc 6_final.odb 6_final.spef 6_final.v 6_final.def
 top-eco-rounds: $(TOP_ECO_SEQ)
 	previous=$(TOP_ECO_PREVIOUS); for round in $(TOP_ECO_MODES); do \
-	  cp $(TOP_ECO)/6_1_fill.odb $(TOP_ECO)/6_1_fill_before_$${round}.odb && \
+	  mkdir -p $(TOP_ECO)/before_$${round} && \
+	  cp $(addprefix $(TOP_ECO)/,$(TOP_ECO_KEPT)) $(TOP_ECO)/before_$${round}/ && \
 	  $(top_eco_run) TOP_ECO_MODE=$${round} RUN_LOG_NAME_STEM=6_0_eco_$${round} run RUN_SCRIPT=$(TOP_ECO_SCRIPT) && \
 	  $(orfs_top) FLOW_VARIANT=eco do-6_report && \
-	  { $(call top_eco_check,$${round}); } && \
-	  env $(TOP_ECO_MARGINS) TOP_ECO_MODE=compare TOP_ECO_BEFORE=$(TOP_ECO)/check_$${previous}.txt \
-	    TOP_ECO_AFTER=$(TOP_ECO)/check_$${round}.txt openroad -no_splash -no_init -exit $(TOP_ECO_SCRIPT) || exit 1; \
+	  { $(call top_eco_check,$${round}); } || exit 1; \
+	  if ! env $(TOP_ECO_MARGINS) TOP_ECO_MODE=compare TOP_ECO_BEFORE=$(TOP_ECO)/check_$${previous}.txt \
+	      TOP_ECO_AFTER=$(TOP_ECO)/check_$${round}.txt openroad -no_splash -no_init -exit $(TOP_ECO_SCRIPT); then \
+	    cp $(addprefix $(TOP_ECO)/before_$${round}/,$(TOP_ECO_KEPT)) $(TOP_ECO)/; \
+	    echo "ECO: round $${round} is not kept; the variant is as it was before it"; \
+	    exit 1; \
+	  fi; \
 	  previous=$${round}; \
 	done
 

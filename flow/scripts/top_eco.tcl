@@ -134,6 +134,19 @@ if { $mode eq "func" } {
   repair_timing -setup -setup_margin $::env(TOP_ECO_SETUP_MARGIN) -sequence unbuffer,sizeup,swap,vt_swap,buffer \
     -skip_last_gasp -verbose
 }
+if { $mode eq "shift" } {
+  # The shift round repairs the hold checks that only shift has, between
+  # clk, hclk and tck, which the other modes bound by a set_max_delay with
+  # hold excepted. Every check within one clock is also timed by the
+  # flow's constraints and repaired by the func round, which keeps the
+  # setup of func, capture and bist. Top-17's first shift round repaired
+  # them all, and its delay cells on the profile SRAMs' write data, which
+  # the capture bypass shares, took capture setup from 7.1 to -21.3 ps.
+  # These exceptions live in this session alone.
+  foreach clock [all_clocks] {
+    set_false_path -hold -from $clock -to $clock
+  }
+}
 if { $mode in {func shift} } {
   # At most TOP_ECO_HOLD_PASSES passes over the failing endpoints, and
   # hold buffers up to TOP_ECO_HOLD_BUFFER_PERCENT of the instances: hold
