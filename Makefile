@@ -263,15 +263,16 @@ signoff-top:
 
 # Top ECO on the routed database, as a flow variant of its own (eco), in
 # rounds: func repairs setup and hold with the flow's constraints, shift
-# repairs hold with the shift mode's, slew repairs slew and buffers the
-# inputs. After each round the final report extracts the new parasitics,
+# repairs hold between the clocks with the shift mode's, slew repairs slew
+# and buffers the inputs, hold puts delay cells on the pins that hold
+# repair left. After each round the final report extracts the new parasitics,
 # every sign-off mode is timed at both corners, and make stops on a round
 # that leaves a mode's worst setup or hold below its figure before the
 # round (top_eco.tcl compare). The margins stand for the few picoseconds
 # by which flat timing reads worse than the top alone.
 TOP_BASE = $(call results,csm_top)
 TOP_ECO = $(WORK_ROOT)/csm_top/results/asap7/csm_top/eco
-TOP_ECO_MODES ?= func shift slew
+TOP_ECO_MODES ?= func shift slew hold
 TOP_ECO_CHECKS = func shift capture bist
 TOP_ECO_SCRIPT = $(CURDIR)/flow/scripts/top_eco.tcl
 TOP_ECO_MARGINS = TOP_ECO_SETUP_MARGIN=10 TOP_ECO_HOLD_MARGIN=8 TOP_ECO_TOLERANCE=1
@@ -291,6 +292,7 @@ $(TOP_ECO_LIBS)/%.lib: $(FLOW_HOME)/platforms/asap7/lib/NLDM/%.lib
 
 top_eco_run = $(orfs_top) FLOW_VARIANT=eco $(TOP_ECO_MARGINS) TOP_ECO_HOLD_PASSES=40 TOP_ECO_HOLD_BUFFER_PERCENT=1 \
 	TOP_SHIFT_SDC=$(CURDIR)/constraints/csm_top_shift.sdc TOP_PORT_BUFFER=BUFx2_ASAP7_75t_L CORNERS="slow fast" \
+	TOP_ECO_DELAY_CELLS="BUFx2_ASAP7_75t_R HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R" \
 	SLOW_LIB_FILES='$$(foreach lib,$$(WC_NLDM_LIB_FILES),$$(if $$(findstring _SEQ_,$$(lib)),,$$(lib))) $(filter %_SS_nldm_220123.lib,$(TOP_ECO_SEQ)) $$(PLATFORM_DIR)/lib/NLDM/fakeram7_256x256.lib $(CHAIN_VIEWS)/csm_chain_slow.lib' \
 	FAST_LIB_FILES='$$(foreach lib,$$(BC_NLDM_LIB_FILES),$$(if $$(findstring _SEQ_,$$(lib)),,$$(lib))) $(filter %_FF_nldm_220123.lib,$(TOP_ECO_SEQ)) $$(PLATFORM_DIR)/lib/NLDM/fakeram7_256x256.lib $(CHAIN_VIEWS)/csm_chain_fast.lib'
 

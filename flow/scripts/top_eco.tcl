@@ -1,11 +1,12 @@
 # Top ECO on the routed database, one round a session. TOP_ECO_MODE func
-# repairs setup, then hold, with the flow's constraints; shift repairs
-# hold with the shift mode's, where one tester clock drives clk, hclk and
-# tck; slew repairs slew and capacitance and buffers the inputs that meet
-# logic directly. Only new and resized cells move, and only the nets whose
-# pins they touch are routed again. TOP_ECO_MODE check times one sign-off
-# mode at both corners for the round checks, and compare holds a round's
-# figures to those before it.
+# repairs setup, then hold, with the flow's constraints; shift repairs the
+# hold checks between clk, hclk and tck with the shift mode's, where one
+# tester clock drives all three; slew repairs slew and capacitance and
+# buffers the inputs that meet logic directly; hold puts delay cells on
+# the pins that hold repair left. Only new and resized cells move, and
+# only the nets whose pins they touch are routed again. TOP_ECO_MODE check
+# times one sign-off mode at both corners for the round checks, and
+# compare holds a round's figures to those before it.
 
 # Round figures, one line a mode and corner: MODE CORNER setup PS hold PS
 proc eco_read_figures { path } {
@@ -70,7 +71,7 @@ if { $mode eq "compare" } {
 }
 
 source $::env(SCRIPTS_DIR)/load.tcl
-set constraints [dict create func $::env(TOP_SDC) shift $::env(TOP_SHIFT_SDC) slew $::env(TOP_SDC)]
+set constraints [dict create func $::env(TOP_SDC) hold $::env(TOP_SDC) shift $::env(TOP_SHIFT_SDC) slew $::env(TOP_SDC)]
 if { $mode eq "check" } {
   set database 6_final.odb
   set sdc [file join [file dirname $::env(TOP_SDC)] csm_top_$::env(TOP_ECO_CHECK_MODE).sdc]
@@ -78,7 +79,7 @@ if { $mode eq "check" } {
   set database 6_1_fill.odb
   set sdc [dict get $constraints $mode]
 } else {
-  utl::error FLW 976 "ECO: TOP_ECO_MODE is func, shift, slew, check or compare, not $mode."
+  utl::error FLW 976 "ECO: TOP_ECO_MODE is func, hold, shift, slew, check or compare, not $mode."
 }
 
 # Liberty, database and parasitics
@@ -157,6 +158,75 @@ if { $mode in {func shift} } {
   # 10 ps, and func setup fell from 8.6 to 3.7 ps once routed.
   repair_timing -hold -hold_margin $::env(TOP_ECO_HOLD_MARGIN) -setup_margin $::env(TOP_ECO_SETUP_MARGIN) \
     -max_passes $::env(TOP_ECO_HOLD_PASSES) -max_buffer_percent $::env(TOP_ECO_HOLD_BUFFER_PERCENT) -verbose
+}
+if { $mode eq "hold" } {
+  # repair_timing -hold leaves endpoints where a buffer on the driver
+  # would take the setup of the driver's other loads below the margin
+  # (RSZ-0064; top-16, and top-17's func round at xc_data D and SI pins
+  # whose own setup slack was about 800 ps at FF). A delay cell on the
+  # failing pin alone delays no other load. Cells are tried from the
+  # smallest up: one that leaves the pin's setup under the margin is taken
+  # back and the pin left, one that meets the hold margin is kept.
+  set hold_margin [sta::time_ui_sta $::env(TOP_ECO_HOLD_MARGIN)]
+  set setup_margin [sta::time_ui_sta $::env(TOP_ECO_SETUP_MARGIN)]
+  set failing {}
+  foreach corner [sta::scenes] {
+    foreach end [sta::find_timing_paths -path_delay min -corner $corner -group_path_count 100000 \
+                   -endpoint_path_count 1 -unique_paths_to_endpoint -slack_max $hold_margin] {
+      lappend failing [get_full_name [$end pin]]
+    }
+  }
+  set failing [lsort -unique $failing]
+  # The worst slack at a pin over both corners
+  proc eco_pin_slack { name side } {
+    set slack 1.0
+    foreach corner [sta::scenes] {
+      foreach end [sta::find_timing_paths -to [get_pins $name] -path_delay $side -corner $corner] {
+        set slack [expr {min($slack, [$end slack])}]
+      }
+    }
+    return $slack
+  }
+  # insert_buffer appends a number to the names that it is given
+  proc eco_delay_cell { name cell buffer } {
+    set inst [insert_buffer -buffer_cell $cell -load_pins [get_pins $name] -buffer_name $buffer \
+                -net_name ${buffer}_net]
+    return [list [eco_pin_slack $name min] [eco_pin_slack $name max] $inst]
+  }
+  # remove_buffers with no instance strips every buffer, the clock tree too
+  proc eco_take_back { inst } {
+    if { [llength $inst] != 1 || [get_property $inst ref_name] eq "" } {
+      utl::error FLW 974 "ECO: no delay cell to take back."
+    }
+    remove_buffers $inst
+  }
+  set added 0
+  foreach name $failing {
+    set before_hold [eco_pin_slack $name min]
+    set best ""
+    foreach cell $::env(TOP_ECO_DELAY_CELLS) {
+      lassign [eco_delay_cell $name $cell eco_hold_trial] hold setup inst
+      eco_take_back $inst
+      if { $setup < $setup_margin } {
+        break
+      }
+      if { $hold > $before_hold } {
+        set best $cell
+      }
+      if { $hold >= $hold_margin } {
+        break
+      }
+    }
+    if { $best ne "" } {
+      lassign [eco_delay_cell $name $best eco_hold] hold setup inst
+      puts [format "ECO: %s %s, hold %.1f to %.1f ps, setup %.1f ps" $name $best \
+              [sta::time_sta_ui $before_hold] [sta::time_sta_ui $hold] [sta::time_sta_ui $setup]]
+      incr added
+    } else {
+      puts [format "ECO: %s left at %.1f ps" $name [sta::time_sta_ui $before_hold]]
+    }
+  }
+  puts "ECO: $added delay cells on failing pins"
 }
 if { $mode eq "slew" } {
   # Slew and capacitance on the extracted parasitics (top-16 left 19 pins
