@@ -43,6 +43,9 @@ the collars pass only the BIST inputs, and bist times those paths as they
 run. Func leaves the select free and times both legs of every collar and
 the select's own edges, so bist is the part of func that BIST uses.
 
+The capture file also holds ``rst_n`` and ``trst_n`` at 1, as the tester
+does between the last shift and the capture pulses (see Exceptions).
+
 In the flow both test controls are left free, so the scan paths (flop to
 ``SI``) are timed and get hold repair along with the functional ones. The
 variable ``csm_mode`` selects the mode. ``csm_mode views`` is the flow's
@@ -78,7 +81,13 @@ latches, which give half a period of hold margin. The functional crossings
 (a ``tck`` flop into a ``csm_sync`` in ``clk``, say) are also hold-checked in
 shift, on the ``D`` pin that the scan mux does not select, so the ``hclk``
 and ``tck`` trees must be balanced to the ``clk`` tree's insertion, or the
-flow must repair hold under the shift SDC as well.
+flow must repair hold under the shift SDC as well. The top's ECO does the
+latter in its shift round, for the checks between the three clocks alone.
+Every check within one clock has the same hold requirement in shift as in
+the flow's SDC, functional inputs included (``-min 0`` against the mean
+arrival in both, and the specification allows no larger minimum in
+shift), so it is repaired with the flow's SDC, which also keeps the setup
+of func, capture and bist.
 
 Top ports
 ---------
@@ -167,17 +176,9 @@ below has its reason written right above it in the SDC.
        (20 ns)
      - func, bist
      - each reset is asserted asynchronously and released through a
-       ``csm_sync`` of its domain, so a change of the port is taken by the
-       registers two cycles before the released reset follows it
-   * - ``set_case_analysis 1`` on ``rst_n`` and ``trst_n``
-     - capture
-     - the tester holds every input but the clocks from the last shift to
-       the capture pulses, and in test mode these two would reach the
-       flops' synchronous resets directly; capture times the logic out of
-       reset, and shift times the resets at 4 ns with a hold check
-   * - ``set_case_analysis 0`` on the collar select registers' ``QN``
-     - bist
-     - the select holds 1 for the whole March (see the mode table)
+       ``csm_sync`` of its domain: when the port rises, the released reset
+       holds the registers for two more cycles, and a fall lasts many
+       cycles, so the port needs a bound but no hold check
    * - the same between ``hclk`` and ``clk``, both ways, 909 ps
      - func, capture, bist
      - configuration and status cross through ``csm_cdc``'s four-phase
@@ -187,6 +188,15 @@ below has its reason written right above it in the SDC.
      - func, capture, bist
      - the BIST request, its acknowledge and the status cross through
        ``csm_sync`` and a four-phase handshake
+   * - ``set_case_analysis 1`` on ``rst_n`` and ``trst_n``
+     - capture
+     - the tester holds every input but the clocks from the last shift to
+       the capture pulses, and in test mode these two would reach the
+       flops' synchronous resets directly; capture times the logic out of
+       reset, and shift times the resets at 4 ns with a hold check
+   * - ``set_case_analysis 0`` on the collar select registers' ``QN``
+     - bist
+     - the select holds 1 for the whole March (see the mode table)
    * - ``set_max_delay`` of 10 ns and ``set_false_path -hold`` from
        ``test_mode`` and ``scan_en``
      - flow only
@@ -352,6 +362,11 @@ about evenly between the levels.
      - 2,000
      - 600 in, about 1.5 ns out
      - over 4 ns in, 2.58 ns out
+
+The partition's ``rst_n`` comes from the last stage of the top's reset
+pipeline, so it is timed as a spine input with a hold check in every mode,
+capture included, and needs no case analysis there. In capture the top
+holds its own ``rst_n`` at 1, which holds the pipeline's output too.
 
 The input budget covers the top's scan route too: the ``scan_in`` port's
 4 ns plus up to about 350 um from the south edge is under 5 ns. The chain-end
