@@ -72,26 +72,35 @@ Outline at RTL freeze
 
 The first routed runs replaced the estimate. From the scan netlist of
 chain-05 (8,291 um2) to its final database (8,666 um2) the cells grew by
-4.5%, not 15%, and that partition ended at 50.1%. The outline script now
-uses a growth of 1.05, and chain-06 came out at 53.99% on its final
-database (8,716 um2 of cells and 2,809 um2 of SRAM over 21,344 um2 of
-core). These are the outlines for RTL freeze:
+4.5%, not 15%, and that partition ended at 50.1%. The outline script uses a
+growth of 1.05 since. At four lanes chain-06 came out at 53.99% on a core of
+178.848 x 119.340 um. The partition is built at two lanes, and chain-09
+derived its outline again from the two-lane netlist (6,361 um2 of cells,
+4,894 flops, 358 um2 more for scan):
+(6,719 x 1.05 + 2,809) / 0.54 = 18,267 um2 of core, 165.888 x 110.700 um on
+the grid. On its final database the partition holds 7,081 um2 of cells and
+2,809 um2 of SRAM over 18,364 um2 of core, 53.9%. These are the outlines for
+RTL freeze, as the flow draws them (die area in the databases of chain-09
+and top-17):
 
 .. list-table::
    :header-rows: 1
 
    * - level
      - core (um)
-     - outline (um)
+     - die (um)
+     - die area (um2)
      - source
    * - ``csm_chain``
-     - 178.848 x 119.340
-     - 181.008 x 121.500
-     - chain-06, 53.99% on the final database
+     - 165.888 x 110.700, from (1.080, 1.080) to (166.968, 111.780)
+     - 168.048 x 112.860
+     - 18,965.9
+     - chain-09, 53.9% on the final database
    * - ``csm_top``
-     - 375.408 x 409.320
-     - 377.568 x 411.480
-     - four partitions, the channels and the 164 um spine
+     - 349.056 x 392.040, from (1.080, 1.080) to (350.136, 393.120)
+     - 351.216 x 394.200
+     - 138,449.3
+     - top-17: four partitions, the channels and the 164 um spine
 
 The partition's core is held at that size in its flow configuration
 (``CHAIN_CORE_SIZE``), so that a later synthesis does not move the top's
@@ -359,11 +368,16 @@ floorplan left an overflow of 43 after three rounds (runs/top-11.rst). The
 ingress fills the spine west of SRAM 0 and the merge the spine east of
 SRAM 3, at full height.
 
-**Die.** The partition outline is 181.008 x 121.500 um (chain-06, at 54%
-on its final database). Width 2 x 181.008 + 2 x 2.16 + 10.8 = 377.1 um,
+**Die.** The partition outline is 168.048 x 112.860 um (chain-09, at 54%
+on its final database). Width 2 x 168.048 + 2 x 2.16 + 10.8 = 351.216 um,
 with a 10.8 um channel between the partitions of each pair for the clock
-trunk and the south pins. Height 2 x 121.500 + 2 x 2.16 + 164 = 411.3 um,
-which the row grid takes to 411.5 um, so the die is 377.568 x 411.480 um.
+trunk and the south pins. Height 2 x 112.860 + 2 x 2.16 + 164 = 394.04 um,
+which the row grid takes to 394.2 um, so the die is 351.216 x 394.200 um.
+The spine keeps its 164 um at two lanes, because its height is set by the
+profile SRAMs (84 um upright) and the corridors above and below them, not
+by the partitions. The spine's ends, the H-tree and the bump lattice are
+derived from the die by the flow (top_macros.tcl, top_clock_tree.tcl,
+``make top-bumps``).
 Every channel outside the spine is 10.8 um or less, inside the
 requirement's 12 um.
 
