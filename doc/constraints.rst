@@ -297,17 +297,24 @@ Partition budgets
 Every path across a partition's pin edge runs from a flop, over a spine wire,
 to a flop. The budgets of ``csm_chain`` follow from the top's floorplan:
 
-* the die is about 304 x 311 um, with the four 147.7 x 99.4 um partitions in
-  the corners and a spine 112 um tall through the middle (Rondavel-CSM
-  floorplan);
+* the die is 351.216 x 394.200 um, with the four 168.048 x 112.860 um
+  partitions in the corners and a spine 164 um tall through the middle
+  (Rondavel-CSM floorplan, top-17);
 * each partition's pins lie on the long edge that faces the spine, with its
   clock pin in the middle of that edge;
 * the top's boundary registers stand in the spine next to the interface they
   serve (ingress at the west end, merge at the east end, profile engine in
   the middle), and the ingress adds a register stage towards the east
   partitions;
-* so a pin reaches its top register within about 56 um vertically and 90 um
-  along the spine, about 150 um in all, on M5 or M7 up and M4 or M6 along.
+* so a pin reaches its top register within about 82 um vertically (half the
+  spine) and 84 um along it (half a partition's width), about 170 um in
+  all, on M5 or M7 up and M4 or M6 along.
+
+The budgets were first derived for a die of about 304 x 311 um, where that
+distance was about 150 um; the table below keeps those pieces. The 20 um
+more of the floorplan as built cost about one more repeater stage, some
+15 ps (an estimate from the same wire model), which the top's margins below
+take.
 
 We timed the pieces with OpenSTA on the SS Liberty (LVT flops and buffers,
 5% derates), with each wire as an RC ladder at the platform's M5 figures
