@@ -81,9 +81,9 @@ reason = "each reset is asserted with its port and released through a csm_sync o
 
 [[crossing]]
 scheme = "other"
-from = ["rst_n", "hresetn", "trst_n"]
+from = ["hresetn"]
 modes = ["capture"]
-reason = "test mode bypasses the release synchronizers, and the tester drives each reset as a plain input"
+reason = "test mode bypasses the release synchronizer, and the tester drives hresetn as a plain input; capture holds rst_n and trst_n high by case analysis, so they cross nothing there"
 
 # Handshakes between clk, hclk and tck, each through a csm_sync
 [[crossing]]
