@@ -462,3 +462,92 @@ commit (build/signoff-func).
        done at two lanes and 11,617 at four, within ``DRAIN_BOUND`` and the
        March, pass.
 
+
+Physical design at two lanes
+----------------------------
+
+The two-lane pass (chain-09 and top-17) also took the findings of the
+four-lane run records. Each row names the run that shows its result.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 8 27 23
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by, result
+   * - L1
+     - At two lanes a partition chain holds 816 flops while the top's own
+       six chains would hold 950: a spread of 14% against 5%, and five
+       partition chains would pass 1,000.
+     - major
+     - The top stitches flops of ``clk`` behind each partition chain, the
+       nearest to the partition's ``scan_out`` pin first, so that every
+       chain of the level comes within one flop of the mean
+       (flow/scripts/scan_stitch.tcl).
+     - top-17's placement: 30 chains of 843 to 844 flops, 632 top flops
+       behind partition chains; the partition's six of 815 to 816
+       (chain-09). The chains check of ``make measure`` on the final
+       netlists: runs/top-17.rst.
+   * - L2
+     - The partition outline and the die were held at their four-lane
+       sizes: a 52,000-cell partition at about 46% and a 36 um gap
+       between a pair of partitions.
+     - major
+     - The lanes were decided from the counted synthesis first
+       (runs/chain-size.rst), then the outline was derived again at 54%
+       and held (``CHAIN_CORE_SIZE`` 165.888 x 110.700 um), and the die
+       follows from it (Rondavel-CSM floorplan, Outline at RTL freeze).
+     - chain-09: 53.9% on the final database; top-17: die 351.216 x
+       394.200 um, channels 2.16 um at the edges and 10.8 um between
+       partitions.
+   * - P1
+     - The top's tree was built on an M5 wire model while its nets routed
+       on M4 to M7 among the signals; its registers spread from 42.4 ps
+       placed to 117.3 ps routed (top-16).
+     - major
+     - Clock nets above the leaves route on M6 and M7 alone, which the
+       wire model takes; branches are balanced on both ends of their
+       arrival window; tree cells are FIRM after the tree (Rondavel-CSM
+       floorplan, Clock tree and routing). Balancing again on global-route
+       parasitics is off in top-17, since the repair after it stopped on
+       EST-0104.
+     - top-17: ``clk`` registers within 19.9 ps after the tree, 30.7 ps
+       at global route and 46.9 ps extracted after routing; the latest
+       partition pin 197.6 ps against 225 ps.
+   * - P2
+     - No split of the 100 ps flat skew between the levels; the partition
+       alone reports 91.7 ps.
+     - minor
+     - The split is written in the Rondavel-CSM floorplan (Clock): 72 ps
+       inside a partition, 8 ps between its pins, 20 ps for the top's own
+       sinks outside the partition's window.
+     - Flat skew of top-17 in ``make measure``: runs/top-17.rst.
+   * - P3
+     - Global route's hold repair excluded ``u_profile/xc_data[89]`` under
+       a false path and aimed at 0 ps instead of 12 ps.
+     - minor
+     - The exclusion is gone. At 12 ps the repair stalled on
+       ``u_cdc/snapshot_chain3[4]`` (SI) at +2.8 ps, a buffer an iteration
+       without gain, after reaching +0.6 ps from -3.4 ps in 30 iterations;
+       it aims at 0 ps again, and the ECO repairs to its margin. Why a
+       buffer gains nothing on that path was not found, so the margin
+       stays open.
+     - top-17's global route: 26 endpoints, 16 s at 0 ps.
+   * - P7
+     - drc was reported as passing where its deck ran on 320 of 1,596
+       windows.
+     - minor
+     - Every report of drc names the windows that were sampled.
+     - README and doc/integration.rst.
+   * - B1
+     - The bump plan put each VSS pad 2.5 um from a VDD pad, so that the
+       20 um pads overlapped; IR sign-off read that plan.
+     - major
+     - VSS takes the strap crossing nearest half a pitch from VDD's, and
+       the generator stops if a VSS pad would overlap a VDD pad
+       (scripts/bump_sources.tcl, seen to stop with 30 um pads).
+     - top-16 with the corrected plan: VDD 1.711%, VSS 1.207%
+       (runs/top-16.rst); top-17: runs/top-17.rst.
