@@ -85,11 +85,16 @@ foreach name {VDD VSS} {
     exit 1
   }
   # VDD's lattice runs through its first crossing. VSS's runs through the
-  # strap crossing nearest half a pitch away in both directions, so that
-  # the bumps form a checkerboard; the pads must then keep clear of VDD's.
+  # strap crossing nearest half a pitch away across the columns, and along
+  # the rows through the crossing that fits the most rows of pads on the
+  # die, nearest half a pitch among those, so that a die whose height is
+  # not a whole number of pitches keeps as many VSS rows as VDD. The pads
+  # must then keep clear of VDD's.
   set start_x [lindex $strap_x 0]
   set start_y [lindex $strap_y 0]
   if {$name eq "VSS"} {
+    set die_low_y [expr {[$die yMin] / double($dbu)}]
+    set die_high_y [expr {[$die yMax] / double($dbu)}]
     foreach {axis centres} [list x $strap_x y $strap_y] {
       set best {}
       foreach centre $centres {
@@ -98,12 +103,22 @@ foreach name {VDD VSS} {
           set offset [expr {$offset + $pitch}]
         }
         set miss [expr {abs($offset - $pitch / 2.0)}]
-        if {$best eq {} || $miss < [lindex $best 1] - 1e-6} {
-          set best [list $centre $miss $offset]
+        set count 0
+        if {$axis eq "y"} {
+          foreach row [lattice $centres $centre $pitch] {
+            if {$row - $half >= $die_low_y && $row + $half <= $die_high_y} {
+              incr count
+            }
+          }
+        }
+        if {$best eq {} || $count > [lindex $best 3]
+            || ($count == [lindex $best 3] && $miss < [lindex $best 1] - 1e-6)} {
+          set best [list $centre $miss $offset $count]
         }
       }
-      set start_$axis [lindex $best 0]
       set offset_$axis [lindex $best 2]
+      # The lattice's start is its lowest crossing
+      set start_$axis [lindex [lattice $centres [lindex $best 0] $pitch] 0]
     }
     if {min($offset_x, $pitch - $offset_x) < $pad && min($offset_y, $pitch - $offset_y) < $pad} {
       puts "bump_sources: VSS pads at an offset of [format %.3f $offset_x] x [format %.3f $offset_y] um\
