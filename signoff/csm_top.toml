@@ -40,6 +40,13 @@ modes = ["func", "capture", "bist"]
 input_ns = [0.0, 0.25]
 output_ns = [0.0, 0.25]
 
+# The AHB slave's address phase captures hresetn as data, so it has the
+# AHB inputs' budget
+[[timing.port]]
+name = ["hresetn"]
+modes = ["func", "capture", "bist"]
+input_ns = [0.0, 1.25]
+
 # Macros
 [[macro]]
 name = "fakeram7_256x32"
