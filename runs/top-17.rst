@@ -5,7 +5,10 @@ The first pass of the top on the two-lane partition (chain-09's final
 views), built by ``make top-synth`` through ``top-final`` and ``make
 top-eco`` from the committed files, the stages up to global route at eight
 threads and routing and the final report at twelve, beside the partition's
-sign-off and two experiments on top-16's databases. The top's RTL is
+sign-off and two experiments on top-16's databases: synthesis to
+placement on commit 9bab3b6, the tree on 714eabf, global route (third
+attempt) on 915253a, routing and the final report on ecaa460's hooks
+(unchanged from 915253a for those stages) and the ECO on 8df68f8. The top's RTL is
 unchanged since top-16; its floorplan follows the smaller partition:
 
 ::

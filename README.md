@@ -9,56 +9,53 @@ Rondavel-CSM is the channel smoother of a 4x4 Wi-Fi 7 access-point receiver, bui
 
 The top `csm_top` from top-16's final database. Left, its floorplan (`flow/scripts/layout_image.py`): the four partitions at the corners, the south pair mirrored so that every pin edge (red) faces the spine, the spine's cells by unit, the 36 SRAMs, and the front-end, detector and south ports. Right, its routing on M2 to M6 (`flow/scripts/layout_png.py`).
 
-**The design is not signed off.** The partition `csm_chain` is: rebuilt on a new machine by its make targets from the committed files (runs/chain-08.rst), its complete `signoff` run reads **SIGNOFF PASS** (28 checks), as on chain-06 and chain-07. The top was rebuilt from the committed files on those views as top-16 (runs/top-16.rst), routed clean to GDS with its ECO stage, and its complete `signoff` run reads **SIGNOFF OPEN**: 27 checks pass, among them IR (1.71%), record and drc, which found no violation on the 320 of the die's 1,596 windows that its deck sampled (the other windows were not checked); open in signoff/pending are clocks (port skew 45.8 ps against 45.45 ps, four registers), slack (setup -80.0 ps from a hold buffer that the ECO's shift round put on the input `fe2_valid`, hold -10.6 ps at FF) and slew (19 pins at SS). `make -k measure` on both levels' final netlists: scan shift through all 30 chains, BIST through the TAP from three random starts and the four-state reset pass; flat timing misses in func, capture and bist (setup -66.2 ps, hold -22.1 ps at FF, skew 117.3 ps against 100 ps) and meets in shift. Figures of the partition come from runs/chain-08.rst, of the top from runs/top-16.rst (flow, sign-off and measurements, commit 4df45d6's flow on the RTL of this commit), bench, mutant and coverage figures from the sign-off runs. CI (`bash .ci/run`) passed at commit 3a397aa in a fresh clone with an empty HOME (8 passed, 0 failed); the commits after it change run records, the pending list, this README, the make targets around the top's ECO and sign-off, and the top's global-route and ECO repair bounds. The design is not ready for RTL freeze: the top is not signed off.
+**The design is not signed off.** The partition `csm_chain` is built at two FFT lanes, the width whose counted synthesis comes nearest the planned size (runs/chain-size.rst: 51,899 cells at two lanes, 65,526 at four), and its complete `signoff` run reads **SIGNOFF PASS** (27 checks, chain-09). The top was built on that partition as top-17 (runs/top-17.rst), routed clean to GDS; its tree now keeps its skew after routing (top registers within 46.9 ps extracted, against 117.3 ps in top-16; partition pins at 184 to 198 ps against the 225 ps budget). A complete `signoff` run of its routed database before the ECO reads **SIGNOFF FAIL**: 22 checks pass, clocks among them; slack (hold -12.0 ps at SS, -10.8 ps at FF, setup -16.4 ps in capture) and electrical (18 slew pins) are open in signoff/pending; crossings, sdc and IR failed on three entries of the sign-off configuration that the changed constraints and the smaller die made wrong (each since corrected: the capture-mode reset crossing, hresetn's port budget, and a VSS bump row that the 394 um die left out, 1.849% against 1.8%). The ECO stage was running when this was written; its rounds are checked in every mode (runs/top-17.rst). `make -k measure` on the base netlists: cells, Vt share, hold buffers and chains pass, flat skew 90.8 ps against 100 ps, flat timing misses on hold before the ECO. Figures of the partition come from runs/chain-09.rst, of the top from runs/top-17.rst (synthesis to placement on commit 9bab3b6, the tree on 714eabf, global route on 915253a and the ECO on 8df68f8, all on the RTL of commit 1dbfdc3, unchanged since). CI (`bash .ci/run`) passed at commit 1706130 in a fresh clone with an empty HOME (10 passed, 0 failed, 31 minutes). Not ready for RTL freeze: the top is not signed off. The outlines that RTL freeze will hold are stated in doc/floorplan.rst.
 
 ## Targets and results
 
 | target | limit | measured | run |
 |---|---|---|---|
-| throughput at four FFT lanes | at most 4,400 cycles an estimate | 4,116 cycles (`bench_estimate_cycles`, `fft_lanes` 4) | bench run workload |
+| throughput | at most 8,800 cycles an estimate at two lanes (4,400 at four) | 7,903 cycles at two lanes (`bench_estimate_cycles`, `fft_lanes` 2; 3,952 normalized to four lanes); 4,116 at four lanes | partition sign-off, bench run workload (chain-09) |
 | profile exchange without contention | at most 8 cycles | 6 cycles, held by an assertion in `csm_profile` | bench, unit test tests/profile |
-| testbench on the RTL | every run passes | 12 of 12 runs | partition sign-off, bench |
-| mutants | 85% of 30, 70% of 20 in control | 27 of 30, 18 of 20; the survivors are answered in doc/verification.rst | partition sign-off, mutants |
-| coverage | 90% of lines and branches | 99.6% lines, 98.8% branches | partition sign-off, coverage |
-| placed setup at SS with 5% OCV | WNS no worse than -45 ps | partition -28.6 ps (chain-06), top -39.3 ps (top-15, RTL of this commit), placement parasitics | runs/chain-06.rst, runs/top-15.rst |
-| setup and hold, every mode, SS and FF, extracted, partition | slack at least 0 | setup +7.8 ps, hold +4.2 ps (sign-off) | runs/chain-06.rst |
-| setup and hold, every mode, SS and FF, extracted, top | slack at least 0 | top-16 sign-off: setup -80.0 ps at SS in func and capture (the ECO shift round's buffer on `fe2_valid`; the flow read -9.9 ps before that round), hold -3.7 ps at SS and -10.6 ps at FF | runs/top-16.rst |
-| port budgets (front end 410 ps, detector 455 ps, AHB 1.25/1.1 ns, TAP 8 ns, 4 ns in shift) | as the specification | in the SDC of every mode; partition port skew 28.1 ps against 45.45 ps | runs/chain-06.rst |
-| clock insertion, port to partition pin and inside a partition | 225 ps and 280 ps, derated, with the port's driving cell | top-16: 206.2 to 226.9 ps to the four pins (extracted, after the ECO; `u_chain0` over by 1.9 ps); partition 271.6 ps from its pin to the latest register | runs/top-16.rst, runs/chain-06.rst |
-| clock insertion to any flop or macro, flat | at most 595 ps | top-16: 548.4 ps in func, 521.1 ps in shift (flat) | runs/top-16.rst |
-| clock skew, flat | at most 100 ps | top-16: 117.3 ps in func, capture and bist, 85.1 ps in shift (flat); partition alone 91.7 ps at SS | runs/top-16.rst, runs/chain-06.rst |
-| hold buffers, each level | under 10% of cell area | partition 2.69% (3,217 cells); top 6.45% (5,642 cells) | own script, runs/top-16.rst |
-| SLVT cells, each level | at most 28% | partition 14.2%; top 1.3% | own script, runs/top-16.rst |
-| scan chains | at most 1,000 flops, within 5% at each level | partition 6 of 910 to 911; top 30 of 911 to 950 (4.28%) | own script, runs/top-16.rst |
-| partition outline | 1:1.5 at 54% on the final database, M1 to M6, pins on the long edge | 181.008 x 121.500 um, 53.99% on the final database, pins on the south edge | runs/chain-06.rst |
-| top channels and layers | at most 12 um, M1 to M7 for signals | 2.2 um at the die edges, 10.8 um between partitions; global-route overflow 0 (21.3% of the tracks, M7 2.6%) | runs/top-16.rst |
-| cells as placed | about 26,000 a partition, 15,000 top, 119,000 in all | 66,144 a partition, 42,771 top, 307,347 in all | runs/chain-08.rst, runs/top-16.rst |
-| static IR drop | partition 0.5%, top 1.8% at the workload | partition 0.455% (sign-off); top 1.711% on VDD and 1.709% on VSS (sign-off of top-16, bumps as sources) | runs/chain-06.rst, runs/top-16.rst |
-| scan shift simulation through every chain, final netlist | passes | 30 of 30 chains through both levels' final netlists | runs/top-16.rst |
-| BIST of all 36 SRAMs through the TAP, final netlist | passes | passes on both levels' final netlists from three random power-up states | runs/top-16.rst |
-| four-state reset simulation | no control output unknown after reset | passes on the RTL and on both levels' final netlists | runs/top-16.rst |
-| sign-off, every level, all four modes | SIGNOFF PASS | partition SIGNOFF PASS (chain-08); top SIGNOFF OPEN (top-16): 27 pass, clocks (port skew), slack and electrical open | runs/chain-08.rst, runs/top-16.rst |
+| testbench on the RTL | every run passes | 12 of 12 runs at two lanes, and 12 of 12 at four | partition sign-off (chain-09), bench |
+| mutants | 85% of 30, 70% of 20 in control | 28 of 30, 18 of 20; the survivors are answered in doc/verification.rst | partition sign-off (chain-09) |
+| coverage | 90% of lines and branches | 99.8% lines, 99.2% branches | partition sign-off (chain-09) |
+| placed setup at SS with 5% OCV | WNS no worse than -45 ps | partition -22.7 ps (chain-09); top -78.0 ps (top-17), on a scan chain's tail to `scan_out[7]`, an unbuffered wire that global route's repair buffers | runs/chain-09.rst, runs/top-17.rst |
+| setup and hold, every mode, SS and FF, extracted, partition | slack at least 0 | setup +26.0 ps, hold +5.0 ps (sign-off) | runs/chain-09.rst |
+| setup and hold, every mode, SS and FF, extracted, top | slack at least 0 | top-17 before the ECO (sign-off): setup -16.4 ps in capture, hold -12.0 ps at SS and -10.8 ps at FF; ECO running | runs/top-17.rst |
+| port budgets (front end 410 ps, detector 455 ps, AHB 1.25/1.1 ns, TAP 8 ns, 4 ns in shift) | as the specification | in the SDC of every mode; partition port skew 24.5 ps against 45.45 ps; top's clocks check passes | runs/chain-09.rst, runs/top-17.rst |
+| clock insertion, port to partition pin and inside a partition | 225 ps and 280 ps, derated, with the port's driving cell | top-17: 184.3 to 197.6 ps to the four pins (extracted, before the ECO) | runs/top-17.rst |
+| clock insertion to any flop or macro, flat | at most 595 ps | top-17 base: 479.4 ps in func, 473.7 ps in shift | runs/top-17.rst |
+| clock skew, flat | at most 100 ps | top-17 base: 90.8 ps in func, capture and bist, 85.1 ps in shift | runs/top-17.rst |
+| hold buffers, each level | under 10% of cell area | partition 3.19% (3,092 cells); top 4.33% (3,911 cells), before the ECO | own script, runs/top-17.rst |
+| SLVT cells, each level | at most 28% | partition 10.4%; top 1.2% | own script, runs/top-17.rst |
+| scan chains | at most 1,000 flops, within 5% at each level | partition 6 of 815 to 816; top 30 of 843 to 844 | own script, runs/top-17.rst |
+| partition outline | 1:1.5 at 54% on the final database, M1 to M6, pins on the long edge | 168.048 x 112.860 um, 53.86% on the final database, pins on the south edge | runs/chain-09.rst |
+| top channels and layers | at most 12 um, M1 to M7 for signals | 2.16 um at the die edges, 10.8 um between partitions; global-route overflow 0 (M7 2.72%) | runs/top-17.rst |
+| cells as placed | requirements' estimate about 26,000 a partition, 15,000 top, 119,000 in all; plan corrected from the count (specification, Size) to 52,000, 40,000 and 248,000 | 52,185 a partition, 42,640 top, 251,380 in all (2.0, 2.8 and 2.1 times the estimate; 1.00, 1.07 and 1.01 times the corrected plan) | runs/chain-size.rst, runs/top-17.rst |
+| static IR drop | partition 0.5%, top 1.8% at the workload | partition 0.454% (sign-off, chain-09); top-17 base VDD within 1.8%, VSS 1.849% on 49 VSS bumps, run again on 56 (runs/top-17.rst) | runs/chain-09.rst, runs/top-17.rst |
+| scan shift simulation through every chain, final netlist | passes | top-16 (four lanes): 30 of 30 chains replayed from the hand-off STIL; two lanes: runs/top-17.rst | runs/top-16.rst, runs/top-17.rst |
+| BIST of all 36 SRAMs through the TAP, final netlist | passes | top-16 (four lanes) from three random power-up states, from the hand-off STIL; two lanes: runs/top-17.rst | runs/top-16.rst, runs/top-17.rst |
+| four-state reset simulation | no control output unknown after reset | runs/top-17.rst | runs/top-17.rst |
+| sign-off, every level, all four modes | SIGNOFF PASS | partition SIGNOFF PASS (chain-09); top SIGNOFF FAIL before the ECO (top-17 base) | runs/chain-09.rst, runs/top-17.rst |
 
 ## Status
 
 Closed:
 
-- Specification, interface, floorplan and design review (doc/), with every finding of the plan's review (R1 to R12), the six cases of the second review (S1 to S6) and six found later (N1 to N6) fixed and covered.
-- Bit-exact Python reference model and the twelve-run self-checking testbench, which pass on the full RTL with mutants and coverage above their bars.
-- Full-size RTL of both levels, at four FFT lanes (runs/chain-size.rst gives the count behind that choice). Placed timing of both levels within the -45 ps target (partition -28.6 ps, top -39.3 ps).
-- The partition from synthesis to GDS with an ECO stage on the routed database (`make chain-eco`), signed off with SIGNOFF PASS, and its outline for RTL freeze (doc/floorplan.rst).
-- The top's floorplan, clock trees, routing, GDS and ECO stage from `make`, rebuilt from the committed files on a new machine (runs/top-16.rst), routed clean without overflow; its grid and bumps (`make top-bumps`, `make top-grid-probe`) keep the static drop at 1.71% in top-16's sign-off; its drc check passes on the 320 of 1,596 windows that the deck sampled.
+- Specification, interface, floorplan and design review (doc/), with the plan's review (R1 to R12), the second review (S1 to S6), findings N1 to N6, the two-lane review (L3 to L6, W1 to W9) and the physical findings of the two-lane pass (L1, L2, P1 to P3, P7, B1) fixed and covered, or open where the review says so.
+- The RTL at two and four FFT lanes (`CSM_LANES`, two by default), with the bench, unit tests, mutants and coverage passing at two lanes and the partition unit test at four in CI.
+- The partition at two lanes from synthesis to GDS with its ECO stage, signed off with SIGNOFF PASS (chain-09), its outline derived again and held for RTL freeze.
+- The top's floorplan derived again from the two-lane partition, routed clean without overflow (top-17); its clock tree within its placed skew after routing; scan chains balanced across the levels.
+- Hand-off: doc/integration.rst, doc/test.rst, the chain descriptions and STIL of scan and BIST that the project's own simulations replay, and `make views`.
 
 Open (signoff/pending lists each miss with its figure):
 
-- Top slack: setup -80.0 ps in sign-off (-113.9 ps in the flow's report) from a 143 ps hold buffer that the ECO's shift round put on the input `fe2_valid` (the shift mode's input delay made it a hold miss there, while func gives it its 410 ps budget); setup was -9.9 ps after the func round. Hold -3.7 ps at SS and -10.6 ps at FF. The shift round has to keep to the func mode's setup (runs/top-16.rst).
-- Top clock tree after routing: port skew 45.8 ps against 45.45 ps (four registers), flat skew 117.3 ps against 100 ps, and `u_chain0`'s pin at 226.9 ps against 225 ps in the flow's report; the top's registers came within 42.4 ps on placement parasitics and spread to 117.3 ps after routing, with long clock wires to the profile engine's gates.
-- Top slew: 19 pins over 320 ps at SS (226 on top-13), and `scan_in[4]` meets logic without a buffer.
-- Flat timing in func, capture and bist: setup -66.2 ps, hold -14.9 ps at SS and -22.1 ps at FF; shift meets.
-- Global route's hold repair stalled on one endpoint in every attempt; it now leaves the first such pin out and repairs to a margin of 0, and the ECO repairs the rest (runs/top-16.rst).
-- The stages of `make signoff` ran one by one on an empty build folder in this session (partition, its sign-off, the top through its ECO, its sign-off and `make -k measure`); the command as one has not run from a clean checkout.
-- Cell counts are 2.5 times the plan for a partition and 2.9 times for the top (runs/chain-size.rst). The sign-off size check (1.5 times the specification's 52,000 and 30,000 synthesized cells) is met at both levels.
-- Not ready for RTL freeze: the top is not signed off.
+- The top's ECO and its sign-off (running when this was written): slack and slew are open until then.
+- Global route's balancing of the trees on its own parasitics is off, since the setup repair after it stopped on EST-0104 in top-17; its hold repair aims at 0 ps, not 12 ps, after a stall on `u_cdc/snapshot_chain3[4]` (runs/top-17.rst).
+- The placed WNS of the top (-78.0 ps) is the tail of a scan chain that ends far from its port.
+- `make signoff` as one command has not run from a clean checkout; its stages ran one by one.
+- The design is not ready for RTL freeze.
 
 ## Hand-off
 
