@@ -443,16 +443,83 @@ from the clock pin. A similar trunk covers that in about 100 to 130 ps,
 which leaves about 150 ps of the 280 ps for the clustering levels and leaf
 wires (estimate). The first tree of each level replaces both estimates.
 
-Skew stays within 100 ps over every flop and macro of the flat block. The
-top's own sinks are nearer the port than the partitions' sinks, so the top
-tree delays them to match, and for that it needs each partition's own
-insertion from the partition's timing model. An SRAM clock pin may lead its
-neighbouring flops by up to 40 ps. The SRAM inputs have 50 ps of hold (55 ps
-with the 10% derate on a typical-only model), and the lead removes most of
-the hold buffers on the 336 SRAM inputs of each partition. It costs the same
-40 ps of setup on those inputs and gives 40 ps to the read path.
+Skew stays within 100 ps over every flop and macro of the flat block,
+counted as the project's flat timing counts it: the latest arrival at SS
+with the late derate, less the earliest, over the partitions' sinks and
+the top's together. The top's own sinks are nearer the port than the
+partitions' sinks, so the top tree delays them to match, and for that it
+needs each partition's own insertion from the partition's timing model. An
+SRAM clock pin may lead its neighbouring flops by up to 40 ps. The SRAM
+inputs have 50 ps of hold (55 ps with the 10% derate on a typical-only
+model), and the lead removes most of the hold buffers on the 336 SRAM
+inputs of each partition. It costs the same 40 ps of setup on those inputs
+and gives 40 ps to the read path.
+
+The 100 ps are shared between the levels as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - part of the flat skew
+     - share
+     - measured
+   * - inside a partition, from its clock pin to its earliest and its latest
+       sink, SRAMs included
+     - 72 ps
+     - 70.2 ps, (250.5 - 183.7) x 1.05 from the view of chain-08's final
+       database
+   * - between the four partition clock pins, top tree
+     - 8 ps
+     - see runs/top-17-clock.rst
+   * - the top's own registers and SRAMs outside the window of the
+       partitions' sinks, early and late together
+     - 20 ps
+     - see runs/top-17-clock.rst
+   * - all
+     - 100 ps
+     -
+
+The partition's own report gives 91.7 ps of skew (chain-06 and chain-08),
+but that figure runs from its earliest arrival with the early derate to
+its latest with the late derate. In flat timing every sink is taken late,
+and there the partition spans the 70.2 ps above. The partition's window
+after its pin runs from 192.9 to 263.0 ps derated, so the top's own sinks,
+whose register skew is held under 60 ps, fit inside it when the top
+centres them on it. The sign-off's port skew check holds the registers on
+port paths within 45.45 ps (5% of the period) of their mean, which the
+same centring keeps.
 
 ``hclk`` and ``tck`` have small trees of their own in the south corridor.
+They are delayed to the same point as ``clk``, because shift times all
+three clocks together.
+
+Clock tree and routing
+~~~~~~~~~~~~~~~~~~~~~~
+
+The trunk, the H and the register trunk are built by placement
+(top_clock_tree.tcl). Below the register trunk every clock gate and every
+region of free registers has a subtree of leaves (at most 24 sinks within
+20 um) and units (at most 10 leaves within 60 um). Each unit, and the head
+of the SRAMs, is a branch that the balancing delays with pads.
+
+Clock nets above the leaves route on M6 and M7 alone. Their resistance is
+nearly the same (11.9 and 12.5 ohm/um, against 19.3 to 46 ohm/um on M2 to
+M5), so a wire keeps its delay whichever of the two the router picks, and
+the tree's wire model takes M6 as horizontal and M7 as vertical. Leaf nets
+route with the signals. No non-default rule is used: with double spacing
+on M6 and M7 the global router dropped the rule net by net near the SRAM
+row (GRT-0273), 56 nets in two rounds, and every drop restarted its
+overflow rounds.
+
+Each branch is balanced on its window, from its earliest arrival with the
+early derate to its latest with the late derate. The middle of the window
+is brought to the middle of the partitions' window (the SRAM branch 40 ps
+before it), first with whole pads (``BUFx4``, about 30 ps each at SS),
+then with threshold-voltage steps of single pads (RVT, LVT, SLVT on one
+footprint, a few ps each). The tree's cells are then fixed in place
+(FIRM), so that the legalizing after each repair leaves them, and the
+balancing runs again at global route on its parasitics, before setup and
+hold repair, where it can also take pads out.
 
 Power
 -----

@@ -1,6 +1,6 @@
 # Top clock branches delayed to the partitions' registers
 
-# Each branch of top_clock_tree.tcl (a unit buffer, or the SRAM head) gets
+# Each branch of top_clock_tree.tcl (a unit buffer, or an SRAM leaf) gets
 # pads ahead of its input until the middle of its window, from its
 # earliest arrival (early derate) to its latest (late derate), meets the
 # middle of the partitions' registers, less its lead. Balanced on its
@@ -16,32 +16,9 @@ source $::env(FLOW_SCRIPTS)/top_clock_latency.tcl
 set ::top_pad_flavours {BUFx4_ASAP7_75t_R BUFx4_ASAP7_75t_L BUFx4_ASAP7_75t_SL}
 set ::top_pad_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
 
-# Buffers added after the tree take numbers above every clock cell's
-if { ![info exists ::top_clock_buffers] } {
-  set ::top_clock_buffers 0
-  foreach inst [[ord::get_db_block] getInsts] {
-    if { [regexp {^clock_.*_(\d+)$} [$inst getName] -> index] } {
-      set ::top_clock_buffers [expr {max($::top_clock_buffers, $index)}]
-    }
-  }
-}
-if { [info commands top_new_buffer] == "" } {
-  proc top_new_buffer { master prefix x y } {
-    set block [ord::get_db_block]
-    set index [incr ::top_clock_buffers]
-    set buffer [odb::dbInst_create $block $master ${prefix}_$index]
-    $buffer setLocation [expr {int($x - [$master getWidth] / 2)}] [expr {int($y)}]
-    $buffer setPlacementStatus PLACED
-    set net [odb::dbNet_create $block ${prefix}_net_$index]
-    $net setSigType CLOCK
-    [$buffer findITerm Y] connect $net
-    return $buffer
-  }
-}
-
 # The cells of the three trees, from each port through buffers and clock
-# gates, and the branches among them: every unit buffer and the SRAM
-# head, with the clock pins below each
+# gates, and the branches among them: every unit buffer and SRAM leaf,
+# with the clock pins below each
 proc top_clock_walk {} {
   set block [ord::get_db_block]
   set ::top_tree_cells {}
@@ -66,7 +43,7 @@ proc top_clock_walk {} {
           }
           lappend ::top_tree_cells $inst
           set below $branch
-          if { [regexp {_unit_\d+$|^clock_sram_head_\d+$} [$inst getName]] } {
+          if { [regexp {_unit_\d+$|^clock_sram_leaf_\d+$} [$inst getName]] } {
             set below [$inst getName]
             set lead [expr {[regexp {^clock_sram_} $below] ? $::env(TOP_SRAM_LEAD_PS) : 0}]
             lappend ::top_branch_list [list $below $port $iterm $lead]
@@ -138,18 +115,24 @@ proc top_branch_windows {} {
   return $windows
 }
 
-# Pads in a row ahead of a pin, at its place
-proc top_pad { entry count } {
+# Pads in a row ahead of a pin, at its place. The resizer's own commands
+# make every edit here, since it keeps the parasitics of global route
+# current only for its own (EST-0104 followed edits made through odb).
+proc top_pad { entry count { master "" } } {
+  if { $master == "" } {
+    set master [$::top_pad_master getName]
+  }
   lassign [$entry getAvgXY] found x y
   if { !$found } {
     lassign [[$entry getInst] getLocation] x y
   }
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set pin [[$entry getInst] getName]/[[$entry getMTerm] getName]
   for { set index 0 } { $index < $count } { incr index } {
-    set pad [top_new_buffer $::top_pad_master clock_pad $x $y]
-    [$pad findITerm A] connect [$entry getNet]
-    set net [[$pad findITerm Y] getNet]
-    $entry disconnect
-    $entry connect $net
+    insert_buffer -buffer_cell $master -load_pins [list $pin] \
+      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+      -buffer_name clock_pad_ -net_name clock_pad_net_
+    [$entry getNet] setSigType CLOCK
   }
 }
 
@@ -178,18 +161,15 @@ proc top_unpad { entry } {
   if { $pad == "" } {
     return 0
   }
-  set net [$entry getNet]
-  set upstream [[$pad findITerm A] getNet]
-  $entry disconnect
-  $entry connect $upstream
-  odb::dbInst_destroy $pad
-  odb::dbNet_destroy $net
+  remove_buffers [$pad getName]
   return 1
 }
 
-# One pad a threshold-voltage step slower or faster, which keeps its
-# footprint and its wires: the fastest pad slows first, the slowest
-# quickens first. Returns 1 if a pad could step.
+# One pad a threshold-voltage step slower or faster: the fastest pad
+# slows first, the slowest quickens first. The pad is taken out and one
+# of the next flavour put in, since the pads of a branch are alike but for
+# it. (replace_cell on global-route parasitics stopped the next repair
+# with EST-0104.) Returns 1 if a pad could step.
 proc top_retune { entry slower } {
   set last [expr {[llength $::top_pad_flavours] - 1}]
   set steps {}
@@ -208,22 +188,24 @@ proc top_retune { entry slower } {
     lassign $step index pad
     set next [expr {$slower ? $index - 1 : $index + 1}]
     if { $next >= 0 && $next <= $last } {
-      $pad swapMaster [[ord::get_db] findMaster [lindex $::top_pad_flavours $next]]
+      remove_buffers [$pad getName]
+      top_pad $entry 1 [lindex $::top_pad_flavours $next]
       return 1
     }
   }
   return 0
 }
 
-# Legalized and timed again on the stage's parasitics. At global route
-# the edits run inside an incremental route, which routes the pads' nets.
+# Legalized and timed again on the stage's parasitics, at global route
+# with the moved cells' nets routed again, as the flow does after repair
 proc top_clock_settle { stage } {
-  detailed_placement
   if { $stage == "grt" } {
+    global_route -start_incremental
+    detailed_placement
     global_route -end_incremental
     estimate_parasitics -global_routing
-    global_route -start_incremental
   } else {
+    detailed_placement
     estimate_parasitics -placement
   }
 }
@@ -250,10 +232,13 @@ proc top_clock_balance { stage } {
   set rounds $::env(TOP_CLOCK_PAD_ROUNDS)
   top_clock_walk
   if { $stage == "grt" } {
-    global_route -start_incremental
-  } else {
-    top_clock_settle $stage
+    # Pins of dont_touch cells cannot be reconnected; top_clock_fix sets
+    # the mark again
+    foreach inst $::top_tree_cells {
+      $inst setDoNotTouch 0
+    }
   }
+  top_clock_settle $stage
   set windows [top_branch_windows]
   top_report_windows $windows "$stage as built"
 
@@ -307,10 +292,10 @@ proc top_clock_balance { stage } {
       }
     }
     puts "Clock tree: round $round, $added pads added, $removed taken out"
+    top_clock_settle $stage
     if { $added + $removed == 0 } {
       break
     }
-    top_clock_settle $stage
     set windows [top_branch_windows]
   }
 
@@ -324,9 +309,7 @@ proc top_clock_balance { stage } {
           incr stepped
         } elseif { $room > 0.35 * $pad_ps } {
           # No pad left to slow: one more of the fastest flavour
-          top_pad $entry 1
-          set pad [lindex [top_pads_of $entry] 0]
-          $pad swapMaster [[ord::get_db] findMaster [lindex $::top_pad_flavours end]]
+          top_pad $entry 1 [lindex $::top_pad_flavours end]
           incr added
         }
       } elseif { $room < -$trim_ps } {
@@ -334,38 +317,29 @@ proc top_clock_balance { stage } {
       }
     }
     puts "Clock tree: trim round $round, $stepped pads stepped, $added added"
+    top_clock_settle $stage
     if { $stepped + $added == 0 } {
       break
-    }
-    if { $added } {
-      top_clock_settle $stage
-    } elseif { $stage == "grt" } {
-      estimate_parasitics -global_routing
-    } else {
-      estimate_parasitics -placement
     }
     set windows [top_branch_windows]
   }
 
-  if { $stage == "grt" } {
-    detailed_placement
-    global_route -end_incremental
-    estimate_parasitics -global_routing
-  }
+  top_clock_fix $stage
+  top_clock_settle $stage
   top_clock_walk
   top_report_windows [top_branch_windows] "$stage balanced"
-  top_clock_fix
 }
 
 # From here on the trees' cells stay where they are (FIRM), so that the
 # legalizing after each repair leaves them: in top-16 global route's repair
 # added about 1,770 cells, and the legalizer moved clock cells among them.
-# Supplies first, since global_connect passes over cells marked
-# dont_touch. Timing repair leaves the buffers as built. The gates stay
-# free to size: a dont_touch gate on the scan enable's net stopped
-# repair_design at global route (RSZ-3006).
-proc top_clock_fix {} {
-  global_connect
+# Timing repair leaves the buffers as built. The gates stay free to size:
+# a dont_touch gate on the scan enable's net stopped repair_design at
+# global route (RSZ-3006).
+proc top_clock_fix { stage } {
+  if { $stage == "cts" } {
+    top_clock_supplies
+  }
   top_clock_walk
   set kept 0
   foreach inst $::top_tree_cells {
@@ -376,4 +350,23 @@ proc top_clock_fix {} {
     }
   }
   puts "Clock tree: [llength $::top_tree_cells] clock cells fixed, $kept buffers kept as built"
+}
+
+# Supplies of the trees' cells. global_connect passes over cells marked
+# dont_touch, so the mark is lifted around it. At global route this waits
+# until the repair is done: a supply connected on global-route parasitics
+# stopped the next repair (EST-0104).
+proc top_clock_supplies {} {
+  top_clock_walk
+  set kept {}
+  foreach inst $::top_tree_cells {
+    if { [$inst isDoNotTouch] } {
+      $inst setDoNotTouch 0
+      lappend kept $inst
+    }
+  }
+  global_connect
+  foreach inst $kept {
+    $inst setDoNotTouch 1
+  }
 }

@@ -23,7 +23,6 @@ set ::top_leaf_master [$db findMaster BUFx12f_ASAP7_75t_L]
 # 60 ps after the partitions' registers before any pad.
 set ::top_unit_master [$db findMaster BUFx16f_ASAP7_75t_SL]
 set ::top_head_master [$db findMaster BUFx16f_ASAP7_75t_SL]
-set ::top_pad_master [$db findMaster BUFx4_ASAP7_75t_L]
 set gate_master [$db findMaster ICGx4_ASAP7_75t_L]
 set ::top_clock_buffers 0
 

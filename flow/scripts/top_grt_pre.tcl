@@ -45,4 +45,5 @@ proc ::repair_timing_helper { args } {
   csm_stock_repair_timing_helper -hold -max_passes $::env(TOP_GRT_HOLD_PASSES) \
     -max_buffer_percent $::env(TOP_GRT_HOLD_BUFFER_PERCENT) {*}$args
   top_hold_report
+  top_clock_supplies
 }
