@@ -14,12 +14,13 @@ set_routing_layers -clock [lindex $clock_layers 0]-[lindex $clock_layers end]
 
 source $::env(FLOW_SCRIPTS)/top_clock_balance.tcl
 
-# Report of the worst hold endpoints after the repair, with the clock
-# paths at both ends and the setup slack left at each, so that a stalled
-# repair shows whether the capture clock is late or every buffer would
-# break setup
+# Report of the worst hold endpoints left under the margin after the
+# repair, with the clock paths at both ends and the setup slack left at
+# each, so that a repair that ends short shows whether the capture clock
+# is late or every buffer would break setup
 proc top_hold_report {} {
-  set ends [find_timing_paths -path_delay min -group_path_count 5 -endpoint_path_count 1 -slack_max 0]
+  set ends [find_timing_paths -path_delay min -group_path_count 5 -endpoint_path_count 1 \
+              -slack_max $::env(HOLD_SLACK_MARGIN)]
   foreach path $ends {
     set pin [get_property $path endpoint]
     puts [format "Hold after repair: %s %.1f ps, setup there %.1f ps" [get_full_name $pin] \
