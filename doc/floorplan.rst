@@ -470,11 +470,13 @@ The 100 ps are shared between the levels as follows.
        database
    * - between the four partition clock pins, top tree
      - 8 ps
-     - see runs/top-17-clock.rst
+     - 7.7 ps routed (214.7 to 222.4 ps), top-17-clock
    * - the top's own registers and SRAMs outside the window of the
        partitions' sinks, early and late together
      - 20 ps
-     - see runs/top-17-clock.rst
+     - 9.9 ps routed, the profile SRAMs at 397.7 ps against the
+       partitions' earliest sink at 407.6 ps, top-17-clock (estimate from
+       the partition's view)
    * - all
      - 100 ps
      -

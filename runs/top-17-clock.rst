@@ -4,8 +4,13 @@ top-17-clock: the top's clock tree on M6 and M7, balanced again at global route
 The top ran in its own build folder (pd1) on a copy of top-16's databases
 up to placement (the same RTL, partition views of chain-08's ECO database,
 placed at -39.3 ps), so that only the tree and the stages after it were
-redone. Each stage was ``make TARGET WORK_ROOT=... NUM_CORES=6``: top-cts,
-top-grt, top-route and top-final. The ECO was not run.
+redone. The tree and global route were ``make top-cts`` and ``make
+top-grt`` (``WORK_ROOT=... NUM_CORES=6``), at commit ec6f451, and detailed
+routing ``make top-route``. ``make top-final`` then began global route
+again, because top_grt_pre.tcl had changed after that stage (only its
+hold report after the repair, commit e524bf6); it was stopped, and the
+final report was made by the flow's ``do-finish`` on the routed database.
+The ECO was not run.
 
 Cause
 -----
@@ -90,18 +95,24 @@ Figures
    * - register skew after the tree, placement parasitics
      - 42.4 ps (430.6 to 473.0)
      - 19.8 ps (417.9 to 437.7)
-   * - partition pins after the tree
-     - 219.6 to 225.1 ps
-     - 192.5 to 196.0 ps
-   * - setup, hold after the tree's repair
-     - +20.1, +11.8 ps
-     - +20.1, +11.8 ps
    * - register skew at global route, its parasitics
      - not reported
-     - 31.5 ps (444.6 to 476.1); 50.7 ps at FF
-   * - partition pins at global route
+     - 31.5 ps (444.6 to 476.1)
+   * - register skew routed, extracted
+     - 116.9 ps (403.9 to 520.8)
+     - 48.8 ps (427.1 to 475.9)
+   * - register skew routed at FF
+     - 87.1 ps
+     - 61.4 ps
+   * - partition pins routed
+     - 204.9 to 226.7 ps
+     - 214.7 to 222.4 ps
+   * - flat skew, estimate from the partition's view, routed
+     - 123.1 ps
+     - 87.7 ps
+   * - SRAM lead on registers nearby, routed
      - not reported
-     - 218.0 to 229.5 ps
+     - 30.5 to 46.8 ps
    * - hold repair at global route
      - margin 0, one pin left out, -2.9 ps at its end
      - margin 12 ps, no pin left out, +9.4 ps at its end (RSZ-0064)
@@ -111,6 +122,12 @@ Figures
    * - overflow at global route
      - 0
      - 0
+   * - detailed route
+     - clean after 8 passes
+     - clean after 6 passes (17,655 violations in the first)
+   * - setup, hold in the final report, before the ECO
+     - -23.6 ps, -26.4 ps
+     - -19.0 ps, -6.0 ps
 
 Report lines
 ------------
@@ -139,6 +156,25 @@ their middle as built::
    Took 630 seconds: repair_timing ... -hold -max_passes 40 -max_buffer_percent 1 -verbose
 
 Global route had no overflow (21.3% of the tracks, M7 3.4%).
+
+The final report of the routed database (6_report.log)::
+
+   Clock final slow: partition pins 214.7 to 222.4 ps (u_chain0 222.4, u_chain1 220.7, u_chain2 214.7, u_chain3 220.6)
+   Clock final slow: clk 427.1 to 475.9 ps late (skew 48.8), from 371.4 early, mean 416.9; partition registers at 450.3
+   Clock final slow: hclk 424.1 to 458.7 ps late (skew 34.6), from 373.8 early, mean 423.3; partition registers at 450.3
+   Clock final slow: sram 397.7 to 410.3 ps late (skew 12.6), from 349.2 early, mean 381.0; partition registers at 450.3
+   Clock final slow: flat clk 397.7 to 485.4 ps late, skew 87.7 (estimate from the partition's view)
+   Clock final slow: SRAM lead on registers nearby 30.5 to 46.8 ps
+   Clock final fast: clk 266.0 to 327.3 ps late (skew 61.4), from 233.0 early, mean 273.2; partition registers at 310.6
+   worst slack max -19.0
+   worst slack min -6.0
+
+Of the clock wire above the leaves, 78% lies on M6 and M7 after detailed
+routing (42.4% and 35.6%), the rest mostly on M5 and M4 at the pins; the
+leaf nets lie on M2 and M3 (97%). Of all the clock wire, leaves
+included, 42.0% lies on M6 and M7, against 5.2% in top-16. The worst setup path of the routed database is
+``u_mbist_ctrl/g_sram[3].select`` to ``u_profile/bist_group_mismatch[63]``,
+the worst hold path the input ``fe2_valid`` to its west skid register.
 
 Hold repair at global route
 ---------------------------
