@@ -104,6 +104,9 @@ Figures
    * - register skew routed at FF
      - 87.1 ps
      - 61.4 ps
+   * - port skew at SS, sign-off (clk, func)
+     - 45.8 ps, 4 registers over 45.45 ps
+     - 29.3 ps, none over
    * - partition pins routed
      - 204.9 to 226.7 ps
      - 214.7 to 222.4 ps
@@ -176,6 +179,27 @@ included, 42.0% lies on M6 and M7, against 5.2% in top-16. The worst setup path 
 ``u_mbist_ctrl/g_sram[3].select`` to ``u_profile/bist_group_mismatch[63]``,
 the worst hold path the input ``fe2_valid`` to its west skid register.
 
+Sign-off's clock check
+----------------------
+
+``signoff run -j 6 --only clocks`` on the routed database of this run
+(the base variant, before any ECO; results, partition and views under
+build/ of this build folder), 13 minutes::
+
+   PASS  port_skew/func/SS/clk: 0.029326 ns (at most 0.04545), scan_out_flop_20/CLK at 0.4462, mean 0.4169; 0 of 1452 port registers over
+   PASS  port_skew/func/TT/clk: 0.033391 ns (at most 0.04545)
+   PASS  port_skew/func/FF/clk: 0.034239 ns (at most 0.04545)
+   PASS  slew/func/TT: 26.88 ps (at most 60)
+   FAIL  clocks       44 of 45 items passed, 773 s
+         fail pending/*: nothing fails under the pending row csm_top:clocks: remove the row
+
+The same in capture and bist; in shift every clock passes its 0.5 ns.
+The west skid registers of ``u_ingress``, 45.8 ps early in top-16, no
+longer lead the list, and the worst port register now stands 29.3 ps
+after the mean. The one failure is the pending row, which the ECO's
+database must confirm before it is removed. The check reads
+clock_skew_ns 0.0813 and clock_latency_ns 0.4234 as figures.
+
 Hold repair at global route
 ---------------------------
 
@@ -209,4 +233,13 @@ Not done or not checked
 - The east partition pins read 229.5 ps at global route, over the 225 ps
   budget, and 11.5 ps after the west pair, over the 8 ps share of the
   split in doc/floorplan.rst.
-- The ECO, sign-off, the flat timing and port skew were not run here.
+- The ECO was not run, so the routed figures above are those of the base
+  variant. Of sign-off only the clock check ran; the flat timing script
+  (``make measure``) did not run, so the flat skew here is the final
+  report's estimate from the partition's view.
+- The SRAM lead on the registers nearby reads 46.8 ps on one profile SRAM
+  after routing, over the floorplan's 40 ps: the balance sets each SRAM
+  leaf's window, not the lead on the registers beside it.
+- The balance was checked at global route in scratch sessions on top-16's
+  and this run's tree databases, not committed; the figures of this
+  record come from the flow's own logs.
