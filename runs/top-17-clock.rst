@@ -22,10 +22,11 @@ see where the arrivals moved.
 
 1. The tree was built and balanced on an M5 wire model (19.3 ohm/um), but
    the clock nets routed on M2 to M7 (21% of their length on M2, 25% on
-   M3, 23% on M4). Long horizontal hops that the router put on M6
-   (11.9 ohm/um) came out up to 35 ps early, while hops into the engine
-   that took M4 and lower came out up to 54 ps late. Per register, the
-   placed arrivals and the routed ones correlated at 0.33.
+   M3, 23% on M4). Registers behind long horizontal hops that the router
+   put on M6 (11.9 ohm/um), the west skid registers of ``u_ingress`` among
+   them, came out up to 35 ps earlier than placed, and registers behind
+   hops into the engine on M5 and lower up to 54 ps later. Per register,
+   the placed arrivals and the routed ones correlated at 0.33.
 2. Global route detoured clock nets through the packed spine. On the same
    tree, global route of the clock nets alone on an empty grid gave a
    register skew of 57.3 ps at a mean of 430.0 ps; routed among the
@@ -67,8 +68,7 @@ Tried and left out:
 
 - A non-default rule of double spacing on M6 and M7 for the clock nets
   above the leaves. Global route then dropped the rule net by net where
-  the nets cross the SRAM row, where the M6 straps leave two tracks in a
-  gcell::
+  the nets cross the SRAM row, at gcell edges of two tracks::
 
      [WARNING GRT-0273] Disabled NDR (to reduce congestion) for net: clock_clk_free_head_net_207
 
@@ -175,9 +175,10 @@ The final report of the routed database (6_report.log)::
 Of the clock wire above the leaves, 78% lies on M6 and M7 after detailed
 routing (42.4% and 35.6%), the rest mostly on M5 and M4 at the pins; the
 leaf nets lie on M2 and M3 (97%). Of all the clock wire, leaves
-included, 42.0% lies on M6 and M7, against 5.2% in top-16. The worst setup path of the routed database is
-``u_mbist_ctrl/g_sram[3].select`` to ``u_profile/bist_group_mismatch[63]``,
-the worst hold path the input ``fe2_valid`` to its west skid register.
+included, 42.0% lies on M6 and M7, against 5.2% in top-16. The worst
+setup path of the routed database is ``u_mbist_ctrl/g_sram[3].select`` to
+``u_profile/bist_group_mismatch[63]``, the worst hold path the input
+``fe2_valid`` to its west skid register.
 
 Sign-off's clock check
 ----------------------
@@ -224,15 +225,18 @@ path's first net also feeds a second load.
 Not done or not checked
 -----------------------
 
-- The fast-corner skew (50.7 ps at global route) comes from the long hops
-  of the register trunk to gates placed at their subtree's centroid. They
-  were not shortened or given repeaters in this run.
+- The fast-corner skew (50.7 ps at global route, 61.4 ps routed) comes
+  from the long hops of the register trunk to gates placed at their
+  subtree's centroid. They were not shortened or given repeaters in this
+  run, and the balance reads the slow corner alone.
 - Setup after global route is +17.5 ps, 2.4 ps short of top-16's +19.9 ps:
   hold repair at the 12 ps margin added 554 buffers, against 256 at a
   margin of 0 in top-16.
 - The east partition pins read 229.5 ps at global route, over the 225 ps
   budget, and 11.5 ps after the west pair, over the 8 ps share of the
-  split in doc/floorplan.rst.
+  split in doc/floorplan.rst. Routed they read 220.6 to 222.4 ps and the
+  four pins lie within 7.7 ps, but the margin is thin and nothing in the
+  flow balances the legs.
 - The ECO was not run, so the routed figures above are those of the base
   variant. Of sign-off only the clock check ran; the flat timing script
   (``make measure``) did not run, so the flat skew here is the final

@@ -154,9 +154,10 @@ export TOP_CLOCK_PAD_ROUNDS = 8
 export TOP_CLOCK_DERATE = 0.05
 
 # SRAM clocks lead their registers, inside the floorplan's 40 ps, to take
-# most of the 50 ps hold of the SRAM inputs. The lead is set on the
-# latest arrivals; on the mean arrivals of the registers nearby, 25 ps
-# here gave 8 to 11 ps.
+# most of the 50 ps hold of the SRAM inputs. The lead is set on the middle
+# of each SRAM leaf's window against the partitions' middle; on the mean
+# arrivals of the registers nearby it read 30.5 to 46.8 ps routed
+# (top-17-clock).
 export TOP_SRAM_LEAD_PS = 40
 export TOP_SRAM_NEIGHBOURHOOD = 50
 
