@@ -115,17 +115,16 @@ export DETAILED_ROUTE_END_ITERATION = 25
 # trees are balanced again on global-route parasitics (top_grt_pre.tcl).
 # Hold repair there is bounded in passes and buffers, as in the ECO.
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/top_grt_pre.tcl
-# Balancing again on global-route parasitics brought the two-lane top's
-# clk registers within 26.9 ps there, but the setup repair after it then
-# stopped on EST-0104 (inconsistent parasitics state) in both attempts, so
-# it is off; the tree as built at CTS is kept.
-export TOP_GRT_BALANCE = 0
-# Hold repair there aims at 0 ps, not the flow's 12 ps. On the two-lane
-# top with the new tree, hold went from -3.4 ps (754 endpoints) to +0.6 ps
-# in 30 iterations, then stalled on u_cdc/snapshot_chain3[4] (SI) at
-# +2.8 ps, adding a buffer an iteration without gain (225 by the 210th).
-# The routed ECO repairs to its own margin on extracted parasitics.
-export TOP_GRT_HOLD_MARGIN = 0
+# Balancing again on global-route parasitics, and hold repair there at the
+# flow's 12 ps. top-17 (two lanes, commit 915253a) ran with the balancing
+# off, since its edits through odb stopped the setup repair after it on
+# EST-0104, and hold at 0 ps, since at 12 ps the repair was stopped by hand
+# on u_cdc/snapshot_chain3[4] (SI) at +2.8 ps after 210 iterations. The
+# balancing now edits through the resizer's commands, and on top-16's
+# databases (runs/top-17-clock.rst) both ran to their end, the hold repair
+# on its 40-pass bound after 630 s.
+export TOP_GRT_BALANCE = 1
+export TOP_GRT_HOLD_MARGIN = 12
 export TOP_GRT_HOLD_PASSES = 40
 export TOP_GRT_HOLD_BUFFER_PERCENT = 1
 
@@ -165,9 +164,10 @@ export TOP_CLOCK_PAD_ROUNDS = 8
 export TOP_CLOCK_DERATE = 0.05
 
 # SRAM clocks lead their registers, inside the floorplan's 40 ps, to take
-# most of the 50 ps hold of the SRAM inputs. The lead is set on the
-# latest arrivals; on the mean arrivals of the registers nearby, 25 ps
-# here gave 8 to 11 ps.
+# most of the 50 ps hold of the SRAM inputs. The lead is set on the middle
+# of each SRAM leaf's window against the partitions' middle; on the mean
+# arrivals of the registers nearby it read 30.5 to 46.8 ps routed
+# (top-17-clock).
 export TOP_SRAM_LEAD_PS = 40
 export TOP_SRAM_NEIGHBOURHOOD = 50
 
