@@ -101,3 +101,107 @@ a buffer an iteration without gain on a scan input already 2.8 ps above
 0. It was stopped, and hold repair at global route now aims at 0 ps
 (``TOP_GRT_HOLD_MARGIN``), where it ended in 16 s (26 endpoints). Why a
 buffer on that SI path gains nothing was not found.
+
+ECO
+---
+
+``make top-eco NUM_CORES=8`` (commit 8df68f8) ran its rounds on the routed
+database, each read as sign-off reads it and timed again in every mode at
+both corners before it was kept (ps, worst of each mode):
+
+.. list-table::
+   :header-rows: 1
+
+   * - after
+     - cells added or resized
+     - func setup SS
+     - capture setup SS
+     - hold SS
+     - hold FF (func, capture, bist)
+     - shift hold FF
+     - kept
+   * - routed base
+     - \-
+     - +3.7
+     - -16.4
+     - -10.2
+     - -10.8
+     - -19.0
+     - \-
+   * - func round
+     - 291
+     - +11.5
+     - +10.1
+     - +11.8
+     - +7.2
+     - -18.9
+     - yes
+   * - shift round
+     - 46
+     - +11.5
+     - +10.1
+     - +11.8
+     - +7.2
+     - +7.2
+     - yes
+   * - slew round
+     - 149
+     - -44.2
+     - -44.2
+     - +8.2
+     - +7.1
+     - +7.1
+     - no
+
+The slew round's ``repair_design`` inserted 145 buffers in 148 nets, among
+them on the tails of the scan chains (``scan_out_buffer_22/Y`` at 317 ps
+against 270), and lost 55.7 ps of setup at SS in func, capture and bist.
+The round check refused it, the variant went back to its files from
+after the shift round, and ``make top-eco`` stopped, as it should on a
+loss, so the hold round did not run. The GDS of the kept variant was then
+written by the ECO's last step alone (ORFS ``do-gds`` of the variant).
+Which path lost the 55.7 ps was not read. The slew misses therefore stay
+as before the ECO (18 pins at SS in the base sign-off, and ``scan_in[2]``
+and ``scan_in[4]`` without a buffer), open in signoff/pending.
+
+Base sign-off
+-------------
+
+Before the ECO, ``signoff run`` on the routed base database
+(build/signoff-base/csm_top, four threads, 88 minutes beside the ECO):
+
+::
+
+   FAIL  crossings    13 of 14 items passed
+           fail other/rst_n#2: rst_n, trst_n: matches no crossing that an earlier entry has not taken
+   OPEN  electrical   12 of 25 items passed   (18 slew pins at SS; scan_in[2], scan_in[4])
+   OPEN  slack        59 of 72 items passed   (hold -12.0 ps SS, -10.8 ps FF; capture setup -16.4 ps)
+   FAIL  clocks       44 of 45 items passed
+           fail pending/*: nothing fails under the pending row csm_top:clocks: remove the row
+   FAIL  sdc          37 of 40 items passed   (hresetn: no [[timing.port]] gives input_ns)
+   FAIL  ir           1 of 2 items passed     (drop/VSS: 1.8491 % (at most 1.8), 49 VSS bumps)
+   PASS  drc          3 of 3 items passed
+           note: the deck ran on 288 of the die's 1440 windows; --seed draws others
+   FAIL  record       6 of 18 items passed    (runs/signoff.csv held top-16's figures)
+   SIGNOFF FAIL csm_top (not signed off): 23 passed; failed: crossings, ir, clocks, sdc, record; open: slack, electrical
+
+Each failure was in the sign-off configuration, not the layout: the
+capture-mode reset crossing still named ``rst_n`` and ``trst_n``, which
+capture now holds by case analysis; ``hresetn``, now timed as an AHB
+input, had no port budget entry; the clocks row of the pending list was
+stale, since port skew now passes; and the bump plan left a VSS row off
+the 394.2 um die. All four were corrected. On the base database the IR
+check with 56 VSS bumps reads VDD 1.505% and VSS 1.704%
+(build/ir-check2). drc is sampled: 288 of 1,440 windows.
+
+Measurements of the base netlists (``make -k measure
+TOP_RESULTS=.../base MEASURE_WORK=build/measure-base``): cells PASS
+(52,185, 42,640 and 251,380, within 25% of the corrected plan), SLVT 10.4%
+and 1.2%, hold buffers 3.19% and 4.33%, chains PASS (6 of 815 to 816, 30
+of 843 to 844); flat timing fails on hold before the ECO (func -21.0 ps at
+SS, -11.3 ps at FF) and meets skew (90.8 ps) and insertion (479.4 ps);
+through the partitions' pins setup +62.6 ps and hold +1.6 ps, so the split
+of the port budgets holds.
+
+The sign-off of the ECO database and the measurements of its netlists
+follow below.
