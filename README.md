@@ -9,7 +9,7 @@ Rondavel-CSM is the channel smoother of a 4x4 Wi-Fi 7 access-point receiver, bui
 
 The top `csm_top` from top-16's final database. Left, its floorplan (`flow/scripts/layout_image.py`): the four partitions at the corners, the south pair mirrored so that every pin edge (red) faces the spine, the spine's cells by unit, the 36 SRAMs, and the front-end, detector and south ports. Right, its routing on M2 to M6 (`flow/scripts/layout_png.py`).
 
-**The design is not signed off.** The partition `csm_chain` is built at two FFT lanes, the width whose counted synthesis comes nearest the planned size (runs/chain-size.rst: 51,899 cells at two lanes, 65,526 at four), and its complete `signoff` run reads **SIGNOFF PASS** (27 checks, chain-09). The top was built on that partition as top-17 (runs/top-17.rst), routed clean to GDS; its tree now keeps its skew after routing (top registers within 46.9 ps extracted, against 117.3 ps in top-16; partition pins at 184 to 198 ps against the 225 ps budget). A complete `signoff` run of its routed database before the ECO reads **SIGNOFF FAIL**: 22 checks pass, clocks among them; slack (hold -12.0 ps at SS, -10.8 ps at FF, setup -16.4 ps in capture) and electrical (18 slew pins) are open in signoff/pending; crossings, sdc and IR failed on three entries of the sign-off configuration that the changed constraints and the smaller die made wrong (each since corrected: the capture-mode reset crossing, hresetn's port budget, and a VSS bump row that the 394 um die left out, 1.849% against 1.8%). The ECO stage was running when this was written; its rounds are checked in every mode (runs/top-17.rst). `make -k measure` on the base netlists: cells, Vt share, hold buffers and chains pass, flat skew 90.8 ps against 100 ps, flat timing misses on hold before the ECO. Figures of the partition come from runs/chain-09.rst, of the top from runs/top-17.rst (synthesis to placement on commit 9bab3b6, the tree on 714eabf, global route on 915253a and the ECO on 8df68f8, all on the RTL of commit 1dbfdc3, unchanged since). CI (`bash .ci/run`) passed at commit 1706130 in a fresh clone with an empty HOME (10 passed, 0 failed, 31 minutes). Not ready for RTL freeze: the top is not signed off. The outlines that RTL freeze will hold are stated in doc/floorplan.rst.
+**The design is not signed off.** The partition `csm_chain` is built at two FFT lanes, the width whose counted synthesis comes nearest the planned size (runs/chain-size.rst: 51,899 cells at two lanes, 65,526 at four), and its complete `signoff` run reads **SIGNOFF PASS** (27 checks, chain-09). The top was built on that partition as top-17 (runs/top-17.rst), routed clean to GDS; its tree now keeps its skew after routing (top registers within 46.9 ps extracted, against 117.3 ps in top-16; partition pins at 184 to 198 ps against the 225 ps budget). A complete `signoff` run of its routed database before the ECO reads **SIGNOFF FAIL**: 22 checks pass, clocks among them; slack (hold -12.0 ps at SS, -10.8 ps at FF, setup -16.4 ps in capture) and electrical (18 slew pins) are open in signoff/pending; crossings, sdc and IR failed on three entries of the sign-off configuration that the changed constraints and the smaller die made wrong (each since corrected: the capture-mode reset crossing, hresetn's port budget, and a VSS bump row that the 394 um die left out, 1.849% against 1.8%). Its ECO (`make top-eco`) kept two rounds, each timed again in every mode at both corners as sign-off reads it, which left every mode's worst setup and hold positive (setup +10.1 ps, hold +7.2 ps); its slew round lost 55.7 ps of setup, was refused, and `make top-eco` stopped there, so the slew misses stay open (runs/top-17.rst). The sign-off of the ECO database was running when this was written. `make -k measure` on the base netlists: cells, Vt share, hold buffers and chains pass, flat skew 90.8 ps against 100 ps, flat timing misses on hold before the ECO. Figures of the partition come from runs/chain-09.rst, of the top from runs/top-17.rst (synthesis to placement on commit 9bab3b6, the tree on 714eabf, global route on 915253a and the ECO on 8df68f8, all on the RTL of commit 1dbfdc3, unchanged since). CI (`bash .ci/run`) passed at commit 1706130 in a fresh clone with an empty HOME (10 passed, 0 failed, 31 minutes). Not ready for RTL freeze: the top is not signed off. The outlines that RTL freeze will hold are stated in doc/floorplan.rst.
 
 ## Targets and results
 
@@ -22,7 +22,7 @@ The top `csm_top` from top-16's final database. Left, its floorplan (`flow/scrip
 | coverage | 90% of lines and branches | 99.8% lines, 99.2% branches | partition sign-off (chain-09) |
 | placed setup at SS with 5% OCV | WNS no worse than -45 ps | partition -22.7 ps (chain-09); top -78.0 ps (top-17), on a scan chain's tail to `scan_out[7]`, an unbuffered wire that global route's repair buffers | runs/chain-09.rst, runs/top-17.rst |
 | setup and hold, every mode, SS and FF, extracted, partition | slack at least 0 | setup +26.0 ps, hold +5.0 ps (sign-off) | runs/chain-09.rst |
-| setup and hold, every mode, SS and FF, extracted, top | slack at least 0 | top-17 before the ECO (sign-off): setup -16.4 ps in capture, hold -12.0 ps at SS and -10.8 ps at FF; ECO running | runs/top-17.rst |
+| setup and hold, every mode, SS and FF, extracted, top | slack at least 0 | top-17 before the ECO (sign-off): setup -16.4 ps in capture, hold -12.0 ps at SS and -10.8 ps at FF; after the ECO (its round check, SS and FF): setup +10.1 ps, hold +7.2 ps; sign-off running | runs/top-17.rst |
 | port budgets (front end 410 ps, detector 455 ps, AHB 1.25/1.1 ns, TAP 8 ns, 4 ns in shift) | as the specification | in the SDC of every mode; partition port skew 24.5 ps against 45.45 ps; top's clocks check passes | runs/chain-09.rst, runs/top-17.rst |
 | clock insertion, port to partition pin and inside a partition | 225 ps and 280 ps, derated, with the port's driving cell | top-17: 184.3 to 197.6 ps to the four pins (extracted, before the ECO) | runs/top-17.rst |
 | clock insertion to any flop or macro, flat | at most 595 ps | top-17 base: 479.4 ps in func, 473.7 ps in shift | runs/top-17.rst |
@@ -51,7 +51,7 @@ Closed:
 
 Open (signoff/pending lists each miss with its figure):
 
-- The top's ECO and its sign-off (running when this was written): slack and slew are open until then.
+- The top's slew: 18 pins over 320 ps at SS and `scan_in[2]`, `scan_in[4]` without a buffer; the ECO's slew round lost 55.7 ps of setup and was refused. The sign-off of the ECO database was running when this was written.
 - Global route's balancing of the trees on its own parasitics is off, since the setup repair after it stopped on EST-0104 in top-17; its hold repair aims at 0 ps, not 12 ps, after a stall on `u_cdc/snapshot_chain3[4]` (runs/top-17.rst).
 - The placed WNS of the top (-78.0 ps) is the tail of a scan chain that ends far from its port.
 - `make signoff` as one command has not run from a clean checkout; its stages ran one by one.
