@@ -1,7 +1,7 @@
 Rondavel-CSM integration notes
 ==============================
 
-Rondavel-CSM (``csm_top``) is one hard block of 377.568 x 411.480 um. It
+Rondavel-CSM (``csm_top``) is one hard block of 351.216 x 394.200 um. It
 holds four hardened ``csm_chain`` partitions, one per receive chain, around
 a spine with the top's own logic and its four profile SRAMs. A tri-band
 access point carries three of these blocks, and each has its own clock,
@@ -9,20 +9,31 @@ reset, stream, AHB-Lite, TAP and scan ports. Function, ports and registers
 are in the Rondavel-CSM specification and interface documents, and test
 access is in doc/test.rst.
 
-Every figure here names the run that made it. The figures are those of the
-four-lane build: top-16 (runs/top-16.rst) on the partition of chain-08
-(runs/chain-08.rst), signed off in build/signoff/csm_chain,
-build/signoff/csm_top and build/signoff-rerun/csm_top. When the block is
-built again (at two FFT lanes, say), each table's rows are replaced by the
-new run's, with its name.
+The block is built at two FFT lanes, and every figure here names the run
+that made it. The partition is chain-09 (runs/chain-09.rst), signed off in
+build/signoff/csm_chain. The top is top-17 (runs/top-17.rst), built on
+chain-09's views. Its ECO kept the func and shift rounds and refused the
+slew round (runs/top-17.rst). The ECO'd database had not been signed off or
+measured when these notes were written, so the top's figures are those of
+its routed database before the ECO unless a row says otherwise: the base
+sign-off in build/signoff-base/csm_top, the IR check on the current bump
+plan in build/ir-check2/csm_top, and ``make measure`` on the base netlists
+in build/measure-base. The ECO'd top will be signed off in
+build/signoff/csm_top and measured in build/measure, and those runs replace
+the base figures. Where no two-lane run has made a figure yet, the text
+says which run will, and the few figures kept from the four-lane build
+(top-16 on chain-08) are marked as such.
 
-The block is not signed off: the partition reads SIGNOFF PASS and the top
-SIGNOFF OPEN, with the misses listed at the end of these notes.
+The block is not signed off. The partition reads SIGNOFF PASS (chain-09).
+The base sign-off of top-17 reads SIGNOFF FAIL with 23 checks passing:
+slack and electrical are open, and crossings, sdc, ir, clocks and record
+failed on stale entries of the configuration and of the run table. The
+misses are listed at the end of these notes.
 
-.. image:: ../runs/top-16-floorplan.png
+.. image:: ../runs/top-17-floorplan.png
 
-The picture is drawn from top-16's final database and the partition's
-(``flow/scripts/layout_image.py``).
+The picture is drawn from top-17's routed database before the ECO and
+chain-09's final database (``flow/scripts/layout_image.py``).
 
 Views
 -----
@@ -68,27 +79,29 @@ databases, one stage a make, as ``make signoff`` does; that takes hours.
 
 The kit's extraction rules have one model, so the final report extracts
 once and the three SPEF files are the same parasitics under each corner's
-name. Sign-off's own extraction of top-16 gave the same parasitics at SS, TT
-and FF, and the same as the final report's, line for line past the header.
-The corners of the timing models
-differ in their cell libraries only.
+name. In the four-lane build, sign-off's own extraction of top-16 gave the
+same parasitics at SS, TT and FF, and the same as the final report's, line
+for line past the header. The corners of the timing models differ in their
+cell libraries only.
 
 The mode SDC files refer to a register clock pin inside the level
 (``-reference_pin``), because the port budgets count from the mean clock
 arrival at the registers. They need neither this repository nor the
 sign-off installation.
 
-``make views NUM_CORES=3``, run in a fresh clone of commit e45c0af on the
-build folder's final databases of top-16 and chain-08, built every view of
-both levels in 7 minutes 49 seconds, and its check passed on all 16 items of
-each level:
+``make views`` has not yet been run on the two-lane build. It will be run
+on top-17's ECO database and chain-09's once the ECO is done, and its sizes
+will replace those below. On the four-lane build, ``make views
+NUM_CORES=3``, run in a fresh clone of commit e45c0af on the final
+databases of top-16 and chain-08, built every view of both levels in 7
+minutes 49 seconds, and its check passed on all 16 items of each level:
 
 .. list-table::
    :header-rows: 1
 
-   * - view
-     - ``csm_top``
-     - ``csm_chain``
+   * - view, four-lane build
+     - ``csm_top`` (top-16)
+     - ``csm_chain`` (chain-08)
    * - GDS
      - 201.1 MB
      - 101.5 MB
@@ -108,18 +121,22 @@ each level:
      - 396 to 425 kB
      - 432 to 460 kB
 
-The partition's LEF and Liberty are those on which the top was built
-(``make chain-views-final``), line for line but the date. The top's GDS
-holds the partition's layout under its four instances, and empty cells for
-the SRAMs. The func and bist SDC of a level are the same file, since BIST
-runs in the functional mode. The timing models carry the clock insertion
-as the ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs of ``clk``
-(359.4 to 486.6 ps for a rising edge in the slow model).
+In that run the partition's LEF and Liberty were those on which the top
+was built (``make chain-views-final``), line for line but the date. At two
+lanes ``make chain-views-final`` wrote chain-09's LEF (161 kB) and Liberty
+(929 to 932 kB a corner), on which top-17 was built. The top's GDS holds the
+partition's layout under its four instances, and empty cells for the SRAMs.
+The func and bist SDC of a level are the same file, since BIST runs in the
+functional mode. The timing models carry the clock insertion as the
+``min_clock_tree_path`` and ``max_clock_tree_path`` arcs of ``clk`` (359.4
+to 486.6 ps for a rising edge in top-16's slow model, four lanes).
 
-As a check that the views stand alone, a scratch OpenSTA session read only
-the kit's SS libraries, the SRAM and partition models, the top's netlist,
-its slow SPEF and its func SDC from build/handoff. Its worst setup path was
-sign-off's, ``fe2_valid`` to ``u_ingress/taken_count[21]`` at -80.0 ps.
+As a check that the views stand alone, a scratch OpenSTA session on the
+four-lane views read only the kit's SS libraries, the SRAM and partition
+models, the top's netlist, its slow SPEF and its func SDC from
+build/handoff. Its worst setup path was sign-off's for top-16,
+``fe2_valid`` to ``u_ingress/taken_count[21]`` at -80.0 ps. That check has
+not been repeated on two-lane views.
 
 Outline and pins
 ----------------
@@ -133,15 +150,15 @@ Outline and pins
      - signal pins
      - run
    * - ``csm_top``
-     - 377.568 x 411.480, core 375.408 x 409.320
+     - 351.216 x 394.200, core 349.056 x 392.040
      - signals M1 to M7; M8 and M9 carry only the supply mesh
      - 988 on the west, east and south edges; none on the north edge
-     - top-16
+     - top-17
    * - ``csm_chain``
-     - 181.008 x 121.500
+     - 168.048 x 112.860
      - M1 to M6
-     - 1,068 on M5 along its south edge, x = 2.0 to 179.0 um
-     - chain-08
+     - 1,068 on M5 along its south edge, x = 2.0 to 166.0 um
+     - chain-09
 
 The top places ``u_chain0`` north-west and ``u_chain1`` north-east as
 drawn (R0), and ``u_chain2`` south-west and ``u_chain3`` south-east
@@ -150,8 +167,8 @@ the spine. The block uses every metal layer up to M9 over its whole
 outline, signals up to M7 and its supply mesh on M8 and M9, so chip wires
 go around it.
 
-Pins of ``csm_top`` by edge (coordinates from the die's lower left corner,
-top-16's final database):
+Pins of ``csm_top`` by edge (pin centres from the die's lower left corner,
+in top-17's routed database before the ECO):
 
 .. list-table::
    :header-rows: 1
@@ -164,22 +181,22 @@ top-16's final database):
    * - west
      - front end, 4 x 137 = 548
      - M4 and M6, alternating
-     - y = 125.7 to 285.8
-     - ``fe0`` at the top (246.4 to 285.8), then ``fe1``, ``fe2``, and
-       ``fe3`` at the bottom (125.7 to 165.0)
+     - y = 117.0 to 277.2
+     - ``fe0`` at the top (237.8 to 277.2), then ``fe1``, ``fe2``, and
+       ``fe3`` at the bottom (117.0 to 156.4)
    * - east
      - detector, 283
      - M4 and M6, alternating
-     - y = 125.7 to 285.8
+     - y = 117.0 to 277.2
      - ``det_valid``, ``det_ready``, ``det_last``, ``det_chain``,
        ``det_tag``, ``det_noise`` from the bottom, then ``det_data[255:0]``
-       from y = 141.0
+       from y = 132.4
    * - south
      - 157
      - M5 and M7
-     - x = 178.8 to 198.9
-     - ``hclk``, ``hresetn``, AHB-Lite, ``clk`` (x = 188.8), TAP,
-       ``rst_n`` (x = 190.9), ``test_mode``, ``scan_en``, ``scan_in``,
+     - x = 165.6 to 185.7
+     - ``hclk``, ``hresetn``, AHB-Lite, ``clk`` (x = 175.6), TAP,
+       ``rst_n`` (x = 177.7), ``test_mode``, ``scan_en``, ``scan_in``,
        ``scan_out``
    * - north
      - none
@@ -210,17 +227,17 @@ treats the pin as a sink with the insertion delay below.
      - mean arrival at the top's registers, SS / TT / FF (ps)
      - run
    * - ``clk``
-     - 188.8, M7
-     - 422.5 / 333.9 / 285.1
-     - top-16 sign-off
+     - 175.6, M7
+     - 382.6 / 296.4 / 248.7
+     - top-17 base sign-off
    * - ``hclk``
-     - 178.8, M7
-     - 432.2 / 335.9 / 281.6
-     - top-16 sign-off
+     - 165.6, M7
+     - 381.9 / 287.6 / 234.3
+     - top-17 base sign-off
    * - ``tck``
-     - 190.2, M5
-     - 407.3 / 310.5 / 255.2
-     - top-16 sign-off
+     - 177.0, M5
+     - 387.3 / 292.1 / 238.0
+     - top-17 base sign-off
 
 Arrivals are counted as sign-off counts them for the port budgets: from
 the pin with the SDC's driving cell (``BUFx4_ASAP7_75t_R``), with the 5%
@@ -235,20 +252,22 @@ derates, on extracted parasitics. Inside the block:
      - run
    * - ``clk`` pin to a partition's clock pin, SS
      - 225 ps
-     - 206.2 to 226.9 ps (``u_chain0`` over)
-     - top-16, flow's final report after the ECO
+     - 184.3 to 197.6 ps (``u_chain0`` latest)
+     - top-17, flow's final report before the ECO and after its kept
+       rounds
    * - partition clock pin to its latest register, SS
      - 280 ps
-     - 271.6 ps (mean 243.4 ps)
-     - chain-06 after its ECO (mean: chain-08 sign-off)
+     - 259.2 ps (mean 234.4 ps)
+     - chain-09, flow's final report after its ECO (mean: chain-09
+       sign-off)
    * - ``clk`` pin to any flop or macro, flat, SS
      - 595 ps
-     - 548.4 ps in func, 521.1 ps in shift
-     - top-16, ``make measure``
+     - 479.4 ps in func, capture and bist, 473.7 ps in shift
+     - top-17 base, ``make measure``
    * - skew over every flop and macro, flat
      - 100 ps
-     - 117.3 ps in func, capture and bist (open), 85.1 ps in shift
-     - top-16, ``make measure``
+     - 90.8 ps in func, capture and bist, 85.1 ps in shift
+     - top-17 base, ``make measure``
 
 Port budgets
 ------------
@@ -283,6 +302,11 @@ the chip: the minimum delay is 0 on both sides.
      - ``hclk``
      - 1.25 ns
      - 1.1 ns
+   * - ``hresetn`` outside shift
+     - south
+     - ``hclk``
+     - 1.25 ns
+     -
    * - ``tap_*``
      - south
      - ``tck``
@@ -302,8 +326,10 @@ the chip: the minimum delay is 0 on both sides.
 ``ahb_hreadyout``, ``ahb_hrdata`` and ``ahb_hresp`` come straight from
 registers, so no combinational path runs from an AHB input to an AHB
 output. ``test_mode`` and ``scan_en`` change only between shift and
-capture, a shift period away from any clock edge. Outside test mode the
-resets may be asserted at any time, and each is released through a
+capture, a shift period away from any clock edge. The fabric releases
+``hresetn`` after a rising edge of ``hclk``, and the AHB slave captures it
+as data, so it has the AHB inputs' budget. ``rst_n`` and ``trst_n`` may be
+asserted at any time outside test mode, and each is released through a
 synchronizer (see below).
 
 Power
@@ -315,10 +341,14 @@ every 5 um on each rail, over the whole die. M7 straps every 5.4 um take
 the supply down to the spine's M5 and M6 straps and to the partitions' M6
 straps, which are the partitions' own supply pins.
 
-The block is fed from bumps on a 50 um pitch for each rail: 64 of ``VDD``
-and 64 of ``VSS``, on an 8 x 8 lattice from (13.58, 13.58) um for ``VDD``.
-Sign-off takes each bump as its 20 um pad's footprint on the M9 straps, 920
-points a rail (signoff/csm_top.bumps.toml, from ``make top-bumps``).
+The block is fed from bumps on a 50 um pitch for each rail: 56 of ``VDD``
+and 56 of ``VSS``, each on a lattice of 7 columns and 8 rows. ``VDD``'s
+lattice starts at (13.58, 13.58) um and ``VSS``'s at (36.08, 31.08) um,
+22.5 um east and 17.5 um north of it. Every bump sits on a crossing of
+its own rail's M8 and M9 straps, and the two rails' 20 um pads stay at
+least 2.5 um apart. Sign-off takes each bump as its pad's footprint on the
+M9 straps, 800 points for ``VDD`` and 840 for ``VSS``
+(signoff/csm_top.bumps.toml, from ``make top-bumps``).
 
 Static IR drop is shared out between the levels, because their drops add.
 The requirement is under 3% on each rail at 1.25 times the power of the
@@ -336,25 +366,26 @@ against its share. The column at 1.25 times scales the measured drop by
      - run
    * - ``csm_chain``, from its M6 pins
      - 0.5%
-     - 0.455% on VDD (3.18 mV), 0.429% on VSS
-     - 0.568%
-     - chain-08 sign-off
+     - 0.454% on VDD (3.18 mV), 0.425% on VSS (2.97 mV)
+     - 0.568% on VDD
+     - chain-09 sign-off
    * - ``csm_top``, from the bumps to the partition pins and the spine
      - 1.8%
-     - 1.711% on VDD (12.0 mV, at ``u_chain0``), 1.709% on VSS
-     - 2.139%
-     - top-16 sign-off
+     - 1.505% on VDD (10.5 mV, at ``u_chain2``), 1.704% on VSS (11.9 mV,
+       at ``u_chain3``)
+     - 2.130% on VSS
+     - top-17 base, IR check on the current bump plan
    * - both
      - 2.3%
-     - 2.166%
-     - 2.707%, against 3%
+     - 1.959% on VDD, 2.129% on VSS
+     - 2.661% on VSS, against 3%
      -
 
 Power on the workload (all four partitions transforming, ``clk`` at 909 ps,
-TT) is 266.4 mW for the block, which counts each partition at its own
-sign-off's 56.6 mW (top-16 and chain-08 sign-off). The SRAMs count at
-1.5 mW a 256x32 and 5 mW a 256x256, estimates given by the specification,
-so the power and the drops above are estimates too.
+TT) is 249.2 mW for the block, which counts each partition at its own
+sign-off's 52.5 mW (top-17 base sign-off and chain-09 sign-off). The SRAMs
+count at 1.5 mW a 256x32 and 5 mW a 256x256, estimates given by the
+specification, so the power and the drops above are estimates too.
 
 Reset and mode sequencing
 -------------------------
@@ -407,9 +438,10 @@ tester drives each reset directly.
 Test access
 -----------
 
-The block has 30 scan chains, ``scan_in[29:0]`` to ``scan_out[29:0]``:
-chains 0 to 5 are the top's own, and chain ``6 + 6p + k`` runs through
-chain ``k`` of partition ``u_chain<p>``. March C- BIST of all 36 SRAMs is
+The block has 30 scan chains of 843 to 844 flops, ``scan_in[29:0]`` to
+``scan_out[29:0]`` (top-17). Chains 0 to 5 are the top's own, and chain
+``6 + 6p + k`` runs through chain ``k`` of partition ``u_chain<p>`` and
+then through top flops of ``clk``. March C- BIST of all 36 SRAMs is
 started and read through the TAP (IEEE 1149.1, instructions MBIST_CTRL and
 MBIST_STATUS). doc/test.rst gives the details of scan and BIST for the
 test group.
@@ -434,7 +466,11 @@ Models that are estimates
 Open items
 ----------
 
-Each row of signoff/pending, as it stands for top-16 and chain-08:
+signoff/pending lists two open items for top-17's ECO database. Their
+figures are those of the routed database before the ECO, since the ECO'd
+top has not been signed off or measured yet. Its sign-off
+(build/signoff/csm_top) and ``make measure`` on its netlists
+(build/measure) will replace them.
 
 .. list-table::
    :header-rows: 1
@@ -442,44 +478,45 @@ Each row of signoff/pending, as it stands for top-16 and chain-08:
    * - item
      - figure
      - run
-   * - ``csm_top:slack``
-     - setup -80.0 ps at SS in func and capture (``fe2_valid`` to
-       ``u_ingress/taken_count[21]``, a hold buffer of the ECO's shift
-       round), hold -3.7 ps at SS and -10.6 ps at FF
-     - top-16 sign-off
-   * - ``csm_top:clocks``
-     - port skew 45.8 ps against 45.45 ps at SS in func, capture and bist,
-       4 of 1,452 port registers
-     - top-16 sign-off
    * - ``csm_top:electrical``
-     - 19 pins over the 320 ps slew at SS (worst 422 ps) and 1 at TT;
-       ``scan_in[4]`` meets logic without a buffer
-     - top-16 sign-off
-   * - ``csm_top_routed_slack``
-     - setup -113.9 ps and hold -10.6 ps in the flow's final report after
-       the ECO
-     - top-16
+     - 18 pins over the 320 ps slew at SS (worst 397.1 ps,
+       ``u_merge/place13972/A``) and 4 at TT and FF (worst 348.5 ps, in the
+       east skid of ``u_ingress`` chain 1), in every mode.
+       ``scan_in[2]`` and ``scan_in[4]`` meet logic without a buffer. The
+       ECO's slew round lost 55.7 ps of setup and was not kept
+     - top-17 base sign-off
    * - ``flat_timing``
-     - func, capture and bist: setup -66.2 ps, hold -14.9 ps at SS and
-       -22.1 ps at FF, skew 117.3 ps against 100 ps; shift met
-     - top-16, ``make measure``
-   * - ``csm_chain_cells``
-     - 66,144 cells as placed, 2.5 times the planned 26,000
-     - chain-08
-   * - ``csm_top_cells``
-     - 42,771 cells as placed, 2.9 times the planned 15,000
-     - top-16
-   * - ``all_cells``
-     - 307,347 cells as placed, 2.6 times the planned 119,000
-     - top-16
+     - func and bist: setup +3.7 ps, hold -21.0 ps at SS and -11.3 ps at
+       FF; capture: setup -16.4 ps, the same hold; shift: hold +7.8 ps at
+       SS and -17.8 ps at FF; skew 90.8 ps within 100 ps and insertion
+       479.4 ps within 595 ps
+     - top-17 base, ``make measure``
 
-drc is sampled: sign-off's deck ran on 320 of the top's 1,596 windows
-(top-16) and on 50 of the partition's 247 windows (chain-08), and found no
-violation on them. The other windows were not checked.
+The base sign-off also had slack open: hold -12.0 ps at SS in every mode
+(``scan_in[4]`` to ``u_profile/stage2_mean[28]``, one endpoint) and
+-4.8 ps at TT, at FF -10.8 ps in func, capture and bist (61 endpoints) and
+-19.0 ps in shift (103 endpoints), and setup -16.4 ps at SS in capture
+(``u_profile/sram_wdata[180]`` to ``u_profile/stage2_old[180]``, two
+endpoints). The flow's final report before the ECO read setup -16.4 ps and
+hold -13.9 ps. After the ECO's kept rounds its own check, which times every
+mode at SS and FF, reads worst setup +10.1 ps (capture) and worst hold
++7.2 ps at FF (runs/top-17.rst), so the slack rows have left
+signoff/pending. The ECO'd top's sign-off has still to show the same.
 
-Sign-off's IR check is fed at a bump lattice that the package cannot
-build. ``VSS``'s lattice was meant to sit half a pitch from ``VDD``'s, but
-no ``VSS`` strap lies there, so it starts at (11.08, 11.08) um, 2.5 um from
-``VDD``'s in each direction, and the two rails' 20 um pads overlap. The
-chip's bump map will differ, so the top's drop has to be read again on it
-(a ``VSS`` lattice 22.5 um from ``VDD``'s lies on ``VSS`` straps).
+The base sign-off failed crossings, sdc and ir on three entries of the
+sign-off configuration that the two-lane build had made wrong: the
+capture-mode reset crossing, ``hresetn``'s port budget, and a row of
+``VSS`` bumps that the smaller die left out (1.849% on ``VSS`` with 49
+bumps). Each entry has since been corrected. The IR check on the corrected
+bump plan passes (table under Power). Crossings and sdc with the corrected
+entries have not been run yet, and the ECO'd top's sign-off will run them.
+The clocks check failed only on the ``csm_top:clocks`` row that
+signoff/pending still held, which has since been removed. Every clocks
+item passed, with the ``clk`` port registers within 17.3 ps at SS against
+45.45 ps. The record check failed because runs/signoff.csv still holds
+top-16's figures for the top (wire length 1,056,690 um recorded against
+1,014,247 um).
+
+drc is sampled. Sign-off's deck ran on 288 of the top's 1,440 windows
+(top-17 base) and on 41 of the partition's 204 windows (chain-09), and
+found no violation on them. The other windows were not checked.

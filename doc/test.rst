@@ -9,8 +9,11 @@ both as the test group uses them, and the files that the repository writes
 for it. The function, clocks and modes are given in the Rondavel-CSM
 specification (sections "Clocks, resets and modes", "Memory BIST" and
 "Scan"), and the ports and TAP codes in the Rondavel-CSM interface
-document. Chain figures below come from the final databases of runs
-chain-08 (partition) and top-16 (top).
+document. The design is built at two FFT lanes. Chain figures below come
+from the hand-off files that ``make test-descriptions`` wrote from
+chain-09's final database (partition) and top-17's routed database before
+its ECO (top), in build/handoff/test. They will be written again from the
+top's ECO database once that is done.
 
 The practice of the paper "Design for Testability and Power Optimization
 in SOC" is followed where this document says so. Its section 2.1 bypasses
@@ -22,11 +25,12 @@ Hand-off files
 --------------
 
 ``make test-descriptions`` writes the files below from the final databases
-(``6_final.odb`` of the ECO variant of each level) into
-``build/handoff/test`` (``TEST_HANDOFF``). Nothing in them is typed in by
-hand, so they follow the design when it is built again, for example at
-two FFT lanes with other chain lengths. They are generated files and are
-not committed, like the other hand-off views.
+(``6_final.odb`` of the ECO variant of each level, or of another variant
+given as ``TOP_RESULTS``) into ``build/handoff/test`` (``TEST_HANDOFF``).
+Nothing in them is typed in by hand, so they follow the design when it is
+built again, as they did from four lanes to two with other chain lengths.
+They are generated files and are not committed, like the other hand-off
+views.
 
 .. list-table::
    :header-rows: 1
@@ -143,43 +147,48 @@ clock of the flop before it holds that flop's bit for half a cycle
    * - partition ``csm_chain``
      - 6
      - ``scan_in[5:0]``, ``scan_out[5:0]``
-     - 910 (chains 0, 2, 3, 5), 911 (chains 1, 4)
+     - 816 (chains 0, 2, 3, 5), 815 (chains 1, 4)
      - 6, one at each chain's end
    * - top, own chains
      - 6, chains 0 to 5
      - ``scan_in[5:0]``, ``scan_out[5:0]``
-     - 949, 950 (chain 2)
+     - 844, 843 (chain 3)
      - 2, both in chain 5
    * - top, through the partitions
      - 24, chain ``6 + 6p + k`` through chain ``k`` of ``u_chain<p>``
      - ``scan_in[29:6]``, ``scan_out[29:6]``
-     - 911, 912 (the partition chain and one top flop)
+     - 843 (the partition chain, one top flop at its pin and 26 or 27
+       more top flops of ``clk``)
      - the partition's end latch
 
-The top's own chains hold its 5,695 flops, and chain 5 crosses all three
-clocks: 489 ``clk`` flops, the lockup ``scan_lockup_5_0``, 387 ``hclk``
-flops, the lockup ``scan_lockup_5_1``, then 73 ``tck`` flops. The first of
-those is the TAP's ``tap_tdo`` flop (position 876), the only falling-edge
-flop of the design. The lockup before it opens on the same falling edge,
-so the flop takes the bit of the cycle before and holds one bit like any
-other.
+Besides the 24 flops at the partition pins, the top has 5,695 flops. Its
+own chains hold 5,063 of them, and the other 632 are stitched behind the
+partition chains. Chain 5 crosses all three clocks: 384
+``clk`` flops, the lockup ``scan_lockup_5_0``, 387 ``hclk`` flops, the
+lockup ``scan_lockup_5_1``, then 73 ``tck`` flops. The first of those is
+the TAP's ``tap_tdo`` flop (position 771), the only falling-edge flop of
+the design. The lockup before it opens on the same falling edge, so the
+flop takes the bit of the cycle before and holds one bit like any other.
 
 A partition chain ends on its lockup ``scan_lockup_<k>_end``, which drives
 the partition pin ``scan_out[k]``. At the top that pin feeds both D and SI
-of one rising-edge flop, ``scan_out_flop_<n>`` for chain ``n``, clocked
-from the partition's own clock net, and that flop drives the top's
-``scan_out[n]``. The flop counts in the chain's length. It is there
-because the latch opens on the falling edge and would leave no room for
-the 4 ns output budget of shift (finding R8 of the design review). The
-longest chain at the top (950 flops) is 4.3% longer than the shortest
-(911), within the 5% of the requirement.
+of one rising-edge flop, ``scan_out_flop_<n>`` for chain ``n``, on the
+partition's clock. The flop is there because the latch opens on the
+falling edge and would leave no room for the 4 ns output budget of shift
+(finding R8 of the design review). Since the partition chains are shorter
+than the top's own, ``scan_out_flop_<n>`` is followed by top flops of
+``clk``, the nearest to the pin first, until the chain comes within one
+flop of the mean length of the level, and a buffer after the last of them
+drives the top's ``scan_out[n]``. Every one of these flops counts in the
+chain's length. The longest chain at the top (844 flops) is 0.12% longer
+than the shortest (843), within the 5% of the requirement.
 
 Every ASAP7 scan flop has only a QN output, so the value held inverts
 from one flop to the next. The chain description gives the
 polarity of each cell against the bit at ``scan_in``, and the STIL marks
-each inversion with ``!``. Chains 0, 1, 3, 4 and 5 of the top invert from
-``scan_in`` to ``scan_out``, and so do the top chains whose partition
-chain has 910 flops.
+each inversion with ``!``. Chains of an odd length invert from
+``scan_in`` to ``scan_out``: chains 1 and 4 of the partition, and chain 3
+and chains 6 to 29 of the top.
 
 SRAM bypass
 -----------
@@ -210,8 +219,9 @@ Clock gates
 -----------
 
 Every clock gate is a ``csm_clock_gate``, an ``ICGx*`` cell with
-``scan_en`` on its SE pin: 17 in each partition and 19 in the top. In
-shift SE holds every gate open, so every flop shifts. In capture the
+``scan_en`` on its SE pin: 23 in each partition and 19 in the top, in the
+final netlists of chain-09 and top-17. In shift SE holds every gate open,
+so every flop shifts. In capture the
 gate's enable comes from functional logic, which is itself scanned, so
 ATPG controls it and the gated flops capture only when it loaded the
 enable high. The enable latch inside the cell is transparent while the
@@ -289,7 +299,7 @@ edge and captured on a falling one.
        inputs low but ``det_ready`` and ``ahb_hready`` high
    * - ``load_unload``
      - ``scan_en`` 1 with the clocks low, then one shift vector for each
-       flop of the longest chain (911 in the partition, 950 at the top),
+       flop of the longest chain (816 in the partition, 844 at the top),
        all clocks pulsed, every ``scan_in`` driven and every ``scan_out``
        strobed
    * - ``capture_<clock>``
@@ -353,9 +363,10 @@ edge, straight from the collar's read data, and sets the SRAM's fail bit
 on any difference. The top compares each 256-bit word in 16 groups of 16
 bits, registered, and ORs the groups into its fail bits a cycle later. The
 controller is busy for 2,567 to 2,568 core cycles (2.33 us) in the three
-RTL runs of ``make measure-bist-rtl`` without traffic, from the cycle that
-takes the request to ``done``: the March, a drain that finds the block
-idle, the start pulse, and the flush and finish of the sequencers.
+RTL runs of ``make measure-bist-rtl`` without traffic (two-lane RTL, with
+top-17's BIST STIL), from the cycle that takes the request to ``done``: the
+March, a drain that finds the block idle, the start pulse, and the flush
+and finish of the sequencers.
 
 The fail map holds one bit for each SRAM. The STIL's header lists the same
 order with each macro's instance name.
@@ -510,24 +521,35 @@ level as the vectors say, compares the outputs at the strobes, and after
 every load checks the value held by each scan flop and lockup of the
 description.
 
+At two lanes the scan and BIST replays ran in ``make measure``
+(build/measure-base) on chain-09's final netlist and top-17's netlist
+before its ECO. ``make measure-bist-rtl`` and ``make test-selftest`` were
+run on their own on commit 2fa373d, with hand-off files written again from
+the same databases, which differ from those in build/handoff/test only in
+the paths in their headers. The ECO'd top will be replayed by ``make
+measure`` in build/measure, after ``make test-descriptions`` has written
+the hand-off files again from the ECO database.
+
 .. list-table::
    :header-rows: 1
 
    * - target
      - what it replays
-     - result on chain-08 and top-16
+     - result at two lanes
    * - ``make measure-scan``
      - the chain test of each level's STIL on that level's final netlist
        (the top with the four partition netlists)
-     - PASS: partition 6 of 6 chains, 16,404 cell checks; top 30 of 30
-       chains, 82,779 cell checks; no wrong compare at ``scan_out``
+     - PASS: partition 6 of 6 chains, 14,700 cell checks; top 30 of 30
+       chains, 75,963 cell checks; no wrong compare at ``scan_out``
+       (chain-09 and top-17 before the ECO)
    * - ``make measure-bist``
      - the BIST STIL on the final netlists, from three random power-up
        states
-     - PASS from all three
+     - PASS from all three (chain-09 and top-17 before the ECO)
    * - ``make measure-bist-rtl``
      - the same vectors on the RTL, counting the core cycles of the run
-     - PASS from three random starts, 2,567 to 2,568 cycles busy
+     - PASS from three random starts, 2,567 to 2,568 cycles busy (the
+       two-lane RTL with top-17's BIST STIL)
    * - ``make test-selftest``
      - a two-chain case (tests/cases/test_description) that must pass,
        then each generator and the replay on a bad input: a chain through
@@ -535,7 +557,7 @@ description.
        swapped, a top without a TAP, every partition SRAM stuck, one
        partition SRAM and one profile SRAM stuck (each must show at its own
        fail map bit and nowhere else), and a BIST that reports done at once
-     - PASS
+     - PASS (with top-17's BIST STIL)
 
 Some things are not checked. The capture procedures are written but no
 pattern uses them, so no simulation has run them. The clock and edge
