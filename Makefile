@@ -263,16 +263,17 @@ signoff-top:
 
 # Top ECO on the routed database, as a flow variant of its own (eco), in
 # rounds: func repairs setup and hold with the flow's constraints, shift
-# repairs hold between the clocks with the shift mode's, slew repairs slew
-# and buffers the inputs, hold puts delay cells on the pins that hold
-# repair left. After each round the final report extracts the new parasitics,
+# repairs hold between the clocks with the shift mode's, pins puts delay
+# cells on the pins that hold repair left and buffers the inputs. The slew
+# round (repair_design) is not among them: in top-17 it lost 102 ps of
+# func setup. After each round the final report extracts the new parasitics,
 # every sign-off mode is timed at both corners, and make stops on a round
 # that leaves a mode's worst setup or hold below its figure before the
 # round (top_eco.tcl compare). The margins stand for the few picoseconds
 # by which flat timing reads worse than the top alone.
 TOP_BASE = $(call results,csm_top)
 TOP_ECO = $(WORK_ROOT)/csm_top/results/asap7/csm_top/eco
-TOP_ECO_MODES ?= func shift slew hold
+TOP_ECO_MODES ?= func shift pins
 TOP_ECO_CHECKS = func shift capture bist
 TOP_ECO_SCRIPT = $(CURDIR)/flow/scripts/top_eco.tcl
 TOP_ECO_MARGINS = TOP_ECO_SETUP_MARGIN=10 TOP_ECO_HOLD_MARGIN=8 TOP_ECO_TOLERANCE=1

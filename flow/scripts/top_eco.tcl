@@ -1,9 +1,9 @@
 # Top ECO on the routed database, one round a session. TOP_ECO_MODE func
 # repairs setup, then hold, with the flow's constraints; shift repairs the
 # hold checks between clk, hclk and tck with the shift mode's, where one
-# tester clock drives all three; slew repairs slew and capacitance and
-# buffers the inputs that meet logic directly; hold puts delay cells on
-# the pins that hold repair left. Only new and resized cells move, and
+# tester clock drives all three; pins puts a delay cell on each pin that
+# hold repair left and a buffer on each input that meets logic directly;
+# slew repairs slew and capacitance. Only new and resized cells move, and
 # only the nets whose pins they touch are routed again. TOP_ECO_MODE check
 # times one sign-off mode at both corners for the round checks, and
 # compare holds a round's figures to those before it.
@@ -71,7 +71,7 @@ if { $mode eq "compare" } {
 }
 
 source $::env(SCRIPTS_DIR)/load.tcl
-set constraints [dict create func $::env(TOP_SDC) hold $::env(TOP_SDC) shift $::env(TOP_SHIFT_SDC) slew $::env(TOP_SDC)]
+set constraints [dict create func $::env(TOP_SDC) shift $::env(TOP_SHIFT_SDC) pins $::env(TOP_SDC) slew $::env(TOP_SDC)]
 if { $mode eq "check" } {
   set database 6_final.odb
   set sdc [file join [file dirname $::env(TOP_SDC)] csm_top_$::env(TOP_ECO_CHECK_MODE).sdc]
@@ -79,7 +79,7 @@ if { $mode eq "check" } {
   set database 6_1_fill.odb
   set sdc [dict get $constraints $mode]
 } else {
-  utl::error FLW 976 "ECO: TOP_ECO_MODE is func, hold, shift, slew, check or compare, not $mode."
+  utl::error FLW 976 "ECO: TOP_ECO_MODE is func, shift, pins, slew, check or compare, not $mode."
 }
 
 # Liberty, database and parasitics
@@ -159,7 +159,7 @@ if { $mode in {func shift} } {
   repair_timing -hold -hold_margin $::env(TOP_ECO_HOLD_MARGIN) -setup_margin $::env(TOP_ECO_SETUP_MARGIN) \
     -max_passes $::env(TOP_ECO_HOLD_PASSES) -max_buffer_percent $::env(TOP_ECO_HOLD_BUFFER_PERCENT) -verbose
 }
-if { $mode eq "hold" } {
+if { $mode eq "pins" } {
   # repair_timing -hold leaves endpoints where a buffer on the driver
   # would take the setup of the driver's other loads below the margin
   # (RSZ-0064; top-16, and top-17's func round at xc_data D and SI pins
@@ -200,73 +200,83 @@ if { $mode eq "hold" } {
     }
     remove_buffers $inst
   }
-  set added 0
-  foreach name $failing {
-    set before_hold [eco_pin_slack $name min]
-    set best ""
-    foreach cell $::env(TOP_ECO_DELAY_CELLS) {
-      lassign [eco_delay_cell $name $cell eco_hold_trial] hold setup inst
-      eco_take_back $inst
-      if { $setup < $setup_margin } {
-        break
+  proc eco_delay_cells { failing hold_margin setup_margin } {
+    set added 0
+    foreach name $failing {
+      set before_hold [eco_pin_slack $name min]
+      set best ""
+      foreach cell $::env(TOP_ECO_DELAY_CELLS) {
+        lassign [eco_delay_cell $name $cell eco_hold_trial] hold setup inst
+        eco_take_back $inst
+        if { $setup < $setup_margin } {
+          break
+        }
+        if { $hold > $before_hold } {
+          set best $cell
+        }
+        if { $hold >= $hold_margin } {
+          break
+        }
       }
-      if { $hold > $before_hold } {
-        set best $cell
-      }
-      if { $hold >= $hold_margin } {
-        break
+      if { $best ne "" } {
+        lassign [eco_delay_cell $name $best eco_hold] hold setup inst
+        puts [format "ECO: %s %s, hold %.1f to %.1f ps, setup %.1f ps" $name $best \
+                [sta::time_sta_ui $before_hold] [sta::time_sta_ui $hold] [sta::time_sta_ui $setup]]
+        incr added
+      } else {
+        puts [format "ECO: %s left at %.1f ps" $name [sta::time_sta_ui $before_hold]]
       }
     }
-    if { $best ne "" } {
-      lassign [eco_delay_cell $name $best eco_hold] hold setup inst
-      puts [format "ECO: %s %s, hold %.1f to %.1f ps, setup %.1f ps" $name $best \
-              [sta::time_sta_ui $before_hold] [sta::time_sta_ui $hold] [sta::time_sta_ui $setup]]
-      incr added
-    } else {
-      puts [format "ECO: %s left at %.1f ps" $name [sta::time_sta_ui $before_hold]]
-    }
+    return $added
   }
+  set added [eco_delay_cells $failing $hold_margin $setup_margin]
   puts "ECO: $added delay cells on failing pins"
-}
-if { $mode eq "slew" } {
-  # Slew and capacitance on the extracted parasitics (top-16 left 19 pins
-  # over 320 ps at SS after its rounds)
-  repair_design -verbose
 
   # Every input but a clock reaches logic through a buffer. buffer_ports
   # skips inputs under case analysis, and repair may take a port's buffer
   # away (top-16's scan_in[4]), so the loads that are not buffers get one
   # of their own here.
-  set added 0
-  foreach port [get_ports -quiet *] {
-    if { [get_property $port direction] ne "input" || [sta::is_clock_src [sta::get_port_pin $port]] } {
-      continue
-    }
-    set bterm [$block findBTerm [get_full_name $port]]
-    set net [$bterm getNet]
-    if { $net == "NULL" } {
-      continue
-    }
-    set loads {}
-    foreach iterm [$net getITerms] {
-      if { ![$iterm isInputSignal] } {
+  proc eco_port_buffers { block cell } {
+    set added 0
+    foreach port [get_ports -quiet *] {
+      if { [get_property $port direction] ne "input" || [sta::is_clock_src [sta::get_port_pin $port]] } {
         continue
       }
-      set inst [$iterm getInst]
-      set liberty [lindex [get_lib_cells -quiet */[[$inst getMaster] getName]] 0]
-      if { $liberty eq "" || ![$liberty is_buffer] } {
-        lappend loads [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"]
+      set net [[$block findBTerm [get_full_name $port]] getNet]
+      if { $net == "NULL" } {
+        continue
       }
+      set loads {}
+      foreach iterm [$net getITerms] {
+        if { ![$iterm isInputSignal] } {
+          continue
+        }
+        set inst [$iterm getInst]
+        set liberty [lindex [get_lib_cells -quiet */[[$inst getMaster] getName]] 0]
+        if { $liberty eq "" || ![$liberty is_buffer] } {
+          lappend loads [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"]
+        }
+      }
+      if { [llength $loads] == 0 } {
+        continue
+      }
+      insert_buffer -buffer_cell $cell -load_pins $loads -buffer_name port_buffer_$added \
+        -net_name port_buffer_net_$added
+      puts "ECO: [get_full_name $port] meets [llength $loads] loads without a buffer; port_buffer_$added added"
+      incr added
     }
-    if { [llength $loads] == 0 } {
-      continue
-    }
-    insert_buffer -buffer_cell $::env(TOP_PORT_BUFFER) -load_pins $loads \
-      -buffer_name port_buffer_$added -net_name port_buffer_net_$added
-    puts "ECO: [get_full_name $port] meets [llength $loads] loads without a buffer; port_buffer_$added added"
-    incr added
+    return $added
   }
+  set added [eco_port_buffers $block $::env(TOP_PORT_BUFFER)]
   puts "ECO: $added port buffers added"
+}
+if { $mode eq "slew" } {
+  # Slew and capacitance on the extracted parasitics (top-16 left 19 pins
+  # over 320 ps at SS after its rounds). Not among the default rounds: in
+  # top-17 it buffered 121 nets to the 270 ps target, and once routed the
+  # spine nets into the partitions took func setup from 10.2 to -91.9 ps
+  # and capture's to -140.9 ps.
+  repair_design -verbose
 }
 
 # New and resized cells are legalised; the others stay where they are
