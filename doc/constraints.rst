@@ -256,9 +256,11 @@ is 2 x 1,592 x 3 = 9,552. The partition has no path exception: its eight
 exceptions are the case analysis of ``test_mode`` and ``scan_en`` in its
 four mode files, and its sign-off (build/signoff) excepted 0 of 47,612
 endpoints. The counts above are top-16's. From top-17 on ``hresetn`` has
-no exception, ``rst_n`` and ``trst_n`` none in capture, and bist holds the
-collar selects, so the next sign-off's counts differ; the script reads them
-from that run.
+no exception and capture holds ``rst_n`` and ``trst_n``, so their bounds
+apply in func and bist alone. Top-17's sign-off of the top's ECO database
+timed 58,465 endpoints and excepted 5,638: the same 861 and 73 for
+``rst_n`` and ``trst_n`` in two modes and the crossings' 46, 230, 2 and 39
+in three, each twice (bound and hold false path).
 
 The crossings keep a bound rather than a clock group or a full false path,
 since either of those would leave a crossing with no limit at all.
