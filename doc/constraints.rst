@@ -255,7 +255,10 @@ sum over the seven exceptions, their hold false paths and the three modes
 is 2 x 1,592 x 3 = 9,552. The partition has no path exception: its eight
 exceptions are the case analysis of ``test_mode`` and ``scan_en`` in its
 four mode files, and its sign-off (build/signoff) excepted 0 of 47,612
-endpoints. The counts above are top-16's. From top-17 on ``hresetn`` has
+endpoints. Its bist file now also holds the collar select, which makes
+nine, and a sign-off of chain-08's database with the present files
+(slack, sdc, constrained and exceptions only) timed 47,608 endpoints and
+excepted none. The counts above are top-16's. From top-17 on ``hresetn`` has
 no exception and capture holds ``rst_n`` and ``trst_n``, so their bounds
 apply in func and bist alone. Top-17's sign-off of the top's ECO database
 timed 58,465 endpoints and excepted 5,638: the same 861 and 73 for

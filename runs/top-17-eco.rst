@@ -57,9 +57,11 @@ round by more than 1 ps. Slack above the ECO's margins (setup 10 ps, hold
 files go back to those from before it.
 
 The rounds are func (setup, then hold, flow SDC), shift (hold between
-``clk``, ``hclk`` and ``tck``, shift SDC), slew (``repair_design`` on the
-extracted parasitics, and a buffer on every input that meets logic
-directly) and hold (a delay cell on each pin that hold repair left).
+``clk``, ``hclk`` and ``tck``, shift SDC) and pins (a delay cell on each
+pin that hold repair left, within the pin's own setup slack, and a buffer
+on every input that meets logic directly, flow SDC). A slew round
+(``repair_design`` on the extracted parasitics) is kept in the script but
+not among the default rounds, for the reason below.
 
 Runs
 ----
@@ -91,13 +93,19 @@ Base, top-16's routed database, read by the round check (ps):
      - -29.1
 
 First func round, hold repair with a setup margin of 0 as in top-16: func
-setup 8.6 to 3.7 ps at SS, and the check stopped the make::
+setup went from 8.6 to 3.7 ps at SS. A naming fault in the rounds loop
+stopped the make before its compare, which was then run by hand::
 
    ECO check func slow      setup      8.6 ->      3.7  hold  -16.0 ->    4.9  lost setup
 
 Hold repair had put 118 ps delay cells (HB4xp67) on paths that setup
 repair had just brought to 10 ps, such as ``current_participants[0]`` to
 ``g_lane[4].chains[1]``. Hold repair now keeps the setup margin.
+The checks of this first round and of the base before it read the kit's
+sequential Liberty as it stands (a filter in the make had not taken
+effect). The base was checked again with the run-time copies, which gave
+shift at SS -16.0 ps of hold where the stock files gave -10.7 ps, and every
+later figure reads the copies.
 
 Func round again: 5 setup endpoints repaired to +10.1 ps (19 cells
 resized), hold repair from 900 endpoints to -6.2 ps on
@@ -301,6 +309,10 @@ Not checked
 - Not run on this database: drc, lvs, routing, antenna, ir, power, equiv,
   gatesim and the rest of sign-off, the flat timing and the other
   measurements of ``make measure``, and the hand-off views.
-- The partition's bist SDC (collar select held) was timed in an OpenSTA
-  session on chain-08's sign-off layout and parasitics: worst setup
-  +7.8 ps and hold +18.7 ps at SS, as in func.
+- The partition was not built again. With the present constraints
+  (bist holds the collar select), ``signoff run --only
+  slack,sdc,constrained,exceptions`` on chain-08's database passed all
+  four (setup +7.8 ps, hold +4.2 ps, 9 exceptions, 0 of 47,608 endpoints
+  excepted, --out /var/cache/rondavel/pd2/signoff/csm_chain). The
+  exception count differs from runs/signoff.csv (8), so the partition's
+  record check needs the figures recorded again.
