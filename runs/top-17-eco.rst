@@ -278,6 +278,12 @@ bist, and the capture entry of the reset crossings reduced to ``hresetn``,
 since capture now holds ``rst_n`` and ``trst_n``. Clock skew at the ports
 (45.8 ps against 45.45 ps) and the 19 slew pins are as in top-16.
 
+``constraints/exception_counts.py`` was seen to fail on bad inputs: a
+copy of this run's audits with one count changed (861 to 860) gave "the
+rows do not add up to sign-off's figures", a covers line cut short gave
+"unread covers line", a folder without report.json and a constraints
+folder without the SDC each stopped it, all with exit status 1.
+
 The exceptions now cover 5,638 of 58,465 timed endpoints:
 ``python3 constraints/exception_counts.py`` on this sign-off folder gives
 861 and 73 endpoints for the ``rst_n`` and ``trst_n`` bounds in func and
