@@ -301,10 +301,13 @@ Not checked
 - The first shift round's database was not restored by the make (the
   restore came later): it was put back by hand from the copy before it,
   and the final report run again.
-- Slew: the 19 pins over 320 ps at SS stand. repair_design on the routed
-  database was the wrong tool here; a slew repair that keeps setup
-  (buffers placed on the route, or a repair at global route that the
-  other engineer's stages own) was not tried.
+- Slew: the 19 pins over 320 ps at SS stand. Why the buffered spine nets
+  came out so much slower once routed was not analysed, and no slew
+  repair that keeps setup (a timing repair in the same round, or slew
+  repair at global route, which is the other engineer's stage) was tried.
+- The base variant's own final report (``make top-final``) still reads
+  the SDC written after the tree, so only the ECO variant's report
+  predicts sign-off.
 - OpenSTA's modes (``define_scene -mode``, ``read_sdc -mode``) would let
   one session repair hold in shift against func's setup. In this build the
   constraints of both SDCs landed in the last mode read, so it was not
