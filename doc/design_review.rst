@@ -529,13 +529,62 @@ four-lane run records. Each row names the run that shows its result.
      - Global route's hold repair excluded ``u_profile/xc_data[89]`` under
        a false path and aimed at 0 ps instead of 12 ps.
      - minor
-     - The exclusion is gone. At 12 ps the repair stalled on
-       ``u_cdc/snapshot_chain3[4]`` (SI) at +2.8 ps, a buffer an iteration
-       without gain, after reaching +0.6 ps from -3.4 ps in 30 iterations;
-       it aims at 0 ps again, and the ECO repairs to its margin. Why a
-       buffer gains nothing on that path was not found, so the margin
-       stays open.
-     - top-17's global route: 26 endpoints, 16 s at 0 ps.
+     - The exclusion is gone. In top-17 the repair at 12 ps was stopped by
+       hand on ``u_cdc/snapshot_chain3[4]`` (SI) at +2.8 ps after 210
+       iterations, a buffer an iteration without gain, and top-17 was
+       routed with it aimed at 0 ps. On top-16's databases with the tree
+       balanced again at global route (runs/top-17-clock.rst) the repair at
+       12 ps ended on its 40-pass bound after 630 s, one endpoint
+       (``u_profile/stage2_old[59]``, SI) at +9.4 ps, whose capture clock
+       reaches it 52.6 ps after the launch at FF. The flow now repairs at
+       12 ps with that bound; no two-lane run has used it yet.
+     - top-17's global route: 26 endpoints, 16 s at 0 ps;
+       runs/top-17-clock.rst.
+   * - P4
+     - ``hresetn`` feeds the AHB slave's address-phase capture as data but
+       had a 2.5 ns bound without clock latency and no hold check; in
+       capture ``rst_n`` reached the flops' synchronous resets with no hold
+       check.
+     - major
+     - ``hresetn`` has the AHB inputs' 1,250 ps budget with a hold check in
+       func, capture and bist; capture holds ``rst_n`` and ``trst_n`` at 1
+       by case analysis, since the tester holds every input through the
+       capture pulses; shift times them at 4 ns with hold. The partition's
+       ``rst_n`` was already timed with hold (Rondavel-CSM constraints).
+     - Sign-off slack and sdc of top-17 (runs/top-17.rst); runs/top-17-eco.rst
+       on top-16's database: slack passes in every mode.
+   * - P5
+     - The flow read -113.9 ps and sign-off -80.0 ps on the same
+       ``fe2_valid`` path (top-16).
+     - major
+     - The 33.9 ps came from the register that the port budgets count
+       from: the flow read the SDC written after the tree (486.0 ps), sign-off
+       picks its register on the extracted parasitics (452.1 ps). The ECO
+       reads each mode's SDC after the parasitics, as sign-off does, and
+       writes the final report's SDC from that session.
+     - runs/top-17-eco.rst: flow and sign-off both read +7.1 ps setup and
+       +1.3 ps hold on top-16's ECO database.
+   * - P6
+     - The bist mode's SDC was the func SDC under another name.
+     - minor
+     - bist holds each collar-select register at 1 by case analysis, at the
+       top and in the partition, so it times the collars' BIST paths as they
+       run; func leaves the select free and times both legs.
+     - Sign-off slack and exceptions pass in bist at both levels
+       (runs/top-17.rst, the partition's sign-off run again on the changed
+       SDC).
+   * - E1
+     - top-16's ECO shift round put a 143 ps hold buffer on ``fe2_valid``
+       and took func setup to -80.0 ps in sign-off.
+     - critical
+     - Every round reads its mode's SDC as sign-off does, is timed again in
+       every mode at both corners, and is refused when any worst setup or
+       hold falls by more than 1 ps; a refused round puts the variant back
+       and stops ``make top-eco``. Hold repair keeps the setup margin, and
+       the shift round repairs only the hold checks between clocks.
+     - top-17: func and shift rounds kept (setup +10.1 ps, hold +7.2 ps in
+       every mode), the slew round refused after losing 55.7 ps; on top-16's
+       database three losing rounds were refused (runs/top-17-eco.rst).
    * - P7
      - drc was reported as passing where its deck ran on 320 of 1,596
        windows.
