@@ -271,6 +271,46 @@ the standard-cell area as placed, without fill and taps.
      - 0
      - 0
      - 5,714
+   * - chain-09
+     - csm_chain
+     - d8e7b39 (RTL of 1dbfdc3, two lanes), ECO on 9bab3b6
+     - GDS, ECO and sign-off (PASS)
+     - +26.0
+     - 0
+     - +5.0
+     - 0
+     - 0
+     - 7,081
+   * - top-17-clock
+     - csm_top
+     - ec6f451 on top-16's databases (four lanes)
+     - clock tree to routing, final report
+     - -19.0
+     - \-
+     - -6.0
+     - 0
+     - 0
+     - \-
+   * - top-17-eco
+     - csm_top
+     - e3f5641 on top-16's databases (four lanes)
+     - ECO rounds, sign-off groups
+     - +7.1
+     - \-
+     - +1.3
+     - \-
+     - \-
+     - \-
+   * - top-17
+     - csm_top
+     - 9bab3b6 to 8df68f8 (stages in the record), two lanes
+     - GDS, ECO, sign-off
+     - +10.1
+     - \-
+     - +7.2
+     - 0
+     - 0
+     - 6,580
    * - measure-01
      - both
      - ca64751, on chain-05 and the placement of top-04
