@@ -3,11 +3,11 @@
 Rondavel-CSM is the channel smoother of a 4x4 Wi-Fi 7 access-point receiver, built in ASAP7 for 1.1 GHz (909 ps) at SS, 0.63 V, 100 C. Four identical hardened partitions (`csm_chain`), one per receive chain, extend each LTF channel estimate across its guard and DC tones, transform it to the delay domain, window it with Wiener weights from a power-delay profile that the top combines across the chains, and transform it back. The top (`csm_top`) keeps the profiles in four 256x256 SRAMs, merges the four outputs for the MIMO detector and holds the AHB-Lite registers, the TAP and the memory BIST controller, with full scan on every flop.
 
 <p>
-<img src="runs/top-16-floorplan.png" width="49%" alt="Floorplan of csm_top (top-16): the four partitions with their cells, SRAMs and pin edges, the spine's cells by unit between them, the profile SRAMs and the ports by edge">
-<img src="runs/top-16-route.png" width="49%" alt="Routed csm_top (top-16 after its ECO), M2 to M6">
+<img src="runs/top-17-floorplan.png" width="49%" alt="Floorplan of csm_top (top-17): the four partitions with their cells, SRAMs and pin edges, the spine's cells by unit between them, the profile SRAMs and the ports by edge">
+<img src="runs/top-17-route.png" width="49%" alt="Routed csm_top (top-17 after its ECO), M2 to M6">
 </p>
 
-The top `csm_top` from top-16's final database. Left, its floorplan (`flow/scripts/layout_image.py`): the four partitions at the corners, the south pair mirrored so that every pin edge (red) faces the spine, the spine's cells by unit, the 36 SRAMs, and the front-end, detector and south ports. Right, its routing on M2 to M6 (`flow/scripts/layout_png.py`).
+The top `csm_top` at two FFT lanes, from top-17's final database. Left, its floorplan (`flow/scripts/layout_image.py`): the four partitions at the corners, the south pair mirrored so that every pin edge (red) faces the spine, the spine's cells by unit, the 36 SRAMs, and the front-end, detector and south ports. Right, its routing on M2 to M6 (`flow/scripts/layout_png.py`).
 
 **The design is not signed off.** The partition `csm_chain` is built at two FFT lanes, the width whose counted synthesis comes nearest the planned size (runs/chain-size.rst: 51,899 cells at two lanes, 65,526 at four), and its complete `signoff` run reads **SIGNOFF PASS** (27 checks, chain-09). The top was built on that partition as top-17 (runs/top-17.rst), routed clean to GDS; its tree now keeps its skew after routing (top registers within 46.9 ps extracted, against 117.3 ps in top-16; partition pins at 184 to 198 ps against the 225 ps budget). A complete `signoff` run of its routed database before the ECO reads **SIGNOFF FAIL**: 22 checks pass, clocks among them; slack (hold -12.0 ps at SS, -10.8 ps at FF, setup -16.4 ps in capture) and electrical (18 slew pins) are open in signoff/pending; crossings, sdc and IR failed on three entries of the sign-off configuration that the changed constraints and the smaller die made wrong (each since corrected: the capture-mode reset crossing, hresetn's port budget, and a VSS bump row that the 394 um die left out, 1.849% against 1.8%). Its ECO (`make top-eco`) kept two rounds, each timed again in every mode at both corners as sign-off reads it, which left every mode's worst setup and hold positive (setup +10.1 ps, hold +7.2 ps); its slew round lost 55.7 ps of setup, was refused, and `make top-eco` stopped there, so the slew misses stay open (runs/top-17.rst). The sign-off of the ECO database was running when this was written. `make -k measure` on the base netlists: cells, Vt share, hold buffers and chains pass, flat skew 90.8 ps against 100 ps, flat timing misses on hold before the ECO. Figures of the partition come from runs/chain-09.rst, of the top from runs/top-17.rst (synthesis to placement on commit 9bab3b6, the tree on 714eabf, global route on 915253a and the ECO on 8df68f8, all on the RTL of commit 1dbfdc3, unchanged since). CI (`bash .ci/run`) passed at commit 1706130 in a fresh clone with an empty HOME (10 passed, 0 failed, 31 minutes). Not ready for RTL freeze: the top is not signed off. The outlines that RTL freeze will hold are stated in doc/floorplan.rst.
 
