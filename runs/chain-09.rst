@@ -100,3 +100,10 @@ partial product), worst hold +5.0 ps, port skew 24.5 ps at SS against
 45.45 ps. ``record`` wrote the run's figures to runs/signoff.csv. drc is
 sampled: its deck ran on 41 of the die's 204 windows. The SRAMs' timing
 views are typical only, so the paths through them are estimates.
+
+The partition was signed off again on the same database once the
+constraints changed (the bist mode holds the BIST collar select by case
+analysis, commit 8df68f8): ``make signoff-chain NUM_CORES=3
+SIGNOFF_FLAGS=--record`` read **SIGNOFF PASS** again (27 checks), with 9
+exceptions instead of 8 and 43,088 timed endpoints instead of 43,092, the
+other figures unchanged; runs/signoff.csv holds this run's figures.

@@ -6,13 +6,13 @@ csm_chain,cell_area_um2,7081.33
 csm_chain,core_area_um2,18363.8
 csm_chain,die_area_um2,18965.9
 csm_chain,excepted_endpoints,0
-csm_chain,exceptions,8
+csm_chain,exceptions,9
 csm_chain,hold_slack_ns,0.005001
 csm_chain,period_ns,0.909
 csm_chain,power_mw,52.5038
 csm_chain,setup_slack_ns,0.025972
 csm_chain,synth_cells,51891
-csm_chain,timed_endpoints,43092
+csm_chain,timed_endpoints,43088
 csm_chain,wire_length_um,245135
 csm_top,bench_estimate_cycles,4116
 csm_top,bench_fft_lanes,4
