@@ -203,5 +203,76 @@ SS, -11.3 ps at FF) and meets skew (90.8 ps) and insertion (479.4 ps);
 through the partitions' pins setup +62.6 ps and hold +1.6 ps, so the split
 of the port budgets holds.
 
-The sign-off of the ECO database and the measurements of its netlists
-follow below.
+Sign-off of the ECO database
+----------------------------
+
+``make signoff-top NUM_CORES=6 SIGNOFF_FLAGS=--record`` on the ECO variant
+(build/signoff/csm_top, 52 minutes beside ``make measure`` and ``make
+views``), with the four configuration entries corrected:
+
+::
+
+   PASS  slack        72 of 72 items passed
+           setup/func/SS 0.011524 ns, u_profile/g_command[1].tag[5] to u_profile/g_lane[13].chains[1]
+           hold/func/FF  0.007171 ns, u_profile/g_command[2].data[128] to u_status/timeouts[1] (SI)
+   PASS  clocks       20 of 20 items passed
+   PASS  sdc          40 of 40 items passed
+   PASS  crossings    14 of 14 items passed
+   PASS  ir           2 of 2 items passed     (VDD 0.968%, VSS 1.075%, 56 bumps a rail)
+   PASS  drc          3 of 3 items passed
+           note: the deck ran on 288 of the die's 1440 windows; --seed draws others
+   OPEN  electrical   13 of 25 items passed   (18 slew pins at SS, worst 397 ps; 4 at TT and FF)
+   FAIL  levels       0 of 1 items passed
+           fail csm_chain: no run of its own has judged this GDS; see 'signoff help levels'
+   figures: synth_cells=40417 die_area_um2=1.3845e+05 cell_area_um2=6613.9 power_mw=39.144
+            setup_slack_ns=0.010118 hold_slack_ns=0.007171 timed_endpoints=58465
+            exceptions=22 excepted_endpoints=5638 estimate_cycles_at_four_lanes=3951.5
+   SIGNOFF FAIL csm_top (not signed off): 27 passed; failed: levels; open: electrical
+
+``levels`` failed because the partition's sign-off was run again into
+build/signoff/csm_chain (on the changed bist constraints, SIGNOFF PASS
+again, runs/chain-09.rst) while the top's run was going, which emptied
+that folder first; the base run, with the partition's first run in place,
+passed ``levels``. A second complete run of the top (build/signoff-final)
+was started after it. The IR figures differ from the ``--only ir`` run on
+the base database (1.505% and 1.704%); why was not examined, and the
+complete run's figures are the ones of record. The SRAMs' timing views
+are typical only, so paths through them are estimates.
+
+Measurements of the final netlists
+----------------------------------
+
+``make -k measure MEASURE_THREADS=4`` on chain-09's and top-17's final
+databases: every check passes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - flat timing, func, capture and bist
+     - PASS: setup +11.5 ps (func) and +10.1 ps (capture) at SS, hold +1.0 ps
+       at SS and +0.1 ps at FF; through the partitions' pins setup +62.6 ps,
+       hold +1.7 ps; insertion 479.4 ps, skew 90.8 ps
+   * - flat timing, shift
+     - PASS: hold +25.9 ps at SS and +5.4 ps at FF, insertion 473.7 ps, skew
+       85.0 ps
+   * - scan shift, replayed from the hand-off STIL
+     - PASS: 30 of 30 chains at the top (75,963 scan-cell checks), 6 of 6 in
+       the partition (14,700), no wrong compare
+   * - BIST through the TAP, replayed from the hand-off STIL
+     - PASS: 368 vectors, no wrong compare, from three random power-up states
+   * - four-state reset, RTL and final netlists
+     - PASS on both
+   * - chains
+     - PASS: partition 6 of 815 to 816 flops, top 30 of 843 to 844
+   * - cells as placed
+     - PASS against the corrected plan: 52,185, 42,640 and 251,380; the
+       partition at 53.86% on its final database
+   * - hold buffers
+     - PASS: partition 3.19% of the cell area (3,092), top 4.81% (4,240)
+   * - SLVT share
+     - PASS: partition 10.42%, top 1.17%
+
+``make views NUM_CORES=2`` built and checked every view of both levels
+from these databases in 8 minutes (16 items a level).
