@@ -13,26 +13,26 @@ The block is built at two FFT lanes, and every figure here names the run
 that made it. The partition is chain-09 (runs/chain-09.rst), signed off in
 build/signoff/csm_chain. The top is top-17 (runs/top-17.rst), built on
 chain-09's views. Its ECO kept the func and shift rounds and refused the
-slew round (runs/top-17.rst). The ECO'd database had not been signed off or
-measured when these notes were written, so the top's figures are those of
-its routed database before the ECO unless a row says otherwise: the base
-sign-off in build/signoff-base/csm_top, the IR check on the current bump
-plan in build/ir-check2/csm_top, and ``make measure`` on the base netlists
-in build/measure-base. The ECO'd top will be signed off in
-build/signoff/csm_top and measured in build/measure, and those runs replace
-the base figures. Where no two-lane run has made a figure yet, the text
-says which run will, and the few figures kept from the four-lane build
-(top-16 on chain-08) are marked as such.
+slew round. The top's figures come from the sign-off of its ECO database
+(build/signoff/csm_top), ``make measure`` on the final netlists
+(build/measure) and ``make views`` on the final databases, unless a row
+names another run. Power and IR drop are the exception and come from the
+sign-off of the routed database before the ECO
+(build/signoff-base/csm_top) and the IR check on the current bump plan
+(build/ir-check2/csm_top), for the reason given under Power. The few
+figures kept from the four-lane build (top-16 on chain-08) are marked as
+such.
 
 The block is not signed off. The partition reads SIGNOFF PASS (chain-09).
-The base sign-off of top-17 reads SIGNOFF FAIL with 23 checks passing:
-slack and electrical are open, and crossings, sdc, ir, clocks and record
-failed on stale entries of the configuration and of the run table. The
+The sign-off of the ECO'd top reads SIGNOFF FAIL with 27 checks passing:
+electrical is open on slew, and levels failed because the partition's
+sign-off was being run again into its folder at the same time. A second
+complete run of the top (build/signoff-final) will show levels again. The
 misses are listed at the end of these notes.
 
 .. image:: ../runs/top-17-floorplan.png
 
-The picture is drawn from top-17's routed database before the ECO and
+The picture is drawn from top-17's final database after the ECO and
 chain-09's final database (``flow/scripts/layout_image.py``).
 
 Views
@@ -89,47 +89,47 @@ The mode SDC files refer to a register clock pin inside the level
 arrival at the registers. They need neither this repository nor the
 sign-off installation.
 
-``make views`` has not yet been run on the two-lane build. It will be run
-on top-17's ECO database and chain-09's once the ECO is done, and its sizes
-will replace those below. On the four-lane build, ``make views
-NUM_CORES=3``, run in a fresh clone of commit e45c0af on the final
-databases of top-16 and chain-08, built every view of both levels in 7
-minutes 49 seconds, and its check passed on all 16 items of each level:
+``make views NUM_CORES=2`` on the final databases of top-17 and chain-09
+built and checked every view of both levels in 8 minutes, and its check
+passed on all 16 items of each level (runs/top-17.rst). The files in
+build/handoff:
 
 .. list-table::
    :header-rows: 1
 
-   * - view, four-lane build
-     - ``csm_top`` (top-16)
-     - ``csm_chain`` (chain-08)
+   * - view
+     - ``csm_top`` (top-17)
+     - ``csm_chain`` (chain-09)
    * - GDS
-     - 201.1 MB
-     - 101.5 MB
+     - 175.2 MB
+     - 80.4 MB
    * - LEF
-     - 158 kB
+     - 157 kB
      - 161 kB
    * - Liberty, each corner
-     - 741 to 742 kB
+     - 740 to 742 kB
      - 929 to 932 kB
    * - netlist
-     - 10.0 MB
-     - 14.6 MB
+     - 9.8 MB
+     - 11.2 MB
    * - SPEF, each corner
-     - 93.0 MB
-     - 103.3 MB
+     - 88.9 MB
+     - 79.7 MB
    * - SDC, each mode
-     - 396 to 425 kB
-     - 432 to 460 kB
+     - 395 to 438 kB
+     - 427 to 443 kB
 
-In that run the partition's LEF and Liberty were those on which the top
-was built (``make chain-views-final``), line for line but the date. At two
-lanes ``make chain-views-final`` wrote chain-09's LEF (161 kB) and Liberty
-(929 to 932 kB a corner), on which top-17 was built. The top's GDS holds the
-partition's layout under its four instances, and empty cells for the SRAMs.
-The func and bist SDC of a level are the same file, since BIST runs in the
-functional mode. The timing models carry the clock insertion as the
-``min_clock_tree_path`` and ``max_clock_tree_path`` arcs of ``clk`` (359.4
-to 486.6 ps for a rising edge in top-16's slow model, four lanes).
+The partition's LEF and Liberty in build/handoff are the files on which
+top-17 was built (``make chain-views-final``), byte for byte. The top's
+GDS holds the partition's layout under its four instances, and empty cells
+for the SRAMs. The bist SDC differs from the func SDC in holding the SRAM
+collar selects at the BIST side, since BIST runs in the functional mode
+through the collars. The timing models carry the clock insertion as the
+``min_clock_tree_path`` and ``max_clock_tree_path`` arcs of ``clk``. In
+top-16's slow model (four lanes) they read 359.4 and 486.6 ps for a rising
+edge. In top-17's they read 324.2 ps (min) and 178.4 ps (max), the max
+below the min, which has not been explained, so the chip should take the
+block's insertion from the Clocks table below rather than from these arcs.
 
 As a check that the views stand alone, a scratch OpenSTA session on the
 four-lane views read only the kit's SS libraries, the SRAM and partition
@@ -228,16 +228,16 @@ treats the pin as a sink with the insertion delay below.
      - run
    * - ``clk``
      - 175.6, M7
-     - 382.6 / 296.4 / 248.7
-     - top-17 base sign-off
+     - 382.7 / 296.5 / 248.7
+     - top-17 sign-off
    * - ``hclk``
      - 165.6, M7
-     - 381.9 / 287.6 / 234.3
-     - top-17 base sign-off
+     - 382.2 / 287.8 / 234.4
+     - top-17 sign-off
    * - ``tck``
      - 177.0, M5
-     - 387.3 / 292.1 / 238.0
-     - top-17 base sign-off
+     - 387.5 / 292.2 / 238.1
+     - top-17 sign-off
 
 Arrivals are counted as sign-off counts them for the port budgets: from
 the pin with the SDC's driving cell (``BUFx4_ASAP7_75t_R``), with the 5%
@@ -263,11 +263,11 @@ derates, on extracted parasitics. Inside the block:
    * - ``clk`` pin to any flop or macro, flat, SS
      - 595 ps
      - 479.4 ps in func, capture and bist, 473.7 ps in shift
-     - top-17 base, ``make measure``
+     - top-17 after the ECO, ``make measure``
    * - skew over every flop and macro, flat
      - 100 ps
-     - 90.8 ps in func, capture and bist, 85.1 ps in shift
-     - top-17 base, ``make measure``
+     - 90.8 ps in func, capture and bist, 85.0 ps in shift
+     - top-17 after the ECO, ``make measure``
 
 Port budgets
 ------------
@@ -383,9 +383,15 @@ against its share. The column at 1.25 times scales the measured drop by
 
 Power on the workload (all four partitions transforming, ``clk`` at 909 ps,
 TT) is 249.2 mW for the block, which counts each partition at its own
-sign-off's 52.5 mW (top-17 base sign-off and chain-09 sign-off). The SRAMs
-count at 1.5 mW a 256x32 and 5 mW a 256x256, estimates given by the
-specification, so the power and the drops above are estimates too.
+sign-off's 52.5 mW (top-17 base sign-off and chain-09 sign-off). The
+sign-off of the ECO'd top read 39.1 mW and a drop of 0.968% on VDD and
+1.075% on VSS. In that run levels found no run of the partition, so the
+partitions counted only with their Liberty power (the power check's note),
+and those figures leave out most of the partitions' draw. The figures
+above stand until the second complete run (build/signoff-final) counts the
+partitions again. The SRAMs count at 1.5 mW a 256x32 and 5 mW a 256x256,
+estimates given by the specification, so the power and the drops above
+are estimates too.
 
 Reset and mode sequencing
 -------------------------
@@ -466,11 +472,8 @@ Models that are estimates
 Open items
 ----------
 
-signoff/pending lists two open items for top-17's ECO database. Their
-figures are those of the routed database before the ECO, since the ECO'd
-top has not been signed off or measured yet. Its sign-off
-(build/signoff/csm_top) and ``make measure`` on its netlists
-(build/measure) will replace them.
+signoff/pending lists one open item, and the sign-off of the ECO'd top
+(build/signoff/csm_top) failed one check besides:
 
 .. list-table::
    :header-rows: 1
@@ -479,44 +482,37 @@ top has not been signed off or measured yet. Its sign-off
      - figure
      - run
    * - ``csm_top:electrical``
-     - 18 pins over the 320 ps slew at SS (worst 397.1 ps,
+     - 18 pins over the 320 ps slew at SS (worst 397.2 ps,
        ``u_merge/place13972/A``) and 4 at TT and FF (worst 348.5 ps, in the
-       east skid of ``u_ingress`` chain 1), in every mode.
-       ``scan_in[2]`` and ``scan_in[4]`` meet logic without a buffer. The
-       ECO's slew round lost 55.7 ps of setup and was not kept
-     - top-17 base sign-off
-   * - ``flat_timing``
-     - func and bist: setup +3.7 ps, hold -21.0 ps at SS and -11.3 ps at
-       FF; capture: setup -16.4 ps, the same hold; shift: hold +7.8 ps at
-       SS and -17.8 ps at FF; skew 90.8 ps within 100 ps and insertion
-       479.4 ps within 595 ps
-     - top-17 base, ``make measure``
+       east skid of ``u_ingress`` chain 1), in every mode. The ECO's slew
+       round lost 55.7 ps of setup and was not kept
+     - top-17 sign-off
+   * - levels
+     - no run of the partition had judged its GDS, because the partition's
+       sign-off was run again into build/signoff/csm_chain while the top's
+       ran (SIGNOFF PASS again). The base sign-off passed levels
+     - top-17 sign-off
 
-The base sign-off also had slack open: hold -12.0 ps at SS in every mode
-(``scan_in[4]`` to ``u_profile/stage2_mean[28]``, one endpoint) and
--4.8 ps at TT, at FF -10.8 ps in func, capture and bist (61 endpoints) and
--19.0 ps in shift (103 endpoints), and setup -16.4 ps at SS in capture
-(``u_profile/sram_wdata[180]`` to ``u_profile/stage2_old[180]``, two
-endpoints). The flow's final report before the ECO read setup -16.4 ps and
-hold -13.9 ps. After the ECO's kept rounds its own check, which times every
-mode at SS and FF, reads worst setup +10.1 ps (capture) and worst hold
-+7.2 ps at FF (runs/top-17.rst), so the slack rows have left
-signoff/pending. The ECO'd top's sign-off has still to show the same.
+Every other check of the ECO'd top passed. Slack is met in every mode at
+SS, TT and FF: setup +10.1 ps at SS in capture
+(``u_profile/sram_wdata[180]`` to ``u_profile/stage2_old[180]``) and
++11.5 ps in func, hold +11.8 ps at SS and +7.2 ps at FF. The crossings,
+sdc and ir checks pass with the configuration entries corrected after the
+base sign-off (the capture-mode reset crossing, ``hresetn``'s port budget
+and the ``VSS`` bump row), ir on the partitions' Liberty power only (see
+Power). The clocks check passes with the ``clk`` port registers within
+17.3 ps of their mean at SS (45.45 ps allowed). Before the ECO the base
+sign-off had hold -12.0 ps at SS and -10.8 ps at FF and setup -16.4 ps in
+capture.
 
-The base sign-off failed crossings, sdc and ir on three entries of the
-sign-off configuration that the two-lane build had made wrong: the
-capture-mode reset crossing, ``hresetn``'s port budget, and a row of
-``VSS`` bumps that the smaller die left out (1.849% on ``VSS`` with 49
-bumps). Each entry has since been corrected. The IR check on the corrected
-bump plan passes (table under Power). Crossings and sdc with the corrected
-entries have not been run yet, and the ECO'd top's sign-off will run them.
-The clocks check failed only on the ``csm_top:clocks`` row that
-signoff/pending still held, which has since been removed. Every clocks
-item passed, with the ``clk`` port registers within 17.3 ps at SS against
-45.45 ps. The record check failed because runs/signoff.csv still holds
-top-16's figures for the top (wire length 1,056,690 um recorded against
-1,014,247 um).
+``make measure`` passes every check on the final netlists (build/measure).
+Flat timing, open before the ECO (hold -21.0 ps at SS and -11.3 ps at FF,
+build/measure-base), now has setup +11.5 ps in func and bist and +10.1 ps
+in capture at SS, hold +1.0 ps at SS and +0.1 ps at FF outside shift, and
++25.9 ps and +5.4 ps in shift. Through the partitions' pins setup is
++62.6 ps and hold +1.7 ps outside shift.
 
 drc is sampled. Sign-off's deck ran on 288 of the top's 1,440 windows
-(top-17 base) and on 41 of the partition's 204 windows (chain-09), and
-found no violation on them. The other windows were not checked.
+(top-17, before and after the ECO) and on 41 of the partition's 204
+windows (chain-09), and found no violation on them. The other windows were
+not checked.

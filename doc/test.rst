@@ -10,10 +10,11 @@ for it. The function, clocks and modes are given in the Rondavel-CSM
 specification (sections "Clocks, resets and modes", "Memory BIST" and
 "Scan"), and the ports and TAP codes in the Rondavel-CSM interface
 document. The design is built at two FFT lanes. Chain figures below come
-from the hand-off files that ``make test-descriptions`` wrote from
-chain-09's final database (partition) and top-17's routed database before
-its ECO (top), in build/handoff/test. They will be written again from the
-top's ECO database once that is done.
+from the hand-off files in build/handoff/test, which ``make
+test-descriptions`` wrote from the final databases of chain-09 (partition)
+and top-17 after its ECO (top). The files written before from top-17's
+routed database had the same chains, and differed only in the five scan
+flops that the ECO resized.
 
 The practice of the paper "Design for Testability and Power Optimization
 in SOC" is followed where this document says so. Its section 2.1 bypasses
@@ -522,13 +523,13 @@ every load checks the value held by each scan flop and lockup of the
 description.
 
 At two lanes the scan and BIST replays ran in ``make measure``
-(build/measure-base) on chain-09's final netlist and top-17's netlist
-before its ECO. ``make measure-bist-rtl`` and ``make test-selftest`` were
-run on their own on commit 2fa373d, with hand-off files written again from
-the same databases, which differ from those in build/handoff/test only in
-the paths in their headers. The ECO'd top will be replayed by ``make
-measure`` in build/measure, after ``make test-descriptions`` has written
-the hand-off files again from the ECO database.
+(build/measure) on the final netlists of chain-09 and top-17 after its
+ECO, with the hand-off files in build/handoff/test. They gave the same
+results on top-17's netlist before the ECO (build/measure-base). ``make
+measure-bist-rtl`` and ``make test-selftest`` were run on their own on
+commit 2fa373d, with hand-off files written from the chain-09 and top-17
+databases before the ECO. Their BIST STIL is the one in build/handoff/test
+but for the source line in its header.
 
 .. list-table::
    :header-rows: 1
@@ -541,11 +542,10 @@ the hand-off files again from the ECO database.
        (the top with the four partition netlists)
      - PASS: partition 6 of 6 chains, 14,700 cell checks; top 30 of 30
        chains, 75,963 cell checks; no wrong compare at ``scan_out``
-       (chain-09 and top-17 before the ECO)
    * - ``make measure-bist``
      - the BIST STIL on the final netlists, from three random power-up
        states
-     - PASS from all three (chain-09 and top-17 before the ECO)
+     - PASS from all three
    * - ``make measure-bist-rtl``
      - the same vectors on the RTL, counting the core cycles of the run
      - PASS from three random starts, 2,567 to 2,568 cycles busy (the
