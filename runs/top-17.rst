@@ -218,7 +218,7 @@ views``), with the four configuration entries corrected:
    PASS  clocks       20 of 20 items passed
    PASS  sdc          40 of 40 items passed
    PASS  crossings    14 of 14 items passed
-   PASS  ir           2 of 2 items passed     (VDD 0.968%, VSS 1.075%, 56 bumps a rail)
+   PASS  ir           2 of 2 items passed     (VDD 0.968%, VSS 1.075%, partitions at Liberty power, not used)
    PASS  drc          3 of 3 items passed
            note: the deck ran on 288 of the die's 1440 windows; --seed draws others
    OPEN  electrical   13 of 25 items passed   (18 slew pins at SS, worst 397 ps; 4 at TT and FF)
@@ -234,9 +234,14 @@ build/signoff/csm_chain (on the changed bist constraints, SIGNOFF PASS
 again, runs/chain-09.rst) while the top's run was going, which emptied
 that folder first; the base run, with the partition's first run in place,
 passed ``levels``. A second complete run of the top (build/signoff-final)
-was started after it. The IR figures differ from the ``--only ir`` run on
-the base database (1.505% and 1.704%); why was not examined, and the
-complete run's figures are the ones of record. The SRAMs' timing views
+was started after it. The same rerun of the partition left this run
+without the partition's power: its power check counted each
+``csm_chain`` at what its Liberty states (39.1 mW for the block), where
+the base run counted each at the 52.5 mW of its own run, so this run's IR
+figures (0.968% and 1.075%) are too low and are not used. The second
+complete run (below) counts the partitions' own power again and reads
+VDD 1.51% and VSS 1.70%, as the ``--only ir`` run on the base database
+did (1.505% and 1.704%). The SRAMs' timing views
 are typical only, so paths through them are estimates.
 
 Measurements of the final netlists

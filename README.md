@@ -9,7 +9,7 @@ Rondavel-CSM is the channel smoother of a 4x4 Wi-Fi 7 access-point receiver, bui
 
 The top `csm_top` at two FFT lanes, from top-17's final database. Left, its floorplan (`flow/scripts/layout_image.py`): the four partitions at the corners, the south pair mirrored so that every pin edge (red) faces the spine, the spine's cells by unit, the 36 SRAMs, and the front-end, detector and south ports. Right, its routing on M2 to M6 (`flow/scripts/layout_png.py`).
 
-**The design is not signed off.** The partition `csm_chain` is built at two FFT lanes, the width whose counted synthesis comes nearest the planned size (runs/chain-size.rst: 51,899 cells at two lanes, 65,526 at four), and its complete `signoff` run reads **SIGNOFF PASS** (27 checks, chain-09). The top was built on that partition as top-17 (runs/top-17.rst) from `make`, routed clean to GDS with its ECO, and its complete `signoff` run reads **SIGNOFF FAIL**: 27 checks pass, slack among them in every mode and corner, clocks (port skew), IR (VDD 1.505%, VSS 1.704% on 56 bumps a rail) and drc, which found no violation on the 288 of the die's 1,440 windows that its deck sampled (the other windows were not checked); electrical is open in signoff/pending with 18 pins over the 320 ps slew at SS; levels failed because the partition's sign-off was run again into its own folder at the same time (on the changed bist constraints, again SIGNOFF PASS), so the top's run found no partition verdict when it looked. A second complete run of the top was in progress when this was written. The ECO kept its func and shift rounds and refused its slew round, which lost 55.7 ps of setup; `make top-eco` stopped there, as it must on a loss, and the variant's GDS was then written by its last step alone. `make -k measure` on both levels' final netlists passes every check: flat timing in all four modes (setup +10.1 ps, hold +0.1 ps at FF, skew 90.8 ps, insertion 479.4 ps), scan shift through all 30 chains and BIST through the TAP, both replayed from the hand-off STIL, the four-state reset, cells against the corrected plan, chains, hold buffers and SLVT share. Figures of the partition come from runs/chain-09.rst, of the top from runs/top-17.rst (synthesis to placement on commit 9bab3b6, the tree on 714eabf, global route on 915253a and the ECO on 8df68f8); the flow has moved on since in the top's global route (balancing on its parasitics and hold repair at 12 ps, runs/top-17-clock.rst) and its ECO rounds (runs/top-17-eco.rst), which no two-lane run has used yet. CI (`bash .ci/run`) passed at commit 71aafe9 in a fresh clone with an empty HOME (10 passed, 0 failed, 18 minutes).
+**The design is not signed off.** The partition `csm_chain` is built at two FFT lanes, the width whose counted synthesis comes nearest the planned size (runs/chain-size.rst: 51,899 cells at two lanes, 65,526 at four), and its complete `signoff` run reads **SIGNOFF PASS** (27 checks, chain-09). The top was built on that partition as top-17 (runs/top-17.rst) from `make`, routed clean to GDS with its ECO, and its complete `signoff` run reads **SIGNOFF FAIL**: 27 checks pass, slack among them in every mode and corner, clocks (port skew), IR (VDD 1.51%, VSS 1.70% on 56 bumps a rail, in the second run) and drc, which found no violation on the 288 of the die's 1,440 windows that its deck sampled (the other windows were not checked); electrical is open in signoff/pending with 18 pins over the 320 ps slew at SS; levels failed because the partition's sign-off was run again into its own folder at the same time (on the changed bist constraints, again SIGNOFF PASS), so the top's run found no partition verdict when it looked. A second complete run of the top was in progress when this was written. The ECO kept its func and shift rounds and refused its slew round, which lost 55.7 ps of setup; `make top-eco` stopped there, as it must on a loss, and the variant's GDS was then written by its last step alone. `make -k measure` on both levels' final netlists passes every check: flat timing in all four modes (setup +10.1 ps, hold +0.1 ps at FF, skew 90.8 ps, insertion 479.4 ps), scan shift through all 30 chains and BIST through the TAP, both replayed from the hand-off STIL, the four-state reset, cells against the corrected plan, chains, hold buffers and SLVT share. Figures of the partition come from runs/chain-09.rst, of the top from runs/top-17.rst (synthesis to placement on commit 9bab3b6, the tree on 714eabf, global route on 915253a and the ECO on 8df68f8); the flow has moved on since in the top's global route (balancing on its parasitics and hold repair at 12 ps, runs/top-17-clock.rst) and its ECO rounds (runs/top-17-eco.rst), which no two-lane run has used yet. CI (`bash .ci/run`) passed at commit 71aafe9 in a fresh clone with an empty HOME (10 passed, 0 failed, 18 minutes).
 
 **RTL freeze** is declared at commit 1dbfdc3, the RTL of both levels at two lanes, unchanged since and built by chain-09 and top-17. Later RTL changes need a reason from a report, a review or a failing test. doc/floorplan.rst states the outlines on the final databases: partition 168.048 x 112.860 um (18,965.9 um2), top 351.216 x 394.200 um (138,449.3 um2).
 
@@ -36,7 +36,7 @@ The top `csm_top` at two FFT lanes, from top-17's final database. Left, its floo
 | partition outline | 1:1.5 at 54% on the final database, M1 to M6, pins on the long edge | 168.048 x 112.860 um, 53.86% on the final database, pins on the south edge | runs/chain-09.rst |
 | top channels and layers | at most 12 um, M1 to M7 for signals | 2.16 um at the die edges, 10.8 um between partitions; global-route overflow 0 (M7 2.72%) | runs/top-17.rst |
 | cells as placed | requirements' estimate about 26,000 a partition, 15,000 top, 119,000 in all; plan corrected from the count (specification, Size) to 52,000, 40,000 and 248,000 | 52,185 a partition, 42,640 top, 251,380 in all (2.0, 2.8 and 2.1 times the estimate; 1.00, 1.07 and 1.01 times the corrected plan) | runs/chain-size.rst, runs/top-17.rst |
-| static IR drop | partition 0.5%, top 1.8% at the workload | partition 0.454% (sign-off, chain-09); top VDD 0.968%, VSS 1.075% (sign-off of top-17, 56 bumps a rail as sources) | runs/chain-09.rst, runs/top-17.rst |
+| static IR drop | partition 0.5%, top 1.8% at the workload | partition 0.454% (sign-off, chain-09); top VDD 1.51%, VSS 1.70% (second sign-off of top-17's ECO database, 56 bumps a rail as sources, each partition at the 52.5 mW of its own run) | runs/chain-09.rst, runs/top-17.rst |
 | scan shift simulation through every chain, final netlist | passes | 30 of 30 chains at the top and 6 of 6 in the partition, replayed from the hand-off STIL, every scan cell checked after each load | runs/top-17.rst |
 | BIST of all 36 SRAMs through the TAP, final netlist | passes | the hand-off BIST STIL replayed on both levels' final netlists from three random power-up states | runs/top-17.rst |
 | four-state reset simulation | no control output unknown after reset | passes on the RTL and on both levels' final netlists | runs/top-17.rst |
