@@ -26,7 +26,7 @@ csm_top,exceptions,22
 csm_top,hold_slack_ns,0.007171
 csm_top,max_delays_ns,20.909
 csm_top,period_ns,0.909
-csm_top,power_mw,39.1442
+csm_top,power_mw,249.159
 csm_top,setup_slack_ns,0.010118
 csm_top,synth_cells,40417
 csm_top,timed_endpoints,58465

@@ -281,3 +281,31 @@ databases: every check passes.
 
 ``make views NUM_CORES=2`` built and checked every view of both levels
 from these databases in 8 minutes (16 items a level).
+
+Second sign-off of the ECO database
+-----------------------------------
+
+``make signoff-top NUM_CORES=12 SIGNOFF_FLAGS=--record
+SIGNOFF_OUT=build/signoff-final`` on the same database, with the
+partition's sign-off in place (34 minutes):
+
+::
+
+   PASS  slack        72 of 72 items passed
+   PASS  clocks       44 of 44 items passed
+   PASS  power        5 of 5 items passed
+           note: each csm_chain counts with the 52.5 mW of its own run
+   PASS  ir           2 of 2 items passed     (VDD 1.51%, VSS 1.70%, at most 1.8%)
+   PASS  drc          3 of 3 items passed
+           note: the deck ran on 288 of the die's 1440 windows; --seed draws others
+   OPEN  electrical   13 of 25 items passed   (18 slew pins at SS, 4 at TT and FF)
+   PASS  levels       1 of 1 items passed
+   figures: synth_cells=40417 die_area_um2=1.3845e+05 power_mw=249.16
+            setup_slack_ns=0.010118 hold_slack_ns=0.007171 timed_endpoints=58465
+            exceptions=22 excepted_endpoints=5638 estimate_cycles_at_four_lanes=3951.5
+   SIGNOFF OPEN csm_top (not signed off): 28 passed; open: electrical
+
+This is the top's sign-off of record for top-17. drc is sampled (288 of
+1,440 windows); paths through the SRAMs rest on typical-only views and are
+estimates. What is left: the 18 slew pins, which the ECO's slew round
+could not repair without losing 55.7 ps of setup.

@@ -9,7 +9,7 @@ Rondavel-CSM is the channel smoother of a 4x4 Wi-Fi 7 access-point receiver, bui
 
 The top `csm_top` at two FFT lanes, from top-17's final database. Left, its floorplan (`flow/scripts/layout_image.py`): the four partitions at the corners, the south pair mirrored so that every pin edge (red) faces the spine, the spine's cells by unit, the 36 SRAMs, and the front-end, detector and south ports. Right, its routing on M2 to M6 (`flow/scripts/layout_png.py`).
 
-**The design is not signed off.** The partition `csm_chain` is built at two FFT lanes, the width whose counted synthesis comes nearest the planned size (runs/chain-size.rst: 51,899 cells at two lanes, 65,526 at four), and its complete `signoff` run reads **SIGNOFF PASS** (27 checks, chain-09). The top was built on that partition as top-17 (runs/top-17.rst) from `make`, routed clean to GDS with its ECO, and its complete `signoff` run reads **SIGNOFF FAIL**: 27 checks pass, slack among them in every mode and corner, clocks (port skew), IR (VDD 1.51%, VSS 1.70% on 56 bumps a rail, in the second run) and drc, which found no violation on the 288 of the die's 1,440 windows that its deck sampled (the other windows were not checked); electrical is open in signoff/pending with 18 pins over the 320 ps slew at SS; levels failed because the partition's sign-off was run again into its own folder at the same time (on the changed bist constraints, again SIGNOFF PASS), so the top's run found no partition verdict when it looked. A second complete run of the top was in progress when this was written. The ECO kept its func and shift rounds and refused its slew round, which lost 55.7 ps of setup; `make top-eco` stopped there, as it must on a loss, and the variant's GDS was then written by its last step alone. `make -k measure` on both levels' final netlists passes every check: flat timing in all four modes (setup +10.1 ps, hold +0.1 ps at FF, skew 90.8 ps, insertion 479.4 ps), scan shift through all 30 chains and BIST through the TAP, both replayed from the hand-off STIL, the four-state reset, cells against the corrected plan, chains, hold buffers and SLVT share. Figures of the partition come from runs/chain-09.rst, of the top from runs/top-17.rst (synthesis to placement on commit 9bab3b6, the tree on 714eabf, global route on 915253a and the ECO on 8df68f8); the flow has moved on since in the top's global route (balancing on its parasitics and hold repair at 12 ps, runs/top-17-clock.rst) and its ECO rounds (runs/top-17-eco.rst), which no two-lane run has used yet. CI (`bash .ci/run`, which now runs the top's bench, mutants and coverage at the built width) passed at commit 9c7c740 in a fresh clone with an empty HOME (10 passed, 0 failed, 24 minutes); the commits after it change documents, run records and this README.
+**The design is not signed off.** The partition `csm_chain` is built at two FFT lanes, the width whose counted synthesis comes nearest the planned size (runs/chain-size.rst: 51,899 cells at two lanes, 65,526 at four), and its complete `signoff` run reads **SIGNOFF PASS** (27 checks, chain-09). The top was built on that partition as top-17 (runs/top-17.rst) from `make`, routed clean to GDS with its ECO, and its complete `signoff` run reads **SIGNOFF OPEN**: 28 checks pass, slack among them in every mode and corner, clocks (port skew), IR (VDD 1.51%, VSS 1.70% on 56 bumps a rail, in the second run) and drc, which found no violation on the 288 of the die's 1,440 windows that its deck sampled (the other windows were not checked); electrical is open in signoff/pending with 18 pins over the 320 ps slew at SS. That is the second complete run of the ECO database: the first failed levels, and counted the partitions at their Liberty power, because the partition's sign-off was run again into its own folder at the same time (on the changed bist constraints, again SIGNOFF PASS). The ECO kept its func and shift rounds and refused its slew round, which lost 55.7 ps of setup; `make top-eco` stopped there, as it must on a loss, and the variant's GDS was then written by its last step alone. `make -k measure` on both levels' final netlists passes every check: flat timing in all four modes (setup +10.1 ps, hold +0.1 ps at FF, skew 90.8 ps, insertion 479.4 ps), scan shift through all 30 chains and BIST through the TAP, both replayed from the hand-off STIL, the four-state reset, cells against the corrected plan, chains, hold buffers and SLVT share. Figures of the partition come from runs/chain-09.rst, of the top from runs/top-17.rst (synthesis to placement on commit 9bab3b6, the tree on 714eabf, global route on 915253a and the ECO on 8df68f8); the flow has moved on since in the top's global route (balancing on its parasitics and hold repair at 12 ps, runs/top-17-clock.rst) and its ECO rounds (runs/top-17-eco.rst), which no two-lane run has used yet. CI (`bash .ci/run`, which now runs the top's bench, mutants and coverage at the built width) passed at commit 9c7c740 in a fresh clone with an empty HOME (10 passed, 0 failed, 24 minutes); the commits after it change documents, run records and this README.
 
 **RTL freeze** is declared at commit 1dbfdc3, the RTL of both levels at two lanes, unchanged since and built by chain-09 and top-17. Later RTL changes need a reason from a report, a review or a failing test. doc/floorplan.rst states the outlines on the final databases: partition 168.048 x 112.860 um (18,965.9 um2), top 351.216 x 394.200 um (138,449.3 um2).
 
@@ -40,7 +40,7 @@ The top `csm_top` at two FFT lanes, from top-17's final database. Left, its floo
 | scan shift simulation through every chain, final netlist | passes | 30 of 30 chains at the top and 6 of 6 in the partition, replayed from the hand-off STIL, every scan cell checked after each load | runs/top-17.rst |
 | BIST of all 36 SRAMs through the TAP, final netlist | passes | the hand-off BIST STIL replayed on both levels' final netlists from three random power-up states | runs/top-17.rst |
 | four-state reset simulation | no control output unknown after reset | passes on the RTL and on both levels' final netlists | runs/top-17.rst |
-| sign-off, every level, all four modes | SIGNOFF PASS | partition SIGNOFF PASS (chain-09); top SIGNOFF FAIL (top-17): electrical (slew) open | runs/chain-09.rst, runs/top-17.rst |
+| sign-off, every level, all four modes | SIGNOFF PASS | partition SIGNOFF PASS (chain-09); top SIGNOFF OPEN (top-17): electrical (slew) open | runs/chain-09.rst, runs/top-17.rst |
 
 ## Status
 
@@ -64,7 +64,7 @@ Open (signoff/pending lists each miss with its figure):
 
 Chip integration takes, for the top and for the partition, the GDS, the abstract LEF, Liberty timing models at the slow, typical and fast corners, the final netlist, SPEF under each corner's name and the SDC of each mode. `make views` writes them from each level's final database (its ECO variant) under build/handoff/csm_top and build/handoff/csm_chain, building the databases first from a clean checkout, and checks that every view is there, is not empty and names its level (`make views-selftest` sees that check fail on a missing view). It built every view from chain-09 and top-17 (two lanes) in 8 minutes on two threads. doc/integration.rst gives the outline, pins, clocks, port budgets, power, resets and modes that three blocks on a chip need, with the run behind each figure; doc/test.rst describes scan and BIST for the test group.
 
-The partition reads **SIGNOFF PASS** (chain-09). The top reads **SIGNOFF FAIL** (top-17): electrical (slew) is open. The views are therefore those of a block that is not signed off. drc is sampled at both levels: the deck ran on 288 of the top's 1,440 windows and on 41 of the partition's 204, with no violation on them. Timing and power that reach an SRAM rest on the kit's typical-only SRAM views and are estimates. `make views` built and checked every view of both levels from chain-09's and top-17's final databases. The scan and BIST descriptions for the test group (chain descriptions and STIL) are written by `make test-descriptions` under build/handoff/test, and `make measure-scan` and `make measure-bist` replay those same files.
+The partition reads **SIGNOFF PASS** (chain-09). The top reads **SIGNOFF OPEN** (top-17): electrical (slew) is open. The views are therefore those of a block that is not signed off. drc is sampled at both levels: the deck ran on 288 of the top's 1,440 windows and on 41 of the partition's 204, with no violation on them. Timing and power that reach an SRAM rest on the kit's typical-only SRAM views and are estimates. `make views` built and checked every view of both levels from chain-09's and top-17's final databases. The scan and BIST descriptions for the test group (chain descriptions and STIL) are written by `make test-descriptions` under build/handoff/test, and `make measure-scan` and `make measure-bist` replay those same files.
 
 ## Tools
 
