@@ -24,11 +24,11 @@ figures kept from the four-lane build (top-16 on chain-08) are marked as
 such.
 
 The block is not signed off. The partition reads SIGNOFF PASS (chain-09).
-The sign-off of the ECO'd top reads SIGNOFF FAIL with 27 checks passing:
-electrical is open on slew, and levels failed because the partition's
-sign-off was being run again into its folder at the same time. A second
-complete run of the top (build/signoff-final) will show levels again. The
-misses are listed at the end of these notes.
+The second complete sign-off of the ECO'd top (build/signoff-final) reads
+SIGNOFF OPEN with 28 checks passing; electrical is open on slew. (The first
+failed levels, because the partition's sign-off was being run again into
+its folder at the same time.) The misses are listed at the end of these
+notes.
 
 .. image:: ../runs/top-17-floorplan.png
 
@@ -384,12 +384,10 @@ against its share. The column at 1.25 times scales the measured drop by
 Power on the workload (all four partitions transforming, ``clk`` at 909 ps,
 TT) is 249.2 mW for the block, which counts each partition at its own
 sign-off's 52.5 mW (top-17 base sign-off and chain-09 sign-off). The
-sign-off of the ECO'd top read 39.1 mW and a drop of 0.968% on VDD and
-1.075% on VSS. In that run levels found no run of the partition, so the
-partitions counted only with their Liberty power (the power check's note),
-and those figures leave out most of the partitions' draw. The figures
-above stand until the second complete run (build/signoff-final) counts the
-partitions again. The SRAMs count at 1.5 mW a 256x32 and 5 mW a 256x256,
+second complete sign-off of the ECO'd top reads the same 249.2 mW and a
+drop of 1.51% on VDD and 1.70% on VSS. The first read 39.1 mW and 0.968%
+and 1.075%, since it found no run of the partition and counted the
+partitions at their Liberty power; those figures are not used. The SRAMs count at 1.5 mW a 256x32 and 5 mW a 256x256,
 estimates given by the specification, so the power and the drops above
 are estimates too.
 

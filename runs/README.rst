@@ -304,7 +304,7 @@ the standard-cell area as placed, without fill and taps.
    * - top-17
      - csm_top
      - 9bab3b6 to 8df68f8 (stages in the record), two lanes
-     - GDS, ECO, sign-off
+     - GDS, ECO and sign-off (OPEN)
      - +10.1
      - \-
      - +7.2
