@@ -100,8 +100,9 @@ top-grt: chain-views
 top-route: chain-views
 	$(orfs_top) route
 
-top-final: chain-views
+top-final: chain-views $(TOP_ECO_SEQ)
 	$(orfs_top) finish
+	$(call top_eco_check,final,base,$(TOP_BASE))
 
 # Top placed timing and global route outside the flow, to judge the
 # floorplan before the clock tree
@@ -155,11 +156,15 @@ include mk/measure.mk
 # before detailed routing, and the views for the top from the routed
 # database, one corner a session. The views take 6_final as it stands:
 # the flow's finish target streams the GDS again on every call.
+# The views are a file target of their own, so that a make on the same
+# final database and script finds them up to date.
 .PHONY: chain-grt chain-views-final
 chain-grt:
 	$(call orfs,csm_chain) grt
 
-chain-views-final:
+chain-views-final: $(CHAIN_VIEWS)/csm_chain_typical.lib
+
+$(CHAIN_VIEWS)/csm_chain_typical.lib: $(CHAIN_FINAL)/6_final.gds $(CURDIR)/flow/scripts/chain_views.tcl
 	$(call orfs,csm_chain) FLOW_VARIANT=$(CHAIN_ECO_VARIANT) CORNER=WC ABSTRACT_DIR=$(CHAIN_VIEWS) RUN_LOG_NAME_STEM=views_final_slow \
 		run RUN_SCRIPT=$(CURDIR)/flow/scripts/chain_views.tcl
 	$(call orfs,csm_chain) FLOW_VARIANT=$(CHAIN_ECO_VARIANT) CORNER=BC ABSTRACT_DIR=$(CHAIN_VIEWS) RUN_LOG_NAME_STEM=views_final_fast \
@@ -178,33 +183,46 @@ SIGNOFF_FLAGS ?=
 relative = $(patsubst $(CURDIR)/%,%,$(1))
 
 .PHONY: signoff signoff-build signoff-chain signoff-top
+# The partition's sign-off runs beside the top's build, and the top's
+# sign-off beside the measurements, each at SIGNOFF_JOBS beside the other's
+# threads.
+SIGNOFF_JOBS ?= 6
+.PHONY: signoff-build-chain signoff-build-top
 signoff:
-	$(MAKE) signoff-build
-	$(MAKE) -j1 -k signoff-chain signoff-top measure
+	$(content_dates)
+	$(MAKE) signoff-build-chain
+	$(MAKE) -j2 signoff-chain signoff-build-top
+	$(MAKE) -j2 -k signoff-top measure
 
 signoff-build:
-	$(MAKE) chain-synth
-	$(MAKE) chain-floorplan
-	$(MAKE) chain-place
-	$(MAKE) chain-cts
-	$(MAKE) chain-route
-	$(MAKE) chain-final
-	$(MAKE) chain-eco
-	$(MAKE) chain-views-final
-	$(MAKE) top-synth
-	$(MAKE) top-floorplan
-	$(MAKE) top-place
-	$(MAKE) top-cts
-	$(MAKE) top-route
-	$(MAKE) top-final
-	$(MAKE) top-eco
+	$(MAKE) signoff-build-chain
+	$(MAKE) signoff-build-top
+
+signoff-build-chain:
+	$(MAKE) -j1 chain-synth
+	$(MAKE) -j1 chain-floorplan
+	$(MAKE) -j1 chain-place
+	$(MAKE) -j1 chain-cts
+	$(MAKE) -j1 chain-route
+	$(MAKE) -j1 chain-final
+	$(MAKE) -j1 chain-eco
+	$(MAKE) -j1 chain-views-final
+
+signoff-build-top:
+	$(MAKE) -j1 top-synth
+	$(MAKE) -j1 top-floorplan
+	$(MAKE) -j1 top-place
+	$(MAKE) -j1 top-cts
+	$(MAKE) -j1 top-route
+	$(MAKE) -j1 top-final
+	$(MAKE) -j1 top-eco
 
 signoff-chain:
-	signoff run -j $(NUM_CORES) $(SIGNOFF_FLAGS) -D results=$(call relative,$(CHAIN_FINAL)) \
+	signoff run -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) -D results=$(call relative,$(CHAIN_FINAL)) \
 		--out $(SIGNOFF_OUT)/csm_chain signoff/csm_chain.toml
 
 signoff-top:
-	signoff run -j $(NUM_CORES) $(SIGNOFF_FLAGS) -D results=$(call relative,$(TOP_ECO)) \
+	signoff run -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) -D results=$(call relative,$(TOP_ECO)) \
 		-D chain=$(call relative,$(CHAIN_FINAL)) -D views=$(call relative,$(CHAIN_VIEWS)) \
 		--out $(SIGNOFF_OUT)/csm_top signoff/csm_top.toml
 
@@ -245,16 +263,24 @@ top_eco_run = $(orfs_top) FLOW_VARIANT=eco $(TOP_ECO_MARGINS) TOP_ECO_HOLD_PASSE
 	FAST_LIB_FILES='$$(foreach lib,$$(BC_NLDM_LIB_FILES),$$(if $$(findstring _SEQ_,$$(lib)),,$$(lib))) $(filter %_FF_nldm_220123.lib,$(TOP_ECO_SEQ)) $$(PLATFORM_DIR)/lib/NLDM/fakeram7_256x256.lib $(CHAIN_VIEWS)/csm_chain_fast.lib'
 
 # Every sign-off mode on a variant's final database (eco unless the
-# second argument names another), a session each, into check_NAME.txt
+# second argument names another), a session each, into check_NAME.txt in
+# the ECO's folder or the third argument's
 top_eco_check = pids=; for mode in $(TOP_ECO_CHECKS); do \
-	  $(top_eco_run) $(if $(2),FLOW_VARIANT=$(2)) NUM_CORES=1 TOP_ECO_MODE=check TOP_ECO_CHECK_MODE=$${mode} TOP_ECO_FIGURES=$(TOP_ECO)/check_$(1)_$${mode}.txt \
+	  $(top_eco_run) $(if $(2),FLOW_VARIANT=$(2)) NUM_CORES=1 TOP_ECO_MODE=check TOP_ECO_CHECK_MODE=$${mode} \
+	    TOP_ECO_FIGURES=$(or $(3),$(TOP_ECO))/check_$(1)_$${mode}.txt \
 	    RUN_LOG_NAME_STEM=6_0_eco_check_$(1)_$${mode} run RUN_SCRIPT=$(TOP_ECO_SCRIPT) > /dev/null & pids="$$pids $$!"; \
 	done; \
 	for pid in $$pids; do wait $$pid || exit 1; done; \
-	cat $(foreach mode,$(TOP_ECO_CHECKS),$(TOP_ECO)/check_$(1)_$(mode).txt) > $(TOP_ECO)/check_$(1).txt
+	cat $(foreach mode,$(TOP_ECO_CHECKS),$(or $(3),$(TOP_ECO))/check_$(1)_$(mode).txt) > $(or $(3),$(TOP_ECO))/check_$(1).txt; \
+	cat $(or $(3),$(TOP_ECO))/check_$(1).txt
 
 .PHONY: top-eco top-eco-start top-eco-rounds top-eco-check
-top-eco:
+top-eco: $(TOP_ECO)/6_final.gds
+
+# The GDS is written last, so a make on the same routed database and
+# script finds it up to date and a refused round leaves it out of date
+$(TOP_ECO)/6_final.gds: $(TOP_BASE)/6_final.odb $(TOP_ECO_SCRIPT) $(TOP_ECO_SEQ)
+	rm -f $@
 	$(MAKE) top-eco-start
 	$(MAKE) top-eco-rounds
 	$(orfs_top) FLOW_VARIANT=eco do-gds
@@ -300,7 +326,11 @@ CHAIN_BASE = $(call results,csm_chain)
 CHAIN_ECO = $(CHAIN_FINAL)
 
 .PHONY: chain-eco
-chain-eco:
+chain-eco: $(CHAIN_ECO)/6_final.gds
+
+# The GDS is written last, as for the top's ECO
+$(CHAIN_ECO)/6_final.gds: $(CHAIN_BASE)/6_1_fill.odb $(CURDIR)/flow/scripts/chain_eco.tcl $(CURDIR)/flow/scripts/chain_eco_hold.tcl
+	rm -f $@
 	mkdir -p $(CHAIN_ECO) $(CHAIN_ECO)_clock
 	cp $(CHAIN_BASE)/1_2_yosys.v $(CHAIN_BASE)/6_1_fill.sdc $(CHAIN_ECO)_clock/
 	cp $(CHAIN_BASE)/1_2_yosys.v $(CHAIN_ECO)/

@@ -81,7 +81,7 @@ export ENABLE_DPO = 0
 # Cells that repair left over a partition or SRAM go to its nearest edge
 # before legalising (top_pre_detail_place.tcl)
 export PRE_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/top_pre_detail_place.tcl
-export POST_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/post_detail_place.tcl
+export POST_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/top_post_detail_place.tcl
 
 # Clock tree, routing and finishing
 

@@ -121,8 +121,12 @@ puts "Scan stitch: $total flops, $pairs synchronizers kept in order"
 # Partition chains at the top. Each comes out of its partition through one
 # rising-edge flop of the top (scan_out_flop_N, below). When the partition's
 # chains are shorter than the top's own, top flops of the same clock are
-# stitched behind that flop, the nearest to the pin first, so that every
-# chain of the level comes within one flop of the mean.
+# stitched behind that flop, so that every chain of the level comes within
+# one flop of the mean. They are taken along the way from the partition's
+# pin to the chain's scan_out port, each the nearest to its step on that
+# line, so that the tail ends near its port: taken nearest-first from the
+# pin, top-17's tails ended far from it, and the wire to the port set the
+# placed WNS (-78 ps on scan_out[7]).
 set partitions {}
 set partition_lengths [dict create]
 set tails [dict create]
@@ -166,15 +170,29 @@ if { [env_var_exists_and_non_empty SCAN_PARTITION_MASTER] } {
         lappend candidates [list $name $x $y]
       }
     }
+    regexp {(\d+)\D*$} [$inst getName] -> partition
     for { set k 0 } { $k < $per_partition } { incr k } {
       set wanted [expr {int(round($mean)) - [dict get $partition_lengths $k] - 1}]
-      set box [[$inst findITerm "scan_out\[$k\]"] getBBox]
       set dbu [$block getDbUnitsPerMicron]
-      set here_x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
-      set here_y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+      set box [[$inst findITerm "scan_out\[$k\]"] getBBox]
+      set from_x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+      set from_y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+      set chain [expr {$chains + $partition * $per_partition + $k}]
+      set port [$block findBTerm "scan_out\[$chain\]"]
+      if { $port == "NULL" } {
+        utl::error FLW 936 "Scan stitch: no port scan_out\[$chain\] for [$inst getName] chain $k."
+      }
+      set box [$port getBBox]
+      set to_x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+      set to_y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
       set tail {}
       set taken 0
+      set step 0
       while { $taken < $wanted && [llength $candidates] > 0 } {
+        incr step
+        set fraction [expr {min(1.0, double($step) / max(1, $wanted))}]
+        set here_x [expr {$from_x + $fraction * ($to_x - $from_x)}]
+        set here_y [expr {$from_y + $fraction * ($to_y - $from_y)}]
         set best -1
         set best_distance 1e30
         set index 0
@@ -187,7 +205,7 @@ if { [env_var_exists_and_non_empty SCAN_PARTITION_MASTER] } {
           }
           incr index
         }
-        lassign [lindex $candidates $best] name here_x here_y
+        lassign [lindex $candidates $best] name
         set candidates [lreplace $candidates $best $best]
         set unit [dict get $unit_of $name]
         dict unset unit_of $name
