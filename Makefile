@@ -2,7 +2,10 @@
 
 FLOW_HOME ?= /opt/orfs/flow
 WORK_ROOT ?= $(CURDIR)/build/flow
+# Threads, pinned so that a stage repeats exactly: the partition's flow at
+# NUM_CORES, the top's at TOP_CORES
 NUM_CORES ?= 8
+TOP_CORES ?= 12
 export TMPDIR ?= /tmp
 
 # The platform sets DONT_USE_CELLS with '=', so only the command line can
@@ -76,7 +79,7 @@ $(CHAIN_VIEWS)/csm_chain.lef: $(call results,csm_chain)/$(CHAIN_VIEW_SOURCE).odb
 		run RUN_SCRIPT=$(CURDIR)/flow/scripts/chain_abstract.tcl
 
 # Top, on the partition's views
-orfs_top = $(call orfs,csm_top) CHAIN_VIEWS=$(CHAIN_VIEWS) CHAIN_RUN=$(WORK_ROOT)/csm_chain \
+orfs_top = $(call orfs,csm_top) NUM_CORES=$(TOP_CORES) CHAIN_VIEWS=$(CHAIN_VIEWS) CHAIN_RUN=$(WORK_ROOT)/csm_chain \
 	CHAIN_ECO_VARIANT=$(CHAIN_ECO_VARIANT)
 
 .PHONY: top-synth top-floorplan top-place top-cts top-grt top-route top-final
@@ -184,9 +187,10 @@ relative = $(patsubst $(CURDIR)/%,%,$(1))
 
 .PHONY: signoff signoff-build signoff-chain signoff-top
 # The partition's sign-off runs beside the top's build, and the top's
-# sign-off beside the measurements, each at SIGNOFF_JOBS beside the other's
-# threads.
-SIGNOFF_JOBS ?= 6
+# sign-off beside the measurements, with as many jobs as the other leaves
+# cores free
+SIGNOFF_CHAIN_JOBS ?= 3
+SIGNOFF_TOP_JOBS ?= 10
 .PHONY: signoff-build-chain signoff-build-top
 signoff:
 	$(content_dates)
@@ -218,11 +222,11 @@ signoff-build-top:
 	$(MAKE) -j1 top-eco
 
 signoff-chain:
-	signoff run -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) -D results=$(call relative,$(CHAIN_FINAL)) \
+	signoff run -j $(SIGNOFF_CHAIN_JOBS) $(SIGNOFF_FLAGS) -D results=$(call relative,$(CHAIN_FINAL)) \
 		--out $(SIGNOFF_OUT)/csm_chain signoff/csm_chain.toml
 
 signoff-top:
-	signoff run -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) -D results=$(call relative,$(TOP_ECO)) \
+	signoff run -j $(SIGNOFF_TOP_JOBS) $(SIGNOFF_FLAGS) -D results=$(call relative,$(TOP_ECO)) \
 		-D chain=$(call relative,$(CHAIN_FINAL)) -D views=$(call relative,$(CHAIN_VIEWS)) \
 		--out $(SIGNOFF_OUT)/csm_top signoff/csm_top.toml
 
