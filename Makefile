@@ -231,7 +231,9 @@ signoff-top:
 		--out $(SIGNOFF_OUT)/csm_top signoff/csm_top.toml
 
 # Top ECO on the routed database, as a flow variant of its own (eco), in
-# rounds: func repairs setup and hold with the flow's constraints, shift
+# rounds: func sizes up the drivers of nets with a load over 290 ps (320 ps
+# at sign-off), buffers such partition and SRAM pins, then repairs setup
+# and hold with the flow's constraints, shift
 # repairs hold between the clocks with the shift mode's, pins puts delay
 # cells on the pins that hold repair left and buffers the inputs. The slew
 # round (repair_design) is not among them: in top-17 it lost 102 ps of
@@ -261,6 +263,7 @@ $(TOP_ECO_LIBS)/%.lib: $(FLOW_HOME)/platforms/asap7/lib/NLDM/%.lib
 	mv $@.tmp $@
 
 top_eco_run = $(orfs_top) FLOW_VARIANT=eco $(TOP_ECO_MARGINS) TOP_ECO_HOLD_PASSES=40 TOP_ECO_HOLD_BUFFER_PERCENT=1 \
+	TOP_ECO_SLEW_TARGET=290 TOP_ECO_SLEW_BUFFER=BUFx8_ASAP7_75t_R \
 	TOP_SHIFT_SDC=$(CURDIR)/constraints/csm_top_shift.sdc TOP_PORT_BUFFER=BUFx2_ASAP7_75t_L CORNERS="slow fast" \
 	TOP_ECO_DELAY_CELLS="BUFx2_ASAP7_75t_R HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R" \
 	SLOW_LIB_FILES='$$(foreach lib,$$(WC_NLDM_LIB_FILES),$$(if $$(findstring _SEQ_,$$(lib)),,$$(lib))) $(filter %_SS_nldm_220123.lib,$(TOP_ECO_SEQ)) $$(PLATFORM_DIR)/lib/NLDM/fakeram7_256x256.lib $(CHAIN_VIEWS)/csm_chain_slow.lib' \

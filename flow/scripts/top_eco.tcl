@@ -132,6 +132,13 @@ source $::env(PLATFORM_DIR)/fastroute.tcl
 remove_fillers
 global_route -start_incremental
 if { $mode eq "func" } {
+  # Slew on the extracted parasitics, before the timing repair of the same
+  # round: the driver of each net with a load over the target is sized up
+  # until every load meets it, and a partition pin or SRAM output, which
+  # cannot be sized, gets a buffer beside it. No other buffer is added,
+  # since top-17's buffered spine nets lost 55.7 ps of setup once routed.
+  source $::env(FLOW_SCRIPTS)/top_eco_slew.tcl
+  eco_size_for_slew $::env(TOP_ECO_SLEW_TARGET) $::env(TOP_ECO_SLEW_BUFFER)
   repair_timing -setup -setup_margin $::env(TOP_ECO_SETUP_MARGIN) -sequence unbuffer,sizeup,swap,vt_swap,buffer \
     -skip_last_gasp -verbose
 }
