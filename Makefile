@@ -318,6 +318,18 @@ top-eco-rounds: $(TOP_ECO_SEQ)
 	  previous=$${round}; \
 	done
 
+# The round check must keep a better round and refuse one that loses
+# setup, one that adds slew pins and one whose figures it cannot read
+eco_compare = env $(TOP_ECO_MARGINS) TOP_ECO_MODE=compare TOP_ECO_BEFORE=tests/cases/eco/before.txt \
+	TOP_ECO_AFTER=tests/cases/eco/$(1).txt openroad -no_splash -no_init -exit $(TOP_ECO_SCRIPT) > /dev/null 2>&1
+.PHONY: test-eco-compare
+test-eco-compare:
+	$(call eco_compare,kept)
+	! $(call eco_compare,lost_setup)
+	! $(call eco_compare,lost_slew)
+	! $(call eco_compare,unread)
+	@echo "ECO round check: kept and refused as expected"
+
 # The check alone on a variant as it stands (TOP_ECO_ROUND names the
 # figures)
 TOP_ECO_ROUND ?= now

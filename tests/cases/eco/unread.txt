@@ -1,0 +1,1 @@
+func slow setup 11.5 hold 11.8
