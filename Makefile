@@ -330,6 +330,24 @@ test-eco-compare:
 	! $(call eco_compare,unread)
 	@echo "ECO round check: kept and refused as expected"
 
+# Every load pin over its slew limit on a variant's routed database (func,
+# SS), read on the extraction and on global route's estimate, with its wire
+# by layer as routed and as global route left it, into SLEW_DIR/slew.txt
+SLEW_VARIANT ?= base
+SLEW_DIR = $(WORK_ROOT)/csm_top/slew_$(SLEW_VARIANT)
+SLEW_RESULTS = $(WORK_ROOT)/csm_top/results/asap7/csm_top/$(SLEW_VARIANT)
+.PHONY: top-slew-report
+top-slew-report:
+	mkdir -p $(SLEW_DIR)
+	for stage in routed grt; do \
+	  $(orfs_top) NUM_CORES=1 FLOW_VARIANT=$(SLEW_VARIANT) SLEW_STAGE=$$stage SLEW_SDC=$(CURDIR)/constraints/csm_top_func.sdc \
+	    SLEW_PINS=$(SLEW_DIR)/pins.txt SLEW_OUT=$(SLEW_DIR)/$$stage.txt RUN_LOG_NAME_STEM=slew_$$stage \
+	    run RUN_SCRIPT=$(CURDIR)/flow/scripts/top_slew_report.tcl || exit 1; \
+	done
+	python3 scripts/slew_layers.py --def $(SLEW_RESULTS)/6_final.def --guide $(TOP_BASE)/route.guide \
+	  --facts $(SLEW_DIR)/routed.txt $(SLEW_DIR)/grt.txt --out $(SLEW_DIR)/slew.txt
+	cat $(SLEW_DIR)/slew.txt
+
 # The check alone on a variant as it stands (TOP_ECO_ROUND names the
 # figures)
 TOP_ECO_ROUND ?= now

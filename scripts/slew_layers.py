@@ -2,9 +2,12 @@
 """Wire length by layer of some nets, as routed and as global route left them.
 
     slew_layers.py --def 6_final.def --guide route.guide --nets NETS [--out FILE]
+    slew_layers.py --def 6_final.def --guide route.guide --facts ROUTED GRT [--out FILE]
     slew_layers.py --self-test        (must see a bad input fail)
 
-NETS lists one net a line. The routed length comes from the DEF's ROUTED
+NETS lists one net a line. ROUTED and GRT are the lines of
+top_slew_report.tcl, one a pin, which give the nets and the slew of each
+pin on the extraction and on global route's estimate. The routed length comes from the DEF's ROUTED
 and NEW segments, the global-route length from the guide's boxes (the
 longer side of each box less one box width on a layer where the box is a
 gcell only, which counts a via stack as no wire). A net that neither file
@@ -101,9 +104,37 @@ def fmt(per_layer):
     return ' '.join(f'{layer}:{v:.1f}' for layer, v in sorted(per_layer.items()))
 
 
+FACT = re.compile(r'^(\S+) (routed|grt) slew (-?[\d.]+) net (\S+) driver (\S+) (\S+) '
+                  r'driver_slew (\S+) loads (\d+)$')
+
+
+def read_facts(path):
+    facts = {}
+    with open(path) as stream:
+        for number, line in enumerate(stream, 1):
+            if not line.strip():
+                continue
+            m = FACT.match(line.strip())
+            if not m:
+                raise SystemExit(f'slew_layers: {path} line {number}: not a slew report line')
+            pin, _, slew, net, driver, cell, driver_slew, loads = m.groups()
+            facts[pin] = dict(slew=float(slew), net=net.replace('\\', ''), driver=driver, cell=cell,
+                              driver_slew=driver_slew, loads=int(loads))
+    return facts
+
+
 def run(args):
-    with open(args.nets) as stream:
-        nets = [line.strip().replace('\\', '') for line in stream if line.strip()]
+    routed_facts = grt_facts = None
+    if args.facts:
+        routed_facts = read_facts(args.facts[0])
+        grt_facts = read_facts(args.facts[1])
+        missing = sorted(set(routed_facts) - set(grt_facts))
+        if missing:
+            raise SystemExit(f'slew_layers: {len(missing)} pins have no global-route line, {missing[0]} first')
+        nets = sorted({f['net'] for f in routed_facts.values()})
+    else:
+        with open(args.nets) as stream:
+            nets = [line.strip().replace('\\', '') for line in stream if line.strip()]
     if not nets:
         raise SystemExit('slew_layers: no nets')
     wanted = set(nets)
@@ -112,16 +143,28 @@ def run(args):
         units = float(re.search(r'^UNITS DISTANCE MICRONS (\d+)', stream.read(), re.M).group(1))
     guided = guide_lengths(args.guide, wanted, units)
     out = open(args.out, 'w') if args.out else sys.stdout
-    missing = 0
-    for net in nets:
-        if net not in routed or net not in guided:
-            print(f'{net} missing from {"the DEF" if net not in routed else "the guide"}', file=out)
-            missing += 1
-            continue
-        print(f'{net} routed {sum(routed[net].values()):.1f} um [{fmt(routed[net])}] '
-              f'guide {sum(guided[net].values()):.1f} um [{fmt(guided[net])}]', file=out)
+    missing = [net for net in nets if net not in routed or net not in guided]
+    for net in missing:
+        print(f'{net} missing from {"the DEF" if net not in routed else "the guide"}', file=out)
+    if routed_facts is None:
+        for net in nets:
+            if net in missing:
+                continue
+            print(f'{net} routed {sum(routed[net].values()):.1f} um [{fmt(routed[net])}] '
+                  f'guide {sum(guided[net].values()):.1f} um [{fmt(guided[net])}]', file=out)
+    else:
+        print('pin | slew extracted / estimate (ps) | net | driver (cell) | driver slew (ps) | loads | '
+              'routed um by layer | global route um by layer', file=out)
+        for pin, fact in sorted(routed_facts.items(), key=lambda item: -item[1]['slew']):
+            net = fact['net']
+            if net in missing:
+                continue
+            print(f'{pin} | {fact["slew"]:.1f} / {grt_facts[pin]["slew"]:.1f} | {net} | {fact["driver"]} '
+                  f'({fact["cell"]}) | {fact["driver_slew"]} | {fact["loads"]} | '
+                  f'{sum(routed[net].values()):.1f} [{fmt(routed[net])}] | '
+                  f'{sum(guided[net].values()):.1f} [{fmt(guided[net])}]', file=out)
     if missing:
-        raise SystemExit(f'slew_layers: {missing} nets missing')
+        raise SystemExit(f'slew_layers: {len(missing)} nets missing')
 
 
 DEF_CASE = """UNITS DISTANCE MICRONS 1000 ;
@@ -156,7 +199,7 @@ def self_test():
         # A net that is not there must fail
         open(n, 'w').write('n2\n')
         try:
-            run(argparse.Namespace(nets=n, def_file=d, guide=g, out=os.path.join(folder, 'o')))
+            run(argparse.Namespace(nets=n, facts=None, def_file=d, guide=g, out=os.path.join(folder, 'o')))
         except SystemExit as failure:
             assert 'missing' in str(failure)
         else:
@@ -169,6 +212,23 @@ def self_test():
             pass
         else:
             raise AssertionError('a broken guide passed')
+        # Facts: a good pair is merged, a bad line fails
+        open(g, 'w').write(GUIDE_CASE)
+        r = os.path.join(folder, 'routed')
+        e = os.path.join(folder, 'grt')
+        open(r, 'w').write('b/A routed slew 397.0 net n1 driver a/Y BUFx2_ASAP7_75t_L driver_slew 40.0 loads 1\n')
+        open(e, 'w').write('b/A grt slew 262.0 net n1 driver a/Y BUFx2_ASAP7_75t_L driver_slew 38.0 loads 1\n')
+        o = os.path.join(folder, 'o')
+        run(argparse.Namespace(nets=None, facts=[r, e], def_file=d, guide=g, out=o))
+        merged = open(o).read()
+        assert '397.0 / 262.0' in merged and 'M2:5.0 M3:2.0' in merged, merged
+        open(e, 'w').write('b/A grt slew\n')
+        try:
+            run(argparse.Namespace(nets=None, facts=[r, e], def_file=d, guide=g, out=o))
+        except SystemExit:
+            pass
+        else:
+            raise AssertionError('a broken slew line passed')
     print('slew_layers: self-test passed')
 
 
@@ -177,14 +237,15 @@ def main():
     parser.add_argument('--def', dest='def_file')
     parser.add_argument('--guide')
     parser.add_argument('--nets')
+    parser.add_argument('--facts', nargs=2)
     parser.add_argument('--out')
     parser.add_argument('--self-test', action='store_true')
     args = parser.parse_args()
     if args.self_test:
         self_test()
         return
-    if not (args.def_file and args.guide and args.nets):
-        parser.error('--def, --guide and --nets are needed')
+    if not (args.def_file and args.guide and (args.nets or args.facts)):
+        parser.error('--def, --guide and --nets or --facts are needed')
     run(args)
 
 

@@ -122,11 +122,13 @@ export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/top_grt_pre.tcl
 # on u_cdc/snapshot_chain3[4] (SI) at +2.8 ps after 210 iterations. The
 # balancing now edits through the resizer's commands, and on top-16's
 # databases (runs/top-17-clock.rst) both ran to their end, the hold repair
-# on its 40-pass bound after 630 s.
+# on its 40-pass bound after 630 s. At two lanes with the tails stitched
+# toward their ports, 1,024 endpoints started below the margin and the 1%
+# buffer bound (577 buffers) stopped the stage at +9.0 ps; the bound is 3%.
 export TOP_GRT_BALANCE = 1
 export TOP_GRT_HOLD_MARGIN = 12
 export TOP_GRT_HOLD_PASSES = 40
-export TOP_GRT_HOLD_BUFFER_PERCENT = 1
+export TOP_GRT_HOLD_BUFFER_PERCENT = 3
 
 # Own trees, then the SDC again for budgets against the built tree
 export TOP_SDC = $(PROJECT_DIR)/constraints/csm_top.sdc

@@ -45,9 +45,16 @@ proc ::repair_timing_helper { args } {
   }
   top_clock_report grt
   csm_stock_repair_timing_helper -setup {*}$args
-  csm_stock_repair_timing_helper -hold -max_passes $::env(TOP_GRT_HOLD_PASSES) \
-    -max_buffer_percent $::env(TOP_GRT_HOLD_BUFFER_PERCENT) {*}$args \
-    -hold_margin $::env(TOP_GRT_HOLD_MARGIN)
+  # The buffer bound ends hold repair with an error (RSZ-0060) after the
+  # buffers it counts are in; the stage goes on from there
+  if { [catch { csm_stock_repair_timing_helper -hold -max_passes $::env(TOP_GRT_HOLD_PASSES) \
+                  -max_buffer_percent $::env(TOP_GRT_HOLD_BUFFER_PERCENT) {*}$args \
+                  -hold_margin $::env(TOP_GRT_HOLD_MARGIN) } failure] } {
+    if { ![string match *RSZ-0060* $failure] } {
+      error $failure $::errorInfo
+    }
+    puts "Hold repair: stopped at its bound of $::env(TOP_GRT_HOLD_BUFFER_PERCENT)% buffers"
+  }
   top_hold_report
   top_clock_supplies
 }

@@ -1,88 +1,65 @@
-# Slew pins of a routed top against global route's estimate of the same nets
+# Slew pins of the routed top, on the extraction and on global route's estimate
 
-# SLEW_ROUTED names the routed database and SLEW_SPEF its parasitics (the
-# sign-off SS extraction); SLEW_GRT names the global-route database, whose
-# guides give the estimate. SLEW_PINS lists the pins; SLEW_OUT takes one
-# line a pin.
+# SLEW_STAGE routed reads the variant's final database and parasitics,
+# finds every load pin over its limit in the func mode and writes them to
+# SLEW_PINS; grt reads the global-route database with its estimate and
+# reports the same pins. Each writes one line a pin to SLEW_OUT.
+source $::env(SCRIPTS_DIR)/load.tcl
 source_env_var_if_exists PLATFORM_TCL
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
-
-proc slew_net_facts { pin_name } {
-  set pin [get_pins $pin_name]
-  set net [get_nets -of_objects $pin]
-  set drivers [get_pins -of_objects $net -filter "direction==output"]
-  if { [llength $drivers] == 0 } {
-    set drivers [get_ports -of_objects $net]
-  }
-  set loads [llength [get_pins -of_objects $net -filter "direction==input"]]
-  set slew [sta::time_sta_ui [get_property $pin slew_max]]
-  set driver [get_full_name [lindex $drivers 0]]
-  set cell ""
-  if { [llength [get_pins -of_objects $net -filter "direction==output"]] } {
-    set cell [get_property [get_cells -of_objects [lindex $drivers 0]] ref_name]
-  }
-  return [list [get_full_name $net] $driver $cell $loads $slew]
-}
-
 set stage $::env(SLEW_STAGE)
 if { $stage eq "routed" } {
-  read_db $::env(SLEW_ROUTED)
+  read_db $::env(RESULTS_DIR)/6_final.odb
   source $::env(PLATFORM_DIR)/setRC.tcl
-  read_spef $::env(SLEW_SPEF)
-} else {
-  read_db $::env(SLEW_GRT)
+  read_spef $::env(RESULTS_DIR)/6_final.spef
+} elseif { $stage eq "grt" } {
+  read_db $::env(RESULTS_DIR)/5_1_grt.odb
   source $::env(PLATFORM_DIR)/setRC.tcl
   estimate_parasitics -global_routing
+} else {
+  utl::error FLW 971 "Slew report: SLEW_STAGE is routed or grt, not $stage."
 }
 set ::clock_tree_built 1
-read_sdc $::env(TOP_SDC)
+read_sdc $::env(SLEW_SDC)
 
-set out [open $::env(SLEW_OUT) w]
+if { $stage eq "routed" } {
+  sta::with_output_to_variable text { report_check_types -max_slew -violators }
+  set pins {}
+  foreach line [split $text \n] {
+    if { [regexp {^\s*(\S+)\s+-?[\d.]+\s+-?[\d.]+\s+-?[\d.]+\s+\(VIOLATED\)} $line -> pin] } {
+      lappend pins $pin
+    } elseif { [string match *VIOLATED* $line] } {
+      utl::error FLW 970 "Slew report: cannot read '$line'."
+    }
+  }
+  set stream [open $::env(SLEW_PINS) w]
+  puts $stream [join [lsort -unique $pins] \n]
+  close $stream
+}
+
 set stream [open $::env(SLEW_PINS)]
 set pins [split [string trim [read $stream]] \n]
 close $stream
-if { [llength $pins] == 0 } {
-  error "slew report: no pins in $::env(SLEW_PINS)"
-}
-set block [ord::get_db_block]
-foreach pin_name $pins {
-  if { [llength [get_pins -quiet $pin_name]] == 0 } {
-    puts $out "$pin_name missing"
+set out [open $::env(SLEW_OUT) w]
+foreach name $pins {
+  if { $name eq "" } {
     continue
   }
-  lassign [slew_net_facts $pin_name] net driver cell loads slew
-  set dbnet [$block findNet $net]
-  set length 0
-  if { $dbnet ne "NULL" && [$dbnet getWire] ne "NULL" } {
-    set length [expr {[[$dbnet getWire] getLength] / double([$block getDbUnitsPerMicron])}]
+  set pin [get_pins -quiet $name]
+  if { [llength $pin] != 1 } {
+    utl::error FLW 969 "Slew report: no pin $name."
   }
-  set hpwl 0
-  if { $dbnet ne "NULL" } {
-    set xs {}
-    set ys {}
-    foreach iterm [$dbnet getITerms] {
-      lassign [$iterm getAvgXY] ok x y
-      if { $ok } {
-        lappend xs $x
-        lappend ys $y
-      }
-    }
-    foreach bterm [$dbnet getBTerms] {
-      set box [$bterm getBBox]
-      lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
-      lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
-    }
-    if { [llength $xs] } {
-      set hpwl [expr {(([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]) + \
-                       ([tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys])) / double([$block getDbUnitsPerMicron])}]
-    }
+  set net [get_nets -of_objects $pin]
+  set drivers [get_pins -quiet -of_objects $net -filter "direction==output"]
+  if { [llength $drivers] == 1 } {
+    set driver "[get_full_name $drivers] [get_property [get_cells -of_objects $drivers] ref_name]"
+    set driver_slew [format %.1f [get_property $drivers slew_max]]
+  } else {
+    set driver "[get_full_name [get_ports -of_objects $net]] port"
+    set driver_slew -
   }
-  set dpin [get_pins -quiet $driver]
-  set dslew 0
-  if { [llength $dpin] } {
-    set dslew [sta::time_sta_ui [get_property $dpin slew_max]]
-  }
-  puts $out [format "%s net=%s driver=%s cell=%s loads=%d slew=%.1f driver_slew=%.1f wire_um=%.1f hpwl_um=%.1f" \
-               $pin_name $net $driver $cell $loads $slew $dslew $length $hpwl]
+  set loads [llength [get_pins -of_objects $net -filter "direction==input"]]
+  puts $out [format "%s %s slew %.1f net %s driver %s driver_slew %s loads %d" $name $stage \
+               [get_property $pin slew_max] [get_full_name $net] $driver $driver_slew $loads]
 }
 close $out
