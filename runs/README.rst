@@ -321,3 +321,13 @@ the standard-cell area as placed, without fill and taps.
      - \-
      - \-
      - \-
+   * - chain-10
+     - csm_chain
+     - eca9772, clean checkout (closure build)
+     - GDS, ECO and sign-off (PASS)
+     - +26.0
+     - 0
+     - +5.0
+     - 0
+     - 0
+     - 7,081
