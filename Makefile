@@ -103,8 +103,9 @@ top-grt: chain-views
 top-route: chain-views
 	$(orfs_top) route
 
-top-final: chain-views $(TOP_ECO_SEQ)
+top-final: chain-views
 	$(orfs_top) finish
+	$(MAKE) --no-print-directory top-eco-libs
 	$(call top_eco_check,final,base,$(TOP_BASE))
 
 # Top placed timing and global route outside the flow, to judge the
@@ -255,6 +256,9 @@ TOP_ECO_MARGINS = TOP_ECO_SETUP_MARGIN=10 TOP_ECO_HOLD_MARGIN=8 TOP_ECO_TOLERANC
 # keeps it, and the registers behind it go untimed.
 TOP_ECO_LIBS = $(WORK_ROOT)/csm_top/eco_libs
 TOP_ECO_SEQ = $(foreach corner,SS FF,$(foreach vt,LVT RVT SLVT,$(TOP_ECO_LIBS)/asap7sc7p5t_SEQ_$(vt)_$(corner)_nldm_220123.lib))
+.PHONY: top-eco-libs
+top-eco-libs: $(TOP_ECO_SEQ)
+
 $(TOP_ECO_LIBS)/%.lib: $(FLOW_HOME)/platforms/asap7/lib/NLDM/%.lib
 	mkdir -p $(@D)
 	sed 's/when : "(ENA) + (!ENA \* SE)";//' $< > $@.tmp
