@@ -9,7 +9,7 @@
 # compare holds a round's figures to those before it.
 
 # Round figures, one line a mode and corner: MODE CORNER setup PS hold PS
-# slew N cap N fanout N, the last three counts of pins over their limits
+# slew N cap N, the counts of pins over their limits
 proc eco_read_figures { path } {
   if { ![file exists $path] } {
     error "ECO: no figures in $path"
@@ -20,12 +20,12 @@ proc eco_read_figures { path } {
     if { [string trim $line] eq "" } {
       continue
     }
-    if { ![regexp {^(\w+) (\w+) setup (-?[0-9.]+) hold (-?[0-9.]+) slew (\d+) cap (\d+) fanout (\d+)$} $line \
-             -> mode corner setup hold slew cap fanout] } {
+    if { ![regexp {^(\w+) (\w+) setup (-?[0-9.]+) hold (-?[0-9.]+) slew (\d+) cap (\d+)$} $line \
+             -> mode corner setup hold slew cap] } {
       close $stream
       error "ECO: unread line in $path: $line"
     }
-    dict set figures "$mode $corner" [list $setup $hold $slew $cap $fanout]
+    dict set figures "$mode $corner" [list $setup $hold $slew $cap]
   }
   close $stream
   if { [dict size $figures] == 0 } {
@@ -45,8 +45,8 @@ proc eco_compare { before_path after_path setup_margin hold_margin tolerance } {
     if { ![dict exists $after $key] } {
       error "ECO: $after_path has no figures for $key"
     }
-    lassign [dict get $before $key] setup_before hold_before slew_before cap_before fanout_before
-    lassign [dict get $after $key] setup_after hold_after slew_after cap_after fanout_after
+    lassign [dict get $before $key] setup_before hold_before slew_before cap_before
+    lassign [dict get $after $key] setup_after hold_after slew_after cap_after
     set verdict kept
     foreach {kind old new margin} [list setup $setup_before $setup_after $setup_margin \
                                      hold $hold_before $hold_after $hold_margin] {
@@ -55,18 +55,17 @@ proc eco_compare { before_path after_path setup_margin hold_margin tolerance } {
         incr losses
       }
     }
-    # Pins over the Liberty's and the SDC's slew, capacitance and fanout
-    # limits may not grow
-    foreach {kind old new} [list slew $slew_before $slew_after cap $cap_before $cap_after \
-                              fanout $fanout_before $fanout_after] {
+    # Pins over the Liberty's and the SDC's slew and capacitance limits may
+    # not grow. Neither limits fanout.
+    foreach {kind old new} [list slew $slew_before $slew_after cap $cap_before $cap_after] {
       if { $new > $old } {
         set verdict "lost $kind"
         incr losses
       }
     }
-    puts [format "ECO check %-14s setup %8.1f -> %8.1f  hold %6.1f -> %6.1f  slew %d -> %d  cap %d -> %d  fanout %d -> %d  %s" \
+    puts [format "ECO check %-14s setup %8.1f -> %8.1f  hold %6.1f -> %6.1f  slew %d -> %d  cap %d -> %d  %s" \
             $key $setup_before $setup_after $hold_before $hold_after $slew_before $slew_after \
-            $cap_before $cap_after $fanout_before $fanout_after $verdict]
+            $cap_before $cap_after $verdict]
   }
   return $losses
 }
@@ -122,14 +121,15 @@ if { $mode eq "check" } {
     set hold [sta::format_time [sta::worst_slack_scene $scene min] 1]
     set slew [sta::max_slew_violation_count]
     set cap [sta::max_capacitance_violation_count]
-    set fanout [sta::max_fanout_violation_count]
-    puts $figures "$::env(TOP_ECO_CHECK_MODE) $corner setup $setup hold $hold slew $slew cap $cap fanout $fanout"
-    puts "ECO check $::env(TOP_ECO_CHECK_MODE) $corner: setup $setup ps, hold $hold ps, pins over slew $slew, capacitance $cap, fanout $fanout"
+    # No fanout count: with no fanout limit set, OpenSTA's count stops on
+    # a segmentation fault
+    puts $figures "$::env(TOP_ECO_CHECK_MODE) $corner setup $setup hold $hold slew $slew cap $cap"
+    puts "ECO check $::env(TOP_ECO_CHECK_MODE) $corner: setup $setup ps, hold $hold ps, pins over slew $slew, capacitance $cap"
     report_checks -path_delay max -corner $corner -format end -group_path_count 3
     report_checks -path_delay min -corner $corner -format end -group_path_count 3
   }
   close $figures
-  report_check_types -max_slew -max_capacitance -max_fanout -violators
+  report_check_types -max_slew -max_capacitance -violators
   exit 0
 }
 
