@@ -290,7 +290,7 @@ top-eco: $(TOP_ECO)/6_final.gds
 
 # The GDS is written last, so a make on the same routed database and
 # script finds it up to date and a refused round leaves it out of date
-$(TOP_ECO)/6_final.gds: $(TOP_BASE)/6_final.odb $(TOP_ECO_SCRIPT) $(TOP_ECO_SEQ)
+$(TOP_ECO)/6_final.gds: $(TOP_BASE)/6_final.odb $(TOP_ECO_SCRIPT) $(CURDIR)/flow/scripts/top_eco_slew.tcl $(TOP_ECO_SEQ)
 	rm -f $@
 	$(MAKE) top-eco-start
 	$(MAKE) top-eco-rounds

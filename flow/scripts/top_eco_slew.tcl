@@ -37,8 +37,8 @@ proc eco_usable { cell } {
   return 1
 }
 
-# Drivers of the nets over the target (ps) sized up, partition and SRAM
-# pins buffered with the given cell
+# Drivers of the nets over the target (ps) sized up; partition, SRAM and
+# input port pins buffered with the given cell
 proc eco_size_for_slew { target buffer } {
   set sized 0
   set buffered 0
@@ -66,7 +66,25 @@ proc eco_size_for_slew { target buffer } {
     set driver [get_pins -quiet -of_objects $net -filter "direction==output"]
     set before [eco_worst_load_slew $net]
     if { [llength $driver] != 1 } {
-      lappend left [format "%s %.1f ps (driven by a port)" $net_name $before]
+      # An input port: the buffer stands beside its pin, so that the
+      # port's driving cell meets a short wire
+      set term NULL
+      foreach bterm [$dbnet getBTerms] {
+        if { [$bterm getIoType] eq "INPUT" } {
+          set term $bterm
+        }
+      }
+      if { $term eq "NULL" } {
+        lappend left [format "%s %.1f ps (no driver)" $net_name $before]
+        continue
+      }
+      set box [$term getBBox]
+      set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+      insert_buffer -buffer_cell $buffer -net $net -buffer_name eco_slew_buffer -net_name eco_slew_net \
+        -location [list [expr {[$box xCenter] / double($dbu)}] [expr {[$box yCenter] / double($dbu)}]]
+      incr buffered
+      puts [format "ECO slew: %s from port %s, %.1f ps, buffered beside the pin, %.1f ps" $net_name \
+              [$term getName] $before [eco_worst_load_slew $net]]
       continue
     }
     set inst [get_cells -of_objects $driver]
@@ -130,7 +148,7 @@ proc eco_size_for_slew { target buffer } {
       lappend left [format "%s %.1f ps (%s)" $net_name $best_slew $best]
     }
   }
-  puts "ECO slew: $sized drivers sized up, $buffered partition or SRAM pins buffered, [llength $left] nets left over the target"
+  puts "ECO slew: $sized drivers sized up, $buffered partition, SRAM or port pins buffered, [llength $left] nets left over the target"
   foreach line $left {
     puts "ECO slew left: $line"
   }
