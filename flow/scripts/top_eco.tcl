@@ -183,6 +183,13 @@ if { $mode in {func shift} } {
     -max_passes $::env(TOP_ECO_HOLD_PASSES) -max_buffer_percent $::env(TOP_ECO_HOLD_BUFFER_PERCENT) -verbose
 }
 if { $mode eq "pins" } {
+  # The slew repair of the func round again, on the parasitics after the
+  # func and shift rounds, then sizing for the setup that its buffers take
+  # (top-18: a scan flop, which has no larger drive, left 323.7 ps)
+  source $::env(FLOW_SCRIPTS)/top_eco_slew.tcl
+  eco_size_for_slew $::env(TOP_ECO_SLEW_TARGET) $::env(TOP_ECO_SLEW_BUFFER)
+  repair_timing -setup -setup_margin $::env(TOP_ECO_SETUP_MARGIN) -sequence sizeup,swap -skip_last_gasp -verbose
+
   # repair_timing -hold leaves endpoints where a buffer on the driver
   # would take the setup of the driver's other loads below the margin
   # (RSZ-0064; top-16, and top-17's func round at xc_data D and SI pins

@@ -37,8 +37,9 @@ proc eco_usable { cell } {
   return 1
 }
 
-# Drivers of the nets over the target (ps) sized up; partition, SRAM and
-# input port pins buffered with the given cell
+# Drivers of the nets over the target (ps) sized up; partition, SRAM,
+# input port and flop pins, which have no larger drive, buffered with the
+# given cell
 proc eco_size_for_slew { target buffer } {
   set sized 0
   set buffered 0
@@ -125,6 +126,18 @@ proc eco_size_for_slew { target buffer } {
         lappend candidates [list [get_property $cell area] $cell_name]
       }
     }
+    if { [llength $candidates] == 0 } {
+      # No larger drive (a scan flop): a buffer beside its output
+      set pin_box [[$dbinst findITerm [get_property $driver lib_pin_name]] getBBox]
+      set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+      insert_buffer -buffer_cell $buffer -net $net -buffer_name eco_slew_buffer \
+        -net_name eco_slew_net -location [list [expr {[$pin_box xCenter] / double($dbu)}] \
+                                           [expr {[$pin_box yCenter] / double($dbu)}]]
+      incr buffered
+      puts [format "ECO slew: %s from %s (%s), %.1f ps, buffered beside the pin, %.1f ps" $net_name \
+              [get_full_name $driver] $master $before [eco_worst_load_slew $net]]
+      continue
+    }
     set best $master
     set best_slew $before
     foreach candidate [lsort -real -index 0 $candidates] {
@@ -148,7 +161,7 @@ proc eco_size_for_slew { target buffer } {
       lappend left [format "%s %.1f ps (%s)" $net_name $best_slew $best]
     }
   }
-  puts "ECO slew: $sized drivers sized up, $buffered partition, SRAM or port pins buffered, [llength $left] nets left over the target"
+  puts "ECO slew: $sized drivers sized up, $buffered partition, SRAM, port or flop pins buffered, [llength $left] nets left over the target"
   foreach line $left {
     puts "ECO slew left: $line"
   }
