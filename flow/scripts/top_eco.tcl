@@ -148,13 +148,6 @@ source $::env(PLATFORM_DIR)/fastroute.tcl
 remove_fillers
 global_route -start_incremental
 if { $mode eq "func" } {
-  # Slew on the extracted parasitics, before the timing repair of the same
-  # round: the driver of each net with a load over the target is sized up
-  # until every load meets it, and a partition pin or SRAM output, which
-  # cannot be sized, gets a buffer beside it. No other buffer is added,
-  # since top-17's buffered spine nets lost 55.7 ps of setup once routed.
-  source $::env(FLOW_SCRIPTS)/top_eco_slew.tcl
-  eco_size_for_slew $::env(TOP_ECO_SLEW_TARGET) $::env(TOP_ECO_SLEW_BUFFER)
   repair_timing -setup -setup_margin $::env(TOP_ECO_SETUP_MARGIN) -sequence unbuffer,sizeup,swap,vt_swap,buffer \
     -skip_last_gasp -verbose
 }
@@ -183,13 +176,6 @@ if { $mode in {func shift} } {
     -max_passes $::env(TOP_ECO_HOLD_PASSES) -max_buffer_percent $::env(TOP_ECO_HOLD_BUFFER_PERCENT) -verbose
 }
 if { $mode eq "pins" } {
-  # The slew repair of the func round again, on the parasitics after the
-  # func and shift rounds, then sizing for the setup that its buffers take
-  # (top-18: a scan flop, which has no larger drive, left 323.7 ps)
-  source $::env(FLOW_SCRIPTS)/top_eco_slew.tcl
-  eco_size_for_slew $::env(TOP_ECO_SLEW_TARGET) $::env(TOP_ECO_SLEW_BUFFER)
-  repair_timing -setup -setup_margin $::env(TOP_ECO_SETUP_MARGIN) -sequence sizeup,swap -skip_last_gasp -verbose
-
   # repair_timing -hold leaves endpoints where a buffer on the driver
   # would take the setup of the driver's other loads below the margin
   # (RSZ-0064; top-16, and top-17's func round at xc_data D and SI pins
@@ -301,12 +287,17 @@ if { $mode eq "pins" } {
   puts "ECO: $added port buffers added"
 }
 if { $mode eq "slew" } {
-  # Slew and capacitance on the extracted parasitics (top-16 left 19 pins
-  # over 320 ps at SS after its rounds). Not among the default rounds: in
-  # top-17 it buffered 121 nets to the 270 ps target, and once routed the
-  # spine nets into the partitions took func setup from 10.2 to -91.9 ps
-  # and capture's to -140.9 ps.
-  repair_design -verbose
+  # Slew on the extracted parasitics, as the last round: the driver of each
+  # net with a load over the target is sized up until every load meets it,
+  # and a partition pin, input port or scan flop, which cannot be sized,
+  # gets a buffer beside it, then setup is repaired by sizing alone. In
+  # top-18 this ran first in the func round, whose hold repair then read
+  # the new nets without parasitics (EST-0027) and lost 32.1 ps of setup
+  # on the east skid registers of u_ingress once routed; top-17's
+  # repair_design here lost 55.7 ps on the spine nets it buffered.
+  source $::env(FLOW_SCRIPTS)/top_eco_slew.tcl
+  eco_size_for_slew $::env(TOP_ECO_SLEW_TARGET) $::env(TOP_ECO_SLEW_BUFFER)
+  repair_timing -setup -setup_margin $::env(TOP_ECO_SETUP_MARGIN) -sequence sizeup,swap -skip_last_gasp -verbose
 }
 
 # New and resized cells are legalised; the others stay where they are
