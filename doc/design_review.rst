@@ -600,3 +600,106 @@ four-lane run records. Each row names the run that shows its result.
        (scripts/bump_sources.tcl, seen to stop with 30 um pads).
      - top-16 with the corrected plan: VDD 1.711%, VSS 1.207%
        (runs/top-16.rst); top-17: runs/top-17.rst.
+
+Closure of the top
+------------------
+
+The top's closure took six findings from reading top-17's records (C1 to
+C6). Each was tried in the closure build (chain-10 and top-18, built in a
+clean checkout), and each row names the run that shows its result.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 8 27 23
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by, result
+   * - C1
+     - Routed spine nets came out slower than global route's estimate, so
+       the slew repair before routing missed the extracted slew (top-17:
+       18 pins over 320 ps at SS).
+     - major
+     - The cause is the wire RC, not the layers or the buffers' spacing:
+       routed and guided wires agree in length and layer to within a
+       micron, but the extracted capacitance of the spine's long wires is
+       20% to 37% above the platform's per-layer figures, so global
+       route's repair judged them at 213 to 261 ps where extraction reads
+       320 to 380 ps. The ECO's func and pins rounds now repair slew on
+       the extracted parasitics by sizing, and buffer beside the pin a
+       partition pin, port or scan flop that cannot be sized, within a
+       round that repairs timing and is checked in every mode. The repair
+       stages' wire model taken from a routed top's extraction is the fix
+       for the next build, not tried here.
+     - runs/top-18-slew.rst: the 21 pins of top-18's base database, each
+       with its net, driver, length by layer and both slews. The result
+       of the ECO and sign-off: runs/top-18.rst.
+   * - C2
+     - The top flops behind each partition chain were stitched nearest
+       the partition's pin first, so a tail ended far from its
+       ``scan_out`` port and the wire to the port set the placed WNS
+       (-78.0 ps on ``scan_out[7]``).
+     - major
+     - Each tail is taken along the line from the partition's
+       ``scan_out`` pin to the chain's port, the flop nearest each step
+       first (flow/scripts/scan_stitch.tcl). A sizing pass after the
+       Vt recovery then takes the weak drivers that synthesis leaves
+       (flow/scripts/top_post_detail_place.tcl).
+     - top-18's placement: chains of 843 to 844 flops as before, no
+       ``scan_out`` path among the failing ones, placed WNS -1.1 ps
+       (``u_profile/g_lane[4].shift[0]`` to ``u_profile/sram_wdata[77]``,
+       four endpoints) against the -45 ps target (runs/top-18.rst).
+   * - C3
+     - Global route's hold repair at the 12 ps margin stalled on
+       ``u_cdc/snapshot_chain3[4]`` (SI) in top-17, a buffer an iteration
+       with no gain.
+     - minor
+     - Not diagnosed: top-17's databases were lost with its machine, and
+       the stall did not recur. In top-18's global route the repair took
+       hold from -22.7 ps (1,024 endpoints) to +12.0 ps with 941 buffers
+       and named no endpoint twice without gain; the same SI pin now
+       reads +20.3 ps at FF, driven by the previous scan flop on the same
+       clock leaf. What top-17 read there is unknown. The pass bound (40)
+       and the buffer bound (3%) stop a stall, and a reached buffer bound
+       ends the repair instead of the stage (the first attempt of top-18
+       stopped on RSZ-0060 at the 1% bound).
+     - runs/top-18.rst, global route.
+   * - C4
+     - ``make top-eco`` had never run its rounds as one command from the
+       base database, and top-17's refused round was restored by hand.
+     - major
+     - ``make top-eco`` is a file target: it copies the base database,
+       times every mode, runs each round, checks it in every mode at
+       both corners, restores the variant and fails on a refused round,
+       and writes the GDS last. The round check is seen to refuse a lost
+       setup, added slew pins and an unreadable line (``make
+       test-eco-compare``, in CI).
+     - top-18's ECO (runs/top-18.rst).
+   * - C5
+     - Only the ECO variant's final report timed the sign-off modes, so
+       the base database's report did not predict sign-off.
+     - minor
+     - ``make top-final`` times each sign-off mode's SDC at both corners
+       on the extracted parasitics after the flow's report, as the ECO's
+       check does, into ``check_final.txt`` of the base variant.
+     - top-18's base: func setup +11.2 ps and capture -10.8 ps at SS, hold
+       -5.5 ps (func, FF) and -13.5 ps (shift, FF), 21 slew pins, where
+       the flow's single report read -10.8 ps and -1.4 ps; the first call
+       stopped on a Makefile variable defined after its use and on an
+       OpenSTA fault in the fanout count, both fixed (runs/top-18.rst).
+   * - C6
+     - top-17's floorplan picture shows a diagonal line of ``u_merge``
+       cells from the detector pins toward the north pair.
+     - minor
+     - None needed. The line is the merge's own 4:1 select of each
+       detector bit (OA21 and OR2 cells), not a buffer chain. Each bit's
+       select sits where the wires from the east pair's pins of that bit
+       (x from 307 um for bit 0 to 347 um for bit 255, on both spine
+       edges) meet the row of its port (y from 132 um to 277 um), which
+       is the shortest place for it; the west pair's outputs reach it
+       along the spine. As the bit index grows both move, so the selects
+       form a diagonal.
+     - top-18's placement (runs/top-18.rst): bit 0's select at (308,
+       132) um, bit 128's at (328, 204) um, bit 255's at (347, 275) um.

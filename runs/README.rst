@@ -331,3 +331,13 @@ the standard-cell area as placed, without fill and taps.
      - 0
      - 0
      - 7,081
+   * - top-18
+     - csm_top
+     - 1f6b368 and e01de93, clean checkout (closure build); ECO on e1867d9 refused, again on be9290b
+     - detailed route and final report; ECO running
+     - -10.8 (base, flow's SDC)
+     - -13.2
+     - -1.4
+     - 0
+     - 0
+     - \-
