@@ -76,6 +76,12 @@ What changed against top-17:
      - -1.4
      - pins 190.4 to 204.5 ps, registers 400.3 to 442.2 ps (41.9 ps); flat estimate 81.6 ps
 
+runs/top-18-floorplan.png shows the placement (``flow/scripts/layout_image.py``
+on 3_place.odb). The diagonal line of ``u_merge`` cells at the east end is
+the merge's own 4:1 select of each detector bit, each where the column of
+its east-pair pins meets the row of its port (bit 0 at (308, 132) um, bit
+128 at (328, 204) um, bit 255 at (347, 275) um), not a buffer chain.
+
 The placed WNS of -1.1 ps (against -45 ps allowed, -78.0 ps in top-17) is
 ``u_profile/g_lane[4].shift[0]`` to ``u_profile/sram_wdata[77]``, and
 the four failing endpoints are all inside the profile engine. No
