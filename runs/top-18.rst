@@ -151,10 +151,19 @@ round of its own (``func shift pins slew``), after the timing rounds,
 with setup repaired by sizing alone; the pins round would also repair
 slew in one intermediate commit (9f103f8), which never ran.
 
-The second attempt (``make top-eco`` on be9290b, from the base database)
-was started after this; its rounds, the top's sign-off and ``make
-measure`` on its database had not finished when this record was
-written, so top-18 has no final database of record yet.
+The second attempt (``make top-eco`` on be9290b, from the base database,
+rounds ``func shift pins slew``) kept its func round:
+
+::
+
+   ECO check capture slow   setup    -10.8 ->     10.2  hold   10.4 ->   10.4  slew 21 -> 21  cap 0 -> 0  kept
+   ECO check func slow      setup     11.2 ->     11.3  hold   10.4 ->   10.4  slew 21 -> 21  cap 0 -> 0  kept
+   ECO check func fast      setup    229.6 ->    229.5  hold   -5.5 ->    2.8  slew 21 -> 21  cap 0 -> 0  kept
+   ECO check shift fast     setup    520.7 ->    520.7  hold  -13.5 ->  -13.5  slew 21 -> 21  cap 0 -> 0  kept
+
+The shift, pins and slew rounds were running when this record was last
+written; the top's sign-off and ``make measure`` on the ECO database have
+not run, so top-18 has no final database of record yet.
 
 What was not run
 ----------------
