@@ -161,8 +161,18 @@ rounds ``func shift pins slew``) kept its func round:
    ECO check func fast      setup    229.6 ->    229.5  hold   -5.5 ->    2.8  slew 21 -> 21  cap 0 -> 0  kept
    ECO check shift fast     setup    520.7 ->    520.7  hold  -13.5 ->  -13.5  slew 21 -> 21  cap 0 -> 0  kept
 
-The shift, pins and slew rounds were running when this record was last
-written; the top's sign-off and ``make measure`` on the ECO database have
+and its shift round (hold between the clocks with the shift mode's SDC):
+
+::
+
+   ECO check shift fast     setup    520.7 ->    520.7  hold  -13.5 ->    2.8  slew 21 -> 21  cap 0 -> 0  kept
+   ECO check shift slow     setup    366.5 ->    366.5  hold   -0.6 ->   10.4  slew 21 -> 21  cap 0 -> 0  kept
+   ECO check capture slow   setup     10.2 ->     10.2  hold   10.4 ->   10.4  slew 21 -> 21  cap 0 -> 0  kept
+
+After these two rounds every mode meets setup (+10.2 ps worst, capture at
+SS) and hold (+2.8 ps worst, at FF) on the flow's extraction; the 21 slew
+pins remain for the slew round. The pins and slew rounds were running
+when this record was last written; the top's sign-off and ``make measure`` on the ECO database have
 not run, so top-18 has no final database of record yet.
 
 What was not run

@@ -58,7 +58,7 @@ Open (signoff/pending lists each miss with its figure):
 - `make top-eco` stopped on that refusal, so the top's GDS was written by the ECO's last step alone. The ECO's rounds have changed since (pins instead of slew by default), and no two-lane run has used them.
 - Global route ran top-17 without balancing on its own parasitics and with hold repair at 0 ps; the flow now does both (balancing through the resizer, hold at 12 ps with a pass bound), tried on top-16's databases only.
 - The placed WNS of the top (-78.0 ps against -45 ps) is the tail of a scan chain that ends far from its port; global route's repair buffers it.
-- `make signoff` as one command has not run from a clean checkout. The closure build in a clean checkout made the partition again as chain-10 (runs/chain-10.rst: every figure as chain-09, SIGNOFF PASS, drc drawn with two more seeds, 91 of 204 windows in all) and the top as top-18 by its stage targets (runs/top-18.rst): placed WNS -1.1 ps with the scan tails stitched toward their ports, global route's balancing and 12 ps hold repair run to their end, routed clean. Its first ECO was refused by the round check (the slew repair ahead of the hold repair lost 32.1 ps of setup) and stopped `make top-eco`, as it must; the second, with slew as a last round of its own, had not finished at this commit, so top-17 remains the top's sign-off of record.
+- `make signoff` as one command has not run from a clean checkout. The closure build in a clean checkout made the partition again as chain-10 (runs/chain-10.rst: every figure as chain-09, SIGNOFF PASS, drc drawn with two more seeds, 91 of 204 windows in all) and the top as top-18 by its stage targets (runs/top-18.rst): placed WNS -1.1 ps with the scan tails stitched toward their ports, global route's balancing and 12 ps hold repair run to their end, routed clean. Its first ECO was refused by the round check (the slew repair ahead of the hold repair lost 32.1 ps of setup) and stopped `make top-eco`, as it must; the second, with slew as a last round of its own, kept its func and shift rounds (every mode at both corners within setup +10.2 ps and hold +2.8 ps on the flow's extraction, 21 slew pins left for the slew round) and had not finished its pins and slew rounds at this commit, so top-17 remains the top's sign-off of record.
 - The top's slew: the cause is the wire RC of long spine wires, 20% to 37% more capacitance once extracted than global route's model, with the same lengths and layers (runs/top-18-slew.rst); the repair stages still use the platform's model.
 
 ## Hand-off
