@@ -171,8 +171,8 @@ and its shift round (hold between the clocks with the shift mode's SDC):
 
 After these two rounds every mode meets setup (+10.2 ps worst, capture at
 SS) and hold (+2.8 ps worst, at FF) on the flow's extraction; the 21 slew
-pins remain for the slew round. The pins and slew rounds were running
-when this record was last written; the top's sign-off and ``make measure`` on the ECO database have
+pins remain for the slew round. The pins round was kept with every figure unchanged. The slew round was
+running when this record was last written; the top's sign-off and ``make measure`` on the ECO database have
 not run, so top-18 has no final database of record yet.
 
 What was not run
