@@ -130,6 +130,13 @@ export TOP_GRT_HOLD_MARGIN = 12
 export TOP_GRT_HOLD_PASSES = 40
 export TOP_GRT_HOLD_BUFFER_PERCENT = 3
 
+# Slew repair at global route reads the wire capacitance of M2 to M7 at
+# 1.35 times the platform's, the mean ratio of extracted to modelled wire
+# capacitance on the four spine nets measured in runs/top-18-slew.rst
+# (1.20 to 1.38); a wire with neighbours at minimum spacing on both sides
+# reads 1.45 to 1.6 times by the extraction rules (top_grt_pre.tcl)
+export TOP_GRT_SLEW_C_SCALE = 1.35
+
 # Own trees, then the SDC again for budgets against the built tree
 export TOP_SDC = $(PROJECT_DIR)/constraints/csm_top.sdc
 export PRE_CTS_TCL = $(FLOW_SCRIPTS)/top_cts_pre.tcl

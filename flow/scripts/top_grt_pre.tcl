@@ -58,3 +58,43 @@ proc ::repair_timing_helper { args } {
   top_hold_report
   top_clock_supplies
 }
+
+# Slew repair reads a wire model calibrated on the routed top. The
+# platform's set_layer_rc is a fit over other designs; on top-18's routed
+# base the long spine wires, which run in dense bundles, extracted 20% to
+# 38% more capacitance than that fit gives for their routed length and
+# layers, and 21 pins that global route's estimate left at 188 to 255 ps
+# extracted at 321 to 380 ps (runs/top-18-slew.rst). repair_design alone
+# sees the wire capacitance scaled by TOP_GRT_SLEW_C_SCALE; setup and hold
+# repair and the trees' balancing keep the platform's model, since the
+# clock nets run at double spacing and extract below the fit.
+proc top_layer_rc { scale } {
+  set stream [open $::env(PLATFORM_DIR)/setRC.tcl]
+  set text [read $stream]
+  close $stream
+  set layers {}
+  foreach line [split $text \n] {
+    if { [regexp {^set_layer_rc -layer (M[2-9]) -resistance (\S+) -capacitance (\S+)} $line -> layer r c] } {
+      set_layer_rc -layer $layer -resistance $r -capacitance [expr { $c * $scale }]
+      lappend layers $layer
+    }
+  }
+  if { [llength $layers] < 5 } {
+    utl::error FLW 968 "Slew model: read [llength $layers] signal layers from setRC.tcl, not M2 to M7."
+  }
+}
+
+if { [info commands csm_stock_repair_design_helper] == "" } {
+  rename repair_design_helper csm_stock_repair_design_helper
+}
+proc ::repair_design_helper { } {
+  set scale $::env(TOP_GRT_SLEW_C_SCALE)
+  top_layer_rc $scale
+  estimate_parasitics -global_routing
+  puts "Slew repair: wire capacitance x$scale, [sta::max_slew_violation_count] pins over the limit before repair"
+  csm_stock_repair_design_helper
+  puts "Slew repair: [sta::max_slew_violation_count] pins over the limit after repair at x$scale"
+  top_layer_rc 1.0
+  estimate_parasitics -global_routing
+  puts "Slew repair: [sta::max_slew_violation_count] pins over the limit on the platform's model"
+}
