@@ -1,6 +1,4 @@
-# Clock figures of the top: the partition pins, the top's registers by
-# clock, the profile SRAMs, and the flat spread that the partitions'
-# views imply
+# Clock figures of the top
 
 source $::env(FLOW_SCRIPTS)/chain_clock_latency.tcl
 

@@ -1,12 +1,4 @@
-# Top ECO on the routed database, one round a session. TOP_ECO_MODE func
-# repairs setup, then hold, with the flow's constraints; shift repairs the
-# hold checks between clk, hclk and tck with the shift mode's, where one
-# tester clock drives all three; pins puts a delay cell on each pin that
-# hold repair left and a buffer on each input that meets logic directly;
-# slew repairs slew and capacitance. Only new and resized cells move, and
-# only the nets whose pins they touch are routed again. TOP_ECO_MODE check
-# times one sign-off mode at both corners for the round checks, and
-# compare holds a round's figures to those before it.
+# Top ECO on the routed database, one round a session
 
 # Round figures, one line a mode and corner: MODE CORNER setup PS hold PS
 # slew N cap N, the counts of pins over their limits
@@ -81,6 +73,13 @@ if { $mode eq "compare" } {
   exit 0
 }
 
+# Rounds: func repairs setup, then hold, with the flow's constraints.
+# shift repairs hold between clk, hclk and tck with the shift mode's
+# constraints, since one tester clock drives all three there. pins puts a
+# delay cell on each pin that hold repair left and a buffer on each input
+# that meets logic directly. slew repairs slew and capacitance. Only new
+# and resized cells move, and only the nets whose pins they touch are
+# routed again. check times one sign-off mode at both corners.
 source $::env(SCRIPTS_DIR)/load.tcl
 set constraints [dict create func $::env(TOP_SDC) shift $::env(TOP_SHIFT_SDC) pins $::env(TOP_SDC) slew $::env(TOP_SDC)]
 if { $mode eq "check" } {

@@ -1,6 +1,4 @@
-# Global route: the clock on its layers, the trees balanced again on
-# global-route parasitics, then setup and hold repair as the stock flow
-# does
+# Before the top's global route
 
 # Clock nets above the leaves route on TOP_CLOCK_LAYERS alone. M6 and M7
 # have nearly the same resistance (11.9 and 12.5 ohm/um against 19.3 to

@@ -1,9 +1,10 @@
-# Before legalising the top: a cell that repair put over a partition or an
-# SRAM moves to the nearest edge of that macro, outside its halo, so that
-# the legaliser finds it a row nearby. In one top run, repair_design left
-# a wire buffer of the scan_in[5] net 25 um inside a south partition, and
-# detailed placement failed on it (DPL-0036).
+# Before legalising the top
 
+# A cell that repair left over a partition or an SRAM is moved to the
+# nearest edge of that macro, outside its halo, so that the legaliser
+# finds a row nearby. In one top run repair_design left a wire buffer of
+# scan_in[5] 25 um inside a south partition, and detailed placement
+# failed on it (DPL-0036).
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set die [$block getDieArea]
