@@ -230,7 +230,8 @@ clock is low and is not on a chain.
 
 Section 3 of the paper also gates the flop outputs toward the logic in
 shift to save test power. That is not done here. Every flop toggles its
-fanout in shift, and no figure of shift power has been computed.
+fanout in shift, and the section "Shift power" below says how the power
+that this costs is taken.
 
 Resets in test mode
 -------------------
@@ -317,6 +318,62 @@ character of a ScanIn string ends in the cell nearest ``scan_out``, and
 the first character of a ScanOut string is the value of that cell before
 the shift. ATPG patterns are not part of the hand-off. No ATPG tool is
 installed here, so there is no fault coverage figure.
+
+Shift power
+-----------
+
+The power in shift is taken from a simulation of the shift itself. ``make
+power-shift-top`` replays the chain test of the top's STIL on the final
+netlists of both levels, as ``make measure-scan-top`` does, and records
+the activity of every net of the design as a VCD over the shift of the
+second of the three loads. That is one vector of the ``shift`` waveform
+table at 10 ns (100 MHz) for each flop of the longest chain, in which
+seeded random data enters every chain while the first load's random data
+leaves it, and ``clk``, ``hclk`` and ``tck`` are pulsed together as the
+STIL drives them. OpenSTA then reads that activity with the final netlists
+and SPEF of both levels and the shift constraints, and reports the power
+at the typical corner, which is also the corner of sign-off's power check.
+``make power-shift-chain`` does the same for the partition alone, on its
+own STIL. The run fails when fewer than 95% of the pins take their
+activity from the simulation, or when a clock of the shift constraints has
+another period than the STIL's shift table.
+
+Sign-off's power and ir checks cannot take this activity. Their workload
+(``power.workload``) must be plusargs or one of the runs of the
+testbench in designs/csm_top.json, which sign-off simulates on the final
+netlist with the partitions as RTL, and that testbench holds ``scan_en``
+low. signoff/csm_top_shift.toml is the top's configuration in shift mode
+with the recorded activity as its workload, and ``signoff run
+signoff/csm_top_shift.toml --only power,ir`` refuses it with::
+
+    error run: power.workload is plusargs, or one of the bench's runs:
+    test=workload, test=fullscale, test=stalls, ...
+
+The shift figure is therefore OpenSTA's alone. Because the ir check
+takes its power only from sign-off's own power check, no static drop at
+the shift power has been computed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - scan shift at 100 MHz
+     - functional workload
+   * - power of the top, typical corner
+     - not yet run on the release databases (``make power-shift-top``)
+     - not yet run on the release databases (sign-off's power check of
+       signoff/csm_top.toml)
+   * - static drop on VDD and on VSS
+     - not computed (see above)
+     - not yet run on the release databases (sign-off's ir check)
+
+The two columns are not taken alike. Sign-off's functional figure rests
+on its own extraction, counts each partition copy at the power of the
+partition's own sign-off run, and adds 5 mW for each 256x256 SRAM
+(``power.macro_mw``). The shift figure is flat, on the flow's SPEF of both
+levels, and takes every SRAM at its Liberty power, since test mode holds
+each macro's ``ce_in`` low and only its clock pin and leakage draw. Both
+rest on the kit's typical-only SRAM views, so both are estimates.
 
 Memory BIST
 -----------

@@ -57,7 +57,7 @@ measure-chains:
 
 # Flat timing, one sta session a mode
 FLAT_MODES = func shift capture bist
-flat_settings = FLAT_TOP_NETLIST=$(TOP_RESULTS)/6_final.v \
+flat_settings = FLAT_DESIGN=csm_top FLAT_TOP_NETLIST=$(TOP_RESULTS)/6_final.v \
 	FLAT_PARTITION_NETLIST=$(CHAIN_RESULTS)/6_final.v \
 	FLAT_TOP_SPEF=$(TOP_RESULTS)/6_final.spef \
 	FLAT_PARTITION_SPEF=$(CHAIN_RESULTS)/6_final.spef \
@@ -83,7 +83,8 @@ $(MEASURE_WORK)/cells.v: sim/gates/cell_models.py
 # simulations below replay these files.
 TEST_HANDOFF ?= $(CURDIR)/build/handoff/test
 TEST_SCRIPTS = scripts/test_description
-SHIFT_TIMING = --shift-period 10000 --shift-rise 6500 --shift-fall 9500 --shift-strobe 5000
+SHIFT_PERIOD = 10000
+SHIFT_TIMING = --shift-period $(SHIFT_PERIOD) --shift-rise 6500 --shift-fall 9500 --shift-strobe 5000
 CAPTURE_PERIODS = --capture-period clk=909 --capture-period hclk=2500 --capture-period tck=20000
 TCK_TIMING = --tck-period 20000 --tck-rise 12500 --tck-fall 19500 --tck-strobe 10000
 FREE_CLOCKS = --free-running clk=909 --free-running hclk=2500
@@ -115,15 +116,16 @@ scan_design_chain = csm_chain
 scan_design_top = csm_top
 scan_netlists_chain = $(CHAIN_RESULTS)/6_final.v
 scan_netlists_top = $(CHAIN_RESULTS)/6_final.v $(TOP_RESULTS)/6_final.v
+scan_vectors = python3 $(TEST_SCRIPTS)/stil_replay.py $(TEST_HANDOFF)/$(scan_design_$(1))_scan.stil \
+	--design $(scan_design_$(1)) --chains $(TEST_HANDOFF)/$(scan_design_$(1))_chains.txt --output $(2)
+scan_sources = $(MEASURE_WORK)/cells.v $(SRAM_MODELS) $(scan_netlists_$(1)) $(REPLAY_TB)
 
 measure-scan: measure-scan-chain measure-scan-top
 
 measure-scan-%: $(MEASURE_WORK)/cells.v test-descriptions
-	@$(call measure_run,scan_$*_vectors,10m,python3 $(TEST_SCRIPTS)/stil_replay.py \
-		$(TEST_HANDOFF)/$(scan_design_$*)_scan.stil --design $(scan_design_$*) \
-		--chains $(TEST_HANDOFF)/$(scan_design_$*)_chains.txt --output $(MEASURE_WORK)/scan_$*)
+	@$(call measure_run,scan_$*_vectors,10m,$(call scan_vectors,$*,$(MEASURE_WORK)/scan_$*))
 	@$(call measure_run,scan_$*_build,60m,$(call replay_build,$(MEASURE_WORK)/scan_$*/obj,$(MEASURE_WORK)/scan_$*) \
-		$(MEASURE_WORK)/cells.v $(SRAM_MODELS) $(scan_netlists_$*) $(REPLAY_TB))
+		$(call scan_sources,$*))
 	@$(call measure_run,scan_$*,10m,$(MEASURE_WORK)/scan_$*/obj/Vstil_replay_tb \
 		+events=$(MEASURE_WORK)/scan_$*/events.memh +cells=$(MEASURE_WORK)/scan_$*/probe_expect.memh)
 

@@ -342,7 +342,10 @@ proc eco_unroute { changed } {
 set rerouted [eco_unroute $changed]
 puts "ECO: [llength $rerouted] nets routed again"
 global_connect
-global_route -end_incremental
+# The new nets may cross a few full edges; detailed routing clears them,
+# and any violation it leaves stops the round below. top-19's func round
+# stopped here on GRT-0116 with 228 nets to route.
+global_route -end_incremental -allow_congestion
 detailed_route -output_drc $::env(REPORTS_DIR)/6_0_eco_${mode}_drc.rpt -verbose 1
 set report [open $::env(REPORTS_DIR)/6_0_eco_${mode}_drc.rpt]
 set markers [regexp -all -line {^\s*violation type} [read $report]]

@@ -35,6 +35,19 @@ module stil_replay_tb;
   int chain_wrong [CHAINS];
 `endif
 
+  // Activity of the design over the shift of one load, for power. The
+  // dump runs from $dumpvars to the end of the run, since this simulator
+  // ignores $dumpoff, so the run ends with the window.
+`ifdef ACTIVITY
+  string activity_file;
+  int activity_load = 2;
+  int loads_done = 0;
+  int window_vector = -1;
+  longint window_start = -1;
+  int window_vectors = 0;
+  bit window_done = 0;
+`endif
+
   // Clock cycles of a signal while it is high, for a figure of the RTL run
 `ifdef BUSY_SIGNAL
   int busy_cycles = 0;
@@ -105,6 +118,13 @@ module stil_replay_tb;
         $fatal(1);
       end
     end
+`ifdef ACTIVITY
+    if (!$value$plusargs("activity=%s", activity_file)) begin
+      $display("STIL REPLAY FAIL: no +activity=FILE");
+      $fatal(1);
+    end
+    void'($value$plusargs("activity_load=%d", activity_load));
+`endif
 `ifdef STIL_PROBES
     begin
       string expect_file;
@@ -128,7 +148,11 @@ module stil_replay_tb;
     next_drive = '0;
     now = 0;
     next = 0;
+`ifdef ACTIVITY
+    while (next < EVENTS && !window_done) begin
+`else
     while (next < EVENTS) begin
+`endif
       at = longint'(events[next][63:24]);
       if (at > now) begin
         #(at - now);
@@ -140,15 +164,41 @@ module stil_replay_tb;
       end
       for (int index = first; index < next; index++) begin
         case (events[index][23:20])
-          VECTOR: vector++;
+          VECTOR: begin
+            vector++;
+`ifdef ACTIVITY
+            if (vector == window_vector) begin
+              $dumpfile(activity_file);
+              $dumpvars(0, u_design);
+              window_start = now;
+            end
+            if (window_start >= 0 && !window_done) begin
+              window_vectors++;
+            end
+`endif
+          end
           LABEL: begin
             label = int'(events[index][19:0]);
             label_vector = vector + 1;
+`ifdef ACTIVITY
+            // The load's first vector raises scan_en, the shifts follow
+            if (loads_done == activity_load - 1 && window_vector < 0) begin
+              window_vector = label_vector + 1;
+            end
+`endif
           end
           COMPARE_0: compare(int'(events[index][19:0]), 1'b0);
           COMPARE_1: compare(int'(events[index][19:0]), 1'b1);
 `ifdef STIL_PROBES
-          PROBE_CHECK: check_cells(int'(events[index][19:0]));
+          PROBE_CHECK: begin
+            check_cells(int'(events[index][19:0]));
+`ifdef ACTIVITY
+            loads_done++;
+            if (loads_done == activity_load && window_start >= 0) begin
+              window_done = 1;
+            end
+`endif
+          end
 `endif
           DRIVE_0, DRIVE_1, END: ;
           default: begin
@@ -196,6 +246,16 @@ module stil_replay_tb;
 `endif
 `ifdef BUSY_SIGNAL
     $display("FIGURE bist_busy_cycles %0d", busy_cycles);
+`endif
+`ifdef ACTIVITY
+    if (!window_done) begin
+      $display("STIL REPLAY FAIL: no activity recorded, the pattern has no load %0d after a label", activity_load);
+      $fatal(1);
+    end
+    $display("FIGURE activity_load %0d", activity_load);
+    $display("FIGURE activity_start_ps %0d", window_start);
+    $display("FIGURE activity_window_ps %0d", now - window_start);
+    $display("FIGURE activity_vectors %0d", window_vectors);
 `endif
     if (failed != 0) begin
       $display("STIL REPLAY FAIL: %0d mismatches", failed);
