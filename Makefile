@@ -155,6 +155,7 @@ top-grid-probe:
 
 # Measurements and simulations
 include mk/measure.mk
+include mk/power.mk
 
 # Partition back end: global route alone, to judge congestion and timing
 # before detailed routing, and the views for the top from the routed
