@@ -147,7 +147,12 @@ source $::env(PLATFORM_DIR)/fastroute.tcl
 remove_fillers
 global_route -start_incremental
 if { $mode eq "func" } {
-  repair_timing -setup -setup_margin $::env(TOP_ECO_SETUP_MARGIN) -sequence unbuffer,sizeup,swap,vt_swap,buffer \
+  # Setup is repaired to a wider margin than the round check's, since the
+  # nets of resized cells are routed again afterwards. In top-19's first
+  # func round u_profile/prepared_tag[0], repaired to over 10 ps here,
+  # read 4.8 ps once routed and extracted, 1.8 ps below its figure before
+  # the round, and the round was refused.
+  repair_timing -setup -setup_margin $::env(TOP_ECO_REPAIR_SETUP_MARGIN) -sequence unbuffer,sizeup,swap,vt_swap,buffer \
     -skip_last_gasp -verbose
 }
 if { $mode eq "shift" } {
@@ -296,7 +301,7 @@ if { $mode eq "slew" } {
   # repair_design here lost 55.7 ps on the spine nets it buffered.
   source $::env(FLOW_SCRIPTS)/top_eco_slew.tcl
   eco_size_for_slew $::env(TOP_ECO_SLEW_TARGET) $::env(TOP_ECO_SLEW_BUFFER)
-  repair_timing -setup -setup_margin $::env(TOP_ECO_SETUP_MARGIN) -sequence sizeup,swap -skip_last_gasp -verbose
+  repair_timing -setup -setup_margin $::env(TOP_ECO_REPAIR_SETUP_MARGIN) -sequence sizeup,swap -skip_last_gasp -verbose
 }
 
 # New and resized cells are legalised; the others stay where they are
