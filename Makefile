@@ -238,7 +238,9 @@ signoff-top:
 # cells on the pins that hold repair left and buffers the inputs, and slew
 # sizes up the drivers of nets with a load over 290 ps (320 ps at sign-off)
 # on the extracted parasitics, buffers such partition pins, ports and scan
-# flops, and sizes for setup. After each round the final report extracts
+# flops, and sizes for setup, and hold puts delay cells on the pins that
+# the func sign-off mode finds under the hold margin. After each round the
+# final report extracts
 # the new parasitics, every sign-off mode is timed at both corners, and
 # make stops on a round that leaves a mode's worst setup or hold below its
 # figure before the round, or adds a slew or capacitance pin (top_eco.tcl
@@ -246,7 +248,7 @@ signoff-top:
 # reads worse than the top alone.
 TOP_BASE = $(call results,csm_top)
 TOP_ECO = $(WORK_ROOT)/csm_top/results/asap7/csm_top/eco
-TOP_ECO_MODES ?= func shift pins slew
+TOP_ECO_MODES ?= func shift pins slew hold
 TOP_ECO_CHECKS = func shift capture bist
 TOP_ECO_SCRIPT = $(CURDIR)/flow/scripts/top_eco.tcl
 TOP_ECO_MARGINS = TOP_ECO_SETUP_MARGIN=10 TOP_ECO_HOLD_MARGIN=8 TOP_ECO_TOLERANCE=1

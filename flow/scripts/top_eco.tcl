@@ -81,7 +81,8 @@ if { $mode eq "compare" } {
 # and resized cells move, and only the nets whose pins they touch are
 # routed again. check times one sign-off mode at both corners.
 source $::env(SCRIPTS_DIR)/load.tcl
-set constraints [dict create func $::env(TOP_SDC) shift $::env(TOP_SHIFT_SDC) pins $::env(TOP_SDC) slew $::env(TOP_SDC)]
+set constraints [dict create func $::env(TOP_SDC) shift $::env(TOP_SHIFT_SDC) pins $::env(TOP_SDC) slew $::env(TOP_SDC) \
+                   hold [file join [file dirname $::env(TOP_SDC)] csm_top_func.sdc]]
 if { $mode eq "check" } {
   set database 6_final.odb
   set sdc [file join [file dirname $::env(TOP_SDC)] csm_top_$::env(TOP_ECO_CHECK_MODE).sdc]
@@ -89,7 +90,7 @@ if { $mode eq "check" } {
   set database 6_1_fill.odb
   set sdc [dict get $constraints $mode]
 } else {
-  utl::error FLW 976 "ECO: TOP_ECO_MODE is func, shift, pins, slew, check or compare, not $mode."
+  utl::error FLW 976 "ECO: TOP_ECO_MODE is func, shift, pins, slew, hold, check or compare, not $mode."
 }
 
 # Liberty, database and parasitics
@@ -179,7 +180,12 @@ if { $mode in {func shift} } {
   repair_timing -hold -hold_margin $::env(TOP_ECO_HOLD_MARGIN) -setup_margin $::env(TOP_ECO_SETUP_MARGIN) \
     -max_passes $::env(TOP_ECO_HOLD_PASSES) -max_buffer_percent $::env(TOP_ECO_HOLD_BUFFER_PERCENT) -verbose
 }
-if { $mode eq "pins" } {
+# The hold round puts the same delay cells on the pins that the func
+# sign-off mode finds under the margin. The other rounds repair on the
+# flow's constraints, whose port budgets count from a register of their
+# own; top-19's sign-off read fe3_data[108] to the east skid of chain 3 at
+# -0.3 ps at FF, which the flow's constraints did not show.
+if { $mode in {pins hold} } {
   # repair_timing -hold leaves endpoints where a buffer on the driver
   # would take the setup of the driver's other loads below the margin
   # (RSZ-0064; top-16, and top-17's func round at xc_data D and SI pins
@@ -252,6 +258,8 @@ if { $mode eq "pins" } {
   set added [eco_delay_cells $failing $hold_margin $setup_margin]
   puts "ECO: $added delay cells on failing pins"
 
+}
+if { $mode eq "pins" } {
   # Every input but a clock reaches logic through a buffer. buffer_ports
   # skips inputs under case analysis, and repair may take a port's buffer
   # away (top-16's scan_in[4]), so the loads that are not buffers get one
