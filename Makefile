@@ -297,6 +297,11 @@ $(TOP_ECO)/6_final.gds: $(TOP_BASE)/6_final.odb $(TOP_ECO_SCRIPT) $(CURDIR)/flow
 	rm -f $@
 	$(MAKE) top-eco-start
 	$(MAKE) top-eco-rounds
+	$(MAKE) top-eco-gds
+
+# The variant's GDS as it stands
+.PHONY: top-eco-gds
+top-eco-gds:
 	$(orfs_top) FLOW_VARIANT=eco do-gds
 
 top-eco-start: $(TOP_ECO_SEQ)
