@@ -625,17 +625,18 @@ clean checkout), and each row names the run that shows its result.
      - The cause is the wire RC, not the layers or the buffers' spacing:
        routed and guided wires agree in length and layer to within a
        micron, but the extracted capacitance of the spine's long wires is
-       20% to 37% above the platform's per-layer figures, so global
-       route's repair judged them at 213 to 261 ps where extraction reads
-       320 to 380 ps. The ECO's func and pins rounds now repair slew on
-       the extracted parasitics by sizing, and buffer beside the pin a
-       partition pin, port or scan flop that cannot be sized, within a
-       round that repairs timing and is checked in every mode. The repair
-       stages' wire model taken from a routed top's extraction is the fix
-       for the next build, not tried here.
-     - runs/top-18-slew.rst: the 21 pins of top-18's base database, each
-       with its net, driver, length by layer and both slews. The result
-       of the ECO and sign-off: runs/top-18.rst.
+       20% to 38% above the platform's per-layer figures, so global
+       route's repair judged them at 188 to 255 ps where extraction reads
+       321 to 380 ps. Global route's ``repair_design`` now reads the wire
+       capacitance of M2 to M7 at 1.35 times the platform's
+       (``TOP_GRT_SLEW_C_SCALE``, flow/scripts/top_grt_pre.tcl), while
+       setup and hold repair and the clock balancing keep the platform's
+       model. The ECO's slew round stays as the repair on the extraction.
+     - runs/top-18-slew.rst: the 21 pins of top-18's base, each with its
+       net, driver, length by layer and both slews. runs/top-19.rst: the
+       repair put 2,392 buffers in 1,161 nets, and the routed base reads
+       no pin over a slew or capacitance limit in any mode at either
+       corner on the extraction.
    * - C2
      - The top flops behind each partition chain were stitched nearest
        the partition's pin first, so a tail ended far from its
@@ -676,7 +677,14 @@ clean checkout), and each row names the run that shows its result.
        and writes the GDS last. The round check is seen to refuse a lost
        setup, added slew pins and an unreadable line (``make
        test-eco-compare``, in CI).
-     - top-18's ECO (runs/top-18.rst).
+     - top-18's ECO (runs/top-18.rst). top-19 (runs/top-19.rst): the
+       first ``make top-eco`` stopped in its func round on ``GRT-0116``
+       in the incremental global route (now routed with
+       ``-allow_congestion``, detailed routing clearing it), the second
+       was refused by the check for 1.8 ps of func setup lost on a path
+       that the round had repaired to 10 ps (setup is now repaired to
+       20 ps), and the third kept all four rounds in one command
+       (69 minutes).
    * - C5
      - Only the ECO variant's final report timed the sign-off modes, so
        the base database's report did not predict sign-off.
@@ -689,6 +697,9 @@ clean checkout), and each row names the run that shows its result.
        the flow's single report read -10.8 ps and -1.4 ps; the first call
        stopped on a Makefile variable defined after its use and on an
        OpenSTA fault in the fanout count, both fixed (runs/top-18.rst).
+       top-19: the round check read setup +20.8 ps in every mode, as
+       sign-off did, and hold +0.5 ps at FF where sign-off's own
+       extraction reads -0.3 ps on one input-port endpoint.
    * - C6
      - top-17's floorplan picture shows a diagonal line of ``u_merge``
        cells from the detector pins toward the north pair.

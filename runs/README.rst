@@ -334,10 +334,44 @@ the standard-cell area as placed, without fill and taps.
    * - top-18
      - csm_top
      - 1f6b368 and e01de93, clean checkout (closure build); ECO on e1867d9 refused, again on be9290b
-     - detailed route and final report; ECO running
+     - detailed route and final report; ECO stopped with the machine in its slew round, databases lost
      - -10.8 (base, flow's SDC)
      - -13.2
      - -1.4
      - 0
      - 0
      - \-
+   * - chain-11
+     - csm_chain
+     - 7c8ca7a, clean checkout (signoff build); sign-off from ``make signoff`` at c030faf
+     - GDS, ECO and sign-off (PASS)
+     - +26.0
+     - 0
+     - +5.0
+     - 0
+     - 0
+     - 7,081
+   * - top-19
+     - csm_top
+     - c030faf (make signoff) to the final report; ECO at 72e0cc9 after stops at c030faf and f9c7dc0
+     - GDS, ECO (four rounds kept) and sign-off (FAIL: hold -0.3 ps at one endpoint at FF)
+     - +20.8
+     - 0
+     - -0.3
+     - 0
+     - 0
+     - 7,003
+
+Sign-off so far
+---------------
+
+chain-09 was the partition's first SIGNOFF PASS at two lanes, and top-17
+the first top built on it from ``make``: routed clean with its ECO, it
+read SIGNOFF OPEN with electrical open (18 pins over the 320 ps slew at
+SS), its ECO's slew round refused for a loss of 55.7 ps of setup, while
+``make measure`` passed every check (runs/top-17.rst). The closure build
+repeated the partition as chain-10 and the top as top-18 in a clean
+checkout (runs/chain-10.rst, runs/top-18.rst); top-18 found the cause of
+the slew (runs/top-18-slew.rst) and its databases were lost with the
+machine during its ECO. chain-11 and top-19 are the build behind ``make
+signoff`` on a new machine (runs/chain-11.rst, runs/top-19.rst).

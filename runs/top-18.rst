@@ -171,9 +171,10 @@ and its shift round (hold between the clocks with the shift mode's SDC):
 
 After these two rounds every mode meets setup (+10.2 ps worst, capture at
 SS) and hold (+2.8 ps worst, at FF) on the flow's extraction; the 21 slew
-pins remain for the slew round. The pins round was kept with every figure unchanged. The slew round was
-running when this record was last written; the top's sign-off and ``make measure`` on the ECO database have
-not run, so top-18 has no final database of record yet.
+pins remain for the slew round. The pins round was kept with every figure unchanged. The machine stopped
+during the slew round and its databases were lost, so the slew round's
+result is unknown and the top's sign-off and ``make measure`` never ran
+on this build. top-19 repeats it with the slew fixed at its cause.
 
 What was not run
 ----------------

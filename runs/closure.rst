@@ -1,0 +1,235 @@
+Closure by class
+================
+
+Each class of violation at each level, from the routed base database
+through the ECO's rounds to the sign-off of record, with its cause and
+fix. The partition's figures are chain-11's, the top's top-19's. Between
+the routed base and sign-off the flow's own reports read setup and hold
+(worst slack, and the count of failing endpoints where the report gives
+it) and pins over the slew and capacitance limits; the other classes are
+judged by sign-off alone, so their first figure is sign-off's. Timing
+through the SRAMs rests on their typical-only views and is an estimate.
+
+Partition (chain-11)
+--------------------
+
+The flow's final report times the flow's constraints at SS and FF on the
+extraction; sign-off times every mode at SS, TT and FF.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 14 14 14 14 22
+
+   * - class
+     - routed base
+     - ECO clock round
+     - ECO hold round
+     - sign-off
+     - cause and fix
+   * - setup, every mode, SS and FF
+     - +25.4 ps, 0 endpoints
+     - +26.0 ps, 0
+     - +26.0 ps, 0
+     - +26.0 ps (func, capture and bist at SS)
+     - met by the flow's repair at a 25 ps margin
+   * - hold, every mode, SS and FF
+     - -0.8 ps, 3 endpoints
+     - +0.3 ps, 0
+     - +3.1 ps, 0
+     - +5.0 ps (FF)
+     - detailed routing took 6 ps of the 12 ps margin that global route
+       left; the ECO's hold round adds 27 buffers on the extraction with a
+       4 ps margin
+   * - slew, capacitance
+     - 0, 0
+     - 0, 0
+     - 0, 0
+     - pass (25 items)
+     - \-
+   * - fanout
+     - not limited
+     - not limited
+     - not limited
+     - neither Liberty nor the SDC limits fanout
+     - \-
+   * - port skew, clock slew
+     - not measured
+     - not measured
+     - not measured
+     - 24.5 ps against 45.45 ps; 40.7 ps
+     - \-
+   * - IR
+     - not measured
+     - not measured
+     - not measured
+     - 0.454% (3.18 mV)
+     - \-
+   * - drc
+     - 0 router violations
+     - 0
+     - 0
+     - 0 on 41 of 204 windows (sampled); seeds 2 and 3 also 0, 91 windows in all
+     - \-
+   * - antenna
+     - \-
+     - \-
+     - \-
+     - not applicable: the kit has no antenna rules
+     - \-
+   * - levels
+     - \-
+     - \-
+     - \-
+     - not applicable at the partition
+     - \-
+   * - goals
+     - \-
+     - \-
+     - \-
+     - die area 18,965.9 um2 against at most 18,966 um2
+     - \-
+
+Top (top-19)
+------------
+
+The routed base and each ECO round are timed in every sign-off mode at
+SS and FF on the flow's extraction (``check_*.txt``); the sign-off column
+is sign-off's own run on the ECO database after its slew round, before
+the hold round that the ECO has since gained. Setup and hold are the worst
+slack of the mode.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 11 11 11 8 8 15 18
+
+   * - class
+     - routed base
+     - func round
+     - shift round
+     - pins round
+     - slew round
+     - sign-off
+     - cause and fix
+   * - setup, func and bist, SS
+     - +6.6 ps
+     - +20.8
+     - +20.8
+     - +20.8
+     - +20.8
+     - +20.8 ps (TT +157.9, FF +223.7)
+     - detailed routing took 13 ps of global route's +19.8 ps; the func
+       round repairs setup to 20 ps (its first try, to 10 ps, lost 1.8 ps
+       once the resized cells' nets were routed again, and was refused)
+   * - setup, capture, SS
+     - -1.0 ps
+     - +20.8
+     - +20.8
+     - +20.8
+     - +20.8
+     - +20.8 ps
+     - as above; capture's paths through the profile SRAMs' bypass
+   * - setup, shift, SS
+     - +391.3 ps
+     - +391.3
+     - +391.3
+     - +391.3
+     - +391.3
+     - +388.8 ps
+     - \-
+   * - hold, func, capture and bist, FF
+     - -6.6 ps
+     - +0.5
+     - +0.5
+     - +0.5
+     - +0.5
+     - -0.3 ps at one endpoint (``fe3_data[108]``), in every mode
+     - detailed routing took 18 ps of global route's 12 ps margin on the
+       east skid registers of ``u_ingress``; the func round's 66 hold
+       buffers on the extraction. Sign-off's extraction reads the last
+       endpoint 0.8 ps worse than the flow's; the hold round on the func
+       sign-off mode repairs it (runs/top-19.rst)
+   * - hold, shift, FF
+     - -16.5 ps
+     - -16.5
+     - +0.5
+     - +0.5
+     - +0.5
+     - -0.3 ps (the same endpoint)
+     - hold between ``clk``, ``hclk`` and ``tck``, which one tester clock
+       drives in shift and only the shift constraints time; the shift
+       round's 48 hold buffers
+   * - hold, SS
+     - +4.4 ps (shift)
+     - +4.4
+     - +12.0
+     - +12.0
+     - +12.0
+     - +11.6 ps (TT +12.1)
+     - as above
+   * - slew, capacitance (every mode, SS and FF)
+     - 0, 0
+     - 0, 0
+     - 0, 0
+     - 0, 0
+     - 0, 0
+     - every pin passes (25 items); the check failed on the stale pending row of the slew, now removed
+     - top-18's base had 21 slew pins: the spine's long wires extract 20%
+       to 38% more capacitance than the platform's model; global route's
+       slew repair now reads 1.35 times the wire capacitance (C1). The
+       slew round sized two drivers over its 290 ps target
+   * - fanout
+     - not limited
+     - \-
+     - \-
+     - \-
+     - \-
+     - neither Liberty nor the SDC limits fanout
+     - \-
+   * - port skew, clock slew
+     - not measured
+     - \-
+     - \-
+     - \-
+     - \-
+     - port skew 52.3 ps, clock slew 23.3 ps, skew 58.3 ps (pass, 44 items)
+     - \-
+   * - IR
+     - not measured
+     - \-
+     - \-
+     - \-
+     - \-
+     - 1.70% (11.9 mV), at most 1.8%
+     - \-
+   * - drc
+     - 0 router violations
+     - 0
+     - 0
+     - 0
+     - 0
+     - 0 on 288 of 1,440 windows (sampled)
+     - \-
+   * - antenna
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - not applicable: the kit has no antenna rules
+     - \-
+   * - levels
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - pass: the partitions read chain-11's sign-off
+     - \-
+   * - goals
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - die area 138,449.3 um2 against at most 138,450 um2; pass
+     - \-
