@@ -195,10 +195,13 @@ if { $mode in {pins hold} } {
   # back and the pin left, one that meets the hold margin is kept.
   set hold_margin [sta::time_ui_sta $::env(TOP_ECO_HOLD_MARGIN)]
   set setup_margin [sta::time_ui_sta $::env(TOP_ECO_SETUP_MARGIN)]
+  # find_timing_paths takes -slack_max in ps and converts it itself: given
+  # the margin in seconds, as it was up to top-19, it found only pins
+  # below 0 ps, and the pins round never found one
   set failing {}
   foreach corner [sta::scenes] {
     foreach end [sta::find_timing_paths -path_delay min -corner $corner -group_path_count 100000 \
-                   -endpoint_path_count 1 -unique_paths_to_endpoint -slack_max $hold_margin] {
+                   -endpoint_path_count 1 -unique_paths_to_endpoint -slack_max $::env(TOP_ECO_HOLD_MARGIN)] {
       lappend failing [get_full_name [$end pin]]
     }
   }
