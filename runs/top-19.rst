@@ -260,3 +260,56 @@ workload (typical corner, each partition at its own run's 52.5 mW and each
 800 VDD and 840 VSS bump points, clock skew 58.3 ps, port skew 52.3 ps,
 clock slew 23.3 ps. drc is sampled: no violation on the 288 of the die's
 1,440 windows that the deck drew.
+
+Measurements of the final netlists
+----------------------------------
+
+``make measure`` (from ``make -j2 -k signoff-top measure``, 60 minutes
+beside the sign-off) on chain-11's and this ECO database: every check
+passes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - flat timing, func, capture and bist
+     - PASS: setup +20.8 ps at SS, hold +9.7 ps at SS and +0.4 ps at FF;
+       through the partitions' pins setup +71.2 ps, hold +7.4 ps;
+       insertion 487.2 ps, skew 86.7 ps
+   * - flat timing, shift
+     - PASS: setup +391.0 ps, hold +12.0 ps at SS and +5.4 ps at FF,
+       insertion 481.5 ps, skew 81.0 ps
+   * - scan shift, replayed from the hand-off STIL
+     - PASS: 30 of 30 chains at the top (2,536 vectors, 75,963 scan-cell
+       checks), 6 of 6 in the partition (2,452 vectors, 14,700), no wrong
+       compare
+   * - BIST through the TAP, replayed from the hand-off STIL
+     - PASS: 368 vectors, no wrong compare, three runs
+   * - four-state reset, RTL and final netlists
+     - PASS on both
+   * - chains
+     - PASS: partition 6 of 815 to 816 flops, top 30 of 843 to 844
+   * - cells as placed
+     - PASS against the corrected plan: 52,185, 42,618 and 251,358; the
+       partition at 53.86% on its final database
+   * - hold buffers
+     - PASS: partition 3.19% of the cell area (3,092), top 5.48% (5,202)
+   * - SLVT share
+     - PASS: partition 10.42%, top 1.29%
+
+Flat hold at FF passes by 0.4 ps, on the endpoint that sign-off reads at
+-0.3 ps (above): flat timing reads the flow's SPEF, as the round check
+does.
+
+The hold round
+--------------
+
+``make top-eco-rounds TOP_ECO_MODES=hold TOP_ECO_PREVIOUS=slew`` at
+565663f, then ``make top-eco-gds``, found no pin to repair although the
+func mode read +0.5 ps at FF against its 8 ps margin. The search for
+failing pins gave ``find_timing_paths`` its ``-slack_max`` in seconds,
+which the command converts from ps itself, so it looked only below 0 ps.
+The pins round has had the same fault since it was written, which is why
+it found nothing in top-18 and top-19. The search now passes the margin
+in ps (8765f8d), and the hold round runs again on this database.

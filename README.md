@@ -35,9 +35,9 @@ Figures come from the build behind `make signoff` in a clean checkout: the parti
 | top channels and layers | at most 12 um, M1 to M7 for signals | 2.16 um at the die edges, 10.8 um between partitions; global-route overflow 0 (M7 2.98%) | runs/top-19.rst |
 | cells as placed | requirements' estimate about 26,000 a partition, 15,000 top, 119,000 in all; plan corrected from the count (specification, Size) to 52,000, 40,000 and 248,000 | 52,185 a partition, 42,618 top, 251,358 in all (2.0, 2.8 and 2.1 times the estimate; 1.00, 1.07 and 1.01 times the corrected plan) | runs/chain-size.rst, `make measure` |
 | static IR drop | partition 0.5%, top 1.8% at the workload | partition 0.454%; top 1.70% (11.9 mV, 800 VDD and 840 VSS bump points, each partition at its own run's 52.5 mW) | sign-off, chain-11 and top-19 |
-| scan shift simulation through every chain, final netlist | passes | not finished on top-19 at this commit (top-17: 30 of 30 chains and 6 of 6, replayed from the hand-off STIL) | `make measure`, top-19 |
-| BIST of all 36 SRAMs through the TAP, final netlist | passes | not finished on top-19 at this commit (top-17: the hand-off BIST STIL replayed on both levels' final netlists) | `make measure`, top-19 |
-| four-state reset simulation | no control output unknown after reset | passes on the RTL; the netlists' run had not finished at this commit | `make measure`, top-19 |
+| scan shift simulation through every chain, final netlist | passes | 30 of 30 chains at the top (75,963 scan-cell checks) and 6 of 6 in the partition (14,700), replayed from the hand-off STIL | `make measure`, top-19 |
+| BIST of all 36 SRAMs through the TAP, final netlist | passes | the hand-off BIST STIL (368 vectors) replayed on both levels' final netlists, three runs | `make measure`, top-19 |
+| four-state reset simulation | no control output unknown after reset | passes on the RTL and on both levels' final netlists | `make measure`, top-19 |
 | sign-off, every level, all four modes | SIGNOFF PASS | partition SIGNOFF PASS (chain-11); top SIGNOFF FAIL (top-19, first run): one hold endpoint at -0.3 ps at FF; electrical failed only on a stale pending row, now removed | runs/chain-11.rst, runs/top-19.rst |
 
 ## Status
@@ -54,9 +54,9 @@ Closed:
 
 Open (signoff/pending lists each miss with its figure):
 
-- The top's hold at FF: one endpoint, `fe3_data[108]` to the east skid of chain 3, at -0.3 ps in sign-off, +0.5 ps on the flow's extraction. The ECO's rounds repair hold on the flow's constraints, which did not show it; a last ECO round, hold, now repairs on the func sign-off mode, and was to run on top-19 after this commit. Flat hold at FF reads +0.4 ps.
+- The top's hold at FF: one endpoint, `fe3_data[108]` to the east skid of chain 3, at -0.3 ps in sign-off, +0.5 ps on the flow's extraction. The ECO's rounds repair hold on the flow's constraints, which did not show it; a last ECO round, hold, now repairs on the func sign-off mode. Flat hold at FF reads +0.4 ps.
 - `make signoff` has not yet run as one command from start to end: this build's ECO stopped once on `GRT-0116` in an incremental global route and once on its round check (runs/top-19.rst), and was completed by `make top-eco` and the last phase of `make signoff`.
-- `make measure` on top-19 passed flat timing in all four modes, cells, chains, hold buffers, SLVT share and the reset simulation on the RTL; scan shift, BIST and the reset simulation of the netlists had not finished at this commit (all passed on top-17).
+- The ECO's pins round has never found a pin: it gave `find_timing_paths` the hold margin in seconds, which the command converts from ps again (fixed at 8765f8d; runs/top-19.rst). The hold round runs again on top-19 with the fix.
 - The hand-off views (`make views`) and the shift power (`make power-shift`) have not run on chain-11 and top-19. Sign-off's power and ir checks refuse a recorded shift activity as their workload (doc/test.rst), so the shift power comes from OpenSTA and no drop at shift power exists.
 - The top's own scan chains end far from some of their `scan_out` ports, whose far-end slew reads up to 943 ps at global route (ports carry no slew limit in the sign-off modes; their 4 ns shift budgets are met).
 
