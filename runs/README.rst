@@ -353,11 +353,11 @@ the standard-cell area as placed, without fill and taps.
      - 7,081
    * - top-19
      - csm_top
-     - c030faf (make signoff) to the final report; ECO at 72e0cc9 after stops at c030faf and f9c7dc0
-     - GDS, ECO (four rounds kept) and sign-off (FAIL: hold -0.3 ps at one endpoint at FF)
+     - c030faf (make signoff) to the final report; ECO at 72e0cc9 after stops at c030faf and f9c7dc0, hold round at 8765f8d; sign-off at 188551a
+     - GDS, ECO (five rounds kept) and sign-off (PASS)
      - +20.8
      - 0
-     - -0.3
+     - +7.8
      - 0
      - 0
      - 7,003

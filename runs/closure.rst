@@ -94,8 +94,10 @@ Top (top-19)
 
 The routed base and each ECO round are timed in every sign-off mode at
 SS and FF on the flow's extraction (``check_*.txt``); the sign-off column
-is sign-off's own run on the ECO database after its slew round, before
-the hold round that the ECO has since gained. Setup and hold are the worst
+is sign-off's run of record on the ECO database after its last round,
+hold, which put delay cells on nine pins and took hold at FF from +0.5 to
++8.0 ps on the flow's extraction; the first sign-off, after the slew
+round, read one endpoint at -0.3 ps (runs/top-19.rst). Setup and hold are the worst
 slack of the mode.
 
 .. list-table::
@@ -142,7 +144,7 @@ slack of the mode.
      - +0.5
      - +0.5
      - +0.5
-     - -0.3 ps at one endpoint (``fe3_data[108]``), in every mode
+     - +7.8 ps in every mode (first sign-off: -0.3 ps at ``fe3_data[108]``)
      - detailed routing took 18 ps of global route's 12 ps margin on the
        east skid registers of ``u_ingress``; the func round's 66 hold
        buffers on the extraction. Sign-off's extraction reads the last
@@ -154,7 +156,7 @@ slack of the mode.
      - +0.5
      - +0.5
      - +0.5
-     - -0.3 ps (the same endpoint)
+     - +7.8 ps
      - hold between ``clk``, ``hclk`` and ``tck``, which one tester clock
        drives in shift and only the shift constraints time; the shift
        round's 48 hold buffers
@@ -172,7 +174,7 @@ slack of the mode.
      - 0, 0
      - 0, 0
      - 0, 0
-     - every pin passes (25 items); the check failed on the stale pending row of the slew, now removed
+     - every pin passes (25 items)
      - top-18's base had 21 slew pins: the spine's long wires extract 20%
        to 38% more capacitance than the platform's model; global route's
        slew repair now reads 1.35 times the wire capacitance (C1). The

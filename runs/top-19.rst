@@ -312,4 +312,68 @@ failing pins gave ``find_timing_paths`` its ``-slack_max`` in seconds,
 which the command converts from ps itself, so it looked only below 0 ps.
 The pins round has had the same fault since it was written, which is why
 it found nothing in top-18 and top-19. The search now passes the margin
-in ps (8765f8d), and the hold round runs again on this database.
+in ps (8765f8d). The hold round again (``make top-eco-rounds
+TOP_ECO_MODES=hold TOP_ECO_PREVIOUS=slew`` at 8765f8d, 18 minutes, then
+``make top-eco-gds``) put a BUFx2 on nine pins, each kept below its setup
+margin and above its hold margin:
+
+::
+
+   ECO: u_ingress/g_chain[3].g_east.u_skid/skid_data[108]$_DFF_P_/D BUFx2_ASAP7_75t_R, hold 0.5 to 11.7 ps, setup 241.1 ps
+   ECO: u_profile/g_command[1].noise[2]$_DFF_P_/SI BUFx2_ASAP7_75t_R, hold 3.7 to 14.4 ps, setup 675.8 ps
+   ECO: u_cdc/snapshot_chain2[29]$_DFFE_PP_/SI BUFx2_ASAP7_75t_R, hold 4.0 to 22.1 ps, setup 677.8 ps
+   ...
+   ECO: 9 delay cells on failing pins
+   ECO check func fast      setup    223.5 ->    223.5  hold    0.5 ->    8.0  slew 0 -> 0  cap 0 -> 0  kept
+   ECO check shift fast     setup    522.2 ->    522.2  hold    0.5 ->    8.0  slew 0 -> 0  cap 0 -> 0  kept
+   ECO check capture fast   setup    223.5 ->    223.5  hold    0.5 ->    8.0  slew 0 -> 0  cap 0 -> 0  kept
+   ECO check bist fast      setup    223.5 ->    223.5  hold    0.5 ->    8.0  slew 0 -> 0  cap 0 -> 0  kept
+
+Six of the nine are D pins of the east skid of chain 3 behind the
+front-end ports. Every mode at both corners then reads setup +20.8 ps and
+hold +8.0 ps on the flow's extraction. In a clean ``make top-eco`` the
+pins round, now searching correctly, would run before the slew round and
+take these pins first, so a rebuild from the committed files does not
+repeat this database's order of rounds exactly.
+
+Sign-off of record
+------------------
+
+``make -j2 -k signoff-top measure SIGNOFF_FLAGS=--record`` at 188551a on
+the database after the hold round (``signoff run -j 10``, 32 minutes,
+beside ``make measure``):
+
+::
+
+   PASS  electrical   25 of 25 items passed, 338 s
+   PASS  slack        72 of 72 items passed, 341 s
+   PASS  clocks       44 of 44 items passed, 659 s
+   PASS  ir           2 of 2 items passed, 728 s
+   PASS  drc          3 of 3 items passed, 1880 s
+   SIGNOFF PASS csm_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+Setup +20.8 ps at SS (func, capture and bist; +388.8 ps in shift), hold
++7.8 ps at FF in every mode, no pin over a slew or capacitance limit,
+static drop 1.70% (11.9 mV), clock skew 58.3 ps, port skew 52.3 ps, clock
+slew 23.3 ps, 51,360 cells placed at 68.9%, power 249.4 mW (an estimate:
+each partition at its own run's 52.5 mW, each 256x256 SRAM at 5 mW). drc
+is sampled: no violation on the 288 of the die's 1,440 windows that the
+deck drew; no other seed was run on this GDS. With chain-11's SIGNOFF
+PASS, both levels are signed off on this build.
+
+``make measure`` on this database: flat timing passes in all four modes
+(setup +20.8 ps at SS, hold +4.3 ps at FF in func, capture and bist and
++5.4 ps in shift; insertion 487.2 ps, skew 86.7 ps), and cells, chains,
+hold buffers and SLVT share pass as before. Its scan, BIST and reset
+replays were still running when this record was written; they passed on
+the database before the hold round, which differs from this one by nine
+BUFx2 on data and scan-input pins.
+
+What was not run
+----------------
+
+* ``make signoff`` as one uninterrupted command: this build's ECO stopped
+  twice and its hold round ran after the slew round, by the ECO's own
+  targets; a clean ``make signoff`` at the final commit has not run.
+* drc with further seeds on the top's GDS, ``make views`` and the shift
+  power of the top on this build.

@@ -21,13 +21,13 @@ Figures come from the build behind `make signoff` in a clean checkout: the parti
 | coverage | 90% of lines and branches | 99.8% lines, 99.2% branches | partition sign-off (chain-11) |
 | placed setup at SS with 5% OCV | WNS no worse than -45 ps | partition -22.7 ps (chain-09, which chain-11 repeats exactly); top -1.1 ps, `u_profile/g_lane[4].shift[0]` to `u_profile/sram_wdata[77]` | runs/chain-09.rst, runs/top-19.rst |
 | setup and hold, every mode, SS and FF, extracted, partition | slack at least 0 | setup +26.0 ps, hold +5.0 ps | sign-off, chain-11 |
-| setup and hold, every mode, SS and FF, extracted, top | slack at least 0 | setup +20.8 ps at SS (func, capture, bist), +388.8 ps in shift; hold +11.6 ps at SS, -0.3 ps at FF at one endpoint in every mode (first sign-off, before the ECO's hold round) | sign-off, top-19 |
+| setup and hold, every mode, SS and FF, extracted, top | slack at least 0 | setup +20.8 ps at SS (func, capture, bist), +388.8 ps in shift; hold +11.6 ps at SS, +7.8 ps at FF in every mode | sign-off, top-19 |
 | slew and capacitance, top | within Liberty's limits | no pin over a limit in any mode or corner (21 pins at top-18's routed base, 18 at top-17's sign-off) | sign-off, top-19 |
 | port budgets (front end 410 ps, detector 455 ps, AHB 1.25/1.1 ns, TAP 8 ns, 4 ns in shift) | as the specification | in the SDC of every mode; partition port skew 24.5 ps against 45.45 ps; the top's clocks check passes | sign-off, chain-11 and top-19 |
 | clock insertion, port to partition pin and inside a partition | 225 ps and 280 ps, derated, with the port's driving cell | 191.3 to 205.2 ps to the four pins at SS (flow's report, extracted); partition 234.4 ps (sign-off) | runs/top-19.rst, runs/chain-11.rst |
 | clock insertion to any flop or macro, flat | at most 595 ps | 487.2 ps in func, capture and bist, 481.5 ps in shift | `make measure`, top-19 |
 | clock skew, flat | at most 100 ps | 86.7 ps in func, capture and bist, 81.0 ps in shift | `make measure`, top-19 |
-| flat setup and hold, both levels' final netlists | slack at least 0 | setup +20.8 ps at SS, hold +0.4 ps at FF (func, capture, bist, on the flow's SPEF); through the partitions' pins setup +71.2 ps, hold +7.4 ps | `make measure`, top-19 |
+| flat setup and hold, both levels' final netlists | slack at least 0 | setup +20.8 ps at SS, hold +4.3 ps at FF (func, capture, bist, on the flow's SPEF; +5.4 ps in shift); through the partitions' pins setup +71.2 ps, hold +7.4 ps | `make measure`, top-19 |
 | hold buffers, each level | under 10% of cell area | partition 3.19% (3,092 cells); top 5.48% (5,202 cells) | `make measure` |
 | SLVT cells, each level | at most 28% | partition 10.42%; top 1.29% | `make measure` |
 | scan chains | at most 1,000 flops, within 5% at each level | partition 6 of 815 to 816; top 30 of 843 to 844 | `make measure` |
@@ -38,11 +38,11 @@ Figures come from the build behind `make signoff` in a clean checkout: the parti
 | scan shift simulation through every chain, final netlist | passes | 30 of 30 chains at the top (75,963 scan-cell checks) and 6 of 6 in the partition (14,700), replayed from the hand-off STIL | `make measure`, top-19 |
 | BIST of all 36 SRAMs through the TAP, final netlist | passes | the hand-off BIST STIL (368 vectors) replayed on both levels' final netlists, three runs | `make measure`, top-19 |
 | four-state reset simulation | no control output unknown after reset | passes on the RTL and on both levels' final netlists | `make measure`, top-19 |
-| sign-off, every level, all four modes | SIGNOFF PASS | partition SIGNOFF PASS (chain-11); top SIGNOFF FAIL (top-19, first run): one hold endpoint at -0.3 ps at FF; electrical failed only on a stale pending row, now removed | runs/chain-11.rst, runs/top-19.rst |
+| sign-off, every level, all four modes | SIGNOFF PASS | partition SIGNOFF PASS (chain-11); top SIGNOFF PASS (top-19) | runs/chain-11.rst, runs/top-19.rst |
 
 ## Status
 
-The partition is signed off: chain-11's sign-off reads **SIGNOFF PASS** from `make signoff` in a clean checkout. **The top is not signed off.** top-19's first sign-off reads **SIGNOFF FAIL** on one hold endpoint at -0.3 ps at FF (every mode), and electrical failed only on the pending row of the slew that this build closed. Figures come from commit 72e0cc9 (top ECO and sign-off) and c030faf (everything before the ECO); the commits after it add the ECO's hold round, the records and this README. CI passed at e83267b in a fresh clone with an empty HOME (12 passed, 0 failed, about 28 minutes on 4 flow and 3 sign-off threads beside an 8-thread partition build).
+Both levels are signed off on this build: chain-11's sign-off reads **SIGNOFF PASS** (28 checks) and top-19's **SIGNOFF PASS** (29 checks), with `make measure` passing flat timing in every mode. The top's figures come from commit 188551a (its sign-off, after the ECO's hold round at 8765f8d); the rest of its ECO ran at 72e0cc9 and every stage before the ECO at c030faf, in one clean checkout. `make signoff` as one uninterrupted command from a clean checkout has not yet run (runs/top-19.rst). CI passed at e83267b in a fresh clone with an empty HOME (12 passed, 0 failed, about 28 minutes on 4 flow and 3 sign-off threads beside an 8-thread partition build).
 
 Closed:
 
@@ -51,12 +51,13 @@ Closed:
 - The partition from synthesis to GDS with its ECO, SIGNOFF PASS (chain-11), repeating chain-09 and chain-10 exactly at eight threads; drc drawn with two more seeds, 91 of 204 windows in all, no violation.
 - The top's slew (C1): global route's slew repair reads the wire capacitance at 1.35 times the platform's model, calibrated on top-18's extraction, and top-19's routed base has no pin over a slew or capacitance limit in any mode or corner (21 in top-18). Sign-off's electrical check passes every pin.
 - The top's placed WNS (-1.1 ps), its global route at two lanes with balancing and 12 ps hold repair (overflow 0), detailed route clean, and `make top-eco` as one command through four rounds, each checked in every mode at both corners.
+- The top's hold: the ECO's rounds repair hold on the flow's constraints, which did not show the last sign-off endpoint (`fe3_data[108]`, -0.3 ps in the first sign-off); the ECO's last round, hold, repairs on the func sign-off mode and took hold at FF to +7.8 ps in sign-off.
 
-Open (signoff/pending lists each miss with its figure):
+Open (signoff/pending is empty: no sign-off item is open):
 
-- The top's hold at FF: one endpoint, `fe3_data[108]` to the east skid of chain 3, at -0.3 ps in sign-off, +0.5 ps on the flow's extraction. The ECO's rounds repair hold on the flow's constraints, which did not show it; a last ECO round, hold, now repairs on the func sign-off mode. Flat hold at FF reads +0.4 ps.
 - `make signoff` has not yet run as one command from start to end: this build's ECO stopped once on `GRT-0116` in an incremental global route and once on its round check (runs/top-19.rst), and was completed by `make top-eco` and the last phase of `make signoff`.
-- The ECO's pins round has never found a pin: it gave `find_timing_paths` the hold margin in seconds, which the command converts from ps again (fixed at 8765f8d; runs/top-19.rst). The hold round runs again on top-19 with the fix.
+- The ECO's pins round never found a pin before 8765f8d: it gave `find_timing_paths` the hold margin in seconds, which the command converts from ps again (runs/top-19.rst).
+- The scan, BIST and reset replays on the final database (after the hold round) had not finished at this commit; they passed on the database before it.
 - The hand-off views (`make views`) and the shift power (`make power-shift`) have not run on chain-11 and top-19. Sign-off's power and ir checks refuse a recorded shift activity as their workload (doc/test.rst), so the shift power comes from OpenSTA and no drop at shift power exists.
 - The top's own scan chains end far from some of their `scan_out` ports, whose far-end slew reads up to 943 ps at global route (ports carry no slew limit in the sign-off modes; their 4 ns shift budgets are met).
 
