@@ -684,7 +684,9 @@ clean checkout), and each row names the run that shows its result.
        was refused by the check for 1.8 ps of func setup lost on a path
        that the round had repaired to 10 ps (setup is now repaired to
        20 ps), and the third kept all four rounds in one command
-       (69 minutes).
+       (69 minutes). A fifth round, hold, on the func sign-off mode then
+       closed the last hold endpoint that sign-off read (-0.3 ps to
+       +7.8 ps), after a unit fault in the pins search was fixed.
    * - C5
      - Only the ECO variant's final report timed the sign-off modes, so
        the base database's report did not predict sign-off.
