@@ -57,7 +57,7 @@ Open (signoff/pending is empty: no sign-off item is open):
 
 - `make signoff` has not yet run as one command from start to end: this build's ECO stopped once on `GRT-0116` in an incremental global route and once on its round check (runs/top-19.rst), and was completed by `make top-eco` and the last phase of `make signoff`.
 - The ECO's pins round never found a pin before 8765f8d: it gave `find_timing_paths` the hold margin in seconds, which the command converts from ps again (runs/top-19.rst).
-- The scan, BIST and reset replays on the final database (after the hold round) had not finished at this commit; they passed on the database before it.
+- On the final database (after the hold round) the partition's scan replay, the BIST replay and the netlists' reset simulation pass; the top's scan replay had not finished at this commit (it passed, 30 of 30 chains, on the database before the hold round).
 - The hand-off views (`make views`) and the shift power (`make power-shift`) have not run on chain-11 and top-19. Sign-off's power and ir checks refuse a recorded shift activity as their workload (doc/test.rst), so the shift power comes from OpenSTA and no drop at shift power exists.
 - The top's own scan chains end far from some of their `scan_out` ports, whose far-end slew reads up to 943 ps at global route (ports carry no slew limit in the sign-off modes; their 4 ns shift budgets are met).
 
