@@ -365,11 +365,9 @@ PASS, both levels are signed off on this build.
 (setup +20.8 ps at SS, hold +4.3 ps at FF in func, capture and bist and
 +5.4 ps in shift; insertion 487.2 ps, skew 86.7 ps), and cells, chains,
 hold buffers and SLVT share pass as before. On this database the
-partition's scan replay (6 of 6 chains), the BIST replay and the
-four-state reset of the netlists also pass; the top's scan replay was
-still running when this record was written. It passed on the database
-before the hold round (30 of 30 chains), which differs from this one by
-nine BUFx2 on data and scan-input pins.
+scan replays (30 of 30 chains at the top, 6 of 6 in the partition), the
+BIST replay and the four-state reset of the netlists also pass: ``make
+-j2 -k signoff-top measure`` ended with exit 0 after 56 minutes.
 
 What was not run
 ----------------

@@ -42,7 +42,7 @@ Figures come from the build behind `make signoff` in a clean checkout: the parti
 
 ## Status
 
-Both levels are signed off on this build: chain-11's sign-off reads **SIGNOFF PASS** (28 checks) and top-19's **SIGNOFF PASS** (29 checks), with `make measure` passing flat timing in every mode. The top's figures come from commit 188551a (its sign-off, after the ECO's hold round at 8765f8d); the rest of its ECO ran at 72e0cc9 and every stage before the ECO at c030faf, in one clean checkout. `make signoff` as one uninterrupted command from a clean checkout has not yet run (runs/top-19.rst). CI passed at e83267b in a fresh clone with an empty HOME (12 passed, 0 failed, about 28 minutes on 4 flow and 3 sign-off threads beside an 8-thread partition build).
+Both levels are signed off on this build: chain-11's sign-off reads **SIGNOFF PASS** (28 checks) and top-19's **SIGNOFF PASS** (29 checks), with every check of `make measure` passing on the final databases (flat timing in all four modes, scan shift through all 30 chains and BIST replayed from the hand-off STIL, four-state reset, cells, chains, hold buffers, SLVT share). The top's figures come from commit 188551a (its sign-off, after the ECO's hold round at 8765f8d); the rest of its ECO ran at 72e0cc9 and every stage before the ECO at c030faf, in one clean checkout. `make signoff` as one uninterrupted command from a clean checkout has not yet run (runs/top-19.rst). CI passed at e83267b in a fresh clone with an empty HOME (12 passed, 0 failed, about 28 minutes on 4 flow and 3 sign-off threads beside an 8-thread partition build).
 
 Closed:
 
@@ -57,7 +57,6 @@ Open (signoff/pending is empty: no sign-off item is open):
 
 - `make signoff` has not yet run as one command from start to end: this build's ECO stopped once on `GRT-0116` in an incremental global route and once on its round check (runs/top-19.rst), and was completed by `make top-eco` and the last phase of `make signoff`.
 - The ECO's pins round never found a pin before 8765f8d: it gave `find_timing_paths` the hold margin in seconds, which the command converts from ps again (runs/top-19.rst).
-- On the final database (after the hold round) the partition's scan replay, the BIST replay and the netlists' reset simulation pass; the top's scan replay had not finished at this commit (it passed, 30 of 30 chains, on the database before the hold round).
 - The hand-off views (`make views`) and the shift power (`make power-shift`) have not run on chain-11 and top-19. Sign-off's power and ir checks refuse a recorded shift activity as their workload (doc/test.rst), so the shift power comes from OpenSTA and no drop at shift power exists.
 - The top's own scan chains end far from some of their `scan_out` ports, whose far-end slew reads up to 943 ps at global route (ports carry no slew limit in the sign-off modes; their 4 ns shift budgets are met).
 
