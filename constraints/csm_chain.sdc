@@ -1,11 +1,9 @@
 # csm_chain constraints, in ps and fF
-#
-# The flow reads this file alone, with test_mode and scan_en free so that the
-# shift paths get hold repair. Each sign-off mode sets csm_mode and its case
-# analysis, then sources this file. csm_mode views is the flow's setting
-# without port drivers, for the timing views. The pin budgets are derived
-# from the top's floorplan in the constraints document.
 
+# The flow reads this file alone, with test_mode and scan_en free so that
+# shift paths get hold repair; each sign-off mode sets csm_mode and its case
+# analysis first. csm_mode views leaves out the port drivers. The pin budgets
+# come from the top's floorplan (constraints document).
 if {![info exists csm_mode]} {
   set csm_mode flow
 }

@@ -1,5 +1,4 @@
-# Partition views for the top from the routed database, at the one corner
-# loaded: LEF, and Liberty on extracted parasitics
+# Partition views for the top from the final database, one corner a session
 
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl

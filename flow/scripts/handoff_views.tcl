@@ -1,5 +1,4 @@
-# Hand-off views of one level from its final database: the Liberty of the
-# one corner loaded (and the LEF with the slow one), or the SDC of one mode
+# Hand-off views of one level from its final database, one corner or mode a session
 
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
