@@ -35,40 +35,29 @@ in ps and loads in fF, as the ASAP7 Liberty gives them.
      - as func
      - ``csm_top_bist.sdc``, ``csm_chain_bist.sdc``
 
-The bist mode also holds each SRAM collar's select at 1 by case analysis
-on the register that drives it (``u_mbist_ctrl/g_sram*.select`` at the
-top, ``u_mbist/select`` in the partition). The controller sets it at the
-first March element and clears it after the flush, so while the March runs
-the collars pass only the BIST inputs, and bist times those paths as they
-run. Func leaves the select free and times both legs of every collar and
-the select's own edges, so bist is the part of func that BIST uses.
+The bist mode also holds the select of each SRAM collar at 1 by case
+analysis on the register that drives it (``u_mbist_ctrl/g_sram*.select`` at
+the top, ``u_mbist/select`` in the partition). The controller sets the
+select at the first March element and clears it after the flush. While the
+March runs, the collars pass only the BIST inputs, and bist times those
+paths as they run. Func leaves the select free and times both legs of each
+collar and the edges of the select itself, which makes bist the part of
+func that BIST uses.
 
 The capture file also holds ``rst_n`` and ``trst_n`` at 1, as the tester
 does between the last shift and the capture pulses (see Exceptions).
 
-In the flow both test controls are left free, so the scan paths (flop to
-``SI``) are timed and get hold repair along with the functional ones. The
-variable ``csm_mode`` selects the mode. ``csm_mode views`` is the flow's
-setting without port drivers, for writing a partition's timing views, since
-``write_timing_model`` would otherwise count the clock port's driving cell
-into every arc.
-
-Port budgets count from the mean clock arrival at the registers
-(``at_mean_arrival``), which names the register nearest that mean as the
-reference pin of every input and output delay. The register is chosen when
-the SDC is read, on whatever parasitics the session holds, and a written
-SDC keeps it. Sign-off reads the extracted parasitics first and then the
-SDC. The top's ECO does the same in every round and in its checks, and its
-flow rounds write ``6_1_fill.sdc`` for the final report from that session.
-In top-16 the final report read the SDC written after the tree, whose
-register came 33.9 ps after the routed mean, and so read -113.9 ps on the
-``fe2_valid`` path where sign-off read -80.0 ps with the same parasitics,
-derates and driver.
+The flow leaves both test controls free. The scan paths (flop to ``SI``)
+are therefore timed and get hold repair along with the functional ones.
+The variable ``csm_mode`` selects the mode. ``csm_mode views`` is the flow
+setting without port drivers. It is used to write the timing views of a
+partition, because ``write_timing_model`` would otherwise count the
+driving cell of the clock port into each arc.
 
 Clocks
 ------
 
-Every clock is created on its port. Setup uncertainty is 3% of the period,
+Each clock is created on its port. Setup uncertainty is 3% of the period,
 rounded up to 0.1 ps (27.3 ps on ``clk``, 75 ps on ``hclk``, 600 ps on
 ``tck``, 300 ps in shift), and hold uncertainty is 8 ps. Cells and nets are
 derated by 5% early and late. The SRAM Liberty files have a typical view only,
@@ -78,24 +67,25 @@ cell delays.
 In shift the three clocks come from one tester clock and are timed together,
 with no exception between them. The scan chains cross domains through lockup
 latches, which give half a period of hold margin. The functional crossings
-(a ``tck`` flop into a ``csm_sync`` in ``clk``, say) are also hold-checked in
-shift, on the ``D`` pin that the scan mux does not select, so the ``hclk``
-and ``tck`` trees must be balanced to the ``clk`` tree's insertion, or the
-flow must repair hold under the shift SDC as well. The top's ECO does the
-latter in its shift round, for the checks between the three clocks alone.
-Every check within one clock has the same hold requirement in shift as in
-the flow's SDC, functional inputs included (``-min 0`` against the mean
-arrival in both, and the specification allows no larger minimum in
-shift), so it is repaired with the flow's SDC, which also keeps the setup
-of func, capture and bist.
+(for example a ``tck`` flop into a ``csm_sync`` in ``clk``) are also
+hold-checked in shift, on the ``D`` pin that the scan mux does not select.
+The ``hclk`` and ``tck`` trees must therefore be balanced to the insertion
+of the ``clk`` tree, or the flow must also repair hold under the shift SDC.
+The top's ECO does the latter in its shift round, for the checks between
+the three clocks alone. Within one clock, a check has the same hold
+requirement in shift as in the flow's SDC, functional inputs included,
+because both use ``-min 0`` against the mean arrival and the specification
+allows no larger minimum in shift. These checks are repaired with the
+flow's SDC, which also keeps the setup of func, capture and bist.
 
 Top ports
 ---------
 
 Port budgets count from the mean clock arrival at the registers
-(``at_mean_arrival`` of the sign-off package), so the flow sources the SDC
-again once the tree is built. Every input is driven by ``BUFx4_ASAP7_75t_R``
-and every output has a 10 fF load. Minimum delays are 0 on both sides.
+(``at_mean_arrival`` of the sign-off package), which names the register
+nearest that mean as the reference pin of each input and output delay.
+Each input is driven by ``BUFx4_ASAP7_75t_R`` and each output has a 10 fF
+load. Minimum delays are 0 on both sides.
 
 .. list-table::
    :header-rows: 1
@@ -142,19 +132,29 @@ and every output has a 10 fF load. Minimum delays are 0 on both sides.
      - 4,000 in
 
 ``hresetn`` is an AHB input like the others. The fabric releases it after
-a rising edge of ``hclk``, as AHB-Lite resets are, and the slave's address
-phase captures it as data, so it has the 1,250 ps budget and a hold check
-in func, capture and bist.
+a rising edge of ``hclk``, as AHB-Lite resets are, and the address phase of
+the slave captures it as data. It therefore has the 1,250 ps budget and a
+hold check in func, capture and bist.
 
 ``tap_tdo`` leaves on the falling edge of ``tck`` (a falling-edge flop in the
-TAP) and is strobed on the rising edge, so its output delay is against the
-rising edge and the path has half a period.
+TAP) and is strobed on the rising edge. Its output delay is therefore taken
+against the rising edge, and the path has half a period.
 
 The scan ports carry no data outside shift. Rather than cut them, we give
-them a budget of our own in ``signoff/csm_top.toml``: 250 ps each way against
-``clk``. That leaves the top 632 ps for the route from a chain's last flop in
-the spine to the south edge, which is up to about 350 um. Every path to and
-from the scan ports therefore stays timed in every mode.
+them a budget in ``signoff/csm_top.toml`` of 250 ps each way against
+``clk``. That leaves the top 632 ps for the route from the last flop of a
+chain in the spine to the south edge, which is up to about 350 um. All
+paths to and from the scan ports therefore stay timed in every mode.
+
+The register that a port budget counts from is chosen when the SDC is
+read, on whatever parasitics the session holds, and a written SDC keeps
+it. The flow therefore sources the SDC again once the tree is built.
+Sign-off reads the extracted parasitics first and then the SDC. The top's
+ECO does the same in each round and in its checks, and its flow rounds
+write ``6_1_fill.sdc`` for the final report from that session. In top-16
+the final report read the SDC written after the tree, whose register came
+33.9 ps after the routed mean. It read -113.9 ps on the ``fe2_valid`` path
+where sign-off read -80.0 ps with the same parasitics, derates and driver.
 
 Exceptions
 ----------
@@ -170,46 +170,46 @@ below has its reason written right above it in the SDC.
      - reason
    * - ``set_case_analysis`` on ``test_mode`` and ``scan_en``
      - all four
-     - they are static in each mode and set it
+     - They are static in each mode and set it.
    * - ``set_max_delay -ignore_clock_latency`` of one period and
        ``set_false_path -hold`` from ``rst_n`` (909 ps) and ``trst_n``
        (20 ns)
      - func, bist
-     - each reset is asserted asynchronously and released through a
-       ``csm_sync`` of its domain: when the port rises, the released reset
+     - Each reset is asserted asynchronously and released through a
+       ``csm_sync`` of its domain. When the port rises, the released reset
        holds the registers for two more cycles, and a fall lasts many
-       cycles, so the port needs a bound but no hold check
+       cycles. The port needs a bound but no hold check.
    * - the same between ``hclk`` and ``clk``, both ways, 909 ps
      - func, capture, bist
-     - configuration and status cross through ``csm_cdc``'s four-phase
-       handshakes, which hold the data for two synchronizer delays; the bound
-       keeps each bus's skew under one core cycle
+     - Configuration and status cross through the four-phase handshakes of
+       ``csm_cdc``, which hold the data for two synchronizer delays. The
+       bound keeps the skew of each bus under one core cycle.
    * - the same between ``tck`` and ``clk``, both ways, 909 ps
      - func, capture, bist
-     - the BIST request, its acknowledge and the status cross through
-       ``csm_sync`` and a four-phase handshake
+     - The BIST request, its acknowledge and the status cross through
+       ``csm_sync`` and a four-phase handshake.
    * - ``set_case_analysis 1`` on ``rst_n`` and ``trst_n``
      - capture
-     - the tester holds every input but the clocks from the last shift to
+     - The tester holds all inputs but the clocks from the last shift to
        the capture pulses, and in test mode these two would reach the
-       flops' synchronous resets directly; capture times the logic out of
-       reset, and shift times the resets at 4 ns with a hold check
+       synchronous resets of the flops directly. Capture times the logic
+       out of reset, and shift times the resets at 4 ns with a hold check.
    * - ``set_case_analysis 0`` on the collar select registers' ``QN``
      - bist
-     - the select holds 1 for the whole March (see the mode table)
+     - The select holds 1 for the whole March (see the mode table).
    * - ``set_max_delay`` of 10 ns and ``set_false_path -hold`` from
        ``test_mode`` and ``scan_en``
      - flow only
-     - the tester changes them only between shift and capture, a shift
-       period from any clock edge; sign-off holds them by case analysis
+     - The tester changes them only between shift and capture, a shift
+       period from any clock edge. Sign-off holds them by case analysis.
 
 Top-16's sign-off (build/signoff-rerun) timed 58,476 endpoints over the
 four modes at SS, and 9,552 of them were under an exception. Each path
 exception covered the same endpoints in func, capture and bist, and none
 applied in shift. ``python3 constraints/exception_counts.py FOLDER`` counts
 them from the audit of each mode in a sign-off folder and fails unless its
-rows add up to the run's figures; it fails on a missing folder, file or
-SDC line and on a line of the audit that it cannot read. The endpoints
+rows add up to the run's figures. It also fails on a missing folder, file
+or SDC line and on a line of the audit that it cannot read. The endpoints
 were listed by group in an OpenSTA session on that run's layout and
 parasitics with top-16's func SDC.
 
@@ -249,21 +249,24 @@ parasitics with top-16's func SDC.
      - the TAP's data shift register (36, capturing busy, done and the
        fail map) and three synchronizers
 
-Every endpoint is a register of the domain that the reason names, a
-synchronizer's first stage, or a port or pin that the reason names. The
+Each endpoint is a register of the domain that the reason names, the
+first stage of a synchronizer, or a port or pin that the reason names. The
 sum over the seven exceptions, their hold false paths and the three modes
-is 2 x 1,592 x 3 = 9,552. The partition has no path exception: its eight
-exceptions are the case analysis of ``test_mode`` and ``scan_en`` in its
-four mode files, and its sign-off (build/signoff) excepted 0 of 47,612
-endpoints. Its bist file now also holds the collar select, which makes
-nine, and a sign-off of chain-08's database with the present files
-(slack, sdc, constrained and exceptions only) timed 47,608 endpoints and
-excepted none. The counts above are top-16's. From top-17 on ``hresetn`` has
-no exception and capture holds ``rst_n`` and ``trst_n``, so their bounds
+is 2 x 1,592 x 3 = 9,552.
+
+The counts above are top-16's. From top-17 on, ``hresetn`` has no
+exception and capture holds ``rst_n`` and ``trst_n``, so their bounds
 apply in func and bist alone. Top-17's sign-off of the top's ECO database
-timed 58,465 endpoints and excepted 5,638: the same 861 and 73 for
-``rst_n`` and ``trst_n`` in two modes and the crossings' 46, 230, 2 and 39
-in three, each twice (bound and hold false path).
+timed 58,465 endpoints and excepted 5,638. These are the same 861 and 73
+for ``rst_n`` and ``trst_n`` in two modes and the 46, 230, 2 and 39 of the
+crossings in three, each twice (bound and hold false path).
+
+The partition has no path exception. Its eight exceptions are the case
+analysis of ``test_mode`` and ``scan_en`` in its four mode files, and its
+sign-off (build/signoff) excepted 0 of 47,612 endpoints. Its bist file now
+also holds the collar select, which makes nine. A sign-off of chain-08's
+database with the present files (slack, sdc, constrained and exceptions
+only) timed 47,608 endpoints and excepted none.
 
 The crossings keep a bound rather than a clock group or a full false path,
 since either of those would leave a crossing with no limit at all.
@@ -282,7 +285,8 @@ finds these and no others:
      - asserted with the port, released through ``csm_sync`` (listed with its
        reason, since the port also reaches every released reset through an
        AND)
-     - func, bist; capture has its own entry, with the synchronizers bypassed
+     - func and bist (capture has its own entry, with the synchronizers
+       bypassed)
    * - request, acknowledge and toggle flops of ``csm_cdc``, the BIST request
        in ``csm_tap``, busy, done and ``not_run`` in ``csm_mbist_ctrl``
      - two-flop synchronizer
@@ -299,24 +303,26 @@ The partition has one clock and no crossing.
 Partition budgets
 -----------------
 
-Every path across a partition's pin edge runs from a flop, over a spine wire,
-to a flop. The budgets of ``csm_chain`` follow from the top's floorplan:
+A path across the pin edge of a partition runs from a flop, over a spine
+wire, to a flop. The budgets of ``csm_chain`` follow from the top's
+floorplan:
 
-* the die is 351.216 x 394.200 um, with the four 168.048 x 112.860 um
+* The die is 351.216 x 394.200 um, with the four 168.048 x 112.860 um
   partitions in the corners and a spine 164 um tall through the middle
-  (Rondavel-CSM floorplan, top-17);
-* each partition's pins lie on the long edge that faces the spine, with its
-  clock pin in the middle of that edge;
-* the top's boundary registers stand in the spine next to the interface they
+  (Rondavel-CSM floorplan, top-17).
+* The pins of each partition lie on the long edge that faces the spine,
+  with the clock pin in the middle of that edge.
+* The top's boundary registers stand in the spine next to the interface they
   serve (ingress at the west end, merge at the east end, profile engine in
   the middle), and the ingress adds a register stage towards the east
-  partitions;
-* so a pin reaches its top register within about 82 um vertically (half the
-  spine) and 84 um along it (half a partition's width), about 170 um in
-  all, on M5 or M7 up and M4 or M6 along.
+  partitions.
+
+A pin therefore reaches its top register within about 82 um vertically
+(half the spine) and 84 um along it (half a partition's width), about
+170 um in all, on M5 or M7 up and M4 or M6 along.
 
 The budgets were first derived for a die of about 304 x 311 um, where that
-distance was about 150 um; the table below keeps those pieces. The 20 um
+distance was about 150 um, and the table below keeps those pieces. The 20 um
 more of the floorplan as built cost about one more repeater stage, some
 15 ps (an estimate from the same wire model), which the top's margins below
 take.
@@ -344,8 +350,8 @@ a ``BUFx4`` every 50 um.
    * - chain-end latch (opens at the falling edge) and buffer, at the pin
      - 573
 
-A path across the edge needs about 280 to 420 ps of the 909 ps, and we split the rest
-about evenly between the levels.
+A path across the edge needs about 280 to 420 ps of the 909 ps, and we
+split the rest about evenly between the levels.
 
 .. list-table::
    :header-rows: 1
@@ -380,12 +386,15 @@ pipeline, so it is timed as a spine input with a hold check in every mode,
 capture included, and needs no case analysis there. In capture the top
 holds its own ``rst_n`` at 1, which holds the pipeline's output too.
 
-The input budget covers the top's scan route too: the ``scan_in`` port's
-4 ns plus up to about 350 um from the south edge is under 5 ns. The chain-end
-latch opens at the falling edge, so outside shift ``scan_out`` leaves only
-200 ps for the top, enough for the ``scan_out`` flop that the top places
-beside each partition's pin. Minimum delays are 0, so each partition closes
-hold against an input that changes at its own mean clock arrival, and the top
-needs no hold repair on the wires into a partition. The margins include the
-skew between the levels' trees, which the flat timing holds within 100 ps.
+The input budget also covers the scan route of the top, because the 4 ns
+of the ``scan_in`` port plus up to about 350 um from the south edge is
+under 5 ns. Outside shift, ``scan_out`` leaves only 200 ps for the top,
+since the chain-end latch opens at the falling edge. That is enough for
+the ``scan_out`` flop that the top places beside the pin of each
+partition.
+
+Minimum delays are 0. Each partition therefore closes hold against an
+input that changes at its mean clock arrival, and the top needs no hold
+repair on the wires into a partition. The margins include the skew between
+the trees of the two levels, which the flat timing holds within 100 ps.
 The entries stand in ``signoff/csm_chain.toml`` as ``[[timing.port]]``.
