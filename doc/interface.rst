@@ -1,15 +1,18 @@
 Rondavel-CSM interface
 ======================
 
-This document gives every port and register of the block, and the outcome
-wherever two requests can meet on one address or resource. Function and
-number formats are in the Rondavel-CSM specification.
+The block takes one 128-bit input stream from the front end for each
+receive chain and sends one 256-bit output stream to the detector. Its
+registers are reached through an AHB-Lite slave and its memory BIST through
+an IEEE 1149.1 TAP. Function and number formats are in the Rondavel-CSM
+specification.
 
 Top ports
 ---------
 
-Every stream is valid/ready: a beat moves on a rising ``clk`` edge with
-valid and ready both high, and valid with its data stays until it moves.
+All streams are valid/ready. A beat moves on a rising ``clk`` edge with
+valid and ready both high, and valid stays high with its data until the
+beat moves.
 
 .. list-table::
    :header-rows: 1
@@ -86,7 +89,7 @@ valid and ready both high, and valid with its data stays until it moves.
      - in, in, in, in, out
      - 1
      - tck
-     - IEEE 1149.1 TAP; ``tap_tdo`` changes on the falling edge
+     - IEEE 1149.1 TAP, with ``tap_tdo`` changing on the falling edge
    * - ``test_mode``, ``scan_en``
      - in
      - 1
@@ -96,7 +99,7 @@ valid and ready both high, and valid with its data stays until it moves.
      - in, out
      - 30
      - clk
-     - scan chains; ``scan_out`` is low in functional RTL
+     - scan chains (``scan_out`` is low in functional RTL)
 
 Partition pins
 --------------
@@ -113,8 +116,8 @@ All pins of ``csm_chain`` lie on the long edge that faces the spine.
    * - ``clk``, ``rst_n``
      - in
      - 1
-     - core clock; synchronous active-low reset from the top's reset
-       pipeline
+     - core clock, and the synchronous active-low reset from the reset
+       pipeline of the top
    * - ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``
      - in, in, in, out
      - 1, 1, 6, 6
@@ -148,7 +151,8 @@ All pins of ``csm_chain`` lie on the long edge that faces the spine.
    * - ``xc_valid``, ``xc_beat``, ``xc_data``, ``xc_noise``
      - in
      - 1, 4, 256, 16
-     - the answer to this partition's oldest command; always accepted
+     - the answer to the oldest command of this partition, always
+       accepted
    * - ``sts_busy``
      - out
      - 1
@@ -162,15 +166,15 @@ All pins of ``csm_chain`` lie on the long edge that faces the spine.
    * - ``sts_framing``
      - out
      - 1
-     - sticky: ``in_last`` disagreed with the beat count
+     - sticky, set when ``in_last`` disagreed with the beat count
    * - ``bist_start``
      - in
      - 1
-     - one-cycle pulse; starts March C- on the eight SRAMs
+     - one-cycle pulse that starts March C- on the eight SRAMs
    * - ``bist_busy``, ``bist_done``, ``bist_fail``
      - out
      - 1, 1, 8
-     - BIST status; ``done`` and ``fail`` hold until the next start
+     - BIST status (``done`` and ``fail`` hold until the next start)
 
 The partition's stream rates follow its FFT lanes. At two lanes, the
 width built, it takes one input beat every two cycles (``in_ready`` is low
@@ -180,20 +184,21 @@ top's ingress and merge buffer the difference, so the ports of
 ``csm_top`` keep their handshakes at either width.
 
 A partition has at most four exchange commands outstanding and receives
-exactly one answer for each, in order. It takes answers by that order, so
-the hardware never reads ``xc_beat``. The beat number is compared with the
-expected one only by an assertion in the exchange unit, in simulation, and
+one answer for each, in order. It takes the answers by that order, and the
+hardware does not read ``xc_beat``. Only an assertion in the exchange unit
+compares the beat number with the expected one, in simulation, and
 sign-off lists the input as unread on purpose.
 
 Registers
 ---------
 
-AHB-Lite, 32-bit words, little-endian. Only word accesses (``ahb_hsize``
-2) at aligned addresses are supported; any other size, an unaligned
-address or an unmapped address gets an ERROR response. Writes to
-read-only registers are ignored. Configuration registers (0x000 to 0x0ff)
-live in ``hclk`` and answer in every state of the core. Core registers
-(0x100 and up) are answered with ERROR while the core is in reset.
+The registers are 32-bit words on AHB-Lite, little-endian. Configuration
+registers (0x000 to 0x0ff) live in ``hclk`` and answer in every state of
+the core. Core registers (0x100 and up) are answered with ERROR while the
+core is in reset. Only word accesses (``ahb_hsize`` 2) at aligned
+addresses are supported. Any other size, an unaligned address or an
+unmapped address gets an ERROR response. Writes to read-only registers are
+ignored.
 
 .. list-table::
    :header-rows: 1
@@ -253,17 +258,19 @@ live in ``hclk`` and answer in every state of the core. Core registers
        begins and holds across BIST
      - 0
 
-Core registers are cleared by ``rst_n``. Core status reaches ``hclk`` as a snapshot by toggle handshake, at least
-once every 64 ``hclk`` cycles. A read returns the newest snapshot, so a
-read can miss changes younger than one snapshot. A write to ``TIMEOUTS``
-or ``ERRORS`` is sent to the core like a configuration change, and a
-timeout or error that happens in the same cycle as its clear is kept.
+Core registers are cleared by ``rst_n``. Core status reaches ``hclk`` as
+a snapshot by toggle handshake, at least once every 64 ``hclk`` cycles. A
+read returns the newest snapshot and can miss changes younger than one
+snapshot. A write to ``TIMEOUTS`` or ``ERRORS`` is sent to the core like a
+configuration change, and a timeout or error that happens in the same
+cycle as its clear is kept.
 
 TAP
 ---
 
-IEEE 1149.1 with a 4-bit instruction register that captures 0001. The
-instruction after ``trst_n`` or Test-Logic-Reset is IDCODE.
+The TAP follows IEEE 1149.1, with a 4-bit instruction register that
+captures 0001. The instruction after ``trst_n`` or Test-Logic-Reset is
+IDCODE.
 
 .. list-table::
    :header-rows: 1
@@ -276,7 +283,7 @@ instruction after ``trst_n`` or Test-Logic-Reset is IDCODE.
      - 32 bits, 0x1c5a0001
    * - 0100
      - ``MBIST_CTRL``
-     - 1 bit: the start level, captured and updated
+     - 1 bit, the start level, captured and updated
    * - 0101
      - ``MBIST_STATUS``
      - 39 bits captured: [0] busy, [1] done, [2] not_run, [38:3] fail map
@@ -295,7 +302,7 @@ Where requests meet
    * - case
      - outcome
    * - Two or more chains present the same ACCUMULATE beat in one cycle
-     - One barrier serves all of them; the answer reaches each in the
+     - One barrier serves all of them, and the answer reaches each in the
        same cycle.
    * - READs from several chains pending at once
      - Served one a cycle, round robin from the chain after the one
@@ -305,10 +312,10 @@ Where requests meet
      - The READ waits and then returns the written value.
    * - A chain arrives at a barrier after the timeout closed it
      - It is excluded from that estimate and answered alone with READs
-       of the stored profile; its next estimate takes part again.
+       of the stored profile. Its next estimate takes part again.
    * - A chain answered alone reads the tag that the others are
        accumulating in the same cycles
-     - It gets each word from before or after their write; the order is
+     - It gets each word from before or after their write. The order is
        free.
    * - A chain presents another tag than most chains at beat 0
      - It is excluded, its tag error is set and it is answered alone.
@@ -319,16 +326,17 @@ Where requests meet
      - Replaces the pending change if no chain has started its estimate,
        else is held until every enabled chain has started it.
    * - An AHB read of a core register while the core updates it
-     - Returns the newest snapshot; the order is free within one snapshot
-       period.
+     - The read returns the newest snapshot. The order is free within one
+       snapshot period.
    * - An AHB write to ``ERRORS`` or ``TIMEOUTS`` in the cycle of a new
        event
      - The new event is kept.
    * - MBIST_CTRL set while traffic runs
-     - Traffic drains as the specification says, BIST runs, traffic
+     - Traffic drains as the specification says, BIST runs, and traffic
        resumes with the next estimate of each input.
    * - MBIST_CTRL set while ``rst_n`` is low, or the core reset between
        request and acknowledge
-     - No run; ``not_run`` is reported and the handshake returns to zero.
+     - No run starts. ``not_run`` is reported and the handshake returns
+       to zero.
    * - Any reset of one domain alone
      - No BIST run starts.
