@@ -6,9 +6,9 @@ horizontal spine that holds the top's own logic. Each partition keeps its
 eight 256x32 SRAMs along its outer long edge and every pin on its inner long
 edge, facing the spine. The spine holds the input stage at its west end, the
 profile engine with its four 256x256 SRAMs in the middle, and the output
-merge at its east end. The function, clocks and modes are in the
-Rondavel-CSM specification. This document derives the sizes and margins
-behind the flow's floorplan, pin, clock and power grid scripts.
+merge at its east end. The sizes and margins below are those behind the
+flow's floorplan, pin, clock and power grid scripts, and the function,
+clocks and modes are in the Rondavel-CSM specification.
 
 Figures marked (estimate) rest on the first cell count, on the SRAMs'
 abstract and typical-only Liberty, or on a hand calculation. They are
@@ -21,8 +21,8 @@ Partition outline
 The first estimate of a partition is about 26,000 cells at about 0.16 um2
 each, and eight SRAMs of 8.36 x 42 um. On this kit the cell area grows by 8
 to 24% from the scan netlist to the routed database (repair, hold buffers,
-the clock tree), and the 54% utilization is judged on the final database, so
-we size the core for 15% growth.
+the clock tree), and the 54% utilization is judged on the final database.
+We therefore size the core for 15% growth.
 
 .. list-table::
    :header-rows: 1
@@ -72,16 +72,15 @@ Outline at RTL freeze
 
 The first routed runs replaced the estimate. From the scan netlist of
 chain-05 (8,291 um2) to its final database (8,666 um2) the cells grew by
-4.5%, not 15%, and that partition ended at 50.1%. The outline script uses a
-growth of 1.05 since. At four lanes chain-06 came out at 53.99% on a core of
-178.848 x 119.340 um. The partition is built at two lanes, and chain-09
-derived its outline again from the two-lane netlist (6,361 um2 of cells,
-4,894 flops, 358 um2 more for scan):
-(6,719 x 1.05 + 2,809) / 0.54 = 18,267 um2 of core, 165.888 x 110.700 um on
-the grid. On its final database the partition holds 7,081 um2 of cells and
-2,809 um2 of SRAM over 18,364 um2 of core, 53.9%. These are the outlines for
-RTL freeze, as the flow draws them (die area in the databases of chain-09
-and top-17):
+4.5%, not 15%, and that partition ended at 50.1%. Since then the outline
+script uses a growth of 1.05. At four lanes chain-06 came out at 53.99% on a
+core of 178.848 x 119.340 um. The partition is built at two lanes, and
+chain-09 derived its outline again from the two-lane netlist (6,361 um2 of
+cells, 4,894 flops, 358 um2 more for scan): (6,719 x 1.05 + 2,809) / 0.54 =
+18,267 um2 of core, 165.888 x 110.700 um on the grid. On its final database
+the partition holds 7,081 um2 of cells and 2,809 um2 of SRAM over 18,364 um2
+of core, 53.9%. These are the outlines for RTL freeze, as the flow draws
+them (die area in the databases of chain-09 and top-17):
 
 .. list-table::
    :header-rows: 1
@@ -111,16 +110,16 @@ needs the outline derived again.
 SRAM row
 --------
 
-In its own frame a partition has its pins on the south edge and its SRAMs
+In the frame of the partition, its pins are on the south edge and its SRAMs
 along the north edge, the long edge away from the spine. The eight SRAMs
 stand upright (42 um tall) in one row. Set A (banks 0 to 3) starts at the
 west end and set B (banks 4 to 7) at the east end. The macro has all its
-pins on one 42 um side, so set A is mirrored about the y axis (MY) and set B
-is placed as drawn (R0), and every pin edge faces the middle of the row,
-where the crossbar and the butterfly sit. Neither set is flipped about the x
-axis. That keeps the read data pins at the south end of each pin edge,
-nearest the crossbar registers, and the clock, address and controls at the
-north end.
+pins on one 42 um side. Set A is therefore mirrored about the y axis (MY)
+and set B is placed as drawn (R0), so that each pin edge faces the middle of
+the row, where the crossbar and the butterfly sit. Neither set is flipped
+about the x axis. That keeps the read data pins at the south end of each pin
+edge, nearest the crossbar registers, and the clock, address and controls at
+the north end.
 
 Each SRAM has a 6 um channel on its pin side. Its 75 signal pins need about
 2.1 um of vertical tracks there (M3 and M5 give 48.6 tracks per um, less the
@@ -193,6 +192,8 @@ order from west to east is the same at all four.
 Top floorplan
 -------------
 
+The top places the four partitions as follows.
+
 .. list-table::
    :header-rows: 1
 
@@ -218,10 +219,10 @@ Top floorplan
      - north
 
 The south pair is mirrored about the x axis so that all four pin edges face
-the spine, and every partition keeps set A to the west. A partition routes
-M1 to M6, so over it the top has only M7, which is vertical. Every east-west
-top wire therefore runs in the spine, and north-south wires may cross a
-partition on M7.
+the spine, and each partition keeps set A to the west. A partition routes
+M1 to M6, which leaves the top only M7 over it, and M7 is vertical. All
+east-west top wires therefore run in the spine, and north-south wires may
+cross a partition on M7.
 
 **Spine.** The spine's height is set by the east-west wires that cross a
 vertical cut through it. The worst cut is near the die's middle, between
@@ -328,7 +329,7 @@ The cut count leaves out the engine's own local wiring, which uses the
 same M2 and M4 tracks inside its region, and the detours at the partitions'
 pin fields (1,068 pins on 186 um of each edge). Those decide the height in
 the end. The average use of a cut says little, because the traffic is not
-spread evenly: the output field of a west partition (x = 139 to 188 um) and
+spread evenly. The output field of a west partition (x = 139 to 188 um) and
 the input field of the east partition beside it (x = 202 to 229 um) open
 onto the same corridor, and the 281 outputs running east to the merge and
 the 155 inputs arriving from the ingress in the west cross each other
@@ -377,9 +378,8 @@ The spine keeps its 164 um at two lanes, because its height is set by the
 profile SRAMs (84 um upright) and the corridors above and below them, not
 by the partitions. The spine's ends, the H-tree and the bump lattice are
 derived from the die by the flow (top_macros.tcl, top_clock_tree.tcl,
-``make top-bumps``).
-Every channel outside the spine is 10.8 um or less, inside the
-requirement's 12 um.
+``make top-bumps``). Each channel outside the spine is 10.8 um or less,
+inside the requirement's 12 um.
 
 .. list-table::
    :header-rows: 1
@@ -448,26 +448,26 @@ why every figure here is counted derated.
 
 For the top's share, a plain repeater chain of four ``BUFx12f`` 72 um apart
 (288 um) on wire of 12 ohm and 0.17 fF per um, driven by the port's
-``BUFx4``, times at 173 ps in OpenSTA at SS with the late derate
-(estimate). Scaled to the 369 um of this die, that is about 222 ps of the
-225 ps, which leaves almost nothing for the H-tree's branch loads and the
-balancing. The first top tree must show whether the split holds or the
-trunk needs a faster wire. Inside a partition the farthest sink is about 73 + 97 = 170 um
-from the clock pin. A similar trunk covers that in about 100 to 130 ps,
-which leaves about 150 ps of the 280 ps for the clustering levels and leaf
-wires (estimate). The first tree of each level replaces both estimates.
+``BUFx4``, times at 173 ps in OpenSTA at SS with the late derate (estimate).
+Scaled to the 369 um of this die, that is about 222 ps of the 225 ps, which
+leaves almost nothing for the H-tree's branch loads and the balancing. The
+first top tree must show whether the split holds or the trunk needs a faster
+wire. Inside a partition the farthest sink is about 73 + 97 = 170 um from
+the clock pin. A similar trunk covers that in about 100 to 130 ps, which
+leaves about 150 ps of the 280 ps for the clustering levels and leaf wires
+(estimate). The first tree of each level replaces both estimates.
 
 Skew stays within 100 ps over every flop and macro of the flat block,
 counted as the project's flat timing counts it: the latest arrival at SS
-with the late derate, less the earliest, over the partitions' sinks and
-the top's together. The top's own sinks are nearer the port than the
-partitions' sinks, so the top tree delays them to match, and for that it
-needs each partition's own insertion from the partition's timing model. An
+with the late derate, less the earliest, over the partitions' sinks and the
+top's together. The top's own sinks are nearer the port than those of the
+partitions. The top tree therefore delays them to match, and for that it
+needs the insertion of each partition from the partition's timing model. An
 SRAM clock pin may lead its neighbouring flops by up to 40 ps. The SRAM
 inputs have 50 ps of hold (55 ps with the 10% derate on a typical-only
-model), and the lead removes most of the hold buffers on the 336 SRAM
-inputs of each partition. It costs the same 40 ps of setup on those inputs
-and gives 40 ps to the read path.
+model), and the lead removes most of the hold buffers on the 336 SRAM inputs
+of each partition. It costs the same 40 ps of setup on those inputs and
+gives 40 ps to the read path.
 
 The 100 ps are shared between the levels as follows.
 
@@ -522,7 +522,7 @@ Clock nets above the leaves route on M6 and M7 alone. Their resistance is
 nearly the same (11.9 and 12.5 ohm/um, against 19.3 to 46 ohm/um on M2 to
 M5), so a wire keeps its delay whichever of the two the router picks, and
 the tree's wire model takes M6 as horizontal and M7 as vertical. Leaf nets
-route with the signals. No non-default rule is used: with double spacing
+route with the signals. No non-default rule is used. With double spacing
 on M6 and M7 the global router dropped the rule net by net near the SRAM
 row (GRT-0273), 56 nets in two rounds, and every drop restarted its
 overflow rounds.
@@ -574,13 +574,13 @@ and 0.3 fJ a cycle for each of the other 89,000 cells, at 0.7 V and
 1.1 GHz. The block then draws about 163 mW, 233 mA, and a partition about
 33 mW, 47 mA (estimate). The workload's measured power replaces all of this.
 
-**Partition grid.** M1 and M2 follow the rows, and M5 and M6 straps at
-4.32 um pitch cross the whole core. The M6 straps are the partition's supply
+**Partition grid.** M1 and M2 follow the rows, and M5 and M6 straps at 4.32
+um pitch cross the whole core. The M6 straps are the partition's supply
 pins, and the top feeds the partition over them. The worst drop is at an
-SRAM: 1.5 mW at 0.7 V is 2.1 mA, which enters through about 20 crossings of
-the M5 and M6 straps over the macro at 11.8 ohm a cut, 1.3 mV, plus about
-0.2 mV in the M4 vias to its supply bars, about 1.5 mV of the 3.5 mV in
-all (estimate).
+SRAM. At 0.7 V its 1.5 mW is 2.1 mA, which enters through about 20 crossings
+of the M5 and M6 straps over the macro at 11.8 ohm a cut, 1.3 mV, plus about
+0.2 mV in the M4 vias to its supply bars, about 1.5 mV of the 3.5 mV in all
+(estimate).
 
 **Top grid.** M8 runs east-west and M9 north-south, each with a VDD and a
 VSS strap 1 um wide every 10 um, and M7 stubs take both down to the
@@ -644,7 +644,7 @@ is left inside is the period less the budget and the 3% setup uncertainty.
      - 5.7 ns, and 0.7 ns for ``tap_tdo``
 
 ``ahb_hreadyout``, ``ahb_hrdata`` and ``ahb_hresp`` are driven from
-registers with no path from an AHB input, since such a path would have only
-2.5 - 1.25 - 1.1 - 0.075 = 0.075 ns. In func, capture and bist the scan ports carry no
-data, and each gets a budget in the project's constraints or a written
-exception.
+registers with no path from an AHB input, since such a path would have
+only 2.5 - 1.25 - 1.1 - 0.075 = 0.075 ns. In func, capture and bist the
+scan ports carry no data, and each gets a budget in the project's
+constraints or a written exception.
