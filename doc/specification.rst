@@ -15,8 +15,7 @@ controller. The block is built in ASAP7 and closes at 1.1 GHz (909 ps) at SS,
 
 Ports and registers are given in the Rondavel-CSM interface document, and
 the floorplan, clock and power plans with their derived sizes in the
-Rondavel-CSM floorplan document. This document gives the function, the
-number formats, the schedule and the test structures.
+Rondavel-CSM floorplan document.
 
 Levels and units
 ----------------
@@ -42,18 +41,19 @@ Levels and units
 SRAMs, clock gates, synchronizers and lockup latches are used only through
 the wrappers ``csm_sram_256x32``, ``csm_sram_256x256``, ``csm_clock_gate``
 (ICG cell), ``csm_sync`` (two flops) and ``csm_lockup`` (DLL latch cell).
-Sizes and codes are in the package ``csm_pkg``. ``LANES`` is the number of
-samples that the partition's datapath moves per cycle, 4 or 2. At four
-lanes one radix-4 butterfly, four samples, is read and written per cycle,
-and at two lanes a butterfly takes two cycles (see Datapath at two lanes).
-``LANES`` takes the value of the define ``CSM_LANES``, 2 when it is not
-defined, so either width builds from the same files. Two lanes is the
-width built, because its cell count comes nearest the planned size (see
-Size). The flow passes another width from the make variable of the same
-name (``make chain-synth CSM_LANES=4``), and the simulators take
-``+define+CSM_LANES=4`` or ``-DCSM_LANES=4``.
-Elaborating ``csm_chain`` with any other value stops with an error. The top
-has no width of its own.
+Sizes and codes are in the package ``csm_pkg``.
+
+``LANES`` is the number of samples that the partition's datapath moves per
+cycle, 4 or 2. At four lanes one radix-4 butterfly, four samples, is read
+and written per cycle, and at two lanes a butterfly takes two cycles (see
+Datapath at two lanes). Two lanes is the width built, because its cell
+count comes nearest the planned size (see Size). ``LANES`` takes the value
+of the define ``CSM_LANES``, 2 when it is not defined, and either width
+builds from the same files. The flow passes another width from the make
+variable of the same name (``make chain-synth CSM_LANES=4``), and the
+simulators take ``+define+CSM_LANES=4`` or ``-DCSM_LANES=4``. Elaborating
+``csm_chain`` with any other value stops with an error. The top has no
+width of its own.
 
 Clocks, resets and modes
 ------------------------
@@ -81,19 +81,12 @@ Clocks, resets and modes
 The three clocks are asynchronous in func, capture and bist. In shift they
 come from one tester clock and are timed together. Each domain has an
 active-low reset (``rst_n``, ``hresetn``, ``trst_n``), asserted
-asynchronously and released through a ``csm_sync`` in its own domain. Every
+asynchronously and released through a ``csm_sync`` in its domain. Each
 flop has a synchronous reset or none, since no ASAP7 scan flop has an
 asynchronous one. With ``test_mode`` high each synchronizer is bypassed and
 the port drives the reset directly. The partitions take ``rst_n`` from the
 last stage of a three-stage reset pipeline in ``csm_reset``, and so do the
 top's input ports.
-
-No clock gate's enable depends on a top input port in the same cycle.
-A gate sits at the head of its clock branch, about 300 ps before the
-registers whose clock arrival the port budgets count from, so an enable
-from a port cannot meet the gating check. The input skid buffers therefore
-open their data registers whenever a beat could arrive, and a register that
-loads when none does keeps its valid flag low.
 
 .. list-table::
    :header-rows: 1
@@ -124,6 +117,13 @@ cannot change the mode. ``test_mode`` holds only the SRAM collars in bypass,
 the reset synchronizers in bypass and the SRAM chip enables low. Every other
 control, the BIST controllers, the sequencers, the TAP and the AHB registers
 included, stays live and scanned in test mode.
+
+No clock gate has an enable that depends on a top input port in the same
+cycle. A gate sits at the head of its clock branch, about 300 ps before the
+registers whose clock arrival the port budgets count from, and an enable
+from a port cannot meet the gating check there. The input skid buffers
+therefore open their data registers whenever a beat could arrive, and a
+register that loads when none does keeps its valid flag low.
 
 Number formats
 --------------
@@ -258,14 +258,14 @@ both widths.
      - four addresses a request, four banks of one set
      - the two addresses of the request's pair, two banks of one set
    * - ``csm_extend``
-     - unit A for operands 0 and 1, unit B for 2 and 3; one DC token
+     - unit A for operands 0 and 1, unit B for 2 and 3, and one DC token
        before the first stage forms P on A and M on B
-     - one unit, selecting one of the four edge pairs; two DC tokens
+     - one unit, selecting one of the four edge pairs, and two DC tokens
        before the first stage form P, then M, and the DC value
    * - ``csm_fft`` operands
      - four words a cycle from the read register
-     - the first pair is held for one cycle; the butterfly adders take it
-       with the second pair from the read register
+     - the first pair is held for one cycle, and the butterfly adders take
+       it with the second pair from the read register
    * - ``csm_fft`` multipliers
      - three complex multipliers, one for each of outputs 1 to 3
      - two, A and B, over two cycles: A takes output 1 in the first
@@ -278,14 +278,14 @@ both widths.
    * - ``csm_ingest``
      - one beat a cycle, written as four words
      - one beat every two cycles, written as bins ``4n`` and ``4n + 1``,
-       then ``4n + 2`` and ``4n + 3``; ``in_ready`` is low in the cycle
-       after each beat
+       then ``4n + 2`` and ``4n + 3`` (``in_ready`` is low in the cycle
+       after each beat)
    * - ``csm_egress``
      - four tones a read, two reads an output beat
      - two tones a read, four reads an output beat
    * - ``csm_window``
-     - scans four taps a cycle; one weight a cycle
-     - scans two taps a cycle; one weight every two cycles
+     - scans four taps a cycle, one weight a cycle
+     - scans two taps a cycle, one weight every two cycles
    * - ``csm_exchange``
      - an ACCUMULATE beat loaded by two reads of four banks
      - an ACCUMULATE beat loaded by four reads of two banks
@@ -293,9 +293,9 @@ both widths.
 One butterfly moves through the pipeline as follows, in cycles after the
 issue of its first read. At two lanes the register of the butterfly
 outputs ``y`` loads only for a whole butterfly and holds for both
-multiplier cycles. The twiddles of outputs 1 and 3 come from one table in consecutive
-cycles, that of output 2 from a second table, and the third table of four
-lanes is not built.
+multiplier cycles. The twiddles of outputs 1 and 3 come from one table in
+consecutive cycles, that of output 2 from a second table, and the third
+table of four lanes is not built.
 
 .. list-table::
    :header-rows: 1
@@ -401,9 +401,9 @@ Noise floor and tap powers
 The power of a tap is ``p(h) = usat16((hr*hr + hi*hi) >> 2)``, with the sum
 formed in 32 unsigned bits. A tap above about 512 in magnitude saturates,
 which is harmless because such a tap is far above any floor and gets a
-weight close to 1. On the
-write side of the last IFFT stage ``csm_noise`` sums the powers of taps 384
-to 639, which lie furthest from the channel in the cyclic delay domain.
+weight close to 1. On the write side of the last IFFT stage ``csm_noise``
+sums the powers of taps 384 to 639, which lie furthest from the channel in
+the cyclic delay domain.
 Exactly one output of each last-stage butterfly is such a tap. The chain's
 own floor is ``N_own = usat16(sum >> 8)``.
 
@@ -438,10 +438,11 @@ register until the next beat 0 and is returned with every answer. The valid
 bit of the tag is set when beat 15 is written.
 
 **READ.** A READ of ``(tag, beat)`` returns the stored word and the floor
-register as they stand. It is answered to the chain that sent it alone, in arrival order, round robin between chains. It needs no barrier:
-a chain reads a profile only after it has received all 16 ACCUMULATE
-answers of that estimate, and no later ACCUMULATE of the same tag can be
-written before that chain has joined it.
+register as they stand. It is answered to the chain that sent it alone, in
+arrival order, round robin between chains. It needs no barrier, because a
+chain reads a profile only after it has received all 16 ACCUMULATE answers
+of that estimate, and no later ACCUMULATE of the same tag can be written
+before that chain has joined it.
 
 **Participants.** The participants of estimate ``e`` are the chains
 enabled in the mask of ``e`` that have not been excluded from ``e``. A
@@ -457,23 +458,23 @@ before, without taking over the barrier.
 
 **Tags.** When beat 0 closes, the tag held by most of the present
 participants becomes the tag of the estimate. In a tie the tag of the
-lowest-numbered chain among the tied tags wins. A participant with another tag is excluded from the estimate,
-sets its sticky tag-error bit and is answered alone. Powers of different
-tags are never added.
+lowest-numbered chain among the tied tags wins. A participant with another
+tag is excluded from the estimate, sets its sticky tag-error bit and is
+answered alone. Powers of different tags are never added.
 
-**Timeout.** While a barrier has at least one participant present, a
-counter runs in every cycle in which each missing participant has no
-estimate in hand (its ``sts_busy`` is low). A chain that is computing or
-waiting for the merge therefore never stops the barrier, and a stalled
-detector delays the result but does not change it. When the counter reaches
-the configured timeout (default 1,024 cycles; 0 disables it), the missing
+**Timeout.** While a barrier has at least one participant present, a counter
+runs in every cycle in which each missing participant has no estimate in
+hand (its ``sts_busy`` is low). A chain that is computing or waiting for the
+merge therefore does not stop the barrier, and a stalled detector delays the
+result but does not change it. When the counter reaches the configured
+timeout (1,024 cycles by default, and 0 disables it), the missing
 participants are excluded from the estimate, each is counted in the timeout
 counter, and the barrier closes with the chains present. A chain excluded
 from an estimate is answered alone for the rest of that estimate, so one
 late arrival affects one estimate only. A chain answered alone on the tag
 that the others are accumulating at that moment may see a word from before
-or after their write. The order is free, and such a chain's result for
-that estimate is not defined beyond being one of the two.
+or after their write. The order is free, and such a chain's result for that
+estimate is not defined beyond being one of the two.
 
 **Latency.** Without contention the exchange takes 6 cycles from the
 partition's ``xp`` register to its ``xc`` input register:
@@ -535,8 +536,8 @@ weights entry from its thirteenth tap on (taps at ``c``, ``c + 2``,
 cycles before the third answer is written. At two lanes it moves at the
 same edge, the end of ``c + 7``, so the rule holds only because a READ
 answer takes 7 cycles and not a barrier's 6, a margin of one cycle. If
-solo READs were ever prepared from the pins, the rule would have to come
-down to seven cycles. The assertion ``answer_room`` in ``csm_exchange``
+solo READs were prepared from the pins, the rule would have to come down
+to seven cycles. The assertion ``answer_room`` in ``csm_exchange``
 checks that no answer arrives while the answer register is full and
 staying full.
 
@@ -563,8 +564,9 @@ in 4 cycles at four lanes, in 8 at two), and the floor
                     + (last - first + 1) * N_(i-1)) >> 8)
 
 With no tap above the level the window is empty, every weight is 0,
-``N_i = N_(i-1)``, and the window is reported as first 255 and last 0. The last iteration fixes the window. With ``N = N_I``
-the weight of tap ``t`` is
+``N_i = N_(i-1)``, and the window is reported as first 255 and last 0.
+The last iteration fixes the window. With ``N = N_I`` the weight of tap
+``t`` is
 
 ::
 
@@ -574,7 +576,7 @@ a 15-bit fraction below 1, limited to 32,767 (a floor of 0 would
 otherwise give exactly 1). The first forward pass reads the profile again
 with READ, one tap for each butterfly, and visits its butterflies in the
 order ``b = (c + 192) mod 256`` for slot ``c``, so that slot ``c`` holds
-exactly candidate tap ``t = c``: operand 3 for ``c`` below 64, operand 0
+candidate tap ``t = c``: operand 3 for ``c`` below 64, operand 0
 after. That operand becomes ``(h*q[t] + 16384) >> 15`` per component and
 the other three become 0, which is the windowing. ``N_I`` goes out with
 the estimate as its noise floor.
@@ -712,13 +714,15 @@ starts its next IFFT last and reaches the next barrier last, and the
 barrier holds the other three to its pace. An estimate therefore takes
 about 4,100 cycles at four lanes against 4,400, and about 7,920 at two
 lanes against 8,800. The workload run of the bench measured 4,116 and
-7,903 cycles (``estimate_cycles`` at commit adc5c4d). The chains of a round reach the end of their passes
-one cycle apart, in the order in which the engine answers their READs of
-the weights, round robin from the chain after the one it answered alone
-last, and the merge, when idle, takes the first chain with a beat. Which
-chain is last in a round therefore depends on the engine's history. It
-is chain 3 after reset, and moves after any answer given alone (a tag
-error, an exclusion, a masked chain or a READ that waits for a write).
+7,903 cycles (``estimate_cycles`` at commit adc5c4d).
+
+The chains of a round reach the end of their passes one cycle apart, in
+the order in which the engine answers their READs of the weights, round
+robin from the chain after the one it answered alone last. The merge, when
+idle, takes the first chain with a beat. Which chain is last in a round
+therefore depends on the history of the engine. It is chain 3 after
+reset, and it moves after any answer given alone (a tag error, an
+exclusion, a masked chain or a READ that waits for a write).
 
 **Start-up after a reset.** The partitions leave reset five ``clk`` edges
 after ``rst_n`` rises at the top (the synchronizer's two and the reset
@@ -727,38 +731,38 @@ from ``hclk``, and the first estimate goes to set A. With every input at
 full rate, a chain's first output beat leaves about 3,330 cycles (four
 lanes) or 6,380 cycles (two lanes) after its first input beat, and the
 last chain of the round sends its last beat about 4,360 or 8,430 cycles
-after that first input beat (unit test: 3,590 and 6,898 cycles to the
-last beat of a chain alone).
+after that first input beat. The unit test measures 3,590 and 6,898
+cycles to the last beat of a chain alone.
 
-**Barrier timeout.** The timeout counts only cycles in which every
-missing participant has no estimate in hand. Every wait that the schedule
-makes is spent busy: a chain in step reaches a barrier up to 1,536 cycles
-(768 at four lanes) after the first, while it computes its IFFT, and a
-chain waiting for the merge is busy too. The default of 1,024 cycles is
-below the two-lane wait, so at two lanes it is safe only because of that
-rule. What the counter does see is a front end that starts an estimate
-late. A chain presents ACCUMULATE beat 0 about 3,290 cycles (1,670 at four
-lanes) after its first input beat, so a front end may begin an estimate up
-to about 3,290 + 1,024 cycles after the others' first beats without being
-timed out, and a silent chain costs every estimate 1,024 cycles.
+**Barrier timeout.** The timeout counts only cycles in which each missing
+participant has no estimate in hand (see Profile exchange), and the waits
+that the schedule makes are all spent busy. A chain in step reaches a
+barrier up to 1,536 cycles (768 at four lanes) after the first, while it
+computes its IFFT, and a chain waiting for the merge is busy too. The
+default of 1,024 cycles is below the two-lane wait, and at two lanes it is
+safe only because of that rule. What the counter does see is a front end
+that starts an estimate late. A chain presents ACCUMULATE beat 0 about 3,290
+cycles (1,670 at four lanes) after its first input beat, so a front end may
+begin an estimate up to about 3,290 + 1,024 cycles after the others' first
+beats without being timed out, and a silent chain costs every estimate 1,024
+cycles.
 
 **Memory BIST drain.** A BIST request waits until every enabled chain has
 sent the newest estimate begun, and an estimate counts as begun with its
-first beat into the ingress (see Configuration). In steady traffic the
-input skid buffer takes beat 0 of estimate ``N + 1`` as soon as the last
-beat of ``N`` has gone into the partition, about one ingest after the
-output of ``N - 1`` starts, while the last chain of the round still waits
-for the merge to send ``N - 1``. The longest drain is a request just
-after that beat. It covers the rest of the period of ``N``, all of
-``N + 1`` and the round of outputs of ``N + 1``, about two estimate
-periods and a round of outputs less an ingest: 2 x 7,920 + 4 x 517 - 512,
-about 17,400 cycles at two lanes, and 2 x 4,100 + 4 x 262 - 256, about
-9,000 at four lanes. The March then takes 2,560 cycles and the partitions'
-sequencers finish 4 cycles later (2,564 from ``bist_start`` to done in the
-unit test), about 20,000 cycles from the request to done at two lanes.
-The bench's bist run, with the request at that beat, measured 19,942
-cycles from the request to done at two lanes and 11,617 at four
-(``bist_request_to_done`` at commit 1dbfdc3).
+first beat into the ingress (see Configuration). In steady traffic the input
+skid buffer takes beat 0 of estimate ``N + 1`` as soon as the last beat of
+``N`` has gone into the partition, about one ingest after the output of
+``N - 1`` starts, while the last chain of the round still waits for the
+merge to send ``N - 1``. The longest drain is a request just after that
+beat. It covers the rest of the period of ``N``, all of ``N + 1`` and the
+round of outputs of ``N + 1``, about two estimate periods and a round of
+outputs less an ingest. That is 2 x 7,920 + 4 x 517 - 512, about 17,400 cycles at two
+lanes, and 2 x 4,100 + 4 x 262 - 256, about 9,000 at four lanes. The March
+then takes 2,560 cycles and the partitions' sequencers finish 4 cycles later
+(2,564 from ``bist_start`` to done in the unit test), about 20,000 cycles
+from the request to done at two lanes. The bench's bist run, with the
+request at that beat, measured 19,942 cycles from the request to done at two
+lanes and 11,617 at four (``bist_request_to_done`` at commit 1dbfdc3).
 
 Size
 ----
@@ -815,7 +819,8 @@ figure is reached by cutting or padding function.
 Two things set the size. On this kit every 16x8 partial product takes
 about 880 small gates, since the full-adder cells that would halve it miss
 the clock by about 180 ps at SS, so the multipliers alone are a third of a
-partition. The divider, the window and the exchange do not scale with the lanes, and they hold about 11,000 cells at either width.
+partition. The divider, the window and the exchange do not scale with the
+lanes, and they hold about 11,000 cells at either width.
 At the top the profile engine takes 25,680 of the 40,425 cells, because it
 adds, averages and stores 16 taps of four chains in every beat, a 256-bit
 datapath that the exchange's 8-cycle latency does not let us narrow.
@@ -840,8 +845,8 @@ arrives while an earlier one is pending replaces it if no chain has started
 
 Estimate numbers are 8 bits and wrap. Two numbers are compared modulo 256:
 ``a`` is at or after ``b`` when ``(a - b) mod 256`` is below 128. Enabled
-chains stay within two numbers of each other, so the comparison never
-meets the ambiguous half. An estimate is 256 beats by count.
+chains stay within two numbers of each other, so the comparison does not
+meet the ambiguous half. An estimate is 256 beats by count.
 ``fe<c>_last`` is checked against the count in the partition, and a
 mismatch sets the chain's framing error and changes nothing else.
 
@@ -852,10 +857,11 @@ chain has begun, where a chain has begun an estimate when its partition
 accepts the estimate's first beat (``in_valid`` and ``in_ready``). The
 partition takes that beat only once it has finished the exchange of the
 estimate before, which is what keeps a chain in step from being
-renumbered. The drain for BIST counts an estimate from its first beat
-into the ingress, since that beat can no longer be withdrawn. A chain in step is not affected, because no
-enabled chain can begin a newer estimate than its own next one until it
-has joined or been excluded from the exchange of the current one.
+renumbered. A chain in step is not affected, because no enabled chain can
+begin a newer estimate than its own next one until it has joined or been
+excluded from the exchange of the current one. The drain for BIST counts
+an estimate from its first beat into the ingress, since that beat can no
+longer be withdrawn.
 
 If the core is reset while a configuration transfer is in flight, the
 ``hclk`` side completes the four-phase cycle once the core side is back at
@@ -875,10 +881,6 @@ all-zero and all-one words, one operation a cycle, about 2,600 cycles.
 
 MBIST_CTRL sets a start level in ``tck``, cleared by ``trst_n``. It reaches
 ``clk`` as the request of a four-phase handshake through a ``csm_sync``.
-The ``clk`` side acts only on a rising request after it has seen the
-request low since its own reset. If the request is already high when the
-core leaves reset, the core acknowledges it at once without a run and
-reports ``not_run``, so that the handshake returns to zero.
 
 To start, the controller lets every enabled chain's input finish the newest
 estimate number that any enabled chain has begun, closes each input after
@@ -889,6 +891,11 @@ It then pulses ``bist_start`` to the partitions and runs its own March.
 finished, with a 36-bit fail map (bit ``8p + i`` for SRAM ``i`` of
 partition ``p``, bits 32 to 35 for the profile SRAMs). Afterwards the
 profile valid bits are cleared and the inputs open again.
+
+The ``clk`` side acts only on a rising request after it has seen the
+request low since its own reset. If the request is already high when the
+core leaves reset, the core acknowledges it at once without a run and
+reports ``not_run``, so that the handshake returns to zero.
 
 Resets of one domain
 --------------------
@@ -912,8 +919,9 @@ Resets of one domain
        cycle after the reset is captured and held with ``ahb_hreadyout``
        low until the slave is out of reset, and then performed.
    * - ``trst_n``
-     - The TAP and its start level are cleared, nothing else. No reset of
-       one domain starts a BIST run.
+     - The TAP and its start level are cleared, nothing else.
+
+No reset of one domain starts a BIST run.
 
 Scan
 ----
