@@ -13,25 +13,25 @@ the bench compares every output beat with them bit for bit. A run ends with
 Checks in every run
 -------------------
 
-Every ``det`` beat is compared with the next expected beat of its chain
-(data, tag, noise floor and ``det_last``), and every expected estimate must
+Each ``det`` beat is compared with the next expected beat of its chain
+(data, tag, noise floor and ``det_last``), and all expected estimates must
 arrive. The merge must send whole estimates, and a beat of a chain with
 nothing due fails the run, as does any beat after the last one. While
-``det_valid`` waits for ``det_ready``, every ``det_*`` port must hold. After
-the run, the order of the estimates is held to round robin: while a chain
-surely has an estimate ready, the merge may not pass it over at two
+``det_valid`` waits for ``det_ready``, all ``det_*`` ports must hold.
+
+After the run, the order of the estimates is held to round robin. While a
+chain surely has an estimate ready, the merge may not pass it over at two
 decisions in a row, nor serve another chain twice. An estimate counts as
 surely ready ``READY_BOUND`` cycles after its inputs are in and every chain
-of its estimate number has sent the one before (see Bounds), and one
-barrier timeout more in the silent run. Within each estimate number that
-all four chains send in step, the merge must send them as a rotation of
-0, 1, 2, 3, since they finish one cycle apart in the order of the engine's
-READ round robin. Which chain comes last moves after an answer given
-alone, so the bench does not fix it, except that chain 3 is last in the
-first round after power-on (workload run). The workload, fullscale,
-stalls, config and mismatch runs judge the order, the mismatch run
-without its estimate 1, in which chain 2 is answered alone, and every run
-prints it.
+of its estimate number has sent the one before (see Bounds), and one barrier
+timeout more in the silent run. Within each estimate number that all four
+chains send in step, the merge must send them as a rotation of 0, 1, 2, 3,
+since they finish one cycle apart in the order of the engine's READ round
+robin. Which chain comes last moves after an answer given alone, so the
+bench does not fix it, except that chain 3 is last in the first round after
+power-on (workload run). The workload, fullscale, stalls, config and
+mismatch runs judge the order, the mismatch run without its estimate 1, in
+which chain 2 is answered alone, and every run prints it.
 
 While ``rst_n`` is low, and for the first five cycles after it rises
 (the synchronizer's two and the reset pipeline's three),
@@ -39,11 +39,16 @@ While ``rst_n`` is low, and for the first five cycles after it rises
 beat through a core reset, so a port that takes a transfer in reset fails.
 Idle inputs carry random data that the design must ignore.
 
-The AHB-Lite checker watches the slave's outputs in every ``hclk`` cycle:
-``ahb_hreadyout`` high and ``ahb_hresp`` low with no transfer in the data
-phase and during ``hresetn``, the two-cycle ERROR response, at most 64 wait
-states, and the response and read data that each transfer expects. The
-bench has a second slave of its own, which answers transfers without
+The AHB-Lite checker watches the outputs of the slave in every ``hclk``
+cycle. It checks:
+
+* ``ahb_hreadyout`` high and ``ahb_hresp`` low with no transfer in the data
+  phase and during ``hresetn``
+* the two-cycle ERROR response
+* at most 64 wait states
+* the response and read data that each transfer expects
+
+The bench has a second slave of its own, which answers transfers without
 ``ahb_hsel`` after up to three wait states, and ``ahb_hready`` follows the
 slave of the data phase. ``tap_tdo`` may change only while ``tck`` is low,
 and every IR scan must capture 0001.
@@ -175,8 +180,8 @@ Runs
    * - ``+test=silent``
      - Chain 3 sends nothing. Every estimate waits out the timeout once.
        ``TIMEOUT`` goes from 1,024 to 3,071 while estimate 1 streams in,
-       and with the detector always ready estimate 2 must take exactly
-       2,047 cycles longer than estimate 1 (within 12). ``TIMEOUTS`` reads
+       and with the detector always ready estimate 2 must take 2,047
+       cycles longer than estimate 1, within 12. ``TIMEOUTS`` reads
        3 and clears by a write, and a core reset clears every core
        register.
      - R6, S2
@@ -243,12 +248,13 @@ Runs
      - none
 
 Findings R8 to R12 are covered by sign-off checks and scripts, not by the
-bench. N4 (framing by count) is covered by the ahb and mismatch runs. N1 and N3 are covered by the
-unit test tests/ingress rather than by this bench, whose runs keep every
-chain in step and stay far from the wrap of the estimate number. N6 (data
-registers of the input skid buffers that load with no beat) is covered by
-the random data on idle inputs in every run and by that unit test. N2 is not
-covered, because the model treats that case as timing-dependent.
+bench. N4 (framing by count) is covered by the ahb and mismatch runs. N1
+and N3 are covered by the unit test tests/ingress rather than by this
+bench, whose runs keep all chains in step and stay far from the wrap of
+the estimate number. N6 (data registers of the input skid buffers that
+load with no beat) is covered by the random data on idle inputs in every
+run and by that unit test. N2 is not covered, because the model treats
+that case as timing-dependent.
 
 Partition unit test
 -------------------
@@ -309,16 +315,20 @@ one-off run with 6 gave 16 errors). CI runs the unit test at the default
 width with ``margin``, and ``run`` at four lanes, so that the other width
 stays built.
 
-Seen to fail. On copies of the two-lane RTL changed by hand (build/tb/patch,
-not kept), the unit test failed as follows: operands paired (0, 2) and
-(1, 3), on the pairing monitor at the first IFFT pass; the operand of
-``c >= 64`` taken without its one-cycle hold, or held two cycles, and the
-operand of ``c < 64`` delayed a cycle, each on the output compare; a
-March with the descending elements cut short, and a sequencer that
-reports done at once, each on the BIST duration; READs allowed before the
-ACCUMULATE answers are in, on the READ order. A weight operand for
-``c < 64`` one cycle early cannot be made in this structure without an
-earlier copy of the read, and was not tried.
+The unit test was seen to fail on copies of the two-lane RTL changed by
+hand (build/tb/patch, not kept), as follows:
+
+* operands paired (0, 2) and (1, 3), on the pairing monitor at the first
+  IFFT pass
+* the operand of ``c >= 64`` taken without its one-cycle hold, or held two
+  cycles, and the operand of ``c < 64`` delayed a cycle, each on the
+  output compare
+* a March with the descending elements cut short, and a sequencer that
+  reports done at once, each on the BIST duration
+* READs allowed before the ACCUMULATE answers are in, on the READ order
+
+A weight operand for ``c < 64`` one cycle early cannot be made in this
+structure without an earlier copy of the read, and was not tried.
 
 Mutants
 -------
@@ -458,8 +468,8 @@ simulation together.
      - 98.8%
      - 90%
 
-Five mutants of that four-lane draw survived the bench before
-these runs were added. They are answered as follows.
+Five mutants of that four-lane draw survived the bench before these runs
+were added. They are answered as follows.
 
 .. list-table::
    :header-rows: 1
@@ -522,19 +532,19 @@ these runs were added. They are answered as follows.
        core resets.
 
 Survivor 103 of the control draw, ``answer_pass != 0`` stuck at 1 in the
-READ permission of ``csm_exchange``, is answered by the partition unit
-test (105 of the two-lane draw above). Survivor 105, ``!out_valid`` stuck at 0 in the load
-condition of an input skid buffer, only cost throughput while the clock
-gate took the same condition. Since the gates are enabled from registers
-(design review N6), that mutant leaves a beat in the skid flag without its
-data, and the stalls run catches it.
+READ permission of ``csm_exchange``, is answered by the partition unit test
+(105 of the two-lane draw above). Survivor 105, ``!out_valid`` stuck at 0 in
+the load condition of an input skid buffer, only cost throughput while the
+clock gate took the same condition. Since the gates are enabled from
+registers (design review N6), that mutant leaves a beat in the skid flag
+without its data, and the stalls run catches it.
 
 Reading the results
 -------------------
 
 An error line gives the run, the ``clk`` cycle and time, the port and the
 expected and actual values, for example the first bin that differs in a
-``det`` beat. A run stops at its fifth error; ``+max_errors=N`` changes
+``det`` beat. A run stops at its fifth error, and ``+max_errors=N`` changes
 that while debugging. The bench passes no parameter to the design, reaches
 into no instance of it and writes no file.
 
@@ -547,7 +557,7 @@ Measurements on the layout
 
 ``signoff`` traces no scan chain, does not time the levels flat and does
 not judge the cell limits, so the project's own scripts do, on the final
-databases and netlists of both levels. ``make measure`` runs them all;
+databases and netlists of both levels. ``make measure`` runs them all, and
 ``CHAIN_RESULTS`` and ``TOP_RESULTS`` name other result folders. Each
 prints ``FIGURE`` lines and ends with PASS or FAIL. A script that cannot
 read its input, or runs past its time limit, fails. ``make
