@@ -2,9 +2,10 @@ Rondavel-CSM design review
 ==========================
 
 The plan was reviewed before design work by reviewers who had no part in it
-and had only the requirements and the plan. The plan's review found R1 to R12
-and the wait at the merge (M). A second review of the fixed plan found S1 to
-S6, each fixed in the Rondavel-CSM specification as it now stands. N1 to N5
+and had only the requirements and the plan. The review of the plan found R1
+to R12 and the wait at the merge (M). A second review of the fixed plan
+found S1 to S6, each fixed in the Rondavel-CSM specification as it now
+stands. N1 to N5
 were found later by working cases through the specification and the
 Rondavel-CSM interface. Each of those is now fixed in the specification
 and the RTL. N6 was found by the top's timing after its first clock tree
@@ -171,7 +172,7 @@ are kept in runs/, and a case whose cover has not passed there is open.
      - major
      - The timeout runs only in cycles in which every missing participant
        has no estimate in hand (``sts_busy`` low), so a chain that is
-       computing or waiting for the merge never stops a barrier (Profile
+       computing or waiting for the merge does not stop a barrier (Profile
        exchange, timeout).
      - Bench run stalls.
    * - S2
@@ -216,8 +217,8 @@ are kept in runs/, and a case whose cover has not passed there is open.
      - Bench run resets.
    * - S6
      - MBIST_CTRL set while ``rst_n`` is low. The request is already high
-       when the core leaves reset, the core never sees it low and never
-       acknowledges, and the handshake is stuck.
+       when the core leaves reset, the core does not see it low and does
+       not acknowledge, and the handshake is stuck.
      - major
      - A request already high when the core leaves reset is acknowledged
        at once without a run and reported as ``not_run`` (Memory BIST, and
@@ -239,8 +240,8 @@ are kept in runs/, and a case whose cover has not passed there is open.
        own next number and the newest number that any partition has begun
        (Configuration).
      - Unit test tests/ingress (skips, a double skip, a skip across the
-       wrap, a chain in step never renumbered); not in the top-level bench,
-       whose runs keep every chain in step.
+       wrap, a chain in step never renumbered). It is not in the top-level
+       bench, whose runs keep every chain in step.
    * - N2
      - Mask 0111, with chain 3 on the same tags as the others. Its commands
        are answered alone with READs of its tag while chains 0 to 2
@@ -289,8 +290,8 @@ are kept in runs/, and a case whose cover has not passed there is open.
      - The ``hclk`` side completes the cut cycle once the core side is back
        at zero and answers the core's reload request with the whole set
        (Configuration).
-     - Unit test tests/control (core reset in the middle of a transfer);
-       bench run ahb.
+     - Unit test tests/control (core reset in the middle of a transfer)
+       and bench run ahb.
    * - N6
      - A front-end port drives the enable of a clock gate in the ingress
        (``csm_skid``'s ``u_main_gate`` and ``u_skid_gate``) through two
@@ -312,8 +313,8 @@ are kept in runs/, and a case whose cover has not passed there is open.
      - Unit test tests/ingress, whose front ends drive marked junk while
        valid is low and whose stand-in partitions check every beat whole.
        It passes (seeds 1 to 4) and fails on a skid whose skid register
-       ignores ``in_ready``. Three
-       assertions in ``csm_skid`` check that every beat stored is loaded.
+       ignores ``in_ready``. Three assertions in ``csm_skid`` check that
+       every beat stored is loaded.
        At commit 82cf1d4 ``signoff`` passed bench (12 of 12 runs), mutants
        (27 of 30 and 19 of 20) and coverage (99.6% of lines, 98.8% of
        branches). The gating check waits for the next run of the top's
@@ -388,8 +389,8 @@ commit (build/signoff-func).
        also waits for the rest of the round of ``N - 1``. At four lanes
        it took 5,149 cycles against 4,360 stated.
      - major
-     - The drain is given as at least a period and a round of outputs;
-       see W9 for the rest (Schedule, Memory BIST drain).
+     - The drain is given as at least a period and a round of outputs,
+       and W9 gives the rest (Schedule, Memory BIST drain).
      - Bench run bist, BIST at the longest drain (W9).
    * - W2
      - A solo READ is prepared from the engine's command register and
@@ -488,7 +489,7 @@ four-lane run records. Each row names the run that shows its result.
        chain of the level comes within one flop of the mean
        (flow/scripts/scan_stitch.tcl).
      - top-17's placement: 30 chains of 843 to 844 flops, 632 top flops
-       behind partition chains; the partition's six of 815 to 816
+       behind partition chains, and the partition's six of 815 to 816
        (chain-09). The chains check of ``make measure`` on the final
        netlists: runs/top-17.rst.
    * - L2
@@ -500,26 +501,26 @@ four-lane run records. Each row names the run that shows its result.
        (runs/chain-size.rst), then the outline was derived again at 54%
        and held (``CHAIN_CORE_SIZE`` 165.888 x 110.700 um), and the die
        follows from it (Rondavel-CSM floorplan, Outline at RTL freeze).
-     - chain-09: 53.9% on the final database; top-17: die 351.216 x
+     - chain-09: 53.9% on the final database. top-17: die 351.216 x
        394.200 um, channels 2.16 um at the edges and 10.8 um between
        partitions.
    * - P1
      - The top's tree was built on an M5 wire model while its nets routed
-       on M4 to M7 among the signals; its registers spread from 42.4 ps
+       on M4 to M7 among the signals. Its registers spread from 42.4 ps
        placed to 117.3 ps routed (top-16).
      - major
      - Clock nets above the leaves route on M6 and M7 alone, which the
-       wire model takes; branches are balanced on both ends of their
-       arrival window; tree cells are FIRM after the tree (Rondavel-CSM
+       wire model takes. Branches are balanced on both ends of their
+       arrival window, and tree cells are FIRM after the tree (Rondavel-CSM
        floorplan, Clock tree and routing). Balancing again on global-route
        parasitics is off in top-17, since the repair after it stopped on
        EST-0104.
      - top-17: ``clk`` registers within 19.9 ps after the tree, 30.7 ps
-       at global route and 46.9 ps extracted after routing; the latest
-       partition pin 197.6 ps against 225 ps.
+       at global route and 46.9 ps extracted after routing, and the latest
+       partition pin at 197.6 ps against 225 ps.
    * - P2
-     - No split of the 100 ps flat skew between the levels; the partition
-       alone reports 91.7 ps.
+     - No split of the 100 ps flat skew between the levels, while the
+       partition alone reports 91.7 ps.
      - minor
      - The split is written in the Rondavel-CSM floorplan (Clock): 72 ps
        inside a partition, 8 ps between its pins, 20 ps for the top's own
@@ -537,39 +538,41 @@ four-lane run records. Each row names the run that shows its result.
        12 ps ended on its 40-pass bound after 630 s, one endpoint
        (``u_profile/stage2_old[59]``, SI) at +9.4 ps, whose capture clock
        reaches it 52.6 ps after the launch at FF. The flow now repairs at
-       12 ps with that bound; no two-lane run has used it yet.
-     - top-17's global route: 26 endpoints, 16 s at 0 ps;
+       12 ps with that bound, and no two-lane run has used it yet.
+     - top-17's global route: 26 endpoints, 16 s at 0 ps.
        runs/top-17-clock.rst.
    * - P4
-     - ``hresetn`` feeds the AHB slave's address-phase capture as data but
-       had a 2.5 ns bound without clock latency and no hold check; in
-       capture ``rst_n`` reached the flops' synchronous resets with no hold
-       check.
+     - ``hresetn`` feeds the address-phase capture of the AHB slave as
+       data but had a 2.5 ns bound without clock latency and no hold check.
+       In capture ``rst_n`` reached the synchronous resets of the flops
+       with no hold check.
      - major
-     - ``hresetn`` has the AHB inputs' 1,250 ps budget with a hold check in
-       func, capture and bist; capture holds ``rst_n`` and ``trst_n`` at 1
-       by case analysis, since the tester holds every input through the
-       capture pulses; shift times them at 4 ns with hold. The partition's
-       ``rst_n`` was already timed with hold (Rondavel-CSM constraints).
-     - Sign-off slack and sdc of top-17 (runs/top-17.rst); runs/top-17-eco.rst
-       on top-16's database: slack passes in every mode.
+     - ``hresetn`` has the 1,250 ps budget of the AHB inputs with a hold
+       check in func, capture and bist. Capture holds ``rst_n`` and
+       ``trst_n`` at 1 by case analysis, since the tester holds every input
+       through the capture pulses, and shift times them at 4 ns with hold.
+       The partition's ``rst_n`` was already timed with hold
+       (Rondavel-CSM constraints).
+     - Sign-off slack and sdc of top-17 (runs/top-17.rst).
+       runs/top-17-eco.rst on top-16's database: slack passes in every
+       mode.
    * - P5
      - The flow read -113.9 ps and sign-off -80.0 ps on the same
        ``fe2_valid`` path (top-16).
      - major
      - The 33.9 ps came from the register that the port budgets count
-       from: the flow read the SDC written after the tree (486.0 ps), sign-off
-       picks its register on the extracted parasitics (452.1 ps). The ECO
-       reads each mode's SDC after the parasitics, as sign-off does, and
-       writes the final report's SDC from that session.
+       from. The flow read the SDC written after the tree (486.0 ps),
+       while sign-off picks its register on the extracted parasitics
+       (452.1 ps). The ECO reads each mode's SDC after the parasitics, as
+       sign-off does, and writes the final report's SDC from that session.
      - runs/top-17-eco.rst: flow and sign-off both read +7.1 ps setup and
        +1.3 ps hold on top-16's ECO database.
    * - P6
      - The bist mode's SDC was the func SDC under another name.
      - minor
      - bist holds each collar-select register at 1 by case analysis, at the
-       top and in the partition, so it times the collars' BIST paths as they
-       run; func leaves the select free and times both legs.
+       top and in the partition, so it times the BIST paths of the collars
+       as they run. Func leaves the select free and times both legs.
      - Sign-off slack and exceptions pass in bist at both levels
        (runs/top-17.rst, the partition's sign-off run again on the changed
        SDC).
@@ -579,11 +582,11 @@ four-lane run records. Each row names the run that shows its result.
      - critical
      - Every round reads its mode's SDC as sign-off does, is timed again in
        every mode at both corners, and is refused when any worst setup or
-       hold falls by more than 1 ps; a refused round puts the variant back
+       hold falls by more than 1 ps. A refused round puts the variant back
        and stops ``make top-eco``. Hold repair keeps the setup margin, and
        the shift round repairs only the hold checks between clocks.
      - top-17: func and shift rounds kept (setup +10.1 ps, hold +7.2 ps in
-       every mode), the slew round refused after losing 55.7 ps; on top-16's
+       every mode), the slew round refused after losing 55.7 ps. On top-16's
        database three losing rounds were refused (runs/top-17-eco.rst).
    * - P7
      - drc was reported as passing where its deck ran on 320 of 1,596
@@ -593,13 +596,13 @@ four-lane run records. Each row names the run that shows its result.
      - README and doc/integration.rst.
    * - B1
      - The bump plan put each VSS pad 2.5 um from a VDD pad, so that the
-       20 um pads overlapped; IR sign-off read that plan.
+       20 um pads overlapped, and IR sign-off read that plan.
      - major
      - VSS takes the strap crossing nearest half a pitch from VDD's, and
        the generator stops if a VSS pad would overlap a VDD pad
        (scripts/bump_sources.tcl, seen to stop with 30 um pads).
      - top-16 with the corrected plan: VDD 1.711%, VSS 1.207%
-       (runs/top-16.rst); top-17: runs/top-17.rst.
+       (runs/top-16.rst). top-17: runs/top-17.rst.
 
 Closure of the top
 ------------------
@@ -622,8 +625,8 @@ clean checkout), and each row names the run that shows its result.
        the slew repair before routing missed the extracted slew (top-17:
        18 pins over 320 ps at SS).
      - major
-     - The cause is the wire RC, not the layers or the buffers' spacing:
-       routed and guided wires agree in length and layer to within a
+     - The cause is the wire RC, not the layers or the buffers' spacing.
+       Routed and guided wires agree in length and layer to within a
        micron, but the extracted capacitance of the spine's long wires is
        20% to 38% above the platform's per-layer figures, so global
        route's repair judged them at 188 to 255 ps where extraction reads
@@ -660,7 +663,7 @@ clean checkout), and each row names the run that shows its result.
      - Not diagnosed: top-17's databases were lost with its machine, and
        the stall did not recur. In top-18's global route the repair took
        hold from -22.7 ps (1,024 endpoints) to +12.0 ps with 941 buffers
-       and named no endpoint twice without gain; the same SI pin now
+       and named no endpoint twice without gain. The same SI pin now
        reads +20.3 ps at FF, driven by the previous scan flop on the same
        clock leaf. What top-17 read there is unknown. The pass bound (40)
        and the buffer bound (3%) stop a stall, and a reached buffer bound
@@ -696,7 +699,7 @@ clean checkout), and each row names the run that shows its result.
        check does, into ``check_final.txt`` of the base variant.
      - top-18's base: func setup +11.2 ps and capture -10.8 ps at SS, hold
        -5.5 ps (func, FF) and -13.5 ps (shift, FF), 21 slew pins, where
-       the flow's single report read -10.8 ps and -1.4 ps; the first call
+       the flow's single report read -10.8 ps and -1.4 ps. The first call
        stopped on a Makefile variable defined after its use and on an
        OpenSTA fault in the fanout count, both fixed (runs/top-18.rst).
        top-19: the round check read setup +20.8 ps in every mode, as
@@ -706,12 +709,12 @@ clean checkout), and each row names the run that shows its result.
      - top-17's floorplan picture shows a diagonal line of ``u_merge``
        cells from the detector pins toward the north pair.
      - minor
-     - None needed. The line is the merge's own 4:1 select of each
+     - None needed. The line is the merge's 4:1 select of each
        detector bit (OA21 and OR2 cells), not a buffer chain. Each bit's
        select sits where the wires from the east pair's pins of that bit
        (x from 307 um for bit 0 to 347 um for bit 255, on both spine
        edges) meet the row of its port (y from 132 um to 277 um), which
-       is the shortest place for it; the west pair's outputs reach it
+       is the shortest place for it, and the west pair's outputs reach it
        along the spine. As the bit index grows both move, so the selects
        form a diagonal.
      - top-18's placement (runs/top-18.rst): bit 0's select at (308,
