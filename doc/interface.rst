@@ -183,11 +183,15 @@ At four lanes it takes a beat every cycle and sends one every two. The
 top's ingress and merge buffer the difference, so the ports of
 ``csm_top`` keep their handshakes at either width.
 
-A partition has at most four exchange commands outstanding and receives
-one answer for each, in order. It takes the answers by that order, and the
-hardware does not read ``xc_beat``. Only an assertion in the exchange unit
-compares the beat number with the expected one, in simulation, and
-sign-off lists the input as unread on purpose.
+A partition has at most three exchange commands whose answers are owed or
+held in its answer register and buffer entry, and at most two of them wait
+for their answer on ``xc_*`` at any time, because a third commits only
+while the entry holds an answer (the credit rule in the Rondavel-CSM
+specification, Profile exchange). It receives one answer for each command,
+in order, and takes the answers by that order. The hardware does not read
+``xc_beat``. Only an assertion in the exchange unit compares the beat
+number with the expected one, in simulation, and sign-off lists the input
+as unread on purpose.
 
 Registers
 ---------
