@@ -49,7 +49,7 @@ We therefore size the core for 15% growth.
      - height up to 180 row pairs of 0.54 um, width up to 337 steps of
        0.432 um (the common grid of the site and the M5 tracks)
      - 145.6 x 97.2 um, 14,151 um2
-   * - outline
+   * - first outline
      - core plus 1.08 um on each side for the pins and the row ends
      - 147.7 x 99.4 um
 
@@ -139,22 +139,26 @@ the SRAM inputs. A 1 um halo keeps rows off the other three sides.
      - 8 x 6 um
      - 48.0 um
    * - middle of the row, between the sets
-     - 145.6 - 114.9 um
-     - 30.7 um
+     - 165.9 - 114.9 um
+     - 51.0 um
 
-The row takes 42 um of the 97.2 um core height and leaves 55 um below it for
-the datapath and the registers along the pin edge. The partition's M5 and M6
-straps (4.32 um pitch) cross every SRAM, at least two of each net over each
-macro, so they reach its M4 supply bars without a ring.
+These widths are those of the frozen core (165.888 x 110.700 um). The row
+takes 42 um of the 110.7 um core height and leaves about 68.7 um below it
+for the datapath and the registers along the pin edge. On the first outline
+(145.6 x 97.2 um) the middle of the row was 30.7 um and 55 um were left
+below it. The partition's M5 and M6 straps (4.32 um pitch) cross every
+SRAM, at least two of each net over each macro, so they reach its M4 supply
+bars without a ring.
 
 Partition pins
 --------------
 
-All 1,068 signal pins lie on the south edge, spread evenly over it less
-2 um at each corner: (147.7 - 4) / 1,067 = 0.135 um apart, on M5 tracks
-(0.048 um, so about 2.8 tracks a pin). One abstract serves all four
-positions, and the top mirrors the south pair about the x axis only, so the
-order from west to east is the same at all four.
+All 1,068 signal pins lie on the south edge of the 168.048 um outline,
+spread evenly over it less 2 um at each corner, which puts them
+(168.048 - 4) / 1,067 = 0.154 um apart from x = 2.0 to 166.0 um. Each sits
+on the nearest M5 track (0.048 um, so about 3.2 tracks a pin). One abstract
+serves all four positions, and the top mirrors the south pair about the x
+axis only, so the order from west to east is the same at all four.
 
 .. list-table::
    :header-rows: 1
@@ -277,11 +281,13 @@ sideways on M4.
 The four SRAMs therefore stand in one row across the middle of the spine.
 The west pair is mirrored so that every pin edge faces the middle, where
 the engine sits between the inner pair. The engine's region is centred
-between the exchange pin fields of the west and east partitions (x = 82 and
-280 um), which it serves alike. The outer SRAMs' pins face the back of the
-inner ones across a 14 um channel. Their 523 wires leave it upward and
-downward on M3, M5 and M7, about 48 derated tracks per um, so they take
-11 um of it, and the rest holds the collar's cells.
+between the exchange pin fields of the west and east partitions, which it
+serves alike. On the final outline the middles of their ``xp_data`` pins
+lie at about x = 74 and 252 um, so the region is centred at about
+x = 163 um. The outer SRAMs' pins face the back of the inner ones across a
+14 um channel. Their 523 wires leave it upward and downward on M3, M5 and
+M7, about 48 derated tracks per um, so they take 11 um of it, and the rest
+holds the collar's cells.
 
 With the kit's track pitches and the router's 25% derating, a spine of
 height h offers:
@@ -325,21 +331,22 @@ side, which cannot be routed).
      - 4,721
      - 50%
 
-The cut count leaves out the engine's own local wiring, which uses the
-same M2 and M4 tracks inside its region, and the detours at the partitions'
-pin fields (1,068 pins on 186 um of each edge). Those decide the height in
-the end. The average use of a cut says little, because the traffic is not
-spread evenly. The output field of a west partition (x = 139 to 188 um) and
-the input field of the east partition beside it (x = 202 to 229 um) open
-onto the same corridor, and the 281 outputs running east to the merge and
-the 155 inputs arriving from the ingress in the west cross each other
-there. At 140 um, with the SRAMs lying in pairs around a 36 um engine
-band, global route overflowed by 5,295 after three rounds, nearly all of it
-in that zone of the north corridor, where the engine had also spilled in
-(runs/top-10.rst). We therefore keep placement out of that zone of both
-corridors with soft blockages, from the first output pin of the west
-partition to the last input pin of the east one, and make the corridors
-40 um tall:
+The cut count leaves out the engine's own local wiring, which uses the same
+M2 and M4 tracks inside its region, and the detours at the partitions' pin
+fields (1,068 pins on 164 um of each edge). Those decide the height in the
+end. The average use of a cut says little, because the traffic is not
+spread evenly. The output field of a west partition and the input field of
+the east partition beside it open onto the same corridor, and the 281
+outputs running east to the merge and the 155 inputs arriving from the
+ingress in the west cross each other there. On the final outline these
+fields lie at about x = 125 to 168 um and 183 to 207 um, and on the earlier
+outline of top-10 at x = 139 to 188 um and 202 to 229 um. At 140 um, with
+the SRAMs lying in pairs around a 36 um engine band, global route
+overflowed by 5,295 after three rounds, nearly all of it in that zone of
+the north corridor, where the engine had also spilled in (runs/top-10.rst).
+We therefore keep placement out of that zone of both corridors with soft
+blockages, from the first output pin of the west partition to the last
+input pin of the east one, and make the corridors 40 um tall:
 
 .. list-table::
    :header-rows: 1
@@ -359,13 +366,17 @@ partition to the last input pin of the east one, and make the corridors
      - 40.1 um
      - through traffic, the north pair's pin fields
 
-The spine is then 164 um. The engine's region holds 9,240 um2, against
-about 6,100 um2 that the engine needs at the placer's density of 0.55
-(3,364 um2 of cells as placed in top-10). The rest of it takes the AHB
-slave, the configuration synchronizers, the TAP and the BIST controller at
-its south end, next to the channel where the south pins arrive, and the
-ingress's relay stage for the east partitions. Global route of this
-floorplan left an overflow of 43 after three rounds (runs/top-11.rst). The
+The spine is then 164 um (``TOP_SPINE``). The die's height is rounded up to
+the row grid (below), so the spine as drawn is 164.16 um, with 40.08 um on
+either side of the SRAM row (40.1 um in the table). The engine's region
+holds 9,240 um2, against about 6,100 um2 that the engine needs at the
+placer's density of 0.55 (3,364 um2 of cells as placed in top-10). The rest
+of it takes the AHB slave, the configuration synchronizers, the TAP and the
+BIST controller at its south end, next to the channel where the south pins
+arrive, and the ingress's relay stage for the east partitions. Global route
+of this floorplan left an overflow of 43 after three rounds
+(runs/top-11.rst), and every run that reached global route since top-12 has
+had none (top-19: overflow 0, with 2.98% of the M7 tracks used). The
 ingress fills the spine west of SRAM 0 and the merge the spine east of
 SRAM 3, at full height.
 
@@ -417,12 +428,12 @@ Clock
 
 The ``clk`` port is at the middle of the south edge. The trunk runs up the
 channel between ``u_chain2`` and ``u_chain3`` to the centre of the spine,
-199 um, and splits there as an H-tree: 100 um east and west, then 70 um north
-and south to the four partition clock pins at the middle of each pin edge,
-369 um from the port in all. Branches of the same first level run on to the
-two halves of the spine, whose ends are about 195 um from the centre. The
-first plan had 289 um here, and the difference comes from the partition's
-outline and the taller spine.
+197 um, and splits there as an H-tree. Its arms run about 89 um east and
+west, then 82 um north and south to the four partition clock pins at the
+middle of each pin edge, 369 um from the port in all. Branches of the same
+first level run on to the two halves of the spine, whose ends are about
+175 um from the centre. The first plan had 289 um here, and the difference
+comes from the partition's outline and the taller spine.
 
 Insertion is counted from the ``clk`` port with its driving cell
 (``BUFx4_ASAP7_75t_R``), at SS (0.63 V, 100 C) with the 5% late derate.
@@ -452,10 +463,14 @@ For the top's share, a plain repeater chain of four ``BUFx12f`` 72 um apart
 Scaled to the 369 um of this die, that is about 222 ps of the 225 ps, which
 leaves almost nothing for the H-tree's branch loads and the balancing. The
 first top tree must show whether the split holds or the trunk needs a faster
-wire. Inside a partition the farthest sink is about 73 + 97 = 170 um from
-the clock pin. A similar trunk covers that in about 100 to 130 ps, which
+wire. On the first outline the farthest sink inside a partition was about
+73 + 97 = 170 um from the clock pin (84 + 111 = 195 um on the final
+outline). A similar trunk covers 170 um in about 100 to 130 ps, which
 leaves about 150 ps of the 280 ps for the clustering levels and leaf wires
-(estimate). The first tree of each level replaces both estimates.
+(estimate). The first tree of each level replaces both estimates. In
+top-19 the top's tree reached the partition pins at 178.5 to 185.2 ps at
+SS, and flat timing of the final netlists reads an insertion of 487.2 ps
+against the 595 ps cap (``make measure``).
 
 Skew stays within 100 ps over every flop and macro of the flat block,
 counted as the project's flat timing counts it: the latest arrival at SS
@@ -480,7 +495,7 @@ The 100 ps are shared between the levels as follows.
    * - inside a partition, from its clock pin to its earliest and its latest
        sink, SRAMs included
      - 72 ps
-     - 70.2 ps, (250.5 - 183.7) x 1.05 from the view of chain-08's final
+     - 70.1 ps, (250.5 - 183.7) x 1.05 from the view of chain-08's final
        database
    * - between the four partition clock pins, top tree
      - 8 ps
@@ -493,12 +508,12 @@ The 100 ps are shared between the levels as follows.
        the partition's view)
    * - all
      - 100 ps
-     -
+     - 86.7 ps flat on the final netlists, top-19 (``make measure``)
 
 The partition's own report gives 91.7 ps of skew (chain-06 and chain-08),
 but that figure runs from its earliest arrival with the early derate to
 its latest with the late derate. In flat timing every sink is taken late,
-and there the partition spans the 70.2 ps above. The partition's window
+and there the partition spans the 70.1 ps above. The partition's window
 after its pin runs from 192.9 to 263.0 ps derated, so the top's own sinks,
 whose register skew is held under 60 ps, fit inside it when the top
 centres them on it. The sign-off's port skew check holds the registers on
@@ -535,7 +550,12 @@ then with threshold-voltage steps of single pads (RVT, LVT, SLVT on one
 footprint, a few ps each). The tree's cells are then fixed in place
 (FIRM), so that the legalizing after each repair leaves them, and the
 balancing runs again at global route on its parasitics, before setup and
-hold repair, where it can also take pads out.
+hold repair, where it can also take pads out (top_grt_pre.tcl, with
+``TOP_GRT_BALANCE`` at 1). top-17 ran with this second balancing off,
+because its edits through odb then stopped the setup repair after it on
+EST-0104. It now edits through the resizer's own commands, and top-18 and
+top-19 ran with it. In top-19 it took the worst branch from 47.2 ps off
+the middle of its window to 7.7 ps.
 
 Power
 -----
@@ -583,17 +603,28 @@ of the M5 and M6 straps over the macro at 11.8 ohm a cut, 1.3 mV, plus about
 (estimate).
 
 **Top grid.** M8 runs east-west and M9 north-south, each with a VDD and a
-VSS strap 1 um wide every 10 um, and M7 stubs take both down to the
-partitions' M6 pins and to the spine's own grid. Bumps sit at 50 um pitch
-for each rail, 6 x 6 = 36 of each over the die, so each VDD bump serves a
-50 x 50 um cell and carries about 233 / 36 = 6.5 mA at the workload. The kit
-gives no resistance for M8 and M9, so sign-off takes M7's 0.40 ohm a square.
-A resistor-grid model of one bump cell, fed over a 20 um pad footprint
-(estimate), drops 2.0 mV, or 0.28%. Fed at a single point, the same cell
-drops about 9.4 mV, almost all of it where the current crowds into the
-feed, which is why each bump is given to sign-off as its pad's footprint on
-the M9 straps. That leaves about 10 mV of the top's 12.6 mV for the via
-stacks and the spine's lower grid.
+VSS strap 1.5 um wide every 5 um, and M7 straps every 5.4 um take both
+down to the partitions' M6 pins and to the spine's M5 and M6 straps
+(top_pdn.tcl). Bumps sit at 50 um pitch for each rail, on a lattice of 7
+columns and 8 rows, so 56 of each over the 351.216 x 394.200 um die. Each
+sits on a crossing of its own rail's M8 and M9 straps, and the VSS lattice
+is offset from VDD's by 22.5 um east and 17.5 um north (``make top-bumps``,
+scripts/bump_sources.tcl). Each VDD bump then serves a cell of about
+50 x 50 um and carries about 233 / 56 = 4.2 mA at the estimated workload.
+At the 249.4 mW that top-19's sign-off counts (itself an estimate), it is
+249.4 / 0.7 / 56 = 6.4 mA. The first plan had 6 x 6 = 36 bumps a rail
+(6.5 mA each) on the planned die of about 304 x 310 um, with 1 um straps
+every 10 um on M8 and M9.
+
+The kit gives no resistance for M8 and M9, so sign-off takes M7's 0.40 ohm
+a square. On the first plan's grid, a resistor-grid model of one bump cell
+fed over a 20 um pad footprint (estimate) dropped 2.0 mV, or 0.29%. Fed at
+a single point, the same cell dropped about 9.4 mV, almost all of it where
+the current crowds into the feed, which is why each bump is given to
+sign-off as its pad's footprint on the M9 straps. That left about 10 mV of
+the top's 12.6 mV for the via stacks and the spine's lower grid. On the
+current grid and bumps, top-19's sign-off reads a static drop of 1.70%
+(11.9 mV) at the top, inside its 1.8%.
 
 Port budgets
 ------------
