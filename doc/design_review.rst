@@ -9,7 +9,8 @@ stands. N1 to N5
 were found later by working cases through the specification and the
 Rondavel-CSM interface. Each of those is now fixed in the specification
 and the RTL. N6 was found by the top's timing after its first clock tree
-and is fixed in the RTL, which no flow run has taken yet.
+(top-12) and is fixed in the RTL, which every top run from top-13 on has
+taken.
 
 Sections named in the fix column are those of the specification unless
 another document is named. The cover column names the bench run (a run of
@@ -108,8 +109,13 @@ are kept in runs/, and a case whose cover has not passed there is open.
      - major
      - Each partition chain's latch feeds a rising-edge flop at the top
        that drives ``scan_out`` and counts in the chain's length (Scan).
-     - ``signoff`` timing in shift at both levels. The scan shift
-       simulation of the final netlist is not written yet.
+     - ``signoff`` timing in shift at both levels. Slack passes in every
+       mode in the sign-off of record of chain-11 and top-19 (top-19:
+       shift setup +388.8 ps at SS, hold +7.8 ps at FF). The scan shift
+       simulation of the final netlists is ``make measure-scan``
+       (sim/scan), which replays each level's hand-off STIL through every
+       chain. In top-19 it passed 30 of 30 chains at the top and 6 of 6 in
+       chain-11's partition, with no wrong compare.
    * - R9
      - Two 93 um partitions in a 285 um die left a 99 um spine. M7 is
        vertical, so every east-west top wire runs in the spine, and a cut
@@ -118,10 +124,16 @@ are kept in runs/, and a case whose cover has not passed there is open.
        buses).
      - critical
      - Spine about 112 um tall, with corridors above and below the SRAM
-       row, and a die of about 304 x 311 um (Rondavel-CSM floorplan, Top
-       floorplan).
-     - Not covered yet, because no top floorplan has run. Its global-route
-       congestion map and overflow go into that run's record.
+       row, and a die of about 304 x 311 um. That spine overflowed at the
+       first top floorplan and was derived again. It is now 164 um, with
+       the SRAMs upright in one row between two 40 um corridors, in a die
+       of 351.216 x 394.200 um (Rondavel-CSM floorplan, Top floorplan).
+     - top-01, the first top floorplan, overflowed by 122,722 in a global
+       route outside the flow, half of it in the spine around the SRAMs and
+       the engine (runs/top-01.rst). The spine was derived again from
+       top-03 to top-11, which left an overflow of 43 after three rounds.
+       Every top run that reached the flow's global route from top-12 on
+       had no overflow. top-19: overflow 0, 2.98% of the M7 tracks used.
    * - R10
      - 250 ps from the port to a partition pin and 300 ps inside, counted
        at SS without derate, came to about 603 ps with the 5% late derate
@@ -131,9 +143,14 @@ are kept in runs/, and a case whose cover has not passed there is open.
        to the partition pin, 280 ps inside, 505 ps in all, and 90 ps left
        for the gap between a partition's abstract and its routed tree
        (Rondavel-CSM floorplan, Clock).
-     - Not covered yet, because the flat-timing script for insertion and
-       skew over the routed levels is not written. ``signoff`` clocks
-       judges each level alone.
+     - ``make measure-flat-<mode>`` (scripts/measure/clock_tree.tcl, part
+       of ``make measure``) times the flat block on the final netlists and
+       SPEF and holds insertion to 595 ps and skew to 100 ps at SS. On
+       top-19's database of record it passed in all four modes, with an
+       insertion of 487.2 ps and a skew of 86.7 ps in func, capture and
+       bist. top-19's tree reached the partition pins at 178.5 to 185.2 ps
+       against 225 ps. ``signoff`` clocks judges each level alone and
+       passed at both (chain-11, top-19).
    * - R11
      - Sized on its placed area, the partition's 54% lands at 57 to 62% on
        the final database after 8 to 24% growth from scan, repair and the
@@ -142,9 +159,18 @@ are kept in runs/, and a case whose cover has not passed there is open.
      - The core is sized for 15% growth, 145.6 x 97.2 um, and derived
        again from the first placed run (Rondavel-CSM floorplan, Partition
        outline).
-     - Not covered yet, because the CI script that holds the placed design
-       to the floorplan targets is not written. The outline script prints
-       its derivation on every run.
+     - ``make ci-place`` takes the partition through global placement and
+       holds it to the floorplan and scan targets with
+       scripts/check_floorplan.py (outline, utilization within the band of
+       growth, macros and their orientation, keep-outs, pin side and order,
+       routing layers, chains). CI runs it in its chain_place step, and the
+       README records CI passing at commit e83267b.
+       ``make test-check-floorplan`` runs the check on a bad floorplan
+       (tests/cases/floorplan) and passes only when it fails there. It is
+       not a CI step, and no run of it is recorded. On the final partition
+       ``make measure-cells`` read 53.86% on chain-11's final database, in
+       top-19's ``make measure``. The outline script prints its derivation
+       on every run.
    * - R12
      - 0.7% to a partition and 1.7% to the top gave 2.4% at the workload's
        power, which is exactly 3.0% at 1.25 times, where the requirement is
@@ -317,8 +343,12 @@ are kept in runs/, and a case whose cover has not passed there is open.
        every beat stored is loaded.
        At commit 82cf1d4 ``signoff`` passed bench (12 of 12 runs), mutants
        (27 of 30 and 19 of 20) and coverage (99.6% of lines, 98.8% of
-       branches). The gating check waits for the next run of the top's
-       flow.
+       branches). top-13, the first top run on the fixed RTL, read setup
+       +19.5 ps on placement parasitics after the tree's repair, with the
+       ingress's gating checks gone (top-12: -77.0 ps after the repair,
+       the ingress gates at -137.8 ps before it). In top-19's sign-off of
+       record the slack check, which includes the clock-gating checks in
+       every mode at every corner, passed 72 of 72 items.
 
 Two lanes
 ---------
@@ -512,12 +542,17 @@ four-lane run records. Each row names the run that shows its result.
      - Clock nets above the leaves route on M6 and M7 alone, which the
        wire model takes. Branches are balanced on both ends of their
        arrival window, and tree cells are FIRM after the tree (Rondavel-CSM
-       floorplan, Clock tree and routing). Balancing again on global-route
-       parasitics is off in top-17, since the repair after it stopped on
-       EST-0104.
+       floorplan, Clock tree and routing). top-17 ran with the balancing
+       again on global-route parasitics off, since the setup repair after
+       it stopped on EST-0104. The balancing now edits through the
+       resizer's own commands and is on (``TOP_GRT_BALANCE``), and top-18
+       and top-19 ran with it.
      - top-17: ``clk`` registers within 19.9 ps after the tree, 30.7 ps
        at global route and 46.9 ps extracted after routing, and the latest
-       partition pin at 197.6 ps against 225 ps.
+       partition pin at 197.6 ps against 225 ps. top-19: the worst branch
+       47.2 ps off its middle before the balancing at global route and
+       7.7 ps after, clock skew 58.3 ps in sign-off and 86.7 ps flat
+       (``make measure``).
    * - P2
      - No split of the 100 ps flat skew between the levels, while the
        partition alone reports 91.7 ps.
@@ -538,9 +573,11 @@ four-lane run records. Each row names the run that shows its result.
        12 ps ended on its 40-pass bound after 630 s, one endpoint
        (``u_profile/stage2_old[59]``, SI) at +9.4 ps, whose capture clock
        reaches it 52.6 ps after the launch at FF. The flow now repairs at
-       12 ps with that bound, and no two-lane run has used it yet.
+       12 ps with that pass bound and a 3% buffer bound, which top-18 and
+       top-19 used (C3).
      - top-17's global route: 26 endpoints, 16 s at 0 ps.
-       runs/top-17-clock.rst.
+       runs/top-17-clock.rst. top-19's global route: hold from -22.7 ps
+       to +11.9 ps with 945 buffers (runs/top-19.rst).
    * - P4
      - ``hresetn`` feeds the address-phase capture of the AHB slave as
        data but had a 2.5 ns bound without clock latency and no hold check.
