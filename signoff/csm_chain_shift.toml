@@ -6,6 +6,12 @@ design = "designs/csm_chain_shift.json"
 [vars]
 results = "build/flow/csm_chain/results/asap7/csm_chain/eco"
 
+# Power window, from figures of the bench: the second and third loads,
+# with random data in and out. -D from=shift_start_ns -D to=second_load_ns
+# takes the first load instead, which shifts out the state after reset.
+from = "second_load_ns"
+to = "shift_end_ns"
+
 [files]
 synth = "$results/1_2_yosys.v"
 odb = "$results/6_final.odb"
@@ -24,4 +30,5 @@ model = ["sim/fakeram7_256x32.sv"]
 [power]
 mode = "shift"
 workload = "test=shift"
-from_ns = "shift_start_ns"
+from_ns = "$from"
+to_ns = "$to"

@@ -158,9 +158,15 @@ module csm_top_shift_tb;
     vector(1'b0);
 
     // Each load raises scan_en with the clocks low, then shifts random data
-    // into every chain
+    // into every chain. The first load shifts out the state after power-up
+    // and reset, which is largely constant, and because every scan flop
+    // feeds the next from QN a constant pattern toggles every flop in every
+    // cycle. From the second load on, random data leaves as it enters.
     $display("FIGURE shift_start_ns %0d", $rtoi($realtime));
     for (int load = 0; load < LOADS; load++) begin
+      if (load == 1) begin
+        $display("FIGURE second_load_ns %0d", $rtoi($realtime));
+      end
       scan_en = 1'b1;
       vector(1'b0);
       for (int shift = 0; shift < LONGEST_CHAIN; shift++) begin
@@ -168,8 +174,8 @@ module csm_top_shift_tb;
         vector(1'b1);
       end
     end
+    $display("FIGURE shift_end_ns %0d", $rtoi($realtime));
 
-    $display("FIGURE shift_vectors %0d", LOADS * (LONGEST_CHAIN + 1));
     $display("BENCH PASS");
     $finish;
   end
