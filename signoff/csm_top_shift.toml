@@ -10,13 +10,6 @@ patience = 4
 results = "build/flow/csm_top/results/asap7/csm_top/eco"
 chain = "build/flow/csm_chain/results/asap7/csm_chain/eco"
 views = "build/flow/csm_chain/views"
-chain_report = "build/signoff/csm_chain-shift/report.json"
-
-# Power window, from figures of the bench: the second and third loads,
-# with random data in and out. -D from=shift_start_ns -D to=second_load_ns
-# takes the first load instead, which shifts out the state after reset.
-from = "second_load_ns"
-to = "shift_end_ns"
 
 [files]
 synth = "$results/1_2_yosys.v"
@@ -35,18 +28,27 @@ model = ["sim/fakeram7_256x32.sv"]
 name = "fakeram7_256x256"
 model = ["sim/fakeram7_256x256.sv"]
 
-# Each partition copy counts with the power of the partition's own shift run
+# Sign-off simulates a hardened block as its RTL, which has no chains, so the
+# top's chains drive the RTL copies' pins with random data and an assertion
+# fails (bist_alone in csm_bank_xbar). The copies are therefore simulated as
+# the partition's final netlist, and they shift. A block with a model counts
+# at its Liberty power, which is none, so power.macro_mw below adds the
+# power_mw of the partition's shift run.
 [[macro]]
 name = "csm_chain"
 lef = "$views/csm_chain.lef"
 gds = "$chain/6_final.gds"
 lib = { slow = "$views/csm_chain_slow.lib", typical = "$views/csm_chain_typical.lib", fast = "$views/csm_chain_fast.lib" }
-report = "$chain_report"
+model = ["$chain/6_final.v"]
 
-# Test mode holds every chip enable low, so the profile SRAMs draw only what
-# their Liberty gives for the clock pin and leakage, with no power.macro_mw
+# Power over the second and third loads, as in the partition's run. The
+# partition's figure must be renewed with each run of
+# signoff/csm_chain_shift.toml (make power-shift-signoff checks it). Test mode
+# holds every chip enable low, so the profile SRAMs get no power.macro_mw and
+# draw only what their Liberty gives for the clock pin and leakage.
 [power]
 mode = "shift"
 workload = "test=shift"
-from_ns = "$from"
-to_ns = "$to"
+from_ns = "second_load_ns"
+to_ns = "shift_end_ns"
+macro_mw = { csm_chain = 7.152 }
