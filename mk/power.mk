@@ -31,3 +31,25 @@ power-shift-%: $(MEASURE_WORK)/cells.v test-descriptions
 		FLAT_SDC=constraints/$(scan_design_$*)_shift.sdc FLAT_TYPICAL_LIBS="$(call kit_libs,TT) $(SRAM_LIBS)" \
 		POWER_ACTIVITY=$(SHIFT_POWER_WORK)/$*/shift.vcd POWER_SCOPE=stil_replay_tb/u_design POWER_SHIFT_PERIOD=$(SHIFT_PERIOD) \
 		sta -no_splash -threads $(MEASURE_THREADS) -exit scripts/measure/shift_power.tcl)
+
+# Sign-off's own power and ir checks in shift, on the runs of the shift
+# benches, the partition first. The top adds each partition copy at the
+# partition's figure, which its configuration states (power.macro_mw), so
+# the top does not run while that differs from the partition run's
+# power_mw. Neither run is part of make signoff.
+SHIFT_SIGNOFF_OUT ?= build/signoff
+SHIFT_SIGNOFF_JOBS ?= 3
+
+.PHONY: power-shift-signoff
+power-shift-signoff:
+	signoff run -j $(SHIFT_SIGNOFF_JOBS) --only power,ir -D results=$(call relative,$(CHAIN_FINAL)) \
+		--out $(SHIFT_SIGNOFF_OUT)/csm_chain-shift signoff/csm_chain_shift.toml
+	@stated=$$(sed -n 's/^macro_mw = { csm_chain = \([0-9.]*\) }$$/\1/p' signoff/csm_top_shift.toml); \
+	measured=$$(python3 -c "import json, sys; print('%.3f' % json.load(open(sys.argv[1]))['figures']['power_mw'])" \
+		$(SHIFT_SIGNOFF_OUT)/csm_chain-shift/report.json); \
+	if [ "$$stated" != "$$measured" ]; then \
+		echo "signoff/csm_top_shift.toml adds csm_chain at $$stated mW, its shift run gives $$measured mW"; exit 1; \
+	fi
+	signoff run -j $(SHIFT_SIGNOFF_JOBS) --only power,ir -D results=$(call relative,$(TOP_ECO)) \
+		-D chain=$(call relative,$(CHAIN_FINAL)) -D views=$(call relative,$(CHAIN_VIEWS)) \
+		--out $(SHIFT_SIGNOFF_OUT)/csm_top-shift signoff/csm_top_shift.toml
