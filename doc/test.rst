@@ -322,58 +322,120 @@ installed here, so there is no fault coverage figure.
 Shift power
 -----------
 
-The power in shift is taken from a simulation of the shift itself. ``make
-power-shift-top`` replays the chain test of the top's STIL on the final
-netlists of both levels, as ``make measure-scan-top`` does, and records
-the activity of every net of the design as a VCD over the shift of the
-second of the three loads. That is one vector of the ``shift`` waveform
-table at 10 ns (100 MHz) for each flop of the longest chain, in which
-seeded random data enters every chain while the first load's random data
-leaves it, and ``clk``, ``hclk`` and ``tck`` are pulsed together as the
-STIL drives them. OpenSTA then reads that activity with the final netlists
-and SPEF of both levels and the shift constraints, and reports the power
-at the typical corner, which is also the corner of sign-off's power check.
-``make power-shift-chain`` does the same for the partition alone, on its
-own STIL. The run fails when fewer than 95% of the pins take their
-activity from the simulation, or when a clock of the shift constraints has
-another period than the STIL's shift table.
+The power in shift and the static drop at that power are taken by
+sign-off's own power and ir checks, run with ``--only power,ir`` on two
+configurations, signoff/csm_chain_shift.toml for the partition and
+signoff/csm_top_shift.toml for the top. Their workload is the one run
+(``test=shift``) of a shift testbench of the level,
+tb/csm_chain_shift_tb.sv or tb/csm_top_shift_tb.sv, which
+designs/csm_chain_shift.json and designs/csm_top_shift.json name. Sign-off
+simulates that run on the final netlist, extracts the parasitics itself
+and gives the power at the typical corner with the shift constraints, in
+which ``clk``, ``hclk`` and ``tck`` all have a 10 ns period. ``make
+power-shift-signoff`` runs the partition first, since the top needs its
+figure, and then the top. It is not part of ``make signoff``::
 
-Sign-off's power and ir checks cannot take this activity. Their workload
-(``power.workload``) must be plusargs or one of the runs of the
-testbench in designs/csm_top.json, which sign-off simulates on the final
-netlist with the partitions as RTL, and that testbench holds ``scan_en``
-low. signoff/csm_top_shift.toml is the top's configuration in shift mode
-with the recorded activity as its workload, and ``signoff run
-signoff/csm_top_shift.toml --only power,ir`` refuses it with::
+    signoff run -j 3 --only power,ir -D results=build/flow/csm_chain/results/asap7/csm_chain/eco \
+        --out build/signoff/csm_chain-shift signoff/csm_chain_shift.toml
+    signoff run -j 3 --only power,ir -D results=build/flow/csm_top/results/asap7/csm_top/eco \
+        -D chain=build/flow/csm_chain/results/asap7/csm_chain/eco -D views=build/flow/csm_chain/views \
+        --out build/signoff/csm_top-shift signoff/csm_top_shift.toml
 
-    error run: power.workload is plusargs, or one of the bench's runs:
-    test=workload, test=fullscale, test=stalls, ...
+Each testbench drives only the ports of its level. It resets every domain
+in functional mode with the clocks running, raises ``test_mode`` for one
+vector with the clocks low, as ``test_setup`` does, and then shifts three
+loads as ``load_unload`` does. A load is one vector with ``scan_en`` high
+and the clocks low, then one vector of the ``shift`` waveform table for
+each flop of the longest chain (816 in the partition, 844 at the top),
+with random data on every ``scan_in`` and the clocks pulsed together.
+Every other input is held as in ``test_setup``. The testbench judges no
+output, because it also runs on the RTL, which has no chains.
 
-The shift figure is therefore OpenSTA's alone. Because the ir check
-takes its power only from sign-off's own power check, no static drop at
-the shift power has been computed.
+The power is taken over the second and third loads, from the testbench's
+figure ``second_load_ns`` to ``shift_end_ns``. There random data leaves
+the chains as it enters, and the partition's scan flop outputs make 0.50
+transitions a cycle on average. The first load shifts out the state after
+power-up and reset, in which neighbouring flops mostly hold the same
+value. Every scan flop takes the QN of the one before it, so it toggles in
+every cycle in which both hold the same value, and the first load draws
+more. Run with ``-D from=shift_start_ns -D to=second_load_ns``, the
+partition's configuration takes that load alone.
+
+At the top, sign-off simulates a hardened block as its RTL, which has no
+chains. With the partitions as RTL, the top's chains drove the RTL copies'
+pins with random data, and the workload failed on an assertion of the
+partition::
+
+    error run: the workload test=shift fails on the final netlist: %Error: csm_bank_xbar.sv:170: Assertion failed in csm_top_shift_tb.dut.u_u_chain0.u_xbar.bist_alone: 'assert' failed.
+
+signoff/csm_top_shift.toml therefore gives ``csm_chain`` the partition's
+final netlist as its model. The four copies then shift in the top's
+simulation, and the top's flops behind them take random data. Sign-off
+counts a block that has a model at its Liberty power, which the
+partition's timing model does not give, so ``power.macro_mw`` adds the
+``power_mw`` of the partition's run to each copy. The top's figure is its
+own cells at their simulated activity, the profile SRAMs at their Liberty
+power and four times the partition's figure. ``make power-shift-signoff``
+stops before the top when the partition figure in the top's configuration
+differs from the partition run's.
+
+Test mode holds every SRAM's ``ce_in`` low, so neither configuration adds
+``power.macro_mw`` to the SRAMs. Each draws what its Liberty gives for the
+clock pin and leakage, 0.398 mW at 100 MHz for a 256x32 and for a 256x256.
+
+The figures below come from ``make power-shift-signoff`` at commit
+5d9304b, on the previous build's final databases (partition chain-11, top
+top-19, as in the last sign-off). The release figures will come from the
+new build. They rest on the kit's typical-only SRAM views, so they are
+estimates. The top's internal, switching and leakage power leave out the
+partitions, which count only in its macro power.
 
 .. list-table::
    :header-rows: 1
 
-   * - figure
-     - scan shift at 100 MHz
-     - functional workload
-   * - power of the top, typical corner
-     - not yet run on the release databases (``make power-shift-top``)
-     - not yet run on the release databases (sign-off's power check of
-       signoff/csm_top.toml)
-   * - static drop on VDD and on VSS
-     - not computed (see above)
-     - not yet run on the release databases (sign-off's ir check)
+   * - figure, scan shift at 100 MHz, typical corner
+     - partition ``csm_chain``
+     - top ``csm_top``
+   * - ``power_mw``
+     - 7.152
+     - 35.921
+   * - internal, switching, leakage (mW)
+     - 4.340, 1.686, 1.127
+     - 3.895, 2.849, 0.569
+   * - clock, sequential, combinational (mW)
+     - 0.490, 1.115, 2.363
+     - 0.987, 1.293, 3.440
+   * - macro (mW)
+     - 3.186, eight SRAMs
+     - 30.201, four partitions at 7.152 and four SRAMs
+   * - ``workload_ns``, second and third loads
+     - 16,340
+     - 16,900
+   * - static drop on VDD
+     - 0.041% (0.289 mV), limit 0.5%
+     - 0.205% (1.44 mV at ``u_chain2``), limit 1.8%
+   * - static drop on VSS
+     - 0.039% (0.270 mV)
+     - 0.232% (1.63 mV at ``u_chain3``)
 
-The two columns are not taken alike. Sign-off's functional figure rests
-on its own extraction, counts each partition copy at the power of the
-partition's own sign-off run, and adds 5 mW for each 256x256 SRAM
-(``power.macro_mw``). The shift figure is flat, on the flow's SPEF of both
-levels, and takes every SRAM at its Liberty power, since test mode holds
-each macro's ``ce_in`` low and only its clock pin and leakage draw. Both
-rest on the kit's typical-only SRAM views, so both are estimates.
+The partition's first load alone gives 8.143 mW, with the same drop, whose
+worst point on each rail is a leaf buffer of the SRAMs' clock. The last
+sign-off of signoff/csm_chain.toml and signoff/csm_top.toml on the same
+databases gave 52.5 mW and 0.454% for the partition and 249.4 mW and 1.70%
+for the top at the functional workload, so shift at 100 MHz draws about a
+seventh of that.
+
+Some things are left out. The partition's run holds its functional inputs
+low, as its STIL does, but in the top those pins are driven from top flops
+that shift, so the partition logic behind them toggles more in place than
+in the figure added for each copy. The activity comes from a run without
+cell delays, so glitches are not counted. The top's first load has not
+been run, since its configuration states the partition's figure of the
+second and third loads.
+
+``make power-shift`` takes a flat figure with OpenSTA instead, from a
+replay of the STIL's chain test on both levels' final netlists and SPEF.
+It has not been run on these databases.
 
 Memory BIST
 -----------
