@@ -10,11 +10,10 @@ for it. The function, clocks and modes are given in the Rondavel-CSM
 specification (sections "Clocks, resets and modes", "Memory BIST" and
 "Scan"), and the ports and TAP codes in the Rondavel-CSM interface
 document. The design is built at two FFT lanes. Chain figures below come
-from the hand-off files in build/handoff/test, which ``make
-test-descriptions`` wrote from the final databases of chain-09 (partition)
-and top-17 after its ECO (top). The files written before from top-17's
-routed database had the same chains, and differed only in the five scan
-flops that the ECO resized.
+from the hand-off files of Release 1.0 in build/handoff/test, which ``make
+test-descriptions`` wrote from the final databases of chain-12 (partition)
+and top-20 after its ECO (top), the run of record of the release
+(runs/top-20.rst).
 
 The practice of the paper "Design for Testability and Power Optimization
 in SOC" is followed where this document says so. Its section 2.1 bypasses
@@ -221,7 +220,7 @@ Clock gates
 
 Every clock gate is a ``csm_clock_gate``, an ``ICGx*`` cell with
 ``scan_en`` on its SE pin: 23 in each partition and 19 in the top, in the
-final netlists of chain-09 and top-17. In shift SE holds every gate open,
+final netlists of chain-12 and top-20. In shift SE holds every gate open,
 so every flop shifts. In capture the
 gate's enable comes from functional logic, which is itself scanned, so
 ATPG controls it and the gated flops capture only when it loaded the
@@ -483,8 +482,7 @@ edge, straight from the collar's read data, and sets the SRAM's fail bit
 on any difference. The top compares each 256-bit word in 16 groups of 16
 bits, registered, and ORs the groups into its fail bits a cycle later. The
 controller is busy for 2,567 to 2,568 core cycles (2.33 us) in the three
-RTL runs of ``make measure-bist-rtl`` without traffic (two-lane RTL, with
-top-17's BIST STIL), from the cycle that takes the request to ``done``: the
+RTL runs of ``make measure-bist-rtl`` without traffic (two-lane RTL with the release's BIST STIL), from the cycle that takes the request to ``done``: the
 March, a drain that finds the block idle, the start pulse, and the flush
 and finish of the sequencers.
 
@@ -641,14 +639,11 @@ level as the vectors say, compares the outputs at the strobes, and after
 every load checks the value held by each scan flop and lockup of the
 description.
 
-At two lanes the scan and BIST replays ran in ``make measure``
-(build/measure) on the final netlists of chain-09 and top-17 after its
-ECO, with the hand-off files in build/handoff/test. They gave the same
-results on top-17's netlist before the ECO (build/measure-base). ``make
-measure-bist-rtl`` and ``make test-selftest`` were run on their own on
-commit 2fa373d, with hand-off files written from the chain-09 and top-17
-databases before the ECO. Their BIST STIL is the one in build/handoff/test
-but for the source line in its header.
+For Release 1.0 the scan and BIST replays ran in ``make measure``
+(build/measure), part of the run of record, on the final netlists of
+chain-12 and top-20 with the hand-off files in build/handoff/test. ``make
+measure-bist-rtl`` and ``make test-selftest`` were run after it in the same
+checkout, on the same hand-off files.
 
 .. list-table::
    :header-rows: 1
@@ -667,8 +662,7 @@ but for the source line in its header.
      - PASS from all three
    * - ``make measure-bist-rtl``
      - the same vectors on the RTL, counting the core cycles of the run
-     - PASS from three random starts, 2,567 to 2,568 cycles busy (the
-       two-lane RTL with top-17's BIST STIL)
+     - PASS from three random starts, 2,567 to 2,568 cycles busy
    * - ``make test-selftest``
      - a two-chain case (tests/cases/test_description) that must pass,
        then each generator and the replay on a bad input: a chain through
@@ -676,7 +670,7 @@ but for the source line in its header.
        swapped, a top without a TAP, every partition SRAM stuck, one
        partition SRAM and one profile SRAM stuck (each must show at its own
        fail map bit and nowhere else), and a BIST that reports done at once
-     - PASS (with top-17's BIST STIL)
+     - PASS
 
 Some things are not checked. The capture procedures are written but no
 pattern uses them, so no simulation has run them. The clock and edge

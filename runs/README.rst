@@ -361,6 +361,26 @@ the standard-cell area as placed, without fill and taps.
      - 0
      - 0
      - 7,003
+   * - chain-12
+     - csm_chain
+     - e4d36c3, ``make signoff`` in a clean checkout (release 1.0)
+     - GDS, ECO and sign-off (PASS), repeating chain-11 exactly
+     - +26.0
+     - 0
+     - +5.0
+     - 0
+     - 0
+     - 7,081
+   * - top-20
+     - csm_top
+     - e4d36c3, the same ``make signoff`` (release 1.0)
+     - GDS, ECO (five rounds kept) and sign-off (PASS)
+     - +20.8
+     - 0
+     - +7.8
+     - 0
+     - 0
+     - 7,004
 
 Sign-off so far
 ---------------
@@ -374,4 +394,7 @@ repeated the partition as chain-10 and the top as top-18 in a clean
 checkout (runs/chain-10.rst, runs/top-18.rst); top-18 found the cause of
 the slew (runs/top-18-slew.rst) and its databases were lost with the
 machine during its ECO. chain-11 and top-19 are the build behind ``make
-signoff`` on a new machine (runs/chain-11.rst, runs/top-19.rst).
+signoff`` on a new machine (runs/chain-11.rst, runs/top-19.rst). chain-12
+and top-20 are the run of record of Release 1.0: one ``make signoff`` from
+a clean checkout at e4d36c3, start to end (runs/top-20.rst,
+runs/release-1.0.rst).

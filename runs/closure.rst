@@ -3,14 +3,16 @@ Closure by class
 
 Each class of violation at each level, from the routed base database
 through the ECO's rounds to the sign-off of record, with its cause and
-fix. The partition's figures are chain-11's, the top's top-19's. Between
+fix, in the run of record of Release 1.0 (runs/top-20.rst). The
+partition's figures are chain-12's, which repeats chain-11 exactly, and the
+top's are top-20's. Between
 the routed base and sign-off the flow's own reports read setup and hold
 (worst slack, and the count of failing endpoints where the report gives
 it) and pins over the slew and capacitance limits; the other classes are
 judged by sign-off alone, so their first figure is sign-off's. Timing
 through the SRAMs rests on their typical-only views and is an estimate.
 
-Partition (chain-11)
+Partition (chain-12)
 --------------------
 
 The flow's final report times the flow's constraints at SS and FF on the
@@ -89,20 +91,17 @@ extraction; sign-off times every mode at SS, TT and FF.
      - die area 18,965.9 um2 against at most 18,966 um2
      - \-
 
-Top (top-19)
+Top (top-20)
 ------------
 
 The routed base and each ECO round are timed in every sign-off mode at
-SS and FF on the flow's extraction (``check_*.txt``); the sign-off column
-is sign-off's run of record on the ECO database after its last round,
-hold, which put delay cells on nine pins and took hold at FF from +0.5 to
-+8.0 ps on the flow's extraction; the first sign-off, after the slew
-round, read one endpoint at -0.3 ps (runs/top-19.rst). Setup and hold are the worst
-slack of the mode.
+SS and FF on the flow's extraction (``check_*.txt``). The sign-off column
+is sign-off's own extraction of the ECO database after its last round.
+Setup and hold are the worst slack of the mode.
 
 .. list-table::
    :header-rows: 1
-   :widths: 18 11 11 11 8 8 15 18
+   :widths: 16 9 9 9 9 9 9 14 16
 
    * - class
      - routed base
@@ -110,6 +109,7 @@ slack of the mode.
      - shift round
      - pins round
      - slew round
+     - hold round
      - sign-off
      - cause and fix
    * - setup, func and bist, SS
@@ -118,20 +118,22 @@ slack of the mode.
      - +20.8
      - +20.8
      - +20.8
+     - +20.8
      - +20.8 ps (TT +157.9, FF +223.7)
-     - detailed routing took 13 ps of global route's +19.8 ps; the func
-       round repairs setup to 20 ps (its first try, to 10 ps, lost 1.8 ps
-       once the resized cells' nets were routed again, and was refused)
+     - detailed routing took 13 ps of global route's +19.8 ps. The func
+       round repairs setup to 20 ps.
    * - setup, capture, SS
      - -1.0 ps
      - +20.8
      - +20.8
      - +20.8
      - +20.8
+     - +20.8
      - +20.8 ps
-     - as above; capture's paths through the profile SRAMs' bypass
+     - as above, on capture's paths through the profile SRAMs' bypass
    * - setup, shift, SS
      - +391.3 ps
+     - +391.3
      - +391.3
      - +391.3
      - +391.3
@@ -142,27 +144,29 @@ slack of the mode.
      - -6.6 ps
      - +0.5
      - +0.5
-     - +0.5
-     - +0.5
-     - +7.8 ps in every mode (first sign-off: -0.3 ps at ``fe3_data[108]``)
+     - +8.1
+     - +8.0
+     - +8.0
+     - +7.8 ps in every mode
      - detailed routing took 18 ps of global route's 12 ps margin on the
-       east skid registers of ``u_ingress``; the func round's 66 hold
-       buffers on the extraction. Sign-off's extraction reads the last
-       endpoint 0.8 ps worse than the flow's; the hold round on the func
-       sign-off mode repairs it (runs/top-19.rst)
+       east skid registers of ``u_ingress``. The func round's hold
+       buffers, then the pins round's 8 delay cells on the pins under the
+       8 ps margin, and the hold round's one on the func sign-off mode
    * - hold, shift, FF
      - -16.5 ps
      - -16.5
      - +0.5
-     - +0.5
-     - +0.5
+     - +8.1
+     - +8.0
+     - +8.0
      - +7.8 ps
      - hold between ``clk``, ``hclk`` and ``tck``, which one tester clock
-       drives in shift and only the shift constraints time; the shift
+       drives in shift and only the shift constraints time. The shift
        round's 48 hold buffers
    * - hold, SS
      - +4.4 ps (shift)
      - +4.4
+     - +12.0
      - +12.0
      - +12.0
      - +12.0
@@ -174,13 +178,16 @@ slack of the mode.
      - 0, 0
      - 0, 0
      - 0, 0
+     - 0, 0
      - every pin passes (25 items)
-     - top-18's base had 21 slew pins: the spine's long wires extract 20%
-       to 38% more capacitance than the platform's model; global route's
-       slew repair now reads 1.35 times the wire capacitance (C1). The
-       slew round sized two drivers over its 290 ps target
+     - top-18's base had 21 slew pins, because the spine's long wires
+       extract 20% to 38% more capacitance than the platform's model.
+       Global route's slew repair now reads 1.35 times the wire
+       capacitance (C1). The slew round sized two drivers over its 290 ps
+       target.
    * - fanout
      - not limited
+     - \-
      - \-
      - \-
      - \-
@@ -193,10 +200,12 @@ slack of the mode.
      - \-
      - \-
      - \-
+     - \-
      - port skew 52.3 ps, clock slew 23.3 ps, skew 58.3 ps (pass, 44 items)
      - \-
    * - IR
      - not measured
+     - \-
      - \-
      - \-
      - \-
@@ -209,6 +218,7 @@ slack of the mode.
      - 0
      - 0
      - 0
+     - 0
      - 0 on 288 of 1,440 windows (sampled)
      - \-
    * - antenna
@@ -217,7 +227,8 @@ slack of the mode.
      - \-
      - \-
      - \-
-     - not applicable: the kit has no antenna rules
+     - \-
+     - not applicable, since the kit has no antenna rules
      - \-
    * - levels
      - \-
@@ -225,7 +236,8 @@ slack of the mode.
      - \-
      - \-
      - \-
-     - pass: the partitions read chain-11's sign-off
+     - \-
+     - pass, since the partitions read chain-12's sign-off
      - \-
    * - goals
      - \-
@@ -233,5 +245,6 @@ slack of the mode.
      - \-
      - \-
      - \-
-     - die area 138,449.3 um2 against at most 138,450 um2; pass
+     - \-
+     - die area 138,449.3 um2 against at most 138,450 um2, and 3,951.5 cycles an estimate at four lanes against 4,400; pass
      - \-

@@ -2,67 +2,60 @@
 
 Rondavel-CSM is the channel smoother of a 4x4 Wi-Fi 7 access-point receiver, built in ASAP7 for 1.1 GHz (909 ps) at SS, 0.63 V, 100 C. Four identical hardened partitions (`csm_chain`), one per receive chain, extend each LTF channel estimate across its guard and DC tones, transform it to the delay domain, window it with Wiener weights from a power-delay profile that the top combines across the chains, and transform it back. The top (`csm_top`) keeps the profiles in four 256x256 SRAMs, merges the four outputs for the MIMO detector and holds the AHB-Lite registers, the TAP and the memory BIST controller, with full scan on every flop.
 
-<img src="runs/top-19-final.png" width="420" alt="csm_top (top-19, final database): the four partitions at the corners with their cells, SRAMs and pin edges, the spine's cells by unit between them, the profile SRAMs and the ports by edge">
-
-The top at two FFT lanes from top-19's final database (`flow/scripts/layout_image.py`): the four partitions at the corners, the south pair mirrored so that every pin edge (red) faces the spine, the spine's cells by unit, the 36 SRAMs, and the front-end, detector and south ports.
-
-**RTL freeze** is declared at commit 1dbfdc3, the RTL of both levels at two lanes, unchanged since. doc/floorplan.rst states the outlines on the final databases: partition 168.048 x 112.860 um (18,965.9 um2), top 351.216 x 394.200 um (138,449.3 um2).
+<img src="runs/top-20-final.png" width="360" alt="csm_top, release 1.0 (top-20 final database): the four partitions at the corners, the spine between them, the profile SRAMs and the ports by edge">
 
 ## Targets and results
 
-Figures come from the build behind `make signoff` in a clean checkout: the partition chain-11 (runs/chain-11.rst) and the top top-19 (runs/top-19.rst), with `make measure` on both levels' final databases. Timing and power through an SRAM rest on the kit's typical-only SRAM views and are estimates. drc is sampled: each run of the deck checks a fifth of the die's windows.
+Figures come from Release 1.0's run of record, one `make signoff` from a clean checkout at commit e4d36c3: the partition chain-12 and the top top-20 (runs/top-20.rst), with `make measure` on both levels' final databases and the release checks of runs/release-1.0.rst. Timing and power through an SRAM rest on the kit's typical-only SRAM views and are estimates. drc is sampled: each run of the deck checks a fifth of the die's windows.
 
-| target | limit | measured | run |
-|---|---|---|---|
-| throughput | at most 8,800 cycles an estimate at two lanes (4,400 at four) | 7,903 cycles at two lanes (`bench_estimate_cycles`; 3,952 normalized to four lanes); 4,116 at four lanes | partition sign-off (chain-11) |
-| profile exchange without contention | at most 8 cycles | 6 cycles, held by an assertion in `csm_profile` | bench, unit test tests/profile |
-| testbench on the RTL | every run passes | 12 of 12 runs at two lanes, and 12 of 12 at four | partition sign-off (chain-11), bench |
-| mutants | 85% of 30, 70% of 20 in control | 28 of 30, 18 of 20; the survivors are answered in doc/verification.rst | partition sign-off (chain-11) |
-| coverage | 90% of lines and branches | 99.8% lines, 99.2% branches | partition sign-off (chain-11) |
-| placed setup at SS with 5% OCV | WNS no worse than -45 ps | partition -22.7 ps (chain-09, which chain-11 repeats exactly); top -1.1 ps, `u_profile/g_lane[4].shift[0]` to `u_profile/sram_wdata[77]` | runs/chain-09.rst, runs/top-19.rst |
-| setup and hold, every mode, SS and FF, extracted, partition | slack at least 0 | setup +26.0 ps, hold +5.0 ps | sign-off, chain-11 |
-| setup and hold, every mode, SS and FF, extracted, top | slack at least 0 | setup +20.8 ps at SS (func, capture, bist), +388.8 ps in shift; hold +11.6 ps at SS, +7.8 ps at FF in every mode | sign-off, top-19 |
-| slew and capacitance, top | within Liberty's limits | no pin over a limit in any mode or corner (21 pins at top-18's routed base, 18 at top-17's sign-off) | sign-off, top-19 |
-| port budgets (front end 410 ps, detector 455 ps, AHB 1.25/1.1 ns, TAP 8 ns, 4 ns in shift) | as the specification | in the SDC of every mode; partition port skew 24.5 ps against 45.45 ps; the top's clocks check passes | sign-off, chain-11 and top-19 |
-| clock insertion, port to partition pin and inside a partition | 225 ps and 280 ps, derated, with the port's driving cell | 191.3 to 205.2 ps to the four pins at SS (flow's report, extracted); partition 234.4 ps (sign-off) | runs/top-19.rst, runs/chain-11.rst |
-| clock insertion to any flop or macro, flat | at most 595 ps | 487.2 ps in func, capture and bist, 481.5 ps in shift | `make measure`, top-19 |
-| clock skew, flat | at most 100 ps | 86.7 ps in func, capture and bist, 81.0 ps in shift | `make measure`, top-19 |
-| flat setup and hold, both levels' final netlists | slack at least 0 | setup +20.8 ps at SS, hold +4.3 ps at FF (func, capture, bist, on the flow's SPEF; +5.4 ps in shift); through the partitions' pins setup +71.2 ps, hold +7.4 ps | `make measure`, top-19 |
-| hold buffers, each level | under 10% of cell area | partition 3.19% (3,092 cells); top 5.48% (5,202 cells) | `make measure` |
-| SLVT cells, each level | at most 28% | partition 10.42%; top 1.29% | `make measure` |
-| scan chains | at most 1,000 flops, within 5% at each level | partition 6 of 815 to 816; top 30 of 843 to 844 | `make measure` |
-| partition outline | 1:1.5 at 54% on the final database, M1 to M6, pins on the long edge | 168.048 x 112.860 um, 53.86% on the final database, pins on the south edge | runs/chain-11.rst |
-| top channels and layers | at most 12 um, M1 to M7 for signals | 2.16 um at the die edges, 10.8 um between partitions; global-route overflow 0 (M7 2.98%) | runs/top-19.rst |
-| cells as placed | requirements' estimate about 26,000 a partition, 15,000 top, 119,000 in all; plan corrected from the count (specification, Size) to 52,000, 40,000 and 248,000 | 52,185 a partition, 42,618 top, 251,358 in all (2.0, 2.8 and 2.1 times the estimate; 1.00, 1.07 and 1.01 times the corrected plan) | runs/chain-size.rst, `make measure` |
-| static IR drop | partition 0.5%, top 1.8% at the workload | partition 0.454%; top 1.70% (11.9 mV, 800 VDD and 840 VSS bump points, each partition at its own run's 52.5 mW) | sign-off, chain-11 and top-19 |
-| scan shift simulation through every chain, final netlist | passes | 30 of 30 chains at the top (75,963 scan-cell checks) and 6 of 6 in the partition (14,700), replayed from the hand-off STIL | `make measure`, top-19 |
-| BIST of all 36 SRAMs through the TAP, final netlist | passes | the hand-off BIST STIL (368 vectors) replayed on both levels' final netlists, three runs | `make measure`, top-19 |
-| four-state reset simulation | no control output unknown after reset | passes on the RTL and on both levels' final netlists | `make measure`, top-19 |
-| sign-off, every level, all four modes | SIGNOFF PASS | partition SIGNOFF PASS (chain-11); top SIGNOFF PASS (top-19) | runs/chain-11.rst, runs/top-19.rst |
+| target | limit | measured |
+|---|---|---|
+| throughput | at most 8,800 cycles an estimate at two lanes (4,400 at four) | 7,903 cycles at two lanes (`bench_estimate_cycles`; 3,952 normalized to four lanes); 4,116 at four lanes (unit test) |
+| profile exchange without contention | at most 8 cycles | 6 cycles, held by an assertion in `csm_profile` (bench, unit test tests/profile) |
+| testbench on the RTL | every run passes | 12 of 12 runs at two lanes, and 12 of 12 at four |
+| mutants | 85% of 30, 70% of 20 in control | partition 28 of 30 and 18 of 20; top 26 of 30 and 18 of 20; the survivors are answered in doc/verification.rst |
+| coverage | 90% of lines and branches | partition 99.8% lines, 99.2% branches; top 99.6% lines, 98.9% branches |
+| placed setup at SS with 5% OCV | WNS no worse than -45 ps | partition -22.7 ps; top -1.1 ps, `u_profile/g_lane[4].shift[0]` to `u_profile/sram_wdata[77]` (runs/chain-09.rst, runs/top-19.rst, repeated exactly) |
+| setup and hold, every mode, SS, TT and FF, extracted, partition | slack at least 0 | setup +26.0 ps, hold +5.0 ps at FF |
+| setup and hold, every mode, SS, TT and FF, extracted, top | slack at least 0 | setup +20.8 ps at SS (func, capture, bist), +388.8 ps in shift; hold +11.6 ps at SS, +7.8 ps at FF in every mode |
+| slew and capacitance | within Liberty's limits | no pin over a limit in any mode or corner at either level |
+| port budgets (front end 410 ps, detector 455 ps, AHB 1.25/1.1 ns, TAP 8 ns, 4 ns in shift) | as the specification | in the SDC of every mode; port skew partition 24.5 ps, top 16.0 ps for `clk`, against 45.45 ps |
+| clock insertion, port to partition pin and inside a partition | 225 ps and 280 ps, derated, with the port's driving cell | 191.3 to 205.2 ps to the four pins at SS (flow's report, extracted); partition 234.4 ps (sign-off) |
+| clock insertion to any flop or macro, flat | at most 595 ps | 487.2 ps in func, capture and bist, 481.5 ps in shift |
+| clock skew, flat | at most 100 ps | 86.7 ps in func, capture and bist, 81.0 ps in shift |
+| flat setup and hold, both levels' final netlists | slack at least 0 | setup +20.8 ps at SS, hold +4.3 ps at FF (func, capture, bist; +5.4 ps in shift); through the partitions' pins setup +71.2 ps, hold +7.4 ps |
+| hold buffers, each level | under 10% of cell area | partition 3.19% (3,092 cells); top 5.48% (5,202 cells) |
+| SLVT cells, each level | at most 28% | partition 10.42%; top 1.29% |
+| scan chains | at most 1,000 flops, within 5% at each level | partition 6 of 815 to 816 flops; top 30 of 843 to 844 (0.12% apart at each level) |
+| partition outline | 1:1.5 at 54% on the final database, M1 to M6, pins on the long edge | 168.048 x 112.860 um (18,965.9 um2), 53.86% on the final database, pins on the south edge |
+| top outline, channels and layers | at most 138,450 um2, channels at most 12 um, M1 to M7 for signals | 351.216 x 394.200 um (138,449.3 um2); 2.16 um at the die edges, 10.8 um between partitions; global-route overflow 0 (M7 2.98%) |
+| cells as placed | requirements' estimate about 26,000 a partition, 15,000 top, 119,000 in all; plan corrected from the count (specification, Size) to 52,000, 40,000 and 248,000 | 52,185 a partition, 42,618 top, 251,358 in all (2.0, 2.8 and 2.1 times the estimate; 1.00, 1.07 and 1.01 times the corrected plan) |
+| static IR drop at the workload | partition 0.5%, top 1.8% | partition 0.454% (3.18 mV); top 1.70% (11.9 mV on VSS; 800 VDD and 840 VSS bump points, each partition at its own run's 52.5 mW) |
+| power at the workload, TT (estimate) | recorded | partition 52.5 mW; top 249.4 mW with the four partitions |
+| power and drop in scan shift at 100 MHz, TT (estimate) | given to the test group | partition 7.152 mW, drop 0.041%, from sign-off's own power and ir checks on chain-12 (doc/test.rst); top on top-20: runs/release-1.0.rst |
+| scan shift through every chain, final netlist | passes | 30 of 30 chains at the top (75,963 scan-cell checks) and 6 of 6 in the partition (14,700), replayed from the hand-off STIL |
+| BIST of all 36 SRAMs through the TAP, final netlist | passes | the hand-off BIST STIL (368 vectors) replayed on both levels' final netlists from three power-up states, no wrong compare |
+| four-state reset simulation | no control output unknown after reset | passes on the RTL and on both levels' final netlists |
+| drc, sampled | no violation | 0 on every window checked: 41 of the partition's 204 and 288 of the top's 1,440 in the run of record; with two further seeds, 91 of the partition's windows (top: runs/release-1.0.rst) |
+| sign-off, every level, all four modes | SIGNOFF PASS | partition SIGNOFF PASS (chain-12, 28 checks); top SIGNOFF PASS (top-20, 29 checks) |
 
-## Status
+## Release 1.0
 
-Both levels are signed off on this build: chain-11's sign-off reads **SIGNOFF PASS** (28 checks) and top-19's **SIGNOFF PASS** (29 checks), with every check of `make measure` passing on the final databases (flat timing in all four modes, scan shift through all 30 chains and BIST replayed from the hand-off STIL, four-state reset, cells, chains, hold buffers, SLVT share). The top's figures come from commit 188551a (its sign-off, after the ECO's hold round at 8765f8d); the rest of its ECO ran at 72e0cc9 and every stage before the ECO at c030faf, in one clean checkout. `make signoff` as one uninterrupted command from a clean checkout has not yet run (runs/top-19.rst). CI passed at e83267b in a fresh clone with an empty HOME (12 passed, 0 failed, about 28 minutes on 4 flow and 3 sign-off threads beside an 8-thread partition build).
+Release 1.0 is the block at two FFT lanes as built by one `make signoff` from a clean checkout at commit e4d36c3 (chain-12 and top-20, runs/top-20.rst). The release sign-off, views and test descriptions were made on that run's databases at commit c35b46b, which adds only documents, records and the shift-power configurations to e4d36c3 (runs/release-1.0.rst). The figures above and in doc/ come from these runs.
 
-Closed:
+**Signed off.** Both levels read SIGNOFF PASS in the run of record (partition 28 checks, top 29) and in `signoff run --release` (runs/release-1.0.rst), and every check of `make measure` passes on the final databases. signoff/pending is empty. RTL freeze is at commit 1dbfdc3, and the outlines are the locked goals: partition 168.048 x 112.860 um, top 351.216 x 394.200 um.
 
-- Specification, interface, floorplan and design review (doc/), with the plan's review (R1 to R12), the second review (S1 to S6), findings N1 to N6, the two-lane review (L3 to L6, W1 to W9), the two-lane pass (L1, L2, P1 to P7, E1, B1) and the top's closure (C1 to C6), each fixed and covered or open where the review says so.
-- The RTL at two and four FFT lanes (`CSM_LANES`, two by default), with the bench, unit tests, mutants and coverage passing at two lanes and the partition unit test at four in CI. RTL freeze at commit 1dbfdc3.
-- The partition from synthesis to GDS with its ECO, SIGNOFF PASS (chain-11), repeating chain-09 and chain-10 exactly at eight threads; drc drawn with two more seeds, 91 of 204 windows in all, no violation.
-- The top's slew (C1): global route's slew repair reads the wire capacitance at 1.35 times the platform's model, calibrated on top-18's extraction, and top-19's routed base has no pin over a slew or capacitance limit in any mode or corner (21 in top-18). Sign-off's electrical check passes every pin.
-- The top's placed WNS (-1.1 ps), its global route at two lanes with balancing and 12 ps hold repair (overflow 0), detailed route clean, and `make top-eco` as one command through four rounds, each checked in every mode at both corners.
-- The top's hold: the ECO's rounds repair hold on the flow's constraints, which did not show the last sign-off endpoint (`fe3_data[108]`, -0.3 ps in the first sign-off); the ECO's last round, hold, repairs on the func sign-off mode and took hold at FF to +7.8 ps in sign-off.
+**Open.** No sign-off item is open. These weaknesses are known and listed in doc/integration.rst:
 
-Open (signoff/pending is empty: no sign-off item is open):
+- Some of the top's own scan chains end far from their `scan_out` ports. The worst port driver reads 297.6 ps of slew at SS in sign-off (limit 320 ps), and the far end of such a wire read up to 943 ps at global route in top-19. Ports carry no slew limit in the sign-off modes, and the 4 ns shift budgets are met.
+- drc is sampled. Each run of the deck checks a fifth of the die's windows, and three seeds together checked 91 of the partition's 204 windows (the top's further seeds: runs/release-1.0.rst).
+- Timing and power through the SRAMs rest on the kit's typical-only views, and SRAM power on the specification's figures, so those figures are estimates.
+- In the top's shift-power run each partition copy is simulated as its final netlist and counted at the partition's own shift figure, which is typed into signoff/csm_top_shift.toml (doc/test.rst, "Shift power").
 
-- `make signoff` has not yet run as one command from start to end: this build's ECO stopped once on `GRT-0116` in an incremental global route and once on its round check (runs/top-19.rst), and was completed by `make top-eco` and the last phase of `make signoff`.
-- The ECO's pins round never found a pin before 8765f8d: it gave `find_timing_paths` the hold margin in seconds, which the command converts from ps again (runs/top-19.rst).
-- The hand-off views (`make views`) and the shift power (`make power-shift`) have not run on chain-11 and top-19. Sign-off's power and ir checks refuse a recorded shift activity as their workload (doc/test.rst), so the shift power comes from OpenSTA and no drop at shift power exists.
-- The top's own scan chains end far from some of their `scan_out` ports, whose far-end slew reads up to 943 ps at global route (ports carry no slew limit in the sign-off modes; their 4 ns shift budgets are met).
+**Handed over.** For each level, `make views` writes the GDS, abstract LEF, Liberty at the slow, typical and fast corners, the final netlist, SPEF of each corner and the SDC of each mode under build/handoff/LEVEL, and `make views-check` checks them. runs/release-1.0.rst lists every view with its size and SHA-256. `make test-descriptions` writes the chain descriptions and the scan and BIST STIL under build/handoff/test, and `make measure-scan` and `make measure-bist` replay those same files. doc/integration.rst is written for chip integration, and doc/test.rst for the test group. No view is committed.
 
-## Hand-off
+**How it is built.** On a machine with the tools below, in a fresh clone with `build` linked to an empty folder outside the checkout, `make signoff` rebuilds both levels from synthesis to GDS and signs them off (about five hours on 15 cores, with the thread counts pinned at eight for the partition and twelve for the top so that the run repeats exactly). `make views` and `make test-descriptions` then find the databases up to date. `bash .ci/run` is the CI test and needs no HOME of its own.
 
-Chip integration takes, for the top and for the partition, the GDS, the abstract LEF, Liberty timing models at the slow, typical and fast corners, the final netlist, SPEF under each corner's name and the SDC of each mode. `make views` writes them from each level's final database (its ECO variant) under build/handoff/csm_top and build/handoff/csm_chain, building the databases first from a clean checkout, and checks that every view is there, is not empty and names its level (`make views-selftest` sees that check fail on a missing view). It last built every view from chain-09 and top-17; it has not run on chain-11 and top-19. doc/integration.rst gives the outline, pins, clocks, port budgets, power, resets and modes that three blocks on a chip need, with the run behind each figure; doc/test.rst describes scan and BIST for the test group, and how the power in shift is taken. The scan and BIST descriptions (chain descriptions and STIL) are written by `make test-descriptions` under build/handoff/test, and `make measure-scan` and `make measure-bist` replay those same files.
 
 ## Tools
 
@@ -80,7 +73,7 @@ Chip integration takes, for the top and for the partition, the GDS, the abstract
 
 | command | what it does |
 |---|---|
-| `bash .ci/run` | the CI test (about 30 minutes); ends on a `N passed, N failed` line |
+| `bash .ci/run` | the CI test (16 minutes with `CI_FLOW_CORES=4 CI_SIGNOFF_CORES=3` beside an 8-thread flow run); ends on a `N passed, N failed` line |
 | `make chain-synth`, `chain-floorplan`, `chain-place`, `chain-cts`, `chain-route`, `chain-final` | the partition through one stage each, under build/flow/ |
 | `make chain-eco` | the partition's ECO on its routed database, as the flow variant `eco` |
 | `make chain-views-final` | the partition's LEF and Liberty (slow, typical and fast, one corner a session) from its ECO database, for the top |
@@ -93,7 +86,8 @@ Chip integration takes, for the top and for the partition, the GDS, the abstract
 | `make measure-scan`, `make measure-bist` | scan shift through every chain and BIST through the TAP on the final netlists, replayed from the hand-off STIL |
 | `make views-check`, `make views-selftest` | the check that every hand-off view is there, is not empty and names its level, and that check seen to fail |
 | `make top-eco`, `make top-eco-gds` | the top's ECO on its routed database in rounds (func, shift, pins, slew, hold), each checked in every mode at both corners and refused on a loss; the variant's GDS as it stands |
-| `make power-shift` | the power of each level in scan shift, from OpenSTA on the activity of a replay of the scan STIL on the final netlists (doc/test.rst) |
+| `make power-shift-signoff` | the power and static drop of each level in scan shift at 100 MHz from sign-off's own power and ir checks (signoff/csm_chain_shift.toml, then signoff/csm_top_shift.toml, each `--only power,ir` into build/signoff/LEVEL-shift) |
+| `make power-shift` | the power of each level in scan shift from OpenSTA on the activity of a replay of the scan STIL, a cross-check (doc/test.rst) |
 | `make signoff` | every level from synthesis to GDS, the partition's ECO and views, then `signoff` on each level (build/signoff/LEVEL) and `make measure`; hours, outside CI |
 | `make views` | hand-off views of each level from its final database, under build/handoff/LEVEL: GDS, LEF, Liberty (slow, typical, fast), netlist, SPEF of each corner, SDC of each mode |
 | `make test-check-floorplan` | the floorplan check, seen to fail on a bad floorplan |
