@@ -84,9 +84,10 @@ GDS holds the partition's layout under its four instances, and empty cells
 for the SRAMs. The bist SDC differs from the func SDC in holding the SRAM
 collar selects at the BIST side, since BIST runs in the functional mode
 through the collars. The timing models carry the clock insertion as the
-``min_clock_tree_path`` and ``max_clock_tree_path`` arcs of ``clk``. In an
-earlier build these arcs read the maximum below the minimum, which has not
-been explained, so the chip should take the block's insertion from the
+``min_clock_tree_path`` and ``max_clock_tree_path`` arcs of ``clk``. In
+the release's slow model they read 336.5 ps (min) and 185.8 ps (max) for a
+rising edge, the maximum below the minimum, which has not been explained,
+so the chip should take the block's insertion from the
 Clocks table below rather than from these arcs.
 
 Outline and pins
@@ -423,5 +424,6 @@ estimates.
 
 drc is sampled. Each run of sign-off's deck checks a fifth of the die's
 windows: the run of record checked 41 of the partition's 204 windows and 288 of
-the top's 1,440, and found no violation. Two further seeds brought the
-partition to 91 different windows, all clean (runs/release-1.0.rst). The other windows were not checked.
+the top's 1,440, and found no violation. Two further seeds at each level
+were clean too, which brought the partition to 91 different windows and
+the top to at most 864 (runs/release-1.0.rst). The other windows were not checked.

@@ -382,10 +382,10 @@ Test mode holds every SRAM's ``ce_in`` low, so neither configuration adds
 ``power.macro_mw`` to the SRAMs. Each draws what its Liberty gives for the
 clock pin and leakage, 0.398 mW at 100 MHz for a 256x32 and for a 256x256.
 
-The figures below come from ``make power-shift-signoff`` at commit
-5d9304b, on the previous build's final databases (partition chain-11, top
-top-19, as in the last sign-off). The release figures will come from the
-new build. They rest on the kit's typical-only SRAM views, so they are
+The figures below come from the two sign-off runs of ``make
+power-shift-signoff`` on the final databases of Release 1.0 (chain-12 and
+top-20, runs/release-1.0.rst). They equal the figures that the same runs
+gave on chain-11 and top-19. They rest on the kit's typical-only SRAM views, so they are
 estimates. The top's internal, switching and leakage power leave out the
 partitions, which count only in its macro power.
 
@@ -419,7 +419,7 @@ partitions, which count only in its macro power.
 
 The partition's first load alone gives 8.143 mW, with the same drop, whose
 worst point on each rail is a leaf buffer of the SRAMs' clock. The last
-sign-off of signoff/csm_chain.toml and signoff/csm_top.toml on the same
+sign-off of signoff/csm_chain.toml and signoff/csm_top.toml on the release
 databases gave 52.5 mW and 0.454% for the partition and 249.4 mW and 1.70%
 for the top at the functional workload, so shift at 100 MHz draws about a
 seventh of that.
@@ -434,7 +434,7 @@ second and third loads.
 
 ``make power-shift`` takes a flat figure with OpenSTA instead, from a
 replay of the STIL's chain test on both levels' final netlists and SPEF.
-It has not been run on these databases.
+It has not been run on the release databases.
 
 Memory BIST
 -----------

@@ -32,29 +32,29 @@ Figures come from Release 1.0's run of record, one `make signoff` from a clean c
 | cells as placed | requirements' estimate about 26,000 a partition, 15,000 top, 119,000 in all; plan corrected from the count (specification, Size) to 52,000, 40,000 and 248,000 | 52,185 a partition, 42,618 top, 251,358 in all (2.0, 2.8 and 2.1 times the estimate; 1.00, 1.07 and 1.01 times the corrected plan) |
 | static IR drop at the workload | partition 0.5%, top 1.8% | partition 0.454% (3.18 mV); top 1.70% (11.9 mV on VSS; 800 VDD and 840 VSS bump points, each partition at its own run's 52.5 mW) |
 | power at the workload, TT (estimate) | recorded | partition 52.5 mW; top 249.4 mW with the four partitions |
-| power and drop in scan shift at 100 MHz, TT (estimate) | given to the test group | partition 7.152 mW, drop 0.041%, from sign-off's own power and ir checks on chain-12 (doc/test.rst); top on top-20: runs/release-1.0.rst |
+| power and drop in scan shift at 100 MHz, TT (estimate) | given to the test group | partition 7.152 mW, drop 0.041%; top 35.9 mW with the partitions, drop 0.232%; from sign-off's own power and ir checks through signoff/csm_chain_shift.toml and signoff/csm_top_shift.toml (doc/test.rst) |
 | scan shift through every chain, final netlist | passes | 30 of 30 chains at the top (75,963 scan-cell checks) and 6 of 6 in the partition (14,700), replayed from the hand-off STIL |
 | BIST of all 36 SRAMs through the TAP, final netlist | passes | the hand-off BIST STIL (368 vectors) replayed on both levels' final netlists from three power-up states, no wrong compare |
 | four-state reset simulation | no control output unknown after reset | passes on the RTL and on both levels' final netlists |
-| drc, sampled | no violation | 0 on every window checked: 41 of the partition's 204 and 288 of the top's 1,440 in the run of record; with two further seeds, 91 of the partition's windows (top: runs/release-1.0.rst) |
+| drc, sampled | no violation | 0 on every window checked: 41 of the partition's 204 and 288 of the top's 1,440 in the run of record; with two further seeds, 91 of the partition's windows and three draws of 288 at the top, all clean (runs/release-1.0.rst) |
 | sign-off, every level, all four modes | SIGNOFF PASS | partition SIGNOFF PASS (chain-12, 28 checks); top SIGNOFF PASS (top-20, 29 checks) |
 
 ## Release 1.0
 
 Release 1.0 is the block at two FFT lanes as built by one `make signoff` from a clean checkout at commit e4d36c3 (chain-12 and top-20, runs/top-20.rst). The release sign-off, views and test descriptions were made on that run's databases at commit c35b46b, which adds only documents, records and the shift-power configurations to e4d36c3 (runs/release-1.0.rst). The figures above and in doc/ come from these runs.
 
-**Signed off.** Both levels read SIGNOFF PASS in the run of record (partition 28 checks, top 29) and in `signoff run --release` (runs/release-1.0.rst), and every check of `make measure` passes on the final databases. signoff/pending is empty. RTL freeze is at commit 1dbfdc3, and the outlines are the locked goals: partition 168.048 x 112.860 um, top 351.216 x 394.200 um.
+**Signed off.** Both levels read SIGNOFF PASS in the run of record (partition 28 checks, top 29) and in `signoff run --release` (partition 29 checks, top 30, runs/release-1.0.rst), and every check of `make measure` passes on the final databases. signoff/pending is empty. RTL freeze is at commit 1dbfdc3, and the outlines are the locked goals: partition 168.048 x 112.860 um, top 351.216 x 394.200 um.
 
 **Open.** No sign-off item is open. These weaknesses are known and listed in doc/integration.rst:
 
 - Some of the top's own scan chains end far from their `scan_out` ports. The worst port driver reads 297.6 ps of slew at SS in sign-off (limit 320 ps), and the far end of such a wire read up to 943 ps at global route in top-19. Ports carry no slew limit in the sign-off modes, and the 4 ns shift budgets are met.
-- drc is sampled. Each run of the deck checks a fifth of the die's windows, and three seeds together checked 91 of the partition's 204 windows (the top's further seeds: runs/release-1.0.rst).
+- drc is sampled. Each run of the deck checks a fifth of the die's windows, and three seeds together checked 91 of the partition's 204 windows and at most 864 of the top's 1,440 (the number of different top windows could not be counted, runs/release-1.0.rst).
 - Timing and power through the SRAMs rest on the kit's typical-only views, and SRAM power on the specification's figures, so those figures are estimates.
 - In the top's shift-power run each partition copy is simulated as its final netlist and counted at the partition's own shift figure, which is typed into signoff/csm_top_shift.toml (doc/test.rst, "Shift power").
 
 **Handed over.** For each level, `make views` writes the GDS, abstract LEF, Liberty at the slow, typical and fast corners, the final netlist, SPEF of each corner and the SDC of each mode under build/handoff/LEVEL, and `make views-check` checks them. runs/release-1.0.rst lists every view with its size and SHA-256. `make test-descriptions` writes the chain descriptions and the scan and BIST STIL under build/handoff/test, and `make measure-scan` and `make measure-bist` replay those same files. doc/integration.rst is written for chip integration, and doc/test.rst for the test group. No view is committed.
 
-**How it is built.** On a machine with the tools below, in a fresh clone with `build` linked to an empty folder outside the checkout, `make signoff` rebuilds both levels from synthesis to GDS and signs them off (about five hours on 15 cores, with the thread counts pinned at eight for the partition and twelve for the top so that the run repeats exactly). `make views` and `make test-descriptions` then find the databases up to date. `bash .ci/run` is the CI test and needs no HOME of its own.
+**How it is built.** On a machine with the tools below, in a fresh clone, make `build` a link to an empty folder outside the checkout (for example `ln -s /var/cache/NAME build`), so that a new run starts empty. `make signoff` rebuilds both levels from synthesis to GDS and signs them off (about five hours on 15 cores, with the thread counts pinned at eight for the partition and twelve for the top so that the run repeats exactly). `make views` and `make test-descriptions` then find the databases up to date. `bash .ci/run` is the CI test and needs no HOME of its own; `CI_FLOW_CORES` and `CI_SIGNOFF_CORES` (8 and 6 by default) set its threads when a flow run shares the machine.
 
 
 ## Tools
