@@ -276,6 +276,9 @@ and ``make test-descriptions`` built in the clean checkout of the run of
 record without rebuilding a stage. The README left out two things that
 this showed, and now says both: ``build`` should be a link to an empty
 folder outside the checkout, and the CI's thread counts can be set.
+At 911906a, with the release records in, ``bash .ci/run`` ran again in a
+fresh clone with an empty HOME at its default threads on an otherwise idle
+machine and ended ``12 passed, 0 failed`` in 894 seconds.
 
 
 What was not run
@@ -288,6 +291,4 @@ What was not run
   was not run on the release databases.
 - No ATPG tool is installed, so there is no fault coverage figure, and
   no pattern uses the STIL's capture procedures.
-- CI at the final commit of the release documents is in the closing
-  record of the README.
 

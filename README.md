@@ -43,7 +43,7 @@ Figures come from Release 1.0's run of record, one `make signoff` from a clean c
 
 Release 1.0 is the block at two FFT lanes as built by one `make signoff` from a clean checkout at commit e4d36c3 (chain-12 and top-20, runs/top-20.rst). The release sign-off, views and test descriptions were made on that run's databases at commit c35b46b, which adds only documents, records and the shift-power configurations to e4d36c3 (runs/release-1.0.rst). The figures above and in doc/ come from these runs.
 
-**Signed off.** Both levels read SIGNOFF PASS in the run of record (partition 28 checks, top 29) and in `signoff run --release` (partition 29 checks, top 30, runs/release-1.0.rst), and every check of `make measure` passes on the final databases. signoff/pending is empty. RTL freeze is at commit 1dbfdc3, and the outlines are the locked goals: partition 168.048 x 112.860 um, top 351.216 x 394.200 um.
+**Signed off.** Both levels read SIGNOFF PASS in the run of record (partition 28 checks, top 29) and in `signoff run --release` (partition 29 checks, top 30, runs/release-1.0.rst), and every check of `make measure` passes on the final databases. signoff/pending is empty. CI (`bash .ci/run`) passed at commit 911906a in a fresh clone with an empty HOME: 12 passed, 0 failed, in 894 seconds at its default threads on an otherwise idle machine. RTL freeze is at commit 1dbfdc3, and the outlines are the locked goals: partition 168.048 x 112.860 um, top 351.216 x 394.200 um.
 
 **Open.** No sign-off item is open. These weaknesses are known and listed in doc/integration.rst:
 
