@@ -33,6 +33,12 @@ if {$csm_mode ne "views"} {
 }
 set_load 10 [all_outputs]
 
+# Output transitions, for the top's receiving cells. The flow aims 10%
+# under the limits (constraints document, Output transitions).
+set port_slew_scale [expr {$csm_mode eq "flow" ? 0.9 : 1.0}]
+set_max_transition [expr {100 * $port_slew_scale}] [all_outputs]
+set_max_transition [expr {320 * $port_slew_scale}] [get_ports scan_out*]
+
 # Pin budgets count from the mean clock arrival at the registers
 source /opt/signoff/sdc.tcl
 set core [at_mean_arrival clk]

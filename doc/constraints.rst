@@ -156,6 +156,57 @@ the final report read the SDC written after the tree, whose register came
 33.9 ps after the routed mean. It read -113.9 ps on the ``fe2_valid`` path
 where sign-off read -80.0 ps with the same parasitics, derates and driver.
 
+Output transitions
+------------------
+
+The cell that receives an output sees the edge that arrives at the pin, and
+its delay grows with that edge. Each output port therefore has a transition
+limit in every mode's SDC, which sign-off's electrical check holds at the
+slow corner like any Liberty limit. We derive it from the receiving side's
+delay, taking ``BUFx4_ASAP7_75t_R`` at SS as the receiving cell, since the
+SDC gives the same cell to the chip's drivers. With a 5.76 fF load its
+delay is 52.5 ps for a 40 ps edge, 65.9 ps for 80 ps, 84.9 ps for 160 ps
+and 111.0 ps for 320 ps. We let a slow edge add at most about 5% of the
+tightest budget on the port's interface to the receiving path.
+
+.. list-table::
+   :header-rows: 1
+
+   * - outputs
+     - budget (ps)
+     - limit (ps)
+     - added receiving delay at the limit (ps)
+   * - front end and detector (``fe<c>_ready``, ``det_*``); every
+       functional output of the partition (``spine_out`` 450 ps)
+     - 410, 455
+     - 100
+     - 18 (4.4% of 410)
+   * - AHB-Lite (``ahb_hreadyout``, ``ahb_hrdata``, ``ahb_hresp``)
+     - 1,100
+     - 200
+     - 39 (3.5%)
+   * - ``tap_tdo``, ``scan_out`` at both levels
+     - 8,000 and 4,000 in shift
+     - 320
+     - 59
+
+For the test outputs the 5% rule allows more than the Liberty's own 320 ps,
+beyond which the receiving cell's tables do not reach, so they take 320 ps.
+The flow's SDC aims 10% under each limit, as it does for the 270 ps that it
+repairs internal nets to.
+
+A limit at the port is only met if the port's driver stands near its pin.
+Global placement leaves a port buffer where its fanin pulls it. In top-19 at
+global route, 30 ``scan_out`` ports and ``fe1_ready`` and ``fe3_ready`` read
+273 to 943 ps at the pin (``scan_out[4]`` had its buffer at (341, 139) um and
+its pin at (182, 0) um). After global placement each output's own driver is
+therefore moved to the row site nearest its pin (``port_drivers.tcl``), and
+the placement's repair buffers the wire ahead of it. The scan ports stand on
+the south edge under the channel between the south partitions, at least
+116 um from any flop of the top, so each of the top's own chains is also
+turned to end at whichever of its two ends is nearer its ``scan_out`` pin
+(``scan_stitch.tcl``).
+
 Exceptions
 ----------
 

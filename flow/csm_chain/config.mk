@@ -69,6 +69,12 @@ export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M6
 
 # Placement
+# Output drivers go to their pins and spare groups onto a grid over the
+# core before the placement's repair (floorplan document, Spare cells)
+export PRE_RESIZE_TCL = $(FLOW_SCRIPTS)/pre_resize.tcl
+export SPARE_AREA = core
+export SPARE_COLUMNS = 6
+export SPARE_ROWS = 4
 export PLACE_DENSITY = 0.62
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1

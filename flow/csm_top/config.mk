@@ -70,6 +70,13 @@ export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 
 # Placement
+# Output drivers go to their pins and spare groups onto a grid over the
+# spine before the placement's repair (floorplan document, Spare cells)
+export PRE_RESIZE_TCL = $(FLOW_SCRIPTS)/pre_resize.tcl
+export SPARE_AREA = spine
+export SPARE_COLUMNS = 12
+export SPARE_ROWS = 5
+export SPARE_PARTITION_MASTER = csm_chain
 export PLACE_DENSITY = 0.55
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1

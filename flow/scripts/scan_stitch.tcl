@@ -293,10 +293,41 @@ foreach unit $ordered {
     set current {}
     incr chain
   }
-  lappend current {*}$unit
+  lappend current $unit
   incr done [llength $unit]
 }
 lappend chain_flops $current
+
+# Each chain of a single domain runs toward its scan_out pin, so that its
+# last flop is the nearer of its two ends to the pin. A chain of several
+# domains keeps its order, which the lockups and edges depend on.
+set reversed 0
+set dbu [$block getDbUnitsPerMicron]
+for { set chain 0 } { $chain < $chains } { incr chain } {
+  set units [lindex $chain_flops $chain]
+  set members [concat {*}$units]
+  set port [$block findBTerm "scan_out\[$chain\]"]
+  set domains {}
+  foreach inst $members {
+    set domain [dict get $domain_of [$inst getName]]
+    if { $domain ni $domains } {
+      lappend domains $domain
+    }
+  }
+  if { $port != "NULL" && [llength $domains] == 1 && [llength $members] > 1 } {
+    set box [$port getBBox]
+    set pin_x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+    set pin_y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+    lassign [location [lindex $members 0]] first_x first_y
+    lassign [location [lindex $members end]] last_x last_y
+    if { abs($first_x - $pin_x) + abs($first_y - $pin_y) < abs($last_x - $pin_x) + abs($last_y - $pin_y) } {
+      set units [lreverse $units]
+      incr reversed
+    }
+  }
+  lset chain_flops $chain [concat {*}$units]
+}
+puts "Scan stitch: $reversed chains turned to end nearer their scan_out pin"
 
 # Nets of the scan ports, through the port buffers where placement added them
 proc port_input_net { block name } {
