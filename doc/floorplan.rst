@@ -557,6 +557,76 @@ EST-0104. It now edits through the resizer's own commands, and top-18 and
 top-19 ran with it. In top-19 it took the worst branch from 47.2 ps off
 the middle of its window to 7.7 ps.
 
+Spare cells
+-----------
+
+The block goes into three instances on the chip, so a fault found after
+tape-out should be fixable in the metal layers alone. Each level therefore
+carries groups of spare cells, whose inputs are tied low by a tie cell of
+their own and whose outputs are left open. A metal-only change disconnects
+a group's inputs from its tie net and wires the cells into the function.
+
+We chose a group's cells from the fixes that this design is likely to
+need. The function is a chain of registered stages steered by small state
+machines (ingress, merge, exchange, BIST and TAP), so a late fault is
+most likely a wrong enable, valid or ready condition, a wrong polarity, a
+missing hold of a value for one more cycle, or a hold miss on one path.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cells in a group
+     - count
+     - used for
+   * - ``INVx2_ASAP7_75t_R``
+     - 2
+     - a polarity, and with the NAND and NOR an AND or OR
+   * - ``NAND2x1_ASAP7_75t_R``, ``NOR2x1_ASAP7_75t_R``
+     - 2 each
+     - a term added to or taken from a condition
+   * - ``AOI22x1_ASAP7_75t_R``
+     - 1
+     - with an inverter, a 2:1 mux or an AND-OR of two conditions
+   * - ``XOR2x1_ASAP7_75t_R``
+     - 1
+     - a conditional inversion or a compare
+   * - ``BUFx4_ASAP7_75t_R``
+     - 2
+     - a rerouted long net, or a delay on a hold path
+   * - ``SDFHx1_ASAP7_75t_L``
+     - 1
+     - one more register stage, clocked from the nearest leaf of the tree
+   * - ``TIELOx1_ASAP7_75t_R``
+     - 1
+     - the group's tie net
+   * - in all
+     - 12
+     - 1.40 um2
+
+One group is enough for a two-term change with one register, and a larger
+fix takes neighbouring groups. The kit has no 2:1 mux cell, hence the
+AOI22. The spare flop is a scan flop like the function's, with ``SE``,
+``SI``, ``D`` and ``CLK`` tied low, and it is on no chain.
+
+The groups stand on an even grid, so that a fix anywhere finds one within
+half a pitch in each direction. The partition takes a grid of 6 by 4 over
+its core (27.6 um by 27.7 um), and the top a grid of 12 by 5 over the
+spine between the partitions, so that the channels between and around the
+partitions get none. Grid points on an SRAM or a partition are left out.
+The cells are created after global placement (``spare_cells.tcl``), placed
+side by side at their grid point and legalized with the rest. Gates and
+tie cells are dont_touch, so that no repair sizes or removes them, and
+their supplies are connected before that, since ``global_connect`` passes
+over dont_touch cells. The flops are left free, because a dont_touch flop
+stops the tree builder. Nothing in the flow edits a flop with no timing
+path.
+
+The partition's first placement with spares (chain-13) holds 16 groups,
+since 8 of the 24 grid points fall on the SRAMs. That is 192 cells and
+22.4 um2, 0.12% of the core, so the partition stays at its 54%
+utilization. Cell figures count the spares apart from the function's
+cells.
+
 Power
 -----
 

@@ -18,6 +18,13 @@ CLOCK_GATE = re.compile(r"^ICG")
 PORT_INDEX = re.compile(r"^scan_out\[(\d+)\]$")
 
 
+def unused_spare(inst):
+    """A spare cell that no metal change has taken into use: its outputs are open"""
+    if not inst.getName().startswith("spare_"):
+        return False
+    return all(iterm.getNet() is None for iterm in inst.getITerms() if iterm.isOutputSignal())
+
+
 def driver(net):
     for iterm in net.getITerms():
         if iterm.isOutputSignal():
@@ -182,8 +189,10 @@ def measure(block, partition, partition_end, problems):
     if not chains:
         fail(f"{block.getName()} has no scan_out ports")
 
-    # Every flop of the level is scanned and on a chain
-    level_flops = [inst for inst in block.getInsts() if FLOP.match(inst.getMaster().getName())]
+    # Every flop of the level is scanned and on a chain, but for unused
+    # spares (spare_*, output open)
+    level_flops = [inst for inst in block.getInsts()
+                   if FLOP.match(inst.getMaster().getName()) and not unused_spare(inst)]
     unscanned = [inst.getName() for inst in level_flops if not SCAN_FLOP.match(inst.getMaster().getName())]
     off_chain = [inst.getName() for inst in level_flops
                  if SCAN_FLOP.match(inst.getMaster().getName()) and inst.getName() not in on_chain]

@@ -21,6 +21,13 @@ SCAN_OUT = re.compile(r"^scan_out\[(\d+)\]$")
 ESCAPE = re.compile(r"\\(.)")
 
 
+def unused_spare(inst):
+    """A spare cell that no metal change has taken into use: its outputs are open"""
+    if not inst.getName().startswith("spare_"):
+        return False
+    return all(iterm.getNet() is None for iterm in inst.getITerms() if iterm.isOutputSignal())
+
+
 def plain(name):
     """Instance name as the Verilog netlist spells it inside its escaped identifier"""
     return ESCAPE.sub(r"\1", name)
@@ -201,7 +208,8 @@ def main():
         fail(f"{design}: the chains are not numbered 0 to {len(chains) - 1}")
 
     # The description is complete only if every scan flop is on a chain
-    scan_flops = [inst for inst in block.getInsts() if SCAN_FLOP.match(inst.getMaster().getName())]
+    scan_flops = [inst for inst in block.getInsts()
+                  if SCAN_FLOP.match(inst.getMaster().getName()) and not unused_spare(inst)]
     loose = [plain(inst.getName()) for inst in scan_flops if inst.getName() not in on_chain]
     if loose:
         fail(f"{design}: {len(loose)} scan flops are on no chain, first {loose[0]}")
