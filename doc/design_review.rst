@@ -756,3 +756,45 @@ clean checkout), and each row names the run that shows its result.
        form a diagonal.
      - top-18's placement (runs/top-18.rst): bit 0's select at (308,
        132) um, bit 128's at (328, 204) um, bit 255's at (347, 275) um.
+
+Reading Release 1.0 as the chip's integration and test teams will take it
+gave H1 to H5. Each is fixed in the flow or the project's scripts, with the
+RTL unchanged.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 8 32 18
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - H2
+     - No mode's SDC limited the transition at an output port. At global
+       route in top-19, 30 ``scan_out`` ports and ``fe1_ready`` and
+       ``fe3_ready`` read 273 to 943 ps at the pin, since each port's
+       buffer stood where global placement left it (``scan_out[4]``: the
+       buffer at (341, 139) um, the pin at (182, 0) um).
+     - major
+     - Every mode's SDC of both levels sets a transition limit on every
+       output (100 ps on the functional outputs of ``clk``, 200 ps on the
+       AHB outputs, 320 ps on ``tap_tdo`` and ``scan_out``; constraints
+       document, Output transitions). Each output's own driver is moved to
+       the row site nearest its pin after global placement
+       (``port_drivers.tcl``), and each of the top's single-domain chains
+       ends at whichever of its two ends is nearer its pin.
+     - Sign-off's electrical check at both levels (runs/top-21.rst). The
+       first placements read 158.7 ps on the partition's ``scan_out`` and
+       at most 73.3 ps on the top's sampled outputs at SS.
+   * - H3
+     - The block carried no spare cells, so no fix after tape-out could be
+       made in metal alone.
+     - major
+     - Groups of 12 spare cells (floorplan document, Spare cells) on a grid
+       of 6 by 4 over the partition's core and 12 by 5 over the top's
+       spine, inputs tied low, outputs open, gates dont_touch
+       (``spare_cells.tcl``). The chain checks pass over unused spare
+       flops, and cell figures count spares apart.
+     - Equivalence, LVS and the rest of sign-off at both levels
+       (runs/chain-13.rst, runs/top-21.rst).

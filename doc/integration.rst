@@ -397,6 +397,33 @@ started and read through the TAP (IEEE 1149.1, instructions MBIST_CTRL and
 MBIST_STATUS). doc/test.rst gives the details of scan and BIST for the
 test group.
 
+Spare cells
+-----------
+
+Both levels carry groups of spare cells for a change in the metal layers
+alone. A group has two ``INVx2``, two ``BUFx4``, two ``NAND2x1``, two
+``NOR2x1``, one ``AOI22x1``, one ``XOR2x1`` (all RVT), one scan flop
+``SDFHx1_ASAP7_75t_L`` and one ``TIELOx1`` (floorplan document, Spare
+cells). Every input of a group is tied to the net ``spare_<n>_tie_lo`` of
+its tie cell and every output is open. The cells are named
+``spare_<n>_<kind>_<i>`` and the tie cell ``spare_<n>_tie``. Each partition
+holds its groups on a grid of 6 by 4 over its core, less the points on its
+SRAMs, and the top holds its own on a grid of 12 by 5 over the spine between
+the partitions, less the points on the profile SRAMs. The run records give
+the count of each level.
+
+A metal-only change uses them as follows. In the routed database, the
+group nearest the fault is chosen, the inputs that the change needs are
+disconnected from the tie net and connected to their new nets, and the
+outputs are connected in place of the driver being replaced. The spare
+flop takes its clock from the nearest leaf net of the tree and keeps
+``SE`` tied low, so it stays off the scan chains. Only the touched nets are
+routed again (incremental global route, then detailed route), and fill is
+redone. The base layers, and with them the cells' placement, stay as they
+are. The gates and tie cells are dont_touch in the database so that no
+repair sizes or removes them. The flops are not, because a dont_touch flop
+stops the clock tree builder.
+
 Models that are estimates
 -------------------------
 
