@@ -573,7 +573,11 @@ the stated reason.
    * - ``measure-cells``
      - Placed cells of each level against the plan, within 25%, and the
        partition's utilization on its final database, 54% within one
-       point.
+       point. Spare cells (instances whose name, or its last hierarchy
+       level, begins with ``spare_``, their tie cells included) are
+       listed apart by cell type and counted in no cell figure, and a
+       level without spares is reported as having none. Their area
+       counts in the utilization, since they fill rows.
    * - ``measure-vt``, ``measure-hold``
      - SLVT cells at most 28% of each level's cells, and the hold buffers
        that ``repair_timing`` inserts (``hold*``) under 10% of its cell
