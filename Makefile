@@ -469,6 +469,12 @@ views-check:
 views-selftest:
 	python3 scripts/check_views.py --self-test
 
+# The drc window count must place a window without M2 to M4 and refuse an
+# unreadable window file
+.PHONY: drc-windows-selftest
+drc-windows-selftest:
+	python3 scripts/drc_windows.py --self-test
+
 # From a clean checkout the final databases are built first, one stage a
 # make as in signoff-build
 $(CHAIN_FINAL)/6_final.odb:

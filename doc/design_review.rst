@@ -756,3 +756,34 @@ clean checkout), and each row names the run that shows its result.
        form a diagonal.
      - top-18's placement (runs/top-18.rst): bit 0's select at (308,
        132) um, bit 128's at (328, 204) um, bit 255's at (347, 275) um.
+
+After Release 1.0
+-----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 8 27 23
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by, result
+   * - H5
+     - scripts/drc_windows.py stopped on window 242 of the top's default
+       drc draw, whose file holds no M2 or no M3 and M5 wire to place it
+       by, so the different top windows of the three draws could not be
+       counted (runs/release-1.0.rst).
+     - minor
+     - Each window file is placed on the die's grid of windows, from the
+       outline layer, as the one window that all of its shapes reach
+       within 1 um, with only the nearest tap's shapes allowed elsewhere.
+       Any layer can be empty. A file that cannot be read or placed, a
+       folder without window files and a file count that differs from
+       sign-off's sampling rule all fail (doc/verification.rst, Sampled
+       drc windows).
+     - ``make drc-windows-selftest``: two draws of 36 on a die of 7 x 6
+       windows are placed, windows over a black-box SRAM among them, and
+       give 41 different windows. A window file cut short, an empty
+       folder and a short draw fail. The top's draws have not been
+       counted again.

@@ -634,3 +634,40 @@ this repository nor the sign-off installation. ASAP7 has one set of
 extraction rules, so the SPEF of every corner holds the same parasitics.
 The SRAMs have a typical view only, so figures from these views are
 estimates.
+
+Sampled drc windows
+-------------------
+
+On ASAP7, sign-off runs the drc deck on windows of about 10 um. The die is
+cut into equal columns and rows, as many of each as its size needs at
+10 um, and a die of more than 36 windows is checked on 36 of them or a
+fifth, whichever is more (``signoff help decks``). The run leaves one GDS
+file a checked window in its drc folder (``window0.gds`` and on), holding
+every shape that touches the window, whole, and the shapes of the tap cell
+nearest to it. ``--seed N`` draws other windows. scripts/drc_windows.py
+names the windows of one or more runs and counts how many different
+windows they checked together::
+
+    python3 scripts/drc_windows.py build/signoff/csm_top/drc \
+        build/signoff-drc2/drc build/signoff-drc3/drc
+
+The die comes from the outline layer (235/0) in the window files, or from
+``--die X0,Y0,X1,Y1`` in um when they hold none. Each file is placed on
+the one window that every shape reaches within 1 um, and only the shapes
+of one tap (within 1 um square) may lie elsewhere. Any layer can be empty.
+A window inside a black-box SRAM holds no M2 to M4, for example, and is
+placed by the M5 to M7 grid above it. The script fails on a window file
+that it cannot read or place, on a folder without window files, on two
+files of one run placed on the same window, and when the number of files
+differs from the sampling rule for the die. The last check also holds the
+script's grid to the one sign-off drew.
+
+``make drc-windows-selftest`` (``python3 scripts/drc_windows.py
+--self-test``) writes two draws of 36 windows on a die of 7 x 6 windows
+with tests/cases/drc_windows/make_windows.py. The windows over its
+black-box SRAM hold no M2 to M4, and the script's first version stopped
+on the first of them as it did on window 242 of the top's default draw
+(runs/release-1.0.rst). Every file must be placed on the window that it
+was cut from, and the two draws must give 41 different windows. A window
+file cut short, a folder without window files and a draw one file short
+must each fail.
