@@ -760,6 +760,9 @@ clean checkout), and each row names the run that shows its result.
 After Release 1.0
 -----------------
 
+These findings came from the release records and concern the project's
+own scripts.
+
 .. list-table::
    :header-rows: 1
    :widths: 5 37 8 27 23
