@@ -788,5 +788,7 @@ own scripts.
      - ``make drc-windows-selftest``: two draws of 36 on a die of 7 x 6
        windows are placed, windows over a black-box SRAM among them, and
        give 41 different windows. A window file cut short, an empty
-       folder and a short draw fail. The top's draws have not been
-       counted again.
+       folder and a short draw fail. runs/drc-windows-01.rst: a
+       partition draw's 41 files placed on sign-off's 204 windows, also
+       with M2, M3 and M5 or all of M1 to M4 taken out. The top's draws
+       have not been counted again.
