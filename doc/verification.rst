@@ -643,8 +643,8 @@ cut into equal columns and rows, as many of each as its size needs at
 10 um, and a die of more than 36 windows is checked on 36 of them or a
 fifth, whichever is more (``signoff help decks``). The run leaves one GDS
 file a checked window in its drc folder (``window0.gds`` and on), holding
-every shape that touches the window, whole, and the shapes of the tap cell
-nearest to it. ``--seed N`` draws other windows. scripts/drc_windows.py
+every shape near the window, whole, and the shapes of the tap cell nearest
+to it. ``--seed N`` draws other windows. scripts/drc_windows.py
 names the windows of one or more runs and counts how many different
 windows they checked together::
 
@@ -656,7 +656,7 @@ The die comes from the outline layer (235/0) in the window files, or from
 the one window that every shape reaches within 1 um, and only the shapes
 of one tap (within 1 um square) may lie elsewhere. Any layer can be empty.
 A window inside a black-box SRAM holds no M2 to M4, for example, and is
-placed by the M5 to M7 grid above it. The script fails on a window file
+placed by the supply grid above it on M5 and up. The script fails on a window file
 that it cannot read or place, on a folder without window files, on two
 files of one run placed on the same window, and when the number of files
 differs from the sampling rule for the die. The last check also holds the
