@@ -757,6 +757,9 @@ clean checkout), and each row names the run that shows its result.
      - top-18's placement (runs/top-18.rst): bit 0's select at (308,
        132) um, bit 128's at (328, 204) um, bit 255's at (347, 275) um.
 
+After Release 1.0
+-----------------
+
 Reading Release 1.0 as the chip's integration and test teams will take it
 gave H1 to H5. Each is fixed in the flow or the project's scripts, with the
 RTL unchanged.
@@ -798,3 +801,23 @@ RTL unchanged.
        flops, and cell figures count spares apart.
      - Equivalence, LVS and the rest of sign-off at both levels
        (runs/chain-13.rst, runs/top-21.rst).
+   * - H5
+     - scripts/drc_windows.py stopped on window 242 of the top's default
+       drc draw, whose file holds no M2 or no M3 and M5 wire to place it
+       by, so the different top windows of the three draws could not be
+       counted (runs/release-1.0.rst).
+     - minor
+     - Each window file is placed on the die's grid of windows, from the
+       outline layer, as the one window that all of its shapes reach
+       within 1 um, with only the nearest tap's shapes allowed elsewhere.
+       Any layer can be empty. A file that cannot be read or placed, a
+       folder without window files and a file count that differs from
+       sign-off's sampling rule all fail (doc/verification.rst, Sampled
+       drc windows).
+     - ``make drc-windows-selftest``: two draws of 36 on a die of 7 x 6
+       windows are placed, windows over a black-box SRAM among them, and
+       give 41 different windows. A window file cut short, an empty
+       folder and a short draw fail. runs/drc-windows-01.rst: a
+       partition draw's 41 files placed on sign-off's 204 windows, also
+       with M2, M3 and M5 or all of M1 to M4 taken out. The top's draws
+       have not been counted again.

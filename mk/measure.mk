@@ -195,6 +195,8 @@ measure-selftest: $(MEASURE_WORK)/cells.v
 	@python3 $(CASES)/make_netlists.py $(SELFTEST)/cases
 	@$(call expect_fail,cells,5m,python3 scripts/measure/cells.py \
 		--partition $(CASES)/cells/bad.def --utilization $(CASES)/cells/bad.def,partition has 10 cells)
+	@$(call expect_fail,cells_spares,5m,python3 scripts/measure/cells.py \
+		--partition $(CASES)/cells/spares.def,partition has 10 cells (7 spare cells apart))
 	@$(call expect_fail,utilization,5m,python3 scripts/measure/cells.py \
 		--utilization $(CASES)/cells/bad.def,utilization 12.00% is not within)
 	@$(call expect_fail,vt_share,5m,python3 scripts/measure/vt_share.py \
