@@ -169,7 +169,8 @@ chain-grt:
 
 chain-views-final: $(CHAIN_VIEWS)/csm_chain_typical.lib
 
-$(CHAIN_VIEWS)/csm_chain_typical.lib: $(CHAIN_FINAL)/6_final.gds $(CURDIR)/flow/scripts/chain_views.tcl
+$(CHAIN_VIEWS)/csm_chain_typical.lib: $(CHAIN_FINAL)/6_final.gds $(CURDIR)/flow/scripts/chain_views.tcl \
+		$(CURDIR)/flow/scripts/views_clock_arcs.tcl
 	$(call orfs,csm_chain) FLOW_VARIANT=$(CHAIN_ECO_VARIANT) CORNER=WC ABSTRACT_DIR=$(CHAIN_VIEWS) RUN_LOG_NAME_STEM=views_final_slow \
 		run RUN_SCRIPT=$(CURDIR)/flow/scripts/chain_views.tcl
 	$(call orfs,csm_chain) FLOW_VARIANT=$(CHAIN_ECO_VARIANT) CORNER=BC ABSTRACT_DIR=$(CHAIN_VIEWS) RUN_LOG_NAME_STEM=views_final_fast \
@@ -438,9 +439,16 @@ view_files = cp $(call final,$(1))/6_final.gds $(HANDOFF)/$(1)/$(1).gds && \
 		cp $(call final,$(1))/6_final.spef $(HANDOFF)/$(1)/$(1)_$${corner\#*:}.spef || exit 1; \
 	done
 
-# Every view there, not empty, and naming its level
+# Every view there, not empty, and naming its level; the clock arcs of
+# each timing model in order. views-check also holds the slow models'
+# clock arcs to sign-off's clock latency and, at the top, to the flat
+# insertion of make measure, so it needs both runs on the same databases.
 view_check = python3 $(CURDIR)/scripts/check_views.py --folder $(HANDOFF)/$(1) --level $(1) \
 	--corners $(foreach corner,$(VIEW_CORNERS),$(lastword $(subst :, ,$(corner)))) --modes $(VIEW_MODES)
+VIEWS_SIGNOFF ?= $(SIGNOFF_OUT)
+VIEWS_MEASURE ?= $(MEASURE_WORK)
+view_agreement = --signoff $(VIEWS_SIGNOFF)/$(1)/report.json \
+	$(if $(filter csm_top,$(1)),--measure $(VIEWS_MEASURE)/flat_func.log)
 
 .PHONY: views views-chain views-top views-check views-selftest
 views: views-chain views-top
@@ -461,13 +469,35 @@ views-top: $(TOP_ECO)/6_final.odb
 
 views-check:
 	status=0; \
-	$(call view_check,csm_chain) || status=1; \
-	$(call view_check,csm_top) || status=1; \
+	$(call view_check,csm_chain) $(call view_agreement,csm_chain) || status=1; \
+	$(call view_check,csm_top) $(call view_agreement,csm_top) || status=1; \
 	exit $$status
 
-# The check must see a missing, an empty and a wrong view fail
-views-selftest:
+# The check must see a missing, an empty and a wrong view fail, and clock
+# arcs swapped, out of corner order or away from the flat insertion.
+# views-case writes the models of a small partition and top with
+# write_timing_model (build/views-case): the top's arcs as written must
+# fail the check, and pass once views_clock_arcs has set them.
+VIEWS_CASE = $(CURDIR)/build/views-case
+.PHONY: views-case
+views-selftest: views-case
 	python3 scripts/check_views.py --self-test
+
+views-case:
+	rm -rf $(VIEWS_CASE) && mkdir -p $(VIEWS_CASE)
+	for level in partition top; do \
+		VIEWS_CASE_LEVEL=$$level VIEWS_CASE_OUT=$(VIEWS_CASE) FLOW_HOME=$(FLOW_HOME) \
+			timeout 300 openroad -threads 2 -no_splash -exit tests/cases/views_clock_arcs/run.tcl \
+			> $(VIEWS_CASE)/$$level.log 2>&1 || { tail -20 $(VIEWS_CASE)/$$level.log; exit 1; }; \
+		grep '^Clock arcs' $(VIEWS_CASE)/$$level.log; \
+	done
+	if python3 scripts/check_views.py --model $(VIEWS_CASE)/top_raw.lib; then \
+		echo "FAIL views-case: the check passed the top's arcs as write_timing_model wrote them"; exit 1; fi
+	python3 scripts/check_views.py --model $(VIEWS_CASE)/partition.lib
+	python3 scripts/check_views.py --model $(VIEWS_CASE)/top.lib
+	grep -q '^Clock arcs clk max: rise [0-9.]* ps (u_part/clk)' $(VIEWS_CASE)/top.log || \
+		{ echo "FAIL views-case: the top's latest sink is not inside the partition"; exit 1; }
+	@echo "PASS views-case"
 
 # From a clean checkout the final databases are built first, one stage a
 # make as in signoff-build

@@ -13,11 +13,14 @@ read_spef $::env(RESULTS_DIR)/6_final.spef
 set_propagated_clock [all_clocks]
 
 file mkdir $::env(ABSTRACT_DIR)
-if { $::env(CORNER) == "WC" } {
+set corner [dict get {WC slow TC typical BC fast} $::env(CORNER)]
+set model $::env(ABSTRACT_DIR)/csm_chain_$corner.lib
+if { $corner == "slow" } {
   write_abstract_lef -bloat_occupied_layers $::env(ABSTRACT_DIR)/csm_chain.lef
-  write_timing_model -library_name csm_chain_slow $::env(ABSTRACT_DIR)/csm_chain_slow.lib
-} elseif { $::env(CORNER) == "TC" } {
-  write_timing_model -library_name csm_chain_typical $::env(ABSTRACT_DIR)/csm_chain_typical.lib
-} else {
-  write_timing_model -library_name csm_chain_fast $::env(ABSTRACT_DIR)/csm_chain_fast.lib
 }
+write_timing_model -library_name csm_chain_$corner $model
+
+# Clock insertion arcs from the sinks, with BUFx4 as the other modes' SDC
+# drives the port
+source $::env(FLOW_SCRIPTS)/views_clock_arcs.tcl
+views_clock_arcs $model $::env(ADDITIONAL_LIBS) {BUFx4_ASAP7_75t_R Y}

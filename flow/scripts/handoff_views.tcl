@@ -31,4 +31,9 @@ if { [env_var_exists_and_non_empty HANDOFF_MODE] } {
   if { $corner == "slow" } {
     write_abstract_lef -bloat_occupied_layers $folder/$design.lef
   }
+
+  # Clock insertion arcs from the sinks, with the macros' own models (the
+  # partition's at the top); BUFx4 as the other modes' SDC drives the ports
+  source $::env(FLOW_SCRIPTS)/views_clock_arcs.tcl
+  views_clock_arcs $folder/${design}_$corner.lib $::env(ADDITIONAL_LIBS) {BUFx4_ASAP7_75t_R Y}
 }
