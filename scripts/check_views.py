@@ -145,8 +145,27 @@ def against_measure(arcs, path):
     return ("PASS" if abs(difference) <= TOLERANCE_PS else "FAIL"), words
 
 
-def against_signoff(arcs, path, level):
-    raise CannotRun("not written yet")
+SIGNOFF_CORNERS = {"slow": "SS", "typical": "TT", "fast": "FF"}
+
+
+def against_signoff(arcs, path, corner):
+    """Sign-off's mean arrival of clk at the level's own registers in func, between the model's earliest
+    arc with the early derate and its latest with the late one"""
+    with open(path) as stream:
+        try:
+            figures = json.load(stream).get("figures")
+        except (json.JSONDecodeError, AttributeError) as error:
+            raise CannotRun(f"{path} is not a sign-off report ({error})")
+    name = f"clock_arrival_clk_func_{SIGNOFF_CORNERS[corner]}_ns"
+    if not isinstance(figures, dict) or not isinstance(figures.get(name), (int, float)):
+        raise CannotRun(f"{path} has no figure {name}")
+    mean = figures[name] * 1000.0
+    low = arcs["clk"]["min"]["rise"] * EARLY
+    high = arcs["clk"]["max"]["rise"] * LATE
+    words = (f"{corner} model, clk {low:.1f} to {high:.1f} ps with the derates, "
+             f"sign-off's mean arrival {mean:.1f} ps ({name})")
+    inside = low - TOLERANCE_PS <= mean <= high + TOLERANCE_PS
+    return ("PASS" if inside else "FAIL"), words
 
 
 def check(folder, level, corners, modes, measure=None, signoff=None):
@@ -213,17 +232,23 @@ def check(folder, level, corners, modes, measure=None, signoff=None):
         else:
             report("PASS", path, "clock arcs shrink from the slow to the fast corner")
 
-    # The slow model against make measure's flat insertion and sign-off's
-    # mean arrival
-    slow = models.get("slow")
-    for source, compare in ((measure, against_measure), (signoff, against_signoff)):
-        if source is None:
-            continue
-        if slow is None or "clk" not in slow:
-            report("FAIL", source, "cannot run: no clk arcs in a slow model to compare")
+    # The slow model against make measure's flat insertion, and every
+    # model against sign-off's mean arrival at its corner
+    comparisons = []
+    if measure is not None:
+        comparisons.append((measure, "slow", against_measure))
+    if signoff is not None:
+        comparisons += [(signoff, corner, against_signoff) for corner in corners]
+    for source, corner, compare in comparisons:
+        arcs = models.get(corner)
+        if arcs is None or "clk" not in arcs:
+            report("FAIL", source, f"cannot run: no clk arcs in a {corner} model to compare")
             continue
         try:
-            verdict, words = compare(slow, source, level) if compare is against_signoff else compare(slow, source)
+            if compare is against_signoff:
+                verdict, words = compare(arcs, source, corner)
+            else:
+                verdict, words = compare(arcs, source)
         except (OSError, CannotRun) as error:
             verdict, words = "FAIL", f"cannot run: {error}"
         report(verdict, source, words)
@@ -277,9 +302,12 @@ def self_test():
              ("fast model with the slow arcs", f"{level}_fast.lib", 1),
              ("flat measurement agrees", "flat_func_close.log", 0),
              ("flat measurement 42 ps off", "flat_func_far.log", 1),
-             ("flat measurement without the driving cell", "flat_func_no_driver.log", 1)]
+             ("flat measurement without the driving cell", "flat_func_no_driver.log", 1),
+             ("sign-off's mean arrival between the arcs", "signoff_inside.json", 0),
+             ("sign-off's mean arrival 41 ps above the latest arc", "signoff_far.json", 1),
+             ("sign-off report without the fast corner", "signoff_no_fast.json", 1)]
     for label, victim, expected in cases:
-        measure = None
+        measure = signoff = None
         with tempfile.TemporaryDirectory() as folder:
             write_stand_in(folder, level)
             path = os.path.join(folder, victim or "")
@@ -300,9 +328,11 @@ def self_test():
                     stream.write(stand_in_model(level, "slow").replace(f"{level}_slow", f"{level}_fast"))
             elif "flat" in label:
                 measure = os.path.join(CASES, victim)
+            elif "sign-off" in label:
+                signoff = os.path.join(CASES, victim)
             else:
                 os.remove(path)
-            lines, failures = check(folder, level, CORNERS, MODES, measure=measure)
+            lines, failures = check(folder, level, CORNERS, MODES, measure=measure, signoff=signoff)
         if failures != expected:
             print("\n".join(lines))
             raise SystemExit(f"check_views: self-test: {label}: {failures} failures, expected {expected}")
