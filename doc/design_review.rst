@@ -756,3 +756,44 @@ clean checkout), and each row names the run that shows its result.
        form a diagonal.
      - top-18's placement (runs/top-18.rst): bit 0's select at (308,
        132) um, bit 128's at (328, 204) um, bit 255's at (347, 275) um.
+
+Hand-off views
+--------------
+
+H1 was found in the timing models of Release 1.0, whose clock arcs the
+integration notes had told the chip to ignore.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 8 27 23
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by, result
+   * - H1
+     - The top's slow timing model gave ``clk`` a ``min_clock_tree_path``
+       of 336.5 ps and a ``max_clock_tree_path`` of 185.8 ps, so the chip
+       could not balance its front end and detector to the block, and the
+       top's flow read the partition's insertion from arcs of the same
+       kind. ``write_timing_model`` chooses the partitions' registers as
+       the latest sinks, with the partition model's own arcs added, but
+       writes only the arrival at the partition pins. It also counts the
+       lockup latches and times the port on an ideal edge.
+     - major
+     - ``flow/scripts/views_clock_arcs.tcl`` measures each clock's
+       insertion again over the flops and macros, each macro with its own
+       arcs, from the port driven by BUFx4 less that cell's delay, and
+       writes it over both arcs of every model at every corner, called by
+       ``chain_views.tcl`` and ``handoff_views.tcl`` (integration notes,
+       Views). ``scripts/check_views.py`` fails a model whose minimum is
+       above its maximum, arcs out of corner order, and arcs more than
+       10 ps away from sign-off's mean arrival or the flat insertion.
+     - ``make views-case`` (tests/cases/views_clock_arcs): the small
+       top's arcs as written, 67.2 ps and 20.9 ps, fail the check and pass
+       at 71.9 ps and 170.2 ps once set. ``make views-selftest`` sees the
+       release's swapped arcs fail. runs/views-clock-arcs.rst: the
+       rebuild's partition passes at every corner against its sign-off
+       (SS 188.6 to 249.1 ps around a mean of 234.2 ps). The top's final
+       views have not been written, so H1 stays open at the top.

@@ -83,12 +83,43 @@ the top was built (``make chain-views-final``), byte for byte. The top's
 GDS holds the partition's layout under its four instances, and empty cells
 for the SRAMs. The bist SDC differs from the func SDC in holding the SRAM
 collar selects at the BIST side, since BIST runs in the functional mode
-through the collars. The timing models carry the clock insertion as the
-``min_clock_tree_path`` and ``max_clock_tree_path`` arcs of ``clk``. In
-the release's slow model they read 336.5 ps (min) and 185.8 ps (max) for a
-rising edge, the maximum below the minimum, which has not been explained,
-so the chip should take the block's insertion from the
-Clocks table below rather than from these arcs.
+through the collars.
+
+The timing models carry the insertion of each clock as the
+``min_clock_tree_path`` and ``max_clock_tree_path`` arcs of its pin: the
+earliest and the latest arrival over the level's flops and SRAMs, at the
+top with each partition's registers counted through the partition's own
+arcs. The chain-end lockup latches are not counted. The arcs are without
+derates, so the chip applies its own. They count from the pin driven by
+``BUFx4_ASAP7_75t_R``, with that cell's slew but none of its delay, so the
+chip adds the delay of its own driver. The chip balances its front end and
+detector to the pin plus the mean arrival in the Clocks table, and the
+arcs give the spread around it.
+
+``write_timing_model`` alone gets the top's arcs wrong. It chooses the
+partitions' registers as the latest sinks but writes only the arrival at
+the partition pins, which put the release's slow model at 336.5 ps (min)
+and 185.8 ps (max). This is a fault of OpenSTA that the project works
+around. The views scripts measure both arcs again in the session that
+writes each model and write them over it
+(``flow/scripts/views_clock_arcs.tcl``, runs/views-clock-arcs.rst). The
+release's timing models predate this, so their clock arcs must not be
+used.
+
+``make views-check`` holds every model's arcs to the runs on the same
+databases, within 10 ps. Sign-off's mean arrival of ``clk`` at the
+level's own registers in func, at the model's corner, must lie between the
+earliest arc with the 5% early derate and the latest with the late one.
+At the top, the slow model's latest arc with the late derate must also
+equal the flat insertion of ``make measure`` less the whole delay of the
+BUFx4. The 10 ps allow for the slew at the partition pins. Each
+partition's model is measured with the BUFx4's slew at its pin, about
+38 ps, while in the top the top's tree drives that pin. At SS, with any
+slew from an ideal edge to 60 ps at its pin, the partition's latest sink
+lies from 9.0 ps below to 3.5 ps above the model's arc
+(runs/views-clock-arcs.rst), so the flat figure stays within 10 ps.
+Models whose arcs do not shrink from the slow to the typical to the fast
+corner fail too, which catches a fast model written with slow delays.
 
 Outline and pins
 ----------------
