@@ -48,7 +48,8 @@ a make, as ``make signoff`` does, which takes hours.
      - ``LEVEL_slow.lib``, ``LEVEL_typical.lib``, ``LEVEL_fast.lib``
      - ``write_timing_model``, one corner a session, from the SDC without
        port drivers and the extracted parasitics; the top's reads the
-       partition's model of the same corner
+       partition's model of the same corner. The clock arcs are then set
+       from the sinks (see below).
    * - netlist
      - ``LEVEL.v``
      - the final netlist without fill and tap cells; the top's instantiates

@@ -14,17 +14,18 @@
 proc views_macro_insertion { files } {
   set found {}
   foreach file $files {
-    if { [file extension $file] == ".gz" } {
-      continue
-    }
-    set stream [open $file]
+    set stream [open $file rb]
     set text [read $stream]
     close $stream
-    set unit 1.0
+    if { [file extension $file] == ".gz" } {
+      set text [zlib gunzip $text]
+    }
     if { [regexp {time_unit\s*:\s*"1ns"} $text] } {
       set unit 1000.0
-    } elseif { ![regexp {time_unit\s*:\s*"1ps"} $text] } {
-      continue
+    } elseif { [regexp {time_unit\s*:\s*"1ps"} $text] } {
+      set unit 1.0
+    } else {
+      error "views_clock_arcs: $file gives no time_unit of 1ps or 1ns"
     }
     set cells [regexp -all -inline -indices {\n\s*cell\s*\(\s*"?[^")]+"?\s*\)} $text]
     lappend cells [list [string length $text] 0]
