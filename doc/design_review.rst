@@ -773,6 +773,31 @@ RTL unchanged.
      - severity
      - fix, or reason for none
      - covered by
+   * - H1
+     - The top's slow timing model gave ``clk`` a ``min_clock_tree_path``
+       of 336.5 ps and a ``max_clock_tree_path`` of 185.8 ps, so the chip
+       could not balance its front end and detector to the block, and the
+       top's flow read the partition's insertion from arcs of the same
+       kind. ``write_timing_model`` chooses the partitions' registers as
+       the latest sinks, with the partition model's own arcs added, but
+       writes only the arrival at the partition pins. It also counts the
+       lockup latches and times the port on an ideal edge.
+     - major
+     - ``flow/scripts/views_clock_arcs.tcl`` measures each clock's
+       insertion again over the flops and macros, each macro with its own
+       arcs, from the port driven by BUFx4 less that cell's delay, and
+       writes it over both arcs of every model at every corner, called by
+       ``chain_views.tcl`` and ``handoff_views.tcl`` (integration notes,
+       Views). ``scripts/check_views.py`` fails a model whose minimum is
+       above its maximum, arcs out of corner order, and arcs more than
+       10 ps away from sign-off's mean arrival or the flat insertion.
+     - ``make views-case`` (tests/cases/views_clock_arcs): the small
+       top's arcs as written, 67.2 ps and 20.9 ps, fail the check and pass
+       at 71.9 ps and 170.2 ps once set. ``make views-selftest`` sees the
+       release's swapped arcs fail. runs/views-clock-arcs.rst: the
+       rebuild's partition passes at every corner against its sign-off
+       (SS 188.6 to 249.1 ps around a mean of 234.2 ps). The top's final
+       views have not been written, so H1 stays open at the top.
    * - H2
      - No mode's SDC limited the transition at an output port. At global
        route in top-19, 30 ``scan_out`` ports and ``fe1_ready`` and
