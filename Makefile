@@ -516,3 +516,12 @@ $(TOP_ECO)/6_final.odb: | $(CHAIN_FINAL)/6_final.odb
 	for stage in chain-views-final top-synth top-floorplan top-place top-cts top-route top-final top-eco; do \
 		$(MAKE) $$stage || exit 1; \
 	done
+
+# Worst transition at the output ports of each level by port group, at SS
+# on the final parasitics, to go beside sign-off's electrical check
+.PHONY: port-slews
+port-slews:
+	$(view_chain) NUM_CORES=2 LOG_DIR=$(WORK_ROOT)/port_slews/csm_chain RUN_LOG_NAME_STEM=port_slews \
+		run RUN_SCRIPT=$(CURDIR)/flow/scripts/port_slews.tcl | grep '^Port slew'
+	$(view_top) NUM_CORES=2 LOG_DIR=$(WORK_ROOT)/port_slews/csm_top RUN_LOG_NAME_STEM=port_slews \
+		run RUN_SCRIPT=$(CURDIR)/flow/scripts/port_slews.tcl | grep '^Port slew'
