@@ -4,7 +4,21 @@ Rondavel-CSM is the channel smoother of a 4x4 Wi-Fi 7 access-point receiver, bui
 
 <img src="runs/top-20-final.png" width="360" alt="csm_top, release 1.0 (top-20 final database): the four partitions at the corners, the spine between them, the profile SRAMs and the ports by edge">
 
-## Targets and results
+## Release 1.1, in progress
+
+Release 1.1 takes the block as chip integration and the test group will take it, with the RTL unchanged from Release 1.0. Its flow and scripts are on main, but its run of record (one `make signoff` from a clean checkout) and its release checks have not been run yet, so **Release 1.1 is not released**, and the targets table below is still Release 1.0's. The figures in this section come from the development runs chain-13 (signed off) and top-21 (being built) at commits 376ffbd to 63acdfd, on a new machine in an empty build folder (runs/chain-13.rst).
+
+| item | state | figures and runs |
+|---|---|---|
+| H1, clock arcs of the timing models | fixed in the flow, checked on the partition; the top's fixed views not yet written | `views_clock_arcs.tcl` writes each model's arcs from the sinks; the partition at SS 188.6 to 249.1 ps around sign-off's mean of 234.2 ps (runs/views-clock-arcs.rst). top-21 was built on partition views written before the fix |
+| H2, transitions at the output ports | limits in every mode's SDC; partition signed off with them | 100 ps on the functional outputs of `clk`, 200 ps on AHB outputs, 320 ps on `tap_tdo` and `scan_out` (doc/constraints.rst); chain-13's worst output 71.4 ps at SS in sign-off |
+| H3, spare cells | in both levels' flow; partition signed off with them | groups of 12 cells, 16 in the partition (192 cells, 22.4 um2), 42 at the top (504 cells) (doc/floorplan.rst, doc/integration.rst) |
+| H4, simulation of the scan capture procedure | being written | none yet |
+| H5, drc windows counted at the top | the count is fixed and has a self-test; the top's draws not yet counted again | runs/drc-windows-01.rst |
+
+The static-drop requirement, as the specification states it, is under 3% per rail at 1.25 times the workload's power, with the two levels' drops added. Release 1.0 measured 0.454% in the partition and 1.704% at the top at the workload's power, 2.158% together, which is 2.70% when scaled to 1.25 times the power. chain-13 reads 0.452%.
+
+## Targets and results (Release 1.0)
 
 Figures come from Release 1.0's run of record, one `make signoff` from a clean checkout at commit e4d36c3: the partition chain-12 and the top top-20 (runs/top-20.rst), with `make measure` on both levels' final databases and the release checks of runs/release-1.0.rst. Timing and power through an SRAM rest on the kit's typical-only SRAM views and are estimates. drc is sampled: each run of the deck checks a fifth of the die's windows.
 
@@ -53,6 +67,8 @@ Release 1.0 is the block at two FFT lanes as built by one `make signoff` from a 
 - In the top's shift-power run each partition copy is simulated as its final netlist and counted at the partition's own shift figure, which is typed into signoff/csm_top_shift.toml (doc/test.rst, "Shift power").
 
 **Handed over.** For each level, `make views` writes the GDS, abstract LEF, Liberty at the slow, typical and fast corners, the final netlist, SPEF of each corner and the SDC of each mode under build/handoff/LEVEL, and `make views-check` checks them. runs/release-1.0.rst lists every view with its size and SHA-256. `make test-descriptions` writes the chain descriptions and the scan and BIST STIL under build/handoff/test, and `make measure-scan` and `make measure-bist` replay those same files. doc/integration.rst is written for chip integration, and doc/test.rst for the test group. No view is committed.
+
+**How Release 1.0 is rebuilt.** Check out commit e4d36c3 in a fresh clone, make `build` a link to an empty folder outside the checkout, and run `make signoff`; the release records and views were made at commit c35b46b on that run's databases (runs/release-1.0.rst).
 
 **How it is built.** On a machine with the tools below, in a fresh clone, make `build` a link to an empty folder outside the checkout (for example `ln -s /var/cache/NAME build`), so that a new run starts empty. `make signoff` rebuilds both levels from synthesis to GDS and signs them off (about five hours on 15 cores, with the thread counts pinned at eight for the partition and twelve for the top so that the run repeats exactly). `make views` and `make test-descriptions` then find the databases up to date. `bash .ci/run` is the CI test and needs no HOME of its own; `CI_FLOW_CORES` and `CI_SIGNOFF_CORES` (8 and 6 by default) set its threads when a flow run shares the machine.
 
