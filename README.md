@@ -16,7 +16,7 @@ Release 1.1 takes the block as chip integration and the test group will take it,
 | H4, simulation of the scan capture procedure | being written | none yet |
 | H5, drc windows counted at the top | the count is fixed and has a self-test; the top's draws not yet counted again | runs/drc-windows-01.rst |
 
-The static-drop requirement, as the specification states it, is under 3% per rail at 1.25 times the workload's power, with the two levels' drops added. Release 1.0 measured 0.454% in the partition and 1.704% at the top at the workload's power, 2.158% together, which is 2.70% when scaled to 1.25 times the power. chain-13 reads 0.452%.
+The static-drop requirement, as the specification states it, is under 3% per rail at 1.25 times the workload's power, with the two levels' drops added. At the workload's power Release 1.0 measured 0.454% on VDD and 0.425% on VSS in the partition and 1.505% and 1.704% at the top, so 1.959% on VDD and 2.129% on VSS together, which scale to 2.45% and 2.66% at 1.25 times the power (the drop is linear in the current; this scaling is a calculation, not a run). chain-13 reads 0.452% in the partition.
 
 ## Targets and results (Release 1.0)
 
