@@ -12,23 +12,14 @@ set_routing_layers -clock [lindex $clock_layers 0]-[lindex $clock_layers end]
 
 source $::env(FLOW_SCRIPTS)/top_clock_balance.tcl
 
-# Report of the worst hold endpoints left under the margin after the
-# repair, with the clock paths at both ends and the setup slack left at
-# each, so that a repair that ends short shows whether the capture clock
-# is late or every buffer would break setup
+# The hold endpoints left under the margin after the repair, and the worst
+# one's path with its clocks. No path property is read: on this OpenROAD
+# build get_property on a path end gave slack in ps where seconds were
+# expected, and the next call aborted the stage (top-21).
 proc top_hold_report {} {
-  set ends [find_timing_paths -path_delay min -group_path_count 5 -endpoint_path_count 1 \
-              -slack_max $::env(HOLD_SLACK_MARGIN)]
-  foreach path $ends {
-    set pin [get_property $path endpoint]
-    puts [format "Hold after repair: %s %.1f ps, setup there %.1f ps" [get_full_name $pin] \
-            [sta::time_sta_ui [get_property $path slack]] \
-            [sta::time_sta_ui [get_property [lindex [find_timing_paths -path_delay max -to $pin] 0] slack]]]
-  }
-  if { [llength $ends] } {
-    report_checks -path_delay min -to [get_property [lindex $ends 0] endpoint] \
-      -format full_clock_expanded -fields {slew cap} -digits 1
-  }
+  report_checks -path_delay min -group_path_count 5 -endpoint_path_count 1 \
+    -slack_max $::env(HOLD_SLACK_MARGIN) -format end
+  report_checks -path_delay min -format full_clock_expanded -fields {slew cap} -digits 1
 }
 
 # The flow calls this once, after repair_design on global-route
