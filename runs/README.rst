@@ -381,6 +381,26 @@ the standard-cell area as placed, without fill and taps.
      - 0
      - 0
      - 7,004
+   * - chain-13
+     - csm_chain
+     - 376ffbd to bf23750, output limits and spare cells (release 1.1 work)
+     - GDS, ECO with a new setup round, and sign-off (PASS)
+     - +27.2
+     - 0
+     - +3.4
+     - 0
+     - 0
+     - 7,093
+   * - top-21
+     - csm_top
+     - bf23750 on chain-13's views; global route again at the next commit
+     - global route, aborted in the project's hold report; run again
+     - +20.0 (global route)
+     - \-
+     - -8.1 (global route, one scan input)
+     - 0
+     - \-
+     - \-
 
 Sign-off so far
 ---------------
@@ -397,4 +417,5 @@ machine during its ECO. chain-11 and top-19 are the build behind ``make
 signoff`` on a new machine (runs/chain-11.rst, runs/top-19.rst). chain-12
 and top-20 are the run of record of Release 1.0: one ``make signoff`` from
 a clean checkout at e4d36c3, start to end (runs/top-20.rst,
-runs/release-1.0.rst).
+runs/release-1.0.rst). chain-13 and top-21 are the first builds with the
+changes for Release 1.1 (runs/chain-13.rst, runs/top-21.rst).

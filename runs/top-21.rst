@@ -1,0 +1,49 @@
+top-21: the top with output transition limits and spare cells
+=============================================================
+
+top-21 is the first top built with the changes for Release 1.1, on
+chain-13's views (written before the clock arcs were set from the sinks).
+It ran on a new machine in an empty build folder, one make a stage as
+``make signoff`` runs them, at twelve threads.
+
+Placement and clock tree
+------------------------
+
+The placement's hook moved all 351 output drivers to the row site nearest
+their pin and placed 42 spare groups over the spine. Of the 60 grid points,
+18 fall on the profile SRAMs or next to them::
+
+   Scan stitch: 2 chains turned to end nearer their scan_out pin
+   Scan stitch: chains of 843 to 844 flops, 2 lockup latches
+   Port drivers: 351 moved to their pins, the farthest by 258.9 um
+   Spare cells: 42 groups of 12 cells, 504 in all, 18 grid points on a macro left out
+
+The farthest move is a ``scan_out`` buffer, from the spine down to its pin
+on the south edge. The placement's repair then buffered the wire ahead of
+it. The placed design took 93,022 um2 at 68% of the core, as top-20. At
+placement, on an earlier trial of the same flow on views of the placed
+partition, the sampled outputs read 66 to 73 ps at SS (``scan_out[4]``
+71.2 ps, ``fe1_ready`` 66.2 ps, ``fe3_ready`` 72.1 ps) against 273 to
+943 ps at global route in top-19. The tree closed with setup +20.1 ps and
+hold +11.9 ps in the flow's report.
+
+Global route
+------------
+
+Global route ended with no overflow (M7 at 3.13%, top-20 2.98%), and the
+setup repair at +20.0 ps. Hold repair then stopped on one scan input. It
+inserted 1,202 buffers in 1,122 seconds and left
+``u_cdc/snapshot_chain3[24]$_DFFE_PP_/SI`` at -8.1 ps::
+
+   [WARNING RSZ-0064] Unable to repair all hold checks within margin.
+   [INFO RSZ-0032] Inserted 1202 hold buffers.
+
+The flop is in the top's tail of chain 28, behind
+``u_profile/g_command[2].data[27]``. Its cause was not found in this run.
+The ECO's pins round puts a delay cell on such a pin, but the run did not
+get there: the stage then aborted in the project's own hold report,
+whose ``get_property`` on a path end read the slack in ps where seconds
+were expected and whose next call stopped OpenROAD (signal 6 in
+``sta::Properties::getProperty``). The report now uses ``report_checks``
+alone (commit after 63acdfd), and the global route stage was run again
+from the tree.
