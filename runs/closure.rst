@@ -248,3 +248,47 @@ Setup and hold are the worst slack of the mode.
      - \-
      - die area 138,449.3 um2 against at most 138,450 um2, and 3,951.5 cycles an estimate at four lanes against 4,400; pass
      - \-
+
+Release 1.1 work (chain-13 and top-21)
+--------------------------------------
+
+Misses met on the way to Release 1.1, each with its cause and fix. These
+runs are not a run of record (runs/chain-13.rst, runs/top-21.rst).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 16 16 50
+
+   * - miss
+     - where
+     - figure
+     - cause and fix
+   * - setup on the routed base
+     - partition, flow's final report
+     - -3.8 ps, then +27.2 ps after the ECO
+     - a fanout-100 net in ``u_exchange`` (251 ps at its far load) came
+       out slower after detailed routing, which took twice chain-12's time
+       with 624 output drivers now at the pin edge. The ECO's second round
+       repairs setup by sizing alone ahead of hold (6 cells resized, 8 pin
+       swaps).
+   * - hold on the partition
+     - partition, sign-off at FF
+     - +3.4 ps (chain-12: +5.0 ps)
+     - met; flat timing in ``make measure`` decides whether it stays met
+       inside the top, and that has not run on top-21
+   * - hold at global route
+     - top, ``u_cdc/snapshot_chain3[24]$_DFFE_PP_/SI``
+     - -8.1 ps after 1,202 buffers and 1,122 s
+     - cause not found; open. The ECO's pins round is meant to mend such
+       a pin with a delay cell.
+   * - global route stage aborted
+     - top, the project's hold report after repair
+     - signal 6 in ``sta::Properties::getProperty``
+     - ``get_property`` on a path end read slack in ps and the next call
+       aborted OpenROAD; the report now uses ``report_checks`` alone
+   * - output transitions
+     - both levels
+     - top-19 at global route: 273 to 943 ps at 32 outputs
+     - no limit at the ports and drivers left far from their pins; limits
+       in every mode's SDC and each output's driver moved to its pin.
+       chain-13's sign-off reads 71.4 ps at worst against 100 ps.
