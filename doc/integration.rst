@@ -309,11 +309,14 @@ as data, which is why it has the AHB inputs' budget. ``rst_n`` and
 ``trst_n`` may be asserted at any time outside test mode, and each is
 released through a synchronizer (see Reset and mode sequencing).
 
-The scan ports have no limit on their slew in the sign-off modes. Some of
-the top's own chains end far from their ``scan_out`` port, and the slew
-at such a port read up to 943 ps at global route in an earlier build of
-the same floorplan (top-19). The 4 ns shift budgets are met, but the
-tester's strobe should allow for that edge.
+Every output port has a transition limit in every mode's SDC: 100 ps on
+the functional outputs of ``clk`` at both levels, 200 ps on the AHB
+outputs, and 320 ps on ``tap_tdo`` and ``scan_out`` (constraints document,
+Output transitions). Each output's driver stands at the row site nearest
+its pin. In Release 1.0 the ports had no limit, and a ``scan_out`` port
+read up to 943 ps at global route (top-19). The partition built this way
+(chain-13) reads at most 71.4 ps at any output at SS in sign-off. The top
+built this way (top-21) has not reached sign-off yet.
 
 Power
 -----
@@ -476,10 +479,12 @@ Models that are estimates
 Open items
 ----------
 
-signoff/pending is empty, and both levels read SIGNOFF PASS in the run of
-record. The weaknesses that remain are given under Port budgets (the
-slew at the far end of some ``scan_out`` wires) and Models that are
-estimates.
+signoff/pending is empty, and both levels read SIGNOFF PASS in Release
+1.0's run of record. The changes for Release 1.1 (output transition
+limits, spare cells, clock arcs set from the sinks) have been signed off
+on the partition (chain-13) but not yet on the top, whose first build with
+them (top-21) has not reached sign-off. The weaknesses that remain are
+given under Models that are estimates.
 
 drc is sampled. Each run of sign-off's deck checks a fifth of the die's
 windows: the run of record checked 41 of the partition's 204 windows and 288 of
