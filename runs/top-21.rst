@@ -39,7 +39,15 @@ inserted 1,202 buffers in 1,122 seconds and left
    [INFO RSZ-0032] Inserted 1202 hold buffers.
 
 The flop is in the top's tail of chain 28, behind
-``u_profile/g_command[2].data[27]``. Its cause was not found in this run.
+``u_profile/g_command[2].data[27]``. On the tree's database with placement
+parasitics the path reads +4.0 ps (under the 12 ps margin) with one hold
+buffer already on it. The launching flop is clocked behind the clock gate
+of ``g_command[2]`` at 426.5 ps and the capturing one on the free branch
+at 545.5 ps, 119 ps later, since the tail takes top flops by place along
+the line to the port and not by branch. We take that skew to be the cause:
+the margin then needs over 100 ps of delay on one scan input, built from
+``BUFx2`` stages since the platform bars the HB delay cells. This was read
+from the one path, not tested.
 The ECO's pins round puts a delay cell on such a pin, but the run did not
 get there: the stage then aborted in the project's own hold report,
 whose ``get_property`` on a path end read the slack in ps where seconds
