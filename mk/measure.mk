@@ -31,10 +31,10 @@ measure_run = mkdir -p $(MEASURE_WORK) && \
 	echo "log: $(MEASURE_WORK)/$(1).log"; exit $$status
 
 .PHONY: measure measure-cells measure-vt measure-hold measure-chains measure-flat \
-	measure-scan measure-reset measure-reset-netlist measure-bist measure-bist-rtl
+	measure-scan measure-reset measure-reset-netlist measure-bist measure-bist-rtl measure-capture
 
 measure: measure-cells measure-vt measure-hold measure-chains measure-flat \
-	measure-scan measure-reset measure-reset-netlist measure-bist
+	measure-scan measure-reset measure-reset-netlist measure-bist measure-capture
 
 # Cell counts as placed, utilization on the final partition
 measure-cells:
@@ -180,6 +180,82 @@ measure-bist-rtl: test-descriptions
 		$(RTL_FILES) sim/csm_kit_cells.sv $(SRAM_MODELS) $(REPLAY_TB))
 	@$(call measure_run,bist_rtl,10m,sh -c '$(call bist_runs,$(GATES_BUILD)/bist_rtl/Vstil_replay_tb)')
 
+# Capture procedures of each level's STIL on its final netlist: seeded
+# loads through the chains, the procedure's launch and capture pulses of one
+# clock, and the unload, with every scan cell compared with the RTL loaded
+# with the same state through the chain description and given the same
+# inputs and pulses. The RTL is the Yosys elaboration of measure-reset,
+# flattened so that every register is set and read by name, and runs
+# four-state in Icarus, one run a pattern from an unknown state. The
+# netlist runs in Verilator from two random power-up states.
+CAPTURE_PATTERNS = 4
+CAPTURE_SEED = 1
+CAPTURE_SEEDS = 1 2
+CAPTURE_WORK = $(MEASURE_WORK)/capture
+# $(1) folder, $(2) RTL files, $(3) top module
+capture_elaborate = python3 sim/gates/strip_assertions.py $(1)/rtl $(2) && \
+	yosys -q -p "read_slang --top $(3) $(addprefix $(1)/rtl/,$(notdir $(2))) sim/csm_kit_cells.sv $(SRAM_MODELS); \
+		hierarchy -top $(3); proc; chformal -remove; flatten; bwmuxmap; demuxmap; \
+		write_verilog -noattr $(1)/rtl.v; write_json $(1)/rtl.json; \
+		setattr -unset keep; synth -run coarse:; opt -full; write_json $(1)/rtl_optimized.json"
+# $(1) STIL, $(2) chain description, $(3) folder, $(4) design, $(5) RTL files
+capture_rtl = $(call capture_elaborate,$(3),$(5),$(4)) && \
+	python3 $(TEST_SCRIPTS)/capture_patterns.py prepare $(1) --chains $(2) --rtl $(3)/rtl.v \
+		--rtl-json $(3)/rtl.json --rtl-optimized $(3)/rtl_optimized.json --design $(4) \
+		--patterns $(CAPTURE_PATTERNS) --seed $(CAPTURE_SEED) --output $(3) && \
+	iverilog -g2012 -I$(3) -o $(3)/rtl.vvp -s capture_rtl_tb $(3)/rtl.v tb/capture_rtl_tb.sv && \
+	for pattern in $$(seq 0 $$(($$(cat $(3)/pattern_count) - 1))); do \
+		vvp -n $(3)/rtl.vvp +data=$(3) +pattern=$$pattern > /dev/null || exit 1; done && \
+	python3 $(TEST_SCRIPTS)/capture_patterns.py stil --prepared $(3) --output $(3)/capture.stil && \
+	python3 $(TEST_SCRIPTS)/stil_replay.py $(3)/capture.stil --design $(4) --chains $(2) --output $(3)/replay
+capture_handoff = $(TEST_HANDOFF)/$(scan_design_$(1))
+capture_build = verilator --binary --timing -j $(MEASURE_THREADS) -Wno-fatal -Wno-lint -Wno-style \
+	--timescale 1ps/1ps --top-module capture_replay_tb -Mdir $(1)/obj +incdir+$(1)/replay \
+	--x-assign unique --x-initial unique $(MEASURE_WORK)/cells.v $(SRAM_MODELS) $(2) tb/capture_replay_tb.sv
+capture_netlist = for seed in $(CAPTURE_SEEDS); do $(1)/obj/Vcapture_replay_tb +events=$(1)/replay/events.memh \
+	+cells=$(1)/replay/probe_expect.memh +results=$(1)/netlist_$$seed.txt \
+	+verilator+rand+reset+2 +verilator+seed+$$seed || exit 1; done
+capture_compare = python3 $(TEST_SCRIPTS)/capture_patterns.py compare --prepared $(1) \
+	$(foreach seed,$(CAPTURE_SEEDS),$(1)/netlist_$(seed).txt)
+
+.PHONY: measure-capture capture-selftest
+measure-capture: measure-capture-chain measure-capture-top
+
+measure-capture-%: $(MEASURE_WORK)/cells.v test-descriptions
+	@mkdir -p $(CAPTURE_WORK)/$*
+	@$(call measure_run,capture_$*_rtl,60m,sh -c '$(call capture_rtl,$(call capture_handoff,$*)_scan.stil,$(call capture_handoff,$*)_chains.txt,$(CAPTURE_WORK)/$*,$(scan_design_$*),$(RTL_FILES))')
+	@$(call measure_run,capture_$*_build,60m,$(call capture_build,$(CAPTURE_WORK)/$*,$(scan_netlists_$*)))
+	@$(call measure_run,capture_$*_netlist,30m,sh -c '$(call capture_netlist,$(CAPTURE_WORK)/$*)')
+	@$(call measure_run,capture_$*,10m,$(call capture_compare,$(CAPTURE_WORK)/$*))
+
+# The capture check on the two-chain case of the description generators,
+# with an RTL of its own: it must pass with the chain description traced
+# from the case and fail with one in which a cell is out of place
+CAPTURE_CASES = tests/cases/capture
+CAPTURE_SELFTEST = $(MEASURE_WORK)/capture_selftest
+capture_case_stil = python3 $(TEST_SCRIPTS)/scan_stil.py $(CAPTURE_SELFTEST)/small.odb --chains $(1) \
+	$(SHIFT_TIMING) $(CAPTURE_PERIODS) --output $(CAPTURE_SELFTEST)/$(2).stil
+capture_case = $(call capture_rtl,$(CAPTURE_SELFTEST)/$(1).stil,$(2),$(CAPTURE_SELFTEST)/$(1),scan_case,$(CAPTURE_CASES)/scan_case.sv) && \
+	$(call capture_build,$(CAPTURE_SELFTEST)/$(1),tests/cases/test_description/small.v) > /dev/null && \
+	$(call capture_netlist,$(CAPTURE_SELFTEST)/$(1)) && $(call capture_compare,$(CAPTURE_SELFTEST)/$(1))
+
+capture-selftest: $(MEASURE_WORK)/cells.v
+	@mkdir -p $(CAPTURE_SELFTEST)
+	@FLOW_HOME=$(FLOW_HOME) CASE_NETLIST=tests/cases/test_description/small.v CASE_TOP=scan_case \
+		CASE_DATABASE=$(CAPTURE_SELFTEST)/small.odb openroad -no_init -no_splash -exit $(TEST_SCRIPTS)/netlist_database.tcl \
+		> $(CAPTURE_SELFTEST)/database.log 2>&1 && \
+		python3 $(TEST_SCRIPTS)/scan_chains.py $(CAPTURE_SELFTEST)/small.odb --output $(CAPTURE_SELFTEST)/small_chains.txt \
+		>> $(CAPTURE_SELFTEST)/database.log 2>&1 && \
+		$(call capture_case_stil,$(CAPTURE_SELFTEST)/small_chains.txt,small) >> $(CAPTURE_SELFTEST)/database.log 2>&1 && \
+		$(call capture_case_stil,$(CAPTURE_CASES)/moved_chains.txt,moved) >> $(CAPTURE_SELFTEST)/database.log 2>&1 || \
+		{ echo "FAIL capture-selftest: no STIL of the case, see $(CAPTURE_SELFTEST)/database.log"; exit 1; }
+	@sh -c '$(call capture_case,small,$(CAPTURE_SELFTEST)/small_chains.txt)' > $(CAPTURE_SELFTEST)/small.log 2>&1 && \
+		grep -q "PASS capture of scan_case" $(CAPTURE_SELFTEST)/small.log || \
+		{ echo "FAIL capture-selftest: the small case does not pass, see $(CAPTURE_SELFTEST)/small.log"; exit 1; }
+	@echo "capture-selftest: the small case passes"
+	@$(call expect_fail,capture_moved,20m,sh -c '$(call capture_case,moved,$(CAPTURE_CASES)/moved_chains.txt)',FAIL netlist_1.txt capture 0 (capture_clk): chain 1 position 1 h3 holds 0$(comma) RTL h3 gives 1)
+	@echo "PASS capture-selftest"
+
 # Each script and simulation fails on its bad input, for the stated reason
 SELFTEST = $(MEASURE_WORK)/selftest
 CASES = tests/cases/measure
@@ -191,7 +267,7 @@ expect_fail = mkdir -p $(SELFTEST) && \
 	else echo "selftest $(1): fails as expected"; fi
 
 .PHONY: measure-selftest
-measure-selftest: $(MEASURE_WORK)/cells.v
+measure-selftest: $(MEASURE_WORK)/cells.v capture-selftest
 	@python3 $(CASES)/make_netlists.py $(SELFTEST)/cases
 	@$(call expect_fail,cells,5m,python3 scripts/measure/cells.py \
 		--partition $(CASES)/cells/bad.def --utilization $(CASES)/cells/bad.def,partition has 10 cells)
