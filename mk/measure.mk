@@ -195,12 +195,11 @@ CAPTURE_WORK = $(MEASURE_WORK)/capture
 # $(1) folder, $(2) RTL files, $(3) top module
 capture_elaborate = python3 sim/gates/strip_assertions.py $(1)/rtl $(2) && \
 	yosys -q -p "read_slang --top $(3) $(addprefix $(1)/rtl/,$(notdir $(2))) sim/csm_kit_cells.sv $(SRAM_MODELS); \
-		hierarchy -top $(3); proc; chformal -remove; flatten; bwmuxmap; demuxmap; \
+		hierarchy -top $(3); proc; chformal -remove; flatten; bwmuxmap; demuxmap; opt_clean; \
 		write_verilog -noattr $(1)/rtl.v; write_json $(1)/rtl.json; \
 		setattr -unset keep; synth -run coarse:; opt -full; write_json $(1)/rtl_optimized.json"
-# $(1) STIL, $(2) chain description, $(3) folder, $(4) design, $(5) RTL files
-capture_rtl = $(call capture_elaborate,$(3),$(5),$(4)) && \
-	python3 $(TEST_SCRIPTS)/capture_patterns.py prepare $(1) --chains $(2) --rtl $(3)/rtl.v \
+# $(1) STIL, $(2) chain description, $(3) folder with the elaborated RTL, $(4) design
+capture_rtl = python3 $(TEST_SCRIPTS)/capture_patterns.py prepare $(1) --chains $(2) --rtl $(3)/rtl.v \
 		--rtl-json $(3)/rtl.json --rtl-optimized $(3)/rtl_optimized.json --design $(4) \
 		--patterns $(CAPTURE_PATTERNS) --seed $(CAPTURE_SEED) --output $(3) && \
 	iverilog -g2012 -I$(3) -o $(3)/rtl.vvp -s capture_rtl_tb $(3)/rtl.v tb/capture_rtl_tb.sv && \
@@ -221,9 +220,14 @@ capture_compare = python3 $(TEST_SCRIPTS)/capture_patterns.py compare --prepared
 .PHONY: measure-capture capture-selftest
 measure-capture: measure-capture-chain measure-capture-top
 
-measure-capture-%: $(MEASURE_WORK)/cells.v test-descriptions
-	@mkdir -p $(CAPTURE_WORK)/$*
-	@$(call measure_run,capture_$*_rtl,60m,sh -c '$(call capture_rtl,$(call capture_handoff,$*)_scan.stil,$(call capture_handoff,$*)_chains.txt,$(CAPTURE_WORK)/$*,$(scan_design_$*),$(RTL_FILES))')
+# The elaboration takes about 15 minutes at the top, so it is kept until
+# the RTL changes
+$(CAPTURE_WORK)/%/rtl_optimized.json: $(RTL_FILES) sim/csm_kit_cells.sv $(SRAM_MODELS)
+	@mkdir -p $(@D)
+	@$(call measure_run,capture_$*_elaborate,60m,sh -c '$(call capture_elaborate,$(@D),$(RTL_FILES),$(scan_design_$*))')
+
+measure-capture-%: $(MEASURE_WORK)/cells.v test-descriptions $(CAPTURE_WORK)/%/rtl_optimized.json
+	@$(call measure_run,capture_$*_rtl,30m,sh -c '$(call capture_rtl,$(call capture_handoff,$*)_scan.stil,$(call capture_handoff,$*)_chains.txt,$(CAPTURE_WORK)/$*,$(scan_design_$*))')
 	@$(call measure_run,capture_$*_build,60m,$(call capture_build,$(CAPTURE_WORK)/$*,$(scan_netlists_$*)))
 	@$(call measure_run,capture_$*_netlist,30m,sh -c '$(call capture_netlist,$(CAPTURE_WORK)/$*)')
 	@$(call measure_run,capture_$*,10m,$(call capture_compare,$(CAPTURE_WORK)/$*))
@@ -235,7 +239,8 @@ CAPTURE_CASES = tests/cases/capture
 CAPTURE_SELFTEST = $(MEASURE_WORK)/capture_selftest
 capture_case_stil = python3 $(TEST_SCRIPTS)/scan_stil.py $(CAPTURE_SELFTEST)/small.odb --chains $(1) \
 	$(SHIFT_TIMING) $(CAPTURE_PERIODS) --output $(CAPTURE_SELFTEST)/$(2).stil
-capture_case = $(call capture_rtl,$(CAPTURE_SELFTEST)/$(1).stil,$(2),$(CAPTURE_SELFTEST)/$(1),scan_case,$(CAPTURE_CASES)/scan_case.sv) && \
+capture_case = $(call capture_elaborate,$(CAPTURE_SELFTEST)/$(1),$(CAPTURE_CASES)/scan_case.sv,scan_case) && \
+	$(call capture_rtl,$(CAPTURE_SELFTEST)/$(1).stil,$(2),$(CAPTURE_SELFTEST)/$(1),scan_case) && \
 	$(call capture_build,$(CAPTURE_SELFTEST)/$(1),tests/cases/test_description/small.v) > /dev/null && \
 	$(call capture_netlist,$(CAPTURE_SELFTEST)/$(1)) && $(call capture_compare,$(CAPTURE_SELFTEST)/$(1))
 

@@ -235,6 +235,13 @@ def cells_of(description, nets, drivers):
     if unmapped:
         shown = ", ".join(unmapped[:MOST_REPORTS])
         fail(f"{len(unmapped)} scan flops have no register in the RTL: {shown}")
+    owners = {}
+    for cell in cells:
+        if "register" in cell:
+            owners.setdefault((cell["register"], cell["bit"]), []).append(cell["name"])
+    shared = [names for names in owners.values() if len(names) > 1]
+    if shared:
+        fail(f"{len(shared)} RTL register bits stand for more than one scan flop, first {', '.join(shared[0])}")
     return cells
 
 

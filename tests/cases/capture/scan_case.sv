@@ -12,12 +12,13 @@ module scan_case (
   output logic       q
 );
 
-  logic f0;
-  logic f1;
-  logic f2;
-  logic g0;
-  logic g1;
-  logic g2;
+  // Most of these reach no output but the chains, so they are kept
+  (* keep *) logic f0;
+  (* keep *) logic f1;
+  (* keep *) logic f2;
+  (* keep *) logic g0;
+  (* keep *) logic g1;
+  (* keep *) logic g2;
   logic h0;
   logic h1;
   logic h2;
