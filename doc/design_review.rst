@@ -801,6 +801,26 @@ RTL unchanged.
        flops, and cell figures count spares apart.
      - Equivalence, LVS and the rest of sign-off at both levels
        (runs/chain-13.rst, runs/top-21.rst).
+   * - H4
+     - The capture procedures of both levels' scan STIL went to the test
+       group with no simulation having run them. Replayed as written,
+       their first two vectors compare every scan output with the
+       expected value of the last shift, which the chain has already
+       moved past.
+     - major
+     - ``make measure-capture`` loads seeded random states through the
+       chains, applies each capture procedure at its clock's period,
+       unloads, and compares every scan cell with the four-state RTL
+       loaded with the same state through the chain description, with
+       the same inputs and pulses. Cells that the RTL leaves unknown are
+       counted and not compared. The patterns set the outputs to X before
+       each procedure, which the procedures still leave out
+       (doc/test.rst, Capture simulation).
+     - ``make capture-selftest``: the two-chain case passes, and fails
+       with ``h3`` out of place in chain 1. ``make
+       measure-capture-chain`` on chain-13's final netlist: 4 patterns,
+       19,289 cell captures compared in each of two runs, 287 unknown in
+       the RTL, none different. The top has not been run.
    * - H5
      - scripts/drc_windows.py stopped on window 242 of the top's default
        drc draw, whose file holds no M2 or no M3 and M5 wire to place it

@@ -672,10 +672,129 @@ checkout, on the same hand-off files.
        fail map bit and nowhere else), and a BIST that reports done at once
      - PASS
 
-Some things are not checked. The capture procedures are written but no
-pattern uses them, so no simulation has run them. The clock and edge
+Some things are not checked. No ATPG pattern uses the capture
+procedures, which only the random patterns of the capture simulation
+below have run. The clock and edge
 columns of the chain descriptions are traced from the databases but not
 simulated, since the replay checks the value of each cell and not the
 edge it took it on. The partition's BIST pins are described only through
 the top's TAP, since the test group reaches a partition only through the
 top.
+
+Capture simulation
+------------------
+
+``make measure-capture`` runs the capture procedures of each level's STIL
+on the level's final netlist, as a tester would, and compares every scan
+cell with the RTL. Each pattern is a ``load_unload`` with seeded random
+data on every chain, the procedure ``capture_<clock>`` with random values
+on the primary inputs, and the unload in the next ``load_unload``. There
+are four patterns for each capture clock (``CAPTURE_PATTERNS``, seed
+``CAPTURE_SEED``), so the partition gets four on ``clk`` and the top four
+each on ``clk``, ``hclk`` and ``tck``. The last pattern of each clock holds
+every reset port low and the others hold them high, so the synchronous
+resets are captured as well. The procedure pulses its clock twice, launch
+and capture, at its capture period (909 ps for ``clk``) and holds the
+other clocks low.
+
+The expected values come from the RTL. Yosys elaborates it as for ``make
+measure-reset``, but flattened, so that every register has one name.
+Synthesis names a flop after one of the nets on its output, so
+scripts/test_description/capture_patterns.py takes the netlist name of
+each cell in the chain description to that net bit of the elaborated
+design, and from there to the register that drives it. A cell that reaches
+no register fails the run. tb/capture_rtl_tb.sv sets every such register
+to the value that the load leaves in its cell, applies the same inputs and
+the same two pulses, and reads every register back. The flop that the top
+puts behind each partition chain (``scan_out_flop_<n>``) has no register.
+It is expected to take at the capture edge what the last flop of the
+partition chain drove after the launch edge, through the chain-end
+lockup.
+
+The RTL runs four-state in Icarus, one run for each pattern, so every
+register that no chain loads starts unknown. Synthesis leaves some RTL
+flops out of the netlist: the SRAM models' read registers, flops with a
+constant input, flops with the same inputs as another, and flops that
+drive nothing. A flop with a constant input is set to that constant. A
+flop that Yosys's own synthesis of the elaborated RTL, with the keep
+attributes removed, finds equivalent to exactly one chain flop is set to
+that flop's value. Where it finds several, the register stays unknown,
+because synthesis may have kept any one of them
+(``u_extend.g_two.select_dc_second`` in the partition is one of
+``pair_real[1]``, ``pair_imaginary[1]`` and
+``u_fft.g_two.access_token[17]``). A cell whose RTL value is unknown after
+the capture is not compared. It is written as X in the STIL, counted in
+``capture_cells_unknown`` and listed by name in the log, and never
+counted as a match. In test mode every SRAM collar returns the bypass
+word, so the unknown macro contents reach no cell. The list of RTL bits
+that stay unknown is written to ``rtl_unknown.txt`` in the level's folder
+under build/measure/capture.
+
+The script writes the patterns into a copy of the hand-off STIL, with the
+RTL's values as the expected unload and as the outputs that ``measurePO``
+strobes, the scan outputs excepted, since the RTL has no chains.
+stil_replay.py turns that file into events, and tb/capture_replay_tb.sv
+replays them on the netlist in Verilator from two random power-up states
+(``CAPTURE_SEEDS``). It checks every cell after each load, as the shift
+replay does, compares every strobe, and writes out every cell after each
+capture. The script compares those cells with the RTL's. A different cell,
+a wrong strobe or a wrong load fails the run, and every different cell is
+named with its chain, position and register.
+
+The capture procedures assign no output in their first two vectors, so in
+those vectors each scan output keeps the expected value of the last shift,
+although the chain has moved on by then. Replayed as written, those two
+vectors compare every scan output with that stale value, and the
+two-chain case below fails there in all eight of its patterns (18 wrong
+strobes in sim/scan/stil_replay_tb.sv). The capture
+patterns therefore set ``_po`` to X by a condition statement between the
+``load_unload`` and the capture procedure. The procedures in the hand-off
+STIL are still written without it.
+
+``make capture-selftest``, which ``make measure-selftest`` runs, takes
+the same steps on the two-chain case of tests/cases/test_description with
+an RTL of its own (tests/cases/capture/scan_case.sv). It must pass with
+the chain description traced from the case, and it must fail with
+tests/cases/capture/moved_chains.txt, in which ``h3`` is listed second in
+chain 1 instead of last.
+
+The figures below come from ``make measure-capture-chain`` on the final
+netlist of chain-13 (its ECO variant), the rebuild with spare cells, with
+its chain description and STIL written by the commands of ``make
+test-descriptions`` (the top's were not there yet). Each netlist run gives
+the same figures.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - patterns
+     - cell captures compared in each run
+     - unknown in the RTL, not compared
+     - different
+     - strobes, wrong
+   * - partition ``csm_chain``, chain-13
+     - 4 on ``clk``
+     - 19,289 of 19,576
+     - 287 (155 cells)
+     - 0
+     - 21,771, 0
+   * - top ``csm_top``
+     - not run, since the top's final netlist was not built yet
+     -
+     -
+     -
+     -
+
+In the partition 4,894 scan flops map to RTL register bits. Of the RTL
+flop bits outside the chains, 67 are set to a constant and 129 to an
+equivalent chain flop, and 305 stay unknown: the 256 read registers of
+the SRAM models and 49 others. Most unknown captures come from those 49
+through the RTL's arithmetic, where a single unknown operand bit makes
+the whole sum unknown. The low 8 bits of ``u_window.weight_partial`` are
+gone from the netlist, since they cannot reach bit 15 of the weighted
+tap, but in the RTL they leave all 32 bits of ``u_window.window_data``
+unknown in every pattern. ``u_extend.g_two.select_dc_second`` is one of
+three equivalent chain flops, so the DC sums of ``u_extend`` stay unknown
+in the one pattern that enables them. No cell of the partition differs
+from the RTL.
