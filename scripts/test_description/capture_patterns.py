@@ -316,7 +316,8 @@ def prepare(args):
             header.write(f"  {reference} = value[{cell['rtl']}];\n")
         for (register, bit), source in fills:
             reference = "u_design." + escaped(register) + (f"[{bit}]" if bit is not None else "")
-            header.write(f"  {reference} = {'1' + chr(39) + 'b' + source if isinstance(source, str) else f'value[{source}]'};\n")
+            value = f"1'b{source}" if isinstance(source, str) else f"value[{source}]"
+            header.write(f"  {reference} = {value};\n")
         header.write("endtask\n")
         clock_index = ", ".join(str(inputs.index(pattern["clock"])) for pattern in patterns)
         periods = ", ".join(str(stil.tables[f"capture_{pattern['clock']}"]["period"]) for pattern in patterns)
