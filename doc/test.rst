@@ -726,7 +726,9 @@ because synthesis may have kept any one of them
 the capture is not compared. It is written as X in the STIL, counted in
 ``capture_cells_unknown`` and listed by name in the log, and never
 counted as a match. In test mode every SRAM collar returns the bypass
-word, so the unknown macro contents reach no cell. The list of RTL bits
+word, so the unknown read registers of the SRAM models reach no cell.
+With those registers set to 0 instead, the partition's RTL responses
+come out the same. The list of RTL bits
 that stay unknown is written to ``rtl_unknown.txt`` in the level's folder
 under build/measure/capture.
 
