@@ -728,9 +728,8 @@ the capture is not compared. It is written as X in the STIL, counted in
 counted as a match. In test mode every SRAM collar returns the bypass
 word, so the unknown read registers of the SRAM models reach no cell.
 With those registers set to 0 instead, the partition's RTL responses
-come out the same. The list of RTL bits
-that stay unknown is written to ``rtl_unknown.txt`` in the level's folder
-under build/measure/capture.
+come out the same. The RTL bits that stay unknown are listed in
+``rtl_unknown.txt`` in the level's folder under build/measure/capture.
 
 The script writes the patterns into a copy of the hand-off STIL, with the
 RTL's values as the expected unload and as the outputs that ``measurePO``
@@ -748,10 +747,10 @@ those vectors each scan output keeps the expected value of the last shift,
 although the chain has moved on by then. Replayed as written, those two
 vectors compare every scan output with that stale value, and the
 two-chain case below fails there in all eight of its patterns (18 wrong
-strobes in sim/scan/stil_replay_tb.sv). The capture
-patterns therefore set ``_po`` to X by a condition statement between the
-``load_unload`` and the capture procedure. The procedures in the hand-off
-STIL are still written without it.
+strobes in sim/scan/stil_replay_tb.sv). The capture patterns therefore
+set ``_po`` to X by a condition statement between the ``load_unload`` and
+the capture procedure. The procedures in the hand-off STIL are still
+written without it.
 
 ``make capture-selftest``, which ``make measure-selftest`` runs, takes
 the same steps on the two-chain case of tests/cases/test_description with
