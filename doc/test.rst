@@ -711,6 +711,12 @@ It is expected to take at the capture edge what the last flop of the
 partition chain drove after the launch edge, through the chain-end
 lockup.
 
+Synthesis may also encode a state machine again, one-hot, so that its
+flops no longer hold the RTL's state register bit for bit. A register that
+Yosys's ``fsm_detect`` finds module by module, or whose netlist flops run
+past its width, is left out: its flops are neither loaded into the RTL
+nor compared (``capture_cells_recoded``), and the register stays unknown.
+
 The RTL runs four-state in Icarus, one run for each pattern, so every
 register that no chain loads starts unknown. Synthesis leaves some RTL
 flops out of the netlist: the SRAM models' read registers, flops with a
@@ -787,11 +793,12 @@ the same figures.
      -
      -
 
-In the partition 4,894 scan flops map to RTL register bits. Of the RTL
-flop bits outside the chains, 67 are set to a constant and 129 to an
-equivalent chain flop, and 305 stay unknown: the 256 read registers of
-the SRAM models and 49 others. Most unknown captures come from those 49
-through the RTL's arithmetic, where a single unknown operand bit makes
+In the partition 4,894 scan flops map to RTL register bits, and no state
+machine is encoded again. Of the RTL flop bits outside the chains, 67
+are set to a constant and 129 to an equivalent chain flop, and 443 stay
+unknown: the 256 read registers of the SRAM models, 138 bits that drive
+nothing in the flat RTL, and 49 others. The unknown captures come from
+those 49, mostly through the RTL's arithmetic, where a single unknown operand bit makes
 the whole sum unknown. The low 8 bits of ``u_window.weight_partial`` are
 gone from the netlist, since they cannot reach bit 15 of the weighted
 tap, but in the RTL they leave all 32 bits of ``u_window.window_data``

@@ -192,19 +192,23 @@ CAPTURE_PATTERNS = 4
 CAPTURE_SEED = 1
 CAPTURE_SEEDS = 1 2
 CAPTURE_WORK = $(MEASURE_WORK)/capture
-# $(1) folder, $(2) RTL files, $(3) top module. The synthesis that finds
-# flops which the netlist lacks leaves out the SRAM models' arrays, which
-# reach only their read registers and would take a quarter of a million
-# flops at the top.
+# $(1) folder, $(2) RTL files, $(3) top module. Every flop is kept, since
+# synthesis keeps a flop that drives a port of its module, where the flat
+# RTL sees no load. The state machines that synthesis may encode again are
+# listed. The synthesis that finds flops which the netlist lacks leaves out
+# the SRAM models' arrays, which reach only their read registers and would
+# take a quarter of a million flops at the top.
 capture_elaborate = python3 sim/gates/strip_assertions.py $(1)/rtl $(2) && \
 	yosys -q -p "read_slang --top $(3) $(addprefix $(1)/rtl/,$(notdir $(2))) sim/csm_kit_cells.sv $(SRAM_MODELS); \
-		hierarchy -top $(3); proc; chformal -remove; flatten; bwmuxmap; demuxmap; opt_clean; \
-		write_verilog -noattr $(1)/rtl.v; write_json $(1)/rtl.json; \
+		hierarchy -top $(3); proc; chformal -remove; fsm_detect; flatten; bwmuxmap; demuxmap; \
+		tee -q -o $(1)/rtl_state_machines.txt select -list a:fsm_encoding; \
+		setattr -set keep 1 t:\$$dff; opt_clean; write_verilog -noattr $(1)/rtl.v; write_json $(1)/rtl.json; \
 		setattr -unset keep; memory_collect; delete t:\$$mem_v2 n:*u_macro.mem %i; \
 		synth -run coarse:; opt -full; write_json $(1)/rtl_optimized.json"
 # $(1) STIL, $(2) chain description, $(3) folder with the elaborated RTL, $(4) design
 capture_rtl = python3 $(TEST_SCRIPTS)/capture_patterns.py prepare $(1) --chains $(2) --rtl $(3)/rtl.v \
-		--rtl-json $(3)/rtl.json --rtl-optimized $(3)/rtl_optimized.json --design $(4) \
+		--rtl-json $(3)/rtl.json --rtl-optimized $(3)/rtl_optimized.json \
+		--state-machines $(3)/rtl_state_machines.txt --design $(4) \
 		--patterns $(CAPTURE_PATTERNS) --seed $(CAPTURE_SEED) --output $(3) && \
 	iverilog -g2012 -I$(3) -o $(3)/rtl.vvp -s capture_rtl_tb $(3)/rtl.v tb/capture_rtl_tb.sv && \
 	for pattern in $$(seq 0 $$(($$(cat $(3)/pattern_count) - 1))); do \

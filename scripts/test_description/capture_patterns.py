@@ -203,10 +203,30 @@ def read_chains(path):
         fail(str(error))
 
 
-def cells_of(description, nets, drivers):
+def state_machines(path):
+    """State registers that synthesis may encode again, from fsm_detect on the elaborated RTL"""
+    if not os.path.isfile(path):
+        fail(f"cannot read {path}: no such file")
+    with open(path) as source:
+        return {line.strip().split("/", 1)[1] for line in source if "/" in line}
+
+
+def cells_of(description, nets, drivers, recoded):
     """Every element of the description in the order of the replay's probes"""
     cells = []
     unmapped = []
+
+    # A flop past the end of its register shows a state encoded again
+    recoded = set(recoded)
+    for chain in description["chains"].values():
+        for element in chain["elements"]:
+            prefix = "" if element["hierarchy"] == "-" else element["hierarchy"] + "."
+            plain = prefix + CELL_SUFFIX.sub("", element["instance"].replace("\\", "")).replace("/", ".")
+            match = BIT.match(plain)
+            if element["kind"] == "flop" and match and match.group(1) in nets \
+                    and int(match.group(2)) not in nets[match.group(1)]:
+                recoded.add(match.group(1))
+
     for index in sorted(description["chains"]):
         chain = description["chains"][index]
         position = -1
@@ -219,11 +239,18 @@ def cells_of(description, nets, drivers):
                 position += 1
                 cell["position"] = position
                 prefix = "" if element["hierarchy"] == "-" else element["hierarchy"] + "."
+                plain = prefix + CELL_SUFFIX.sub("", element["instance"].replace("\\", "")).replace("/", ".")
+                match = BIT.match(plain)
                 found = rtl_bit(element["instance"], prefix, nets, drivers)
-                if found is not None:
+                if plain in recoded or (match and match.group(1) in recoded):
+                    # Synthesis may hold this state in another encoding, so
+                    # the flop is neither loaded into the RTL nor compared
+                    cell["recoded"] = plain if plain in recoded else match.group(1)
+                elif found is not None:
                     cell["register"], cell["bit"] = found
                 elif (TAIL_FLOP.match(full) and len(previous) >= 2 and previous[-1]["kind"] == "lockup"
-                      and previous[-2]["kind"] == "flop" and previous[-2].get("register")):
+                      and previous[-2]["kind"] == "flop"
+                      and (previous[-2].get("register") or previous[-2].get("recoded"))):
                     # The top's flop behind a partition chain takes the
                     # partition's scan_out pin, which the chain-end lockup
                     # drives from the last partition flop
@@ -279,9 +306,10 @@ def prepare(args):
     stil = stil_facts(args.stil)
     description = read_chains(args.chains)
     module, nets, drivers = rtl_registers(args.rtl, args.rtl_json)
+    recoded = state_machines(args.state_machines)
     if module != args.design or description["design"] != args.design:
         fail(f"the RTL is {module} and the description {description['design']}, expected {args.design}")
-    cells = cells_of(description, nets, drivers)
+    cells = cells_of(description, nets, drivers, recoded)
     patterns, final, shifts = draw_patterns(stil, description, args.patterns, args.seed)
     chains = description["chains"]
 
@@ -357,6 +385,7 @@ def prepare(args):
         for register, bit in unknown:
             listing.write(register + (f"[{bit}]" if bit is not None else "") + "\n")
     tails = sum(1 for cell in cells if "follows" in cell)
+    print(f"FIGURE capture_recoded_flops {sum(1 for cell in cells if 'recoded' in cell)}")
     print(f"FIGURE capture_rtl_bits_tied {sum(1 for _, source in fills if isinstance(source, str))}")
     print(f"FIGURE capture_rtl_bits_merged {sum(1 for _, source in fills if not isinstance(source, str))}")
     print(f"FIGURE capture_rtl_bits_unknown {len(unknown)}")
@@ -410,8 +439,11 @@ def expected_cells(facts, response):
         elif "follows" in cell:
             # The tail flop takes at the capture edge the QN of the last
             # partition flop after the launch edge, through the lockup
-            value = response["launch"][cells[cell["follows"]]["rtl"]]
+            followed = cells[cell["follows"]]
+            value = response["launch"][followed["rtl"]] if "rtl" in followed else "x"
             values[cell["probe"]] = 1 - int(value) if value in "01" else None
+        elif "recoded" in cell:
+            values[cell["probe"]] = None
     return values
 
 
@@ -516,7 +548,7 @@ def compare(args):
             fail(f"{dump}: the netlist run did not finish")
         if sorted(captured) != list(range(len(facts["patterns"]))):
             fail(f"{dump}: responses {sorted(captured)}, expected one for each of {len(facts['patterns'])} patterns")
-        compared = matched = unknown = 0
+        compared = matched = unknown = recoded = 0
         unknown_cells = {}
         for number, response in enumerate(responses):
             probes = captured[number]
@@ -526,6 +558,9 @@ def compare(args):
             pattern = facts["patterns"][number]
             for probe, value in expected.items():
                 cell = cells[probe]
+                if "recoded" in cell:
+                    recoded += 1
+                    continue
                 if value is None:
                     unknown += 1
                     unknown_cells.setdefault(cell["name"], []).append(number)
@@ -540,8 +575,9 @@ def compare(args):
                 failures.append(f"{os.path.basename(dump)} capture {number} (capture_{pattern['clock']}): chain "
                                 f"{cell['chain']} position {cell['position']} {cell['name']} holds {held}, "
                                 f"{source} gives {value}")
-        summary[dump] = (compared, matched, unknown, ended, wrong_lines)
-        print(f"{dump}: {compared} cell captures compared, {matched} agree, {unknown} unknown in the RTL; "
+        summary[dump] = (compared, matched, unknown, ended, wrong_lines, recoded)
+        print(f"{dump}: {compared} cell captures compared, {matched} agree, {unknown} unknown in the RTL, "
+              f"{recoded} of state machines that synthesis may encode again; "
               f"{ended['compares']} strobes, {ended['wrong']} wrong; "
               f"{ended['checked']} loaded cells checked, {ended['misloaded']} wrong")
         for line in wrong_lines[:MOST_REPORTS]:
@@ -559,6 +595,7 @@ def compare(args):
     print(f"FIGURE capture_patterns {len(facts['patterns'])}")
     print(f"FIGURE capture_cells_compared {first[0]}")
     print(f"FIGURE capture_cells_unknown {first[2]}")
+    print(f"FIGURE capture_cells_recoded {first[5]}")
     print(f"FIGURE capture_cells_different {len(failures)}")
     print(f"FIGURE capture_strobes_wrong {sum(item[3]['wrong'] for item in summary.values())}")
     print(f"FIGURE capture_loads_wrong {sum(item[3]['misloaded'] for item in summary.values())}")
@@ -580,6 +617,7 @@ def main():
     first.add_argument("--rtl", required=True, help="the level's RTL elaborated flat, in Verilog")
     first.add_argument("--rtl-json", required=True, help="the same in Yosys's JSON")
     first.add_argument("--rtl-optimized", required=True, help="the same after Yosys's opt, in JSON")
+    first.add_argument("--state-machines", required=True, help="state registers that fsm_detect lists")
     first.add_argument("--design", required=True)
     first.add_argument("--patterns", type=int, default=4, help="patterns for each capture clock")
     first.add_argument("--seed", type=int, default=1)
