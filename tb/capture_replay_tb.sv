@@ -61,7 +61,12 @@ module capture_replay_tb;
     if (text.len() > prefix.len() && text.substr(0, prefix.len() - 1) == prefix) begin
       text = text.substr(prefix.len(), text.len() - 1);
       number = text.atoi();
-      $fwrite(results, "response %0d %b\n", number, probe);
+      // One bit at a time, since a simulator may limit the width of one argument
+      $fwrite(results, "response %0d ", number);
+      for (int index = PROBES - 1; index >= 0; index--) begin
+        $fwrite(results, "%b", probe[index]);
+      end
+      $fwrite(results, "\n");
     end
   endtask
 
