@@ -820,7 +820,9 @@ RTL unchanged.
        with ``h3`` out of place in chain 1. ``make
        measure-capture-chain`` on chain-13's final netlist: 4 patterns,
        19,289 cell captures compared in each of two runs, 287 unknown in
-       the RTL, none different. The top has not been run.
+       the RTL, none different. Top-21 after global placement: 301,491
+       compared in each run, 66 different in ``u_tap`` and
+       ``u_mbist_ctrl`` behind their one-hot state machines, open.
    * - H5
      - scripts/drc_windows.py stopped on window 242 of the top's default
        drc draw, whose file holds no M2 or no M3 and M5 wire to place it

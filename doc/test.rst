@@ -766,10 +766,10 @@ tests/cases/capture/moved_chains.txt, in which ``h3`` is listed second in
 chain 1 instead of last.
 
 The figures below come from ``make measure-capture-chain`` on the final
-netlist of chain-13 (its ECO variant), the rebuild with spare cells, with
-its chain description and STIL written by the commands of ``make
-test-descriptions`` (the top's were not there yet). Each netlist run gives
-the same figures.
+netlist of chain-13 (its ECO variant), the rebuild with spare cells, and
+from the same steps of ``make measure-capture-top`` on top-21. The chain
+descriptions and STIL were written by the commands of ``make
+test-descriptions``. Each netlist run gives the same figures.
 
 .. list-table::
    :header-rows: 1
@@ -786,12 +786,28 @@ the same figures.
      - 287 (155 cells)
      - 0
      - 21,771, 0
-   * - top ``csm_top``
-     - not run, since the top's final netlist was not built yet
-     -
-     -
-     -
-     -
+   * - top ``csm_top``, top-21 after global placement
+     - 4 each on ``clk``, ``hclk`` and ``tck``
+     - 301,491 of 303,540
+     - 1,797, and 252 of state machines encoded again
+     - 66 in ``u_tap`` and ``u_mbist_ctrl``, open
+     - 305,668, 282
+
+The top ran on its database after global placement with the chains
+stitched, since its final netlist was not built yet, and its result is
+open. Its 66 different captures in each run all lie in ``u_tap``
+(``instruction``, ``instruction_shift``, in the ``tck`` patterns) and
+``u_mbist_ctrl`` (``g_sram[k].select``, ``profile_bist_addr``,
+``flush_count``, ``profile_bist_ce``, ``profile_bist_we``, in two ``clk``
+patterns), whose next state depends on ``u_tap.tap_state`` and
+``u_mbist_ctrl.run_state``. Synthesis encoded both one-hot, so the
+netlist holds random, mostly not one-hot, values there, while the RTL
+holds them unknown and still gives 0 or 1 for those cells. Whether that
+is the RTL's optimism about an unknown case select or a fault of the
+netlist has not been decided. The 282 wrong strobes count these cells and
+the tail flops of the ``hclk`` and ``tck`` patterns, which the STIL of
+that run still expected to capture, where another clock's capture leaves
+them as loaded (the cell compare above has the correction).
 
 In the partition 4,894 scan flops map to RTL register bits, and no state
 machine is encoded again. Of the RTL flop bits outside the chains, 67

@@ -234,7 +234,7 @@ def cells_of(description, nets, drivers, recoded):
         for element in chain["elements"]:
             full = element["instance"] if element["hierarchy"] == "-" else f"{element['hierarchy']}/{element['instance']}"
             cell = {"probe": len(cells), "chain": index, "name": full, "kind": element["kind"],
-                    "polarity": element["polarity"]}
+                    "polarity": element["polarity"], "clock": element["clock"]}
             if element["kind"] == "flop":
                 position += 1
                 cell["position"] = position
@@ -428,7 +428,7 @@ def read_responses(facts, folder):
     return responses
 
 
-def expected_cells(facts, response):
+def expected_cells(facts, response, pattern):
     """What every flop holds after the capture, 0, 1 or None where the RTL gives x"""
     cells = facts["cells"]
     values = {}
@@ -436,6 +436,11 @@ def expected_cells(facts, response):
         if "register" in cell:
             value = response["capture"][cell["rtl"]]
             values[cell["probe"]] = int(value) if value in "01" else None
+        elif "follows" in cell and cell["clock"] != pattern["clock"]:
+            # Another clock's capture leaves the tail flop as loaded
+            scan_in = facts["chain_ports"][str(cell["chain"])][0]
+            bit = int(pattern["loads"][scan_in][facts["shifts"] - 1 - cell["position"]])
+            values[cell["probe"]] = bit ^ cell["polarity"]
         elif "follows" in cell:
             # The tail flop takes at the capture edge the QN of the last
             # partition flop after the launch edge, through the lockup
@@ -506,7 +511,7 @@ def write_stil(args):
             lines.append(f'    "{name}" = {character};')
         lines.append("  }")
         lines.append(f"  Ann {{* {RESPONSE_LABEL} {number} *}}")
-        previous = expected_cells(facts, response)
+        previous = expected_cells(facts, response, pattern)
         unknown += sum(1 for value in previous.values() if value is None)
     lines.append("  Ann {* unload of the last capture *}")
     load_call(facts["final"], previous)
@@ -554,8 +559,8 @@ def compare(args):
             probes = captured[number]
             if len(probes) != len(cells):
                 fail(f"{dump}: response {number} has {len(probes)} cells, the description {len(cells)}")
-            expected = expected_cells(facts, response)
             pattern = facts["patterns"][number]
+            expected = expected_cells(facts, response, pattern)
             for probe, value in expected.items():
                 cell = cells[probe]
                 if "recoded" in cell:
