@@ -748,15 +748,14 @@ capture. The script compares those cells with the RTL's. A different cell,
 a wrong strobe or a wrong load fails the run, and every different cell is
 named with its chain, position and register.
 
-The capture procedures assign no output in their first two vectors, so in
-those vectors each scan output keeps the expected value of the last shift,
-although the chain has moved on by then. Replayed as written, those two
-vectors compare every scan output with that stale value, and the
-two-chain case below fails there in all eight of its patterns (18 wrong
-strobes in sim/scan/stil_replay_tb.sv). The capture patterns therefore
-set ``_po`` to X by a condition statement between the ``load_unload`` and
-the capture procedure. The procedures in the hand-off STIL are still
-written without it.
+The capture procedures of the hand-off STIL first assigned no output in
+their first two vectors, so in those vectors each scan output kept the
+expected value of the last shift, although the chain had moved on by then.
+Replayed as written, the two-chain case below failed there in all eight of
+its patterns (18 wrong strobes in sim/scan/stil_replay_tb.sv). Each capture
+procedure now masks ``_po`` in its first vector, up to ``measurePO``
+(scan_stil.py), and the capture patterns call the procedures as written,
+with which the case passes.
 
 ``make capture-selftest``, which ``make measure-selftest`` runs, takes
 the same steps on the two-chain case of tests/cases/test_description with

@@ -498,10 +498,6 @@ def write_stil(args):
     for number, (pattern, response) in enumerate(zip(facts["patterns"], responses)):
         lines.append(f"  Ann {{* capture {number + 1} of {len(facts['patterns'])}: capture_{pattern['clock']} *}}")
         load_call(pattern["loads"], previous)
-        # The capture procedure leaves the outputs as the last shift set
-        # them, so the scan outputs would be compared again in its first
-        # two vectors after they have moved on
-        lines.append(f'  C {{ "_po" = \\r{len(outputs)} X; }}')
         lines.append(f'  Call "capture_{pattern["clock"]}" {{')
         for name in facts["inputs"]:
             if name in pattern["inputs"]:

@@ -181,7 +181,9 @@ def main():
     for clock in clocks:
         text.open(f"\"capture_{clock}\"")
         text.line("W \"shift\";")
-        text.line(f"V {{ \"controls\" = 10; \"clocks\" = {'0' * len(clocks)}; }}")
+        # The outputs are masked until measurePO, since the last shift left
+        # the scan outputs' expected values behind the chain
+        text.line(f"V {{ \"controls\" = 10; \"clocks\" = {'0' * len(clocks)}; \"_po\" = \\r{len(outputs)} X; }}")
         text.line(f"\"forcePI\": V {{ \"_pi\" = \\r{len(primary)} #; }}")
         text.line(f"\"measurePO\": V {{ \"_po\" = \\r{len(outputs)} #; }}")
         text.line(f"W \"capture_{clock}\";")
