@@ -838,10 +838,10 @@ RTL unchanged.
        unloads, and compares every scan cell with the four-state RTL
        loaded with the same state through the chain description, with
        the same inputs and pulses. Cells that the RTL leaves unknown are
-       counted and not compared. The patterns set the outputs to X before
-       each procedure, which the procedures still leave out
-       (doc/test.rst, Capture simulation).
-     - ``make capture-selftest``: the two-chain case passes, and fails
+       counted and not compared. Each capture procedure now masks the
+       outputs in its first vector (doc/test.rst, Capture simulation).
+     - ``make capture-selftest``: the two-chain case passes with the
+       procedures as written (18 wrong strobes before the mask), and fails
        with ``h3`` out of place in chain 1. ``make
        measure-capture-chain`` on chain-13's final netlist: 4 patterns,
        19,289 cell captures compared in each of two runs, 287 unknown in
