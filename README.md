@@ -13,7 +13,7 @@ Release 1.1 takes the block as chip integration and the test group will take it,
 | H1, clock arcs of the timing models | fixed in the flow, checked on the partition; the top's fixed views not yet written | `views_clock_arcs.tcl` writes each model's arcs from the sinks; the partition at SS 188.6 to 249.1 ps around sign-off's mean of 234.2 ps (runs/views-clock-arcs.rst). top-21 was built on partition views written before the fix |
 | H2, transitions at the output ports | limits in every mode's SDC; partition signed off with them | 100 ps on the functional outputs of `clk`, 200 ps on AHB outputs, 320 ps on `tap_tdo` and `scan_out` (doc/constraints.rst); chain-13's worst output 71.4 ps at SS in sign-off |
 | H3, spare cells | in both levels' flow; partition signed off with them | groups of 12 cells, 16 in the partition (192 cells, 22.4 um2), 42 at the top (504 cells) (doc/floorplan.rst, doc/integration.rst) |
-| H4, simulation of the scan capture procedure | being written | none yet |
+| H4, simulation of the scan capture procedure | `make measure-capture` in `make measure`; partition passes; top open | chain-13's final netlist: 19,289 scan-cell captures compared in each of two runs, none different. top-21 after global placement: 66 of 301,491 different in `u_tap` and `u_mbist_ctrl` behind their one-hot state machines, not yet settled. The hand-off STIL's capture procedures compared stale scan outputs in their first two vectors and now mask them (doc/test.rst, Capture simulation) |
 | H5, drc windows counted at the top | the count is fixed and has a self-test; the top's draws not yet counted again | runs/drc-windows-01.rst |
 
 The static-drop requirement, as the specification states it, is under 3% per rail at 1.25 times the workload's power, with the two levels' drops added. At the workload's power Release 1.0 measured 0.454% on VDD and 0.425% on VSS in the partition and 1.505% and 1.704% at the top, so 1.959% on VDD and 2.129% on VSS together, which scale to 2.45% and 2.66% at 1.25 times the power (the drop is linear in the current; this scaling is a calculation, not a run). chain-13 reads 0.452% in the partition.
