@@ -99,8 +99,11 @@ Release 1.0 is the block at two FFT lanes as built by one `make signoff` from a 
 | `make top-grid-probe` | a static-drop estimate of the top's grid at the floorplan with only the partitions and SRAMs drawing, to compare grids; not the sign-off figure |
 | `make measure`, `make measure-selftest` | the project's own measurements, and each seen to fail on its bad input |
 | `make test-descriptions`, `make test-selftest` | the chain descriptions and the scan and BIST STIL of both levels from their final databases, under build/handoff/test, and each generator and the replay seen to fail on its bad inputs |
+| `make measure-capture`, `make capture-selftest` | the scan STIL's capture procedures on each level's final netlist with seeded loads, every scan cell compared with the RTL loaded through the chain description; and that check seen to fail with one cell out of place |
+| `make port-slews` | the worst transition of each output port group at SS on each level's final parasitics |
+| `make drc-windows-selftest` | the count of sampled drc windows, seen to place windows without M2 to M5 and to fail on bad window folders |
 | `make measure-scan`, `make measure-bist` | scan shift through every chain and BIST through the TAP on the final netlists, replayed from the hand-off STIL |
-| `make views-check`, `make views-selftest` | the check that every hand-off view is there, is not empty and names its level, and that check seen to fail |
+| `make views-check`, `make views-selftest` | the check that every hand-off view is there, is not empty and names its level, and that each timing model's clock arcs are in order and agree with sign-off's and the flat insertion; and that check seen to fail, the swapped arcs of a small case (`make views-case`) among them |
 | `make top-eco`, `make top-eco-gds` | the top's ECO on its routed database in rounds (func, shift, pins, slew, hold), each checked in every mode at both corners and refused on a loss; the variant's GDS as it stands |
 | `make power-shift-signoff` | the power and static drop of each level in scan shift at 100 MHz from sign-off's own power and ir checks (signoff/csm_chain_shift.toml, then signoff/csm_top_shift.toml, each `--only power,ir` into build/signoff/LEVEL-shift) |
 | `make power-shift` | the power of each level in scan shift from OpenSTA on the activity of a replay of the scan STIL, a cross-check (doc/test.rst) |
