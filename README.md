@@ -16,6 +16,15 @@ Release 1.1 takes the block as chip integration and the test group will take it,
 | H4, simulation of the scan capture procedure | `make measure-capture` in `make measure`; partition passes; top open | chain-13's final netlist: 19,289 scan-cell captures compared in each of two runs, none different. top-21 after global placement: 66 of 301,491 different in `u_tap` and `u_mbist_ctrl` behind their one-hot state machines, not yet settled. The hand-off STIL's capture procedures compared stale scan outputs in their first two vectors and now mask them (doc/test.rst, Capture simulation) |
 | H5, drc windows counted at the top | the count is fixed and has a self-test; the top's draws not yet counted again | runs/drc-windows-01.rst |
 
+What changes in 1.1, against Release 1.0:
+
+- Every mode's SDC of both levels limits the transition at every output port, each output's driver is placed at its pin, and the top's single-domain chains end nearer their `scan_out` pin.
+- Both levels carry spare cells for metal-only changes.
+- The timing models' clock arcs are written from the sinks, and `make views-check` holds them in order and to sign-off's and the flat insertion.
+- The partition's ECO repairs setup by sizing ahead of hold.
+- The hand-off STIL's capture procedures mask the outputs until `measurePO`, and `make measure` simulates them on the final netlists.
+- The drc window count places every window file, so that the top's draws can be counted.
+
 The static-drop requirement, as the specification states it, is under 3% per rail at 1.25 times the workload's power, with the two levels' drops added. At the workload's power Release 1.0 measured 0.454% on VDD and 0.425% on VSS in the partition and 1.505% and 1.704% at the top, so 1.959% on VDD and 2.129% on VSS together, which scale to 2.45% and 2.66% at 1.25 times the power (the drop is linear in the current; this scaling is a calculation, not a run). chain-13 reads 0.452% in the partition.
 
 ## Targets and results (Release 1.0)
