@@ -55,3 +55,81 @@ were expected and whose next call stopped OpenROAD (signal 6 in
 ``sta::Properties::getProperty``). The report now uses ``report_checks``
 alone (commit after 63acdfd), and the global route stage was run again
 from the tree.
+
+Global route again and detailed route
+-------------------------------------
+
+The stage ran again from the tree with the report fixed, repeated the
+first run's figures and ended. Hold repair stopped as before after 1,202
+buffers (1,097 s) and left three scan inputs under 0 ps::
+
+   u_cdc/snapshot_chain3[24]$_DFFE_PP_/SI (SDFHx1_ASAP7_75t_L)  327.58  319.50   -8.08 (VIOLATED)
+   u_profile/bist_group_mismatch[34]$_SDFF_PN0_/SI (SDFHx1_ASAP7_75t_L)  327.90  321.97   -5.93 (VIOLATED)
+   u_cdc/snapshot_timeouts[18]$_DFFE_PP_/SI (SDFHx1_ASAP7_75t_L)  331.07  329.28   -1.78 (VIOLATED)
+
+Detailed routing took 35.1 minutes against top-20's 19.8 and started from
+15,086 violations after its first pass, and ended with none. The ports'
+drivers now stand in the rows along the pin edges, which is the likely
+reason for both, as in chain-13, but it was not isolated.
+
+Routed base
+-----------
+
+``make top-final`` timed every sign-off mode at both corners on the flow's
+extraction (``check_final.txt``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - setup, SS (ps)
+     - hold, FF (ps)
+     - top-20's base
+   * - func, bist
+     - -11.0
+     - -18.1
+     - +6.6, -6.6
+   * - capture
+     - -29.5
+     - -18.1
+     - -1.0, -6.6
+   * - shift
+     - +306.1
+     - -22.3
+     - +391.3, -16.5
+
+No pin is over a slew or capacitance limit. The worst setup path runs from
+``u_profile/sram_wdata[206]`` through the collar of
+``u_profile/g_sram[0]`` to ``u_profile/stage2_old[206]``, with an
+``INVx2`` driving 25.2 fF at 205 ps and two ``BUFx2`` repeaters at 126 and
+113 ps. Spare groups stand 2 um from the profile SRAMs at some grid points,
+inside the SRAMs' 14 um pin channels, which may lengthen such paths. That
+was not tested. The ECO's rounds, which took top-20's base from +6.6 ps to
++20.8 ps, have not run on top-21.
+
+``make port-slews`` on the routed base (flow's extraction, SS) reads the
+worst output of each group:
+
+.. list-table::
+   :header-rows: 1
+
+   * - outputs
+     - worst (ps)
+     - limit (ps)
+   * - ``scan_out``
+     - 74.6 (``scan_out[27]``)
+     - 320
+   * - ``fe<c>_ready``
+     - 67.2 (``fe3_ready``)
+     - 100
+   * - ``det_*``
+     - 67.2 (``det_last``)
+     - 100
+   * - ``ahb_*``
+     - 70.3 (``ahb_hreadyout``)
+     - 200
+   * - ``tap_tdo``
+     - 19.6
+     - 320
+
+In top-19 at global route the same ports read 273 to 943 ps.
