@@ -393,13 +393,13 @@ the standard-cell area as placed, without fill and taps.
      - 7,093
    * - top-21
      - csm_top
-     - bf23750 on chain-13's views; global route again at the next commit
-     - global route, aborted in the project's hold report; run again
-     - +20.0 (global route)
+     - bf23750 on chain-13's views; global route again at 7aaad91
+     - routed base and its mode check; no ECO, no full sign-off
+     - -29.5 (capture), -11.0 (func)
      - \-
-     - -8.1 (global route, one scan input)
+     - -18.1 (FF), -22.3 (shift, FF)
      - 0
-     - \-
+     - 0
      - \-
 
 Sign-off so far
