@@ -393,7 +393,7 @@ the standard-cell area as placed, without fill and taps.
      - 7,093
    * - top-21
      - csm_top
-     - bf23750 on chain-13's views; global route again at 7aaad91
+     - bf23750 on chain-13's views; global route again at 0a61008
      - routed base and its mode check; no ECO, no full sign-off
      - -29.5 (capture), -11.0 (func)
      - \-

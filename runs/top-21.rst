@@ -53,7 +53,7 @@ get there: the stage then aborted in the project's own hold report,
 whose ``get_property`` on a path end read the slack in ps where seconds
 were expected and whose next call stopped OpenROAD (signal 6 in
 ``sta::Properties::getProperty``). The report now uses ``report_checks``
-alone (commit after 63acdfd), and the global route stage was run again
+alone (commit 0a61008), and the global route stage was run again
 from the tree.
 
 Global route again and detailed route
