@@ -133,3 +133,36 @@ worst output of each group:
      - 320
 
 In top-19 at global route the same ports read 273 to 943 ps.
+
+Sign-off on the routed base, in part
+------------------------------------
+
+Sign-off ran three groups on the routed base, since the ECO and a full
+run did not fit::
+
+   signoff run -j 10 -D results=build/flow/csm_top/results/asap7/csm_top/base \
+     -D chain=build/flow/csm_chain/results/asap7/csm_chain/eco -D views=build/flow/csm_chain/views \
+     --only electrical,lvs,equiv --out build/signoff-base/csm_top signoff/csm_top.toml
+
+   PASS  equiv        6 of 6 items passed, 81 s
+   PASS  electrical   25 of 25 items passed, 584 s
+   PASS  lvs          7 of 7 items passed, 979 s
+   SIGNOFF PARTIAL csm_top (not signed off): 3 passed; not run: lock, design, ...
+
+No output is over its new limit in any mode or corner, and the worst pin
+against its limit is an inner one (``u_merge/_3020_/B``, 301.1 ps of
+320 ps at SS). The 504 spare cells pass equivalence and LVS with the rest.
+drc, slack, clocks, ir and the other checks were not run on top-21, and its
+setup and hold are not met before an ECO.
+
+What this run left unchecked
+----------------------------
+
+- The ECO and a full sign-off of the top. The base misses setup by up to
+  29.5 ps and hold by up to 22.3 ps on the flow's extraction.
+- ``make measure`` on top-21, so flat timing, the flat insertion against
+  the fixed clock arcs (``make views-check`` on the top), scan shift, BIST
+  through the TAP and the capture simulation on the top's final netlist.
+- The top's views with the clock arcs set from the sinks.
+- The partition views that top-21 was built on are the ones written
+  before that fix.
