@@ -812,9 +812,11 @@ RTL unchanged.
        the row site nearest its pin after global placement
        (``port_drivers.tcl``), and each of the top's single-domain chains
        ends at whichever of its two ends is nearer its pin.
-     - Sign-off's electrical check at both levels (runs/top-21.rst). The
-       first placements read 158.7 ps on the partition's ``scan_out`` and
-       at most 73.3 ps on the top's sampled outputs at SS.
+     - Sign-off's electrical check: chain-13 passes with 71.4 ps at
+       worst against 100 ps (runs/chain-13.rst), and top-21's routed base
+       passes with no output over its limit, 74.6 ps at worst on
+       ``scan_out`` and 67.2 ps on ``fe3_ready`` at SS (runs/top-21.rst).
+       The top's full sign-off after its ECO has not run.
    * - H3
      - The block carried no spare cells, so no fix after tape-out could be
        made in metal alone.
@@ -824,8 +826,9 @@ RTL unchanged.
        spine, inputs tied low, outputs open, gates dont_touch
        (``spare_cells.tcl``). The chain checks pass over unused spare
        flops, and cell figures count spares apart.
-     - Equivalence, LVS and the rest of sign-off at both levels
-       (runs/chain-13.rst, runs/top-21.rst).
+     - chain-13's full sign-off (PASS, runs/chain-13.rst), and
+       equivalence and LVS on top-21's routed base with 504 spares
+       (runs/top-21.rst). The top's full sign-off has not run.
    * - H4
      - The capture procedures of both levels' scan STIL went to the test
        group with no simulation having run them. Replayed as written,

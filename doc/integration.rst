@@ -315,8 +315,9 @@ outputs, and 320 ps on ``tap_tdo`` and ``scan_out`` (constraints document,
 Output transitions). Each output's driver stands at the row site nearest
 its pin. In Release 1.0 the ports had no limit, and a ``scan_out`` port
 read up to 943 ps at global route (top-19). The partition built this way
-(chain-13) reads at most 71.4 ps at any output at SS in sign-off. The top
-built this way (top-21) has not reached sign-off yet.
+(chain-13) reads at most 71.4 ps at any output at SS in sign-off. The top built
+this way (top-21) passes sign-off's electrical check on its routed base,
+with 74.6 ps at worst on ``scan_out``, but has not been signed off in full.
 
 Power
 -----
@@ -483,7 +484,8 @@ signoff/pending is empty, and both levels read SIGNOFF PASS in Release
 1.0's run of record. The changes for Release 1.1 (output transition
 limits, spare cells, clock arcs set from the sinks) have been signed off
 on the partition (chain-13) but not yet on the top, whose first build with
-them (top-21) has not reached sign-off. The weaknesses that remain are
+them (top-21) passed only the electrical, LVS and equivalence checks on its
+routed base and misses setup and hold there before an ECO. The weaknesses that remain are
 given under Models that are estimates.
 
 drc is sampled. Each run of sign-off's deck checks a fifth of the die's

@@ -6,13 +6,13 @@ Rondavel-CSM is the channel smoother of a 4x4 Wi-Fi 7 access-point receiver, bui
 
 ## Release 1.1, in progress
 
-Release 1.1 takes the block as chip integration and the test group will take it, with the RTL unchanged from Release 1.0. Its flow and scripts are on main, but its run of record (one `make signoff` from a clean checkout) and its release checks have not been run yet, so **Release 1.1 is not released**, and the targets table below is still Release 1.0's. The figures in this section come from the development runs chain-13 (signed off) and top-21 (being built) at commits 376ffbd to 63acdfd, on a new machine in an empty build folder (runs/chain-13.rst).
+Release 1.1 takes the block as chip integration and the test group will take it, with the RTL unchanged from Release 1.0. Its flow and scripts are on main, but its run of record (one `make signoff` from a clean checkout) and its release checks have not been run yet, so **Release 1.1 is not released**, and the targets table below is still Release 1.0's. The figures in this section come from the development runs chain-13 (signed off) and top-21 (routed, with no ECO, and signed off only in its electrical, LVS and equivalence checks), built from commits 376ffbd to 0a61008 on a new machine in an empty build folder (runs/chain-13.rst, runs/top-21.rst). The top is not signed off in 1.1: top-21's routed base misses setup by up to 29.5 ps and hold by up to 22.3 ps before an ECO.
 
 | item | state | figures and runs |
 |---|---|---|
 | H1, clock arcs of the timing models | fixed in the flow, checked on the partition; the top's fixed views not yet written | `views_clock_arcs.tcl` writes each model's arcs from the sinks; the partition at SS 188.6 to 249.1 ps around sign-off's mean of 234.2 ps (runs/views-clock-arcs.rst). top-21 was built on partition views written before the fix |
-| H2, transitions at the output ports | limits in every mode's SDC; partition signed off with them | 100 ps on the functional outputs of `clk`, 200 ps on AHB outputs, 320 ps on `tap_tdo` and `scan_out` (doc/constraints.rst); chain-13's worst output 71.4 ps at SS in sign-off |
-| H3, spare cells | in both levels' flow; partition signed off with them | groups of 12 cells, 16 in the partition (192 cells, 22.4 um2), 42 at the top (504 cells) (doc/floorplan.rst, doc/integration.rst) |
+| H2, transitions at the output ports | limits in every mode's SDC; partition signed off with them; the top's electrical check passes on its routed base | 100 ps on the functional outputs of `clk`, 200 ps on AHB outputs, 320 ps on `tap_tdo` and `scan_out` (doc/constraints.rst). At SS: chain-13's worst output 71.4 ps in sign-off; top-21's routed base 74.6 ps at `scan_out[27]`, 67.2 ps at `fe3_ready` (`make port-slews`), where top-19 read 273 to 943 ps at global route |
+| H3, spare cells | in both levels' flow; partition signed off with them; the top's LVS and equivalence pass on its routed base | groups of 12 cells, 16 in the partition (192 cells, 22.4 um2, 54.5% utilization), 42 at the top (504 cells) (doc/floorplan.rst, doc/integration.rst) |
 | H4, simulation of the scan capture procedure | `make measure-capture` in `make measure`; partition passes; top open | chain-13's final netlist: 19,289 scan-cell captures compared in each of two runs, none different. top-21 after global placement: 66 of 301,491 different in `u_tap` and `u_mbist_ctrl` behind their one-hot state machines, not yet settled. The hand-off STIL's capture procedures compared stale scan outputs in their first two vectors and now mask them (doc/test.rst, Capture simulation) |
 | H5, drc windows counted at the top | the count is fixed and has a self-test; the top's draws not yet counted again | runs/drc-windows-01.rst |
 
