@@ -134,6 +134,9 @@ worst output of each group:
 
 In top-19 at global route the same ports read 273 to 943 ps.
 
+runs/top-21-route.png shows the routed base, M2 to M6 (``klayout -b -r
+flow/scripts/layout_png.py`` on its GDS, 720 pixels wide).
+
 Sign-off on the routed base, in part
 ------------------------------------
 
