@@ -169,3 +169,20 @@ What this run left unchecked
 - The top's views with the clock arcs set from the sinks.
 - The partition views that top-21 was built on are the ones written
   before that fix.
+
+drc windows
+-----------
+
+Sign-off's drc was started on the routed base (``--only drc``, default
+seed) and had checked 62 of its 288 windows when the records were written,
+so its result is not known. The deck had written all 288 window files
+first, and ``scripts/drc_windows.py`` placed every one of them on the
+die's 36 by 40 grid of 1,440 windows, window 242 among them (column 23,
+row 23, over the profile SRAM row), on which Release 1.0's version of the
+script stopped::
+
+   build/signoff-drc/csm_top/drc: 288 of the die's 1440 windows (36 columns of 9.756 um, 40 rows of 9.855 um)
+   window242.gds column 23 row 23 centre (229.27, 231.59)
+
+No other draw of the top was made with the new script, so the number of
+different top windows over several seeds is still not counted.

@@ -14,7 +14,7 @@ Release 1.1 takes the block as chip integration and the test group will take it,
 | H2, transitions at the output ports | limits in every mode's SDC; partition signed off with them; the top's electrical check passes on its routed base | 100 ps on the functional outputs of `clk`, 200 ps on AHB outputs, 320 ps on `tap_tdo` and `scan_out` (doc/constraints.rst). At SS: chain-13's worst output 71.4 ps in sign-off; top-21's routed base 74.6 ps at `scan_out[27]`, 67.2 ps at `fe3_ready` (`make port-slews`), where top-19 read 273 to 943 ps at global route |
 | H3, spare cells | in both levels' flow; partition signed off with them; the top's LVS and equivalence pass on its routed base | groups of 12 cells, 16 in the partition (192 cells, 22.4 um2, 54.5% utilization), 42 at the top (504 cells) (doc/floorplan.rst, doc/integration.rst) |
 | H4, simulation of the scan capture procedure | `make measure-capture` in `make measure`; partition passes; top open | chain-13's final netlist: 19,289 scan-cell captures compared in each of two runs, none different. top-21 after global placement: 66 of 301,491 different in `u_tap` and `u_mbist_ctrl` behind their one-hot state machines, not yet settled. The hand-off STIL's capture procedures compared stale scan outputs in their first two vectors and now mask them (doc/test.rst, Capture simulation) |
-| H5, drc windows counted at the top | the count is fixed and has a self-test; the top's draws not yet counted again | runs/drc-windows-01.rst |
+| H5, drc windows counted at the top | the count is fixed and has a self-test in CI; one top draw placed in full, several seeds not yet counted | all 288 window files of top-21's default draw placed on the top's 1,440 windows, window 242 among them (runs/top-21.rst); the partition's 41 of 204 (runs/drc-windows-01.rst). The drc result of that draw was not finished |
 
 What changes in 1.1, against Release 1.0:
 
