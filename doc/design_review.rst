@@ -869,5 +869,6 @@ RTL unchanged.
        give 41 different windows. A window file cut short, an empty
        folder and a short draw fail. runs/drc-windows-01.rst: a
        partition draw's 41 files placed on sign-off's 204 windows, also
-       with M2, M3 and M5 or all of M1 to M4 taken out. The top's draws
-       have not been counted again.
+       with M2, M3 and M5 or all of M1 to M4 taken out. top-21's default
+       draw: all 288 files placed, window 242 among them (runs/top-21.rst).
+       Several top seeds have not been counted together.
