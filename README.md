@@ -16,6 +16,8 @@ Release 1.1 takes the block as chip integration and the test group will take it,
 | H4, simulation of the scan capture procedure | `make measure-capture` in `make measure`; partition passes; top open | chain-13's final netlist: 19,289 scan-cell captures compared in each of two runs, none different. top-21 after global placement: 66 of 301,491 different in `u_tap` and `u_mbist_ctrl` behind their one-hot state machines, not yet settled. The hand-off STIL's capture procedures compared stale scan outputs in their first two vectors and now mask them (doc/test.rst, Capture simulation) |
 | H5, drc windows counted at the top | the count is fixed and has a self-test in CI; one top draw placed in full, several seeds not yet counted | all 288 window files of top-21's default draw placed on the top's 1,440 windows, window 242 among them (runs/top-21.rst); the partition's 41 of 204 (runs/drc-windows-01.rst). The drc result of that draw was not finished |
 
+CI (`bash .ci/run`) passed at commit 1abb856 in a fresh clone with an empty HOME: 13 passed, 0 failed, in 35 minutes at `CI_FLOW_CORES=4 CI_SIGNOFF_CORES=3` beside a sign-off run.
+
 What changes in 1.1, against Release 1.0:
 
 - Every mode's SDC of both levels limits the transition at every output port, each output's driver is placed at its pin, and the top's single-domain chains end nearer their `scan_out` pin.
