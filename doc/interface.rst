@@ -166,7 +166,8 @@ All pins of ``csm_chain`` lie on the long edge that faces the spine.
    * - ``sts_framing``
      - out
      - 1
-     - sticky, set when ``in_last`` disagreed with the beat count
+     - one-cycle pulse for each beat on which ``in_last`` disagreed with
+       the beat count
    * - ``bist_start``
      - in
      - 1

@@ -128,9 +128,7 @@ module csm_ingest
     beat_valid <= accept;
     started <= (started || accept) && !(beat_valid && beat == 8'd255);
     done <= beat_valid && beat == 8'd255;
-    if (beat_valid && beat_last != (beat == 8'd255)) begin
-      framing_error <= 1'b1;
-    end
+    framing_error <= beat_valid && beat_last != (beat == 8'd255);
     if (!rst_n) begin
       beat_valid <= 1'b0;
       started <= 1'b0;

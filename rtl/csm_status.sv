@@ -1,7 +1,8 @@
 // Core status words for the register file. The timeout counter and the
 // sticky error bits take their clear pulses here, and an event in the cycle
-// of its clear is kept. A partition's framing flag is sticky in the
-// partition, so its rising edge sets the error bit.
+// of its clear is kept. A partition's framing flag is a one-cycle pulse
+// for each beat whose last flag disagrees with the count, so every bad
+// estimate sets the error bit again after a clear.
 module csm_status (
   input  logic clk,
   input  logic rst_n,
@@ -27,20 +28,17 @@ module csm_status (
 
   logic [15:0] timeouts;
   logic [7:0] errors;
-  logic [3:0] framing_seen;
   logic [16:0] timeouts_sum;
   logic [7:0] error_events;
 
   assign timeouts_sum = {1'b0, timeouts} + {14'd0, timeout_events};
-  assign error_events = {sts_framing & ~framing_seen, tag_errors};
+  assign error_events = {sts_framing, tag_errors};
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       timeouts <= '0;
       errors <= '0;
-      framing_seen <= '0;
     end else begin
-      framing_seen <= sts_framing;
       if (clear_timeouts) begin
         timeouts <= {13'd0, timeout_events};
       end else if (timeouts_sum[16]) begin

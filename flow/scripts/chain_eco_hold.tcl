@@ -27,7 +27,7 @@ if { [info exists ::env(CHAIN_ECO_SETUP_MARGIN)] } {
   set setup_margin $::env(CHAIN_ECO_SETUP_MARGIN)
 }
 repair_timing -setup -setup_margin $setup_margin -hold_margin 0 -repair_tns 100 \
-  -sequence sizeup,swap,vt_swap -skip_last_gasp -verbose
+  -sequence sizeup,vt_swap -skip_last_gasp -verbose
 report_worst_slack -max -digits 1
 repair_timing -hold -hold_margin $::env(CHAIN_ECO_HOLD_MARGIN) -setup_margin 0 -verbose
 
