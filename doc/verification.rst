@@ -579,9 +579,10 @@ the stated reason.
        level without spares is reported as having none. Their area
        counts in the utilization, since they fill rows.
    * - ``measure-vt``, ``measure-hold``
-     - SLVT cells at most 28% of each level's cells, and the hold buffers
-       that ``repair_timing`` inserts (``hold*``) under 10% of its cell
-       area.
+     - SLVT cells at most 28% of each level's cells, and every cell
+       inserted to repair hold under 10% of its cell area: the buffers of
+       ``repair_timing`` (``hold<N>``) and the delay cells of the top's
+       ECO (``eco_hold<N>``). Both shares leave the spare cells out.
    * - ``measure-chains``
      - Each chain traced in the databases from ``scan_out`` back to
        ``scan_in``. Every flop is scanned and on a chain, no chain holds

@@ -292,6 +292,8 @@ measure-selftest: $(MEASURE_WORK)/cells.v capture-selftest
 		$(CASES)/cells/bad.def,has 40.00% SLVT cells)
 	@$(call expect_fail,hold_buffers,5m,python3 scripts/measure/hold_buffers.py \
 		$(CASES)/cells/bad.def,hold buffers take 31.25% of the cell area)
+	@$(call expect_fail,hold_buffers_eco,5m,python3 scripts/measure/hold_buffers.py \
+		$(CASES)/cells/eco_hold.def,hold buffers take 29.79% of the cell area)
 	@$(call expect_fail,chains_lockup,5m,python3 scripts/measure/chains.py \
 		--partition $(CASES)/chains/bad.def,no lockup between g0 (clk) and g1 (hclk))
 	@$(call expect_fail,chains_end,5m,python3 scripts/measure/chains.py \

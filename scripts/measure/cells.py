@@ -4,7 +4,7 @@
 import argparse
 import collections
 
-from common import area_um2, fail, figure, open_block, standard_cells
+from common import area_um2, fail, figure, is_spare, open_block, standard_cells
 
 # The requirements estimate 26,000 cells a partition, 15,000 at the top and
 # 119,000 in all. The specification corrects the plan from the counted
@@ -17,15 +17,6 @@ UTILIZATION_PCT = 54.0
 # The requirement gives the counts as estimates, so only a large miss fails
 COUNT_TOLERANCE = 0.25
 UTILIZATION_TOLERANCE = 1.0
-
-# Spare cells and their tie cells carry no function, so they are counted
-# apart. A hierarchical name is judged by its last level.
-SPARE_PREFIX = "spare_"
-
-
-def is_spare(inst):
-    return inst.getName().split("/")[-1].startswith(SPARE_PREFIX)
-
 
 def split_cells(block):
     """(function cells, spare cells) among a block's standard cells"""

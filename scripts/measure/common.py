@@ -68,3 +68,18 @@ def standard_cells(block):
 def area_um2(block, master):
     dbu = block.getDbUnitsPerMicron()
     return master.getWidth() * master.getHeight() / dbu / dbu
+
+
+# Spare cells and their tie cells carry no function, so every figure of
+# the function's cells counts them apart. A hierarchical name is judged by
+# its last level.
+SPARE_PREFIX = "spare_"
+
+
+def is_spare(inst):
+    return inst.getName().split("/")[-1].startswith(SPARE_PREFIX)
+
+
+def function_cells(block):
+    """A block's standard cells without its spare cells"""
+    return [inst for inst in standard_cells(block) if not is_spare(inst)]

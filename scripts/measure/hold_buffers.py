@@ -4,14 +4,17 @@
 import re
 import sys
 
-from common import area_um2, fail, figure, open_block, standard_cells
+from common import area_um2, fail, figure, function_cells, open_block
 
 LIMIT_PCT = 10.0
 
-# OpenROAD's repair_timing names every buffer that it inserts for hold
-# hold<N> (ORFS's own images select them as hold*). Other repairs use
-# other prefixes (input, output, wire, rebuffer, split, max_cap).
-HOLD_NAME = re.compile(r"(^|/)hold\d+$")
+# Every cell inserted to repair hold: OpenROAD's repair_timing names its
+# hold buffers hold<N> (ORFS's own images select them as hold*), and the
+# top's ECO names the delay cells that it puts on failing pins eco_hold<N>
+# (flow/scripts/top_eco.tcl). Other repairs use other prefixes (input,
+# output, wire, rebuffer, split, max_cap, eco_slew_buffer, port_buffer).
+# The share is of the function's cells, without the spares.
+HOLD_NAME = re.compile(r"(^|/)(eco_)?hold_?\d+$")
 
 if len(sys.argv) < 2:
     fail("hold_buffers.py: give one database for each level")
@@ -19,7 +22,7 @@ if len(sys.argv) < 2:
 missed = []
 for path in sys.argv[1:]:
     block = open_block(path)
-    cells = standard_cells(block)
+    cells = function_cells(block)
     total_um2 = sum(area_um2(block, inst.getMaster()) for inst in cells)
     if total_um2 == 0:
         fail(f"{path} holds no cells")

@@ -4,7 +4,7 @@
 import re
 import sys
 
-from common import fail, figure, open_block, standard_cells
+from common import fail, figure, function_cells, open_block
 
 LIMIT_PCT = 28.0
 THRESHOLD = re.compile(r"_ASAP7_75t_(R|L|SL|SRAM)$")
@@ -16,7 +16,8 @@ missed = []
 for path in sys.argv[1:]:
     block = open_block(path)
     counts = {}
-    for inst in standard_cells(block):
+    # The function's cells, without the spares
+    for inst in function_cells(block):
         match = THRESHOLD.search(inst.getMaster().getName())
         if not match:
             fail(f"{inst.getName()} ({inst.getMaster().getName()}) has no threshold suffix")
