@@ -89,7 +89,8 @@ beat moves.
      - in, in, in, in, out
      - 1
      - tck
-     - IEEE 1149.1 TAP, with ``tap_tdo`` changing on the falling edge
+     - IEEE 1149.1 TAP, with ``tap_tdo`` changing on the falling edge and
+       0 outside Shift-IR and Shift-DR (the block has no TDO enable)
    * - ``test_mode``, ``scan_en``
      - in
      - 1
@@ -202,8 +203,8 @@ registers (0x000 to 0x0ff) live in ``hclk`` and answer in every state of
 the core. Core registers (0x100 and up) are answered with ERROR while the
 core is in reset. Only word accesses (``ahb_hsize`` 2) at aligned
 addresses are supported. Any other size, an unaligned address or an
-unmapped address gets an ERROR response. Writes to read-only registers are
-ignored.
+unmapped address gets an ERROR response. A transfer answered with ERROR
+changes nothing. Writes to read-only registers are ignored.
 
 .. list-table::
    :header-rows: 1
@@ -237,13 +238,16 @@ ignored.
    * - 0x010
      - ``CONFIG_STATUS``
      - RO
-     - [0] change pending in the core, [1] core in reset
+     - [0] a configuration change, written or sent after a reset, not yet
+       taken by the core (it then applies from its estimate ``E``),
+       [1] core in reset
      -
    * - 0x100
      - ``CORE_STATUS``
      - RO
      - [3:0] ``sts_busy`` of each chain, [4] engine idle, [5] BIST busy,
-       [6] inputs closed
+       [6] every input closed (for a BIST run, or until the configuration
+       has arrived after a core reset)
      -
    * - 0x104
      - ``TIMEOUTS``
@@ -259,8 +263,10 @@ ignored.
      - ``CHAIN_STATUS<c>``
      - RO
      - [15:0] ``N_I``, [23:16] window first, [31:24] window last, of the
-       chain's last estimate out; it changes when that estimate's output
-       begins and holds across BIST
+       estimate that the partition sends or sent last. It changes when the
+       partition begins to send that estimate, which can be while the merge
+       still sends up to three other estimates on ``det``, and holds across
+       BIST.
      - 0
 
 Core registers are cleared by ``rst_n``. Core status reaches ``hclk`` as
@@ -274,7 +280,9 @@ TAP
 ---
 
 The TAP follows IEEE 1149.1, with a 4-bit instruction register that
-captures 0001. The instruction after ``trst_n`` or Test-Logic-Reset is
+captures 0001. ``tck`` must run while ``trst_n`` is low, and ``tap_tms``
+must be high on the first two rising edges of ``tck`` after ``trst_n``
+rises. The instruction after ``trst_n`` or Test-Logic-Reset is
 IDCODE.
 
 .. list-table::
@@ -291,7 +299,9 @@ IDCODE.
      - 1 bit, the start level, captured and updated
    * - 0101
      - ``MBIST_STATUS``
-     - 39 bits captured: [0] busy, [1] done, [2] not_run, [38:3] fail map
+     - 39 bits captured: [0] busy, [1] done, [2] not_run, [38:3] fail map.
+       Done and the fail map hold until the next run starts or the core is
+       reset.
    * - 1111 and every other code
      - ``BYPASS``
      - 1 bit

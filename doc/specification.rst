@@ -424,7 +424,9 @@ BIST.
 **ACCUMULATE.** The engine waits until every participant of the estimate
 (see below) has presented ACCUMULATE for the same estimate number and the
 expected beat, then reads the word, adds and writes it back, and answers
-every chain that took part. For each tap ``i`` and the chains ``c`` present:
+every chain that took part. For each tap ``i`` and the chains ``c`` that
+take part (a chain excluded for its tag at beat 0 adds neither its powers
+nor its ``N_own``):
 
 ::
 
