@@ -675,16 +675,18 @@ of the M5 and M6 straps over the macro at 11.8 ohm a cut, 1.3 mV, plus about
 **Top grid.** M8 runs east-west and M9 north-south, each with a VDD and a
 VSS strap 1.5 um wide every 5 um, and M7 straps every 5.4 um take both
 down to the partitions' M6 pins and to the spine's M5 and M6 straps
-(top_pdn.tcl). Bumps sit at 50 um pitch for each rail, on a lattice of 7
-columns and 8 rows, so 56 of each over the 351.216 x 394.200 um die. Each
-sits on a crossing of its own rail's M8 and M9 straps, and the VSS lattice
-is offset from VDD's by 22.5 um east and 17.5 um north (``make top-bumps``,
-scripts/bump_sources.tcl). Each VDD bump then serves a cell of about
-50 x 50 um and carries about 233 / 56 = 4.2 mA at the estimated workload.
-At the 249.4 mW that top-19's sign-off counts (itself an estimate), it is
-249.4 / 0.7 / 56 = 6.4 mA. The first plan had 6 x 6 = 36 bumps a rail
-(6.5 mA each) on the planned die of about 304 x 310 um, with 1 um straps
-every 10 um on M8 and M9.
+(top_pdn.tcl). The package gives one bump array at 50 um pitch that
+carries both rails, its sites alternating between ``VDD`` and ``VSS`` in a
+checkerboard: 7 columns and 8 rows, centred on the 351.216 x 394.200 um
+die, so 28 bumps of each rail, and a rail's nearest bumps stand 70.7 um
+apart on the diagonals (``make top-bumps``, scripts/bump_sources.tcl).
+Every 20 um pad covers M9 straps of both rails, since each rail has one
+every 5 um; the array is moved 0.35 um west of the die's centre line so
+that every pad covers four straps of its own rail rather than three.
+Each bump then serves about 100 x 50 um and carries about 233 / 28 =
+8.3 mA at the estimated workload. The first plan had 6 x 6 = 36 bumps a
+rail (6.5 mA each) on the planned die of about 304 x 310 um, with 1 um
+straps every 10 um on M8 and M9.
 
 The kit gives no resistance for M8 and M9, so sign-off takes M7's 0.40 ohm
 a square. On the first plan's grid, a resistor-grid model of one bump cell
@@ -692,9 +694,15 @@ fed over a 20 um pad footprint (estimate) dropped 2.0 mV, or 0.29%. Fed at
 a single point, the same cell dropped about 9.4 mV, almost all of it where
 the current crowds into the feed, which is why each bump is given to
 sign-off as its pad's footprint on the M9 straps. That left about 10 mV of
-the top's 12.6 mV for the via stacks and the spine's lower grid. On the
-current grid and bumps, top-19's sign-off reads a static drop of 1.70%
-(11.9 mV) at the top, inside its 1.8%.
+the top's 12.6 mV for the via stacks and the spine's lower grid. The
+grid probe at the floorplan (``make top-grid-probe``: the partitions at
+56.58 mW and the SRAMs at 5 mW drawing, the spine's cells left out; an
+estimate) reads 1.62% on ``VDD`` and 1.69% on ``VSS`` with this array. It
+read 1.80% on ``VSS`` with the array centred, where every ``VSS`` pad
+covered three straps, and 1.50% and 1.71% with an earlier plan that
+placed 56 bumps of each rail on two lattices 28.5 um apart, which the
+50 um array cannot hold. The sign-off figure of each run is in its run
+record.
 
 Port budgets
 ------------

@@ -328,14 +328,14 @@ every 5 um on each rail, over the whole die. M7 straps every 5.4 um take
 the supply down to the spine's M5 and M6 straps and to the partitions' M6
 straps, which are the partitions' own supply pins.
 
-The block is fed from bumps on a 50 um pitch for each rail: 56 of ``VDD``
-and 56 of ``VSS``, each on a lattice of 7 columns and 8 rows. ``VDD``'s
-lattice starts at (13.58, 13.58) um and ``VSS``'s at (36.08, 31.08) um,
-22.5 um east and 17.5 um north of it. Every bump sits on a crossing of
-its own rail's M8 and M9 straps, and the two rails' 20 um pads stay at
-least 2.5 um apart. Sign-off takes each bump as its pad's footprint on the
-M9 straps, 800 points for ``VDD`` and 840 for ``VSS``
-(signoff/csm_top.bumps.toml, from ``make top-bumps``).
+The block is fed from one bump array at 50 um pitch that carries both
+rails: 7 columns and 8 rows, with the sites alternating between ``VDD``
+and ``VSS`` in a checkerboard, so 28 bumps of each. The array's south-west
+site is a ``VDD`` bump at (25.258, 22.100) um from the die's origin, and
+the others follow every 50 um east and north. Sign-off takes each bump as
+its 20 um pad's footprint on the four M9 straps of its rail under the pad,
+560 points for each rail (signoff/csm_top.bumps.toml, from
+``make top-bumps``).
 
 Static IR drop is shared out between the levels, because their drops add.
 The requirement is under 3% on each rail at 1.25 times the power of the
