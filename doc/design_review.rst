@@ -64,9 +64,10 @@ are kept in runs/, and a case whose cover has not passed there is open.
        finished, and stopping each input at its own boundary left the other
        chains waiting at the exchange.
      - major
-     - Every enabled input finishes the newest estimate number that any
-       enabled chain has begun and then closes. BIST starts once no chain
-       holds an estimate and the engine is idle (Memory BIST).
+     - Every enabled input finishes the newest estimate number that an
+       enabled chain has started and then closes, and one that has not
+       started it closes once no chain holds an estimate. BIST starts once
+       no chain holds an estimate and the engine is idle (Memory BIST).
      - Bench run bist, which starts BIST through the TAP in mid-traffic
        and then resumes traffic.
    * - R5
@@ -262,9 +263,9 @@ are kept in runs/, and a case whose cover has not passed there is open.
        and adds powers of two estimates when the tags agree. Nothing brings
        the count back.
      - major
-     - ``csm_ingress`` numbers a chain's new estimate with the later of its
-       own next number and the newest number that any partition has begun
-       (Configuration).
+     - The engine reports the chains that took part in each beat 0, and
+       ``csm_ingress`` numbers the next estimate of every other chain at
+       least one after that estimate (Configuration).
      - Unit test tests/ingress (skips, a double skip, a skip across the
        wrap, a chain in step never renumbered). It is not in the top-level
        bench, whose runs keep every chain in step.
@@ -486,12 +487,13 @@ commit (build/signoff-func).
        11,617 cycles from request to done at four lanes against about
        7,700 after W1.
      - major
-     - The longest drain is about two periods and a round of outputs less
-       an ingest, 17,400 cycles at two lanes and 9,000 at four (Schedule,
-       Memory BIST drain).
-     - Bench run bist at the longest drain: 19,942 cycles from request to
-       done at two lanes and 11,617 at four, within ``DRAIN_BOUND`` and the
-       March, pass.
+     - An estimate counts as started when its partition takes its first
+       beat. The longest drain is about one period and a round of outputs,
+       10,000 cycles at two lanes and 5,150 at four (Schedule, Memory BIST
+       drain).
+     - Bench run bist at the longest drain: 12,543 cycles from request to
+       done at two lanes, within ``DRAIN_BOUND`` and the March, pass. Four
+       lanes not measured.
 
 
 Physical design at two lanes

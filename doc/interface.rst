@@ -317,7 +317,8 @@ Where requests meet
      - The READ waits and then returns the written value.
    * - A chain arrives at a barrier after the timeout closed it
      - It is excluded from that estimate and answered alone with READs
-       of the stored profile. Its next estimate takes part again.
+       of the stored profile. Its next estimate is numbered after the one
+       it missed and takes part again.
    * - A chain answered alone reads the tag that the others are
        accumulating in the same cycles
      - It gets each word from before or after their write. The order is
@@ -328,8 +329,10 @@ Where requests meet
      - The merge finishes the estimate it is sending, then takes the
        next chain in round-robin order that has one ready.
    * - A configuration write while a change is pending
-     - Replaces the pending change if no chain has started its estimate,
-       else is held until every enabled chain has started it.
+     - Replaces the pending change if no chain has started its estimate
+       or been renumbered past it, else is held until every chain enabled
+       in either set has started the estimate before it or been
+       renumbered to it or later.
    * - An AHB read of a core register while the core updates it
      - The read returns the newest snapshot. The order is free within one
        snapshot period.
@@ -338,7 +341,8 @@ Where requests meet
      - The new event is kept.
    * - MBIST_CTRL set while traffic runs
      - Traffic drains as the specification says, BIST runs, and traffic
-       resumes with the next estimate of each input.
+       resumes with the next estimate of each input. An enabled input that
+       sends nothing does not hold the run.
    * - MBIST_CTRL set while ``rst_n`` is low, or the core reset between
        request and acknowledge
      - No run starts. ``not_run`` is reported and the handshake returns

@@ -748,21 +748,20 @@ beats without being timed out, and a silent chain costs every estimate 1,024
 cycles.
 
 **Memory BIST drain.** A BIST request waits until every enabled chain has
-sent the newest estimate begun, and an estimate counts as begun with its
-first beat into the ingress (see Configuration). In steady traffic the input
-skid buffer takes beat 0 of estimate ``N + 1`` as soon as the last beat of
-``N`` has gone into the partition, about one ingest after the output of
-``N - 1`` starts, while the last chain of the round still waits for the
-merge to send ``N - 1``. The longest drain is a request just after that
-beat. It covers the rest of the period of ``N``, all of ``N + 1`` and the
-round of outputs of ``N + 1``, about two estimate periods and a round of
-outputs less an ingest. That is 2 x 7,920 + 4 x 517 - 512, about 17,400 cycles at two
-lanes, and 2 x 4,100 + 4 x 262 - 256, about 9,000 at four lanes. The March
-then takes 2,560 cycles and the partitions' sequencers finish 4 cycles later
-(2,564 from ``bist_start`` to done in the unit test), about 20,000 cycles
-from the request to done at two lanes. The bench's bist run, with the
-request at that beat, measured 19,942 cycles from the request to done at two
-lanes and 11,617 at four (``bist_request_to_done`` at commit 1dbfdc3).
+sent the newest estimate started (see Memory BIST), and an estimate counts as
+started when its partition takes its first beat (see Configuration). In
+steady traffic a partition starts estimate ``N + 1`` when the output of ``N``
+starts, and the last chain of the round does so three outputs after the
+first. The longest drain is a request just after the first chain of a round
+starts ``N + 1``. It covers all of ``N + 1`` and the round of outputs of
+``N + 1``, about one estimate period and a round of outputs. That is 7,920 +
+4 x 517, about 10,000 cycles at two lanes, and 4,100 + 4 x 262, about 5,150
+at four lanes. The March then takes 2,560 cycles and the partitions'
+sequencers finish 4 cycles later (2,564 from ``bist_start`` to done in the
+unit test), about 12,600 cycles from the request to done at two lanes. The
+bench's bist run, with the request at that start, measured 12,543 cycles
+from the request to done at two lanes (``bist_request_to_done``). The four
+lane figure, about 7,700 cycles, is derived and not measured.
 
 Size
 ----
@@ -832,16 +831,27 @@ Configuration lives in ``hclk`` and reaches the core as a numbered change.
 ``csm_cdc`` sends the whole set (mask, iterations, averaging shift,
 threshold, timeout) by a four-phase handshake that rests at zero, after
 every write to a configuration register, after a fabric reset, and when the
-core asks for it after its own reset. The core side gives the change the
-number ``E`` of the newest estimate number any enabled chain will start
-next, which no chain has started. ``csm_ingress`` counts estimates for each
-chain and hands every estimate its number and its configuration on the
-``cfg_*`` pins with its first beat, where the partition shadows them. An
+core asks for it after its own reset. ``csm_ingress`` counts estimates for
+each chain. A chain starts an estimate when its partition accepts the
+estimate's first beat (``in_valid`` and ``in_ready``), and the ingress lets
+that beat into the register toward the partition only after the partition
+has raised ``in_ready``, so the partition accepts it in the next cycle. The
+ingress numbers the estimate as the beat enters that register and hands the
+number and the configuration on the ``cfg_*`` pins, where the partition
+shadows them.
+
+The core side gives a change the number ``E``, the newest next number of
+the chains enabled in the active or the new set (of all chains when
+neither set enables one), so none of those chains has started ``E``. An
 estimate numbered ``E`` or later uses the new set, and so does the engine
 for its barriers. A chain that the change enables gets the number ``E`` for
-its next estimate, so all enabled chains stay on one count. A change that
-arrives while an earlier one is pending replaces it if no chain has started
-``E`` yet, and waits otherwise.
+its next estimate, so all enabled chains stay on one count. The new set
+becomes the active one once every chain enabled in either set has a next
+number of ``E`` or later, by starting the estimate before ``E`` or by being
+renumbered, and any other chain still before ``E`` is then renumbered to
+``E``. A change that arrives while an earlier one is pending replaces it if
+no chain has started ``E`` or been renumbered past it, and otherwise waits
+until the earlier change has become active.
 
 Estimate numbers are 8 bits and wrap. Two numbers are compared modulo 256:
 ``a`` is at or after ``b`` when ``(a - b) mod 256`` is below 128. Enabled
@@ -851,17 +861,14 @@ meet the ambiguous half. An estimate is 256 beats by count.
 mismatch sets the chain's framing error and changes nothing else.
 
 A chain whose front end skips an estimate would stay one number behind.
-To avoid that, ``csm_ingress`` numbers each new estimate of a chain with
-the later of the chain's own next number and the newest number that any
-chain has begun, where a chain has begun an estimate when its partition
-accepts the estimate's first beat (``in_valid`` and ``in_ready``). The
-partition takes that beat only once it has finished the exchange of the
-estimate before, which is what keeps a chain in step from being
-renumbered. A chain in step is not affected, because no enabled chain can
-begin a newer estimate than its own next one until it has joined or been
-excluded from the exchange of the current one. The drain for BIST counts
-an estimate from its first beat into the ingress, since that beat can no
-longer be withdrawn.
+To avoid that, the engine reports every closing of beat 0 with the chains
+that took part, and ``csm_ingress`` numbers the next estimate of every
+other chain at least one after it. Such a chain can no longer join that
+estimate (see Profile exchange), so its next estimate takes part in the
+barrier of the chains that sent. A chain in step is never renumbered,
+because it has started the estimate before its beat 0 closes, or is still
+computing and keeps the barrier waiting. The drain for BIST counts an
+estimate from its start.
 
 If the core is reset while a configuration transfer is in flight, the
 ``hclk`` side completes the four-phase cycle once the core side is back at
@@ -883,10 +890,13 @@ MBIST_CTRL sets a start level in ``tck``, cleared by ``trst_n``. It reaches
 ``clk`` as the request of a four-phase handshake through a ``csm_sync``.
 
 To start, the controller lets every enabled chain's input finish the newest
-estimate number that any enabled chain has begun, closes each input after
-that estimate's last beat (a disabled chain's after its current estimate),
-and waits until no chain has an estimate in hand and the engine is idle.
-It then pulses ``bist_start`` to the partitions and runs its own March.
+estimate number that an enabled chain has started and closes each input
+after that estimate's last beat (a disabled chain's after its current
+estimate). An enabled chain that has not started that number closes once no
+chain has an estimate in hand and the engine is idle, since no barrier then
+waits for it, so a silent chain does not hold the run. The controller waits
+until every input is closed, no chain has an estimate in hand and the engine
+is idle. It then pulses ``bist_start`` to the partitions and runs its own March.
 ``busy`` rises at the request and ``done`` when every sequencer has
 finished, with a 36-bit fail map (bit ``8p + i`` for SRAM ``i`` of
 partition ``p``, bits 32 to 35 for the profile SRAMs). Afterwards the

@@ -605,7 +605,9 @@ BIST and the rest of the block
      - behaviour
    * - traffic
      - At the request every enabled input finishes the newest estimate
-       that any chain has begun and then closes (``fe<c>_ready`` low). The
+       that an enabled chain has started and then closes (``fe<c>_ready``
+       low). An enabled input that has not started it closes once no
+       chain has an estimate in hand and the engine is idle. The
        March starts once no chain has an estimate in hand and the profile
        engine is idle. Afterwards the profile valid bits are cleared and
        the inputs open again.

@@ -113,9 +113,9 @@ specification's cycle table at both widths:
    * - ``DRAIN_BOUND``
      - 9,600
      - 18,500
-     - the longest BIST drain, two estimate periods and a round of
-       outputs less an ingest, about 9,000 and 17,400 cycles, with 6%
-       margin. Request to done may take that, the March's 2,560 cycles,
+     - the longest BIST drain, one estimate period and a round of
+       outputs, about 5,150 and 10,000 cycles, with the margin of a
+       second period less an ingest. Request to done may take that, the March's 2,560 cycles,
        a snapshot's age and a read.
    * - ``IDLE_LIMIT``
      - 12,000
@@ -203,8 +203,10 @@ Runs
        Estimate 3 reuses tag 0, so its output matches the model only if
        the run cleared the valid bit that estimate 0 set. Then BIST at the
        longest drain: with the detector always ready, the request goes
-       out as soon as the first chain's port takes beat 0 of estimate 5,
-       while the last chain of the round still sends estimate 3. Every
+       out as soon as the first partition starts estimate 5, seen as its
+       port taking a third beat of it (the ingress holds at most two beats
+       of an estimate not started), while the last chain of the round
+       still sends estimate 4. Every
        chain must take estimate 5 whole and none estimate 6, which the
        sources offer all along, before the run. The run prints
        ``bist_request_to_done`` and fails above ``DRAIN_BOUND`` plus the
@@ -386,9 +388,9 @@ The survivors of that draw, numbered as printed:
    * - 20: ``in_ready`` stuck at 0 in the controller's ``ingest_accept``
      - Not visible at the ports. ``sts_busy`` rises one cycle later at an
        estimate's first beat, from the ingest's own started flag. The top
-       counts the estimate as begun from its first beat into the ingress,
-       earlier still, so neither the timeout nor the BIST drain can see
-       that cycle.
+       counts the estimate as started as its first beat enters the register
+       toward the partition, a cycle earlier still, so neither the timeout
+       nor the BIST drain can see that cycle.
    * - 92: ``!issue_dc`` stuck at 1 in the crossbar's read request
      - Not visible at the ports. The DC tokens then also read the SRAMs,
        but the DC value comes from the captured edge tones and nothing

@@ -1,14 +1,15 @@
 // Input side of the block. Each chain's stream enters a skid buffer at the
 // west edge, and the east partitions get one more register stage for the
-// distance. The ingress numbers every estimate as its first beat enters the
-// register toward the partition, drives that number and the estimate's
-// configuration on cfg_*, and keeps a record of each partition's started
-// estimate for the profile engine. Estimates are delimited by count, 256
-// beats each. Beat 255 of the front-end count is marked in a bit that travels
-// with the beat, and fe_last only passes through to the partition, which
-// checks it. Configuration changes are numbered as the Rondavel-CSM
-// specification describes under Configuration, and a BIST drain closes each
-// input at an estimate boundary.
+// distance. An estimate's first beat enters the register toward the
+// partition only once the partition is ready for it, so the partition
+// starts the estimate in the next cycle. The ingress numbers the estimate
+// then, drives its number and configuration on cfg_*, and keeps a record of
+// each partition's started estimate for the profile engine. Estimates are
+// delimited by count, 256 beats each. Beat 255 of the front-end count is
+// marked in a bit that travels with the beat, and fe_last only passes
+// through to the partition, which checks it. Configuration changes are
+// numbered as the Rondavel-CSM specification describes under Configuration,
+// and a BIST drain closes each input at an estimate boundary.
 module csm_ingress
   import csm_pkg::*;
 (
@@ -47,7 +48,13 @@ module csm_ingress
   output logic [3:0][7:0] record_number,
   output logic [3:0][3:0] record_mask,
   output logic [3:0][2:0] record_avg_shift,
-  output logic [3:0][15:0] record_timeout
+  output logic [3:0][15:0] record_timeout,
+
+  input  logic joined_valid,
+  input  logic [7:0] joined_estimate,
+  input  logic [3:0] joined_chains,
+  input  logic [3:0] chain_busy,
+  input  logic engine_idle
 );
 
   localparam int BEAT_BITS = 128 + 1 + 6 + 1;
@@ -74,6 +81,7 @@ module csm_ingress
   logic [3:0][2:0] estimate_avg_shift;
   logic [3:0][15:0] estimate_timeout;
   logic [3:0] delivering;
+  logic [3:0] ready_seen;
   logic [3:0][7:0] taken_count;
   logic [3:0] fe_between;
   logic [3:0] fe_final;
@@ -102,29 +110,27 @@ module csm_ingress
   logic [3:0] closed;
 
   // Change bookkeeping
+  logic [3:0] change_chains;
+  logic [3:0] change_candidates;
+  logic [7:0] change_next;
+  logic [7:0] change_target;
+  logic [3:0] reached;
   logic [3:0] past_change;
-  logic [3:0] past_change_next;
-  logic [3:0] newest_candidates;
-  logic [7:0] newest_next;
-  logic [7:0] newest_number;
   logic [3:0] drain_candidates;
   logic [3:0] within_drain;
   logic [3:0] allow_next;
+  logic event_seen;
   logic settled;
-  logic settled_next;
-  logic configured_next;
-  logic pending_next;
+  logic state_event;
   logic accept_change;
   logic replace_change;
+  logic promote_ready;
   logic promote;
+  logic quiet;
 
-  // Catching up after a skipped estimate
-  logic [3:0] begun_candidates;
-  logic begun_valid;
-  logic [7:0] begun_number;
+  // Renumbering after a missed barrier
+  logic [7:0] joined_next;
   logic [3:0] catch_up;
-  logic begun_recently;
-  logic numbering_current;
 
   function automatic logic newer(input logic [7:0] a, input logic [7:0] b);
     logic [7:0] difference;
@@ -158,7 +164,7 @@ module csm_ingress
     return newest;
   endfunction
 
-  // Configuration of each chain's next estimate
+  // Configuration of each chain's next estimate, by its number
   always_comb begin
     for (int c = 0; c < 4; c++) begin
       uses_pending[c] = pending & at_or_after(next_number[c], change_number);
@@ -168,29 +174,26 @@ module csm_ingress
       number_threshold[c] = uses_pending[c] ? pending_threshold : active_threshold;
       number_timeout[c] = uses_pending[c] ? pending_timeout : active_timeout;
       enabled[c] = number_mask[c][c];
+      reached[c] = at_or_after(next_number[c], change_number);
+      past_change[c] = newer(next_number[c], change_number);
     end
   end
 
-  // Newest next number among the enabled chains, the number of a new
-  // change, and each chain's check against the end point of a drain, the
-  // newest estimate an enabled chain has begun. They change slowly and are
-  // registered, as is the check of each chain against the pending number,
-  // so a change is taken and promoted only in a settled cycle, one with no
-  // state change in the cycle before.
-  assign newest_candidates = (active_mask == 4'd0) ? 4'hf : active_mask;
+  // Every change of the numbering state blocks first beats, changes and
+  // promotions in the next cycle, so that the registered checks below have
+  // seen it when any of them is taken.
+  assign state_event = (commit != 4'd0) | (catch_up != 4'd0) | accept_change | promote;
+  assign settled = !event_seen;
 
+  // A drain lets each enabled chain start estimates up to the newest number
+  // that an enabled chain has started. A number is not newer than the
+  // newest of a set exactly when it is not newer than one of them, since
+  // the numbers of enabled chains lie within a few of each other, which
+  // keeps the comparisons side by side.
   always_comb begin
     for (int c = 0; c < 4; c++) begin
       drain_candidates[c] = committed[c] & estimate_mask[c][c];
-      begun_candidates[c] = record_valid[c] & record_mask[c][c];
     end
-    newest_next = newest_of(newest_candidates, next_number);
-  end
-
-  // A number is not newer than the newest of a set exactly when it is not
-  // newer than one of them, since the numbers of enabled chains lie within
-  // a few of each other. That keeps the drain's comparisons side by side.
-  always_comb begin
     for (int c = 0; c < 4; c++) begin
       within_drain[c] = 1'b0;
       for (int d = 0; d < 4; d++) begin
@@ -198,87 +201,79 @@ module csm_ingress
           within_drain[c] = 1'b1;
         end
       end
-    end
-  end
-
-  always_comb begin
-    for (int c = 0; c < 4; c++) begin
-      past_change_next[c] = newer(next_number[c], change_number);
       allow_next[c] = enabled[c] & within_drain[c];
-      start_allowed[c] = configured & !accept_change & numbering_current & (!drain_request | allow[c]);
     end
   end
 
-  assign settled_next = (commit == 4'd0) & (catch_up == 4'd0) & !accept_change & !promote;
-
+  // A chain behind the newest number may still start it while some chain
+  // has an estimate in hand. Once none has and the engine is idle, no
+  // barrier waits for it, so it closes too, and a silent chain does not
+  // hold the drain.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      newest_number <= '0;
-      past_change <= '0;
+      event_seen <= 1'b0;
       allow <= '0;
-      settled <= 1'b0;
+      quiet <= 1'b0;
+      ready_seen <= '0;
     end else begin
-      newest_number <= newest_next;
-      past_change <= past_change_next;
+      event_seen <= state_event;
       allow <= allow_next;
-      settled <= settled_next;
-    end
-  end
-
-  // A chain's next number is moved up to the newest number that an enabled
-  // partition has begun, so a chain that skipped an estimate catches up.
-  // Begun counts from the partition's first accepted beat, not from the
-  // register toward it, because a partition takes the first beat of an
-  // estimate only after the exchange of the one before. A chain in step is
-  // therefore never moved on.
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      begun_valid <= 1'b0;
-      begun_number <= '0;
-    end else begin
-      begun_valid <= begun_candidates != 4'd0;
-      begun_number <= newest_of(begun_candidates, record_number);
+      quiet <= (chain_busy == 4'd0) & engine_idle;
+      ready_seen <= in_ready & ~accept;
     end
   end
 
   always_comb begin
     for (int c = 0; c < 4; c++) begin
-      catch_up[c] = begun_valid & newer(begun_number, next_number[c]);
+      start_allowed[c] = configured & settled & !accept_change & !promote & !joined_valid & ready_seen[c]
+        & (!drain_request | (allow[c] & !quiet));
     end
   end
 
-  // A partition's first beat reaches next_number three cycles later, through
-  // the record, begun_number and the catch-up. A first beat is committed only
-  // when no partition has begun an estimate in the two cycles before, so the
-  // number it takes has seen every earlier begin.
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      begun_recently <= 1'b0;
-      numbering_current <= 1'b0;
-    end else begin
-      begun_recently <= begin_estimate != 4'd0;
-      numbering_current <= (begin_estimate == 4'd0) & !begun_recently;
+  // A chain left out of beat 0 of an estimate can no longer take part in
+  // it, so its next estimate is numbered at least one later. Every other
+  // chain has either started that estimate or not yet reached it.
+  assign joined_next = joined_estimate + 8'd1;
+
+  always_comb begin
+    for (int c = 0; c < 4; c++) begin
+      catch_up[c] = joined_valid & !joined_chains[c] & newer(joined_next, next_number[c]);
     end
   end
 
-  // A change is taken when none is pending, or replaces the pending one
-  // while no chain has begun its number. The ready is registered from the
-  // next values of the registers it depends on, so that the accept, which
-  // every chain's commit waits for, is one gate from registers.
-  assign configured_next = configured | accept_change;
-  assign pending_next = accept_change ? configured : (pending & !promote);
+  // A change takes the newest next number of the chains enabled in the
+  // active or the new set, or of all chains when neither enables one, and
+  // is taken when none is pending or replaces the pending one while no
+  // chain has started its number. The engine's events and the numbering's
+  // own keep it out of cycles in which the numbers move.
+  assign change_chains = active_mask | config_mask;
+  assign change_candidates = (change_chains == 4'd0) ? 4'hf : change_chains;
+  assign change_next = newest_of(change_candidates, next_number);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       config_ready <= 1'b0;
     end else begin
-      config_ready <= settled_next & (!configured_next | !pending_next | (past_change_next == 4'd0));
+      config_ready <= !state_event & (!configured | !pending | (past_change == 4'd0));
     end
   end
 
-  assign accept_change = config_valid & config_ready;
+  assign accept_change = config_valid & config_ready & !joined_valid;
   assign replace_change = accept_change & configured & pending;
-  assign promote = settled & pending & !accept_change & ((pending_mask & ~past_change) == 4'd0);
+  assign change_target = replace_change ? change_number : change_next;
+
+  // The pending set becomes the active one once every chain enabled in
+  // either set will start E or later. Any other chain still before E then
+  // moves to E, so that no estimate before E takes the new set.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      promote_ready <= 1'b0;
+    end else begin
+      promote_ready <= pending & (((active_mask | pending_mask) & ~reached) == 4'd0);
+    end
+  end
+
+  assign promote = promote_ready & settled & !accept_change & !joined_valid;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -305,9 +300,7 @@ module csm_ingress
         active_timeout <= config_timeout;
       end else if (accept_change) begin
         pending <= 1'b1;
-        if (!replace_change) begin
-          change_number <= newest_number;
-        end
+        change_number <= change_target;
         pending_mask <= config_mask;
         pending_iterations <= config_iterations;
         pending_avg_shift <= config_avg_shift;
@@ -327,7 +320,6 @@ module csm_ingress
   // Chains
   for (genvar c = 0; c < 4; c++) begin : g_chain
     logic [BEAT_BITS-1:0] facing_data;
-    logic [7:0] change_target;
     logic enabled_by_change;
 
     assign fe_take[c] = fe_valid[c] & fe_ready[c];
@@ -418,18 +410,18 @@ module csm_ingress
 
     // The beat entering the register toward the partition starts an
     // estimate when the one before it was beat 255. Such a beat enters
-    // only an empty register and only from a register, so that numbering
-    // it depends on no port of this cycle.
+    // only an empty register, only from a register, so that numbering it
+    // depends on no port of this cycle, and only after the partition has
+    // shown in_ready, which then stays high until the beat is taken.
     assign entering_first[c] = facing_valid[c] ? facing_final[c] : !delivering[c];
     assign hold[c] = entering_first[c] & (facing_valid[c] | !start_allowed[c]);
     assign commit[c] = entering_first[c] & !hold[c] & facing_source[c];
     assign accept[c] = facing_valid[c] & in_ready[c];
     assign begin_estimate[c] = accept[c] & !delivering[c];
-    assign closed[c] = !delivering[c] & !facing_valid[c] & !allow[c];
+    assign closed[c] = !delivering[c] & !facing_valid[c] & (!allow[c] | quiet);
 
     // A chain that a new change enables takes its number for its next
     // estimate, so that every enabled chain stays on one count.
-    assign change_target = replace_change ? change_number : newest_number;
     assign enabled_by_change = accept_change & configured & config_mask[c] & !active_mask[c];
 
     always_ff @(posedge clk) begin
@@ -438,12 +430,14 @@ module csm_ingress
         committed[c] <= 1'b0;
         record_valid[c] <= 1'b0;
       end else begin
-        if (enabled_by_change) begin
+        if (catch_up[c]) begin
+          next_number[c] <= joined_next;
+        end else if (enabled_by_change) begin
           next_number[c] <= change_target;
+        end else if (promote && !reached[c]) begin
+          next_number[c] <= change_number;
         end else if (commit[c]) begin
           next_number[c] <= next_number[c] + 8'd1;
-        end else if (catch_up[c]) begin
-          next_number[c] <= begun_number;
         end
         if (commit[c]) begin
           committed[c] <= 1'b1;

@@ -39,6 +39,9 @@ module csm_profile
   output logic engine_idle,
   output logic [2:0] timeout_events,
   output logic [3:0] tag_errors,
+  output logic joined_valid,
+  output logic [7:0] joined_estimate,
+  output logic [3:0] joined_chains,
 
   input  logic [3:0] bist_select,
   input  logic bist_ce,
@@ -338,15 +341,22 @@ module csm_profile
     end
   end
 
-  // Events for the status counters, registered beside the barrier logic
-  // that forms them
+  // Events for the status counters and the ingress, registered beside the
+  // barrier logic that forms them. The ingress renumbers every chain that
+  // missed beat 0 of an estimate, since such a chain can no longer join it.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       tag_errors <= '0;
       timeout_events <= '0;
+      joined_valid <= 1'b0;
+      joined_estimate <= '0;
+      joined_chains <= '0;
     end else begin
       tag_errors <= excluded & ~(timed_out ? missing : 4'd0);
       timeout_events <= (close & timed_out) ? 3'(missing[0]) + 3'(missing[1]) + 3'(missing[2]) + 3'(missing[3]) : 3'd0;
+      joined_valid <= close & (target_beat == 4'd0);
+      joined_estimate <= target_estimate;
+      joined_chains <= target_participants & ~excluded;
     end
   end
 

@@ -156,6 +156,9 @@ module csm_top
   logic [3:0][3:0] record_mask;
   logic [3:0][2:0] record_avg_shift;
   logic [3:0][15:0] record_timeout;
+  logic joined_valid;
+  logic [7:0] joined_estimate;
+  logic [3:0] joined_chains;
   logic [3:0] chain_busy;
   logic engine_idle;
   logic [2:0] timeout_events;
@@ -418,7 +421,12 @@ module csm_top
     .record_number(record_number),
     .record_mask(record_mask),
     .record_avg_shift(record_avg_shift),
-    .record_timeout(record_timeout)
+    .record_timeout(record_timeout),
+    .joined_valid(joined_valid),
+    .joined_estimate(joined_estimate),
+    .joined_chains(joined_chains),
+    .chain_busy(chain_busy),
+    .engine_idle(engine_idle)
   );
 
   csm_profile u_profile (
@@ -449,6 +457,9 @@ module csm_top
     .engine_idle(engine_idle),
     .timeout_events(timeout_events),
     .tag_errors(tag_errors),
+    .joined_valid(joined_valid),
+    .joined_estimate(joined_estimate),
+    .joined_chains(joined_chains),
     .bist_select(profile_bist_select),
     .bist_ce(profile_bist_ce),
     .bist_we(profile_bist_we),

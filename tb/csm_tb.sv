@@ -58,9 +58,9 @@ module csm_tb;
   localparam int MARCH_CYCLES = 10 * 256;
   localparam int SNAPSHOT_AGE = 250;
 
-  // A BIST request in steady traffic waits at most two estimate periods and
-  // a round of outputs, less one ingest, before the March starts: the
-  // ingress has begun estimate N + 1 once the last beat of N is in
+  // A BIST request in steady traffic waits at most one estimate period and
+  // a round of outputs before the March starts (the specification's
+  // schedule), here with the margin of a second period less an ingest
   localparam int DRAIN_BOUND = LANES == 2 ? 18500 : 9600;
 
   // No estimate's output can begin sooner after the chain's previous one
@@ -1332,13 +1332,15 @@ module csm_tb;
         check_drained(2);
 
         // The longest drain: BIST requested in steady traffic just after the
-        // first chain takes beat 0 of estimate 5, while the last chain of the
-        // round still waits for the merge to send estimate 4. The run must
-        // let every chain finish estimate 5 and send it, and estimate 6,
-        // offered all along, must wait.
+        // first partition starts estimate 5, while the last chain of the
+        // round still waits for the merge to send estimate 4. The ingress
+        // holds at most two beats of an estimate its partition has not
+        // started, so a third beat taken shows the start. The run must let
+        // every chain finish estimate 5 and send it, and estimate 6, offered
+        // all along, must wait.
         u_sink.ready_percent = 100;
-        while (accepted_beats(0) <= 5 * IN_BEATS && accepted_beats(1) <= 5 * IN_BEATS
-               && accepted_beats(2) <= 5 * IN_BEATS && accepted_beats(3) <= 5 * IN_BEATS && errors == 0) begin
+        while (accepted_beats(0) <= 5 * IN_BEATS + 2 && accepted_beats(1) <= 5 * IN_BEATS + 2
+               && accepted_beats(2) <= 5 * IN_BEATS + 2 && accepted_beats(3) <= 5 * IN_BEATS + 2 && errors == 0) begin
           @(posedge clk);
         end
         request = cycle;

@@ -58,6 +58,10 @@ module tb_ingress;
   logic [3:0][3:0] record_mask;
   logic [3:0][2:0] record_avg_shift;
   logic [3:0][15:0] record_timeout;
+  logic joined_valid;
+  logic [7:0] joined_estimate;
+  logic [3:0] joined_chains;
+  logic [3:0] chain_busy;
 
   csm_ingress u_ingress (
     .clk(clk),
@@ -90,7 +94,12 @@ module tb_ingress;
     .record_number(record_number),
     .record_mask(record_mask),
     .record_avg_shift(record_avg_shift),
-    .record_timeout(record_timeout)
+    .record_timeout(record_timeout),
+    .joined_valid(joined_valid),
+    .joined_estimate(joined_estimate),
+    .joined_chains(joined_chains),
+    .chain_busy(chain_busy),
+    .engine_idle(1'b1)
   );
 
   // Beat payload: beat index, slot, chain, the last flag as sent and a
@@ -214,10 +223,20 @@ module tb_ingress;
 
   // Behavioral partitions. Like csm_chain, a stand-in takes the first beat of
   // its next estimate only once every other chain has begun the current one,
-  // or after EXCLUDE_CYCLES as if the exchange had left them out.
+  // or after EXCLUDE_CYCLES as if the exchange had left them out. It is busy
+  // from its first beat until it is armed again, and the first stand-in
+  // armed by the exclusion reports the chains that began its estimate, as
+  // the engine does when beat 0 of a barrier closes.
+  typedef struct packed {
+    logic [7:0] estimate;
+    logic [3:0] chains;
+  } joined_t;
+
+  joined_t joined_queue [$];
   logic [3:0] part_ready;
   logic [3:0][7:0] part_count;
   logic [3:0] begin_now;
+  logic excluded_reported [SLOTS];
   int part_slot [4];
   int part_received [4];
   int part_last_slot [4];
@@ -226,6 +245,22 @@ module tb_ingress;
   logic [1:0] part_iterations [4];
 
   assign in_ready = part_ready;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      joined_valid <= 1'b0;
+      joined_estimate <= '0;
+      joined_chains <= '0;
+      joined_queue.delete();
+    end else if (joined_queue.size() != 0) begin
+      joined_valid <= 1'b1;
+      joined_estimate <= joined_queue[0].estimate;
+      joined_chains <= joined_queue[0].chains;
+      void'(joined_queue.pop_front());
+    end else begin
+      joined_valid <= 1'b0;
+    end
+  end
 
   for (genvar c = 0; c < 4; c++) begin : g_partition
     assign begin_now[c] = in_valid[c] & part_ready[c] & (part_count[c] == 8'd0);
@@ -238,10 +273,12 @@ module tb_ingress;
     int beat;
     logic accept;
     logic closing;
+    logic [3:0] began;
 
     always @(posedge clk) begin
       if (!rst_n) begin
         part_ready[c] <= 1'b0;
+        chain_busy[c] <= 1'b0;
         part_count[c] <= '0;
         part_slot[c] = -1;
         part_received[c] = 0;
@@ -274,9 +311,6 @@ module tb_ingress;
             fail("beats", $sformatf("chain %0d slot %0d beat %0d: in_last %0b, sent %0b", c, slot, beat, in_last[c], in_data[c][20]));
           end
           if (part_count[c] == 8'd0) begin
-            if (c == 3 && slot == AHEAD_SLOT - 1 && !(in_valid[0] && int'(in_data[0][17:8]) == AHEAD_SLOT)) begin
-              fail("scenario", "chain 0 has not committed the slot ahead before chain 3 begins the one before");
-            end
             if (slot <= part_slot[c]) begin
               fail("beats", $sformatf("chain %0d: slot %0d began after slot %0d", c, slot, part_slot[c]));
             end
@@ -319,11 +353,22 @@ module tb_ingress;
         if (armed == 0 && !closing) begin
           if (gap != 0) begin
             gap = gap - 1;
-          end else if (others_begun || cycle - begun_cycle >= EXCLUDE_CYCLES) begin
+          end else if (others_begun) begin
             armed = 1;
+          end else if (cycle - begun_cycle >= EXCLUDE_CYCLES) begin
+            armed = 1;
+            began = '0;
+            for (int d = 0; d < 4; d++) begin
+              began[d] = part_slot[d] == part_slot[c];
+            end
+            if (!excluded_reported[part_slot[c]]) begin
+              excluded_reported[part_slot[c]] = 1'b1;
+              joined_queue.push_back('{estimate: part_estimate[c], chains: began});
+            end
           end
         end
         part_ready[c] <= (armed != 0) && ($urandom_range(7, 0) != 0);
+        chain_busy[c] <= (armed == 0) || (part_count[c] != 8'd0) || accept;
       end
     end
   end

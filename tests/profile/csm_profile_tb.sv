@@ -54,6 +54,9 @@ module csm_profile_tb;
   logic engine_idle;
   logic [2:0] timeout_events;
   logic [3:0] tag_errors;
+  logic joined_valid;
+  logic [7:0] joined_estimate;
+  logic [3:0] joined_chains;
   logic [3:0] bist_mismatch;
 
   command_t queue [4][$];
@@ -106,6 +109,9 @@ module csm_profile_tb;
     .engine_idle(engine_idle),
     .timeout_events(timeout_events),
     .tag_errors(tag_errors),
+    .joined_valid(joined_valid),
+    .joined_estimate(joined_estimate),
+    .joined_chains(joined_chains),
     .bist_select(4'd0),
     .bist_ce(1'b0),
     .bist_we(1'b0),
