@@ -112,6 +112,8 @@ module csm_ingress
   // Change bookkeeping
   logic [3:0] change_chains;
   logic [3:0] change_candidates;
+  logic [3:0][3:0] next_order;
+  logic [3:0] change_pick;
   logic [7:0] change_next;
   logic [7:0] change_target;
   logic [3:0] reached;
@@ -142,26 +144,6 @@ module csm_ingress
     logic [7:0] difference;
     difference = a - b;
     return difference < 8'd128;
-  endfunction
-
-  // Newest of up to four numbers modulo 256, a tie going to the lowest chain
-  function automatic logic [7:0] newest_of(input logic [3:0] candidates, input logic [3:0][7:0] numbers);
-    logic [3:0] pick;
-    logic [7:0] newest;
-    newest = '0;
-    for (int c = 0; c < 4; c++) begin
-      pick[c] = candidates[c];
-      for (int d = 0; d < 4; d++) begin
-        if (d < c && candidates[d] && !newer(numbers[c], numbers[d])) begin
-          pick[c] = 1'b0;
-        end
-        if (d > c && candidates[d] && newer(numbers[d], numbers[c])) begin
-          pick[c] = 1'b0;
-        end
-      end
-      newest = newest | (pick[c] ? numbers[c] : 8'd0);
-    end
-    return newest;
   endfunction
 
   // Configuration of each chain's next estimate, by its number
@@ -248,7 +230,37 @@ module csm_ingress
   // own keep it out of cycles in which the numbers move.
   assign change_chains = active_mask | config_mask;
   assign change_candidates = (change_chains == 4'd0) ? 4'hf : change_chains;
-  assign change_next = newest_of(change_candidates, next_number);
+
+  // The order of the next numbers is registered, which is exact whenever a
+  // change can be taken, since the cycle before holds no numbering event.
+  // The pick then takes no subtraction.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      next_order <= '0;
+    end else begin
+      for (int c = 0; c < 4; c++) begin
+        for (int d = 0; d < 4; d++) begin
+          next_order[c][d] <= newer(next_number[c], next_number[d]);
+        end
+      end
+    end
+  end
+
+  always_comb begin
+    change_next = '0;
+    for (int c = 0; c < 4; c++) begin
+      change_pick[c] = change_candidates[c];
+      for (int d = 0; d < 4; d++) begin
+        if (d < c && change_candidates[d] && !next_order[c][d]) begin
+          change_pick[c] = 1'b0;
+        end
+        if (d > c && change_candidates[d] && next_order[d][c]) begin
+          change_pick[c] = 1'b0;
+        end
+      end
+      change_next = change_next | (change_pick[c] ? next_number[c] : 8'd0);
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
