@@ -1,0 +1,535 @@
+`timescale 1ps/1ps
+
+// Directed cases of csm_ingress around configuration changes, one case a
+// run (+case=NAME). Each front end sends whole estimates when the case
+// tells it to, and each partition stand-in takes the first beat of its next
+// estimate once the exchange of its current one could have ended.
+module tb_ingress_cases;
+
+  localparam int CYCLE_LIMIT = 400000;
+
+  // Time a partition needs after its exchange partners have all begun an
+  // estimate before it can take the next one
+  localparam int EXCHANGE_CYCLES = 300;
+
+  // Inputs change this long after the clock edge, so that no input moves
+  // in the time step of an edge that a gated clock reaches
+  localparam int DRIVE_DELAY = 100;
+
+  logic clk = 1'b0;
+
+  always begin
+    #455 clk = 1'b1;
+    #454 clk = 1'b0;
+  end
+
+  logic rst_n = 1'b0;
+
+  // Unit under test
+  logic [3:0] fe_valid;
+  logic [3:0] fe_ready;
+  logic [3:0][127:0] fe_data;
+  logic [3:0] fe_last;
+  logic [3:0][5:0] fe_tag;
+  logic [3:0] in_valid;
+  logic [3:0] in_ready;
+  logic [3:0][127:0] in_data;
+  logic [3:0] in_last;
+  logic [3:0][5:0] in_tag;
+  logic [3:0][7:0] cfg_estimate;
+  logic [3:0][1:0] cfg_iterations;
+  logic [3:0][7:0] cfg_threshold;
+  logic config_valid = 1'b0;
+  logic config_ready;
+  logic [3:0] config_mask = 4'hf;
+  logic [1:0] config_iterations = 2'd3;
+  logic [2:0] config_avg_shift = 3'd3;
+  logic [7:0] config_threshold = 8'h60;
+  logic [15:0] config_timeout = 16'd1024;
+  logic drain_request = 1'b0;
+  logic drain_closed;
+  logic inputs_closed;
+  logic [3:0] record_valid;
+  logic [3:0][7:0] record_number;
+  logic [3:0][3:0] record_mask;
+  logic [3:0][2:0] record_avg_shift;
+  logic [3:0][15:0] record_timeout;
+
+  csm_ingress u_ingress (
+    .clk(clk),
+    .rst_n(rst_n),
+    .scan_en(1'b0),
+    .fe_valid(fe_valid),
+    .fe_ready(fe_ready),
+    .fe_data(fe_data),
+    .fe_last(fe_last),
+    .fe_tag(fe_tag),
+    .in_valid(in_valid),
+    .in_ready(in_ready),
+    .in_data(in_data),
+    .in_last(in_last),
+    .in_tag(in_tag),
+    .cfg_estimate(cfg_estimate),
+    .cfg_iterations(cfg_iterations),
+    .cfg_threshold(cfg_threshold),
+    .config_valid(config_valid),
+    .config_ready(config_ready),
+    .config_mask(config_mask),
+    .config_iterations(config_iterations),
+    .config_avg_shift(config_avg_shift),
+    .config_threshold(config_threshold),
+    .config_timeout(config_timeout),
+    .drain_request(drain_request),
+    .drain_closed(drain_closed),
+    .inputs_closed(inputs_closed),
+    .record_valid(record_valid),
+    .record_number(record_number),
+    .record_mask(record_mask),
+    .record_avg_shift(record_avg_shift),
+    .record_timeout(record_timeout)
+  );
+
+  string case_name;
+  int cycle = 0;
+  int errors = 0;
+
+  always @(posedge clk) begin
+    cycle <= cycle + 1;
+  end
+
+  function automatic void fail(input string message);
+    errors++;
+    if (errors <= 10) begin
+      $display("ERROR %s cycle %0d: %s", case_name, cycle, message);
+    end
+  endfunction
+
+  function automatic logic newer(input logic [7:0] a, input logic [7:0] b);
+    logic [7:0] difference;
+    difference = a - b;
+    return (difference != 8'd0) && (difference < 8'd128);
+  endfunction
+
+  // Estimates each partition has begun, in order, with what the ingress
+  // handed it: number and configuration on cfg_* with the first beat, and
+  // the record for the engine in the cycle after
+  localparam int MAX_BEGUN = 64;
+
+  int begun [4];
+  int begun_cycle [4][MAX_BEGUN];
+  logic [7:0] begun_number [4][MAX_BEGUN];
+  logic [1:0] begun_iterations [4][MAX_BEGUN];
+  logic [7:0] begun_threshold [4][MAX_BEGUN];
+  logic [3:0] begun_mask [4][MAX_BEGUN];
+  logic [2:0] begun_avg_shift [4][MAX_BEGUN];
+  logic [15:0] begun_timeout [4][MAX_BEGUN];
+
+  // Front ends: estimates queued, started when the case says so
+  int queued [4];
+  int sent [4];
+  logic [3:0] front_active;
+  int front_beat [4];
+  logic [5:0] front_tag [4];
+
+  // Partitions
+  logic [3:0][7:0] part_count;
+  int exchange_since [4];
+
+  // The exchange of the newest estimate begun ends EXCHANGE_CYCLES after
+  // every chain of its mask has begun that number, or at once for a chain
+  // outside the mask, which is answered alone
+  function automatic logic exchange_over(input int c);
+    int k;
+    if (begun[c] == 0) begin
+      return 1'b1;
+    end
+    k = begun[c] - 1;
+    if (!begun_mask[c][k][c]) begin
+      return 1'b1;
+    end
+    for (int d = 0; d < 4; d++) begin
+      if (begun_mask[c][k][d] && !(begun[d] > 0 && !newer(begun_number[c][k], begun_number[d][begun[d] - 1]))) begin
+        return 1'b0;
+      end
+    end
+    return 1'b1;
+  endfunction
+
+  for (genvar c = 0; c < 4; c++) begin : g_chain
+    logic begin_now;
+    logic record_due;
+
+    // A beat is offered whenever the front end has one; valid holds until
+    // it is taken
+    always @(posedge clk) begin
+      if (!rst_n) begin
+        fe_valid[c] <= #(DRIVE_DELAY) 1'b0;
+        fe_data[c] <= #(DRIVE_DELAY) '0;
+        fe_last[c] <= #(DRIVE_DELAY) 1'b0;
+        fe_tag[c] <= #(DRIVE_DELAY) '0;
+        front_active[c] = 1'b0;
+        front_beat[c] = 0;
+        sent[c] = 0;
+      end else begin
+        if (fe_valid[c] && fe_ready[c]) begin
+          front_beat[c]++;
+          if (front_beat[c] == 256) begin
+            front_beat[c] = 0;
+            front_active[c] = 1'b0;
+            sent[c]++;
+          end
+        end
+        if (!front_active[c] && queued[c] > 0) begin
+          queued[c]--;
+          front_active[c] = 1'b1;
+        end
+        fe_valid[c] <= #(DRIVE_DELAY) front_active[c];
+        fe_data[c] <= #(DRIVE_DELAY) {32'(c), 32'(sent[c]), 32'(front_beat[c]), 32'hc5a0_c5a0};
+        fe_last[c] <= #(DRIVE_DELAY) front_beat[c] == 255;
+        fe_tag[c] <= #(DRIVE_DELAY) front_tag[c];
+      end
+    end
+
+    // A registered ready, low only for the first beat of an estimate that
+    // the exchange of the one before still holds back
+    assign begin_now = in_valid[c] && in_ready[c] && part_count[c] == 8'd0;
+
+    always @(posedge clk) begin
+      if (!rst_n) begin
+        in_ready[c] <= #(DRIVE_DELAY) 1'b0;
+        part_count[c] <= '0;
+        begun[c] = 0;
+        exchange_since[c] = 0;
+        record_due = 1'b0;
+      end else begin
+        if (record_due) begin
+          if (!record_valid[c] || record_number[c] != begun_number[c][begun[c] - 1]) begin
+            fail($sformatf("chain %0d: record %0b number %0d after it began number %0d", c, record_valid[c],
+                           record_number[c], begun_number[c][begun[c] - 1]));
+          end
+          begun_mask[c][begun[c] - 1] = record_mask[c];
+          begun_avg_shift[c][begun[c] - 1] = record_avg_shift[c];
+          begun_timeout[c][begun[c] - 1] = record_timeout[c];
+          record_due = 1'b0;
+        end
+        if (in_valid[c] && in_ready[c]) begin
+          if (in_last[c] !== (part_count[c] == 8'd255)) begin
+            fail($sformatf("chain %0d beat %0d: in_last %b", c, part_count[c], in_last[c]));
+          end
+          part_count[c] <= part_count[c] + 8'd1;
+        end
+        if (begin_now && begun[c] < MAX_BEGUN) begin
+          begun_cycle[c][begun[c]] = cycle;
+          begun_number[c][begun[c]] = cfg_estimate[c];
+          begun_iterations[c][begun[c]] = cfg_iterations[c];
+          begun_threshold[c][begun[c]] = cfg_threshold[c];
+          begun_mask[c][begun[c]] = 4'hf;
+          begun[c]++;
+          record_due = 1'b1;
+        end
+        if (record_due || !exchange_over(c)) begin
+          exchange_since[c] = cycle;
+        end
+        in_ready[c] <= #(DRIVE_DELAY) !(part_count[c] == 8'd255 && in_valid[c] && in_ready[c])
+          && (part_count[c] != 8'd0 || (in_valid[c] && in_ready[c]) || cycle >= exchange_since[c] + EXCHANGE_CYCLES);
+      end
+    end
+  end
+
+  // Stimulus helpers
+
+  task automatic reset();
+    rst_n <= #(DRIVE_DELAY) 1'b0;
+    for (int c = 0; c < 4; c++) begin
+      queued[c] = 0;
+    end
+    wait_clk(4);
+    rst_n <= #(DRIVE_DELAY) 1'b1;
+    wait_clk(1);
+  endtask
+
+  task automatic wait_clk(input int count);
+    repeat (count) @(posedge clk);
+  endtask
+
+  // Offer beat 0 of one more estimate of each chain in `chains`, in the
+  // same cycle
+  task automatic send(input logic [3:0] chains, input logic [5:0] tag);
+    for (int c = 0; c < 4; c++) begin
+      if (chains[c]) begin
+        front_tag[c] = tag;
+        queued[c]++;
+      end
+    end
+  endtask
+
+  // The clock crossing's delivery: valid holds with its set until the edge
+  // that takes it, judged in the low phase
+  task automatic deliver(input logic [3:0] mask, input logic [1:0] iterations, input logic [2:0] avg_shift,
+                         input logic [7:0] threshold, input logic [15:0] timeout);
+    config_mask <= #(DRIVE_DELAY) mask;
+    config_iterations <= #(DRIVE_DELAY) iterations;
+    config_avg_shift <= #(DRIVE_DELAY) avg_shift;
+    config_threshold <= #(DRIVE_DELAY) threshold;
+    config_timeout <= #(DRIVE_DELAY) timeout;
+    config_valid <= #(DRIVE_DELAY) 1'b1;
+    do begin
+      @(negedge clk);
+    end while (!config_ready);
+    @(posedge clk);
+    config_valid <= #(DRIVE_DELAY) 1'b0;
+  endtask
+
+  task automatic wait_idle();
+    int waited;
+    waited = 0;
+    while ((queued[0] + queued[1] + queued[2] + queued[3] != 0 || front_active != 4'd0 || in_valid != 4'd0
+            || part_count != '0) && waited < 20000) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (waited >= 20000) begin
+      fail($sformatf("traffic did not finish: sent %0d %0d %0d %0d, begun %0d %0d %0d %0d", sent[0], sent[1], sent[2],
+                     sent[3], begun[0], begun[1], begun[2], begun[3]));
+    end
+    wait_clk(EXCHANGE_CYCLES + 20);
+  endtask
+
+  function automatic string describe(input int c, input int k);
+    return $sformatf("chain %0d estimate %0d (number %0d, mask %h, iterations %0d, shift %0d, timeout %0d)", c, k,
+                     begun_number[c][k], begun_mask[c][k], begun_iterations[c][k], begun_avg_shift[c][k],
+                     begun_timeout[c][k]);
+  endfunction
+
+  // Numbering under configuration changes (specification, Configuration):
+  // every chain uses each estimate number once, and every estimate of one
+  // number, whichever chain begins it, gets one configuration set.
+  function automatic void check_numbering();
+    int k2;
+    for (int c = 0; c < 4; c++) begin
+      for (int k = 1; k < begun[c]; k++) begin
+        if (!newer(begun_number[c][k], begun_number[c][k - 1])) begin
+          fail($sformatf("%s follows number %0d: a chain uses each estimate number once", describe(c, k),
+                         begun_number[c][k - 1]));
+        end
+      end
+    end
+    for (int c = 0; c < 4; c++) begin
+      for (int d = c + 1; d < 4; d++) begin
+        for (int k = 0; k < begun[c]; k++) begin
+          for (k2 = 0; k2 < begun[d]; k2++) begin
+            if (begun_number[c][k] == begun_number[d][k2]
+                && (begun_mask[c][k] != begun_mask[d][k2] || begun_iterations[c][k] != begun_iterations[d][k2]
+                    || begun_avg_shift[c][k] != begun_avg_shift[d][k2] || begun_timeout[c][k] != begun_timeout[d][k2]
+                    || begun_threshold[c][k] != begun_threshold[d][k2])) begin
+              fail($sformatf("one number, two configuration sets: %s and %s", describe(c, k), describe(d, k2)));
+            end
+          end
+        end
+      end
+    end
+  endfunction
+
+  // Estimate `k` of every chain in `chains` carries one number
+  function automatic void check_same_number(input logic [3:0] chains, input int k[4], input string what);
+    int first;
+    first = -1;
+    for (int c = 0; c < 4; c++) begin
+      if (!chains[c]) begin
+        continue;
+      end
+      if (begun[c] <= k[c]) begin
+        fail($sformatf("%s: chain %0d began %0d estimates, expected at least %0d", what, c, begun[c], k[c] + 1));
+      end else if (first < 0) begin
+        first = c;
+      end else if (begun_number[c][k[c]] != begun_number[first][k[first]]) begin
+        fail($sformatf("%s: %s and %s differ in number", what, describe(first, k[first]), describe(c, k[c])));
+      end
+    end
+  endfunction
+
+  // Cases
+
+  // Specification, Configuration: a chain that a change enables gets the
+  // number E of the estimate that no chain has started for its next one,
+  // so all enabled chains stay on one count. Chain 1, masked and answered
+  // alone, starts estimate m ahead of chains 0, 2 and 3; CONTROL = 0x330f
+  // reaches the core 0 to 23 cycles after chain 1's first beat. Chain 1
+  // must not use m again and must share every number with the others from
+  // the next round on.
+  task automatic case_enable();
+    int offset;
+    int k[4];
+    logic [3:0] mask;
+
+    deliver(4'hd, 2'd3, 3'd3, 8'h60, 16'd1024);
+    for (int trial = 0; trial < 24; trial++) begin
+      offset = trial;
+      mask = trial % 2 == 0 ? 4'hf : 4'hd;
+
+      // Round m: chain 1 ahead by 24 cycles, the change in between
+      send(4'b0010, 6'(trial));
+      fork
+        begin
+          wait_clk(24);
+          send(4'b1101, 6'(trial));
+        end
+        begin
+          wait_clk(offset);
+          deliver(mask, 2'd3, 3'd3, 8'h60, 16'd1024);
+        end
+      join
+      wait_idle();
+
+      // Round m + 1, all together
+      for (int c = 0; c < 4; c++) begin
+        k[c] = begun[c];
+      end
+      send(4'hf, 6'(trial));
+      wait_idle();
+      if (mask == 4'hf) begin
+        check_same_number(4'hf, k, $sformatf("change to mask f at offset %0d, the next round", offset));
+        for (int c = 0; c < 4; c++) begin
+          if (begun[c] > k[c] && begun_mask[c][k[c]] != 4'hf) begin
+            fail($sformatf("change to mask f at offset %0d, the next round: %s", offset, describe(c, k[c])));
+          end
+        end
+      end
+    end
+    check_numbering();
+  endtask
+
+  // Specification, Configuration: a change that arrives while an earlier
+  // one waits takes the number of the newest estimate that any enabled
+  // chain will start next and that no chain has started, where a chain
+  // has started an estimate once its partition takes the first beat. A
+  // TIMEOUT change lands as a round starts and waits for estimate n. Chains
+  // 0, 2 and 3 begin n, chains 2 and 3 with three more queued, and chain 1
+  // holds back. CONTROL = 0x3303 (mask 0x3) follows once the three have sent
+  // 128 beats of n, and chain 1 sends n 6,000 cycles later. The partitions
+  // of chains 2 and 3 have not started n + 1 then, so the change must be
+  // numbered n + 1 and estimates n + 1 to n + 3 of chains 2 and 3 must run
+  // under mask 0x3.
+  task automatic case_pending(input logic [15:0] timeout);
+    int n_index[4];
+    logic [7:0] n;
+
+    deliver(4'hf, 2'd3, 3'd3, 8'h60, 16'd1024);
+    send(4'hf, 6'd1);
+    wait_clk(6);
+    deliver(4'hf, 2'd3, 3'd3, 8'h60, timeout);
+    wait_idle();
+
+    for (int c = 0; c < 4; c++) begin
+      n_index[c] = begun[c];
+    end
+    send(4'b1101, 6'd10);
+    send(4'b1100, 6'd11);
+    send(4'b1100, 6'd12);
+    send(4'b1100, 6'd13);
+    while (!(front_beat[0] >= 128 && front_beat[2] >= 128 && front_beat[3] >= 128)) begin
+      @(posedge clk);
+    end
+    fork
+      deliver(4'h3, 2'd3, 3'd3, 8'h60, timeout);
+      begin
+        wait_clk(6000);
+        send(4'b0010, 6'd10);
+      end
+    join
+    wait_idle();
+
+    n = begun_number[0][n_index[0]];
+    check_same_number(4'hf, n_index, "estimate n");
+    for (int c = 0; c < 4; c++) begin
+      if (begun[c] > n_index[c] && (begun_mask[c][n_index[c]] != 4'hf || begun_timeout[c][n_index[c]] != timeout)) begin
+        fail($sformatf("estimate n runs under the first change: %s", describe(c, n_index[c])));
+      end
+    end
+    for (int c = 2; c < 4; c++) begin
+      if (begun[c] != n_index[c] + 4) begin
+        fail($sformatf("chain %0d began %0d estimates after n, expected 4", c, begun[c] - n_index[c]));
+      end
+      for (int k = n_index[c] + 1; k < begun[c]; k++) begin
+        if (begun_mask[c][k] != 4'h3) begin
+          fail($sformatf("TIMEOUT %0d: change to mask 3 not numbered n + 1 = %0d: %s", timeout, 8'(n + 1),
+                         describe(c, k)));
+        end
+      end
+    end
+    check_numbering();
+  endtask
+
+  // Specification, Configuration: estimates numbered E or later use the new
+  // set and earlier ones the old, E being a number that no chain has
+  // started. After a reset, with the defaults in and the chains idle,
+  // CONTROL = 0x4200 (mask 0, two iterations, shift 4) reaches the ingress
+  // while the four chains begin their first estimate staggered as at the
+  // top: chain 3 first, chain 1 two cycles later, chain 2 eleven and chain
+  // 0 thirteen. The change lands from 16 cycles before chain 3's first beat
+  // to 20 after it, one reset for each. The four estimates must share one
+  // number and one set.
+  task automatic case_stagger();
+    int k[4] = '{0, 0, 0, 0};
+    int lead;
+
+    for (int trial = 0; trial < 37; trial++) begin
+      lead = trial - 16;
+      reset();
+      deliver(4'hf, 2'd3, 3'd3, 8'h60, 16'd1024);
+      wait_clk(20);
+      fork
+        begin
+          if (lead > 0) wait_clk(lead);
+          deliver(4'h0, 2'd2, 3'd4, 8'h60, 16'd1024);
+        end
+        begin
+          if (lead < 0) wait_clk(-lead);
+          send(4'b1000, 6'd3);
+          wait_clk(2);
+          send(4'b0010, 6'd3);
+          wait_clk(9);
+          send(4'b0100, 6'd13);
+          wait_clk(2);
+          send(4'b0001, 6'd13);
+        end
+      join
+      wait_idle();
+      check_same_number(4'hf, k, $sformatf("CONTROL %0d cycles after chain 3's first beat", lead));
+      check_numbering();
+    end
+  endtask
+
+  initial begin
+    if (!$value$plusargs("case=%s", case_name)) begin
+      case_name = "none";
+    end
+    for (int c = 0; c < 4; c++) begin
+      queued[c] = 0;
+      front_tag[c] = '0;
+    end
+    reset();
+    case (case_name)
+      "enable": case_enable();
+      "pending_5000": case_pending(16'd5000);
+      "pending_0": case_pending(16'd0);
+      "stagger": case_stagger();
+      default: fail($sformatf("unknown case %s", case_name));
+    endcase
+    $display("case %s: estimates begun %0d %0d %0d %0d, cycles %0d", case_name, begun[0], begun[1], begun[2], begun[3],
+             cycle);
+    if (errors == 0) begin
+      $display("INGRESS CASE PASS %s", case_name);
+    end else begin
+      $display("INGRESS CASE FAIL %s: %0d errors", case_name, errors);
+    end
+    $finish;
+  end
+
+  initial begin
+    wait (cycle >= CYCLE_LIMIT);
+    $display("INGRESS CASE FAIL %s: cycle limit", case_name);
+    $finish;
+  end
+
+endmodule
