@@ -158,6 +158,21 @@ def bist():
     return [model.Phase(traffic("bist", all_chains(7), tag_of), bist_before=[0, 3, 6])]
 
 
+def rejoin():
+    # Chains 0 to 2 skip estimate 1, which chain 3 sends alone, and then
+    # come back with chain 3 for five rounds
+    numbers = {0: [0, 2, 3, 4, 5, 6], 1: [0, 2, 3, 4, 5, 6], 2: [0, 2, 3, 4, 5, 6], 3: range(7)}
+    return [model.Phase(traffic("rejoin", numbers, by_estimate))]
+
+
+def drain():
+    # Chain 0 stays silent under a short timeout. Every tag is used once, so
+    # the BIST that the bench runs in the traffic changes no output.
+    numbers = {chain: range(3) for chain in range(1, 4)}
+    configs = [(0, model.Config(timeout=600))]
+    return [model.Phase(traffic("drain", numbers, by_estimate), configs=configs)]
+
+
 RESET_BEFORE = 6
 RESET_AFTER = 2
 
@@ -193,6 +208,8 @@ SCENARIOS = {
     "bist": bist,
     "resets": resets,
     "ahb": ahb,
+    "rejoin": rejoin,
+    "drain": drain,
 }
 
 

@@ -761,12 +761,8 @@ module csm_tb;
     return 1'b1;
   endfunction
 
-  function automatic void read_case();
-    string test_folder;
-
-    // The test mode run plays the vectors of the ahb run
-    test_folder = {"tests/cases/", test_name == "testmode" ? "ahb" : test_name};
-    folder = test_folder;
+  function automatic void read_case(string name);
+    folder = {"tests/cases/", name};
     foreach (counts[c]) counts[c] = '0;
     foreach (config_words[i]) config_words[i] = '0;
     foreach (status_words[c]) status_words[c] = '0;
@@ -804,6 +800,39 @@ module csm_tb;
         dropped[c][e] = 1'b0;
       end
     end
+  endfunction
+
+  // A second case in the same run, after a core reset: the first case's
+  // merge is judged, and the sources and the sink start afresh on the
+  // vectors of the second
+  function automatic void next_case(string name);
+    check_round_robin();
+    u_sink.drop_partial();
+    u_sink.log_count = 0;
+    for (int c = 0; c < 4; c++) begin
+      u_sink.pointer[c] = 0;
+      u_sink.received[c] = 0;
+      restart(c, 0);
+      set_stop(c, 0);
+      for (int e = 0; e < MAX_ESTIMATES; e++) begin
+        u_sink.end_cycle[c][e] = -1;
+      end
+    end
+    u_source0.framing_estimate = -1;
+    u_source1.framing_estimate = -1;
+    u_source2.framing_estimate = -1;
+    u_source3.framing_estimate = -1;
+    for (int e = 0; e < MAX_ESTIMATES; e++) begin
+      u_source0.first_cycle[e] = -1;
+      u_source1.first_cycle[e] = -1;
+      u_source2.first_cycle[e] = -1;
+      u_source3.first_cycle[e] = -1;
+      u_source0.last_cycle[e] = -1;
+      u_source1.last_cycle[e] = -1;
+      u_source2.last_cycle[e] = -1;
+      u_source3.last_cycle[e] = -1;
+    end
+    read_case(name);
   endfunction
 
   // Round robin: while a chain has an estimate surely ready, the merge may
@@ -1180,10 +1209,36 @@ module csm_tb;
     check_end_registers();
   endtask
 
-  // ERRORS is write-one-to-clear
+  // ERRORS is write-one-to-clear. Chain 1's framing error is cleared after
+  // estimate 0 and must be set again by estimate 2, since every beat whose
+  // last flag disagrees with the count reports it (specification,
+  // Configuration; interface, Registers).
   task automatic run_mismatch();
     inject_framing(0, 2, 254);
-    run_plain(3, 85);
+    inject_framing(1, 0, 100);
+    u_sink.ready_percent = 85;
+    set_gaps(3);
+    send_all();
+    fork
+      watch_traffic(1'b1);
+      begin
+        wait_input(1, IN_BEATS);
+        wait_snapshot();
+        u_ahb.read_check(ERRORS, 32'h20, 32'h20);
+        u_ahb.write(ERRORS, 32'h20);
+        wait_snapshot();
+        u_ahb.read_check(ERRORS, 32'h0, 32'h20);
+        if (accepted_beats(1) > 2 * IN_BEATS) begin
+          error($sformatf("chain 1 took beat %0d of estimate 2 before its framing error was cleared",
+                          accepted_beats(1) - 2 * IN_BEATS));
+        end
+        inject_framing(1, 2, 30);
+        wait_input(1, 3 * IN_BEATS);
+        wait_snapshot();
+        u_ahb.read_check(ERRORS, 32'h20, 32'h20);
+      end
+    join
+    check_end_registers();
 
     // ERRORS is write-one-to-clear, bit by bit
     u_ahb.write(ERRORS, 32'h0);
@@ -1228,6 +1283,58 @@ module csm_tb;
     wait_snapshot();
     u_ahb.read_check(TIMEOUTS, 32'h0);
     core_reset_clears();
+    run_rejoin();
+  endtask
+
+  // Chains 0 to 2 stay idle through estimate 1, which chain 3 sends alone,
+  // and are timed out of it. Once chain 3's output has left, all four
+  // front ends offer their next estimate in the same cycle, five rounds in
+  // a row. Every round must be one barrier of all four chains, with no
+  // further timeout (specification, Configuration: a chain that skips an
+  // estimate is numbered with the newest number begun, so it does not
+  // stay one behind).
+  task automatic run_rejoin();
+    logic [31:0] value;
+
+    next_case("rejoin");
+    u_ahb.write(TIMEOUT, config_words[2]);
+    for (int c = 0; c < 3; c++) begin
+      for (int e = 1; e < int'(counts[c]); e++) begin
+        number_of[c][e] = e + 1;
+      end
+    end
+    ready_bound = READY_BOUND + int'(config_words[2]) + 100;
+    u_sink.ready_percent = 100;
+    set_gaps(0);
+
+    for (int c = 0; c < 4; c++) begin
+      set_stop(c, IN_BEATS);
+    end
+    for (int c = 0; c < 4; c++) begin
+      wait_estimates(c, 1);
+    end
+    set_stop(3, 2 * IN_BEATS);
+    wait_estimates(3, 2);
+    wait_snapshot();
+    u_ahb.read_check(TIMEOUTS, 32'h3);
+
+    for (int round = 2; round < 7 && errors == 0; round++) begin
+      for (int c = 0; c < 3; c++) begin
+        set_stop(c, round * IN_BEATS);
+      end
+      set_stop(3, (round + 1) * IN_BEATS);
+      for (int c = 0; c < 3; c++) begin
+        wait_estimates(c, round);
+      end
+      wait_estimates(3, round + 1);
+      wait_snapshot();
+      u_ahb.read(TIMEOUTS, value);
+      if (value !== 32'h3) begin
+        error($sformatf("rejoin: TIMEOUTS %0d after round %0d of all four chains, expected 3", value, round - 1));
+      end
+    end
+    wait_outputs();
+    check_end_registers();
   endtask
 
   // At the CORE_STATUS read that first showed the run with the inputs
@@ -1360,6 +1467,37 @@ module csm_tb;
         check_drained(5);
 
         wait_outputs();
+      end
+    join
+    check_end_registers();
+    core_reset_clears();
+    run_drain_silent();
+  endtask
+
+  // BIST requested through the TAP 3,000 cycles into traffic in which
+  // chain 0 stays silent under a short timeout. The drain waits only for
+  // the chains that send, the run completes with a clean pass, and the
+  // queued estimates come out after it (specification, Memory BIST and
+  // the BIST drain; interface, Where requests meet).
+  task automatic run_drain_silent();
+    next_case("drain");
+    u_ahb.write(TIMEOUT, config_words[2]);
+    u_sink.ready_percent = 90;
+    set_gaps(0);
+    send_all();
+    fork
+      wait_outputs();
+      begin
+        wait_input(1, 1);
+        wait_clk(3000);
+        u_tap.scan_ir(IR_MBIST_CTRL);
+        u_tap.check_dr("MBIST_CTRL with chain 0 silent", 64'd1, 1, 64'd0);
+        u_tap.scan_ir(IR_MBIST_STATUS);
+        fork
+          wait_bist_done("BIST with chain 0 silent");
+          watch_bist_busy("BIST with chain 0 silent", 1'b1);
+        join
+        clear_bist_level();
       end
     join
     check_end_registers();
@@ -1730,8 +1868,9 @@ module csm_tb;
     void'($value$plusargs("offset=%d", offset));
     u_ahb.checking = 1'b1;
 
+    // The test mode run plays the vectors of the ahb run
     test_mode = test_name == "testmode";
-    read_case();
+    read_case(test_mode ? "ahb" : test_name);
     power_on();
 
     foreach (solo_round[e]) solo_round[e] = 1'b0;
