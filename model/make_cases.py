@@ -173,6 +173,13 @@ def drain():
     return [model.Phase(traffic("drain", numbers, by_estimate), configs=configs)]
 
 
+def stagger():
+    # One estimate a chain, all tag 3, begun just before CONTROL = 0x4200
+    # reaches the core, so the change is numbered 1
+    configs = [(0, DEFAULTS), (1, model.Config(control=0x4200))]
+    return [model.Phase(traffic("stagger", all_chains(1), lambda chain, number: 3), configs=configs)]
+
+
 RESET_BEFORE = 6
 RESET_AFTER = 2
 
@@ -210,6 +217,7 @@ SCENARIOS = {
     "ahb": ahb,
     "rejoin": rejoin,
     "drain": drain,
+    "stagger": stagger,
 }
 
 

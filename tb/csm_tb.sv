@@ -1776,6 +1776,31 @@ module csm_tb;
     u_ahb.read_check(ERRORS, 32'h0);
     u_ahb.read_check(CONFIG_STATUS, 32'h0, 32'h2);
     core_reset_clears();
+    run_stagger();
+  endtask
+
+  // At rest after a core reset, with the defaults in, CONTROL = 0x4200
+  // (mask 0, two iterations, shift 4) is written and chain 3 offers beat 0
+  // of its first estimate as the write completes, chain 1 two cycles later,
+  // chain 2 eleven and chain 0 thirteen. Chain 3 has begun estimate 0
+  // before the change reaches the core, so the change must be numbered 1
+  // and all four chains run estimate 0 under the defaults: one barrier of
+  // four, three iterations (specification, Configuration).
+  task automatic run_stagger();
+    next_case("stagger");
+    u_sink.ready_percent = 100;
+    set_gaps(0);
+    u_ahb.write(CONTROL, config_words[3]);
+    set_stop(3, IN_BEATS);
+    wait_clk(2);
+    set_stop(1, IN_BEATS);
+    wait_clk(9);
+    set_stop(2, IN_BEATS);
+    wait_clk(2);
+    set_stop(0, IN_BEATS);
+    wait_outputs();
+    check_end_registers();
+    u_ahb.read_check(CONTROL, config_words[3]);
   endtask
 
   // Test mode as in capture, scan_en low. Every SRAM collar is in bypass
