@@ -874,3 +874,106 @@ RTL unchanged.
        with M2, M3 and M5 or all of M1 to M4 taken out. top-21's default
        draw: all 288 files placed, window 242 among them (runs/top-21.rst).
        Several top seeds have not been counted together.
+
+Simulation from the ports after Release 1.0
+-------------------------------------------
+
+Simulating ``csm_top`` from its ports, at two and at four lanes, gave E1 to
+E5 in the RTL, and reading the static-drop sign-off against the package
+gave E6. Each fault is mended at its cause, and the specification's rule
+that allowed it is changed where it did.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 8 32 18
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - E1
+     - A front end that skips one estimate: chains 0 to 2 stay idle in
+       estimate ``n``, are timed out of it, and then offer their next
+       estimate in the same cycle as chain 3. They were numbered ``n``
+       again, one behind chain 3, and were timed out of every later
+       estimate (``TIMEOUTS`` 6, 9, 12 and on). A chain put back in the
+       mask just after it had begun estimate ``m`` was set back to ``m``
+       and used it twice.
+     - major
+     - A chain that the engine leaves out of beat 0 of an estimate is
+       numbered one past it for its next estimate (the engine reports
+       each beat 0 that closes, with the chains that took part). ``E``
+       is the newest next number of the chains enabled in the old or the
+       new set, so no chain that a change enables moves back
+       (specification, Configuration).
+     - bench ``+test=silent`` (case rejoin after a core reset: five
+       rounds after the silence, ``TIMEOUTS`` stays 3 and every output
+       matches the model); ingress case ``enable`` (the write swept over
+       24 offsets).
+   * - E2
+     - A chain's framing error set ``ERRORS`` once: after a write-one
+       clear, a second bad estimate of the same chain left it at 0.
+     - minor
+     - The partition pulses ``sts_framing`` for each beat whose
+       ``in_last`` disagrees with the count, and every pulse sets the
+       bit.
+     - bench ``+test=mismatch`` (framing in estimates 0 and 2 of chain
+       1 with a clear between).
+   * - E3
+     - A change held behind a pending one was numbered when the first
+       beat of an estimate entered the register toward the partition,
+       which can be thousands of cycles before the partition starts it.
+       A mask change written while chain 1 held back took ``E = n + 2``,
+       so ``n + 1`` ran under the old mask; with ``TIMEOUT`` 0 the
+       block hung.
+     - major
+     - An estimate is numbered, and takes its configuration, when its
+       first beat enters the register toward a partition that has shown
+       ``in_ready``, so that the partition starts it in the next cycle;
+       ``E`` and the drain count started estimates.
+     - ingress cases ``pending_5000`` and ``pending_0``.
+   * - E4
+     - ``CONTROL`` written with mask 0 as the chains started estimate
+       ``n`` a few cycles apart: chains 3 and 1 ran ``n`` under the old
+       set and chains 2 and 0 under the new, and chain 0's output mixed
+       the old barrier with the new iterations.
+     - major
+     - Each estimate takes the set of its own number against ``E``. The
+       new set becomes the active one only once every chain enabled in
+       either set will start ``E`` or later, and any other chain still
+       before ``E`` is moved to ``E``, so every chain of one number
+       carries one set.
+     - bench ``+test=ahb`` (case stagger after a core reset: all four
+       chains of estimate 0 under the defaults); ingress case
+       ``stagger``.
+   * - E5
+     - BIST requested while an enabled chain sends nothing: the drain
+       waited for that chain to finish the newest estimate begun, which
+       it never began. BIST stayed busy, the inputs closed, and only
+       ``rst_n`` recovered the block.
+     - major
+     - A chain that has not started the newest number closes once no
+       partition has an estimate in hand and the engine is idle, so a
+       silent chain does not hold the drain (specification, Memory
+       BIST).
+     - bench ``+test=bist`` (case drain after a core reset: chain 0
+       silent, BIST through the TAP 3,000 cycles into the traffic must
+       pass and the traffic resume).
+   * - E6
+     - The top's static-drop sign-off placed a 50 um lattice for each
+       rail, the two 28.5 um apart: 112 bumps where a 50 um array holds
+       56 sites for both rails.
+     - major
+     - One array at 50 um pitch carries both rails on alternate sites,
+       28 bumps each (floorplan document, Top grid;
+       ``make top-bumps``).
+     - sign-off's ir check of the top on the new array.
+   * - E7
+     - The hold-buffer share counted only ``hold<N>`` instances, so the
+       top ECO's delay cells (``eco_hold<N>``) were left out.
+     - minor
+     - Every cell inserted to repair hold is counted, and spare cells
+       leave the cell area.
+     - ``make measure-selftest`` (case of ``eco_hold`` cells alone,
+       which the old count passed at 0%).
