@@ -53,6 +53,8 @@ def run_bench(args, build, top, plusarg_lists, pass_line):
         compile_command = [
             "verilator", "--binary", "--timing", "--assert", "-j", "3",
             "-Wno-fatal", "-Wno-lint", "-Wno-style", "-Wno-MULTIDRIVEN",
+            # A port left out or left empty would read 0 unseen
+            "-Wwarn-PINMISSING", "-Wwarn-PINCONNECTEMPTY", "-Werror-PINMISSING", "-Werror-PINCONNECTEMPTY",
             "--top-module", top,
             "--Mdir", str(build / "obj"),
             "-o", top,

@@ -3,7 +3,10 @@
 // Directed cases of csm_ingress around configuration changes, one case a
 // run (+case=NAME). Each front end sends whole estimates when the case
 // tells it to, and each partition stand-in takes the first beat of its next
-// estimate once the exchange of its current one could have ended.
+// estimate once the exchange of its current one could have ended. An
+// engine stand-in reports each closing of beat 0 on joined_*, and the
+// partitions' busy and the engine's idle reach the ingress as the top
+// wires them.
 module tb_ingress_cases;
 
   localparam int CYCLE_LIMIT = 400000;
@@ -11,6 +14,10 @@ module tb_ingress_cases;
   // Time a partition needs after its exchange partners have all begun an
   // estimate before it can take the next one
   localparam int EXCHANGE_CYCLES = 300;
+
+  // Beat 0 of an estimate closes this long after its last participant has
+  // begun it, well before any partition of the estimate is ready again
+  localparam int CLOSE_CYCLES = 150;
 
   // Inputs change this long after the clock edge, so that no input moves
   // in the time step of an edge that a gated clock reaches
@@ -54,6 +61,11 @@ module tb_ingress_cases;
   logic [3:0][3:0] record_mask;
   logic [3:0][2:0] record_avg_shift;
   logic [3:0][15:0] record_timeout;
+  logic joined_valid;
+  logic [7:0] joined_estimate;
+  logic [3:0] joined_chains;
+  logic [3:0] chain_busy;
+  logic engine_idle;
 
   csm_ingress u_ingress (
     .clk(clk),
@@ -86,7 +98,12 @@ module tb_ingress_cases;
     .record_number(record_number),
     .record_mask(record_mask),
     .record_avg_shift(record_avg_shift),
-    .record_timeout(record_timeout)
+    .record_timeout(record_timeout),
+    .joined_valid(joined_valid),
+    .joined_estimate(joined_estimate),
+    .joined_chains(joined_chains),
+    .chain_busy(chain_busy),
+    .engine_idle(engine_idle)
   );
 
   string case_name;
@@ -131,9 +148,15 @@ module tb_ingress_cases;
   int front_beat [4];
   logic [5:0] front_tag [4];
 
-  // Partitions
+  // Partitions. A stand-in is busy (sts_busy) from its first beat until it
+  // is ready for the next estimate, which stands for the start of its
+  // output. It has no compute phase, so its command is in the engine over
+  // the same time, from beat 0 presented with the record.
   logic [3:0][7:0] part_count;
   int exchange_since [4];
+  int recorded [4];
+  logic [3:0] sts_busy;
+  logic [3:0] exchanging;
 
   // The exchange of the newest estimate begun ends EXCHANGE_CYCLES after
   // every chain of its mask has begun that number, or at once for a chain
@@ -199,8 +222,11 @@ module tb_ingress_cases;
         in_ready[c] <= #(DRIVE_DELAY) 1'b0;
         part_count[c] <= '0;
         begun[c] = 0;
+        recorded[c] = 0;
         exchange_since[c] = 0;
         record_due = 1'b0;
+        sts_busy[c] <= 1'b0;
+        exchanging[c] <= 1'b0;
       end else begin
         if (record_due) begin
           if (!record_valid[c] || record_number[c] != begun_number[c][begun[c] - 1]) begin
@@ -210,6 +236,7 @@ module tb_ingress_cases;
           begun_mask[c][begun[c] - 1] = record_mask[c];
           begun_avg_shift[c][begun[c] - 1] = record_avg_shift[c];
           begun_timeout[c][begun[c] - 1] = record_timeout[c];
+          recorded[c] = begun[c];
           record_due = 1'b0;
         end
         if (in_valid[c] && in_ready[c]) begin
@@ -232,7 +259,125 @@ module tb_ingress_cases;
         end
         in_ready[c] <= #(DRIVE_DELAY) !(part_count[c] == 8'd255 && in_valid[c] && in_ready[c])
           && (part_count[c] != 8'd0 || (in_valid[c] && in_ready[c]) || cycle >= exchange_since[c] + EXCHANGE_CYCLES);
+        sts_busy[c] <= #(DRIVE_DELAY) begun[c] > 0
+          && ((in_valid[c] && in_ready[c]) || part_count[c] != 8'd0 || cycle < exchange_since[c] + EXCHANGE_CYCLES);
+        exchanging[c] <= #(DRIVE_DELAY) recorded[c] > 0 && cycle < exchange_since[c] + EXCHANGE_CYCLES;
       end
+    end
+  end
+
+  // The profile engine registers each partition's sts_busy, and it is
+  // idle once no command is left
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      chain_busy <= #(DRIVE_DELAY) '0;
+    end else begin
+      chain_busy <= #(DRIVE_DELAY) sts_busy;
+    end
+  end
+
+  assign engine_idle = exchanging == 4'd0;
+
+  // Engine stand-in, at the falling edge so that it sees every partition's
+  // update of the rising one. Beat 0 of number e opens when a chain in the
+  // mask of e presents it, and closes CLOSE_CYCLES after every chain of
+  // that mask has presented e or begun a newer number. The stand-in has no
+  // barrier timeout: in every case each enabled chain comes, and in the
+  // top none would be timed out. The close is reported for one cycle with
+  // the chains of the mask that presented e.
+  typedef struct {
+    logic [7:0] number;
+    logic [3:0] participants;
+    logic [3:0] present;
+    int close_at;
+  } barrier_t;
+
+  typedef struct {
+    int cycle;
+    logic [7:0] number;
+    logic [3:0] chains;
+  } joined_t;
+
+  barrier_t barriers [$];
+  joined_t joined_queue [$];
+  joined_t joined_log [$];
+  int presented [4];
+  int joined_total = 0;
+
+  always @(negedge clk) begin
+    int found;
+    int k;
+    logic complete;
+    joined_t report;
+
+    if (!rst_n) begin
+      barriers.delete();
+      joined_queue.delete();
+      joined_log.delete();
+      for (int c = 0; c < 4; c++) begin
+        presented[c] = 0;
+      end
+    end else begin
+      for (int c = 0; c < 4; c++) begin
+        while (presented[c] < recorded[c]) begin
+          k = presented[c];
+          presented[c]++;
+          if (!begun_mask[c][k][c]) begin
+            continue;
+          end
+          found = -1;
+          foreach (barriers[b]) begin
+            if (barriers[b].number == begun_number[c][k]) begin
+              found = b;
+            end
+          end
+          if (found < 0) begin
+            barriers.push_back('{number: begun_number[c][k], participants: begun_mask[c][k], present: 4'd0,
+                                 close_at: -1});
+            found = barriers.size() - 1;
+          end
+          barriers[found].present[c] = 1'b1;
+        end
+      end
+
+      for (int b = 0; b < barriers.size(); b++) begin
+        if (barriers[b].close_at < 0) begin
+          complete = 1'b1;
+          for (int d = 0; d < 4; d++) begin
+            if (barriers[b].participants[d] && !barriers[b].present[d]
+                && !(begun[d] > 0 && newer(begun_number[d][begun[d] - 1], barriers[b].number))) begin
+              complete = 1'b0;
+            end
+          end
+          if (complete) begin
+            barriers[b].close_at = cycle + CLOSE_CYCLES;
+          end
+        end else if (cycle >= barriers[b].close_at) begin
+          report.number = barriers[b].number;
+          report.chains = barriers[b].participants & barriers[b].present;
+          joined_queue.push_back(report);
+          barriers.delete(b);
+          b--;
+        end
+      end
+    end
+  end
+
+  always @(posedge clk) begin
+    joined_t report;
+
+    if (!rst_n || joined_queue.size() == 0) begin
+      joined_valid <= #(DRIVE_DELAY) 1'b0;
+      joined_estimate <= #(DRIVE_DELAY) '0;
+      joined_chains <= #(DRIVE_DELAY) '0;
+    end else begin
+      report = joined_queue.pop_front();
+      report.cycle = cycle + 1;
+      joined_log.push_back(report);
+      joined_total++;
+      joined_valid <= #(DRIVE_DELAY) 1'b1;
+      joined_estimate <= #(DRIVE_DELAY) report.number;
+      joined_chains <= #(DRIVE_DELAY) report.chains;
     end
   end
 
@@ -284,13 +429,13 @@ module tb_ingress_cases;
     int waited;
     waited = 0;
     while ((queued[0] + queued[1] + queued[2] + queued[3] != 0 || front_active != 4'd0 || in_valid != 4'd0
-            || part_count != '0) && waited < 20000) begin
+            || part_count != '0 || barriers.size() != 0 || joined_queue.size() != 0) && waited < 20000) begin
       @(posedge clk);
       waited++;
     end
     if (waited >= 20000) begin
-      fail($sformatf("traffic did not finish: sent %0d %0d %0d %0d, begun %0d %0d %0d %0d", sent[0], sent[1], sent[2],
-                     sent[3], begun[0], begun[1], begun[2], begun[3]));
+      fail($sformatf("traffic did not finish: sent %0d %0d %0d %0d, begun %0d %0d %0d %0d, beat 0 open on %0d numbers",
+                     sent[0], sent[1], sent[2], sent[3], begun[0], begun[1], begun[2], begun[3], barriers.size()));
     end
     wait_clk(EXCHANGE_CYCLES + 20);
   endtask
@@ -302,10 +447,27 @@ module tb_ingress_cases;
   endfunction
 
   // Numbering under configuration changes (specification, Configuration):
-  // every chain uses each estimate number once, and every estimate of one
-  // number, whichever chain begins it, gets one configuration set.
+  // every chain uses each estimate number once, every estimate of one
+  // number, whichever chain begins it, gets one configuration set, and a
+  // chain left out of beat 0 of number e numbers its next estimate after e.
   function automatic void check_numbering();
     int k2;
+    foreach (joined_log[r]) begin
+      for (int d = 0; d < 4; d++) begin
+        if (joined_log[r].chains[d]) begin
+          continue;
+        end
+        for (int k = 0; k < begun[d]; k++) begin
+          if (begun_cycle[d][k] > joined_log[r].cycle) begin
+            if (!newer(begun_number[d][k], joined_log[r].number)) begin
+              fail($sformatf("%s begun at cycle %0d, but beat 0 of number %0d closed without it at cycle %0d",
+                             describe(d, k), begun_cycle[d][k], joined_log[r].number, joined_log[r].cycle));
+            end
+            break;
+          end
+        end
+      end
+    end
     for (int c = 0; c < 4; c++) begin
       for (int k = 1; k < begun[c]; k++) begin
         if (!newer(begun_number[c][k], begun_number[c][k - 1])) begin
@@ -516,8 +678,8 @@ module tb_ingress_cases;
       "stagger": case_stagger();
       default: fail($sformatf("unknown case %s", case_name));
     endcase
-    $display("case %s: estimates begun %0d %0d %0d %0d, cycles %0d", case_name, begun[0], begun[1], begun[2], begun[3],
-             cycle);
+    $display("case %s: estimates begun %0d %0d %0d %0d, beat 0 closed %0d times, cycles %0d", case_name, begun[0],
+             begun[1], begun[2], begun[3], joined_total, cycle);
     if (errors == 0) begin
       $display("INGRESS CASE PASS %s", case_name);
     end else begin
