@@ -111,12 +111,12 @@ specification's cycle table at both widths:
        2,560 and 5,120 cycles, after it is in and the one before has
        left, less 14% for the snapshot's age and the read
    * - ``DRAIN_BOUND``
-     - 9,600
-     - 18,500
+     - 5,500
+     - 10,600
      - the longest BIST drain, one estimate period and a round of
-       outputs, about 5,150 and 10,000 cycles, with the margin of a
-       second period less an ingest. Request to done may take that, the March's 2,560 cycles,
-       a snapshot's age and a read.
+       outputs, about 5,150 and 10,000 cycles, with 6% margin. Request
+       to done may take that, the March's 2,560 cycles, a snapshot's age
+       and a read.
    * - ``IDLE_LIMIT``
      - 12,000
      - 12,000
@@ -205,8 +205,9 @@ Runs
        longest drain: with the detector always ready, the request goes
        out as soon as the first partition starts estimate 5, seen as its
        port taking a third beat of it (the ingress holds at most two beats
-       of an estimate not started), while the last chain of the round
-       still sends estimate 4. Every
+       of an estimate not started), and at least one chain must not have
+       begun to send estimate 4 then, as the last chain of a round in
+       steady traffic. Every
        chain must take estimate 5 whole and none estimate 6, which the
        sources offer all along, before the run. The run prints
        ``bist_request_to_done`` and fails above ``DRAIN_BOUND`` plus the

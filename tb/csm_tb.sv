@@ -60,8 +60,8 @@ module csm_tb;
 
   // A BIST request in steady traffic waits at most one estimate period and
   // a round of outputs before the March starts (the specification's
-  // schedule), here with the margin of a second period less an ingest
-  localparam int DRAIN_BOUND = LANES == 2 ? 18500 : 9600;
+  // schedule), about 10,000 and 5,150 cycles, with 6% margin
+  localparam int DRAIN_BOUND = LANES == 2 ? 10600 : 5500;
 
   // No estimate's output can begin sooner after the chain's previous one
   // has left and the estimate is in; CHAIN_STATUS is read this often
@@ -1451,6 +1451,11 @@ module csm_tb;
           @(posedge clk);
         end
         request = cycle;
+        if (u_sink.pointer[0] > 4 * OUT_BEATS && u_sink.pointer[1] > 4 * OUT_BEATS && u_sink.pointer[2] > 4 * OUT_BEATS
+            && u_sink.pointer[3] > 4 * OUT_BEATS) begin
+          error($sformatf("BIST at the longest drain: every chain had begun to send estimate 4 at the request (%0d %0d %0d %0d beats)",
+                          u_sink.pointer[0], u_sink.pointer[1], u_sink.pointer[2], u_sink.pointer[3]));
+        end
         u_tap.check_dr("MBIST_CTRL at the longest drain", 64'd1, 1, 64'd0);
         u_tap.scan_ir(IR_MBIST_STATUS);
         bist_closed_seen = 1'b0;
