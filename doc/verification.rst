@@ -175,16 +175,22 @@ Runs
      - Chain 2 sends the wrong tag in estimate 1 and is answered alone,
        and chain 0 raises ``fe0_last`` a beat early in estimate 2.
        ``ERRORS`` reads 0x14, clears bit by bit by writing one, and a core
-       reset clears every core register.
-     - R6, S2
+       reset clears every core register. Chain 1 then raises ``fe1_last``
+       early in two estimates with a write-one clear between, and its
+       framing bit must be set again by the second.
+     - R6, S2, E2
    * - ``+test=silent``
      - Chain 3 sends nothing. Every estimate waits out the timeout once.
        ``TIMEOUT`` goes from 1,024 to 3,071 while estimate 1 streams in,
        and with the detector always ready estimate 2 must take 2,047
        cycles longer than estimate 1, within 12. ``TIMEOUTS`` reads
        3 and clears by a write, and a core reset clears every core
-       register.
-     - R6, S2
+       register. After the reset (case rejoin) chains 0 to 2 skip
+       estimate 1 and are timed out of it, and then all four are offered
+       their next estimate in the same cycle, five rounds over:
+       ``TIMEOUTS`` must stay 3 and every output match the model, which
+       holds all four chains in one barrier from the first round.
+     - R6, S2, E1
    * - ``+test=bist``
      - TAP instructions (IDCODE after reset and after Test-Logic-Reset,
        BYPASS, an unused code, scans through Pause-IR and Pause-DR), BIST
@@ -211,8 +217,12 @@ Runs
        chain must take estimate 5 whole and none estimate 6, which the
        sources offer all along, before the run. The run prints
        ``bist_request_to_done`` and fails above ``DRAIN_BOUND`` plus the
-       March. Estimate 6 reuses tag 0 as well.
-     - R2, R4, S4, W1, W9
+       March. Estimate 6 reuses tag 0 as well. After a core reset (case
+       drain) chain 0 sends nothing, ``TIMEOUT`` is 600, and BIST is
+       started through the TAP 3,000 cycles into the traffic of chains 1
+       to 3: the run must start once the chains that send have drained,
+       report a pass, and the queued estimates must come out after it.
+     - R2, R4, S4, W1, W9, E5
    * - ``+test=resets``
      - A BIST at idle leaves the start level high. Then ``hresetn`` alone
        while estimate 0 streams in, with a write in the first ``hclk``
@@ -235,8 +245,11 @@ Runs
        it, must bring the defaults back to the core, since one estimate
        per chain then runs on them. Chains 1 to 3 send ``fe<c>_last`` on
        the wrong beat, which must set their framing errors and change
-       nothing else.
-     - R7, N5
+       nothing else. After a core reset (case stagger) ``CONTROL`` =
+       0x4200 is written at rest, chain 3 offers its first beat as the
+       write completes and chains 1, 2 and 0 two, eleven and thirteen
+       cycles later: all four must run estimate 0 under the defaults.
+     - R7, N5, E4
    * - ``+test=testmode``
      - ``test_mode`` high and ``scan_en`` low, as in capture. The TAP must
        take TMS in the first ``tck`` edge after ``trst_n`` rises (IDCODE
@@ -258,6 +271,22 @@ the estimate number. N6 (data registers of the input skid buffers that
 load with no beat) is covered by the random data on idle inputs in every
 run and by that unit test. N2 is not covered, because the model treats
 that case as timing-dependent.
+
+The ingress's directed cases (tests/ingress/tb_ingress_cases.sv, run by
+``python3 tests/ingress/run.py`` after its unit test) drive ``csm_ingress``
+with stand-in partitions and a stand-in engine that reports each beat 0
+as it closes. ``enable`` sweeps a ``CONTROL`` write that puts chain 1 back
+in the mask over 24 offsets after chain 1 has begun an estimate: no chain
+may use a number twice, and all four must share one count after the
+change (E1). ``pending_5000`` and ``pending_0`` write ``TIMEOUT`` so that
+it is pending, hold chain 1 back, and write mask 0x3 halfway through the
+others' estimate ``n``: the mask change must take ``n + 1`` and nothing may
+hang (E3). ``stagger`` writes mask 0 as the chains start estimate ``n`` a
+few cycles apart: every chain of ``n`` must carry one set (E4). The bench
+catches E4 at the top; this case passes on the design before the repair
+too. No case leaves a chain out of a barrier or runs a BIST drain, so the
+engine's report and the busy and idle inputs are driven but not stressed
+here.
 
 Partition unit test
 -------------------
