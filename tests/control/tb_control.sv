@@ -272,19 +272,28 @@ module tb_control;
   logic [7:0] got_threshold;
   logic [15:0] got_timeout;
 
+  // A configuration is delivered by the valid and ready handshake: the
+  // crossing holds c_config_valid until the core side takes it with
+  // c_config_ready (the ingress forms the accept), so valid may stand
+  // without ready but must not fall before it is taken.
+  logic config_waiting = 1'b0;
+
   always @(posedge clk) begin
-    if (core_rst_n) begin
-      if (c_config_valid) begin
+    if (!core_rst_n) begin
+      config_waiting = 1'b0;
+    end else begin
+      if (config_waiting && !c_config_valid) begin
+        errors++;
+        $display("%t ERROR configuration withdrawn before the core took it", $time);
+      end
+      config_waiting = c_config_valid && !c_config_ready;
+      if (c_config_valid && c_config_ready) begin
         config_count++;
         got_chain_mask = c_chain_mask;
         got_iterations = c_iterations;
         got_avg_shift = c_avg_shift;
         got_threshold = c_threshold;
         got_timeout = c_timeout;
-        if (!c_config_ready) begin
-          errors++;
-          $display("%t ERROR configuration delivered without ready", $time);
-        end
       end
       if (c_clear_timeouts) begin
         clear_timeouts_count++;
