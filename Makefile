@@ -294,7 +294,8 @@ top-eco: $(TOP_ECO)/6_final.gds
 
 # The GDS is written last, so a make on the same routed database and
 # script finds it up to date and a refused round leaves it out of date
-$(TOP_ECO)/6_final.gds: $(TOP_BASE)/6_final.odb $(TOP_ECO_SCRIPT) $(CURDIR)/flow/scripts/top_eco_slew.tcl $(TOP_ECO_SEQ)
+$(TOP_ECO)/6_final.gds: $(TOP_BASE)/6_final.odb $(TOP_ECO_SCRIPT) $(CURDIR)/flow/scripts/top_eco_slew.tcl \
+		$(CURDIR)/flow/scripts/eco_route.tcl $(TOP_ECO_SEQ)
 	rm -f $@
 	$(MAKE) top-eco-start
 	$(MAKE) top-eco-rounds
@@ -379,7 +380,8 @@ CHAIN_ECO = $(CHAIN_FINAL)
 chain-eco: $(CHAIN_ECO)/6_final.gds
 
 # The GDS is written last, as for the top's ECO
-$(CHAIN_ECO)/6_final.gds: $(CHAIN_BASE)/6_1_fill.odb $(CURDIR)/flow/scripts/chain_eco.tcl $(CURDIR)/flow/scripts/chain_eco_hold.tcl
+$(CHAIN_ECO)/6_final.gds: $(CHAIN_BASE)/6_1_fill.odb $(CURDIR)/flow/scripts/chain_eco.tcl $(CURDIR)/flow/scripts/chain_eco_hold.tcl \
+		$(CURDIR)/flow/scripts/eco_route.tcl
 	rm -f $@
 	mkdir -p $(CHAIN_ECO) $(CHAIN_ECO)_clock
 	cp $(CHAIN_BASE)/1_2_yosys.v $(CHAIN_BASE)/6_1_fill.sdc $(CHAIN_ECO)_clock/

@@ -107,16 +107,19 @@ puts "ECO: $split leaf nets split"
 
 # The SRAM clock leaves stand in the top row of their pin channels, whose
 # rails drew 0.505% of drop on VDD in chain-06. They move down to the row
-# under the nearest M6 strap pair.
+# beside the nearest VDD strap on M6, on the side they came from. In the
+# row under the strap itself (up to chain-13), the head net could not reach
+# their inputs past the strap and its vias in chain-14: detailed routing
+# left 46 shorts of the head net with VDD and VSS on M5 and M6.
 set straps {}
 foreach swire [[$block findNet VDD] getSWires] {
   foreach box [$swire getWires] {
     if { ![$box isVia] && [[$box getTechLayer] getName] == "M6" } {
-      lappend straps [expr {([$box yMin] + [$box yMax]) / 2}]
+      lappend straps [list [expr {([$box yMin] + [$box yMax]) / 2}] [$box yMin] [$box yMax]]
     }
   }
 }
-set straps [lsort -integer -unique $straps]
+set straps [lsort -integer -unique -index 0 $straps]
 set row_height [expr {round(0.27 * $dbu)}]
 set core_bottom [[$block getCoreArea] yMin]
 foreach inst [$block getInsts] {
@@ -126,11 +129,16 @@ foreach inst [$block getInsts] {
   lassign [$inst getLocation] x y
   set best {}
   foreach strap $straps {
-    if { $best == {} || abs($strap - $y) < abs($best - $y) } {
+    if { $best == {} || abs([lindex $strap 0] - $y) < abs([lindex $best 0] - $y) } {
       set best $strap
     }
   }
-  set row_y [expr {$core_bottom + int(($best - $core_bottom) / $row_height) * $row_height}]
+  lassign $best centre bottom top
+  if { $y >= $centre } {
+    set row_y [expr {$core_bottom + int(ceil(($top - $core_bottom) / double($row_height))) * $row_height}]
+  } else {
+    set row_y [expr {$core_bottom + (int(floor(($bottom - $core_bottom) / double($row_height))) - 1) * $row_height}]
+  }
   set touch [clear_touch $inst]
   $inst setLocation $x $row_y
   $inst setPlacementStatus PLACED
@@ -201,7 +209,8 @@ foreach net $rerouted {
 }
 global_connect
 global_route -end_incremental
-detailed_route -output_drc $::env(REPORTS_DIR)/6_0_eco_drc.rpt -verbose 1
+source $::env(FLOW_SCRIPTS)/eco_route.tcl
+eco_detailed_route $::env(REPORTS_DIR)/6_0_eco_drc.rpt
 set report [open $::env(REPORTS_DIR)/6_0_eco_drc.rpt]
 set markers [regexp -all -line {^\s*violation type} [read $report]]
 close $report

@@ -68,7 +68,8 @@ foreach net [lsort -unique $rerouted] {
 }
 global_connect
 global_route -end_incremental
-detailed_route -output_drc $::env(REPORTS_DIR)/6_0_eco_hold_drc.rpt -verbose 1
+source $::env(FLOW_SCRIPTS)/eco_route.tcl
+eco_detailed_route $::env(REPORTS_DIR)/6_0_eco_hold_drc.rpt
 set report [open $::env(REPORTS_DIR)/6_0_eco_hold_drc.rpt]
 set markers [regexp -all -line {^\s*violation type} [read $report]]
 close $report

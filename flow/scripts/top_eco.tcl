@@ -362,7 +362,8 @@ global_connect
 # and any violation it leaves stops the round below. top-19's func round
 # stopped here on GRT-0116 with 228 nets to route.
 global_route -end_incremental -allow_congestion
-detailed_route -output_drc $::env(REPORTS_DIR)/6_0_eco_${mode}_drc.rpt -verbose 1
+source $::env(FLOW_SCRIPTS)/eco_route.tcl
+eco_detailed_route $::env(REPORTS_DIR)/6_0_eco_${mode}_drc.rpt -allow_congestion
 set report [open $::env(REPORTS_DIR)/6_0_eco_${mode}_drc.rpt]
 set markers [regexp -all -line {^\s*violation type} [read $report]]
 close $report

@@ -1,0 +1,110 @@
+# Detailed routing of an ECO on a routed database. The router can stop
+# with DRT-1231 (a pin without access point) on a net that the ECO did not
+# touch (chain-09 beside a split leaf's buffer; chain-14 on a scan flop's
+# SE pin in u_exchange, with only four leaf buffers moved). Each pin named
+# so has the wires of its instance's nets, and of the nets of every cell
+# within 2 um of it, taken off and global-routed again, and the routing
+# runs again, up to three times; any other error, or the same pin twice,
+# stops the stage. Further arguments go to the incremental global route.
+proc eco_detailed_route { drc_report args } {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set seen {}
+  set cleanups 0
+  for { set attempt 1 } { 1 } { incr attempt } {
+    utl::teeStringBegin
+    set failed [catch { detailed_route -output_drc $drc_report -verbose 1 } message]
+    set log [utl::teeStringEnd]
+    if { !$failed } {
+      # Violations left where the ECO's cells crowd the routing (chain-14's
+      # hold round: 56, on nets of u_egress, u_window and a twiddle ROM):
+      # the wires of every signal net named in the report are taken off,
+      # global-routed again and routed once more, twice at most. The
+      # caller judges what is left.
+      set report [open $drc_report]
+      set text [read $report]
+      close $report
+      set names {}
+      foreach line [regexp -all -inline -line {^\s*srcs:.*$} $text] {
+        foreach { match name } [regexp -all -inline {net:(\S+)} $line] {
+          lappend names $name
+        }
+      }
+      set nets {}
+      foreach name [lsort -unique $names] {
+        set net [$block findNet $name]
+        if { $net == "NULL" } {
+          set net [$block findNet [string map {"\\" ""} $name]]
+        }
+        if { $net != "NULL" && [$net getSigType] ni {POWER GROUND} } {
+          lappend nets $net
+        }
+      }
+      if { ![llength $nets] || [incr cleanups] > 2 } {
+        return
+      }
+      puts "ECO: [regexp -all -line {^\s*violation type} $text] violations left; [llength $nets] nets in them routed again"
+      global_route -start_incremental
+      foreach net $nets {
+        if { [$net getWire] != "NULL" } {
+          odb::dbWire_destroy [$net getWire]
+        }
+      }
+      global_route -end_incremental {*}$args
+      continue
+    }
+    set pins {}
+    foreach { match pin } [regexp -all -inline {Pin (\S+) does not have access point} $log] {
+      lappend pins $pin
+    }
+    if { $attempt > 3 || ![llength $pins] } {
+      error $message
+    }
+    set nets {}
+    foreach pin $pins {
+      if { [lsearch -exact $seen $pin] >= 0 } {
+        utl::error FLW 977 "ECO: $pin has no access point again after its nets were routed again."
+      }
+      lappend seen $pin
+      # The router prints the name as the database keeps it, escapes
+      # and all; a name without them is tried too
+      set name [string range $pin 0 [expr {[string last / $pin] - 1}]]
+      set inst [$block findInst $name]
+      if { $inst == "NULL" } {
+        set inst [$block findInst [string map {"\\" ""} $name]]
+      }
+      if { $inst == "NULL" } {
+        utl::error FLW 978 "ECO: no instance for the pin $pin that the router named."
+      }
+      set box [$inst getBBox]
+      set x0 [expr {[$box xMin] - 2 * $dbu}]
+      set y0 [expr {[$box yMin] - 2 * $dbu}]
+      set x1 [expr {[$box xMax] + 2 * $dbu}]
+      set y1 [expr {[$box yMax] + 2 * $dbu}]
+      foreach other [$block getInsts] {
+        set near [$other getBBox]
+        if { [$near xMax] < $x0 || [$near xMin] > $x1 || [$near yMax] < $y0 || [$near yMin] > $y1 } {
+          continue
+        }
+        if { [[$other getMaster] isBlock] } {
+          continue
+        }
+        foreach iterm [$other getITerms] {
+          set net [$iterm getNet]
+          if { $net != "NULL" && [$net getSigType] ni {POWER GROUND} } {
+            lappend nets $net
+          }
+        }
+      }
+    }
+    set nets [lsort -unique $nets]
+    puts "ECO: [llength $pins] pins without access point ([join $pins {, }]); [llength $nets] nets near them routed again"
+    global_route -start_incremental
+    foreach net $nets {
+      if { [$net getWire] != "NULL" } {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+    global_route -end_incremental {*}$args
+  }
+}
