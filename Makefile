@@ -384,12 +384,15 @@ $(CHAIN_ECO)/6_final.gds: $(CHAIN_BASE)/6_1_fill.odb $(CURDIR)/flow/scripts/chai
 		$(CURDIR)/flow/scripts/eco_route.tcl
 	rm -f $@
 	mkdir -p $(CHAIN_ECO) $(CHAIN_ECO)_clock
+	rm -f $(CHAIN_ECO)_clock/eco_access_pins.txt
 	cp $(CHAIN_BASE)/1_2_yosys.v $(CHAIN_BASE)/6_1_fill.sdc $(CHAIN_ECO)_clock/
 	cp $(CHAIN_BASE)/1_2_yosys.v $(CHAIN_ECO)/
 	$(call orfs,csm_chain) FLOW_VARIANT=$(CHAIN_ECO_VARIANT)_clock CHAIN_ECO_SOURCE=$(CHAIN_BASE)/6_1_fill.odb \
 		CHAIN_ECO_LEAF_SPAN=60 RUN_LOG_NAME_STEM=6_0_eco run RUN_SCRIPT=$(CURDIR)/flow/scripts/chain_eco.tcl
 	$(call orfs,csm_chain) FLOW_VARIANT=$(CHAIN_ECO_VARIANT)_clock do-6_report
 	cp $(CHAIN_ECO)_clock/6_1_fill.odb $(CHAIN_ECO)_clock/6_1_fill.sdc $(CHAIN_ECO)_clock/6_final.spef $(CHAIN_ECO)/
+	rm -f $(CHAIN_ECO)/eco_access_pins.txt
+	if [ -f $(CHAIN_ECO)_clock/eco_access_pins.txt ]; then cp $(CHAIN_ECO)_clock/eco_access_pins.txt $(CHAIN_ECO)/; fi
 	$(call orfs,csm_chain) FLOW_VARIANT=$(CHAIN_ECO_VARIANT) CORNERS="slow fast" \
 		SLOW_LIB_FILES='$$(WC_NLDM_LIB_FILES) $$(ADDITIONAL_LIBS)' FAST_LIB_FILES='$$(BC_NLDM_LIB_FILES) $$(ADDITIONAL_LIBS)' \
 		CHAIN_ECO_HOLD_MARGIN=4 RUN_LOG_NAME_STEM=6_0_eco_hold run RUN_SCRIPT=$(CURDIR)/flow/scripts/chain_eco_hold.tcl

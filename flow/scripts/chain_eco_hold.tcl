@@ -67,8 +67,9 @@ foreach net [lsort -unique $rerouted] {
   }
 }
 global_connect
-global_route -end_incremental
 source $::env(FLOW_SCRIPTS)/eco_route.tcl
+eco_access_nets
+global_route -end_incremental
 eco_detailed_route $::env(REPORTS_DIR)/6_0_eco_hold_drc.rpt
 set report [open $::env(REPORTS_DIR)/6_0_eco_hold_drc.rpt]
 set markers [regexp -all -line {^\s*violation type} [read $report]]

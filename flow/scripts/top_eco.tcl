@@ -361,8 +361,9 @@ global_connect
 # The new nets may cross a few full edges; detailed routing clears them,
 # and any violation it leaves stops the round below. top-19's func round
 # stopped here on GRT-0116 with 228 nets to route.
-global_route -end_incremental -allow_congestion
 source $::env(FLOW_SCRIPTS)/eco_route.tcl
+eco_access_nets
+global_route -end_incremental -allow_congestion
 eco_detailed_route $::env(REPORTS_DIR)/6_0_eco_${mode}_drc.rpt -allow_congestion
 set report [open $::env(REPORTS_DIR)/6_0_eco_${mode}_drc.rpt]
 set markers [regexp -all -line {^\s*violation type} [read $report]]
