@@ -320,7 +320,7 @@ top-eco-rounds: $(TOP_ECO_SEQ)
 	previous=$(TOP_ECO_PREVIOUS); for round in $(TOP_ECO_MODES); do \
 	  mkdir -p $(TOP_ECO)/before_$${round} && \
 	  cp $(addprefix $(TOP_ECO)/,$(TOP_ECO_KEPT)) $(TOP_ECO)/before_$${round}/ && \
-	  $(top_eco_run) TOP_ECO_MODE=$${round} RUN_LOG_NAME_STEM=6_0_eco_$${round} run RUN_SCRIPT=$(TOP_ECO_SCRIPT) && \
+	  { $(call eco_again,$(TOP_ECO),$(top_eco_run) TOP_ECO_MODE=$${round} RUN_LOG_NAME_STEM=6_0_eco_$${round} run RUN_SCRIPT=$(TOP_ECO_SCRIPT)); } && \
 	  $(orfs_top) FLOW_VARIANT=eco do-6_report && \
 	  { $(call top_eco_check,$${round}); } || exit 1; \
 	  if ! env $(TOP_ECO_MARGINS) TOP_ECO_MODE=compare TOP_ECO_BEFORE=$(TOP_ECO)/check_$${previous}.txt \
@@ -379,6 +379,13 @@ CHAIN_ECO = $(CHAIN_FINAL)
 .PHONY: chain-eco
 chain-eco: $(CHAIN_ECO)/6_final.gds
 
+# An ECO round that stops on a pin without access point keeps the pin in
+# its results' eco_access_pins.txt and runs once more from its start,
+# taking the wires around that pin off before it routes
+# (flow/scripts/eco_route.tcl)
+eco_again = pins=$$(cat $(1)/eco_access_pins.txt 2>/dev/null); { $(2); } || \
+	{ test "$$(cat $(1)/eco_access_pins.txt 2>/dev/null)" != "$$pins" && { $(2); }; }
+
 # The GDS is written last, as for the top's ECO
 $(CHAIN_ECO)/6_final.gds: $(CHAIN_BASE)/6_1_fill.odb $(CURDIR)/flow/scripts/chain_eco.tcl $(CURDIR)/flow/scripts/chain_eco_hold.tcl \
 		$(CURDIR)/flow/scripts/eco_route.tcl
@@ -387,15 +394,16 @@ $(CHAIN_ECO)/6_final.gds: $(CHAIN_BASE)/6_1_fill.odb $(CURDIR)/flow/scripts/chai
 	rm -f $(CHAIN_ECO)_clock/eco_access_pins.txt
 	cp $(CHAIN_BASE)/1_2_yosys.v $(CHAIN_BASE)/6_1_fill.sdc $(CHAIN_ECO)_clock/
 	cp $(CHAIN_BASE)/1_2_yosys.v $(CHAIN_ECO)/
-	$(call orfs,csm_chain) FLOW_VARIANT=$(CHAIN_ECO_VARIANT)_clock CHAIN_ECO_SOURCE=$(CHAIN_BASE)/6_1_fill.odb \
-		CHAIN_ECO_LEAF_SPAN=60 RUN_LOG_NAME_STEM=6_0_eco run RUN_SCRIPT=$(CURDIR)/flow/scripts/chain_eco.tcl
+	$(call eco_again,$(CHAIN_ECO)_clock,$(call orfs,csm_chain) FLOW_VARIANT=$(CHAIN_ECO_VARIANT)_clock \
+		CHAIN_ECO_SOURCE=$(CHAIN_BASE)/6_1_fill.odb CHAIN_ECO_LEAF_SPAN=60 RUN_LOG_NAME_STEM=6_0_eco \
+		run RUN_SCRIPT=$(CURDIR)/flow/scripts/chain_eco.tcl)
 	$(call orfs,csm_chain) FLOW_VARIANT=$(CHAIN_ECO_VARIANT)_clock do-6_report
 	cp $(CHAIN_ECO)_clock/6_1_fill.odb $(CHAIN_ECO)_clock/6_1_fill.sdc $(CHAIN_ECO)_clock/6_final.spef $(CHAIN_ECO)/
 	rm -f $(CHAIN_ECO)/eco_access_pins.txt
 	if [ -f $(CHAIN_ECO)_clock/eco_access_pins.txt ]; then cp $(CHAIN_ECO)_clock/eco_access_pins.txt $(CHAIN_ECO)/; fi
-	$(call orfs,csm_chain) FLOW_VARIANT=$(CHAIN_ECO_VARIANT) CORNERS="slow fast" \
+	$(call eco_again,$(CHAIN_ECO),$(call orfs,csm_chain) FLOW_VARIANT=$(CHAIN_ECO_VARIANT) CORNERS="slow fast" \
 		SLOW_LIB_FILES='$$(WC_NLDM_LIB_FILES) $$(ADDITIONAL_LIBS)' FAST_LIB_FILES='$$(BC_NLDM_LIB_FILES) $$(ADDITIONAL_LIBS)' \
-		CHAIN_ECO_HOLD_MARGIN=4 RUN_LOG_NAME_STEM=6_0_eco_hold run RUN_SCRIPT=$(CURDIR)/flow/scripts/chain_eco_hold.tcl
+		CHAIN_ECO_HOLD_MARGIN=4 RUN_LOG_NAME_STEM=6_0_eco_hold run RUN_SCRIPT=$(CURDIR)/flow/scripts/chain_eco_hold.tcl)
 	$(call orfs,csm_chain) FLOW_VARIANT=$(CHAIN_ECO_VARIANT) do-6_report do-gds
 
 # Hand-off views of each level from its final database, under

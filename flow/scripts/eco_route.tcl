@@ -1,17 +1,21 @@
 # Detailed routing of an ECO on a routed database. The router can stop
 # with DRT-1231 (a pin without access point) on a net that the ECO did not
 # touch (chain-09 beside a split leaf's buffer; chain-14 on a scan flop's
-# SE pin in u_exchange, with only four leaf buffers moved). Each pin named
-# so has the wires of its instance's nets, and of the nets of every cell
-# within 2 um of it, taken off and global-routed again, and the routing
-# runs again, up to three times; any other error, or the same pin twice,
-# stops the stage. Further arguments go to the incremental global route.
+# SE pin in u_exchange, in both rounds, with only four leaf buffers moved
+# in the first). Its neighbours' wires from the routed base, the clock leaf
+# beside it among them, are the likely cause. Each pin named so is kept in
+# RESULTS_DIR/eco_access_pins.txt and the round stops; the make recipe runs
+# the round again from its start, and every round that finds the file
+# takes the wires of the nets of every cell within 2 um of those pins off
+# before it routes at all (the partition's second round gets the first's
+# file). Routing again in the session where the router had stopped left
+# chain-14's second round at 56 violations from 15,771; from a fresh
+# session with the file it routed clean in four passes.
 #
-# The pins so named are kept in RESULTS_DIR/eco_access_pins.txt, and a
-# later round that finds the file (the partition's second round gets the
-# first's) reroutes the same neighbourhoods before it routes at all: in a
-# session where detailed routing has stopped once, chain-14's second round
-# started again from 15,771 violations and ended at 56.
+# Violations left after routing have the wires of their nets taken off,
+# global-routed again and routed once more, twice at most; the caller
+# judges what is left. Further arguments go to the incremental global
+# route.
 
 # The signal nets of every cell within 2 um of an instance
 proc eco_nets_near { block inst } {
@@ -65,6 +69,7 @@ proc eco_access_nets {} {
   set stream [open $file]
   set pins [lsort -unique [split [string trim [read $stream]] \n]]
   close $stream
+  set ::eco_access_pins $pins
   set nets {}
   foreach pin $pins {
     lappend nets {*}[eco_nets_near $block [eco_pin_inst $block $pin]]
@@ -82,7 +87,9 @@ proc eco_access_nets {} {
 proc eco_detailed_route { drc_report args } {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
-  set seen {}
+  # A pin that stops the router again after its neighbourhood was
+  # routed again stops the round for good
+  set seen [expr {[info exists ::eco_access_pins] ? $::eco_access_pins : {}}]
   set cleanups 0
   for { set attempt 1 } { 1 } { incr attempt } {
     utl::teeStringBegin
@@ -133,25 +140,16 @@ proc eco_detailed_route { drc_report args } {
     if { $attempt > 3 || ![llength $pins] } {
       error $message
     }
-    set nets {}
     set record [open $::env(RESULTS_DIR)/eco_access_pins.txt a]
     foreach pin $pins {
       if { [lsearch -exact $seen $pin] >= 0 } {
         utl::error FLW 977 "ECO: $pin has no access point again after its nets were routed again."
       }
-      lappend seen $pin
+      eco_pin_inst $block $pin
       puts $record $pin
-      lappend nets {*}[eco_nets_near $block [eco_pin_inst $block $pin]]
     }
     close $record
-    set nets [lsort -unique $nets]
-    puts "ECO: [llength $pins] pins without access point ([join $pins {, }]); [llength $nets] nets near them routed again"
-    global_route -start_incremental
-    foreach net $nets {
-      if { [$net getWire] != "NULL" } {
-        odb::dbWire_destroy [$net getWire]
-      }
-    }
-    global_route -end_incremental {*}$args
+    utl::error FLW 979 "ECO: [llength $pins] pins without access point ([join $pins {, }]), kept in\
+      eco_access_pins.txt; the round runs again from its start."
   }
 }
