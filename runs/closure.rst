@@ -292,3 +292,41 @@ runs are not a run of record (runs/chain-13.rst, runs/top-21.rst).
      - no limit at the ports and drivers left far from their pins; limits
        in every mode's SDC and each output's driver moved to its pin.
        chain-13's sign-off reads 71.4 ps at worst against 100 ps.
+
+Repairs after Release 1.0 (chain-14 and top-22)
+-----------------------------------------------
+
+Misses met while laying out the repaired RTL (doc/design_review.rst, E1 to
+E7), each with its cause and fix. These runs are not a run of record
+(runs/chain-14.rst, runs/top-22.rst).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 16 16 50
+
+   * - miss
+     - where
+     - figure
+     - cause and fix
+   * - detailed routing stopped on DRT-1231
+     - partition ECO, both rounds
+     - ``u_exchange/g_xp_part[2].part_data[6]$_DFF_P_/SE`` without access
+       point
+     - a bottom-row scan flop beside a clock leaf, 108 um from anything
+       the ECO moved; the neighbours' wires from the routed base are the
+       likely cause, not isolated. ``eco_route.tcl`` keeps such pins, the
+       round runs again from its start, and every round takes the wires of
+       the nets within 2 um of them off before routing.
+   * - violations after routing again in the same session
+     - partition ECO, hold round
+     - 15,771 in the first pass, 56 at the end, 56 again after the nets
+       in them were rerouted
+     - routing again in the session where the router had stopped; from a
+       fresh session with the pins' file the round routed clean in four
+       passes.
+   * - shorts of the SRAM clock head net with the straps
+     - partition ECO, clock round
+     - 46 (42 with ``VDD``, 4 with ``VSS``, M5 and M6)
+     - the four SRAM clock leaves moved into the row under the VDD strap
+       on M6, where the head net could not reach their inputs; they now
+       move to the row beside the strap.

@@ -4,30 +4,36 @@ Rondavel-CSM is the channel smoother of a 4x4 Wi-Fi 7 access-point receiver, bui
 
 <img src="runs/top-20-final.png" width="360" alt="csm_top, release 1.0 (top-20 final database): the four partitions at the corners, the spine between them, the profile SRAMs and the ports by edge">
 
-## Release 1.1, in progress
+## State of main
 
-Release 1.1 takes the block as chip integration and the test group will take it, with the RTL unchanged from Release 1.0. Its flow and scripts are on main, but its run of record (one `make signoff` from a clean checkout) and its release checks have not been run yet, so **Release 1.1 is not released**, and the targets table below is still Release 1.0's. The figures in this section come from the development runs chain-13 (signed off) and top-21 (routed, with no ECO, and signed off only in its electrical, LVS and equivalence checks), built from commits 376ffbd to 0a61008 on a new machine in an empty build folder (runs/chain-13.rst, runs/top-21.rst). The top is not signed off in 1.1: top-21's routed base misses setup by up to 29.5 ps and hold by up to 22.3 ps before an ECO.
+Release 1.0 (commit e4d36c3) is signed off at both levels, but simulation of `csm_top` from its ports after it found five faults in its RTL, and its static-drop sign-off rested on twice the bumps that the package's 50 um pitch can hold (doc/design_review.rst, "Simulation from the ports after Release 1.0", E1 to E7). main carries their repairs, on top of the flow and hand-off changes prepared for Release 1.1 (H1 to H5, below), and the block is being laid out again with all of them. **The repaired block is not signed off yet**: the targets table below is still Release 1.0's, from its RTL before the repairs.
+
+| item | state | tests and runs |
+|---|---|---|
+| E1, chains that miss one estimate stay out of step | repaired: a chain that the engine leaves out of beat 0 of an estimate is numbered past it, and a change's `E` counts the chains enabled in the old or the new set (`csm_ingress`, `csm_profile`) | bench `+test=silent` (rejoin) and ingress case `enable` fail before the repair and pass after |
+| E2, a framing error reported once per chain | repaired: `sts_framing` pulses for each bad beat (`csm_ingest`) and every pulse sets `ERRORS` (`csm_status`) | bench `+test=mismatch` fails at the design before (0x14 against 0x34) and passes after |
+| E3, a change held behind a pending one numbered too late, and a hang with `TIMEOUT` 0 | repaired: an estimate is numbered when its partition starts it | ingress cases `pending_5000` and `pending_0` fail before and pass after |
+| E4, one estimate under two configurations | repaired: each estimate takes the set of its own number, and the new set becomes active only once every chain of either set has reached `E` | bench `+test=ahb` (stagger) fails before and passes after |
+| E5, BIST with a silent enabled front end never starts | repaired: a chain that has not started the newest number closes once no partition has an estimate in hand and the engine is idle | bench `+test=bist` (drain) fails before and passes after |
+| E6, the bump array | one array at 50 um pitch shared by `VDD` and `VSS` on alternate sites, 28 bumps a rail (signoff/csm_top.bumps.toml, `make top-bumps`) | the grid probe at the floorplan reads 1.62% on `VDD` and 1.69% on `VSS` against the top's 1.8% (an estimate); sign-off's ir check on it has not run yet |
+| E7, the hold-buffer share left out the top ECO's delay cells | repaired: every cell inserted to repair hold counts, spares leave the cell area | `make measure-selftest` (an `eco_hold` case that the old count passed at 0%) |
+| layout of both levels with the repairs | @LAYOUT@ | @LAYOUTRUNS@ |
+
+On the repaired RTL, sign-off's source checks pass at the top: design, bench (12 runs, 17 of 17 items; `bench_estimate_cycles` 7,903, the longest BIST drain 12,543 cycles from request to done), mutants (26 of 30, and 18 of 20 in control) and coverage (99.6% of lines, 98.8% of branches), and the bench's 12 runs pass at four lanes too (4,116 cycles an estimate, drain 7,750). The ingress unit test with its four directed cases, the control unit test and the profile unit test pass, and CI now runs all three. The control unit test had failed with 150 errors since the configuration's accept moved into the ingress before Release 1.0 (it expected the crossing to raise valid only with ready) and was in no CI step; it now checks the valid and ready handshake.
+
+### Release 1.1 (prepared, not released)
+
+Release 1.1 was to take Release 1.0 as chip integration and the test group will take it, with the RTL unchanged. Its flow and scripts are on main and are part of the layout above, but it was not released: the repairs above come first. The figures in this table come from the development runs chain-13 (signed off) and top-21 (routed, with no ECO), built from commits 376ffbd to 0a61008 on the Release 1.0 RTL (runs/chain-13.rst, runs/top-21.rst).
 
 | item | state | figures and runs |
 |---|---|---|
-| H1, clock arcs of the timing models | fixed in the flow, checked on the partition; the top's fixed views not yet written | `views_clock_arcs.tcl` writes each model's arcs from the sinks; the partition at SS 188.6 to 249.1 ps around sign-off's mean of 234.2 ps (runs/views-clock-arcs.rst). top-21 was built on partition views written before the fix |
-| H2, transitions at the output ports | limits in every mode's SDC; partition signed off with them; the top's electrical check passes on its routed base | 100 ps on the functional outputs of `clk`, 200 ps on AHB outputs, 320 ps on `tap_tdo` and `scan_out` (doc/constraints.rst). At SS: chain-13's worst output 71.4 ps in sign-off; top-21's routed base 74.6 ps at `scan_out[27]`, 67.2 ps at `fe3_ready` (`make port-slews`), where top-19 read 273 to 943 ps at global route |
-| H3, spare cells | in both levels' flow; partition signed off with them; the top's LVS and equivalence pass on its routed base | groups of 12 cells, 16 in the partition (192 cells, 22.4 um2, 54.5% utilization), 42 at the top (504 cells) (doc/floorplan.rst, doc/integration.rst) |
-| H4, simulation of the scan capture procedure | `make measure-capture` in `make measure`; partition passes; top open | chain-13's final netlist: 19,289 scan-cell captures compared in each of two runs, none different. top-21 after global placement: 66 of 301,491 different in `u_tap` and `u_mbist_ctrl` behind their one-hot state machines, not yet settled. The hand-off STIL's capture procedures compared stale scan outputs in their first two vectors and now mask them (doc/test.rst, Capture simulation) |
-| H5, drc windows counted at the top | the count is fixed and has a self-test in CI; one top draw placed in full, several seeds not yet counted | all 288 window files of top-21's default draw placed on the top's 1,440 windows, window 242 among them (runs/top-21.rst); the partition's 41 of 204 (runs/drc-windows-01.rst). The drc result of that draw was not finished |
+| H1, clock arcs of the timing models | fixed in the flow, checked on the partition; the top's fixed views not yet written | `views_clock_arcs.tcl` writes each model's arcs from the sinks; the partition at SS 188.6 to 249.1 ps around sign-off's mean of 234.2 ps (runs/views-clock-arcs.rst) |
+| H2, transitions at the output ports | limits in every mode's SDC; partition signed off with them; the top's electrical check passed on top-21's routed base | 100 ps on the functional outputs of `clk`, 200 ps on AHB outputs, 320 ps on `tap_tdo` and `scan_out` (doc/constraints.rst). At SS: chain-13's worst output 71.4 ps in sign-off; top-21's routed base 74.6 ps at `scan_out[27]`, where top-19 read 273 to 943 ps at global route |
+| H3, spare cells | in both levels' flow; partition signed off with them | groups of 12 cells, 16 in the partition (192 cells), 42 at the top (504 cells) (doc/floorplan.rst, doc/integration.rst) |
+| H4, simulation of the scan capture procedure | `make measure-capture` in `make measure`; partition passes; top open | chain-13: 19,289 scan-cell captures compared in each of two runs, none different. top-21 after global placement: 66 of 301,491 different in `u_tap` and `u_mbist_ctrl` behind their one-hot state machines, not settled |
+| H5, drc windows counted at the top | the count is fixed and has a self-test in CI; several seeds not yet counted | all 288 window files of top-21's default draw placed on the top's 1,440 windows (runs/top-21.rst) |
 
-CI (`bash .ci/run`) passed at commit 1abb856 in a fresh clone with an empty HOME: 13 passed, 0 failed, in 35 minutes at `CI_FLOW_CORES=4 CI_SIGNOFF_CORES=3` beside a sign-off run.
-
-What changes in 1.1, against Release 1.0:
-
-- Every mode's SDC of both levels limits the transition at every output port, each output's driver is placed at its pin, and the top's single-domain chains end nearer their `scan_out` pin.
-- Both levels carry spare cells for metal-only changes.
-- The timing models' clock arcs are written from the sinks, and `make views-check` holds them in order and to sign-off's and the flat insertion.
-- The partition's ECO repairs setup by sizing ahead of hold.
-- The hand-off STIL's capture procedures mask the outputs until `measurePO`, and `make measure` simulates them on the final netlists.
-- The drc window count places every window file, so that the top's draws can be counted.
-
-The static-drop requirement, as the specification states it, is under 3% per rail at 1.25 times the workload's power, with the two levels' drops added. At the workload's power Release 1.0 measured 0.454% on VDD and 0.425% on VSS in the partition and 1.505% and 1.704% at the top, so 1.959% on VDD and 2.129% on VSS together, which scale to 2.45% and 2.66% at 1.25 times the power (the drop is linear in the current; this scaling is a calculation, not a run). chain-13 reads 0.452% in the partition.
+The static-drop requirement, as the specification states it, is under 3% per rail at 1.25 times the workload's power, with the two levels' drops added. Release 1.0 measured 1.959% on VDD and 2.129% on VSS together at the workload's power, which scale to 2.45% and 2.66% at 1.25 times; that top figure rested on the two-lattice bump plan that E6 replaces.
 
 ## Targets and results (Release 1.0)
 
