@@ -762,8 +762,8 @@ at four lanes. The March then takes 2,560 cycles and the partitions'
 sequencers finish 4 cycles later (2,564 from ``bist_start`` to done in the
 unit test), about 12,600 cycles from the request to done at two lanes. The
 bench's bist run, with the request at that start, measured 12,543 cycles
-from the request to done at two lanes (``bist_request_to_done``). The four
-lane figure, about 7,700 cycles, is derived and not measured.
+from the request to done at two lanes and 7,750 at four
+(``bist_request_to_done``, the bench built with ``CSM_LANES`` 4).
 
 Size
 ----
