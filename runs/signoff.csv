@@ -1,19 +1,19 @@
 name,figure,value
-csm_chain,bench_bist_request_to_done,19942
+csm_chain,bench_bist_request_to_done,12543
 csm_chain,bench_estimate_cycles,7903
 csm_chain,bench_fft_lanes,2
-csm_chain,cell_area_um2,7081.33
+csm_chain,cell_area_um2,7090.09
 csm_chain,core_area_um2,18363.8
 csm_chain,die_area_um2,18965.9
 csm_chain,excepted_endpoints,0
 csm_chain,exceptions,9
-csm_chain,hold_slack_ns,0.005001
+csm_chain,hold_slack_ns,0.005307
 csm_chain,period_ns,0.909
-csm_chain,power_mw,52.5038
-csm_chain,setup_slack_ns,0.025972
-csm_chain,synth_cells,51891
+csm_chain,power_mw,52.4884
+csm_chain,setup_slack_ns,0.015189
+csm_chain,synth_cells,51865
 csm_chain,timed_endpoints,43088
-csm_chain,wire_length_um,245135
+csm_chain,wire_length_um,244189
 csm_top,bench_bist_request_to_done,19942
 csm_top,bench_estimate_cycles,7903
 csm_top,bench_fft_lanes,2
