@@ -401,6 +401,26 @@ the standard-cell area as placed, without fill and taps.
      - 0
      - 0
      - \-
+   * - chain-14
+     - csm_chain
+     - 7705e97 (framing repair) to the routed base; ECO again at 568cfa7 to 90728e3
+     - GDS, ECO, and sign-off (PASS, 28 checks, record renewed)
+     - +15.2
+     - 0
+     - +5.3
+     - 0
+     - 0
+     - 7,090
+   * - top-22
+     - csm_top
+     - 90728e3 (repaired RTL of cbb66a3) on chain-14's first-round views; ECO at b671a62
+     - routed base and its mode check; ECO running
+     - +6.5 (func, capture, bist)
+     - \-
+     - -10.3 (FF), -14.6 (shift, FF)
+     - 0
+     - 0
+     - \-
 
 Sign-off so far
 ---------------
@@ -418,4 +438,6 @@ signoff`` on a new machine (runs/chain-11.rst, runs/top-19.rst). chain-12
 and top-20 are the run of record of Release 1.0: one ``make signoff`` from
 a clean checkout at e4d36c3, start to end (runs/top-20.rst,
 runs/release-1.0.rst). chain-13 and top-21 are the first builds with the
-changes for Release 1.1 (runs/chain-13.rst, runs/top-21.rst).
+changes for Release 1.1 (runs/chain-13.rst, runs/top-21.rst). chain-14 and top-22 are the builds of the RTL
+repaired after Release 1.0, with those changes (runs/chain-14.rst,
+runs/top-22.rst).

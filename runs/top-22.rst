@@ -1,0 +1,74 @@
+top-22: the top with the repaired RTL and the shared bump array
+===============================================================
+
+top-22 is the top built for the repairs that followed Release 1.0
+(doc/design_review.rst, E1 to E7): the RTL of ``csm_ingress``,
+``csm_profile`` and ``csm_status`` as repaired (commit cbb66a3 and
+later), on chain-14's views. It ran on a new machine in an empty build
+folder, one make a stage as ``make signoff`` runs them
+(``make signoff-build-top``), at twelve threads: synthesis to the routed
+base at commit 90728e3 (the RTL of cbb66a3), the ECO at b671a62. Its
+partition views came from chain-14's first ECO round
+(``CHAIN_VIEWS=build/flow/csm_chain/views_clock``), so that the top could
+start while the partition's second round was run again; the final views
+differ from them by 0.24 ps in the slow model and not at all in the LEF,
+and sign-off and the measurements read the final views. It is not a run
+of record.
+
+Timeline: synthesis at 13:34, placement done at 13:50, the tree at 13:57,
+global route at 14:37, detailed route at 14:54 (963 s, no violation), the
+final report and the base check at 15:02.
+
+Placement and clock tree
+------------------------
+
+::
+
+   Scan stitch: 632 top flops behind partition chains, 5061 in the top's own chains
+   Scan stitch: 2 chains turned to end nearer their scan_out pin
+   Scan stitch: chains of 843 to 844 flops, 2 lockup latches
+   Port drivers: 351 moved to their pins, the farthest by 262.4 um
+   Spare cells: 42 groups of 12 cells, 504 in all, 18 grid points on a macro left out
+
+The tree closed at 93,227 um2 (68%) with setup +20.2 ps and hold +11.9 ps
+in the flow's report.
+
+Global route
+------------
+
+No overflow (M7 at 3.13%). Setup repair ended at +19.2 ps. Hold repair
+inserted 998 buffers in 581 s (top-21: 1,202 in 1,122 s) and left four
+endpoints under 0 at FF, the worst at -0.94 ps
+(``u_profile/g_command[1].data[175]``, from ``u_chain1/xp_data[175]``),
+under its 12 ps margin::
+
+   [WARNING RSZ-0064] Unable to repair all hold checks within margin.
+   [INFO RSZ-0032] Inserted 998 hold buffers.
+
+Routed base
+-----------
+
+94,417 um2 at 69%. The base check (every sign-off mode at both corners,
+``check_base.txt``)::
+
+   func slow setup 6.5 hold 5.6 slew 0 cap 0
+   func fast setup 216.0 hold -10.3 slew 0 cap 0
+   shift slow setup 253.7 hold 5.6 slew 0 cap 0
+   shift fast setup 482.2 hold -14.6 slew 0 cap 0
+   capture slow setup 6.5 hold 5.6 slew 0 cap 0
+   capture fast setup 216.0 hold -10.3 slew 0 cap 0
+   bist slow setup 6.5 hold 5.6 slew 0 cap 0
+   bist fast setup 216.0 hold -10.3 slew 0 cap 0
+
+top-21's base read setup -29.5 ps (capture) and hold -22.3 ps (shift).
+
+ECO
+---
+
+The ECO (func, shift, pins, slew and hold rounds) started at 15:02 on
+the routed base; this record is written while it runs.
+
+Sign-off
+--------
+
+Not run yet.
