@@ -65,8 +65,47 @@ top-21's base read setup -29.5 ps (capture) and hold -22.3 ps (shift).
 ECO
 ---
 
-The ECO (func, shift, pins, slew and hold rounds) started at 15:02 on
-the routed base; this record is written while it runs.
+The ECO's rounds, each checked in every sign-off mode at both corners
+(``check_ROUND.txt``; setup and hold worst slack in ps, pins over the slew
+and capacitance limits):
+
+.. list-table::
+   :header-rows: 1
+
+   * - after
+     - setup, SS (func, capture, bist)
+     - hold, SS
+     - hold, FF (func, capture, bist)
+     - hold, FF (shift)
+     - slew and cap pins
+   * - routed base
+     - +6.5
+     - +5.6
+     - -10.3
+     - -14.6
+     - 0
+   * - func round (477 cells added or resized, 976 nets rerouted)
+     - +20.7
+     - +11.2
+     - +5.6
+     - -14.6
+     - 0
+   * - shift round
+     - +20.7
+     - +11.2
+     - +5.6
+     - +5.6
+     - 0
+   * - pins round (2 cells, no port buffer)
+     - +20.7
+     - +11.2
+     - +8.0
+     - +8.0
+     - 0
+
+The func round's detailed routing went from 1,237 violations to none in
+four passes. The slew and hold rounds were running when this record was
+written.
 
 Sign-off
 --------
