@@ -102,10 +102,22 @@ and capacitance limits):
      - +8.0
      - +8.0
      - 0
+   * - slew round (3 drivers sized up, 2 pins buffered)
+     - +20.7
+     - +11.1
+     - +8.0
+     - +8.0
+     - 0
+   * - hold round
+     - +20.7
+     - +11.1
+     - +8.0
+     - +8.0
+     - 0
 
 The func round's detailed routing went from 1,237 violations to none in
-four passes. The slew and hold rounds were running when this record was
-written.
+four passes, and no round stopped on a pin without access point. The ECO
+ended at 16:26 with the variant's GDS.
 
 Sign-off
 --------
