@@ -117,7 +117,9 @@ and capacitance limits):
 
 The func round's detailed routing went from 1,237 violations to none in
 four passes, and no round stopped on a pin without access point. The ECO
-ended at 16:26 with the variant's GDS.
+ended at 16:26 with the variant's GDS. runs/top-22-final.png shows it,
+M2 to M6 with the partitions merged (``flow/scripts/layout_png.py``, 720
+pixels wide).
 
 Sign-off
 --------
