@@ -353,18 +353,18 @@ against its share. The column at 1.25 times scales the measured drop by
      - run
    * - ``csm_chain``, from its M6 pins
      - 0.5%
-     - 0.454% on VDD (3.18 mV), 0.425% on VSS (2.97 mV)
-     - 0.568% on VDD
-     - chain-12 sign-off
+     - 0.466% on VDD (3.26 mV), 0.423% on VSS (2.96 mV)
+     - 0.583% on VDD
+     - chain-14 sign-off
    * - ``csm_top``, from the bumps to the partition pins and the spine
      - 1.8%
-     - 1.505% on VDD (10.5 mV, at ``u_chain2``), 1.704% on VSS (11.9 mV, at ``u_chain3``)
-     - 2.130% on VSS
-     - top-20 sign-off
+     - 1.62% on VDD (11.3 mV), 1.76% on VSS (12.3 mV)
+     - 2.20% on VSS
+     - top-22 sign-off
    * - both
      - 2.3%
-     - 1.959% on VDD, 2.129% on VSS
-     - 2.661% on VSS, against 3%
+     - 2.09% on VDD, 2.18% on VSS
+     - 2.73% on VSS, against 3%
      -
 
 Power on the workload (all four partitions transforming, ``clk`` at

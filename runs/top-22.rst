@@ -124,4 +124,50 @@ pixels wide).
 Sign-off
 --------
 
-Not run yet.
+``make -j2 -k signoff-top measure SIGNOFF_FLAGS=--record`` on the ECO's
+database, with chain-14's final views, at 16:26. The record figures of
+the top in runs/signoff.csv were renewed by ``--record``, since the drain
+repair moved ``bench_bist_request_to_done`` from 19,942 to 12,543 cycles::
+
+   SIGNOFF PASS csm_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - top-20 (Release 1.0)
+     - top-22
+   * - setup, SS (func, capture, bist)
+     - +20.8 ps
+     - +20.7 ps (shift +254.0 ps)
+   * - hold, FF (SS, TT), every mode
+     - +7.8 ps (+11.6 at SS)
+     - +7.6 ps (+9.8, +11.4)
+   * - static drop, TT, at the workload
+     - 1.70% on VSS, two 50 um lattices, 56 bumps a rail
+     - 1.62% on VDD (11.3 mV), 1.76% on VSS (12.3 mV), one 50 um array,
+       28 bumps a rail
+   * - power at the workload, TT, with the partitions (estimate)
+     - 249.4 mW
+     - 249.4 mW
+   * - clock insertion (sign-off's mean, SS), skew, port skew
+     - 
+     - 412.8 ps, 59.8 ps, 50.6 ps (sign-off's clocks check passes)
+   * - utilization
+     - 68%
+     - 69.0%
+
+drc checked the default draw of the top's windows (sign-off's sampling)
+and found none. Timing and power through the SRAMs rest on the kit's
+typical-only SRAM views and are estimates.
+
+With the partition's 0.466% and 0.423%, the two levels add to 2.09% on
+VDD and 2.18% on VSS at the workload's power, under the 2.4% that the
+requirement's 3% at 1.25 times gives (2.73% on VSS scaled by 1.25, a
+calculation, not a run). The top's 1.76% on VSS is 0.04% under its 1.8%
+share; the grid was not changed.
+
+Measurements
+------------
+
+@MEASURE@
