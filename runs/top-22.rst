@@ -151,7 +151,7 @@ repair moved ``bench_bist_request_to_done`` from 19,942 to 12,543 cycles::
      - 249.4 mW
      - 249.4 mW
    * - clock insertion (sign-off's mean, SS), skew, port skew
-     - 
+     - \-
      - 412.8 ps, 59.8 ps, 50.6 ps (sign-off's clocks check passes)
    * - utilization
      - 68%
@@ -170,4 +170,32 @@ share; the grid was not changed.
 Measurements
 ------------
 
-@MEASURE@
+``make measure`` on both levels' final databases was running when this
+was written. Its flat timing (``measure-flat``) fails:
+
+::
+
+   FAIL clock_tree: hold slack -2.1 ps in func at slow
+   FAIL clock_tree: hold slack -2.1 ps in capture at slow
+   FAIL clock_tree: hold slack -2.1 ps in bist at slow
+   PASS clock_tree shift
+
+Four endpoints miss, all of them bits of chain 1's east input skid
+(``u_ingress/g_chain[1].g_east.u_skid/skid_data[125]``, ``[107]``,
+``[110]`` and one more) from ``fe1_data``, at SS alone (flat FF +0.6 ps).
+Sign-off reads the same path at +9.8 ps. The data path and the capture
+clock are the same in both, 441.0 ps against 434.3 ps: the difference is
+the input delay's reference. The SDC counts the port budget from the
+register whose clock arrives nearest the mean of the registers, which in
+the top alone is ``u_profile/stage2_mean[130]`` at 383.9 ps and in flat
+timing, with the partitions' registers in the mean, is
+``u_cdc/snapshot_chain2[14]`` at 372.0 ps, 11.9 ps earlier. The skid's
+registers are clocked 62 ps after that reference, behind their clock
+gate and five pad buffers, so their input hold has little room. The ECO
+margin for hold (8 ps) stands for the few picoseconds by which flat
+timing reads worse than the top alone; on these paths it reads 11.9 ps
+worse. Not repaired in this run: a hold round with a margin above 12 ps
+on the input-port paths, or a delay cell on the four pins, then sign-off
+and ``make measure`` again, is the next step. Flat setup passes (+15.2
+ps at SS), and flat insertion 508.0 ps and skew 92.2 ps (func) are under
+595 and 100 ps.
