@@ -968,7 +968,9 @@ that allowed it is changed where it did.
      - One array at 50 um pitch carries both rails on alternate sites,
        28 bumps each (floorplan document, Top grid;
        ``make top-bumps``).
-     - sign-off's ir check of the top on the new array.
+     - top-22's sign-off ir check on the array: 1.62% on ``VDD`` and
+       1.76% on ``VSS`` against the top's 1.8%, with chain-14's 0.466%
+       and 0.423% 2.09% and 2.18% in all (runs/top-22.rst).
    * - E7
      - The hold-buffer share counted only ``hold<N>`` instances, so the
        top ECO's delay cells (``eco_hold<N>``) were left out.

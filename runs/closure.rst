@@ -330,3 +330,13 @@ E7), each with its cause and fix. These runs are not a run of record
      - the four SRAM clock leaves moved into the row under the VDD strap
        on M6, where the head net could not reach their inputs; they now
        move to the row beside the strap.
+   * - flat hold at SS
+     - top with its partitions, ``make measure``
+     - -2.1 ps on four bits of ``u_ingress/g_chain[1].g_east.u_skid``;
+       sign-off's top alone +9.8 ps
+     - the port budget's reference register is chosen from the mean
+       arrival of the registers, which flat timing takes with the
+       partitions' registers in it: 11.9 ps earlier than in the top alone.
+       The skid's registers are clocked 62 ps after that reference. Open;
+       the ECO's hold margin (8 ps) does not cover that difference on
+       input-port paths.

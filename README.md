@@ -6,7 +6,7 @@ Rondavel-CSM is the channel smoother of a 4x4 Wi-Fi 7 access-point receiver, bui
 
 ## State of main
 
-Release 1.0 (commit e4d36c3) is signed off at both levels, but simulation of `csm_top` from its ports after it found five faults in its RTL, and its static-drop sign-off rested on twice the bumps that the package's 50 um pitch can hold (doc/design_review.rst, "Simulation from the ports after Release 1.0", E1 to E7). main carries their repairs, on top of the flow and hand-off changes prepared for Release 1.1 (H1 to H5, below), and the block is being laid out again with all of them. **The repaired block is not signed off yet**: the targets table below is still Release 1.0's, from its RTL before the repairs.
+Release 1.0 (commit e4d36c3) is signed off at both levels, but simulation of `csm_top` from its ports after it found five faults in its RTL, and its static-drop sign-off rested on twice the bumps that the package's 50 um pitch can hold (doc/design_review.rst, "Simulation from the ports after Release 1.0", E1 to E7). main carries their repairs, on top of the flow and hand-off changes prepared for Release 1.1 (H1 to H5, below), and both levels were laid out again with all of them: the partition chain-14 and the top top-22, at commits 7705e97 to b671a62 (runs/chain-14.rst, runs/top-22.rst). **Both levels read SIGNOFF PASS** on the repaired RTL (partition 28 checks, top 29, with their record figures renewed by `--record`, since the drain repair moved the bench's drain figure). **Open:** the project's flat timing across both levels (`make measure`) misses hold by 2.1 ps at SS on four input bits of chain 1's east skid, where sign-off's top alone reads +9.8 ps (the input delay's reference register differs between the two, runs/top-22.rst); these are development runs, not a run of record from one clean `make signoff`, so the targets table below is still Release 1.0's, and no release was made.
 
 | item | state | tests and runs |
 |---|---|---|
@@ -15,9 +15,9 @@ Release 1.0 (commit e4d36c3) is signed off at both levels, but simulation of `cs
 | E3, a change held behind a pending one numbered too late, and a hang with `TIMEOUT` 0 | repaired: an estimate is numbered when its partition starts it | ingress cases `pending_5000` and `pending_0` fail before and pass after |
 | E4, one estimate under two configurations | repaired: each estimate takes the set of its own number, and the new set becomes active only once every chain of either set has reached `E` | bench `+test=ahb` (stagger) fails before and passes after |
 | E5, BIST with a silent enabled front end never starts | repaired: a chain that has not started the newest number closes once no partition has an estimate in hand and the engine is idle | bench `+test=bist` (drain) fails before and passes after |
-| E6, the bump array | one array at 50 um pitch shared by `VDD` and `VSS` on alternate sites, 28 bumps a rail (signoff/csm_top.bumps.toml, `make top-bumps`) | the grid probe at the floorplan reads 1.62% on `VDD` and 1.69% on `VSS` against the top's 1.8% (an estimate); sign-off's ir check on it has not run yet |
+| E6, the bump array | one array at 50 um pitch shared by `VDD` and `VSS` on alternate sites, 28 bumps a rail (signoff/csm_top.bumps.toml, `make top-bumps`); the grid is unchanged | top-22's sign-off ir check: 1.62% on `VDD` and 1.76% on `VSS` against the top's 1.8% (the grid probe at the floorplan read 1.62% and 1.69%) |
 | E7, the hold-buffer share left out the top ECO's delay cells | repaired: every cell inserted to repair hold counts, spares leave the cell area | `make measure-selftest` (an `eco_hold` case that the old count passed at 0%) |
-| layout of both levels with the repairs | partition signed off; top in progress. chain-14: SIGNOFF PASS (28 checks, its record figures renewed), setup +15.2 ps, hold +5.3 ps at FF, static drop 0.466% on VDD and 0.423% on VSS, 54.5% utilization. top-22: routed with no overflow and no violation, its base at setup +6.5 ps and hold -10.3 ps (FF) and -14.6 ps (shift, FF); after the ECO's five rounds every mode reads setup +20.7 ps at SS and hold +8.0 ps at FF with no slew or capacitance pin (the ECO's own check, runs/top-22-final.png); sign-off and `make measure` on the top had not finished at this commit; not signed off | runs/chain-14.rst, runs/top-22.rst |
+| layout of both levels with the repairs | both signed off; flat hold open | chain-14: SIGNOFF PASS (28 checks), setup +15.2 ps, hold +5.3 ps at FF, static drop 0.466% (VDD) and 0.423% (VSS), 54.5% utilization. top-22: SIGNOFF PASS (29 checks), setup +20.7 ps at SS, hold +7.6 ps at FF (+9.8 at SS), static drop 1.62% (VDD) and 1.76% (VSS) on the shared bump array, so 2.09% and 2.18% with the partition against 2.4% (2.73% at 1.25 times, scaled, against 3%); 69.0% utilization; flat timing: setup +15.2 ps, hold -2.1 ps at SS on four bits of `u_ingress`'s east skid of chain 1 (runs/chain-14.rst, runs/top-22.rst, runs/top-22-final.png) |
 
 On the repaired RTL, sign-off's source checks pass at the top: design, bench (12 runs, 17 of 17 items; `bench_estimate_cycles` 7,903, the longest BIST drain 12,543 cycles from request to done), mutants (26 of 30, and 18 of 20 in control) and coverage (99.6% of lines, 98.8% of branches), and the bench's 12 runs pass at four lanes too (4,116 cycles an estimate, drain 7,750). The ingress unit test with its four directed cases, the control unit test and the profile unit test pass, and CI now runs all three. CI (`bash .ci/run`) passed at commit 41741e2 in a fresh clone with an empty HOME: 14 passed, 0 failed, in about 20 minutes at `CI_FLOW_CORES=2 CI_SIGNOFF_CORES=2` beside the top's ECO. The control unit test had failed with 150 errors since the configuration's accept moved into the ingress before Release 1.0 (it expected the crossing to raise valid only with ready) and was in no CI step; it now checks the valid and ready handshake.
 
