@@ -170,8 +170,41 @@ share; the grid was not changed.
 Measurements
 ------------
 
-``make measure`` on both levels' final databases was running when this
-was written. Its flat timing (``measure-flat``) fails:
+``make measure`` on both levels' final databases (chain-14's and
+top-22's, with the partition's final views):
+
+.. list-table::
+   :header-rows: 1
+
+   * - measurement
+     - result
+   * - cells (function, spares apart)
+     - partition 52,064 and 192 spares (1.00 of the corrected plan);
+       top 42,439 and 504 spares (1.06); 250,695 in all (1.01); partition
+       utilization 53.91%
+   * - SLVT share
+     - partition 11.66%, top 1.25% (at most 28%)
+   * - cells inserted to repair hold, share of cell area
+     - partition 3,123 (3.23%), top 5,903 (6.24%, the ECO's ``eco_hold``
+       cells now counted) (under 10%)
+   * - scan chains
+     - partition 6 of 815 to 816 flops, top 30 of 843 to 844 (0.12%
+       apart at each level)
+   * - scan shift through every chain, final netlist, from the hand-off
+       STIL
+     - partition 6 of 6 chains, 14,700 scan-cell checks, none wrong;
+       top 30 of 30 chains, 75,957 checks, none wrong
+   * - BIST through the TAP, final netlists, from the hand-off STIL
+     - 368 vectors replayed from three power-up states, no wrong compare
+   * - four-state reset simulation
+     - passes on the RTL and on the final netlists
+   * - scan capture procedure against the RTL
+     - partition: 4 patterns, every compared cell agrees in two netlist
+       runs; top: the replay of its 12 patterns was still building when this record was written, so no top figure (top-21 had 66 differences behind one-hot state machines on its placed netlist, open)
+   * - flat timing
+     - fails, below
+
+Its flat timing (``measure-flat``) fails:
 
 ::
 
