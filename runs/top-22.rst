@@ -200,9 +200,18 @@ top-22's, with the partition's final views):
      - passes on the RTL and on the final netlists
    * - scan capture procedure against the RTL
      - partition: 4 patterns, every compared cell agrees in two netlist
-       runs; top: the replay of its 12 patterns was still building when this record was written, so no top figure (top-21 had 66 differences behind one-hot state machines on its placed netlist, open)
+       runs; top fails: in each of two netlist runs 302,058 cell captures
+       compared, 28 different, all in ``u_mbist_ctrl`` (the SRAM selects,
+       ``profile_bist_we``, ``profile_bist_ce``, ``profile_bist_addr``,
+       ``flush_count``), the controller's state machine among the 252
+       cells that synthesis may encode again; 1,206 unknown in the RTL.
+       Open, as in top-21 (66 in ``u_tap`` and ``u_mbist_ctrl`` on its
+       placed netlist); the cause is not found
    * - flat timing
      - fails, below
+
+``make measure`` ended with the flat timing and the top's capture
+simulation failed and every other check passed.
 
 Its flat timing (``measure-flat``) fails:
 
