@@ -17,7 +17,7 @@ Release 1.0 (commit e4d36c3) is signed off at both levels, but simulation of `cs
 | E5, BIST with a silent enabled front end never starts | repaired: a chain that has not started the newest number closes once no partition has an estimate in hand and the engine is idle | bench `+test=bist` (drain) fails before and passes after |
 | E6, the bump array | one array at 50 um pitch shared by `VDD` and `VSS` on alternate sites, 28 bumps a rail (signoff/csm_top.bumps.toml, `make top-bumps`); the grid is unchanged | top-22's sign-off ir check: 1.62% on `VDD` and 1.76% on `VSS` against the top's 1.8% (the grid probe at the floorplan read 1.62% and 1.69%) |
 | E7, the hold-buffer share left out the top ECO's delay cells | repaired: every cell inserted to repair hold counts, spares leave the cell area | `make measure-selftest` (an `eco_hold` case that the old count passed at 0%) |
-| layout of both levels with the repairs | both signed off; flat hold open | chain-14: SIGNOFF PASS (28 checks), setup +15.2 ps, hold +5.3 ps at FF, static drop 0.466% (VDD) and 0.423% (VSS), 54.5% utilization. top-22: SIGNOFF PASS (29 checks), setup +20.7 ps at SS, hold +7.6 ps at FF (+9.8 at SS), static drop 1.62% (VDD) and 1.76% (VSS) on the shared bump array, so 2.09% and 2.18% with the partition against 2.4% (2.73% at 1.25 times, scaled, against 3%); 69.0% utilization; `make measure`: scan shift through all 30 top chains (75,957 checks) and 6 partition chains (14,700), BIST through the TAP from three power-up states, the four-state reset simulation, cells, chains, SLVT (11.66%, 1.25%) and hold-repair shares (3.23%, 6.24%) pass; flat timing: setup +15.2 ps, insertion 508.0 ps, skew 92.2 ps, but hold -2.1 ps at SS on four bits of `u_ingress`'s east skid of chain 1; the capture simulation passes in the partition and finds 28 of 302,058 captures different in the top's `u_mbist_ctrl` (open, as H4 in top-21) (runs/chain-14.rst, runs/top-22.rst, runs/top-22-final.png) |
+| layout of both levels with the repairs | both signed off; flat hold and the top's capture simulation open | chain-14: SIGNOFF PASS (28 checks), setup +15.2 ps, hold +5.3 ps at FF, static drop 0.466% (VDD) and 0.423% (VSS), 54.5% utilization. top-22: SIGNOFF PASS (29 checks), setup +20.7 ps at SS, hold +7.6 ps at FF (+9.8 at SS), static drop 1.62% (VDD) and 1.76% (VSS) on the shared bump array, so 2.09% and 2.18% with the partition against 2.4% (2.73% at 1.25 times, scaled, against 3%); 69.0% utilization; `make measure`: scan shift through all 30 top chains (75,957 checks) and 6 partition chains (14,700), BIST through the TAP from three power-up states, the four-state reset simulation, cells, chains, SLVT (11.66%, 1.25%) and hold-repair shares (3.23%, 6.24%) pass; flat timing: setup +15.2 ps, insertion 508.0 ps, skew 92.2 ps, but hold -2.1 ps at SS on four bits of `u_ingress`'s east skid of chain 1; the capture simulation passes in the partition and finds 28 of 302,058 captures different in the top's `u_mbist_ctrl` (open, as H4 in top-21) (runs/chain-14.rst, runs/top-22.rst, runs/top-22-final.png) |
 
 On the repaired RTL, sign-off's source checks pass at the top: design, bench (12 runs, 17 of 17 items; `bench_estimate_cycles` 7,903, the longest BIST drain 12,543 cycles from request to done), mutants (26 of 30, and 18 of 20 in control) and coverage (99.6% of lines, 98.8% of branches), and the bench's 12 runs pass at four lanes too (4,116 cycles an estimate, drain 7,750). The ingress unit test with its four directed cases, the control unit test and the profile unit test pass, and CI now runs all three. CI (`bash .ci/run`) passed at commit 41741e2 in a fresh clone with an empty HOME: 14 passed, 0 failed, in about 20 minutes at `CI_FLOW_CORES=2 CI_SIGNOFF_CORES=2` beside the top's ECO. The control unit test had failed with 150 errors since the configuration's accept moved into the ingress before Release 1.0 (it expected the crossing to raise valid only with ready) and was in no CI step; it now checks the valid and ready handshake.
 
