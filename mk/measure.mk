@@ -229,7 +229,9 @@ capture_compare = python3 $(TEST_SCRIPTS)/capture_patterns.py compare --prepared
 measure-capture: measure-capture-chain measure-capture-top
 
 # The elaboration takes about 15 minutes at the top, so it is kept until
-# the RTL changes
+# the RTL changes. Make would delete it after the run as an intermediate
+# file of the pattern rules.
+.PRECIOUS: $(CAPTURE_WORK)/%/rtl_optimized.json
 $(CAPTURE_WORK)/%/rtl_optimized.json: $(RTL_FILES) sim/csm_kit_cells.sv $(SRAM_MODELS)
 	@mkdir -p $(@D)
 	@$(call measure_run,capture_$*_elaborate,60m,sh -c '$(call capture_elaborate,$(@D),$(RTL_FILES),$(scan_design_$*))')
