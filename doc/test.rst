@@ -713,11 +713,25 @@ It is expected to take at the capture edge what the last flop of the
 partition chain drove after the launch edge, through the chain-end
 lockup.
 
-Synthesis may also encode a state machine again, one-hot, so that its
-flops no longer hold the RTL's state register bit for bit. A register that
-Yosys's ``fsm_detect`` finds module by module, or whose netlist flops run
-past its width, is left out: its flops are neither loaded into the RTL
-nor compared (``capture_cells_recoded``), and the register stays unknown.
+Synthesis may also encode a state machine again, one-hot, and name each
+flop after the state register with the bit of the new code, so that the
+flops no longer hold the RTL's register bit for bit. The elaboration
+therefore also takes a copy of the design through synthesis's steps up to
+Yosys's ``fsm`` pass and writes the encoding that the pass chooses
+(``rtl_state_encoding.txt``). Where the netlist holds a state register in
+the bits of that encoding, each pattern loads its flops with the code of
+a state drawn at random and sets the RTL register to that state. Each
+flop is then compared with its bit in the code of the state that the RTL
+reaches (``capture_cells_encoded``). A register whose netlist flops run
+past its width without such an encoding fails the run.
+
+Random bits in these flops would mostly not be a code of the machine, and
+the RTL cannot follow such a state. Left unknown, the RTL register takes
+the default branch of every case statement on it, so at the launch edge
+``u_mbist_ctrl.run_state`` goes to IDLE and ``u_tap`` keeps
+``instruction`` and ``instruction_shift`` as loaded. The RTL then gives 0
+or 1 for cells that the netlist, in several states at once, takes
+otherwise.
 
 The RTL runs four-state in Icarus, one run for each pattern, so every
 register that no chain loads starts unknown. Synthesis leaves some RTL
@@ -764,7 +778,12 @@ the same steps on the two-chain case of tests/cases/test_description with
 an RTL of its own (tests/cases/capture/scan_case.sv). It must pass with
 the chain description traced from the case, and it must fail with
 tests/cases/capture/moved_chains.txt, in which ``h3`` is listed second in
-chain 1 instead of last.
+chain 1 instead of last. It also takes them on
+tests/cases/capture/state_case.v, one chain through a three-state machine
+encoded one-hot in the order of Yosys's ``fsm`` pass, with its RTL
+tests/cases/capture/state_case.sv. That case must pass, and it must fail
+with tests/cases/capture/state_swapped.v, in which ``RUN`` and ``STOP``
+are held in each other's flop, and with an empty encoding file.
 
 The figures below come from ``make measure-capture-chain`` on the final
 netlist of chain-13 (its ECO variant), the rebuild with spare cells, and
@@ -801,14 +820,19 @@ open. Its 66 different captures in each run all lie in ``u_tap``
 ``u_mbist_ctrl`` (``g_sram[k].select``, ``profile_bist_addr``,
 ``flush_count``, ``profile_bist_ce``, ``profile_bist_we``, in two ``clk``
 patterns), whose next state depends on ``u_tap.tap_state`` and
-``u_mbist_ctrl.run_state``. Synthesis encoded both one-hot, so the
-netlist holds random, mostly not one-hot, values there, while the RTL
-holds them unknown and still gives 0 or 1 for those cells. Whether that
-is the RTL's optimism about an unknown case select or a fault of the
-netlist has not been decided. The 282 wrong strobes count these cells and
+``u_mbist_ctrl.run_state``. Synthesis encoded both one-hot, and that run
+loaded their flops with random bits and left the RTL registers unknown, as
+described above. The 282 wrong strobes count these cells and
 the tail flops of the ``hclk`` and ``tck`` patterns, which the STIL of
 that run still expected to capture, where another clock's capture leaves
 them as loaded (the cell compare above has the correction).
+
+On top-22's final netlist the same check still found 28 different
+captures in each run, in the same cells. With the state encoding loaded,
+the same patterns, the 21 state flops excepted, compare 302,858 cell
+captures in each run, 252 of them of the two state machines, with none
+different, 658 unknown in the RTL (1,206 before) and no wrong strobe.
+Each of the 28 captures that differed now agrees with a known RTL value.
 
 In the partition 4,894 scan flops map to RTL register bits, and no state
 machine is encoded again. Of the RTL flop bits outside the chains, 67

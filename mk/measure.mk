@@ -194,21 +194,24 @@ CAPTURE_SEEDS = 1 2
 CAPTURE_WORK = $(MEASURE_WORK)/capture
 # $(1) folder, $(2) RTL files, $(3) top module. Every flop is kept, since
 # synthesis keeps a flop that drives a port of its module, where the flat
-# RTL sees no load. The state machines that synthesis may encode again are
-# listed. The synthesis that finds flops which the netlist lacks leaves out
-# the SRAM models' arrays, which reach only their read registers and would
+# RTL sees no load. The state encoding that synthesis's fsm pass chooses is
+# written from a copy that goes through synthesis's steps up to that pass,
+# so that a state machine encoded again is loaded in one of its states.
+# The synthesis that finds flops which the netlist lacks leaves out the
+# SRAM models' arrays, which reach only their read registers and would
 # take a quarter of a million flops at the top.
 capture_elaborate = python3 sim/gates/strip_assertions.py $(1)/rtl $(2) && \
 	yosys -q -p "read_slang --top $(3) $(addprefix $(1)/rtl/,$(notdir $(2))) sim/csm_kit_cells.sv $(SRAM_MODELS); \
 		hierarchy -top $(3); proc; chformal -remove; fsm_detect; flatten; bwmuxmap; demuxmap; \
-		tee -q -o $(1)/rtl_state_machines.txt select -list a:fsm_encoding; \
+		design -save elaborated; opt_expr; opt_clean; opt -nodffe -nosdff; \
+		fsm -nomap -encfile $(1)/rtl_state_encoding.txt; design -load elaborated; \
 		setattr -set keep 1 t:\$$dff; opt_clean; write_verilog -noattr $(1)/rtl.v; write_json $(1)/rtl.json; \
 		setattr -unset keep; memory_collect; delete t:\$$mem_v2 n:*u_macro.mem %i; \
 		synth -run coarse:; opt -full; write_json $(1)/rtl_optimized.json"
 # $(1) STIL, $(2) chain description, $(3) folder with the elaborated RTL, $(4) design
 capture_rtl = python3 $(TEST_SCRIPTS)/capture_patterns.py prepare $(1) --chains $(2) --rtl $(3)/rtl.v \
 		--rtl-json $(3)/rtl.json --rtl-optimized $(3)/rtl_optimized.json \
-		--state-machines $(3)/rtl_state_machines.txt --design $(4) \
+		--state-encoding $(3)/rtl_state_encoding.txt --design $(4) \
 		--patterns $(CAPTURE_PATTERNS) --seed $(CAPTURE_SEED) --output $(3) && \
 	iverilog -g2012 -I$(3) -o $(3)/rtl.vvp -s capture_rtl_tb $(3)/rtl.v tb/capture_rtl_tb.sv && \
 	for pattern in $$(seq 0 $$(($$(cat $(3)/pattern_count) - 1))); do \
@@ -228,15 +231,16 @@ capture_compare = python3 $(TEST_SCRIPTS)/capture_patterns.py compare --prepared
 .PHONY: measure-capture capture-selftest
 measure-capture: measure-capture-chain measure-capture-top
 
-# The elaboration takes about 15 minutes at the top, so it is kept until
-# the RTL changes. Make would delete it after the run as an intermediate
-# file of the pattern rules.
-.PRECIOUS: $(CAPTURE_WORK)/%/rtl_optimized.json
-$(CAPTURE_WORK)/%/rtl_optimized.json: $(RTL_FILES) sim/csm_kit_cells.sv $(SRAM_MODELS)
+# The elaboration takes about 15 minutes at the top, so its results are
+# kept until the RTL changes. Make would delete them after the run as
+# intermediate files of the pattern rules.
+.PRECIOUS: $(CAPTURE_WORK)/%/rtl_optimized.json $(CAPTURE_WORK)/%/rtl_state_encoding.txt
+$(CAPTURE_WORK)/%/rtl_optimized.json $(CAPTURE_WORK)/%/rtl_state_encoding.txt: $(RTL_FILES) sim/csm_kit_cells.sv $(SRAM_MODELS)
 	@mkdir -p $(@D)
 	@$(call measure_run,capture_$*_elaborate,60m,sh -c '$(call capture_elaborate,$(@D),$(RTL_FILES),$(scan_design_$*))')
 
-measure-capture-%: $(MEASURE_WORK)/cells.v test-descriptions $(CAPTURE_WORK)/%/rtl_optimized.json
+measure-capture-%: $(MEASURE_WORK)/cells.v test-descriptions $(CAPTURE_WORK)/%/rtl_optimized.json \
+		$(CAPTURE_WORK)/%/rtl_state_encoding.txt
 	@$(call measure_run,capture_$*_rtl,30m,sh -c '$(call capture_rtl,$(call capture_handoff,$*)_scan.stil,$(call capture_handoff,$*)_chains.txt,$(CAPTURE_WORK)/$*,$(scan_design_$*))')
 	@$(call measure_run,capture_$*_build,60m,$(call capture_build,$(CAPTURE_WORK)/$*,$(scan_netlists_$*)))
 	@$(call measure_run,capture_$*_netlist,30m,sh -c '$(call capture_netlist,$(CAPTURE_WORK)/$*)')
@@ -254,6 +258,18 @@ capture_case = $(call capture_elaborate,$(CAPTURE_SELFTEST)/$(1),$(CAPTURE_CASES
 	$(call capture_build,$(CAPTURE_SELFTEST)/$(1),tests/cases/test_description/small.v) > /dev/null && \
 	$(call capture_netlist,$(CAPTURE_SELFTEST)/$(1)) && $(call capture_compare,$(CAPTURE_SELFTEST)/$(1))
 
+# The state machine case, from a netlist of its own in $(CAPTURE_CASES)
+# named $(1), whose state synthesis encoded one-hot
+state_case = FLOW_HOME=$(FLOW_HOME) CASE_NETLIST=$(CAPTURE_CASES)/$(1).v CASE_TOP=state_case \
+		CASE_DATABASE=$(CAPTURE_SELFTEST)/$(1).odb openroad -no_init -no_splash -exit $(TEST_SCRIPTS)/netlist_database.tcl && \
+	python3 $(TEST_SCRIPTS)/scan_chains.py $(CAPTURE_SELFTEST)/$(1).odb --output $(CAPTURE_SELFTEST)/$(1)_chains.txt && \
+	python3 $(TEST_SCRIPTS)/scan_stil.py $(CAPTURE_SELFTEST)/$(1).odb --chains $(CAPTURE_SELFTEST)/$(1)_chains.txt \
+		$(SHIFT_TIMING) $(CAPTURE_PERIODS) --output $(CAPTURE_SELFTEST)/$(1).stil && \
+	$(call capture_elaborate,$(CAPTURE_SELFTEST)/$(1),$(CAPTURE_CASES)/state_case.sv,state_case) && \
+	$(call capture_rtl,$(CAPTURE_SELFTEST)/$(1).stil,$(CAPTURE_SELFTEST)/$(1)_chains.txt,$(CAPTURE_SELFTEST)/$(1),state_case) && \
+	$(call capture_build,$(CAPTURE_SELFTEST)/$(1),$(CAPTURE_CASES)/$(1).v) > /dev/null && \
+	$(call capture_netlist,$(CAPTURE_SELFTEST)/$(1)) && $(call capture_compare,$(CAPTURE_SELFTEST)/$(1))
+
 capture-selftest: $(MEASURE_WORK)/cells.v
 	@mkdir -p $(CAPTURE_SELFTEST)
 	@FLOW_HOME=$(FLOW_HOME) CASE_NETLIST=tests/cases/test_description/small.v CASE_TOP=scan_case \
@@ -269,6 +285,18 @@ capture-selftest: $(MEASURE_WORK)/cells.v
 		{ echo "FAIL capture-selftest: the small case does not pass, see $(CAPTURE_SELFTEST)/small.log"; exit 1; }
 	@echo "capture-selftest: the small case passes"
 	@$(call expect_fail,capture_moved,20m,sh -c '$(call capture_case,moved,$(CAPTURE_CASES)/moved_chains.txt)',FAIL netlist_1.txt capture 0 (capture_clk): chain 1 position 1 h3 holds 0$(comma) RTL h3 gives 1)
+	@sh -c '$(call state_case,state_case)' > $(CAPTURE_SELFTEST)/state_case.log 2>&1 && \
+		grep -q "PASS capture of state_case" $(CAPTURE_SELFTEST)/state_case.log || \
+		{ echo "FAIL capture-selftest: the state machine case does not pass, see $(CAPTURE_SELFTEST)/state_case.log"; exit 1; }
+	@echo "capture-selftest: the state machine case passes"
+	@$(call expect_fail,capture_state_swapped,20m,sh -c '$(call state_case,state_swapped)',FAIL netlist_1.txt capture 0 (capture_clk): chain 0 position 2 state[1]$$_DFF_P_ holds 1$(comma) RTL state through the encoding gives 0)
+	@: > $(CAPTURE_SELFTEST)/no_encoding.txt
+	@$(call expect_fail,capture_state_unencoded,5m,python3 $(TEST_SCRIPTS)/capture_patterns.py prepare \
+		$(CAPTURE_SELFTEST)/state_case.stil --chains $(CAPTURE_SELFTEST)/state_case_chains.txt \
+		--rtl $(CAPTURE_SELFTEST)/state_case/rtl.v --rtl-json $(CAPTURE_SELFTEST)/state_case/rtl.json \
+		--rtl-optimized $(CAPTURE_SELFTEST)/state_case/rtl_optimized.json \
+		--state-encoding $(CAPTURE_SELFTEST)/no_encoding.txt --design state_case \
+		--output $(CAPTURE_SELFTEST)/state_unencoded,the netlist holds state bits [2]$(comma) past the end of the register)
 	@echo "PASS capture-selftest"
 
 # Each script and simulation fails on its bad input, for the stated reason

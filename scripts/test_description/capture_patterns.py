@@ -118,7 +118,7 @@ def rtl_registers(path, netlist_path):
     return module, nets, drivers
 
 
-def fills_of(cells, nets, drivers, optimized_path):
+def fills_of(cells, nets, drivers, optimized_path, encoded):
     """RTL flop bits outside the chains that synthesis can have merged or tied
 
     Yosys's opt on the elaborated RTL takes a flop with the same inputs as
@@ -145,7 +145,7 @@ def fills_of(cells, nets, drivers, optimized_path):
     fills = []
     unknown = []
     for bit, register in sorted(drivers.items(), key=lambda item: str(item[1])):
-        if register in by_register:
+        if register in by_register or register[0] in encoded:
             continue
         target = carrier.get(bit)
         if target in ("0", "1"):
@@ -203,29 +203,72 @@ def read_chains(path):
         fail(str(error))
 
 
-def state_machines(path):
-    """State registers that synthesis may encode again, from fsm_detect on the elaborated RTL"""
+def state_encodings(path):
+    """Old and new code of every state, by state register, from the encoding file of Yosys's fsm pass"""
     if not os.path.isfile(path):
         fail(f"cannot read {path}: no such file")
+    encodings = {}
+    register = None
     with open(path) as source:
-        return {line.strip().split("/", 1)[1] for line in source if "/" in line}
+        for number, line in enumerate(source, 1):
+            fields = line.split()
+            if len(fields) == 3 and fields[0] == ".fsm":
+                register = fields[2].lstrip("\\")
+                encodings[register] = []
+            elif len(fields) == 3 and fields[0] == ".map" and register is not None \
+                    and not set(fields[1]) - set("01") and not set(fields[2]) - set("01-"):
+                encodings[register].append((fields[1], fields[2].replace("-", "0")))
+            elif fields:
+                fail(f"{path} line {number} not understood: {line.strip()}")
+    for register, states in encodings.items():
+        if not states or len({len(old) for old, _ in states}) != 1 or len({len(new) for _, new in states}) != 1 \
+                or len({new for _, new in states}) != len(states):
+            fail(f"{path}: the encoding of {register} is not one code of one width a state")
+    return encodings
 
 
-def cells_of(description, nets, drivers, recoded):
-    """Every element of the description in the order of the replay's probes"""
-    cells = []
-    unmapped = []
+def encoded_registers(description, nets, encodings):
+    """State registers that the netlist holds in the new encoding
 
-    # A flop past the end of its register shows a state encoded again
-    recoded = set(recoded)
+    Synthesis may encode a state machine again, one-hot, and name each
+    flop after the state register with the bit of the new code, so bits
+    past the end of the register show it. Such a register is loaded in one
+    of its states and compared through the encoding, since the RTL, where a
+    case statement resolves an unknown state to its default branch, cannot
+    follow a state that is not a code of the machine.
+    """
+    held = {}
     for chain in description["chains"].values():
         for element in chain["elements"]:
             prefix = "" if element["hierarchy"] == "-" else element["hierarchy"] + "."
             plain = prefix + CELL_SUFFIX.sub("", element["instance"].replace("\\", "")).replace("/", ".")
             match = BIT.match(plain)
-            if element["kind"] == "flop" and match and match.group(1) in nets \
-                    and int(match.group(2)) not in nets[match.group(1)]:
-                recoded.add(match.group(1))
+            if element["kind"] == "flop" and match and match.group(1) in nets:
+                held.setdefault(match.group(1), set()).add(int(match.group(2)))
+    encoded = {}
+    for register, bits in sorted(held.items()):
+        past = bits - set(nets[register])
+        states = encodings.get(register)
+        if states is None:
+            if past:
+                fail(f"the netlist holds {register} bits {sorted(past)}, past the end of the register, "
+                     f"in an encoding that the elaboration's fsm pass does not give")
+            continue
+        width = len(states[0][1])
+        if len(states[0][0]) != len(nets[register]):
+            fail(f"the encoding of {register} has codes of {len(states[0][0])} bits, the RTL {len(nets[register])}")
+        if bits == set(range(width)) and any(old != new for old, new in states):
+            encoded[register] = states
+        elif past:
+            fail(f"the netlist holds {register} in bits {sorted(bits)}, the encoding of the elaboration's "
+                 f"fsm pass has {width}")
+    return encoded
+
+
+def cells_of(description, nets, drivers, encoded):
+    """Every element of the description in the order of the replay's probes"""
+    cells = []
+    unmapped = []
 
     for index in sorted(description["chains"]):
         chain = description["chains"][index]
@@ -242,15 +285,13 @@ def cells_of(description, nets, drivers, recoded):
                 plain = prefix + CELL_SUFFIX.sub("", element["instance"].replace("\\", "")).replace("/", ".")
                 match = BIT.match(plain)
                 found = rtl_bit(element["instance"], prefix, nets, drivers)
-                if plain in recoded or (match and match.group(1) in recoded):
-                    # Synthesis may hold this state in another encoding, so
-                    # the flop is neither loaded into the RTL nor compared
-                    cell["recoded"] = plain if plain in recoded else match.group(1)
+                if match and match.group(1) in encoded:
+                    cell["state"], cell["state_bit"] = match.group(1), int(match.group(2))
                 elif found is not None:
                     cell["register"], cell["bit"] = found
                 elif (TAIL_FLOP.match(full) and len(previous) >= 2 and previous[-1]["kind"] == "lockup"
                       and previous[-2]["kind"] == "flop"
-                      and (previous[-2].get("register") or previous[-2].get("recoded"))):
+                      and (previous[-2].get("register") or previous[-2].get("state"))):
                     # The top's flop behind a partition chain takes the
                     # partition's scan_out pin, which the chain-end lockup
                     # drives from the last partition flop
@@ -296,6 +337,25 @@ def draw_patterns(stil, description, count, seed):
     return patterns, final, shifts
 
 
+def load_states(loads, cells, chains, encoded, shifts, generator):
+    """Each state register of the netlist set to the new code of a state drawn at random"""
+    for register, states in sorted(encoded.items()):
+        _, code = states[generator.randrange(len(states))]
+        for cell in cells:
+            if cell.get("state") == register:
+                scan_in = chains[cell["chain"]]["scan_in"]
+                index = shifts - 1 - cell["position"]
+                bit = int(code[len(code) - 1 - cell["state_bit"]]) ^ cell["polarity"]
+                loads[scan_in] = loads[scan_in][:index] + str(bit) + loads[scan_in][index + 1:]
+
+
+def state_reference(register, states, bit):
+    """The netlist's state flop as the RTL gives it, unknown outside the codes"""
+    reference = "u_design." + escaped(register)
+    terms = [f"{reference} == {len(old)}'b{old} ? 1'b{new[len(new) - 1 - bit]}" for old, new in states]
+    return "(" + " : ".join(terms) + " : 1'bx)"
+
+
 def loaded_value(cell, chain, load, shifts):
     """What the flop holds after a load, which is the RTL register bit"""
     bit = int(load[chain["scan_in"]][shifts - 1 - cell["position"]])
@@ -306,19 +366,22 @@ def prepare(args):
     stil = stil_facts(args.stil)
     description = read_chains(args.chains)
     module, nets, drivers = rtl_registers(args.rtl, args.rtl_json)
-    recoded = state_machines(args.state_machines)
     if module != args.design or description["design"] != args.design:
         fail(f"the RTL is {module} and the description {description['design']}, expected {args.design}")
-    cells = cells_of(description, nets, drivers, recoded)
+    encoded = encoded_registers(description, nets, state_encodings(args.state_encoding))
+    cells = cells_of(description, nets, drivers, encoded)
     patterns, final, shifts = draw_patterns(stil, description, args.patterns, args.seed)
     chains = description["chains"]
+    generator = random.Random(f"states {args.seed}")
+    for load in [pattern["loads"] for pattern in patterns] + [final]:
+        load_states(load, cells, chains, encoded, shifts, generator)
 
     expander = stil_replay.Expander(stil)
     inputs, outputs = expander.inputs, expander.outputs
-    mapped = [cell for cell in cells if "register" in cell]
+    mapped = [cell for cell in cells if "register" in cell or "state" in cell]
     for number, cell in enumerate(mapped):
         cell["rtl"] = number
-    fills, unknown = fills_of(cells, nets, drivers, args.rtl_optimized)
+    fills, unknown = fills_of(cells, nets, drivers, args.rtl_optimized, encoded)
 
     os.makedirs(args.output, exist_ok=True)
     with open(os.path.join(args.output, "capture_rtl.svh"), "w") as header:
@@ -333,15 +396,25 @@ def prepare(args):
         header.write("wire [CELLS-1:0] register_bit;\n")
         connections = stil_replay.port_connections(inputs, "drive") + stil_replay.port_connections(outputs, "observe")
         header.write(f"{args.design} u_design (\n  " + ",\n  ".join(connections) + "\n);\n")
-        references = []
+        references = {}
         for cell in mapped:
-            reference = "u_design." + escaped(cell["register"])
-            references.append(reference + (f"[{cell['bit']}]" if cell["bit"] is not None else ""))
-        for cell, reference in zip(mapped, references):
-            header.write(f"assign register_bit[{cell['rtl']}] = {reference};\n")
+            if "state" in cell:
+                header.write(f"assign register_bit[{cell['rtl']}] = "
+                             f"{state_reference(cell['state'], encoded[cell['state']], cell['state_bit'])};\n")
+            else:
+                reference = "u_design." + escaped(cell["register"])
+                references[cell["rtl"]] = reference + (f"[{cell['bit']}]" if cell["bit"] is not None else "")
+                header.write(f"assign register_bit[{cell['rtl']}] = {references[cell['rtl']]};\n")
         header.write("task automatic load_cells(input logic [CELLS-1:0] value);\n")
-        for cell, reference in zip(mapped, references):
-            header.write(f"  {reference} = value[{cell['rtl']}];\n")
+        for number, reference in references.items():
+            header.write(f"  {reference} = value[{number}];\n")
+        for register, states in sorted(encoded.items()):
+            flops = {cell["state_bit"]: cell["rtl"] for cell in mapped if cell.get("state") == register}
+            terms = []
+            for old, new in states:
+                match = " && ".join(f"value[{flops[bit]}] == 1'b{new[len(new) - 1 - bit]}" for bit in sorted(flops))
+                terms.append(f"{match} ? {len(old)}'b{old}")
+            header.write(f"  u_design.{escaped(register)} = " + " : ".join(terms) + f" : {len(states[0][0])}'bx;\n")
         for (register, bit), source in fills:
             reference = "u_design." + escaped(register) + (f"[{bit}]" if bit is not None else "")
             value = f"1'b{source}" if isinstance(source, str) else f"value[{source}]"
@@ -385,7 +458,7 @@ def prepare(args):
         for register, bit in unknown:
             listing.write(register + (f"[{bit}]" if bit is not None else "") + "\n")
     tails = sum(1 for cell in cells if "follows" in cell)
-    print(f"FIGURE capture_recoded_flops {sum(1 for cell in cells if 'recoded' in cell)}")
+    print(f"FIGURE capture_state_flops {sum(1 for cell in cells if 'state' in cell)}")
     print(f"FIGURE capture_rtl_bits_tied {sum(1 for _, source in fills if isinstance(source, str))}")
     print(f"FIGURE capture_rtl_bits_merged {sum(1 for _, source in fills if not isinstance(source, str))}")
     print(f"FIGURE capture_rtl_bits_unknown {len(unknown)}")
@@ -408,7 +481,7 @@ def read_facts(folder):
 
 def read_responses(facts, folder):
     """Per pattern the RTL's outputs at measurePO and its cells after launch and after capture"""
-    mapped = sum(1 for cell in facts["cells"] if "register" in cell)
+    mapped = sum(1 for cell in facts["cells"] if "rtl" in cell)
     responses = []
     for number in range(len(facts["patterns"])):
         path = os.path.join(folder, f"rtl_response_{number}.txt")
@@ -433,7 +506,7 @@ def expected_cells(facts, response, pattern):
     cells = facts["cells"]
     values = {}
     for cell in cells:
-        if "register" in cell:
+        if "rtl" in cell:
             value = response["capture"][cell["rtl"]]
             values[cell["probe"]] = int(value) if value in "01" else None
         elif "follows" in cell and cell["clock"] != pattern["clock"]:
@@ -447,8 +520,6 @@ def expected_cells(facts, response, pattern):
             followed = cells[cell["follows"]]
             value = response["launch"][followed["rtl"]] if "rtl" in followed else "x"
             values[cell["probe"]] = 1 - int(value) if value in "01" else None
-        elif "recoded" in cell:
-            values[cell["probe"]] = None
     return values
 
 
@@ -549,7 +620,7 @@ def compare(args):
             fail(f"{dump}: the netlist run did not finish")
         if sorted(captured) != list(range(len(facts["patterns"]))):
             fail(f"{dump}: responses {sorted(captured)}, expected one for each of {len(facts['patterns'])} patterns")
-        compared = matched = unknown = recoded = 0
+        compared = matched = unknown = states = 0
         unknown_cells = {}
         for number, response in enumerate(responses):
             probes = captured[number]
@@ -559,26 +630,28 @@ def compare(args):
             expected = expected_cells(facts, response, pattern)
             for probe, value in expected.items():
                 cell = cells[probe]
-                if "recoded" in cell:
-                    recoded += 1
-                    continue
                 if value is None:
                     unknown += 1
                     unknown_cells.setdefault(cell["name"], []).append(number)
                     continue
                 compared += 1
+                states += "state" in cell
                 held = probes[probe]
                 if held in "01" and int(held) == value:
                     matched += 1
                     continue
-                source = (f"RTL {cell['register']}" + (f"[{cell['bit']}]" if cell["bit"] is not None else "")
-                          if "register" in cell else f"tail of {cells[cell['follows']]['name']}")
+                if "register" in cell:
+                    source = f"RTL {cell['register']}" + (f"[{cell['bit']}]" if cell["bit"] is not None else "")
+                elif "state" in cell:
+                    source = f"RTL {cell['state']} through the encoding"
+                else:
+                    source = f"tail of {cells[cell['follows']]['name']}"
                 failures.append(f"{os.path.basename(dump)} capture {number} (capture_{pattern['clock']}): chain "
                                 f"{cell['chain']} position {cell['position']} {cell['name']} holds {held}, "
                                 f"{source} gives {value}")
-        summary[dump] = (compared, matched, unknown, ended, wrong_lines, recoded)
-        print(f"{dump}: {compared} cell captures compared, {matched} agree, {unknown} unknown in the RTL, "
-              f"{recoded} of state machines that synthesis may encode again; "
+        summary[dump] = (compared, matched, unknown, ended, wrong_lines, states)
+        print(f"{dump}: {compared} cell captures compared ({states} of state machines encoded again), "
+              f"{matched} agree, {unknown} unknown in the RTL; "
               f"{ended['compares']} strobes, {ended['wrong']} wrong; "
               f"{ended['checked']} loaded cells checked, {ended['misloaded']} wrong")
         for line in wrong_lines[:MOST_REPORTS]:
@@ -596,7 +669,7 @@ def compare(args):
     print(f"FIGURE capture_patterns {len(facts['patterns'])}")
     print(f"FIGURE capture_cells_compared {first[0]}")
     print(f"FIGURE capture_cells_unknown {first[2]}")
-    print(f"FIGURE capture_cells_recoded {first[5]}")
+    print(f"FIGURE capture_cells_encoded {first[5]}")
     print(f"FIGURE capture_cells_different {len(failures)}")
     print(f"FIGURE capture_strobes_wrong {sum(item[3]['wrong'] for item in summary.values())}")
     print(f"FIGURE capture_loads_wrong {sum(item[3]['misloaded'] for item in summary.values())}")
@@ -618,7 +691,7 @@ def main():
     first.add_argument("--rtl", required=True, help="the level's RTL elaborated flat, in Verilog")
     first.add_argument("--rtl-json", required=True, help="the same in Yosys's JSON")
     first.add_argument("--rtl-optimized", required=True, help="the same after Yosys's opt, in JSON")
-    first.add_argument("--state-machines", required=True, help="state registers that fsm_detect lists")
+    first.add_argument("--state-encoding", required=True, help="the encoding file of Yosys's fsm pass on the same")
     first.add_argument("--design", required=True)
     first.add_argument("--patterns", type=int, default=4, help="patterns for each capture clock")
     first.add_argument("--seed", type=int, default=1)
