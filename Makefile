@@ -246,13 +246,15 @@ signoff-top:
 # make stops on a round that leaves a mode's worst setup or hold below its
 # figure before the round, or adds a slew or capacitance pin (top_eco.tcl
 # compare). The margins stand for the few picoseconds by which flat timing
-# reads worse than the top alone.
+# reads worse than the top alone; paths from input ports take 14 ps more in
+# the pins and hold rounds, for the earlier reference register that flat
+# timing finds among the partitions' registers (11.9 ps in top-22).
 TOP_BASE = $(call results,csm_top)
 TOP_ECO = $(WORK_ROOT)/csm_top/results/asap7/csm_top/eco
 TOP_ECO_MODES ?= func shift pins slew hold
 TOP_ECO_CHECKS = func shift capture bist
 TOP_ECO_SCRIPT = $(CURDIR)/flow/scripts/top_eco.tcl
-TOP_ECO_MARGINS = TOP_ECO_SETUP_MARGIN=10 TOP_ECO_HOLD_MARGIN=8 TOP_ECO_TOLERANCE=1
+TOP_ECO_MARGINS = TOP_ECO_SETUP_MARGIN=10 TOP_ECO_HOLD_MARGIN=8 TOP_ECO_PORT_HOLD_MARGIN=14 TOP_ECO_TOLERANCE=1
 
 # Run-time copies of the kit's sequential Liberty without the 'when' on
 # the clock gates' CLK to GCLK arcs, as sign-off reads them: with scan_en

@@ -156,6 +156,15 @@ the final report read the SDC written after the tree, whose register came
 33.9 ps after the routed mean. It read -113.9 ps on the ``fe2_valid`` path
 where sign-off read -80.0 ps with the same parasitics, derates and driver.
 
+The top alone chooses that register among its own registers, since the
+partitions' timing models hide theirs. Timed flat, the partitions'
+registers join the mean and another register can be nearest it: in top-22
+it came 11.9 ps earlier at SS, and hold from ``fe1_data`` to chain 1's east
+skid read +9.8 ps at sign-off and -2.1 ps flat. The ECO's pins and hold
+rounds therefore hold paths from input ports to 14 ps above their hold
+margin of 8 ps. The skid registers that these paths reach have about 200 ps
+of setup to spare at SS.
+
 Output transitions
 ------------------
 

@@ -195,14 +195,30 @@ if { $mode in {pins hold} } {
   # back and the pin left, one that meets the hold margin is kept.
   set hold_margin [sta::time_ui_sta $::env(TOP_ECO_HOLD_MARGIN)]
   set setup_margin [sta::time_ui_sta $::env(TOP_ECO_SETUP_MARGIN)]
+  # Paths from an input port are held to TOP_ECO_PORT_HOLD_MARGIN more.
+  # Their budget counts from the register nearest the mean clock arrival,
+  # which the top alone chooses among its own registers; timed flat, the
+  # partitions' registers join the mean, and in top-22 the reference came
+  # 11.9 ps earlier at SS (u_cdc/snapshot_chain2[14] at 372.0 ps, against
+  # u_profile/stage2_mean[130] at 383.9 ps), so that fe1_data to chain 1's
+  # east skid read +9.8 ps at sign-off and -2.1 ps flat.
+  set port_margin [sta::time_ui_sta [expr {$::env(TOP_ECO_HOLD_MARGIN) + $::env(TOP_ECO_PORT_HOLD_MARGIN)}]]
   # find_timing_paths takes -slack_max in ps and converts it itself: given
   # the margin in seconds, as it was up to top-19, it found only pins
   # below 0 ps, and the pins round never found one
   set failing {}
+  set pin_margin [dict create]
   foreach corner [sta::scenes] {
     foreach end [sta::find_timing_paths -path_delay min -corner $corner -group_path_count 100000 \
-                   -endpoint_path_count 1 -unique_paths_to_endpoint -slack_max $::env(TOP_ECO_HOLD_MARGIN)] {
-      lappend failing [get_full_name [$end pin]]
+                   -endpoint_path_count 1 -unique_paths_to_endpoint \
+                   -slack_max [expr {$::env(TOP_ECO_HOLD_MARGIN) + $::env(TOP_ECO_PORT_HOLD_MARGIN)}]] {
+      set name [get_full_name [$end pin]]
+      if { [string first / [get_full_name [get_property $end startpoint]]] < 0 } {
+        dict set pin_margin $name $port_margin
+        lappend failing $name
+      } elseif { [$end slack] < $hold_margin } {
+        lappend failing $name
+      }
     }
   }
   set failing [lsort -unique $failing]
@@ -229,9 +245,13 @@ if { $mode in {pins hold} } {
     }
     remove_buffers $inst
   }
-  proc eco_delay_cells { failing hold_margin setup_margin } {
+  proc eco_delay_cells { failing hold_margin setup_margin pin_margin } {
     set added 0
     foreach name $failing {
+      set target $hold_margin
+      if { [dict exists $pin_margin $name] } {
+        set target [dict get $pin_margin $name]
+      }
       set before_hold [eco_pin_slack $name min]
       set best ""
       foreach cell $::env(TOP_ECO_DELAY_CELLS) {
@@ -243,7 +263,7 @@ if { $mode in {pins hold} } {
         if { $hold > $before_hold } {
           set best $cell
         }
-        if { $hold >= $hold_margin } {
+        if { $hold >= $target } {
           break
         }
       }
@@ -258,7 +278,7 @@ if { $mode in {pins hold} } {
     }
     return $added
   }
-  set added [eco_delay_cells $failing $hold_margin $setup_margin]
+  set added [eco_delay_cells $failing $hold_margin $setup_margin $pin_margin]
   puts "ECO: $added delay cells on failing pins"
 
 }
