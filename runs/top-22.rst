@@ -236,8 +236,17 @@ registers are clocked 62 ps after that reference, behind their clock
 gate and five pad buffers, so their input hold has little room. The ECO
 margin for hold (8 ps) stands for the few picoseconds by which flat
 timing reads worse than the top alone; on these paths it reads 11.9 ps
-worse. Not repaired in this run: a hold round with a margin above 12 ps
-on the input-port paths, or a delay cell on the four pins, then sign-off
-and ``make measure`` again, is the next step. Flat setup passes (+15.2
-ps at SS), and flat insertion 508.0 ps and skew 92.2 ps (func) are under
-595 and 100 ps.
+worse. Flat setup passes (+15.2 ps at SS), and flat insertion 508.0 ps
+and skew 92.2 ps (func) are under 595 and 100 ps.
+
+The flow's repair, a port margin (commit 4350a1e): the ECO's pins and
+hold rounds now hold paths from input ports to 14 ps above the hold
+margin. As a probe, the hold round of that commit was run once more on
+top-22's ECO database, as a scratch variant outside ``make``, followed by
+the flow's final report and ``measure-flat-func``. It put 177 delay cells
+(``BUFx2``, ``HB1`` to ``HB4``) on input-port endpoints, the least setup
+at those pins 137.0 ps, and routed clean in four passes. Flat func then
+read hold +10.5 ps at SS and +1.1 ps at FF (``u_profile/g_command[3]``
+from a partition pin), setup +15.2 ps, insertion 507.8 ps and skew
+92.7 ps. Neither sign-off nor the other flat modes were run on that probe.
+The next layout runs the margin from its start.
