@@ -828,8 +828,9 @@ that run still expected to capture, where another clock's capture leaves
 them as loaded (the cell compare above has the correction).
 
 On top-22's final netlist the same check still found 28 different
-captures in each run, in the same cells. With the state encoding loaded,
-the same patterns, the 21 state flops excepted, compare 302,858 cell
+captures in each run, in the same cells. With the state encoding loaded
+(the steps of ``make measure-capture-top`` run one by one on copies of
+top-22's netlists and hand-off files, not through make), the same patterns, the 21 state flops excepted, compare 302,858 cell
 captures in each run, 252 of them of the two state machines, with none
 different, 658 unknown in the RTL (1,206 before) and no wrong strobe.
 Each of the 28 captures that differed now agrees with a known RTL value.
