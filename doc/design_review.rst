@@ -852,7 +852,15 @@ RTL unchanged.
        19,289 cell captures compared in each of two runs, 287 unknown in
        the RTL, none different. Top-21 after global placement: 301,491
        compared in each run, 66 different in ``u_tap`` and
-       ``u_mbist_ctrl`` behind their one-hot state machines, open.
+       ``u_mbist_ctrl``, and top-22's final netlist 28, all behind the
+       two state machines that synthesis encodes one-hot. The check had
+       loaded their flops with random bits, mostly several states at
+       once, and left the RTL's state unknown. It now loads each such
+       machine in one of its states through the encoding of Yosys's
+       ``fsm`` pass and compares through it; ``make capture-selftest``
+       adds a one-hot case that passes and fails with two states
+       swapped or without the encoding. On top-22's netlists, step by
+       step outside make: 302,858 compared in each run, none different.
    * - H5
      - scripts/drc_windows.py stopped on window 242 of the top's default
        drc draw, whose file holds no M2 or no M3 and M5 wire to place it
