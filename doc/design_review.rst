@@ -798,8 +798,11 @@ RTL unchanged.
        at 71.9 ps and 170.2 ps once set. ``make views-selftest`` sees the
        release's swapped arcs fail. runs/views-clock-arcs.rst: the
        rebuild's partition passes at every corner against its sign-off
-       (SS 188.6 to 249.1 ps around a mean of 234.2 ps). The top's final
-       views have not been written, so H1 stays open at the top.
+       (SS 188.6 to 249.1 ps around a mean of 234.2 ps). ``make views``
+       and ``make views-check`` on the run of record (chain-15, top-23):
+       both levels pass, the top's slow model ``clk`` 316.4 to 451.3 ps
+       with the derates around sign-off's mean of 385.1 ps, its latest
+       arc 5.3 ps above the flat insertion (runs/top-23.rst).
    * - H2
      - No mode's SDC limited the transition at an output port. At global
        route in top-19, 30 ``scan_out`` ports and ``fe1_ready`` and
@@ -818,7 +821,8 @@ RTL unchanged.
        worst against 100 ps (runs/chain-13.rst), and top-21's routed base
        passes with no output over its limit, 74.6 ps at worst on
        ``scan_out`` and 67.2 ps on ``fe3_ready`` at SS (runs/top-21.rst).
-       The top's full sign-off after its ECO has not run.
+       The top's full sign-off after its ECO passes in top-22 and in the
+       run of record, top-23 (runs/top-23.rst).
    * - H3
      - The block carried no spare cells, so no fix after tape-out could be
        made in metal alone.
@@ -830,7 +834,8 @@ RTL unchanged.
        flops, and cell figures count spares apart.
      - chain-13's full sign-off (PASS, runs/chain-13.rst), and
        equivalence and LVS on top-21's routed base with 504 spares
-       (runs/top-21.rst). The top's full sign-off has not run.
+       (runs/top-21.rst). The top's full sign-off with its 504 spares
+       passes in top-22 and top-23 (runs/top-23.rst).
    * - H4
      - The capture procedures of both levels' scan STIL went to the test
        group with no simulation having run them. Replayed as written,

@@ -414,13 +414,33 @@ the standard-cell area as placed, without fill and taps.
    * - top-22
      - csm_top
      - 90728e3 (repaired RTL of cbb66a3) on chain-14's first-round views; ECO at b671a62
-     - routed base and its mode check; ECO running
-     - +6.5 (func, capture, bist)
-     - \-
-     - -10.3 (FF), -14.6 (shift, FF)
+     - GDS, ECO, and sign-off (PASS, 29 checks, record renewed); flat hold -2.1 ps at SS
+     - +20.7
+     - 0
+     - +7.6
      - 0
      - 0
      - \-
+   * - chain-15
+     - csm_chain
+     - 9744ea5, run of record with top-23
+     - GDS, ECO, and sign-off (PASS, 28 checks, ``--record``)
+     - +20.0
+     - 0
+     - +4.7
+     - 0
+     - 0
+     - 7,091
+   * - top-23
+     - csm_top
+     - 9744ea5 with 04ef224 to c3026d6 (ECO port margin), run of record
+     - GDS, ECO, sign-off (PASS, 29 checks, ``--record``), ``make measure``, ``make views``
+     - +19.8
+     - 0
+     - +8.1
+     - 0
+     - 0
+     - 7,121
 
 Sign-off so far
 ---------------
@@ -440,4 +460,6 @@ a clean checkout at e4d36c3, start to end (runs/top-20.rst,
 runs/release-1.0.rst). chain-13 and top-21 are the first builds with the
 changes for Release 1.1 (runs/chain-13.rst, runs/top-21.rst). chain-14 and top-22 are the builds of the RTL
 repaired after Release 1.0, with those changes (runs/chain-14.rst,
-runs/top-22.rst).
+runs/top-22.rst). chain-15 and top-23 are the run of record of the
+repaired design: one ``make signoff`` in a fresh clone, start to end
+(runs/chain-15.rst, runs/top-23.rst).

@@ -297,8 +297,11 @@ Repairs after Release 1.0 (chain-14 and top-22)
 -----------------------------------------------
 
 Misses met while laying out the repaired RTL (doc/design_review.rst, E1 to
-E7), each with its cause and fix. These runs are not a run of record
-(runs/chain-14.rst, runs/top-22.rst).
+E7), each with its cause and fix. chain-14 and top-22 are development
+runs (runs/chain-14.rst, runs/top-22.rst); chain-15 and top-23 are the
+run of record with these fixes, in which the partition's clock round and
+the top's func round each stopped once on DRT-1231 and routed clean when
+run again from their start (runs/chain-15.rst, runs/top-23.rst).
 
 .. list-table::
    :header-rows: 1
@@ -337,6 +340,8 @@ E7), each with its cause and fix. These runs are not a run of record
      - the port budget's reference register is chosen from the mean
        arrival of the registers, which flat timing takes with the
        partitions' registers in it: 11.9 ps earlier than in the top alone.
-       The skid's registers are clocked 62 ps after that reference. Open;
-       the ECO's hold margin (8 ps) does not cover that difference on
-       input-port paths.
+       The skid's registers are clocked 62 ps after that reference, and
+       the ECO's hold margin (8 ps) did not cover that difference. The
+       pins and hold rounds now hold input-port paths to 14 ps more;
+       top-23 reads flat hold +8.5 ps at SS and +3.7 ps at FF
+       (runs/top-23.rst).

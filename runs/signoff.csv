@@ -2,32 +2,32 @@ name,figure,value
 csm_chain,bench_bist_request_to_done,12543
 csm_chain,bench_estimate_cycles,7903
 csm_chain,bench_fft_lanes,2
-csm_chain,cell_area_um2,7090.09
+csm_chain,cell_area_um2,7090.69
 csm_chain,core_area_um2,18363.8
 csm_chain,die_area_um2,18965.9
 csm_chain,excepted_endpoints,0
 csm_chain,exceptions,9
-csm_chain,hold_slack_ns,0.005307
+csm_chain,hold_slack_ns,0.00469
 csm_chain,period_ns,0.909
-csm_chain,power_mw,52.4884
-csm_chain,setup_slack_ns,0.015189
+csm_chain,power_mw,52.4904
+csm_chain,setup_slack_ns,0.019964
 csm_chain,synth_cells,51865
 csm_chain,timed_endpoints,43088
-csm_chain,wire_length_um,244189
+csm_chain,wire_length_um,244315
 csm_top,bench_bist_request_to_done,12543
 csm_top,bench_estimate_cycles,7903
 csm_top,bench_fft_lanes,2
-csm_top,cell_area_um2,7187.4
+csm_top,cell_area_um2,7121.37
 csm_top,core_area_um2,136844
 csm_top,die_area_um2,138449
 csm_top,estimate_cycles_at_four_lanes,3951.5
 csm_top,excepted_endpoints,5630
 csm_top,exceptions,22
-csm_top,hold_slack_ns,0.007576
+csm_top,hold_slack_ns,0.008078
 csm_top,max_delays_ns,20.909
 csm_top,period_ns,0.909
-csm_top,power_mw,249.42
-csm_top,setup_slack_ns,0.020723
+csm_top,power_mw,249.306
+csm_top,setup_slack_ns,0.019824
 csm_top,synth_cells,40136
 csm_top,timed_endpoints,58449
-csm_top,wire_length_um,1.02235e+06
+csm_top,wire_length_um,1.02825e+06
