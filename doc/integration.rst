@@ -355,12 +355,12 @@ against its share. The column at 1.25 times scales the measured drop by
      - 0.5%
      - 0.466% on VDD (3.26 mV), 0.423% on VSS (2.96 mV)
      - 0.583% on VDD
-     - chain-14 sign-off
+     - chain-15 sign-off (run of record; chain-14 the same)
    * - ``csm_top``, from the bumps to the partition pins and the spine
      - 1.8%
      - 1.62% on VDD (11.3 mV), 1.76% on VSS (12.3 mV)
      - 2.20% on VSS
-     - top-22 sign-off
+     - top-23 sign-off (run of record; top-22 the same)
    * - both
      - 2.3%
      - 2.09% on VDD, 2.18% on VSS
