@@ -126,7 +126,8 @@ specification's cycle table at both widths:
    * - watchdog
      - 100 us
      - 200 us
-     - about twice the longest run (bist: 52,190 and 79,275 cycles)
+     - 1.6 times the longest run at four lanes (bist, 70,243 cycles)
+       and 1.9 times at two (silent, 115,832 cycles)
 
 Bounds that do not depend on the width: ``MARCH_CYCLES`` (2,560, March
 C- on 256 words), ``SNAPSHOT_AGE`` (250 cycles, a status snapshot reaches
@@ -170,6 +171,20 @@ Runs
        inside estimate 1, and numbered 2 for its first estimate. It starts
        at once, so its first ACCUMULATE waits while the others finish
        estimate 1. Each mask is written behind one that it replaces.
+       After a core reset (case enable) ``CONTROL`` = 0x3305 is written
+       at rest and four estimates of one tag are queued on every chain,
+       chains 2 and 3 800 cycles behind chains 0 and 1. Chain 1, answered
+       alone, then begins estimate 1 about 800 cycles before the others,
+       and ``CONTROL`` = 0x330f reaches the core about 16 cycles after
+       that (no other chain may have begun estimate 1 within 40 ``hclk``
+       cycles of the write). Chain 3 keeps its own number, so estimate 1
+       is still answered alone and estimates 2 and 3 are one barrier of
+       all four chains: every output must match the model and
+       ``TIMEOUTS`` stay 0. The case runs at ``TIMEOUT`` 1,024 and again
+       after a core reset at 0, where every estimate must leave the
+       block. In estimates 0 and 1 chains 1 and 3 read the tag alone
+       while chains 0 and 2 accumulate it, so only the tag and framing
+       of those four outputs are compared.
      - R6, S4
    * - ``+test=mismatch``
      - Chain 2 sends the wrong tag in estimate 1 and is answered alone,
@@ -189,7 +204,14 @@ Runs
        estimate 1 and are timed out of it, and then all four are offered
        their next estimate in the same cycle, five rounds over:
        ``TIMEOUTS`` must stay 3 and every output match the model, which
-       holds all four chains in one barrier from the first round.
+       holds all four chains in one barrier from the first round. After
+       another core reset (case late) ``TIMEOUT`` is 948, chains 0 to 2
+       begin estimate 0 in one cycle, and chain 3 begins it 7,100 cycles
+       later, after the timeout has closed its beat 0 and the others have
+       written the profile. Chain 3 must be answered alone, from that
+       profile and with the others' floor, as the model does it,
+       ``TIMEOUTS`` must read 1, and estimate 1, offered to all four in
+       one cycle, must be one barrier.
      - R6, S2, E1
    * - ``+test=bist``
      - TAP instructions (IDCODE after reset and after Test-Logic-Reset,

@@ -507,11 +507,19 @@ class Phase:
 
     estimates maps a chain to its estimates in order. configs lists
     (E, Config) with the first at E = 0. bist_before lists estimate numbers
-    before which a BIST run clears the valid bits.
+    before which a BIST run clears the valid bits. late lists (chain,
+    number) for an estimate that reaches its barrier after the timeout has
+    closed it and the others have written every beat: it is left out,
+    counted, and answered alone from the stored profile. unordered lists
+    (chain, number) for an estimate answered alone while others accumulate
+    its tag, whose result is not defined; the model answers it after their
+    write, with zeros while the profile is invalid.
     """
     estimates: dict
     configs: list = field(default_factory=lambda: [(0, Config())])
     bist_before: list = field(default_factory=list)
+    late: list = field(default_factory=list)
+    unordered: list = field(default_factory=list)
 
 
 @dataclass
@@ -582,7 +590,7 @@ def simulate_phase(phase, phase_index, engine, outputs, barriers):
 
         presented = {}
         for chain, estimate in sending.items():
-            if config.mask >> chain & 1:
+            if config.mask >> chain & 1 and (chain, number) not in phase.late:
                 _, _, own_floor, powers = partition_front(estimate.bins)
                 presented[chain] = (estimate.tag, powers, own_floor)
         barrier = engine.accumulate(presented, config)
@@ -591,17 +599,21 @@ def simulate_phase(phase, phase_index, engine, outputs, barriers):
         for chain in sorted(sending):
             estimate = sending[chain]
             solo = barrier is None or chain not in barrier.accumulated
-            if solo and barrier is not None and estimate.tag == barrier.tag:
+            free = (chain, number) in phase.unordered
+            if solo and barrier is not None and estimate.tag == barrier.tag and not free \
+                    and (chain, number) not in phase.late:
                 raise ModelError(f"chain {chain} is answered alone on tag {estimate.tag}, "
                                  f"which estimate {number} accumulates: the order is timing-dependent")
 
             # A chain answered alone gets the floor register that this
             # estimate's beat 0 has set, because its READs are served only
             # after the barrier that left it out has closed.
-            def answer(command, _number, tag, beat, _data, _noise, barrier=barrier, solo=solo):
+            def answer(command, _number, tag, beat, _data, _noise, barrier=barrier, solo=solo, free=free):
                 if command == ACCUMULATE and not solo:
                     words = barrier.answer[beat * TAPS_PER_BEAT:(beat + 1) * TAPS_PER_BEAT]
                     return words, barrier.floor
+                if free and not engine.valid[tag]:
+                    return np.zeros(TAPS_PER_BEAT, dtype=np.int64), engine.floor
                 return engine.read(tag, beat)
 
             cfg = ChainConfig(number, estimate.tag, config.iterations, config.threshold)

@@ -180,6 +180,25 @@ def stagger():
     return [model.Phase(traffic("stagger", all_chains(1), lambda chain, number: 3), configs=configs)]
 
 
+def late():
+    # Chain 3 begins estimate 0 long after the timeout has closed its beat 0
+    # and the others have written the profile, and is answered alone. Then
+    # all four send estimate 1 together.
+    configs = [(0, model.Config(timeout=948))]
+    estimates = traffic("late", all_chains(2), lambda chain, number: 11)
+    return [model.Phase(estimates, configs=configs, late=[(3, 0)])]
+
+
+def enable():
+    # Mask 0x5 from the start, all four chains from estimate 2. Chains 1 and
+    # 3 are answered alone in estimates 0 and 1 while chains 0 and 2
+    # accumulate the same tag, so the bench judges only the framing of those.
+    configs = [(0, model.Config(control=0x3305)), (2, DEFAULTS)]
+    unordered = [(chain, number) for chain in (1, 3) for number in (0, 1)]
+    estimates = traffic("enable", all_chains(4), lambda chain, number: 6)
+    return [model.Phase(estimates, configs=configs, unordered=unordered)]
+
+
 RESET_BEFORE = 6
 RESET_AFTER = 2
 
@@ -218,6 +237,8 @@ SCENARIOS = {
     "rejoin": rejoin,
     "drain": drain,
     "stagger": stagger,
+    "late": late,
+    "enable": enable,
 }
 
 

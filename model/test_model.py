@@ -275,7 +275,7 @@ def test_corrupted_expectation_fails():
     assert model.compare_lines(expected, corrupted[:-1], "det1")
 
 
-@pytest.mark.parametrize("name", ["mismatch", "silent", "mask"])
+@pytest.mark.parametrize("name", ["mismatch", "silent", "mask", "late", "enable"])
 def test_committed_cases_are_current(name):
     files, _ = make_cases.scenario_files(name)
     for file_name, lines in files.items():
@@ -310,6 +310,34 @@ def test_resets_case_sees_the_cleared_valid_bits():
         for chain in range(model.CHAINS)
     }
     assert differences(outputs_of([before, after]), outputs_of([model.Phase(joined)])) > 0
+
+
+def test_late_case_sees_the_exclusion():
+    phase = make_cases.late()[0]
+    outcome = model.simulate(model.Scenario("late", [phase]))
+    assert outcome.timeouts == 1
+    assert outcome.outputs[3][0].solo
+    assert outcome.outputs[3][0].noise == outcome.outputs[0][0].noise
+
+    # Had chain 3 taken part, the outputs would differ
+    joined = model.Phase(phase.estimates, configs=phase.configs)
+    assert differences(outputs_of([phase]), outputs_of([joined])) > 0
+
+
+def test_enable_case_sees_the_change_number():
+    phase = make_cases.enable()[0]
+    outcome = model.simulate(model.Scenario("enable", [phase]))
+    early = model.Phase(phase.estimates, configs=[phase.configs[0], (1, phase.configs[1][1])],
+                        unordered=phase.unordered)
+    early_outcome = model.simulate(model.Scenario("early", [early]))
+    assert outcome.timeouts == 0
+    assert [estimate.noise for estimate in outcome.outputs[3][2:]] == \
+        [estimate.noise for estimate in outcome.outputs[0][2:]]
+    defined = [(estimate.noise, estimate.bins.tobytes()) for chain in range(model.CHAINS)
+               for estimate in outcome.outputs[chain][2:]]
+    moved = [(estimate.noise, estimate.bins.tobytes()) for chain in range(model.CHAINS)
+             for estimate in early_outcome.outputs[chain][2:]]
+    assert differences(defined, moved) > 0
 
 
 def test_workload_case_sees_the_averaging():

@@ -75,6 +75,18 @@ module csm_tb;
   localparam int LONG_TIMEOUT = 32'h0bff;
   localparam int TIMEOUT_SLACK = 12;
 
+  // Case late: chain 3 begins its estimate this long after the others,
+  // when the timeout has closed its beat 0 and the others have written
+  // every beat at either width
+  localparam int LATE_START = 7100;
+
+  // Case enable: chains 2 and 3 begin the first estimate this long after
+  // chains 0 and 1
+  localparam int ENABLE_LAG = 800;
+
+  // A configuration write reaches the core within this many hclk cycles
+  localparam int ENABLE_SETTLE = 40;
+
   // Clocks
   real clk_period = 0.909;
   realtime clk_high;
@@ -816,6 +828,7 @@ module csm_tb;
       set_stop(c, 0);
       for (int e = 0; e < MAX_ESTIMATES; e++) begin
         u_sink.end_cycle[c][e] = -1;
+        u_sink.framing_only[c][e] = 1'b0;
       end
     end
     u_source0.framing_estimate = -1;
@@ -1207,6 +1220,62 @@ module csm_tb;
       end
     join
     check_end_registers();
+    core_reset_clears();
+    run_enable(config_words[2]);
+    core_reset_clears();
+    run_enable(32'h0);
+  endtask
+
+  // Case enable: at rest, CONTROL = 0x3305 leaves chains 1 and 3 out of the
+  // mask, and four estimates of one tag are queued on every chain, chains 2
+  // and 3 ENABLE_LAG cycles behind chains 0 and 1. Chain 1, answered alone,
+  // begins estimate 1 that much before the others, and CONTROL = 0x330f
+  // reaches the core after it has and before chain 3 has. Chain 3 must keep
+  // its own number, so estimate 1 is still answered alone and estimates 2
+  // and 3 are one barrier of all four, with no timeout, and every estimate
+  // must come out also with TIMEOUT 0 (specification, Configuration).
+  // Chains 1 and 3 read the tag alone in estimates 0 and 1 while chains 0
+  // and 2 accumulate it, so only their framing is judged there.
+  task automatic run_enable(logic [31:0] timeout);
+    next_case("enable");
+    u_ahb.write(CONTROL, config_words[0]);
+    u_ahb.write(TIMEOUT, timeout);
+    u_ahb.read_check(CONTROL, config_words[0]);
+    wait_hclk(40);
+    for (int e = 0; e < 2; e++) begin
+      u_sink.framing_only[1][e] = 1'b1;
+      u_sink.framing_only[3][e] = 1'b1;
+    end
+    ready_bound = READY_BOUND + ENABLE_LAG + 100;
+    u_sink.ready_percent = 100;
+    set_gaps(0);
+
+    set_stop(0, counts[0] * IN_BEATS);
+    set_stop(1, counts[1] * IN_BEATS);
+    wait_input(0, 1);
+    wait_clk(ENABLE_LAG);
+    set_stop(2, counts[2] * IN_BEATS);
+    set_stop(3, counts[3] * IN_BEATS);
+
+    // The ingress holds at most two beats of an estimate that it has not
+    // numbered, so a third beat taken shows that chain 1 has begun it
+    wait_input(1, IN_BEATS + 3);
+    @(posedge hclk);
+    #(DRIVE_DELAY);
+    u_ahb.push_write(CONTROL, config_words[3]);
+    u_ahb.execute(1'b1);
+
+    // No other chain may have begun estimate 1 before the change is in
+    wait_hclk(ENABLE_SETTLE);
+    for (int c = 0; c < 4; c++) begin
+      if (c != 1 && accepted_beats(c) > IN_BEATS + 2) begin
+        error($sformatf("enable: chain %0d took beat %0d of estimate 1 before the change reached the core", c,
+                        accepted_beats(c) - IN_BEATS));
+      end
+    end
+
+    wait_outputs();
+    check_end_registers();
   endtask
 
   // ERRORS is write-one-to-clear. Chain 1's framing error is cleared after
@@ -1284,6 +1353,8 @@ module csm_tb;
     u_ahb.read_check(TIMEOUTS, 32'h0);
     core_reset_clears();
     run_rejoin();
+    core_reset_clears();
+    run_late();
   endtask
 
   // Chains 0 to 2 stay idle through estimate 1, which chain 3 sends alone,
@@ -1332,6 +1403,53 @@ module csm_tb;
       if (value !== 32'h3) begin
         error($sformatf("rejoin: TIMEOUTS %0d after round %0d of all four chains, expected 3", value, round - 1));
       end
+    end
+    wait_outputs();
+    check_end_registers();
+  endtask
+
+  // Case late: chains 0 to 2 begin estimate 0 in one cycle and chain 3
+  // holds it back until LATE_START cycles later, long after the timeout
+  // has closed beat 0 without it. Chain 3 must be left out of that
+  // estimate and answered alone from the profile that the others wrote,
+  // with their floor, and the next estimate of all four, offered in one
+  // cycle, must be one barrier with no further timeout (interface, Where
+  // requests meet; specification, Profile exchange).
+  task automatic run_late();
+    longint start;
+
+    next_case("late");
+    u_ahb.write(TIMEOUT, config_words[2]);
+    u_ahb.read_check(TIMEOUT, config_words[2]);
+    wait_hclk(40);
+    ready_bound = READY_BOUND + LATE_START + 100;
+    u_sink.ready_percent = 100;
+    set_gaps(0);
+
+    for (int c = 0; c < 3; c++) begin
+      set_stop(c, IN_BEATS);
+    end
+    wait_input(0, 1);
+    wait_clk(2);
+    start = first_beat(0, 0);
+    for (int c = 1; c < 3; c++) begin
+      if (first_beat(c, 0) != start) begin
+        error($sformatf("late: chain %0d took beat 0 at cycle %0d, chain 0 at %0d", c, first_beat(c, 0), start));
+      end
+    end
+    while (cycle < start + LATE_START) begin
+      @(posedge clk);
+    end
+    #(DRIVE_DELAY);
+    set_stop(3, IN_BEATS);
+    for (int c = 0; c < 4; c++) begin
+      wait_estimates(c, 1);
+    end
+    wait_snapshot();
+    u_ahb.read_check(TIMEOUTS, 32'h1);
+
+    for (int c = 0; c < 4; c++) begin
+      set_stop(c, 2 * IN_BEATS);
     end
     wait_outputs();
     check_end_registers();

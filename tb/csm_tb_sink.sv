@@ -27,9 +27,10 @@ module csm_tb_sink (
   int pointer [4] = '{0, 0, 0, 0};
 
   // Scenario controls; without check_data only the framing of each
-  // estimate is compared
+  // estimate is compared, and framing_only does that for one estimate
   bit checking = 1'b0;
   bit check_data = 1'b1;
+  bit framing_only [4][MAX_ESTIMATES];
   int ready_percent = 100;
   bit ready_hold = 1'b0;
 
@@ -112,17 +113,19 @@ module csm_tb_sink (
   function automatic void compare(int chain);
     logic [279:0] line;
     logic expected_last;
+    bit data_defined;
     int beat;
 
     line = expected_line(chain, pointer[chain]);
     beat = pointer[chain] % OUT_BEATS;
     expected_last = beat == OUT_BEATS - 1;
+    data_defined = check_data && !framing_only[chain][pointer[chain] / OUT_BEATS];
 
     if (det_tag !== line[277:272]) begin
       error($sformatf("chain %0d estimate %0d beat %0d: det_tag expected 0x%02h, got 0x%02h",
                       chain, pointer[chain] / OUT_BEATS, beat, line[277:272], det_tag));
     end
-    if (check_data && det_noise !== line[271:256]) begin
+    if (data_defined && det_noise !== line[271:256]) begin
       error($sformatf("chain %0d estimate %0d beat %0d: det_noise expected 0x%04h, got 0x%04h",
                       chain, pointer[chain] / OUT_BEATS, beat, line[271:256], det_noise));
     end
@@ -130,7 +133,7 @@ module csm_tb_sink (
       error($sformatf("chain %0d estimate %0d beat %0d: det_last expected %0d, got %0d",
                       chain, pointer[chain] / OUT_BEATS, beat, expected_last, det_last));
     end
-    if (check_data && det_data !== line[255:0]) begin
+    if (data_defined && det_data !== line[255:0]) begin
       for (int q = 0; q < 8; q++) begin
         if (det_data[32 * q +: 32] !== line[32 * q +: 32]) begin
           error($sformatf("chain %0d estimate %0d beat %0d: det_data bin %0d expected 0x%08h, got 0x%08h",
@@ -229,6 +232,7 @@ module csm_tb_sink (
       received[c] = 0;
       for (int e = 0; e < MAX_ESTIMATES; e++) begin
         end_cycle[c][e] = -1;
+        framing_only[c][e] = 1'b0;
       end
     end
 
