@@ -116,6 +116,8 @@ module csm_ingress
   logic [3:0] change_pick;
   logic [7:0] change_next;
   logic [7:0] change_target;
+  logic [3:0] active_pick;
+  logic [7:0] active_next;
   logic [3:0] reached;
   logic [3:0] past_change;
   logic [3:0] drain_candidates;
@@ -132,7 +134,15 @@ module csm_ingress
 
   // Renumbering after a missed barrier
   logic [7:0] joined_next;
-  logic [3:0] catch_up;
+  logic [3:0] miss;
+  logic [3:0] late;
+  logic [3:0] stepped;
+  logic [3:0][7:0] late_target;
+  logic [3:0][3:0] starts_target;
+  logic [3:0] target_pending;
+  logic [3:0] rejoin;
+  logic [3:0] start_pending;
+  logic [3:0][7:0] start_number;
 
   function automatic logic newer(input logic [7:0] a, input logic [7:0] b);
     logic [7:0] difference;
@@ -146,16 +156,20 @@ module csm_ingress
     return difference < 8'd128;
   endfunction
 
-  // Configuration of each chain's next estimate, by its number
+  // Configuration of each chain's next estimate, by its number. The set
+  // that a chain's start takes follows the number that it starts, which
+  // is its late target when it rejoins (below).
   always_comb begin
     for (int c = 0; c < 4; c++) begin
       uses_pending[c] = pending & at_or_after(next_number[c], change_number);
-      number_mask[c] = uses_pending[c] ? pending_mask : active_mask;
-      number_iterations[c] = uses_pending[c] ? pending_iterations : active_iterations;
-      number_avg_shift[c] = uses_pending[c] ? pending_avg_shift : active_avg_shift;
-      number_threshold[c] = uses_pending[c] ? pending_threshold : active_threshold;
-      number_timeout[c] = uses_pending[c] ? pending_timeout : active_timeout;
-      enabled[c] = number_mask[c][c];
+      start_pending[c] = rejoin[c] ? target_pending[c] : uses_pending[c];
+      start_number[c] = rejoin[c] ? late_target[c] : next_number[c];
+      number_mask[c] = start_pending[c] ? pending_mask : active_mask;
+      number_iterations[c] = start_pending[c] ? pending_iterations : active_iterations;
+      number_avg_shift[c] = start_pending[c] ? pending_avg_shift : active_avg_shift;
+      number_threshold[c] = start_pending[c] ? pending_threshold : active_threshold;
+      number_timeout[c] = start_pending[c] ? pending_timeout : active_timeout;
+      enabled[c] = (uses_pending[c] ? pending_mask[c] : active_mask[c]);
       reached[c] = at_or_after(next_number[c], change_number);
       past_change[c] = newer(next_number[c], change_number);
     end
@@ -164,7 +178,7 @@ module csm_ingress
   // Every change of the numbering state blocks first beats, changes and
   // promotions in the next cycle, so that the registered checks below have
   // seen it when any of them is taken.
-  assign state_event = (commit != 4'd0) | (catch_up != 4'd0) | accept_change | promote;
+  assign state_event = (commit != 4'd0) | (miss != 4'd0) | accept_change | promote;
   assign settled = !event_seen;
 
   // A drain lets each enabled chain start estimates up to the newest number
@@ -212,14 +226,42 @@ module csm_ingress
     end
   end
 
-  // A chain left out of beat 0 of an estimate can no longer take part in
-  // it, so its next estimate is numbered at least one later. Every other
-  // chain has either started that estimate or not yet reached it.
+  // A chain left out of beat 0 of an estimate that it has not started is
+  // late for it: its late target is the number after it. Its next start
+  // is the late estimate itself, answered alone, if it comes before any
+  // chain enabled for its next estimate starts the target or a later one.
+  // From the cycle in which one does, the late chain is renumbered to the
+  // target (rejoin), so that a front end that skipped the estimate joins
+  // the others' next barrier, also when it starts in that same cycle.
+  // Every other chain has either started that estimate or not yet reached
+  // it, and is left alone.
   assign joined_next = joined_estimate + 8'd1;
 
   always_comb begin
     for (int c = 0; c < 4; c++) begin
-      catch_up[c] = joined_valid & !joined_chains[c] & newer(joined_next, next_number[c]);
+      miss[c] = joined_valid & !joined_chains[c] & newer(joined_next, next_number[c]);
+      rejoin[c] = 1'b0;
+      for (int d = 0; d < 4; d++) begin
+        if (d != c && commit[d] && starts_target[c][d]) begin
+          rejoin[c] = late[c];
+        end
+      end
+    end
+  end
+
+  // Compared a cycle ahead, which is exact whenever a chain starts, since
+  // the cycle before a start holds no numbering event
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      starts_target <= '0;
+      target_pending <= '0;
+    end else begin
+      for (int c = 0; c < 4; c++) begin
+        target_pending[c] <= pending & at_or_after(late_target[c], change_number);
+        for (int d = 0; d < 4; d++) begin
+          starts_target[c][d] <= enabled[d] & at_or_after(next_number[d], late_target[c]);
+        end
+      end
     end
   end
 
@@ -259,6 +301,24 @@ module csm_ingress
         end
       end
       change_next = change_next | (change_pick[c] ? next_number[c] : 8'd0);
+    end
+  end
+
+  // The newest next number of the chains enabled in the active set, which
+  // a chain that the change enables takes if it is behind it
+  always_comb begin
+    active_next = '0;
+    for (int c = 0; c < 4; c++) begin
+      active_pick[c] = active_mask[c];
+      for (int d = 0; d < 4; d++) begin
+        if (d < c && active_mask[d] && !next_order[c][d]) begin
+          active_pick[c] = 1'b0;
+        end
+        if (d > c && active_mask[d] && next_order[d][c]) begin
+          active_pick[c] = 1'b0;
+        end
+      end
+      active_next = active_next | (active_pick[c] ? next_number[c] : 8'd0);
     end
   end
 
@@ -333,6 +393,7 @@ module csm_ingress
   for (genvar c = 0; c < 4; c++) begin : g_chain
     logic [BEAT_BITS-1:0] facing_data;
     logic enabled_by_change;
+    logic behind_active;
 
     assign fe_take[c] = fe_valid[c] & fe_ready[c];
     assign fe_between_next[c] = fe_take[c] ? fe_final[c] : fe_between[c];
@@ -432,24 +493,44 @@ module csm_ingress
     assign begin_estimate[c] = accept[c] & !delivering[c];
     assign closed[c] = !delivering[c] & !facing_valid[c] & (!allow[c] | quiet);
 
-    // A chain that a new change enables takes its number for its next
-    // estimate, so that every enabled chain stays on one count.
+    // A chain that a change enables keeps its own next number when it has
+    // reached it by starting the estimate before (stepped), since its
+    // front end is then in step and its next estimate belongs with the
+    // others' estimate of that number. A chain whose number stands from
+    // reset or a renumbering, as after an idle spell out of the mask,
+    // takes the newest next number of the chains enabled in the active
+    // set when it is behind it, so that it joins their next barrier.
     assign enabled_by_change = accept_change & configured & config_mask[c] & !active_mask[c];
+    assign behind_active = (active_mask != 4'd0) & !stepped[c] & newer(active_next, next_number[c]);
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         next_number[c] <= '0;
         committed[c] <= 1'b0;
         record_valid[c] <= 1'b0;
+        late[c] <= 1'b0;
+        late_target[c] <= '0;
+        stepped[c] <= 1'b0;
       end else begin
-        if (catch_up[c]) begin
-          next_number[c] <= joined_next;
-        end else if (enabled_by_change) begin
-          next_number[c] <= change_target;
+        if (miss[c]) begin
+          late[c] <= 1'b1;
+          late_target[c] <= joined_next;
+        end else if (enabled_by_change && behind_active) begin
+          next_number[c] <= active_next;
+          late[c] <= late[c] & newer(late_target[c], active_next);
+          stepped[c] <= 1'b0;
         end else if (promote && !reached[c]) begin
           next_number[c] <= change_number;
+          late[c] <= late[c] & newer(late_target[c], change_number);
+          stepped[c] <= 1'b0;
         end else if (commit[c]) begin
-          next_number[c] <= next_number[c] + 8'd1;
+          next_number[c] <= start_number[c] + 8'd1;
+          late[c] <= 1'b0;
+          stepped[c] <= 1'b1;
+        end else if (rejoin[c]) begin
+          next_number[c] <= late_target[c];
+          late[c] <= 1'b0;
+          stepped[c] <= 1'b0;
         end
         if (commit[c]) begin
           committed[c] <= 1'b1;
@@ -489,7 +570,7 @@ module csm_ingress
         estimate_avg_shift[c] <= '0;
         estimate_timeout[c] <= '0;
       end else if (commit[c]) begin
-        cfg_estimate[c] <= next_number[c];
+        cfg_estimate[c] <= start_number[c];
         cfg_iterations[c] <= (number_iterations[c] == 2'd0) ? 2'd1 : number_iterations[c];
         cfg_threshold[c] <= number_threshold[c];
         estimate_mask[c] <= number_mask[c];
