@@ -135,6 +135,7 @@ module csm_ingress
   // Renumbering after a missed barrier
   logic [7:0] joined_next;
   logic [3:0] miss;
+  logic next_begun;
   logic [3:0] late;
   logic [3:0] stepped;
   logic [3:0][7:0] late_target;
@@ -233,11 +234,18 @@ module csm_ingress
   // From the cycle in which one does, the late chain is renumbered to the
   // target (rejoin), so that a front end that skipped the estimate joins
   // the others' next barrier, also when it starts in that same cycle.
-  // Every other chain has either started that estimate or not yet reached
-  // it, and is left alone.
+  // If one has already started it when beat 0 closes, the late chain is
+  // renumbered at once. Every other chain has either started that
+  // estimate or not yet reached it, and is left alone.
   assign joined_next = joined_estimate + 8'd1;
 
   always_comb begin
+    next_begun = 1'b0;
+    for (int d = 0; d < 4; d++) begin
+      if (enabled[d] && newer(next_number[d], joined_next)) begin
+        next_begun = 1'b1;
+      end
+    end
     for (int c = 0; c < 4; c++) begin
       miss[c] = joined_valid & !joined_chains[c] & newer(joined_next, next_number[c]);
       rejoin[c] = 1'b0;
@@ -512,7 +520,11 @@ module csm_ingress
         late_target[c] <= '0;
         stepped[c] <= 1'b0;
       end else begin
-        if (miss[c]) begin
+        if (miss[c] && next_begun) begin
+          next_number[c] <= joined_next;
+          late[c] <= 1'b0;
+          stepped[c] <= 1'b0;
+        end else if (miss[c]) begin
           late[c] <= 1'b1;
           late_target[c] <= joined_next;
         end else if (enabled_by_change && behind_active) begin
