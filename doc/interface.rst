@@ -325,10 +325,25 @@ Where requests meet
    * - A READ meets an ACCUMULATE write on its SRAM, or reads an address
        with a write in flight
      - The READ waits and then returns the written value.
-   * - A chain arrives at a barrier after the timeout closed it
+   * - A chain arrives at a barrier after the timeout closed it, having
+       started the estimate before any chain enabled for its next
+       estimate started the next number
      - It is excluded from that estimate and answered alone with READs
        of the stored profile. Its next estimate is numbered after the one
        it missed and takes part again.
+   * - A front end skips an estimate, and beat 0 of it closes without its
+       chain
+     - The chain's next estimate, started in the cycle in which the first
+       chain enabled for it starts the next number or later, is numbered
+       with the others and takes part in their barrier. Started before
+       that cycle, it is taken as the estimate that it missed and answered
+       alone (specification, Configuration).
+   * - A configuration write enables a chain
+     - A chain that reached its next number by its own start keeps it, so
+       an estimate that it sends with the other chains' estimates of one
+       round takes part in their barrier. A chain whose number stands from
+       reset or a renumbering takes the newest next number of the chains
+       of the active set when it is behind it.
    * - A chain answered alone reads the tag that the others are
        accumulating in the same cycles
      - It gets each word from before or after their write. The order is

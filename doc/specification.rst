@@ -845,15 +845,21 @@ shadows them.
 The core side gives a change the number ``E``, the newest next number of
 the chains enabled in the active or the new set (of all chains when
 neither set enables one), so none of those chains has started ``E``. An
-estimate numbered ``E`` or later uses the new set, and so does the engine
-for its barriers. A chain that the change enables gets the number ``E`` for
-its next estimate, so all enabled chains stay on one count. The new set
-becomes the active one once every chain enabled in either set has a next
-number of ``E`` or later, by starting the estimate before ``E`` or by being
-renumbered, and any other chain still before ``E`` is then renumbered to
-``E``. A change that arrives while an earlier one is pending replaces it if
-no chain has started ``E`` or been renumbered past it, and otherwise waits
-until the earlier change has become active.
+estimate numbered ``E`` or later uses the new set (a chain enabled in
+neither set that had already started ``E`` keeps the old set for it), and
+so does the engine for its barriers. A chain that the change enables keeps
+its own next number if it reached that number by starting the estimate
+before it: its front end is then in step, and its next estimate belongs
+with the other chains' estimate of that number. A chain whose next number
+stands from reset or from a renumbering, as after an idle spell out of the
+mask, takes the newest next number of the chains enabled in the active set
+if that is later than its own, so that it joins their next barrier. The new
+set becomes the active one once every chain enabled in either set has a
+next number of ``E`` or later, by starting the estimate before ``E`` or by
+being renumbered, and any other chain still before ``E`` is then
+renumbered to ``E``. A change that arrives while an earlier one is pending
+replaces it if no chain has started ``E`` or been renumbered past it, and
+otherwise waits until the earlier change has become active.
 
 Estimate numbers are 8 bits and wrap. Two numbers are compared modulo 256:
 ``a`` is at or after ``b`` when ``(a - b) mod 256`` is below 128. Enabled
@@ -862,15 +868,26 @@ meet the ambiguous half. An estimate is 256 beats by count.
 ``fe<c>_last`` is checked against the count in the partition, and a
 mismatch sets the chain's framing error and changes nothing else.
 
-A chain whose front end skips an estimate would stay one number behind.
-To avoid that, the engine reports every closing of beat 0 with the chains
-that took part, and ``csm_ingress`` numbers the next estimate of every
-other chain at least one after it. Such a chain can no longer join that
-estimate (see Profile exchange), so its next estimate takes part in the
-barrier of the chains that sent. A chain in step is never renumbered,
-because it has started the estimate before its beat 0 closes, or is still
-computing and keeps the barrier waiting. The drain for BIST counts an
-estimate from its start.
+The engine reports every closing of beat 0 with the chains that took
+part. A chain that had not started that estimate, ``n``, when its beat 0
+closed can no longer join it (see Profile exchange), and is late for it.
+The ports cannot tell a front end that is late with ``n`` from one that
+skipped it, so the block decides by the cycle in which it numbers the
+chain's next estimate (as its first beat enters the register toward the
+partition). Numbered before any chain enabled for its next estimate
+starts ``n + 1`` or a later number, the estimate is ``n``: it is excluded
+from ``n`` and answered alone, and the chain's estimate after it is
+numbered ``n + 1`` and takes part again. From the cycle in which such a
+chain starts ``n + 1`` or later (at once, if one has already started it
+when beat 0 closes), the late chain is renumbered to ``n + 1``,
+and an estimate that it starts in that cycle or later takes part in that
+barrier. A front end that skips an estimate therefore rejoins the others
+when its chain starts the next estimate no earlier than the first of them,
+and a late front end misses only the estimate that it was late for when
+its chain starts it before the others start their next. A chain
+in step is never renumbered, because it has started the estimate before
+its beat 0 closes, or is still computing and keeps the barrier waiting.
+The drain for BIST counts an estimate from its start.
 
 If the core is reset while a configuration transfer is in flight, the
 ``hclk`` side completes the four-phase cycle once the core side is back at
