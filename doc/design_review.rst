@@ -893,8 +893,9 @@ Simulation from the ports after Release 1.0
 
 Simulating ``csm_top`` from its ports, at two and at four lanes, gave E1 to
 E5 in the RTL, and reading the static-drop sign-off against the package
-gave E6. Each fault is mended at its cause, and the specification's rule
-that allowed it is changed where it did.
+gave E6. Simulating the repaired design from its ports gave E8 and E9 in
+the numbering that E1 had changed. Each fault is mended at its cause, and
+the specification's rule that allowed it is changed where it did.
 
 .. list-table::
    :header-rows: 1
@@ -914,12 +915,11 @@ that allowed it is changed where it did.
        mask just after it had begun estimate ``m`` was set back to ``m``
        and used it twice.
      - major
-     - A chain that the engine leaves out of beat 0 of an estimate is
-       numbered one past it for its next estimate (the engine reports
-       each beat 0 that closes, with the chains that took part). ``E``
-       is the newest next number of the chains enabled in the old or the
-       new set, so no chain that a change enables moves back
-       (specification, Configuration).
+     - The engine reports each beat 0 that closes, with the chains that
+       took part, and a chain left out of it is numbered past it for its
+       next estimate as E8 states. ``E`` is the newest next number of the
+       chains enabled in the old or the new set, so no chain that a change
+       enables moves back (specification, Configuration).
      - bench ``+test=silent`` (case rejoin after a core reset: five
        rounds after the silence, ``TIMEOUTS`` stays 3 and every output
        matches the model); ingress case ``enable`` (the write swept over
@@ -992,3 +992,42 @@ that allowed it is changed where it did.
        leave the cell area.
      - ``make measure-selftest`` (case of ``eco_hold`` cells alone,
        which the old count passed at 0%).
+   * - E8
+     - A late front end: chains 0 to 2 begin estimate ``n`` in one cycle,
+       the timeout closes its beat 0 without chain 3, and chain 3 offers
+       its estimate of that round 7,100 cycles after them. E1's repair had
+       already numbered chain 3's next estimate ``n + 1``, so it met
+       ``n + 1``'s barrier alone: the other chains were timed out of it
+       (``TIMEOUTS`` 4, not 1), chain 3's powers went alone into the
+       profile, and its ``det_noise`` differed from the others'.
+     - major
+     - A chain left out of beat 0 of ``n`` that has not started ``n`` is
+       late for it. Its next estimate is numbered ``n`` (excluded,
+       answered alone) if it starts before any chain enabled for its next
+       estimate starts ``n + 1`` or later; from the cycle in which one
+       does (at once if one already has), it is renumbered to ``n + 1``,
+       so a front end that skipped ``n`` and offers its next estimate with
+       the others still rejoins them (specification, Configuration;
+       interface, Where requests meet).
+     - bench ``+test=silent`` (case late after a core reset: chain 3
+       answered alone with the others' floor, ``TIMEOUTS`` 1, the next
+       round one barrier; the case rejoin of E1 passes as before).
+   * - E9
+     - A change that enables a chain while a chain out of the old mask
+       runs ahead: with mask 0x5, chain 1 begins estimate ``n`` before
+       the others and ``CONTROL`` = 0x330f arrives before chain 3 has
+       begun it. ``E`` was ``n + 1`` and chain 3 was moved to it, so from
+       then on its estimate of each round met the others' estimate of the
+       next; its last one waited for estimates that no front end sends
+       (``TIMEOUTS`` 3 at ``TIMEOUT`` 1,024, no output at all at 0).
+     - major
+     - A chain that a change enables keeps its own next number when it
+       reached it by its own start. A chain whose number stands from reset
+       or a renumbering (an idle spell out of the mask) takes the newest
+       next number of the active set's chains when it is behind it, so
+       the mask run's chain, idle until the change, still joins ``E``
+       (specification, Configuration).
+     - bench ``+test=mask`` (case enable after a core reset, at
+       ``TIMEOUT`` 1,024 and again at 0: chain 3's estimate ``n`` answered
+       alone, then one barrier of all four chains each round, ``TIMEOUTS``
+       0, every estimate out).
