@@ -342,8 +342,9 @@ module csm_profile
   end
 
   // Events for the status counters and the ingress, registered beside the
-  // barrier logic that forms them. The ingress renumbers every chain that
-  // missed beat 0 of an estimate, since such a chain can no longer join it.
+  // barrier logic that forms them. The ingress numbers a chain that
+  // missed beat 0 of an estimate by this report, since such a chain can no
+  // longer join it.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       tag_errors <= '0;
