@@ -14,7 +14,7 @@ SOURCES = [
 ]
 
 # Directed cases of tb_ingress_cases.sv, one run each
-CASES = ["enable", "pending_5000", "pending_0", "stagger"]
+CASES = ["enable", "pending_5000", "pending_0", "stagger", "enable_replaced", "late_promoted"]
 
 # Benches built in this call
 BUILT = set()

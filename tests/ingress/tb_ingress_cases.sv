@@ -141,6 +141,15 @@ module tb_ingress_cases;
   logic [2:0] begun_avg_shift [4][MAX_BEGUN];
   logic [15:0] begun_timeout [4][MAX_BEGUN];
 
+  // Closings of beat 0, in the cycle of the report
+  typedef struct {
+    int cycle;
+    logic [7:0] number;
+    logic [3:0] chains;
+  } joined_t;
+
+  joined_t joined_log [$];
+
   // Front ends: estimates queued, started when the case says so
   int queued [4];
   int sent [4];
@@ -159,8 +168,9 @@ module tb_ingress_cases;
   logic [3:0] exchanging;
 
   // The exchange of the newest estimate begun ends EXCHANGE_CYCLES after
-  // every chain of its mask has begun that number, or at once for a chain
-  // outside the mask, which is answered alone
+  // every chain of its mask has begun that number or its beat 0 has closed
+  // without them, or at once for a chain outside the mask, which is
+  // answered alone
   function automatic logic exchange_over(input int c);
     int k;
     if (begun[c] == 0) begin
@@ -169,6 +179,11 @@ module tb_ingress_cases;
     k = begun[c] - 1;
     if (!begun_mask[c][k][c]) begin
       return 1'b1;
+    end
+    foreach (joined_log[r]) begin
+      if (joined_log[r].number == begun_number[c][k] && joined_log[r].cycle > begun_cycle[c][k]) begin
+        return 1'b1;
+      end
     end
     for (int d = 0; d < 4; d++) begin
       if (begun_mask[c][k][d] && !(begun[d] > 0 && !newer(begun_number[c][k], begun_number[d][begun[d] - 1]))) begin
@@ -281,26 +296,26 @@ module tb_ingress_cases;
   // Engine stand-in, at the falling edge so that it sees every partition's
   // update of the rising one. Beat 0 of number e opens when a chain in the
   // mask of e presents it, and closes CLOSE_CYCLES after every chain of
-  // that mask has presented e or begun a newer number. The stand-in has no
-  // barrier timeout: in every case each enabled chain comes, and in the
-  // top none would be timed out. The close is reported for one cycle with
-  // the chains of the mask that presented e.
+  // that mask has presented e or begun a newer number. When a case sets
+  // timeouts, beat 0 also closes once the missing chains have been idle
+  // for the TIMEOUT of e's set, counted as the engine counts it
+  // (specification, Profile exchange). The other cases leave it off,
+  // because each enabled chain comes in them and none would be timed out
+  // in the top. The close is reported for one cycle with the chains of
+  // the mask that presented e.
+  logic timeouts = 1'b0;
+
   typedef struct {
     logic [7:0] number;
     logic [3:0] participants;
     logic [3:0] present;
+    logic [15:0] timeout;
+    int waited;
     int close_at;
   } barrier_t;
 
-  typedef struct {
-    int cycle;
-    logic [7:0] number;
-    logic [3:0] chains;
-  } joined_t;
-
   barrier_t barriers [$];
   joined_t joined_queue [$];
-  joined_t joined_log [$];
   int presented [4];
   int joined_total = 0;
 
@@ -308,6 +323,7 @@ module tb_ingress_cases;
     int found;
     int k;
     logic complete;
+    logic missing_idle;
     joined_t report;
 
     if (!rst_n) begin
@@ -333,7 +349,7 @@ module tb_ingress_cases;
           end
           if (found < 0) begin
             barriers.push_back('{number: begun_number[c][k], participants: begun_mask[c][k], present: 4'd0,
-                                 close_at: -1});
+                                 timeout: begun_timeout[c][k], waited: 0, close_at: -1});
             found = barriers.size() - 1;
           end
           barriers[found].present[c] = 1'b1;
@@ -343,14 +359,21 @@ module tb_ingress_cases;
       for (int b = 0; b < barriers.size(); b++) begin
         if (barriers[b].close_at < 0) begin
           complete = 1'b1;
+          missing_idle = 1'b1;
           for (int d = 0; d < 4; d++) begin
             if (barriers[b].participants[d] && !barriers[b].present[d]
                 && !(begun[d] > 0 && newer(begun_number[d][begun[d] - 1], barriers[b].number))) begin
               complete = 1'b0;
+              missing_idle &= !chain_busy[d];
             end
           end
           if (complete) begin
             barriers[b].close_at = cycle + CLOSE_CYCLES;
+          end else if (timeouts && barriers[b].timeout != 16'd0 && missing_idle) begin
+            barriers[b].waited++;
+            if (barriers[b].waited >= int'(barriers[b].timeout)) begin
+              barriers[b].close_at = cycle;
+            end
           end
         end else if (cycle >= barriers[b].close_at) begin
           report.number = barriers[b].number;
@@ -662,6 +685,90 @@ module tb_ingress_cases;
     end
   endtask
 
+  // Specification, Configuration: a chain whose next number stands from a
+  // renumbering takes the newest next number of the chains enabled in the
+  // active set when a change enables it, also when that change replaces a
+  // pending one that had enabled it. Under mask 0x1, chain 3 sends two
+  // estimates alone (0 and 1) and chain 0 sends 0. CONTROL with mask 0xb
+  // takes E = 2 from chain 3 and renumbers chain 1 from 0 to 1. Chain 0
+  // then sends 1, and a second CONTROL with mask 0xb replaces the pending
+  // change, so chain 1 must move again, to 2. Its next estimate, sent 40
+  // cycles before those of chains 0 and 3, must share their number 2 and
+  // run under the second set.
+  task automatic case_enable_replaced();
+    int k[4];
+
+    deliver(4'h1, 2'd3, 3'd3, 8'h60, 16'd1024);
+    send(4'b1000, 6'd1);
+    send(4'b1000, 6'd2);
+    wait_idle();
+    send(4'b0001, 6'd2);
+    wait_idle();
+    deliver(4'hb, 2'd3, 3'd3, 8'h50, 16'd1024);
+    send(4'b0001, 6'd3);
+    wait_idle();
+    deliver(4'hb, 2'd2, 3'd3, 8'h48, 16'd1024);
+
+    for (int c = 0; c < 4; c++) begin
+      k[c] = begun[c];
+    end
+    send(4'b0010, 6'd4);
+    wait_clk(40);
+    send(4'b1001, 6'd4);
+    wait_idle();
+    check_same_number(4'hb, k, "chain 1 enabled again by a replacing change");
+    for (int c = 0; c < 4; c++) begin
+      if (c != 2 && begun[c] > k[c] && (begun_mask[c][k[c]] != 4'hb || begun_threshold[c][k[c]] != 8'h48)) begin
+        fail($sformatf("chain 1 enabled again by a replacing change: %s, threshold %h, expected the second set",
+                       describe(c, k[c]), begun_threshold[c][k[c]]));
+      end
+    end
+    check_numbering();
+  endtask
+
+  // Specification, Configuration: a chain that had not started estimate n
+  // when its beat 0 closed is renumbered to n + 1 once an enabled chain
+  // starts n + 1, also when the promotion of a change has renumbered it to
+  // E = n in between. Under mask 0 chain 0 sends estimate 0 alone. CONTROL
+  // with mask 0x5 and TIMEOUT 200 then waits for E = 1, and chain 0 sends
+  // 1 under it while chain 2 is silent, so beat 0 of 1 times out without
+  // chain 2 and chains 1 and 3 are late for 1. Chain 2 then sends the
+  // estimate before E, the change becomes active and chains 1 and 3 move
+  // to E. Chain 0 sends 2, and chains 1 and 3 follow 40 cycles later: they
+  // must take number 2. The numbering check is not run, because chain 2's
+  // estimate begins after beat 0 of 1 has closed without it and still
+  // keeps its own number, 0.
+  task automatic case_late_promoted();
+    int k[4];
+    logic timed_out;
+
+    timeouts = 1'b1;
+    deliver(4'h0, 2'd3, 3'd3, 8'h60, 16'd1024);
+    send(4'b0001, 6'd0);
+    wait_idle();
+    deliver(4'h5, 2'd2, 3'd3, 8'h48, 16'd200);
+    send(4'b0001, 6'd1);
+    wait_idle();
+    timed_out = 1'b0;
+    foreach (joined_log[r]) begin
+      timed_out |= joined_log[r].number == 8'd1 && joined_log[r].chains == 4'b0001;
+    end
+    if (!timed_out) begin
+      fail("beat 0 of estimate 1 did not close with chain 0 alone");
+    end
+    send(4'b0100, 6'd1);
+    wait_idle();
+
+    for (int c = 0; c < 4; c++) begin
+      k[c] = begun[c];
+    end
+    send(4'b0001, 6'd2);
+    wait_clk(40);
+    send(4'b1010, 6'd2);
+    wait_idle();
+    check_same_number(4'b1011, k, "chains late for 1 and moved to E = 1 by the promotion");
+  endtask
+
   initial begin
     if (!$value$plusargs("case=%s", case_name)) begin
       case_name = "none";
@@ -676,6 +783,8 @@ module tb_ingress_cases;
       "pending_5000": case_pending(16'd5000);
       "pending_0": case_pending(16'd0);
       "stagger": case_stagger();
+      "enable_replaced": case_enable_replaced();
+      "late_promoted": case_late_promoted();
       default: fail($sformatf("unknown case %s", case_name));
     endcase
     $display("case %s: estimates begun %0d %0d %0d %0d, beat 0 closed %0d times, cycles %0d", case_name, begun[0],
