@@ -306,9 +306,16 @@ others' estimate ``n``: the mask change must take ``n + 1`` and nothing may
 hang (E3). ``stagger`` writes mask 0 as the chains start estimate ``n`` a
 few cycles apart: every chain of ``n`` must carry one set (E4). The bench
 catches E4 at the top; this case passes on the design before the repair
-too. No case leaves a chain out of a barrier or runs a BIST drain, so the
-engine's report and the busy and idle inputs are driven but not stressed
-here.
+too. ``enable_replaced`` enables chain 1 by a change that renumbers it and
+then by a second change that replaces the first after the others have
+moved on: chain 1 must move again and share their next number.
+``late_promoted`` leaves chains 1 and 3 late for an estimate numbered
+``E`` whose beat 0 times out while the change of ``E`` waits for a silent
+chain. Once that chain has sent the estimate before ``E``, the promotion
+moves them to ``E``, and after chain 0 starts ``E + 1`` their next
+estimates must take ``E + 1``. It is the one case in
+which the engine stand-in models the barrier timeout. No case runs a BIST
+drain, so the busy and idle inputs are driven but not stressed here.
 
 Partition unit test
 -------------------
@@ -464,10 +471,10 @@ The survivors of that draw, numbered as printed:
        cycles), on a hand-made copy.
 
 The top's own draw at two lanes, ``signoff run signoff/csm_top.toml
---only design,bench,coverage,mutants`` at commit 685ca06 (output in
-build/signoff-func-top), passed as well: 12 of 12 runs, mutants 26 of 30
-and 18 of 20 (one more proved equivalent), 99.6% of lines and 98.9% of
-branches. Its survivors:
+--only design,bench,coverage,mutants`` at commit b440689 (output in
+build/sb2), passed as well: 12 of 12 runs, mutants 26 of 30 and 16 of 20
+(one more proved equivalent), 99.3% of lines (2,200 of 2,215) and 98.7%
+of branches (1,018 of 1,031). Its survivors:
 
 .. list-table::
    :header-rows: 1
@@ -490,7 +497,27 @@ branches. Its survivors:
        power-up, finish within the pipeline's 12 cycles and write words
        of a set that the next estimate's ingest writes whole before any
        pass reads it, long after the configuration has come back.
-   * - 105: ``answer_pass != 0`` stuck at 1 in ``u_chain0``'s READ
+   * - 96: the promotion of a change clears chain 3's late mark
+       (``newer(late_target, change_number)`` stuck at 0)
+     - Caught by the ingress case ``late_promoted``, on a copy with the
+       change: chain 3 numbers its estimate 1 where chain 0 has just
+       started 2. The mark that the promotion keeps matters only when
+       beat 0 of ``E`` or a later number has closed without chain 3
+       before the change becomes active. That needs a chain of the new
+       set that is still before ``E`` when that beat 0 times out and that
+       then starts the estimate before ``E``, as after an idle spell
+       under mask 0. None of the top's runs shows it.
+   * - 105: chain 1's ``stepped`` set instead of cleared when a change
+       that enables it renumbers it
+     - Caught by the ingress case ``enable_replaced``, on a copy with the
+       change: chain 1 numbers its estimate 1 under the old set where
+       chains 0 and 3 take 2. The flag is read only when a later change
+       enables chain 1 again while it is still out of the active mask,
+       which is a change that replaces the pending one. The active chains
+       must also have started an estimate in between, so ``E`` must lie
+       past them, taken from a chain that the first change enables while
+       it is ahead. None of the top's runs shows it.
+   * - 107: ``answer_pass != 0`` stuck at 1 in ``u_chain0``'s READ
        permission
      - Caught by the partition unit test's READ order check (READ sent
        with 15 of 16 ACCUMULATE answers in, on a copy with the change).
