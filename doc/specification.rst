@@ -868,26 +868,31 @@ meet the ambiguous half. An estimate is 256 beats by count.
 ``fe<c>_last`` is checked against the count in the partition, and a
 mismatch sets the chain's framing error and changes nothing else.
 
-The engine reports every closing of beat 0 with the chains that took
-part. A chain that had not started that estimate, ``n``, when its beat 0
-closed can no longer join it (see Profile exchange), and is late for it.
-The ports cannot tell a front end that is late with ``n`` from one that
+The engine reports every closing of beat 0 with the chains that took part.
+A chain that had not started that estimate, ``n``, when its beat 0 closed
+can no longer join it (see Profile exchange), and is late for it. The
+ports cannot tell a front end that is late with ``n`` from one that
 skipped it, so the block decides by the cycle in which it numbers the
 chain's next estimate (as its first beat enters the register toward the
-partition). Numbered before any chain enabled for its next estimate
-starts ``n + 1`` or a later number, the estimate is ``n``: it is excluded
-from ``n`` and answered alone, and the chain's estimate after it is
-numbered ``n + 1`` and takes part again. From the cycle in which such a
-chain starts ``n + 1`` or later (at once, if one has already started it
-when beat 0 closes), the late chain is renumbered to ``n + 1``,
-and an estimate that it starts in that cycle or later takes part in that
-barrier. A front end that skips an estimate therefore rejoins the others
-when its chain starts the next estimate no earlier than the first of them,
-and a late front end misses only the estimate that it was late for when
-its chain starts it before the others start their next. A chain
-in step is never renumbered, because it has started the estimate before
-its beat 0 closes, or is still computing and keeps the barrier waiting.
-The drain for BIST counts an estimate from its start.
+partition). Numbered before any chain enabled for its next estimate starts
+``n + 1`` or a later number, the estimate keeps the chain's next number,
+which is ``n``: it is excluded from ``n`` and answered alone, and the
+chain's estimate after it is numbered ``n + 1`` and takes part again. Only
+estimates in which no chain took part, as under mask 0, can leave a chain
+more than one number behind; its late estimate then keeps its older number
+and is answered alone as any older estimate is, and the estimate after it
+can be answered alone too before the chain is back in step. From the cycle
+in which a chain enabled for the late chain's next estimate starts
+``n + 1`` or later (at once, if one has already started it when beat 0
+closes), the late chain is renumbered to ``n + 1``, and an estimate that
+it starts in that cycle or later takes part in that barrier. A front end
+that skips an estimate therefore rejoins the others when its chain starts
+the next estimate no earlier than the first of them, and a late front end
+misses only the estimate that it was late for when its chain starts it
+before the others start their next. A chain in step is never renumbered,
+because it has started the estimate before its beat 0 closes, or is still
+computing and keeps the barrier waiting. The drain for BIST counts an
+estimate from its start.
 
 If the core is reset while a configuration transfer is in flight, the
 ``hclk`` side completes the four-phase cycle once the core side is back at
