@@ -1011,7 +1011,13 @@ the specification's rule that allowed it is changed where it did.
        interface, Where requests meet).
      - bench ``+test=silent`` (case late after a core reset: chain 3
        answered alone with the others' floor, ``TIMEOUTS`` 1, the next
-       round one barrier; the case rejoin of E1 passes as before).
+       round one barrier; the case rejoin of E1 passes as before);
+       ingress case ``late_promoted`` (a late chain renumbered by the
+       change that enables it). A chain more than one number behind,
+       which only estimates with no participant leave (as under mask 0),
+       keeps its older number for its late estimate and can lose one
+       more estimate before it is back in step; the specification states
+       it, and it stays as it is.
    * - E9
      - A change that enables a chain while a chain out of the old mask
        runs ahead: with mask 0x5, chain 1 begins estimate ``n`` before
@@ -1030,4 +1036,5 @@ the specification's rule that allowed it is changed where it did.
      - bench ``+test=mask`` (case enable after a core reset, at
        ``TIMEOUT`` 1,024 and again at 0: chain 3's estimate ``n`` answered
        alone, then one barrier of all four chains each round, ``TIMEOUTS``
-       0, every estimate out).
+       0, every estimate out); ingress case ``enable_replaced`` (a chain
+       moved by a change is moved again by the change that replaces it).
