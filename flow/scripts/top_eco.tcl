@@ -152,8 +152,12 @@ if { $mode eq "func" } {
   # nets of resized cells are routed again afterwards. In top-19's first
   # func round u_profile/prepared_tag[0], repaired to over 10 ps here,
   # read 4.8 ps once routed and extracted, 1.8 ps below its figure before
-  # the round, and the round was refused.
-  repair_timing -setup -setup_margin $::env(TOP_ECO_REPAIR_SETUP_MARGIN) -sequence unbuffer,sizeup,swap,vt_swap,buffer \
+  # the round, and the round was refused. No buffer move: its rebuffering
+  # builds each net's tree from the incremental global route, and in
+  # top-24 it stopped on u_profile/stage2_old[149], whose route reached 2
+  # of its 8 pins (RSZ-0074). top-23's round had inserted no buffer for
+  # setup either; sizing, pin swaps and Vt swaps did all of it.
+  repair_timing -setup -setup_margin $::env(TOP_ECO_REPAIR_SETUP_MARGIN) -sequence unbuffer,sizeup,swap,vt_swap \
     -skip_last_gasp -verbose
 }
 if { $mode eq "shift" } {
