@@ -77,12 +77,14 @@ if { $mode eq "compare" } {
 # shift repairs hold between clk, hclk and tck with the shift mode's
 # constraints, since one tester clock drives all three there. pins puts a
 # delay cell on each pin that hold repair left and a buffer on each input
-# that meets logic directly. slew repairs slew and capacitance. Only new
+# that meets logic directly. slew repairs slew and capacitance. resets
+# puts delay cells on the pins that rst_n and trst_n reach under the hold
+# margin in the shift mode. Only new
 # and resized cells move, and only the nets whose pins they touch are
 # routed again. check times one sign-off mode at both corners.
 source $::env(SCRIPTS_DIR)/load.tcl
 set constraints [dict create func $::env(TOP_SDC) shift $::env(TOP_SHIFT_SDC) pins $::env(TOP_SDC) slew $::env(TOP_SDC) \
-                   hold [file join [file dirname $::env(TOP_SDC)] csm_top_func.sdc]]
+                   hold [file join [file dirname $::env(TOP_SDC)] csm_top_func.sdc] resets $::env(TOP_SHIFT_SDC)]
 if { $mode eq "check" } {
   set database 6_final.odb
   set sdc [file join [file dirname $::env(TOP_SDC)] csm_top_$::env(TOP_ECO_CHECK_MODE).sdc]
@@ -90,7 +92,7 @@ if { $mode eq "check" } {
   set database 6_1_fill.odb
   set sdc [dict get $constraints $mode]
 } else {
-  utl::error FLW 976 "ECO: TOP_ECO_MODE is func, shift, pins, slew, hold, check or compare, not $mode."
+  utl::error FLW 976 "ECO: TOP_ECO_MODE is func, shift, pins, slew, hold, resets, check or compare, not $mode."
 }
 
 # Liberty, database and parasitics
@@ -189,7 +191,13 @@ if { $mode in {func shift} } {
 # flow's constraints, whose port budgets count from a register of their
 # own; top-19's sign-off read fe3_data[108] to the east skid of chain 3 at
 # -0.3 ps at FF, which the flow's constraints did not show.
-if { $mode in {pins hold} } {
+# The resets round does the same, in the shift mode, on the paths from
+# rst_n and trst_n alone. Only shift times their hold: the other modes
+# bound them by a set_max_delay with hold excepted, and the shift round
+# excepts hold within each clock, which takes in the inputs that count
+# from that clock. In top-24 rst_n to u_reset/chain_pipeline[1] read
+# -15.4 ps at FF in shift after every other round.
+if { $mode in {pins hold resets} } {
   # repair_timing -hold leaves endpoints where a buffer on the driver
   # would take the setup of the driver's other loads below the margin
   # (RSZ-0064; top-16, and top-17's func round at xc_data D and SI pins
@@ -217,7 +225,11 @@ if { $mode in {pins hold} } {
                    -endpoint_path_count 1 -unique_paths_to_endpoint \
                    -slack_max [expr {$::env(TOP_ECO_HOLD_MARGIN) + $::env(TOP_ECO_PORT_HOLD_MARGIN)}]] {
       set name [get_full_name [$end pin]]
-      if { [string first / [get_full_name [get_property $end startpoint]]] < 0 } {
+      set start [get_full_name [get_property $end startpoint]]
+      if { $mode eq "resets" && $start ni {rst_n trst_n} } {
+        continue
+      }
+      if { [string first / $start] < 0 } {
         dict set pin_margin $name $port_margin
         lappend failing $name
       } elseif { [$end slack] < $hold_margin } {
