@@ -240,9 +240,9 @@ signoff-top:
 # sizes up the drivers of nets with a load over 290 ps (320 ps at sign-off)
 # on the extracted parasitics, buffers such partition pins, ports and scan
 # flops, and sizes for setup, and hold puts delay cells on the pins that
-# the func sign-off mode finds under the hold margin, and resets on the
-# pins that rst_n and trst_n reach under it in the shift mode, which alone
-# times their hold. After each round the
+# the func sign-off mode finds under the hold margin. resets, after shift,
+# puts them on the pins that rst_n and trst_n reach under the margin in
+# the shift mode, which alone times their hold. After each round the
 # final report extracts
 # the new parasitics, every sign-off mode is timed at both corners, and
 # make stops on a round that leaves a mode's worst setup or hold below its
@@ -253,7 +253,7 @@ signoff-top:
 # timing finds among the partitions' registers (11.9 ps in top-22).
 TOP_BASE = $(call results,csm_top)
 TOP_ECO = $(WORK_ROOT)/csm_top/results/asap7/csm_top/eco
-TOP_ECO_MODES ?= func shift pins slew hold resets
+TOP_ECO_MODES ?= func shift resets pins slew hold
 TOP_ECO_CHECKS = func shift capture bist
 TOP_ECO_SCRIPT = $(CURDIR)/flow/scripts/top_eco.tcl
 TOP_ECO_MARGINS = TOP_ECO_SETUP_MARGIN=10 TOP_ECO_HOLD_MARGIN=8 TOP_ECO_PORT_HOLD_MARGIN=14 TOP_ECO_TOLERANCE=1

@@ -79,8 +79,9 @@ allows no larger minimum in shift. These checks are repaired with the
 flow's SDC, which also keeps the setup of func, capture and bist. The reset
 inputs ``rst_n`` and ``trst_n`` are the exception: the flow's SDC and the
 other modes bound them by a ``set_max_delay`` with hold excepted, so only
-shift times their hold, and the ECO's last round (resets) puts delay cells
-on the pins that they reach under the margin in the shift mode.
+shift times their hold, and the ECO's resets round, right after its shift
+round, puts delay cells on the pins that they reach under the margin in
+the shift mode.
 
 Top ports
 ---------

@@ -77,9 +77,9 @@ if { $mode eq "compare" } {
 # shift repairs hold between clk, hclk and tck with the shift mode's
 # constraints, since one tester clock drives all three there. pins puts a
 # delay cell on each pin that hold repair left and a buffer on each input
-# that meets logic directly. slew repairs slew and capacitance. resets
-# puts delay cells on the pins that rst_n and trst_n reach under the hold
-# margin in the shift mode. Only new
+# that meets logic directly. slew repairs slew and capacitance. resets,
+# after shift, puts delay cells on the pins that rst_n and trst_n reach
+# under the hold margin in the shift mode. Only new
 # and resized cells move, and only the nets whose pins they touch are
 # routed again. check times one sign-off mode at both corners.
 source $::env(SCRIPTS_DIR)/load.tcl
@@ -196,7 +196,9 @@ if { $mode in {func shift} } {
 # bound them by a set_max_delay with hold excepted, and the shift round
 # excepts hold within each clock, which takes in the inputs that count
 # from that clock. In top-24 rst_n to u_reset/chain_pipeline[1] read
-# -15.4 ps at FF in shift after every other round.
+# -15.4 ps at FF in shift after the func and shift rounds; the pins round
+# took 1.6 ps more from it and was refused. The round comes right after
+# the shift round, so that later rounds are held to a met figure.
 if { $mode in {pins hold resets} } {
   # repair_timing -hold leaves endpoints where a buffer on the driver
   # would take the setup of the driver's other loads below the margin
