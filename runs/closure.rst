@@ -345,3 +345,38 @@ run again from their start (runs/chain-15.rst, runs/top-23.rst).
        pins and hold rounds now hold input-port paths to 14 ps more;
        top-23 reads flat hold +8.5 ps at SS and +3.7 ps at FF
        (runs/top-23.rst).
+
+Repairs after the numbering repairs (top-24)
+--------------------------------------------
+
+Misses met while laying out the RTL with the numbering repairs of E8 and E9
+(doc/design_review.rst) in the run of record top-24, on chain-15's
+databases (runs/top-24.rst). Each was fixed in the ECO script and the run
+went on from the round before it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 16 16 50
+
+   * - miss
+     - where
+     - figure
+     - cause and fix
+   * - the func round stopped (RSZ-0074)
+     - top ECO, func round, setup repair
+     - ``u_profile/stage2_old[149]``: the net's incremental global route
+       reached 2 of its 8 pins
+     - the buffer move rebuilds a net's tree from the global route; the
+       round's setup repair now runs without it (sizing, pin swaps and Vt
+       swaps, which did all of top-23's setup repair in this round).
+   * - hold in shift at FF from ``rst_n``
+     - top ECO, routed base and every round
+     - -14.9 ps at ``u_reset/chain_pipeline[1]`` D (the round check); the
+       pins round took it to -16.5 ps and was refused
+     - only shift times the reset inputs' hold: the flow's SDC and the
+       other modes bound them with hold excepted, and the shift round
+       excepts hold within each clock, which takes in inputs that count
+       from that clock. top-23 met it by chance. A resets round, right
+       after the shift round, puts delay cells on the pins that ``rst_n``
+       and ``trst_n`` reach under the margin in the shift mode (five
+       pins of ``u_reset``, all from ``rst_n``).
