@@ -19,13 +19,15 @@ Release 1.0 (commit e4d36c3) was signed off at both levels, but simulation of `c
 
 | item | state | tests and runs |
 |---|---|---|
-| E1, chains that miss one estimate stay out of step | repaired: a chain that the engine leaves out of beat 0 of an estimate is numbered past it, and a change's `E` counts the chains enabled in the old or the new set (`csm_ingress`, `csm_profile`) | bench `+test=silent` (rejoin) and ingress case `enable` fail before the repair and pass after |
+| E1, chains that miss one estimate stay out of step | repaired: the engine reports each beat 0 with the chains that took part, and the ingress numbers a chain left out by it (as E8 states), and a change's `E` counts the chains enabled in the old or the new set (`csm_ingress`, `csm_profile`) | bench `+test=silent` (rejoin) and ingress case `enable` fail before the repair and pass after |
 | E2, a framing error reported once per chain | repaired: `sts_framing` pulses for each bad beat (`csm_ingest`) and every pulse sets `ERRORS` (`csm_status`) | bench `+test=mismatch` fails at the design before (0x14 against 0x34) and passes after |
 | E3, a change held behind a pending one numbered too late, and a hang with `TIMEOUT` 0 | repaired: an estimate is numbered when its partition starts it | ingress cases `pending_5000` and `pending_0` fail before and pass after |
 | E4, one estimate under two configurations | repaired: each estimate takes the set of its own number, and the new set becomes active only once every chain of either set has reached `E` | bench `+test=ahb` (stagger) fails before and passes after |
 | E5, BIST with a silent enabled front end never starts | repaired: a chain that has not started the newest number closes once no partition has an estimate in hand and the engine is idle | bench `+test=bist` (drain) fails before and passes after |
 | E6, the bump array | one array at 50 um pitch shared by `VDD` and `VSS` on alternate sites, 28 bumps a rail (signoff/csm_top.bumps.toml, `make top-bumps`); the grid is unchanged | top-23's sign-off ir check: 1.62% on `VDD` and 1.76% on `VSS` against the top's 1.8% |
 | E7, the hold-buffer share left out the top ECO's delay cells | repaired: every cell inserted to repair hold counts, spares leave the cell area | `make measure-selftest` (an `eco_hold` case that the old count passed at 0%) |
+| E8, a late chain numbered past the estimate it missed | repaired: a chain left out of beat 0 of `n` is late for it; its next estimate is `n`, answered alone, if it starts before any enabled chain starts `n + 1`, and it is renumbered to `n + 1` from the cycle in which one does (`csm_ingress`) | bench `+test=silent` (case late) fails before the repair (`det_noise` 0x00b6 against 0x005e, `TIMEOUTS` 4 against 1) and passes after; ingress case `late_promoted` |
+| E9, a chain that a change enables moved past its next estimate | repaired: such a chain keeps its own next number when it reached it by its own start, and takes the active set's newest next number only when its number stands from reset or a renumbering (`csm_ingress`) | bench `+test=mask` (case enable, at `TIMEOUT` 1,024 and 0) fails before (`det_noise` 0x00e3 against 0x00e2; no output at `TIMEOUT` 0) and passes after; ingress case `enable_replaced` |
 | layout of both levels with the repairs | signed off in the run of record | chain-15 and top-23 (below); the development runs chain-14 and top-22 before them met two router faults and a flat hold miss of 2.1 ps at SS on input-port paths, each fixed in the flow (runs/closure.rst, "Repairs after Release 1.0") |
 
 On the repaired RTL, sign-off's source checks pass at the top: design, bench (12 runs, 17 of 17 items; `bench_estimate_cycles` 7,903, the longest BIST drain 12,543 cycles from request to done), mutants (26 of 30, and 18 of 20 in control) and coverage (99.6% of lines, 98.8% of branches), and the bench's 12 runs pass at four lanes too (4,116 cycles an estimate, drain 7,750). The ingress unit test with its four directed cases, the control unit test and the profile unit test pass, and CI runs all three. CI (`bash .ci/run`) passed at commit 2bedf33 in a fresh clone with an empty HOME: 14 passed, 0 failed, at `CI_FLOW_CORES=4 CI_SIGNOFF_CORES=3` beside `make measure`.
