@@ -441,6 +441,16 @@ the standard-cell area as placed, without fill and taps.
      - 0
      - 0
      - 7,121
+   * - top-24
+     - csm_top
+     - b440689 (RTL with E8 and E9) on chain-15, signed off again at b440689; ECO at 56f68b1 and dff7640 (flow files as 997659f), run of record
+     - GDS, ECO, sign-off (PASS, 29 checks, ``--record``), ``make measure`` (flat hold -2.9 ps at FF), ``make views``
+     - +21.5
+     - 0
+     - +8.0
+     - 0
+     - 0
+     - 7,218
 
 Sign-off so far
 ---------------
@@ -460,6 +470,9 @@ a clean checkout at e4d36c3, start to end (runs/top-20.rst,
 runs/release-1.0.rst). chain-13 and top-21 are the first builds with the
 changes for Release 1.1 (runs/chain-13.rst, runs/top-21.rst). chain-14 and top-22 are the builds of the RTL
 repaired after Release 1.0, with those changes (runs/chain-14.rst,
-runs/top-22.rst). chain-15 and top-23 are the run of record of the
+runs/top-22.rst). chain-15 and top-23 were the run of record of the
 repaired design: one ``make signoff`` in a fresh clone, start to end
-(runs/chain-15.rst, runs/top-23.rst).
+(runs/chain-15.rst, runs/top-23.rst). chain-15 and top-24 are the run of
+record of the RTL with the numbering repairs E8 and E9, which change only
+the top: ``make signoff`` in the same clone, which found every partition
+stage up to date (runs/top-24.rst).

@@ -2,19 +2,20 @@
 
 Rondavel-CSM is the channel smoother of a 4x4 Wi-Fi 7 access-point receiver, built in ASAP7 for 1.1 GHz (909 ps) at SS, 0.63 V, 100 C. Four identical hardened partitions (`csm_chain`), one per receive chain, extend each LTF channel estimate across its guard and DC tones, transform it to the delay domain, window it with Wiener weights from a power-delay profile that the top combines across the chains, and transform it back. The top (`csm_top`) keeps the profiles in four 256x256 SRAMs, merges the four outputs for the MIMO detector and holds the AHB-Lite registers, the TAP and the memory BIST controller, with full scan on every flop.
 
-<img src="runs/top-23-final.png" width="360" alt="csm_top, run of record top-23 (final database after the ECO): the four partitions at the corners, the spine between them, the profile SRAMs and the ports by edge">
+<img src="runs/top-24-final.png" width="360" alt="csm_top, run of record top-24 (final database after the ECO): the four partitions at the corners, the spine between them, the profile SRAMs and the ports by edge">
 
 ## State of main
 
-Release 1.0 (commit e4d36c3) was signed off at both levels, but simulation of `csm_top` from its ports after it found five faults in its RTL, and its static-drop sign-off rested on twice the bumps that the package's 50 um pitch can hold (doc/design_review.rst, "Simulation from the ports after Release 1.0", E1 to E7). main carries their repairs, on top of the flow and hand-off changes prepared for Release 1.1 (H1 to H5, below).
+Release 1.0 (commit e4d36c3) was signed off at both levels, but simulation of `csm_top` from its ports after it found five faults in its RTL, and its static-drop sign-off rested on twice the bumps that the package's 50 um pitch can hold (doc/design_review.rst, "Simulation from the ports after Release 1.0", E1 to E7). Simulation of the repaired design from its ports then found two more faults in the estimate numbering (E8, E9). main carries all their repairs, on top of the flow and hand-off changes prepared for Release 1.1 (H1 to H5, below).
 
-**Signed off.** The repaired design has a run of record: one `make signoff SIGNOFF_FLAGS=--record` in a fresh clone with an empty build folder, the partition chain-15 and the top top-23 (runs/chain-15.rst, runs/top-23.rst). The clone started at commit 9744ea5; commits 04ef224 to c3026d6, which change only the top's ECO margins, the capture check, documents and records, were taken into it while the partition was being built, before any stage that reads them. Both levels read **SIGNOFF PASS** (partition 28 checks, top 29), every check of `make measure` passes on the final databases, and `make views` with `make views-check` passes at both levels. The targets table below comes from that run. signoff/pending is empty.
+**Signed off.** The design with every repair has a run of record: the partition chain-15 and the top top-24 (runs/chain-15.rst, runs/top-24.rst). E8 and E9 change only the top's RTL, so `make signoff SIGNOFF_FLAGS=--record` ran in the clone of the earlier run of record (chain-15, top-23): make found every partition stage up to date, signed the partition off again at commit b440689, and built the top from synthesis. The top's ECO stopped twice on faults of its own script, each fixed and the ECO taken on from the round before (runs/closure.rst, "Repairs after the numbering repairs"). The run's flow files are those of commit 997659f. Both levels read **SIGNOFF PASS** in all four modes (partition 28 checks, top 29), and `make views` with `make views-check` passes at both levels. `make measure` passes every check but flat timing: flat hold at FF reads -2.9 ps on five paths from `u_chain3`'s status outputs into `u_cdc`, which the top alone reads at +8.0 ps and more (below). The targets table below comes from that run. signoff/pending is empty.
 
 **Open.** No sign-off item is open, and no release was made of the repaired design (no `signoff run --release`, no release records). These remain:
 
+- Flat hold at FF misses by 2.9 ps (`u_chain3/sts_noise[0]` to `u_cdc/snapshot_chain3[0]`, and four more into the same registers): the partition's fast timing model reads the clock-to-output about 19 ps slower than flat timing does, and the ECO holds the top alone to 8 ps. Holding every path from the partitions to 22 ps in the hold round was tried and refused (capture setup fell to +0.4 ps).
 - drc is sampled: each run of the deck checks a fifth of the die's windows, and several top seeds have not been counted together (H5).
-- Flat setup reads +7.6 ps at SS through the partitions' pins, where sign-off's top alone reads +19.8 ps; it passes, with less margin than either level alone shows.
 - The top's static drop on `VSS` is 1.76% against its 1.8% share; the two levels add to 2.18% against 2.4%.
+- A chain more than one number behind, which only estimates with no participant leave (as under mask 0), keeps its older number for its late estimate and can lose one more estimate before it is back in step (specification, Configuration).
 - Timing and power through the SRAMs rest on the kit's typical-only views, so those figures are estimates, and the weaknesses listed in doc/integration.rst stand.
 
 | item | state | tests and runs |
@@ -24,13 +25,13 @@ Release 1.0 (commit e4d36c3) was signed off at both levels, but simulation of `c
 | E3, a change held behind a pending one numbered too late, and a hang with `TIMEOUT` 0 | repaired: an estimate is numbered when its partition starts it | ingress cases `pending_5000` and `pending_0` fail before and pass after |
 | E4, one estimate under two configurations | repaired: each estimate takes the set of its own number, and the new set becomes active only once every chain of either set has reached `E` | bench `+test=ahb` (stagger) fails before and passes after |
 | E5, BIST with a silent enabled front end never starts | repaired: a chain that has not started the newest number closes once no partition has an estimate in hand and the engine is idle | bench `+test=bist` (drain) fails before and passes after |
-| E6, the bump array | one array at 50 um pitch shared by `VDD` and `VSS` on alternate sites, 28 bumps a rail (signoff/csm_top.bumps.toml, `make top-bumps`); the grid is unchanged | top-23's sign-off ir check: 1.62% on `VDD` and 1.76% on `VSS` against the top's 1.8% |
+| E6, the bump array | one array at 50 um pitch shared by `VDD` and `VSS` on alternate sites, 28 bumps a rail (signoff/csm_top.bumps.toml, `make top-bumps`); the grid is unchanged | top-24's sign-off ir check: 1.62% on `VDD` and 1.76% on `VSS` against the top's 1.8% |
 | E7, the hold-buffer share left out the top ECO's delay cells | repaired: every cell inserted to repair hold counts, spares leave the cell area | `make measure-selftest` (an `eco_hold` case that the old count passed at 0%) |
 | E8, a late chain numbered past the estimate it missed | repaired: a chain left out of beat 0 of `n` is late for it; its next estimate is `n`, answered alone, if it starts before any enabled chain starts `n + 1`, and it is renumbered to `n + 1` from the cycle in which one does (`csm_ingress`) | bench `+test=silent` (case late) fails before the repair (`det_noise` 0x00b6 against 0x005e, `TIMEOUTS` 4 against 1) and passes after; ingress case `late_promoted` |
 | E9, a chain that a change enables moved past its next estimate | repaired: such a chain keeps its own next number when it reached it by its own start, and takes the active set's newest next number only when its number stands from reset or a renumbering (`csm_ingress`) | bench `+test=mask` (case enable, at `TIMEOUT` 1,024 and 0) fails before (`det_noise` 0x00e3 against 0x00e2; no output at `TIMEOUT` 0) and passes after; ingress case `enable_replaced` |
-| layout of both levels with the repairs | signed off in the run of record | chain-15 and top-23 (below); the development runs chain-14 and top-22 before them met two router faults and a flat hold miss of 2.1 ps at SS on input-port paths, each fixed in the flow (runs/closure.rst, "Repairs after Release 1.0") |
+| layout of both levels with the repairs | signed off in the run of record | chain-15 and top-24 (below); before them chain-14 and top-22 met two router faults and a flat hold miss on input-port paths, and top-24's ECO a stop in setup repair and an unrepaired hold path from `rst_n` in shift, each fixed in the flow (runs/closure.rst) |
 
-On the repaired RTL, sign-off's source checks pass at the top: design, bench (12 runs, 17 of 17 items; `bench_estimate_cycles` 7,903, the longest BIST drain 12,543 cycles from request to done), mutants (26 of 30, and 18 of 20 in control) and coverage (99.6% of lines, 98.8% of branches), and the bench's 12 runs pass at four lanes too (4,116 cycles an estimate, drain 7,750). The ingress unit test with its four directed cases, the control unit test and the profile unit test pass, and CI runs all three. CI (`bash .ci/run`) passed at commit 2bedf33 in a fresh clone with an empty HOME: 14 passed, 0 failed, at `CI_FLOW_CORES=4 CI_SIGNOFF_CORES=3` beside `make measure`.
+On the repaired RTL, sign-off's source checks pass at the top in the run of record: design, bench (12 runs, 17 of 17 items; `bench_estimate_cycles` 7,903, the longest BIST drain 12,543 cycles from request to done), mutants (26 of 30, and 16 of 20 in control, against bars of 26 and 14) and coverage (99.3% of lines, 98.7% of branches). The bench's 12 runs pass at four lanes too (4,116 cycles an estimate, drain 7,755; a Verilator build outside sign-off). The ingress unit test with its seven directed cases, the control unit test and the profile unit test pass, and CI runs all three. CI (`bash .ci/run`) passed at commit 997659f in a fresh clone with an empty HOME: 14 passed, 0 failed, at `CI_FLOW_CORES=4 CI_SIGNOFF_CORES=3` beside the run of record's measurements.
 
 ### Release 1.1 (prepared, not released)
 
@@ -38,49 +39,49 @@ Release 1.1 was to take Release 1.0 as chip integration and the test group will 
 
 | item | state | figures and runs |
 |---|---|---|
-| H1, clock arcs of the timing models | fixed in the flow; both levels' views written and checked | `views_clock_arcs.tcl` writes each model's arcs from the sinks; in the run of record the partition's slow model spans 178.3 to 263.9 ps with the derates around sign-off's mean of 234.8 ps, and the top's 316.4 to 451.3 ps around 385.1 ps, 5.3 ps above the flat insertion (`make views-check`, runs/top-23.rst) |
+| H1, clock arcs of the timing models | fixed in the flow; both levels' views written and checked | `views_clock_arcs.tcl` writes each model's arcs from the sinks; in the run of record the partition's slow model spans 178.3 to 263.9 ps with the derates around sign-off's mean of 234.8 ps, and the top's (top-24) 322.4 to 439.6 ps around 386.9 ps, 0.7 ps above the flat insertion (`make views-check`, runs/top-24.rst) |
 | H2, transitions at the output ports | limits in every mode's SDC; both levels signed off with them | 100 ps on the functional outputs of `clk`, 200 ps on AHB outputs, 320 ps on `tap_tdo` and `scan_out` (doc/constraints.rst); sign-off's electrical check passes at both levels in the run of record |
 | H3, spare cells | in both levels' flow; both signed off with them | groups of 12 cells, 16 in the partition (192 cells), 42 at the top (504 cells) (doc/floorplan.rst, doc/integration.rst) |
-| H4, simulation of the scan capture procedure | `make measure-capture` in `make measure`; passes at both levels | the top's differences of top-21 and top-22 (66 and 28 a run, in `u_tap` and `u_mbist_ctrl`) were the check's own: it loaded their one-hot state machines with random bits. It now loads each in one of its states through the encoding of Yosys's `fsm` pass (doc/test.rst, Capture simulation). top-23: 12 patterns, 302,866 cell captures in each of two netlist runs, none different |
+| H4, simulation of the scan capture procedure | `make measure-capture` in `make measure`; passes at both levels | the top's differences of top-21 and top-22 (66 and 28 a run, in `u_tap` and `u_mbist_ctrl`) were the check's own: it loaded their one-hot state machines with random bits. It now loads each in one of its states through the encoding of Yosys's `fsm` pass (doc/test.rst, Capture simulation). top-24: 12 patterns, 303,324 cell captures in each of two netlist runs, none different |
 | H5, drc windows counted at the top | the count is fixed and has a self-test in CI; several seeds not yet counted | all 288 window files of top-21's default draw placed on the top's 1,440 windows (runs/top-21.rst) |
 
 The static-drop requirement, as the specification states it, is under 3% per rail at 1.25 times the workload's power, with the two levels' drops added. The run of record measures 2.09% on VDD and 2.18% on VSS together at the workload's power, which scale to 2.61% and 2.73% at 1.25 times (a calculation, not a run).
 
 ## Targets and results (run of record of the repaired design)
 
-Figures come from the run of record chain-15 and top-23 (runs/chain-15.rst, runs/top-23.rst), with `make measure` and `make views-check` on both levels' final databases; source checks are sign-off's in the same run. Timing and power through an SRAM rest on the kit's typical-only SRAM views and are estimates. drc is sampled: each run of the deck checks a fifth of the die's windows.
+Figures come from the run of record chain-15 and top-24 (runs/chain-15.rst, runs/top-24.rst; the partition signed off again at commit b440689, the top's flow files those of commit 997659f), with `make measure` and `make views-check` on both levels' final databases; source checks are sign-off's in the same run. Timing and power through an SRAM rest on the kit's typical-only SRAM views and are estimates. drc is sampled: each run of the deck checks a fifth of the die's windows.
 
 | target | limit | measured |
 |---|---|---|
 | throughput | at most 8,800 cycles an estimate at two lanes (4,400 at four) | 7,903 cycles at two lanes (`bench_estimate_cycles`; 3,952 normalized to four lanes); 4,116 at four lanes (the bench at four lanes on the repaired RTL, outside sign-off) |
 | profile exchange without contention | at most 8 cycles | 6 cycles, held by an assertion in `csm_profile` (bench, unit test tests/profile) |
 | testbench on the RTL | every run passes | 12 of 12 runs at two lanes, and 12 of 12 at four |
-| mutants | 85% of 30, 70% of 20 in control | partition 28 of 30 and 18 of 20; top 26 of 30 and 18 of 20; the survivors are answered in doc/verification.rst |
-| coverage | 90% of lines and branches | partition 99.8% lines, 99.2% branches; top 99.6% lines, 98.8% branches |
-| placed setup at SS with 5% OCV | WNS no worse than -45 ps | not measured in this run (`make chain-timing` and `make top-timing` are outside `make signoff`); Release 1.0's partition -22.7 ps and top -1.1 ps (runs/chain-09.rst, runs/top-19.rst) |
+| mutants | 85% of 30, 70% of 20 in control | partition 28 of 30 and 18 of 20; top 26 of 30 and 16 of 20; the survivors are answered in doc/verification.rst |
+| coverage | 90% of lines and branches | partition 99.8% lines, 99.2% branches; top 99.3% lines, 98.7% branches |
+| placed setup at SS with 5% OCV | WNS no worse than -45 ps | partition -30.0 ps (chain-15's placement, `make chain-timing`); top -4.3 ps (top-24, `make top-timing`) |
 | setup and hold, every mode, SS, TT and FF, extracted, partition | slack at least 0 | setup +20.0 ps at SS; hold +4.7 ps at FF (+14.8 at SS, +7.7 at TT) |
-| setup and hold, every mode, SS, TT and FF, extracted, top | slack at least 0 | setup +19.8 ps at SS (func, capture, bist), +279.5 ps in shift; hold +8.1 ps at FF in shift, +8.4 ps in the other modes, +8.5 ps at SS |
+| setup and hold, every mode, SS, TT and FF, extracted, top | slack at least 0 | setup +21.5 ps at SS (func, capture, bist), +335.1 ps in shift; hold +8.0 ps at FF in every mode, +10.3 ps at SS, +11.2 ps at TT |
 | slew and capacitance | within Liberty's limits and the SDC's output limits | no pin over a limit in any mode or corner at either level (sign-off's electrical check) |
-| port budgets (front end 410 ps, detector 455 ps, AHB 1.25/1.1 ns, TAP 8 ns, 4 ns in shift) | as the specification | in the SDC of every mode; sign-off's port skew figure partition 23.9 ps, top 45.9 ps (its clocks check passes) |
-| clock insertion and skew, each level (sign-off) | recorded | partition mean 234.8 ps at SS, skew 43.2 ps; top mean 391.2 ps, skew 51.9 ps |
-| clock insertion to any flop or macro, flat | at most 595 ps | 478.8 ps in func, capture and bist, 467.2 ps in shift |
-| clock skew, flat | at most 100 ps | 85.9 ps in func, capture and bist, 74.2 ps in shift |
-| flat setup and hold, both levels' final netlists | slack at least 0 | setup +7.6 ps at SS, through the partitions' pins; hold +8.5 ps at SS and +3.7 ps at FF (func, capture, bist); shift setup +276.2 ps, hold +4.5 ps at FF |
-| hold buffers, each level | under 10% of cell area | partition 3.23% (3,128 cells); top 5.46% (5,257 cells, the ECO's delay cells counted) |
-| SLVT cells, each level | at most 28% | partition 11.66%; top 1.28% |
-| scan chains | at most 1,000 flops, within 5% at each level | partition 6 of 815 to 816 flops; top 30 of 843 to 844 (0.12% apart at each level) |
+| port budgets (front end 410 ps, detector 455 ps, AHB 1.25/1.1 ns, TAP 8 ns, 4 ns in shift) | as the specification | in the SDC of every mode; sign-off's port skew figure partition 23.9 ps, top 56.6 ps at `tap_tdo` against 1 ns (its clocks check passes) |
+| clock insertion and skew, each level (sign-off) | recorded | partition mean 234.8 ps at SS, skew 43.2 ps; top mean 386.9 ps on `clk` at SS (395.4 ps on `tck`), skew 70.0 ps |
+| clock insertion to any flop or macro, flat | at most 595 ps | 471.7 ps in func, capture and bist, 464.9 ps in shift |
+| clock skew, flat | at most 100 ps | 76.6 ps in func, capture and bist, 69.9 ps in shift |
+| flat setup and hold, both levels' final netlists | slack at least 0 | setup +20.0 ps at SS, +42.8 ps through the partitions' pins; hold +10.3 ps at SS; **hold -2.9 ps at FF in every mode** (five paths from `u_chain3`'s status outputs into `u_cdc`; open, above); shift setup +338.7 ps |
+| hold buffers, each level | under 10% of cell area | partition 3.23% (3,128 cells); top 5.45% (5,233 cells, the ECO's delay cells counted) |
+| SLVT cells, each level | at most 28% | partition 11.66%; top 1.56% |
+| scan chains | at most 1,000 flops, within 5% at each level | partition 6 of 815 to 816 flops; top 30 of 844 to 845 (0.12% apart at each level) |
 | partition outline | 1:1.5 at 54% on the final database, M1 to M6, pins on the long edge | 168.048 x 112.860 um (18,965.9 um2), 53.91% (`make measure`), sign-off's utilization 54.5%, pins on the south edge |
-| top outline, channels and layers | at most 138,450 um2, channels at most 12 um, M1 to M7 for signals | 351.216 x 394.200 um (138,449.3 um2); 2.16 um at the die edges, 10.8 um between partitions; global-route overflow 0 (M7 3.27%); sign-off's utilization 69.0% |
-| cells as placed | requirements' estimate about 26,000 a partition, 15,000 top, 119,000 in all; plan corrected from the count (specification, Size) to 52,000, 40,000 and 248,000 | 52,064 a partition, 42,536 top, 250,792 in all, spares apart (2.00, 2.84 and 2.11 times the estimate; 1.00, 1.06 and 1.01 times the corrected plan) |
-| static IR drop at the workload | partition 0.5%, top 1.8% | partition 0.466% on VDD (3.26 mV), 0.423% on VSS; top 1.62% on VDD (11.3 mV), 1.76% on VSS (12.3 mV), one 50 um bump array, 28 bumps a rail |
-| power at the workload, TT (estimate) | recorded | partition 52.5 mW; top 249.3 mW with the four partitions |
+| top outline, channels and layers | at most 138,450 um2, channels at most 12 um, M1 to M7 for signals | 351.216 x 394.200 um (138,449.3 um2); 2.16 um at the die edges, 10.8 um between partitions; global-route overflow 0 (M7 3.13%); sign-off's utilization 69.1% |
+| cells as placed | requirements' estimate about 26,000 a partition, 15,000 top, 119,000 in all; plan corrected from the count (specification, Size) to 52,000, 40,000 and 248,000 | 52,064 a partition, 43,338 top, 251,594 in all, spares apart (2.00, 2.89 and 2.11 times the estimate; 1.00, 1.08 and 1.01 times the corrected plan) |
+| static IR drop at the workload | partition 0.5%, top 1.8% | partition 0.466% on VDD (3.26 mV), 0.423% on VSS; top 1.62% on VDD (11.4 mV), 1.76% on VSS (12.3 mV), one 50 um bump array, 28 bumps a rail |
+| power at the workload, TT (estimate) | recorded | partition 52.5 mW; top 249.5 mW with the four partitions |
 | power and drop in scan shift at 100 MHz, TT (estimate) | given to the test group | Release 1.0's figures (partition 7.152 mW, top 35.9 mW; doc/test.rst); not run again on the repaired design |
-| scan shift through every chain, final netlist | passes | 30 of 30 chains at the top (75,957 scan-cell checks) and 6 of 6 in the partition (14,700 scan-cell checks), replayed from the hand-off STIL |
+| scan shift through every chain, final netlist | passes | 30 of 30 chains at the top (76,125 scan-cell checks) and 6 of 6 in the partition (14,700 scan-cell checks), replayed from the hand-off STIL |
 | BIST of all 36 SRAMs through the TAP, final netlist | passes | the hand-off BIST STIL (368 vectors) replayed from three power-up states, no wrong compare |
 | four-state reset simulation | no control output unknown after reset | passes on the RTL and on both levels' final netlists |
-| scan capture procedure against the RTL | every compared cell agrees | partition 4 patterns, every compared cell agrees in 2 netlist runs; top 12 patterns, 302,866 cell captures in each of two netlist runs (252 in the two state machines), none different, 650 unknown in the RTL |
+| scan capture procedure against the RTL | every compared cell agrees | partition 4 patterns, every compared cell agrees in 2 netlist runs; top 12 patterns, 303,324 cell captures in each of two netlist runs (252 in the two state machines), none different, 864 unknown in the RTL |
 | drc, sampled | no violation | 0 on every window of the default draw at both levels |
-| sign-off, every level, all four modes | SIGNOFF PASS | partition SIGNOFF PASS (chain-15, 28 checks); top SIGNOFF PASS (top-23, 29 checks) |
+| sign-off, every level, all four modes | SIGNOFF PASS | partition SIGNOFF PASS (chain-15, 28 checks, again at b440689); top SIGNOFF PASS (top-24, 29 checks) |
 
 ## Release 1.0
 
