@@ -276,3 +276,8 @@ it put 420 delay cells in, and capture setup at SS fell from +21.5 to +0.4
 ps, which the round's session, on the func mode alone, does not see. The
 round was refused and main went back to this run's hold round (commit
 997659f).
+
+In the run's clone at commit 997659f, with the content ledger brought up
+to date first (``scripts/content_dates.py``, as every flow call does),
+``make -n signoff-build`` finds every flow stage of both levels up to
+date.
