@@ -217,6 +217,17 @@ if { $mode in {pins hold resets} } {
   # u_profile/stage2_mean[130] at 383.9 ps), so that fe1_data to chain 1's
   # east skid read +9.8 ps at sign-off and -2.1 ps flat.
   set port_margin [sta::time_ui_sta [expr {$::env(TOP_ECO_HOLD_MARGIN) + $::env(TOP_ECO_PORT_HOLD_MARGIN)}]]
+  # The hold round holds paths from the partitions' outputs into u_cdc,
+  # whose status snapshot registers have some 600 ps of setup to spare, to
+  # the same margin. The partition's fast timing model gives a slower
+  # clock-to-output than flat timing reads through its netlist: in top-24
+  # u_chain3/sts_noise[0] to u_cdc/snapshot_chain3[0] read +8.0 ps at FF
+  # alone and -2.9 ps flat (the model's 198.9 ps from the clock pin
+  # against about 180 ps; the cause is not isolated). Flat timing read
+  # five such paths below 0, all into u_cdc; the exchange's paths into
+  # u_profile read +1.2 ps and more. Holding every path from the
+  # partitions to the margin put 420 delay cells in, and capture setup
+  # fell to +0.4 ps, which the round's func-mode session does not see.
   # find_timing_paths takes -slack_max in ps and converts it itself: given
   # the margin in seconds, as it was up to top-19, it found only pins
   # below 0 ps, and the pins round never found one
@@ -231,7 +242,8 @@ if { $mode in {pins hold resets} } {
       if { $mode eq "resets" && $start ni {rst_n trst_n} } {
         continue
       }
-      if { [string first / $start] < 0 } {
+      if { [string first / $start] < 0
+           || ($mode eq "hold" && [regexp {^u_chain[0-3]/} $start] && [string match u_cdc/* $name]) } {
         dict set pin_margin $name $port_margin
         lappend failing $name
       } elseif { [$end slack] < $hold_margin } {
