@@ -250,7 +250,10 @@ signoff-top:
 # compare). The margins stand for the few picoseconds by which flat timing
 # reads worse than the top alone; paths from input ports take 14 ps more in
 # the pins and hold rounds, for the earlier reference register that flat
-# timing finds among the partitions' registers (11.9 ps in top-22).
+# timing finds among the partitions' registers (11.9 ps in top-22), and
+# paths from the partitions' outputs into u_cdc take as much in the hold
+# round, for the partition model's slower clock-to-output at FF (10.9 ps
+# in top-24).
 TOP_BASE = $(call results,csm_top)
 TOP_ECO = $(WORK_ROOT)/csm_top/results/asap7/csm_top/eco
 TOP_ECO_MODES ?= func shift resets pins slew hold
