@@ -443,14 +443,14 @@ the standard-cell area as placed, without fill and taps.
      - 7,121
    * - top-24
      - csm_top
-     - b440689 (RTL with E8 and E9) on chain-15, signed off again at b440689; ECO at 56f68b1 and dff7640 (flow files as 997659f), run of record
-     - GDS, ECO, sign-off (PASS, 29 checks, ``--record``), ``make measure`` (flat hold -2.9 ps at FF), ``make views``
+     - b440689 (RTL with E8 and E9) on chain-15, signed off again at b440689; ECO at 56f68b1 and dff7640, its hold round again at 1084c1a (main's 92f2789), run of record
+     - GDS, ECO, sign-off (PASS, 29 checks, ``--record``), ``make measure`` (flat hold at FF -2.9 ps after the first hold round, +1.2 ps after the second), ``make views``
      - +21.5
      - 0
      - +8.0
      - 0
      - 0
-     - 7,218
+     - 7,219
 
 Sign-off so far
 ---------------

@@ -380,3 +380,16 @@ went on from the round before it.
        after the shift round, puts delay cells on the pins that ``rst_n``
        and ``trst_n`` reach under the margin in the shift mode (five
        pins of ``u_reset``, all from ``rst_n``).
+   * - flat hold at FF
+     - top with its partitions, ``make measure``
+     - -2.9 ps on five paths from ``u_chain3``'s status outputs into
+       ``u_cdc/snapshot_chain3``; the top alone +8.0 ps
+     - the partition's fast model gives 198.9 ps from ``u_chain3/clk`` to
+       ``sts_noise[0]``, where flat timing reads about 180 ps through the
+       netlist (cause not isolated). Holding every path from a partition's
+       output to 22 ps in the hold round put 420 delay cells in and took
+       capture setup to +0.4 ps, and the round was refused. The hold round
+       now holds the paths from the partitions into ``u_cdc``, whose
+       snapshot registers have some 600 ps of setup to spare, to 22 ps
+       (16 more delay cells); flat hold at FF then reads +1.2 ps, on the
+       exchange's paths into ``u_profile``.

@@ -25,12 +25,17 @@ main and pulled into the clone before the ECO went on (runs/closure.rst,
   ``make signoff`` runs them. From committed files at dff7640, ``make
   signoff`` runs the same rounds in the same order.
 
-The top's synthesis began at 01:24 and its ECO ended at 04:52. The top's
-sign-off, ``make measure`` and ``make views`` ran on the final databases
-after it. The flow files of the run are those of commit 997659f (the same
-as dff7640's): a hold round that also held the partitions' outputs to the
-port margin was tried on a copy of the build afterwards and refused (see
-Measurements), and main went back to the round of this run.
+The top's synthesis began at 01:24 and its ECO's first pass ended at
+04:52. Sign-off and ``make measure`` on that database passed every check
+but flat hold at FF, -2.9 ps (see Measurements). The hold round, the
+ECO's last, was then run again from the slew round's database in a copy
+of the build, with the paths from the partitions into ``u_cdc`` held to
+the port margin (the script of commit 1084c1a, main's 92f2789), after a
+hold round that held every path from the partitions to it had been
+refused (be2194b). The final database is that second hold round's, ended
+at 06:01; the top's sign-off, ``make measure`` and ``make views`` ran on
+it. From committed files at main, ``make signoff`` runs the same rounds in
+the same order.
 
 Placement and clock tree
 ------------------------
@@ -135,7 +140,14 @@ capacitance limits):
      - +6.8
      - +6.8
      - 0
-   * - hold round (16 delay cells)
+   * - hold round, first (16 delay cells)
+     - +21.5
+     - +10.3
+     - +8.0
+     - +8.0
+     - 0
+   * - hold round, as kept (32 delay cells: those 16, and 16 on paths
+       from the partitions into ``u_cdc``)
      - +21.5
      - +10.3
      - +8.0
@@ -151,11 +163,11 @@ the round's own reading). Detailed routing of each round ended clean
 (func 1,175, 51, 29, 1, 1, 0 violations; pins 778, 74, 37, 0) and no
 round met DRT-1231. The final report reads::
 
-   Design area 94500 um^2 69% utilization.
+   Design area 94501 um^2 69% utilization.
    worst slack max 21.5
    worst slack min 8.0
 
-runs/top-24-final.png shows the final GDS, M2 to M6 with the partitions
+runs/top-24-final.png shows the final GDS (the second hold round's), M2 to M6 with the partitions
 merged (``flow/scripts/layout_png.py``, 720 pixels wide).
 
 Sign-off
@@ -177,7 +189,7 @@ Sign-off
      - +21.5 ps (shift +335.1 ps)
    * - hold, FF (SS, TT), every mode
      - +8.1 ps in shift, +8.4 ps in the others (+8.5, +8.9)
-     - +8.0 ps (+10.3, +11.2)
+     - +8.0 ps (+10.3, +11.2); the same on the first hold round's database
    * - static drop, TT, at the workload
      - 1.62% on VDD (11.3 mV), 1.76% on VSS (12.3 mV)
      - 1.62% on VDD (11.4 mV), 1.76% on VSS (12.3 mV)
@@ -214,7 +226,8 @@ insertion of ``make measure`` (438.9 ps without the port's driving cell).
 Measurements
 ------------
 
-``make measure`` on both levels' final databases:
+``make measure`` on both levels' final databases (the top's second hold
+round):
 
 .. list-table::
    :header-rows: 1
@@ -223,11 +236,13 @@ Measurements
      - result
    * - flat timing, func (capture and bist the same)
      - setup +20.0 ps at SS, +42.8 ps through the partitions' pins; hold
-       +10.3 ps at SS and **-2.9 ps at FF**, through the partitions'
-       pins; insertion 471.7 ps, skew 76.6 ps (at most 595 and 100 ps)
+       +10.3 ps at SS and +1.2 ps at FF, through the partitions' pins
+       (``u_chain3``'s exchange output into ``u_profile``'s command
+       register); insertion 471.7 ps, skew 76.6 ps (at most 595 and 100
+       ps)
    * - flat timing, shift
-     - setup +338.7 ps, hold +19.8 ps at SS and -2.9 ps at FF; insertion
-       464.9 ps, skew 69.9 ps
+     - setup +338.7 ps, hold +19.8 ps at SS and +2.1 ps at FF; insertion
+       464.9 ps, skew 69.8 ps
    * - cells (function, spares apart)
      - partition 52,064 and 192 spares (1.00 of the corrected plan);
        top 43,338 and 504 spares (1.08); 251,594 in all (1.01); partition
@@ -235,7 +250,7 @@ Measurements
    * - SLVT share
      - partition 11.66%, top 1.56% (at most 28%)
    * - cells inserted to repair hold, share of cell area
-     - partition 3,128 (3.23%), top 5,233 (5.45%, the ECO's delay cells
+     - partition 3,128 (3.23%), top 5,249 (5.46%, the ECO's delay cells
        counted) (under 10%)
    * - scan chains
      - partition 6 of 815 to 816 flops, top 30 of 844 to 845 (0.12%
@@ -254,10 +269,11 @@ Measurements
        two netlist runs, 252 of them in the two one-hot state machines,
        none different, 864 unknown in the RTL, no wrong strobe
 
-Every check of ``make measure`` passed but flat timing, which reads hold
-at FF -2.9 ps in every mode. A flat query of every endpoint under 3 ps at
-FF in func found 45, of which five are below 0, all from ``u_chain3``'s
-status outputs into ``u_cdc``'s snapshot registers::
+Every check of ``make measure`` passed (make ended without error). On the first hold round's
+database flat timing had read hold at FF -2.9 ps in every mode. A flat
+query of every endpoint under 3 ps at FF in func found 45, of which five
+were below 0, all from ``u_chain3``'s status outputs into ``u_cdc``'s
+snapshot registers::
 
    -2.9 u_chain3/sts_noise[0]        -> u_cdc/snapshot_chain3[0]
    -1.8 u_chain3/sts_window_last[3]  -> u_cdc/snapshot_chain3[27]
@@ -266,18 +282,22 @@ status outputs into ``u_cdc``'s snapshot registers::
    -0.8 u_chain3/sts_window_first[1] -> u_cdc/snapshot_chain3[17]
 
 and the rest, the exchange's paths into ``u_profile``'s command registers
-among them, at +0.3 ps and more. The top alone reads the worst of them at
+among them, at +0.3 ps and more. The top alone read the worst of them at
 +8.0 ps: its partition model gives 198.9 ps from ``u_chain3/clk`` to
 ``sts_noise[0]``, where flat timing reads about 180 ps through the
 partition's netlist; the cause of that difference is not isolated. A hold
 round that held every path from a partition's output to 22 ps, as paths
-from input ports are, was tried on a copy of this build (commit be2194b):
-it put 420 delay cells in, and capture setup at SS fell from +21.5 to +0.4
-ps, which the round's session, on the func mode alone, does not see. The
-round was refused and main went back to this run's hold round (commit
-997659f).
+from input ports are, put 420 delay cells in, and capture setup at SS fell
+from +21.5 to +0.4 ps, which the round's session, on the func mode alone,
+does not see; the round was refused. The kept round holds the paths into
+``u_cdc``, whose snapshot registers have some 600 ps of setup to spare, to
+22 ps, and flat hold at FF now reads +1.2 ps. That margin is thin: the
+exchange's paths read +1.2 ps flat where the top alone reads about 8 ps
+more.
 
-In the run's clone at commit 997659f, with the content ledger brought up
-to date first (``scripts/content_dates.py``, as every flow call does),
-``make -n signoff-build`` finds every flow stage of both levels up to
-date.
+The first pass's database was left in the run's clone: there, at commit
+997659f, with the content ledger brought up to date first
+(``scripts/content_dates.py``, as every flow call does), ``make -n
+signoff-build`` found every flow stage of both levels up to date. The
+second hold round ran in a copy of that build, whose dates do not allow
+the same check.

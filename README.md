@@ -8,11 +8,11 @@ Rondavel-CSM is the channel smoother of a 4x4 Wi-Fi 7 access-point receiver, bui
 
 Release 1.0 (commit e4d36c3) was signed off at both levels, but simulation of `csm_top` from its ports after it found five faults in its RTL, and its static-drop sign-off rested on twice the bumps that the package's 50 um pitch can hold (doc/design_review.rst, "Simulation from the ports after Release 1.0", E1 to E7). Simulation of the repaired design from its ports then found two more faults in the estimate numbering (E8, E9). main carries all their repairs, on top of the flow and hand-off changes prepared for Release 1.1 (H1 to H5, below).
 
-**Signed off.** The design with every repair has a run of record: the partition chain-15 and the top top-24 (runs/chain-15.rst, runs/top-24.rst). E8 and E9 change only the top's RTL, so `make signoff SIGNOFF_FLAGS=--record` ran in the clone of the earlier run of record (chain-15, top-23): make found every partition stage up to date, signed the partition off again at commit b440689, and built the top from synthesis. The top's ECO stopped twice on faults of its own script, each fixed and the ECO taken on from the round before (runs/closure.rst, "Repairs after the numbering repairs"). The run's flow files are those of commit 997659f. Both levels read **SIGNOFF PASS** in all four modes (partition 28 checks, top 29), and `make views` with `make views-check` passes at both levels. `make measure` passes every check but flat timing: flat hold at FF reads -2.9 ps on five paths from `u_chain3`'s status outputs into `u_cdc`, which the top alone reads at +8.0 ps and more (below). The targets table below comes from that run. signoff/pending is empty.
+**Signed off.** The design with every repair has a run of record: the partition chain-15 and the top top-24 (runs/chain-15.rst, runs/top-24.rst). E8 and E9 change only the top's RTL, so `make signoff SIGNOFF_FLAGS=--record` ran in the clone of the earlier run of record (chain-15, top-23): make found every partition stage up to date, signed the partition off again at commit b440689, and built the top from synthesis. The top's ECO stopped twice on faults of its own script, and the first pass's `make measure` read flat hold at FF -2.9 ps on five paths from `u_chain3`'s status outputs into `u_cdc`; each was fixed in the ECO script and the ECO taken on from the round before (runs/closure.rst, "Repairs after the numbering repairs"). The last, a second hold round, ran in a copy of the build, with the script of commit 92f2789. On that final database both levels read **SIGNOFF PASS** in all four modes (partition 28 checks, top 29), every check of `make measure` passes, and `make views` with `make views-check` passes at both levels. The targets table below comes from that run. signoff/pending is empty.
 
 **Open.** No sign-off item is open, and no release was made of the repaired design (no `signoff run --release`, no release records). These remain:
 
-- Flat hold at FF misses by 2.9 ps (`u_chain3/sts_noise[0]` to `u_cdc/snapshot_chain3[0]`, and four more into the same registers): the partition's fast timing model reads the clock-to-output about 19 ps slower than flat timing does, and the ECO holds the top alone to 8 ps. Holding every path from the partitions to 22 ps in the hold round was tried and refused (capture setup fell to +0.4 ps).
+- Flat hold at FF is met by 1.2 ps only, on the exchange's paths from the partitions into `u_profile`: the partition's fast timing model reads the clock-to-output about 19 ps slower than flat timing does (cause not isolated), and the ECO holds the top alone to 8 ps, and to 22 ps only on paths into `u_cdc`. Holding every path from the partitions to 22 ps was tried and refused (capture setup fell to +0.4 ps).
 - drc is sampled: each run of the deck checks a fifth of the die's windows, and several top seeds have not been counted together (H5).
 - The top's static drop on `VSS` is 1.76% against its 1.8% share; the two levels add to 2.18% against 2.4%.
 - A chain more than one number behind, which only estimates with no participant leave (as under mask 0), keeps its older number for its late estimate and can lose one more estimate before it is back in step (specification, Configuration).
@@ -29,9 +29,9 @@ Release 1.0 (commit e4d36c3) was signed off at both levels, but simulation of `c
 | E7, the hold-buffer share left out the top ECO's delay cells | repaired: every cell inserted to repair hold counts, spares leave the cell area | `make measure-selftest` (an `eco_hold` case that the old count passed at 0%) |
 | E8, a late chain numbered past the estimate it missed | repaired: a chain left out of beat 0 of `n` is late for it; its next estimate is `n`, answered alone, if it starts before any enabled chain starts `n + 1`, and it is renumbered to `n + 1` from the cycle in which one does (`csm_ingress`) | bench `+test=silent` (case late) fails before the repair (`det_noise` 0x00b6 against 0x005e, `TIMEOUTS` 4 against 1) and passes after; ingress case `late_promoted` |
 | E9, a chain that a change enables moved past its next estimate | repaired: such a chain keeps its own next number when it reached it by its own start, and takes the active set's newest next number only when its number stands from reset or a renumbering (`csm_ingress`) | bench `+test=mask` (case enable, at `TIMEOUT` 1,024 and 0) fails before (`det_noise` 0x00e3 against 0x00e2; no output at `TIMEOUT` 0) and passes after; ingress case `enable_replaced` |
-| layout of both levels with the repairs | signed off in the run of record | chain-15 and top-24 (below); before them chain-14 and top-22 met two router faults and a flat hold miss on input-port paths, and top-24's ECO a stop in setup repair and an unrepaired hold path from `rst_n` in shift, each fixed in the flow (runs/closure.rst) |
+| layout of both levels with the repairs | signed off in the run of record | chain-15 and top-24 (below); before them chain-14 and top-22 met two router faults and a flat hold miss on input-port paths, and top-24's ECO a stop in setup repair, an unrepaired hold path from `rst_n` in shift and a flat hold miss into `u_cdc`, each fixed in the flow (runs/closure.rst) |
 
-On the repaired RTL, sign-off's source checks pass at the top in the run of record: design, bench (12 runs, 17 of 17 items; `bench_estimate_cycles` 7,903, the longest BIST drain 12,543 cycles from request to done), mutants (26 of 30, and 16 of 20 in control, against bars of 26 and 14) and coverage (99.3% of lines, 98.7% of branches). The bench's 12 runs pass at four lanes too (4,116 cycles an estimate, drain 7,755; a Verilator build outside sign-off). The ingress unit test with its seven directed cases, the control unit test and the profile unit test pass, and CI runs all three. CI (`bash .ci/run`) passed at commit 997659f in a fresh clone with an empty HOME: 14 passed, 0 failed, at `CI_FLOW_CORES=4 CI_SIGNOFF_CORES=3` beside the run of record's measurements.
+On the repaired RTL, sign-off's source checks pass at the top in the run of record: design, bench (12 runs, 17 of 17 items; `bench_estimate_cycles` 7,903, the longest BIST drain 12,543 cycles from request to done), mutants (26 of 30, and 16 of 20 in control, against bars of 26 and 14) and coverage (99.3% of lines, 98.7% of branches). The bench's 12 runs pass at four lanes too (4,116 cycles an estimate, drain 7,755; a Verilator build outside sign-off). The ingress unit test with its seven directed cases, the control unit test and the profile unit test pass, and CI runs all three. CI (`bash .ci/run`) passed at commit 23e5625 in a fresh clone with an empty HOME: 14 passed, 0 failed, in about 16 minutes at `CI_FLOW_CORES=4 CI_SIGNOFF_CORES=3` beside the run of record's measurements.
 
 ### Release 1.1 (prepared, not released)
 
@@ -49,7 +49,7 @@ The static-drop requirement, as the specification states it, is under 3% per rai
 
 ## Targets and results (run of record of the repaired design)
 
-Figures come from the run of record chain-15 and top-24 (runs/chain-15.rst, runs/top-24.rst; the partition signed off again at commit b440689, the top's flow files those of commit 997659f), with `make measure` and `make views-check` on both levels' final databases; source checks are sign-off's in the same run. Timing and power through an SRAM rest on the kit's typical-only SRAM views and are estimates. drc is sampled: each run of the deck checks a fifth of the die's windows.
+Figures come from the run of record chain-15 and top-24 (runs/chain-15.rst, runs/top-24.rst; the partition signed off again at commit b440689, the top's last ECO round with the script of commit 92f2789), with `make measure` and `make views-check` on both levels' final databases; source checks are sign-off's in the same run. Timing and power through an SRAM rest on the kit's typical-only SRAM views and are estimates. drc is sampled: each run of the deck checks a fifth of the die's windows.
 
 | target | limit | measured |
 |---|---|---|
@@ -66,8 +66,8 @@ Figures come from the run of record chain-15 and top-24 (runs/chain-15.rst, runs
 | clock insertion and skew, each level (sign-off) | recorded | partition mean 234.8 ps at SS, skew 43.2 ps; top mean 386.9 ps on `clk` at SS (395.4 ps on `tck`), skew 70.0 ps |
 | clock insertion to any flop or macro, flat | at most 595 ps | 471.7 ps in func, capture and bist, 464.9 ps in shift |
 | clock skew, flat | at most 100 ps | 76.6 ps in func, capture and bist, 69.9 ps in shift |
-| flat setup and hold, both levels' final netlists | slack at least 0 | setup +20.0 ps at SS, +42.8 ps through the partitions' pins; hold +10.3 ps at SS; **hold -2.9 ps at FF in every mode** (five paths from `u_chain3`'s status outputs into `u_cdc`; open, above); shift setup +338.7 ps |
-| hold buffers, each level | under 10% of cell area | partition 3.23% (3,128 cells); top 5.45% (5,233 cells, the ECO's delay cells counted) |
+| flat setup and hold, both levels' final netlists | slack at least 0 | setup +20.0 ps at SS, +42.8 ps through the partitions' pins; hold +10.3 ps at SS and +1.2 ps at FF (func, capture, bist), through the partitions' pins; shift setup +338.7 ps, hold +2.1 ps at FF |
+| hold buffers, each level | under 10% of cell area | partition 3.23% (3,128 cells); top 5.46% (5,249 cells, the ECO's delay cells counted) |
 | SLVT cells, each level | at most 28% | partition 11.66%; top 1.56% |
 | scan chains | at most 1,000 flops, within 5% at each level | partition 6 of 815 to 816 flops; top 30 of 844 to 845 (0.12% apart at each level) |
 | partition outline | 1:1.5 at 54% on the final database, M1 to M6, pins on the long edge | 168.048 x 112.860 um (18,965.9 um2), 53.91% (`make measure`), sign-off's utilization 54.5%, pins on the south edge |
