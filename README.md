@@ -8,7 +8,7 @@ Rondavel-CSM is the channel smoother of a 4x4 Wi-Fi 7 access-point receiver, bui
 
 Release 1.0 (commit e4d36c3) was signed off at both levels, but simulation of `csm_top` from its ports after it found five faults in its RTL, and its static-drop sign-off rested on twice the bumps that the package's 50 um pitch can hold (doc/design_review.rst, "Simulation from the ports after Release 1.0", E1 to E7). Simulation of the repaired design from its ports then found two more faults in the estimate numbering (E8, E9). main carries all their repairs, on top of the flow and hand-off changes prepared for Release 1.1 (H1 to H5, below).
 
-**Signed off.** The design with every repair has a run of record: the partition chain-15 and the top top-24 (runs/chain-15.rst, runs/top-24.rst). E8 and E9 change only the top's RTL, so `make signoff SIGNOFF_FLAGS=--record` ran in the clone of the earlier run of record (chain-15, top-23): make found every partition stage up to date, signed the partition off again at commit b440689, and built the top from synthesis. The top's ECO stopped twice on faults of its own script, and the first pass's `make measure` read flat hold at FF -2.9 ps on five paths from `u_chain3`'s status outputs into `u_cdc`; each was fixed in the ECO script and the ECO taken on from the round before (runs/closure.rst, "Repairs after the numbering repairs"). The last, a second hold round, ran in a copy of the build, with the script of commit 92f2789. On that final database both levels read **SIGNOFF PASS** in all four modes (partition 28 checks, top 29), every check of `make measure` passes, and `make views` with `make views-check` passes at both levels. The targets table below comes from that run. signoff/pending is empty.
+**Signed off.** The design with every repair has a run of record: the partition chain-15 and the top top-24 (runs/chain-15.rst, runs/top-24.rst). E8 and E9 change only the top's RTL, so `make signoff SIGNOFF_FLAGS=--record` ran in the clone of the earlier run of record (chain-15, top-23): make found every partition stage up to date, signed the partition off again at commit b440689, and built the top from synthesis. The top's ECO stopped twice on faults of its own script, and the first pass's `make measure` read flat hold at FF -2.9 ps on five paths from `u_chain3`'s status outputs into `u_cdc`; each was fixed in the ECO script and the ECO taken on from the round before (runs/closure.rst, "Repairs after the numbering repairs"). The last, a second hold round, ran in a copy of the build, with the script of commit 92f2789. The layout is a new run of the top on the partition as it stood; no metal-only change of an earlier layout was made, so no such script is kept. On that final database both levels read **SIGNOFF PASS** in all four modes (partition 28 checks, top 29), every check of `make measure` passes, and `make views` with `make views-check` passes at both levels. The targets table below comes from that run. signoff/pending is empty.
 
 **Open.** No sign-off item is open, and no release was made of the repaired design (no `signoff run --release`, no release records). These remain:
 
