@@ -313,9 +313,20 @@ moved on: chain 1 must move again and share their next number.
 ``E`` whose beat 0 times out while the change of ``E`` waits for a silent
 chain. Once that chain has sent the estimate before ``E``, the promotion
 moves them to ``E``, and after chain 0 starts ``E + 1`` their next
-estimates must take ``E + 1``. It is the one case in
-which the engine stand-in models the barrier timeout. No case runs a BIST
-drain, so the busy and idle inputs are driven but not stressed here.
+estimates must take ``E + 1``. ``outside_kept`` changes the iteration
+count under mask 0x3 after chains 0 to 2 have begun estimate ``n`` and
+before chain 3, outside the mask, begins its own: chain 3 must keep ``n``
+and take the new set, and once mask 0xf is written at rest all four chains
+must share every number and every beat 0. ``rest_in_step`` keeps chain 3
+silent for one or two rounds under mask 0 or 0x8 and then writes mask 0xf
+at rest: all four chains must then take the number after the others' last.
+``early_after_skip`` has chain 3 skip an estimate whose beat 0 times out,
+and then offer each of five rounds 1 to 300 cycles ahead of the others: it
+may be answered alone in the first round only. The engine stand-in models
+the barrier timeout in these four cases, and in every case it answers
+alone, with no report, a chain that presents an estimate whose beat 0 has
+closed. No case runs a BIST drain, so the busy and idle inputs are driven
+but not stressed here.
 
 Partition unit test
 -------------------

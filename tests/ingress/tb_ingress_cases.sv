@@ -302,7 +302,8 @@ module tb_ingress_cases;
   // (specification, Profile exchange). The other cases leave it off,
   // because each enabled chain comes in them and none would be timed out
   // in the top. The close is reported for one cycle with the chains of
-  // the mask that presented e.
+  // the mask that presented e. A chain that presents e after beat 0 of e
+  // has closed is answered alone and opens nothing.
   logic timeouts = 1'b0;
 
   typedef struct {
@@ -318,6 +319,20 @@ module tb_ingress_cases;
   joined_t joined_queue [$];
   int presented [4];
   int joined_total = 0;
+
+  function automatic logic closed(input logic [7:0] number);
+    foreach (joined_queue[r]) begin
+      if (joined_queue[r].number == number) begin
+        return 1'b1;
+      end
+    end
+    foreach (joined_log[r]) begin
+      if (joined_log[r].number == number) begin
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
 
   always @(negedge clk) begin
     int found;
@@ -338,7 +353,7 @@ module tb_ingress_cases;
         while (presented[c] < recorded[c]) begin
           k = presented[c];
           presented[c]++;
-          if (!begun_mask[c][k][c]) begin
+          if (!begun_mask[c][k][c] || closed(begun_number[c][k])) begin
             continue;
           end
           found = -1;
@@ -531,6 +546,41 @@ module tb_ingress_cases;
         fail($sformatf("%s: %s and %s differ in number", what, describe(first, k[first]), describe(c, k[c])));
       end
     end
+  endfunction
+
+  // Estimate `k` of chain `c` carries `number` and the set given
+  function automatic void check_estimate(input int c, input int k, input logic [7:0] number, input logic [3:0] mask,
+                                         input logic [1:0] iterations, input logic [15:0] timeout, input string what);
+    if (begun[c] <= k) begin
+      fail($sformatf("%s: chain %0d began %0d estimates, expected at least %0d", what, c, begun[c], k + 1));
+    end else if (begun_number[c][k] != number || begun_mask[c][k] != mask || begun_iterations[c][k] != iterations
+                 || begun_timeout[c][k] != timeout) begin
+      fail($sformatf("%s: %s, expected number %0d, mask %h, iterations %0d, timeout %0d", what, describe(c, k), number,
+                     mask, iterations, timeout));
+    end
+  endfunction
+
+  // Beat 0 of `number` closed once, with exactly `chains`
+  function automatic void check_barrier(input logic [7:0] number, input logic [3:0] chains, input string what);
+    int closings;
+    closings = 0;
+    foreach (joined_log[r]) begin
+      if (joined_log[r].number == number) begin
+        closings++;
+        if (joined_log[r].chains != chains) begin
+          fail($sformatf("%s: beat 0 of number %0d closed with chains %b at cycle %0d, expected %b", what, number,
+                         joined_log[r].chains, joined_log[r].cycle, chains));
+        end
+      end
+    end
+    if (closings != 1) begin
+      fail($sformatf("%s: beat 0 of number %0d closed %0d times, expected once with chains %b", what, number, closings,
+                     chains));
+    end
+  endfunction
+
+  function automatic string pace(input logic back_to_back);
+    return back_to_back ? "back to back" : "one at a time";
   endfunction
 
   // Cases
@@ -769,6 +819,248 @@ module tb_ingress_cases;
     check_same_number(4'b1011, k, "chains late for 1 and moved to E = 1 by the promotion");
   endtask
 
+  // Specification, Configuration: a change that becomes active renumbers no
+  // chain, and a chain enabled in neither set keeps its own next number
+  // while an estimate that it starts after that takes the new set. Under
+  // mask 0x3, chains 0 to 2 offer estimate n in one cycle and chain 3
+  // offers its own 300 to 1,000 cycles later. CONTROL = 0x3203 lands once
+  // chains 0 to 2 have begun n, so chain 3 must begin n with two
+  // iterations. CONTROL = 0x330f at rest must then put all four on n + 1,
+  // and beat 0 of each of three rounds must close with all four. One reset
+  // a trial, at TIMEOUT 0 and 1,024, with the rounds one at a time or back
+  // to back. The numbering check is not run, because estimate n of chain 3
+  // follows the close of n and has another set than the others' n.
+  task automatic case_outside_kept();
+    int k[4];
+    int lag;
+    int changed;
+    logic [15:0] timeout;
+    logic back_to_back;
+    logic [7:0] n;
+    string what;
+    int trial_errors;
+
+    timeouts = 1'b1;
+    trial_errors = errors;
+    for (int trial = 0; trial < 4; trial++) begin
+      timeout = trial < 2 ? 16'd0 : 16'd1024;
+      lag = trial % 2 == 0 ? 300 : 1000;
+      back_to_back = trial == 1 || trial == 2;
+      what = $sformatf("TIMEOUT %0d, chain 3 %0d cycles behind, rounds %s", timeout, lag,
+                       pace(back_to_back));
+      reset();
+      deliver(4'hf, 2'd3, 3'd3, 8'h60, 16'd1024);
+      deliver(4'hf, 2'd3, 3'd3, 8'h60, timeout);
+      deliver(4'h3, 2'd3, 3'd3, 8'h60, timeout);
+
+      // Estimate n, the change in between
+      for (int c = 0; c < 4; c++) begin
+        k[c] = begun[c];
+      end
+      changed = -1;
+      fork
+        begin
+          send(4'b0111, 6'd7);
+          wait_clk(lag);
+          send(4'b1000, 6'd7);
+        end
+        begin
+          while (!(begun[0] > k[0] && begun[1] > k[1] && begun[2] > k[2])) begin
+            @(posedge clk);
+          end
+          deliver(4'h3, 2'd2, 3'd3, 8'h60, timeout);
+          changed = cycle;
+        end
+      join
+      wait_idle();
+      n = begun_number[0][k[0]];
+      for (int c = 0; c < 3; c++) begin
+        check_estimate(c, k[c], n, 4'h3, 2'd3, timeout, {what, ", estimate n begun before the change"});
+      end
+      if (begun[3] > k[3] && begun_cycle[3][k[3]] <= changed) begin
+        fail($sformatf("%s: chain 3 began at cycle %0d, before the change was taken at %0d", what,
+                       begun_cycle[3][k[3]], changed));
+      end
+      check_estimate(3, k[3], n, 4'h3, 2'd2, timeout, {what, ", chain 3 outside both sets"});
+      check_barrier(n, 4'h3, what);
+
+      // All four enabled at rest, then three rounds
+      deliver(4'hf, 2'd3, 3'd3, 8'h60, timeout);
+      for (int c = 0; c < 4; c++) begin
+        k[c] = begun[c];
+      end
+      for (int round = 0; round < 3; round++) begin
+        send(4'hf, 6'd8);
+        if (!back_to_back) begin
+          wait_idle();
+        end
+      end
+      wait_idle();
+      for (int round = 0; round < 3; round++) begin
+        for (int c = 0; c < 4; c++) begin
+          check_estimate(c, k[c] + round, 8'(n + 1 + round), 4'hf, 2'd3, timeout,
+                         $sformatf("%s, round %0d after mask f", what, round));
+        end
+        check_barrier(8'(n + 1 + round), 4'hf, $sformatf("%s, round %0d after mask f", what, round));
+      end
+      $display("%s: %s, %0d errors", case_name, what, errors - trial_errors);
+      trial_errors = errors;
+    end
+  endtask
+
+  // Specification, Configuration: a write made at rest puts every chain
+  // enabled in the active or the new set on the newest next number of
+  // those chains. All four chains send a round under mask 0xf, a write at
+  // rest sets mask 0 (or 0x8), chains 0 to 2 send one or two rounds while
+  // chain 3 is silent, and CONTROL = 0x330f follows at rest. Every chain
+  // must then take the number after the others' last, and beat 0 of each
+  // of three rounds must close with all four. One reset a trial, at
+  // TIMEOUT 0 and 1,024, with the rounds one at a time or back to back.
+  task automatic case_rest_in_step();
+    int k[4];
+    logic [3:0] quiet_mask;
+    logic [15:0] timeout;
+    int silent;
+    logic back_to_back;
+    logic [7:0] m;
+    string what;
+    int trial_errors;
+
+    timeouts = 1'b1;
+    trial_errors = errors;
+    for (int trial = 0; trial < 5; trial++) begin
+      timeout = trial == 1 || trial == 4 ? 16'd1024 : 16'd0;
+      quiet_mask = trial >= 3 ? 4'h8 : 4'h0;
+      silent = trial == 2 || trial == 4 ? 2 : 1;
+      back_to_back = trial == 1 || trial == 4;
+      what = $sformatf("TIMEOUT %0d, mask %h over %0d silent rounds, rounds %s", timeout, quiet_mask, silent,
+                       pace(back_to_back));
+      reset();
+      deliver(4'hf, 2'd3, 3'd3, 8'h60, 16'd1024);
+
+      // A round in step under the defaults
+      for (int c = 0; c < 4; c++) begin
+        k[c] = begun[c];
+      end
+      send(4'hf, 6'd20);
+      wait_idle();
+      m = begun_number[0][k[0]];
+      for (int c = 0; c < 4; c++) begin
+        check_estimate(c, k[c], m, 4'hf, 2'd3, 16'd1024, {what, ", first round"});
+      end
+      check_barrier(m, 4'hf, {what, ", first round"});
+
+      // Chain 3 silent
+      if (timeout != 16'd1024) begin
+        deliver(4'hf, 2'd3, 3'd3, 8'h60, timeout);
+      end
+      deliver(quiet_mask, 2'd3, 3'd3, 8'h60, timeout);
+      for (int c = 0; c < 4; c++) begin
+        k[c] = begun[c];
+      end
+      for (int round = 0; round < silent; round++) begin
+        send(4'b0111, 6'(21 + round));
+        wait_idle();
+      end
+      for (int round = 0; round < silent; round++) begin
+        for (int c = 0; c < 3; c++) begin
+          check_estimate(c, k[c] + round, 8'(m + 1 + round), quiet_mask, 2'd3, timeout,
+                         $sformatf("%s, silent round %0d", what, round));
+        end
+      end
+      if (begun[3] != k[3]) begin
+        fail($sformatf("%s: chain 3 began %0d estimates while its front end was silent", what, begun[3] - k[3]));
+      end
+
+      // All four enabled at rest, then three rounds
+      deliver(4'hf, 2'd3, 3'd3, 8'h60, timeout);
+      for (int c = 0; c < 4; c++) begin
+        k[c] = begun[c];
+      end
+      for (int round = 0; round < 3; round++) begin
+        send(4'hf, 6'd23);
+        if (!back_to_back) begin
+          wait_idle();
+        end
+      end
+      wait_idle();
+      for (int round = 0; round < 3; round++) begin
+        for (int c = 0; c < 4; c++) begin
+          check_estimate(c, k[c] + round, 8'(m + 1 + silent + round), 4'hf, 2'd3, timeout,
+                         $sformatf("%s, round %0d after mask f", what, round));
+        end
+        check_barrier(8'(m + 1 + silent + round), 4'hf, $sformatf("%s, round %0d after mask f", what, round));
+      end
+      check_numbering();
+      $display("%s: %s, %0d errors", case_name, what, errors - trial_errors);
+      trial_errors = errors;
+    end
+  endtask
+
+  // Specification, Configuration: a chain left out of beat 0 of n whose
+  // last estimate was a late one moves to n + 1 at once, so it is not late
+  // for n. Under the defaults chain 3 skips estimate p, whose beat 0 times
+  // out without it. In each of five rounds that follow, chain 3 offers its
+  // first beat 1 to 300 cycles before the others. Chain 3 may take p in
+  // the first round and be answered alone, but from the second round on it
+  // must share each number with the others, and beat 0 must close with all
+  // four. One reset a trial. The numbering check is not run, because
+  // chain 3's late estimate keeps number p.
+  task automatic case_early_after_skip();
+    int k[4];
+    int lead;
+    logic [7:0] p;
+    string what;
+    int trial_errors;
+
+    timeouts = 1'b1;
+    trial_errors = errors;
+    for (int trial = 0; trial < 4; trial++) begin
+      lead = trial == 0 ? 1 : trial == 1 ? 2 : trial == 2 ? 40 : 300;
+      what = $sformatf("chain 3 %0d cycles early", lead);
+      reset();
+      deliver(4'hf, 2'd3, 3'd3, 8'h60, 16'd1024);
+      send(4'hf, 6'd30);
+      wait_idle();
+
+      // Estimate p without chain 3
+      for (int c = 0; c < 4; c++) begin
+        k[c] = begun[c];
+      end
+      send(4'b0111, 6'd31);
+      wait_idle();
+      p = begun_number[0][k[0]];
+      check_barrier(p, 4'b0111, {what, ", the skipped estimate"});
+
+      // Five rounds, chain 3 first
+      for (int c = 0; c < 4; c++) begin
+        k[c] = begun[c];
+      end
+      for (int round = 0; round < 5; round++) begin
+        send(4'b1000, 6'd32);
+        wait_clk(lead);
+        send(4'b0111, 6'd32);
+        wait_idle();
+      end
+      for (int c = 0; c < 3; c++) begin
+        check_estimate(c, k[c], 8'(p + 1), 4'hf, 2'd3, 16'd1024, {what, ", first round after the skip"});
+      end
+      if (begun[3] > k[3] && begun_number[3][k[3]] != p && begun_number[3][k[3]] != 8'(p + 1)) begin
+        fail($sformatf("%s, first round after the skip: %s, expected number %0d or %0d", what, describe(3, k[3]), p,
+                       8'(p + 1)));
+      end
+      for (int round = 1; round < 5; round++) begin
+        for (int c = 0; c < 4; c++) begin
+          check_estimate(c, k[c] + round, 8'(p + 1 + round), 4'hf, 2'd3, 16'd1024,
+                         $sformatf("%s, round %0d after the skip", what, round));
+        end
+        check_barrier(8'(p + 1 + round), 4'hf, $sformatf("%s, round %0d after the skip", what, round));
+      end
+      $display("%s: %s, %0d errors", case_name, what, errors - trial_errors);
+      trial_errors = errors;
+    end
+  endtask
+
   initial begin
     if (!$value$plusargs("case=%s", case_name)) begin
       case_name = "none";
@@ -785,6 +1077,9 @@ module tb_ingress_cases;
       "stagger": case_stagger();
       "enable_replaced": case_enable_replaced();
       "late_promoted": case_late_promoted();
+      "outside_kept": case_outside_kept();
+      "rest_in_step": case_rest_in_step();
+      "early_after_skip": case_early_after_skip();
       default: fail($sformatf("unknown case %s", case_name));
     endcase
     $display("case %s: estimates begun %0d %0d %0d %0d, beat 0 closed %0d times, cycles %0d", case_name, begun[0],
