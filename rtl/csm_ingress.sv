@@ -131,12 +131,16 @@ module csm_ingress
   logic promote_ready;
   logic promote;
   logic quiet;
+  logic rest;
+  logic rest_next;
+  logic rest_change;
 
   // Renumbering after a missed barrier
   logic [7:0] joined_next;
   logic [3:0] miss;
   logic next_begun;
   logic [3:0] late;
+  logic [3:0] late_taken;
   logic [3:0] stepped;
   logic [3:0][7:0] late_target;
   logic [3:0][3:0] starts_target;
@@ -211,14 +215,23 @@ module csm_ingress
       event_seen <= 1'b0;
       allow <= '0;
       quiet <= 1'b0;
+      rest <= 1'b0;
       ready_seen <= '0;
     end else begin
       event_seen <= state_event;
       allow <= allow_next;
       quiet <= (chain_busy == 4'd0) & engine_idle;
+      rest <= rest_next;
       ready_seen <= in_ready & ~accept;
     end
   end
+
+  // The block is at rest when no partition has an estimate in hand, the
+  // engine is idle, and no beat of an estimate is in the ingress or on its
+  // way: every front-end count stands between estimates. A configuration
+  // write taken at rest takes the front ends as in step (below).
+  assign rest_next = (chain_busy == 4'd0) & engine_idle & (delivering == 4'd0) & (facing_valid == 4'd0)
+    & (fe_between == 4'hf);
 
   always_comb begin
     for (int c = 0; c < 4; c++) begin
@@ -234,9 +247,10 @@ module csm_ingress
   // From the cycle in which one does, the late chain is renumbered to the
   // target (rejoin), so that a front end that skipped the estimate joins
   // the others' next barrier, also when it starts in that same cycle.
-  // If one has already started it when beat 0 closes, the late chain is
-  // renumbered at once. Every other chain has either started that
-  // estimate or not yet reached it, and is left alone.
+  // If one has already started it when beat 0 closes, or if the chain's
+  // last estimate was itself a late one, the late chain is renumbered at
+  // once. Every other chain has either started that estimate or not yet
+  // reached it, and is left alone.
   assign joined_next = joined_estimate + 8'd1;
 
   always_comb begin
@@ -276,8 +290,10 @@ module csm_ingress
   // A change takes the newest next number of the chains enabled in the
   // active or the new set, or of all chains when neither enables one, and
   // is taken when none is pending or replaces the pending one while no
-  // chain has started its number. The engine's events and the numbering's
-  // own keep it out of cycles in which the numbers move.
+  // chain has started its number. Taken at rest, it is a new change in
+  // any case, and every chain enabled in either set moves to its number.
+  // The engine's events and the numbering's own keep it out of cycles in
+  // which the numbers move.
   assign change_chains = active_mask | config_mask;
   assign change_candidates = (change_chains == 4'd0) ? 4'hf : change_chains;
 
@@ -334,17 +350,19 @@ module csm_ingress
     if (!rst_n) begin
       config_ready <= 1'b0;
     end else begin
-      config_ready <= !state_event & (!configured | !pending | (past_change == 4'd0));
+      config_ready <= !state_event & (!configured | !pending | (past_change == 4'd0) | rest_next);
     end
   end
 
   assign accept_change = config_valid & config_ready & !joined_valid;
-  assign replace_change = accept_change & configured & pending;
+  assign rest_change = accept_change & configured & rest;
+  assign replace_change = accept_change & configured & pending & !rest;
   assign change_target = replace_change ? change_number : change_next;
 
   // The pending set becomes the active one once every chain enabled in
-  // either set will start E or later. Any other chain still before E then
-  // moves to E, so that no estimate before E takes the new set.
+  // either set will start E or later. A chain enabled in neither set keeps
+  // its number, and an estimate that it starts from then on takes the new
+  // set whatever its number.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       promote_ready <= 1'b0;
@@ -507,7 +525,15 @@ module csm_ingress
     // others' estimate of that number. A chain whose number stands from
     // reset or a renumbering, as after an idle spell out of the mask,
     // takes the newest next number of the chains enabled in the active
-    // set when it is behind it, so that it joins their next barrier.
+    // set when it is behind it, so that it joins their next barrier. A
+    // change taken at rest moves every chain enabled in either set to E,
+    // the newest next number of those chains, which puts them in step.
+    //
+    // A chain left out of beat 0 of n is late for it, and its number is
+    // moved up to n if it was further behind. A chain whose last estimate
+    // was itself late (late_taken) was running that estimate when the
+    // others started theirs, so its front end is in step with them and
+    // ahead of its number: it is renumbered past n at once.
     assign enabled_by_change = accept_change & configured & config_mask[c] & !active_mask[c];
     assign behind_active = (active_mask != 4'd0) & !stepped[c] & newer(active_next, next_number[c]);
 
@@ -517,27 +543,33 @@ module csm_ingress
         committed[c] <= 1'b0;
         record_valid[c] <= 1'b0;
         late[c] <= 1'b0;
+        late_taken[c] <= 1'b0;
         late_target[c] <= '0;
         stepped[c] <= 1'b0;
       end else begin
-        if (miss[c] && next_begun) begin
+        if (miss[c] && (next_begun || late_taken[c])) begin
           next_number[c] <= joined_next;
           late[c] <= 1'b0;
+          late_taken[c] <= 1'b0;
           stepped[c] <= 1'b0;
         end else if (miss[c]) begin
+          next_number[c] <= joined_estimate;
           late[c] <= 1'b1;
           late_target[c] <= joined_next;
+          stepped[c] <= stepped[c] & (next_number[c] == joined_estimate);
+        end else if (rest_change && change_chains[c]) begin
+          next_number[c] <= change_next;
+          late[c] <= 1'b0;
+          late_taken[c] <= 1'b0;
+          stepped[c] <= 1'b0;
         end else if (enabled_by_change && behind_active) begin
           next_number[c] <= active_next;
           late[c] <= late[c] & newer(late_target[c], active_next);
           stepped[c] <= 1'b0;
-        end else if (promote && !reached[c]) begin
-          next_number[c] <= change_number;
-          late[c] <= late[c] & newer(late_target[c], change_number);
-          stepped[c] <= 1'b0;
         end else if (commit[c]) begin
           next_number[c] <= start_number[c] + 8'd1;
           late[c] <= 1'b0;
+          late_taken[c] <= late[c] & !rejoin[c];
           stepped[c] <= 1'b1;
         end else if (rejoin[c]) begin
           next_number[c] <= late_target[c];

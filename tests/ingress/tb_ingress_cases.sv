@@ -685,19 +685,20 @@ module tb_ingress_cases;
     end
   endtask
 
-  // Specification, Configuration: a chain whose next number stands from a
-  // renumbering takes the newest next number of the chains enabled in the
-  // active set when a change enables it, also when that change replaces a
-  // pending one that had enabled it. Under mask 0x1, chain 3 sends two
-  // estimates alone (0 and 1) and chain 0 sends 0. CONTROL with mask 0xb
-  // takes E = 2 from chain 3 and renumbers chain 1 from 0 to 1. Chain 0
-  // then sends 1, and a second CONTROL with mask 0xb replaces the pending
-  // change, so chain 1 must move again, to 2. Its next estimate, sent 40
-  // cycles before those of chains 0 and 3, must share their number 2 and
-  // run under the second set.
+  // Specification, Configuration: a change taken at rest puts every chain
+  // enabled in the active or the new set at E, the newest next number of
+  // those chains, also when they have drifted apart under the set before.
+  // Under mask 0x1, chain 3 sends two estimates alone (0 and 1) and chain 0
+  // sends 0. CONTROL with mask 0xb, taken at rest, takes E = 2 from chain 3
+  // and moves chains 0 and 1 to it. Chain 0 then sends 2 alone and beat 0
+  // of it times out without chains 1 and 3, which are late for it. A second
+  // CONTROL with mask 0xb, taken at rest, moves them to chain 0's next
+  // number, 3. Chain 1's next estimate, sent 40 cycles before those of
+  // chains 0 and 3, must share their number and run under the second set.
   task automatic case_enable_replaced();
     int k[4];
 
+    timeouts = 1'b1;
     deliver(4'h1, 2'd3, 3'd3, 8'h60, 16'd1024);
     send(4'b1000, 6'd1);
     send(4'b1000, 6'd2);
@@ -716,10 +717,10 @@ module tb_ingress_cases;
     wait_clk(40);
     send(4'b1001, 6'd4);
     wait_idle();
-    check_same_number(4'hb, k, "chain 1 enabled again by a replacing change");
+    check_same_number(4'hb, k, "chains moved to E by a second change at rest");
     for (int c = 0; c < 4; c++) begin
       if (c != 2 && begun[c] > k[c] && (begun_mask[c][k[c]] != 4'hb || begun_threshold[c][k[c]] != 8'h48)) begin
-        fail($sformatf("chain 1 enabled again by a replacing change: %s, threshold %h, expected the second set",
+        fail($sformatf("chains moved to E by a second change at rest: %s, threshold %h, expected the second set",
                        describe(c, k[c]), begun_threshold[c][k[c]]));
       end
     end
@@ -728,16 +729,16 @@ module tb_ingress_cases;
 
   // Specification, Configuration: a chain that had not started estimate n
   // when its beat 0 closed is renumbered to n + 1 once an enabled chain
-  // starts n + 1, also when the promotion of a change has renumbered it to
-  // E = n in between. Under mask 0 chain 0 sends estimate 0 alone. CONTROL
-  // with mask 0x5 and TIMEOUT 200 then waits for E = 1, and chain 0 sends
+  // starts n + 1, also a chain enabled in neither set of a change, which
+  // the change leaves on its own number. Under mask 0 chain 0 sends
+  // estimate 0 alone. CONTROL with mask 0x5 and TIMEOUT 200, taken at
+  // rest, moves chain 2 to chain 0's next number, E = 1, and chain 0 sends
   // 1 under it while chain 2 is silent, so beat 0 of 1 times out without
-  // chain 2 and chains 1 and 3 are late for 1. Chain 2 then sends the
-  // estimate before E, the change becomes active and chains 1 and 3 move
-  // to E. Chain 0 sends 2, and chains 1 and 3 follow 40 cycles later: they
-  // must take number 2. The numbering check is not run, because chain 2's
-  // estimate begins after beat 0 of 1 has closed without it and still
-  // keeps its own number, 0.
+  // chain 2 and chains 1 to 3 are late for 1. Chain 2 then sends its
+  // estimate before any chain starts 2, which is taken as 1 and answered
+  // alone. Chain 0 sends 2, and chains 1 and 3 follow 40 cycles later:
+  // they must take number 2. The numbering check is not run, because
+  // chain 2's late estimate keeps number 1, whose beat 0 closed without it.
   task automatic case_late_promoted();
     int k[4];
     logic timed_out;
@@ -766,7 +767,7 @@ module tb_ingress_cases;
     wait_clk(40);
     send(4'b1010, 6'd2);
     wait_idle();
-    check_same_number(4'b1011, k, "chains late for 1 and moved to E = 1 by the promotion");
+    check_same_number(4'b1011, k, "chains late for 1, enabled in neither set");
   endtask
 
   initial begin
