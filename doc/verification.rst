@@ -323,9 +323,9 @@ at rest: all four chains must then take the number after the others' last.
 ``early_after_skip`` has chain 3 skip an estimate whose beat 0 times out,
 and then offer each of five rounds 1 to 300 cycles ahead of the others: it
 may be answered alone in the first round only. The engine stand-in models
-the barrier timeout in these four cases, and in every case it answers
-alone, with no report, a chain that presents an estimate whose beat 0 has
-closed. No case runs a BIST drain, so the busy and idle inputs are driven
+the barrier timeout in these three cases, ``enable_replaced`` and
+``late_promoted``, and in every case it answers alone, with no report, a
+chain that presents an estimate whose beat 0 has closed. No case runs a BIST drain, so the busy and idle inputs are driven
 but not stressed here.
 
 Partition unit test
