@@ -337,13 +337,22 @@ Where requests meet
        chain enabled for it starts the next number or later, is numbered
        with the others and takes part in their barrier. Started before
        that cycle, it is taken as the estimate that it missed and answered
-       alone (specification, Configuration).
+       alone, and the chain's estimate after it takes part in the others'
+       barrier of that round (specification, Configuration).
    * - A configuration write enables a chain
-     - A chain that reached its next number by its own start keeps it, so
-       an estimate that it sends with the other chains' estimates of one
-       round takes part in their barrier. A chain whose number stands from
-       reset or a renumbering takes the newest next number of the chains
-       of the active set when it is behind it.
+     - Made at rest (every output of the estimates sent is out and no
+       front end is in the middle of an estimate), the write puts every
+       chain enabled in the old or the new set at one next number, so the
+       next estimate of each front end takes part in one barrier. A write
+       that enables a chain after a spell in which a front end may have
+       skipped estimates (mask 0, or a front end silent) must be made at
+       rest. Made while traffic runs, the write lets a chain that reached
+       its next number by its own start keep it, so an estimate that it
+       sends with the other chains' estimates of one round takes part in
+       their barrier, and a chain whose number stands from reset or a
+       renumbering takes the newest next number of the chains of the
+       active set when it is behind it. A change renumbers no chain when
+       it becomes active.
    * - A chain answered alone reads the tag that the others are
        accumulating in the same cycles
      - It gets each word from before or after their write. The order is
@@ -354,10 +363,11 @@ Where requests meet
      - The merge finishes the estimate it is sending, then takes the
        next chain in round-robin order that has one ready.
    * - A configuration write while a change is pending
-     - Replaces the pending change if no chain has started its estimate
-       or been renumbered past it, else is held until every chain enabled
-       in either set has started the estimate before it or been
-       renumbered to it or later.
+     - Made at rest, it is taken at once as a new change, as above.
+       Otherwise it replaces the pending change if no chain has started
+       its estimate or been renumbered past it, else is held until every
+       chain enabled in either set has started the estimate before it or
+       been renumbered to it or later.
    * - An AHB read of a core register while the core updates it
      - The read returns the newest snapshot. The order is free within one
        snapshot period.

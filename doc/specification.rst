@@ -856,10 +856,25 @@ mask, takes the newest next number of the chains enabled in the active set
 if that is later than its own, so that it joins their next barrier. The new
 set becomes the active one once every chain enabled in either set has a
 next number of ``E`` or later, by starting the estimate before ``E`` or by
-being renumbered, and any other chain still before ``E`` is then
-renumbered to ``E``. A change that arrives while an earlier one is pending
-replaces it if no chain has started ``E`` or been renumbered past it, and
-otherwise waits until the earlier change has become active.
+being renumbered. No chain is renumbered then: a chain enabled in neither
+set keeps its own number, and an estimate that it starts once the new set
+is active takes that set, whatever its number. A change that arrives while
+an earlier one is pending replaces it if no chain has started ``E`` or been
+renumbered past it, and otherwise waits until the earlier change has become
+active.
+
+A change taken with the block at rest is the exception to these rules. At
+rest, no partition has an estimate in hand, no beat of an estimate is in
+the ingress, and the engine is idle, so every
+output of the estimates sent is out. The ports cannot tell a front end
+that skipped estimates from one that is about to send the estimate that the
+others have sent, so a change taken at rest takes the front ends as in
+step: it is a new change even when one is pending, and every chain enabled
+in the active or the new set moves to ``E``, the newest next number of
+those chains. The next estimate of each of them then takes part in one
+barrier. A write that enables a chain after a spell in which a front end
+may have skipped estimates (mask 0, or a front end silent) is therefore
+made at rest (interface, Where requests meet).
 
 Estimate numbers are 8 bits and wrap. Two numbers are compared modulo 256:
 ``a`` is at or after ``b`` when ``(a - b) mod 256`` is below 128. Enabled
@@ -877,22 +892,23 @@ chain's next estimate (as its first beat enters the register toward the
 partition). Numbered before any chain enabled for its next estimate starts
 ``n + 1`` or a later number, the estimate keeps the chain's next number,
 which is ``n``: it is excluded from ``n`` and answered alone, and the
-chain's estimate after it is numbered ``n + 1`` and takes part again. Only
-estimates in which no chain took part, as under mask 0, can leave a chain
-more than one number behind; its late estimate then keeps its older number
-and is answered alone as any older estimate is, and the estimate after it
-can be answered alone too before the chain is back in step. From the cycle
-in which a chain enabled for the late chain's next estimate starts
-``n + 1`` or later (at once, if one has already started it when beat 0
-closes), the late chain is renumbered to ``n + 1``, and an estimate that
-it starts in that cycle or later takes part in that barrier. A front end
-that skips an estimate therefore rejoins the others when its chain starts
-the next estimate no earlier than the first of them, and a late front end
-misses only the estimate that it was late for when its chain starts it
-before the others start their next. A chain in step is never renumbered,
-because it has started the estimate before its beat 0 closes, or is still
-computing and keeps the barrier waiting. The drain for BIST counts an
-estimate from its start.
+chain's estimate after it is numbered ``n + 1`` and takes part again. A
+chain further behind than ``n`` when beat 0 of ``n`` closes is first moved
+to ``n``. From the cycle in which a chain enabled for the late chain's next
+estimate starts ``n + 1`` or later (at once, if one has already started it
+when beat 0 closes), the late chain is renumbered to ``n + 1``, and an
+estimate that it starts in that cycle or later takes part in that barrier.
+A chain whose estimate before was itself late, taken as the estimate that
+it missed, is renumbered to ``n + 1`` at once: it was running that
+estimate when the others started ``n``, so its front end is in step with
+theirs. A front end that skips an estimate therefore rejoins the others
+when its chain starts the next estimate no earlier than the first of them,
+and otherwise one estimate later, and a late front end misses only the
+estimate that it was late for when its chain starts it before the others
+start their next. A chain in step is never renumbered, because it has
+started the estimate before its beat 0 closes, or is still computing and
+keeps the barrier waiting. The drain for BIST counts an estimate from its
+start.
 
 If the core is reset while a configuration transfer is in flight, the
 ``hclk`` side completes the four-phase cycle once the core side is back at

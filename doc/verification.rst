@@ -306,14 +306,14 @@ others' estimate ``n``: the mask change must take ``n + 1`` and nothing may
 hang (E3). ``stagger`` writes mask 0 as the chains start estimate ``n`` a
 few cycles apart: every chain of ``n`` must carry one set (E4). The bench
 catches E4 at the top; this case passes on the design before the repair
-too. ``enable_replaced`` enables chain 1 by a change that renumbers it and
-then by a second change that replaces the first after the others have
-moved on: chain 1 must move again and share their next number.
-``late_promoted`` leaves chains 1 and 3 late for an estimate numbered
-``E`` whose beat 0 times out while the change of ``E`` waits for a silent
-chain. Once that chain has sent the estimate before ``E``, the promotion
-moves them to ``E``, and after chain 0 starts ``E + 1`` their next
-estimates must take ``E + 1``. ``outside_kept`` changes the iteration
+too. ``enable_replaced`` lets chains 0 and 3 drift apart under mask 0x1
+and writes mask 0xb at rest twice, the second time after chain 0 has been
+timed out of an estimate alone: each write must put chains 0, 1 and 3 at
+one number, and their next estimates must share it under the second set.
+``late_promoted`` writes mask 0x5 at rest, leaves chains 1 to 3 late for
+an estimate whose beat 0 times out without chain 2, and lets chain 2 send
+it late: once chain 0 starts the next number, chains 1 and 3, enabled in
+neither set, must take it with chain 0. ``outside_kept`` changes the iteration
 count under mask 0x3 after chains 0 to 2 have begun estimate ``n`` and
 before chain 3, outside the mask, begins its own: chain 3 must keep ``n``
 and take the new set, and once mask 0xf is written at rest all four chains
@@ -325,8 +325,8 @@ and then offer each of five rounds 1 to 300 cycles ahead of the others: it
 may be answered alone in the first round only. The engine stand-in models
 the barrier timeout in these three cases, ``enable_replaced`` and
 ``late_promoted``, and in every case it answers alone, with no report, a
-chain that presents an estimate whose beat 0 has closed. No case runs a BIST drain, so the busy and idle inputs are driven
-but not stressed here.
+chain that presents an estimate whose beat 0 has closed. No case runs a
+BIST drain, so the busy and idle inputs are driven but not stressed here.
 
 Partition unit test
 -------------------
