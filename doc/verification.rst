@@ -310,6 +310,12 @@ too. ``enable_replaced`` lets chains 0 and 3 drift apart under mask 0x1
 and writes mask 0xb at rest twice, the second time after chain 0 has been
 timed out of an estimate alone: each write must put chains 0, 1 and 3 at
 one number, and their next estimates must share it under the second set.
+``enable_replaced_busy`` makes the same two writes while chain 2, outside
+every mask, has an estimate of its own in hand, so neither is taken at
+rest. The first moves chain 1 up to chain 0's next number, chain 0 then
+sends an estimate alone, and the second replaces the pending change: chain
+1 must move again and share number 2 with chains 0 and 3 under the second
+set.
 ``late_promoted`` writes mask 0x5 at rest, leaves chains 1 to 3 late for
 an estimate whose beat 0 times out without chain 2, and lets chain 2 send
 it late: once chain 0 starts the next number, chains 1 and 3, enabled in
@@ -323,10 +329,11 @@ at rest: all four chains must then take the number after the others' last.
 ``early_after_skip`` has chain 3 skip an estimate whose beat 0 times out,
 and then offer each of five rounds 1 to 300 cycles ahead of the others: it
 may be answered alone in the first round only. The engine stand-in models
-the barrier timeout in these three cases, ``enable_replaced`` and
-``late_promoted``, and in every case it answers alone, with no report, a
-chain that presents an estimate whose beat 0 has closed. No case runs a
-BIST drain, so the busy and idle inputs are driven but not stressed here.
+the barrier timeout in these three cases, ``enable_replaced``,
+``enable_replaced_busy`` and ``late_promoted``, and in every case it
+answers alone, with no report, a chain that presents an estimate whose
+beat 0 has closed. No case runs a BIST drain, so the busy and idle inputs
+are driven but not stressed here.
 
 Partition unit test
 -------------------
@@ -518,6 +525,16 @@ of branches (1,018 of 1,031). Its survivors:
        set that is still before ``E`` when that beat 0 times out and that
        then starts the estimate before ``E``, as after an idle spell
        under mask 0. None of the top's runs shows it.
+   * - 104 of the control draw at commit 22f5e46: chain 1's ``stepped``
+       set instead of cleared when a change that enables it renumbers it
+     - Caught by the ingress case ``enable_replaced_busy``, on a copy with
+       the change: chain 1 numbers its estimate 1 under the old set where
+       chains 0 and 3 take 2, and beat 0 of 2 closes without it. It is the
+       change of 105 below on the repaired numbering, where a change
+       taken at rest puts the chains in step and never reaches the flag,
+       so ``enable_replaced`` passes on it. Both changes must be made
+       while a partition has an estimate in hand. None of the top's runs
+       shows it.
    * - 105: chain 1's ``stepped`` set instead of cleared when a change
        that enables it renumbers it
      - Caught by the ingress case ``enable_replaced``, on a copy with the

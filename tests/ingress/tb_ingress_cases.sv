@@ -777,6 +777,78 @@ module tb_ingress_cases;
     check_numbering();
   endtask
 
+  // Specification, Configuration: a chain that a change made while traffic
+  // runs enables takes the newest next number of the active set's chains
+  // when its own stands from a renumbering, and a change that replaces the
+  // pending one moves it again. Under mask 0x1 chain 3 sends estimates 0
+  // and 1 alone and chain 0 sends 0, so chain 1 is behind both. CONTROL
+  // with mask 0xb is taken while chain 2, outside every mask, has its own
+  // estimate in hand: E = 2 from chain 3, chain 3 keeps 2 and chain 1
+  // moves to chain 0's 1. Chain 0 then sends 1 alone, and a second CONTROL
+  // with mask 0xb, taken while chain 2 has its next estimate in hand,
+  // replaces the pending change, because no chain has started 2. Chain 1
+  // is still out of the active mask and behind chain 0's 2, so it must
+  // move to 2. Its next estimate, sent 40 cycles before those of chains 0
+  // and 3, must share their number 2 and run under the second set.
+  task automatic case_enable_replaced_busy();
+    int k[4];
+    int accepted;
+
+    timeouts = 1'b1;
+    deliver(4'h1, 2'd3, 3'd3, 8'h60, 16'd1024);
+    send(4'b1000, 6'd1);
+    send(4'b1000, 6'd2);
+    wait_idle();
+
+    // Estimate n of chain 0, then the change with chain 2 in hand
+    for (int n = 0; n < 2; n++) begin
+      for (int c = 0; c < 4; c++) begin
+        k[c] = begun[c];
+      end
+      send(4'b0001, 6'(2 + n));
+      while (begun[0] == k[0]) begin
+        @(posedge clk);
+      end
+      wait_clk(100);
+      send(4'b0100, 6'(5 + n));
+      while (!(begun[2] > k[2] && closed(8'(n)) && !sts_busy[0] && part_count[0] == 8'd0)) begin
+        @(posedge clk);
+      end
+      if (n == 0) begin
+        deliver(4'hb, 2'd3, 3'd3, 8'h50, 16'd1024);
+      end else begin
+        deliver(4'hb, 2'd2, 3'd3, 8'h48, 16'd1024);
+      end
+      accepted = cycle;
+      if (!sts_busy[2] || part_count[2] == 8'd0) begin
+        fail($sformatf("change %0d taken at cycle %0d with chain 2's estimate no longer in hand", n + 1, accepted));
+      end
+      wait_idle();
+      check_estimate(0, k[0], 8'(n), 4'h1, 2'd3, 16'd1024, $sformatf("chain 0 before change %0d", n + 1));
+      check_estimate(2, k[2], 8'(n), 4'h1, 2'd3, 16'd1024, $sformatf("chain 2 across change %0d", n + 1));
+      check_barrier(8'(n), 4'b0001, $sformatf("estimate %0d under mask 1", n));
+    end
+
+    for (int c = 0; c < 4; c++) begin
+      k[c] = begun[c];
+    end
+    send(4'b0010, 6'd4);
+    wait_clk(40);
+    send(4'b1001, 6'd4);
+    wait_idle();
+    for (int c = 0; c < 4; c++) begin
+      if (c != 2) begin
+        check_estimate(c, k[c], 8'd2, 4'hb, 2'd2, 16'd1024, "chain 1 enabled again by a replacing change");
+        if (begun[c] > k[c] && begun_threshold[c][k[c]] != 8'h48) begin
+          fail($sformatf("chain 1 enabled again by a replacing change: %s, threshold %h, expected 48",
+                         describe(c, k[c]), begun_threshold[c][k[c]]));
+        end
+      end
+    end
+    check_barrier(8'd2, 4'hb, "chain 1 enabled again by a replacing change");
+    check_numbering();
+  endtask
+
   // Specification, Configuration: a chain that had not started estimate n
   // when its beat 0 closed is renumbered to n + 1 once an enabled chain
   // starts n + 1, also a chain enabled in neither set of a change, which
@@ -1077,6 +1149,7 @@ module tb_ingress_cases;
       "pending_0": case_pending(16'd0);
       "stagger": case_stagger();
       "enable_replaced": case_enable_replaced();
+      "enable_replaced_busy": case_enable_replaced_busy();
       "late_promoted": case_late_promoted();
       "outside_kept": case_outside_kept();
       "rest_in_step": case_rest_in_step();
