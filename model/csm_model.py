@@ -506,20 +506,24 @@ class Phase:
     """Traffic from one core reset to the next.
 
     estimates maps a chain to its estimates in order. configs lists
-    (E, Config) with the first at E = 0. bist_before lists estimate numbers
-    before which a BIST run clears the valid bits. late lists (chain,
-    number) for an estimate that reaches its barrier after the timeout has
-    closed it and the others have written every beat: it is left out,
-    counted, and answered alone from the stored profile. unordered lists
-    (chain, number) for an estimate answered alone while others accumulate
-    its tag, whose result is not defined; the model answers it after their
-    write, with zeros while the profile is invalid.
+    (E, Config) with the first at E = 0; of two changes with one E the
+    later applies. bist_before lists estimate numbers before which a BIST
+    run clears the valid bits. late lists (chain, number) for an estimate
+    answered alone after the others have written every beat of its tag: a
+    chain of the mask is left out by the timeout and counted. unordered
+    lists (chain, number) for an estimate answered alone while others
+    accumulate its tag, whose result is not defined; the model answers it
+    after their write, with zeros while the profile is invalid. own_configs
+    maps (chain, number) to the Config of an estimate that a chain enabled
+    in neither set starts once a change is active, which takes the new set
+    whatever its number.
     """
     estimates: dict
     configs: list = field(default_factory=lambda: [(0, Config())])
     bist_before: list = field(default_factory=list)
     late: list = field(default_factory=list)
     unordered: list = field(default_factory=list)
+    own_configs: dict = field(default_factory=dict)
 
 
 @dataclass
@@ -616,7 +620,8 @@ def simulate_phase(phase, phase_index, engine, outputs, barriers):
                     return np.zeros(TAPS_PER_BEAT, dtype=np.int64), engine.floor
                 return engine.read(tag, beat)
 
-            cfg = ChainConfig(number, estimate.tag, config.iterations, config.threshold)
+            own = phase.own_configs.get((chain, number), config)
+            cfg = ChainConfig(number, estimate.tag, own.iterations, own.threshold)
             result = partition_estimate(estimate.bins, answer, cfg)
             outputs[chain].append(OutputEstimate(phase_index, number, estimate.tag, result.noise,
                                                  result.first, result.last, result.bins, solo,

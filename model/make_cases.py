@@ -199,6 +199,42 @@ def enable():
     return [model.Phase(estimates, configs=configs, unordered=unordered)]
 
 
+def outside():
+    # Mask 0x3 and no timeout. Chains 0 to 2 begin estimate 0 together, and
+    # chain 3 begins it after CONTROL = 0x3203 (E = 1) has become active, so
+    # it keeps number 0 and runs two iterations alone on the profile that
+    # chains 0 and 1 wrote. Chain 2 reads that tag while they accumulate
+    # it, so the bench judges only its framing there. CONTROL = 0x330f,
+    # written at rest, is numbered 1 as well and brings all four chains
+    # into three barriers.
+    first = model.Config(control=0x3303, timeout=0)
+    change = model.Config(control=0x3203, timeout=0)
+    configs = [(0, first), (1, change), (1, model.Config(timeout=0))]
+    estimates = traffic("outside", all_chains(4), lambda chain, number: 9)
+    return [model.Phase(estimates, configs=configs, late=[(3, 0)], unordered=[(2, 0)],
+                        own_configs={(3, 0): change})]
+
+
+def unmasked():
+    # One round under the defaults, then mask 0 and no timeout, with chain 3
+    # silent while chains 0 to 2 send estimate 1 alone. CONTROL = 0x330f,
+    # written at rest, is numbered 2 and puts chain 3 at 2 with the others.
+    configs = [(0, DEFAULTS), (1, model.Config(control=0x3300, timeout=0)), (2, model.Config(timeout=0))]
+    numbers = {0: range(5), 1: range(5), 2: range(5), 3: [0, 2, 3, 4]}
+    estimates = traffic("unmasked", numbers, lambda chain, number: 12)
+    return [model.Phase(estimates, configs=configs)]
+
+
+def early():
+    # Chain 3 skips estimate 0 and is timed out of it. It then begins each
+    # round a little before the others: the first time it is still late
+    # for 0 and answered alone while the others wait out the timeout of
+    # estimate 1 for it, and from the next round on it is in step.
+    numbers = {0: range(6), 1: range(6), 2: range(6), 3: [0, 2, 3, 4, 5]}
+    estimates = traffic("early", numbers, lambda chain, number: 21)
+    return [model.Phase(estimates, late=[(3, 0)])]
+
+
 RESET_BEFORE = 6
 RESET_AFTER = 2
 
@@ -239,6 +275,9 @@ SCENARIOS = {
     "stagger": stagger,
     "late": late,
     "enable": enable,
+    "outside": outside,
+    "unmasked": unmasked,
+    "early": early,
 }
 
 

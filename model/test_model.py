@@ -275,7 +275,7 @@ def test_corrupted_expectation_fails():
     assert model.compare_lines(expected, corrupted[:-1], "det1")
 
 
-@pytest.mark.parametrize("name", ["mismatch", "silent", "mask", "late", "enable"])
+@pytest.mark.parametrize("name", ["mismatch", "silent", "mask", "late", "enable", "outside", "unmasked", "early"])
 def test_committed_cases_are_current(name):
     files, _ = make_cases.scenario_files(name)
     for file_name, lines in files.items():
@@ -338,6 +338,48 @@ def test_enable_case_sees_the_change_number():
     moved = [(estimate.noise, estimate.bins.tobytes()) for chain in range(model.CHAINS)
              for estimate in early_outcome.outputs[chain][2:]]
     assert differences(defined, moved) > 0
+
+
+def test_outside_case_sees_the_new_set_of_chain_3():
+    phase = make_cases.outside()[0]
+    outcome = model.simulate(model.Scenario("outside", [phase]))
+    assert outcome.timeouts == 0
+    assert outcome.outputs[3][0].solo
+    assert [estimate.solo for estimate in outcome.outputs[3][1:]] == [False] * 3
+
+    # With the old set's three iterations chain 3's first output would differ
+    old_set = model.Phase(phase.estimates, configs=phase.configs, late=phase.late, unordered=phase.unordered)
+    assert differences(outputs_of([phase]), outputs_of([old_set])) > 0
+
+
+def test_unmasked_case_sees_the_number_of_chain_3():
+    phase = make_cases.unmasked()[0]
+    outcome = model.simulate(model.Scenario("unmasked", [phase]))
+    assert outcome.timeouts == 0
+    assert [estimate.solo for estimate in outcome.outputs[3]] == [False] * 4
+
+    # Chain 3 one number behind the others, with a timeout for its absence
+    # from their last estimate, would give other outputs
+    behind = dict(phase.estimates)
+    behind[3] = [model.InputEstimate(number, estimate.tag, estimate.bins)
+                 for number, estimate in zip(range(4), phase.estimates[3])]
+    moved = model.Phase(behind, configs=[phase.configs[0], (1, model.Config(control=0x3300)), (2, model.Config())])
+    assert differences(outputs_of([phase]), outputs_of([moved])) > 0
+
+
+def test_early_case_sees_the_rejoin():
+    phase = make_cases.early()[0]
+    outcome = model.simulate(model.Scenario("early", [phase]))
+    assert outcome.timeouts == 2
+    assert [estimate.solo for estimate in outcome.outputs[3]] == [True, False, False, False, False]
+
+    # Chain 3 one behind and answered alone in every round
+    behind = dict(phase.estimates)
+    behind[3] = [model.InputEstimate(number, estimate.tag, estimate.bins)
+                 for number, estimate in zip(range(5), phase.estimates[3])]
+    alone = model.Phase(behind, late=[(3, number) for number in range(5)])
+    assert model.simulate(model.Scenario("alone", [alone])).timeouts == 6
+    assert differences(outputs_of([phase]), outputs_of([alone])) > 0
 
 
 def test_workload_case_sees_the_averaging():

@@ -87,6 +87,13 @@ module csm_tb;
   // A configuration write reaches the core within this many hclk cycles
   localparam int ENABLE_SETTLE = 40;
 
+  // Case outside: chain 3 begins its estimate this long after chains 0 to 2
+  localparam int OUTSIDE_LAG = 600;
+
+  // Case early: chain 3 offers beat 0 of each round this long before the
+  // other chains
+  localparam int EARLY_LEAD = 1;
+
   // Clocks
   real clk_period = 0.909;
   realtime clk_high;
@@ -284,7 +291,7 @@ module csm_tb;
   string folder;
   int offset = 48;
   logic [31:0] counts [4];
-  logic [31:0] config_words [6];
+  logic [31:0] config_words [9];
   logic [31:0] status_words [4];
   logic [31:0] status_lines [4 * MAX_ESTIMATES];
   logic [31:0] register_words [2];
@@ -1224,6 +1231,10 @@ module csm_tb;
     run_enable(config_words[2]);
     core_reset_clears();
     run_enable(32'h0);
+    core_reset_clears();
+    run_outside();
+    core_reset_clears();
+    run_unmasked();
   endtask
 
   // Case enable: at rest, CONTROL = 0x3305 leaves chains 1 and 3 out of the
@@ -1274,6 +1285,134 @@ module csm_tb;
       end
     end
 
+    wait_outputs();
+    check_end_registers();
+  endtask
+
+  // Once every output sent so far is out, CORE_STATUS must show no chain
+  // busy and the engine idle, so that the next configuration write is made
+  // at rest
+  task automatic check_at_rest(logic [31:0] timeouts);
+    wait_snapshot();
+    u_ahb.push_read(CORE_STATUS, CORE_IDLE, CORE_STATUS_MASK);
+    u_ahb.push_read(TIMEOUTS, timeouts);
+    u_ahb.execute();
+  endtask
+
+  // A configuration written at rest, in the core before traffic goes on
+  task automatic write_at_rest(logic [31:0] control);
+    u_ahb.write(CONTROL, control);
+    u_ahb.read_check(CONTROL, control);
+    wait_hclk(ENABLE_SETTLE);
+    u_ahb.read_check(CONFIG_STATUS, 32'h0, 32'h1);
+  endtask
+
+  // Case outside: at rest, TIMEOUT 0 and CONTROL = 0x3303 leave chains 2
+  // and 3 out of the mask. Chains 0 to 2 begin estimate 0 in one cycle,
+  // and CONTROL = 0x3203 is written once chains 0 and 1 have begun it, so
+  // it is numbered 1 and active at once. Chain 3 begins estimate 0
+  // OUTSIDE_LAG cycles after the others, when the change is in. Enabled in
+  // neither set, it keeps its number 0 and runs it alone with the new
+  // set's two iterations, on the profile that chains 0 and 1 wrote. Then
+  // CONTROL = 0x330f is written at rest, which puts every chain at 1, and
+  // three estimates back to back must each be one barrier of all four,
+  // every estimate must leave the block with the timeout off, and
+  // TIMEOUTS stay 0 (specification, Configuration). Chain 2 reads the tag
+  // alone while chains 0 and 1 accumulate it, so only its framing is
+  // judged in estimate 0.
+  task automatic run_outside();
+    longint start;
+
+    next_case("outside");
+    u_ahb.write(TIMEOUT, config_words[2]);
+    write_at_rest(config_words[0]);
+    u_sink.framing_only[2][0] = 1'b1;
+    ready_bound = READY_BOUND + OUTSIDE_LAG + 100;
+    u_sink.ready_percent = 100;
+    set_gaps(0);
+
+    for (int c = 0; c < 3; c++) begin
+      set_stop(c, IN_BEATS);
+    end
+    wait_input(0, 1);
+    wait_clk(2);
+    start = first_beat(0, 0);
+    for (int c = 1; c < 3; c++) begin
+      if (first_beat(c, 0) != start) begin
+        error($sformatf("outside: chain %0d took beat 0 at cycle %0d, chain 0 at %0d", c, first_beat(c, 0), start));
+      end
+    end
+
+    // The ingress holds at most two beats of an estimate that it has not
+    // numbered, so a third beat taken shows that the partition has begun it
+    wait_input(0, 3);
+    wait_input(1, 3);
+    @(posedge hclk);
+    #(DRIVE_DELAY);
+    u_ahb.push_write(CONTROL, config_words[3]);
+    u_ahb.execute(1'b1);
+    wait_hclk(ENABLE_SETTLE);
+    u_ahb.read_check(CONFIG_STATUS, 32'h0, 32'h1);
+    if (cycle >= start + OUTSIDE_LAG) begin
+      error($sformatf("outside: the change was in only %0d cycles after estimate 0 began", cycle - start));
+    end
+    while (cycle < start + OUTSIDE_LAG) begin
+      @(posedge clk);
+    end
+    #(DRIVE_DELAY);
+    set_stop(3, IN_BEATS);
+    for (int c = 0; c < 4; c++) begin
+      wait_estimates(c, 1);
+    end
+
+    check_at_rest(32'h0);
+    write_at_rest(config_words[6]);
+    send_all();
+    wait_outputs();
+    check_end_registers();
+  endtask
+
+  // Case unmasked: one estimate of all four chains under the defaults.
+  // Then, at rest, TIMEOUT 0 and CONTROL = 0x3300 (mask 0), and chains 0
+  // to 2 send estimate 1, each answered alone, while chain 3 sends
+  // nothing. CONTROL = 0x330f, written at rest, is numbered 2 and puts
+  // chain 3 at 2 with the others, so its next estimate is numbered 2, and
+  // three estimates of all four back to back must each be one barrier,
+  // every estimate must leave the block with the timeout off, and
+  // TIMEOUTS stay 0 (specification, Configuration). Every estimate has
+  // one tag.
+  task automatic run_unmasked();
+    next_case("unmasked");
+    u_ahb.write(TIMEOUT, config_words[2]);
+    write_at_rest(config_words[0]);
+    for (int e = 1; e < int'(counts[3]); e++) begin
+      number_of[3][e] = e + 1;
+    end
+    ready_bound = READY_BOUND + 100;
+    u_sink.ready_percent = 100;
+    set_gaps(0);
+
+    for (int c = 0; c < 4; c++) begin
+      set_stop(c, IN_BEATS);
+    end
+    for (int c = 0; c < 4; c++) begin
+      wait_estimates(c, 1);
+    end
+
+    // The model's second set has the timeout off
+    check_at_rest(32'h0);
+    u_ahb.write(TIMEOUT, 32'h0);
+    write_at_rest(config_words[3]);
+    for (int c = 0; c < 3; c++) begin
+      set_stop(c, 2 * IN_BEATS);
+    end
+    for (int c = 0; c < 3; c++) begin
+      wait_estimates(c, 2);
+    end
+
+    check_at_rest(32'h0);
+    write_at_rest(config_words[6]);
+    send_all();
     wait_outputs();
     check_end_registers();
   endtask
@@ -1355,6 +1494,8 @@ module csm_tb;
     run_rejoin();
     core_reset_clears();
     run_late();
+    core_reset_clears();
+    run_early();
   endtask
 
   // Chains 0 to 2 stay idle through estimate 1, which chain 3 sends alone,
@@ -1450,6 +1591,69 @@ module csm_tb;
 
     for (int c = 0; c < 4; c++) begin
       set_stop(c, 2 * IN_BEATS);
+    end
+    wait_outputs();
+    check_end_registers();
+  endtask
+
+  // Case early: with the defaults, chains 0 to 2 send estimate 0 and chain
+  // 3 sends nothing, so the timeout closes beat 0 without it. Then five
+  // rounds, each once the one before is out, in which chain 3 offers beat
+  // 0 EARLY_LEAD cycles before the others. In the first, chain 3 starts
+  // before any other chain starts estimate 1, so it is still late for 0
+  // and answered alone from the profile that the others wrote, with their
+  // floor, while their barrier of estimate 1 waits for it and then times
+  // it out. That leaves it out of beat 0 after a late estimate, so it is
+  // moved to 2 at once, and the next four rounds must each be one barrier
+  // of all four: TIMEOUTS must read 2 after every round and every output
+  // match the model (specification, Configuration).
+  task automatic run_early();
+    logic [31:0] value;
+    longint start;
+
+    next_case("early");
+    u_ahb.write(TIMEOUT, config_words[2]);
+    write_at_rest(config_words[0]);
+    for (int e = 1; e < int'(counts[3]); e++) begin
+      number_of[3][e] = e + 1;
+    end
+    ready_bound = 2 * READY_BOUND + int'(config_words[2]) + 100;
+    u_sink.ready_percent = 100;
+    set_gaps(0);
+
+    for (int c = 0; c < 3; c++) begin
+      set_stop(c, IN_BEATS);
+    end
+    for (int c = 0; c < 3; c++) begin
+      wait_estimates(c, 1);
+    end
+    check_at_rest(32'h1);
+
+    // Stops set in the cycle of an edge are seen by the sources after it
+    for (int round = 1; round < 6 && errors == 0; round++) begin
+      @(posedge clk);
+      set_stop(3, round * IN_BEATS);
+      wait_clk(EARLY_LEAD);
+      for (int c = 0; c < 3; c++) begin
+        set_stop(c, (round + 1) * IN_BEATS);
+      end
+      for (int c = 0; c < 3; c++) begin
+        wait_estimates(c, round + 1);
+      end
+      wait_estimates(3, round);
+
+      start = first_beat(3, round - 1);
+      for (int c = 0; c < 3; c++) begin
+        if (first_beat(c, round) <= start) begin
+          error($sformatf("early: round %0d, chain %0d took beat 0 at cycle %0d, not after chain 3 at %0d", round,
+                          c, first_beat(c, round), start));
+        end
+      end
+      wait_snapshot();
+      u_ahb.read(TIMEOUTS, value);
+      if (value !== 32'h2) begin
+        error($sformatf("early: TIMEOUTS %0d after round %0d, expected 2", value, round));
+      end
     end
     wait_outputs();
     check_end_registers();
@@ -2041,6 +2245,9 @@ module csm_tb;
       "resets": run_resets();
       "ahb": run_ahb();
       "testmode": run_testmode();
+      "outside": run_outside();
+      "unmasked": run_unmasked();
+      "early": run_early();
       default: error($sformatf("unknown +test=%s", test_name));
     endcase
 
