@@ -124,10 +124,10 @@ specification's cycle table at both widths:
        plus the silent run's timeout of 3,071 cycles, 6,141 and 8,938
        cycles
    * - watchdog
-     - 100 us
-     - 200 us
-     - 1.6 times the longest run at four lanes (bist, 70,243 cycles)
-       and 1.9 times at two (silent, 115,832 cycles)
+     - 150 us
+     - 300 us
+     - 1.6 times the longest run at four lanes (silent, 103,585 cycles)
+       and 1.9 times at two (mask, 174,836 cycles)
 
 Bounds that do not depend on the width: ``MARCH_CYCLES`` (2,560, March
 C- on 256 words), ``SNAPSHOT_AGE`` (250 cycles, a status snapshot reaches
@@ -184,7 +184,25 @@ Runs
        after a core reset at 0, where every estimate must leave the
        block. In estimates 0 and 1 chains 1 and 3 read the tag alone
        while chains 0 and 2 accumulate it, so only the tag and framing
-       of those four outputs are compared.
+       of those four outputs are compared. After another core reset
+       (case outside) ``TIMEOUT`` is 0 and ``CONTROL`` = 0x3303 is written
+       at rest. Chains 0 to 2 begin estimate 0 in one cycle, and
+       ``CONTROL`` = 0x3203 is written once chains 0 and 1 have taken a
+       third beat and is in before chain 3 begins its estimate 600 cycles
+       after them. Chain 3, outside both masks, must keep number 0 and run
+       it alone with two iterations on the profile that chains 0 and 1
+       wrote. ``CONTROL`` = 0x330f is then written at rest, and three
+       estimates back to back must each be one barrier of all four chains
+       and leave the block. Chain 2 reads the tag alone while chains 0
+       and 1 accumulate it, so only its framing is compared in estimate
+       0. After a last core reset (case unmasked) all four chains send
+       one estimate under the defaults, ``TIMEOUT`` 0 and ``CONTROL`` =
+       0x3300 are written at rest, chains 0 to 2 send one estimate alone
+       while chain 3 sends nothing, and ``CONTROL`` = 0x330f is written at
+       rest. The three estimates of all four chains that follow, back to
+       back, must each be one barrier and leave the block. Every write at
+       rest follows a ``CORE_STATUS`` read that shows no chain busy and the
+       engine idle, and ``TIMEOUTS`` must stay 0 in both cases.
      - R6, S4
    * - ``+test=mismatch``
      - Chain 2 sends the wrong tag in estimate 1 and is answered alone,
@@ -211,7 +229,14 @@ Runs
        written the profile. Chain 3 must be answered alone, from that
        profile and with the others' floor, as the model does it,
        ``TIMEOUTS`` must read 1, and estimate 1, offered to all four in
-       one cycle, must be one barrier.
+       one cycle, must be one barrier. After a last core reset (case
+       early) chain 3 skips estimate 0, which the timeout closes without
+       it, and then offers beat 0 of each of five rounds one cycle before
+       the others, each round once the one before is out. In the first
+       round it is still late for 0 and is answered alone from the profile
+       that the others wrote, with their floor, and their estimate 1 times
+       it out. The other four rounds must each be one barrier of all four
+       chains, and ``TIMEOUTS`` must read 2 after every round.
      - R6, S2, E1
    * - ``+test=bist``
      - TAP instructions (IDCODE after reset and after Test-Logic-Reset,

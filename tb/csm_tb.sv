@@ -2203,7 +2203,7 @@ module csm_tb;
   endtask
 
   // Watchdog, about twice the longest run
-  realtime watchdog_ns = 100000.0 * 4 / LANES;
+  realtime watchdog_ns = 150000.0 * 4 / LANES;
 
   initial begin
     #1;
