@@ -894,7 +894,8 @@ Simulation from the ports after Release 1.0
 Simulating ``csm_top`` from its ports, at two and at four lanes, gave E1 to
 E5 in the RTL, and reading the static-drop sign-off against the package
 gave E6. Simulating the repaired design from its ports gave E8 and E9 in
-the numbering that E1 had changed. Each fault is mended at its cause, and
+the numbering that E1 had changed, and simulating it again after their
+repair gave E10 to E12. Each fault is mended at its cause, and
 the specification's rule that allowed it is changed where it did.
 
 .. list-table::
@@ -1012,12 +1013,8 @@ the specification's rule that allowed it is changed where it did.
      - bench ``+test=silent`` (case late after a core reset: chain 3
        answered alone with the others' floor, ``TIMEOUTS`` 1, the next
        round one barrier; the case rejoin of E1 passes as before);
-       ingress case ``late_promoted`` (a late chain renumbered by the
-       change that enables it). A chain more than one number behind,
-       which only estimates with no participant leave (as under mask 0),
-       keeps its older number for its late estimate and can lose one
-       more estimate before it is back in step; the specification states
-       it, and it stays as it is.
+       ingress case ``late_promoted`` (late chains enabled in neither set
+       rejoin when an enabled chain starts the next number).
    * - E9
      - A change that enables a chain while a chain out of the old mask
        runs ahead: with mask 0x5, chain 1 begins estimate ``n`` before
@@ -1036,5 +1033,68 @@ the specification's rule that allowed it is changed where it did.
      - bench ``+test=mask`` (case enable after a core reset, at
        ``TIMEOUT`` 1,024 and again at 0: chain 3's estimate ``n`` answered
        alone, then one barrier of all four chains each round, ``TIMEOUTS``
-       0, every estimate out); ingress case ``enable_replaced`` (a chain
-       moved by a change is moved again by the change that replaces it).
+       0, every estimate out); ingress case ``enable_replaced_busy`` (a
+       chain moved by a change made while traffic runs is moved again by
+       the change that replaces it).
+   * - E10
+     - A chain outside both sets when a change becomes active: under mask
+       0x3, chains 0 to 2 begin estimate ``n`` in one cycle and chain 3
+       300 to 1,000 cycles later, and ``CONTROL`` = 0x3203 becomes active
+       in between. The promotion renumbered chain 3 to ``E`` = ``n + 1``,
+       so its estimate of that round was ``n + 1``; once ``CONTROL`` =
+       0x330f enabled it, it kept ``n + 2``, reached by its own start, and
+       each of its estimates met the others' estimate of the next round
+       (``TIMEOUTS`` 3 at ``TIMEOUT`` 1,024, its last estimate held at 0).
+     - major
+     - A change renumbers no chain when it becomes active. A chain enabled
+       in neither set keeps its own number, and an estimate that it starts
+       once the new set is active takes that set (specification,
+       Configuration).
+     - bench ``+test=mask`` (case outside, after a core reset:
+       ``TIMEOUT`` 0, chain 3's estimate ``n`` alone under the new set,
+       then one barrier of all four chains each round and every estimate
+       out); ingress case ``outside_kept`` (at ``TIMEOUT``
+       0 and 1,024, chain 3 300 and 1,000 cycles behind, rounds one at a
+       time and back to back).
+   * - E11
+     - Chains that skipped estimates while no estimate had a participant:
+       under mask 0, chains 0 to 2 send one round and chain 3 none. No
+       beat 0 closed, so nothing moved chain 3, and ``CONTROL`` = 0x330f,
+       written at rest, left it one number behind: each of its estimates
+       met the others' estimate of the round before, and their last one
+       did not come out. Chain 3 silent for two rounds, or alone in mask
+       0x8 while chains 0 to 2 send outside it, failed the same way.
+     - major
+     - A change taken at rest (no estimate in hand or in the ingress, the
+       engine idle) takes the front ends as in step and moves every chain
+       enabled in the old or the new set to ``E``, the newest next number
+       of those chains; the interface asks that a write that enables a
+       chain after such a spell be made at rest. A chain further behind
+       than ``n`` when beat 0 of ``n`` closes without it is moved to ``n``,
+       so no chain is left more than one number behind (specification,
+       Configuration; interface, Where requests meet).
+     - bench ``+test=mask`` (case unmasked, after a core reset: mask 0
+       with chain 3 silent, then mask 0xf at rest, one barrier of all
+       four chains each round and every estimate out); ingress cases
+       ``rest_in_step`` (mask 0 and
+       0x8, one and two silent rounds, ``TIMEOUT`` 0 and 1,024) and
+       ``enable_replaced`` (two changes at rest after the chains drifted
+       apart under mask 0x1).
+   * - E12
+     - A front end back from a skipped estimate that offers each round a
+       little ahead of the others: after beat 0 of ``n`` timed out without
+       chain 3, chain 3 offered each of five rounds 1 to 300 cycles before
+       chains 0 to 2. Its estimate was taken as the missed one and
+       answered alone, the others' barrier then closed without it and
+       marked it late again, and it was alone in all five rounds
+       (``TIMEOUTS`` 1 to 6).
+     - major
+     - A chain whose estimate before was itself late, taken as the one
+       that it missed, is renumbered past ``n`` at once when beat 0 of
+       ``n`` closes without it, since its front end was in step with the
+       others' ``n``. Only the first round after the skip is answered
+       alone (specification, Configuration).
+     - bench ``+test=silent`` (case early, after a core reset: chain 3
+       one cycle ahead in five rounds, alone in the first, ``TIMEOUTS``
+       2 at the end); ingress case ``early_after_skip`` (chain 3 1, 2,
+       40 and 300 cycles ahead).
