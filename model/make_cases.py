@@ -227,12 +227,12 @@ def unmasked():
 
 def early():
     # Chain 3 skips estimate 0 and is timed out of it. It then begins each
-    # round a little before the others: the first time it is still late
-    # for 0 and answered alone while the others wait out the timeout of
-    # estimate 1 for it, and from the next round on it is in step.
-    numbers = {0: range(6), 1: range(6), 2: range(6), 3: [0, 2, 3, 4, 5]}
+    # round a little before the others. Its first beat, late for 0, waits
+    # until they start estimate 1, so it takes 1 with them, and every
+    # round is one barrier of all four.
+    numbers = {0: range(6), 1: range(6), 2: range(6), 3: range(1, 6)}
     estimates = traffic("early", numbers, lambda chain, number: 21)
-    return [model.Phase(estimates, late=[(3, 0)])]
+    return [model.Phase(estimates)]
 
 
 RESET_BEFORE = 6

@@ -370,8 +370,8 @@ def test_unmasked_case_sees_the_number_of_chain_3():
 def test_early_case_sees_the_rejoin():
     phase = make_cases.early()[0]
     outcome = model.simulate(model.Scenario("early", [phase]))
-    assert outcome.timeouts == 2
-    assert [estimate.solo for estimate in outcome.outputs[3]] == [True, False, False, False, False]
+    assert outcome.timeouts == 1
+    assert [estimate.solo for estimate in outcome.outputs[3]] == [False, False, False, False, False]
 
     # Chain 3 one behind and answered alone in every round
     behind = dict(phase.estimates)

@@ -59,6 +59,10 @@ module csm_ingress
 
   localparam int BEAT_BITS = 128 + 1 + 6 + 1;
 
+  // Cycles that a late chain's first beat waits for an enabled chain to
+  // start the late target (below)
+  localparam int LATE_HOLD = 1024;
+
   // Configuration sets: active, and pending from estimate number E on
   logic configured;
   logic pending;
@@ -140,7 +144,8 @@ module csm_ingress
   logic [3:0] miss;
   logic next_begun;
   logic [3:0] late;
-  logic [3:0] late_taken;
+  logic [3:0][10:0] late_wait;
+  logic [3:0] late_held;
   logic [3:0] stepped;
   logic [3:0][7:0] late_target;
   logic [3:0][3:0] starts_target;
@@ -241,16 +246,17 @@ module csm_ingress
   end
 
   // A chain left out of beat 0 of an estimate that it has not started is
-  // late for it: its late target is the number after it. Its next start
-  // is the late estimate itself, answered alone, if it comes before any
-  // chain enabled for its next estimate starts the target or a later one.
-  // From the cycle in which one does, the late chain is renumbered to the
-  // target (rejoin), so that a front end that skipped the estimate joins
-  // the others' next barrier, also when it starts in that same cycle.
-  // If one has already started it when beat 0 closes, or if the chain's
-  // last estimate was itself a late one, the late chain is renumbered at
-  // once. Every other chain has either started that estimate or not yet
-  // reached it, and is left alone.
+  // late for it: its late target is the number after it. Its first beat
+  // then waits up to LATE_HOLD cycles (late_held). From the cycle in which
+  // a chain enabled for its next estimate starts the target or a later
+  // one, the late chain is renumbered to the target (rejoin), so that a
+  // front end that skipped the estimate joins the others' next barrier
+  // also when it offers its estimate a little before them. Started after
+  // the wait and before any such start, the estimate is the late one
+  // itself, numbered n and answered alone. If an enabled chain has
+  // already started the target when beat 0 closes, the late chain is
+  // renumbered at once. Every other chain has either started that
+  // estimate or not yet reached it, and is left alone.
   assign joined_next = joined_estimate + 8'd1;
 
   always_comb begin
@@ -513,7 +519,8 @@ module csm_ingress
     // depends on no port of this cycle, and only after the partition has
     // shown in_ready, which then stays high until the beat is taken.
     assign entering_first[c] = facing_valid[c] ? facing_final[c] : !delivering[c];
-    assign hold[c] = entering_first[c] & (facing_valid[c] | !start_allowed[c]);
+    assign late_held[c] = late[c] & (late_wait[c] != 11'(LATE_HOLD));
+    assign hold[c] = entering_first[c] & (facing_valid[c] | !start_allowed[c] | late_held[c]);
     assign commit[c] = entering_first[c] & !hold[c] & facing_source[c];
     assign accept[c] = facing_valid[c] & in_ready[c];
     assign begin_estimate[c] = accept[c] & !delivering[c];
@@ -530,10 +537,7 @@ module csm_ingress
     // the newest next number of those chains, which puts them in step.
     //
     // A chain left out of beat 0 of n is late for it, and its number is
-    // moved up to n if it was further behind. A chain whose last estimate
-    // was itself late (late_taken) was running that estimate when the
-    // others started theirs, so its front end is in step with them and
-    // ahead of its number: it is renumbered past n at once.
+    // moved up to n if it was further behind.
     assign enabled_by_change = accept_change & configured & config_mask[c] & !active_mask[c];
     assign behind_active = (active_mask != 4'd0) & !stepped[c] & newer(active_next, next_number[c]);
 
@@ -543,14 +547,12 @@ module csm_ingress
         committed[c] <= 1'b0;
         record_valid[c] <= 1'b0;
         late[c] <= 1'b0;
-        late_taken[c] <= 1'b0;
         late_target[c] <= '0;
         stepped[c] <= 1'b0;
       end else begin
-        if (miss[c] && (next_begun || late_taken[c])) begin
+        if (miss[c] && next_begun) begin
           next_number[c] <= joined_next;
           late[c] <= 1'b0;
-          late_taken[c] <= 1'b0;
           stepped[c] <= 1'b0;
         end else if (miss[c]) begin
           next_number[c] <= joined_estimate;
@@ -560,7 +562,6 @@ module csm_ingress
         end else if (rest_change && change_chains[c]) begin
           next_number[c] <= change_next;
           late[c] <= 1'b0;
-          late_taken[c] <= 1'b0;
           stepped[c] <= 1'b0;
         end else if (enabled_by_change && behind_active) begin
           next_number[c] <= active_next;
@@ -569,7 +570,6 @@ module csm_ingress
         end else if (commit[c]) begin
           next_number[c] <= start_number[c] + 8'd1;
           late[c] <= 1'b0;
-          late_taken[c] <= late[c] & !rejoin[c];
           stepped[c] <= 1'b1;
         end else if (rejoin[c]) begin
           next_number[c] <= late_target[c];
@@ -582,6 +582,15 @@ module csm_ingress
         if (begin_estimate[c]) begin
           record_valid[c] <= 1'b1;
         end
+      end
+    end
+
+    // Cycles for which a late chain's first beat has waited
+    always_ff @(posedge clk) begin
+      if (!rst_n || !late[c]) begin
+        late_wait[c] <= '0;
+      end else if (late_held[c] && entering_first[c] && facing_source[c]) begin
+        late_wait[c] <= late_wait[c] + 11'd1;
       end
     end
 

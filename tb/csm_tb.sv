@@ -1599,14 +1599,11 @@ module csm_tb;
   // Case early: with the defaults, chains 0 to 2 send estimate 0 and chain
   // 3 sends nothing, so the timeout closes beat 0 without it. Then five
   // rounds, each once the one before is out, in which chain 3 offers beat
-  // 0 EARLY_LEAD cycles before the others. In the first, chain 3 starts
-  // before any other chain starts estimate 1, so it is still late for 0
-  // and answered alone from the profile that the others wrote, with their
-  // floor, while their barrier of estimate 1 waits for it and then times
-  // it out. That leaves it out of beat 0 after a late estimate, so it is
-  // moved to 2 at once, and the next four rounds must each be one barrier
-  // of all four: TIMEOUTS must read 2 after every round and every output
-  // match the model (specification, Configuration).
+  // 0 EARLY_LEAD cycles before the others. Chain 3 is late for 0, so its
+  // first beat waits, and the others start estimate 1 within the wait:
+  // chain 3 takes 1 with them, and every round must be one barrier of all
+  // four. TIMEOUTS must read 1 after every round and every output match
+  // the model (specification, Configuration).
   task automatic run_early();
     logic [31:0] value;
     longint start;
@@ -1614,7 +1611,7 @@ module csm_tb;
     next_case("early");
     u_ahb.write(TIMEOUT, config_words[2]);
     write_at_rest(config_words[0]);
-    for (int e = 1; e < int'(counts[3]); e++) begin
+    for (int e = 0; e < int'(counts[3]); e++) begin
       number_of[3][e] = e + 1;
     end
     ready_bound = 2 * READY_BOUND + int'(config_words[2]) + 100;
@@ -1651,8 +1648,8 @@ module csm_tb;
       end
       wait_snapshot();
       u_ahb.read(TIMEOUTS, value);
-      if (value !== 32'h2) begin
-        error($sformatf("early: TIMEOUTS %0d after round %0d, expected 2", value, round));
+      if (value !== 32'h1) begin
+        error($sformatf("early: TIMEOUTS %0d after round %0d, expected 1", value, round));
       end
     end
     wait_outputs();
