@@ -1089,12 +1089,15 @@ the specification's rule that allowed it is changed where it did.
        marked it late again, and it was alone in all five rounds
        (``TIMEOUTS`` 1 to 6).
      - major
-     - A chain whose estimate before was itself late, taken as the one
-       that it missed, is renumbered past ``n`` at once when beat 0 of
-       ``n`` closes without it, since its front end was in step with the
-       others' ``n``. Only the first round after the skip is answered
-       alone (specification, Configuration).
+     - The first beat of a late chain's next estimate waits in the
+       ingress until a chain enabled for it starts the next number, for
+       at most 1,024 cycles, and the chain is renumbered with them if one
+       does. A front end that offers its estimates up to 1,024 cycles
+       ahead of the others after a skip takes part from the first round,
+       whether the rounds come one at a time or back to back, and a late
+       front end is still answered alone in each round in which it is
+       late (specification, Configuration).
      - bench ``+test=silent`` (case early, after a core reset: chain 3
-       one cycle ahead in five rounds, alone in the first, ``TIMEOUTS``
-       2 at the end); ingress case ``early_after_skip`` (chain 3 1, 2,
+       one cycle ahead in five rounds, one barrier of all four in each,
+       ``TIMEOUTS`` 1 at the end); ingress case ``early_after_skip`` (chain 3 1, 2,
        40 and 300 cycles ahead).

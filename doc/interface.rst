@@ -326,19 +326,21 @@ Where requests meet
        with a write in flight
      - The READ waits and then returns the written value.
    * - A chain arrives at a barrier after the timeout closed it, having
-       started the estimate before any chain enabled for its next
-       estimate started the next number
+       started the estimate more than 1,024 cycles after offering it and
+       before any chain enabled for its next estimate started the next
+       number
      - It is excluded from that estimate and answered alone with READs
        of the stored profile. Its next estimate is numbered after the one
        it missed and takes part again.
    * - A front end skips an estimate, and beat 0 of it closes without its
        chain
-     - The chain's next estimate, started in the cycle in which the first
-       chain enabled for it starts the next number or later, is numbered
-       with the others and takes part in their barrier. Started before
-       that cycle, it is taken as the estimate that it missed and answered
-       alone, and the chain's estimate after it takes part in the others'
-       barrier of that round (specification, Configuration).
+     - The first beat of the chain's next estimate waits until the first
+       chain enabled for it starts the next number, or for at most 1,024
+       cycles. Started with them, the estimate is numbered with the others
+       and takes part in their barrier. If none starts within the wait, it
+       is taken as the estimate that it missed and answered alone, and the
+       chain's estimate after it takes part again (specification,
+       Configuration).
    * - A configuration write enables a chain
      - Made at rest (every output of the estimates sent is out and no
        front end is in the middle of an estimate), the write puts every

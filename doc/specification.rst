@@ -747,7 +747,9 @@ that starts an estimate late. A chain presents ACCUMULATE beat 0 about 3,290
 cycles (1,670 at four lanes) after its first input beat, so a front end may
 begin an estimate up to about 3,290 + 1,024 cycles after the others' first
 beats without being timed out, and a silent chain costs every estimate 1,024
-cycles.
+cycles. A chain that has been timed out holds the first beat of its next
+estimate for up to 1,024 cycles, until the others start theirs (see
+Configuration).
 
 **Memory BIST drain.** A BIST request waits until every enabled chain has
 sent the newest estimate started (see Memory BIST), and an estimate counts as
@@ -885,30 +887,26 @@ mismatch sets the chain's framing error and changes nothing else.
 
 The engine reports every closing of beat 0 with the chains that took part.
 A chain that had not started that estimate, ``n``, when its beat 0 closed
-can no longer join it (see Profile exchange), and is late for it. The
-ports cannot tell a front end that is late with ``n`` from one that
-skipped it, so the block decides by the cycle in which it numbers the
-chain's next estimate (as its first beat enters the register toward the
-partition). Numbered before any chain enabled for its next estimate starts
-``n + 1`` or a later number, the estimate keeps the chain's next number,
-which is ``n``: it is excluded from ``n`` and answered alone, and the
-chain's estimate after it is numbered ``n + 1`` and takes part again. A
-chain further behind than ``n`` when beat 0 of ``n`` closes is first moved
-to ``n``. From the cycle in which a chain enabled for the late chain's next
-estimate starts ``n + 1`` or later (at once, if one has already started it
-when beat 0 closes), the late chain is renumbered to ``n + 1``, and an
-estimate that it starts in that cycle or later takes part in that barrier.
-A chain whose estimate before was itself late, taken as the estimate that
-it missed, is renumbered to ``n + 1`` at once: it was running that
-estimate when the others started ``n``, so its front end is in step with
-theirs. A front end that skips an estimate therefore rejoins the others
-when its chain starts the next estimate no earlier than the first of them,
-and otherwise one estimate later, and a late front end misses only the
-estimate that it was late for when its chain starts it before the others
-start their next. A chain in step is never renumbered, because it has
-started the estimate before its beat 0 closes, or is still computing and
-keeps the barrier waiting. The drain for BIST counts an estimate from its
-start.
+can no longer join it (see Profile exchange), and is late for it; a chain
+further behind than ``n`` is first moved to ``n``. The ports cannot tell
+a front end that is late with ``n`` from one that skipped it, so the block
+decides by the others' starts. The first beat of the late chain's next
+estimate waits in the ingress until a chain enabled for that estimate
+starts ``n + 1`` or a later number, or for at most 1,024 cycles. From the
+cycle in which one does (at once, if one has already started it when
+beat 0 closes), the late chain is renumbered to ``n + 1``, and its
+estimate takes part in that barrier. If none does within the wait, the
+estimate keeps the chain's next number, ``n``: it is excluded from ``n``
+and answered alone, and the chain's estimate after it is numbered
+``n + 1`` and takes part again. A front end that skips an estimate
+therefore rejoins the others when its chain offers the next estimate no
+more than 1,024 cycles before the first of them starts it, and a late
+front end misses only the estimate that it was late for when it offers
+that estimate more than 1,024 cycles before the others start their next;
+its start then comes 1,024 cycles after its first beat. A chain in step
+is never renumbered, because it has started the estimate before its beat
+0 closes, or is still computing and keeps the barrier waiting. The drain
+for BIST counts an estimate from its start.
 
 If the core is reset while a configuration transfer is in flight, the
 ``hclk`` side completes the four-phase cycle once the core side is back at
