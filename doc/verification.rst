@@ -514,10 +514,11 @@ The survivors of that draw, numbered as printed:
        cycles), on a hand-made copy.
 
 The top's own draw at two lanes, ``signoff run signoff/csm_top.toml
---only design,bench,coverage,mutants`` at commit b440689 (output in
-build/sb2), passed as well: 12 of 12 runs, mutants 26 of 30 and 16 of 20
-(one more proved equivalent), 99.3% of lines (2,200 of 2,215) and 98.7%
-of branches (1,018 of 1,031). Its survivors:
+--only lock,design,bench,mutants,coverage`` at commit fab35ca (the RTL of
+6635203, output outside the build folder), passed as well: 12 of 12 runs,
+mutants 26 of 30 and 17 of 20 (one more proved equivalent), 99.5% of
+lines (2,213 of 2,224) and 98.8% of branches (1,022 of 1,034). Its
+survivors:
 
 .. list-table::
    :header-rows: 1
@@ -540,37 +541,17 @@ of branches (1,018 of 1,031). Its survivors:
        power-up, finish within the pipeline's 12 cycles and write words
        of a set that the next estimate's ingest writes whole before any
        pass reads it, long after the configuration has come back.
-   * - 96: the promotion of a change clears chain 3's late mark
-       (``newer(late_target, change_number)`` stuck at 0)
-     - Caught by the ingress case ``late_promoted``, on a copy with the
-       change: chain 3 numbers its estimate 1 where chain 0 has just
-       started 2. The mark that the promotion keeps matters only when
-       beat 0 of ``E`` or a later number has closed without chain 3
-       before the change becomes active. That needs a chain of the new
-       set that is still before ``E`` when that beat 0 times out and that
-       then starts the estimate before ``E``, as after an idle spell
-       under mask 0. None of the top's runs shows it.
-   * - 104 of the control draw at commit 22f5e46: chain 1's ``stepped``
-       set instead of cleared when a change that enables it renumbers it
+   * - 104: chain 1's ``stepped`` set instead of cleared when a change
+       that enables it renumbers it
      - Caught by the ingress case ``enable_replaced_busy``, on a copy with
        the change: chain 1 numbers its estimate 1 under the old set where
-       chains 0 and 3 take 2, and beat 0 of 2 closes without it. It is the
-       change of 105 below on the repaired numbering, where a change
-       taken at rest puts the chains in step and never reaches the flag,
-       so ``enable_replaced`` passes on it. Both changes must be made
-       while a partition has an estimate in hand. None of the top's runs
-       shows it.
-   * - 105: chain 1's ``stepped`` set instead of cleared when a change
-       that enables it renumbers it
-     - Caught by the ingress case ``enable_replaced``, on a copy with the
-       change: chain 1 numbers its estimate 1 under the old set where
-       chains 0 and 3 take 2. The flag is read only when a later change
-       enables chain 1 again while it is still out of the active mask,
-       which is a change that replaces the pending one. The active chains
-       must also have started an estimate in between, so ``E`` must lie
-       past them, taken from a chain that the first change enables while
-       it is ahead. None of the top's runs shows it.
-   * - 107: ``answer_pass != 0`` stuck at 1 in ``u_chain0``'s READ
+       chains 0 and 3 take 2, and beat 0 of 2 closes without it. The flag
+       is read only when a later change enables chain 1 again while it is
+       still out of the active mask, which is a change that replaces the
+       pending one, and both changes must be made while a partition has
+       an estimate in hand, since a change taken at rest puts the chains
+       in step and never reads the flag. None of the top's runs shows it.
+   * - 106: ``answer_pass != 0`` stuck at 1 in ``u_chain0``'s READ
        permission
      - Caught by the partition unit test's READ order check (READ sent
        with 15 of 16 ACCUMULATE answers in, on a copy with the change).
