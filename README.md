@@ -6,16 +6,16 @@ Rondavel-CSM is the channel smoother of a 4x4 Wi-Fi 7 access-point receiver, bui
 
 ## State of main
 
-Release 1.0 (commit e4d36c3) was signed off at both levels, but simulation of `csm_top` from its ports after it found five faults in its RTL, and its static-drop sign-off rested on twice the bumps that the package's 50 um pitch can hold (doc/design_review.rst, "Simulation from the ports after Release 1.0", E1 to E7). Simulation of the repaired design from its ports then found two more faults in the estimate numbering (E8, E9). main carries all their repairs, on top of the flow and hand-off changes prepared for Release 1.1 (H1 to H5, below).
+Release 1.0 (commit e4d36c3) was signed off at both levels, but simulation of `csm_top` from its ports after it found five faults in its RTL, and its static-drop sign-off rested on twice the bumps that the package's 50 um pitch can hold (doc/design_review.rst, "Simulation from the ports after Release 1.0", E1 to E7). Simulation of the repaired design from its ports then found two more faults in the estimate numbering (E8, E9), and after their repair three more (E10 to E12). main carries all their repairs, on top of the flow and hand-off changes prepared for Release 1.1 (H1 to H5, below).
 
-**Signed off.** The design with every repair has a run of record: the partition chain-15 and the top top-24 (runs/chain-15.rst, runs/top-24.rst). E8 and E9 change only the top's RTL, so `make signoff SIGNOFF_FLAGS=--record` ran in the clone of the earlier run of record (chain-15, top-23): make found every partition stage up to date, signed the partition off again at commit b440689, and built the top from synthesis. The top's ECO stopped twice on faults of its own script, and the first pass's `make measure` read flat hold at FF -2.9 ps on five paths from `u_chain3`'s status outputs into `u_cdc`; each was fixed in the ECO script and the ECO taken on from the round before (runs/closure.rst, "Repairs after the numbering repairs"). The last, a second hold round, ran in a copy of the build, with the script of commit 92f2789. The layout is a new run of the top on the partition as it stood; no metal-only change of an earlier layout was made, so no such script is kept. On that final database both levels read **SIGNOFF PASS** in all four modes (partition 28 checks, top 29), every check of `make measure` passes, and `make views` with `make views-check` passes at both levels. The targets table below comes from that run. signoff/pending is empty.
+**Signed off.** E10 to E12 change only the top's RTL (`csm_ingress`, commit 6635203). Their layout, the top top-25 on the partition chain-15, is being built and is not signed off yet; the partition's sign-off passed again at commit 6f649d7 (SIGNOFF PASS, 28 checks). Until top-25 lands, the figures of this README are those of the layout of the RTL before E10 to E12: the design with the repairs up to E9 has a run of record, the partition chain-15 and the top top-24 (runs/chain-15.rst, runs/top-24.rst). E8 and E9 change only the top's RTL, so `make signoff SIGNOFF_FLAGS=--record` ran in the clone of the earlier run of record (chain-15, top-23): make found every partition stage up to date, signed the partition off again at commit b440689, and built the top from synthesis. The top's ECO stopped twice on faults of its own script, and the first pass's `make measure` read flat hold at FF -2.9 ps on five paths from `u_chain3`'s status outputs into `u_cdc`; each was fixed in the ECO script and the ECO taken on from the round before (runs/closure.rst, "Repairs after the numbering repairs"). The last, a second hold round, ran in a copy of the build, with the script of commit 92f2789. The layout is a new run of the top on the partition as it stood; no metal-only change of an earlier layout was made, so no such script is kept. On that final database both levels read **SIGNOFF PASS** in all four modes (partition 28 checks, top 29), every check of `make measure` passes, and `make views` with `make views-check` passes at both levels. The targets table below comes from that run. signoff/pending is empty.
 
 **Open.** No sign-off item is open, and no release was made of the repaired design (no `signoff run --release`, no release records). These remain:
 
 - Flat hold at FF is met by 1.2 ps only, on the exchange's paths from the partitions into `u_profile`: the partition's fast timing model reads the clock-to-output about 19 ps slower than flat timing does (cause not isolated), and the ECO holds the top alone to 8 ps, and to 22 ps only on paths into `u_cdc`. Holding every path from the partitions to 22 ps was tried and refused (capture setup fell to +0.4 ps).
 - drc is sampled: each run of the deck checks a fifth of the die's windows, and several top seeds have not been counted together (H5).
 - The top's static drop on `VSS` is 1.76% against its 1.8% share; the two levels add to 2.18% against 2.4%.
-- A chain more than one number behind, which only estimates with no participant leave (as under mask 0), keeps its older number for its late estimate and can lose one more estimate before it is back in step (specification, Configuration).
+- The ports cannot tell a front end that skipped an estimate from one that is late with it. The block takes a late chain's next estimate as in step with the others if one of them starts its next estimate within 1,024 cycles of its first beat. So a front end back from a skip that offers each estimate more than 1,024 cycles ahead of the others stays alone, one estimate behind, and one that is late with an estimate by nearly a whole round has that estimate combined with the others' next (specification, Configuration).
 - Timing and power through the SRAMs rest on the kit's typical-only views, so those figures are estimates, and the weaknesses listed in doc/integration.rst stand.
 
 | item | state | tests and runs |
@@ -29,6 +29,9 @@ Release 1.0 (commit e4d36c3) was signed off at both levels, but simulation of `c
 | E7, the hold-buffer share left out the top ECO's delay cells | repaired: every cell inserted to repair hold counts, spares leave the cell area | `make measure-selftest` (an `eco_hold` case that the old count passed at 0%) |
 | E8, a late chain numbered past the estimate it missed | repaired: a chain left out of beat 0 of `n` is late for it; its next estimate is `n`, answered alone, if it starts before any enabled chain starts `n + 1`, and it is renumbered to `n + 1` from the cycle in which one does (`csm_ingress`) | bench `+test=silent` (case late) fails before the repair (`det_noise` 0x00b6 against 0x005e, `TIMEOUTS` 4 against 1) and passes after; ingress case `late_promoted` |
 | E9, a chain that a change enables moved past its next estimate | repaired: such a chain keeps its own next number when it reached it by its own start, and takes the active set's newest next number only when its number stands from reset or a renumbering (`csm_ingress`) | bench `+test=mask` (case enable, at `TIMEOUT` 1,024 and 0) fails before (`det_noise` 0x00e3 against 0x00e2; no output at `TIMEOUT` 0) and passes after; ingress case `enable_replaced` |
+| E10, a chain outside both sets renumbered when a change became active | repaired: a change renumbers no chain when it becomes active; a chain enabled in neither set keeps its number and takes the new set once it is active (`csm_ingress`) | bench `+test=mask` (case outside) fails before (`det_noise` 0x005a against 0x010e; the last estimate held at `TIMEOUT` 0) and passes after; ingress case `outside_kept` |
+| E11, a chain that skipped estimates under mask 0 left behind by an enabling write | repaired: a change taken at rest puts every chain enabled in the old or the new set at `E`; an enabling write after such a spell is made at rest (interface, Where requests meet); a chain further behind than a missed estimate is moved to it (`csm_ingress`) | bench `+test=mask` (case unmasked) fails before (`det_noise` 0x016d against 0x015c; the others' last estimate held) and passes after; ingress cases `rest_in_step`, `enable_replaced` |
+| E12, a front end back from a skip, a little ahead of the others, never combined again | repaired: a late chain's first beat waits up to 1,024 cycles for an enabled chain to start the next number, and is renumbered with it if one does (`csm_ingress`) | bench `+test=silent` (case early) fails before (`det_noise` 0x0096 against 0x013b) and passes after, with one barrier of four in every round after the skip; ingress case `early_after_skip` |
 | layout of both levels with the repairs | signed off in the run of record | chain-15 and top-24 (below); before them chain-14 and top-22 met two router faults and a flat hold miss on input-port paths, and top-24's ECO a stop in setup repair, an unrepaired hold path from `rst_n` in shift and a flat hold miss into `u_cdc`, each fixed in the flow (runs/closure.rst) |
 
 On the repaired RTL, sign-off's source checks pass at the top in the run of record: design, bench (12 runs, 17 of 17 items; `bench_estimate_cycles` 7,903, the longest BIST drain 12,543 cycles from request to done), mutants (26 of 30, and 16 of 20 in control, against bars of 26 and 14) and coverage (99.3% of lines, 98.7% of branches). The bench's 12 runs pass at four lanes too (4,116 cycles an estimate, drain 7,755; a Verilator build outside sign-off). The ingress unit test with its seven directed cases, the control unit test and the profile unit test pass, and CI runs all three. CI (`bash .ci/run`) passed at commit 23e5625 in a fresh clone with an empty HOME: 14 passed, 0 failed, in about 16 minutes at `CI_FLOW_CORES=4 CI_SIGNOFF_CORES=3` beside the run of record's measurements.
