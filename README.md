@@ -27,8 +27,8 @@ Release 1.0 (commit e4d36c3) was signed off at both levels, but simulation of `c
 | E5, BIST with a silent enabled front end never starts | repaired: a chain that has not started the newest number closes once no partition has an estimate in hand and the engine is idle | bench `+test=bist` (drain) fails before and passes after |
 | E6, the bump array | one array at 50 um pitch shared by `VDD` and `VSS` on alternate sites, 28 bumps a rail (signoff/csm_top.bumps.toml, `make top-bumps`); the grid is unchanged | top-24's sign-off ir check: 1.62% on `VDD` and 1.76% on `VSS` against the top's 1.8% |
 | E7, the hold-buffer share left out the top ECO's delay cells | repaired: every cell inserted to repair hold counts, spares leave the cell area | `make measure-selftest` (an `eco_hold` case that the old count passed at 0%) |
-| E8, a late chain numbered past the estimate it missed | repaired: a chain left out of beat 0 of `n` is late for it; its next estimate is `n`, answered alone, if it starts before any enabled chain starts `n + 1`, and it is renumbered to `n + 1` from the cycle in which one does (`csm_ingress`) | bench `+test=silent` (case late) fails before the repair (`det_noise` 0x00b6 against 0x005e, `TIMEOUTS` 4 against 1) and passes after; ingress case `late_promoted` |
-| E9, a chain that a change enables moved past its next estimate | repaired: such a chain keeps its own next number when it reached it by its own start, and takes the active set's newest next number only when its number stands from reset or a renumbering (`csm_ingress`) | bench `+test=mask` (case enable, at `TIMEOUT` 1,024 and 0) fails before (`det_noise` 0x00e3 against 0x00e2; no output at `TIMEOUT` 0) and passes after; ingress case `enable_replaced` |
+| E8, a late chain numbered past the estimate it missed | repaired: a chain left out of beat 0 of `n` is late for it; its next estimate is `n`, answered alone, unless an enabled chain starts `n + 1` while its first beat waits (E12), which renumbers it to `n + 1` (`csm_ingress`) | bench `+test=silent` (case late) fails before the repair (`det_noise` 0x00b6 against 0x005e, `TIMEOUTS` 4 against 1) and passes after; ingress case `late_promoted` |
+| E9, a chain that a change enables moved past its next estimate | repaired: such a chain keeps its own next number when it reached it by its own start, and takes the active set's newest next number only when its number stands from reset or a renumbering (`csm_ingress`) | bench `+test=mask` (case enable, at `TIMEOUT` 1,024 and 0) fails before (`det_noise` 0x00e3 against 0x00e2; no output at `TIMEOUT` 0) and passes after; ingress case `enable_replaced_busy` |
 | E10, a chain outside both sets renumbered when a change became active | repaired: a change renumbers no chain when it becomes active; a chain enabled in neither set keeps its number and takes the new set once it is active (`csm_ingress`) | bench `+test=mask` (case outside) fails before (`det_noise` 0x005a against 0x010e; the last estimate held at `TIMEOUT` 0) and passes after; ingress case `outside_kept` |
 | E11, a chain that skipped estimates under mask 0 left behind by an enabling write | repaired: a change taken at rest puts every chain enabled in the old or the new set at `E`; an enabling write after such a spell is made at rest (interface, Where requests meet); a chain further behind than a missed estimate is moved to it (`csm_ingress`) | bench `+test=mask` (case unmasked) fails before (`det_noise` 0x016d against 0x015c; the others' last estimate held) and passes after; ingress cases `rest_in_step`, `enable_replaced` |
 | E12, a front end back from a skip, a little ahead of the others, never combined again | repaired: a late chain's first beat waits up to 1,024 cycles for an enabled chain to start the next number, and is renumbered with it if one does (`csm_ingress`) | bench `+test=silent` (case early) fails before (`det_noise` 0x0096 against 0x013b) and passes after, with one barrier of four in every round after the skip; ingress case `early_after_skip` |
