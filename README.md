@@ -122,7 +122,7 @@ Release 1.0 is the block at two FFT lanes as built by one `make signoff` from a 
 
 | command | what it does |
 |---|---|
-| `bash .ci/run` | the CI test (16 minutes with `CI_FLOW_CORES=4 CI_SIGNOFF_CORES=3` beside an 8-thread flow run); ends on a `N passed, N failed` line |
+| `bash .ci/run` | the CI test (about 15 minutes with `CI_FLOW_CORES=3 CI_SIGNOFF_CORES=3` beside an 8-thread flow run); ends on a `N passed, N failed` line |
 | `make chain-synth`, `chain-floorplan`, `chain-place`, `chain-cts`, `chain-route`, `chain-final` | the partition through one stage each, under build/flow/ |
 | `make chain-eco` | the partition's ECO on its routed database, as the flow variant `eco` |
 | `make chain-views-final` | the partition's LEF and Liberty (slow, typical and fast, one corner a session) from its ECO database, for the top |
