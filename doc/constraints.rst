@@ -81,7 +81,10 @@ inputs ``rst_n`` and ``trst_n`` are the exception: the flow's SDC and the
 other modes bound them by a ``set_max_delay`` with hold excepted, so only
 shift times their hold, and the ECO's resets round, right after its shift
 round, puts delay cells on the pins that they reach under the margin in
-the shift mode.
+the shift mode. The capture mode times paths that no other mode has: the
+profile SRAMs' bypass, from the write data registers through the wrappers
+to the read side, with ``test_mode`` at 1. The ECO's capture round, its
+last, repairs their setup by sizing under the capture SDC.
 
 Top ports
 ---------
