@@ -242,10 +242,8 @@ signoff-top:
 # flops, and sizes for setup, and hold puts delay cells on the pins that
 # the func sign-off mode finds under the hold margin. resets, after shift,
 # puts them on the pins that rst_n and trst_n reach under the margin in
-# the shift mode, which alone times their hold. capture, last, repairs
-# setup in the capture mode by sizing alone, for the profile SRAMs' bypass
-# paths that only that mode times. After each round the final report
-# extracts
+# the shift mode, which alone times their hold. After each round the
+# final report extracts
 # the new parasitics, every sign-off mode is timed at both corners, and
 # make stops on a round that leaves a mode's worst setup or hold below its
 # figure before the round, or adds a slew or capacitance pin (top_eco.tcl
@@ -258,7 +256,7 @@ signoff-top:
 # in top-24).
 TOP_BASE = $(call results,csm_top)
 TOP_ECO = $(WORK_ROOT)/csm_top/results/asap7/csm_top/eco
-TOP_ECO_MODES ?= func shift resets pins slew hold capture
+TOP_ECO_MODES ?= func shift resets pins slew hold
 TOP_ECO_CHECKS = func shift capture bist
 TOP_ECO_SCRIPT = $(CURDIR)/flow/scripts/top_eco.tcl
 TOP_ECO_MARGINS = TOP_ECO_SETUP_MARGIN=10 TOP_ECO_HOLD_MARGIN=8 TOP_ECO_PORT_HOLD_MARGIN=14 TOP_ECO_TOLERANCE=1

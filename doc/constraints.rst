@@ -83,8 +83,11 @@ shift times their hold, and the ECO's resets round, right after its shift
 round, puts delay cells on the pins that they reach under the margin in
 the shift mode. The capture mode times paths that no other mode has: the
 profile SRAMs' bypass, from the write data registers through the wrappers
-to the read side, with ``test_mode`` at 1. The ECO's capture round, its
-last, repairs their setup by sizing under the capture SDC.
+to the read side, with ``test_mode`` at 1. They share their first cells
+with the func mode's paths into the SRAMs, which the ECO's func round
+sizes: top-25's routed base read capture setup at -32.1 ps on
+``u_profile/sram_wdata[206]`` through that bypass, and the func round took
+it to +20.9 ps.
 
 Top ports
 ---------

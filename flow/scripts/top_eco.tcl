@@ -84,8 +84,7 @@ if { $mode eq "compare" } {
 # routed again. check times one sign-off mode at both corners.
 source $::env(SCRIPTS_DIR)/load.tcl
 set constraints [dict create func $::env(TOP_SDC) shift $::env(TOP_SHIFT_SDC) pins $::env(TOP_SDC) slew $::env(TOP_SDC) \
-                   hold [file join [file dirname $::env(TOP_SDC)] csm_top_func.sdc] resets $::env(TOP_SHIFT_SDC) \
-                   capture [file join [file dirname $::env(TOP_SDC)] csm_top_capture.sdc]]
+                   hold [file join [file dirname $::env(TOP_SDC)] csm_top_func.sdc] resets $::env(TOP_SHIFT_SDC)]
 if { $mode eq "check" } {
   set database 6_final.odb
   set sdc [file join [file dirname $::env(TOP_SDC)] csm_top_$::env(TOP_ECO_CHECK_MODE).sdc]
@@ -93,7 +92,7 @@ if { $mode eq "check" } {
   set database 6_1_fill.odb
   set sdc [dict get $constraints $mode]
 } else {
-  utl::error FLW 976 "ECO: TOP_ECO_MODE is func, capture, shift, pins, slew, hold, resets, check or compare, not $mode."
+  utl::error FLW 976 "ECO: TOP_ECO_MODE is func, shift, pins, slew, hold, resets, check or compare, not $mode."
 }
 
 # Liberty, database and parasitics
@@ -160,17 +159,6 @@ if { $mode eq "func" } {
   # top-24 it stopped on u_profile/stage2_old[149], whose route reached 2
   # of its 8 pins (RSZ-0074). top-23's round had inserted no buffer for
   # setup either; sizing, pin swaps and Vt swaps did all of it.
-  repair_timing -setup -setup_margin $::env(TOP_ECO_REPAIR_SETUP_MARGIN) -sequence unbuffer,sizeup,swap,vt_swap \
-    -skip_last_gasp -verbose
-}
-if { $mode eq "capture" } {
-  # The capture round repairs setup in the capture mode alone, as the func
-  # round does in func: the profile SRAMs' bypass, from the write data
-  # registers through the wrappers to the read side, is timed only with
-  # test_mode at 1. In top-25 the routed base read u_profile/sram_wdata[206]
-  # through g_sram[0]'s bypass to stage2_old[206] at -32.1 ps, on weak
-  # drivers (an INVx2 at 161 ps of slew, an AO22x1 at 143 ps of delay),
-  # where func read -1.0 ps. Hold is left to the hold round.
   repair_timing -setup -setup_margin $::env(TOP_ECO_REPAIR_SETUP_MARGIN) -sequence unbuffer,sizeup,swap,vt_swap \
     -skip_last_gasp -verbose
 }

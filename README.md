@@ -137,7 +137,7 @@ Release 1.0 is the block at two FFT lanes as built by one `make signoff` from a 
 | `make drc-windows-selftest` | the count of sampled drc windows, seen to place windows without M2 to M5 and to fail on bad window folders |
 | `make measure-scan`, `make measure-bist` | scan shift through every chain and BIST through the TAP on the final netlists, replayed from the hand-off STIL |
 | `make views-check`, `make views-selftest` | the check that every hand-off view is there, is not empty and names its level, and that each timing model's clock arcs are in order and agree with sign-off's and the flat insertion; and that check seen to fail, the swapped arcs of a small case (`make views-case`) among them |
-| `make top-eco`, `make top-eco-gds` | the top's ECO on its routed database in rounds (func, shift, resets, pins, slew, hold, capture), each checked in every mode at both corners and refused on a loss; the variant's GDS as it stands |
+| `make top-eco`, `make top-eco-gds` | the top's ECO on its routed database in rounds (func, shift, resets, pins, slew, hold), each checked in every mode at both corners and refused on a loss; the variant's GDS as it stands |
 | `make power-shift-signoff` | the power and static drop of each level in scan shift at 100 MHz from sign-off's own power and ir checks (signoff/csm_chain_shift.toml, then signoff/csm_top_shift.toml, each `--only power,ir` into build/signoff/LEVEL-shift) |
 | `make power-shift` | the power of each level in scan shift from OpenSTA on the activity of a replay of the scan STIL, a cross-check (doc/test.rst) |
 | `make signoff` | every level from synthesis to GDS, the partition's ECO and views, then `signoff` on each level (build/signoff/LEVEL) and `make measure`; hours, outside CI |
