@@ -1008,7 +1008,8 @@ the specification's rule that allowed it is changed where it did.
        estimate starts ``n + 1`` or later; from the cycle in which one
        does (at once if one already has), it is renumbered to ``n + 1``,
        so a front end that skipped ``n`` and offers its next estimate with
-       the others still rejoins them (specification, Configuration;
+       the others still rejoins them; E12 makes the first beat wait up to
+       1,024 cycles for that start (specification, Configuration;
        interface, Where requests meet).
      - bench ``+test=silent`` (case late after a core reset: chain 3
        answered alone with the others' floor, ``TIMEOUTS`` 1, the next
