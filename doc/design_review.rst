@@ -799,10 +799,10 @@ RTL unchanged.
        release's swapped arcs fail. runs/views-clock-arcs.rst: the
        rebuild's partition passes at every corner against its sign-off
        (SS 188.6 to 249.1 ps around a mean of 234.2 ps). ``make views``
-       and ``make views-check`` on the run of record (chain-15, top-24):
-       both levels pass, the top's slow model ``clk`` 322.4 to 439.6 ps
-       with the derates around sign-off's mean of 386.9 ps, its latest
-       arc 0.7 ps above the flat insertion (runs/top-24.rst).
+       and ``make views-check`` on the run of record (chain-15, top-25):
+       both levels pass, the top's slow model ``clk`` 321.6 to 461.6 ps
+       with the derates around sign-off's mean of 390.3 ps, its latest
+       arc 5.4 ps above the flat insertion (runs/top-25.rst).
    * - H2
      - No mode's SDC limited the transition at an output port. At global
        route in top-19, 30 ``scan_out`` ports and ``fe1_ready`` and
@@ -821,8 +821,8 @@ RTL unchanged.
        worst against 100 ps (runs/chain-13.rst), and top-21's routed base
        passes with no output over its limit, 74.6 ps at worst on
        ``scan_out`` and 67.2 ps on ``fe3_ready`` at SS (runs/top-21.rst).
-       The top's full sign-off after its ECO passes in top-22, top-23 and
-       the run of record, top-24 (runs/top-24.rst).
+       The top's full sign-off after its ECO passes in top-22, top-23,
+       top-24 and the run of record, top-25 (runs/top-25.rst).
    * - H3
      - The block carried no spare cells, so no fix after tape-out could be
        made in metal alone.
@@ -835,7 +835,7 @@ RTL unchanged.
      - chain-13's full sign-off (PASS, runs/chain-13.rst), and
        equivalence and LVS on top-21's routed base with 504 spares
        (runs/top-21.rst). The top's full sign-off with its 504 spares
-       passes in top-22, top-23 and top-24 (runs/top-24.rst).
+       passes in top-22, top-23, top-24 and top-25 (runs/top-25.rst).
    * - H4
      - The capture procedures of both levels' scan STIL went to the test
        group with no simulation having run them. Replayed as written,

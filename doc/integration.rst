@@ -360,7 +360,7 @@ against its share. The column at 1.25 times scales the measured drop by
      - 1.8%
      - 1.62% on VDD (11.4 mV), 1.76% on VSS (12.3 mV)
      - 2.20% on VSS
-     - top-24 sign-off (run of record; top-22 and top-23 the same)
+     - top-25 sign-off (run of record; top-22 to top-24 the same)
    * - both
      - 2.3%
      - 2.09% on VDD, 2.18% on VSS

@@ -838,9 +838,11 @@ Each of the 28 captures that differed now agrees with a known RTL value.
 ``make measure-capture-top`` on top-23's final netlist, through make: 12
 patterns, 302,866 cell captures compared in each of two netlist runs, 252
 of them of the two state machines, none different, 650 unknown in the
-RTL, no wrong strobe. On top-24's, the run of record: 303,324 cell
-captures in each run, 252 of the state machines, none different, 864
-unknown in the RTL, no wrong strobe.
+RTL, no wrong strobe. On top-24's: 303,324 cell captures in each run,
+252 of the state machines, none different, 864 unknown in the RTL, no
+wrong strobe. On top-25's, the run of record: 303,683 cell captures in
+each run, 252 of the state machines, none different, 1,045 unknown in
+the RTL, no wrong strobe.
 
 In the partition 4,894 scan flops map to RTL register bits, and no state
 machine is encoded again. Of the RTL flop bits outside the chains, 67

@@ -443,7 +443,7 @@ the standard-cell area as placed, without fill and taps.
      - 7,121
    * - top-24
      - csm_top
-     - b440689 (RTL with E8 and E9) on chain-15, signed off again at b440689; ECO at 56f68b1 and dff7640, its hold round again at 1084c1a (main's 92f2789), run of record
+     - b440689 (RTL with E8 and E9) on chain-15, signed off again at b440689; ECO at 56f68b1 and dff7640, its hold round again at 1084c1a (main's 92f2789), run of record until top-25
      - GDS, ECO, sign-off (PASS, 29 checks, ``--record``), ``make measure`` (flat hold at FF -2.9 ps after the first hold round, +1.2 ps after the second), ``make views``
      - +21.5
      - 0
@@ -451,6 +451,16 @@ the standard-cell area as placed, without fill and taps.
      - 0
      - 0
      - 7,219
+   * - top-25
+     - csm_top
+     - 6635203 (RTL with E10 to E12) on chain-15, signed off again at 6f649d7; a first start at db44841 stopped in global routing; run of record
+     - GDS, ECO, sign-off (PASS, 29 checks, ``--record``), ``make measure``, ``make views``
+     - +20.3
+     - 0
+     - +8.1
+     - 0
+     - 0
+     - 7,212
 
 Sign-off so far
 ---------------
@@ -475,4 +485,7 @@ repaired design: one ``make signoff`` in a fresh clone, start to end
 (runs/chain-15.rst, runs/top-23.rst). chain-15 and top-24 are the run of
 record of the RTL with the numbering repairs E8 and E9, which change only
 the top: ``make signoff`` in the same clone, which found every partition
-stage up to date (runs/top-24.rst).
+stage up to date (runs/top-24.rst). chain-15 and top-25 are the run of
+record of the RTL with the repairs E10 to E12, again only the top's: the
+top built from synthesis on chain-15's databases, and the partition
+signed off again (runs/top-25.rst).

@@ -393,3 +393,31 @@ went on from the round before it.
        snapshot registers have some 600 ps of setup to spare, to 22 ps
        (16 more delay cells); flat hold at FF then reads +1.2 ps, on the
        exchange's paths into ``u_profile``.
+
+The layout of the repairs E10 to E12 (top-25)
+----------------------------------------------
+
+top-25, the top built from synthesis for the RTL with the repairs of E10
+to E12 on chain-15's databases (runs/top-25.rst), met one miss that no
+earlier run had shown, and the flow as it stood closed it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 16 16 50
+
+   * - miss
+     - where
+     - figure
+     - cause and fix
+   * - setup in the capture mode
+     - top, routed base
+     - -32.1 ps at SS on ``u_profile/sram_wdata[206]`` through
+       ``g_sram[0]``'s bypass to ``stage2_old[206]``; func -1.0 ps
+     - the SRAM bypass is timed only with ``test_mode`` at 1, and its
+       path began on weak drivers (an INVx2 at 161 ps of slew, an AO22x1
+       at 143 ps). Those first cells also drive the func paths into the
+       SRAM's data inputs, and the ECO's func round, which sized 16 cells
+       up, took capture to +20.9 ps. A capture round that would repair
+       setup under the capture SDC was written and tried on a copy of the
+       base (+20.2 ps on global-route parasitics), and taken out again
+       unused.

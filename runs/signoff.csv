@@ -17,17 +17,17 @@ csm_chain,wire_length_um,244315
 csm_top,bench_bist_request_to_done,12543
 csm_top,bench_estimate_cycles,7903
 csm_top,bench_fft_lanes,2
-csm_top,cell_area_um2,7219.32
+csm_top,cell_area_um2,7212.3
 csm_top,core_area_um2,136844
 csm_top,die_area_um2,138449
 csm_top,estimate_cycles_at_four_lanes,3951.5
-csm_top,excepted_endpoints,5854
+csm_top,excepted_endpoints,6034
 csm_top,exceptions,22
-csm_top,hold_slack_ns,0.008043
+csm_top,hold_slack_ns,0.008076
 csm_top,max_delays_ns,20.909
 csm_top,period_ns,0.909
-csm_top,power_mw,249.463
-csm_top,setup_slack_ns,0.021543
-csm_top,synth_cells,41198
-csm_top,timed_endpoints,58897
-csm_top,wire_length_um,1.03525e+06
+csm_top,power_mw,249.469
+csm_top,setup_slack_ns,0.020331
+csm_top,synth_cells,41613
+csm_top,timed_endpoints,59257
+csm_top,wire_length_um,1.02815e+06

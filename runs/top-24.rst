@@ -1,8 +1,9 @@
 top-24: the top of the run of record with the numbering repairs
 =================================================================
 
-top-24 is the top of the run of record of the RTL with the repairs of E8
-and E9 (doc/design_review.rst), built by ``make signoff
+top-24 was the top of the run of record of the RTL with the repairs of E8
+and E9 (doc/design_review.rst), until top-25 replaced it for the RTL with
+E10 to E12 (runs/top-25.rst). It was built by ``make signoff
 SIGNOFF_FLAGS=--record`` in the clone of the previous run of record, whose
 build folder held chain-15's databases (runs/chain-15.rst). No input of
 the partition changed: the clone moved from commit 2bedf33 to b440689, make
