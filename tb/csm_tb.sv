@@ -1307,6 +1307,22 @@ module csm_tb;
     u_ahb.read_check(CONFIG_STATUS, 32'h0, 32'h1);
   endtask
 
+  // Chains 0 to 2 begin their first estimate in one cycle, which must show
+  // at their ports; start is that cycle
+  task automatic start_three(input string name, output longint start);
+    for (int c = 0; c < 3; c++) begin
+      set_stop(c, IN_BEATS);
+    end
+    wait_input(0, 1);
+    wait_clk(2);
+    start = first_beat(0, 0);
+    for (int c = 1; c < 3; c++) begin
+      if (first_beat(c, 0) != start) begin
+        error({name, $sformatf(": chain %0d took beat 0 at cycle %0d, chain 0 at %0d", c, first_beat(c, 0), start)});
+      end
+    end
+  endtask
+
   // Case outside: at rest, TIMEOUT 0 and CONTROL = 0x3303 leave chains 2
   // and 3 out of the mask. Chains 0 to 2 begin estimate 0 in one cycle,
   // and CONTROL = 0x3203 is written once chains 0 and 1 have begun it, so
@@ -1331,17 +1347,7 @@ module csm_tb;
     u_sink.ready_percent = 100;
     set_gaps(0);
 
-    for (int c = 0; c < 3; c++) begin
-      set_stop(c, IN_BEATS);
-    end
-    wait_input(0, 1);
-    wait_clk(2);
-    start = first_beat(0, 0);
-    for (int c = 1; c < 3; c++) begin
-      if (first_beat(c, 0) != start) begin
-        error($sformatf("outside: chain %0d took beat 0 at cycle %0d, chain 0 at %0d", c, first_beat(c, 0), start));
-      end
-    end
+    start_three("outside", start);
 
     // The ingress holds at most two beats of an estimate that it has not
     // numbered, so a third beat taken shows that the partition has begun it
@@ -1567,17 +1573,7 @@ module csm_tb;
     u_sink.ready_percent = 100;
     set_gaps(0);
 
-    for (int c = 0; c < 3; c++) begin
-      set_stop(c, IN_BEATS);
-    end
-    wait_input(0, 1);
-    wait_clk(2);
-    start = first_beat(0, 0);
-    for (int c = 1; c < 3; c++) begin
-      if (first_beat(c, 0) != start) begin
-        error($sformatf("late: chain %0d took beat 0 at cycle %0d, chain 0 at %0d", c, first_beat(c, 0), start));
-      end
-    end
+    start_three("late", start);
     while (cycle < start + LATE_START) begin
       @(posedge clk);
     end

@@ -892,6 +892,33 @@ module tb_ingress_cases;
     check_same_number(4'b1011, k, "chains late for 1, enabled in neither set");
   endtask
 
+  // All four chains enabled at rest, then three rounds of all four, one at
+  // a time or back to back: each must be one barrier of all four, numbered
+  // from first on
+  task automatic rounds_in_step(input logic [5:0] tag, input logic [7:0] first, input logic [15:0] timeout,
+                                input logic back_to_back, input string what);
+    int k[4];
+
+    deliver(4'hf, 2'd3, 3'd3, 8'h60, timeout);
+    for (int c = 0; c < 4; c++) begin
+      k[c] = begun[c];
+    end
+    for (int round = 0; round < 3; round++) begin
+      send(4'hf, tag);
+      if (!back_to_back) begin
+        wait_idle();
+      end
+    end
+    wait_idle();
+    for (int round = 0; round < 3; round++) begin
+      for (int c = 0; c < 4; c++) begin
+        check_estimate(c, k[c] + round, 8'(first + round), 4'hf, 2'd3, timeout,
+                       $sformatf("%s, round %0d after mask f", what, round));
+      end
+      check_barrier(8'(first + round), 4'hf, $sformatf("%s, round %0d after mask f", what, round));
+    end
+  endtask
+
   // Specification, Configuration: a change that becomes active renumbers no
   // chain, and a chain enabled in neither set keeps its own next number
   // while an estimate that it starts after that takes the new set. Under
@@ -957,25 +984,7 @@ module tb_ingress_cases;
       check_estimate(3, k[3], n, 4'h3, 2'd2, timeout, {what, ", chain 3 outside both sets"});
       check_barrier(n, 4'h3, what);
 
-      // All four enabled at rest, then three rounds
-      deliver(4'hf, 2'd3, 3'd3, 8'h60, timeout);
-      for (int c = 0; c < 4; c++) begin
-        k[c] = begun[c];
-      end
-      for (int round = 0; round < 3; round++) begin
-        send(4'hf, 6'd8);
-        if (!back_to_back) begin
-          wait_idle();
-        end
-      end
-      wait_idle();
-      for (int round = 0; round < 3; round++) begin
-        for (int c = 0; c < 4; c++) begin
-          check_estimate(c, k[c] + round, 8'(n + 1 + round), 4'hf, 2'd3, timeout,
-                         $sformatf("%s, round %0d after mask f", what, round));
-        end
-        check_barrier(8'(n + 1 + round), 4'hf, $sformatf("%s, round %0d after mask f", what, round));
-      end
+      rounds_in_step(6'd8, 8'(n + 1), timeout, back_to_back, what);
       $display("%s: %s, %0d errors", case_name, what, errors - trial_errors);
       trial_errors = errors;
     end
@@ -1045,25 +1054,7 @@ module tb_ingress_cases;
         fail($sformatf("%s: chain 3 began %0d estimates while its front end was silent", what, begun[3] - k[3]));
       end
 
-      // All four enabled at rest, then three rounds
-      deliver(4'hf, 2'd3, 3'd3, 8'h60, timeout);
-      for (int c = 0; c < 4; c++) begin
-        k[c] = begun[c];
-      end
-      for (int round = 0; round < 3; round++) begin
-        send(4'hf, 6'd23);
-        if (!back_to_back) begin
-          wait_idle();
-        end
-      end
-      wait_idle();
-      for (int round = 0; round < 3; round++) begin
-        for (int c = 0; c < 4; c++) begin
-          check_estimate(c, k[c] + round, 8'(m + 1 + silent + round), 4'hf, 2'd3, timeout,
-                         $sformatf("%s, round %0d after mask f", what, round));
-        end
-        check_barrier(8'(m + 1 + silent + round), 4'hf, $sformatf("%s, round %0d after mask f", what, round));
-      end
+      rounds_in_step(6'd23, 8'(m + 1 + silent), timeout, back_to_back, what);
       check_numbering();
       $display("%s: %s, %0d errors", case_name, what, errors - trial_errors);
       trial_errors = errors;
