@@ -32,6 +32,7 @@ module csm_cdc
   input  logic [31:0] c_status_chain2,
   input  logic [31:0] c_status_chain3,
   output logic c_config_valid,
+  output logic c_config_busy,
   output logic [3:0] c_chain_mask,
   output logic [1:0] c_iterations,
   output logic [2:0] c_avg_shift,
@@ -282,8 +283,11 @@ module csm_cdc
     end
   end
 
-  // Configuration delivery
+  // Configuration delivery. The transfer is busy on the clk side from the
+  // synchronized request until its acknowledge falls and while a set waits
+  // for the core, so that the core can tell a write in flight.
   assign c_config_valid = c_deliver;
+  assign c_config_busy = c_request_sync | c_acknowledge | c_deliver;
 
   always_ff @(posedge clk) begin
     if (!core_rst_n) begin

@@ -34,6 +34,7 @@ module csm_ingress
 
   input  logic config_valid,
   output logic config_ready,
+  input  logic config_busy,
   input  logic [3:0] config_mask,
   input  logic [1:0] config_iterations,
   input  logic [2:0] config_avg_shift,
@@ -62,6 +63,10 @@ module csm_ingress
   // Cycles that a late chain's first beat waits for an enabled chain to
   // start the late target (below)
   localparam int LATE_HOLD = 1024;
+
+  // Cycles that the first beats taken at rest wait after the last cycle
+  // of rest or of a configuration transfer in flight (below)
+  localparam int REST_HOLD = 20;
 
   // Configuration sets: active, and pending from estimate number E on
   logic configured;
@@ -135,8 +140,10 @@ module csm_ingress
   logic promote_ready;
   logic promote;
   logic quiet;
-  logic rest;
   logic rest_next;
+  logic [4:0] rest_wait;
+  logic settling;
+  logic settling_next;
   logic rest_change;
 
   // Renumbering after a missed barrier
@@ -220,13 +227,11 @@ module csm_ingress
       event_seen <= 1'b0;
       allow <= '0;
       quiet <= 1'b0;
-      rest <= 1'b0;
       ready_seen <= '0;
     end else begin
       event_seen <= state_event;
       allow <= allow_next;
       quiet <= (chain_busy == 4'd0) & engine_idle;
-      rest <= rest_next;
       ready_seen <= in_ready & ~accept;
     end
   end
@@ -235,12 +240,31 @@ module csm_ingress
   // engine is idle, and no beat of an estimate is in the ingress or on its
   // way: every front-end count stands between estimates. A configuration
   // write taken at rest takes the front ends as in step (below).
+  //
+  // A write made at rest reaches the core some cycles after its data
+  // phase, and front ends may offer their next estimates at once. So
+  // once the block leaves rest, no estimate starts until REST_HOLD cycles
+  // have passed with no configuration transfer in flight (settling), and
+  // a write taken meanwhile is taken as one made at rest. No estimate
+  // starts while settling, so the numbers stand as they were at rest.
   assign rest_next = (chain_busy == 4'd0) & engine_idle & (delivering == 4'd0) & (facing_valid == 4'd0)
     & (fe_between == 4'hf);
+  assign settling = rest_wait != 5'd0;
+  assign settling_next = rest_next | (settling & config_busy) | (rest_wait > 5'd1);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      rest_wait <= '0;
+    end else if (rest_next || (settling && config_busy)) begin
+      rest_wait <= 5'(REST_HOLD);
+    end else if (settling) begin
+      rest_wait <= rest_wait - 5'd1;
+    end
+  end
 
   always_comb begin
     for (int c = 0; c < 4; c++) begin
-      start_allowed[c] = configured & settled & !accept_change & !promote & !joined_valid & ready_seen[c]
+      start_allowed[c] = configured & settled & !settling & !accept_change & !promote & !joined_valid & ready_seen[c]
         & (!drain_request | (allow[c] & !quiet));
     end
   end
@@ -296,8 +320,9 @@ module csm_ingress
   // A change takes the newest next number of the chains enabled in the
   // active or the new set, or of all chains when neither enables one, and
   // is taken when none is pending or replaces the pending one while no
-  // chain has started its number. Taken at rest, it is a new change in
-  // any case, and every chain enabled in either set moves to its number.
+  // chain has started its number. Taken at rest or while settling, it is
+  // a new change in any case, and every chain enabled in either set moves
+  // to its number.
   // The engine's events and the numbering's own keep it out of cycles in
   // which the numbers move.
   assign change_chains = active_mask | config_mask;
@@ -356,13 +381,13 @@ module csm_ingress
     if (!rst_n) begin
       config_ready <= 1'b0;
     end else begin
-      config_ready <= !state_event & (!configured | !pending | (past_change == 4'd0) | rest_next);
+      config_ready <= !state_event & (!configured | !pending | (past_change == 4'd0) | settling_next);
     end
   end
 
   assign accept_change = config_valid & config_ready & !joined_valid;
-  assign rest_change = accept_change & configured & rest;
-  assign replace_change = accept_change & configured & pending & !rest;
+  assign rest_change = accept_change & configured & settling;
+  assign replace_change = accept_change & configured & pending & !settling;
   assign change_target = replace_change ? change_number : change_next;
 
   // The pending set becomes the active one once every chain enabled in

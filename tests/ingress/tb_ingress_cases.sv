@@ -86,6 +86,7 @@ module tb_ingress_cases;
     .cfg_threshold(cfg_threshold),
     .config_valid(config_valid),
     .config_ready(config_ready),
+    .config_busy(config_valid),
     .config_mask(config_mask),
     .config_iterations(config_iterations),
     .config_avg_shift(config_avg_shift),
