@@ -124,10 +124,10 @@ specification's cycle table at both widths:
        plus the silent run's timeout of 3,071 cycles, 6,141 and 8,938
        cycles
    * - watchdog
-     - 150 us
-     - 300 us
-     - 1.6 times the longest run at four lanes (silent, 103,585 cycles)
-       and 1.9 times at two (mask, 174,836 cycles)
+     - 250 us
+     - 500 us
+     - 1.7 times the longest run at four lanes (mask, 157,735 cycles)
+       and 1.9 times at two (mask, 287,641 cycles)
 
 Bounds that do not depend on the width: ``MARCH_CYCLES`` (2,560, March
 C- on 256 words), ``SNAPSHOT_AGE`` (250 cycles, a status snapshot reaches
@@ -195,14 +195,29 @@ Runs
        estimates back to back must each be one barrier of all four chains
        and leave the block. Chain 2 reads the tag alone while chains 0
        and 1 accumulate it, so only its framing is compared in estimate
-       0. After a last core reset (case unmasked) all four chains send
+       0. After another core reset (case unmasked) all four chains send
        one estimate under the defaults, ``TIMEOUT`` 0 and ``CONTROL`` =
        0x3300 are written at rest, chains 0 to 2 send one estimate alone
        while chain 3 sends nothing, and ``CONTROL`` = 0x330f is written at
        rest. The three estimates of all four chains that follow, back to
-       back, must each be one barrier and leave the block. Every write at
-       rest follows a ``CORE_STATUS`` read that shows no chain busy and the
-       engine idle, and ``TIMEOUTS`` must stay 0 in both cases.
+       back, must each be one barrier and leave the block. Case prompt,
+       after another core reset, takes the same steps with chain 2 silent
+       instead of chain 3, but all four chains offer beat 0 of their next
+       estimate in the ``clk`` cycle after the data phase of the write of
+       0x330f, with no wait for ``CONFIG_STATUS``, and the three rounds
+       follow one at a time. It runs again after a core reset with
+       ``CONTROL`` = 0x3304 for the spell (chain 2 alone in the mask),
+       ``TIMEOUT`` 0 and ``CONTROL`` = 0x330f written back to back, and
+       the rounds back to back. In the last case (lone), at ``TIMEOUT``
+       1,024, ``CONTROL`` = 0x3304 is written at rest with chain 2
+       offering an estimate in the cycle after the data phase, which must
+       be a barrier of chain 2 alone, and ``CONTROL`` = 0x330f is written
+       at rest with all four chains offering a round in the same way,
+       which must be one barrier of all four. Every write at rest follows
+       a ``CORE_STATUS`` read that shows no chain busy and the engine
+       idle, the ports must show rest when the beats follow the write at
+       once (every estimate taken whole, no beat offered, every output
+       out), and ``TIMEOUTS`` must stay 0 from case outside on.
      - R6, S4
    * - ``+test=mismatch``
      - Chain 2 sends the wrong tag in estimate 1 and is answered alone,
@@ -353,8 +368,16 @@ silent for one or two rounds under mask 0 or 0x8 and then writes mask 0xf
 at rest: all four chains must then take the number after the others' last.
 ``early_after_skip`` has chain 3 skip an estimate whose beat 0 times out,
 and then offer each of five rounds 1 to 300 cycles ahead of the others: it
-may be answered alone in the first round only. The engine stand-in models
-the barrier timeout in these three cases, ``enable_replaced``,
+may be answered alone in the first round only. ``rest_write_after_beats``
+keeps chain 2 silent for a round under mask 0, offers beat 0 of all four
+chains, and lets ``CONTROL`` = 0x330f reach ``config_valid`` 3 to 8
+cycles later, with ``config_busy`` from two cycles before, or 30 or 60
+cycles later, with ``config_busy`` from the cycle after beat 0. The write
+counts as made at rest, so all four chains must take the number after the
+others' last, and beat 0 of it and of the next round must close with all
+four. The late trials fail with ``config_busy`` tied to ``config_valid``,
+as the other cases drive it. The engine stand-in models the barrier
+timeout in these four cases, ``enable_replaced``,
 ``enable_replaced_busy`` and ``late_promoted``, and in every case it
 answers alone, with no report, a chain that presents an estimate whose
 beat 0 has closed. No case runs a BIST drain, so the busy and idle inputs

@@ -225,6 +225,27 @@ def unmasked():
     return [model.Phase(estimates, configs=configs)]
 
 
+def prompt():
+    # One round under the defaults, then mask 0 and no timeout, with chain 2
+    # silent while chains 0, 1 and 3 send estimate 1 alone. CONTROL = 0x330f,
+    # written at rest with the next round offered as its data phase ends, is
+    # numbered 2 and puts chain 2 at 2 with the others.
+    configs = [(0, DEFAULTS), (1, model.Config(control=0x3300, timeout=0)), (2, model.Config(timeout=0))]
+    numbers = {0: range(5), 1: range(5), 2: [0, 2, 3, 4], 3: range(5)}
+    estimates = traffic("prompt", numbers, lambda chain, number: 17)
+    return [model.Phase(estimates, configs=configs)]
+
+
+def lone():
+    # One round under the defaults, then CONTROL = 0x3304 at rest and chain 2
+    # alone sends estimate 1, a barrier of one. CONTROL = 0x330f at rest is
+    # numbered 2, and chains 0, 1 and 3 skip 1.
+    configs = [(0, DEFAULTS), (1, model.Config(control=0x3304)), (2, DEFAULTS)]
+    numbers = {0: [0, 2], 1: [0, 2], 2: range(3), 3: [0, 2]}
+    estimates = traffic("lone", numbers, lambda chain, number: 18)
+    return [model.Phase(estimates, configs=configs)]
+
+
 def early():
     # Chain 3 skips estimate 0 and is timed out of it. It then begins each
     # round a little before the others. Its first beat, late for 0, waits
@@ -278,6 +299,8 @@ SCENARIOS = {
     "outside": outside,
     "unmasked": unmasked,
     "early": early,
+    "prompt": prompt,
+    "lone": lone,
 }
 
 

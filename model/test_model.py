@@ -275,7 +275,8 @@ def test_corrupted_expectation_fails():
     assert model.compare_lines(expected, corrupted[:-1], "det1")
 
 
-@pytest.mark.parametrize("name", ["mismatch", "silent", "mask", "late", "enable", "outside", "unmasked", "early"])
+@pytest.mark.parametrize("name", ["mismatch", "silent", "mask", "late", "enable", "outside", "unmasked", "early",
+                                  "prompt", "lone"])
 def test_committed_cases_are_current(name):
     files, _ = make_cases.scenario_files(name)
     for file_name, lines in files.items():
@@ -364,6 +365,44 @@ def test_unmasked_case_sees_the_number_of_chain_3():
     behind[3] = [model.InputEstimate(number, estimate.tag, estimate.bins)
                  for number, estimate in zip(range(4), phase.estimates[3])]
     moved = model.Phase(behind, configs=[phase.configs[0], (1, model.Config(control=0x3300)), (2, model.Config())])
+    assert differences(outputs_of([phase]), outputs_of([moved])) > 0
+
+
+def test_prompt_case_sees_the_number_of_chain_2():
+    phase = make_cases.prompt()[0]
+    outcome = model.simulate(model.Scenario("prompt", [phase]))
+    assert outcome.timeouts == 0
+    assert [estimate.solo for estimate in outcome.outputs[2]] == [False] * 4
+
+    # The bench also plays it with chain 2 alone in the spell's mask, which
+    # gives the same outputs
+    alone = model.Phase(phase.estimates, configs=[phase.configs[0], (1, model.Config(control=0x3304, timeout=0)),
+                                                  phase.configs[2]])
+    assert differences(outputs_of([phase]), outputs_of([alone])) == 0
+
+    # Chain 2 one number behind the others, with a timeout for its absence
+    # from their last estimate, would give other outputs
+    behind = dict(phase.estimates)
+    behind[2] = [model.InputEstimate(number, estimate.tag, estimate.bins)
+                 for number, estimate in zip(range(4), phase.estimates[2])]
+    moved = model.Phase(behind, configs=[phase.configs[0], (1, model.Config(control=0x3300)), (2, model.Config())])
+    assert differences(outputs_of([phase]), outputs_of([moved])) > 0
+
+
+def test_lone_case_sees_the_barrier_of_chain_2():
+    phase = make_cases.lone()[0]
+    outcome = model.simulate(model.Scenario("lone", [phase]))
+    assert outcome.timeouts == 0
+    assert [estimate.solo for estimate in outcome.outputs[2]] == [False] * 3
+    assert [barrier.accumulated for _, _, barrier in outcome.barriers] == [[0, 1, 2, 3], [2], [0, 1, 2, 3]]
+
+    # Chains 0, 1 and 3 one number behind chain 2, so that chain 2 is timed
+    # out of each of their rounds, would give other outputs
+    behind = {chain: [model.InputEstimate(number, estimate.tag, estimate.bins)
+                      for number, estimate in zip(range(2), phase.estimates[chain])]
+              for chain in (0, 1, 3)}
+    behind[2] = phase.estimates[2]
+    moved = model.Phase(behind, configs=[phase.configs[0], (1, model.Config())])
     assert differences(outputs_of([phase]), outputs_of([moved])) > 0
 
 

@@ -1235,6 +1235,12 @@ module csm_tb;
     run_outside();
     core_reset_clears();
     run_unmasked();
+    core_reset_clears();
+    run_prompt(32'h3300, 1'b0, 1'b0);
+    core_reset_clears();
+    run_prompt(32'h3304, 1'b1, 1'b1);
+    core_reset_clears();
+    run_lone();
   endtask
 
   // Case enable: at rest, CONTROL = 0x3305 leaves chains 1 and 3 out of the
@@ -1419,6 +1425,148 @@ module csm_tb;
     check_at_rest(32'h0);
     write_at_rest(config_words[6]);
     send_all();
+    wait_outputs();
+    check_end_registers();
+  endtask
+
+  // Rest at the ports: every chain's estimates taken whole, none offered,
+  // and every output of them out
+  task automatic check_rest_at_ports(string what);
+    for (int c = 0; c < 4; c++) begin
+      if (accepted_beats(c) % IN_BEATS != 0 || fe_valid[c] !== 1'b0
+          || u_sink.pointer[c] != accepted_beats(c) / IN_BEATS * OUT_BEATS) begin
+        error($sformatf("%s: not at rest at the write, chain %0d took %0d beats and sent %0d, fe_valid %b", what, c,
+                        accepted_beats(c), u_sink.pointer[c], fe_valid[c]));
+      end
+    end
+  endtask
+
+  // Configuration written at rest, and beat 0 of one more estimate of each
+  // chain in `chains` offered in the clk cycle after the data phase of the
+  // last write. Nothing waits for CONFIG_STATUS.
+  task automatic offer_with_write(string what, logic [3:0] chains, logic [31:0] control, bit timeout_first = 1'b0,
+                                  logic [31:0] timeout = '0);
+    if (timeout_first) begin
+      u_ahb.push_write(TIMEOUT, timeout);
+    end
+    u_ahb.push_write(CONTROL, control);
+    u_ahb.execute();
+    check_rest_at_ports(what);
+    for (int c = 0; c < 4; c++) begin
+      if (chains[c]) begin
+        set_stop(c, accepted_beats(c) + IN_BEATS);
+      end
+    end
+
+    // The sources drive a short delay after each clk edge, so the beat is
+    // up at the second edge whichever clock came first
+    repeat (2) @(posedge clk);
+    if ((fe_valid & chains) !== chains) begin
+      error($sformatf("%s: fe_valid %b two clk edges after the write, expected %b", what, fe_valid, chains));
+    end
+  endtask
+
+  // Case prompt: one estimate of all four chains under the defaults. Then,
+  // at rest, TIMEOUT 0 and CONTROL = spell (0x3300, or 0x3304 with the
+  // silent chain alone in the mask, which gives the same outputs), and
+  // chains 0, 1 and 3 send estimate 1 while chain 2 sends nothing. CONTROL
+  // = 0x330f is written at rest, behind a TIMEOUT write when two_writes is
+  // set, and all four chains offer beat 0 of their next estimate in the
+  // clk cycle after its data phase. The write is made at rest as the ports
+  // show it, so it is numbered 2 and puts chain 2 at 2 with the others:
+  // that round and the two after it, one at a time or back to back, must
+  // each be one barrier of all four, every estimate must leave the block
+  // with the timeout off, and TIMEOUTS stay 0 (interface, Where requests
+  // meet). Every estimate has one tag.
+  task automatic run_prompt(logic [31:0] spell, bit two_writes, bit back_to_back);
+    string what;
+
+    what = $sformatf("prompt, spell 0x%04h, %s, rounds %s", spell, two_writes ? "TIMEOUT and CONTROL" : "CONTROL",
+                     back_to_back ? "back to back" : "one at a time");
+    next_case("prompt");
+    u_ahb.write(TIMEOUT, config_words[2]);
+    write_at_rest(config_words[0]);
+    for (int e = 1; e < int'(counts[2]); e++) begin
+      number_of[2][e] = e + 1;
+    end
+    ready_bound = READY_BOUND + 100;
+    u_sink.ready_percent = 100;
+    set_gaps(0);
+
+    for (int c = 0; c < 4; c++) begin
+      set_stop(c, IN_BEATS);
+    end
+    for (int c = 0; c < 4; c++) begin
+      wait_estimates(c, 1);
+    end
+
+    check_at_rest(32'h0);
+    u_ahb.write(TIMEOUT, 32'h0);
+    write_at_rest(spell);
+    for (int c = 0; c < 4; c++) begin
+      if (c != 2) begin
+        set_stop(c, 2 * IN_BEATS);
+      end
+    end
+    for (int c = 0; c < 4; c++) begin
+      if (c != 2) begin
+        wait_estimates(c, 2);
+      end
+    end
+
+    check_at_rest(32'h0);
+    offer_with_write(what, 4'hf, config_words[6], two_writes, 32'h0);
+    if (back_to_back) begin
+      send_all();
+    end
+
+    // The last two rounds one at a time, each once the one before is out
+    for (int left = 2; !back_to_back && left > 0 && errors == 0; left--) begin
+      for (int c = 0; c < 4; c++) begin
+        wait_estimates(c, int'(counts[c]) - left);
+      end
+      for (int c = 0; c < 4; c++) begin
+        set_stop(c, (int'(counts[c]) - left + 1) * IN_BEATS);
+      end
+    end
+    wait_outputs();
+    check_end_registers();
+  endtask
+
+  // Case lone: one estimate of all four chains under the defaults. Then,
+  // at rest, CONTROL = 0x3304 is written and chain 2 offers beat 0 of its
+  // next estimate in the clk cycle after the data phase: chain 2 is alone
+  // in the mask and must be one barrier by itself. CONTROL = 0x330f is then
+  // written at rest with all four chains offering their next estimate in
+  // the clk cycle after the data phase. It is numbered 2 and puts chains 0,
+  // 1 and 3 at 2 with chain 2, so that round must be one barrier of all
+  // four, with TIMEOUT 1,024 and TIMEOUTS staying 0 (interface, Where
+  // requests meet).
+  task automatic run_lone();
+    next_case("lone");
+    u_ahb.write(TIMEOUT, config_words[2]);
+    write_at_rest(config_words[0]);
+    for (int c = 0; c < 4; c++) begin
+      for (int e = 1; c != 2 && e < int'(counts[c]); e++) begin
+        number_of[c][e] = e + 1;
+      end
+    end
+    ready_bound = READY_BOUND + 100;
+    u_sink.ready_percent = 100;
+    set_gaps(0);
+
+    for (int c = 0; c < 4; c++) begin
+      set_stop(c, IN_BEATS);
+    end
+    for (int c = 0; c < 4; c++) begin
+      wait_estimates(c, 1);
+    end
+
+    check_at_rest(32'h0);
+    offer_with_write("lone, chain 2 alone", 4'b0100, config_words[3]);
+    wait_estimates(2, 2);
+    check_at_rest(32'h0);
+    offer_with_write("lone, all four", 4'hf, config_words[6]);
     wait_outputs();
     check_end_registers();
   endtask
@@ -2196,7 +2344,7 @@ module csm_tb;
   endtask
 
   // Watchdog, about twice the longest run
-  realtime watchdog_ns = 150000.0 * 4 / LANES;
+  realtime watchdog_ns = 250000.0 * 4 / LANES;
 
   initial begin
     #1;
@@ -2240,6 +2388,8 @@ module csm_tb;
       "testmode": run_testmode();
       "outside": run_outside();
       "unmasked": run_unmasked();
+      "prompt": run_prompt(32'h3300, 1'b0, 1'b0);
+      "lone": run_lone();
       "early": run_early();
       default: error($sformatf("unknown +test=%s", test_name));
     endcase

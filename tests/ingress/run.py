@@ -15,7 +15,7 @@ SOURCES = [
 
 # Directed cases of tb_ingress_cases.sv, one run each
 CASES = ["enable", "pending_5000", "pending_0", "stagger", "enable_replaced", "enable_replaced_busy",
-         "late_promoted", "outside_kept", "rest_in_step", "early_after_skip"]
+         "late_promoted", "outside_kept", "rest_in_step", "early_after_skip", "rest_write_after_beats"]
 
 # Benches built in this call
 BUILT = set()

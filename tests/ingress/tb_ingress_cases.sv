@@ -48,6 +48,7 @@ module tb_ingress_cases;
   logic [3:0][7:0] cfg_threshold;
   logic config_valid = 1'b0;
   logic config_ready;
+  logic config_busy;
   logic [3:0] config_mask = 4'hf;
   logic [1:0] config_iterations = 2'd3;
   logic [2:0] config_avg_shift = 3'd3;
@@ -86,7 +87,7 @@ module tb_ingress_cases;
     .cfg_threshold(cfg_threshold),
     .config_valid(config_valid),
     .config_ready(config_ready),
-    .config_busy(config_valid),
+    .config_busy(config_busy),
     .config_mask(config_mask),
     .config_iterations(config_iterations),
     .config_avg_shift(config_avg_shift),
@@ -463,6 +464,13 @@ module tb_ingress_cases;
     @(posedge clk);
     config_valid <= #(DRIVE_DELAY) 1'b0;
   endtask
+
+  // The crossing shows a transfer on config_busy from the cycle its request
+  // is seen until the set is taken, and on to the fall of the acknowledge.
+  // Cases that leave busy_ahead low see it with config_valid only.
+  logic busy_ahead = 1'b0;
+
+  assign config_busy = config_valid || busy_ahead;
 
   task automatic wait_idle();
     int waited;
@@ -1062,6 +1070,97 @@ module tb_ingress_cases;
     end
   endtask
 
+  // Interface, Where requests meet: a write made at rest as the ports see
+  // it puts every chain enabled in the old or the new set at one next
+  // number, also when the first beats of the next round reach the ingress
+  // ahead of the write. All four chains send a round under mask 0xf, mask
+  // 0 is written at rest, and chains 0, 1 and 3 send a round while chain 2
+  // is silent. Then all four offer beat 0 of their next estimate, and
+  // CONTROL = 0x330f reaches config_valid 3 to 8 cycles later, with
+  // config_busy high from two cycles before that until the set is taken,
+  // or four cycles past it. In the last four trials the request is seen
+  // one cycle after beat 0 and the set follows 30 or 60 cycles later. The
+  // four estimates must take the number after the others' last, and beat 0
+  // of it and of the next round must close with all four. One reset a
+  // trial, at TIMEOUT 0 and 1,024.
+  task automatic case_rest_write_after_beats();
+    int k[4];
+    int delay;
+    int busy_at;
+    int tail;
+    logic [15:0] timeout;
+    logic [7:0] m;
+    string what;
+    int trial_errors;
+
+    timeouts = 1'b1;
+    trial_errors = errors;
+    for (int trial = 0; trial < 16; trial++) begin
+      delay = trial < 12 ? 3 + trial % 6 : trial < 14 ? 30 : 60;
+      busy_at = trial < 12 ? delay - 2 : 1;
+      tail = trial < 6 ? 0 : 4;
+      timeout = trial % 2 == 0 ? 16'd0 : 16'd1024;
+      what = $sformatf("TIMEOUT %0d, beat 0 then busy after %0d cycles and CONTROL after %0d, busy %0d cycles past the set",
+                       timeout, busy_at, delay, tail);
+      reset();
+      deliver(4'hf, 2'd3, 3'd3, 8'h60, 16'd1024);
+
+      // A round in step under the defaults
+      for (int c = 0; c < 4; c++) begin
+        k[c] = begun[c];
+      end
+      send(4'hf, 6'd40);
+      wait_idle();
+      m = begun_number[0][k[0]];
+      check_barrier(m, 4'hf, {what, ", first round"});
+
+      // Mask 0, chain 2 silent
+      if (timeout != 16'd1024) begin
+        deliver(4'hf, 2'd3, 3'd3, 8'h60, timeout);
+      end
+      deliver(4'h0, 2'd3, 3'd3, 8'h60, timeout);
+      for (int c = 0; c < 4; c++) begin
+        k[c] = begun[c];
+      end
+      send(4'b1011, 6'd41);
+      wait_idle();
+      for (int c = 0; c < 4; c++) begin
+        if (c != 2) begin
+          check_estimate(c, k[c], 8'(m + 1), 4'h0, 2'd3, timeout, {what, ", chain 2 silent"});
+        end
+      end
+
+      // Beat 0 of every chain first, then the write
+      for (int c = 0; c < 4; c++) begin
+        k[c] = begun[c];
+      end
+      send(4'hf, 6'd42);
+      do begin
+        @(posedge clk);
+      end while (fe_valid != 4'hf);
+      wait_clk(busy_at - 1);
+      busy_ahead <= #(DRIVE_DELAY) 1'b1;
+      wait_clk(delay - busy_at);
+      deliver(4'hf, 2'd3, 3'd3, 8'h60, timeout);
+      wait_clk(tail);
+      busy_ahead <= #(DRIVE_DELAY) 1'b0;
+      wait_idle();
+
+      send(4'hf, 6'd43);
+      wait_idle();
+      for (int round = 0; round < 2; round++) begin
+        for (int c = 0; c < 4; c++) begin
+          check_estimate(c, k[c] + round, 8'(m + 2 + round), 4'hf, 2'd3, timeout,
+                         $sformatf("%s, round %0d after mask f", what, round));
+        end
+        check_barrier(8'(m + 2 + round), 4'hf, $sformatf("%s, round %0d after mask f", what, round));
+      end
+      check_numbering();
+      $display("%s: %s, %0d errors", case_name, what, errors - trial_errors);
+      trial_errors = errors;
+    end
+  endtask
+
   // Specification, Configuration: a chain left out of beat 0 of n whose
   // last estimate was a late one moves to n + 1 at once, so it is not late
   // for n. Under the defaults chain 3 skips estimate p, whose beat 0 times
@@ -1146,6 +1245,7 @@ module tb_ingress_cases;
       "outside_kept": case_outside_kept();
       "rest_in_step": case_rest_in_step();
       "early_after_skip": case_early_after_skip();
+      "rest_write_after_beats": case_rest_write_after_beats();
       default: fail($sformatf("unknown case %s", case_name));
     endcase
     $display("case %s: estimates begun %0d %0d %0d %0d, beat 0 closed %0d times, cycles %0d", case_name, begun[0],
