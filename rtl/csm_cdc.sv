@@ -32,7 +32,7 @@ module csm_cdc
   input  logic [31:0] c_status_chain2,
   input  logic [31:0] c_status_chain3,
   output logic c_config_valid,
-  output logic c_config_busy,
+  output logic c_config_writing,
   output logic [3:0] c_chain_mask,
   output logic [1:0] c_iterations,
   output logic [2:0] c_avg_shift,
@@ -66,6 +66,7 @@ module csm_cdc
   logic h_status_acknowledge;
   logic h_copy;
   logic h_in_reset_sync;
+  logic h_writing;
 
   // Held set, sampled by the clk side
   logic [3:0] hold_chain_mask;
@@ -202,6 +203,17 @@ module csm_cdc
 
   assign h_config_pending = h_change_due | h_reload_sync | h_in_flight | h_deliver_sync;
 
+  // A register write in flight, from the end of its data phase until the
+  // set that carries it is in. The core sees it through a synchronizer a
+  // few cycles later, long before the set itself arrives.
+  always_ff @(posedge hclk) begin
+    if (!hclk_rst_n) begin
+      h_writing <= 1'b0;
+    end else begin
+      h_writing <= h_cfg_write | (h_writing & h_config_pending);
+    end
+  end
+
   // Status copy
   assign h_copy = h_status_toggle_sync ^ h_status_acknowledge;
 
@@ -245,6 +257,13 @@ module csm_cdc
     .q(c_request_sync)
   );
 
+  csm_sync u_writing_sync (
+    .clk(clk),
+    .rst_n(core_rst_n),
+    .d(h_writing),
+    .q(c_config_writing)
+  );
+
   csm_sync u_status_acknowledge_sync (
     .clk(clk),
     .rst_n(core_rst_n),
@@ -283,11 +302,8 @@ module csm_cdc
     end
   end
 
-  // Configuration delivery. The transfer is busy on the clk side from the
-  // synchronized request until its acknowledge falls and while a set waits
-  // for the core, so that the core can tell a write in flight.
+  // Configuration delivery
   assign c_config_valid = c_deliver;
-  assign c_config_busy = c_request_sync | c_acknowledge | c_deliver;
 
   always_ff @(posedge clk) begin
     if (!core_rst_n) begin

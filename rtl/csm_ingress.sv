@@ -34,7 +34,7 @@ module csm_ingress
 
   input  logic config_valid,
   output logic config_ready,
-  input  logic config_busy,
+  input  logic config_writing,
   input  logic [3:0] config_mask,
   input  logic [1:0] config_iterations,
   input  logic [2:0] config_avg_shift,
@@ -64,9 +64,9 @@ module csm_ingress
   // start the late target (below)
   localparam int LATE_HOLD = 1024;
 
-  // Cycles that the first beats taken at rest wait after the last cycle
-  // of rest or of a configuration transfer in flight (below)
-  localparam int REST_HOLD = 20;
+  // Cycles that the first beats taken at rest wait for a write made with
+  // them to be seen (below)
+  localparam int REST_HOLD = 5;
 
   // Configuration sets: active, and pending from estimate number E on
   logic configured;
@@ -141,9 +141,10 @@ module csm_ingress
   logic promote;
   logic quiet;
   logic rest_next;
-  logic [4:0] rest_wait;
+  logic [2:0] rest_wait;
+  logic rest_recent;
+  logic rest_write;
   logic settling;
-  logic settling_next;
   logic rest_change;
 
   // Renumbering after a missed barrier
@@ -241,24 +242,30 @@ module csm_ingress
   // way: every front-end count stands between estimates. A configuration
   // write taken at rest takes the front ends as in step (below).
   //
-  // A write made at rest reaches the core some cycles after its data
-  // phase, and front ends may offer their next estimates at once. So
-  // once the block leaves rest, no estimate starts until REST_HOLD cycles
-  // have passed with no configuration transfer in flight (settling), and
-  // a write taken meanwhile is taken as one made at rest. No estimate
-  // starts while settling, so the numbers stand as they were at rest.
+  //
+  // A write made at rest reaches the core well after its data phase, and
+  // the front ends may offer their next estimates at once. config_writing
+  // is seen within three cycles of the data phase and stays high until
+  // the set is in. So the first beats taken at rest wait REST_HOLD cycles
+  // (rest_recent), and if a write is seen meanwhile (rest_write), they
+  // wait until it is in, and the write is taken as made at rest. No
+  // estimate starts while settling, so the numbers stand as at rest.
   assign rest_next = (chain_busy == 4'd0) & engine_idle & (delivering == 4'd0) & (facing_valid == 4'd0)
     & (fe_between == 4'hf);
-  assign settling = rest_wait != 5'd0;
-  assign settling_next = rest_next | (settling & config_busy) | (rest_wait > 5'd1);
+  assign rest_recent = rest_wait != 3'd0;
+  assign settling = rest_recent | rest_write;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       rest_wait <= '0;
-    end else if (rest_next || (settling && config_busy)) begin
-      rest_wait <= 5'(REST_HOLD);
-    end else if (settling) begin
-      rest_wait <= rest_wait - 5'd1;
+      rest_write <= 1'b0;
+    end else begin
+      if (rest_next) begin
+        rest_wait <= 3'(REST_HOLD);
+      end else if (rest_recent) begin
+        rest_wait <= rest_wait - 3'd1;
+      end
+      rest_write <= config_writing & settling;
     end
   end
 
@@ -381,7 +388,8 @@ module csm_ingress
     if (!rst_n) begin
       config_ready <= 1'b0;
     end else begin
-      config_ready <= !state_event & (!configured | !pending | (past_change == 4'd0) | settling_next);
+      config_ready <= !state_event & (!configured | !pending | (past_change == 4'd0) | rest_next
+        | (config_writing & settling));
     end
   end
 

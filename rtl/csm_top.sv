@@ -138,7 +138,7 @@ module csm_top
   logic [31:0] h_status_chain3;
   logic c_config_valid;
   logic c_config_ready;
-  logic c_config_busy;
+  logic c_config_writing;
   logic [3:0] c_chain_mask;
   logic [1:0] c_iterations;
   logic [2:0] c_avg_shift;
@@ -410,7 +410,7 @@ module csm_top
     .cfg_threshold(cfg_threshold),
     .config_valid(c_config_valid),
     .config_ready(c_config_ready),
-    .config_busy(c_config_busy),
+    .config_writing(c_config_writing),
     .config_mask(c_chain_mask),
     .config_iterations(c_iterations),
     .config_avg_shift(c_avg_shift),
@@ -577,7 +577,7 @@ module csm_top
     .c_status_chain2(c_status_chain[2]),
     .c_status_chain3(c_status_chain[3]),
     .c_config_valid(c_config_valid),
-    .c_config_busy(c_config_busy),
+    .c_config_writing(c_config_writing),
     .c_chain_mask(c_chain_mask),
     .c_iterations(c_iterations),
     .c_avg_shift(c_avg_shift),

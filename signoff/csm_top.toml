@@ -95,8 +95,8 @@ reason = "test mode bypasses the release synchronizer, and the tester drives hre
 # Handshakes between clk, hclk and tck, each through a csm_sync
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_cdc.h_request", "u_cdc.h_status_acknowledge", "u_cdc.c_acknowledge", "u_cdc.c_reload", "u_cdc.c_config_valid", "u_cdc.c_status_toggle", "u_cdc.c_in_reset"]
-reason = "request and acknowledge of the configuration handshake, the status toggle and its acknowledge, and the core-in-reset flag"
+from = ["u_cdc.h_request", "u_cdc.h_writing", "u_cdc.h_status_acknowledge", "u_cdc.c_acknowledge", "u_cdc.c_reload", "u_cdc.c_config_valid", "u_cdc.c_status_toggle", "u_cdc.c_in_reset"]
+reason = "request and acknowledge of the configuration handshake, the flag of a register write in flight, the status toggle and its acknowledge, and the core-in-reset flag"
 
 [[crossing]]
 scheme = "synchroniser"

@@ -2249,19 +2249,20 @@ module csm_tb;
     run_stagger();
   endtask
 
-  // At rest after a core reset, with the defaults in, CONTROL = 0x4200
-  // (mask 0, two iterations, shift 4) is written and chain 3 offers beat 0
-  // of its first estimate as the write completes, chain 1 two cycles later,
-  // chain 2 eleven and chain 0 thirteen. Chain 3 has begun estimate 0
-  // before the change reaches the core, so the change must be numbered 1
-  // and all four chains run estimate 0 under the defaults: one barrier of
-  // four, three iterations (specification, Configuration).
+  // After a core reset, with the defaults in, chain 3 offers beat 0 of
+  // its first estimate 20 cycles before CONTROL = 0x4200 (mask 0, two
+  // iterations, shift 4) is written, and chains 1, 2 and 0 offer theirs
+  // two, eleven and thirteen cycles after the write completes. The write
+  // is made while chain 3 is in its estimate, so the change must be
+  // numbered 1 and all four chains run estimate 0 under the defaults: one
+  // barrier of four, three iterations (specification, Configuration).
   task automatic run_stagger();
     next_case("stagger");
     u_sink.ready_percent = 100;
     set_gaps(0);
-    u_ahb.write(CONTROL, config_words[3]);
     set_stop(3, IN_BEATS);
+    wait_clk(20);
+    u_ahb.write(CONTROL, config_words[3]);
     wait_clk(2);
     set_stop(1, IN_BEATS);
     wait_clk(9);

@@ -82,7 +82,7 @@ module tb_ingress;
     .cfg_threshold(cfg_threshold),
     .config_valid(config_valid),
     .config_ready(config_ready),
-    .config_busy(config_valid),
+    .config_writing(config_valid),
     .config_mask(config_mask),
     .config_iterations(config_iterations),
     .config_avg_shift(config_avg_shift),

@@ -48,7 +48,7 @@ module tb_ingress_cases;
   logic [3:0][7:0] cfg_threshold;
   logic config_valid = 1'b0;
   logic config_ready;
-  logic config_busy;
+  logic config_writing;
   logic [3:0] config_mask = 4'hf;
   logic [1:0] config_iterations = 2'd3;
   logic [2:0] config_avg_shift = 3'd3;
@@ -87,7 +87,7 @@ module tb_ingress_cases;
     .cfg_threshold(cfg_threshold),
     .config_valid(config_valid),
     .config_ready(config_ready),
-    .config_busy(config_busy),
+    .config_writing(config_writing),
     .config_mask(config_mask),
     .config_iterations(config_iterations),
     .config_avg_shift(config_avg_shift),
@@ -465,12 +465,12 @@ module tb_ingress_cases;
     config_valid <= #(DRIVE_DELAY) 1'b0;
   endtask
 
-  // The crossing shows a transfer on config_busy from the cycle its request
-  // is seen until the set is taken, and on to the fall of the acknowledge.
-  // Cases that leave busy_ahead low see it with config_valid only.
+  // The crossing shows a register write on config_writing within three
+  // cycles of its data phase, until the set is in and after. Cases that
+  // leave busy_ahead low see it with config_valid only.
   logic busy_ahead = 1'b0;
 
-  assign config_busy = config_valid || busy_ahead;
+  assign config_writing = config_valid || busy_ahead;
 
   task automatic wait_idle();
     int waited;
@@ -1077,9 +1077,10 @@ module tb_ingress_cases;
   // 0 is written at rest, and chains 0, 1 and 3 send a round while chain 2
   // is silent. Then all four offer beat 0 of their next estimate, and
   // CONTROL = 0x330f reaches config_valid 3 to 8 cycles later, with
-  // config_busy high from two cycles before that until the set is taken,
-  // or four cycles past it. In the last four trials the request is seen
-  // one cycle after beat 0 and the set follows 30 or 60 cycles later. The
+  // config_writing high from one to three cycles after beat 0, as the
+  // crossing shows a write made just before it, until the set is taken, or
+  // four cycles past it. In the last four trials config_writing rises one
+  // cycle after beat 0 and the set follows 30 or 60 cycles later. The
   // four estimates must take the number after the others' last, and beat 0
   // of it and of the next round must close with all four. One reset a
   // trial, at TIMEOUT 0 and 1,024.
@@ -1097,10 +1098,10 @@ module tb_ingress_cases;
     trial_errors = errors;
     for (int trial = 0; trial < 16; trial++) begin
       delay = trial < 12 ? 3 + trial % 6 : trial < 14 ? 30 : 60;
-      busy_at = trial < 12 ? delay - 2 : 1;
+      busy_at = trial < 12 ? 1 + trial % 3 : 1;
       tail = trial < 6 ? 0 : 4;
       timeout = trial % 2 == 0 ? 16'd0 : 16'd1024;
-      what = $sformatf("TIMEOUT %0d, beat 0 then busy after %0d cycles and CONTROL after %0d, busy %0d cycles past the set",
+      what = $sformatf("TIMEOUT %0d, beat 0 then writing after %0d cycles and CONTROL after %0d, writing %0d cycles past the set",
                        timeout, busy_at, delay, tail);
       reset();
       deliver(4'hf, 2'd3, 3'd3, 8'h60, 16'd1024);
