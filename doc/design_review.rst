@@ -894,8 +894,9 @@ Simulation from the ports after Release 1.0
 Simulating ``csm_top`` from its ports, at two and at four lanes, gave E1 to
 E5 in the RTL, and reading the static-drop sign-off against the package
 gave E6. Simulating the repaired design from its ports gave E8 and E9 in
-the numbering that E1 had changed, and simulating it again after their
-repair gave E10 to E12. Each fault is mended at its cause, and
+the numbering that E1 had changed, simulating it again after their
+repair gave E10 to E12, and once more after those, E13. Each fault is
+mended at its cause, and
 the specification's rule that allowed it is changed where it did.
 
 .. list-table::
@@ -1102,3 +1103,30 @@ the specification's rule that allowed it is changed where it did.
        one cycle ahead in five rounds, one barrier of all four in each,
        ``TIMEOUTS`` 1 at the end); ingress case ``early_after_skip`` (chain 3 1, 2,
        40 and 300 cycles ahead).
+   * - E13
+     - A write made at rest with the next round offered at once: after a
+       round under mask 0 with chain 2 silent, ``CONTROL`` = 0x330f was
+       written at rest and all four front ends offered beat 0 in the
+       ``clk`` cycle after its data phase. The first beats entered the
+       ingress three cycles before the write reached the core, so that
+       round ran under mask 0, each chain alone, and the write was taken
+       as one made while traffic ran. Chain 2 stayed one number behind:
+       at ``TIMEOUT`` 0 the others' last round did not come out, and at
+       1,024 ``TIMEOUTS`` read 1 or 2 with outputs on another round's
+       floor.
+     - major
+     - ``csm_cdc`` flags a register write from the end of its data phase
+       until the set that carries it is in, and the core sees the flag
+       within three ``clk`` cycles. The first beats taken at rest wait
+       five cycles, and while a write flagged at rest or within them is
+       in flight, and that write is taken as made at rest (specification,
+       Configuration; interface, Where requests meet).
+     - bench ``+test=mask`` (case prompt, after a core reset: ``TIMEOUT``
+       0, chain 2 silent under mask 0, then 0x330f with every beat 0 in
+       the next ``clk`` cycle and three rounds one at a time; again with
+       0x3304 for the spell, two writes back to back and the rounds back
+       to back; case lone at ``TIMEOUT`` 1,024), which fails before the
+       repair and passes after at two and four lanes; ingress case
+       ``rest_write_after_beats``. Case stagger of ``+test=ahb`` offered
+       chain 3's beat as its write completed, which now counts as a write
+       made at rest; it offers the beat 20 cycles before the write.

@@ -348,13 +348,18 @@ Where requests meet
        next estimate of each front end takes part in one barrier. A write
        that enables a chain after a spell in which a front end may have
        skipped estimates (mask 0, or a front end silent) must be made at
-       rest. Made while traffic runs, the write lets a chain that reached
-       its next number by its own start keep it, so an estimate that it
-       sends with the other chains' estimates of one round takes part in
-       their barrier, and a chain whose number stands from reset or a
-       renumbering takes the newest next number of the chains of the
-       active set when it is behind it. A change renumbers no chain when
-       it becomes active.
+       rest. The front ends may offer their next estimates in the cycle
+       after the write's data phase, since the first beats taken at rest
+       wait in the block until the write has crossed. A first beat taken
+       less than three ``clk`` cycles before the data phase ends may count
+       as offered before or after the write (specification,
+       Configuration). Made while traffic runs, the write lets a chain
+       that reached its next number by its own start keep it, so an
+       estimate that it sends with the other chains' estimates of one
+       round takes part in their barrier, and a chain whose number stands
+       from reset or a renumbering takes the newest next number of the
+       chains of the active set when it is behind it. A change renumbers
+       no chain when it becomes active.
    * - A chain answered alone reads the tag that the others are
        accumulating in the same cycles
      - It gets each word from before or after their write. The order is

@@ -878,6 +878,21 @@ barrier. A write that enables a chain after a spell in which a front end
 may have skipped estimates (mask 0, or a front end silent) is therefore
 made at rest (interface, Where requests meet).
 
+A write made at rest reaches the core only after its crossing, and the
+front ends may offer their next estimates in the cycle after its data
+phase. So ``csm_cdc`` raises a flag at the end of the data phase of every
+write to a configuration register and holds it until the set that carries
+the write is in, and the core sees the flag through a synchronizer within
+three ``clk`` cycles. The first beats that the block takes at rest wait
+five cycles in the ingress before any estimate starts. If the flag is up at
+rest or rises within those cycles, the beats wait until it falls, and the
+change that the write brings is taken as at rest. A write made while
+traffic runs is seen too late for that and is taken as such. A first beat
+taken less than three ``clk`` cycles before the end of the data phase may
+count either way, as the synchronizer decides. Each estimate started from
+rest thus starts five cycles later, and later still when a write was made
+with it, until the write's handshake is back at rest.
+
 Estimate numbers are 8 bits and wrap. Two numbers are compared modulo 256:
 ``a`` is at or after ``b`` when ``(a - b) mod 256`` is below 128. Enabled
 chains stay within two numbers of each other, so the comparison does not

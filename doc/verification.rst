@@ -307,10 +307,11 @@ Runs
        it, must bring the defaults back to the core, since one estimate
        per chain then runs on them. Chains 1 to 3 send ``fe<c>_last`` on
        the wrong beat, which must set their framing errors and change
-       nothing else. After a core reset (case stagger) ``CONTROL`` =
-       0x4200 is written at rest, chain 3 offers its first beat as the
-       write completes and chains 1, 2 and 0 two, eleven and thirteen
-       cycles later: all four must run estimate 0 under the defaults.
+       nothing else. After a core reset (case stagger) chain 3 offers its
+       first beat 20 cycles before ``CONTROL`` = 0x4200 is written, and
+       chains 1, 2 and 0 offer theirs two, eleven and thirteen cycles
+       after the write completes. The write is made while chain 3 is in
+       its estimate, so all four must run estimate 0 under the defaults.
      - R7, N5, E4
    * - ``+test=testmode``
      - ``test_mode`` high and ``scan_en`` low, as in capture. The TAP must
@@ -370,13 +371,14 @@ at rest: all four chains must then take the number after the others' last.
 and then offer each of five rounds 1 to 300 cycles ahead of the others: it
 may be answered alone in the first round only. ``rest_write_after_beats``
 keeps chain 2 silent for a round under mask 0, offers beat 0 of all four
-chains, and lets ``CONTROL`` = 0x330f reach ``config_valid`` 3 to 8
-cycles later, with ``config_busy`` from two cycles before, or 30 or 60
-cycles later, with ``config_busy`` from the cycle after beat 0. The write
-counts as made at rest, so all four chains must take the number after the
-others' last, and beat 0 of it and of the next round must close with all
-four. The late trials fail with ``config_busy`` tied to ``config_valid``,
-as the other cases drive it. The engine stand-in models the barrier
+chains, and raises ``config_writing`` one to three cycles after beat 0,
+as the crossing does for a write made just before it. ``CONTROL`` =
+0x330f then reaches ``config_valid`` 3 to 8, 30 or 60 cycles after beat
+0. The write counts as made at rest, so all four chains must take the
+number after the others' last, and beat 0 of it and of the next round
+must close with all four. With ``config_writing`` tied to
+``config_valid``, as the other cases drive it, every trial whose set comes
+more than five cycles after beat 0 fails. The engine stand-in models the barrier
 timeout in these four cases, ``enable_replaced``,
 ``enable_replaced_busy`` and ``late_promoted``, and in every case it
 answers alone, with no report, a chain that presents an estimate whose

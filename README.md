@@ -32,6 +32,7 @@ Release 1.0 (commit e4d36c3) was signed off at both levels, but simulation of `c
 | E10, a chain outside both sets renumbered when a change became active | repaired: a change renumbers no chain when it becomes active; a chain enabled in neither set keeps its number and takes the new set once it is active (`csm_ingress`) | bench `+test=mask` (case outside) fails before (`det_noise` 0x005a against 0x010e; the last estimate held at `TIMEOUT` 0) and passes after; ingress case `outside_kept` |
 | E11, a chain that skipped estimates under mask 0 left behind by an enabling write | repaired: a change taken at rest puts every chain enabled in the old or the new set at `E`; an enabling write after such a spell is made at rest (interface, Where requests meet); a chain further behind than a missed estimate is moved to it (`csm_ingress`) | bench `+test=mask` (case unmasked) fails before (`det_noise` 0x016d against 0x015c; the others' last estimate held) and passes after; ingress cases `rest_in_step`, `enable_replaced` |
 | E12, a front end back from a skip, a little ahead of the others, never combined again | repaired: a late chain's first beat waits up to 1,024 cycles for an enabled chain to start the next number, and is renumbered with it if one does (`csm_ingress`) | bench `+test=silent` (case early) fails before (`det_noise` 0x0096 against 0x013b) and passes after, with one barrier of four in every round after the skip; ingress case `early_after_skip` |
+| E13, a write made at rest with the next round offered at once taken as one made in traffic | repaired: `csm_cdc` flags a register write from its data phase until its set is in; first beats taken at rest wait five cycles, and while a write flagged meanwhile is in flight, which is then taken as made at rest (`csm_cdc`, `csm_ingress`) | bench `+test=mask` (cases prompt and lone) fails before (`det_noise` 0x0226 against 0x0162; `TIMEOUTS` 3 against 0) and passes after, at two and four lanes; ingress case `rest_write_after_beats` |
 | layout of both levels with the repairs | signed off in the run of record | chain-15 and top-25 (below); before them chain-14 and top-22 met two router faults and a flat hold miss on input-port paths, and top-24's ECO a stop in setup repair, an unrepaired hold path from `rst_n` in shift and a flat hold miss into `u_cdc`, each fixed in the flow; top-25's routed base missed capture setup through an SRAM bypass, which the func round repaired (runs/closure.rst) |
 
 On the RTL with E10 to E12, sign-off's source checks pass at the top (`--only lock,design,bench,mutants,coverage` at commit fab35ca): design, bench (12 runs, 17 of 17 items; `bench_estimate_cycles` 7,903, the longest BIST drain 12,543 cycles from request to done), mutants (26 of 30, and 17 of 20 in control, against bars of 26 and 14) and coverage (99.5% of lines, 98.8% of branches); the partition's sign-off at 6f649d7 runs the same bench. The bench's 12 runs pass at four lanes too (4,116 cycles an estimate, drain 7,750; a Verilator build of commit 6f649d7 outside sign-off). The ingress unit test with its ten directed cases, the control unit test and the profile unit test pass, and CI runs all three. CI (`bash .ci/run`) passed at commit c8e01b9 in a fresh clone with an empty HOME: 14 passed, 0 failed, in about 12 minutes at its default threads on an otherwise idle machine (and at 6f649d7 in about 15 minutes at `CI_FLOW_CORES=3 CI_SIGNOFF_CORES=3` beside the top's layout run).
