@@ -295,6 +295,31 @@ def differences(first, second):
     return sum(one != other for one, other in zip(first, second))
 
 
+def simulated(case, timeouts):
+    phase = case()[0]
+    outcome = model.simulate(model.Scenario(case.__name__, [phase]))
+    assert outcome.timeouts == timeouts
+    return phase, outcome
+
+
+def renumbered(estimates):
+    return [model.InputEstimate(number, estimate.tag, estimate.bins) for number, estimate in enumerate(estimates)]
+
+
+def one_behind(phase, chain):
+    estimates = dict(phase.estimates)
+    estimates[chain] = renumbered(phase.estimates[chain])
+    return estimates
+
+
+def assert_number_at_rest_seen(phase, chain):
+    """`chain` one number behind the others, with a timeout for its absence
+    from their last estimate, would give other outputs."""
+    moved = model.Phase(one_behind(phase, chain),
+                        configs=[phase.configs[0], (1, model.Config(control=0x3300)), (2, model.Config())])
+    assert differences(outputs_of([phase]), outputs_of([moved])) > 0
+
+
 @pytest.mark.parametrize("number", [1, 3, 99])
 def test_config_case_sees_the_change_number(number):
     phase = make_cases.config_change()[0]
@@ -314,9 +339,7 @@ def test_resets_case_sees_the_cleared_valid_bits():
 
 
 def test_late_case_sees_the_exclusion():
-    phase = make_cases.late()[0]
-    outcome = model.simulate(model.Scenario("late", [phase]))
-    assert outcome.timeouts == 1
+    phase, outcome = simulated(make_cases.late, 1)
     assert outcome.outputs[3][0].solo
     assert outcome.outputs[3][0].noise == outcome.outputs[0][0].noise
 
@@ -342,9 +365,7 @@ def test_enable_case_sees_the_change_number():
 
 
 def test_outside_case_sees_the_new_set_of_chain_3():
-    phase = make_cases.outside()[0]
-    outcome = model.simulate(model.Scenario("outside", [phase]))
-    assert outcome.timeouts == 0
+    phase, outcome = simulated(make_cases.outside, 0)
     assert outcome.outputs[3][0].solo
     assert [estimate.solo for estimate in outcome.outputs[3][1:]] == [False] * 3
 
@@ -354,24 +375,13 @@ def test_outside_case_sees_the_new_set_of_chain_3():
 
 
 def test_unmasked_case_sees_the_number_of_chain_3():
-    phase = make_cases.unmasked()[0]
-    outcome = model.simulate(model.Scenario("unmasked", [phase]))
-    assert outcome.timeouts == 0
+    phase, outcome = simulated(make_cases.unmasked, 0)
     assert [estimate.solo for estimate in outcome.outputs[3]] == [False] * 4
-
-    # Chain 3 one number behind the others, with a timeout for its absence
-    # from their last estimate, would give other outputs
-    behind = dict(phase.estimates)
-    behind[3] = [model.InputEstimate(number, estimate.tag, estimate.bins)
-                 for number, estimate in zip(range(4), phase.estimates[3])]
-    moved = model.Phase(behind, configs=[phase.configs[0], (1, model.Config(control=0x3300)), (2, model.Config())])
-    assert differences(outputs_of([phase]), outputs_of([moved])) > 0
+    assert_number_at_rest_seen(phase, 3)
 
 
 def test_prompt_case_sees_the_number_of_chain_2():
-    phase = make_cases.prompt()[0]
-    outcome = model.simulate(model.Scenario("prompt", [phase]))
-    assert outcome.timeouts == 0
+    phase, outcome = simulated(make_cases.prompt, 0)
     assert [estimate.solo for estimate in outcome.outputs[2]] == [False] * 4
 
     # The bench also plays it with chain 2 alone in the spell's mask, which
@@ -379,44 +389,28 @@ def test_prompt_case_sees_the_number_of_chain_2():
     alone = model.Phase(phase.estimates, configs=[phase.configs[0], (1, model.Config(control=0x3304, timeout=0)),
                                                   phase.configs[2]])
     assert differences(outputs_of([phase]), outputs_of([alone])) == 0
-
-    # Chain 2 one number behind the others, with a timeout for its absence
-    # from their last estimate, would give other outputs
-    behind = dict(phase.estimates)
-    behind[2] = [model.InputEstimate(number, estimate.tag, estimate.bins)
-                 for number, estimate in zip(range(4), phase.estimates[2])]
-    moved = model.Phase(behind, configs=[phase.configs[0], (1, model.Config(control=0x3300)), (2, model.Config())])
-    assert differences(outputs_of([phase]), outputs_of([moved])) > 0
+    assert_number_at_rest_seen(phase, 2)
 
 
 def test_lone_case_sees_the_barrier_of_chain_2():
-    phase = make_cases.lone()[0]
-    outcome = model.simulate(model.Scenario("lone", [phase]))
-    assert outcome.timeouts == 0
+    phase, outcome = simulated(make_cases.lone, 0)
     assert [estimate.solo for estimate in outcome.outputs[2]] == [False] * 3
     assert [barrier.accumulated for _, _, barrier in outcome.barriers] == [[0, 1, 2, 3], [2], [0, 1, 2, 3]]
 
     # Chains 0, 1 and 3 one number behind chain 2, so that chain 2 is timed
     # out of each of their rounds, would give other outputs
-    behind = {chain: [model.InputEstimate(number, estimate.tag, estimate.bins)
-                      for number, estimate in zip(range(2), phase.estimates[chain])]
-              for chain in (0, 1, 3)}
+    behind = {chain: renumbered(phase.estimates[chain]) for chain in (0, 1, 3)}
     behind[2] = phase.estimates[2]
     moved = model.Phase(behind, configs=[phase.configs[0], (1, model.Config())])
     assert differences(outputs_of([phase]), outputs_of([moved])) > 0
 
 
 def test_early_case_sees_the_rejoin():
-    phase = make_cases.early()[0]
-    outcome = model.simulate(model.Scenario("early", [phase]))
-    assert outcome.timeouts == 1
+    phase, outcome = simulated(make_cases.early, 1)
     assert [estimate.solo for estimate in outcome.outputs[3]] == [False, False, False, False, False]
 
     # Chain 3 one behind and answered alone in every round
-    behind = dict(phase.estimates)
-    behind[3] = [model.InputEstimate(number, estimate.tag, estimate.bins)
-                 for number, estimate in zip(range(5), phase.estimates[3])]
-    alone = model.Phase(behind, late=[(3, number) for number in range(5)])
+    alone = model.Phase(one_behind(phase, 3), late=[(3, number) for number in range(5)])
     assert model.simulate(model.Scenario("alone", [alone])).timeouts == 6
     assert differences(outputs_of([phase]), outputs_of([alone])) > 0
 

@@ -1263,9 +1263,7 @@ module csm_tb;
       u_sink.framing_only[1][e] = 1'b1;
       u_sink.framing_only[3][e] = 1'b1;
     end
-    ready_bound = READY_BOUND + ENABLE_LAG + 100;
-    u_sink.ready_percent = 100;
-    set_gaps(0);
+    set_steady(READY_BOUND + ENABLE_LAG + 100);
 
     set_stop(0, counts[0] * IN_BEATS);
     set_stop(1, counts[1] * IN_BEATS);
@@ -1313,6 +1311,76 @@ module csm_tb;
     u_ahb.read_check(CONFIG_STATUS, 32'h0, 32'h1);
   endtask
 
+  // Steady traffic: the sink always ready, no source gaps, and the case's
+  // ready bound
+  function automatic void set_steady(int bound);
+    ready_bound = bound;
+    u_sink.ready_percent = 100;
+    set_gaps(0);
+  endfunction
+
+  // A case after a core reset: its TIMEOUT, with at_rest its first CONTROL
+  // written at rest, and steady traffic
+  task automatic begin_case(string name, bit at_rest, int bound);
+    next_case(name);
+    u_ahb.write(TIMEOUT, config_words[2]);
+    if (at_rest) begin
+      write_at_rest(config_words[0]);
+    end
+    set_steady(bound);
+  endtask
+
+  // Estimates of the chains in `chains`, from index `first` on, carry the
+  // number after their index
+  function automatic void number_ahead(logic [3:0] chains, int first);
+    for (int c = 0; c < 4; c++) begin
+      for (int e = first; chains[c] && e < int'(counts[c]); e++) begin
+        number_of[c][e] = e + 1;
+      end
+    end
+  endfunction
+
+  // Each chain in `chains` sends its estimates up to `estimates` and waits
+  // until they are out
+  task automatic send_round(logic [3:0] chains, int estimates);
+    for (int c = 0; c < 4; c++) begin
+      if (chains[c]) begin
+        set_stop(c, estimates * IN_BEATS);
+      end
+    end
+    for (int c = 0; c < 4; c++) begin
+      if (chains[c]) begin
+        wait_estimates(c, estimates);
+      end
+    end
+  endtask
+
+  // A case that begins at rest with one estimate of every chain. Later
+  // estimates of the chains in `ahead` carry the number after their index.
+  task automatic begin_in_step(string name, logic [3:0] ahead);
+    begin_case(name, 1'b1, READY_BOUND + 100);
+    number_ahead(ahead, 1);
+    send_round(4'hf, 1);
+  endtask
+
+  // At rest, TIMEOUT 0 and CONTROL, then estimate 1 of each chain in
+  // `chains`
+  task automatic second_round(logic [31:0] control, logic [3:0] chains);
+    check_at_rest(32'h0);
+    u_ahb.write(TIMEOUT, 32'h0);
+    write_at_rest(control);
+    send_round(chains, 2);
+  endtask
+
+  // The last set at rest, then every estimate left back to back
+  task automatic finish_at_rest();
+    check_at_rest(32'h0);
+    write_at_rest(config_words[6]);
+    send_all();
+    wait_outputs();
+    check_end_registers();
+  endtask
+
   // Chains 0 to 2 begin their first estimate in one cycle, which must show
   // at their ports; start is that cycle
   task automatic start_three(input string name, output longint start);
@@ -1326,6 +1394,19 @@ module csm_tb;
       if (first_beat(c, 0) != start) begin
         error({name, $sformatf(": chain %0d took beat 0 at cycle %0d, chain 0 at %0d", c, first_beat(c, 0), start)});
       end
+    end
+  endtask
+
+  // Chain 3 begins its first estimate at cycle `at_cycle`, and the first
+  // estimate of every chain comes out
+  task automatic start_chain_3(longint at_cycle);
+    while (cycle < at_cycle) begin
+      @(posedge clk);
+    end
+    #(DRIVE_DELAY);
+    set_stop(3, IN_BEATS);
+    for (int c = 0; c < 4; c++) begin
+      wait_estimates(c, 1);
     end
   endtask
 
@@ -1345,13 +1426,8 @@ module csm_tb;
   task automatic run_outside();
     longint start;
 
-    next_case("outside");
-    u_ahb.write(TIMEOUT, config_words[2]);
-    write_at_rest(config_words[0]);
+    begin_case("outside", 1'b1, READY_BOUND + OUTSIDE_LAG + 100);
     u_sink.framing_only[2][0] = 1'b1;
-    ready_bound = READY_BOUND + OUTSIDE_LAG + 100;
-    u_sink.ready_percent = 100;
-    set_gaps(0);
 
     start_three("outside", start);
 
@@ -1368,20 +1444,8 @@ module csm_tb;
     if (cycle >= start + OUTSIDE_LAG) begin
       error($sformatf("outside: the change was in only %0d cycles after estimate 0 began", cycle - start));
     end
-    while (cycle < start + OUTSIDE_LAG) begin
-      @(posedge clk);
-    end
-    #(DRIVE_DELAY);
-    set_stop(3, IN_BEATS);
-    for (int c = 0; c < 4; c++) begin
-      wait_estimates(c, 1);
-    end
-
-    check_at_rest(32'h0);
-    write_at_rest(config_words[6]);
-    send_all();
-    wait_outputs();
-    check_end_registers();
+    start_chain_3(start + OUTSIDE_LAG);
+    finish_at_rest();
   endtask
 
   // Case unmasked: one estimate of all four chains under the defaults.
@@ -1394,39 +1458,11 @@ module csm_tb;
   // TIMEOUTS stay 0 (specification, Configuration). Every estimate has
   // one tag.
   task automatic run_unmasked();
-    next_case("unmasked");
-    u_ahb.write(TIMEOUT, config_words[2]);
-    write_at_rest(config_words[0]);
-    for (int e = 1; e < int'(counts[3]); e++) begin
-      number_of[3][e] = e + 1;
-    end
-    ready_bound = READY_BOUND + 100;
-    u_sink.ready_percent = 100;
-    set_gaps(0);
-
-    for (int c = 0; c < 4; c++) begin
-      set_stop(c, IN_BEATS);
-    end
-    for (int c = 0; c < 4; c++) begin
-      wait_estimates(c, 1);
-    end
+    begin_in_step("unmasked", 4'b1000);
 
     // The model's second set has the timeout off
-    check_at_rest(32'h0);
-    u_ahb.write(TIMEOUT, 32'h0);
-    write_at_rest(config_words[3]);
-    for (int c = 0; c < 3; c++) begin
-      set_stop(c, 2 * IN_BEATS);
-    end
-    for (int c = 0; c < 3; c++) begin
-      wait_estimates(c, 2);
-    end
-
-    check_at_rest(32'h0);
-    write_at_rest(config_words[6]);
-    send_all();
-    wait_outputs();
-    check_end_registers();
+    second_round(config_words[3], 4'b0111);
+    finish_at_rest();
   endtask
 
   // Rest at the ports: every chain's estimates taken whole, none offered,
@@ -1483,36 +1519,8 @@ module csm_tb;
 
     what = $sformatf("prompt, spell 0x%04h, %s, rounds %s", spell, two_writes ? "TIMEOUT and CONTROL" : "CONTROL",
                      back_to_back ? "back to back" : "one at a time");
-    next_case("prompt");
-    u_ahb.write(TIMEOUT, config_words[2]);
-    write_at_rest(config_words[0]);
-    for (int e = 1; e < int'(counts[2]); e++) begin
-      number_of[2][e] = e + 1;
-    end
-    ready_bound = READY_BOUND + 100;
-    u_sink.ready_percent = 100;
-    set_gaps(0);
-
-    for (int c = 0; c < 4; c++) begin
-      set_stop(c, IN_BEATS);
-    end
-    for (int c = 0; c < 4; c++) begin
-      wait_estimates(c, 1);
-    end
-
-    check_at_rest(32'h0);
-    u_ahb.write(TIMEOUT, 32'h0);
-    write_at_rest(spell);
-    for (int c = 0; c < 4; c++) begin
-      if (c != 2) begin
-        set_stop(c, 2 * IN_BEATS);
-      end
-    end
-    for (int c = 0; c < 4; c++) begin
-      if (c != 2) begin
-        wait_estimates(c, 2);
-      end
-    end
+    begin_in_step("prompt", 4'b0100);
+    second_round(spell, 4'b1011);
 
     check_at_rest(32'h0);
     offer_with_write(what, 4'hf, config_words[6], two_writes, 32'h0);
@@ -1543,24 +1551,7 @@ module csm_tb;
   // four, with TIMEOUT 1,024 and TIMEOUTS staying 0 (interface, Where
   // requests meet).
   task automatic run_lone();
-    next_case("lone");
-    u_ahb.write(TIMEOUT, config_words[2]);
-    write_at_rest(config_words[0]);
-    for (int c = 0; c < 4; c++) begin
-      for (int e = 1; c != 2 && e < int'(counts[c]); e++) begin
-        number_of[c][e] = e + 1;
-      end
-    end
-    ready_bound = READY_BOUND + 100;
-    u_sink.ready_percent = 100;
-    set_gaps(0);
-
-    for (int c = 0; c < 4; c++) begin
-      set_stop(c, IN_BEATS);
-    end
-    for (int c = 0; c < 4; c++) begin
-      wait_estimates(c, 1);
-    end
+    begin_in_step("lone", 4'b1011);
 
     check_at_rest(32'h0);
     offer_with_write("lone, chain 2 alone", 4'b0100, config_words[3]);
@@ -1619,9 +1610,7 @@ module csm_tb;
   task automatic run_silent();
     longint growth;
 
-    ready_bound = READY_BOUND + LONG_TIMEOUT + 100;
-    u_sink.ready_percent = 100;
-    set_gaps(0);
+    set_steady(READY_BOUND + LONG_TIMEOUT + 100);
     send_all();
     fork
       wait_outputs();
@@ -1662,25 +1651,10 @@ module csm_tb;
   task automatic run_rejoin();
     logic [31:0] value;
 
-    next_case("rejoin");
-    u_ahb.write(TIMEOUT, config_words[2]);
-    for (int c = 0; c < 3; c++) begin
-      for (int e = 1; e < int'(counts[c]); e++) begin
-        number_of[c][e] = e + 1;
-      end
-    end
-    ready_bound = READY_BOUND + int'(config_words[2]) + 100;
-    u_sink.ready_percent = 100;
-    set_gaps(0);
-
-    for (int c = 0; c < 4; c++) begin
-      set_stop(c, IN_BEATS);
-    end
-    for (int c = 0; c < 4; c++) begin
-      wait_estimates(c, 1);
-    end
-    set_stop(3, 2 * IN_BEATS);
-    wait_estimates(3, 2);
+    begin_case("rejoin", 1'b0, READY_BOUND + int'(config_words[2]) + 100);
+    number_ahead(4'b0111, 1);
+    send_round(4'hf, 1);
+    send_round(4'b1000, 2);
     wait_snapshot();
     u_ahb.read_check(TIMEOUTS, 32'h3);
 
@@ -1717,19 +1691,10 @@ module csm_tb;
     u_ahb.write(TIMEOUT, config_words[2]);
     u_ahb.read_check(TIMEOUT, config_words[2]);
     wait_hclk(40);
-    ready_bound = READY_BOUND + LATE_START + 100;
-    u_sink.ready_percent = 100;
-    set_gaps(0);
+    set_steady(READY_BOUND + LATE_START + 100);
 
     start_three("late", start);
-    while (cycle < start + LATE_START) begin
-      @(posedge clk);
-    end
-    #(DRIVE_DELAY);
-    set_stop(3, IN_BEATS);
-    for (int c = 0; c < 4; c++) begin
-      wait_estimates(c, 1);
-    end
+    start_chain_3(start + LATE_START);
     wait_snapshot();
     u_ahb.read_check(TIMEOUTS, 32'h1);
 
@@ -1752,22 +1717,9 @@ module csm_tb;
     logic [31:0] value;
     longint start;
 
-    next_case("early");
-    u_ahb.write(TIMEOUT, config_words[2]);
-    write_at_rest(config_words[0]);
-    for (int e = 0; e < int'(counts[3]); e++) begin
-      number_of[3][e] = e + 1;
-    end
-    ready_bound = 2 * READY_BOUND + int'(config_words[2]) + 100;
-    u_sink.ready_percent = 100;
-    set_gaps(0);
-
-    for (int c = 0; c < 3; c++) begin
-      set_stop(c, IN_BEATS);
-    end
-    for (int c = 0; c < 3; c++) begin
-      wait_estimates(c, 1);
-    end
+    begin_case("early", 1'b1, 2 * READY_BOUND + int'(config_words[2]) + 100);
+    number_ahead(4'b1000, 0);
+    send_round(4'b0111, 1);
     check_at_rest(32'h1);
 
     // Stops set in the cycle of an edge are seen by the sources after it
@@ -1775,12 +1727,7 @@ module csm_tb;
       @(posedge clk);
       set_stop(3, round * IN_BEATS);
       wait_clk(EARLY_LEAD);
-      for (int c = 0; c < 3; c++) begin
-        set_stop(c, (round + 1) * IN_BEATS);
-      end
-      for (int c = 0; c < 3; c++) begin
-        wait_estimates(c, round + 1);
-      end
+      send_round(4'b0111, round + 1);
       wait_estimates(3, round);
 
       start = first_beat(3, round - 1);

@@ -901,6 +901,56 @@ module tb_ingress_cases;
     check_same_number(4'b1011, k, "chains late for 1, enabled in neither set");
   endtask
 
+  // Trials of a case, one reset each, with beat 0 timeouts on. Each trial
+  // reports its own errors.
+  int trial_errors;
+
+  function automatic void begin_trials();
+    timeouts = 1'b1;
+    trial_errors = errors;
+  endfunction
+
+  function automatic void end_trial(input string what);
+    $display("%s: %s, %0d errors", case_name, what, errors - trial_errors);
+    trial_errors = errors;
+  endfunction
+
+  // After a reset with the defaults in, one round of all four. k holds the
+  // estimates each chain had begun before it, and m its number.
+  task automatic first_round(input logic [5:0] tag, output int k[4], output logic [7:0] m);
+    reset();
+    deliver(4'hf, 2'd3, 3'd3, 8'h60, 16'd1024);
+
+    for (int c = 0; c < 4; c++) begin
+      k[c] = begun[c];
+    end
+    send(4'hf, tag);
+    wait_idle();
+    m = begun_number[0][k[0]];
+  endtask
+
+  // A set with `mask` taken at rest under the trial's TIMEOUT, after a set
+  // of the defaults with that TIMEOUT unless it is 1,024
+  task automatic deliver_at_rest(input logic [3:0] mask, input logic [15:0] timeout);
+    if (timeout != 16'd1024) begin
+      deliver(4'hf, 2'd3, 3'd3, 8'h60, timeout);
+    end
+    deliver(mask, 2'd3, 3'd3, 8'h60, timeout);
+  endtask
+
+  // Rounds of all four after mask f, from estimate k on: each one barrier
+  // of all four, numbered from first on
+  function automatic void check_rounds(input int k[4], input logic [7:0] first, input int rounds,
+                                       input logic [15:0] timeout, input string what);
+    for (int round = 0; round < rounds; round++) begin
+      for (int c = 0; c < 4; c++) begin
+        check_estimate(c, k[c] + round, 8'(first + round), 4'hf, 2'd3, timeout,
+                       $sformatf("%s, round %0d after mask f", what, round));
+      end
+      check_barrier(8'(first + round), 4'hf, $sformatf("%s, round %0d after mask f", what, round));
+    end
+  endfunction
+
   // All four chains enabled at rest, then three rounds of all four, one at
   // a time or back to back: each must be one barrier of all four, numbered
   // from first on
@@ -919,13 +969,7 @@ module tb_ingress_cases;
       end
     end
     wait_idle();
-    for (int round = 0; round < 3; round++) begin
-      for (int c = 0; c < 4; c++) begin
-        check_estimate(c, k[c] + round, 8'(first + round), 4'hf, 2'd3, timeout,
-                       $sformatf("%s, round %0d after mask f", what, round));
-      end
-      check_barrier(8'(first + round), 4'hf, $sformatf("%s, round %0d after mask f", what, round));
-    end
+    check_rounds(k, first, 3, timeout, what);
   endtask
 
   // Specification, Configuration: a change that becomes active renumbers no
@@ -947,10 +991,8 @@ module tb_ingress_cases;
     logic back_to_back;
     logic [7:0] n;
     string what;
-    int trial_errors;
 
-    timeouts = 1'b1;
-    trial_errors = errors;
+    begin_trials();
     for (int trial = 0; trial < 4; trial++) begin
       timeout = trial < 2 ? 16'd0 : 16'd1024;
       lag = trial % 2 == 0 ? 300 : 1000;
@@ -994,8 +1036,7 @@ module tb_ingress_cases;
       check_barrier(n, 4'h3, what);
 
       rounds_in_step(6'd8, 8'(n + 1), timeout, back_to_back, what);
-      $display("%s: %s, %0d errors", case_name, what, errors - trial_errors);
-      trial_errors = errors;
+      end_trial(what);
     end
   endtask
 
@@ -1015,10 +1056,8 @@ module tb_ingress_cases;
     logic back_to_back;
     logic [7:0] m;
     string what;
-    int trial_errors;
 
-    timeouts = 1'b1;
-    trial_errors = errors;
+    begin_trials();
     for (int trial = 0; trial < 5; trial++) begin
       timeout = trial == 1 || trial == 4 ? 16'd1024 : 16'd0;
       quiet_mask = trial >= 3 ? 4'h8 : 4'h0;
@@ -1026,26 +1065,16 @@ module tb_ingress_cases;
       back_to_back = trial == 1 || trial == 4;
       what = $sformatf("TIMEOUT %0d, mask %h over %0d silent rounds, rounds %s", timeout, quiet_mask, silent,
                        pace(back_to_back));
-      reset();
-      deliver(4'hf, 2'd3, 3'd3, 8'h60, 16'd1024);
 
       // A round in step under the defaults
-      for (int c = 0; c < 4; c++) begin
-        k[c] = begun[c];
-      end
-      send(4'hf, 6'd20);
-      wait_idle();
-      m = begun_number[0][k[0]];
+      first_round(6'd20, k, m);
       for (int c = 0; c < 4; c++) begin
         check_estimate(c, k[c], m, 4'hf, 2'd3, 16'd1024, {what, ", first round"});
       end
       check_barrier(m, 4'hf, {what, ", first round"});
 
       // Chain 3 silent
-      if (timeout != 16'd1024) begin
-        deliver(4'hf, 2'd3, 3'd3, 8'h60, timeout);
-      end
-      deliver(quiet_mask, 2'd3, 3'd3, 8'h60, timeout);
+      deliver_at_rest(quiet_mask, timeout);
       for (int c = 0; c < 4; c++) begin
         k[c] = begun[c];
       end
@@ -1065,8 +1094,7 @@ module tb_ingress_cases;
 
       rounds_in_step(6'd23, 8'(m + 1 + silent), timeout, back_to_back, what);
       check_numbering();
-      $display("%s: %s, %0d errors", case_name, what, errors - trial_errors);
-      trial_errors = errors;
+      end_trial(what);
     end
   endtask
 
@@ -1092,10 +1120,8 @@ module tb_ingress_cases;
     logic [15:0] timeout;
     logic [7:0] m;
     string what;
-    int trial_errors;
 
-    timeouts = 1'b1;
-    trial_errors = errors;
+    begin_trials();
     for (int trial = 0; trial < 16; trial++) begin
       delay = trial < 12 ? 3 + trial % 6 : trial < 14 ? 30 : 60;
       busy_at = trial < 12 ? 1 + trial % 3 : 1;
@@ -1103,23 +1129,13 @@ module tb_ingress_cases;
       timeout = trial % 2 == 0 ? 16'd0 : 16'd1024;
       what = $sformatf("TIMEOUT %0d, beat 0 then writing after %0d cycles and CONTROL after %0d, writing %0d cycles past the set",
                        timeout, busy_at, delay, tail);
-      reset();
-      deliver(4'hf, 2'd3, 3'd3, 8'h60, 16'd1024);
 
       // A round in step under the defaults
-      for (int c = 0; c < 4; c++) begin
-        k[c] = begun[c];
-      end
-      send(4'hf, 6'd40);
-      wait_idle();
-      m = begun_number[0][k[0]];
+      first_round(6'd40, k, m);
       check_barrier(m, 4'hf, {what, ", first round"});
 
       // Mask 0, chain 2 silent
-      if (timeout != 16'd1024) begin
-        deliver(4'hf, 2'd3, 3'd3, 8'h60, timeout);
-      end
-      deliver(4'h0, 2'd3, 3'd3, 8'h60, timeout);
+      deliver_at_rest(4'h0, timeout);
       for (int c = 0; c < 4; c++) begin
         k[c] = begun[c];
       end
@@ -1149,16 +1165,9 @@ module tb_ingress_cases;
 
       send(4'hf, 6'd43);
       wait_idle();
-      for (int round = 0; round < 2; round++) begin
-        for (int c = 0; c < 4; c++) begin
-          check_estimate(c, k[c] + round, 8'(m + 2 + round), 4'hf, 2'd3, timeout,
-                         $sformatf("%s, round %0d after mask f", what, round));
-        end
-        check_barrier(8'(m + 2 + round), 4'hf, $sformatf("%s, round %0d after mask f", what, round));
-      end
+      check_rounds(k, 8'(m + 2), 2, timeout, what);
       check_numbering();
-      $display("%s: %s, %0d errors", case_name, what, errors - trial_errors);
-      trial_errors = errors;
+      end_trial(what);
     end
   endtask
 
@@ -1176,10 +1185,8 @@ module tb_ingress_cases;
     int lead;
     logic [7:0] p;
     string what;
-    int trial_errors;
 
-    timeouts = 1'b1;
-    trial_errors = errors;
+    begin_trials();
     for (int trial = 0; trial < 4; trial++) begin
       lead = trial == 0 ? 1 : trial == 1 ? 2 : trial == 2 ? 40 : 300;
       what = $sformatf("chain 3 %0d cycles early", lead);
@@ -1221,8 +1228,7 @@ module tb_ingress_cases;
         end
         check_barrier(8'(p + 1 + round), 4'hf, $sformatf("%s, round %0d after the skip", what, round));
       end
-      $display("%s: %s, %0d errors", case_name, what, errors - trial_errors);
-      trial_errors = errors;
+      end_trial(what);
     end
   endtask
 
