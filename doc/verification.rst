@@ -335,6 +335,10 @@ load with no beat) is covered by the random data on idle inputs in every
 run and by that unit test. N2 is not covered, because the model treats
 that case as timing-dependent.
 
+The mask run does not judge the merge's order, so the estimate numbers
+that its cases record for the order check and the ready bound are not
+checked there: a probe that left them out of case unmasked still passed.
+
 The ingress's directed cases (tests/ingress/tb_ingress_cases.sv, run by
 ``python3 tests/ingress/run.py`` after its unit test) drive ``csm_ingress``
 with stand-in partitions and a stand-in engine that reports each beat 0
