@@ -715,8 +715,10 @@ first, 768 cycles later at four lanes and 1,536 at two. That chain then
 starts its next IFFT last and reaches the next barrier last, and the
 barrier holds the other three to its pace. An estimate therefore takes
 about 4,100 cycles at four lanes against 4,400, and about 7,920 at two
-lanes against 8,800. The workload run of the bench measured 4,116 and
-7,903 cycles (``estimate_cycles`` at commit adc5c4d).
+lanes against 8,800. The workload run of the bench measures 4,116 and
+7,903 cycles (``estimate_cycles``: 7,903 in sign-off's bench at commit
+5c8a0fc, 4,116 in a four-lane build of commit 119f72f, both with the wait
+of a start from rest that Configuration describes).
 
 The chains of a round reach the end of their passes one cycle apart, in
 the order in which the engine answers their READs of the weights, round
@@ -731,7 +733,8 @@ after ``rst_n`` rises at the top (the synchronizer's two and the reset
 pipeline's three), the inputs open once the configuration is back
 from ``hclk``, and the first estimate goes to set A. With every input at
 full rate, a chain's first output beat leaves about 3,330 cycles (four
-lanes) or 6,380 cycles (two lanes) after its first input beat, and the
+lanes) or 6,380 cycles (two lanes) after its first input beat, five
+cycles more when that beat is taken at rest (see Configuration), and the
 last chain of the round sends its last beat about 4,360 or 8,430 cycles
 after that first input beat. The unit test measures 3,590 and 6,898
 cycles to the last beat of a chain alone.

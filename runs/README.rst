@@ -453,7 +453,7 @@ the standard-cell area as placed, without fill and taps.
      - 7,219
    * - top-25
      - csm_top
-     - 6635203 (RTL with E10 to E12) on chain-15, signed off again at 6f649d7; a first start at db44841 stopped in global routing; run of record
+     - 6635203 (RTL with E10 to E12) on chain-15, signed off again at 6f649d7; a first start at db44841 stopped in global routing; run of record until top-26
      - GDS, ECO, sign-off (PASS, 29 checks, ``--record``), ``make measure``, ``make views``
      - +20.3
      - 0
@@ -461,6 +461,26 @@ the standard-cell area as placed, without fill and taps.
      - 0
      - 0
      - 7,212
+   * - chain-16
+     - csm_chain
+     - 2fd15d8, a rebuild of chain-15 on a new machine; signed off at b49e1d5; run of record with top-26
+     - GDS, ECO, and sign-off (PASS, 28 checks, ``--record``)
+     - +20.0
+     - 0
+     - +4.7
+     - 0
+     - 0
+     - 7,091
+   * - top-26
+     - csm_top
+     - 119f72f (RTL with E13) on chain-16, signed off at 5c8a0fc; a first start at bdb9adb stopped in its floorplan; run of record
+     - GDS, ECO, sign-off (PASS, 29 checks, ``--record``), ``make measure``, ``make views``
+     - +20.1
+     - 0
+     - +8.1
+     - 0
+     - 0
+     - 7,295
 
 Sign-off so far
 ---------------
@@ -488,4 +508,8 @@ the top: ``make signoff`` in the same clone, which found every partition
 stage up to date (runs/top-24.rst). chain-15 and top-25 are the run of
 record of the RTL with the repairs E10 to E12, again only the top's: the
 top built from synthesis on chain-15's databases, and the partition
-signed off again (runs/top-25.rst).
+signed off again (runs/top-25.rst). chain-16 and top-26 are the run of
+record of the RTL with the repair E13, again only the top's, on a new
+machine: the partition rebuilt from its unchanged inputs, which repeated
+chain-15 exactly, and the top built from synthesis on it
+(runs/chain-16.rst, runs/top-26.rst).

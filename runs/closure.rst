@@ -421,3 +421,34 @@ earlier run had shown, and the flow as it stood closed it.
        setup under the capture SDC was written and tried on a copy of the
        base (+20.2 ps on global-route parasitics), and taken out again
        unused.
+
+The layout of the repair E13 (top-26)
+-------------------------------------
+
+top-26, the top built from synthesis for the RTL with the repair of E13 on
+chain-16's databases (runs/top-26.rst), closed with the flow as it stood.
+Two things differed from top-25:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 16 16 50
+
+   * - finding
+     - where
+     - figure
+     - cause and outcome
+   * - setup in the capture mode
+     - top, routed base
+     - -10.3 ps at SS, the func round's first endpoint
+       ``u_profile/bist_group_mismatch[63]``; func +4.8 ps
+     - the same class of path as in top-25, timed only with ``test_mode``
+       at 1. The func round sized 36 cells (12 up, 24 to a faster Vt) and
+       took every mode but shift to +18.4 ps, and the slew round to +20.1
+       ps. The path itself was not read further.
+   * - hold repair at global route
+     - top
+     - 918 buffers (top-25: 85), worst hold +8.8 ps against the 12 ps
+       margin; the routed base's shift hold -3.8 ps (top-25: -19.1)
+     - not isolated. The cell area rose by 0.1%, and the top's hold
+       buffers end at 5.33% of its cell area (top-25: 4.81%), under the
+       10% limit.
