@@ -37,7 +37,7 @@ Release 1.0 (commit e4d36c3) was signed off at both levels, but simulation of `c
 | E13, a write made at rest with the next round offered at once taken as one made in traffic | repaired: `csm_cdc` flags a register write from its data phase until its set is in; first beats taken at rest wait five cycles, and while a write flagged meanwhile is in flight, which is then taken as made at rest (`csm_cdc`, `csm_ingress`) | bench `+test=mask` (cases prompt and lone) fails before (`det_noise` 0x0226 against 0x0162; `TIMEOUTS` 3 against 0) and passes after, at two and four lanes; ingress case `rest_write_after_beats` |
 | layout of both levels with the repairs | signed off in the run of record | chain-16 and top-26 (below); before them chain-14 and top-22 met two router faults and a flat hold miss on input-port paths, and top-24's ECO a stop in setup repair, an unrepaired hold path from `rst_n` in shift and a flat hold miss into `u_cdc`, each fixed in the flow; the routed bases of top-25 and top-26 missed capture setup in `u_profile`, which the func round repaired (runs/closure.rst) |
 
-On the RTL with E13, sign-off's source checks pass at the top in its run of record (commit 5c8a0fc): design, bench (12 runs, 17 of 17 items; `bench_estimate_cycles` 7,903, the longest BIST drain 12,523 cycles from request to done), mutants (26 of 30, and 17 of 20 in control, against bars of 26 and 14) and coverage (99.5% of lines, 98.8% of branches); the partition's sign-off at b49e1d5 runs the same bench. The bench's 12 runs pass at four lanes too (4,116 cycles an estimate, drain 7,747; a Verilator build of commit 119f72f outside sign-off). The ingress unit test with its eleven directed cases, the control unit test and the profile unit test pass, and CI runs all three. CI (`bash .ci/run`) passed at commit b49e1d5 in a fresh clone with an empty HOME: 14 passed, 0 failed, in about 20 minutes at `CI_FLOW_CORES=3 CI_SIGNOFF_CORES=3` beside the top's layout run.
+On the RTL with E13, sign-off's source checks pass at the top in its run of record (commit 5c8a0fc): design, bench (12 runs, 17 of 17 items; `bench_estimate_cycles` 7,903, the longest BIST drain 12,523 cycles from request to done), mutants (26 of 30, and 17 of 20 in control, against bars of 26 and 14) and coverage (99.5% of lines, 98.8% of branches); the partition's sign-off at b49e1d5 runs the same bench. The bench's 12 runs pass at four lanes too (4,116 cycles an estimate, drain 7,747; a Verilator build of commit 119f72f outside sign-off). The ingress unit test with its eleven directed cases, the control unit test and the profile unit test pass, and CI runs all three. CI (`bash .ci/run`) passed at commit bcd84bd in a fresh clone with an empty HOME: 14 passed, 0 failed, in about 15 minutes at its default threads on an otherwise idle machine (and at b49e1d5 in about 20 minutes at `CI_FLOW_CORES=3 CI_SIGNOFF_CORES=3` beside the top's layout run).
 
 ### Release 1.1 (prepared, not released)
 
