@@ -331,16 +331,21 @@ Where requests meet
        number
      - It is excluded from that estimate and answered alone with READs
        of the stored profile. Its next estimate is numbered after the one
-       it missed and takes part again.
+       it missed, and takes part in that barrier if the chain starts it
+       before beat 0 of that number closes (specification,
+       Configuration).
    * - A front end skips an estimate, and beat 0 of it closes without its
        chain
      - The first beat of the chain's next estimate waits until the first
        chain enabled for it starts the next number, or for at most 1,024
        cycles. Started with them, the estimate is numbered with the others
        and takes part in their barrier. If none starts within the wait, it
-       is taken as the estimate that it missed and answered alone, and the
-       chain's estimate after it takes part again (specification,
-       Configuration).
+       is taken as the estimate that it missed and answered alone. The
+       chain's estimate after it takes part in the others' next barrier
+       only if the chain starts it before that barrier's beat 0 closes. A
+       front end that offers each estimate more than 1,024 cycles ahead
+       of the others is answered alone in every round, one estimate
+       behind (specification, Configuration).
    * - A configuration write enables a chain
      - Made at rest (every output of the estimates sent is out and no
        front end is in the middle of an estimate), the write puts every

@@ -472,8 +472,10 @@ result but does not change it. When the counter reaches the configured
 timeout (1,024 cycles by default, and 0 disables it), the missing
 participants are excluded from the estimate, each is counted in the timeout
 counter, and the barrier closes with the chains present. A chain excluded
-from an estimate is answered alone for the rest of that estimate, so one
-late arrival affects one estimate only. A chain answered alone on the tag
+from an estimate is answered alone for the rest of that estimate. Whether
+one late arrival affects that estimate only, or the chain's later ones
+too, depends on how its next estimates are numbered (see Configuration).
+A chain answered alone on the tag
 that the others are accumulating at that moment may see a word from before
 or after their write. The order is free, and such a chain's result for that
 estimate is not defined beyond being one of the two.
@@ -916,12 +918,20 @@ beat 0 closes), the late chain is renumbered to ``n + 1``, and its
 estimate takes part in that barrier. If none does within the wait, the
 estimate keeps the chain's next number, ``n``: it is excluded from ``n``
 and answered alone, and the chain's estimate after it is numbered
-``n + 1`` and takes part again. A front end that skips an estimate
-therefore rejoins the others when its chain offers the next estimate no
-more than 1,024 cycles before the first of them starts it, and a late
-front end misses only the estimate that it was late for when it offers
-that estimate more than 1,024 cycles before the others start their next;
-its start then comes 1,024 cycles after its first beat. A chain in step
+``n + 1``. That estimate takes part in the others' barrier of ``n + 1``
+only if the chain starts it before beat 0 of ``n + 1`` closes, as when a
+front end that was late with ``n`` sends ``n + 1`` with the others.
+A front end that skips an estimate therefore rejoins the others when its
+chain offers the next estimate no more than 1,024 cycles before the first
+of them starts it. Offered earlier than that, each of its estimates is
+taken as the one before, answered alone, and costs the others' barrier a
+timeout, for as long as it stays that far ahead. A late front end misses
+only the estimate that it was late for when it offers that estimate more
+than 1,024 cycles before the others start their next; its start then
+comes 1,024 cycles after its first beat. Offered closer to their next
+start, the late estimate is combined with the others' next, and each
+later estimate that the front end sends without a gap with the others'
+estimate of the round after. A chain in step
 is never renumbered, because it has started the estimate before its beat
 0 closes, or is still computing and keeps the barrier waiting. The drain
 for BIST counts an estimate from its start.

@@ -16,7 +16,7 @@ Release 1.0 (commit e4d36c3) was signed off at both levels, but simulation of `c
 - The flat clock skew is 96.4 ps against its limit of 100 ps (top-25: 90.8 ps), across the partitions' trees and the top's.
 - drc is sampled: each run of the deck checks a fifth of the die's windows, and several top seeds have not been counted together (H5).
 - The top's static drop on `VSS` is 1.76% against its 1.8% share; the two levels add to 2.18% against 2.4%.
-- The ports cannot tell a front end that skipped an estimate from one that is late with it. The block takes a late chain's next estimate as in step with the others if one of them starts its next estimate within 1,024 cycles of its first beat. So a front end back from a skip that offers each estimate more than 1,024 cycles ahead of the others stays alone, one estimate behind, and one that is late with an estimate by nearly a whole round has that estimate combined with the others' next (specification, Configuration).
+- The ports cannot tell a front end that skipped an estimate from one that is late with it. The block takes a late chain's next estimate as in step with the others if one of them starts its next estimate within 1,024 cycles of its first beat. So a front end back from a skip that offers each estimate more than 1,024 cycles ahead of the others stays alone, one estimate behind, and each of its estimates costs the others' barrier a timeout. One that is late with an estimate by nearly a whole round has that estimate combined with the others' next, and each later estimate that it sends without a gap combined with the others' estimate of the round after; its last waits at a barrier that the others never join, until they are timed out of it (specification, Configuration).
 - A write made at rest is told from one made in traffic by a flag that crosses from `hclk` through a synchronizer, so a first beat taken less than three `clk` cycles before the write's data phase ends may count as offered before or after it (specification, Configuration).
 - Timing and power through the SRAMs rest on the kit's typical-only views, so those figures are estimates, and the weaknesses listed in doc/integration.rst stand.
 
